@@ -1,0 +1,29 @@
+{
+  "top": "tag_matcher",
+  "files": [
+    "rtl/tag_matcher_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/entry_ram.sv",
+    "rtl/bucket_ram.sv",
+    "rtl/tag_matcher.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tag_matcher_tb",
+    "files": ["tb/tag_matcher_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/reference_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

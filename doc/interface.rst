@@ -1,0 +1,398 @@
+====================================
+Message tag matcher: interface
+====================================
+
+.. sectnum::
+
+Overview
+========
+
+The tag matcher has one clock (``clk``), a synchronous active-low reset
+(``rst_n``) and three valid/ready interfaces. A transfer happens on a rising
+edge of ``clk`` where valid and ready are both high. Arrivals come from the
+receive parser, posted receives and configuration packets come from the host
+command engine, and every outcome leaves on the result interface to the DMA
+engine. Everything below is seen at the ports, so a testbench can check the
+block from this document and the hash in section 4.3 alone.
+
+Ports
+=====
+
+The ports are listed below. Inputs are sampled and outputs change on the
+rising edge of ``clk``. ``arr_ready``, ``post_ready`` and ``res_valid`` are
+driven straight from flops.
+
+============== ===== ===== ===== =============================================
+Port           Dir   Width Edge  Function
+============== ===== ===== ===== =============================================
+clk            in    1     south Receive datapath clock, 1.0625 GHz
+rst_n          in    1     south Synchronous reset, active low
+arr_valid      in    1     west  Arrival header valid
+arr_data       in    128   west  Arrival header (section 4.1)
+arr_ready      out   1     west  Arrival pipe can take a header
+post_valid     in    1     north Post or configuration packet valid
+post_data      in    128   north Post or configuration packet (section 4.2)
+post_ready     out   1     north Post pipe can take a packet
+res_valid      out   1     east  Result valid
+res_data       out   96    east  Result word (section 5)
+res_ready      in    1     east  DMA engine takes the result
+scan_en        in    1     south Scan shift enable; 0 in functional mode
+scan_in        in    8     south Scan chain inputs
+scan_out       out   8     south Scan chain outputs
+============== ===== ===== ===== =============================================
+
+``scan_en`` must be 0 whenever the block is used functionally. While it is 1
+the SRAMs are disabled and every clock gate is open.
+
+Operation
+=========
+
+Matching
+--------
+
+Each queue (the posted-receive queue, PRQ, and the unexpected-message queue,
+UMQ) has four banks of 256 buckets and 256 entries. An entry is kept in the
+bank and bucket that its key hashes to (section 4.3), and each bucket's chain
+holds its entries oldest first.
+
+An arrival is matched against the exact receives of its bucket in the PRQ and,
+while its communicator has wildcard receives pending, against the shadow list
+of wildcard receives. Of all receives that match, the one posted first wins
+(lowest post sequence number, section 3.3). The winner is removed and an
+``ARR_MATCH`` or ``ARR_MATCH_WILD`` result is sent. With no match, the arrival
+is appended to the tail of its UMQ bucket and ``ARR_QUEUED`` is sent.
+
+An exact post (neither wildcard flag set) is matched against the UMQ entries of
+its bucket. The oldest entry with an equal key wins, is removed and gives
+``POST_MATCH``. With no match the post is appended to its PRQ bucket and
+``POST_QUEUED`` is sent.
+
+A wildcard post (``any_source`` or ``any_tag`` set) is never compared with the
+UMQ. If its communicator holds no unexpected message and the shadow list has a
+free slot, it is inserted into the shadow list, its communicator's pending
+flag is set and ``POST_WILD_QUEUED`` is sent. Otherwise it ends as an
+exception (section 6).
+
+A receive matches a message when the communicators are equal, the source ranks
+are equal or the receive has ``any_source``, and the tags are equal or the
+receive has ``any_tag``.
+
+Order
+-----
+
+Operations take effect in the order in which they were accepted at the ports.
+An arrival and a post accepted on the same edge take effect arrival first.
+Every result is the one that executing the operations one at a time in that
+order gives, with the exception stated in section 3.4. In particular:
+
+* An arrival and a post with equal keys that are in the block together match
+  each other once: the later one finds the earlier one in its queue.
+* Two arrivals that both match the same receive take it in acceptance order,
+  and the second goes on to the next eligible receive or to the UMQ.
+* A wildcard post counts every arrival accepted before it (or on the same
+  edge) in its communicator's unexpected count, and every arrival accepted
+  after it is compared with it.
+* A configuration read returns the state that every earlier operation of both
+  pipes leaves.
+
+Results of arrivals leave in arrival order, and results of post-pipe
+operations leave in post order. How the two streams interleave on the result
+port is free. Arrival results have priority, so a post result never delays an
+arrival result.
+
+Sequence numbers
+----------------
+
+Every accepted ``POST`` packet, exact or wildcard, takes the next value of the
+48-bit post sequence number, including one that ends as an exception. Every
+accepted arrival takes the next value of a 48-bit arrival sequence number. Both
+counters are 0 after reset. Sequence numbers are compared modulo 2\ :sup:`48`:
+a is older than b when (b - a) mod 2\ :sup:`48` lies in 1 to 2\ :sup:`47` - 1.
+The order between an exact and a wildcard receive is therefore exact while
+they were posted fewer than 2\ :sup:`47` posts apart (73 hours at
+531 M posts/s). ``WRITE_SEQ`` presets the post counter.
+
+Free order
+----------
+
+A bank's free entries are judged when the appending operation decides. An
+entry freed by an earlier operation of the other pipe in a different bucket of
+the same bank may not yet be free then, so an append to a bank with no free
+entry can end as ``BANK_FULL`` although a removal accepted earlier would have
+made room. Only this outcome is free. Tests of ``BANK_FULL`` let the block
+go idle before the append.
+
+Formats
+=======
+
+Arrival header
+--------------
+
+The arrival header on ``arr_data`` has these fields.
+
+======== ========== ======================================================
+Bits     Field      Meaning
+======== ========== ======================================================
+6:0      comm       Communicator, 0 to 127
+26:7     source     Source rank
+58:27    tag        Tag
+70:59    handle     Message buffer handle, returned in results
+127:71   reserved   Ignored
+======== ========== ======================================================
+
+Bits 58:0 form the 59-bit key.
+
+Post packet
+-----------
+
+The post packet on ``post_data`` carries an opcode in bits 127:124. The
+opcodes are listed below.
+
+====== ============== =========================================================
+Code   Name           Operation
+====== ============== =========================================================
+0x0    POST           Post a receive
+0x1    READ_BUCKET    Read a bucket word
+0x2    READ_ENTRY     Read half of an entry
+0x3    READ_COMM      Read a communicator row
+0x4    READ_SHADOW    Read half of a shadow slot
+0x5    REMOVE_ENTRY   Unlink and free a PRQ or UMQ entry
+0x6    REMOVE_SHADOW  Free a shadow slot
+0x7    SET_COMM       Write a communicator's enable
+0x8    WRITE_SEQ      Preset the post sequence number
+others                Exception ``BAD_OPCODE``
+====== ============== =========================================================
+
+The fields of each packet are given below. Bits not listed are ignored.
+
+============== ========= ========== ==========================================
+Opcode         Bits      Field      Meaning
+============== ========= ========== ==========================================
+POST           58:0      key        As in the arrival header
+POST           70:59     handle     Receive handle, returned in results
+POST           71        any_source Source rank is a wildcard
+POST           72        any_tag    Tag is a wildcard
+READ_BUCKET    73        queue      0 PRQ, 1 UMQ
+READ_BUCKET    75:74     bank       Bank
+READ_BUCKET    83:76     bucket     Bucket index
+READ_ENTRY     73        queue      0 PRQ, 1 UMQ
+READ_ENTRY     75:74     bank       Bank
+READ_ENTRY     83:76     index      Entry index
+READ_ENTRY     84        half       0 bits 63:0, 1 bits 127:64
+READ_COMM      6:0       comm       Communicator
+READ_SHADOW    80:76     slot       Shadow slot
+READ_SHADOW    84        half       0 bits 63:0, 1 bits 127:64
+REMOVE_ENTRY   58:0      key        Key of the entry (gives its bucket)
+REMOVE_ENTRY   73        queue      0 PRQ, 1 UMQ
+REMOVE_ENTRY   75:74     bank       Bank of the entry
+REMOVE_ENTRY   83:76     index      Entry index
+REMOVE_SHADOW  80:76     slot       Shadow slot
+SET_COMM       6:0       comm       Communicator
+SET_COMM       85        enable     New enable
+WRITE_SEQ      47:0      sequence   Next post sequence number
+============== ========= ========== ==========================================
+
+Hash
+----
+
+The key is folded to 10 bits by exclusive OR, and the same function serves
+both pipes and both queues::
+
+   h[9:0] = key[9:0] ^ key[19:10] ^ key[29:20] ^ key[39:30] ^ key[49:40]
+            ^ {1'b0, key[58:50]}
+   bank   = h[9:8]
+   bucket = h[7:0]
+
+Entry
+-----
+
+PRQ and UMQ entries share one 128-bit format. A PRQ entry's sequence is the
+receive's post sequence number and a UMQ entry's is the message's arrival
+sequence number.
+
+========= ========== ==========================================================
+Bits      Field      Meaning
+========= ========== ==========================================================
+58:0      key        Key
+106:59    sequence   Post or arrival sequence number
+118:107   handle     Receive or message handle
+126:119   next       Index of the next entry of the chain
+127       parity     Even parity over the whole word
+========= ========== ==========================================================
+
+The ``next`` field of a bucket's tail entry is undefined.
+
+Bucket word
+-----------
+
+Each bucket is one 32-bit word. A bucket with count 0 is empty, and its head
+and tail are then undefined.
+
+========= ========== ==========================================================
+Bits      Field      Meaning
+========= ========== ==========================================================
+7:0       head       Index of the oldest entry
+15:8      tail       Index of the newest entry
+24:16     count      Entries in the chain, 0 to 256
+30:25     zero       Written as 0
+31        parity     Even parity over the whole word
+========= ========== ==========================================================
+
+Shadow slot
+-----------
+
+``READ_SHADOW`` returns half of a 128-bit image of one slot.
+
+========= ========== ==========================================================
+Bits      Field      Meaning
+========= ========== ==========================================================
+58:0      key        Key as posted (wildcard fields as given)
+106:59    sequence   Post sequence number
+118:107   handle     Receive handle
+119       any_source Source rank is a wildcard
+120       any_tag    Tag is a wildcard
+121       valid      Slot holds a receive
+127:122   zero       Read as 0
+========= ========== ==========================================================
+
+Communicator row
+----------------
+
+``READ_COMM`` returns one row of the communicator state.
+
+========= ========== ==========================================================
+Bits      Field      Meaning
+========= ========== ==========================================================
+10:0      unexpected UMQ entries of this communicator
+11        pending    Some shadow slot holds a wildcard of this communicator
+12        enable     Communicator is matched in hardware
+63:13     zero       Read as 0
+========= ========== ==========================================================
+
+Results
+=======
+
+Every result is one 96-bit word with a code in bits 3:0. The codes are listed
+below.
+
+====== ================= ======================================================
+Code   Name              Meaning
+====== ================= ======================================================
+0x1    ARR_MATCH         Arrival matched an exact receive of the PRQ
+0x2    ARR_MATCH_WILD    Arrival matched a wildcard receive of the shadow list
+0x3    ARR_QUEUED        Arrival appended to the UMQ
+0x4    POST_MATCH        Exact post matched a UMQ entry
+0x5    POST_QUEUED       Exact post appended to the PRQ
+0x6    POST_WILD_QUEUED  Wildcard post inserted into the shadow list
+0x7    ARR_EXCEPTION     Arrival handed to firmware (section 6)
+0x8    POST_EXCEPTION    Post-pipe packet handed to firmware (section 6)
+0x9    CFG_DATA          Read data of a configuration read
+0xA    CFG_DONE          Removal, ``SET_COMM`` or ``WRITE_SEQ`` done
+0xB    CFG_MISS          Removal found no such entry or slot
+====== ================= ======================================================
+
+The fields of each result are given below. Fields not listed are 0.
+
+================= ======= ========== ==========================================
+Code              Bits    Field      Value
+================= ======= ========== ==========================================
+ARR_MATCH         62:4    key        Arrival's key
+ARR_MATCH         74:63   handle     Arrival's handle
+ARR_MATCH         86:75   partner    Receive's handle
+ARR_MATCH         94:87   index      Index of the removed PRQ entry
+ARR_MATCH_WILD    62:4    key        Arrival's key
+ARR_MATCH_WILD    74:63   handle     Arrival's handle
+ARR_MATCH_WILD    86:75   partner    Receive's handle
+ARR_MATCH_WILD    91:87   slot       Shadow slot freed
+ARR_QUEUED        62:4    key        Arrival's key
+ARR_QUEUED        74:63   handle     Arrival's handle
+ARR_QUEUED        94:87   index      Index of the new UMQ entry
+POST_MATCH        62:4    key        Post's key
+POST_MATCH        74:63   handle     Post's handle
+POST_MATCH        86:75   partner    Message's handle
+POST_MATCH        94:87   index      Index of the removed UMQ entry
+POST_QUEUED       62:4    key        Post's key
+POST_QUEUED       74:63   handle     Post's handle
+POST_QUEUED       94:87   index      Index of the new PRQ entry
+POST_WILD_QUEUED  62:4    key        Post's key as given
+POST_WILD_QUEUED  74:63   handle     Post's handle
+POST_WILD_QUEUED  91:87   slot       Shadow slot taken
+ARR_EXCEPTION     62:4    key        Arrival's key
+ARR_EXCEPTION     74:63   handle     Arrival's handle
+ARR_EXCEPTION     89:87   cause      Section 6
+POST_EXCEPTION    62:4    key        Packet bits 58:0
+POST_EXCEPTION    74:63   handle     Packet bits 70:59
+POST_EXCEPTION    89:87   cause      Section 6
+POST_EXCEPTION    90      any_source Packet bit 71
+POST_EXCEPTION    91      any_tag    Packet bit 72
+POST_EXCEPTION    95:92   opcode     Packet bits 127:124
+CFG_DATA          67:4    data       Word read (section 4)
+CFG_DONE          62:4    key        Removed entry's or slot's key
+CFG_DONE          74:63   handle     Removed entry's or slot's handle
+CFG_DONE          94:87   index      Removed entry's index or slot
+CFG_MISS          62:4    key        Packet bits 58:0
+CFG_MISS          94:87   index      Packet's index or slot
+================= ======= ========== ==========================================
+
+The bank of a removed or new entry is the bank of its key's hash. For
+``SET_COMM`` and ``WRITE_SEQ`` every field of ``CFG_DONE`` is 0.
+
+Exceptions
+==========
+
+An exception hands the operation to host firmware with its key, handle and
+cause, and the operation changes no queue. Every cause but ``COMM_DISABLED``
+also clears the enable of the operation's communicator (key bits 6:0, for
+``BAD_OPCODE`` packet bits 6:0), so that firmware receives that
+communicator's later arrivals and posts in order. The causes are listed below.
+
+===== =============== =========================================================
+Cause Name            Condition
+===== =============== =========================================================
+1     WILD_UNEXPECTED Wildcard post while its communicator's unexpected count
+                      is not 0
+2     SHADOW_FULL     Wildcard post while every shadow slot is taken
+3     BANK_FULL       Append to a bank with no free entry
+4     PARITY          Parity error in a bucket word or entry that the
+                      operation read
+5     BAD_OPCODE      Post packet with an opcode not in section 4.2
+6     COMM_DISABLED   Arrival or ``POST`` of a disabled communicator
+===== =============== =========================================================
+
+Configuration packets are executed whatever the communicator's enable. A
+communicator's later operations go to firmware until ``SET_COMM`` enables it
+again. Firmware can take a UMQ message out with ``REMOVE_ENTRY`` (which also
+lowers the unexpected count) and a receive out with ``REMOVE_ENTRY`` or
+``REMOVE_SHADOW`` (which clears the pending flag when it removes the last
+wildcard of the communicator). ``REMOVE_ENTRY`` walks the bucket of the given
+key and unlinks the entry whose index and bank are given, and answers
+``CFG_MISS`` when the chain does not hold it.
+
+Throughput and latency
+======================
+
+Each pipe accepts at most one operation every two cycles and sustains that
+rate while matches lie within two entries of the bucket head and no bank
+conflict, order wait or backpressure intervenes. With ``res_ready`` high, an
+arrival that matches at its bucket's head with no port conflict is accepted
+on edge 0 and its result is accepted on edge 9 at the latest.
+
+A search that finds no match in the first two entries walks the rest of the
+chain at one entry a cycle and holds its pipe meanwhile.
+
+Reset
+=====
+
+``rst_n`` is sampled on the rising edge. On the first edge that samples it
+low, ``arr_ready``, ``post_ready`` and ``res_valid`` are cleared. A header or
+packet transferred on that edge is discarded and gives no result. A result
+transferred on that edge counts as delivered. All results still inside the
+block are dropped.
+
+After ``rst_n`` returns high, the block clears every bucket word of all eight
+banks (about 260 cycles) and then raises both ready outputs. The first
+transfer after reset may happen on the first edge at which ready is high.
+
+After reset every queue and the shadow list are empty, every communicator is
+enabled with its pending flag and unexpected count clear, and both sequence
+counters are 0.

@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram7_256x32.v : simulation model of the fakeram7_256x32 macro
+// ============================================================================
+// A write replaces the word. The output is unknown after a write or an idle
+// cycle, so that logic which samples it then is caught in simulation.
+module fakeram7_256x32 (
+  output reg  [31:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [31:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [31:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out       <= {32{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule

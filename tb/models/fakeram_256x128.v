@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x128.v : simulation model of the fakeram_256x128 macro
+// ============================================================================
+// A write replaces the word. The output is unknown after a write or an idle
+// cycle, so that logic which samples it then is caught in simulation.
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [127:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out       <= {128{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
