@@ -115,11 +115,14 @@ they were posted fewer than 2\ :sup:`47` posts apart (73 hours at
 Free order
 ----------
 
+Which free entry of its bank an append takes, and which free slot a wildcard
+takes, is free. The result reports the index or slot.
+
 A bank's free entries are judged when the appending operation decides. An
 entry freed by an earlier operation of the other pipe in a different bucket of
 the same bank may not yet be free then, so an append to a bank with no free
 entry can end as ``BANK_FULL`` although a removal accepted earlier would have
-made room. Only this outcome is free. Tests of ``BANK_FULL`` let the block
+made room. Only these choices are free. Tests of ``BANK_FULL`` let the block
 go idle before the append.
 
 Formats
