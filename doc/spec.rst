@@ -1,0 +1,532 @@
+===================================
+Message tag matcher: specification
+===================================
+
+.. sectnum::
+
+Design
+======
+
+The tag matcher pairs the MPI message headers that arrive from the receive
+parser with the receives that the host has posted, in MPI order, and reports
+every outcome to the DMA engine. It serves the single port of an 800G HPC NIC,
+which holds one matcher. The block is ``tag_matcher``, one flat level of about
+52,000 placed standard cells and 16 SRAM macros in ASAP7, clocked at
+1.0625 GHz (941 ps) from one pin.
+
+An arrival searches the posted-receive queue (PRQ). When it finds a matching
+receive, the receive is removed and a match result is sent. Otherwise the
+header is appended to the unexpected-message queue (UMQ). A post does the
+reverse. It searches the UMQ and is appended to the PRQ when nothing matches.
+Both queues are hashed on communicator, source rank and tag into four banks of
+256 buckets each. A bucket's chain lies within its bank and is kept oldest
+first, so the common match lies at the head and costs one SRAM read. Receives
+with a wildcard source or tag are kept apart in a shadow list of flops, which
+is compared in parallel with the bucket search while their communicator has
+any pending.
+
+Each pipe accepts one operation every two cycles, which is 531 M operations/s
+in each direction. That carries 800 Gb/s of messages of 190 bytes or more
+(800 Gb/s over 1,520 bits is 526 M/s) while matches lie within two entries of
+the bucket head.
+
+A case that the hardware does not resolve is handed to host firmware as an
+exception result. The commonest is a wildcard receive posted while its
+communicator holds unexpected messages. An exception disables its
+communicator until a configuration packet enables it again, so that firmware
+sees the later operations of that communicator in order.
+
+Everything seen at the ports (formats, opcodes, result codes, order and reset)
+is specified in *Message tag matcher: interface* and is not repeated here. The
+hashed queues extend the list manager and the hashing scheme of *Hardware MPI
+queue offload with hashing*, sections Basic MPI processor and Hash-based MPI
+processor.
+
+Units
+=====
+
+The block contains the units below. Each is a module or a small group of
+modules, one module per file.
+
+===================== =========================================================
+Unit                  Contents
+===================== =========================================================
+Arrival pipe          Input skid at the west edge, hash, PRQ search, UMQ
+                      append, shadow compare
+Post pipe             Input skid at the north edge, opcode decode, UMQ search,
+                      PRQ append, wildcard insert, configuration access
+Queue controller (2)  Four banks, free bitmaps, bucket cache, entry write
+                      buffer, port arbitration
+Bank (8)              Bucket table and entry store behind wrappers, key
+                      compare, next-pointer path
+Shadow list           Wildcard receives in flops, masked compare, age matrix
+Communicator state    128 rows of enable, pending flag and unexpected count,
+                      drain barrier
+Result stage          Output register at the east edge, arrival results first,
+                      queue for post-pipe results
+Reset and init        Two pin flops, pipelined fanout tree, bucket-word walk
+Clock gates           ICG wrappers on register groups
+===================== =========================================================
+
+Each bank holds one ``fakeram7_256x32`` bucket table and one
+``fakeram_256x128`` entry store. SRAMs and clock gates are instantiated only
+through their wrappers (``bucket_ram``, ``entry_ram`` and ``clock_gate``).
+Free entries are tracked in a 256-bit flop bitmap per bank (2,048 flops in
+all), and the next free index is computed one cycle ahead.
+
+The shadow depth is the design's size parameter. It is 16 entries, and any
+depth from 12 to 18 is accepted. A shadow entry keeps its slot from insertion
+to removal, and an age matrix picks the oldest matching slot. A wildcard post
+that finds every slot taken ends as an exception. A communicator's pending
+flag is set while any wildcard of that communicator is in the shadow list, and
+its unexpected count (11 bits) holds the number of its UMQ entries.
+
+Data formats
+============
+
+The key is the communicator (7 bits), the source rank (20 bits) and the tag
+(32 bits), 59 bits in all. A post with "any source" or "any tag" set is a
+wildcard. Every post, exact or wildcard, takes the next value of one 48-bit
+post sequence number.
+
+Both queues use one 128-bit entry made of the key (59 bits), a sequence number
+(48), a buffer handle (12), a next pointer (8) and parity (1). At most 1,042
+receives are outstanding (1,024 PRQ entries and up to 18 shadow slots) and at
+most 1,024 messages are queued, so a 12-bit handle (4,096 values) suffices.
+The 32-bit bucket word holds head (8 bits), tail (8), count (9, for 0 to 256),
+parity (1) and 6 unused bits.
+
+The key is folded to 10 bits by exclusive OR, 2 bits for the bank and 8 for
+the bucket. Both pipes and both queues use this one function, so an arrival
+and a post with equal keys meet in the same bank and bucket of each queue. An
+entry is always allocated in the bank of its bucket. When that bank has no free
+entry, the operation ends as a bank-full exception.
+
+Bit positions, opcodes, result codes and the hash equation are given in
+*Message tag matcher: interface*, sections Formats, Results and Exceptions.
+
+Pipeline
+========
+
+Stages and latency
+------------------
+
+Each pipe accepts one operation every two cycles and holds at most one
+operation per stage. The stages of both pipes are listed below. The table is a
+budget, and the RTL may split the work differently within the latency bound.
+
+===== ======= ==================================================================
+Cycle Stage   Work
+===== ======= ==================================================================
+0     IN      Header or packet registered at the port
+1     HASH    Hash, communicator state read, order stamp, shadow hit vector
+              (arrivals)
+2     BUCKET  Bucket word from the bucket cache or the bucket table
+3     HEAD    Entry read at the head
+4     SECOND  Head key compare, read of the next entry only after a head miss
+5     DECIDE  Second compare, shadow winner by sequence number, effects of
+              older operations, free entry
+6     COMMIT  Bucket, entry, bitmap and communicator updates into the queue
+              controller
+7     RESULT  Result word, arrival results first
+8     OUT     Result register at the east edge, ``res_valid`` high
+===== ======= ==================================================================
+
+An arrival accepted on edge 0 whose match lies at the bucket head raises
+``res_valid`` in cycle 8, and its result is accepted on edge 9 at the latest
+when ``res_ready`` is high. This meets the latency bound of section
+`Testbench`_ with no cycle to spare, so a read address must never pass an
+extra register. Read addresses and chip enables therefore reach the macros
+from the stage logic through the arbitration mux. Only write data and deferred
+write addresses are registered beside the macros. Arrival results take the
+output register first, so a post result never delays an arrival result, and
+post-pipe results wait in their own queue.
+
+Order and forwarding
+--------------------
+
+Every operation gets an order stamp at HASH. When both pipes enter HASH in the
+same cycle, the arrival is the older. At DECIDE an operation must see both
+queues, the shadow list and the communicator state exactly as every older
+operation of either pipe leaves them. It therefore waits at DECIDE while an
+older operation of the other pipe that it can interact with has not yet
+decided. Two operations interact when they share a bucket index, or when one
+is a wildcard post and the other an arrival of the same communicator.
+
+Decided operations that have not yet written the macros or the flops supply
+their effects by forwarding:
+
+1. Bucket forwarding. The bucket cache of the queue controller holds the words
+   of the buckets that in-flight or recent operations touched, and a bucket
+   read returns the newest word.
+2. Link forwarding. When an older operation removes the head, its next pointer
+   becomes the head address of a younger operation on the same bucket in the
+   same cycle, so the younger one reads only one new entry.
+3. Entry forwarding. Entries that are written but not yet in the entry store,
+   including a head rewritten to unlink the second entry, are read from the
+   entry write buffer. The buffer merges a new tail with its link and writes
+   each entry back once.
+4. Late match. An operation compares its key with the entries that older
+   operations of the other pipe appended to its search queue after its own
+   read. An arrival and a post with equal keys in flight together match each
+   other once.
+5. Shadow forwarding. The hit vector is kept by slot. At DECIDE the slots taken
+   by older arrivals are cleared, and a wildcard inserted by an older post is
+   added.
+6. State forwarding. Communicator enable, pending flag and unexpected count
+   are taken as older operations leave them.
+
+Stalls
+------
+
+Only the stalls below exist.
+
+1. Port conflict. Each macro serves one access per cycle. When both pipes need
+   one macro in the same cycle, the older operation wins and the other stalls
+   for one cycle.
+2. Order wait. An operation waits at DECIDE as described in section
+   `Order and forwarding`_.
+3. Long chain. With no match in the first two entries, the operation walks the
+   rest of the chain at one entry a cycle and holds its pipe meanwhile.
+4. Drain barrier. A wildcard post holds the post pipe until every older
+   arrival has decided, counting an arrival that entered HASH in the same
+   cycle as older. The wildcard then reads the unexpected count of its
+   communicator as those arrivals leave it. If the count is not zero or the
+   shadow list is full, the post ends as an exception. Otherwise it enters the
+   shadow list and sets the pending flag. Younger arrivals are held only by
+   the order wait and not by the barrier, because every PRQ entry is older
+   than the wildcard while posts are held. An arrival with a head match in the
+   PRQ therefore keeps its latency.
+5. Result backpressure. When the post result queue is full, the post pipe
+   holds at RESULT. When ``res_ready`` blocks the output register, the arrival
+   pipe holds.
+6. Reset and init. Both ready outputs are low from the first edge of reset
+   until the bucket-word walk ends (section `Reset`_).
+
+Port budget
+-----------
+
+The port budget is counted per macro over both pipes, and it is two accesses
+every two cycles. The commonest traffic is one flow whose receives are posted
+ahead. The post pipe then appends to a PRQ bucket while the arrival pipe
+removes its head. The post costs one entry write, because the link of the old
+tail is merged in the write buffer, and the arrival costs one entry read,
+because its head address is forwarded from the older arrival. That is two
+accesses. Bucket words stay in the bucket cache and are written back once. A
+match at the second entry costs one read of that entry, and the rewritten head
+stays in the write buffer. Writes are deferred into free cycles. The workload
+run measures whether the remaining port conflicts keep both pipes at one
+operation every two cycles.
+
+Sequence wrap
+-------------
+
+Sequence numbers are compared modulo 2\ :sup:`48`. The order between a PRQ
+entry and a wildcard is exact while they were posted fewer than 2\ :sup:`47`
+posts apart. At the full post rate that is 1.41 x 10\ :sup:`14` posts over
+531.25 M posts/s, or 73 hours.
+
+Clocking, reset and test
+========================
+
+Clock
+-----
+
+One clock, ``clk``, reaches every flop and the 16 SRAM clock pins through one
+tree. The insertion delay is at most 350 ps at every flop and SRAM clock pin,
+and the skew is within 80 ps. The SRAM clock pins are taken off the macro tree
+that the tree builder makes and are hung on the register tree, so that SRAMs
+and flops are balanced together. The clock uncertainty is 30 ps for setup and
+8 ps for hold.
+
+The ``arr_ready`` flop gets its own short leaf at the west edge and is clocked
+up to 40 ps before the mean arrival. That stays within the port register
+window of sign-off (5% of the period, or 47 ps) and within the skew limit. The
+early leaf costs no input path, because the D input of that flop depends on no
+``arr_`` input. The input skid takes the header in flight.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, because no ASAP7 scan flop has an
+asynchronous reset. It passes two flops at the pin and then a pipelined fanout
+tree. The flops that drive ``arr_ready``, ``post_ready`` and ``res_valid``
+take ``rst_n`` straight from the pin, so they clear on the first edge that
+samples it low, before the logic behind them. After ``rst_n`` returns high the
+init walk clears all 256 bucket words of every bank, the banks in parallel, in
+about 260 cycles, and both ready outputs then rise. What the ports show during
+reset is given in *Message tag matcher: interface*, section Reset.
+
+Scan
+----
+
+Every flop is a mux-D scan flop (SDFH). The flops are stitched into eight
+chains (``scan_in[7:0]`` to ``scan_out[7:0]``) by placement after global
+placement. SDFH has only the QN output, so chains invert. ``scan_en`` is the
+shift enable and also the test enable (SE) of every ICG clock gate. The SRAM
+wrappers force the chip enables low while ``scan_en`` is high, so shifting
+never reads or writes an array. The block has two modes: ``func`` (941 ps,
+``scan_en`` at 0 by case analysis) and ``shift`` (10 ns at 100 MHz on the same
+pin, ``scan_en`` at 1).
+
+Floorplan
+=========
+
+Size
+----
+
+The planning estimate is 52,000 placed cells at about 0.125 um\ :sup:`2` each,
+or 6,500 um\ :sup:`2`, of which 5,800 um\ :sup:`2` stand at the floorplan
+before the clock tree, hold buffers and repair. The macros take
+14,045 um\ :sup:`2` (8 x 16.72 x 84 um plus 8 x 8.36 x 42 um). At the
+starting utilization of 54% of standard cells and macros over the core, the
+core is (5,800 + 14,045) / 0.54 = 36,750 um\ :sup:`2`. A 3:2 outline, longer
+east to west, then gives a height of the square root of 36,750 / 1.5, or
+157 um, and a width of 235 um.
+
+The first synthesis replaces these estimates, and the outline is fixed at RTL
+freeze. The synthesized netlist has N cells of A um\ :sup:`2`, set at RTL
+freeze from the first synthesis. The die is W x H um, set at RTL freeze from
+the first synthesis.
+
+Bank field and regions
+----------------------
+
+A bank column is an entry store (84 um tall) with its bucket table stacked
+above it, 126 um in all, so the core height of 157 um holds one row of columns
+and leaves a band of 31 um above them. Eight columns are 8 x 16.72 = 134 um
+wide. They stand in mirrored pairs (MY west of a channel, R0 east of it), so
+that the pins of two columns face one channel. Four channels of 10 um bring the
+bank field to 174 um, which leaves 235 - 174 = 61 um for the west logic. The
+bucket table keeps its pins on the channel side, so the 8.36 um strip beside
+it lies on the back of the column. The strips of two pairs that stand back to
+back join into one area 16.72 um wide.
+
+The regions follow the data flow from west to east, as listed below.
+
+=========== ================ =================== ==============================
+Region      Size (um)        Area (um\ :sup:`2`) Contents
+=========== ================ =================== ==============================
+West logic  61 x 157         9,577               Arrival skid and ``arr_ready``
+                                                 flop within 10 um of the west
+                                                 pins, both pipes, shadow list,
+                                                 communicator state
+Band        174 x 31         5,394               Post skid near the north pins,
+                                                 queue controllers, free
+                                                 bitmaps, result stage at the
+                                                 east end
+Bank field  174 x 126        14,045 of macros    Eight bank columns, PRQ banks
+                                                 nearest the west logic
+Channels    4 x (10 x 126)   5,040               Key compare, next-pointer
+                                                 path, write registers, hold
+                                                 buffers
+Strips      8 x (8.36 x 42)  2,809               Overflow of the channels and
+                                                 the band
+=========== ================ =================== ==============================
+
+The standard-cell regions add up to 22,820 um\ :sup:`2`, which is the core
+less the macros (36,895 - 14,045 = 22,850 um\ :sup:`2`) within rounding. The
+planned 6,500 um\ :sup:`2` of cells fill 28% of it. The region densities
+after the first global placement replace this figure, and the regions are
+redrawn from the first placement's congestion and timing.
+
+The channels (10 um) and the strip at the east edge (8.36 um) are narrower
+than 14 um, where the standard tap insertion places no tap. The floorplan
+script therefore places tap cells in every row segment between macros.
+
+Pins and layers
+---------------
+
+The pin edges and layers are listed below.
+
+=================== ===== ===== ================================================
+Pins                Edge  Layer Position
+=================== ===== ===== ================================================
+``arr_*``           west  M4    Beside the arrival skid
+``post_*``          north M5    Above the west logic and the band
+``res_*``           east  M4    Beside the band
+``clk``, ``rst_n``, south M5    Where the west logic meets the bank field
+``scan_*``
+=================== ===== ===== ================================================
+
+The macros keep the orientations R0, MY, MX and R180, because their pins lie
+on one edge on M4. Macros block M1 to M4 only, so signals cross the bank field
+on M5 to M7. Signals use M1 to M7, and power uses M8 and M9.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers. The
+arrival interface has an input and output delay of 612 ps, because the parser
+drives it unregistered from its last stage across the neighbouring DMA block.
+That leaves 941 - 612 - 30 = 299 ps inside the block, so the arrival skid and
+the ``arr_ready`` flop stand within 10 um of the west pins. The post and
+result interfaces have 424 ps outside and leave 941 - 424 - 30 = 487 ps
+inside. ``rst_n`` has 45% of the period outside (423 ps) and must reach the
+three flops named in section `Reset`_ within the 488 ps left. ``res_ready`` is
+the one input whose load lies across the block,
+because it holds the arrival pipe in the west logic, and it must reach that
+load within those 487 ps.
+
+The bucket table's read data reaches an entry store address in one cycle,
+through the bucket cache merge and the arbitration mux. The SRAM read path
+budget is 941 - 30 - 240 - 50 = 621 ps for that logic and its wires, less the
+5% derate, where 240 ps is the clock-to-output of the macro (218 ps in its
+typical-only view plus the 10% derate that sign-off adds to it) and 50 ps its
+setup. These figures rest on a typical-only SRAM view and are estimates. From
+the HASH register to a bucket table address across the block, the budget is
+941 - 30 - 50 = 861 ps less the register's clock-to-output.
+
+Cell mix
+--------
+
+Hold buffers must stay under 8% of the standard-cell area, which is
+520 um\ :sup:`2` of the planned 6,500 um\ :sup:`2`. The macros have 1,440
+inputs that need hold margin (8 x 138 on the entry stores and 8 x 42 on the
+bucket tables). Allowing five hold buffers (HB1xp67, 0.0583 um\ :sup:`2`) on
+each, they take 420 um\ :sup:`2`, or 6.5%. SLVT cells are at most 25% of all cells
+(13,000 of 52,000 planned), and LVT cells are unrestricted.
+
+Power grid
+==========
+
+The standard-cell rails run on M1 and M2. The straps run on M8 and M9 only,
+with via stacks down to the rails and to the M4 supply pins of the SRAMs. The
+block's supply pins (``VDD`` and ``VSS``) are its M9 straps.
+
+The static IR drop is at most 3% per rail, which is 21 mV at the typical
+corner (0.7 V). For the analysis every macro is active, at 3.0 mW for each
+256x128 and 1.2 mW for each 256x32. The macros thus draw 8 x 3.0 + 8 x 1.2 =
+33.6 mW, or 48 mA at 0.7 V, nearly all of it in the bank field. The standard
+cells add the power that the workload run's activity gives. The strap width
+and pitch are set by the power-grid script so that the measured drop stays
+within the limit.
+
+Verification
+============
+
+Testbench
+---------
+
+This specification and a cycle-level reference model come before the RTL. The
+self-checking testbench is written from this specification and the interface
+document, not by the author of the RTL. The reference model executes the
+accepted operations one at a time in acceptance order and predicts every
+result. Where the interface leaves a choice free (an entry index, a shadow slot
+or the interleaving of the two result streams), the testbench takes the
+block's choice and checks that it was allowed.
+
+The testbench has the twelve runs below, which take under 40 s together in
+Verilator.
+
+========================== =====================================================
+Run                        Traffic and checks
+========================== =====================================================
+``test=workload``          Both pipes at full rate with ``res_ready`` high. A
+                           single flow posted ahead, a stream that matches the
+                           second entry behind a waiting head, then a few hundred
+                           flows of random keys, expected and unexpected in equal
+                           share, every match at the head or the second entry
+``test=latency``           Arrivals that match at the bucket head while posts
+                           run on other banks, with post stalls and a
+                           ``res_ready`` pulse outside the measured window
+``test=backpressure``      ``res_ready`` low for random spans while both pipes
+                           run, post result queue filled
+``test=order``             Interacting operations of both pipes in flight
+                           together, including a post walking a UMQ chain while
+                           a younger arrival of the same key enters
+``test=wildcard``          Two wildcards taken by arrivals in flight, an arrival
+                           next to a wildcard of its communicator in the same
+                           cycle and on the next, head-matching arrivals behind
+                           a pending wildcard
+``test=config``            Every configuration packet, including a register read
+                           right after a post that takes the last unexpected
+                           message
+``test=exceptions``        Every exception cause that the ports can reach,
+                           the operations after it going to firmware, removal
+                           and enable again
+``test=sequence_wrap``     Post counter preset near wrap, exact and wildcard
+                           receives on both sides of it
+``test=reset_traffic``     Reset with both valids high in mid-traffic, then an
+                           access on the first edge at which ready is high
+``test=long_chain``        Chains longer than two entries, walks and removals
+                           deep in a chain
+``test=bank_full``         A bank filled to 256 entries, appends that fail and
+                           succeed after a removal once the block is idle
+``test=random``            Mixed random traffic of both pipes with random
+                           ``res_ready``
+========================== =====================================================
+
+Three runs print figure lines, which the sign-off limits bound as below.
+
+================================== ======== ============================== ===========
+Line                               Run      Meaning                        Bound
+================================== ======== ============================== ===========
+``FIGURE arrival_cycles_per_op X`` workload Cycles per accepted arrival    At most 2.0
+                                            over the sustained window
+``FIGURE post_cycles_per_op X``    workload Cycles per accepted post over  At most 2.0
+                                            the sustained window
+``FIGURE head_match_latency X``    latency  Largest count of edges from a  At most 9
+                                            header's acceptance to its
+                                            result's acceptance
+================================== ======== ============================== ===========
+
+The sustained window of a workload phase runs from its first to its last
+acceptance, and each figure is the largest over the phases. The workload run
+also gives the activity for the power analysis.
+
+All runs together must reach 90% of the RTL's lines and of its branches. The
+testbench must catch the share of drawn mutants that sign-off requires. The
+parity cause cannot
+be reached from the ports, because no port can corrupt a stored word, so its
+branches stay listed as uncovered until a way to reach them is specified.
+
+Own checks
+----------
+
+The project's own scripts in ``checks/`` measure what the sign-off command
+does not. They are listed below, each with the section that holds its bound.
+
+============================== =================================================
+Check                          Measures
+============================== =================================================
+Scan shift                     A pattern shifted through every chain in the
+                               ``shift`` mode on the scan-inserted netlist,
+                               inversions included (section `Scan`_)
+Reset state                    A short four-state simulation from unknown flops
+                               and SRAMs, in which ``arr_ready``, ``post_ready``
+                               and ``res_valid`` are never unknown from the first
+                               edge that samples ``rst_n`` low (section
+                               `Reset`_)
+Clock arrival                  Insertion delay and skew at every flop and SRAM
+                               clock pin, and the ``arr_ready`` leaf (section
+                               `Clock`_)
+Utilization                    Starting utilization (section `Size`_)
+Hold-buffer share              Hold buffers over standard-cell area (section
+                               `Cell mix`_)
+SLVT share                     SLVT cells over all cells (section `Cell mix`_)
+Pins and macros                Pin edges and layers, macro orientation and
+                               keep-outs (section `Pins and layers`_)
+Routing layers                 No signal above M7 and no supply strap outside M8
+                               and M9 (section `Pins and layers`_)
+============================== =================================================
+
+A check that cannot run fails. CI runs the sign-off groups ``lock``,
+``design`` and ``bench`` (mutants from the first landing whose testbench
+passes, coverage from RTL freeze on), the flow through global placement, the
+equivalence check of that netlist against the RTL, the early sign-off run on
+the placed database, and the floorplan and scan checks above.
+
+.. include:: model_checking.rst
+
+Sign-off
+========
+
+Sign-off is the installed ``signoff`` command on ``signoff/tag_matcher.toml``,
+which includes the locked limits. It runs in the modes ``func`` and ``shift``
+at the slow corner (SS, 0.63 V, 100 C) for setup and hold and at the fast
+corner (FF) for hold, with extracted parasitics and 5% OCV. ``make signoff``
+rebuilds the design from a clean checkout to GDS and runs the command and the
+own checks. The design is signed off when that run gives SIGNOFF PASS in both
+modes at both corners and the own checks pass, with the outline and pin edges
+unchanged. Until then every miss stands in ``signoff/pending`` with its figure.
