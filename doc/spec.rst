@@ -241,9 +241,10 @@ and flops are balanced together. The clock uncertainty is 30 ps for setup and
 
 The ``arr_ready`` flop gets its own short leaf at the west edge and is clocked
 up to 40 ps before the mean arrival. That stays within the port register
-window of sign-off (5% of the period, or 47 ps) and within the skew limit. The
-early leaf costs no input path, because the D input of that flop depends on no
-``arr_`` input. The input skid takes the header in flight.
+window of sign-off (5% of the period, or 47 ps) and within the skew limit.
+Clocking the flop early also shortens every input path that ends at it, so its
+D input depends on registered state alone. The skid computes ready as if every
+cycle with ready high brought a header, and keeps room for it.
 
 Reset
 -----
@@ -364,9 +365,8 @@ the ``arr_ready`` flop stand within 10 um of the west pins. The post and
 result interfaces have 424 ps outside and leave 941 - 424 - 30 = 487 ps
 inside. ``rst_n`` has 45% of the period outside (423 ps) and must reach the
 three flops named in section `Reset`_ within the 488 ps left. ``res_ready`` is
-the one input whose load lies across the block,
-because it holds the arrival pipe in the west logic, and it must reach that
-load within those 487 ps.
+the one input whose load lies across the block, because it holds the arrival
+pipe in the west logic, and it must reach that load within those 487 ps.
 
 The bucket table's read data reaches an entry store address in one cycle,
 through the bucket cache merge and the arbitration mux. The SRAM read path
@@ -384,8 +384,8 @@ Hold buffers must stay under 8% of the standard-cell area, which is
 520 um\ :sup:`2` of the planned 6,500 um\ :sup:`2`. The macros have 1,440
 inputs that need hold margin (8 x 138 on the entry stores and 8 x 42 on the
 bucket tables). Allowing five hold buffers (HB1xp67, 0.0583 um\ :sup:`2`) on
-each, they take 420 um\ :sup:`2`, or 6.5%. SLVT cells are at most 25% of all cells
-(13,000 of 52,000 planned), and LVT cells are unrestricted.
+each, they take 420 um\ :sup:`2`, or 6.5%. SLVT cells are at most 25% of all
+cells (13,000 of 52,000 planned), and LVT cells are unrestricted.
 
 Power grid
 ==========
@@ -457,7 +457,7 @@ Run                        Traffic and checks
                            ``res_ready``
 ========================== =====================================================
 
-Three runs print figure lines, which the sign-off limits bound as below.
+Two runs print figure lines, which the sign-off limits bound as below.
 
 ================================== ======== ============================== ===========
 Line                               Run      Meaning                        Bound
@@ -505,10 +505,12 @@ Utilization                    Starting utilization (section `Size`_)
 Hold-buffer share              Hold buffers over standard-cell area (section
                                `Cell mix`_)
 SLVT share                     SLVT cells over all cells (section `Cell mix`_)
-Pins and macros                Pin edges and layers, macro orientation and
-                               keep-outs (section `Pins and layers`_)
-Routing layers                 No signal above M7 and no supply strap outside M8
-                               and M9 (section `Pins and layers`_)
+Pins and macros                Pin edges and layers, macro orientation, macro
+                               keep-out on M1 to M4 only (section
+                               `Pins and layers`_)
+Routing layers                 No signal wire above M7, power only on the M1
+                               and M2 rails, the M8 and M9 straps and the via
+                               stacks between them (section `Power grid`_)
 ============================== =================================================
 
 A check that cannot run fails. CI runs the sign-off groups ``lock``,
