@@ -69,8 +69,8 @@ Port timing
 ===========
 
 The port budgets are counted from the mean clock arrival at the block's port
-registers. Every port is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and
-to drive a load of 4 fF, and every minimum delay is 0 ps, so the block keeps
+registers. Each port is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and
+to drive a load of 4 fF, and all minimum delays are 0 ps, so the block keeps
 hold on its own. The budgets in the functional mode are listed below.
 
 ============================= ============ ============ =======================
@@ -86,7 +86,7 @@ The outside delay holds for inputs and outputs alike, and the inside budget
 is the period less the outside delay and the 30 ps uncertainty. The chip must
 keep the parser's path to ``arr_data`` and ``arr_valid``, and the path from
 ``arr_ready`` back to the parser, each within 612 ps. In the shift mode the
-``arr_*`` ports have 65% of the 10 ns period outside and every other port 45%.
+``arr_*`` ports have 65% of the 10 ns period outside and all other ports 45%.
 
 Scan
 ====
@@ -96,14 +96,14 @@ The scan ports are listed below. They stand on the south edge.
 ============== ===== ===== ====================================================
 Port           Dir   Width Use
 ============== ===== ===== ====================================================
-``scan_en``    in    1     Shift enable, also test enable of every clock gate
+``scan_en``    in    1     Shift enable, also test enable of the clock gates
 ``scan_in``    in    8     Chain inputs
 ``scan_out``   out   8     Chain outputs
 ============== ===== ===== ====================================================
 
 ``scan_en`` is 0 in the functional mode (``func``) and 1 in the shift mode
-(``shift``, 10 ns on ``clk``). While it is 1 the SRAMs are disabled and every
-clock gate is open. The chains are built from flops with an inverted output,
+(``shift``, 10 ns on ``clk``). While it is 1 the SRAMs are disabled and all
+clock gates are open. The chains are built from flops with an inverted output,
 so a chain may invert the pattern between ``scan_in`` and ``scan_out``. The
 order and length of each chain are those of the scan-inserted netlist.
 
@@ -111,7 +111,7 @@ Power
 =====
 
 The block's supply pins are its ``VDD`` and ``VSS`` straps on M9. The block's
-own static IR drop is held within 3% of the supply per rail, with every SRAM
+own static IR drop is held within 3% of the supply per rail, with all SRAMs
 active at 3.0 mW for each 256x128 and 1.2 mW for each 256x32. The drop in the
 chip grid up to the M9 straps adds to the block's own, so the chip grid may
 take only what remains of the chip's limit after the block's 3%.
@@ -137,5 +137,5 @@ Clock arrival report            Clock arrival at every port flop and SRAM clock
                                 pin
 =============================== ================================================
 
-The SRAM macros have only a typical timing view, so every figure of the
+The SRAM macros have only a typical timing view, so any figure of the
 Liberty view that depends on a macro arc is an estimate.

@@ -9,7 +9,7 @@ Design
 
 The tag matcher pairs the MPI message headers that arrive from the receive
 parser with the receives that the host has posted, in MPI order, and reports
-every outcome to the DMA engine. It serves the single port of an 800G HPC NIC,
+each outcome to the DMA engine. It serves the single port of an 800G HPC NIC,
 which holds one matcher. The block is ``tag_matcher``, one flat level of about
 52,000 placed standard cells and 16 SRAM macros in ASAP7, clocked at
 1.0625 GHz (941 ps) from one pin.
@@ -77,7 +77,7 @@ all), and the next free index is computed one cycle ahead.
 The shadow depth is the design's size parameter. It is 16 entries, and any
 depth from 12 to 18 is accepted. A shadow entry keeps its slot from insertion
 to removal, and an age matrix picks the oldest matching slot. A wildcard post
-that finds every slot taken ends as an exception. A communicator's pending
+that finds the list full ends as an exception. A communicator's pending
 flag is set while any wildcard of that communicator is in the shadow list, and
 its unexpected count (11 bits) holds the number of its UMQ entries.
 
@@ -147,8 +147,8 @@ Order and forwarding
 
 Every operation gets an order stamp at HASH. When both pipes enter HASH in the
 same cycle, the arrival is the older. At DECIDE an operation must see both
-queues, the shadow list and the communicator state exactly as every older
-operation of either pipe leaves them. It therefore waits at DECIDE while an
+queues, the shadow list and the communicator state as all older
+operations of either pipe leave them. It therefore waits at DECIDE while an
 older operation of the other pipe that it can interact with has not yet
 decided. Two operations interact when they share a bucket index, or when one
 is a wildcard post and the other an arrival of the same communicator.
@@ -242,8 +242,8 @@ and flops are balanced together. The clock uncertainty is 30 ps for setup and
 The ``arr_ready`` flop gets its own short leaf at the west edge and is clocked
 up to 40 ps before the mean arrival. That stays within the port register
 window of sign-off (5% of the period, or 47 ps) and within the skew limit.
-Clocking the flop early also shortens every input path that ends at it, so its
-D input depends on registered state alone. The skid computes ready as if every
+Clocking the flop early also shortens the input paths that end at it, so its
+D input depends on registered state alone. The skid computes ready as if each
 cycle with ready high brought a header, and keeps room for it.
 
 Reset
@@ -261,12 +261,12 @@ reset is given in *Message tag matcher: interface*, section Reset.
 Scan
 ----
 
-Every flop is a mux-D scan flop (SDFH). The flops are stitched into eight
+All flops are mux-D scan flops (SDFH). The flops are stitched into eight
 chains (``scan_in[7:0]`` to ``scan_out[7:0]``) by placement after global
 placement. SDFH has only the QN output, so chains invert. ``scan_en`` is the
-shift enable and also the test enable (SE) of every ICG clock gate. The SRAM
+shift enable and also the test enable (SE) of the ICG clock gates. The SRAM
 wrappers force the chip enables low while ``scan_en`` is high, so shifting
-never reads or writes an array. The block has two modes: ``func`` (941 ps,
+neither reads nor writes an array. The block has two modes: ``func`` (941 ps,
 ``scan_en`` at 0 by case analysis) and ``shift`` (10 ns at 100 MHz on the same
 pin, ``scan_en`` at 1).
 
@@ -333,7 +333,7 @@ redrawn from the first placement's congestion and timing.
 
 The channels (10 um) and the strip at the east edge (8.36 um) are narrower
 than 14 um, where the standard tap insertion places no tap. The floorplan
-script therefore places tap cells in every row segment between macros.
+script therefore places tap cells in each row segment between macros.
 
 Pins and layers
 ---------------
@@ -395,7 +395,7 @@ with via stacks down to the rails and to the M4 supply pins of the SRAMs. The
 block's supply pins (``VDD`` and ``VSS``) are its M9 straps.
 
 The static IR drop is at most 3% per rail, which is 21 mV at the typical
-corner (0.7 V). For the analysis every macro is active, at 3.0 mW for each
+corner (0.7 V). For the analysis all macros are active, at 3.0 mW for each
 256x128 and 1.2 mW for each 256x32. The macros thus draw 8 x 3.0 + 8 x 1.2 =
 33.6 mW, or 48 mA at 0.7 V, nearly all of it in the bank field. The standard
 cells add the power that the workload run's activity gives. The strap width
@@ -411,7 +411,7 @@ Testbench
 This specification and a cycle-level reference model come before the RTL. The
 self-checking testbench is written from this specification and the interface
 document, not by the author of the RTL. The reference model executes the
-accepted operations one at a time in acceptance order and predicts every
+accepted operations one at a time in acceptance order and predicts each
 result. Where the interface leaves a choice free (an entry index, a shadow slot
 or the interleaving of the two result streams), the testbench takes the
 block's choice and checks that it was allowed.
@@ -426,7 +426,7 @@ Run                        Traffic and checks
                            single flow posted ahead, a stream that matches the
                            second entry behind a waiting head, then a few hundred
                            flows of random keys, expected and unexpected in equal
-                           share, every match at the head or the second entry
+                           share, all matches at the head or the second entry
 ``test=latency``           Arrivals that match at the bucket head while posts
                            run on other banks, with post stalls and a
                            ``res_ready`` pulse outside the measured window
@@ -495,9 +495,9 @@ Scan shift                     A pattern shifted through every chain in the
                                inversions included (section `Scan`_)
 Reset state                    A short four-state simulation from unknown flops
                                and SRAMs, in which ``arr_ready``, ``post_ready``
-                               and ``res_valid`` are never unknown from the first
-                               edge that samples ``rst_n`` low (section
-                               `Reset`_)
+                               and ``res_valid`` are 0 from the first edge that
+                               samples ``rst_n`` low and never unknown after it
+                               (section `Reset`_)
 Clock arrival                  Insertion delay and skew at every flop and SRAM
                                clock pin, and the ``arr_ready`` leaf (section
                                `Clock`_)
@@ -531,4 +531,4 @@ corner (FF) for hold, with extracted parasitics and 5% OCV. ``make signoff``
 rebuilds the design from a clean checkout to GDS and runs the command and the
 own checks. The design is signed off when that run gives SIGNOFF PASS in both
 modes at both corners and the own checks pass, with the outline and pin edges
-unchanged. Until then every miss stands in ``signoff/pending`` with its figure.
+unchanged. Until then each miss stands in ``signoff/pending`` with its figure.
