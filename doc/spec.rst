@@ -447,14 +447,15 @@ Run                        Traffic and checks
                            and enable again
 ``test=sequence_wrap``     Post counter preset near wrap, exact and wildcard
                            receives on both sides of it
+``test=reset_idle``        Reset alone, the outputs during reset and the init
+                           walk, an access on the first edge at which ready is
+                           high
 ``test=reset_traffic``     Reset with both valids high in mid-traffic, then an
                            access on the first edge at which ready is high
-``test=long_chain``        Chains longer than two entries, walks and removals
-                           deep in a chain
-``test=bank_full``         A bank filled to 256 entries, appends that fail and
-                           succeed after a removal once the block is idle
+``test=chains``            Chains longer than two entries, walks, bank
+                           conflicts and many keys in one bucket
 ``test=random``            Mixed random traffic of both pipes with random
-                           ``res_ready``
+                           valid gaps and ``res_ready`` (``+seed=1``)
 ========================== =====================================================
 
 Two runs print figure lines, which the sign-off limits bound as below.
