@@ -5,6 +5,15 @@
     "rtl/clock_gate.sv",
     "rtl/entry_ram.sv",
     "rtl/bucket_ram.sv",
+    "rtl/key_hash.sv",
+    "rtl/free_bitmap.sv",
+    "rtl/shadow_list.sv",
+    "rtl/comm_state.sv",
+    "rtl/result_queue.sv",
+    "rtl/result_stage.sv",
+    "rtl/reset_init.sv",
+    "rtl/write_register.sv",
+    "rtl/bank.sv",
     "rtl/tag_matcher.sv"
   ],
   "inc": [],

@@ -1,0 +1,243 @@
+// ============================================================================
+// shadow_list.sv : wildcard receives in flops with age order
+// ============================================================================
+module shadow_list
+  import tag_matcher_pkg::*;
+#(
+  parameter int DEPTH = SHADOW_DEPTH
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+
+  // Lookup
+  input  logic [KEY_WIDTH-1:0]    lookup_key,
+  output logic [DEPTH-1:0]        lookup_hit,
+
+  // Insert
+  input  logic                    insert,
+  input  logic [KEY_WIDTH-1:0]    insert_key,
+  input  logic [SEQ_WIDTH-1:0]    insert_sequence,
+  input  logic [HANDLE_WIDTH-1:0] insert_handle,
+  input  logic                    insert_any_source,
+  input  logic                    insert_any_tag,
+  output logic                    free_valid,
+  output logic [SLOT_WIDTH-1:0]   free_slot,
+
+  // Removal by an arrival and by firmware
+  input  logic                    take,
+  input  logic [SLOT_WIDTH-1:0]   take_slot,
+  output logic                    take_last,
+  input  logic                    remove,
+  input  logic [SLOT_WIDTH-1:0]   remove_slot,
+  output logic                    remove_last,
+
+  // Oldest of a set of slots
+  input  logic [DEPTH-1:0]        select_mask,
+  output logic                    select_valid,
+  output logic [SLOT_WIDTH-1:0]   select_slot,
+  output logic [SEQ_WIDTH-1:0]    select_sequence,
+  output logic [HANDLE_WIDTH-1:0] select_handle,
+
+  // Slot image
+  input  logic [SLOT_WIDTH-1:0]   read_slot,
+  output logic [127:0]            read_image
+);
+
+  // --------------------------------------------------------------------------
+  // Slots
+  // --------------------------------------------------------------------------
+  logic [DEPTH-1:0]        slot_valid;
+  logic [KEY_WIDTH-1:0]    slot_key        [DEPTH];
+  logic [SEQ_WIDTH-1:0]    slot_sequence   [DEPTH];
+  logic [HANDLE_WIDTH-1:0] slot_handle     [DEPTH];
+  logic [DEPTH-1:0]        slot_any_source;
+  logic [DEPTH-1:0]        slot_any_tag;
+  logic [DEPTH-1:0]        insert_select;
+  logic [DEPTH-1:0]        take_select;
+  logic [DEPTH-1:0]        remove_select;
+
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      insert_select[slot] = insert & (free_slot == SLOT_WIDTH'(slot));
+      take_select[slot]   = take & (take_slot == SLOT_WIDTH'(slot));
+      remove_select[slot] = remove & (remove_slot == SLOT_WIDTH'(slot));
+    end
+  end
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic                    slot_clk;
+    logic [KEY_WIDTH-1:0]    key;
+    logic [SEQ_WIDTH-1:0]    sequence_number;
+    logic [HANDLE_WIDTH-1:0] handle;
+    logic                    any_source;
+    logic                    any_tag;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (insert_select[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      key             <= insert_key;
+      sequence_number <= insert_sequence;
+      handle          <= insert_handle;
+      any_source      <= insert_any_source;
+      any_tag         <= insert_any_tag;
+    end
+
+    assign slot_key[slot]        = key;
+    assign slot_sequence[slot]   = sequence_number;
+    assign slot_handle[slot]     = handle;
+    assign slot_any_source[slot] = any_source;
+    assign slot_any_tag[slot]    = any_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= (slot_valid | insert_select) & ~take_select & ~remove_select;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Free slot
+  // --------------------------------------------------------------------------
+  always_comb begin
+    free_valid = ~&slot_valid;
+    free_slot  = '0;
+    for (int slot = DEPTH - 1; slot >= 0; slot--) begin
+      if (!slot_valid[slot]) begin
+        free_slot = SLOT_WIDTH'(slot);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Masked compare
+  // --------------------------------------------------------------------------
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      lookup_hit[slot] = slot_valid[slot]
+                       & receive_matches(slot_key[slot], slot_any_source[slot], slot_any_tag[slot], lookup_key);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Last wildcard of a communicator
+  // --------------------------------------------------------------------------
+  logic [DEPTH-1:0] remaining;
+  logic [6:0]       take_comm;
+  logic [6:0]       remove_comm;
+  logic [DEPTH-1:0] take_sibling;
+  logic [DEPTH-1:0] remove_sibling;
+
+  assign remaining = slot_valid & ~take_select & ~remove_select;
+
+  always_comb begin
+    take_comm   = '0;
+    remove_comm = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      take_comm   = take_comm | ({7{take_select[slot]}} & slot_key[slot][6:0]);
+      remove_comm = remove_comm | ({7{remove_select[slot]}} & slot_key[slot][6:0]);
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      take_sibling[slot]   = slot_key[slot][6:0] == take_comm;
+      remove_sibling[slot] = slot_key[slot][6:0] == remove_comm;
+    end
+  end
+
+  assign take_last   = ~|(remaining & take_sibling);
+  assign remove_last = ~|(remaining & remove_sibling);
+
+  // --------------------------------------------------------------------------
+  // Age matrix
+  // --------------------------------------------------------------------------
+  // Only the pairs above the diagonal are stored. A set bit at (row, column)
+  // means that the row's slot was inserted before the column's.
+  logic [DEPTH-1:0] row_older [DEPTH];
+  logic             age_clk;
+
+  clock_gate u_age_gate (
+    .clk         (clk),
+    .enable      (insert),
+    .test_enable (scan_en),
+    .gated_clk   (age_clk)
+  );
+
+  for (genvar row = 0; row < DEPTH; row++) begin : g_age_row
+    for (genvar column = row + 1; column < DEPTH; column++) begin : g_age_column
+      always_ff @(posedge age_clk) begin
+        if (insert_select[row]) begin
+          row_older[row][column] <= 1'b0;
+        end else if (insert_select[column]) begin
+          row_older[row][column] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Oldest selection
+  logic [DEPTH-1:0] select_onehot;
+
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      select_onehot[slot] = select_mask[slot];
+      for (int other = 0; other < DEPTH; other++) begin
+        if (other < slot) begin
+          select_onehot[slot] = select_onehot[slot] & ~(select_mask[other] & row_older[other][slot]);
+        end else if (other > slot) begin
+          select_onehot[slot] = select_onehot[slot] & ~(select_mask[other] & ~row_older[slot][other]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    select_valid    = |select_mask;
+    select_slot     = '0;
+    select_sequence = '0;
+    select_handle   = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      select_slot     = select_slot | ({SLOT_WIDTH{select_onehot[slot]}} & SLOT_WIDTH'(slot));
+      select_sequence = select_sequence | ({SEQ_WIDTH{select_onehot[slot]}} & slot_sequence[slot]);
+      select_handle   = select_handle | ({HANDLE_WIDTH{select_onehot[slot]}} & slot_handle[slot]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot image
+  // --------------------------------------------------------------------------
+  always_comb begin
+    read_image = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (read_slot == SLOT_WIDTH'(slot)) begin
+        read_image = {6'b0, slot_valid[slot], slot_any_tag[slot], slot_any_source[slot],
+                      slot_handle[slot], slot_sequence[slot], slot_key[slot]};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!insert || free_valid)
+        else $error("wildcard inserted into a full shadow list");
+      assert (!take || |(slot_valid & take_select))
+        else $error("take of an empty shadow slot");
+      assert (!(take && remove && take_slot == remove_slot))
+        else $error("shadow slot removed twice in one cycle");
+      assert ($onehot0(select_onehot))
+        else $error("age matrix selected more than one slot");
+    end
+  end
+
+endmodule
