@@ -1,0 +1,173 @@
+# ==============================================================================
+# Makefile : build and check flow of the tag matcher
+# ==============================================================================
+
+include tools/tools.mk
+-include flow/backend.mk
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DEFAULT_GOAL := place
+
+design_field = $(shell python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+
+TOP          := $(call design_field,d["top"])
+RESET        := $(call design_field,d["reset"]["port"])
+RTL_FILES    ?= $(call design_field," ".join(d["files"]))
+BENCH_TOP    := $(call design_field,d["bench"]["top"])
+BENCH_FILES  := $(call design_field," ".join(d["bench"]["files"]))
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+SYNTH_DIR    := build/synth
+FLOW_DIR     := build/flow
+REPORT_DIR   := $(FLOW_DIR)/reports
+STAMP_DIR    := build/stamps
+
+NETLIST      := $(SYNTH_DIR)/$(TOP).v
+FUNC_SDC     := constraints/func.sdc
+SHIFT_SDC    := constraints/shift.sdc
+SETTINGS     := flow/settings.tcl flow/scripts/load.tcl
+
+export TOP THREADS REPORT_DIR
+
+.PHONY: FORCE
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stamp holds the md5 of every input of a stage and is rewritten only when
+# one of them changes, so a stage reruns on new content, never on a new date.
+define write_stamp
+	@mkdir -p $(STAMP_DIR)
+	@md5sum $(2) > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# One stage: $(call stage,name,input database or netlist,output database)
+define stage
+$(STAMP_DIR)/$(1).md5: $(2) FORCE
+	$$(call write_stamp,$$@,$(2) flow/scripts/$(1).tcl $(SETTINGS) $(FUNC_SDC))
+
+$(3): $(STAMP_DIR)/$(1).md5 $(2)
+	@mkdir -p $(FLOW_DIR) $(REPORT_DIR)
+	$(if $(filter %.odb,$(2)),DB_IN=$(2)) NETLIST=$(NETLIST) DB_OUT=$$@.new SDC_FILE=$(FUNC_SDC) \
+	    DEF_OUT=$(basename $(3)).def VERILOG_OUT=$(basename $(3)).v \
+	    $$(PNR_RUN) flow/scripts/$(1).tcl > $(FLOW_DIR)/$(1).log
+	mv $$@.new $$@
+endef
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+SYNTH_INPUTS := $(RTL_FILES) $(SYNTH_SCRIPT) flow/settings.tcl $(FUNC_SDC)
+
+$(STAMP_DIR)/synth.md5: FORCE
+	$(call write_stamp,$@,$(SYNTH_INPUTS))
+
+$(NETLIST): $(STAMP_DIR)/synth.md5
+	@mkdir -p $(SYNTH_DIR)
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(SYNTH_DIR) RESET=$(RESET) \
+	    $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1
+	@grep -h "^cells\|^registers\|^area\|^worst" $(SYNTH_DIR)/results.rpt
+
+synth: $(NETLIST)
+
+# ------------------------------------------------------------------------------
+# Floorplan, scan swap, taps and power grid
+# ------------------------------------------------------------------------------
+$(STAMP_DIR)/outline.md5: $(NETLIST) FORCE
+	$(call write_stamp,$@,$(NETLIST) flow/scripts/outline.tcl $(SETTINGS))
+
+$(FLOW_DIR)/outline.log: $(STAMP_DIR)/outline.md5
+	@mkdir -p $(FLOW_DIR)
+	NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) $(PNR_RUN) flow/scripts/outline.tcl > $@.new
+	@mv $@.new $@
+
+outline: $(FLOW_DIR)/outline.log
+	@grep "^OUTLINE" $<
+
+$(eval $(call stage,floorplan,$(NETLIST),$(FLOW_DIR)/1_floorplan.odb))
+$(eval $(call stage,scan_swap,$(FLOW_DIR)/1_floorplan.odb,$(FLOW_DIR)/2_scan_swap.odb))
+$(eval $(call stage,taps,$(FLOW_DIR)/2_scan_swap.odb,$(FLOW_DIR)/3_taps.odb))
+$(eval $(call stage,pdn,$(FLOW_DIR)/3_taps.odb,$(FLOW_DIR)/4_pdn.odb))
+
+floorplan: $(FLOW_DIR)/4_pdn.odb
+
+# ------------------------------------------------------------------------------
+# Placement and scan chains
+# ------------------------------------------------------------------------------
+$(eval $(call stage,global_place,$(FLOW_DIR)/4_pdn.odb,$(FLOW_DIR)/5_global_place.odb))
+$(eval $(call stage,scan_stitch,$(FLOW_DIR)/5_global_place.odb,$(FLOW_DIR)/6_scan_stitch.odb))
+$(eval $(call stage,detail_place,$(FLOW_DIR)/6_scan_stitch.odb,$(FLOW_DIR)/place.odb))
+
+$(FLOW_DIR)/place.def $(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb ;
+
+$(STAMP_DIR)/place_report.md5: $(FLOW_DIR)/place.odb FORCE
+	$(call write_stamp,$@,$< flow/scripts/place_report.tcl $(SETTINGS) $(FUNC_SDC))
+
+$(REPORT_DIR)/place_summary.txt: $(STAMP_DIR)/place_report.md5 $(FLOW_DIR)/place.odb
+	@mkdir -p $(REPORT_DIR)
+	DB_IN=$(FLOW_DIR)/place.odb SDC_FILE=$(FUNC_SDC) SUMMARY=$@.new \
+	    $(PNR_RUN) flow/scripts/place_report.tcl > $(FLOW_DIR)/place_report.log
+	mv $@.new $@
+
+place: $(FLOW_DIR)/place.odb
+
+place_report: $(REPORT_DIR)/place_summary.txt
+	@cat $<
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+# Both modes' constraints are read on the placed design
+place_check: $(FLOW_DIR)/place.odb
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    DB_IN=$(FLOW_DIR)/place.odb SDC_FILE=$$sdc $(PNR_RUN) flow/scripts/place_check.tcl \
+	        > $(FLOW_DIR)/place_check_$$(basename $$sdc .sdc).log \
+	        || { grep "^FAIL" $(FLOW_DIR)/place_check_$$(basename $$sdc .sdc).log; exit 1; }; \
+	    $(LOG_CHECK) $(FLOW_DIR)/place_check_$$(basename $$sdc .sdc).log || exit 1; \
+	done
+
+floorplan_check: $(FLOW_DIR)/place.odb
+	DB_IN=$(FLOW_DIR)/place.odb SDC_FILE=$(FUNC_SDC) $(PNR_RUN) checks/floorplan_check.tcl \
+	    > $(FLOW_DIR)/floorplan_check.log || { grep "^FAIL" $(FLOW_DIR)/floorplan_check.log; exit 1; }
+
+equivalence: $(FLOW_DIR)/place.v
+	RTL_FILES="$(RTL_FILES)" NETLIST=$(FLOW_DIR)/place.v STAGES=$(SYNTH_DIR)/stages \
+	    $(EQCHECK_RUN) build/equivalence
+
+early: $(FLOW_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
+
+ci-place: place place_check floorplan_check place_report
+
+ci: ci-place equivalence early
+
+# ------------------------------------------------------------------------------
+# Models and testbench
+# ------------------------------------------------------------------------------
+model:
+	$(MAKE) -C model
+
+# Each run is one set of plusargs, from the bench's list of runs or else its
+# own plusargs
+bench:
+	python3 -c 'import json; b = json.load(open("design.json"))["bench"]; \
+	    [print(" ".join(run)) for run in b.get("runs", [b.get("plusargs", [])])]' | \
+	while read -r plusargs; do \
+	    echo "bench run: $$plusargs"; \
+	    $(SIM_RUN) $(RTL_FILES) tb/models/*.v $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs \
+	        || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------------------
+tool_versions:
+	@$(TOOL_VERSIONS)
+
+clean_flow:
+	rm -rf $(FLOW_DIR) $(STAMP_DIR)
+
+.PHONY: synth outline floorplan place place_report place_check floorplan_check equivalence \
+        early ci-place ci model bench tool_versions clean_flow

@@ -1,0 +1,144 @@
+# ==============================================================================
+# floorplan.tcl : outline, bank columns, keep-outs and pins
+# ==============================================================================
+
+source flow/scripts/load.tcl
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+initialize_floorplan -die_area $DIE_AREA -core_area $CORE_AREA -site $PLACE_SITE
+source $PLATFORM_DIR/openRoad/make_tracks.tcl
+
+lassign $CORE_AREA core_x0 core_y0 core_x1 core_y1
+lassign $DIE_AREA  die_x0  die_y0  die_x1  die_y1
+
+# ------------------------------------------------------------------------------
+# Bank columns
+# ------------------------------------------------------------------------------
+# Each bank is an entry store with its bucket table stacked above it. Both
+# have their pins on the west edge in R0, so the columns stand in mirrored
+# pairs, MY then R0, and each pair's pins face the channel between them.
+set entries {}
+set buckets {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $MACRO_ENTRY} {
+        lappend entries [$inst getName]
+    } elseif {$master eq $MACRO_BUCKET} {
+        lappend buckets [$inst getName]
+    }
+}
+if {[llength $entries] != 8 || [llength $buckets] != 8} {
+    error "expected 8 entry stores and 8 bucket tables, found [llength $entries] and [llength $buckets]"
+}
+
+# A bank's two macros share the path of their bank; order the banks by queue
+proc bank_path {name} {
+    return [join [lrange [split $name .] 0 end-2] .]
+}
+proc bank_rank {name} {
+    set rank 0
+    foreach pattern $::BANK_ORDER {
+        if {[string match $pattern $name]} {
+            return [format "%d %s" $rank $name]
+        }
+        incr rank
+    }
+    return [format "%d %s" $rank $name]
+}
+set columns [lsort -command {apply {{a b} {
+    string compare [bank_rank $a] [bank_rank $b]
+}}} $entries]
+
+set entry_master  [[ord::get_db] findMaster $MACRO_ENTRY]
+set bucket_master [[ord::get_db] findMaster $MACRO_BUCKET]
+set entry_width   [expr {[$entry_master getWidth] / double($dbu)}]
+set entry_height  [expr {[$entry_master getHeight] / double($dbu)}]
+set bucket_width  [expr {[$bucket_master getWidth] / double($dbu)}]
+
+# The bucket table starts on the next row above the entry store, which also
+# keeps its M4 pins on the M4 track grid.
+set bucket_y [expr {$core_y0 + ceil($entry_height / $ROW_HEIGHT) * $ROW_HEIGHT}]
+
+set field_width [expr {8 * $entry_width + 4 * $MACRO_CHANNEL}]
+set field_x     [expr {$core_x1 - $field_width}]
+set site_width  0.054
+
+foreach entry $columns index {0 1 2 3 4 5 6 7} {
+    set pair     [expr {$index / 2}]
+    set column_x [expr {$field_x + $pair * (2 * $entry_width + $MACRO_CHANNEL)}]
+    if {$index % 2} {
+        set column_x [expr {$column_x + $entry_width + $MACRO_CHANNEL}]
+    }
+    set column_x [expr {round($column_x / $site_width) * $site_width}]
+    if {$index % 2} {
+        set orient   R0
+        set bucket_x $column_x
+    } else {
+        set orient   MY
+        set bucket_x [expr {$column_x + $entry_width - $bucket_width}]
+    }
+
+    set bucket ""
+    foreach candidate $buckets {
+        if {[bank_path $candidate] eq [bank_path $entry]} {
+            set bucket $candidate
+        }
+    }
+    if {$bucket eq ""} {
+        error "no bucket table beside $entry"
+    }
+
+    place_macro -macro_name $entry  -location [list $column_x $core_y0]  -orientation $orient -exact
+    place_macro -macro_name $bucket -location [list $bucket_x $bucket_y] -orientation $orient -exact
+    puts [format "bank column %d %-4s %s" $index $orient [bank_path $entry]]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+set halo [expr {round($MACRO_HALO * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        odb::dbBlockage_create $block \
+            [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    }
+}
+cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+# Arrival pins west, post pins north, result pins east beside the band above
+# the columns, and the south pins under the west logic. The clock pin stands
+# where the west logic meets the bank field.
+set column_top [expr {$bucket_y + [$bucket_master getHeight] / double($dbu)}]
+set west_end   [expr {$field_x - $MACRO_HALO}]
+
+place_pin -pin_name clk -layer $IO_PLACER_V -location [list $west_end $die_y0] -force_to_die_boundary
+
+proc port_names {pattern} {
+    return [lmap port [get_ports $pattern] {get_name $port}]
+}
+set_io_pin_constraint -pin_names [port_names {arr_*}] -region left:*
+set_io_pin_constraint -pin_names [port_names {post_*}] -region top:*
+set_io_pin_constraint -pin_names [port_names {res_*}] \
+    -region [format "right:%.2f-%.2f" $column_top $die_y1]
+set_io_pin_constraint -pin_names [port_names {rst_n scan_*}] \
+    -region [format "bottom:%.2f-%.2f" $die_x0 [expr {$west_end - 2.0}]]
+foreach bus {arr_data post_data res_data scan_in scan_out} {
+    set_io_pin_constraint -group -order -pin_names [port_names "$bus\[*\]"]
+}
+
+place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
+
+write_db $::env(DB_OUT)

@@ -1,0 +1,108 @@
+# ==============================================================================
+# settings.tcl : flow settings of the tag matcher, by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Platform
+# ------------------------------------------------------------------------------
+set PLATFORM                  asap7
+set FLOW_HOME                 [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set PLATFORM_DIR              $FLOW_HOME/platforms/asap7
+set LIB_DIR                   $PLATFORM_DIR/lib/NLDM
+set LEF_DIR                   $PLATFORM_DIR/lef
+
+set TECH_LEF                  $LEF_DIR/asap7_tech_1x_201209.lef
+set SC_LEF                    [list $LEF_DIR/asap7sc7p5t_28_L_1x_220121a.lef \
+                                   $LEF_DIR/asap7sc7p5t_28_R_1x_220121a.lef \
+                                   $LEF_DIR/asap7sc7p5t_28_SL_1x_220121a.lef]
+set ADDITIONAL_LEFS           [list $LEF_DIR/fakeram_256x128.lef \
+                                   $LEF_DIR/fakeram7_256x32.lef]
+
+# LVT first, since the first library gives the units
+set ASAP7_USE_VT              {LVT RVT SLVT}
+proc corner_libs {corner} {
+    set files {}
+    foreach vt $::ASAP7_USE_VT {
+        foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
+            lappend files $::LIB_DIR/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+        }
+        lappend files $::LIB_DIR/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $files
+}
+set SLOW_LIB_FILES            [corner_libs SS]
+set FAST_LIB_FILES            [corner_libs FF]
+set ADDITIONAL_LIBS           [list $LIB_DIR/fakeram_256x128.lib \
+                                   $LIB_DIR/fakeram7_256x32.lib]
+
+set NUM_CORES                 8
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# Every flop must have a scan twin, so DFFHQx4, the negative-edge flops, the
+# flops with set and clear, and latches stay out; the scan flops come later.
+set DONT_USE_CELLS            {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+}
+set TIEHI_CELL_AND_PORT       {TIEHIx1_ASAP7_75t_L H}
+set TIELO_CELL_AND_PORT       {TIELOx1_ASAP7_75t_L L}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set PLACE_SITE                asap7sc7p5t
+set ROW_HEIGHT                0.270
+set CORE_UTILIZATION          54
+set CORE_MARGIN               2.160
+set DIE_AREA                  {0 0 238.950 159.300}
+set CORE_AREA                 {2.160 2.160 236.790 157.140}
+
+# Bank columns, west to east; PRQ banks lie next to the west logic
+set BANK_ORDER                {*prq* *umq*}
+set MACRO_CHANNEL             10.0
+set MACRO_HALO                1.0
+set MACRO_ENTRY               fakeram_256x128
+set MACRO_BUCKET              fakeram7_256x32
+
+set IO_PLACER_H               M4
+set IO_PLACER_V               M5
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set SCAN_ENABLE               scan_en
+set SCAN_IN                   scan_in
+set SCAN_OUT                  scan_out
+set SCAN_CHAINS               8
+set SCAN_BUFFER               BUFx4_ASAP7_75t_L
+set SCAN_FANOUT               24
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+set TAP_CELL_NAME             TAPCELL_ASAP7_75t_L
+set TAPCELL_DISTANCE          25
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# Each supply has an M9 strap every 8 um, so every bucket table (8.36 um
+# wide) lies under at least one strap of each
+set PDN_RAIL_WIDTH            0.018
+set PDN_STRAP_WIDTH           1.600
+set PDN_STRAP_PITCH           8.000
+set PDN_STRAP_OFFSET          2.000
+set PDN_CUT_PITCH             {0.114 0.114}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set PLACE_DENSITY             0.62
+
+# Signals stay on M1 to M7, below the supply straps
+set MIN_ROUTING_LAYER         M2
+set MIN_CLK_ROUTING_LAYER     M4
+set MAX_ROUTING_LAYER         M7
+set ROUTING_LAYER_ADJUSTMENT  0.25
