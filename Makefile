@@ -16,6 +16,7 @@ RESET        := $(call design_field,d["reset"]["port"])
 RTL_FILES    ?= $(call design_field," ".join(d["files"]))
 BENCH_TOP    := $(call design_field,d["bench"]["top"])
 BENCH_FILES  := $(call design_field," ".join(d["bench"]["files"]))
+BENCH_FLAGS  := $(call design_field," ".join(["--timescale " + d["bench"]["timescale"]] + ["-I " + i for i in d["bench"]["inc"]]))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 SYNTH_DIR    := build/synth
@@ -156,7 +157,7 @@ bench:
 	    [print(" ".join(run)) for run in b.get("runs", [b.get("plusargs", [])])]' | \
 	while read -r plusargs; do \
 	    echo "bench run: $$plusargs"; \
-	    $(SIM_RUN) $(RTL_FILES) tb/models/*.v $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs \
+	    $(SIM_RUN) $(BENCH_FLAGS) $(RTL_FILES) tb/models/*.v $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs \
 	        || exit 1; \
 	done
 

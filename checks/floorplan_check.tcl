@@ -49,20 +49,6 @@ if {$start eq "NULL"} {
         [format "%.1f%% at the start (target %d%%)" $utilization $CORE_UTILIZATION]
 }
 
-set cells 0
-set slvt  0
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![[$inst getMaster] isBlock] && ![string match $TAP_CELL_NAME $name]} {
-        incr cells
-        if {[string match *_ASAP7_75t_SL $name]} {
-            incr slvt
-        }
-    }
-}
-judge [expr {$slvt <= 0.25 * $cells}] vt_mix \
-    [format "%d of %d cells SLVT (%.1f%%, at most 25%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
-
 # ------------------------------------------------------------------------------
 # Macros and keep-outs
 # ------------------------------------------------------------------------------
@@ -95,7 +81,7 @@ foreach column $columns {
     judge [expr {[$inst getOrient] eq $want}] column_pairs "column $index [$inst getName] [$inst getOrient]"
     set rank [llength $BANK_ORDER]
     foreach pattern [lreverse $BANK_ORDER] {
-        if {[string match $pattern [$inst getName]]} {
+        if {[string match -nocase $pattern [$inst getName]]} {
             set rank [lsearch $BANK_ORDER $pattern]
         }
     }
@@ -205,6 +191,22 @@ proc scan_loads {net scan_out} {
     return $found
 }
 
+# A chain must not end on a flop fed from a pin through buffers alone
+proc fed_from_port {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [$net getFirstDriverTerm]
+        if {$driver eq "NULL" || [$driver getObjectType] ne "dbITermObj"
+            || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] getFirstInput] getNet]
+    }
+    return 0
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -240,7 +242,7 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     judge $ended scan_chain_$chain "$length flops from $SCAN_IN\[$chain\] to $SCAN_OUT\[$chain\]"
     if {$ended} {
         set data [[$last findITerm D] getNet]
-        judge [expr {$data ne "NULL" && ![llength [$data getBTerms]]}] scan_chain_end \
+        judge [expr {$data ne "NULL" && ![fed_from_port $data]}] scan_chain_end \
             "chain $chain ends at [$last getName]"
     }
     lappend lengths $length

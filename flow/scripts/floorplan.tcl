@@ -40,7 +40,7 @@ proc bank_path {name} {
 proc bank_rank {name} {
     set rank 0
     foreach pattern $::BANK_ORDER {
-        if {[string match $pattern $name]} {
+        if {[string match -nocase $pattern $name]} {
             return [format "%d %s" $rank $name]
         }
         incr rank

@@ -12,7 +12,8 @@ set scan_enable [$block findNet $SCAN_ENABLE]
 
 # A flop can end a chain only if shift mode clocks it, straight from the clock
 # pin or through clock gates opened by the scan enable, and if its data input
-# is not a port. A port's first flop would otherwise drive a scan output.
+# does not come from a port. The first flop behind a pin, such as the first
+# reset flop, would otherwise drive a scan output.
 proc clocked_in_shift {net} {
     global clock_port scan_enable
     for {set depth 0} {$depth < 16} {incr depth} {
@@ -42,9 +43,26 @@ proc clocked_in_shift {net} {
     }
     return 0
 }
+proc from_port {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [$net getFirstDriverTerm]
+        if {$driver eq "NULL" || [$driver getObjectType] ne "dbITermObj"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst getFirstInput] getNet]
+    }
+    return 0
+}
 proc can_end_chain {inst} {
     set data [[$inst findITerm D] getNet]
-    if {$data eq "NULL" || [llength [$data getBTerms]]} {
+    if {$data eq "NULL" || [from_port $data]} {
         return 0
     }
     return [clocked_in_shift [[$inst findITerm CLK] getNet]]
