@@ -1,0 +1,514 @@
+-- ============================================================================
+-- messages.m : matcher ordering protocol at operation level
+-- ============================================================================
+
+-- Sizes
+const
+  OP_COUNT       : 5;
+  PIPE_DEPTH     : 3;
+  BANK_ENTRIES   : 2;
+  SHADOW_DEPTH   : 1;
+
+-- Rule choices
+-- Each flag below is true in the design. Setting one false gives back the
+-- earlier version of its rule, for which the checker finds a counterexample.
+  ORDER_WAIT_BY_COMM   : true;
+  RESULT_AFTER_ARRIVAL : true;
+  LATER_FREE_COUNTS    : true;
+
+type
+  op_index  : 0..OP_COUNT-1;
+  op_number : 0..OP_COUNT;
+  comm_id   : 0..1;
+  key_id    : 0..2;
+  bucket_id : 0..1;
+
+  op_kind   : enum { ARRIVAL, POST_EXACT, POST_WILD, SET_COMM };
+  op_status : enum { WAITING, IN_PRQ, IN_UMQ, IN_SHADOW, MATCHED, EXCEPTION, DONE };
+  op_cause  : enum { NO_CAUSE, WILD_UNEXPECTED, SHADOW_FULL, BANK_FULL, COMM_DISABLED };
+  fw_state  : enum { HARDWARE, FIRMWARE, ENABLING };
+
+  operation : record
+    kind      : op_kind;
+    key       : key_id;
+    comm      : comm_id;
+    status    : op_status;
+    partner   : op_index;
+    cause     : op_cause;
+    delivered : boolean;
+  end;
+
+var
+  ops        : array [op_index] of operation;
+  issued     : op_number;
+  enable     : array [comm_id] of boolean;
+  pending    : array [comm_id] of boolean;
+  unexpected : array [comm_id] of op_number;
+
+  firmware     : array [comm_id] of fw_state;
+  fw_again     : array [comm_id] of boolean;
+  fw_enable_op : array [comm_id] of op_index;
+
+-- ============================================================================
+-- Keys
+-- ============================================================================
+
+-- Keys 0 and 1 belong to communicator 0 and lie in different buckets. Keys 1
+-- and 2 share bucket 1 but not their communicator. A wildcard of a
+-- communicator (any source, tag as keys) matches every key of it.
+function key_comm(k : key_id) : comm_id;
+begin
+  if k = 2 then return 1; endif;
+  return 0;
+end;
+
+function key_bucket(k : key_id) : bucket_id;
+begin
+  if k = 0 then return 0; endif;
+  return 1;
+end;
+
+function has_key(i : op_index) : boolean;
+begin
+  return ops[i].kind = ARRIVAL | ops[i].kind = POST_EXACT;
+end;
+
+function in_arrival_pipe(i : op_index) : boolean;
+begin
+  return ops[i].kind = ARRIVAL;
+end;
+
+-- ============================================================================
+-- Order rules
+-- ============================================================================
+
+function interacts(i : op_index; j : op_index) : boolean;
+begin
+  if has_key(i) & has_key(j) then
+    if key_bucket(ops[i].key) = key_bucket(ops[j].key) then return true; endif;
+  endif;
+  if ops[i].comm != ops[j].comm then return false; endif;
+  if ORDER_WAIT_BY_COMM then return true; endif;
+  return (ops[i].kind = POST_WILD & ops[j].kind = ARRIVAL)
+       | (ops[j].kind = POST_WILD & ops[i].kind = ARRIVAL);
+end;
+
+function may_decide(i : op_index) : boolean;
+begin
+  if ops[i].status != WAITING then return false; endif;
+  for j : op_index do
+    if j < i & ops[j].status = WAITING then
+      if in_arrival_pipe(i) = in_arrival_pipe(j) then return false; endif;
+      if interacts(i, j) then return false; endif;
+
+      -- drain barrier
+      if ops[i].kind = POST_WILD & in_arrival_pipe(j) then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function waiting_in_pipe(arrival : boolean) : op_number;
+var n : op_number;
+begin
+  n := 0;
+  for j : op_index do
+    if j < issued & ops[j].status = WAITING & in_arrival_pipe(j) = arrival then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- ============================================================================
+-- Decision
+-- ============================================================================
+
+function count_status(s : op_status) : op_number;
+var n : op_number;
+begin
+  n := 0;
+  for j : op_index do
+    if j < issued & ops[j].status = s then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function comm_count(c : comm_id; s : op_status) : op_number;
+var n : op_number;
+begin
+  n := 0;
+  for j : op_index do
+    if j < issued & ops[j].status = s & ops[j].comm = c then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+procedure end_exception(i : op_index; c : op_cause);
+begin
+  ops[i].status := EXCEPTION;
+  ops[i].cause := c;
+  if c != COMM_DISABLED then enable[ops[i].comm] := false; endif;
+end;
+
+procedure pair(i : op_index; j : op_index);
+begin
+  ops[i].status := MATCHED;
+  ops[i].partner := j;
+  ops[j].status := MATCHED;
+  ops[j].partner := i;
+end;
+
+procedure refresh_pending(c : comm_id);
+begin
+  pending[c] := false;
+  for j : op_index do
+    if j < issued & ops[j].status = IN_SHADOW & ops[j].comm = c then pending[c] := true; endif;
+  endfor;
+end;
+
+procedure decide(i : op_index);
+var c : comm_id; best : op_number;
+begin
+  c := ops[i].comm;
+  if !enable[c] & ops[i].kind != SET_COMM then
+    end_exception(i, COMM_DISABLED);
+    return;
+  endif;
+
+  switch ops[i].kind
+  case ARRIVAL:
+    -- oldest eligible receive, exact or wildcard
+    best := OP_COUNT;
+    for j : op_index do
+      if best = OP_COUNT & j < issued then
+        if (ops[j].status = IN_PRQ & ops[j].key = ops[i].key)
+         | (ops[j].status = IN_SHADOW & ops[j].comm = c & pending[c]) then
+          best := j;
+        endif;
+      endif;
+    endfor;
+    if best != OP_COUNT then
+      pair(i, best);
+      refresh_pending(c);
+    elsif count_status(IN_UMQ) = BANK_ENTRIES then
+      end_exception(i, BANK_FULL);
+    else
+      ops[i].status := IN_UMQ;
+      unexpected[c] := unexpected[c] + 1;
+    endif;
+
+  case POST_EXACT:
+    best := OP_COUNT;
+    for j : op_index do
+      if best = OP_COUNT & j < issued then
+        if ops[j].status = IN_UMQ & ops[j].key = ops[i].key then best := j; endif;
+      endif;
+    endfor;
+    if best != OP_COUNT then
+      pair(i, best);
+      unexpected[c] := unexpected[c] - 1;
+    elsif count_status(IN_PRQ) = BANK_ENTRIES then
+      end_exception(i, BANK_FULL);
+    else
+      ops[i].status := IN_PRQ;
+    endif;
+
+  case POST_WILD:
+    if unexpected[c] != 0 then
+      end_exception(i, WILD_UNEXPECTED);
+    elsif count_status(IN_SHADOW) = SHADOW_DEPTH then
+      end_exception(i, SHADOW_FULL);
+    else
+      ops[i].status := IN_SHADOW;
+      pending[c] := true;
+    endif;
+
+  case SET_COMM:
+    enable[c] := true;
+    ops[i].status := DONE;
+  endswitch;
+end;
+
+-- ============================================================================
+-- Firmware
+-- ============================================================================
+
+-- Firmware owns a communicator from the first exception it receives for it
+-- until the CFG_DONE of its SET_COMM. Results that its state does not expect
+-- are errors.
+procedure receive(i : op_index);
+var c : comm_id;
+begin
+  c := ops[i].comm;
+  ops[i].delivered := true;
+
+  if ops[i].kind = SET_COMM then
+    if firmware[c] != ENABLING then error "CFG_DONE while firmware did not enable"; endif;
+    if fw_again[c] then firmware[c] := FIRMWARE; else firmware[c] := HARDWARE; endif;
+    fw_again[c] := false;
+    return;
+  endif;
+
+  if ops[i].status != EXCEPTION then return; endif;
+
+  switch firmware[c]
+  case HARDWARE:
+    if !isundefined(fw_enable_op[c]) then
+      if i < fw_enable_op[c] & ops[i].cause = COMM_DISABLED then
+        error "COMM_DISABLED of an operation older than the enable, after CFG_DONE";
+      endif;
+    endif;
+    firmware[c] := FIRMWARE;
+  case ENABLING:
+    if i > fw_enable_op[c] then fw_again[c] := true; endif;
+  case FIRMWARE:
+  endswitch;
+end;
+
+function may_deliver(i : op_index) : boolean;
+begin
+  if i >= issued then return false; endif;
+  if ops[i].status = WAITING | ops[i].delivered then return false; endif;
+  for j : op_index do
+    if j < i & !ops[j].delivered then
+      if in_arrival_pipe(i) = in_arrival_pipe(j) then return false; endif;
+      if RESULT_AFTER_ARRIVAL & in_arrival_pipe(j) & ops[j].comm = ops[i].comm then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- ============================================================================
+-- Acceptance order reference
+-- ============================================================================
+
+-- Replays the accepted operations one at a time in acceptance order. An
+-- append may end as full while an older removal is still in flight, so the
+-- replay follows the block there. An append that the replay finds full may
+-- not succeed, unless later removals are allowed to count.
+function reference_agrees() : boolean;
+var
+  status  : array [op_index] of op_status;
+  partner : array [op_index] of op_number;
+  cause   : array [op_index] of op_cause;
+  on      : array [comm_id] of boolean;
+  count   : array [comm_id] of op_number;
+  best    : op_number;
+  used    : op_number;
+  full    : boolean;
+  c       : comm_id;
+begin
+  for j : op_index do
+    status[j] := WAITING;
+    partner[j] := OP_COUNT;
+    cause[j] := NO_CAUSE;
+  endfor;
+  for k : comm_id do
+    on[k] := true;
+    count[k] := 0;
+  endfor;
+
+  for i : op_index do
+    if i < issued then
+      c := ops[i].comm;
+      full := ops[i].status = EXCEPTION & (ops[i].cause = BANK_FULL | ops[i].cause = SHADOW_FULL);
+      if !on[c] & ops[i].kind != SET_COMM then
+        status[i] := EXCEPTION;
+        cause[i] := COMM_DISABLED;
+      else
+        switch ops[i].kind
+        case ARRIVAL:
+          best := OP_COUNT;
+          for j : op_index do
+            if best = OP_COUNT & j < i then
+              if (status[j] = IN_PRQ & ops[j].key = ops[i].key)
+               | (status[j] = IN_SHADOW & ops[j].comm = c) then
+                best := j;
+              endif;
+            endif;
+          endfor;
+          used := 0;
+          for j : op_index do
+            if j < i & status[j] = IN_UMQ then used := used + 1; endif;
+          endfor;
+          if !full & used = BANK_ENTRIES & !LATER_FREE_COUNTS then return false; endif;
+          if best != OP_COUNT then
+            status[i] := MATCHED; partner[i] := best;
+            status[best] := MATCHED; partner[best] := i;
+          elsif full then
+            status[i] := EXCEPTION; cause[i] := BANK_FULL; on[c] := false;
+          else
+            status[i] := IN_UMQ; count[c] := count[c] + 1;
+          endif;
+
+        case POST_EXACT:
+          best := OP_COUNT;
+          for j : op_index do
+            if best = OP_COUNT & j < i then
+              if status[j] = IN_UMQ & ops[j].key = ops[i].key then best := j; endif;
+            endif;
+          endfor;
+          used := 0;
+          for j : op_index do
+            if j < i & status[j] = IN_PRQ then used := used + 1; endif;
+          endfor;
+          if !full & used = BANK_ENTRIES & !LATER_FREE_COUNTS then return false; endif;
+          if best != OP_COUNT then
+            status[i] := MATCHED; partner[i] := best;
+            status[best] := MATCHED; partner[best] := i;
+            count[c] := count[c] - 1;
+          elsif full then
+            status[i] := EXCEPTION; cause[i] := BANK_FULL; on[c] := false;
+          else
+            status[i] := IN_PRQ;
+          endif;
+
+        case POST_WILD:
+          used := 0;
+          for j : op_index do
+            if j < i & status[j] = IN_SHADOW then used := used + 1; endif;
+          endfor;
+          if !full & used = SHADOW_DEPTH & !LATER_FREE_COUNTS then return false; endif;
+          if count[c] != 0 then
+            status[i] := EXCEPTION; cause[i] := WILD_UNEXPECTED; on[c] := false;
+          elsif full then
+            status[i] := EXCEPTION; cause[i] := SHADOW_FULL; on[c] := false;
+          else
+            status[i] := IN_SHADOW;
+          endif;
+
+        case SET_COMM:
+          on[c] := true;
+          status[i] := DONE;
+        endswitch;
+      endif;
+    endif;
+  endfor;
+
+  for i : op_index do
+    if i < issued then
+      if status[i] != ops[i].status then return false; endif;
+      if status[i] = EXCEPTION & cause[i] != ops[i].cause then return false; endif;
+      if status[i] = MATCHED & partner[i] != ops[i].partner then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+function quiescent() : boolean;
+begin
+  for j : op_index do
+    if j < issued & ops[j].status = WAITING then return false; endif;
+  endfor;
+  return true;
+end;
+
+-- ============================================================================
+-- Start state
+-- ============================================================================
+
+startstate "reset"
+  undefine ops;
+  issued := 0;
+  for c : comm_id do
+    enable[c] := true;
+    pending[c] := false;
+    unexpected[c] := 0;
+    firmware[c] := HARDWARE;
+    fw_again[c] := false;
+  endfor;
+  undefine fw_enable_op;
+end;
+
+-- ============================================================================
+-- Ports
+-- ============================================================================
+
+procedure accept(kind : op_kind; k : key_id; c : comm_id);
+begin
+  ops[issued].kind := kind;
+  if kind = ARRIVAL | kind = POST_EXACT then ops[issued].key := k; endif;
+  ops[issued].comm := c;
+  ops[issued].status := WAITING;
+  ops[issued].cause := NO_CAUSE;
+  ops[issued].delivered := false;
+  issued := issued + 1;
+end;
+
+ruleset k : key_id do
+  rule "arrival accepted"
+    issued < OP_COUNT & waiting_in_pipe(true) < PIPE_DEPTH
+  ==>
+    accept(ARRIVAL, k, key_comm(k));
+  end;
+
+  rule "exact post accepted"
+    issued < OP_COUNT & waiting_in_pipe(false) < PIPE_DEPTH
+  ==>
+    accept(POST_EXACT, k, key_comm(k));
+  end;
+end;
+
+ruleset c : comm_id do
+  rule "wildcard post accepted"
+    issued < OP_COUNT & waiting_in_pipe(false) < PIPE_DEPTH
+  ==>
+    accept(POST_WILD, 0, c);
+  end;
+
+  rule "firmware enables communicator"
+    firmware[c] = FIRMWARE & issued < OP_COUNT & waiting_in_pipe(false) < PIPE_DEPTH
+  ==>
+    fw_enable_op[c] := issued;
+    firmware[c] := ENABLING;
+    accept(SET_COMM, 0, c);
+  end;
+end;
+
+-- ============================================================================
+-- Pipes and result stage
+-- ============================================================================
+
+ruleset i : op_index do
+  rule "operation decides"
+    i < issued & may_decide(i)
+  ==>
+    decide(i);
+  end;
+
+  rule "result delivered"
+    may_deliver(i)
+  ==>
+    receive(i);
+  end;
+end;
+
+rule "all operations retired"
+  issued = OP_COUNT & quiescent() & !exists j : op_index do !ops[j].delivered endexists
+==>
+end;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+invariant "acceptance order outcome"
+  quiescent() -> reference_agrees();
+
+invariant "matched at most once"
+  forall i : op_index do
+    (i < issued & ops[i].status = MATCHED)
+      -> (ops[ops[i].partner].status = MATCHED & ops[ops[i].partner].partner = i)
+  endforall;
+
+invariant "no match left in the queues"
+  quiescent() ->
+  forall i : op_index do forall j : op_index do
+    (i < issued & j < issued & ops[i].status = IN_UMQ & enable[ops[i].comm])
+      -> !((ops[j].status = IN_PRQ & ops[j].key = ops[i].key)
+         | (ops[j].status = IN_SHADOW & ops[j].comm = ops[i].comm))
+  endforall endforall;
+
+invariant "communicator row agrees with queues"
+  forall c : comm_id do
+    unexpected[c] = comm_count(c, IN_UMQ) & pending[c] = (comm_count(c, IN_SHADOW) != 0)
+  endforall;
