@@ -96,9 +96,12 @@ order gives, with the exception stated in section 3.4. In particular:
   pipes leaves.
 
 Results of arrivals leave in arrival order, and results of post-pipe
-operations leave in post order. How the two streams interleave on the result
-port is free. Arrival results have priority, so a post result never delays an
-arrival result.
+operations leave in post order. A post-pipe result never leaves ahead of the
+result of an earlier arrival of the same communicator, so firmware that has
+seen the ``CFG_DONE`` of a ``SET_COMM`` sees no later exception of an arrival
+accepted before it. Otherwise the interleaving of the two streams is free.
+Arrival results have priority, so a post result never delays an arrival
+result.
 
 Sequence numbers
 ----------------
@@ -118,12 +121,15 @@ Free order
 Which free entry of its bank an append takes, and which free slot a wildcard
 takes, is free. The result reports the index or slot.
 
-A bank's free entries are judged when the appending operation decides. An
-entry freed by an earlier operation of the other pipe in a different bucket of
-the same bank may not yet be free then, so an append to a bank with no free
-entry can end as ``BANK_FULL`` although a removal accepted earlier would have
-made room. Only these choices are free. Tests of ``BANK_FULL`` let the block
-go idle before the append.
+A bank's free entries and the shadow list's free slots are judged when the
+appending operation decides. An entry or slot freed by an earlier operation of
+the other pipe in another bucket or communicator may not yet be free then, and
+one freed by a later operation of the other pipe may already be free. An append
+to a full bank can therefore end as ``BANK_FULL`` although acceptance order
+would have made room, or be queued although acceptance order would have found
+the bank full, and likewise for ``SHADOW_FULL``. Only these choices are free.
+Tests of ``BANK_FULL`` and ``SHADOW_FULL`` let the block go idle before the
+append, or accept either outcome.
 
 Formats
 =======
