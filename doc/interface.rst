@@ -368,6 +368,10 @@ Cause Name            Condition
 6     COMM_DISABLED   Arrival or ``POST`` of a disabled communicator
 ===== =============== =========================================================
 
+When several causes apply, the one listed first below wins:
+``COMM_DISABLED`` (the operation is judged no further), ``BAD_OPCODE``,
+``PARITY``, ``WILD_UNEXPECTED``, ``SHADOW_FULL`` and ``BANK_FULL``.
+
 Configuration packets are executed whatever the communicator's enable. A
 communicator's later operations go to firmware until ``SET_COMM`` enables it
 again. Firmware can take a UMQ message out with ``REMOVE_ENTRY`` (which also
