@@ -14,6 +14,14 @@
     "rtl/reset_init.sv",
     "rtl/write_register.sv",
     "rtl/bank.sv",
+    "rtl/bucket_cache.sv",
+    "rtl/entry_buffer.sv",
+    "rtl/queue_controller.sv",
+    "rtl/input_skid.sv",
+    "rtl/chain_walker.sv",
+    "rtl/op_stages.sv",
+    "rtl/arrival_pipe.sv",
+    "rtl/post_pipe.sv",
     "rtl/tag_matcher.sv"
   ],
   "inc": [],

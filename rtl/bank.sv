@@ -30,13 +30,9 @@ module bank
   input  logic [127:0]         entry_write_data,
   output logic                 entry_write_ready,
 
-  // Captured entry and its checks
-  input  logic                 entry_capture,
-  input  logic [127:0]         entry_capture_data,
-  output logic [127:0]         entry_data,
+  // Key compare on the word read
   input  logic [KEY_WIDTH-1:0] compare_key,
-  output logic                 entry_key_equal,
-  output logic                 entry_parity_error
+  output logic                 entry_key_equal
 );
 
   // --------------------------------------------------------------------------
@@ -136,22 +132,8 @@ module bank
   assign entry_read_data = entry_bypass ? entry_pending_data : entry_macro_out;
 
   // --------------------------------------------------------------------------
-  // Captured entry
+  // Key compare
   // --------------------------------------------------------------------------
-  logic capture_clk;
-
-  clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (entry_capture),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    entry_data <= entry_capture_data;
-  end
-
-  assign entry_key_equal    = entry_data[KEY_WIDTH-1:0] == compare_key;
-  assign entry_parity_error = ^entry_data;
+  assign entry_key_equal = entry_read_data[KEY_WIDTH-1:0] == compare_key;
 
 endmodule

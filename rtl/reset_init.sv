@@ -10,7 +10,8 @@ module reset_init #(
   output logic [LEAVES-1:0] reset,
   output logic              init_write,
   output logic [7:0]        init_address,
-  output logic              running
+  output logic              running,
+  output logic              ready_phase
 );
 
   localparam int BRANCHES = 4;
@@ -53,6 +54,18 @@ module reset_init #(
   // reset pulse keeps the ready flops low until the walk behind it ends.
   always_ff @(posedge clk) begin
     running <= rst_n & ~|pin_stage & ~branch_reset[0] & ~reset[0] & init_done;
+  end
+
+  // --------------------------------------------------------------------------
+  // Ready phase
+  // --------------------------------------------------------------------------
+  // Both ready flops may rise only every other cycle, in the same cycles.
+  always_ff @(posedge clk) begin
+    if (reset[0]) begin
+      ready_phase <= 1'b0;
+    end else begin
+      ready_phase <= ~ready_phase;
+    end
   end
 
 endmodule

@@ -16,6 +16,7 @@ module shadow_list
 
   // Insert
   input  logic                    insert,
+  input  logic [SLOT_WIDTH-1:0]   insert_slot,
   input  logic [KEY_WIDTH-1:0]    insert_key,
   input  logic [SEQ_WIDTH-1:0]    insert_sequence,
   input  logic [HANDLE_WIDTH-1:0] insert_handle,
@@ -59,7 +60,7 @@ module shadow_list
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      insert_select[slot] = insert & (free_slot == SLOT_WIDTH'(slot));
+      insert_select[slot] = insert & (insert_slot == SLOT_WIDTH'(slot));
       take_select[slot]   = take & (take_slot == SLOT_WIDTH'(slot));
       remove_select[slot] = remove & (remove_slot == SLOT_WIDTH'(slot));
     end
@@ -119,10 +120,16 @@ module shadow_list
   // --------------------------------------------------------------------------
   // Masked compare
   // --------------------------------------------------------------------------
+  // A lookup in the cycle of a change sees the change.
+  logic insert_hit;
+
+  assign insert_hit = receive_matches(insert_key, insert_any_source, insert_any_tag, lookup_key);
+
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      lookup_hit[slot] = slot_valid[slot]
-                       & receive_matches(slot_key[slot], slot_any_source[slot], slot_any_tag[slot], lookup_key);
+      lookup_hit[slot] = (slot_valid[slot] & ~take_select[slot] & ~remove_select[slot]
+                          & receive_matches(slot_key[slot], slot_any_source[slot], slot_any_tag[slot], lookup_key))
+                       | (insert_select[slot] & insert_hit);
     end
   end
 
@@ -183,17 +190,29 @@ module shadow_list
     end
   end
 
-  // Oldest selection
+  // Oldest selection, with a slot inserted in this cycle as the youngest
   logic [DEPTH-1:0] select_onehot;
+
+  function automatic logic older_than(input int row, input int column);
+    logic result;
+    if (insert_select[row]) begin
+      result = 1'b0;
+    end else if (insert_select[column]) begin
+      result = 1'b1;
+    end else if (row < column) begin
+      result = row_older[row][column];
+    end else begin
+      result = ~row_older[column][row];
+    end
+    return result;
+  endfunction
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       select_onehot[slot] = select_mask[slot];
       for (int other = 0; other < DEPTH; other++) begin
-        if (other < slot) begin
-          select_onehot[slot] = select_onehot[slot] & ~(select_mask[other] & row_older[other][slot]);
-        end else if (other > slot) begin
-          select_onehot[slot] = select_onehot[slot] & ~(select_mask[other] & ~row_older[slot][other]);
+        if (other != slot && select_mask[other] && older_than(other, slot)) begin
+          select_onehot[slot] = 1'b0;
         end
       end
     end
@@ -206,8 +225,12 @@ module shadow_list
     select_handle   = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
       select_slot     = select_slot | ({SLOT_WIDTH{select_onehot[slot]}} & SLOT_WIDTH'(slot));
-      select_sequence = select_sequence | ({SEQ_WIDTH{select_onehot[slot]}} & slot_sequence[slot]);
-      select_handle   = select_handle | ({HANDLE_WIDTH{select_onehot[slot]}} & slot_handle[slot]);
+      select_sequence = select_sequence
+                      | ({SEQ_WIDTH{select_onehot[slot]}}
+                         & (insert_select[slot] ? insert_sequence : slot_sequence[slot]));
+      select_handle   = select_handle
+                      | ({HANDLE_WIDTH{select_onehot[slot]}}
+                         & (insert_select[slot] ? insert_handle : slot_handle[slot]));
     end
   end
 
@@ -218,7 +241,8 @@ module shadow_list
     read_image = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
       if (read_slot == SLOT_WIDTH'(slot)) begin
-        read_image = {6'b0, slot_valid[slot], slot_any_tag[slot], slot_any_source[slot],
+        read_image = {6'b0, slot_valid[slot] & ~take_select[slot] & ~remove_select[slot],
+                      slot_any_tag[slot], slot_any_source[slot],
                       slot_handle[slot], slot_sequence[slot], slot_key[slot]};
       end
     end
@@ -229,8 +253,8 @@ module shadow_list
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!insert || free_valid)
-        else $error("wildcard inserted into a full shadow list");
+      assert (!insert || |(~slot_valid & insert_select))
+        else $error("wildcard inserted into a taken shadow slot");
       assert (!take || |(slot_valid & take_select))
         else $error("take of an empty shadow slot");
       assert (!(take && remove && take_slot == remove_slot))

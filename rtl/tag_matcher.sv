@@ -25,7 +25,626 @@ module tag_matcher (
   input  logic         res_ready
 );
 
+  import tag_matcher_pkg::*;
+
+  localparam int DEPTH = SHADOW_DEPTH;
+
+  // ==========================================================================
+  // Reset and init
+  // ==========================================================================
+  localparam int LEAVES = 7;
+
+  logic [LEAVES-1:0] reset;
+  logic              init_write;
+  logic [7:0]        init_address;
+  logic              running;
+  logic              ready_phase;
+
+  reset_init #(
+    .LEAVES (LEAVES)
+  ) u_reset_init (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reset        (reset),
+    .init_write   (init_write),
+    .init_address (init_address),
+    .running      (running),
+    .ready_phase  (ready_phase)
+  );
+
   // Chains are stitched after placement
   assign scan_out = '0;
+
+  // ==========================================================================
+  // Signals between the units
+  // ==========================================================================
+  // Order
+  logic [4:0]           arrival_valid;
+  logic [6:0]           arrival_comm  [5];
+  logic [9:0]           arrival_place [5];
+  logic [4:0]           arrival_universal;
+  logic [3:0]           arrival_hash_older;
+  logic                 arrival_enter;
+  logic [2:0]           arrival_pending;
+  logic                 arrival_captured;
+  logic                 arrival_decide;
+  logic [KEY_WIDTH-1:0] arrival_decide_key;
+  logic                 arrival_busy;
+  logic [4:0]           post_valid_stages;
+  logic [6:0]           post_comm  [5];
+  logic [9:0]           post_place [5];
+  logic [4:0]           post_universal;
+  logic [3:0]           post_hash_older;
+  logic                 post_enter;
+  logic [2:0]           post_pending;
+  logic                 post_captured;
+  logic                 post_decide;
+  logic [KEY_WIDTH-1:0] post_decide_key;
+  logic                 post_busy;
+  logic                 arrival_older;
+  logic [2:0]           arrival_hash_rank;
+  logic                 idle;
+
+  // Bucket words
+  logic                 arrival_bucket_request  [2];
+  logic [1:0]           arrival_bucket_bank;
+  logic [7:0]           arrival_bucket_index;
+  logic                 arrival_bucket_hit      [2];
+  logic [31:0]          arrival_bucket_cached   [2];
+  logic                 arrival_bucket_conflict [2];
+  logic [31:0]          arrival_bucket_read     [2];
+  logic                 post_bucket_request     [2];
+  logic [1:0]           post_bucket_bank;
+  logic [7:0]           post_bucket_index;
+  logic                 post_bucket_hit         [2];
+  logic [31:0]          post_bucket_cached      [2];
+  logic                 post_bucket_conflict    [2];
+  logic [31:0]          post_bucket_read        [2];
+
+  // Entry reads
+  logic                 arrival_prefetch_request;
+  logic [1:0]           arrival_prefetch_bank;
+  logic [7:0]           arrival_prefetch_index;
+  logic [KEY_WIDTH-1:0] arrival_prefetch_key;
+  logic                 post_prefetch_request;
+  logic [1:0]           post_prefetch_bank;
+  logic [7:0]           post_prefetch_index;
+  logic [KEY_WIDTH-1:0] post_prefetch_key;
+  logic [127:0]         prq_prefetch_data;
+  logic                 prq_prefetch_equal;
+  logic [127:0]         umq_prefetch_data;
+  logic                 umq_prefetch_equal;
+  logic                 arrival_walk_request;
+  logic [1:0]           arrival_walk_bank;
+  logic [7:0]           arrival_walk_index;
+  logic [KEY_WIDTH-1:0] arrival_walk_key;
+  logic                 post_walk_request [2];
+  logic [1:0]           post_walk_bank;
+  logic [7:0]           post_walk_index;
+  logic [KEY_WIDTH-1:0] post_walk_key;
+  logic [127:0]         prq_walk_data;
+  logic                 prq_walk_equal;
+  logic [127:0]         umq_walk_data;
+  logic                 umq_walk_equal;
+  logic [127:0]         post_walk_data  [2];
+  logic                 post_walk_equal [2];
+  logic [3:0]           prq_walk_busy;
+  logic [3:0]           umq_walk_busy;
+
+  // Commits and free entries
+  queue_commit_t        arrival_prq_commit;
+  queue_commit_t        arrival_umq_commit;
+  queue_commit_t        post_umq_commit;
+  queue_commit_t        post_prq_commit;
+  queue_commit_t        prq_commits [2];
+  queue_commit_t        umq_commits [2];
+  logic [3:0]           prq_free_valid;
+  logic [7:0]           prq_free_index [4];
+  logic [3:0]           umq_free_valid;
+  logic [7:0]           umq_free_index [4];
+  logic                 prq_room;
+  logic                 umq_room;
+  logic                 room;
+
+  // Shadow list
+  logic [KEY_WIDTH-1:0]    lookup_key;
+  logic [DEPTH-1:0]        lookup_hit;
+  logic [KEY_WIDTH-1:0]    pattern_key;
+  logic                    pattern_any_source;
+  logic                    pattern_any_tag;
+  logic                    slot_free;
+  logic [SLOT_WIDTH-1:0]   free_slot;
+  logic [SLOT_WIDTH-1:0]   read_slot;
+  logic [127:0]            read_image;
+  logic                    insert;
+  logic [SLOT_WIDTH-1:0]   insert_slot;
+  logic [KEY_WIDTH-1:0]    insert_key;
+  logic [SEQ_WIDTH-1:0]    insert_sequence;
+  logic [HANDLE_WIDTH-1:0] insert_handle;
+  logic                    insert_any_source;
+  logic                    insert_any_tag;
+  logic                    take;
+  logic [SLOT_WIDTH-1:0]   take_slot;
+  logic                    take_last;
+  logic                    remove;
+  logic [SLOT_WIDTH-1:0]   remove_slot;
+  logic                    remove_last;
+  logic [DEPTH-1:0]        select_mask;
+  logic                    select_valid;
+  logic [SLOT_WIDTH-1:0]   select_slot;
+  logic [SEQ_WIDTH-1:0]    select_sequence;
+  logic [HANDLE_WIDTH-1:0] select_handle;
+  logic [DEPTH-1:0]        insert_select;
+  logic [DEPTH-1:0]        shadow_clear;
+
+  // Communicator state
+  logic [6:0]             arrival_comm_read;
+  logic                   arrival_comm_enable;
+  logic                   arrival_comm_update;
+  logic [6:0]             arrival_comm_update_comm;
+  logic                   arrival_comm_count_up;
+  logic                   arrival_comm_disable;
+  logic                   arrival_comm_pending_clear;
+  logic [6:0]             post_comm_read;
+  logic                   post_comm_enable;
+  logic                   post_comm_pending;
+  logic [COUNT_WIDTH-1:0] post_comm_count;
+  logic                   post_comm_update;
+  logic [6:0]             post_comm_update_comm;
+  logic                   post_comm_count_down;
+  logic                   post_comm_disable;
+  logic                   post_comm_enable_write;
+  logic                   post_comm_enable_value;
+  logic                   post_comm_pending_set;
+  logic                   post_comm_pending_clear;
+  logic                   unused_arrival_pending;
+  logic [COUNT_WIDTH-1:0] unused_arrival_count;
+
+  // Results
+  logic        arrival_result_valid;
+  logic [95:0] arrival_result_data;
+  logic        arrival_result_ready;
+  logic        post_result_valid;
+  logic [95:0] post_result_data;
+  logic        post_result_ready;
+
+  // ==========================================================================
+  // Order between the pipes
+  // ==========================================================================
+  // An arrival that enters HASH on the same edge as a post is the older.
+  assign arrival_hash_rank = {2'b0, arrival_valid[1]} + {2'b0, arrival_valid[2]}
+                           + {2'b0, arrival_valid[3]} + {2'b0, arrival_valid[4]};
+  assign arrival_older     = {1'b0, arrival_hash_rank} < post_hash_older;
+
+  always_ff @(posedge clk) begin
+    idle <= ~arrival_busy & ~post_busy;
+  end
+
+  // ==========================================================================
+  // Arrival pipe
+  // ==========================================================================
+  arrival_pipe #(
+    .DEPTH (DEPTH)
+  ) u_arrival_pipe (
+    .clk                  (clk),
+    .reset                (reset[0]),
+    .rst_n                (rst_n),
+    .running              (running),
+    .scan_en              (scan_en),
+    .ready_phase          (ready_phase),
+    .arr_valid            (arr_valid),
+    .arr_data             (arr_data),
+    .arr_ready            (arr_ready),
+    .stage_valid          (arrival_valid),
+    .stage_comm           (arrival_comm),
+    .stage_place          (arrival_place),
+    .stage_universal      (arrival_universal),
+    .hash_older           (arrival_hash_older),
+    .enter                (arrival_enter),
+    .decide               (arrival_decide),
+    .decide_key           (arrival_decide_key),
+    .busy                 (arrival_busy),
+    .pending              (arrival_pending),
+    .captured             (arrival_captured),
+    .other_valid          (post_valid_stages),
+    .other_comm           (post_comm),
+    .other_place          (post_place),
+    .other_universal      (post_universal),
+    .other_pending        (post_pending),
+    .other_captured       (post_captured),
+    .other_decide         (post_decide),
+    .other_decide_key     (post_decide_key),
+    .bucket_request       (arrival_bucket_request),
+    .bucket_bank          (arrival_bucket_bank),
+    .bucket_index         (arrival_bucket_index),
+    .bucket_hit           (arrival_bucket_hit),
+    .bucket_cached        (arrival_bucket_cached),
+    .bucket_conflict      (arrival_bucket_conflict),
+    .bucket_read          (arrival_bucket_read),
+    .prefetch_request     (arrival_prefetch_request),
+    .prefetch_bank        (arrival_prefetch_bank),
+    .prefetch_index       (arrival_prefetch_index),
+    .prefetch_key         (arrival_prefetch_key),
+    .prefetch_data        (prq_prefetch_data),
+    .prefetch_key_equal   (prq_prefetch_equal),
+    .prefetch_busy        (prq_walk_busy),
+    .walk_request         (arrival_walk_request),
+    .walk_bank            (arrival_walk_bank),
+    .walk_index           (arrival_walk_index),
+    .walk_key             (arrival_walk_key),
+    .walk_data            (prq_walk_data),
+    .walk_key_equal       (prq_walk_equal),
+    .search_commit        (arrival_prq_commit),
+    .append_commit        (arrival_umq_commit),
+    .other_search_commit  (post_prq_commit),
+    .other_append_commit  (post_umq_commit),
+    .room                 (room),
+    .free_valid           (umq_free_valid),
+    .free_index           (umq_free_index),
+    .lookup_key           (lookup_key),
+    .lookup_hit           (lookup_hit),
+    .pattern_key          (pattern_key),
+    .pattern_any_source   (pattern_any_source),
+    .pattern_any_tag      (pattern_any_tag),
+    .shadow_insert        (insert),
+    .shadow_insert_select (insert_select),
+    .shadow_clear         (shadow_clear),
+    .select_mask          (select_mask),
+    .select_valid         (select_valid),
+    .select_slot          (select_slot),
+    .select_sequence      (select_sequence),
+    .select_handle        (select_handle),
+    .take                 (take),
+    .take_slot            (take_slot),
+    .take_last            (take_last),
+    .comm                 (arrival_comm_read),
+    .comm_enable          (arrival_comm_enable),
+    .comm_update          (arrival_comm_update),
+    .comm_update_comm     (arrival_comm_update_comm),
+    .comm_count_up        (arrival_comm_count_up),
+    .comm_disable         (arrival_comm_disable),
+    .comm_pending_clear   (arrival_comm_pending_clear),
+    .result_valid         (arrival_result_valid),
+    .result_data          (arrival_result_data),
+    .result_ready         (arrival_result_ready)
+  );
+
+  // ==========================================================================
+  // Post pipe
+  // ==========================================================================
+  post_pipe #(
+    .DEPTH (DEPTH)
+  ) u_post_pipe (
+    .clk                 (clk),
+    .reset               (reset[1]),
+    .rst_n               (rst_n),
+    .running             (running),
+    .scan_en             (scan_en),
+    .ready_phase         (ready_phase),
+    .post_valid          (post_valid),
+    .post_data           (post_data),
+    .post_ready          (post_ready),
+    .stage_valid         (post_valid_stages),
+    .stage_comm          (post_comm),
+    .stage_place         (post_place),
+    .stage_universal     (post_universal),
+    .hash_older          (post_hash_older),
+    .enter               (post_enter),
+    .decide              (post_decide),
+    .decide_key          (post_decide_key),
+    .busy                (post_busy),
+    .pending             (post_pending),
+    .captured            (post_captured),
+    .other_valid         (arrival_valid),
+    .other_comm          (arrival_comm),
+    .other_place         (arrival_place),
+    .other_universal     (arrival_universal),
+    .other_pending       (arrival_pending),
+    .other_captured      (arrival_captured),
+    .other_decide        (arrival_decide),
+    .other_decide_key    (arrival_decide_key),
+    .bucket_request      (post_bucket_request),
+    .bucket_bank         (post_bucket_bank),
+    .bucket_index        (post_bucket_index),
+    .bucket_hit          (post_bucket_hit),
+    .bucket_cached       (post_bucket_cached),
+    .bucket_conflict     (post_bucket_conflict),
+    .bucket_read         (post_bucket_read),
+    .prefetch_request    (post_prefetch_request),
+    .prefetch_bank       (post_prefetch_bank),
+    .prefetch_index      (post_prefetch_index),
+    .prefetch_key        (post_prefetch_key),
+    .prefetch_data       (umq_prefetch_data),
+    .prefetch_key_equal  (umq_prefetch_equal),
+    .prefetch_busy       (umq_walk_busy),
+    .walk_request        (post_walk_request),
+    .walk_bank           (post_walk_bank),
+    .walk_index          (post_walk_index),
+    .walk_key            (post_walk_key),
+    .walk_data           (post_walk_data),
+    .walk_key_equal      (post_walk_equal),
+    .search_commit       (post_umq_commit),
+    .append_commit       (post_prq_commit),
+    .other_search_commit (arrival_umq_commit),
+    .other_append_commit (arrival_prq_commit),
+    .room                (room),
+    .free_valid          (prq_free_valid),
+    .free_index          (prq_free_index),
+    .pattern_key         (pattern_key),
+    .pattern_any_source  (pattern_any_source),
+    .pattern_any_tag     (pattern_any_tag),
+    .slot_free           (slot_free),
+    .free_slot           (free_slot),
+    .read_slot           (read_slot),
+    .read_image          (read_image),
+    .insert              (insert),
+    .insert_slot         (insert_slot),
+    .insert_key          (insert_key),
+    .insert_sequence     (insert_sequence),
+    .insert_handle       (insert_handle),
+    .insert_any_source   (insert_any_source),
+    .insert_any_tag      (insert_any_tag),
+    .remove              (remove),
+    .remove_slot         (remove_slot),
+    .remove_last         (remove_last),
+    .comm                (post_comm_read),
+    .comm_enable         (post_comm_enable),
+    .comm_pending        (post_comm_pending),
+    .comm_count          (post_comm_count),
+    .comm_update         (post_comm_update),
+    .comm_update_comm    (post_comm_update_comm),
+    .comm_count_down     (post_comm_count_down),
+    .comm_disable        (post_comm_disable),
+    .comm_enable_write   (post_comm_enable_write),
+    .comm_enable_value   (post_comm_enable_value),
+    .comm_pending_set    (post_comm_pending_set),
+    .comm_pending_clear  (post_comm_pending_clear),
+    .result_valid        (post_result_valid),
+    .result_data         (post_result_data),
+    .result_ready        (post_result_ready)
+  );
+
+  // ==========================================================================
+  // Queue controllers
+  // ==========================================================================
+  // Port 0 of each controller serves the arrival pipe, port 1 the post pipe.
+  // The PRQ is searched by arrivals and the UMQ by posts.
+  logic        prq_bucket_request  [2];
+  logic [1:0]  prq_bucket_bank     [2];
+  logic [7:0]  prq_bucket_index    [2];
+  logic        prq_bucket_hit      [2];
+  logic [31:0] prq_bucket_cached   [2];
+  logic        prq_bucket_conflict [2];
+  logic [31:0] prq_bucket_read     [2];
+  logic        umq_bucket_request  [2];
+  logic [1:0]  umq_bucket_bank     [2];
+  logic [7:0]  umq_bucket_index    [2];
+  logic        umq_bucket_hit      [2];
+  logic [31:0] umq_bucket_cached   [2];
+  logic        umq_bucket_conflict [2];
+  logic [31:0] umq_bucket_read     [2];
+  logic        prq_walk_request;
+  logic [1:0]  prq_walk_bank;
+  logic [7:0]  prq_walk_index;
+
+  always_comb begin
+    prq_bucket_request[0] = arrival_bucket_request[0];
+    prq_bucket_bank[0]    = arrival_bucket_bank;
+    prq_bucket_index[0]   = arrival_bucket_index;
+    prq_bucket_request[1] = post_bucket_request[1];
+    prq_bucket_bank[1]    = post_bucket_bank;
+    prq_bucket_index[1]   = post_bucket_index;
+    umq_bucket_request[0] = arrival_bucket_request[1];
+    umq_bucket_bank[0]    = arrival_bucket_bank;
+    umq_bucket_index[0]   = arrival_bucket_index;
+    umq_bucket_request[1] = post_bucket_request[0];
+    umq_bucket_bank[1]    = post_bucket_bank;
+    umq_bucket_index[1]   = post_bucket_index;
+  end
+
+  always_comb begin
+    arrival_bucket_hit[0]      = prq_bucket_hit[0];
+    arrival_bucket_cached[0]   = prq_bucket_cached[0];
+    arrival_bucket_conflict[0] = prq_bucket_conflict[0];
+    arrival_bucket_read[0]     = prq_bucket_read[0];
+    arrival_bucket_hit[1]      = umq_bucket_hit[0];
+    arrival_bucket_cached[1]   = umq_bucket_cached[0];
+    arrival_bucket_conflict[1] = umq_bucket_conflict[0];
+    arrival_bucket_read[1]     = umq_bucket_read[0];
+    post_bucket_hit[0]         = umq_bucket_hit[1];
+    post_bucket_cached[0]      = umq_bucket_cached[1];
+    post_bucket_conflict[0]    = umq_bucket_conflict[1];
+    post_bucket_read[0]        = umq_bucket_read[1];
+    post_bucket_hit[1]         = prq_bucket_hit[1];
+    post_bucket_cached[1]      = prq_bucket_cached[1];
+    post_bucket_conflict[1]    = prq_bucket_conflict[1];
+    post_bucket_read[1]        = prq_bucket_read[1];
+  end
+
+  always_comb begin
+    prq_commits[0] = arrival_prq_commit;
+    prq_commits[1] = post_prq_commit;
+    umq_commits[0] = arrival_umq_commit;
+    umq_commits[1] = post_umq_commit;
+  end
+
+  // Only one pipe walks the PRQ at a time: a configuration walk of the post
+  // pipe waits for every older arrival and holds every younger one.
+  always_comb begin
+    prq_walk_request = arrival_walk_request | post_walk_request[1];
+    prq_walk_bank    = post_walk_request[1] ? post_walk_bank : arrival_walk_bank;
+    prq_walk_index   = post_walk_request[1] ? post_walk_index : arrival_walk_index;
+  end
+
+  always_comb begin
+    post_walk_data[0]  = umq_walk_data;
+    post_walk_equal[0] = umq_walk_equal;
+    post_walk_data[1]  = prq_walk_data;
+    post_walk_equal[1] = prq_walk_equal;
+  end
+
+  assign room = prq_room & umq_room;
+
+  queue_controller u_prq (
+    .clk                (clk),
+    .reset              (reset[2]),
+    .scan_en            (scan_en),
+    .idle               (idle),
+    .init_write         (init_write),
+    .init_address       (init_address),
+    .bucket_request     (prq_bucket_request),
+    .bucket_bank        (prq_bucket_bank),
+    .bucket_index       (prq_bucket_index),
+    .arrival_older      (arrival_older),
+    .bucket_hit         (prq_bucket_hit),
+    .bucket_cached      (prq_bucket_cached),
+    .bucket_conflict    (prq_bucket_conflict),
+    .bucket_read        (prq_bucket_read),
+    .prefetch_request   (arrival_prefetch_request),
+    .prefetch_bank      (arrival_prefetch_bank),
+    .prefetch_index     (arrival_prefetch_index),
+    .prefetch_key       (arrival_prefetch_key),
+    .prefetch_data      (prq_prefetch_data),
+    .prefetch_key_equal (prq_prefetch_equal),
+    .walk_request       (prq_walk_request),
+    .walk_bank          (prq_walk_bank),
+    .walk_index         (prq_walk_index),
+    .walk_key           (arrival_walk_key),
+    .walk_data          (prq_walk_data),
+    .walk_key_equal     (prq_walk_equal),
+    .walk_busy          (prq_walk_busy),
+    .commit             (prq_commits),
+    .free_valid         (prq_free_valid),
+    .free_index         (prq_free_index),
+    .room               (prq_room)
+  );
+
+  queue_controller u_umq (
+    .clk                (clk),
+    .reset              (reset[3]),
+    .scan_en            (scan_en),
+    .idle               (idle),
+    .init_write         (init_write),
+    .init_address       (init_address),
+    .bucket_request     (umq_bucket_request),
+    .bucket_bank        (umq_bucket_bank),
+    .bucket_index       (umq_bucket_index),
+    .arrival_older      (arrival_older),
+    .bucket_hit         (umq_bucket_hit),
+    .bucket_cached      (umq_bucket_cached),
+    .bucket_conflict    (umq_bucket_conflict),
+    .bucket_read        (umq_bucket_read),
+    .prefetch_request   (post_prefetch_request),
+    .prefetch_bank      (post_prefetch_bank),
+    .prefetch_index     (post_prefetch_index),
+    .prefetch_key       (post_prefetch_key),
+    .prefetch_data      (umq_prefetch_data),
+    .prefetch_key_equal (umq_prefetch_equal),
+    .walk_request       (post_walk_request[0]),
+    .walk_bank          (post_walk_bank),
+    .walk_index         (post_walk_index),
+    .walk_key           (post_walk_key),
+    .walk_data          (umq_walk_data),
+    .walk_key_equal     (umq_walk_equal),
+    .walk_busy          (umq_walk_busy),
+    .commit             (umq_commits),
+    .free_valid         (umq_free_valid),
+    .free_index         (umq_free_index),
+    .room               (umq_room)
+  );
+
+  // ==========================================================================
+  // Shadow list
+  // ==========================================================================
+  always_comb begin
+    insert_select = '0;
+    shadow_clear  = '0;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      insert_select[slot] = insert & (insert_slot == SLOT_WIDTH'(slot));
+      shadow_clear[slot]  = (take & (take_slot == SLOT_WIDTH'(slot)))
+                          | (remove & (remove_slot == SLOT_WIDTH'(slot)));
+    end
+  end
+
+  shadow_list #(
+    .DEPTH (DEPTH)
+  ) u_shadow_list (
+    .clk               (clk),
+    .reset             (reset[4]),
+    .scan_en           (scan_en),
+    .lookup_key        (lookup_key),
+    .lookup_hit        (lookup_hit),
+    .insert            (insert),
+    .insert_slot       (insert_slot),
+    .insert_key        (insert_key),
+    .insert_sequence   (insert_sequence),
+    .insert_handle     (insert_handle),
+    .insert_any_source (insert_any_source),
+    .insert_any_tag    (insert_any_tag),
+    .free_valid        (slot_free),
+    .free_slot         (free_slot),
+    .take              (take),
+    .take_slot         (take_slot),
+    .take_last         (take_last),
+    .remove            (remove),
+    .remove_slot       (remove_slot),
+    .remove_last       (remove_last),
+    .select_mask       (select_mask),
+    .select_valid      (select_valid),
+    .select_slot       (select_slot),
+    .select_sequence   (select_sequence),
+    .select_handle     (select_handle),
+    .read_slot         (read_slot),
+    .read_image        (read_image)
+  );
+
+  // ==========================================================================
+  // Communicator state
+  // ==========================================================================
+  comm_state u_comm_state (
+    .clk                   (clk),
+    .reset                 (reset[5]),
+    .arrival_update        (arrival_comm_update),
+    .arrival_update_comm   (arrival_comm_update_comm),
+    .arrival_count_up      (arrival_comm_count_up),
+    .arrival_disable       (arrival_comm_disable),
+    .arrival_pending_clear (arrival_comm_pending_clear),
+    .post_update           (post_comm_update),
+    .post_update_comm      (post_comm_update_comm),
+    .post_count_down       (post_comm_count_down),
+    .post_disable          (post_comm_disable),
+    .post_enable_write     (post_comm_enable_write),
+    .post_enable_value     (post_comm_enable_value),
+    .post_pending_set      (post_comm_pending_set),
+    .post_pending_clear    (post_comm_pending_clear),
+    .arrival_comm          (arrival_comm_read),
+    .arrival_enable        (arrival_comm_enable),
+    .arrival_pending       (unused_arrival_pending),
+    .arrival_count         (unused_arrival_count),
+    .post_comm             (post_comm_read),
+    .post_enable           (post_comm_enable),
+    .post_pending          (post_comm_pending),
+    .post_count            (post_comm_count)
+  );
+
+  // ==========================================================================
+  // Result stage
+  // ==========================================================================
+  result_stage u_result_stage (
+    .clk            (clk),
+    .reset          (reset[6]),
+    .rst_n          (rst_n),
+    .running        (running),
+    .scan_en        (scan_en),
+    .arrival_valid  (arrival_result_valid & arrival_result_ready),
+    .arrival_result (arrival_result_data),
+    .arrival_ready  (arrival_result_ready),
+    .post_valid     (post_result_valid & post_result_ready),
+    .post_result    (post_result_data),
+    .post_ready     (post_result_ready),
+    .res_valid      (res_valid),
+    .res_data       (res_data),
+    .res_ready      (res_ready)
+  );
 
 endmodule

@@ -51,6 +51,106 @@ package tag_matcher_pkg;
     return (distance != '0) & ~distance[SEQ_WIDTH-1];
   endfunction
 
+  // Entry with a new next field; the parity bit follows the change, so that
+  // an error already in the word stays visible
+  function automatic logic [127:0] entry_with_next(
+    input logic [127:0] data,
+    input logic [7:0]   next
+  );
+    logic [127:0] result;
+    result                        = data;
+    result[ENTRY_NEXT_LSB +: 8]   = next;
+    result[ENTRY_PARITY]          = data[ENTRY_PARITY] ^ (^data[ENTRY_NEXT_LSB +: 8]) ^ (^next);
+    return result;
+  endfunction
+
+  // Changes that one operation commits to one queue
+  typedef struct packed {
+    logic         bucket_write;
+    logic [1:0]   bank;
+    logic [7:0]   bucket;
+    logic [31:0]  word;
+    logic         create;
+    logic [7:0]   create_index;
+    logic [127:0] create_data;
+    logic         link;
+    logic [7:0]   link_index;
+    logic [7:0]   link_next;
+    logic         remove;
+    logic [7:0]   remove_index;
+  } queue_commit_t;
+
+  // Bucket word with its parity
+  function automatic logic [31:0] bucket_word(
+    input logic [7:0] head,
+    input logic [7:0] tail,
+    input logic [8:0] count
+  );
+    logic [30:0] fields;
+    fields = {6'b0, count, tail, head};
+    return {^fields, fields};
+  endfunction
+
+  // Bucket word as an operation holds it
+  typedef struct packed {
+    logic       error;
+    logic [8:0] count;
+    logic [7:0] tail;
+    logic [7:0] head;
+  } bucket_view_t;
+
+  // Entry as an operation holds it
+  typedef struct packed {
+    logic                    read;
+    logic [7:0]              index;
+    logic                    equal;
+    logic [SEQ_WIDTH-1:0]    sequence_number;
+    logic [HANDLE_WIDTH-1:0] handle;
+    logic [7:0]              next;
+    logic                    error;
+  } entry_view_t;
+
+  // Operation in a pipe stage
+  typedef struct packed {
+    logic                    valid;
+    logic [KEY_WIDTH-1:0]    key;
+    logic [HANDLE_WIDTH-1:0] handle;
+    logic [SEQ_WIDTH-1:0]    sequence_number;
+    logic [1:0]              bank;
+    logic [7:0]              bucket;
+    logic [3:0]              opcode;
+    logic [14:0]             fields;
+    logic                    search;
+    logic                    barrier;
+    logic                    words;
+    logic [3:0]              older;
+    logic                    other_equal;
+    logic                    shift;
+    bucket_view_t            search_word;
+    bucket_view_t            append_word;
+    entry_view_t             first;
+    entry_view_t             second;
+    entry_view_t             late;
+  } op_t;
+
+  function automatic bucket_view_t bucket_view(input logic [31:0] word);
+    bucket_view_t view;
+    view.error = ^word;
+    view.count = word[BUCKET_COUNT_LSB +: 9];
+    view.tail  = word[BUCKET_TAIL_LSB +: 8];
+    view.head  = word[7:0];
+    return view;
+  endfunction
+
+  // Packet fields kept with a post-pipe operation (packet bits 85:71)
+  localparam int FIELD_ANY_SOURCE = 0;
+  localparam int FIELD_ANY_TAG    = 1;
+  localparam int FIELD_QUEUE      = 2;
+  localparam int FIELD_BANK_LSB   = 3;
+  localparam int FIELD_INDEX_LSB  = 5;
+  localparam int FIELD_HALF       = 13;
+  localparam int FIELD_ENABLE     = 14;
+
   // Post packet opcodes
   localparam logic [3:0] OP_POST          = 4'h0;
   localparam logic [3:0] OP_READ_BUCKET   = 4'h1;

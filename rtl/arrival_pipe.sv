@@ -1,0 +1,350 @@
+// ============================================================================
+// arrival_pipe.sv : arrival headers against the PRQ and the shadow list
+// ============================================================================
+module arrival_pipe
+  import tag_matcher_pkg::*;
+#(
+  parameter int DEPTH = SHADOW_DEPTH
+) (
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    rst_n,
+  input  logic                    running,
+  input  logic                    scan_en,
+  input  logic                    ready_phase,
+
+  // Port
+  input  logic                    arr_valid,
+  input  logic [127:0]            arr_data,
+  output logic                    arr_ready,
+
+  // Order
+  output logic [4:0]              stage_valid,
+  output logic [6:0]              stage_comm  [5],
+  output logic [9:0]              stage_place [5],
+  output logic [4:0]              stage_universal,
+  output logic [3:0]              hash_older,
+  output logic                    enter,
+  output logic                    decide,
+  output logic [KEY_WIDTH-1:0]    decide_key,
+  output logic                    busy,
+  output logic [2:0]              pending,
+  output logic                    captured,
+  input  logic [4:0]              other_valid,
+  input  logic [6:0]              other_comm  [5],
+  input  logic [9:0]              other_place [5],
+  input  logic [4:0]              other_universal,
+  input  logic [2:0]              other_pending,
+  input  logic                    other_captured,
+  input  logic                    other_decide,
+  input  logic [KEY_WIDTH-1:0]    other_decide_key,
+
+  // PRQ (search) and UMQ (append)
+  output logic                    bucket_request  [2],
+  output logic [1:0]              bucket_bank,
+  output logic [7:0]              bucket_index,
+  input  logic                    bucket_hit      [2],
+  input  logic [31:0]             bucket_cached   [2],
+  input  logic                    bucket_conflict [2],
+  input  logic [31:0]             bucket_read     [2],
+  output logic                    prefetch_request,
+  output logic [1:0]              prefetch_bank,
+  output logic [7:0]              prefetch_index,
+  output logic [KEY_WIDTH-1:0]    prefetch_key,
+  input  logic [127:0]            prefetch_data,
+  input  logic                    prefetch_key_equal,
+  input  logic [3:0]              prefetch_busy,
+  output logic                    walk_request,
+  output logic [1:0]              walk_bank,
+  output logic [7:0]              walk_index,
+  output logic [KEY_WIDTH-1:0]    walk_key,
+  input  logic [127:0]            walk_data,
+  input  logic                    walk_key_equal,
+  output queue_commit_t           search_commit,
+  output queue_commit_t           append_commit,
+  input  queue_commit_t           other_search_commit,
+  input  queue_commit_t           other_append_commit,
+  input  logic                    room,
+  input  logic [3:0]              free_valid,
+  input  logic [7:0]              free_index [4],
+
+  // Shadow list
+  output logic [KEY_WIDTH-1:0]    lookup_key,
+  input  logic [DEPTH-1:0]        lookup_hit,
+  input  logic [KEY_WIDTH-1:0]    pattern_key,
+  input  logic                    pattern_any_source,
+  input  logic                    pattern_any_tag,
+  input  logic                    shadow_insert,
+  input  logic [DEPTH-1:0]        shadow_insert_select,
+  input  logic [DEPTH-1:0]        shadow_clear,
+  output logic [DEPTH-1:0]        select_mask,
+  input  logic                    select_valid,
+  input  logic [SLOT_WIDTH-1:0]   select_slot,
+  input  logic [SEQ_WIDTH-1:0]    select_sequence,
+  input  logic [HANDLE_WIDTH-1:0] select_handle,
+  output logic                    take,
+  output logic [SLOT_WIDTH-1:0]   take_slot,
+  input  logic                    take_last,
+
+  // Communicator state
+  output logic [6:0]              comm,
+  input  logic                    comm_enable,
+  output logic                    comm_update,
+  output logic [6:0]              comm_update_comm,
+  output logic                    comm_count_up,
+  output logic                    comm_disable,
+  output logic                    comm_pending_clear,
+
+  // Results
+  output logic                    result_valid,
+  output logic [95:0]             result_data,
+  input  logic                    result_ready
+);
+
+  // ==========================================================================
+  // Decode and arrival sequence number
+  // ==========================================================================
+  logic [127:0]         head_data;
+  logic [SEQ_WIDTH-1:0] arrival_sequence;
+  logic [1:0]           head_bank;
+  logic [7:0]           head_bucket;
+  op_t                  enter_op;
+
+  key_hash u_hash (
+    .key    (head_data[KEY_WIDTH-1:0]),
+    .bank   (head_bank),
+    .bucket (head_bucket)
+  );
+
+  always_comb begin
+    enter_op                 = '0;
+    enter_op.key             = head_data[KEY_WIDTH-1:0];
+    enter_op.handle          = head_data[KEY_WIDTH +: HANDLE_WIDTH];
+    enter_op.sequence_number = arrival_sequence;
+    enter_op.bank            = head_bank;
+    enter_op.bucket          = head_bucket;
+    enter_op.opcode          = OP_POST;
+    enter_op.search          = 1'b1;
+    enter_op.words           = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_sequence <= '0;
+    end else if (enter) begin
+      arrival_sequence <= arrival_sequence + 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Stages
+  // ==========================================================================
+  localparam int EXTRA = 2 + SLOT_WIDTH;
+
+  op_t                  now;
+  logic [DEPTH-1:0]     hits;
+  logic                 exact_valid;
+  entry_view_t          exact;
+  logic                 exact_previous_valid;
+  logic [7:0]           exact_previous;
+  logic                 read_error;
+  logic                 remove_entry;
+  logic                 append_entry;
+  logic [95:0]          result_word;
+  logic [EXTRA-1:0]     extra;
+  logic                 commit_fresh;
+  logic [EXTRA-1:0]     commit_extra;
+  logic                 walk_requests [2];
+  logic [127:0]         walk_words    [2];
+  logic                 walk_equals   [2];
+  logic                 walk_done;
+  logic                 walk_found;
+  logic                 walk_error;
+  logic [127:0]         walk_found_data;
+
+  assign walk_words[0]  = walk_data;
+  assign walk_words[1]  = walk_data;
+  assign walk_equals[0] = walk_key_equal;
+  assign walk_equals[1] = walk_key_equal;
+  assign walk_request   = walk_requests[0];
+
+  op_stages #(
+    .ARRIVAL    (1'b1),
+    .DEPTH      (DEPTH),
+    .SKID_DEPTH (2),
+    .EXTRA      (EXTRA)
+  ) u_stages (
+    .clk                   (clk),
+    .reset                 (reset),
+    .rst_n                 (rst_n),
+    .running               (running),
+    .scan_en               (scan_en),
+    .port_valid            (arr_valid),
+    .port_data             (arr_data),
+    .port_ready            (arr_ready),
+    .ready_phase           (ready_phase),
+    .head_data             (head_data),
+    .enter                 (enter),
+    .enter_op              (enter_op),
+    .stage_valid           (stage_valid),
+    .stage_comm            (stage_comm),
+    .stage_place           (stage_place),
+    .stage_universal       (stage_universal),
+    .hash_older            (hash_older),
+    .decide                (decide),
+    .decide_key            (decide_key),
+    .busy                  (busy),
+    .pending               (pending),
+    .captured              (captured),
+    .hash_key              (lookup_key),
+    .other_valid           (other_valid),
+    .other_comm            (other_comm),
+    .other_place           (other_place),
+    .other_universal       (other_universal),
+    .other_pending         (other_pending),
+    .other_captured        (other_captured),
+    .other_decide          (other_decide),
+    .other_decide_key      (other_decide_key),
+    .bucket_request        (bucket_request),
+    .bucket_bank           (bucket_bank),
+    .bucket_index          (bucket_index),
+    .bucket_hit            (bucket_hit),
+    .bucket_cached         (bucket_cached),
+    .bucket_conflict       (bucket_conflict),
+    .bucket_read           (bucket_read),
+    .prefetch_request      (prefetch_request),
+    .prefetch_bank         (prefetch_bank),
+    .prefetch_index        (prefetch_index),
+    .prefetch_key          (prefetch_key),
+    .prefetch_data         (prefetch_data),
+    .prefetch_key_equal    (prefetch_key_equal),
+    .prefetch_busy         (prefetch_busy),
+    .walk_request          (walk_requests),
+    .walk_bank             (walk_bank),
+    .walk_index            (walk_index),
+    .walk_key              (walk_key),
+    .walk_data             (walk_words),
+    .walk_key_equal        (walk_equals),
+    .search_commit         (search_commit),
+    .append_commit         (append_commit),
+    .other_search_commit   (other_search_commit),
+    .other_append_commit   (other_append_commit),
+    .room                  (room),
+    .free_valid            (free_valid),
+    .free_index            (free_index),
+    .lookup_hit            (lookup_hit),
+    .pattern_key           (pattern_key),
+    .pattern_any_source    (pattern_any_source),
+    .pattern_any_tag       (pattern_any_tag),
+    .shadow_insert         (shadow_insert),
+    .shadow_insert_select  (shadow_insert_select),
+    .shadow_clear          (shadow_clear),
+    .decide_op             (now),
+    .decide_hits           (hits),
+    .exact_valid           (exact_valid),
+    .exact                 (exact),
+    .exact_previous_valid  (exact_previous_valid),
+    .exact_previous        (exact_previous),
+    .read_error            (read_error),
+    .walk_done             (walk_done),
+    .walk_found            (walk_found),
+    .walk_error            (walk_error),
+    .walk_found_data       (walk_found_data),
+    .hold_decide           (1'b0),
+    .config_walk           (1'b0),
+    .config_walk_mode      (2'd0),
+    .config_walk_queue     (1'b0),
+    .config_walk_index     (8'd0),
+    .config_walk_remaining (9'd0),
+    .config_walk_target    (8'd0),
+    .remove_entry          (remove_entry),
+    .remove_queue          (1'b0),
+    .append_entry          (append_entry),
+    .result_word           (result_word),
+    .extra                 (extra),
+    .commit_fresh          (commit_fresh),
+    .commit_extra          (commit_extra),
+    .result_valid          (result_valid),
+    .result_data           (result_data),
+    .result_ready          (result_ready)
+  );
+
+  // ==========================================================================
+  // Decision
+  // ==========================================================================
+  // The oldest matching receive wins: the exact receive of the PRQ chain or
+  // the oldest wildcard of the shadow list, by post sequence number.
+  logic       wild_wins;
+  logic       fault;
+  logic [2:0] cause;
+  logic [3:0] code;
+  logic       wild;
+  logic       queued;
+
+  assign comm        = now.key[6:0];
+  assign select_mask = hits;
+
+  always_comb begin
+    wild_wins    = select_valid & (~exact_valid | sequence_older(select_sequence, exact.sequence_number));
+    fault        = 1'b1;
+    cause        = CAUSE_COMM_DISABLED;
+    wild         = 1'b0;
+    queued       = 1'b0;
+    remove_entry = 1'b0;
+    append_entry = 1'b0;
+    if (!comm_enable) begin
+      cause = CAUSE_COMM_DISABLED;
+    end else if (read_error) begin
+      cause = CAUSE_PARITY;
+    end else if (wild_wins) begin
+      fault = 1'b0;
+      wild  = 1'b1;
+    end else if (exact_valid) begin
+      fault        = 1'b0;
+      remove_entry = 1'b1;
+    end else if (now.append_word.error) begin
+      cause = CAUSE_PARITY;
+    end else if (!free_valid[now.bank]) begin
+      cause = CAUSE_BANK_FULL;
+    end else begin
+      fault        = 1'b0;
+      queued       = 1'b1;
+      append_entry = 1'b1;
+    end
+
+    code = fault ? RES_ARR_EXCEPTION : wild ? RES_ARR_MATCH_WILD : queued ? RES_ARR_QUEUED : RES_ARR_MATCH;
+
+    result_word        = '0;
+    result_word[3:0]   = code;
+    result_word[62:4]  = now.key;
+    result_word[74:63] = now.handle;
+    if (fault) begin
+      result_word[89:87] = cause;
+    end else if (wild) begin
+      result_word[86:75] = select_handle;
+      result_word[91:87] = select_slot;
+    end else if (queued) begin
+      result_word[94:87] = free_index[now.bank];
+    end else begin
+      result_word[86:75] = exact.handle;
+      result_word[94:87] = exact.index;
+    end
+
+    extra = {wild, fault & (cause != CAUSE_COMM_DISABLED), select_slot};
+  end
+
+  // ==========================================================================
+  // Commit to the shadow list and the communicator row
+  // ==========================================================================
+  logic [95:0] commit_result;
+
+  assign commit_result      = result_data;
+  assign take               = commit_fresh & commit_extra[SLOT_WIDTH + 1];
+  assign take_slot          = commit_extra[SLOT_WIDTH-1:0];
+  assign comm_update        = commit_fresh;
+  assign comm_update_comm   = commit_result[10:4];
+  assign comm_count_up      = commit_result[3:0] == RES_ARR_QUEUED;
+  assign comm_disable       = commit_extra[SLOT_WIDTH];
+  assign comm_pending_clear = take & take_last;
+
+endmodule

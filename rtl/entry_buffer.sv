@@ -1,0 +1,287 @@
+// ============================================================================
+// entry_buffer.sv : entries written but not yet in the entry store
+// ============================================================================
+module entry_buffer
+  import tag_matcher_pkg::*;
+#(
+  parameter int ENTRIES = 12
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         idle,
+
+  // Lookups in the address cycle of a read: prefetch, walk, drain
+  input  logic [1:0]   probe_bank   [3],
+  input  logic [7:0]   probe_index  [3],
+  output logic         probe_full   [3],
+
+  // Lookups in the data cycle of a read, which may complete an entry
+  input  logic         find         [3],
+  input  logic [1:0]   find_bank    [3],
+  input  logic [7:0]   find_index   [3],
+  output logic         find_hit     [3],
+  output logic         find_full    [3],
+  output logic [127:0] find_data    [3],
+  input  logic         complete     [3],
+  input  logic [127:0] complete_data[3],
+
+  // Commits
+  input  logic         create,
+  input  logic [1:0]   create_bank,
+  input  logic [7:0]   create_index,
+  input  logic [127:0] create_data,
+  input  logic         link         [2],
+  input  logic [1:0]   link_bank    [2],
+  input  logic [7:0]   link_index   [2],
+  input  logic [7:0]   link_next    [2],
+  input  logic         drop         [2],
+  input  logic [1:0]   drop_bank    [2],
+  input  logic [7:0]   drop_index   [2],
+
+  // Write-back of complete entries
+  input  logic [3:0]   write_ready,
+  output logic [3:0]   write,
+  output logic [7:0]   write_index,
+  output logic [127:0] write_data,
+
+  // Read of the store for an incomplete entry
+  output logic         fetch,
+  output logic [1:0]   fetch_bank,
+  output logic [7:0]   fetch_index,
+
+  output logic         room
+);
+
+  // --------------------------------------------------------------------------
+  // Entries
+  // --------------------------------------------------------------------------
+  logic [ENTRIES-1:0] slot_valid;
+  logic [ENTRIES-1:0] slot_dirty;
+  logic [ENTRIES-1:0] slot_full;
+  logic [9:0]         slot_tag  [ENTRIES];
+  logic [127:0]       slot_data [ENTRIES];
+
+  function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] mask);
+    logic [ENTRIES-1:0] onehot;
+    onehot = '0;
+    for (int slot = ENTRIES - 1; slot >= 0; slot--) begin
+      if (mask[slot]) begin
+        onehot = '0;
+        onehot[slot] = 1'b1;
+      end
+    end
+    return onehot;
+  endfunction
+
+  function automatic logic [ENTRIES-1:0] tag_hits(input logic [9:0] tag);
+    logic [ENTRIES-1:0] hits;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      hits[slot] = slot_valid[slot] & (slot_tag[slot] == tag);
+    end
+    return hits;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Lookups
+  // --------------------------------------------------------------------------
+  logic [ENTRIES-1:0] probe_hits [3];
+  logic [ENTRIES-1:0] find_hits  [3];
+  logic [ENTRIES-1:0] protect;
+
+  always_comb begin
+    protect = '0;
+    for (int port = 0; port < 3; port++) begin
+      probe_hits[port] = tag_hits({probe_bank[port], probe_index[port]});
+      probe_full[port] = |(probe_hits[port] & slot_full);
+      protect          = protect | probe_hits[port];
+
+      find_hits[port] = find[port] ? tag_hits({find_bank[port], find_index[port]}) : '0;
+      find_hit[port]  = |find_hits[port];
+      find_full[port] = |(find_hits[port] & slot_full);
+      find_data[port] = '0;
+      for (int slot = 0; slot < ENTRIES; slot++) begin
+        find_data[port] = find_data[port] | ({128{find_hits[port][slot]}} & slot_data[slot]);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Placement of commits
+  // --------------------------------------------------------------------------
+  // A commit goes to the entry that holds its index, or else to a free slot,
+  // or else to a clean one that no read in flight depends on.
+  logic [ENTRIES-1:0] create_select;
+  logic [ENTRIES-1:0] link_select [2];
+  logic [ENTRIES-1:0] drop_select;
+  logic [ENTRIES-1:0] placed;
+
+  function automatic logic [ENTRIES-1:0] spare(input logic [ENTRIES-1:0] taken);
+    logic [ENTRIES-1:0] free_slots;
+    logic [ENTRIES-1:0] clean_slots;
+    free_slots  = ~slot_valid & ~taken;
+    clean_slots = slot_valid & ~slot_dirty & ~taken & ~protect;
+    return lowest(|free_slots ? free_slots : clean_slots);
+  endfunction
+
+  always_comb begin
+    logic [ENTRIES-1:0] taken;
+
+    drop_select = '0;
+    for (int port = 0; port < 2; port++) begin
+      if (drop[port]) begin
+        drop_select = drop_select | tag_hits({drop_bank[port], drop_index[port]});
+      end
+    end
+
+    taken         = '0;
+    create_select = '0;
+    if (create) begin
+      create_select = tag_hits({create_bank, create_index});
+      taken         = create_select;
+    end
+    for (int port = 0; port < 2; port++) begin
+      link_select[port] = '0;
+      if (link[port]) begin
+        link_select[port] = tag_hits({link_bank[port], link_index[port]});
+        taken             = taken | link_select[port];
+      end
+    end
+
+    if (create && create_select == '0) begin
+      create_select = spare(taken);
+      taken         = taken | create_select;
+    end
+    for (int port = 0; port < 2; port++) begin
+      if (link[port] && link_select[port] == '0) begin
+        link_select[port] = spare(taken);
+        taken             = taken | link_select[port];
+      end
+    end
+    placed = taken;
+  end
+
+  // --------------------------------------------------------------------------
+  // Write-back and fetch
+  // --------------------------------------------------------------------------
+  logic [ENTRIES-1:0] write_candidates;
+  logic [ENTRIES-1:0] write_select;
+  logic [ENTRIES-1:0] fetch_select;
+
+  always_comb begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      write_candidates[slot] = slot_valid[slot] & slot_dirty[slot] & slot_full[slot]
+                             & write_ready[slot_tag[slot][9:8]];
+    end
+    write_select = lowest(write_candidates);
+    fetch_select = lowest(slot_valid & slot_dirty & ~slot_full);
+
+    write       = '0;
+    write_index = '0;
+    write_data  = '0;
+    fetch       = |fetch_select;
+    fetch_bank  = '0;
+    fetch_index = '0;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      if (write_select[slot]) begin
+        write[slot_tag[slot][9:8]] = 1'b1;
+        write_index                = slot_tag[slot][7:0];
+        write_data                 = slot_data[slot];
+      end
+      if (fetch_select[slot]) begin
+        fetch_bank  = slot_tag[slot][9:8];
+        fetch_index = slot_tag[slot][7:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot state
+  // --------------------------------------------------------------------------
+  logic [ENTRIES-1:0] valid_next;
+  logic [ENTRIES-1:0] dirty_next;
+  logic [ENTRIES-1:0] full_next;
+  logic [ENTRIES-1:0] complete_select;
+  logic [3:0]         spare_count;
+
+  always_comb begin
+    complete_select = '0;
+    for (int port = 0; port < 3; port++) begin
+      if (complete[port]) begin
+        complete_select = complete_select | (find_hits[port] & ~slot_full);
+      end
+    end
+
+    valid_next = slot_valid;
+    dirty_next = slot_dirty & ~write_select;
+    full_next  = slot_full | complete_select;
+    if (idle) begin
+      valid_next = slot_valid & slot_dirty;
+    end
+    valid_next = (valid_next | placed) & ~drop_select;
+    dirty_next = dirty_next | placed;
+    for (int port = 0; port < 2; port++) begin
+      full_next = full_next & ~(link_select[port] & ~tag_hits({link_bank[port], link_index[port]}));
+    end
+    full_next = full_next | create_select;
+
+    spare_count = '0;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      spare_count = spare_count + {3'b0, ~(valid_next[slot] & dirty_next[slot])};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_valid <= '0;
+      slot_dirty <= '0;
+      slot_full  <= '0;
+      room       <= 1'b0;
+    end else begin
+      slot_valid <= valid_next;
+      slot_dirty <= dirty_next;
+      slot_full  <= full_next;
+      room       <= spare_count >= 4'd5;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slot contents
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      logic [127:0] data;
+      data = slot_data[slot];
+      for (int port = 0; port < 3; port++) begin
+        if (complete[port] && find_hits[port][slot] && !slot_full[slot]) begin
+          data = entry_with_next(complete_data[port], slot_data[slot][ENTRY_NEXT_LSB +: 8]);
+        end
+      end
+      if (create_select[slot]) begin
+        data = create_data;
+        slot_tag[slot] <= {create_bank, create_index};
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (link_select[port][slot]) begin
+          data = entry_with_next(data, link_next[port]);
+          slot_tag[slot] <= {link_bank[port], link_index[port]};
+        end
+      end
+      slot_data[slot] <= data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!create || create_select != '0)
+        else $error("entry buffer has no slot for a new entry");
+      assert (!link[0] || link_select[0] != '0)
+        else $error("entry buffer has no slot for a link");
+      assert (!link[1] || link_select[1] != '0)
+        else $error("entry buffer has no slot for a link");
+    end
+  end
+
+endmodule

@@ -1,0 +1,148 @@
+// ============================================================================
+// input_skid.sv : port capture register and skid queue
+// ============================================================================
+module input_skid #(
+  parameter int DEPTH         = 2,
+  parameter int SIDE          = 4,
+  parameter int POINTER_WIDTH = $clog2(DEPTH)
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         rst_n,
+  input  logic         running,
+  input  logic         scan_en,
+
+  input  logic         port_valid,
+  input  logic [127:0] port_data,
+  output logic         port_ready,
+  input  logic         phase,
+
+  // Count carried with each header, lowered by one on request
+  input  logic [SIDE-1:0] capture_side,
+  input  logic            side_lower,
+
+  input  logic            take,
+  output logic            head_valid,
+  output logic [127:0]    head_data,
+  output logic [SIDE-1:0] head_side,
+  output logic [POINTER_WIDTH:0] queued,
+  output logic            captured
+);
+
+  // --------------------------------------------------------------------------
+  // Capture
+  // --------------------------------------------------------------------------
+  // The port goes straight into flops every cycle. A header counts only if
+  // ready was high on the edge that captured it.
+  logic [127:0] capture_data;
+  logic         capture_valid;
+  logic         capture_ready;
+  logic         capture_live;
+
+  always_ff @(posedge clk) begin
+    capture_data  <= port_data;
+    capture_valid <= port_valid;
+    capture_ready <= port_ready;
+  end
+
+  assign capture_live = capture_valid & capture_ready & running;
+
+  // --------------------------------------------------------------------------
+  // Skid queue
+  // --------------------------------------------------------------------------
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH:0]   count;
+  logic [POINTER_WIDTH:0]   count_next;
+  logic [127:0]             entry_data [DEPTH];
+  logic [SIDE-1:0]          entry_side [DEPTH];
+  logic                     queue_empty;
+  logic                     push;
+  logic                     pop;
+
+  assign queue_empty = count == '0;
+  assign pop         = take & ~queue_empty;
+  assign push        = capture_live & ~(take & queue_empty);
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [127:0] data;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_WIDTH'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= capture_data;
+    end
+
+    assign entry_data[entry] = data;
+  end
+
+  assign count_next = count + (POINTER_WIDTH+1)'(push) - (POINTER_WIDTH+1)'(pop);
+
+  // Counts of the queued headers
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push && write_pointer == POINTER_WIDTH'(entry)) begin
+        entry_side[entry] <= capture_side - SIDE'(side_lower && capture_side != '0);
+      end else if (side_lower && entry_side[entry] != '0) begin
+        entry_side[entry] <= entry_side[entry] - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      end
+      if (pop) begin
+        read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      end
+      count <= count_next;
+    end
+  end
+
+  assign head_valid = ~queue_empty | capture_live;
+  assign head_data  = queue_empty ? capture_data : entry_data[read_pointer];
+  assign head_side  = queue_empty ? capture_side : entry_side[read_pointer];
+  assign queued     = count;
+  assign captured   = capture_live;
+
+  // --------------------------------------------------------------------------
+  // Ready
+  // --------------------------------------------------------------------------
+  // Ready is high only in the cycles of one phase, which both pipes share,
+  // so that an arrival and a post can be taken on one edge. It rises only
+  // when the queue still has room after a header arrives on every cycle
+  // that ready is high, so it never looks at the port's valid. The flop
+  // clears on the first edge that samples the reset pin low.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !running) begin
+      port_ready <= 1'b0;
+    end else begin
+      port_ready <= phase & (count_next < (POINTER_WIDTH+1)'(DEPTH));
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!take || head_valid)
+        else $error("take from an empty skid");
+      assert (!(push && count == (POINTER_WIDTH+1)'(DEPTH)))
+        else $error("skid overrun");
+    end
+  end
+
+endmodule

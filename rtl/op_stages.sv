@@ -1,0 +1,764 @@
+// ============================================================================
+// op_stages.sv : pipe stages from HASH to COMMIT shared by both pipes
+// ============================================================================
+module op_stages
+  import tag_matcher_pkg::*;
+#(
+  parameter bit ARRIVAL    = 1'b1,
+  parameter int DEPTH      = SHADOW_DEPTH,
+  parameter int SKID_DEPTH = 2,
+  parameter int EXTRA      = 8
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 rst_n,
+  input  logic                 running,
+  input  logic                 scan_en,
+
+  // Port
+  input  logic                 port_valid,
+  input  logic [127:0]         port_data,
+  output logic                 port_ready,
+  input  logic                 ready_phase,
+
+  // Entry into HASH
+  output logic [127:0]         head_data,
+  output logic                 enter,
+  input  op_t                  enter_op,
+
+  // Own stages, for the other pipe
+  output logic [4:0]           stage_valid,
+  output logic [6:0]           stage_comm  [5],
+  output logic [9:0]           stage_place [5],
+  output logic [4:0]           stage_universal,
+  output logic [3:0]           hash_older,
+  output logic                 decide,
+  output logic [KEY_WIDTH-1:0] decide_key,
+  output logic                 busy,
+  output logic [KEY_WIDTH-1:0] hash_key,
+  output logic [2:0]           pending,
+  output logic                 captured,
+
+  // Other pipe's stages
+  input  logic [4:0]           other_valid,
+  input  logic [6:0]           other_comm  [5],
+  input  logic [9:0]           other_place [5],
+  input  logic [4:0]           other_universal,
+  input  logic [2:0]           other_pending,
+  input  logic                 other_captured,
+  input  logic                 other_decide,
+  input  logic [KEY_WIDTH-1:0] other_decide_key,
+
+  // Bucket words: 0 search queue, 1 append queue
+  output logic                 bucket_request  [2],
+  output logic [1:0]           bucket_bank,
+  output logic [7:0]           bucket_index,
+  input  logic                 bucket_hit      [2],
+  input  logic [31:0]          bucket_cached   [2],
+  input  logic                 bucket_conflict [2],
+  input  logic [31:0]          bucket_read     [2],
+
+  // Prefetch from the search queue
+  output logic                 prefetch_request,
+  output logic [1:0]           prefetch_bank,
+  output logic [7:0]           prefetch_index,
+  output logic [KEY_WIDTH-1:0] prefetch_key,
+  input  logic [127:0]         prefetch_data,
+  input  logic                 prefetch_key_equal,
+  input  logic [3:0]           prefetch_busy,
+
+  // Walk: 0 search queue, 1 append queue
+  output logic                 walk_request [2],
+  output logic [1:0]           walk_bank,
+  output logic [7:0]           walk_index,
+  output logic [KEY_WIDTH-1:0] walk_key,
+  input  logic [127:0]         walk_data      [2],
+  input  logic                 walk_key_equal [2],
+
+  // Commits: own, and the other pipe's to this pipe's search and append queues
+  output queue_commit_t        search_commit,
+  output queue_commit_t        append_commit,
+  input  queue_commit_t        other_search_commit,
+  input  queue_commit_t        other_append_commit,
+  input  logic                 room,
+  input  logic [3:0]           free_valid,
+  input  logic [7:0]           free_index [4],
+
+  // Shadow hit vectors
+  input  logic [DEPTH-1:0]     lookup_hit,
+  input  logic [KEY_WIDTH-1:0] pattern_key,
+  input  logic                 pattern_any_source,
+  input  logic                 pattern_any_tag,
+  input  logic                 shadow_insert,
+  input  logic [DEPTH-1:0]     shadow_insert_select,
+  input  logic [DEPTH-1:0]     shadow_clear,
+
+  // Decision
+  output op_t                  decide_op,
+  output logic [DEPTH-1:0]     decide_hits,
+  output logic                 exact_valid,
+  output entry_view_t          exact,
+  output logic                 exact_previous_valid,
+  output logic [7:0]           exact_previous,
+  output logic                 read_error,
+  output logic                 walk_done,
+  output logic                 walk_found,
+  output logic                 walk_error,
+  output logic [127:0]         walk_found_data,
+  input  logic                 hold_decide,
+  input  logic                 config_walk,
+  input  logic [1:0]           config_walk_mode,
+  input  logic                 config_walk_queue,
+  input  logic [7:0]           config_walk_index,
+  input  logic [8:0]           config_walk_remaining,
+  input  logic [7:0]           config_walk_target,
+  input  logic                 remove_entry,
+  input  logic                 remove_queue,
+  input  logic                 append_entry,
+  input  logic [95:0]          result_word,
+  input  logic [EXTRA-1:0]     extra,
+
+  // Commit stage
+  output logic                 commit_fresh,
+  output logic [EXTRA-1:0]     commit_extra,
+  output logic                 result_valid,
+  output logic [95:0]          result_data,
+  input  logic                 result_ready
+);
+
+  localparam int HASH   = 0;
+  localparam int BUCKET = 1;
+  localparam int HEAD   = 2;
+  localparam int SECOND = 3;
+  localparam int DECIDE = 4;
+
+  // ==========================================================================
+  // Snoop
+  // ==========================================================================
+  // Every operation takes each commit on the words and entries it has read,
+  // from the cycle after its read until it decides.
+  function automatic bucket_view_t word_after(input bucket_view_t view, input queue_commit_t commit,
+                                              input logic [1:0] bank, input logic [7:0] bucket);
+    bucket_view_t result;
+    result = view;
+    if (commit.bucket_write && commit.bank == bank && commit.bucket == bucket) begin
+      result = bucket_view(commit.word);
+    end
+    return result;
+  endfunction
+
+  function automatic entry_view_t entry_after(input entry_view_t view, input queue_commit_t commit,
+                                              input logic [1:0] bank);
+    entry_view_t result;
+    result = view;
+    if (commit.bank == bank) begin
+      if (commit.link && commit.link_index == view.index) begin
+        result.next = commit.link_next;
+      end
+      if (commit.create && commit.create_index == view.index) begin
+        result.read = 1'b0;
+      end
+    end
+    return result;
+  endfunction
+
+  function automatic op_t op_after(input op_t op, input queue_commit_t search_side,
+                                   input queue_commit_t append_side, input logic late_allowed);
+    op_t result;
+    result             = op;
+    result.search_word = word_after(op.search_word, search_side, op.bank, op.bucket);
+    result.append_word = word_after(op.append_word, append_side, op.bank, op.bucket);
+    result.first       = entry_after(op.first, search_side, op.bank);
+    result.second      = entry_after(op.second, search_side, op.bank);
+    if (late_allowed && search_side.create && search_side.bucket_write
+        && search_side.bank == op.bank && search_side.bucket == op.bucket) begin
+      result.late.read            = 1'b1;
+      result.late.index           = search_side.create_index;
+      result.late.equal           = op.other_equal;
+      result.late.sequence_number = search_side.create_data[ENTRY_SEQ_LSB +: SEQ_WIDTH];
+      result.late.handle          = search_side.create_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
+      result.late.next            = '0;
+      result.late.error           = 1'b0;
+    end
+    return result;
+  endfunction
+
+  // ==========================================================================
+  // Stage registers
+  // ==========================================================================
+  op_t              stage         [5];
+  logic [DEPTH-1:0] hits          [5];
+  logic             insert_equal  [5];
+  logic [4:0]       hold;
+  logic             hold_hash;
+  logic             hold_bucket;
+  logic             hold_head;
+  logic             hold_second;
+  logic             hold_last;
+  logic             commit_valid;
+  logic             commit_hold;
+
+  // Reads whose data arrives in the stage that the operation has moved to
+  logic             table_pending [2];
+  logic             snoop_pending [2];
+  bucket_view_t     snoop_view    [2];
+  logic             first_due;
+  logic             second_due;
+
+  always_comb begin
+    for (int index = HASH; index <= DECIDE; index++) begin
+      stage_valid[index]     = stage[index].valid;
+      stage_comm[index]      = stage[index].key[6:0];
+      stage_place[index]     = {stage[index].bank, stage[index].bucket};
+      stage_universal[index] = stage[index].valid & ~ARRIVAL & (stage[index].opcode != OP_POST);
+    end
+  end
+
+  assign busy = (|stage_valid) | commit_valid;
+
+  // ==========================================================================
+  // Order
+  // ==========================================================================
+  // Each operation counts the other pipe's undecided operations that were
+  // accepted before it, from the cycle after its acceptance. The other pipe
+  // decides in order, so those are the ones nearest its DECIDE stage, and
+  // any beyond its HASH stage still wait in its skid.
+  logic [2:0] other_rank [5];
+  logic [2:0] other_count;
+  logic [3:0] capture_older;
+  logic [3:0] head_older;
+  logic [2:0] stage_count;
+  logic [1:0] queued;
+  logic       order_wait;
+
+  always_comb begin
+    other_rank[DECIDE] = '0;
+    for (int index = DECIDE - 1; index >= HASH; index--) begin
+      other_rank[index] = other_rank[index + 1] + {2'b0, other_valid[index + 1]};
+    end
+  end
+
+  assign other_count   = other_rank[HASH] + {2'b0, other_valid[HASH]};
+  assign capture_older = {1'b0, other_pending} + {3'b0, ~ARRIVAL & other_captured};
+  assign stage_count   = {2'b0, stage[HASH].valid} + {2'b0, stage[BUCKET].valid} + {2'b0, stage[HEAD].valid}
+                       + {2'b0, stage[SECOND].valid} + {2'b0, stage[DECIDE].valid};
+  assign pending       = stage_count + {1'b0, queued};
+
+  always_comb begin
+    order_wait = (stage[DECIDE].barrier & (stage[DECIDE].older != '0))
+               | (stage[DECIDE].older > {1'b0, other_count});
+    for (int index = HASH; index <= DECIDE; index++) begin
+      if (other_valid[index] && {1'b0, other_rank[index]} < stage[DECIDE].older
+          && (other_universal[index] || stage_universal[DECIDE]
+              || other_comm[index] == stage[DECIDE].key[6:0]
+              || other_place[index] == {stage[DECIDE].bank, stage[DECIDE].bucket})) begin
+        order_wait = 1'b1;
+      end
+    end
+  end
+
+  assign hash_older = stage[HASH].older;
+  assign hash_key   = stage[HASH].key;
+
+  // ==========================================================================
+  // HASH: bucket words
+  // ==========================================================================
+  assign bucket_bank  = stage[HASH].bank;
+  assign bucket_index = stage[HASH].bucket;
+
+  always_comb begin
+    for (int queue = 0; queue < 2; queue++) begin
+      bucket_request[queue] = stage[HASH].valid & stage[HASH].words & ~hold_bucket;
+    end
+  end
+
+  // ==========================================================================
+  // BUCKET: head read
+  // ==========================================================================
+  // The head address comes from the word just read or from a commit of this
+  // pipe in the same cycle. When the operation two stages ahead is about to
+  // remove that head, its next pointer is used instead.
+  op_t          bucket_now;
+  op_t          ahead;
+  logic         head_forward;
+  logic [8:0]   view_count;
+  logic [7:0]   head_address;
+
+  always_comb begin
+    bucket_now = stage[BUCKET];
+    for (int queue = 0; queue < 2; queue++) begin
+      bucket_view_t word;
+      word = queue == 0 ? stage[BUCKET].search_word : stage[BUCKET].append_word;
+      if (snoop_pending[queue]) begin
+        word = snoop_view[queue];
+      end else if (table_pending[queue]) begin
+        word = bucket_view(bucket_read[queue]);
+      end
+      if (queue == 0) begin
+        bucket_now.search_word = word;
+      end else begin
+        bucket_now.append_word = word;
+      end
+    end
+    bucket_now.search_word = word_after(bucket_now.search_word, search_commit, bucket_now.bank, bucket_now.bucket);
+
+    ahead        = stage[SECOND].valid ? stage[SECOND] : stage[DECIDE];
+    head_forward = ahead.valid & ahead.search
+                 & (ahead.bank == bucket_now.bank) & (ahead.bucket == bucket_now.bucket)
+                 & ahead.first.read & ahead.first.equal
+                 & (ahead.first.index == ahead.search_word.head) & (ahead.search_word.count != '0)
+                 & (bucket_now.search_word.count != '0);
+    view_count   = bucket_now.search_word.count - {8'b0, head_forward};
+    head_address = head_forward ? ahead.first.next : bucket_now.search_word.head;
+  end
+
+  // ==========================================================================
+  // HEAD: second read after a head miss
+  // ==========================================================================
+  // The next pointer of the head comes from the word just read, from a
+  // commit of this pipe in the same cycle, or from the operation at DECIDE
+  // when it is about to unlink that second entry.
+  op_t         head_now;
+  logic        second_forward;
+  logic [7:0]  second_address;
+  logic        second_wanted;
+
+  always_comb begin
+    head_now = stage[HEAD];
+    if (first_due) begin
+      head_now.first.equal           = prefetch_key_equal;
+      head_now.first.sequence_number = prefetch_data[ENTRY_SEQ_LSB +: SEQ_WIDTH];
+      head_now.first.handle          = prefetch_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
+      head_now.first.next            = prefetch_data[ENTRY_NEXT_LSB +: 8];
+      head_now.first.error           = ^prefetch_data;
+    end
+    head_now.first = entry_after(head_now.first, search_commit, head_now.bank);
+
+    second_forward = stage[DECIDE].valid & stage[DECIDE].search
+                   & (stage[DECIDE].bank == head_now.bank) & (stage[DECIDE].bucket == head_now.bucket)
+                   & stage[DECIDE].first.read & (stage[DECIDE].first.index == head_now.first.index)
+                   & ~stage[DECIDE].first.equal & stage[DECIDE].second.read & stage[DECIDE].second.equal
+                   & (stage[DECIDE].second.index == stage[DECIDE].first.next);
+    second_address = second_forward ? stage[DECIDE].second.next : head_now.first.next;
+    second_wanted  = head_now.valid & head_now.search & head_now.first.read & ~head_now.first.equal
+                   & ~head_now.second.read
+                   & (head_now.search_word.count >= {8'b0, head_now.shift} + {8'b0, second_forward} + 9'd2);
+  end
+
+  // ==========================================================================
+  // SECOND: second word arrives
+  // ==========================================================================
+  op_t second_now;
+
+  always_comb begin
+    second_now = stage[SECOND];
+    if (second_due) begin
+      second_now.second.equal           = prefetch_key_equal;
+      second_now.second.sequence_number = prefetch_data[ENTRY_SEQ_LSB +: SEQ_WIDTH];
+      second_now.second.handle          = prefetch_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
+      second_now.second.next            = prefetch_data[ENTRY_NEXT_LSB +: 8];
+      second_now.second.error           = ^prefetch_data;
+    end
+  end
+
+  // ==========================================================================
+  // Prefetch port
+  // ==========================================================================
+  logic head_read;
+  logic second_read;
+
+  assign head_read        = bucket_now.valid & bucket_now.search & (view_count != '0) & ~hold_bucket;
+  assign second_read      = second_wanted & ~hold_head;
+  assign prefetch_request = head_read | second_read;
+  assign prefetch_bank    = head_read ? bucket_now.bank : head_now.bank;
+  assign prefetch_index   = head_read ? head_address : second_address;
+  assign prefetch_key     = second_due ? stage[SECOND].key : stage[HEAD].key;
+
+  // ==========================================================================
+  // DECIDE: view check
+  // ==========================================================================
+  // Entries read ahead stand only while they are still the head and its
+  // successor. Otherwise, or when more entries follow, the operation walks
+  // the chain. An entry that the other pipe appended after the read is taken
+  // without a walk when it is the only one left.
+  op_t          now;
+  logic         first_ok;
+  logic         second_ok;
+  logic [8:0]   checked;
+  logic [8:0]   left;
+  logic         late_ok;
+  logic         need_walk;
+  logic [7:0]   walk_start;
+  logic         walk_previous_valid;
+  logic [7:0]   walk_previous;
+  logic         walker_busy;
+  logic         walker_done;
+  logic         walker_found;
+  logic [7:0]   walker_index;
+  logic         walker_previous_valid;
+  logic [7:0]   walker_previous;
+  logic [127:0] walker_data;
+  logic         walker_error;
+
+  always_comb begin
+    now         = op_after(stage[DECIDE], other_search_commit, other_append_commit, 1'b1);
+    decide_op   = now;
+    decide_hits = (hits[DECIDE] & ~shadow_clear) | ((shadow_insert & insert_equal[DECIDE]) ? shadow_insert_select : '0);
+
+    first_ok  = now.first.read & (now.search_word.count != '0) & (now.first.index == now.search_word.head);
+    second_ok = first_ok & now.second.read & (now.search_word.count >= 9'd2)
+              & (now.second.index == now.first.next);
+    checked   = second_ok ? 9'd2 : first_ok ? 9'd1 : 9'd0;
+    left      = now.search_word.count - checked;
+    late_ok   = now.late.read & (left == 9'd1) & (now.late.index == now.search_word.tail);
+
+    read_error = now.search_word.error | (first_ok & now.first.error) | (second_ok & now.second.error);
+
+    exact_valid          = 1'b0;
+    exact                = now.first;
+    exact_previous_valid = 1'b0;
+    exact_previous       = now.first.index;
+    need_walk            = 1'b0;
+    walk_start           = now.search_word.head;
+    walk_previous_valid  = 1'b0;
+    walk_previous        = now.first.index;
+
+    if (walker_done) begin
+      exact_valid           = walker_found;
+      exact.read            = 1'b1;
+      exact.index           = walker_index;
+      exact.equal           = 1'b1;
+      exact.sequence_number = walker_data[ENTRY_SEQ_LSB +: SEQ_WIDTH];
+      exact.handle          = walker_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
+      exact.next            = walker_data[ENTRY_NEXT_LSB +: 8];
+      exact.error           = walker_error;
+      exact_previous_valid  = walker_previous_valid;
+      exact_previous        = walker_previous;
+      read_error            = read_error | walker_error;
+    end else if (first_ok && now.first.equal) begin
+      exact_valid = 1'b1;
+    end else if (second_ok && now.second.equal) begin
+      exact_valid          = 1'b1;
+      exact                = now.second;
+      exact_previous_valid = 1'b1;
+    end else if (late_ok) begin
+      exact_valid          = now.late.equal;
+      exact                = now.late;
+      exact_previous_valid = checked != '0;
+      exact_previous       = second_ok ? now.second.index : now.first.index;
+    end else if (left != '0) begin
+      need_walk           = now.search & ~read_error;
+      walk_start          = second_ok ? now.second.next : first_ok ? now.first.next : now.search_word.head;
+      walk_previous_valid = checked != '0;
+      walk_previous       = second_ok ? now.second.index : now.first.index;
+    end
+  end
+
+  assign walk_done       = walker_done;
+  assign walk_found      = walker_done & walker_found;
+  assign walk_error      = walker_done & walker_error;
+  assign walk_found_data = walker_data;
+
+  // ==========================================================================
+  // Walker
+  // ==========================================================================
+  logic walk_begin;
+  logic walker_read;
+  logic walker_queue;
+
+  assign commit_hold = commit_valid & ~result_ready;
+  assign walk_begin  = stage[DECIDE].valid & ~order_wait & ~commit_hold & ~walker_busy & ~walker_done
+                     & (need_walk | config_walk);
+
+  chain_walker u_walker (
+    .clk                  (clk),
+    .reset                (reset),
+    .start                (walk_begin),
+    .start_mode           (config_walk ? config_walk_mode : 2'd0),
+    .start_queue          (config_walk & config_walk_queue),
+    .start_index          (config_walk ? config_walk_index : walk_start),
+    .start_previous_valid (~config_walk & walk_previous_valid),
+    .start_previous       (walk_previous),
+    .start_remaining      (config_walk ? config_walk_remaining : left),
+    .start_target         (config_walk_target),
+    .read                 (walker_read),
+    .read_queue           (walker_queue),
+    .read_index           (walk_index),
+    .read_data            (walk_data[walker_queue]),
+    .read_key_equal       (walk_key_equal[walker_queue]),
+    .clear                (decide),
+    .busy                 (walker_busy),
+    .done                 (walker_done),
+    .found                (walker_found),
+    .found_index          (walker_index),
+    .found_previous_valid (walker_previous_valid),
+    .found_previous       (walker_previous),
+    .found_data           (walker_data),
+    .found_error          (walker_error)
+  );
+
+  assign walk_request[0] = walker_read & ~walker_queue;
+  assign walk_request[1] = walker_read & walker_queue;
+  assign walk_bank       = stage[DECIDE].bank;
+  assign walk_key        = stage[DECIDE].key;
+
+  // ==========================================================================
+  // Holds
+  // ==========================================================================
+  // A stall holds every stage behind it too, so that the operations of one
+  // pipe always stay two stages apart.
+  assign hold_last   = commit_hold
+                     | (stage[DECIDE].valid & (order_wait | ~room | walker_busy | walk_begin | hold_decide));
+  assign hold_second = hold_last;
+  assign hold_head   = hold_second | (stage[HEAD].valid & stage[HEAD].search & prefetch_busy[stage[HEAD].bank]);
+  assign hold_bucket = hold_head | (stage[BUCKET].valid & stage[BUCKET].search & prefetch_busy[stage[BUCKET].bank]);
+  assign hold_hash   = hold_bucket | (stage[HASH].valid & (bucket_conflict[0] | bucket_conflict[1]));
+  assign hold        = {hold_last, hold_second, hold_head, hold_bucket, hold_hash};
+
+  assign decide     = stage[DECIDE].valid & ~hold_last;
+  assign decide_key = stage[DECIDE].key;
+
+  // ==========================================================================
+  // Skid and entry
+  // ==========================================================================
+  logic skid_valid;
+
+  input_skid #(
+    .DEPTH (SKID_DEPTH),
+    .SIDE  (4)
+  ) u_skid (
+    .clk          (clk),
+    .reset        (reset),
+    .rst_n        (rst_n),
+    .running      (running),
+    .scan_en      (scan_en),
+    .port_valid   (port_valid),
+    .port_data    (port_data),
+    .port_ready   (port_ready),
+    .phase        (ready_phase),
+    .capture_side (capture_older),
+    .side_lower   (other_decide),
+    .take         (enter),
+    .head_valid   (skid_valid),
+    .head_data    (head_data),
+    .head_side    (head_older),
+    .queued       (queued),
+    .captured     (captured)
+  );
+
+  assign enter = skid_valid & ~stage[HASH].valid & ~hold_hash;
+
+  // ==========================================================================
+  // Next state of the stages
+  // ==========================================================================
+  op_t              current       [5];
+  op_t              stage_next    [5];
+  logic [DEPTH-1:0] hits_current  [5];
+  logic [DEPTH-1:0] hits_next     [5];
+  logic             equal_current [5];
+  logic             equal_next    [5];
+  logic             other_current [5];
+
+  always_comb begin
+    current[HASH]   = stage[HASH];
+    current[BUCKET] = bucket_now;
+    current[HEAD]   = head_now;
+    current[SECOND] = second_now;
+    current[DECIDE] = now;
+
+    for (int index = HASH; index <= DECIDE; index++) begin
+      hits_current[index]  = (index == HASH) ? lookup_hit
+                           : (hits[index] & ~shadow_clear)
+                             | ((shadow_insert & insert_equal[index]) ? shadow_insert_select : '0);
+      equal_current[index] = receive_matches(pattern_key, pattern_any_source, pattern_any_tag,
+                                             stage[index].key);
+      other_current[index] = other_decide_key == stage[index].key;
+      current[index]       = op_after(current[index], search_commit, append_commit, index != HASH);
+      if (index != DECIDE) begin
+        current[index] = op_after(current[index], other_search_commit, other_append_commit, index != HASH);
+      end
+      current[index].other_equal = other_current[index];
+      if (other_decide && current[index].older != '0) begin
+        current[index].older = current[index].older - 1'b1;
+      end
+    end
+
+    // Words from the cache are taken at the end of HASH
+    for (int queue = 0; queue < 2; queue++) begin
+      if (bucket_hit[queue]) begin
+        if (queue == 0) begin
+          current[HASH].search_word = word_after(bucket_view(bucket_cached[0]), search_commit,
+                                                 stage[HASH].bank, stage[HASH].bucket);
+          current[HASH].search_word = word_after(current[HASH].search_word, other_search_commit,
+                                                 stage[HASH].bank, stage[HASH].bucket);
+        end else begin
+          current[HASH].append_word = word_after(bucket_view(bucket_cached[1]), append_commit,
+                                                 stage[HASH].bank, stage[HASH].bucket);
+          current[HASH].append_word = word_after(current[HASH].append_word, other_append_commit,
+                                                 stage[HASH].bank, stage[HASH].bucket);
+        end
+      end
+    end
+
+    for (int index = HASH; index <= DECIDE; index++) begin
+      stage_next[index]       = current[index];
+      hits_next[index]        = hits_current[index];
+      equal_next[index]       = equal_current[index];
+      if (!hold[index]) begin
+        stage_next[index].valid = 1'b0;
+      end
+    end
+    for (int index = BUCKET; index <= DECIDE; index++) begin
+      if (!hold[index - 1]) begin
+        stage_next[index] = current[index - 1];
+        hits_next[index]  = hits_current[index - 1];
+        equal_next[index] = equal_current[index - 1];
+      end
+    end
+
+    // Reads issued now belong to the stage that the operation moves to
+    stage_next[HEAD].shift         = hold[BUCKET] ? current[HEAD].shift : head_forward;
+    if (!hold[BUCKET]) begin
+      stage_next[HEAD].first       = '0;
+      stage_next[HEAD].first.read  = head_read;
+      stage_next[HEAD].first.index = head_address;
+      stage_next[HEAD].second      = '0;
+      stage_next[HEAD].late        = '0;
+    end
+    if (!hold[HEAD]) begin
+      stage_next[SECOND].second       = '0;
+      stage_next[SECOND].second.read  = second_read;
+      stage_next[SECOND].second.index = second_address;
+    end
+
+    if (enter) begin
+      stage_next[HASH]       = enter_op;
+      stage_next[HASH].valid = 1'b1;
+      stage_next[HASH].older = head_older - {3'b0, other_decide & (head_older != '0)};
+      hits_next[HASH]        = '0;
+      equal_next[HASH]       = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = HASH; index <= DECIDE; index++) begin
+      stage[index]        <= stage_next[index];
+      hits[index]         <= hits_next[index];
+      insert_equal[index] <= equal_next[index];
+      if (reset) begin
+        stage[index].valid <= 1'b0;
+      end
+    end
+  end
+
+  // Words read from the tables, and commits on them in the cycle of the read
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_due  <= 1'b0;
+      second_due <= 1'b0;
+    end else begin
+      first_due  <= head_read;
+      second_due <= second_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int queue = 0; queue < 2; queue++) begin
+      queue_commit_t own;
+      queue_commit_t other;
+      logic          moving;
+      own    = queue == 0 ? search_commit : append_commit;
+      other  = queue == 0 ? other_search_commit : other_append_commit;
+      moving = stage[HASH].valid & stage[HASH].words & ~hold[HASH] & ~reset;
+      table_pending[queue] <= moving & ~bucket_hit[queue];
+      snoop_pending[queue] <= moving & ~bucket_hit[queue]
+                            & ((own.bucket_write & (own.bank == stage[HASH].bank) & (own.bucket == stage[HASH].bucket))
+                               | (other.bucket_write & (other.bank == stage[HASH].bank)
+                                  & (other.bucket == stage[HASH].bucket)));
+      snoop_view[queue]    <= (own.bucket_write & (own.bank == stage[HASH].bank) & (own.bucket == stage[HASH].bucket))
+                            ? bucket_view(own.word) : bucket_view(other.word);
+    end
+  end
+
+  // ==========================================================================
+  // COMMIT
+  // ==========================================================================
+  queue_commit_t change;
+  logic          change_queue;
+  queue_commit_t commit_change;
+  logic          commit_queue;
+
+  always_comb begin
+    bucket_view_t word;
+    logic [7:0]   free;
+    logic [126:0] image;
+
+    change        = '0;
+    change.bank   = now.bank;
+    change.bucket = now.bucket;
+    change_queue  = append_entry | remove_queue;
+    free          = free_index[now.bank];
+    image         = {8'b0, now.handle, now.sequence_number, now.key};
+
+    if (remove_entry) begin
+      word                = remove_queue ? now.append_word : now.search_word;
+      change.bucket_write = 1'b1;
+      change.word         = bucket_word(exact_previous_valid ? word.head : exact.next,
+                                        (exact.index == word.tail) ? exact_previous : word.tail,
+                                        word.count - 1'b1);
+      change.link         = exact_previous_valid;
+      change.link_index   = exact_previous;
+      change.link_next    = exact.next;
+      change.remove       = 1'b1;
+      change.remove_index = exact.index;
+    end else if (append_entry) begin
+      word                = now.append_word;
+      change.bucket_write = 1'b1;
+      change.word         = bucket_word((word.count == '0) ? free : word.head, free, word.count + 1'b1);
+      change.link         = word.count != '0;
+      change.link_index   = word.tail;
+      change.link_next    = free;
+      change.create       = 1'b1;
+      change.create_index = free;
+      change.create_data  = {^image, image};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_valid <= 1'b0;
+      commit_fresh <= 1'b0;
+    end else begin
+      commit_valid <= decide | commit_hold;
+      commit_fresh <= decide;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      commit_change <= change;
+      commit_queue  <= change_queue;
+      commit_extra  <= extra;
+      result_data   <= result_word;
+    end
+  end
+
+  assign search_commit = (commit_fresh & ~commit_queue) ? commit_change : '0;
+  assign append_commit = (commit_fresh & commit_queue) ? commit_change : '0;
+  assign result_valid  = commit_valid;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(remove_entry && append_entry && decide))
+        else $error("operation both removes and appends");
+      assert (!(append_entry && decide) || free_valid[now.bank])
+        else $error("append into a full bank");
+      assert (!(remove_entry && decide) || exact_valid)
+        else $error("removal without a found entry");
+    end
+  end
+
+endmodule

@@ -1,0 +1,422 @@
+// ============================================================================
+// queue_controller.sv : four banks of one queue and their shared state
+// ============================================================================
+module queue_controller
+  import tag_matcher_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+  input  logic                 idle,
+  input  logic                 init_write,
+  input  logic [7:0]           init_address,
+
+  // Bucket words, one port per pipe (0 arrival, 1 post)
+  input  logic                 bucket_request  [2],
+  input  logic [1:0]           bucket_bank     [2],
+  input  logic [7:0]           bucket_index    [2],
+  input  logic                 arrival_older,
+  output logic                 bucket_hit      [2],
+  output logic [31:0]          bucket_cached   [2],
+  output logic                 bucket_conflict [2],
+  output logic [31:0]          bucket_read     [2],
+
+  // Entry reads of the searching pipe and of a walk at DECIDE
+  input  logic                 prefetch_request,
+  input  logic [1:0]           prefetch_bank,
+  input  logic [7:0]           prefetch_index,
+  input  logic [KEY_WIDTH-1:0] prefetch_key,
+  output logic [127:0]         prefetch_data,
+  output logic                 prefetch_key_equal,
+  input  logic                 walk_request,
+  input  logic [1:0]           walk_bank,
+  input  logic [7:0]           walk_index,
+  input  logic [KEY_WIDTH-1:0] walk_key,
+  output logic [127:0]         walk_data,
+  output logic                 walk_key_equal,
+  output logic [3:0]           walk_busy,
+
+  // Commits, one per pipe
+  input  queue_commit_t        commit [2],
+
+  // Free entries
+  output logic [3:0]           free_valid,
+  output logic [7:0]           free_index [4],
+
+  output logic                 room
+);
+
+  localparam int PREFETCH = 0;
+  localparam int WALK     = 1;
+  localparam int FETCH    = 2;
+
+  // --------------------------------------------------------------------------
+  // Bucket cache
+  // --------------------------------------------------------------------------
+  logic        fill      [2];
+  logic [1:0]  read_bank [2];
+  logic [7:0]  read_index[2];
+  logic        update        [2];
+  logic [1:0]  update_bank   [2];
+  logic [7:0]  update_bucket [2];
+  logic [31:0] update_word   [2];
+  logic [3:0]  bucket_write_ready;
+  logic [3:0]  bucket_write;
+  logic [7:0]  bucket_write_index;
+  logic [31:0] bucket_write_word;
+  logic        cache_room;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      update[port]        = commit[port].bucket_write;
+      update_bank[port]   = commit[port].bank;
+      update_bucket[port] = commit[port].bucket;
+      update_word[port]   = commit[port].word;
+    end
+  end
+
+  bucket_cache u_bucket_cache (
+    .clk           (clk),
+    .reset         (reset),
+    .idle          (idle),
+    .lookup_bank   (bucket_bank),
+    .lookup_bucket (bucket_index),
+    .lookup_hit    (bucket_hit),
+    .lookup_word   (bucket_cached),
+    .update        (update),
+    .update_bank   (update_bank),
+    .update_bucket (update_bucket),
+    .update_word   (update_word),
+    .fill          (fill),
+    .fill_bank     (read_bank),
+    .fill_bucket   (read_index),
+    .fill_word     (bucket_read),
+    .write_ready   (bucket_write_ready),
+    .write         (bucket_write),
+    .write_bucket  (bucket_write_index),
+    .write_word    (bucket_write_word),
+    .room          (cache_room)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bucket table arbitration
+  // --------------------------------------------------------------------------
+  // Two misses on one bank share the read when they name the same bucket;
+  // otherwise the older operation wins and the other stalls a cycle.
+  logic       bucket_miss  [2];
+  logic       bucket_grant [2];
+  logic       bucket_clash;
+  logic [3:0] table_read;
+  logic [7:0] table_address [4];
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      bucket_miss[port] = bucket_request[port] & ~bucket_hit[port];
+    end
+    bucket_clash    = bucket_miss[0] & bucket_miss[1] & (bucket_bank[0] == bucket_bank[1])
+                    & (bucket_index[0] != bucket_index[1]);
+    bucket_grant[0] = bucket_miss[0] & ~(bucket_clash & ~arrival_older);
+    bucket_grant[1] = bucket_miss[1] & ~(bucket_clash & arrival_older);
+    for (int port = 0; port < 2; port++) begin
+      bucket_conflict[port] = bucket_miss[port] & ~bucket_grant[port];
+    end
+    for (int bank_index = 0; bank_index < 4; bank_index++) begin
+      table_read[bank_index]    = 1'b0;
+      table_address[bank_index] = bucket_index[1];
+      if (bucket_grant[0] && bucket_bank[0] == 2'(bank_index)) begin
+        table_read[bank_index]    = 1'b1;
+        table_address[bank_index] = bucket_index[0];
+      end else if (bucket_grant[1] && bucket_bank[1] == 2'(bank_index)) begin
+        table_read[bank_index] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 2; port++) begin
+      if (reset) begin
+        fill[port] <= 1'b0;
+      end else begin
+        fill[port] <= bucket_grant[port];
+      end
+      read_bank[port]  <= bucket_bank[port];
+      read_index[port] <= bucket_index[port];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry buffer
+  // --------------------------------------------------------------------------
+  logic [1:0]   probe_bank    [3];
+  logic [7:0]   probe_index   [3];
+  logic         probe_full    [3];
+  logic         find          [3];
+  logic [1:0]   find_bank     [3];
+  logic [7:0]   find_index    [3];
+  logic         find_hit      [3];
+  logic         find_full     [3];
+  logic [127:0] find_data     [3];
+  logic         complete      [3];
+  logic [127:0] complete_data [3];
+  logic         link          [2];
+  logic [1:0]   link_bank     [2];
+  logic [7:0]   link_index    [2];
+  logic [7:0]   link_next     [2];
+  logic         drop          [2];
+  logic [1:0]   drop_bank     [2];
+  logic [7:0]   drop_index    [2];
+  logic         create;
+  logic [1:0]   create_bank;
+  logic [7:0]   create_index;
+  logic [127:0] create_data;
+  logic [3:0]   entry_write_ready;
+  logic [3:0]   entry_write;
+  logic [7:0]   entry_write_index;
+  logic [127:0] entry_write_data;
+  logic         fetch;
+  logic [1:0]   fetch_bank;
+  logic [7:0]   fetch_index;
+  logic         buffer_room;
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      link[port]       = commit[port].link;
+      link_bank[port]  = commit[port].bank;
+      link_index[port] = commit[port].link_index;
+      link_next[port]  = commit[port].link_next;
+      drop[port]       = commit[port].remove;
+      drop_bank[port]  = commit[port].bank;
+      drop_index[port] = commit[port].remove_index;
+    end
+    create       = commit[0].create | commit[1].create;
+    create_bank  = commit[0].create ? commit[0].bank : commit[1].bank;
+    create_index = commit[0].create ? commit[0].create_index : commit[1].create_index;
+    create_data  = commit[0].create ? commit[0].create_data : commit[1].create_data;
+
+    probe_bank[PREFETCH]  = prefetch_bank;
+    probe_index[PREFETCH] = prefetch_index;
+    probe_bank[WALK]      = walk_bank;
+    probe_index[WALK]     = walk_index;
+    probe_bank[FETCH]     = fetch_bank;
+    probe_index[FETCH]    = fetch_index;
+  end
+
+  entry_buffer u_entry_buffer (
+    .clk           (clk),
+    .reset         (reset),
+    .idle          (idle),
+    .probe_bank    (probe_bank),
+    .probe_index   (probe_index),
+    .probe_full    (probe_full),
+    .find          (find),
+    .find_bank     (find_bank),
+    .find_index    (find_index),
+    .find_hit      (find_hit),
+    .find_full     (find_full),
+    .find_data     (find_data),
+    .complete      (complete),
+    .complete_data (complete_data),
+    .create        (create),
+    .create_bank   (create_bank),
+    .create_index  (create_index),
+    .create_data   (create_data),
+    .link          (link),
+    .link_bank     (link_bank),
+    .link_index    (link_index),
+    .link_next     (link_next),
+    .drop          (drop),
+    .drop_bank     (drop_bank),
+    .drop_index    (drop_index),
+    .write_ready   (entry_write_ready),
+    .write         (entry_write),
+    .write_index   (entry_write_index),
+    .write_data    (entry_write_data),
+    .fetch         (fetch),
+    .fetch_bank    (fetch_bank),
+    .fetch_index   (fetch_index),
+    .room          (buffer_room)
+  );
+
+  assign room = cache_room & buffer_room;
+
+  // --------------------------------------------------------------------------
+  // Entry store arbitration
+  // --------------------------------------------------------------------------
+  // A walk goes first, then the searching pipe's prefetch, then the fetch
+  // that completes a buffered link. A read whose word is complete in the
+  // buffer leaves the store free.
+  logic       port_request [3];
+  logic [1:0] port_bank    [3];
+  logic [7:0] port_index   [3];
+  logic       port_store   [3];
+  logic [3:0] store_read;
+  logic [7:0] store_address [4];
+  logic [3:0] store_walk;
+
+  always_comb begin
+    port_request[PREFETCH] = prefetch_request;
+    port_request[WALK]     = walk_request;
+    port_request[FETCH]    = fetch;
+    port_bank[PREFETCH]    = prefetch_bank;
+    port_bank[WALK]        = walk_bank;
+    port_bank[FETCH]       = fetch_bank;
+    port_index[PREFETCH]   = prefetch_index;
+    port_index[WALK]       = walk_index;
+    port_index[FETCH]      = fetch_index;
+
+    store_read = '0;
+    store_walk = '0;
+    for (int port = 0; port < 3; port++) begin
+      port_store[port] = 1'b0;
+    end
+    for (int bank_index = 0; bank_index < 4; bank_index++) begin
+      store_address[bank_index] = fetch_index;
+      walk_busy[bank_index]     = walk_request & (walk_bank == 2'(bank_index));
+      if (walk_request && walk_bank == 2'(bank_index)) begin
+        store_walk[bank_index] = 1'b1;
+        if (!probe_full[WALK]) begin
+          store_read[bank_index]    = 1'b1;
+          store_address[bank_index] = walk_index;
+          port_store[WALK]          = 1'b1;
+        end
+      end else if (prefetch_request && prefetch_bank == 2'(bank_index)) begin
+        if (!probe_full[PREFETCH]) begin
+          store_read[bank_index]    = 1'b1;
+          store_address[bank_index] = prefetch_index;
+          port_store[PREFETCH]      = 1'b1;
+        end
+      end else if (fetch && fetch_bank == 2'(bank_index)) begin
+        store_read[bank_index] = 1'b1;
+        port_store[FETCH]      = 1'b1;
+      end
+    end
+  end
+
+  // Data cycle
+  logic       port_valid_q [3];
+  logic       port_store_q [3];
+  logic [1:0] port_bank_q  [3];
+  logic [7:0] port_index_q [3];
+  logic [3:0] walk_read_q;
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < 3; port++) begin
+      if (reset) begin
+        port_valid_q[port] <= 1'b0;
+        port_store_q[port] <= 1'b0;
+      end else begin
+        port_valid_q[port] <= port_request[port] & (port != FETCH || port_store[port]);
+        port_store_q[port] <= port_store[port];
+      end
+      port_bank_q[port]  <= port_bank[port];
+      port_index_q[port] <= port_index[port];
+    end
+    walk_read_q <= store_walk;
+  end
+
+  // --------------------------------------------------------------------------
+  // Banks
+  // --------------------------------------------------------------------------
+  logic [31:0]          bank_bucket_data [4];
+  logic [127:0]         bank_entry_data  [4];
+  logic [KEY_WIDTH-1:0] bank_compare_key [4];
+  logic [3:0]           bank_key_equal;
+
+  for (genvar bank_index = 0; bank_index < 4; bank_index++) begin : g_bank
+    assign bank_compare_key[bank_index] = walk_read_q[bank_index] ? walk_key : prefetch_key;
+
+    bank u_bank (
+      .clk                  (clk),
+      .reset                (reset),
+      .scan_en              (scan_en),
+      .init_write           (init_write),
+      .init_address         (init_address),
+      .bucket_read          (table_read[bank_index]),
+      .bucket_read_address  (table_address[bank_index]),
+      .bucket_read_data     (bank_bucket_data[bank_index]),
+      .bucket_write         (bucket_write[bank_index]),
+      .bucket_write_address (bucket_write_index),
+      .bucket_write_data    (bucket_write_word),
+      .bucket_write_ready   (bucket_write_ready[bank_index]),
+      .entry_read           (store_read[bank_index]),
+      .entry_read_address   (store_address[bank_index]),
+      .entry_read_data      (bank_entry_data[bank_index]),
+      .entry_write          (entry_write[bank_index]),
+      .entry_write_address  (entry_write_index),
+      .entry_write_data     (entry_write_data),
+      .entry_write_ready    (entry_write_ready[bank_index]),
+      .compare_key          (bank_compare_key[bank_index]),
+      .entry_key_equal      (bank_key_equal[bank_index])
+    );
+  end
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      bucket_read[port] = bank_bucket_data[read_bank[port]];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read data with buffered words
+  // --------------------------------------------------------------------------
+  logic [127:0] port_data  [3];
+  logic         port_equal [3];
+
+  always_comb begin
+    for (int port = 0; port < 3; port++) begin
+      logic [127:0] stored;
+      find[port]          = port_valid_q[port];
+      find_bank[port]     = port_bank_q[port];
+      find_index[port]    = port_index_q[port];
+      stored              = bank_entry_data[port_bank_q[port]];
+      complete_data[port] = stored;
+      complete[port]      = port_store_q[port] & find_hit[port] & ~find_full[port];
+      if (find_full[port]) begin
+        port_data[port] = find_data[port];
+      end else if (find_hit[port]) begin
+        port_data[port] = entry_with_next(stored, find_data[port][ENTRY_NEXT_LSB +: 8]);
+      end else begin
+        port_data[port] = stored;
+      end
+      port_equal[port] = bank_key_equal[port_bank_q[port]];
+    end
+  end
+
+  assign prefetch_data      = port_data[PREFETCH];
+  assign walk_data          = port_data[WALK];
+  assign prefetch_key_equal = find_full[PREFETCH] ? (find_data[PREFETCH][KEY_WIDTH-1:0] == prefetch_key)
+                                                  : port_equal[PREFETCH];
+  assign walk_key_equal     = find_full[WALK] ? (find_data[WALK][KEY_WIDTH-1:0] == walk_key)
+                                              : port_equal[WALK];
+
+  // --------------------------------------------------------------------------
+  // Free bitmaps
+  // --------------------------------------------------------------------------
+  for (genvar bank_index = 0; bank_index < 4; bank_index++) begin : g_bitmap
+    free_bitmap u_free_bitmap (
+      .clk                  (clk),
+      .reset                (reset),
+      .scan_en              (scan_en),
+      .allocate             (create && create_bank == 2'(bank_index)),
+      .release_first        (commit[0].remove && commit[0].bank == 2'(bank_index)),
+      .release_first_index  (commit[0].remove_index),
+      .release_second       (commit[1].remove && commit[1].bank == 2'(bank_index)),
+      .release_second_index (commit[1].remove_index),
+      .free_valid           (free_valid[bank_index]),
+      .free_index           (free_index[bank_index])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(commit[0].create && commit[1].create))
+        else $error("two new entries for one queue in one cycle");
+      assert (!create || free_index[create_bank] == create_index)
+        else $error("new entry is not the bank's free pick");
+    end
+  end
+
+endmodule
