@@ -172,6 +172,7 @@ module arrival_pipe
     .ARRIVAL    (1'b1),
     .DEPTH      (DEPTH),
     .SKID_DEPTH (2),
+    .SKID_LAG   (0),
     .EXTRA      (EXTRA)
   ) u_stages (
     .clk                   (clk),

@@ -4,7 +4,7 @@
 module entry_buffer
   import tag_matcher_pkg::*;
 #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 16
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -201,7 +201,7 @@ module entry_buffer
   logic [ENTRIES-1:0] dirty_next;
   logic [ENTRIES-1:0] full_next;
   logic [ENTRIES-1:0] complete_select;
-  logic [3:0]         spare_count;
+  logic [$clog2(ENTRIES+1)-1:0] spare_count;
 
   always_comb begin
     complete_select = '0;
@@ -217,7 +217,7 @@ module entry_buffer
     if (idle) begin
       valid_next = slot_valid & slot_dirty;
     end
-    valid_next = (valid_next | placed) & ~drop_select;
+    valid_next = (valid_next & ~drop_select) | placed;
     dirty_next = dirty_next | placed;
     for (int port = 0; port < 2; port++) begin
       full_next = full_next & ~(link_select[port] & ~tag_hits({link_bank[port], link_index[port]}));
@@ -226,7 +226,7 @@ module entry_buffer
 
     spare_count = '0;
     for (int slot = 0; slot < ENTRIES; slot++) begin
-      spare_count = spare_count + {3'b0, ~(valid_next[slot] & dirty_next[slot])};
+      spare_count = spare_count + {{($clog2(ENTRIES+1)-1){1'b0}}, ~(valid_next[slot] & dirty_next[slot])};
     end
   end
 
@@ -240,7 +240,7 @@ module entry_buffer
       slot_valid <= valid_next;
       slot_dirty <= dirty_next;
       slot_full  <= full_next;
-      room       <= spare_count >= 4'd5;
+      room       <= spare_count >= ($clog2(ENTRIES+1))'(5);
     end
   end
 

@@ -3,6 +3,7 @@
 // ============================================================================
 module input_skid #(
   parameter int DEPTH         = 2,
+  parameter int LAG           = 0,
   parameter int SIDE          = 4,
   parameter int POINTER_WIDTH = $clog2(DEPTH)
 ) (
@@ -60,9 +61,11 @@ module input_skid #(
   logic                     push;
   logic                     pop;
 
+  // With a lag of one, every header waits a cycle in the queue before the
+  // pipe takes it.
   assign queue_empty = count == '0;
   assign pop         = take & ~queue_empty;
-  assign push        = capture_live & ~(take & queue_empty);
+  assign push        = capture_live & ~(take & queue_empty & (LAG == 0));
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic         entry_clk;
@@ -111,7 +114,7 @@ module input_skid #(
     end
   end
 
-  assign head_valid = ~queue_empty | capture_live;
+  assign head_valid = ~queue_empty | (capture_live & (LAG == 0));
   assign head_data  = queue_empty ? capture_data : entry_data[read_pointer];
   assign head_side  = queue_empty ? capture_side : entry_side[read_pointer];
   assign queued     = count;
@@ -122,14 +125,15 @@ module input_skid #(
   // --------------------------------------------------------------------------
   // Ready is high only in the cycles of one phase, which both pipes share,
   // so that an arrival and a post can be taken on one edge. It rises only
-  // when the queue still has room after a header arrives on every cycle
-  // that ready is high, so it never looks at the port's valid. The flop
-  // clears on the first edge that samples the reset pin low.
+  // while no header waits beyond its lag, so that a stall costs one
+  // acceptance and not the latency of every later header. It never looks at
+  // the port's valid. The flop clears on the first edge that samples the
+  // reset pin low.
   always_ff @(posedge clk) begin
     if (!rst_n || !running) begin
       port_ready <= 1'b0;
     end else begin
-      port_ready <= phase & (count_next < (POINTER_WIDTH+1)'(DEPTH));
+      port_ready <= phase & (count_next <= (POINTER_WIDTH+1)'(LAG));
     end
   end
 

@@ -7,6 +7,7 @@ module op_stages
   parameter bit ARRIVAL    = 1'b1,
   parameter int DEPTH      = SHADOW_DEPTH,
   parameter int SKID_DEPTH = 2,
+  parameter int SKID_LAG   = 0,
   parameter int EXTRA      = 8
 ) (
   input  logic                 clk,
@@ -302,7 +303,9 @@ module op_stages
     end
     bucket_now.search_word = word_after(bucket_now.search_word, search_commit, bucket_now.bank, bucket_now.bucket);
 
-    ahead        = stage[SECOND].valid ? stage[SECOND] : stage[DECIDE];
+    ahead             = stage[SECOND].valid ? stage[SECOND] : stage[DECIDE];
+    ahead.search_word = word_after(ahead.search_word, search_commit, ahead.bank, ahead.bucket);
+    ahead.first       = entry_after(ahead.first, search_commit, ahead.bank);
     head_forward = ahead.valid & ahead.search
                  & (ahead.bank == bucket_now.bank) & (ahead.bucket == bucket_now.bucket)
                  & ahead.first.read & ahead.first.equal
@@ -525,6 +528,7 @@ module op_stages
 
   input_skid #(
     .DEPTH (SKID_DEPTH),
+    .LAG   (SKID_LAG),
     .SIDE  (4)
   ) u_skid (
     .clk          (clk),

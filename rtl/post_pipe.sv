@@ -208,6 +208,7 @@ module post_pipe
     .ARRIVAL    (1'b0),
     .DEPTH      (DEPTH),
     .SKID_DEPTH (2),
+    .SKID_LAG   (1),
     .EXTRA      (EXTRA)
   ) u_stages (
     .clk                   (clk),
