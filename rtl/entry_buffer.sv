@@ -11,6 +11,7 @@ module entry_buffer
   input  logic         idle,
 
   // Lookups in the address cycle of a read: prefetch, walk, drain
+  input  logic         probe        [3],
   input  logic [1:0]   probe_bank   [3],
   input  logic [7:0]   probe_index  [3],
   output logic         probe_full   [3],
@@ -91,10 +92,14 @@ module entry_buffer
   always_comb begin
     protect = '0;
     for (int port = 0; port < 3; port++) begin
-      probe_hits[port] = tag_hits({probe_bank[port], probe_index[port]});
+      probe_hits[port] = probe[port] ? tag_hits({probe_bank[port], probe_index[port]}) : '0;
       probe_full[port] = |(probe_hits[port] & slot_full);
       protect          = protect | probe_hits[port];
+    end
+  end
 
+  always_comb begin
+    for (int port = 0; port < 3; port++) begin
       find_hits[port] = find[port] ? tag_hits({find_bank[port], find_index[port]}) : '0;
       find_hit[port]  = |find_hits[port];
       find_full[port] = |(find_hits[port] & slot_full);

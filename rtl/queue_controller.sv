@@ -147,6 +147,7 @@ module queue_controller
   // --------------------------------------------------------------------------
   // Entry buffer
   // --------------------------------------------------------------------------
+  logic         probe         [3];
   logic [1:0]   probe_bank    [3];
   logic [7:0]   probe_index   [3];
   logic         probe_full    [3];
@@ -193,6 +194,12 @@ module queue_controller
     create_index = commit[0].create ? commit[0].create_index : commit[1].create_index;
     create_data  = commit[0].create ? commit[0].create_data : commit[1].create_data;
 
+  end
+
+  always_comb begin
+    probe[PREFETCH]       = prefetch_request;
+    probe[WALK]           = walk_request;
+    probe[FETCH]          = fetch;
     probe_bank[PREFETCH]  = prefetch_bank;
     probe_index[PREFETCH] = prefetch_index;
     probe_bank[WALK]      = walk_bank;
@@ -205,6 +212,7 @@ module queue_controller
     .clk           (clk),
     .reset         (reset),
     .idle          (idle),
+    .probe         (probe),
     .probe_bank    (probe_bank),
     .probe_index   (probe_index),
     .probe_full    (probe_full),
