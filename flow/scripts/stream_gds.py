@@ -26,7 +26,10 @@ options.lefdef_config.lef_files = (
     + [os.path.join(platform, "lef", "fakeram_256x128.lef"),
        os.path.join(platform, "lef", "fakeram7_256x32.lef")]
 )
-options.lefdef_config.macro_resolution_mode = 1
+# Cells take their layout from the GDS files alone. The SRAM abstracts stay
+# empty, because their LEF pins (24 nm squares, 24 nm from the obstruction)
+# would break the M4 width and spacing rules where no real layout does.
+options.lefdef_config.macro_resolution_mode = 2
 
 layout = pya.Layout()
 layout.read(def_file, options)
