@@ -29,12 +29,15 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "tag_matcher_tb",
-    "files": ["tb/tag_matcher_tb.sv"],
+    "files": ["tb/tag_matcher_tb_pkg.sv", "tb/reference_model.sv", "tb/scoreboard.sv",
+              "tb/tag_matcher_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset_idle", "+test=reset_traffic",
+                 "+test=wildcard", "+test=exceptions", "+test=config", "+test=order",
+                 "+test=sequence_wrap", "+test=random +seed=1", "+test=chains", "+test=backpressure"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/reference_model.sv",

@@ -1,0 +1,254 @@
+// ============================================================================
+// scoreboard.sv : pairs results with operations and checks them
+// ============================================================================
+package scoreboard_pkg;
+
+  import tag_matcher_tb_pkg::*;
+  import reference_model_pkg::*;
+
+  class scoreboard;
+
+    reference_model model;
+    string          run_name;
+    int unsigned    seed;
+
+    // Accepted operations not yet applied, oldest first per stream
+    operation_t arrivals[$];
+    operation_t posts[$];
+    int         arrivals_answered;
+    int         posts_answered;
+    longint     next_order;
+
+    // Results seen, by stimulus item
+    logic [95:0] arrival_results[int];
+    logic [95:0] post_results[int];
+
+    // Entries and slots reported by results, for random removals
+    entry_reference_t recent_entries[$];
+    int               recent_slots[$];
+
+    // Statistics
+    int     errors;
+    int     checked;
+    longint last_progress;
+    int     max_latency;
+    int     max_measured_latency;
+    int     measured_count;
+
+    function new(string run_name, int unsigned seed);
+      this.run_name = run_name;
+      this.seed = seed;
+      model = new();
+      errors = 0;
+      checked = 0;
+      max_latency = 0;
+      max_measured_latency = 0;
+      measured_count = 0;
+      next_order = 0;
+      last_progress = 0;
+      drop_all();
+    endfunction
+
+    function void error(longint cycle, string message);
+      errors++;
+      if (errors <= 30) begin
+        $display("ERROR run %s seed %0d cycle %0d: %s", run_name, seed, cycle, message);
+      end
+    endfunction
+
+    function int outstanding();
+      return arrivals.size() + posts.size();
+    endfunction
+
+    function bit idle();
+      return outstanding() == 0;
+    endfunction
+
+    // Reset drops every operation inside the block and the model's state.
+    function void drop_all();
+      arrivals.delete();
+      posts.delete();
+      arrivals_answered = 0;
+      posts_answered = 0;
+      recent_entries.delete();
+      recent_slots.delete();
+    endfunction
+
+    function void reset_block();
+      drop_all();
+      model.reset();
+    endfunction
+
+    // ========================================================================
+    // Port events
+    // ========================================================================
+    function void accept(int stream, logic [127:0] data, longint cycle, stimulus_t item);
+      operation_t op;
+      op.stream = stream;
+      op.data = data;
+      op.accept_cycle = cycle;
+      op.order = next_order++;
+      op.item = item.id;
+      op.measure = item.measure;
+      op.expect_code = item.expect_code;
+      op.expect_partner = item.expect_partner;
+      op.parity_fault = item.parity_fault;
+      op.has_result = 0;
+      op.result = '0;
+      op.result_cycle = 0;
+      if (stream == STREAM_ARRIVAL) begin
+        arrivals.push_back(op);
+      end else begin
+        posts.push_back(op);
+      end
+    endfunction
+
+    function void result(logic [95:0] word, longint cycle);
+      int stream;
+      last_progress = cycle;
+      if ($isunknown(word[3:0])) begin
+        error(cycle, $sformatf("result code has unknown bits: %024h", word));
+        return;
+      end
+      stream = result_stream(word[3:0]);
+      if (stream < 0) begin
+        error(cycle, $sformatf("result with undefined code: %s", describe_result(word)));
+        return;
+      end
+      if (stream == STREAM_ARRIVAL) begin
+        if (arrivals_answered >= arrivals.size()) begin
+          error(cycle, $sformatf("arrival result without an operation: %s", describe_result(word)));
+          return;
+        end
+        arrivals[arrivals_answered].has_result = 1;
+        arrivals[arrivals_answered].result = word;
+        arrivals[arrivals_answered].result_cycle = cycle;
+        arrivals_answered++;
+      end else begin
+        if (posts_answered >= posts.size()) begin
+          error(cycle, $sformatf("post result without an operation: %s", describe_result(word)));
+          return;
+        end
+        posts[posts_answered].has_result = 1;
+        posts[posts_answered].result = word;
+        posts[posts_answered].result_cycle = cycle;
+        check_comm_order(posts[posts_answered], cycle);
+        posts_answered++;
+      end
+      process();
+    endfunction
+
+    // A post-pipe result must not pass an older arrival of its communicator
+    function void check_comm_order(operation_t op, longint cycle);
+      int comm;
+      comm = packet_comm(op.data);
+      if (comm < 0) begin
+        return;
+      end
+      foreach (arrivals[position]) begin
+        if (!arrivals[position].has_result && arrivals[position].order < op.order
+            && arrivals[position].data[6:0] == comm) begin
+          error(cycle, $sformatf("result %s of %s accepted at cycle %0d left ahead of %s accepted at cycle %0d",
+                                 describe_result(op.result), describe_operation(op.stream, op.data),
+                                 op.accept_cycle, describe_operation(STREAM_ARRIVAL, arrivals[position].data),
+                                 arrivals[position].accept_cycle));
+          return;
+        end
+      end
+    endfunction
+
+    // ========================================================================
+    // Checking in acceptance order
+    // ========================================================================
+    function void process();
+      operation_t op;
+      forever begin
+        if (arrivals.size() > 0 && (posts.size() == 0 || arrivals[0].order < posts[0].order)) begin
+          if (!arrivals[0].has_result) begin
+            return;
+          end
+          op = arrivals.pop_front();
+          arrivals_answered--;
+        end else if (posts.size() > 0) begin
+          if (!posts[0].has_result) begin
+            return;
+          end
+          op = posts.pop_front();
+          posts_answered--;
+        end else begin
+          return;
+        end
+        check(op);
+      end
+    endfunction
+
+    function void check(operation_t op);
+      expectation_t expectation;
+      entry_reference_t entry;
+      logic [95:0] difference;
+      int latency;
+
+      expectation = model.execute(op);
+      checked++;
+      difference = (op.result ^ expectation.expected) & expectation.care;
+      if ($isunknown(op.result & expectation.care)) begin
+        error(op.result_cycle, $sformatf("%s accepted at cycle %0d: defined result bits unknown, got %s",
+                                         describe_operation(op.stream, op.data), op.accept_cycle,
+                                         describe_result(op.result)));
+      end else if (difference != 0 || expectation.note != "") begin
+        error(op.result_cycle, $sformatf("%s accepted at cycle %0d: expected %s, got %s, differing bits %024h %s",
+                                         describe_operation(op.stream, op.data), op.accept_cycle,
+                                         describe_result(expectation.expected),
+                                         describe_result(op.result), difference, expectation.note));
+      end
+
+      // Scenario annotations of directed tests
+      if (op.expect_code != 0 && expectation.expected[3:0] != op.expect_code) begin
+        error(op.result_cycle, $sformatf("scenario: %s expected to give %s, model gives %s",
+                                         describe_operation(op.stream, op.data),
+                                         code_name(op.expect_code),
+                                         describe_result(expectation.expected)));
+      end
+      if (op.expect_partner >= 0 && expectation.expected[86:75] != op.expect_partner) begin
+        error(op.result_cycle, $sformatf("scenario: %s expected partner %0h, model gives %s",
+                                         describe_operation(op.stream, op.data), op.expect_partner,
+                                         describe_result(expectation.expected)));
+      end
+
+      if (op.stream == STREAM_ARRIVAL) begin
+        arrival_results[op.item] = op.result;
+        latency = op.result_cycle - op.accept_cycle;
+        if (latency > max_latency) begin
+          max_latency = latency;
+        end
+        if (op.measure) begin
+          measured_count++;
+          if (latency > max_measured_latency) begin
+            max_measured_latency = latency;
+          end
+        end
+      end else begin
+        post_results[op.item] = op.result;
+      end
+
+      // Entries and slots for later removals
+      if (op.result[3:0] == CODE_ARR_QUEUED || op.result[3:0] == CODE_POST_QUEUED) begin
+        entry.queue = op.result[3:0] == CODE_ARR_QUEUED ? QUEUE_UMQ : QUEUE_PRQ;
+        entry.key = op.data[58:0];
+        entry.index = op.result[94:87];
+        recent_entries.push_back(entry);
+      end
+      if (op.result[3:0] == CODE_POST_WILD_QUEUED) begin
+        recent_slots.push_back(op.result[91:87]);
+      end
+      if (recent_entries.size() > 32) begin
+        void'(recent_entries.pop_front());
+      end
+      if (recent_slots.size() > 8) begin
+        void'(recent_slots.pop_front());
+      end
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,2166 @@
+// ============================================================================
+// tag_matcher_tb.sv : self-checking top-level testbench of the tag matcher
+// ============================================================================
+module tag_matcher_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tag_matcher_tb_pkg::*;
+  import reference_model_pkg::*;
+  import scoreboard_pkg::*;
+  import tag_matcher_pkg::SHADOW_DEPTH;
+
+  localparam int INIT_MIN_CYCLES   = 256;
+  localparam int INIT_MAX_CYCLES   = 400;
+  localparam int STALL_LIMIT       = 4000;
+  localparam int LATENCY_LIMIT     = 9;
+  localparam real THROUGHPUT_LIMIT = 2.0;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+  logic         clk;
+  logic         rst_n;
+  logic         scan_en;
+  logic [7:0]   scan_in;
+  logic [7:0]   scan_out;
+  logic         arr_valid;
+  logic [127:0] arr_data;
+  logic         arr_ready;
+  logic         post_valid;
+  logic [127:0] post_data;
+  logic         post_ready;
+  logic         res_valid;
+  logic [95:0]  res_data;
+  logic         res_ready;
+
+  tag_matcher dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out),
+    .arr_valid  (arr_valid),
+    .arr_data   (arr_data),
+    .arr_ready  (arr_ready),
+    .post_valid (post_valid),
+    .post_data  (post_data),
+    .post_ready (post_ready),
+    .res_valid  (res_valid),
+    .res_data   (res_data),
+    .res_ready  (res_ready)
+  );
+
+  // ==========================================================================
+  // Run settings and clock
+  // ==========================================================================
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  longint      cycle_limit;
+  bit          trace;
+  scoreboard   board;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    cycle_limit = 60000;
+    trace = $test$plusargs("trace");
+    board = new(test_name, seed);
+
+    clk = 1'b0;
+    #(period_ns / 2.0);
+    forever begin
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Monitor state
+  // ==========================================================================
+  longint    cycle;
+  bit        in_reset;
+  bit        power_on;
+  bit        walking;
+  bit        ready_seen [2];
+  longint    release_cycle;
+  longint    first_ready_cycle [2];
+  int        init_cycles;
+  int        accepted_since_reset;
+  bit        taken [2];
+  stimulus_t current [2];
+  bit        busy [2];
+  int        idle_count [2];
+  int        last_accepted_id [2];
+  longint    last_accept_cycle [2];
+  longint    total_accepted [2];
+  longint    accept_cycle_of [2][int];
+  int        discarded [2];
+  longint    last_activity;
+  bit        result_held;
+  logic [95:0] result_held_data;
+
+  // Throughput windows, [window][stream]
+  longint    window_first [8][2];
+  longint    window_last  [8][2];
+  longint    window_count [8][2];
+
+  // Result port pacing
+  int        res_block;
+  int        res_low_percent;
+  bit        res_seeded;
+
+  // Pending stimulus
+  stimulus_t arr_items[$];
+  stimulus_t post_items[$];
+  int        next_item_id [2];
+  int unsigned handle_counter;
+
+  initial begin
+    cycle = 0;
+    in_reset = 0;
+    power_on = 1;
+    walking = 0;
+    init_cycles = 0;
+    accepted_since_reset = 0;
+    last_activity = 0;
+    result_held = 0;
+    res_block = 0;
+    res_low_percent = 0;
+    res_seeded = 0;
+    handle_counter = 0;
+    for (int stream = 0; stream < 2; stream++) begin
+      taken[stream] = 0;
+      busy[stream] = 0;
+      idle_count[stream] = 0;
+      last_accepted_id[stream] = -1;
+      last_accept_cycle[stream] = 0;
+      total_accepted[stream] = 0;
+      discarded[stream] = 0;
+      next_item_id[stream] = 0;
+      ready_seen[stream] = 0;
+      first_ready_cycle[stream] = 0;
+      for (int window = 0; window < 8; window++) begin
+        window_first[window][stream] = -1;
+        window_last[window][stream] = -1;
+        window_count[window][stream] = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Failure and end of run
+  // ==========================================================================
+  function automatic void fail_now(string message);
+    board.error(cycle, message);
+    $display("BENCH FAIL run %s seed %0d: %0d errors", test_name, seed, board.errors);
+    $finish;
+  endfunction
+
+  // ==========================================================================
+  // Monitor
+  // ==========================================================================
+  always @(posedge clk) begin
+    bit arr_fire;
+    bit post_fire;
+    bit res_fire;
+
+    cycle++;
+    if (trace) begin
+      $display("TRACE %0d rst_n %b arrival %b/%b %032h post %b/%b %032h result %b/%b %024h", cycle, rst_n,
+               arr_valid, arr_ready, arr_data, post_valid, post_ready, post_data, res_valid, res_ready,
+               res_data);
+    end
+    arr_fire = arr_valid && arr_ready === 1'b1;
+    post_fire = post_valid && post_ready === 1'b1;
+    res_fire = res_valid === 1'b1 && res_ready;
+    taken[STREAM_ARRIVAL] = arr_fire;
+    taken[STREAM_POST] = post_fire;
+
+    if (!rst_n) begin
+      if (!in_reset) begin
+        // First edge that samples reset: transfers in are discarded
+        in_reset = 1;
+        discarded[STREAM_ARRIVAL] += arr_fire;
+        discarded[STREAM_POST] += post_fire;
+        if (res_fire && !power_on) begin
+          board.result(res_data, cycle);
+        end
+        board.reset_block();
+        result_held = 0;
+      end else if (arr_ready !== 1'b0 || post_ready !== 1'b0 || res_valid !== 1'b0) begin
+        board.error(cycle, $sformatf("during reset arr_ready %b post_ready %b res_valid %b",
+                                     arr_ready, post_ready, res_valid));
+      end
+    end else begin
+      if (in_reset) begin
+        in_reset = 0;
+        power_on = 0;
+        walking = 1;
+        release_cycle = cycle;
+        ready_seen[STREAM_ARRIVAL] = 0;
+        ready_seen[STREAM_POST] = 0;
+        accepted_since_reset = 0;
+        last_activity = cycle;
+      end
+
+      // Init walk
+      if (walking) begin
+        check_ready_rise(STREAM_ARRIVAL, arr_ready);
+        check_ready_rise(STREAM_POST, post_ready);
+        if (accepted_since_reset == 0 && res_valid !== 1'b0) begin
+          board.error(cycle, $sformatf("res_valid %b before any operation after reset", res_valid));
+        end
+        if (ready_seen[STREAM_ARRIVAL] && ready_seen[STREAM_POST]) begin
+          walking = 0;
+          init_cycles = first_ready_cycle[STREAM_POST] - release_cycle;
+        end else if (cycle - release_cycle > INIT_MAX_CYCLES) begin
+          fail_now($sformatf("ready not high %0d cycles after reset ended", INIT_MAX_CYCLES));
+        end
+      end else if (!power_on) begin
+        if ($isunknown({arr_ready, post_ready, res_valid})) begin
+          board.error(cycle, $sformatf("unknown control output: arr_ready %b post_ready %b res_valid %b",
+                                       arr_ready, post_ready, res_valid));
+        end
+      end
+
+      // Result must hold while the DMA engine stalls it
+      if (result_held && (res_valid !== 1'b1 || res_data !== result_held_data)) begin
+        board.error(cycle, $sformatf("result withdrawn or changed before acceptance: held %s, now valid %b %s",
+                                     describe_result(result_held_data), res_valid,
+                                     describe_result(res_data)));
+      end
+      result_held = res_valid === 1'b1 && !res_ready;
+      result_held_data = res_data;
+
+      // Transfers, arrival first on a shared edge
+      if (arr_fire) begin
+        record_accept(STREAM_ARRIVAL, arr_data);
+      end
+      if (post_fire) begin
+        record_accept(STREAM_POST, post_data);
+      end
+      if (res_fire) begin
+        last_activity = cycle;
+        board.result(res_data, cycle);
+      end
+    end
+
+    // Watchdogs
+    if (board.errors > 30) begin
+      fail_now("too many errors");
+    end
+    if (cycle > cycle_limit) begin
+      fail_now($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+    end
+    if (!in_reset && !walking && (!board.idle() || busy[0] || busy[1])
+        && cycle - last_activity > STALL_LIMIT) begin
+      fail_now($sformatf("no transfer for %0d cycles with %0d operations outstanding", STALL_LIMIT,
+                         board.outstanding()));
+    end
+  end
+
+  function automatic void check_ready_rise(int stream, logic ready);
+    if (ready_seen[stream]) begin
+      return;
+    end
+    if (ready === 1'b1) begin
+      ready_seen[stream] = 1;
+      first_ready_cycle[stream] = cycle;
+      if (cycle - release_cycle < INIT_MIN_CYCLES) begin
+        board.error(cycle, $sformatf("%s ready rose %0d cycles after reset ended, before the bucket walk",
+                                     stream == STREAM_ARRIVAL ? "arrival" : "post",
+                                     cycle - release_cycle));
+      end
+    end else if (ready !== 1'b0) begin
+      board.error(cycle, $sformatf("%s ready is %b during the init walk",
+                                   stream == STREAM_ARRIVAL ? "arrival" : "post", ready));
+    end
+  endfunction
+
+  function automatic void record_accept(int stream, logic [127:0] data);
+    stimulus_t item;
+    int window;
+    item = current[stream];
+    board.accept(stream, data, cycle, item);
+    last_accepted_id[stream] = item.id;
+    last_accept_cycle[stream] = cycle;
+    accept_cycle_of[stream][item.id] = cycle;
+    total_accepted[stream]++;
+    accepted_since_reset++;
+    last_activity = cycle;
+    window = item.window;
+    if (window > 0) begin
+      if (window_first[window][stream] < 0) begin
+        window_first[window][stream] = cycle;
+      end
+      window_last[window][stream] = cycle;
+      window_count[window][stream]++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Drivers
+  // ==========================================================================
+  function automatic bit eligible(int stream, stimulus_t item);
+    int other;
+    other = 1 - stream;
+    if (idle_count[stream] < item.gap) begin
+      return 0;
+    end
+    if (item.quiet && (!board.idle() || busy[other])) begin
+      return 0;
+    end
+    if (item.after_other >= 0) begin
+      if (last_accepted_id[other] < item.after_other) begin
+        return 0;
+      end
+      if (cycle - last_accept_cycle[other] < item.after_delay) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  always @(negedge clk) begin
+    bit arr_ok;
+    bit post_ok;
+    bit both_ready;
+    bit present_arr;
+    bit present_post;
+
+    // Result port
+    if (!res_seeded) begin
+      res_seeded = 1;
+      void'($urandom(seed * 7 + 3));
+    end
+    if (res_block > 0) begin
+      res_ready = 1'b0;
+      res_block--;
+    end else if (res_low_percent > 0) begin
+      res_ready = $urandom_range(99) >= res_low_percent;
+    end else begin
+      res_ready = 1'b1;
+    end
+
+    // Retire taken headers
+    if (busy[STREAM_ARRIVAL] && taken[STREAM_ARRIVAL]) begin
+      busy[STREAM_ARRIVAL] = 0;
+      arr_valid = 1'b0;
+      idle_count[STREAM_ARRIVAL] = 0;
+    end
+    if (busy[STREAM_POST] && taken[STREAM_POST]) begin
+      busy[STREAM_POST] = 0;
+      post_valid = 1'b0;
+      idle_count[STREAM_POST] = 0;
+    end
+    taken[STREAM_ARRIVAL] = 0;
+    taken[STREAM_POST] = 0;
+
+    // Present the next ones
+    arr_ok = !busy[STREAM_ARRIVAL] && arr_items.size() > 0 && eligible(STREAM_ARRIVAL, arr_items[0]);
+    post_ok = !busy[STREAM_POST] && post_items.size() > 0 && eligible(STREAM_POST, post_items[0]);
+    both_ready = arr_ready === 1'b1 && post_ready === 1'b1;
+    present_arr = arr_ok && (!arr_items[0].sync || (post_ok && post_items[0].sync && both_ready));
+    present_post = post_ok && (!post_items[0].sync || (arr_ok && arr_items[0].sync && both_ready));
+    if (present_arr) begin
+      current[STREAM_ARRIVAL] = arr_items.pop_front();
+      arr_data = current[STREAM_ARRIVAL].data;
+      arr_valid = 1'b1;
+      busy[STREAM_ARRIVAL] = 1;
+    end else if (!busy[STREAM_ARRIVAL]) begin
+      idle_count[STREAM_ARRIVAL]++;
+    end
+    if (present_post) begin
+      current[STREAM_POST] = post_items.pop_front();
+      post_data = current[STREAM_POST].data;
+      post_valid = 1'b1;
+      busy[STREAM_POST] = 1;
+    end else if (!busy[STREAM_POST]) begin
+      idle_count[STREAM_POST]++;
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus helpers
+  // ==========================================================================
+  function automatic stimulus_t make_item(logic [127:0] data);
+    stimulus_t item;
+    item.data = data;
+    item.id = -1;
+    item.gap = 0;
+    item.sync = 0;
+    item.quiet = 0;
+    item.after_other = -1;
+    item.after_delay = 0;
+    item.measure = 0;
+    item.window = 0;
+    item.expect_code = '0;
+    item.expect_partner = -1;
+    item.parity_fault = 0;
+    return item;
+  endfunction
+
+  function automatic int push_item(int stream, stimulus_t item);
+    item.id = next_item_id[stream]++;
+    if (stream == STREAM_ARRIVAL) begin
+      arr_items.push_back(item);
+    end else begin
+      post_items.push_back(item);
+    end
+    return item.id;
+  endfunction
+
+  function automatic logic [11:0] fresh_handle();
+    handle_counter++;
+    if (handle_counter[11:0] == 0) begin
+      handle_counter++;
+    end
+    return handle_counter[11:0];
+  endfunction
+
+  function automatic int arrive(logic [58:0] key, logic [11:0] handle, logic [3:0] expect_code = '0,
+                                int expect_partner = -1);
+    stimulus_t item;
+    item = make_item(arrival_header(key, handle));
+    item.expect_code = expect_code;
+    item.expect_partner = expect_partner;
+    return push_item(STREAM_ARRIVAL, item);
+  endfunction
+
+  function automatic int post_receive(logic [58:0] key, logic [11:0] handle, bit any_source = 0,
+                                      bit any_tag = 0, logic [3:0] expect_code = '0,
+                                      int expect_partner = -1);
+    stimulus_t item;
+    item = make_item(post_packet(key, handle, any_source, any_tag));
+    item.expect_code = expect_code;
+    item.expect_partner = expect_partner;
+    return push_item(STREAM_POST, item);
+  endfunction
+
+  function automatic int send_packet(logic [127:0] data, logic [3:0] expect_code = '0);
+    stimulus_t item;
+    item = make_item(data);
+    item.expect_code = expect_code;
+    return push_item(STREAM_POST, item);
+  endfunction
+
+  function automatic logic [95:0] arrival_result(int id);
+    if (!board.arrival_results.exists(id)) begin
+      board.error(cycle, $sformatf("no result recorded for arrival item %0d", id));
+      return '0;
+    end
+    return board.arrival_results[id];
+  endfunction
+
+  function automatic logic [95:0] post_result(int id);
+    if (!board.post_results.exists(id)) begin
+      board.error(cycle, $sformatf("no result recorded for post item %0d", id));
+      return '0;
+    end
+    return board.post_results[id];
+  endfunction
+
+  // Accept cycle distance of two items, b minus a
+  function automatic longint accept_distance(int stream_a, int id_a, int stream_b, int id_b);
+    return accept_cycle_of[stream_b][id_b] - accept_cycle_of[stream_a][id_a];
+  endfunction
+
+  function automatic void report_distance(string label, int stream_a, int id_a, int stream_b, int id_b);
+    $display("INFO %s: accepted %0d cycles apart", label, accept_distance(stream_a, id_a, stream_b, id_b));
+  endfunction
+
+  // ==========================================================================
+  // Sequencing
+  // ==========================================================================
+  task automatic settle();
+    @(negedge clk);
+    #(period_ns / 8.0);
+  endtask
+
+  task automatic idle_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit stimulus_done();
+    return arr_items.size() == 0 && post_items.size() == 0 && !busy[0] && !busy[1];
+  endfunction
+
+  task automatic drain();
+    do begin
+      @(posedge clk);
+    end while (!(stimulus_done() && board.idle()));
+  endtask
+
+  task automatic reset_block(int cycles);
+    settle();
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic wait_ready();
+    do begin
+      @(posedge clk);
+    end while (in_reset || walking);
+  endtask
+
+  task automatic finish_run();
+    drain();
+    idle_cycles(40);
+    if (!board.idle()) begin
+      board.error(cycle, $sformatf("%0d operations without a result at the end", board.outstanding()));
+    end
+    if (board.model.outstanding_borrows() > 0) begin
+      board.error(cycle, $sformatf("%0d entries or slots were taken without a later release",
+                                   board.model.outstanding_borrows()));
+    end
+    $display("INFO run %s seed %0d: %0d arrivals and %0d posts accepted, %0d results checked, %0d cycles",
+             test_name, seed, total_accepted[STREAM_ARRIVAL], total_accepted[STREAM_POST], board.checked,
+             cycle);
+    $display("INFO init walk %0d cycles, largest arrival latency %0d", init_cycles, board.max_latency);
+    if (board.errors > 0) begin
+      $display("BENCH FAIL run %s seed %0d: %0d errors", test_name, seed, board.errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+  logic [58:0] pool_keys[$];
+  logic [6:0]  pool_comms[$];
+  logic [47:0] generated_sequence;
+  bit          random_config;
+  bit          random_sequence_writes;
+  int          random_wildcard_permille;
+  int          random_max_gap;
+
+  function automatic void build_pool(int comm_base, int comm_count, int bucket_count, int key_count);
+    logic [1:0] banks[$];
+    logic [7:0] buckets[$];
+    int pick;
+    pool_keys.delete();
+    pool_comms.delete();
+    for (int comm = 0; comm < comm_count; comm++) begin
+      pool_comms.push_back(comm_base + comm);
+    end
+    for (int bucket = 0; bucket < bucket_count; bucket++) begin
+      banks.push_back($urandom_range(3));
+      buckets.push_back($urandom_range(255));
+    end
+    for (int key = 0; key < key_count; key++) begin
+      pick = $urandom_range(bucket_count - 1);
+      pool_keys.push_back(key_in_bucket(pool_comms[$urandom_range(comm_count - 1)], $urandom_range(3),
+                                        $urandom_range(3) | 32'h7000_0000, banks[pick], buckets[pick]));
+    end
+  endfunction
+
+  function automatic logic [58:0] pool_key();
+    return pool_keys[$urandom_range(pool_keys.size() - 1)];
+  endfunction
+
+  function automatic logic [127:0] random_arrival_header();
+    return arrival_header(pool_key(), fresh_handle());
+  endfunction
+
+  function automatic logic [127:0] random_post_packet();
+    int pick;
+    logic [58:0] key;
+    entry_reference_t entry;
+    logic [127:0] data;
+    pick = $urandom_range(999);
+    key = pool_key();
+    if (pick < random_wildcard_permille) begin
+      data = post_packet(key, fresh_handle(), $urandom_range(1), 0);
+      data[72] = !data[71] || $urandom_range(1);
+      generated_sequence++;
+      return data;
+    end
+    if (!random_config || pick < 600) begin
+      generated_sequence++;
+      return post_packet(key, fresh_handle());
+    end
+    if (pick < 640) begin
+      return read_bucket_packet($urandom_range(1), key_bank(key), key_bucket(key));
+    end
+    if (pick < 680) begin
+      return read_comm_packet(key_comm(key));
+    end
+    if (pick < 730 && board.recent_entries.size() > 0) begin
+      entry = board.recent_entries[$urandom_range(board.recent_entries.size() - 1)];
+      return read_entry_packet(entry.queue, key_bank(entry.key), entry.index,
+                               $urandom_range(1));
+    end
+    if (pick < 750) begin
+      return read_shadow_packet($urandom_range(SHADOW_DEPTH - 1), $urandom_range(1));
+    end
+    if (pick < 830 && board.recent_entries.size() > 0) begin
+      entry = board.recent_entries[$urandom_range(board.recent_entries.size() - 1)];
+      return remove_entry_packet(entry.key, entry.queue, key_bank(entry.key),
+                                 entry.index);
+    end
+    if (pick < 850) begin
+      if (board.recent_slots.size() > 0 && $urandom_range(3) != 0) begin
+        return remove_shadow_packet(board.recent_slots[$urandom_range(board.recent_slots.size() - 1)]);
+      end
+      return remove_shadow_packet($urandom_range(SHADOW_DEPTH - 1));
+    end
+    if (pick < 940) begin
+      return set_comm_packet(key_comm(key), 1);
+    end
+    if (pick < 950) begin
+      return set_comm_packet(key_comm(key), 0);
+    end
+    if (pick < 975 && random_sequence_writes) begin
+      generated_sequence += $urandom_range(1, 500);
+      return write_seq_packet(generated_sequence);
+    end
+    if (pick < 985) begin
+      data = post_packet(key, fresh_handle());
+      data[127:124] = $urandom_range(9, 15);
+      return data;
+    end
+    generated_sequence++;
+    return post_packet(key, fresh_handle());
+  endfunction
+
+  // Keeps both streams fed a few items ahead
+  function automatic void top_up_random(bit arrivals_on, bit posts_on);
+    stimulus_t item;
+    if (arrivals_on && arr_items.size() < 2) begin
+      item = make_item(random_arrival_header());
+      item.gap = random_max_gap > 0 ? $urandom_range(random_max_gap) : 0;
+      void'(push_item(STREAM_ARRIVAL, item));
+    end
+    if (posts_on && post_items.size() < 2) begin
+      item = make_item(random_post_packet());
+      item.gap = random_max_gap > 0 ? $urandom_range(random_max_gap) : 0;
+      void'(push_item(STREAM_POST, item));
+    end
+  endfunction
+
+  task automatic run_random(longint operations, bit arrivals_on = 1, bit posts_on = 1);
+    longint target;
+    target = total_accepted[0] + total_accepted[1] + operations;
+    while (total_accepted[0] + total_accepted[1] < target) begin
+      top_up_random(arrivals_on, posts_on);
+      settle();
+    end
+  endtask
+
+  // Reads every row that the pool can have touched
+  function automatic void read_pool_state();
+    for (int index = 0; index < pool_keys.size(); index++) begin
+      void'(send_packet(read_bucket_packet(QUEUE_PRQ, key_bank(pool_keys[index]),
+                                           key_bucket(pool_keys[index]))));
+      void'(send_packet(read_bucket_packet(QUEUE_UMQ, key_bank(pool_keys[index]),
+                                           key_bucket(pool_keys[index]))));
+    end
+    for (int index = 0; index < pool_comms.size(); index++) begin
+      void'(send_packet(read_comm_packet(pool_comms[index])));
+    end
+    for (int slot = 0; slot < SHADOW_DEPTH; slot++) begin
+      void'(send_packet(read_shadow_packet(slot, 1)));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Directed helpers
+  // ==========================================================================
+  function automatic int push_after(int stream, logic [127:0] data, int other_id, int delay,
+                                    logic [3:0] expect_code = '0, int expect_partner = -1);
+    stimulus_t item;
+    item = make_item(data);
+    item.after_other = other_id;
+    item.after_delay = delay;
+    item.expect_code = expect_code;
+    item.expect_partner = expect_partner;
+    return push_item(stream, item);
+  endfunction
+
+  // Arrival and post presented together, so that both transfer on one edge
+  task automatic push_pair(logic [127:0] arrival_data, logic [127:0] post_data_word,
+                           logic [3:0] arrival_code, logic [3:0] post_code,
+                           output int arrival_id, output int post_id);
+    stimulus_t item;
+    item = make_item(arrival_data);
+    item.sync = 1;
+    item.expect_code = arrival_code;
+    arrival_id = push_item(STREAM_ARRIVAL, item);
+    item = make_item(post_data_word);
+    item.sync = 1;
+    item.expect_code = post_code;
+    post_id = push_item(STREAM_POST, item);
+  endtask
+
+  function automatic void expect_pair(string label, int arrival_id, int post_id);
+    if (accept_distance(STREAM_ARRIVAL, arrival_id, STREAM_POST, post_id) != 0) begin
+      board.error(cycle, $sformatf("%s: pair presented together was not accepted on one edge", label));
+    end
+  endfunction
+
+  task automatic wait_accepted(int stream, int id);
+    while (last_accepted_id[stream] < id) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  function automatic logic [7:0] arrival_index(int id);
+    logic [95:0] word;
+    word = arrival_result(id);
+    return word[94:87];
+  endfunction
+
+  function automatic logic [7:0] post_index(int id);
+    logic [95:0] word;
+    word = post_result(id);
+    return word[94:87];
+  endfunction
+
+  function automatic logic [4:0] post_slot(int id);
+    logic [95:0] word;
+    word = post_result(id);
+    return word[91:87];
+  endfunction
+
+  function automatic void read_entry_halves(int queue, logic [58:0] key, logic [7:0] index);
+    void'(send_packet(read_entry_packet(queue, key_bank(key), index, 0), CODE_CFG_DATA));
+    void'(send_packet(read_entry_packet(queue, key_bank(key), index, 1), CODE_CFG_DATA));
+  endfunction
+
+  function automatic void read_shadow_halves(logic [4:0] slot);
+    void'(send_packet(read_shadow_packet(slot, 0), CODE_CFG_DATA));
+    void'(send_packet(read_shadow_packet(slot, 1), CODE_CFG_DATA));
+  endfunction
+
+  // ==========================================================================
+  // workload: sustained rate of both pipes
+  // ==========================================================================
+
+  // Receives of one key posted ahead of its arrivals, optionally behind
+  // waiting heads of other keys in the same bucket
+  task automatic posted_ahead_phase(int window, logic [58:0] head_keys[$], logic [58:0] flow_key,
+                                    int count, int lead);
+    stimulus_t item;
+    int lead_id;
+    int id;
+    for (int index = 0; index < head_keys.size(); index++) begin
+      item = make_item(post_packet(head_keys[index], fresh_handle()));
+      item.window = window;
+      item.expect_code = CODE_POST_QUEUED;
+      void'(push_item(STREAM_POST, item));
+    end
+    for (int index = 0; index < count; index++) begin
+      item = make_item(post_packet(flow_key, fresh_handle()));
+      item.window = window;
+      id = push_item(STREAM_POST, item);
+      if (index == lead - 1) begin
+        lead_id = id;
+      end
+    end
+    for (int index = 0; index < count; index++) begin
+      item = make_item(arrival_header(flow_key, fresh_handle()));
+      item.window = window;
+      if (index == 0) begin
+        item.after_other = lead_id;
+      end
+      void'(push_item(STREAM_ARRIVAL, item));
+    end
+    drain();
+  endtask
+
+  typedef struct {
+    logic [58:0] key;
+    int          due;
+  } flow_half_t;
+
+  function automatic logic [58:0] fresh_flow_key(ref int live[int], input logic [9:0] avoid[$]);
+    logic [58:0] key;
+    logic [9:0] hash;
+    bit clash;
+    forever begin
+      key = make_key($urandom_range(127), $urandom, $urandom);
+      hash = key_hash(key);
+      clash = live.exists(hash) && live[hash] >= 2;
+      foreach (avoid[index]) begin
+        clash |= avoid[index] == hash;
+      end
+      if (!clash) begin
+        live[hash] = live.exists(hash) ? live[hash] + 1 : 1;
+        return key;
+      end
+    end
+  endfunction
+
+  // One slot of a stream: the second half of a flow that is due, else a new flow
+  function automatic void flow_slot(int stream, int window, int step, int flows, ref int started,
+                                    ref flow_half_t due_here[$], ref flow_half_t due_there[$],
+                                    ref int live[int], input logic [9:0] avoid[$]);
+    flow_half_t half;
+    stimulus_t item;
+    if (due_here.size() > 0 && due_here[0].due <= step) begin
+      half = due_here.pop_front();
+      live[key_hash(half.key)]--;
+    end else if (started < flows) begin
+      half.key = fresh_flow_key(live, avoid);
+      half.due = step + $urandom_range(6, 12);
+      due_there.push_back(half);
+      started++;
+    end else begin
+      return;
+    end
+    if (stream == STREAM_POST) begin
+      item = make_item(post_packet(half.key, fresh_handle()));
+    end else begin
+      item = make_item(arrival_header(half.key, fresh_handle()));
+    end
+    item.window = window;
+    void'(push_item(stream, item));
+  endfunction
+
+  // Flows of random keys, half expected and half unexpected, at most two
+  // live flows a bucket so that every match is at the head or second entry
+  task automatic mixed_flow_phase(int window, int flows, logic [9:0] avoid[$]);
+    flow_half_t pending_arrivals[$];
+    flow_half_t pending_posts[$];
+    int live[int];
+    int started;
+    int step;
+    started = 0;
+    step = 0;
+    while (started < flows || pending_arrivals.size() > 0 || pending_posts.size() > 0) begin
+      flow_slot(STREAM_POST, window, step, flows, started, pending_posts, pending_arrivals, live, avoid);
+      flow_slot(STREAM_ARRIVAL, window, step, flows, started, pending_arrivals, pending_posts, live, avoid);
+      step++;
+    end
+    drain();
+  endtask
+
+  function automatic real cycles_per_operation(int stream, int first_window, int last_window);
+    longint cycles;
+    longint operations;
+    cycles = 0;
+    operations = 0;
+    for (int window = first_window; window <= last_window; window++) begin
+      if (window_count[window][stream] > 1) begin
+        cycles += window_last[window][stream] - window_first[window][stream];
+        operations += window_count[window][stream] - 1;
+      end
+    end
+    if (operations == 0) begin
+      return 1.0e9;
+    end
+    return real'(cycles) / real'(operations);
+  endfunction
+
+  task automatic test_workload();
+    logic [58:0] no_heads[$];
+    logic [58:0] waiting_heads[$];
+    logic [9:0] avoid[$];
+    logic [58:0] flow_key;
+    real arrival_figure;
+    real post_figure;
+
+    power_up();
+
+    // Single flow posted ahead
+    flow_key = key_in_bucket(7'd1, 20'd5, 32'h0000_0100, 2'd0, 8'd10);
+    posted_ahead_phase(1, no_heads, flow_key, 300, 8);
+
+    // Second-entry stream behind a waiting head
+    waiting_heads.push_back(key_in_bucket(7'd2, 20'd1, 32'h0000_0007, 2'd1, 8'd20));
+    flow_key = key_in_bucket(7'd2, 20'd2, 32'h0000_0008, 2'd1, 8'd20);
+    posted_ahead_phase(2, waiting_heads, flow_key, 300, 8);
+
+    // Random flows, expected and unexpected
+    avoid.push_back({2'd0, 8'd10});
+    avoid.push_back({2'd1, 8'd20});
+    mixed_flow_phase(3, 700, avoid);
+
+    for (int window = 1; window <= 3; window++) begin
+      $display("INFO workload phase %0d: arrivals %0d at %0.3f cycles each, posts %0d at %0.3f cycles each",
+               window, window_count[window][STREAM_ARRIVAL],
+               cycles_per_operation(STREAM_ARRIVAL, window, window), window_count[window][STREAM_POST],
+               cycles_per_operation(STREAM_POST, window, window));
+    end
+    arrival_figure = cycles_per_operation(STREAM_ARRIVAL, 1, 3);
+    post_figure = cycles_per_operation(STREAM_POST, 1, 3);
+    $display("FIGURE arrival_cycles_per_op %0.3f", arrival_figure);
+    $display("FIGURE post_cycles_per_op %0.3f", post_figure);
+    if (arrival_figure > THROUGHPUT_LIMIT) begin
+      board.error(cycle, $sformatf("arrival pipe took %0.3f cycles per operation, limit %0.1f",
+                                   arrival_figure, THROUGHPUT_LIMIT));
+    end
+    if (post_figure > THROUGHPUT_LIMIT) begin
+      board.error(cycle, $sformatf("post pipe took %0.3f cycles per operation, limit %0.1f",
+                                   post_figure, THROUGHPUT_LIMIT));
+    end
+  endtask
+
+  // ==========================================================================
+  // latency: head matches with posts on other banks
+  // ==========================================================================
+
+  // Arrival in flight, wildcard of its communicator, then a head-matching
+  // arrival: the wildcard must not hold the second arrival
+  task automatic head_match_behind_wildcard(logic [6:0] comm, int variant, bit measure);
+    logic [58:0] first_key;
+    logic [58:0] second_key;
+    logic [11:0] first_receive;
+    logic [11:0] second_receive;
+    logic [11:0] wildcard_handle;
+    stimulus_t first_item;
+    stimulus_t wildcard_item;
+    stimulus_t second_item;
+    int first_id;
+    int wildcard_id;
+    int second_id;
+
+    first_key = key_in_bucket(comm, 20'd100 + variant, 32'h0000_4100 + variant, 2'd0, 8'd200 + variant);
+    second_key = key_in_bucket(comm, 20'd200 + variant, 32'h0000_4200 + variant, 2'd1, 8'd210 + variant);
+    first_receive = fresh_handle();
+    second_receive = fresh_handle();
+    void'(post_receive(first_key, first_receive, 0, 0, CODE_POST_QUEUED));
+    void'(post_receive(second_key, second_receive, 0, 0, CODE_POST_QUEUED));
+    drain();
+
+    wildcard_handle = fresh_handle();
+    first_item = make_item(arrival_header(first_key, fresh_handle()));
+    first_item.expect_code = CODE_ARR_MATCH;
+    first_item.expect_partner = first_receive;
+    first_item.measure = measure;
+    second_item = make_item(arrival_header(second_key, fresh_handle()));
+    second_item.expect_code = CODE_ARR_MATCH;
+    second_item.expect_partner = second_receive;
+    second_item.measure = measure;
+    wildcard_item = make_item(post_packet(make_key(comm, 20'd0, 32'h0000_4f00 + variant),
+                                          wildcard_handle, 1, 0));
+    wildcard_item.expect_code = CODE_POST_WILD_QUEUED;
+
+    case (variant)
+      0: begin
+        first_id = push_item(STREAM_ARRIVAL, first_item);
+        wildcard_item.after_other = first_id;
+        wildcard_id = push_item(STREAM_POST, wildcard_item);
+        second_item.after_other = wildcard_id;
+        second_id = push_item(STREAM_ARRIVAL, second_item);
+      end
+      1: begin
+        first_item.sync = 1;
+        wildcard_item.sync = 1;
+        first_id = push_item(STREAM_ARRIVAL, first_item);
+        second_id = push_item(STREAM_ARRIVAL, second_item);
+        wildcard_id = push_item(STREAM_POST, wildcard_item);
+      end
+      default: begin
+        wildcard_id = push_item(STREAM_POST, wildcard_item);
+        first_item.after_other = wildcard_id;
+        first_id = push_item(STREAM_ARRIVAL, first_item);
+        second_id = push_item(STREAM_ARRIVAL, second_item);
+      end
+    endcase
+    drain();
+    report_distance($sformatf("head match behind wildcard %0d, arrival to wildcard", variant), STREAM_ARRIVAL,
+                    first_id, STREAM_POST, wildcard_id);
+    report_distance($sformatf("head match behind wildcard %0d, wildcard to second arrival", variant), STREAM_POST,
+                    wildcard_id, STREAM_ARRIVAL, second_id);
+  endtask
+
+  task automatic test_latency();
+    logic [58:0] receive_keys[$];
+    logic [11:0] receive_handles[$];
+    logic [58:0] chain_keys[$];
+    logic [58:0] key;
+    logic [11:0] handle;
+    stimulus_t item;
+    int first_id;
+    int id;
+
+    power_up();
+
+    // Receives at their bucket heads in PRQ banks 0 and 1
+    for (int index = 0; index < 120; index++) begin
+      key = key_in_bucket(7'd3, index, 32'h0000_3000 + index, index % 2, 8'd8 + index / 2);
+      handle = fresh_handle();
+      receive_keys.push_back(key);
+      receive_handles.push_back(handle);
+      void'(post_receive(key, handle, 0, 0, CODE_POST_QUEUED));
+    end
+
+    // Long UMQ chain in bank 2 to stall posts
+    for (int index = 0; index < 24; index++) begin
+      key = key_in_bucket(7'd5, index, 32'h0000_5000 + index, 2'd2, 8'd5);
+      chain_keys.push_back(key);
+      void'(arrive(key, fresh_handle(), CODE_ARR_QUEUED));
+    end
+    drain();
+
+    // Posts: two chain walks, then receives on banks 2 and 3
+    void'(post_receive(chain_keys[23], fresh_handle(), 0, 0, CODE_POST_MATCH));
+    void'(post_receive(key_in_bucket(7'd5, 20'd999, 32'h0000_5999, 2'd2, 8'd5), fresh_handle(), 0, 0,
+                       CODE_POST_QUEUED));
+    for (int index = 0; index < 110; index++) begin
+      key = key_in_bucket(7'd6, index, 32'h0000_6000 + index, 2'd2 + index % 2, 8'd100 + index / 2);
+      void'(post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    end
+
+    // Arrivals: the first 40 see the stalls, the other 80 are measured
+    for (int index = 0; index < 120; index++) begin
+      item = make_item(arrival_header(receive_keys[index], fresh_handle()));
+      item.expect_code = CODE_ARR_MATCH;
+      item.expect_partner = receive_handles[index];
+      item.measure = index >= 40;
+      id = push_item(STREAM_ARRIVAL, item);
+      if (index == 0) begin
+        first_id = id;
+      end
+    end
+    wait_accepted(STREAM_ARRIVAL, first_id + 10);
+    res_block = 1;
+    wait_accepted(STREAM_ARRIVAL, first_id + 20);
+    res_block = 4;
+    drain();
+
+    // Wildcard barrier with head matches of its communicator
+    for (int variant = 0; variant < 3; variant++) begin
+      head_match_behind_wildcard(7'd4, variant, 1);
+    end
+
+    $display("FIGURE head_match_latency %0d", board.max_measured_latency);
+    if (board.measured_count != 86) begin
+      board.error(cycle, $sformatf("%0d head matches measured instead of 86", board.measured_count));
+    end
+    if (board.max_measured_latency > LATENCY_LIMIT) begin
+      board.error(cycle, $sformatf("head match latency %0d edges, limit %0d", board.max_measured_latency,
+                                   LATENCY_LIMIT));
+    end
+  endtask
+
+  // ==========================================================================
+  // reset_idle: reset alone
+  // ==========================================================================
+  function automatic void expect_first_access(string label, int arrival_id, int post_id);
+    if (accept_cycle_of[STREAM_ARRIVAL][arrival_id] != first_ready_cycle[STREAM_ARRIVAL]) begin
+      board.error(cycle, $sformatf("%s: arrival held high was accepted at cycle %0d, ready first high at %0d",
+                                   label, accept_cycle_of[STREAM_ARRIVAL][arrival_id],
+                                   first_ready_cycle[STREAM_ARRIVAL]));
+    end
+    if (accept_cycle_of[STREAM_POST][post_id] != first_ready_cycle[STREAM_POST]) begin
+      board.error(cycle, $sformatf("%s: post held high was accepted at cycle %0d, ready first high at %0d",
+                                   label, accept_cycle_of[STREAM_POST][post_id],
+                                   first_ready_cycle[STREAM_POST]));
+    end
+  endfunction
+
+  task automatic test_reset_idle();
+    logic [58:0] first_key;
+    logic [58:0] second_key;
+    logic [58:0] third_key;
+    logic [58:0] fourth_key;
+    int arrival_id;
+    int post_id;
+    int wildcard_id;
+
+    // Power-on reset with both valids high through the init walk
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk);
+    first_key = key_in_bucket(7'd8, 20'd1, 32'h0000_8001, 2'd0, 8'd30);
+    second_key = key_in_bucket(7'd8, 20'd2, 32'h0000_8002, 2'd1, 8'd31);
+    arrival_id = arrive(first_key, fresh_handle(), CODE_ARR_QUEUED);
+    post_id = post_receive(second_key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
+    drain();
+    $display("INFO power-on init walk %0d cycles", init_cycles);
+    expect_first_access("power-on reset", arrival_id, post_id);
+
+    // State after reset
+    read_entry_halves(QUEUE_UMQ, first_key, arrival_index(arrival_id));
+    read_entry_halves(QUEUE_PRQ, second_key, post_index(post_id));
+    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd0, 8'd30), CODE_CFG_DATA));
+    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd31), CODE_CFG_DATA));
+    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd0, 8'd30), CODE_CFG_DATA));
+    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd255), CODE_CFG_DATA));
+    void'(send_packet(read_comm_packet(7'd0), CODE_CFG_DATA));
+    void'(send_packet(read_comm_packet(7'd8), CODE_CFG_DATA));
+    void'(send_packet(read_comm_packet(7'd127), CODE_CFG_DATA));
+    for (int slot = 0; slot < SHADOW_DEPTH; slot++) begin
+      void'(send_packet(read_shadow_packet(slot, 1), CODE_CFG_DATA));
+    end
+    drain();
+
+    // Traffic to be cleared by the next reset
+    void'(post_receive(first_key, fresh_handle(), 0, 0, CODE_POST_MATCH));
+    void'(arrive(second_key, fresh_handle(), CODE_ARR_MATCH));
+    third_key = key_in_bucket(7'd8, 20'd3, 32'h0000_8003, 2'd2, 8'd32);
+    void'(post_receive(third_key, fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    void'(arrive(key_in_bucket(7'd8, 20'd4, 32'h0000_8004, 2'd3, 8'd33), fresh_handle(), CODE_ARR_QUEUED));
+    wildcard_id = post_receive(make_key(7'd9, 20'd0, 32'h0000_0009), fresh_handle(), 1, 0,
+                               CODE_POST_WILD_QUEUED);
+    void'(send_packet(set_comm_packet(7'd8, 0), CODE_CFG_DONE));
+    void'(send_packet(write_seq_packet(48'd1000), CODE_CFG_DONE));
+    drain();
+    idle_cycles(20);
+
+    // Reset alone, valids raised while it is low
+    settle();
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    arrival_id = arrive(third_key, fresh_handle(), CODE_ARR_QUEUED);
+    post_id = send_packet(read_comm_packet(7'd8), CODE_CFG_DATA);
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    wait_ready();
+    drain();
+    $display("INFO second init walk %0d cycles", init_cycles);
+    expect_first_access("reset alone", arrival_id, post_id);
+
+    // Queues, shadow list, communicators and counters are cleared
+    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd2, 8'd32), CODE_CFG_DATA));
+    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd33), CODE_CFG_DATA));
+    void'(send_packet(read_comm_packet(7'd9), CODE_CFG_DATA));
+    read_shadow_halves(post_slot(wildcard_id));
+    fourth_key = key_in_bucket(7'd8, 20'd5, 32'h0000_8005, 2'd0, 8'd34);
+    post_id = post_receive(fourth_key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    drain();
+    read_entry_halves(QUEUE_PRQ, fourth_key, post_index(post_id));
+    read_entry_halves(QUEUE_UMQ, third_key, arrival_index(arrival_id));
+    void'(arrive(fourth_key, fresh_handle(), CODE_ARR_MATCH));
+  endtask
+
+  // ==========================================================================
+  // reset_traffic: reset in mid-traffic with both valids held high
+  // ==========================================================================
+  task automatic test_reset_traffic();
+    int tries;
+
+    power_up();
+    build_pool(7'd70, 4, 6, 20);
+    random_config = 1;
+    random_sequence_writes = 0;
+    random_wildcard_permille = 30;
+    random_max_gap = 0;
+
+    for (int round = 0; round < 4; round++) begin
+      run_random(100 + 37 * round);
+      if (round == 1) begin
+        res_block = 150;
+        run_random(6);
+      end
+
+      // Reset where both pipes transfer on the edge that samples it
+      tries = 0;
+      do begin
+        top_up_random(1, 1);
+        settle();
+        tries++;
+      end while (!(arr_valid && arr_ready === 1'b1 && post_valid && post_ready === 1'b1) && tries < 40);
+      rst_n = 1'b0;
+      repeat (round + 2) begin
+        top_up_random(1, 1);
+        settle();
+      end
+      rst_n = 1'b1;
+      read_pool_state();
+      wait_ready();
+      $display("INFO reset %0d: init walk %0d cycles", round, init_cycles);
+    end
+    run_random(200);
+    read_pool_state();
+    drain();
+    $display("INFO transfers discarded on reset edges: %0d arrivals, %0d posts", discarded[STREAM_ARRIVAL],
+             discarded[STREAM_POST]);
+    if (discarded[STREAM_ARRIVAL] == 0 || discarded[STREAM_POST] == 0) begin
+      board.error(cycle, "no reset edge carried a transfer of both pipes");
+    end
+  endtask
+
+  // ==========================================================================
+  // wildcard: shadow list and drain barrier
+  // ==========================================================================
+  task automatic test_wildcard();
+    logic [58:0] key;
+    logic [11:0] first_wildcard;
+    logic [11:0] second_wildcard;
+    logic [11:0] third_wildcard;
+    logic [11:0] receive;
+    logic [11:0] wildcard_handles[$];
+    int first_id;
+    int wildcard_id;
+    int second_id;
+    int read_id;
+
+    power_up();
+
+    // Two arrivals in flight against two equal wildcards
+    first_wildcard = fresh_handle();
+    second_wildcard = fresh_handle();
+    void'(post_receive(make_key(7'd10, 20'd0, 32'd5), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    void'(post_receive(make_key(7'd10, 20'd0, 32'd5), second_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    drain();
+    void'(arrive(make_key(7'd10, 20'd1, 32'd5), fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    void'(arrive(make_key(7'd10, 20'd2, 32'd5), fresh_handle(), CODE_ARR_MATCH_WILD, second_wildcard));
+    first_id = arrive(make_key(7'd10, 20'd3, 32'd5), fresh_handle(), CODE_ARR_QUEUED);
+    void'(push_after(STREAM_POST, read_comm_packet(7'd10), first_id, 0, CODE_CFG_DATA));
+    drain();
+
+    // Two arrivals against the only wildcard, then a read of its row
+    first_wildcard = fresh_handle();
+    void'(post_receive(make_key(7'd11, 20'd0, 32'd6), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    drain();
+    void'(arrive(make_key(7'd11, 20'd1, 32'd6), fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    first_id = arrive(make_key(7'd11, 20'd2, 32'd6), fresh_handle(), CODE_ARR_QUEUED);
+    void'(push_after(STREAM_POST, read_comm_packet(7'd11), first_id, 0, CODE_CFG_DATA));
+    drain();
+
+    // Arrival in flight, wildcard, matching arrival on the next cycle
+    key = key_in_bucket(7'd12, 20'd100, 32'h0000_1200, 2'd0, 8'd40);
+    receive = fresh_handle();
+    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    drain();
+    first_wildcard = fresh_handle();
+    first_id = arrive(key, fresh_handle(), CODE_ARR_MATCH, receive);
+    wildcard_id = push_after(STREAM_POST, post_packet(make_key(7'd12, 20'd7, 32'd0), first_wildcard, 0, 1),
+                             first_id, 0, CODE_POST_WILD_QUEUED);
+    second_id = push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd12, 20'd7, 32'd9), fresh_handle()),
+                           wildcard_id, 0, CODE_ARR_MATCH_WILD, first_wildcard);
+    drain();
+    report_distance("arrival then wildcard", STREAM_ARRIVAL, first_id, STREAM_POST, wildcard_id);
+    report_distance("wildcard then matching arrival", STREAM_POST, wildcard_id, STREAM_ARRIVAL, second_id);
+
+    // The same with an unmatched first arrival: the wildcard must count it
+    first_id = arrive(make_key(7'd13, 20'd1, 32'd9), fresh_handle(), CODE_ARR_QUEUED);
+    wildcard_id = push_after(STREAM_POST, post_packet(make_key(7'd13, 20'd7, 32'd0), fresh_handle(), 0, 1),
+                             first_id, 0, CODE_POST_EXCEPTION);
+    second_id = push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd13, 20'd7, 32'd9), fresh_handle()),
+                           wildcard_id, 0, CODE_ARR_EXCEPTION);
+    drain();
+    void'(send_packet(set_comm_packet(7'd13, 1), CODE_CFG_DONE));
+    void'(send_packet(remove_entry_packet(make_key(7'd13, 20'd1, 32'd9), QUEUE_UMQ,
+                                          key_bank(make_key(7'd13, 20'd1, 32'd9)), arrival_index(first_id)),
+                      CODE_CFG_DONE));
+    first_wildcard = fresh_handle();
+    wildcard_id = post_receive(make_key(7'd13, 20'd7, 32'd0), first_wildcard, 0, 1, CODE_POST_WILD_QUEUED);
+    void'(push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd13, 20'd7, 32'd10), fresh_handle()),
+                     wildcard_id, 0, CODE_ARR_MATCH_WILD, first_wildcard));
+    drain();
+
+    // Same-edge arrival and wildcard: the arrival is older
+    push_pair(arrival_header(make_key(7'd14, 20'd1, 32'd3), fresh_handle()),
+              post_packet(make_key(7'd14, 20'd0, 32'd3), fresh_handle(), 1, 0),
+              CODE_ARR_QUEUED, CODE_POST_EXCEPTION, first_id, wildcard_id);
+    void'(arrive(make_key(7'd14, 20'd2, 32'd3), fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+    expect_pair("same-edge unmatched arrival and wildcard", first_id, wildcard_id);
+
+    key = key_in_bucket(7'd15, 20'd1, 32'd3, 2'd2, 8'd41);
+    receive = fresh_handle();
+    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    drain();
+    first_wildcard = fresh_handle();
+    push_pair(arrival_header(key, fresh_handle()), post_packet(make_key(7'd15, 20'd0, 32'd3), first_wildcard, 1, 0),
+              CODE_ARR_MATCH, CODE_POST_WILD_QUEUED, first_id, wildcard_id);
+    void'(arrive(make_key(7'd15, 20'd9, 32'd3), fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    drain();
+    expect_pair("same-edge matched arrival and wildcard", first_id, wildcard_id);
+
+    // Arrival, wildcard, head-matching arrival of one communicator
+    head_match_behind_wildcard(7'd17, 0, 0);
+
+    // Oldest receive wins, exact first
+    key = key_in_bucket(7'd18, 20'd4, 32'd44, 2'd3, 8'd42);
+    receive = fresh_handle();
+    first_wildcard = fresh_handle();
+    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    void'(post_receive(make_key(7'd18, 20'd0, key_tag(key)), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    drain();
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receive));
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    drain();
+
+    // Oldest receive wins, wildcard first
+    key = key_in_bucket(7'd19, 20'd4, 32'd44, 2'd3, 8'd43);
+    receive = fresh_handle();
+    first_wildcard = fresh_handle();
+    void'(post_receive(make_key(7'd19, 20'd4, 32'd0), first_wildcard, 0, 1, CODE_POST_WILD_QUEUED));
+    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    drain();
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receive));
+    drain();
+
+    // Three wildcard forms, oldest first
+    first_wildcard = fresh_handle();
+    second_wildcard = fresh_handle();
+    third_wildcard = fresh_handle();
+    void'(post_receive(make_key(7'd20, 20'd0, 32'd1), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    void'(post_receive(make_key(7'd20, 20'd2, 32'd0), second_wildcard, 0, 1, CODE_POST_WILD_QUEUED));
+    void'(post_receive(make_key(7'd20, 20'd0, 32'd0), third_wildcard, 1, 1, CODE_POST_WILD_QUEUED));
+    drain();
+    void'(arrive(make_key(7'd20, 20'd2, 32'd1), fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    void'(arrive(make_key(7'd20, 20'd2, 32'd1), fresh_handle(), CODE_ARR_MATCH_WILD, second_wildcard));
+    void'(arrive(make_key(7'd20, 20'd3, 32'd1), fresh_handle(), CODE_ARR_MATCH_WILD, third_wildcard));
+    void'(arrive(make_key(7'd20, 20'd3, 32'd1), fresh_handle(), CODE_ARR_QUEUED));
+    drain();
+
+    // Exact receive between two wildcards
+    key = key_in_bucket(7'd21, 20'd5, 32'd1, 2'd1, 8'd44);
+    first_wildcard = fresh_handle();
+    receive = fresh_handle();
+    second_wildcard = fresh_handle();
+    void'(post_receive(make_key(7'd21, 20'd0, key_tag(key)), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    void'(post_receive(make_key(7'd21, 20'd5, 32'd0), second_wildcard, 0, 1, CODE_POST_WILD_QUEUED));
+    drain();
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receive));
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, second_wildcard));
+    drain();
+
+    // Other communicator and other tag do not match
+    first_wildcard = fresh_handle();
+    void'(post_receive(make_key(7'd23, 20'd0, 32'd77), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    drain();
+    void'(arrive(make_key(7'd24, 20'd0, 32'd77), fresh_handle(), CODE_ARR_QUEUED));
+    void'(arrive(make_key(7'd23, 20'd0, 32'd78), fresh_handle(), CODE_ARR_QUEUED));
+    void'(arrive(make_key(7'd23, 20'd6, 32'd77), fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    drain();
+
+    // Pending flag read right after insertion and after the match
+    first_wildcard = fresh_handle();
+    wildcard_id = post_receive(make_key(7'd25, 20'd0, 32'd8), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED);
+    void'(send_packet(read_comm_packet(7'd25), CODE_CFG_DATA));
+    first_id = push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd25, 20'd1, 32'd8), fresh_handle()),
+                          wildcard_id, 0, CODE_ARR_MATCH_WILD, first_wildcard);
+    void'(push_after(STREAM_POST, read_comm_packet(7'd25), first_id, 0, CODE_CFG_DATA));
+    drain();
+
+    // Wildcards inserted while arrivals take earlier ones
+    wildcard_handles.delete();
+    for (int index = 0; index < 6; index++) begin
+      wildcard_handles.push_back(fresh_handle());
+      wildcard_id = post_receive(make_key(7'd26, 20'd0, 32'd100 + index), wildcard_handles[index], 1, 0,
+                                 CODE_POST_WILD_QUEUED);
+      if (index == 2) begin
+        read_id = wildcard_id;
+      end
+    end
+    first_id = push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd26, 20'd1, 32'd100), fresh_handle()),
+                          read_id, 0, CODE_ARR_MATCH_WILD, wildcard_handles[0]);
+    for (int index = 1; index < 6; index++) begin
+      void'(arrive(make_key(7'd26, 20'd1, 32'd100 + index), fresh_handle(), CODE_ARR_MATCH_WILD,
+                   wildcard_handles[index]));
+    end
+    drain();
+
+    // Every slot at the end
+    for (int slot = 0; slot < SHADOW_DEPTH; slot++) begin
+      read_shadow_halves(slot);
+    end
+    void'(send_packet(read_comm_packet(7'd17), CODE_CFG_DATA));
+    void'(send_packet(read_comm_packet(7'd26), CODE_CFG_DATA));
+  endtask
+
+  // ==========================================================================
+  // exceptions: every cause and the return to hardware matching
+  // ==========================================================================
+  task automatic test_exceptions();
+    logic [58:0] key;
+    logic [58:0] message_key;
+    logic [11:0] handle;
+    logic [127:0] data;
+    int message_id;
+    int wildcard_id;
+    int arrival_id;
+    int post_id;
+    int first_id;
+    int fill_ids[$];
+    logic [58:0] fill_keys[$];
+    int last_id;
+
+    power_up();
+
+    // Wildcard with an unexpected message, then the communicator is firmware's
+    message_key = make_key(7'd30, 20'd1, 32'd9);
+    message_id = arrive(message_key, fresh_handle(), CODE_ARR_QUEUED);
+    drain();
+    wildcard_id = post_receive(make_key(7'd30, 20'd0, 32'd9), fresh_handle(), 1, 0, CODE_POST_EXCEPTION);
+    arrival_id = push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd30, 20'd2, 32'd9), fresh_handle()),
+                            wildcard_id, 0, CODE_ARR_EXCEPTION);
+    void'(push_after(STREAM_POST, post_packet(make_key(7'd30, 20'd2, 32'd9), fresh_handle()), arrival_id, 0,
+                     CODE_POST_EXCEPTION));
+    void'(send_packet(read_comm_packet(7'd30), CODE_CFG_DATA));
+    drain();
+
+    // Firmware takes the message out and enables the communicator again
+    void'(send_packet(remove_entry_packet(message_key, QUEUE_UMQ, key_bank(message_key),
+                                          arrival_index(message_id)), CODE_CFG_DONE));
+    void'(send_packet(set_comm_packet(7'd30, 1), CODE_CFG_DONE));
+    void'(send_packet(read_comm_packet(7'd30), CODE_CFG_DATA));
+    handle = fresh_handle();
+    wildcard_id = post_receive(make_key(7'd30, 20'd0, 32'd9), handle, 1, 0, CODE_POST_WILD_QUEUED);
+    void'(push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd30, 20'd4, 32'd9), fresh_handle()),
+                     wildcard_id, 0, CODE_ARR_MATCH_WILD, handle));
+    drain();
+
+    // Shadow list full, and wildcards beyond its depth
+    fill_ids.delete();
+    for (int index = 0; index < SHADOW_DEPTH; index++) begin
+      fill_ids.push_back(post_receive(make_key(7'd31 + index, 20'd1, 32'd0), fresh_handle(), 0, 1,
+                                      CODE_POST_WILD_QUEUED));
+    end
+    drain();
+    for (int index = 0; index < 4; index++) begin
+      void'(post_receive(make_key(7'd60 + index, 20'd1, 32'd0), fresh_handle(), 0, 1, CODE_POST_EXCEPTION));
+    end
+    last_id = post_receive(make_key(7'd31, 20'd0, 32'd3), fresh_handle(), 1, 0, CODE_POST_EXCEPTION);
+    void'(push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd31, 20'd1, 32'd5), fresh_handle()), last_id, 0,
+                     CODE_ARR_EXCEPTION));
+    drain();
+    last_id = send_packet(set_comm_packet(7'd31, 1), CODE_CFG_DONE);
+    void'(push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd31, 20'd1, 32'd5), fresh_handle()), last_id, 0,
+                     CODE_ARR_MATCH_WILD));
+    drain();
+    void'(send_packet(set_comm_packet(7'd60, 1), CODE_CFG_DONE));
+    void'(post_receive(make_key(7'd60, 20'd1, 32'd0), fresh_handle(), 0, 1, CODE_POST_WILD_QUEUED));
+    void'(post_receive(make_key(7'd64, 20'd1, 32'd0), fresh_handle(), 0, 1, CODE_POST_EXCEPTION));
+    drain();
+    for (int slot = 0; slot < SHADOW_DEPTH; slot++) begin
+      void'(send_packet(remove_shadow_packet(slot), CODE_CFG_DONE));
+    end
+    void'(send_packet(read_comm_packet(7'd32), CODE_CFG_DATA));
+    drain();
+
+    // Unknown opcodes
+    for (int opcode = 9; opcode < 16; opcode++) begin
+      data = post_packet(make_key(7'd40 + opcode, 20'd3, 32'd3), fresh_handle(), opcode % 2, opcode / 8);
+      data[127:124] = opcode;
+      data[100:90] = 11'h5a5;
+      void'(send_packet(data, CODE_POST_EXCEPTION));
+    end
+    void'(send_packet(read_comm_packet(7'd49), CODE_CFG_DATA));
+    drain();
+    void'(arrive(make_key(7'd49, 20'd3, 32'd3), fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+    void'(send_packet(set_comm_packet(7'd49, 1), CODE_CFG_DONE));
+    drain();
+    void'(arrive(make_key(7'd49, 20'd3, 32'd3), fresh_handle(), CODE_ARR_QUEUED));
+    drain();
+
+    // Disabled by SET_COMM: posts still take sequence numbers
+    void'(send_packet(set_comm_packet(7'd70, 0), CODE_CFG_DONE));
+    drain();
+    void'(arrive(make_key(7'd70, 20'd1, 32'd1), fresh_handle(), CODE_ARR_EXCEPTION));
+    void'(post_receive(make_key(7'd70, 20'd1, 32'd1), fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
+    void'(post_receive(make_key(7'd70, 20'd0, 32'd1), fresh_handle(), 1, 0, CODE_POST_EXCEPTION));
+    void'(send_packet(set_comm_packet(7'd70, 1), CODE_CFG_DONE));
+    key = key_in_bucket(7'd70, 20'd1, 32'd1, 2'd0, 8'd3);
+    post_id = post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    drain();
+    read_entry_halves(QUEUE_PRQ, key, post_index(post_id));
+    drain();
+
+    // PRQ bank full once the block is idle
+    fill_keys.delete();
+    fill_ids.delete();
+    for (int index = 0; index < 256; index++) begin
+      fill_keys.push_back(key_in_bucket(7'd80, index, 32'h0008_0000 + index, 2'd3, index));
+      fill_ids.push_back(post_receive(fill_keys[index], fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    idle_cycles(20);
+    void'(post_receive(key_in_bucket(7'd81, 20'd0, 32'h0008_1000, 2'd3, 8'd7), fresh_handle(), 0, 0,
+                       CODE_POST_EXCEPTION));
+    void'(post_receive(key_in_bucket(7'd81, 20'd1, 32'h0008_1001, 2'd0, 8'd7), fresh_handle(), 0, 0,
+                       CODE_POST_EXCEPTION));
+    void'(post_receive(key_in_bucket(7'd82, 20'd0, 32'h0008_2000, 2'd3, 8'd8), fresh_handle(), 0, 0,
+                       CODE_POST_EXCEPTION));
+    void'(arrive(key_in_bucket(7'd83, 20'd0, 32'h0008_3000, 2'd3, 8'd9), fresh_handle(), CODE_ARR_QUEUED));
+    drain();
+    void'(arrive(fill_keys[100], fresh_handle(), CODE_ARR_MATCH));
+    drain();
+    idle_cycles(20);
+    void'(post_receive(key_in_bucket(7'd84, 20'd0, 32'h0008_4000, 2'd3, 8'd200), fresh_handle(), 0, 0,
+                       CODE_POST_QUEUED));
+    drain();
+
+    // UMQ bank full: a bank-full arrival is not overtaken by its flow
+    fill_keys.delete();
+    fill_ids.delete();
+    for (int index = 0; index < 256; index++) begin
+      fill_keys.push_back(key_in_bucket(7'd85, index, 32'h0008_5000 + index, 2'd2, index));
+      fill_ids.push_back(arrive(fill_keys[index], fresh_handle(), CODE_ARR_QUEUED));
+    end
+    drain();
+    idle_cycles(20);
+    key = key_in_bucket(7'd86, 20'd1, 32'h0008_6000, 2'd2, 8'd50);
+    void'(arrive(key, fresh_handle(), CODE_ARR_EXCEPTION));
+    void'(arrive(key, fresh_handle(), CODE_ARR_EXCEPTION));
+    void'(arrive(key_in_bucket(7'd87, 20'd1, 32'h0008_7000, 2'd2, 8'd51), fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+    void'(send_packet(remove_entry_packet(fill_keys[17], QUEUE_UMQ, 2'd2, arrival_index(fill_ids[17])),
+                      CODE_CFG_DONE));
+    void'(send_packet(set_comm_packet(7'd86, 1), CODE_CFG_DONE));
+    void'(send_packet(read_comm_packet(7'd85), CODE_CFG_DATA));
+    drain();
+    idle_cycles(20);
+    arrival_id = arrive(key, fresh_handle(), CODE_ARR_QUEUED);
+    void'(arrive(key_in_bucket(7'd88, 20'd1, 32'h0008_8000, 2'd2, 8'd52), fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+    void'(send_packet(read_comm_packet(7'd86), CODE_CFG_DATA));
+    void'(post_receive(key, fresh_handle(), 0, 0, CODE_POST_MATCH));
+    void'(post_receive(fill_keys[200], fresh_handle(), 0, 0, CODE_POST_MATCH));
+    drain();
+    $display("INFO exception cause PARITY is not reachable from the ports and stays untested");
+  endtask
+
+  // ==========================================================================
+  // config: reads, removals, SET_COMM and WRITE_SEQ
+  // ==========================================================================
+  task automatic test_config();
+    logic [58:0] receive_keys[$];
+    logic [58:0] message_keys[$];
+    int receive_ids[$];
+    int message_ids[$];
+    logic [58:0] key;
+    logic [58:0] other_key;
+    int wildcard_id;
+    int arrival_id;
+    int second_id;
+    int post_id;
+    logic [4:0] slot;
+
+    power_up();
+
+    // Chains of five in PRQ bank 1 and UMQ bank 2
+    for (int index = 0; index < 5; index++) begin
+      receive_keys.push_back(key_in_bucket(7'd40, index, 32'h0000_4000 + index, 2'd1, 8'd50));
+      receive_ids.push_back(post_receive(receive_keys[index], fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      message_keys.push_back(key_in_bucket(7'd41, index, 32'h0000_4100 + index, 2'd2, 8'd60));
+      message_ids.push_back(arrive(message_keys[index], fresh_handle(), CODE_ARR_QUEUED));
+    end
+    wildcard_id = post_receive(make_key(7'd42, 20'd0, 32'd1), fresh_handle(), 1, 0, CODE_POST_WILD_QUEUED);
+    drain();
+
+    // Every read
+    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
+    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd2, 8'd60), CODE_CFG_DATA));
+    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd2, 8'd60), CODE_CFG_DATA));
+    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd1, 8'd50), CODE_CFG_DATA));
+    for (int index = 0; index < 5; index++) begin
+      read_entry_halves(QUEUE_PRQ, receive_keys[index], post_index(receive_ids[index]));
+      read_entry_halves(QUEUE_UMQ, message_keys[index], arrival_index(message_ids[index]));
+    end
+    void'(send_packet(read_comm_packet(7'd40), CODE_CFG_DATA));
+    void'(send_packet(read_comm_packet(7'd41), CODE_CFG_DATA));
+    void'(send_packet(read_comm_packet(7'd42), CODE_CFG_DATA));
+    slot = post_slot(wildcard_id);
+    read_shadow_halves(slot);
+    read_shadow_halves(slot + 5'd1 == SHADOW_DEPTH ? 5'd0 : slot + 5'd1);
+    drain();
+
+    // PRQ removals: middle, head, tail, then misses
+    void'(send_packet(remove_entry_packet(receive_keys[2], QUEUE_PRQ, 2'd1, post_index(receive_ids[2])),
+                      CODE_CFG_DONE));
+    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
+    read_entry_halves(QUEUE_PRQ, receive_keys[1], post_index(receive_ids[1]));
+    void'(send_packet(remove_entry_packet(receive_keys[0], QUEUE_PRQ, 2'd1, post_index(receive_ids[0])),
+                      CODE_CFG_DONE));
+    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
+    void'(send_packet(remove_entry_packet(receive_keys[4], QUEUE_PRQ, 2'd1, post_index(receive_ids[4])),
+                      CODE_CFG_DONE));
+    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
+    void'(send_packet(remove_entry_packet(receive_keys[2], QUEUE_PRQ, 2'd1, post_index(receive_ids[2])),
+                      CODE_CFG_MISS));
+    void'(send_packet(remove_entry_packet(receive_keys[1], QUEUE_UMQ, 2'd1, post_index(receive_ids[1])),
+                      CODE_CFG_MISS));
+    void'(send_packet(remove_entry_packet(receive_keys[1], QUEUE_PRQ, 2'd1,
+                                          post_index(receive_ids[1]) + 8'd128), CODE_CFG_MISS));
+    read_entry_halves(QUEUE_PRQ, receive_keys[1], post_index(receive_ids[1]));
+    drain();
+    void'(arrive(receive_keys[3], fresh_handle(), CODE_ARR_MATCH));
+    void'(arrive(receive_keys[1], fresh_handle(), CODE_ARR_MATCH));
+    drain();
+    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
+
+    // UMQ removals lower the unexpected count
+    void'(send_packet(remove_entry_packet(message_keys[2], QUEUE_UMQ, 2'd2, arrival_index(message_ids[2])),
+                      CODE_CFG_DONE));
+    void'(send_packet(remove_entry_packet(message_keys[0], QUEUE_UMQ, 2'd2, arrival_index(message_ids[0])),
+                      CODE_CFG_DONE));
+    void'(send_packet(remove_entry_packet(message_keys[4], QUEUE_UMQ, 2'd2, arrival_index(message_ids[4])),
+                      CODE_CFG_DONE));
+    void'(send_packet(read_comm_packet(7'd41), CODE_CFG_DATA));
+    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd2, 8'd60), CODE_CFG_DATA));
+    void'(send_packet(remove_entry_packet(message_keys[4], QUEUE_UMQ, 2'd2, arrival_index(message_ids[4])),
+                      CODE_CFG_MISS));
+
+    // The key only names the bucket, the index names the entry
+    other_key = key_in_bucket(7'd41, 20'd99, 32'h0000_4199, 2'd2, 8'd60);
+    void'(send_packet(remove_entry_packet(other_key, QUEUE_UMQ, 2'd2, arrival_index(message_ids[1])),
+                      CODE_CFG_DONE));
+    post_id = post_receive(message_keys[3], fresh_handle(), 0, 0, CODE_POST_MATCH);
+    void'(send_packet(read_comm_packet(7'd41), CODE_CFG_DATA));
+    drain();
+
+    // Shadow removal
+    void'(send_packet(remove_shadow_packet(slot), CODE_CFG_DONE));
+    void'(send_packet(remove_shadow_packet(slot), CODE_CFG_MISS));
+    void'(send_packet(remove_shadow_packet(5'd31), CODE_CFG_MISS));
+    void'(send_packet(read_comm_packet(7'd42), CODE_CFG_DATA));
+    read_shadow_halves(slot);
+    drain();
+
+    // SET_COMM and WRITE_SEQ
+    post_id = send_packet(set_comm_packet(7'd43, 0), CODE_CFG_DONE);
+    void'(send_packet(read_comm_packet(7'd43), CODE_CFG_DATA));
+    void'(push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd43, 20'd1, 32'd1), fresh_handle()), post_id, 0,
+                     CODE_ARR_EXCEPTION));
+    drain();
+    void'(send_packet(set_comm_packet(7'd43, 1), CODE_CFG_DONE));
+    void'(send_packet(read_comm_packet(7'd43), CODE_CFG_DATA));
+    void'(send_packet(write_seq_packet(48'h1234_5678_9abc), CODE_CFG_DONE));
+    key = key_in_bucket(7'd43, 20'd2, 32'd2, 2'd0, 8'd61);
+    post_id = post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    other_key = key_in_bucket(7'd43, 20'd3, 32'd3, 2'd0, 8'd61);
+    second_id = post_receive(other_key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    drain();
+    read_entry_halves(QUEUE_PRQ, key, post_index(post_id));
+    read_entry_halves(QUEUE_PRQ, other_key, post_index(second_id));
+    drain();
+
+    // Count read right after the post that took the last unexpected message
+    key = key_in_bucket(7'd44, 20'd1, 32'h0000_4401, 2'd0, 8'd70);
+    void'(arrive(key, fresh_handle(), CODE_ARR_QUEUED));
+    drain();
+    void'(post_receive(key, fresh_handle(), 0, 0, CODE_POST_MATCH));
+    void'(send_packet(read_comm_packet(7'd44), CODE_CFG_DATA));
+    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd0, 8'd70), CODE_CFG_DATA));
+    drain();
+
+    // Reads right behind arrivals of the other pipe
+    key = key_in_bucket(7'd45, 20'd1, 32'h0000_4501, 2'd3, 8'd71);
+    other_key = key_in_bucket(7'd45, 20'd2, 32'h0000_4502, 2'd3, 8'd71);
+    arrival_id = arrive(key, fresh_handle(), CODE_ARR_QUEUED);
+    void'(push_after(STREAM_POST, read_comm_packet(7'd45), arrival_id, 0, CODE_CFG_DATA));
+    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd71), CODE_CFG_DATA));
+    second_id = arrive(other_key, fresh_handle(), CODE_ARR_QUEUED);
+    void'(push_after(STREAM_POST, read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd71), second_id, 0, CODE_CFG_DATA));
+    void'(post_receive(key, fresh_handle(), 0, 0, CODE_POST_MATCH));
+    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd71), CODE_CFG_DATA));
+    void'(send_packet(read_comm_packet(7'd45), CODE_CFG_DATA));
+    drain();
+    read_entry_halves(QUEUE_UMQ, other_key, arrival_index(second_id));
+    key = key_in_bucket(7'd45, 20'd3, 32'h0000_4503, 2'd3, 8'd72);
+    arrival_id = arrive(key, fresh_handle(), CODE_ARR_QUEUED);
+    void'(push_after(STREAM_POST, read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd72), arrival_id, 0, CODE_CFG_DATA));
+    post_id = post_receive(key_in_bucket(7'd45, 20'd4, 32'h0000_4504, 2'd3, 8'd72), fresh_handle(), 0, 0,
+                           CODE_POST_QUEUED);
+    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd72), CODE_CFG_DATA));
+    drain();
+  endtask
+
+  // ==========================================================================
+  // order: equal keys in flight and same-edge pairs
+  // ==========================================================================
+  task automatic test_order();
+    logic [58:0] chain_keys[$];
+    logic [58:0] key;
+    logic [58:0] other_key;
+    logic [11:0] handle;
+    stimulus_t item;
+    int arrival_id;
+    int post_id;
+    int receive_id;
+
+    power_up();
+
+    // Post walking a UMQ chain while an equal-key arrival follows
+    for (int index = 0; index < 12; index++) begin
+      chain_keys.push_back(key_in_bucket(7'd50, index, 32'h0000_5000 + index, 2'd0, 8'd7));
+      void'(arrive(chain_keys[index], fresh_handle(), CODE_ARR_QUEUED));
+    end
+    drain();
+    key = key_in_bucket(7'd50, 20'd100, 32'h0000_5100, 2'd0, 8'd7);
+    handle = fresh_handle();
+    post_id = post_receive(key, handle, 0, 0, CODE_POST_QUEUED);
+    void'(push_after(STREAM_ARRIVAL, arrival_header(key, fresh_handle()), post_id, 0, CODE_ARR_MATCH, handle));
+    drain();
+    post_id = post_receive(chain_keys[11], fresh_handle(), 0, 0, CODE_POST_MATCH);
+    void'(push_after(STREAM_ARRIVAL, arrival_header(chain_keys[11], fresh_handle()), post_id, 0,
+                     CODE_ARR_QUEUED));
+    drain();
+    post_id = post_receive(chain_keys[11], fresh_handle(), 0, 0, CODE_POST_MATCH);
+    void'(push_after(STREAM_ARRIVAL, arrival_header(chain_keys[11], fresh_handle()), post_id, 1,
+                     CODE_ARR_QUEUED));
+    drain();
+
+    // Arrival walking a PRQ chain while an equal-key post follows
+    chain_keys.delete();
+    for (int index = 0; index < 12; index++) begin
+      chain_keys.push_back(key_in_bucket(7'd51, index, 32'h0000_5100 + index, 2'd1, 8'd9));
+      void'(post_receive(chain_keys[index], fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    key = key_in_bucket(7'd51, 20'd100, 32'h0000_5200, 2'd1, 8'd9);
+    handle = fresh_handle();
+    arrival_id = arrive(key, handle, CODE_ARR_QUEUED);
+    void'(push_after(STREAM_POST, post_packet(key, fresh_handle()), arrival_id, 0, CODE_POST_MATCH, handle));
+    drain();
+    arrival_id = arrive(chain_keys[11], fresh_handle(), CODE_ARR_MATCH);
+    void'(push_after(STREAM_POST, post_packet(chain_keys[11], fresh_handle()), arrival_id, 0, CODE_POST_QUEUED));
+    drain();
+
+    // Equal keys in flight, post offset -3 to +3 cycles from the arrival
+    for (int offset = -3; offset <= 3; offset++) begin
+      key = key_in_bucket(7'd52, 20'd10 + offset, 32'h0000_5200, 2'd2, 8'd20 + offset);
+      if (offset == 0) begin
+        push_pair(arrival_header(key, fresh_handle()), post_packet(key, fresh_handle()), CODE_ARR_QUEUED,
+                  CODE_POST_MATCH, arrival_id, post_id);
+      end else if (offset > 0) begin
+        arrival_id = arrive(key, fresh_handle(), CODE_ARR_QUEUED);
+        post_id = push_after(STREAM_POST, post_packet(key, fresh_handle()), arrival_id, offset - 1,
+                             CODE_POST_MATCH);
+      end else begin
+        post_id = post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+        arrival_id = push_after(STREAM_ARRIVAL, arrival_header(key, fresh_handle()), post_id, -offset - 1,
+                                CODE_ARR_MATCH);
+      end
+      drain();
+      report_distance($sformatf("equal keys at offset %0d", offset), STREAM_ARRIVAL, arrival_id, STREAM_POST,
+                      post_id);
+    end
+
+    // The same with an older receive waiting in the bucket
+    for (int offset = -2; offset <= 2; offset++) begin
+      key = key_in_bucket(7'd53, 20'd10 + offset, 32'h0000_5300, 2'd3, 8'd30 + offset);
+      handle = fresh_handle();
+      void'(post_receive(key, handle, 0, 0, CODE_POST_QUEUED));
+      drain();
+      if (offset == 0) begin
+        push_pair(arrival_header(key, fresh_handle()), post_packet(key, fresh_handle()), CODE_ARR_MATCH,
+                  CODE_POST_QUEUED, arrival_id, post_id);
+      end else if (offset > 0) begin
+        arrival_id = arrive(key, fresh_handle(), CODE_ARR_MATCH, handle);
+        post_id = push_after(STREAM_POST, post_packet(key, fresh_handle()), arrival_id, offset - 1,
+                             CODE_POST_QUEUED);
+      end else begin
+        post_id = post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+        arrival_id = push_after(STREAM_ARRIVAL, arrival_header(key, fresh_handle()), post_id, -offset - 1,
+                                CODE_ARR_MATCH, handle);
+      end
+      drain();
+    end
+
+    // Streams of one key on both pipes with random gaps
+    key = key_in_bucket(7'd54, 20'd1, 32'h0000_5400, 2'd3, 8'd33);
+    other_key = key_in_bucket(7'd54, 20'd2, 32'h0000_5401, 2'd3, 8'd33);
+    for (int index = 0; index < 60; index++) begin
+      item = make_item(arrival_header($urandom_range(3) == 0 ? other_key : key, fresh_handle()));
+      item.gap = $urandom_range(2);
+      void'(push_item(STREAM_ARRIVAL, item));
+      item = make_item(post_packet($urandom_range(3) == 0 ? other_key : key, fresh_handle()));
+      item.gap = $urandom_range(2);
+      void'(push_item(STREAM_POST, item));
+    end
+    drain();
+
+    // Same-edge pairs of other kinds
+    key = key_in_bucket(7'd55, 20'd1, 32'h0000_5501, 2'd0, 8'd90);
+    receive_id = post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    drain();
+    push_pair(arrival_header(key, fresh_handle()),
+              remove_entry_packet(key, QUEUE_PRQ, key_bank(key), post_index(receive_id)),
+              CODE_ARR_MATCH, CODE_CFG_MISS, arrival_id, post_id);
+    drain();
+    expect_pair("arrival and removal of its receive", arrival_id, post_id);
+
+    push_pair(arrival_header(key, fresh_handle()), read_comm_packet(7'd55), CODE_ARR_QUEUED, CODE_CFG_DATA,
+              arrival_id, post_id);
+    drain();
+    expect_pair("arrival and count read", arrival_id, post_id);
+
+    push_pair(arrival_header(key, fresh_handle()), read_bucket_packet(QUEUE_UMQ, key_bank(key), key_bucket(key)),
+              CODE_ARR_QUEUED, CODE_CFG_DATA, arrival_id, post_id);
+    drain();
+    expect_pair("arrival and bucket read", arrival_id, post_id);
+
+    other_key = key_in_bucket(7'd55, 20'd2, 32'h0000_5502, 2'd0, 8'd90);
+    push_pair(arrival_header(other_key, fresh_handle()), post_packet(key, fresh_handle()), CODE_ARR_QUEUED,
+              CODE_POST_MATCH, arrival_id, post_id);
+    drain();
+    expect_pair("arrival and post of another key in one bucket", arrival_id, post_id);
+
+    push_pair(arrival_header(key, fresh_handle()), set_comm_packet(7'd55, 0), CODE_ARR_QUEUED, CODE_CFG_DONE,
+              arrival_id, post_id);
+    void'(arrive(key, fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+    expect_pair("arrival and disable of its communicator", arrival_id, post_id);
+
+    push_pair(arrival_header(key, fresh_handle()), set_comm_packet(7'd55, 1), CODE_ARR_EXCEPTION, CODE_CFG_DONE,
+              arrival_id, post_id);
+    void'(arrive(key, fresh_handle(), CODE_ARR_QUEUED));
+    drain();
+    expect_pair("arrival and enable of its communicator", arrival_id, post_id);
+
+    model_findings();
+  endtask
+
+  // Cases from the message and pipeline models
+  task automatic model_findings();
+  endtask
+
+  // ==========================================================================
+  // sequence_wrap: post sequence numbers across 2^48
+  // ==========================================================================
+  task automatic test_sequence_wrap();
+    logic [58:0] key;
+    logic [11:0] receives[$];
+    logic [11:0] wildcards[$];
+    int receive_ids[$];
+    int wildcard_ids[$];
+    logic [11:0] receive;
+    logic [11:0] wildcard_handle;
+
+    power_up();
+
+    // Exact and wildcard receives alternating across the wrap
+    key = key_in_bucket(7'd90, 20'd5, 32'h0000_9005, 2'd1, 8'd77);
+    void'(send_packet(write_seq_packet(48'hffff_ffff_fffd), CODE_CFG_DONE));
+    for (int index = 0; index < 3; index++) begin
+      receives.push_back(fresh_handle());
+      receive_ids.push_back(post_receive(key, receives[index], 0, 0, CODE_POST_QUEUED));
+      wildcards.push_back(fresh_handle());
+      wildcard_ids.push_back(post_receive(make_key(7'd90, 20'd0, key_tag(key)), wildcards[index], 1, 0,
+                                          CODE_POST_WILD_QUEUED));
+    end
+    drain();
+    for (int index = 0; index < 3; index++) begin
+      read_entry_halves(QUEUE_PRQ, key, post_index(receive_ids[index]));
+      read_shadow_halves(post_slot(wildcard_ids[index]));
+    end
+    drain();
+    for (int index = 0; index < 3; index++) begin
+      void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receives[index]));
+      void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, wildcards[index]));
+    end
+    drain();
+
+    // Wildcard at the last number, exact receive at 0
+    key = key_in_bucket(7'd91, 20'd5, 32'h0000_0011, 2'd2, 8'd78);
+    wildcard_handle = fresh_handle();
+    receive = fresh_handle();
+    void'(send_packet(write_seq_packet(48'hffff_ffff_ffff), CODE_CFG_DONE));
+    void'(post_receive(make_key(7'd91, 20'd5, 32'd0), wildcard_handle, 0, 1, CODE_POST_WILD_QUEUED));
+    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    drain();
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, wildcard_handle));
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receive));
+    drain();
+
+    // Exact receive at the last number, wildcard at 0
+    key = key_in_bucket(7'd92, 20'd5, 32'h0000_0012, 2'd3, 8'd79);
+    wildcard_handle = fresh_handle();
+    receive = fresh_handle();
+    void'(send_packet(write_seq_packet(48'hffff_ffff_ffff), CODE_CFG_DONE));
+    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    void'(post_receive(make_key(7'd92, 20'd0, key_tag(key)), wildcard_handle, 1, 0, CODE_POST_WILD_QUEUED));
+    drain();
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receive));
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, wildcard_handle));
+    drain();
+
+    // Nearly half the number range apart, across the wrap
+    key = key_in_bucket(7'd93, 20'd5, 32'h0000_0013, 2'd0, 8'd80);
+    wildcard_handle = fresh_handle();
+    receive = fresh_handle();
+    void'(send_packet(write_seq_packet(48'hc000_0000_0000), CODE_CFG_DONE));
+    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    void'(send_packet(write_seq_packet(48'h3fff_ffff_fff0), CODE_CFG_DONE));
+    void'(post_receive(make_key(7'd93, 20'd5, 32'd0), wildcard_handle, 0, 1, CODE_POST_WILD_QUEUED));
+    drain();
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receive));
+    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, wildcard_handle));
+    drain();
+
+    // Two wildcards across the wrap
+    wildcards.delete();
+    void'(send_packet(write_seq_packet(48'hffff_ffff_ffff), CODE_CFG_DONE));
+    for (int index = 0; index < 2; index++) begin
+      wildcards.push_back(fresh_handle());
+      void'(post_receive(make_key(7'd94, 20'd0, 32'd5), wildcards[index], 1, 0, CODE_POST_WILD_QUEUED));
+    end
+    drain();
+    void'(arrive(make_key(7'd94, 20'd1, 32'd5), fresh_handle(), CODE_ARR_MATCH_WILD, wildcards[0]));
+    void'(arrive(make_key(7'd94, 20'd2, 32'd5), fresh_handle(), CODE_ARR_MATCH_WILD, wildcards[1]));
+    drain();
+
+    // Counter keeps counting after the wrap
+    key = key_in_bucket(7'd95, 20'd5, 32'h0000_0015, 2'd1, 8'd81);
+    receive_ids.delete();
+    receive_ids.push_back(post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    drain();
+    read_entry_halves(QUEUE_PRQ, key, post_index(receive_ids[0]));
+  endtask
+
+  // ==========================================================================
+  // random: constrained-random traffic with valid and res_ready gaps
+  // ==========================================================================
+  task automatic test_random();
+    power_up();
+    build_pool(7'd100, 4, 8, 40);
+    random_config = 1;
+    random_sequence_writes = 1;
+    random_wildcard_permille = 60;
+    random_max_gap = 2;
+    generated_sequence = '0;
+    res_low_percent = 25;
+    run_random(2500);
+    res_low_percent = 0;
+    random_max_gap = 0;
+    run_random(500);
+    drain();
+    read_pool_state();
+  endtask
+
+  // ==========================================================================
+  // chains: long walks, bank conflicts, many keys in one bucket
+  // ==========================================================================
+  task automatic test_chains();
+    logic [58:0] chain_keys[$];
+    logic [11:0] chain_handles[$];
+    logic [58:0] key;
+    logic [58:0] heads[$];
+    logic [11:0] handles[$];
+    int chain_ids[$];
+    int arrival_id;
+    int post_id;
+    int free_count;
+    int positions[$];
+
+    power_up();
+
+    // Forty receives in one PRQ bucket, matched deep, at the head and missed
+    for (int index = 0; index < 40; index++) begin
+      chain_keys.push_back(key_in_bucket(7'd95, index, 32'h0000_9500 + index, 2'd0, 8'd100));
+      chain_handles.push_back(fresh_handle());
+      void'(post_receive(chain_keys[index], chain_handles[index], 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    positions = '{39, 0, 20, 1, 38, 10, 2};
+    foreach (positions[index]) begin
+      void'(arrive(chain_keys[positions[index]], fresh_handle(), CODE_ARR_MATCH, chain_handles[positions[index]]));
+    end
+    void'(arrive(key_in_bucket(7'd95, 20'd999, 32'h0000_95ff, 2'd0, 8'd100), fresh_handle(), CODE_ARR_QUEUED));
+    drain();
+
+    // Forty messages in one UMQ bucket, matched by posts
+    chain_keys.delete();
+    chain_handles.delete();
+    for (int index = 0; index < 40; index++) begin
+      chain_keys.push_back(key_in_bucket(7'd96, index, 32'h0000_9600 + index, 2'd1, 8'd200));
+      chain_handles.push_back(fresh_handle());
+      void'(arrive(chain_keys[index], chain_handles[index], CODE_ARR_QUEUED));
+    end
+    drain();
+    foreach (positions[index]) begin
+      void'(post_receive(chain_keys[positions[index]], fresh_handle(), 0, 0, CODE_POST_MATCH,
+                         chain_handles[positions[index]]));
+    end
+    void'(post_receive(key_in_bucket(7'd96, 20'd999, 32'h0000_96ff, 2'd1, 8'd200), fresh_handle(), 0, 0,
+                       CODE_POST_QUEUED));
+    drain();
+
+    // Walks on both pipes at once in one bank
+    for (int index = 0; index < 10; index++) begin
+      void'(arrive(chain_keys[11 + index], fresh_handle(), CODE_ARR_QUEUED));
+      void'(post_receive(chain_keys[21 + index], fresh_handle(), 0, 0, CODE_POST_MATCH));
+    end
+    drain();
+
+    // Equal keys in one chain leave oldest first
+    key = key_in_bucket(7'd97, 20'd1, 32'h0000_9701, 2'd2, 8'd150);
+    handles.delete();
+    for (int index = 0; index < 5; index++) begin
+      handles.push_back(fresh_handle());
+      void'(post_receive(key, handles[index], 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    for (int index = 0; index < 5; index++) begin
+      void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, handles[index]));
+    end
+    drain();
+
+    // Bank conflicts: both pipes in PRQ and UMQ bank 3 at full rate
+    chain_keys.delete();
+    chain_handles.delete();
+    for (int index = 0; index < 60; index++) begin
+      chain_keys.push_back(key_in_bucket(7'd98, index, 32'h0000_9800 + index, 2'd3, index));
+      chain_handles.push_back(fresh_handle());
+      void'(post_receive(chain_keys[index], chain_handles[index], 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    for (int index = 0; index < 60; index++) begin
+      void'(arrive(chain_keys[index], fresh_handle(), CODE_ARR_MATCH, chain_handles[index]));
+      void'(post_receive(key_in_bucket(7'd98, index, 32'h0000_9900 + index, 2'd3, 60 + index), fresh_handle(), 0,
+                         0, CODE_POST_QUEUED));
+    end
+    drain();
+    for (int index = 0; index < 60; index++) begin
+      key = key_in_bucket(7'd98, index, 32'h0000_9a00 + index, 2'd3, 120 + index);
+      arrival_id = arrive(key, fresh_handle(), CODE_ARR_QUEUED);
+      void'(push_after(STREAM_POST, post_packet(key, fresh_handle()), arrival_id, 3, CODE_POST_MATCH));
+    end
+    drain();
+
+    // Streams matching the third entry, behind two waiting heads
+    heads.delete();
+    heads.push_back(key_in_bucket(7'd99, 20'd1, 32'h0000_9901, 2'd2, 8'd160));
+    heads.push_back(key_in_bucket(7'd99, 20'd2, 32'h0000_9902, 2'd2, 8'd160));
+    posted_ahead_phase(0, heads, key_in_bucket(7'd99, 20'd3, 32'h0000_9903, 2'd2, 8'd160), 60, 6);
+
+    // Second-entry stream and single flow with receives posted ahead
+    heads.delete();
+    heads.push_back(key_in_bucket(7'd99, 20'd4, 32'h0000_9904, 2'd0, 8'd161));
+    posted_ahead_phase(0, heads, key_in_bucket(7'd99, 20'd5, 32'h0000_9905, 2'd0, 8'd161), 60, 4);
+    heads.delete();
+    posted_ahead_phase(0, heads, key_in_bucket(7'd99, 20'd6, 32'h0000_9906, 2'd1, 8'd162), 60, 2);
+
+    // Removal inside a chain while an arrival walks it
+    chain_keys.delete();
+    chain_ids.delete();
+    for (int index = 0; index < 10; index++) begin
+      chain_keys.push_back(key_in_bucket(7'd100, index, 32'h0001_0000 + index, 2'd1, 8'd170));
+      chain_ids.push_back(post_receive(chain_keys[index], fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    push_pair(arrival_header(chain_keys[9], fresh_handle()),
+              remove_entry_packet(chain_keys[5], QUEUE_PRQ, 2'd1, post_index(chain_ids[5])),
+              CODE_ARR_MATCH, CODE_CFG_DONE, arrival_id, post_id);
+    void'(send_packet(remove_entry_packet(chain_keys[8], QUEUE_PRQ, 2'd1, post_index(chain_ids[8])),
+                      CODE_CFG_DONE));
+    void'(arrive(chain_keys[7], fresh_handle(), CODE_ARR_MATCH));
+    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd170), CODE_CFG_DATA));
+    drain();
+    for (int index = 0; index < 10; index++) begin
+      if (index != 5 && index != 7 && index != 8 && index != 9) begin
+        read_entry_halves(QUEUE_PRQ, chain_keys[index], post_index(chain_ids[index]));
+      end
+    end
+    drain();
+  endtask
+
+  // ==========================================================================
+  // backpressure: res_ready low for long stretches and pulses
+  // ==========================================================================
+  task automatic test_backpressure();
+    longint accepted_before;
+    longint accepted_after;
+    int most_outstanding;
+
+    power_up();
+    build_pool(7'd110, 4, 8, 30);
+    random_config = 1;
+    random_sequence_writes = 0;
+    random_wildcard_permille = 40;
+    random_max_gap = 0;
+    run_random(300);
+
+    // Long stall: both pipes must stop taking work
+    res_block = 400;
+    most_outstanding = 0;
+    for (int step = 0; step < 390; step++) begin
+      top_up_random(1, 1);
+      settle();
+      if (board.outstanding() > most_outstanding) begin
+        most_outstanding = board.outstanding();
+      end
+      if (step == 150) begin
+        accepted_before = total_accepted[0] + total_accepted[1];
+      end
+    end
+    accepted_after = total_accepted[0] + total_accepted[1];
+    $display("INFO %0d operations inside the block at most while results were held", most_outstanding);
+    if (accepted_after != accepted_before) begin
+      board.error(cycle, $sformatf("%0d operations accepted in the last 240 cycles of a 400-cycle result stall",
+                                   accepted_after - accepted_before));
+    end
+    if (res_valid !== 1'b1) begin
+      board.error(cycle, "no result waiting during the result stall");
+    end
+
+    // Alternating and random pulses
+    res_low_percent = 50;
+    run_random(400);
+    res_low_percent = 90;
+    run_random(100);
+    res_low_percent = 0;
+    for (int pulse = 0; pulse < 20; pulse++) begin
+      res_block = pulse % 3 + 1;
+      run_random(12);
+    end
+    for (int stretch = 0; stretch < 3; stretch++) begin
+      res_block = 60;
+      run_random(40);
+    end
+    drain();
+    read_pool_state();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    arr_valid = 1'b0;
+    arr_data = '0;
+    post_valid = 1'b0;
+    post_data = '0;
+    res_ready = 1'b1;
+    #0;
+    void'($urandom(seed));
+    $display("INFO run %s seed %0d period %0.3f ns shadow depth %0d", test_name, seed, period_ns,
+             SHADOW_DEPTH);
+    case (test_name)
+      "workload":      test_workload();
+      "latency":       test_latency();
+      "reset_idle":    test_reset_idle();
+      "reset_traffic": test_reset_traffic();
+      "wildcard":      test_wildcard();
+      "exceptions":    test_exceptions();
+      "config":        test_config();
+      "order":         test_order();
+      "sequence_wrap": test_sequence_wrap();
+      "random":        test_random();
+      "chains":        test_chains();
+      "backpressure":  test_backpressure();
+      default:         fail_now($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
