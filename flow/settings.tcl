@@ -56,8 +56,10 @@ set PLACE_SITE                asap7sc7p5t
 set ROW_HEIGHT                0.270
 set CORE_UTILIZATION          54
 set CORE_MARGIN               2.160
-set DIE_AREA                  {0 0 238.950 159.300}
-set CORE_AREA                 {2.160 2.160 236.790 157.140}
+# From the first synthesis of the full RTL: 16,061 um2 of cells after the
+# scan swap and 14,045 um2 of SRAM at 53.9% of the core (make outline)
+set DIE_AREA                  {0 0 294.840 196.560}
+set CORE_AREA                 {2.160 2.160 292.680 194.400}
 
 # Bank columns, west to east; PRQ banks lie next to the west logic
 set BANK_ORDER                {*prq* *umq*}
@@ -95,11 +97,13 @@ set PDN_STRAP_WIDTH           1.600
 set PDN_STRAP_PITCH           8.000
 set PDN_STRAP_OFFSET          2.000
 set PDN_CUT_PITCH             {0.114 0.114}
+set PDN_STACK_CUTS            2
+set PDN_SRAM_BAR_STEP         4
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-set PLACE_DENSITY             0.62
+set PLACE_DENSITY             0.50
 
 # Signals stay on M1 to M7, below the supply straps
 set MIN_ROUTING_LAYER         M2

@@ -17,7 +17,7 @@ set tns [total_negative_slack -max]
 report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 \
     -fields {slew cap input_pins nets fanout} -digits 1 -format full_clock_expanded \
     > $report_dir/place_setup_paths.rpt
-report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 0 -format end > $report_dir/place_setup_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/place_electrical.rpt
