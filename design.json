@@ -30,13 +30,13 @@
   "bench": {
     "top": "tag_matcher_tb",
     "files": ["tb/tag_matcher_tb_pkg.sv", "tb/reference_model.sv", "tb/scoreboard.sv",
-              "tb/tag_matcher_tb.sv"],
+              "tb/stimulus_source.sv", "tb/tag_matcher_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=reset_idle", "+test=reset_traffic",
-                 "+test=wildcard", "+test=exceptions", "+test=config", "+test=order",
+                 "+test=wildcard", "+test=exceptions +parity_flip_bucket=201 +parity_flip_handle=4095", "+test=config", "+test=order",
                  "+test=sequence_wrap", "+test=random +seed=1", "+test=chains", "+test=backpressure"]
   },
   "spec": "doc/spec.rst",

@@ -9,6 +9,7 @@ module tag_matcher_tb;
   import tag_matcher_tb_pkg::*;
   import reference_model_pkg::*;
   import scoreboard_pkg::*;
+  import stimulus_pkg::*;
   import tag_matcher_pkg::SHADOW_DEPTH;
 
   localparam int INIT_MIN_CYCLES   = 256;
@@ -56,10 +57,13 @@ module tag_matcher_tb;
   // Run settings and clock
   // ==========================================================================
   string       test_name;
+  int          parity_bucket;
+  int          parity_handle;
   int unsigned seed;
   real         period_ns;
   longint      cycle_limit;
   bit          trace;
+  stimulus_source source;
   scoreboard   board;
 
   initial begin
@@ -74,7 +78,14 @@ module tag_matcher_tb;
     end
     cycle_limit = 60000;
     trace = $test$plusargs("trace");
+    if (!$value$plusargs("parity_flip_bucket=%d", parity_bucket)) begin
+      parity_bucket = -1;
+    end
+    if (!$value$plusargs("parity_flip_handle=%d", parity_handle)) begin
+      parity_handle = -1;
+    end
     board = new(test_name, seed);
+    source = new(board, parity_bucket, parity_handle);
 
     clk = 1'b0;
     #(period_ns / 2.0);
@@ -121,11 +132,6 @@ module tag_matcher_tb;
   int        res_low_percent;
   bit        res_seeded;
 
-  // Pending stimulus
-  stimulus_t arr_items[$];
-  stimulus_t post_items[$];
-  int        next_item_id [2];
-  int unsigned handle_counter;
 
   initial begin
     cycle = 0;
@@ -139,7 +145,6 @@ module tag_matcher_tb;
     res_block = 0;
     res_low_percent = 0;
     res_seeded = 0;
-    handle_counter = 0;
     for (int stream = 0; stream < 2; stream++) begin
       taken[stream] = 0;
       busy[stream] = 0;
@@ -148,7 +153,6 @@ module tag_matcher_tb;
       last_accept_cycle[stream] = 0;
       total_accepted[stream] = 0;
       discarded[stream] = 0;
-      next_item_id[stream] = 0;
       ready_seen[stream] = 0;
       first_ready_cycle[stream] = 0;
       for (int window = 0; window < 8; window++) begin
@@ -369,13 +373,17 @@ module tag_matcher_tb;
     taken[STREAM_POST] = 0;
 
     // Present the next ones
-    arr_ok = !busy[STREAM_ARRIVAL] && arr_items.size() > 0 && eligible(STREAM_ARRIVAL, arr_items[0]);
-    post_ok = !busy[STREAM_POST] && post_items.size() > 0 && eligible(STREAM_POST, post_items[0]);
+    arr_ok = !busy[STREAM_ARRIVAL] && source.pending(STREAM_ARRIVAL) > 0
+             && eligible(STREAM_ARRIVAL, source.head(STREAM_ARRIVAL));
+    post_ok = !busy[STREAM_POST] && source.pending(STREAM_POST) > 0
+              && eligible(STREAM_POST, source.head(STREAM_POST));
     both_ready = arr_ready === 1'b1 && post_ready === 1'b1;
-    present_arr = arr_ok && (!arr_items[0].sync || (post_ok && post_items[0].sync && both_ready));
-    present_post = post_ok && (!post_items[0].sync || (arr_ok && arr_items[0].sync && both_ready));
+    present_arr = arr_ok && (!source.head(STREAM_ARRIVAL).sync
+                             || (post_ok && source.head(STREAM_POST).sync && both_ready));
+    present_post = post_ok && (!source.head(STREAM_POST).sync
+                               || (arr_ok && source.head(STREAM_ARRIVAL).sync && both_ready));
     if (present_arr) begin
-      current[STREAM_ARRIVAL] = arr_items.pop_front();
+      current[STREAM_ARRIVAL] = source.pop(STREAM_ARRIVAL);
       arr_data = current[STREAM_ARRIVAL].data;
       arr_valid = 1'b1;
       busy[STREAM_ARRIVAL] = 1;
@@ -383,7 +391,7 @@ module tag_matcher_tb;
       idle_count[STREAM_ARRIVAL]++;
     end
     if (present_post) begin
-      current[STREAM_POST] = post_items.pop_front();
+      current[STREAM_POST] = source.pop(STREAM_POST);
       post_data = current[STREAM_POST].data;
       post_valid = 1'b1;
       busy[STREAM_POST] = 1;
@@ -395,83 +403,6 @@ module tag_matcher_tb;
   // ==========================================================================
   // Stimulus helpers
   // ==========================================================================
-  function automatic stimulus_t make_item(logic [127:0] data);
-    stimulus_t item;
-    item.data = data;
-    item.id = -1;
-    item.gap = 0;
-    item.sync = 0;
-    item.quiet = 0;
-    item.after_other = -1;
-    item.after_delay = 0;
-    item.measure = 0;
-    item.window = 0;
-    item.expect_code = '0;
-    item.expect_partner = -1;
-    item.parity_fault = 0;
-    return item;
-  endfunction
-
-  function automatic int push_item(int stream, stimulus_t item);
-    item.id = next_item_id[stream]++;
-    if (stream == STREAM_ARRIVAL) begin
-      arr_items.push_back(item);
-    end else begin
-      post_items.push_back(item);
-    end
-    return item.id;
-  endfunction
-
-  function automatic logic [11:0] fresh_handle();
-    handle_counter++;
-    if (handle_counter[11:0] == 0) begin
-      handle_counter++;
-    end
-    return handle_counter[11:0];
-  endfunction
-
-  function automatic int arrive(logic [58:0] key, logic [11:0] handle, logic [3:0] expect_code = '0,
-                                int expect_partner = -1);
-    stimulus_t item;
-    item = make_item(arrival_header(key, handle));
-    item.expect_code = expect_code;
-    item.expect_partner = expect_partner;
-    return push_item(STREAM_ARRIVAL, item);
-  endfunction
-
-  function automatic int post_receive(logic [58:0] key, logic [11:0] handle, bit any_source = 0,
-                                      bit any_tag = 0, logic [3:0] expect_code = '0,
-                                      int expect_partner = -1);
-    stimulus_t item;
-    item = make_item(post_packet(key, handle, any_source, any_tag));
-    item.expect_code = expect_code;
-    item.expect_partner = expect_partner;
-    return push_item(STREAM_POST, item);
-  endfunction
-
-  function automatic int send_packet(logic [127:0] data, logic [3:0] expect_code = '0);
-    stimulus_t item;
-    item = make_item(data);
-    item.expect_code = expect_code;
-    return push_item(STREAM_POST, item);
-  endfunction
-
-  function automatic logic [95:0] arrival_result(int id);
-    if (!board.arrival_results.exists(id)) begin
-      board.error(cycle, $sformatf("no result recorded for arrival item %0d", id));
-      return '0;
-    end
-    return board.arrival_results[id];
-  endfunction
-
-  function automatic logic [95:0] post_result(int id);
-    if (!board.post_results.exists(id)) begin
-      board.error(cycle, $sformatf("no result recorded for post item %0d", id));
-      return '0;
-    end
-    return board.post_results[id];
-  endfunction
-
   // Accept cycle distance of two items, b minus a
   function automatic longint accept_distance(int stream_a, int id_a, int stream_b, int id_b);
     return accept_cycle_of[stream_b][id_b] - accept_cycle_of[stream_a][id_a];
@@ -494,7 +425,7 @@ module tag_matcher_tb;
   endtask
 
   function automatic bit stimulus_done();
-    return arr_items.size() == 0 && post_items.size() == 0 && !busy[0] && !busy[1];
+    return source.pending(STREAM_ARRIVAL) == 0 && source.pending(STREAM_POST) == 0 && !busy[0] && !busy[1];
   endfunction
 
   task automatic drain();
@@ -574,7 +505,7 @@ module tag_matcher_tb;
   endfunction
 
   function automatic logic [127:0] random_arrival_header();
-    return arrival_header(pool_key(), fresh_handle());
+    return arrival_header(pool_key(), source.fresh_handle());
   endfunction
 
   function automatic logic [127:0] random_post_packet();
@@ -585,14 +516,14 @@ module tag_matcher_tb;
     pick = $urandom_range(999);
     key = pool_key();
     if (pick < random_wildcard_permille) begin
-      data = post_packet(key, fresh_handle(), $urandom_range(1), 0);
+      data = post_packet(key, source.fresh_handle(), $urandom_range(1), 0);
       data[72] = !data[71] || $urandom_range(1);
       generated_sequence++;
       return data;
     end
     if (!random_config || pick < 600) begin
       generated_sequence++;
-      return post_packet(key, fresh_handle());
+      return post_packet(key, source.fresh_handle());
     end
     if (pick < 640) begin
       return read_bucket_packet($urandom_range(1), key_bank(key), key_bucket(key));
@@ -630,26 +561,26 @@ module tag_matcher_tb;
       return write_seq_packet(generated_sequence);
     end
     if (pick < 985) begin
-      data = post_packet(key, fresh_handle());
+      data = post_packet(key, source.fresh_handle());
       data[127:124] = $urandom_range(9, 15);
       return data;
     end
     generated_sequence++;
-    return post_packet(key, fresh_handle());
+    return post_packet(key, source.fresh_handle());
   endfunction
 
   // Keeps both streams fed a few items ahead
   function automatic void top_up_random(bit arrivals_on, bit posts_on);
     stimulus_t item;
-    if (arrivals_on && arr_items.size() < 2) begin
-      item = make_item(random_arrival_header());
+    if (arrivals_on && source.pending(STREAM_ARRIVAL) < 2) begin
+      item = source.make_item(random_arrival_header());
       item.gap = random_max_gap > 0 ? $urandom_range(random_max_gap) : 0;
-      void'(push_item(STREAM_ARRIVAL, item));
+      void'(source.push_item(STREAM_ARRIVAL, item));
     end
-    if (posts_on && post_items.size() < 2) begin
-      item = make_item(random_post_packet());
+    if (posts_on && source.pending(STREAM_POST) < 2) begin
+      item = source.make_item(random_post_packet());
       item.gap = random_max_gap > 0 ? $urandom_range(random_max_gap) : 0;
-      void'(push_item(STREAM_POST, item));
+      void'(source.push_item(STREAM_POST, item));
     end
   endfunction
 
@@ -665,48 +596,22 @@ module tag_matcher_tb;
   // Reads every row that the pool can have touched
   function automatic void read_pool_state();
     for (int index = 0; index < pool_keys.size(); index++) begin
-      void'(send_packet(read_bucket_packet(QUEUE_PRQ, key_bank(pool_keys[index]),
+      void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, key_bank(pool_keys[index]),
                                            key_bucket(pool_keys[index]))));
-      void'(send_packet(read_bucket_packet(QUEUE_UMQ, key_bank(pool_keys[index]),
+      void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, key_bank(pool_keys[index]),
                                            key_bucket(pool_keys[index]))));
     end
     for (int index = 0; index < pool_comms.size(); index++) begin
-      void'(send_packet(read_comm_packet(pool_comms[index])));
+      void'(source.send_packet(read_comm_packet(pool_comms[index])));
     end
     for (int slot = 0; slot < SHADOW_DEPTH; slot++) begin
-      void'(send_packet(read_shadow_packet(slot, 1)));
+      void'(source.send_packet(read_shadow_packet(slot, 1)));
     end
   endfunction
 
   // ==========================================================================
   // Directed helpers
   // ==========================================================================
-  function automatic int push_after(int stream, logic [127:0] data, int other_id, int delay,
-                                    logic [3:0] expect_code = '0, int expect_partner = -1);
-    stimulus_t item;
-    item = make_item(data);
-    item.after_other = other_id;
-    item.after_delay = delay;
-    item.expect_code = expect_code;
-    item.expect_partner = expect_partner;
-    return push_item(stream, item);
-  endfunction
-
-  // Arrival and post presented together, so that both transfer on one edge
-  task automatic push_pair(logic [127:0] arrival_data, logic [127:0] post_data_word,
-                           logic [3:0] arrival_code, logic [3:0] post_code,
-                           output int arrival_id, output int post_id);
-    stimulus_t item;
-    item = make_item(arrival_data);
-    item.sync = 1;
-    item.expect_code = arrival_code;
-    arrival_id = push_item(STREAM_ARRIVAL, item);
-    item = make_item(post_data_word);
-    item.sync = 1;
-    item.expect_code = post_code;
-    post_id = push_item(STREAM_POST, item);
-  endtask
-
   function automatic void expect_pair(string label, int arrival_id, int post_id);
     if (accept_distance(STREAM_ARRIVAL, arrival_id, STREAM_POST, post_id) != 0) begin
       board.error(cycle, $sformatf("%s: pair presented together was not accepted on one edge", label));
@@ -726,34 +631,6 @@ module tag_matcher_tb;
     wait_ready();
   endtask
 
-  function automatic logic [7:0] arrival_index(int id);
-    logic [95:0] word;
-    word = arrival_result(id);
-    return word[94:87];
-  endfunction
-
-  function automatic logic [7:0] post_index(int id);
-    logic [95:0] word;
-    word = post_result(id);
-    return word[94:87];
-  endfunction
-
-  function automatic logic [4:0] post_slot(int id);
-    logic [95:0] word;
-    word = post_result(id);
-    return word[91:87];
-  endfunction
-
-  function automatic void read_entry_halves(int queue, logic [58:0] key, logic [7:0] index);
-    void'(send_packet(read_entry_packet(queue, key_bank(key), index, 0), CODE_CFG_DATA));
-    void'(send_packet(read_entry_packet(queue, key_bank(key), index, 1), CODE_CFG_DATA));
-  endfunction
-
-  function automatic void read_shadow_halves(logic [4:0] slot);
-    void'(send_packet(read_shadow_packet(slot, 0), CODE_CFG_DATA));
-    void'(send_packet(read_shadow_packet(slot, 1), CODE_CFG_DATA));
-  endfunction
-
   // ==========================================================================
   // workload: sustained rate of both pipes
   // ==========================================================================
@@ -766,26 +643,26 @@ module tag_matcher_tb;
     int lead_id;
     int id;
     for (int index = 0; index < head_keys.size(); index++) begin
-      item = make_item(post_packet(head_keys[index], fresh_handle()));
+      item = source.make_item(post_packet(head_keys[index], source.fresh_handle()));
       item.window = window;
       item.expect_code = CODE_POST_QUEUED;
-      void'(push_item(STREAM_POST, item));
+      void'(source.push_item(STREAM_POST, item));
     end
     for (int index = 0; index < count; index++) begin
-      item = make_item(post_packet(flow_key, fresh_handle()));
+      item = source.make_item(post_packet(flow_key, source.fresh_handle()));
       item.window = window;
-      id = push_item(STREAM_POST, item);
+      id = source.push_item(STREAM_POST, item);
       if (index == lead - 1) begin
         lead_id = id;
       end
     end
     for (int index = 0; index < count; index++) begin
-      item = make_item(arrival_header(flow_key, fresh_handle()));
+      item = source.make_item(arrival_header(flow_key, source.fresh_handle()));
       item.window = window;
       if (index == 0) begin
         item.after_other = lead_id;
       end
-      void'(push_item(STREAM_ARRIVAL, item));
+      void'(source.push_item(STREAM_ARRIVAL, item));
     end
     drain();
   endtask
@@ -831,12 +708,12 @@ module tag_matcher_tb;
       return;
     end
     if (stream == STREAM_POST) begin
-      item = make_item(post_packet(half.key, fresh_handle()));
+      item = source.make_item(post_packet(half.key, source.fresh_handle()));
     end else begin
-      item = make_item(arrival_header(half.key, fresh_handle()));
+      item = source.make_item(arrival_header(half.key, source.fresh_handle()));
     end
     item.window = window;
-    void'(push_item(stream, item));
+    void'(source.push_item(stream, item));
   endfunction
 
   // Flows of random keys, half expected and half unexpected, at most two
@@ -939,45 +816,45 @@ module tag_matcher_tb;
 
     first_key = key_in_bucket(comm, 20'd100 + variant, 32'h0000_4100 + variant, 2'd0, 8'd200 + variant);
     second_key = key_in_bucket(comm, 20'd200 + variant, 32'h0000_4200 + variant, 2'd1, 8'd210 + variant);
-    first_receive = fresh_handle();
-    second_receive = fresh_handle();
-    void'(post_receive(first_key, first_receive, 0, 0, CODE_POST_QUEUED));
-    void'(post_receive(second_key, second_receive, 0, 0, CODE_POST_QUEUED));
+    first_receive = source.fresh_handle();
+    second_receive = source.fresh_handle();
+    void'(source.post_receive(first_key, first_receive, 0, 0, CODE_POST_QUEUED));
+    void'(source.post_receive(second_key, second_receive, 0, 0, CODE_POST_QUEUED));
     drain();
 
-    wildcard_handle = fresh_handle();
-    first_item = make_item(arrival_header(first_key, fresh_handle()));
+    wildcard_handle = source.fresh_handle();
+    first_item = source.make_item(arrival_header(first_key, source.fresh_handle()));
     first_item.expect_code = CODE_ARR_MATCH;
     first_item.expect_partner = first_receive;
     first_item.measure = measure;
-    second_item = make_item(arrival_header(second_key, fresh_handle()));
+    second_item = source.make_item(arrival_header(second_key, source.fresh_handle()));
     second_item.expect_code = CODE_ARR_MATCH;
     second_item.expect_partner = second_receive;
     second_item.measure = measure;
-    wildcard_item = make_item(post_packet(make_key(comm, 20'd0, 32'h0000_4f00 + variant),
+    wildcard_item = source.make_item(post_packet(make_key(comm, 20'd0, 32'h0000_4f00 + variant),
                                           wildcard_handle, 1, 0));
     wildcard_item.expect_code = CODE_POST_WILD_QUEUED;
 
     case (variant)
       0: begin
-        first_id = push_item(STREAM_ARRIVAL, first_item);
+        first_id = source.push_item(STREAM_ARRIVAL, first_item);
         wildcard_item.after_other = first_id;
-        wildcard_id = push_item(STREAM_POST, wildcard_item);
+        wildcard_id = source.push_item(STREAM_POST, wildcard_item);
         second_item.after_other = wildcard_id;
-        second_id = push_item(STREAM_ARRIVAL, second_item);
+        second_id = source.push_item(STREAM_ARRIVAL, second_item);
       end
       1: begin
         first_item.sync = 1;
         wildcard_item.sync = 1;
-        first_id = push_item(STREAM_ARRIVAL, first_item);
-        second_id = push_item(STREAM_ARRIVAL, second_item);
-        wildcard_id = push_item(STREAM_POST, wildcard_item);
+        first_id = source.push_item(STREAM_ARRIVAL, first_item);
+        second_id = source.push_item(STREAM_ARRIVAL, second_item);
+        wildcard_id = source.push_item(STREAM_POST, wildcard_item);
       end
       default: begin
-        wildcard_id = push_item(STREAM_POST, wildcard_item);
+        wildcard_id = source.push_item(STREAM_POST, wildcard_item);
         first_item.after_other = wildcard_id;
-        first_id = push_item(STREAM_ARRIVAL, first_item);
-        second_id = push_item(STREAM_ARRIVAL, second_item);
+        first_id = source.push_item(STREAM_ARRIVAL, first_item);
+        second_id = source.push_item(STREAM_ARRIVAL, second_item);
       end
     endcase
     drain();
@@ -1002,36 +879,36 @@ module tag_matcher_tb;
     // Receives at their bucket heads in PRQ banks 0 and 1
     for (int index = 0; index < 120; index++) begin
       key = key_in_bucket(7'd3, index, 32'h0000_3000 + index, index % 2, 8'd8 + index / 2);
-      handle = fresh_handle();
+      handle = source.fresh_handle();
       receive_keys.push_back(key);
       receive_handles.push_back(handle);
-      void'(post_receive(key, handle, 0, 0, CODE_POST_QUEUED));
+      void'(source.post_receive(key, handle, 0, 0, CODE_POST_QUEUED));
     end
 
     // Long UMQ chain in bank 2 to stall posts
     for (int index = 0; index < 24; index++) begin
       key = key_in_bucket(7'd5, index, 32'h0000_5000 + index, 2'd2, 8'd5);
       chain_keys.push_back(key);
-      void'(arrive(key, fresh_handle(), CODE_ARR_QUEUED));
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
     end
     drain();
 
     // Posts: two chain walks, then receives on banks 2 and 3
-    void'(post_receive(chain_keys[23], fresh_handle(), 0, 0, CODE_POST_MATCH));
-    void'(post_receive(key_in_bucket(7'd5, 20'd999, 32'h0000_5999, 2'd2, 8'd5), fresh_handle(), 0, 0,
+    void'(source.post_receive(chain_keys[23], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    void'(source.post_receive(key_in_bucket(7'd5, 20'd999, 32'h0000_5999, 2'd2, 8'd5), source.fresh_handle(), 0, 0,
                        CODE_POST_QUEUED));
     for (int index = 0; index < 110; index++) begin
       key = key_in_bucket(7'd6, index, 32'h0000_6000 + index, 2'd2 + index % 2, 8'd100 + index / 2);
-      void'(post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
     end
 
     // Arrivals: the first 40 see the stalls, the other 80 are measured
     for (int index = 0; index < 120; index++) begin
-      item = make_item(arrival_header(receive_keys[index], fresh_handle()));
+      item = source.make_item(arrival_header(receive_keys[index], source.fresh_handle()));
       item.expect_code = CODE_ARR_MATCH;
       item.expect_partner = receive_handles[index];
       item.measure = index >= 40;
-      id = push_item(STREAM_ARRIVAL, item);
+      id = source.push_item(STREAM_ARRIVAL, item);
       if (index == 0) begin
         first_id = id;
       end
@@ -1087,8 +964,8 @@ module tag_matcher_tb;
     repeat (10) @(negedge clk);
     first_key = key_in_bucket(7'd8, 20'd1, 32'h0000_8001, 2'd0, 8'd30);
     second_key = key_in_bucket(7'd8, 20'd2, 32'h0000_8002, 2'd1, 8'd31);
-    arrival_id = arrive(first_key, fresh_handle(), CODE_ARR_QUEUED);
-    post_id = post_receive(second_key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    arrival_id = source.arrive(first_key, source.fresh_handle(), CODE_ARR_QUEUED);
+    post_id = source.post_receive(second_key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     wait_ready();
@@ -1097,30 +974,30 @@ module tag_matcher_tb;
     expect_first_access("power-on reset", arrival_id, post_id);
 
     // State after reset
-    read_entry_halves(QUEUE_UMQ, first_key, arrival_index(arrival_id));
-    read_entry_halves(QUEUE_PRQ, second_key, post_index(post_id));
-    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd0, 8'd30), CODE_CFG_DATA));
-    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd31), CODE_CFG_DATA));
-    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd0, 8'd30), CODE_CFG_DATA));
-    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd255), CODE_CFG_DATA));
-    void'(send_packet(read_comm_packet(7'd0), CODE_CFG_DATA));
-    void'(send_packet(read_comm_packet(7'd8), CODE_CFG_DATA));
-    void'(send_packet(read_comm_packet(7'd127), CODE_CFG_DATA));
+    source.read_entry_halves(QUEUE_UMQ, first_key, source.arrival_index(arrival_id));
+    source.read_entry_halves(QUEUE_PRQ, second_key, source.post_index(post_id));
+    void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd0, 8'd30), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd31), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd0, 8'd30), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd255), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd0), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd8), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd127), CODE_CFG_DATA));
     for (int slot = 0; slot < SHADOW_DEPTH; slot++) begin
-      void'(send_packet(read_shadow_packet(slot, 1), CODE_CFG_DATA));
+      void'(source.send_packet(read_shadow_packet(slot, 1), CODE_CFG_DATA));
     end
     drain();
 
     // Traffic to be cleared by the next reset
-    void'(post_receive(first_key, fresh_handle(), 0, 0, CODE_POST_MATCH));
-    void'(arrive(second_key, fresh_handle(), CODE_ARR_MATCH));
+    void'(source.post_receive(first_key, source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    void'(source.arrive(second_key, source.fresh_handle(), CODE_ARR_MATCH));
     third_key = key_in_bucket(7'd8, 20'd3, 32'h0000_8003, 2'd2, 8'd32);
-    void'(post_receive(third_key, fresh_handle(), 0, 0, CODE_POST_QUEUED));
-    void'(arrive(key_in_bucket(7'd8, 20'd4, 32'h0000_8004, 2'd3, 8'd33), fresh_handle(), CODE_ARR_QUEUED));
-    wildcard_id = post_receive(make_key(7'd9, 20'd0, 32'h0000_0009), fresh_handle(), 1, 0,
+    void'(source.post_receive(third_key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    void'(source.arrive(key_in_bucket(7'd8, 20'd4, 32'h0000_8004, 2'd3, 8'd33), source.fresh_handle(), CODE_ARR_QUEUED));
+    wildcard_id = source.post_receive(make_key(7'd9, 20'd0, 32'h0000_0009), source.fresh_handle(), 1, 0,
                                CODE_POST_WILD_QUEUED);
-    void'(send_packet(set_comm_packet(7'd8, 0), CODE_CFG_DONE));
-    void'(send_packet(write_seq_packet(48'd1000), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(7'd8, 0), CODE_CFG_DONE));
+    void'(source.send_packet(write_seq_packet(48'd1000), CODE_CFG_DONE));
     drain();
     idle_cycles(20);
 
@@ -1128,8 +1005,8 @@ module tag_matcher_tb;
     settle();
     rst_n = 1'b0;
     repeat (2) @(negedge clk);
-    arrival_id = arrive(third_key, fresh_handle(), CODE_ARR_QUEUED);
-    post_id = send_packet(read_comm_packet(7'd8), CODE_CFG_DATA);
+    arrival_id = source.arrive(third_key, source.fresh_handle(), CODE_ARR_QUEUED);
+    post_id = source.send_packet(read_comm_packet(7'd8), CODE_CFG_DATA);
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     wait_ready();
@@ -1138,16 +1015,16 @@ module tag_matcher_tb;
     expect_first_access("reset alone", arrival_id, post_id);
 
     // Queues, shadow list, communicators and counters are cleared
-    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd2, 8'd32), CODE_CFG_DATA));
-    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd33), CODE_CFG_DATA));
-    void'(send_packet(read_comm_packet(7'd9), CODE_CFG_DATA));
-    read_shadow_halves(post_slot(wildcard_id));
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd2, 8'd32), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd33), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd9), CODE_CFG_DATA));
+    source.read_shadow_halves(source.post_slot(wildcard_id));
     fourth_key = key_in_bucket(7'd8, 20'd5, 32'h0000_8005, 2'd0, 8'd34);
-    post_id = post_receive(fourth_key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    post_id = source.post_receive(fourth_key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
     drain();
-    read_entry_halves(QUEUE_PRQ, fourth_key, post_index(post_id));
-    read_entry_halves(QUEUE_UMQ, third_key, arrival_index(arrival_id));
-    void'(arrive(fourth_key, fresh_handle(), CODE_ARR_MATCH));
+    source.read_entry_halves(QUEUE_PRQ, fourth_key, source.post_index(post_id));
+    source.read_entry_halves(QUEUE_UMQ, third_key, source.arrival_index(arrival_id));
+    void'(source.arrive(fourth_key, source.fresh_handle(), CODE_ARR_MATCH));
   endtask
 
   // ==========================================================================
@@ -1215,74 +1092,74 @@ module tag_matcher_tb;
     power_up();
 
     // Two arrivals in flight against two equal wildcards
-    first_wildcard = fresh_handle();
-    second_wildcard = fresh_handle();
-    void'(post_receive(make_key(7'd10, 20'd0, 32'd5), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
-    void'(post_receive(make_key(7'd10, 20'd0, 32'd5), second_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    first_wildcard = source.fresh_handle();
+    second_wildcard = source.fresh_handle();
+    void'(source.post_receive(make_key(7'd10, 20'd0, 32'd5), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    void'(source.post_receive(make_key(7'd10, 20'd0, 32'd5), second_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
     drain();
-    void'(arrive(make_key(7'd10, 20'd1, 32'd5), fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
-    void'(arrive(make_key(7'd10, 20'd2, 32'd5), fresh_handle(), CODE_ARR_MATCH_WILD, second_wildcard));
-    first_id = arrive(make_key(7'd10, 20'd3, 32'd5), fresh_handle(), CODE_ARR_QUEUED);
-    void'(push_after(STREAM_POST, read_comm_packet(7'd10), first_id, 0, CODE_CFG_DATA));
+    void'(source.arrive(make_key(7'd10, 20'd1, 32'd5), source.fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    void'(source.arrive(make_key(7'd10, 20'd2, 32'd5), source.fresh_handle(), CODE_ARR_MATCH_WILD, second_wildcard));
+    first_id = source.arrive(make_key(7'd10, 20'd3, 32'd5), source.fresh_handle(), CODE_ARR_QUEUED);
+    void'(source.push_after(STREAM_POST, read_comm_packet(7'd10), first_id, 0, CODE_CFG_DATA));
     drain();
 
     // Two arrivals against the only wildcard, then a read of its row
-    first_wildcard = fresh_handle();
-    void'(post_receive(make_key(7'd11, 20'd0, 32'd6), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    first_wildcard = source.fresh_handle();
+    void'(source.post_receive(make_key(7'd11, 20'd0, 32'd6), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
     drain();
-    void'(arrive(make_key(7'd11, 20'd1, 32'd6), fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
-    first_id = arrive(make_key(7'd11, 20'd2, 32'd6), fresh_handle(), CODE_ARR_QUEUED);
-    void'(push_after(STREAM_POST, read_comm_packet(7'd11), first_id, 0, CODE_CFG_DATA));
+    void'(source.arrive(make_key(7'd11, 20'd1, 32'd6), source.fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    first_id = source.arrive(make_key(7'd11, 20'd2, 32'd6), source.fresh_handle(), CODE_ARR_QUEUED);
+    void'(source.push_after(STREAM_POST, read_comm_packet(7'd11), first_id, 0, CODE_CFG_DATA));
     drain();
 
     // Arrival in flight, wildcard, matching arrival on the next cycle
     key = key_in_bucket(7'd12, 20'd100, 32'h0000_1200, 2'd0, 8'd40);
-    receive = fresh_handle();
-    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    receive = source.fresh_handle();
+    void'(source.post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
     drain();
-    first_wildcard = fresh_handle();
-    first_id = arrive(key, fresh_handle(), CODE_ARR_MATCH, receive);
-    wildcard_id = push_after(STREAM_POST, post_packet(make_key(7'd12, 20'd7, 32'd0), first_wildcard, 0, 1),
+    first_wildcard = source.fresh_handle();
+    first_id = source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, receive);
+    wildcard_id = source.push_after(STREAM_POST, post_packet(make_key(7'd12, 20'd7, 32'd0), first_wildcard, 0, 1),
                              first_id, 0, CODE_POST_WILD_QUEUED);
-    second_id = push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd12, 20'd7, 32'd9), fresh_handle()),
+    second_id = source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd12, 20'd7, 32'd9), source.fresh_handle()),
                            wildcard_id, 0, CODE_ARR_MATCH_WILD, first_wildcard);
     drain();
     report_distance("arrival then wildcard", STREAM_ARRIVAL, first_id, STREAM_POST, wildcard_id);
     report_distance("wildcard then matching arrival", STREAM_POST, wildcard_id, STREAM_ARRIVAL, second_id);
 
     // The same with an unmatched first arrival: the wildcard must count it
-    first_id = arrive(make_key(7'd13, 20'd1, 32'd9), fresh_handle(), CODE_ARR_QUEUED);
-    wildcard_id = push_after(STREAM_POST, post_packet(make_key(7'd13, 20'd7, 32'd0), fresh_handle(), 0, 1),
+    first_id = source.arrive(make_key(7'd13, 20'd1, 32'd9), source.fresh_handle(), CODE_ARR_QUEUED);
+    wildcard_id = source.push_after(STREAM_POST, post_packet(make_key(7'd13, 20'd7, 32'd0), source.fresh_handle(), 0, 1),
                              first_id, 0, CODE_POST_EXCEPTION);
-    second_id = push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd13, 20'd7, 32'd9), fresh_handle()),
+    second_id = source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd13, 20'd7, 32'd9), source.fresh_handle()),
                            wildcard_id, 0, CODE_ARR_EXCEPTION);
     drain();
-    void'(send_packet(set_comm_packet(7'd13, 1), CODE_CFG_DONE));
-    void'(send_packet(remove_entry_packet(make_key(7'd13, 20'd1, 32'd9), QUEUE_UMQ,
-                                          key_bank(make_key(7'd13, 20'd1, 32'd9)), arrival_index(first_id)),
+    void'(source.send_packet(set_comm_packet(7'd13, 1), CODE_CFG_DONE));
+    void'(source.send_packet(remove_entry_packet(make_key(7'd13, 20'd1, 32'd9), QUEUE_UMQ,
+                                          key_bank(make_key(7'd13, 20'd1, 32'd9)), source.arrival_index(first_id)),
                       CODE_CFG_DONE));
-    first_wildcard = fresh_handle();
-    wildcard_id = post_receive(make_key(7'd13, 20'd7, 32'd0), first_wildcard, 0, 1, CODE_POST_WILD_QUEUED);
-    void'(push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd13, 20'd7, 32'd10), fresh_handle()),
+    first_wildcard = source.fresh_handle();
+    wildcard_id = source.post_receive(make_key(7'd13, 20'd7, 32'd0), first_wildcard, 0, 1, CODE_POST_WILD_QUEUED);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd13, 20'd7, 32'd10), source.fresh_handle()),
                      wildcard_id, 0, CODE_ARR_MATCH_WILD, first_wildcard));
     drain();
 
     // Same-edge arrival and wildcard: the arrival is older
-    push_pair(arrival_header(make_key(7'd14, 20'd1, 32'd3), fresh_handle()),
-              post_packet(make_key(7'd14, 20'd0, 32'd3), fresh_handle(), 1, 0),
+    source.push_pair(arrival_header(make_key(7'd14, 20'd1, 32'd3), source.fresh_handle()),
+              post_packet(make_key(7'd14, 20'd0, 32'd3), source.fresh_handle(), 1, 0),
               CODE_ARR_QUEUED, CODE_POST_EXCEPTION, first_id, wildcard_id);
-    void'(arrive(make_key(7'd14, 20'd2, 32'd3), fresh_handle(), CODE_ARR_EXCEPTION));
+    void'(source.arrive(make_key(7'd14, 20'd2, 32'd3), source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
     expect_pair("same-edge unmatched arrival and wildcard", first_id, wildcard_id);
 
     key = key_in_bucket(7'd15, 20'd1, 32'd3, 2'd2, 8'd41);
-    receive = fresh_handle();
-    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    receive = source.fresh_handle();
+    void'(source.post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
     drain();
-    first_wildcard = fresh_handle();
-    push_pair(arrival_header(key, fresh_handle()), post_packet(make_key(7'd15, 20'd0, 32'd3), first_wildcard, 1, 0),
+    first_wildcard = source.fresh_handle();
+    source.push_pair(arrival_header(key, source.fresh_handle()), post_packet(make_key(7'd15, 20'd0, 32'd3), first_wildcard, 1, 0),
               CODE_ARR_MATCH, CODE_POST_WILD_QUEUED, first_id, wildcard_id);
-    void'(arrive(make_key(7'd15, 20'd9, 32'd3), fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    void'(source.arrive(make_key(7'd15, 20'd9, 32'd3), source.fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
     drain();
     expect_pair("same-edge matched arrival and wildcard", first_id, wildcard_id);
 
@@ -1291,101 +1168,157 @@ module tag_matcher_tb;
 
     // Oldest receive wins, exact first
     key = key_in_bucket(7'd18, 20'd4, 32'd44, 2'd3, 8'd42);
-    receive = fresh_handle();
-    first_wildcard = fresh_handle();
-    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
-    void'(post_receive(make_key(7'd18, 20'd0, key_tag(key)), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    receive = source.fresh_handle();
+    first_wildcard = source.fresh_handle();
+    void'(source.post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    void'(source.post_receive(make_key(7'd18, 20'd0, key_tag(key)), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
     drain();
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receive));
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, receive));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
     drain();
 
     // Oldest receive wins, wildcard first
     key = key_in_bucket(7'd19, 20'd4, 32'd44, 2'd3, 8'd43);
-    receive = fresh_handle();
-    first_wildcard = fresh_handle();
-    void'(post_receive(make_key(7'd19, 20'd4, 32'd0), first_wildcard, 0, 1, CODE_POST_WILD_QUEUED));
-    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    receive = source.fresh_handle();
+    first_wildcard = source.fresh_handle();
+    void'(source.post_receive(make_key(7'd19, 20'd4, 32'd0), first_wildcard, 0, 1, CODE_POST_WILD_QUEUED));
+    void'(source.post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
     drain();
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receive));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, receive));
     drain();
 
     // Three wildcard forms, oldest first
-    first_wildcard = fresh_handle();
-    second_wildcard = fresh_handle();
-    third_wildcard = fresh_handle();
-    void'(post_receive(make_key(7'd20, 20'd0, 32'd1), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
-    void'(post_receive(make_key(7'd20, 20'd2, 32'd0), second_wildcard, 0, 1, CODE_POST_WILD_QUEUED));
-    void'(post_receive(make_key(7'd20, 20'd0, 32'd0), third_wildcard, 1, 1, CODE_POST_WILD_QUEUED));
+    first_wildcard = source.fresh_handle();
+    second_wildcard = source.fresh_handle();
+    third_wildcard = source.fresh_handle();
+    void'(source.post_receive(make_key(7'd20, 20'd0, 32'd1), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    void'(source.post_receive(make_key(7'd20, 20'd2, 32'd0), second_wildcard, 0, 1, CODE_POST_WILD_QUEUED));
+    void'(source.post_receive(make_key(7'd20, 20'd0, 32'd0), third_wildcard, 1, 1, CODE_POST_WILD_QUEUED));
     drain();
-    void'(arrive(make_key(7'd20, 20'd2, 32'd1), fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
-    void'(arrive(make_key(7'd20, 20'd2, 32'd1), fresh_handle(), CODE_ARR_MATCH_WILD, second_wildcard));
-    void'(arrive(make_key(7'd20, 20'd3, 32'd1), fresh_handle(), CODE_ARR_MATCH_WILD, third_wildcard));
-    void'(arrive(make_key(7'd20, 20'd3, 32'd1), fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.arrive(make_key(7'd20, 20'd2, 32'd1), source.fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    void'(source.arrive(make_key(7'd20, 20'd2, 32'd1), source.fresh_handle(), CODE_ARR_MATCH_WILD, second_wildcard));
+    void'(source.arrive(make_key(7'd20, 20'd3, 32'd1), source.fresh_handle(), CODE_ARR_MATCH_WILD, third_wildcard));
+    void'(source.arrive(make_key(7'd20, 20'd3, 32'd1), source.fresh_handle(), CODE_ARR_QUEUED));
     drain();
 
     // Exact receive between two wildcards
     key = key_in_bucket(7'd21, 20'd5, 32'd1, 2'd1, 8'd44);
-    first_wildcard = fresh_handle();
-    receive = fresh_handle();
-    second_wildcard = fresh_handle();
-    void'(post_receive(make_key(7'd21, 20'd0, key_tag(key)), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
-    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
-    void'(post_receive(make_key(7'd21, 20'd5, 32'd0), second_wildcard, 0, 1, CODE_POST_WILD_QUEUED));
+    first_wildcard = source.fresh_handle();
+    receive = source.fresh_handle();
+    second_wildcard = source.fresh_handle();
+    void'(source.post_receive(make_key(7'd21, 20'd0, key_tag(key)), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    void'(source.post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    void'(source.post_receive(make_key(7'd21, 20'd5, 32'd0), second_wildcard, 0, 1, CODE_POST_WILD_QUEUED));
     drain();
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receive));
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, second_wildcard));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, receive));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH_WILD, second_wildcard));
     drain();
 
     // Other communicator and other tag do not match
-    first_wildcard = fresh_handle();
-    void'(post_receive(make_key(7'd23, 20'd0, 32'd77), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
+    first_wildcard = source.fresh_handle();
+    void'(source.post_receive(make_key(7'd23, 20'd0, 32'd77), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED));
     drain();
-    void'(arrive(make_key(7'd24, 20'd0, 32'd77), fresh_handle(), CODE_ARR_QUEUED));
-    void'(arrive(make_key(7'd23, 20'd0, 32'd78), fresh_handle(), CODE_ARR_QUEUED));
-    void'(arrive(make_key(7'd23, 20'd6, 32'd77), fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
+    void'(source.arrive(make_key(7'd24, 20'd0, 32'd77), source.fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.arrive(make_key(7'd23, 20'd0, 32'd78), source.fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.arrive(make_key(7'd23, 20'd6, 32'd77), source.fresh_handle(), CODE_ARR_MATCH_WILD, first_wildcard));
     drain();
 
     // Pending flag read right after insertion and after the match
-    first_wildcard = fresh_handle();
-    wildcard_id = post_receive(make_key(7'd25, 20'd0, 32'd8), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED);
-    void'(send_packet(read_comm_packet(7'd25), CODE_CFG_DATA));
-    first_id = push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd25, 20'd1, 32'd8), fresh_handle()),
+    first_wildcard = source.fresh_handle();
+    wildcard_id = source.post_receive(make_key(7'd25, 20'd0, 32'd8), first_wildcard, 1, 0, CODE_POST_WILD_QUEUED);
+    void'(source.send_packet(read_comm_packet(7'd25), CODE_CFG_DATA));
+    first_id = source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd25, 20'd1, 32'd8), source.fresh_handle()),
                           wildcard_id, 0, CODE_ARR_MATCH_WILD, first_wildcard);
-    void'(push_after(STREAM_POST, read_comm_packet(7'd25), first_id, 0, CODE_CFG_DATA));
+    void'(source.push_after(STREAM_POST, read_comm_packet(7'd25), first_id, 0, CODE_CFG_DATA));
     drain();
 
     // Wildcards inserted while arrivals take earlier ones
     wildcard_handles.delete();
     for (int index = 0; index < 6; index++) begin
-      wildcard_handles.push_back(fresh_handle());
-      wildcard_id = post_receive(make_key(7'd26, 20'd0, 32'd100 + index), wildcard_handles[index], 1, 0,
+      wildcard_handles.push_back(source.fresh_handle());
+      wildcard_id = source.post_receive(make_key(7'd26, 20'd0, 32'd100 + index), wildcard_handles[index], 1, 0,
                                  CODE_POST_WILD_QUEUED);
       if (index == 2) begin
         read_id = wildcard_id;
       end
     end
-    first_id = push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd26, 20'd1, 32'd100), fresh_handle()),
+    first_id = source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd26, 20'd1, 32'd100), source.fresh_handle()),
                           read_id, 0, CODE_ARR_MATCH_WILD, wildcard_handles[0]);
     for (int index = 1; index < 6; index++) begin
-      void'(arrive(make_key(7'd26, 20'd1, 32'd100 + index), fresh_handle(), CODE_ARR_MATCH_WILD,
+      void'(source.arrive(make_key(7'd26, 20'd1, 32'd100 + index), source.fresh_handle(), CODE_ARR_MATCH_WILD,
                    wildcard_handles[index]));
     end
     drain();
 
     // Every slot at the end
     for (int slot = 0; slot < SHADOW_DEPTH; slot++) begin
-      read_shadow_halves(slot);
+      source.read_shadow_halves(slot);
     end
-    void'(send_packet(read_comm_packet(7'd17), CODE_CFG_DATA));
-    void'(send_packet(read_comm_packet(7'd26), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd17), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd26), CODE_CFG_DATA));
   endtask
 
   // ==========================================================================
   // exceptions: every cause and the return to hardware matching
   // ==========================================================================
+  // Parity faults come from the macro models: every bucket word read at the
+  // flipped bucket index and every entry read with the flipped handle
+  task automatic parity_faults();
+    logic [58:0] key;
+    stimulus_t item;
+    int post_id;
+
+    if (source.parity_bucket < 0 || source.parity_handle < 0) begin
+      board.error(cycle, "exceptions run needs +parity_flip_bucket and +parity_flip_handle");
+      return;
+    end
+
+    // Bucket word
+    item = source.make_item(arrival_header(key_in_bucket(7'd90, 20'd1, 32'h0009_0001, 2'd0, source.parity_bucket),
+                                    source.fresh_handle()));
+    item.parity_fault = 1;
+    item.expect_code = CODE_ARR_EXCEPTION;
+    void'(source.push_item(STREAM_ARRIVAL, item));
+    item = source.make_item(post_packet(key_in_bucket(7'd91, 20'd1, 32'h0009_1001, 2'd1, source.parity_bucket),
+                                 source.fresh_handle()));
+    item.parity_fault = 1;
+    item.expect_code = CODE_POST_EXCEPTION;
+    void'(source.push_item(STREAM_POST, item));
+    void'(source.send_packet(read_comm_packet(7'd90), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd91), CODE_CFG_DATA));
+    drain();
+
+    // Entry, read once the write buffer has drained. It stays in its bucket,
+    // which the rest of the run leaves alone.
+    key = key_in_bucket(7'd92, 20'd1, 32'h0009_2001, 2'd2, 8'd230);
+    post_id = source.post_receive(key, source.parity_handle, 0, 0, CODE_POST_QUEUED);
+    for (int index = 0; index < 40; index++) begin
+      void'(source.post_receive(key_in_bucket(7'd93, index, 32'h0009_3000 + index, 2'd2, 8'd100 + index), source.fresh_handle(),
+                         0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    for (int index = 0; index < 40; index++) begin
+      void'(source.arrive(key_in_bucket(7'd93, index, 32'h0009_3000 + index, 2'd2, 8'd100 + index), source.fresh_handle(),
+                   CODE_ARR_MATCH));
+    end
+    drain();
+    idle_cycles(50);
+    item = source.make_item(arrival_header(key, source.fresh_handle()));
+    item.parity_fault = 1;
+    item.expect_code = CODE_ARR_EXCEPTION;
+    void'(source.push_item(STREAM_ARRIVAL, item));
+    source.parity_entry_bucket = key_hash(key);
+    void'(source.send_packet(read_comm_packet(7'd92), CODE_CFG_DATA));
+    drain();
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd2, 8'd230), CODE_CFG_DATA));
+    for (int comm = 90; comm < 93; comm++) begin
+      void'(source.send_packet(set_comm_packet(comm, 1), CODE_CFG_DONE));
+    end
+    drain();
+  endtask
+
   task automatic test_exceptions();
     logic [58:0] key;
     logic [58:0] message_key;
@@ -1398,140 +1331,144 @@ module tag_matcher_tb;
     int first_id;
     int fill_ids[$];
     logic [58:0] fill_keys[$];
+    int fill_count;
     int last_id;
 
     power_up();
+    parity_faults();
 
     // Wildcard with an unexpected message, then the communicator is firmware's
     message_key = make_key(7'd30, 20'd1, 32'd9);
-    message_id = arrive(message_key, fresh_handle(), CODE_ARR_QUEUED);
+    message_id = source.arrive(message_key, source.fresh_handle(), CODE_ARR_QUEUED);
     drain();
-    wildcard_id = post_receive(make_key(7'd30, 20'd0, 32'd9), fresh_handle(), 1, 0, CODE_POST_EXCEPTION);
-    arrival_id = push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd30, 20'd2, 32'd9), fresh_handle()),
+    wildcard_id = source.post_receive(make_key(7'd30, 20'd0, 32'd9), source.fresh_handle(), 1, 0, CODE_POST_EXCEPTION);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd30, 20'd2, 32'd9), source.fresh_handle()),
                             wildcard_id, 0, CODE_ARR_EXCEPTION);
-    void'(push_after(STREAM_POST, post_packet(make_key(7'd30, 20'd2, 32'd9), fresh_handle()), arrival_id, 0,
+    void'(source.push_after(STREAM_POST, post_packet(make_key(7'd30, 20'd2, 32'd9), source.fresh_handle()), arrival_id, 0,
                      CODE_POST_EXCEPTION));
-    void'(send_packet(read_comm_packet(7'd30), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd30), CODE_CFG_DATA));
     drain();
 
     // Firmware takes the message out and enables the communicator again
-    void'(send_packet(remove_entry_packet(message_key, QUEUE_UMQ, key_bank(message_key),
-                                          arrival_index(message_id)), CODE_CFG_DONE));
-    void'(send_packet(set_comm_packet(7'd30, 1), CODE_CFG_DONE));
-    void'(send_packet(read_comm_packet(7'd30), CODE_CFG_DATA));
-    handle = fresh_handle();
-    wildcard_id = post_receive(make_key(7'd30, 20'd0, 32'd9), handle, 1, 0, CODE_POST_WILD_QUEUED);
-    void'(push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd30, 20'd4, 32'd9), fresh_handle()),
+    void'(source.send_packet(remove_entry_packet(message_key, QUEUE_UMQ, key_bank(message_key),
+                                          source.arrival_index(message_id)), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(7'd30, 1), CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(7'd30), CODE_CFG_DATA));
+    handle = source.fresh_handle();
+    wildcard_id = source.post_receive(make_key(7'd30, 20'd0, 32'd9), handle, 1, 0, CODE_POST_WILD_QUEUED);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd30, 20'd4, 32'd9), source.fresh_handle()),
                      wildcard_id, 0, CODE_ARR_MATCH_WILD, handle));
     drain();
 
     // Shadow list full, and wildcards beyond its depth
     fill_ids.delete();
     for (int index = 0; index < SHADOW_DEPTH; index++) begin
-      fill_ids.push_back(post_receive(make_key(7'd31 + index, 20'd1, 32'd0), fresh_handle(), 0, 1,
+      fill_ids.push_back(source.post_receive(make_key(7'd31 + index, 20'd1, 32'd0), source.fresh_handle(), 0, 1,
                                       CODE_POST_WILD_QUEUED));
     end
     drain();
     for (int index = 0; index < 4; index++) begin
-      void'(post_receive(make_key(7'd60 + index, 20'd1, 32'd0), fresh_handle(), 0, 1, CODE_POST_EXCEPTION));
+      void'(source.post_receive(make_key(7'd60 + index, 20'd1, 32'd0), source.fresh_handle(), 0, 1, CODE_POST_EXCEPTION));
     end
-    last_id = post_receive(make_key(7'd31, 20'd0, 32'd3), fresh_handle(), 1, 0, CODE_POST_EXCEPTION);
-    void'(push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd31, 20'd1, 32'd5), fresh_handle()), last_id, 0,
+    last_id = source.post_receive(make_key(7'd31, 20'd0, 32'd3), source.fresh_handle(), 1, 0, CODE_POST_EXCEPTION);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd31, 20'd1, 32'd5), source.fresh_handle()), last_id, 0,
                      CODE_ARR_EXCEPTION));
     drain();
-    last_id = send_packet(set_comm_packet(7'd31, 1), CODE_CFG_DONE);
-    void'(push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd31, 20'd1, 32'd5), fresh_handle()), last_id, 0,
+    last_id = source.send_packet(set_comm_packet(7'd31, 1), CODE_CFG_DONE);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd31, 20'd1, 32'd5), source.fresh_handle()), last_id, 0,
                      CODE_ARR_MATCH_WILD));
     drain();
-    void'(send_packet(set_comm_packet(7'd60, 1), CODE_CFG_DONE));
-    void'(post_receive(make_key(7'd60, 20'd1, 32'd0), fresh_handle(), 0, 1, CODE_POST_WILD_QUEUED));
-    void'(post_receive(make_key(7'd64, 20'd1, 32'd0), fresh_handle(), 0, 1, CODE_POST_EXCEPTION));
+    void'(source.send_packet(set_comm_packet(7'd60, 1), CODE_CFG_DONE));
+    void'(source.post_receive(make_key(7'd60, 20'd1, 32'd0), source.fresh_handle(), 0, 1, CODE_POST_WILD_QUEUED));
+    void'(source.post_receive(make_key(7'd64, 20'd1, 32'd0), source.fresh_handle(), 0, 1, CODE_POST_EXCEPTION));
     drain();
     for (int slot = 0; slot < SHADOW_DEPTH; slot++) begin
-      void'(send_packet(remove_shadow_packet(slot), CODE_CFG_DONE));
+      void'(source.send_packet(remove_shadow_packet(slot), CODE_CFG_DONE));
     end
-    void'(send_packet(read_comm_packet(7'd32), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd32), CODE_CFG_DATA));
     drain();
 
     // Unknown opcodes
     for (int opcode = 9; opcode < 16; opcode++) begin
-      data = post_packet(make_key(7'd40 + opcode, 20'd3, 32'd3), fresh_handle(), opcode % 2, opcode / 8);
+      data = post_packet(make_key(7'd40 + opcode, 20'd3, 32'd3), source.fresh_handle(), opcode % 2, opcode / 8);
       data[127:124] = opcode;
       data[100:90] = 11'h5a5;
-      void'(send_packet(data, CODE_POST_EXCEPTION));
+      void'(source.send_packet(data, CODE_POST_EXCEPTION));
     end
-    void'(send_packet(read_comm_packet(7'd49), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd49), CODE_CFG_DATA));
     drain();
-    void'(arrive(make_key(7'd49, 20'd3, 32'd3), fresh_handle(), CODE_ARR_EXCEPTION));
+    void'(source.arrive(make_key(7'd49, 20'd3, 32'd3), source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
-    void'(send_packet(set_comm_packet(7'd49, 1), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(7'd49, 1), CODE_CFG_DONE));
     drain();
-    void'(arrive(make_key(7'd49, 20'd3, 32'd3), fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.arrive(make_key(7'd49, 20'd3, 32'd3), source.fresh_handle(), CODE_ARR_QUEUED));
     drain();
 
     // Disabled by SET_COMM: posts still take sequence numbers
-    void'(send_packet(set_comm_packet(7'd70, 0), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(7'd70, 0), CODE_CFG_DONE));
     drain();
-    void'(arrive(make_key(7'd70, 20'd1, 32'd1), fresh_handle(), CODE_ARR_EXCEPTION));
-    void'(post_receive(make_key(7'd70, 20'd1, 32'd1), fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
-    void'(post_receive(make_key(7'd70, 20'd0, 32'd1), fresh_handle(), 1, 0, CODE_POST_EXCEPTION));
-    void'(send_packet(set_comm_packet(7'd70, 1), CODE_CFG_DONE));
+    void'(source.arrive(make_key(7'd70, 20'd1, 32'd1), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    void'(source.post_receive(make_key(7'd70, 20'd1, 32'd1), source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
+    void'(source.post_receive(make_key(7'd70, 20'd0, 32'd1), source.fresh_handle(), 1, 0, CODE_POST_EXCEPTION));
+    void'(source.send_packet(set_comm_packet(7'd70, 1), CODE_CFG_DONE));
     key = key_in_bucket(7'd70, 20'd1, 32'd1, 2'd0, 8'd3);
-    post_id = post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    post_id = source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
     drain();
-    read_entry_halves(QUEUE_PRQ, key, post_index(post_id));
+    source.read_entry_halves(QUEUE_PRQ, key, source.post_index(post_id));
     drain();
 
     // PRQ bank full once the block is idle
     fill_keys.delete();
     fill_ids.delete();
-    for (int index = 0; index < 256; index++) begin
-      fill_keys.push_back(key_in_bucket(7'd80, index, 32'h0008_0000 + index, 2'd3, index));
-      fill_ids.push_back(post_receive(fill_keys[index], fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    fill_count = board.model.free_entries(QUEUE_PRQ, 3);
+    for (int index = 0; index < fill_count; index++) begin
+      fill_keys.push_back(key_in_bucket(7'd80, index, 32'h0008_0000 + index, 2'd3, index % 200));
+      fill_ids.push_back(source.post_receive(fill_keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
     end
     drain();
     idle_cycles(20);
-    void'(post_receive(key_in_bucket(7'd81, 20'd0, 32'h0008_1000, 2'd3, 8'd7), fresh_handle(), 0, 0,
+    void'(source.post_receive(key_in_bucket(7'd81, 20'd0, 32'h0008_1000, 2'd3, 8'd7), source.fresh_handle(), 0, 0,
                        CODE_POST_EXCEPTION));
-    void'(post_receive(key_in_bucket(7'd81, 20'd1, 32'h0008_1001, 2'd0, 8'd7), fresh_handle(), 0, 0,
+    void'(source.post_receive(key_in_bucket(7'd81, 20'd1, 32'h0008_1001, 2'd0, 8'd7), source.fresh_handle(), 0, 0,
                        CODE_POST_EXCEPTION));
-    void'(post_receive(key_in_bucket(7'd82, 20'd0, 32'h0008_2000, 2'd3, 8'd8), fresh_handle(), 0, 0,
+    void'(source.post_receive(key_in_bucket(7'd82, 20'd0, 32'h0008_2000, 2'd3, 8'd8), source.fresh_handle(), 0, 0,
                        CODE_POST_EXCEPTION));
-    void'(arrive(key_in_bucket(7'd83, 20'd0, 32'h0008_3000, 2'd3, 8'd9), fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.arrive(key_in_bucket(7'd83, 20'd0, 32'h0008_3000, 2'd3, 8'd9), source.fresh_handle(), CODE_ARR_QUEUED));
     drain();
-    void'(arrive(fill_keys[100], fresh_handle(), CODE_ARR_MATCH));
+    void'(source.arrive(fill_keys[100], source.fresh_handle(), CODE_ARR_MATCH));
     drain();
     idle_cycles(20);
-    void'(post_receive(key_in_bucket(7'd84, 20'd0, 32'h0008_4000, 2'd3, 8'd200), fresh_handle(), 0, 0,
+    void'(source.post_receive(key_in_bucket(7'd84, 20'd0, 32'h0008_4000, 2'd3, 8'd200), source.fresh_handle(), 0, 0,
                        CODE_POST_QUEUED));
     drain();
 
     // UMQ bank full: a bank-full arrival is not overtaken by its flow
     fill_keys.delete();
     fill_ids.delete();
-    for (int index = 0; index < 256; index++) begin
-      fill_keys.push_back(key_in_bucket(7'd85, index, 32'h0008_5000 + index, 2'd2, index));
-      fill_ids.push_back(arrive(fill_keys[index], fresh_handle(), CODE_ARR_QUEUED));
+    fill_count = board.model.free_entries(QUEUE_UMQ, 2);
+    for (int index = 0; index < fill_count; index++) begin
+      fill_keys.push_back(key_in_bucket(7'd85, index, 32'h0008_5000 + index, 2'd2, index % 200));
+      fill_ids.push_back(source.arrive(fill_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
     end
     drain();
     idle_cycles(20);
     key = key_in_bucket(7'd86, 20'd1, 32'h0008_6000, 2'd2, 8'd50);
-    void'(arrive(key, fresh_handle(), CODE_ARR_EXCEPTION));
-    void'(arrive(key, fresh_handle(), CODE_ARR_EXCEPTION));
-    void'(arrive(key_in_bucket(7'd87, 20'd1, 32'h0008_7000, 2'd2, 8'd51), fresh_handle(), CODE_ARR_EXCEPTION));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_EXCEPTION));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_EXCEPTION));
+    void'(source.arrive(key_in_bucket(7'd87, 20'd1, 32'h0008_7000, 2'd2, 8'd51), source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
-    void'(send_packet(remove_entry_packet(fill_keys[17], QUEUE_UMQ, 2'd2, arrival_index(fill_ids[17])),
+    void'(source.send_packet(remove_entry_packet(fill_keys[17], QUEUE_UMQ, 2'd2, source.arrival_index(fill_ids[17])),
                       CODE_CFG_DONE));
-    void'(send_packet(set_comm_packet(7'd86, 1), CODE_CFG_DONE));
-    void'(send_packet(read_comm_packet(7'd85), CODE_CFG_DATA));
+    void'(source.send_packet(set_comm_packet(7'd86, 1), CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(7'd85), CODE_CFG_DATA));
     drain();
     idle_cycles(20);
-    arrival_id = arrive(key, fresh_handle(), CODE_ARR_QUEUED);
-    void'(arrive(key_in_bucket(7'd88, 20'd1, 32'h0008_8000, 2'd2, 8'd52), fresh_handle(), CODE_ARR_EXCEPTION));
+    arrival_id = source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED);
+    void'(source.arrive(key_in_bucket(7'd88, 20'd1, 32'h0008_8000, 2'd2, 8'd52), source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
-    void'(send_packet(read_comm_packet(7'd86), CODE_CFG_DATA));
-    void'(post_receive(key, fresh_handle(), 0, 0, CODE_POST_MATCH));
-    void'(post_receive(fill_keys[200], fresh_handle(), 0, 0, CODE_POST_MATCH));
+    void'(source.send_packet(read_comm_packet(7'd86), CODE_CFG_DATA));
+    void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    void'(source.post_receive(fill_keys[200], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
     drain();
     $display("INFO exception cause PARITY is not reachable from the ports and stays untested");
   endtask
@@ -1557,128 +1494,128 @@ module tag_matcher_tb;
     // Chains of five in PRQ bank 1 and UMQ bank 2
     for (int index = 0; index < 5; index++) begin
       receive_keys.push_back(key_in_bucket(7'd40, index, 32'h0000_4000 + index, 2'd1, 8'd50));
-      receive_ids.push_back(post_receive(receive_keys[index], fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      receive_ids.push_back(source.post_receive(receive_keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
       message_keys.push_back(key_in_bucket(7'd41, index, 32'h0000_4100 + index, 2'd2, 8'd60));
-      message_ids.push_back(arrive(message_keys[index], fresh_handle(), CODE_ARR_QUEUED));
+      message_ids.push_back(source.arrive(message_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
     end
-    wildcard_id = post_receive(make_key(7'd42, 20'd0, 32'd1), fresh_handle(), 1, 0, CODE_POST_WILD_QUEUED);
+    wildcard_id = source.post_receive(make_key(7'd42, 20'd0, 32'd1), source.fresh_handle(), 1, 0, CODE_POST_WILD_QUEUED);
     drain();
 
     // Every read
-    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
-    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd2, 8'd60), CODE_CFG_DATA));
-    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd2, 8'd60), CODE_CFG_DATA));
-    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd1, 8'd50), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd2, 8'd60), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd2, 8'd60), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd1, 8'd50), CODE_CFG_DATA));
     for (int index = 0; index < 5; index++) begin
-      read_entry_halves(QUEUE_PRQ, receive_keys[index], post_index(receive_ids[index]));
-      read_entry_halves(QUEUE_UMQ, message_keys[index], arrival_index(message_ids[index]));
+      source.read_entry_halves(QUEUE_PRQ, receive_keys[index], source.post_index(receive_ids[index]));
+      source.read_entry_halves(QUEUE_UMQ, message_keys[index], source.arrival_index(message_ids[index]));
     end
-    void'(send_packet(read_comm_packet(7'd40), CODE_CFG_DATA));
-    void'(send_packet(read_comm_packet(7'd41), CODE_CFG_DATA));
-    void'(send_packet(read_comm_packet(7'd42), CODE_CFG_DATA));
-    slot = post_slot(wildcard_id);
-    read_shadow_halves(slot);
-    read_shadow_halves(slot + 5'd1 == SHADOW_DEPTH ? 5'd0 : slot + 5'd1);
+    void'(source.send_packet(read_comm_packet(7'd40), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd41), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd42), CODE_CFG_DATA));
+    slot = source.post_slot(wildcard_id);
+    source.read_shadow_halves(slot);
+    source.read_shadow_halves(slot + 5'd1 == SHADOW_DEPTH ? 5'd0 : slot + 5'd1);
     drain();
 
     // PRQ removals: middle, head, tail, then misses
-    void'(send_packet(remove_entry_packet(receive_keys[2], QUEUE_PRQ, 2'd1, post_index(receive_ids[2])),
+    void'(source.send_packet(remove_entry_packet(receive_keys[2], QUEUE_PRQ, 2'd1, source.post_index(receive_ids[2])),
                       CODE_CFG_DONE));
-    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
-    read_entry_halves(QUEUE_PRQ, receive_keys[1], post_index(receive_ids[1]));
-    void'(send_packet(remove_entry_packet(receive_keys[0], QUEUE_PRQ, 2'd1, post_index(receive_ids[0])),
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
+    source.read_entry_halves(QUEUE_PRQ, receive_keys[1], source.post_index(receive_ids[1]));
+    void'(source.send_packet(remove_entry_packet(receive_keys[0], QUEUE_PRQ, 2'd1, source.post_index(receive_ids[0])),
                       CODE_CFG_DONE));
-    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
-    void'(send_packet(remove_entry_packet(receive_keys[4], QUEUE_PRQ, 2'd1, post_index(receive_ids[4])),
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
+    void'(source.send_packet(remove_entry_packet(receive_keys[4], QUEUE_PRQ, 2'd1, source.post_index(receive_ids[4])),
                       CODE_CFG_DONE));
-    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
-    void'(send_packet(remove_entry_packet(receive_keys[2], QUEUE_PRQ, 2'd1, post_index(receive_ids[2])),
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
+    void'(source.send_packet(remove_entry_packet(receive_keys[2], QUEUE_PRQ, 2'd1, source.post_index(receive_ids[2])),
                       CODE_CFG_MISS));
-    void'(send_packet(remove_entry_packet(receive_keys[1], QUEUE_UMQ, 2'd1, post_index(receive_ids[1])),
+    void'(source.send_packet(remove_entry_packet(receive_keys[1], QUEUE_UMQ, 2'd1, source.post_index(receive_ids[1])),
                       CODE_CFG_MISS));
-    void'(send_packet(remove_entry_packet(receive_keys[1], QUEUE_PRQ, 2'd1,
-                                          post_index(receive_ids[1]) + 8'd128), CODE_CFG_MISS));
-    read_entry_halves(QUEUE_PRQ, receive_keys[1], post_index(receive_ids[1]));
+    void'(source.send_packet(remove_entry_packet(receive_keys[1], QUEUE_PRQ, 2'd1,
+                                          source.post_index(receive_ids[1]) + 8'd128), CODE_CFG_MISS));
+    source.read_entry_halves(QUEUE_PRQ, receive_keys[1], source.post_index(receive_ids[1]));
     drain();
-    void'(arrive(receive_keys[3], fresh_handle(), CODE_ARR_MATCH));
-    void'(arrive(receive_keys[1], fresh_handle(), CODE_ARR_MATCH));
+    void'(source.arrive(receive_keys[3], source.fresh_handle(), CODE_ARR_MATCH));
+    void'(source.arrive(receive_keys[1], source.fresh_handle(), CODE_ARR_MATCH));
     drain();
-    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd50), CODE_CFG_DATA));
 
     // UMQ removals lower the unexpected count
-    void'(send_packet(remove_entry_packet(message_keys[2], QUEUE_UMQ, 2'd2, arrival_index(message_ids[2])),
+    void'(source.send_packet(remove_entry_packet(message_keys[2], QUEUE_UMQ, 2'd2, source.arrival_index(message_ids[2])),
                       CODE_CFG_DONE));
-    void'(send_packet(remove_entry_packet(message_keys[0], QUEUE_UMQ, 2'd2, arrival_index(message_ids[0])),
+    void'(source.send_packet(remove_entry_packet(message_keys[0], QUEUE_UMQ, 2'd2, source.arrival_index(message_ids[0])),
                       CODE_CFG_DONE));
-    void'(send_packet(remove_entry_packet(message_keys[4], QUEUE_UMQ, 2'd2, arrival_index(message_ids[4])),
+    void'(source.send_packet(remove_entry_packet(message_keys[4], QUEUE_UMQ, 2'd2, source.arrival_index(message_ids[4])),
                       CODE_CFG_DONE));
-    void'(send_packet(read_comm_packet(7'd41), CODE_CFG_DATA));
-    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd2, 8'd60), CODE_CFG_DATA));
-    void'(send_packet(remove_entry_packet(message_keys[4], QUEUE_UMQ, 2'd2, arrival_index(message_ids[4])),
+    void'(source.send_packet(read_comm_packet(7'd41), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd2, 8'd60), CODE_CFG_DATA));
+    void'(source.send_packet(remove_entry_packet(message_keys[4], QUEUE_UMQ, 2'd2, source.arrival_index(message_ids[4])),
                       CODE_CFG_MISS));
 
     // The key only names the bucket, the index names the entry
     other_key = key_in_bucket(7'd41, 20'd99, 32'h0000_4199, 2'd2, 8'd60);
-    void'(send_packet(remove_entry_packet(other_key, QUEUE_UMQ, 2'd2, arrival_index(message_ids[1])),
+    void'(source.send_packet(remove_entry_packet(other_key, QUEUE_UMQ, 2'd2, source.arrival_index(message_ids[1])),
                       CODE_CFG_DONE));
-    post_id = post_receive(message_keys[3], fresh_handle(), 0, 0, CODE_POST_MATCH);
-    void'(send_packet(read_comm_packet(7'd41), CODE_CFG_DATA));
+    post_id = source.post_receive(message_keys[3], source.fresh_handle(), 0, 0, CODE_POST_MATCH);
+    void'(source.send_packet(read_comm_packet(7'd41), CODE_CFG_DATA));
     drain();
 
     // Shadow removal
-    void'(send_packet(remove_shadow_packet(slot), CODE_CFG_DONE));
-    void'(send_packet(remove_shadow_packet(slot), CODE_CFG_MISS));
-    void'(send_packet(remove_shadow_packet(5'd31), CODE_CFG_MISS));
-    void'(send_packet(read_comm_packet(7'd42), CODE_CFG_DATA));
-    read_shadow_halves(slot);
+    void'(source.send_packet(remove_shadow_packet(slot), CODE_CFG_DONE));
+    void'(source.send_packet(remove_shadow_packet(slot), CODE_CFG_MISS));
+    void'(source.send_packet(remove_shadow_packet(5'd31), CODE_CFG_MISS));
+    void'(source.send_packet(read_comm_packet(7'd42), CODE_CFG_DATA));
+    source.read_shadow_halves(slot);
     drain();
 
     // SET_COMM and WRITE_SEQ
-    post_id = send_packet(set_comm_packet(7'd43, 0), CODE_CFG_DONE);
-    void'(send_packet(read_comm_packet(7'd43), CODE_CFG_DATA));
-    void'(push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd43, 20'd1, 32'd1), fresh_handle()), post_id, 0,
+    post_id = source.send_packet(set_comm_packet(7'd43, 0), CODE_CFG_DONE);
+    void'(source.send_packet(read_comm_packet(7'd43), CODE_CFG_DATA));
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd43, 20'd1, 32'd1), source.fresh_handle()), post_id, 0,
                      CODE_ARR_EXCEPTION));
     drain();
-    void'(send_packet(set_comm_packet(7'd43, 1), CODE_CFG_DONE));
-    void'(send_packet(read_comm_packet(7'd43), CODE_CFG_DATA));
-    void'(send_packet(write_seq_packet(48'h1234_5678_9abc), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(7'd43, 1), CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(7'd43), CODE_CFG_DATA));
+    void'(source.send_packet(write_seq_packet(48'h1234_5678_9abc), CODE_CFG_DONE));
     key = key_in_bucket(7'd43, 20'd2, 32'd2, 2'd0, 8'd61);
-    post_id = post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    post_id = source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
     other_key = key_in_bucket(7'd43, 20'd3, 32'd3, 2'd0, 8'd61);
-    second_id = post_receive(other_key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    second_id = source.post_receive(other_key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
     drain();
-    read_entry_halves(QUEUE_PRQ, key, post_index(post_id));
-    read_entry_halves(QUEUE_PRQ, other_key, post_index(second_id));
+    source.read_entry_halves(QUEUE_PRQ, key, source.post_index(post_id));
+    source.read_entry_halves(QUEUE_PRQ, other_key, source.post_index(second_id));
     drain();
 
     // Count read right after the post that took the last unexpected message
     key = key_in_bucket(7'd44, 20'd1, 32'h0000_4401, 2'd0, 8'd70);
-    void'(arrive(key, fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
     drain();
-    void'(post_receive(key, fresh_handle(), 0, 0, CODE_POST_MATCH));
-    void'(send_packet(read_comm_packet(7'd44), CODE_CFG_DATA));
-    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd0, 8'd70), CODE_CFG_DATA));
+    void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    void'(source.send_packet(read_comm_packet(7'd44), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd0, 8'd70), CODE_CFG_DATA));
     drain();
 
     // Reads right behind arrivals of the other pipe
     key = key_in_bucket(7'd45, 20'd1, 32'h0000_4501, 2'd3, 8'd71);
     other_key = key_in_bucket(7'd45, 20'd2, 32'h0000_4502, 2'd3, 8'd71);
-    arrival_id = arrive(key, fresh_handle(), CODE_ARR_QUEUED);
-    void'(push_after(STREAM_POST, read_comm_packet(7'd45), arrival_id, 0, CODE_CFG_DATA));
-    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd71), CODE_CFG_DATA));
-    second_id = arrive(other_key, fresh_handle(), CODE_ARR_QUEUED);
-    void'(push_after(STREAM_POST, read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd71), second_id, 0, CODE_CFG_DATA));
-    void'(post_receive(key, fresh_handle(), 0, 0, CODE_POST_MATCH));
-    void'(send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd71), CODE_CFG_DATA));
-    void'(send_packet(read_comm_packet(7'd45), CODE_CFG_DATA));
+    arrival_id = source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED);
+    void'(source.push_after(STREAM_POST, read_comm_packet(7'd45), arrival_id, 0, CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd71), CODE_CFG_DATA));
+    second_id = source.arrive(other_key, source.fresh_handle(), CODE_ARR_QUEUED);
+    void'(source.push_after(STREAM_POST, read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd71), second_id, 0, CODE_CFG_DATA));
+    void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd71), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd45), CODE_CFG_DATA));
     drain();
-    read_entry_halves(QUEUE_UMQ, other_key, arrival_index(second_id));
+    source.read_entry_halves(QUEUE_UMQ, other_key, source.arrival_index(second_id));
     key = key_in_bucket(7'd45, 20'd3, 32'h0000_4503, 2'd3, 8'd72);
-    arrival_id = arrive(key, fresh_handle(), CODE_ARR_QUEUED);
-    void'(push_after(STREAM_POST, read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd72), arrival_id, 0, CODE_CFG_DATA));
-    post_id = post_receive(key_in_bucket(7'd45, 20'd4, 32'h0000_4504, 2'd3, 8'd72), fresh_handle(), 0, 0,
+    arrival_id = source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED);
+    void'(source.push_after(STREAM_POST, read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd72), arrival_id, 0, CODE_CFG_DATA));
+    post_id = source.post_receive(key_in_bucket(7'd45, 20'd4, 32'h0000_4504, 2'd3, 8'd72), source.fresh_handle(), 0, 0,
                            CODE_POST_QUEUED);
-    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd72), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd72), CODE_CFG_DATA));
     drain();
   endtask
 
@@ -1700,20 +1637,20 @@ module tag_matcher_tb;
     // Post walking a UMQ chain while an equal-key arrival follows
     for (int index = 0; index < 12; index++) begin
       chain_keys.push_back(key_in_bucket(7'd50, index, 32'h0000_5000 + index, 2'd0, 8'd7));
-      void'(arrive(chain_keys[index], fresh_handle(), CODE_ARR_QUEUED));
+      void'(source.arrive(chain_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
     end
     drain();
     key = key_in_bucket(7'd50, 20'd100, 32'h0000_5100, 2'd0, 8'd7);
-    handle = fresh_handle();
-    post_id = post_receive(key, handle, 0, 0, CODE_POST_QUEUED);
-    void'(push_after(STREAM_ARRIVAL, arrival_header(key, fresh_handle()), post_id, 0, CODE_ARR_MATCH, handle));
+    handle = source.fresh_handle();
+    post_id = source.post_receive(key, handle, 0, 0, CODE_POST_QUEUED);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), post_id, 0, CODE_ARR_MATCH, handle));
     drain();
-    post_id = post_receive(chain_keys[11], fresh_handle(), 0, 0, CODE_POST_MATCH);
-    void'(push_after(STREAM_ARRIVAL, arrival_header(chain_keys[11], fresh_handle()), post_id, 0,
+    post_id = source.post_receive(chain_keys[11], source.fresh_handle(), 0, 0, CODE_POST_MATCH);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(chain_keys[11], source.fresh_handle()), post_id, 0,
                      CODE_ARR_QUEUED));
     drain();
-    post_id = post_receive(chain_keys[11], fresh_handle(), 0, 0, CODE_POST_MATCH);
-    void'(push_after(STREAM_ARRIVAL, arrival_header(chain_keys[11], fresh_handle()), post_id, 1,
+    post_id = source.post_receive(chain_keys[11], source.fresh_handle(), 0, 0, CODE_POST_MATCH);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(chain_keys[11], source.fresh_handle()), post_id, 1,
                      CODE_ARR_QUEUED));
     drain();
 
@@ -1721,31 +1658,31 @@ module tag_matcher_tb;
     chain_keys.delete();
     for (int index = 0; index < 12; index++) begin
       chain_keys.push_back(key_in_bucket(7'd51, index, 32'h0000_5100 + index, 2'd1, 8'd9));
-      void'(post_receive(chain_keys[index], fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      void'(source.post_receive(chain_keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
     end
     drain();
     key = key_in_bucket(7'd51, 20'd100, 32'h0000_5200, 2'd1, 8'd9);
-    handle = fresh_handle();
-    arrival_id = arrive(key, handle, CODE_ARR_QUEUED);
-    void'(push_after(STREAM_POST, post_packet(key, fresh_handle()), arrival_id, 0, CODE_POST_MATCH, handle));
+    handle = source.fresh_handle();
+    arrival_id = source.arrive(key, handle, CODE_ARR_QUEUED);
+    void'(source.push_after(STREAM_POST, post_packet(key, source.fresh_handle()), arrival_id, 0, CODE_POST_MATCH, handle));
     drain();
-    arrival_id = arrive(chain_keys[11], fresh_handle(), CODE_ARR_MATCH);
-    void'(push_after(STREAM_POST, post_packet(chain_keys[11], fresh_handle()), arrival_id, 0, CODE_POST_QUEUED));
+    arrival_id = source.arrive(chain_keys[11], source.fresh_handle(), CODE_ARR_MATCH);
+    void'(source.push_after(STREAM_POST, post_packet(chain_keys[11], source.fresh_handle()), arrival_id, 0, CODE_POST_QUEUED));
     drain();
 
     // Equal keys in flight, post offset -3 to +3 cycles from the arrival
     for (int offset = -3; offset <= 3; offset++) begin
       key = key_in_bucket(7'd52, 20'd10 + offset, 32'h0000_5200, 2'd2, 8'd20 + offset);
       if (offset == 0) begin
-        push_pair(arrival_header(key, fresh_handle()), post_packet(key, fresh_handle()), CODE_ARR_QUEUED,
+        source.push_pair(arrival_header(key, source.fresh_handle()), post_packet(key, source.fresh_handle()), CODE_ARR_QUEUED,
                   CODE_POST_MATCH, arrival_id, post_id);
       end else if (offset > 0) begin
-        arrival_id = arrive(key, fresh_handle(), CODE_ARR_QUEUED);
-        post_id = push_after(STREAM_POST, post_packet(key, fresh_handle()), arrival_id, offset - 1,
+        arrival_id = source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED);
+        post_id = source.push_after(STREAM_POST, post_packet(key, source.fresh_handle()), arrival_id, offset - 1,
                              CODE_POST_MATCH);
       end else begin
-        post_id = post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
-        arrival_id = push_after(STREAM_ARRIVAL, arrival_header(key, fresh_handle()), post_id, -offset - 1,
+        post_id = source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+        arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), post_id, -offset - 1,
                                 CODE_ARR_MATCH);
       end
       drain();
@@ -1756,19 +1693,19 @@ module tag_matcher_tb;
     // The same with an older receive waiting in the bucket
     for (int offset = -2; offset <= 2; offset++) begin
       key = key_in_bucket(7'd53, 20'd10 + offset, 32'h0000_5300, 2'd3, 8'd30 + offset);
-      handle = fresh_handle();
-      void'(post_receive(key, handle, 0, 0, CODE_POST_QUEUED));
+      handle = source.fresh_handle();
+      void'(source.post_receive(key, handle, 0, 0, CODE_POST_QUEUED));
       drain();
       if (offset == 0) begin
-        push_pair(arrival_header(key, fresh_handle()), post_packet(key, fresh_handle()), CODE_ARR_MATCH,
+        source.push_pair(arrival_header(key, source.fresh_handle()), post_packet(key, source.fresh_handle()), CODE_ARR_MATCH,
                   CODE_POST_QUEUED, arrival_id, post_id);
       end else if (offset > 0) begin
-        arrival_id = arrive(key, fresh_handle(), CODE_ARR_MATCH, handle);
-        post_id = push_after(STREAM_POST, post_packet(key, fresh_handle()), arrival_id, offset - 1,
+        arrival_id = source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, handle);
+        post_id = source.push_after(STREAM_POST, post_packet(key, source.fresh_handle()), arrival_id, offset - 1,
                              CODE_POST_QUEUED);
       end else begin
-        post_id = post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
-        arrival_id = push_after(STREAM_ARRIVAL, arrival_header(key, fresh_handle()), post_id, -offset - 1,
+        post_id = source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+        arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), post_id, -offset - 1,
                                 CODE_ARR_MATCH, handle);
       end
       drain();
@@ -1778,58 +1715,181 @@ module tag_matcher_tb;
     key = key_in_bucket(7'd54, 20'd1, 32'h0000_5400, 2'd3, 8'd33);
     other_key = key_in_bucket(7'd54, 20'd2, 32'h0000_5401, 2'd3, 8'd33);
     for (int index = 0; index < 60; index++) begin
-      item = make_item(arrival_header($urandom_range(3) == 0 ? other_key : key, fresh_handle()));
+      item = source.make_item(arrival_header($urandom_range(3) == 0 ? other_key : key, source.fresh_handle()));
       item.gap = $urandom_range(2);
-      void'(push_item(STREAM_ARRIVAL, item));
-      item = make_item(post_packet($urandom_range(3) == 0 ? other_key : key, fresh_handle()));
+      void'(source.push_item(STREAM_ARRIVAL, item));
+      item = source.make_item(post_packet($urandom_range(3) == 0 ? other_key : key, source.fresh_handle()));
       item.gap = $urandom_range(2);
-      void'(push_item(STREAM_POST, item));
+      void'(source.push_item(STREAM_POST, item));
     end
     drain();
 
     // Same-edge pairs of other kinds
     key = key_in_bucket(7'd55, 20'd1, 32'h0000_5501, 2'd0, 8'd90);
-    receive_id = post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    receive_id = source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
     drain();
-    push_pair(arrival_header(key, fresh_handle()),
-              remove_entry_packet(key, QUEUE_PRQ, key_bank(key), post_index(receive_id)),
+    source.push_pair(arrival_header(key, source.fresh_handle()),
+              remove_entry_packet(key, QUEUE_PRQ, key_bank(key), source.post_index(receive_id)),
               CODE_ARR_MATCH, CODE_CFG_MISS, arrival_id, post_id);
     drain();
     expect_pair("arrival and removal of its receive", arrival_id, post_id);
 
-    push_pair(arrival_header(key, fresh_handle()), read_comm_packet(7'd55), CODE_ARR_QUEUED, CODE_CFG_DATA,
+    source.push_pair(arrival_header(key, source.fresh_handle()), read_comm_packet(7'd55), CODE_ARR_QUEUED, CODE_CFG_DATA,
               arrival_id, post_id);
     drain();
     expect_pair("arrival and count read", arrival_id, post_id);
 
-    push_pair(arrival_header(key, fresh_handle()), read_bucket_packet(QUEUE_UMQ, key_bank(key), key_bucket(key)),
+    source.push_pair(arrival_header(key, source.fresh_handle()), read_bucket_packet(QUEUE_UMQ, key_bank(key), key_bucket(key)),
               CODE_ARR_QUEUED, CODE_CFG_DATA, arrival_id, post_id);
     drain();
     expect_pair("arrival and bucket read", arrival_id, post_id);
 
     other_key = key_in_bucket(7'd55, 20'd2, 32'h0000_5502, 2'd0, 8'd90);
-    push_pair(arrival_header(other_key, fresh_handle()), post_packet(key, fresh_handle()), CODE_ARR_QUEUED,
+    source.push_pair(arrival_header(other_key, source.fresh_handle()), post_packet(key, source.fresh_handle()), CODE_ARR_QUEUED,
               CODE_POST_MATCH, arrival_id, post_id);
     drain();
     expect_pair("arrival and post of another key in one bucket", arrival_id, post_id);
 
-    push_pair(arrival_header(key, fresh_handle()), set_comm_packet(7'd55, 0), CODE_ARR_QUEUED, CODE_CFG_DONE,
+    source.push_pair(arrival_header(key, source.fresh_handle()), set_comm_packet(7'd55, 0), CODE_ARR_QUEUED, CODE_CFG_DONE,
               arrival_id, post_id);
-    void'(arrive(key, fresh_handle(), CODE_ARR_EXCEPTION));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
     expect_pair("arrival and disable of its communicator", arrival_id, post_id);
 
-    push_pair(arrival_header(key, fresh_handle()), set_comm_packet(7'd55, 1), CODE_ARR_EXCEPTION, CODE_CFG_DONE,
+    source.push_pair(arrival_header(key, source.fresh_handle()), set_comm_packet(7'd55, 1), CODE_ARR_EXCEPTION, CODE_CFG_DONE,
               arrival_id, post_id);
-    void'(arrive(key, fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
     drain();
     expect_pair("arrival and enable of its communicator", arrival_id, post_id);
 
     model_findings();
   endtask
 
+  // Fills a bank with keys of communicator 2 until only the given entries stay free
+  task automatic fill_bank(int queue_select, logic [1:0] bank, int keep_free);
+    logic [58:0] key;
+    int count;
+    drain();
+    count = board.model.free_entries(queue_select, bank) - keep_free;
+    for (int index = 0; index < count; index++) begin
+      key = key_in_bucket(7'd2, index, 32'h0002_0000 + index, bank, 8'd2 + index % 250);
+      if (queue_select == QUEUE_UMQ) begin
+        void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
+      end else begin
+        void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      end
+    end
+    drain();
+    idle_cycles(20);
+  endtask
+
+  task automatic clean_start();
+    drain();
+    reset_block(4);
+    wait_ready();
+  endtask
+
   // Cases from the message and pipeline models
   task automatic model_findings();
+    logic [58:0] key_a;
+    logic [58:0] key_b;
+    logic [58:0] key_c;
+    logic [58:0] key_d;
+    logic [58:0] wildcard_key;
+    logic [11:0] handles[$];
+    stimulus_t item;
+    int arrival_id;
+    int post_id;
+    int last_id;
+
+    key_a = make_key(7'd1, 20'h0000b, 32'd5);
+    key_b = make_key(7'd1, 20'h00003, 32'd5);
+    key_c = make_key(7'd0, 20'h0040a, 32'd5);
+    key_d = make_key(7'd1, 20'h00402, 32'd5);
+    wildcard_key = make_key(7'd1, 20'd0, 32'd5);
+
+    // M1: a post must not overtake an older arrival's bank-full exception
+    clean_start();
+    for (int index = 0; index < 3; index++) begin
+      void'(source.post_receive(key_in_bucket(7'd2, 20'h100 + index, 32'd7, 2'd3, 8'd0), source.fresh_handle(), 0, 0,
+                         CODE_POST_QUEUED));
+    end
+    fill_bank(QUEUE_UMQ, 2'd3, 2);
+    void'(source.arrive(key_c, source.fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.arrive(key_a, source.fresh_handle(), CODE_ARR_QUEUED));
+    arrival_id = source.arrive(key_a, source.fresh_handle(), CODE_ARR_EXCEPTION);
+    void'(source.push_after(STREAM_POST, post_packet(key_b, source.fresh_handle()), arrival_id, 0, CODE_POST_EXCEPTION));
+    void'(source.send_packet(read_comm_packet(7'd1), CODE_CFG_DATA));
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd1), CODE_CFG_DATA));
+    drain();
+
+    // M2: the enable's CFG_DONE must not pass an older COMM_DISABLED arrival
+    clean_start();
+    fill_bank(QUEUE_PRQ, 2'd3, 0);
+    post_id = source.post_receive(key_a, source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(key_a, source.fresh_handle()), post_id, 0,
+                            CODE_ARR_EXCEPTION);
+    void'(source.push_after(STREAM_POST, set_comm_packet(7'd1, 1), arrival_id, 0, CODE_CFG_DONE));
+    wait_accepted(STREAM_POST, post_id);
+    res_block = 10;
+    drain();
+
+    // M3: a younger post's removal may already make room for an older arrival
+    clean_start();
+    for (int index = 0; index < 3; index++) begin
+      void'(source.post_receive(key_in_bucket(7'd2, 20'h200 + index, 32'd7, 2'd3, 8'd1), source.fresh_handle(), 0, 0,
+                         CODE_POST_QUEUED));
+    end
+    fill_bank(QUEUE_UMQ, 2'd3, 2);
+    void'(source.arrive(key_b, source.fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.arrive(key_a, source.fresh_handle(), CODE_ARR_QUEUED));
+    arrival_id = source.arrive(key_c, source.fresh_handle());
+    void'(source.push_after(STREAM_POST, post_packet(key_a, source.fresh_handle()), arrival_id, 0, CODE_POST_MATCH));
+    drain();
+    $display("INFO M3 walking arrival ended as %s", code_name(source.arrival_result(arrival_id)));
+
+    // P1: a decision on a row that a same-edge wildcard exception changed
+    clean_start();
+    source.push_pair(arrival_header(key_d, source.fresh_handle()), post_packet(wildcard_key, source.fresh_handle(), 1, 0),
+              CODE_ARR_QUEUED, CODE_POST_EXCEPTION, arrival_id, post_id);
+    void'(source.arrive(key_b, source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+    expect_pair("P1 arrival and wildcard", arrival_id, post_id);
+
+    // P2: one entry appended and removed by a same-edge pair
+    clean_start();
+    handles.delete();
+    handles.push_back(source.fresh_handle());
+    source.push_pair(arrival_header(key_b, handles[0]), post_packet(key_b, source.fresh_handle()), CODE_ARR_QUEUED,
+              CODE_POST_MATCH, arrival_id, post_id);
+    drain();
+    expect_pair("P2 equal keys", arrival_id, post_id);
+    void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd1), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd1), CODE_CFG_DATA));
+    drain();
+    void'(source.arrive(key_b, source.fresh_handle(), CODE_ARR_QUEUED));
+    drain();
+
+    // P3: two appends that decide in consecutive cycles after a result stall
+    clean_start();
+    res_block = 18;
+    post_id = source.post_receive(key_b, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    item = source.make_item(arrival_header(key_d, source.fresh_handle()));
+    item.after_other = post_id;
+    item.after_delay = 5;
+    item.expect_code = CODE_ARR_QUEUED;
+    void'(source.push_item(STREAM_ARRIVAL, item));
+    void'(source.arrive(key_b, source.fresh_handle(), CODE_ARR_MATCH));
+    handles.delete();
+    for (int index = 0; index < 2; index++) begin
+      handles.push_back(source.fresh_handle());
+      last_id = source.arrive(key_b, handles[index], CODE_ARR_QUEUED);
+    end
+    drain();
+    for (int index = 0; index < 2; index++) begin
+      void'(source.post_receive(key_b, source.fresh_handle(), 0, 0, CODE_POST_MATCH, handles[index]));
+    end
+    drain();
   endtask
 
   // ==========================================================================
@@ -1848,81 +1908,81 @@ module tag_matcher_tb;
 
     // Exact and wildcard receives alternating across the wrap
     key = key_in_bucket(7'd90, 20'd5, 32'h0000_9005, 2'd1, 8'd77);
-    void'(send_packet(write_seq_packet(48'hffff_ffff_fffd), CODE_CFG_DONE));
+    void'(source.send_packet(write_seq_packet(48'hffff_ffff_fffd), CODE_CFG_DONE));
     for (int index = 0; index < 3; index++) begin
-      receives.push_back(fresh_handle());
-      receive_ids.push_back(post_receive(key, receives[index], 0, 0, CODE_POST_QUEUED));
-      wildcards.push_back(fresh_handle());
-      wildcard_ids.push_back(post_receive(make_key(7'd90, 20'd0, key_tag(key)), wildcards[index], 1, 0,
+      receives.push_back(source.fresh_handle());
+      receive_ids.push_back(source.post_receive(key, receives[index], 0, 0, CODE_POST_QUEUED));
+      wildcards.push_back(source.fresh_handle());
+      wildcard_ids.push_back(source.post_receive(make_key(7'd90, 20'd0, key_tag(key)), wildcards[index], 1, 0,
                                           CODE_POST_WILD_QUEUED));
     end
     drain();
     for (int index = 0; index < 3; index++) begin
-      read_entry_halves(QUEUE_PRQ, key, post_index(receive_ids[index]));
-      read_shadow_halves(post_slot(wildcard_ids[index]));
+      source.read_entry_halves(QUEUE_PRQ, key, source.post_index(receive_ids[index]));
+      source.read_shadow_halves(source.post_slot(wildcard_ids[index]));
     end
     drain();
     for (int index = 0; index < 3; index++) begin
-      void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receives[index]));
-      void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, wildcards[index]));
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, receives[index]));
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH_WILD, wildcards[index]));
     end
     drain();
 
     // Wildcard at the last number, exact receive at 0
     key = key_in_bucket(7'd91, 20'd5, 32'h0000_0011, 2'd2, 8'd78);
-    wildcard_handle = fresh_handle();
-    receive = fresh_handle();
-    void'(send_packet(write_seq_packet(48'hffff_ffff_ffff), CODE_CFG_DONE));
-    void'(post_receive(make_key(7'd91, 20'd5, 32'd0), wildcard_handle, 0, 1, CODE_POST_WILD_QUEUED));
-    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    wildcard_handle = source.fresh_handle();
+    receive = source.fresh_handle();
+    void'(source.send_packet(write_seq_packet(48'hffff_ffff_ffff), CODE_CFG_DONE));
+    void'(source.post_receive(make_key(7'd91, 20'd5, 32'd0), wildcard_handle, 0, 1, CODE_POST_WILD_QUEUED));
+    void'(source.post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
     drain();
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, wildcard_handle));
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receive));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH_WILD, wildcard_handle));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, receive));
     drain();
 
     // Exact receive at the last number, wildcard at 0
     key = key_in_bucket(7'd92, 20'd5, 32'h0000_0012, 2'd3, 8'd79);
-    wildcard_handle = fresh_handle();
-    receive = fresh_handle();
-    void'(send_packet(write_seq_packet(48'hffff_ffff_ffff), CODE_CFG_DONE));
-    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
-    void'(post_receive(make_key(7'd92, 20'd0, key_tag(key)), wildcard_handle, 1, 0, CODE_POST_WILD_QUEUED));
+    wildcard_handle = source.fresh_handle();
+    receive = source.fresh_handle();
+    void'(source.send_packet(write_seq_packet(48'hffff_ffff_ffff), CODE_CFG_DONE));
+    void'(source.post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    void'(source.post_receive(make_key(7'd92, 20'd0, key_tag(key)), wildcard_handle, 1, 0, CODE_POST_WILD_QUEUED));
     drain();
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receive));
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, wildcard_handle));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, receive));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH_WILD, wildcard_handle));
     drain();
 
     // Nearly half the number range apart, across the wrap
     key = key_in_bucket(7'd93, 20'd5, 32'h0000_0013, 2'd0, 8'd80);
-    wildcard_handle = fresh_handle();
-    receive = fresh_handle();
-    void'(send_packet(write_seq_packet(48'hc000_0000_0000), CODE_CFG_DONE));
-    void'(post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
-    void'(send_packet(write_seq_packet(48'h3fff_ffff_fff0), CODE_CFG_DONE));
-    void'(post_receive(make_key(7'd93, 20'd5, 32'd0), wildcard_handle, 0, 1, CODE_POST_WILD_QUEUED));
+    wildcard_handle = source.fresh_handle();
+    receive = source.fresh_handle();
+    void'(source.send_packet(write_seq_packet(48'hc000_0000_0000), CODE_CFG_DONE));
+    void'(source.post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    void'(source.send_packet(write_seq_packet(48'h3fff_ffff_fff0), CODE_CFG_DONE));
+    void'(source.post_receive(make_key(7'd93, 20'd5, 32'd0), wildcard_handle, 0, 1, CODE_POST_WILD_QUEUED));
     drain();
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, receive));
-    void'(arrive(key, fresh_handle(), CODE_ARR_MATCH_WILD, wildcard_handle));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, receive));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH_WILD, wildcard_handle));
     drain();
 
     // Two wildcards across the wrap
     wildcards.delete();
-    void'(send_packet(write_seq_packet(48'hffff_ffff_ffff), CODE_CFG_DONE));
+    void'(source.send_packet(write_seq_packet(48'hffff_ffff_ffff), CODE_CFG_DONE));
     for (int index = 0; index < 2; index++) begin
-      wildcards.push_back(fresh_handle());
-      void'(post_receive(make_key(7'd94, 20'd0, 32'd5), wildcards[index], 1, 0, CODE_POST_WILD_QUEUED));
+      wildcards.push_back(source.fresh_handle());
+      void'(source.post_receive(make_key(7'd94, 20'd0, 32'd5), wildcards[index], 1, 0, CODE_POST_WILD_QUEUED));
     end
     drain();
-    void'(arrive(make_key(7'd94, 20'd1, 32'd5), fresh_handle(), CODE_ARR_MATCH_WILD, wildcards[0]));
-    void'(arrive(make_key(7'd94, 20'd2, 32'd5), fresh_handle(), CODE_ARR_MATCH_WILD, wildcards[1]));
+    void'(source.arrive(make_key(7'd94, 20'd1, 32'd5), source.fresh_handle(), CODE_ARR_MATCH_WILD, wildcards[0]));
+    void'(source.arrive(make_key(7'd94, 20'd2, 32'd5), source.fresh_handle(), CODE_ARR_MATCH_WILD, wildcards[1]));
     drain();
 
     // Counter keeps counting after the wrap
     key = key_in_bucket(7'd95, 20'd5, 32'h0000_0015, 2'd1, 8'd81);
     receive_ids.delete();
-    receive_ids.push_back(post_receive(key, fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    receive_ids.push_back(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
     drain();
-    read_entry_halves(QUEUE_PRQ, key, post_index(receive_ids[0]));
+    source.read_entry_halves(QUEUE_PRQ, key, source.post_index(receive_ids[0]));
   endtask
 
   // ==========================================================================
@@ -1965,15 +2025,15 @@ module tag_matcher_tb;
     // Forty receives in one PRQ bucket, matched deep, at the head and missed
     for (int index = 0; index < 40; index++) begin
       chain_keys.push_back(key_in_bucket(7'd95, index, 32'h0000_9500 + index, 2'd0, 8'd100));
-      chain_handles.push_back(fresh_handle());
-      void'(post_receive(chain_keys[index], chain_handles[index], 0, 0, CODE_POST_QUEUED));
+      chain_handles.push_back(source.fresh_handle());
+      void'(source.post_receive(chain_keys[index], chain_handles[index], 0, 0, CODE_POST_QUEUED));
     end
     drain();
     positions = '{39, 0, 20, 1, 38, 10, 2};
     foreach (positions[index]) begin
-      void'(arrive(chain_keys[positions[index]], fresh_handle(), CODE_ARR_MATCH, chain_handles[positions[index]]));
+      void'(source.arrive(chain_keys[positions[index]], source.fresh_handle(), CODE_ARR_MATCH, chain_handles[positions[index]]));
     end
-    void'(arrive(key_in_bucket(7'd95, 20'd999, 32'h0000_95ff, 2'd0, 8'd100), fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.arrive(key_in_bucket(7'd95, 20'd999, 32'h0000_95ff, 2'd0, 8'd100), source.fresh_handle(), CODE_ARR_QUEUED));
     drain();
 
     // Forty messages in one UMQ bucket, matched by posts
@@ -1981,22 +2041,22 @@ module tag_matcher_tb;
     chain_handles.delete();
     for (int index = 0; index < 40; index++) begin
       chain_keys.push_back(key_in_bucket(7'd96, index, 32'h0000_9600 + index, 2'd1, 8'd200));
-      chain_handles.push_back(fresh_handle());
-      void'(arrive(chain_keys[index], chain_handles[index], CODE_ARR_QUEUED));
+      chain_handles.push_back(source.fresh_handle());
+      void'(source.arrive(chain_keys[index], chain_handles[index], CODE_ARR_QUEUED));
     end
     drain();
     foreach (positions[index]) begin
-      void'(post_receive(chain_keys[positions[index]], fresh_handle(), 0, 0, CODE_POST_MATCH,
+      void'(source.post_receive(chain_keys[positions[index]], source.fresh_handle(), 0, 0, CODE_POST_MATCH,
                          chain_handles[positions[index]]));
     end
-    void'(post_receive(key_in_bucket(7'd96, 20'd999, 32'h0000_96ff, 2'd1, 8'd200), fresh_handle(), 0, 0,
+    void'(source.post_receive(key_in_bucket(7'd96, 20'd999, 32'h0000_96ff, 2'd1, 8'd200), source.fresh_handle(), 0, 0,
                        CODE_POST_QUEUED));
     drain();
 
     // Walks on both pipes at once in one bank
     for (int index = 0; index < 10; index++) begin
-      void'(arrive(chain_keys[11 + index], fresh_handle(), CODE_ARR_QUEUED));
-      void'(post_receive(chain_keys[21 + index], fresh_handle(), 0, 0, CODE_POST_MATCH));
+      void'(source.arrive(chain_keys[11 + index], source.fresh_handle(), CODE_ARR_QUEUED));
+      void'(source.post_receive(chain_keys[21 + index], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
     end
     drain();
 
@@ -2004,12 +2064,12 @@ module tag_matcher_tb;
     key = key_in_bucket(7'd97, 20'd1, 32'h0000_9701, 2'd2, 8'd150);
     handles.delete();
     for (int index = 0; index < 5; index++) begin
-      handles.push_back(fresh_handle());
-      void'(post_receive(key, handles[index], 0, 0, CODE_POST_QUEUED));
+      handles.push_back(source.fresh_handle());
+      void'(source.post_receive(key, handles[index], 0, 0, CODE_POST_QUEUED));
     end
     drain();
     for (int index = 0; index < 5; index++) begin
-      void'(arrive(key, fresh_handle(), CODE_ARR_MATCH, handles[index]));
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, handles[index]));
     end
     drain();
 
@@ -2018,20 +2078,20 @@ module tag_matcher_tb;
     chain_handles.delete();
     for (int index = 0; index < 60; index++) begin
       chain_keys.push_back(key_in_bucket(7'd98, index, 32'h0000_9800 + index, 2'd3, index));
-      chain_handles.push_back(fresh_handle());
-      void'(post_receive(chain_keys[index], chain_handles[index], 0, 0, CODE_POST_QUEUED));
+      chain_handles.push_back(source.fresh_handle());
+      void'(source.post_receive(chain_keys[index], chain_handles[index], 0, 0, CODE_POST_QUEUED));
     end
     drain();
     for (int index = 0; index < 60; index++) begin
-      void'(arrive(chain_keys[index], fresh_handle(), CODE_ARR_MATCH, chain_handles[index]));
-      void'(post_receive(key_in_bucket(7'd98, index, 32'h0000_9900 + index, 2'd3, 60 + index), fresh_handle(), 0,
+      void'(source.arrive(chain_keys[index], source.fresh_handle(), CODE_ARR_MATCH, chain_handles[index]));
+      void'(source.post_receive(key_in_bucket(7'd98, index, 32'h0000_9900 + index, 2'd3, 60 + index), source.fresh_handle(), 0,
                          0, CODE_POST_QUEUED));
     end
     drain();
     for (int index = 0; index < 60; index++) begin
       key = key_in_bucket(7'd98, index, 32'h0000_9a00 + index, 2'd3, 120 + index);
-      arrival_id = arrive(key, fresh_handle(), CODE_ARR_QUEUED);
-      void'(push_after(STREAM_POST, post_packet(key, fresh_handle()), arrival_id, 3, CODE_POST_MATCH));
+      arrival_id = source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED);
+      void'(source.push_after(STREAM_POST, post_packet(key, source.fresh_handle()), arrival_id, 3, CODE_POST_MATCH));
     end
     drain();
 
@@ -2053,20 +2113,20 @@ module tag_matcher_tb;
     chain_ids.delete();
     for (int index = 0; index < 10; index++) begin
       chain_keys.push_back(key_in_bucket(7'd100, index, 32'h0001_0000 + index, 2'd1, 8'd170));
-      chain_ids.push_back(post_receive(chain_keys[index], fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      chain_ids.push_back(source.post_receive(chain_keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
     end
     drain();
-    push_pair(arrival_header(chain_keys[9], fresh_handle()),
-              remove_entry_packet(chain_keys[5], QUEUE_PRQ, 2'd1, post_index(chain_ids[5])),
+    source.push_pair(arrival_header(chain_keys[9], source.fresh_handle()),
+              remove_entry_packet(chain_keys[5], QUEUE_PRQ, 2'd1, source.post_index(chain_ids[5])),
               CODE_ARR_MATCH, CODE_CFG_DONE, arrival_id, post_id);
-    void'(send_packet(remove_entry_packet(chain_keys[8], QUEUE_PRQ, 2'd1, post_index(chain_ids[8])),
+    void'(source.send_packet(remove_entry_packet(chain_keys[8], QUEUE_PRQ, 2'd1, source.post_index(chain_ids[8])),
                       CODE_CFG_DONE));
-    void'(arrive(chain_keys[7], fresh_handle(), CODE_ARR_MATCH));
-    void'(send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd170), CODE_CFG_DATA));
+    void'(source.arrive(chain_keys[7], source.fresh_handle(), CODE_ARR_MATCH));
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd170), CODE_CFG_DATA));
     drain();
     for (int index = 0; index < 10; index++) begin
       if (index != 5 && index != 7 && index != 8 && index != 9) begin
-        read_entry_halves(QUEUE_PRQ, chain_keys[index], post_index(chain_ids[index]));
+        source.read_entry_halves(QUEUE_PRQ, chain_keys[index], source.post_index(chain_ids[index]));
       end
     end
     drain();
