@@ -159,7 +159,7 @@ package reference_model_pkg;
 
     // Chain position of the oldest entry with this key, or -1
     function int find_key(input int queue_select, input int bank, input int bucket, input logic [58:0] key);
-      foreach (chain[queue_select][bank][bucket][position]) begin
+      for (int position = 0; position < chain[queue_select][bank][bucket].size(); position++) begin
         if (entries[chain[queue_select][bank][bucket][position]].key == key) begin
           return position;
         end
@@ -168,7 +168,7 @@ package reference_model_pkg;
     endfunction
 
     function int find_index(input int queue_select, input int bank, input int bucket, input int index);
-      foreach (chain[queue_select][bank][bucket][position]) begin
+      for (int position = 0; position < chain[queue_select][bank][bucket].size(); position++) begin
         if (entries[chain[queue_select][bank][bucket][position]].index == index) begin
           return position;
         end
@@ -379,6 +379,19 @@ package reference_model_pkg;
       return 1;
     endfunction
 
+    function string free_entry_history(input int queue_select, input int bank);
+      string text;
+      text = $sformatf("free in %s bank %0d:", queue_select == QUEUE_PRQ ? "PRQ" : "UMQ", bank);
+      for (int index = 0; index < 256; index++) begin
+        if (occupancy[queue_select][bank][index] == 0) begin
+          text = {text, $sformatf(" %0d (released by %s in bucket %0d, result at cycle %0d)", index,
+                                  freed_stream[queue_select][bank][index] == STREAM_ARRIVAL ? "arrival" : "post",
+                                  freed_bucket[queue_select][bank][index], freed_cycle[queue_select][bank][index])};
+        end
+      end
+      return text;
+    endfunction
+
     function bit shadow_full_allowed(input int comm, input operation_t op);
       for (int slot = 0; slot < SHADOW_DEPTH; slot++) begin
         if (slot_occupancy[slot] == 0) begin
@@ -414,8 +427,11 @@ package reference_model_pkg;
         return free > 0;
       end
       if ((seen_code == CODE_ARR_EXCEPTION || seen_code == CODE_POST_EXCEPTION)
-          && op.result[89:87] == CAUSE_BANK_FULL && bank_full_allowed(queue_select, bank, bucket, op)) begin
-        return 0;
+          && op.result[89:87] == CAUSE_BANK_FULL) begin
+        if (bank_full_allowed(queue_select, bank, bucket, op)) begin
+          return 0;
+        end
+        check.note = free_entry_history(queue_select, bank);
       end
       return free > 0;
     endfunction

@@ -77,6 +77,7 @@ module tag_matcher_tb;
       period_ns = 0.941;
     end
     cycle_limit = 60000;
+    void'($value$plusargs("cycles=%d", cycle_limit));
     trace = $test$plusargs("trace");
     if (!$value$plusargs("parity_flip_bucket=%d", parity_bucket)) begin
       parity_bucket = -1;
@@ -145,6 +146,7 @@ module tag_matcher_tb;
     res_block = 0;
     res_low_percent = 0;
     res_seeded = 0;
+    random_fill_percent = 0;
     for (int stream = 0; stream < 2; stream++) begin
       taken[stream] = 0;
       busy[stream] = 0;
@@ -479,6 +481,8 @@ module tag_matcher_tb;
   bit          random_sequence_writes;
   int          random_wildcard_permille;
   int          random_max_gap;
+  int          random_fill_percent;
+  logic [1:0]  random_fill_bank;
 
   function automatic void build_pool(int comm_base, int comm_count, int bucket_count, int key_count);
     logic [1:0] banks[$];
@@ -504,7 +508,12 @@ module tag_matcher_tb;
     return pool_keys[$urandom_range(pool_keys.size() - 1)];
   endfunction
 
+  // Some arrivals may carry fresh keys of one bank, so that its UMQ fills up
   function automatic logic [127:0] random_arrival_header();
+    if ($urandom_range(99) < random_fill_percent) begin
+      return arrival_header(key_in_bucket(7'd120, $urandom, $urandom, random_fill_bank, $urandom_range(255)),
+                            source.fresh_handle());
+    end
     return arrival_header(pool_key(), source.fresh_handle());
   endfunction
 
@@ -1039,6 +1048,7 @@ module tag_matcher_tb;
     random_sequence_writes = 0;
     random_wildcard_permille = 30;
     random_max_gap = 0;
+    random_fill_percent = 0;
 
     for (int round = 0; round < 4; round++) begin
       run_random(100 + 37 * round);
@@ -1470,7 +1480,57 @@ module tag_matcher_tb;
     void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_MATCH));
     void'(source.post_receive(fill_keys[200], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
     drain();
-    $display("INFO exception cause PARITY is not reachable from the ports and stays untested");
+
+    // Full UMQ bank: a walking post frees an entry of the bucket that the next arrival appends to
+    same_bucket_release(QUEUE_UMQ, 2'd0, 8'd60, 7'd96);
+
+    // Full PRQ bank: a walking arrival frees an entry of the bucket that the next post appends to
+    same_bucket_release(QUEUE_PRQ, 2'd1, 8'd70, 7'd97);
+  endtask
+
+  // A chain of thirty in one bucket of a full bank, its newest entry taken by
+  // a walk, and an append to the same bucket right behind: the order wait
+  // makes the release visible, so the append must not end as BANK_FULL.
+  task automatic same_bucket_release(int queue_select, logic [1:0] bank, logic [7:0] bucket, logic [6:0] comm);
+    logic [58:0] chain_keys[$];
+    logic [58:0] key;
+    int fill_count;
+    int walker_id;
+
+    for (int index = 0; index < 30; index++) begin
+      chain_keys.push_back(key_in_bucket(7'd94, index, 32'h0009_4000 + index, bank, bucket));
+    end
+    drain();
+    fill_count = board.model.free_entries(queue_select, bank) - 30;
+    for (int index = 0; index < fill_count; index++) begin
+      key = key_in_bucket(7'd95, index, 32'h0009_5000 + index, bank, bucket + 8'd1 + index % 100);
+      if (queue_select == QUEUE_UMQ) begin
+        void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
+      end else begin
+        void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      end
+    end
+    foreach (chain_keys[index]) begin
+      if (queue_select == QUEUE_UMQ) begin
+        void'(source.arrive(chain_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
+      end else begin
+        void'(source.post_receive(chain_keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      end
+    end
+    drain();
+    idle_cycles(20);
+
+    key = key_in_bucket(comm, 20'd1, 32'h0009_6001, bank, bucket);
+    if (queue_select == QUEUE_UMQ) begin
+      walker_id = source.post_receive(chain_keys[29], source.fresh_handle(), 0, 0, CODE_POST_MATCH);
+      void'(source.push_after(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), walker_id, 0,
+                              CODE_ARR_QUEUED));
+    end else begin
+      walker_id = source.arrive(chain_keys[29], source.fresh_handle(), CODE_ARR_MATCH);
+      void'(source.push_after(STREAM_POST, post_packet(key, source.fresh_handle()), walker_id, 0,
+                              CODE_POST_QUEUED));
+    end
+    drain();
   endtask
 
   // ==========================================================================
@@ -1988,19 +2048,38 @@ module tag_matcher_tb;
   // ==========================================================================
   // random: constrained-random traffic with valid and res_ready gaps
   // ==========================================================================
+  // Plusargs other than the seed only serve runs outside the twelve
   task automatic test_random();
-    power_up();
-    build_pool(7'd100, 4, 8, 40);
-    random_config = 1;
-    random_sequence_writes = 1;
+    int operations;
+    int keys;
+    int buckets;
+    int res_low;
+    operations = 3000;
+    keys = 40;
+    buckets = 8;
+    res_low = 25;
     random_wildcard_permille = 60;
     random_max_gap = 2;
+    random_fill_percent = 0;
+    void'($value$plusargs("operations=%d", operations));
+    void'($value$plusargs("keys=%d", keys));
+    void'($value$plusargs("buckets=%d", buckets));
+    void'($value$plusargs("wildcards=%d", random_wildcard_permille));
+    void'($value$plusargs("gap=%d", random_max_gap));
+    void'($value$plusargs("res_low=%d", res_low));
+    void'($value$plusargs("fill=%d", random_fill_percent));
+    random_fill_bank = $urandom_range(3);
+
+    power_up();
+    build_pool(7'd100, 4, buckets, keys);
+    random_config = 1;
+    random_sequence_writes = 1;
     generated_sequence = '0;
-    res_low_percent = 25;
-    run_random(2500);
+    res_low_percent = res_low;
+    run_random(operations * 5 / 6);
     res_low_percent = 0;
     random_max_gap = 0;
-    run_random(500);
+    run_random(operations / 6);
     drain();
     read_pool_state();
   endtask
@@ -2146,6 +2225,7 @@ module tag_matcher_tb;
     random_sequence_writes = 0;
     random_wildcard_permille = 40;
     random_max_gap = 0;
+    random_fill_percent = 0;
     run_random(300);
 
     // Long stall: both pipes must stop taking work
