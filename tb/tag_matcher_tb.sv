@@ -15,6 +15,9 @@ module tag_matcher_tb;
   localparam int INIT_MIN_CYCLES   = 256;
   localparam int INIT_MAX_CYCLES   = 400;
   localparam int STALL_LIMIT       = 4000;
+  // Outputs are judged from this edge of the power-on reset on, because a
+  // netlist from a random start still holds its reset pin flops before it
+  localparam int POWER_ON_SETTLE   = 4;
   localparam int LATENCY_LIMIT     = 9;
   localparam real THROUGHPUT_LIMIT = 2.0;
 
@@ -103,6 +106,7 @@ module tag_matcher_tb;
   // ==========================================================================
   longint    cycle;
   bit        in_reset;
+  int        reset_edges;
   bit        power_on;
   bit        walking;
   bit        ready_seen [2];
@@ -137,6 +141,7 @@ module tag_matcher_tb;
   initial begin
     cycle = 0;
     in_reset = 0;
+    reset_edges = 0;
     power_on = 1;
     walking = 0;
     init_cycles = 0;
@@ -183,6 +188,7 @@ module tag_matcher_tb;
     bit res_fire;
 
     cycle++;
+    reset_edges++;
     if (trace) begin
       $display("TRACE %0d rst_n %b arrival %b/%b %032h post %b/%b %032h result %b/%b %024h", cycle, rst_n,
                arr_valid, arr_ready, arr_data, post_valid, post_ready, post_data, res_valid, res_ready,
@@ -198,6 +204,7 @@ module tag_matcher_tb;
       if (!in_reset) begin
         // First edge that samples reset: transfers in are discarded
         in_reset = 1;
+        reset_edges = 0;
         discarded[STREAM_ARRIVAL] += arr_fire;
         discarded[STREAM_POST] += post_fire;
         if (res_fire && !power_on) begin
@@ -205,7 +212,8 @@ module tag_matcher_tb;
         end
         board.reset_block();
         result_held = 0;
-      end else if (arr_ready !== 1'b0 || post_ready !== 1'b0 || res_valid !== 1'b0) begin
+      end else if ((!power_on || reset_edges >= POWER_ON_SETTLE)
+                   && (arr_ready !== 1'b0 || post_ready !== 1'b0 || res_valid !== 1'b0)) begin
         board.error(cycle, $sformatf("during reset arr_ready %b post_ready %b res_valid %b",
                                      arr_ready, post_ready, res_valid));
       end
@@ -1122,7 +1130,7 @@ module tag_matcher_tb;
     void'(source.push_after(STREAM_POST, read_comm_packet(7'd11), first_id, 0, CODE_CFG_DATA));
     drain();
 
-    // Arrival in flight, wildcard, matching arrival on the next cycle
+    // Arrival in flight, wildcard, matching arrival
     key = key_in_bucket(7'd12, 20'd100, 32'h0000_1200, 2'd0, 8'd40);
     receive = source.fresh_handle();
     void'(source.post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
@@ -1347,7 +1355,7 @@ module tag_matcher_tb;
     power_up();
     parity_faults();
 
-    // Wildcard with an unexpected message, then the communicator is firmware's
+    // Wildcard with an unexpected message
     message_key = make_key(7'd30, 20'd1, 32'd9);
     message_id = source.arrive(message_key, source.fresh_handle(), CODE_ARR_QUEUED);
     drain();
@@ -1359,7 +1367,7 @@ module tag_matcher_tb;
     void'(source.send_packet(read_comm_packet(7'd30), CODE_CFG_DATA));
     drain();
 
-    // Firmware takes the message out and enables the communicator again
+    // Firmware removal and enable
     void'(source.send_packet(remove_entry_packet(message_key, QUEUE_UMQ, key_bank(message_key),
                                           source.arrival_index(message_id)), CODE_CFG_DONE));
     void'(source.send_packet(set_comm_packet(7'd30, 1), CODE_CFG_DONE));
@@ -1481,10 +1489,10 @@ module tag_matcher_tb;
     void'(source.post_receive(fill_keys[200], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
     drain();
 
-    // Full UMQ bank: a walking post frees an entry of the bucket that the next arrival appends to
+    // Release by a walking post, full UMQ bank
     same_bucket_release(QUEUE_UMQ, 2'd0, 8'd60, 7'd96);
 
-    // Full PRQ bank: a walking arrival frees an entry of the bucket that the next post appends to
+    // Release by a walking arrival, full PRQ bank
     same_bucket_release(QUEUE_PRQ, 2'd1, 8'd70, 7'd97);
   endtask
 
@@ -1504,18 +1512,10 @@ module tag_matcher_tb;
     fill_count = board.model.free_entries(queue_select, bank) - 30;
     for (int index = 0; index < fill_count; index++) begin
       key = key_in_bucket(7'd95, index, 32'h0009_5000 + index, bank, bucket + 8'd1 + index % 100);
-      if (queue_select == QUEUE_UMQ) begin
-        void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
-      end else begin
-        void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
-      end
+      queue_entry(queue_select, key);
     end
     foreach (chain_keys[index]) begin
-      if (queue_select == QUEUE_UMQ) begin
-        void'(source.arrive(chain_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
-      end else begin
-        void'(source.post_receive(chain_keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
-      end
+      queue_entry(queue_select, chain_keys[index]);
     end
     drain();
     idle_cycles(20);
@@ -1648,7 +1648,7 @@ module tag_matcher_tb;
     source.read_entry_halves(QUEUE_PRQ, other_key, source.post_index(second_id));
     drain();
 
-    // Count read right after the post that took the last unexpected message
+    // Count read right after the last match
     key = key_in_bucket(7'd44, 20'd1, 32'h0000_4401, 2'd0, 8'd70);
     void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
     drain();
@@ -1825,6 +1825,15 @@ module tag_matcher_tb;
     model_findings();
   endtask
 
+  // A message for the UMQ or a receive for the PRQ that nothing matches
+  function automatic void queue_entry(int queue_select, logic [58:0] key);
+    if (queue_select == QUEUE_UMQ) begin
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
+    end else begin
+      void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    end
+  endfunction
+
   // Fills a bank with keys of communicator 2 until only the given entries stay free
   task automatic fill_bank(int queue_select, logic [1:0] bank, int keep_free);
     logic [58:0] key;
@@ -1833,11 +1842,7 @@ module tag_matcher_tb;
     count = board.model.free_entries(queue_select, bank) - keep_free;
     for (int index = 0; index < count; index++) begin
       key = key_in_bucket(7'd2, index, 32'h0002_0000 + index, bank, 8'd2 + index % 250);
-      if (queue_select == QUEUE_UMQ) begin
-        void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
-      end else begin
-        void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
-      end
+      queue_entry(queue_select, key);
     end
     drain();
     idle_cycles(20);
@@ -1849,7 +1854,7 @@ module tag_matcher_tb;
     wait_ready();
   endtask
 
-  // Cases from the message and pipeline models
+  // Counterexamples of the model checking
   task automatic model_findings();
     logic [58:0] key_a;
     logic [58:0] key_b;
@@ -1868,7 +1873,7 @@ module tag_matcher_tb;
     key_d = make_key(7'd1, 20'h00402, 32'd5);
     wildcard_key = make_key(7'd1, 20'd0, 32'd5);
 
-    // M1: a post must not overtake an older arrival's bank-full exception
+    // Counterexample 1: a post must not overtake an older arrival's bank-full exception
     clean_start();
     for (int index = 0; index < 3; index++) begin
       void'(source.post_receive(key_in_bucket(7'd2, 20'h100 + index, 32'd7, 2'd3, 8'd0), source.fresh_handle(), 0, 0,
@@ -1883,7 +1888,7 @@ module tag_matcher_tb;
     void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd1), CODE_CFG_DATA));
     drain();
 
-    // M2: the enable's CFG_DONE must not pass an older COMM_DISABLED arrival
+    // Counterexample 2: the enable's CFG_DONE must not pass an older COMM_DISABLED arrival
     clean_start();
     fill_bank(QUEUE_PRQ, 2'd3, 0);
     post_id = source.post_receive(key_a, source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION);
@@ -1894,7 +1899,7 @@ module tag_matcher_tb;
     res_block = 10;
     drain();
 
-    // M3: a younger post's removal may already make room for an older arrival
+    // Counterexample 3: a younger post's removal may already make room for an older arrival
     clean_start();
     for (int index = 0; index < 3; index++) begin
       void'(source.post_receive(key_in_bucket(7'd2, 20'h200 + index, 32'd7, 2'd3, 8'd1), source.fresh_handle(), 0, 0,
@@ -1906,31 +1911,31 @@ module tag_matcher_tb;
     arrival_id = source.arrive(key_c, source.fresh_handle());
     void'(source.push_after(STREAM_POST, post_packet(key_a, source.fresh_handle()), arrival_id, 0, CODE_POST_MATCH));
     drain();
-    $display("INFO M3 walking arrival ended as %s", code_name(source.arrival_result(arrival_id)));
+    $display("INFO counterexample 3 walking arrival ended as %s", code_name(source.arrival_result(arrival_id)));
 
-    // P1: a decision on a row that a same-edge wildcard exception changed
+    // Counterexample 4: a decision on a row that a same-edge wildcard exception changed
     clean_start();
     source.push_pair(arrival_header(key_d, source.fresh_handle()), post_packet(wildcard_key, source.fresh_handle(), 1, 0),
               CODE_ARR_QUEUED, CODE_POST_EXCEPTION, arrival_id, post_id);
     void'(source.arrive(key_b, source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
-    expect_pair("P1 arrival and wildcard", arrival_id, post_id);
+    expect_pair("counterexample 4", arrival_id, post_id);
 
-    // P2: one entry appended and removed by a same-edge pair
+    // Counterexample 5: one entry appended and removed by a same-edge pair
     clean_start();
     handles.delete();
     handles.push_back(source.fresh_handle());
     source.push_pair(arrival_header(key_b, handles[0]), post_packet(key_b, source.fresh_handle()), CODE_ARR_QUEUED,
               CODE_POST_MATCH, arrival_id, post_id);
     drain();
-    expect_pair("P2 equal keys", arrival_id, post_id);
+    expect_pair("counterexample 5", arrival_id, post_id);
     void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd3, 8'd1), CODE_CFG_DATA));
     void'(source.send_packet(read_comm_packet(7'd1), CODE_CFG_DATA));
     drain();
     void'(source.arrive(key_b, source.fresh_handle(), CODE_ARR_QUEUED));
     drain();
 
-    // P3: two appends that decide in consecutive cycles after a result stall
+    // Counterexample 6: two appends that decide in consecutive cycles after a result stall
     clean_start();
     res_block = 18;
     post_id = source.post_receive(key_b, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
