@@ -84,16 +84,15 @@ module arrival_pipe
   input  logic [HANDLE_WIDTH-1:0] select_handle,
   output logic                    take,
   output logic [SLOT_WIDTH-1:0]   take_slot,
-  input  logic                    take_last,
 
   // Communicator state
   output logic [6:0]              comm,
   input  logic                    comm_enable,
-  output logic                    comm_update,
-  output logic [6:0]              comm_update_comm,
-  output logic                    comm_count_up,
-  output logic                    comm_disable,
-  output logic                    comm_pending_clear,
+  input  logic [COUNT_WIDTH-1:0]  comm_count,
+  output logic                    comm_write,
+  output logic [6:0]              comm_write_comm,
+  output logic                    comm_write_enable,
+  output logic [COUNT_WIDTH-1:0]  comm_write_count,
 
   // Results
   output logic                    result_valid,
@@ -139,7 +138,7 @@ module arrival_pipe
   // ==========================================================================
   // Stages
   // ==========================================================================
-  localparam int EXTRA = 2 + SLOT_WIDTH;
+  localparam int EXTRA = 3 + COUNT_WIDTH + SLOT_WIDTH;
 
   op_t                  now;
   logic [DEPTH-1:0]     hits;
@@ -331,21 +330,26 @@ module arrival_pipe
       result_word[94:87] = exact.index;
     end
 
-    extra = {wild, fault & (cause != CAUSE_COMM_DISABLED), select_slot};
+    // The row that the commit writes is made here from the row as older
+    // operations leave it.
+    extra = {wild, queued | (fault & (cause != CAUSE_COMM_DISABLED)),
+             comm_enable & ~(fault & (cause != CAUSE_COMM_DISABLED)),
+             comm_count + COUNT_WIDTH'(queued), select_slot};
   end
 
   // ==========================================================================
   // Commit to the shadow list and the communicator row
   // ==========================================================================
-  logic [95:0] commit_result;
+  localparam int COUNT_LSB   = SLOT_WIDTH;
+  localparam int ENABLE_BIT  = COUNT_LSB + COUNT_WIDTH;
+  localparam int WRITE_BIT   = ENABLE_BIT + 1;
+  localparam int TAKE_BIT    = WRITE_BIT + 1;
 
-  assign commit_result      = result_data;
-  assign take               = commit_fresh & commit_extra[SLOT_WIDTH + 1];
-  assign take_slot          = commit_extra[SLOT_WIDTH-1:0];
-  assign comm_update        = commit_fresh;
-  assign comm_update_comm   = commit_result[10:4];
-  assign comm_count_up      = commit_result[3:0] == RES_ARR_QUEUED;
-  assign comm_disable       = commit_extra[SLOT_WIDTH];
-  assign comm_pending_clear = take & take_last;
+  assign take              = commit_fresh & commit_extra[TAKE_BIT];
+  assign take_slot         = commit_extra[SLOT_WIDTH-1:0];
+  assign comm_write        = commit_fresh & commit_extra[WRITE_BIT];
+  assign comm_write_comm   = result_data[10:4];
+  assign comm_write_enable = commit_extra[ENABLE_BIT];
+  assign comm_write_count  = commit_extra[COUNT_LSB +: COUNT_WIDTH];
 
 endmodule

@@ -179,7 +179,7 @@ module bucket_cache #(
 
     spare_count = '0;
     for (int line = 0; line < LINES; line++) begin
-      spare_count = spare_count + {3'b0, ~(valid_next[line] & dirty_next[line])};
+      spare_count = spare_count + {3'b0, ~(line_valid[line] & line_dirty[line])};
     end
   end
 
@@ -191,7 +191,7 @@ module bucket_cache #(
     end else begin
       line_valid <= valid_next;
       line_dirty <= dirty_next;
-      room       <= spare_count >= 4'd2;
+      room       <= spare_count >= 4'd2 + {3'b0, update[0]} + {3'b0, update[1]};
     end
   end
 

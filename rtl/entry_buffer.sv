@@ -4,7 +4,7 @@
 module entry_buffer
   import tag_matcher_pkg::*;
 #(
-  parameter int ENTRIES = 16
+  parameter int ENTRIES = 12
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -23,8 +23,9 @@ module entry_buffer
   output logic         find_hit     [3],
   output logic         find_full    [3],
   output logic [127:0] find_data    [3],
-  input  logic         complete     [3],
-  input  logic [127:0] complete_data[3],
+  input  logic         complete,
+  input  logic         complete_port,
+  input  logic [127:0] complete_data,
 
   // Commits
   input  logic         create,
@@ -53,12 +54,17 @@ module entry_buffer
   output logic         room
 );
 
+  localparam int FETCH_PORT = 2;
+
   // --------------------------------------------------------------------------
   // Entries
   // --------------------------------------------------------------------------
   logic [ENTRIES-1:0] slot_valid;
   logic [ENTRIES-1:0] slot_dirty;
   logic [ENTRIES-1:0] slot_full;
+  logic [ENTRIES-1:0] slot_tail;
+  logic [ENTRIES-1:0] slot_recent;
+  logic [ENTRIES-1:0] slot_touched;
   logic [9:0]         slot_tag  [ENTRIES];
   logic [127:0]       slot_data [ENTRIES];
 
@@ -87,14 +93,13 @@ module entry_buffer
   // --------------------------------------------------------------------------
   logic [ENTRIES-1:0] probe_hits [3];
   logic [ENTRIES-1:0] find_hits  [3];
-  logic [ENTRIES-1:0] protect;
 
+  // Only a dirty complete entry spares the read of the store. A clean one
+  // matches the store, so it may be replaced while its read is in flight.
   always_comb begin
-    protect = '0;
     for (int port = 0; port < 3; port++) begin
       probe_hits[port] = probe[port] ? tag_hits({probe_bank[port], probe_index[port]}) : '0;
-      probe_full[port] = |(probe_hits[port] & slot_full);
-      protect          = protect | probe_hits[port];
+      probe_full[port] = |(probe_hits[port] & slot_full & slot_dirty);
     end
   end
 
@@ -114,7 +119,7 @@ module entry_buffer
   // Placement of commits
   // --------------------------------------------------------------------------
   // A commit goes to the entry that holds its index, or else to a free slot,
-  // or else to a clean one that no read in flight depends on.
+  // or else to a clean one.
   logic [ENTRIES-1:0] create_select;
   logic [ENTRIES-1:0] link_select [2];
   logic [ENTRIES-1:0] drop_select;
@@ -124,7 +129,7 @@ module entry_buffer
     logic [ENTRIES-1:0] free_slots;
     logic [ENTRIES-1:0] clean_slots;
     free_slots  = ~slot_valid & ~taken;
-    clean_slots = slot_valid & ~slot_dirty & ~taken & ~protect;
+    clean_slots = slot_valid & ~slot_dirty & ~taken;
     return lowest(|free_slots ? free_slots : clean_slots);
   endfunction
 
@@ -172,12 +177,20 @@ module entry_buffer
   logic [ENTRIES-1:0] write_select;
   logic [ENTRIES-1:0] fetch_select;
 
+  // A new tail waits for its link and a word changed in the last two cycles
+  // waits for its next change, so that each is written once. They go only
+  // when nothing else waits, when the buffer runs short, or when the block
+  // is idle.
+  logic [ENTRIES-1:0] write_settled;
+  logic               pressure;
+
   always_comb begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
       write_candidates[slot] = slot_valid[slot] & slot_dirty[slot] & slot_full[slot]
                              & write_ready[slot_tag[slot][9:8]];
     end
-    write_select = lowest(write_candidates);
+    write_settled = write_candidates & ~slot_tail & ~slot_recent;
+    write_select  = lowest((|write_settled && !pressure && !idle) ? write_settled : write_candidates);
     fetch_select = lowest(slot_valid & slot_dirty & ~slot_full);
 
     write       = '0;
@@ -207,14 +220,10 @@ module entry_buffer
   logic [ENTRIES-1:0] full_next;
   logic [ENTRIES-1:0] complete_select;
   logic [$clog2(ENTRIES+1)-1:0] spare_count;
+  logic [1:0]                   writes;
 
   always_comb begin
-    complete_select = '0;
-    for (int port = 0; port < 3; port++) begin
-      if (complete[port]) begin
-        complete_select = complete_select | (find_hits[port] & ~slot_full);
-      end
-    end
+    complete_select = complete ? (find_hits[complete_port ? FETCH_PORT : 0] & ~slot_full) : '0;
 
     valid_next = slot_valid;
     dirty_next = slot_dirty & ~write_select;
@@ -231,21 +240,32 @@ module entry_buffer
 
     spare_count = '0;
     for (int slot = 0; slot < ENTRIES; slot++) begin
-      spare_count = spare_count + {{($clog2(ENTRIES+1)-1){1'b0}}, ~(valid_next[slot] & dirty_next[slot])};
+      spare_count = spare_count + {{($clog2(ENTRIES+1)-1){1'b0}}, ~(slot_valid[slot] & slot_dirty[slot])};
     end
+    writes = {1'b0, create}
+           + {1'b0, link[0] & ~|(tag_hits({link_bank[0], link_index[0]}) & slot_dirty)}
+           + {1'b0, link[1] & ~|(tag_hits({link_bank[1], link_index[1]}) & slot_dirty)};
   end
+
+  assign pressure = spare_count < ($clog2(ENTRIES+1))'(5);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_valid <= '0;
-      slot_dirty <= '0;
-      slot_full  <= '0;
-      room       <= 1'b0;
+      slot_valid   <= '0;
+      slot_dirty   <= '0;
+      slot_full    <= '0;
+      slot_tail    <= '0;
+      slot_touched <= '0;
+      slot_recent  <= '0;
+      room         <= 1'b0;
     end else begin
       slot_valid <= valid_next;
       slot_dirty <= dirty_next;
       slot_full  <= full_next;
-      room       <= spare_count >= ($clog2(ENTRIES+1))'(5);
+      slot_tail    <= (slot_tail & ~link_select[0] & ~link_select[1]) | create_select;
+      slot_touched <= placed;
+      slot_recent  <= placed | slot_touched;
+      room       <= spare_count >= ($clog2(ENTRIES+1))'(writes) + ($clog2(ENTRIES+1))'(3);
     end
   end
 
@@ -256,10 +276,8 @@ module entry_buffer
     for (int slot = 0; slot < ENTRIES; slot++) begin
       logic [127:0] data;
       data = slot_data[slot];
-      for (int port = 0; port < 3; port++) begin
-        if (complete[port] && find_hits[port][slot] && !slot_full[slot]) begin
-          data = entry_with_next(complete_data[port], slot_data[slot][ENTRY_NEXT_LSB +: 8]);
-        end
+      if (complete_select[slot]) begin
+        data = entry_with_next(complete_data, slot_data[slot][ENTRY_NEXT_LSB +: 8]);
       end
       if (create_select[slot]) begin
         data = create_data;

@@ -7,10 +7,8 @@ module free_bitmap (
   input  logic       scan_en,
 
   input  logic       allocate,
-  input  logic       release_first,
-  input  logic [7:0] release_first_index,
-  input  logic       release_second,
-  input  logic [7:0] release_second_index,
+  input  logic       free,
+  input  logic [7:0] free_entry,
 
   output logic       free_valid,
   output logic [7:0] free_index
@@ -24,7 +22,7 @@ module free_bitmap (
   logic         bitmap_enable;
   logic         bitmap_clk;
 
-  assign bitmap_enable = reset | allocate | release_first | release_second;
+  assign bitmap_enable = reset | allocate | free;
 
   clock_gate u_bitmap_gate (
     .clk         (clk),
@@ -38,11 +36,8 @@ module free_bitmap (
     if (allocate) begin
       free_bits_next[free_index] = 1'b0;
     end
-    if (release_first) begin
-      free_bits_next[release_first_index] = 1'b1;
-    end
-    if (release_second) begin
-      free_bits_next[release_second_index] = 1'b1;
+    if (free) begin
+      free_bits_next[free_entry] = 1'b1;
     end
   end
 
@@ -111,12 +106,9 @@ module free_bitmap (
     end else if (keep_valid) begin
       free_valid <= 1'b1;
       free_index <= keep_index;
-    end else if (release_first) begin
+    end else if (free) begin
       free_valid <= 1'b1;
-      free_index <= release_first_index;
-    end else if (release_second) begin
-      free_valid <= 1'b1;
-      free_index <= release_second_index;
+      free_index <= free_entry;
     end else begin
       free_valid <= 1'b0;
     end
@@ -129,9 +121,7 @@ module free_bitmap (
     if (!reset) begin
       assert (!allocate || free_valid)
         else $error("allocation from an empty bank");
-      assert (!release_first || !free_bits[release_first_index])
-        else $error("release of a free entry");
-      assert (!release_second || !free_bits[release_second_index])
+      assert (!free || !free_bits[free_entry])
         else $error("release of a free entry");
       assert (free_valid == |free_bits)
         else $error("free pick out of step with the bitmap");

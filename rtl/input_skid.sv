@@ -126,14 +126,15 @@ module input_skid #(
   // Ready is high only in the cycles of one phase, which both pipes share,
   // so that an arrival and a post can be taken on one edge. It rises only
   // while no header waits beyond its lag, so that a stall costs one
-  // acceptance and not the latency of every later header. It never looks at
-  // the port's valid. The flop clears on the first edge that samples the
-  // reset pin low.
+  // acceptance and not the latency of every later header. It is computed
+  // from flops alone and never looks at the port's valid, so one header more
+  // than the lag can still arrive behind a stall, and the queue is sized for
+  // it. The flop clears on the first edge that samples the reset pin low.
   always_ff @(posedge clk) begin
     if (!rst_n || !running) begin
       port_ready <= 1'b0;
     end else begin
-      port_ready <= phase & (count_next <= (POINTER_WIDTH+1)'(LAG));
+      port_ready <= phase & (count <= (POINTER_WIDTH+1)'(LAG));
     end
   end
 

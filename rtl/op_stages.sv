@@ -229,7 +229,7 @@ module op_stages
   logic [3:0] capture_older;
   logic [3:0] head_older;
   logic [2:0] stage_count;
-  logic [1:0] queued;
+  logic [$clog2(SKID_DEPTH):0] queued;
   logic       order_wait;
 
   always_comb begin
@@ -243,7 +243,7 @@ module op_stages
   assign capture_older = {1'b0, other_pending} + {3'b0, ~ARRIVAL & other_captured};
   assign stage_count   = {2'b0, stage[HASH].valid} + {2'b0, stage[BUCKET].valid} + {2'b0, stage[HEAD].valid}
                        + {2'b0, stage[SECOND].valid} + {2'b0, stage[DECIDE].valid};
-  assign pending       = stage_count + {1'b0, queued};
+  assign pending       = stage_count + 3'(queued);
 
   always_comb begin
     order_wait = (stage[DECIDE].barrier & (stage[DECIDE].older != '0))
@@ -269,7 +269,7 @@ module op_stages
 
   always_comb begin
     for (int queue = 0; queue < 2; queue++) begin
-      bucket_request[queue] = stage[HASH].valid & stage[HASH].words & ~hold_bucket;
+      bucket_request[queue] = stage[HASH].valid & stage[HASH].words;
     end
   end
 
@@ -370,8 +370,10 @@ module op_stages
   logic head_read;
   logic second_read;
 
-  assign head_read        = bucket_now.valid & bucket_now.search & (view_count != '0) & ~hold_bucket;
-  assign second_read      = second_wanted & ~hold_head;
+  // Reads leave whether or not the stage moves on, so that the stalls stay
+  // off the address paths. A word counts only for an operation that moved.
+  assign head_read        = bucket_now.valid & bucket_now.search & (view_count != '0);
+  assign second_read      = second_wanted;
   assign prefetch_request = head_read | second_read;
   assign prefetch_bank    = head_read ? bucket_now.bank : head_now.bank;
   assign prefetch_index   = head_read ? head_address : second_address;
@@ -510,8 +512,8 @@ module op_stages
   // ==========================================================================
   // A stall holds every stage behind it too, so that the operations of one
   // pipe always stay two stages apart.
-  assign hold_last   = commit_hold
-                     | (stage[DECIDE].valid & (order_wait | ~room | walker_busy | walk_begin | hold_decide));
+  assign hold_last   = commit_hold | ~room
+                     | (stage[DECIDE].valid & (order_wait | walker_busy | walk_begin | hold_decide));
   assign hold_second = hold_last;
   assign hold_head   = hold_second | (stage[HEAD].valid & stage[HEAD].search & prefetch_busy[stage[HEAD].bank]);
   assign hold_bucket = hold_head | (stage[BUCKET].valid & stage[BUCKET].search & prefetch_busy[stage[BUCKET].bank]);
@@ -661,8 +663,8 @@ module op_stages
       first_due  <= 1'b0;
       second_due <= 1'b0;
     end else begin
-      first_due  <= head_read;
-      second_due <= second_read;
+      first_due  <= head_read & ~hold_bucket;
+      second_due <= second_read & ~hold_head;
     end
   end
 

@@ -85,21 +85,17 @@ module post_pipe
   output logic                    insert_any_tag,
   output logic                    remove,
   output logic [SLOT_WIDTH-1:0]   remove_slot,
-  input  logic                    remove_last,
+  output logic [6:0]              pending_comm,
+  input  logic                    comm_pending,
 
   // Communicator state
   output logic [6:0]              comm,
   input  logic                    comm_enable,
-  input  logic                    comm_pending,
   input  logic [COUNT_WIDTH-1:0]  comm_count,
-  output logic                    comm_update,
-  output logic [6:0]              comm_update_comm,
-  output logic                    comm_count_down,
-  output logic                    comm_disable,
-  output logic                    comm_enable_write,
-  output logic                    comm_enable_value,
-  output logic                    comm_pending_set,
-  output logic                    comm_pending_clear,
+  output logic                    comm_write,
+  output logic [6:0]              comm_write_comm,
+  output logic                    comm_write_enable,
+  output logic [COUNT_WIDTH-1:0]  comm_write_count,
 
   // Results
   output logic                    result_valid,
@@ -177,7 +173,7 @@ module post_pipe
   // ==========================================================================
   // Stages
   // ==========================================================================
-  localparam int EXTRA = 8 + 2 * SLOT_WIDTH + SEQ_WIDTH + 7;
+  localparam int EXTRA = 6 + 2 * SLOT_WIDTH + SEQ_WIDTH + 7 + COUNT_WIDTH;
 
   op_t              now;
   logic             exact_valid;
@@ -207,7 +203,7 @@ module post_pipe
   op_stages #(
     .ARRIVAL    (1'b0),
     .DEPTH      (DEPTH),
-    .SKID_DEPTH (2),
+    .SKID_DEPTH (3),
     .SKID_LAG   (1),
     .EXTRA      (EXTRA)
   ) u_stages (
@@ -325,10 +321,12 @@ module post_pipe
   logic                 take_slot;
   logic                 clear_slot;
   logic                 count_down;
-  logic [6:0]           update_comm;
   logic                 enable_write;
+  logic                 row_write;
+  logic                 row_enable;
 
-  assign comm               = now.key[6:0];
+  assign comm               = (now.opcode == OP_REMOVE_ENTRY && walk_found) ? walk_found_data[6:0] : now.key[6:0];
+  assign pending_comm       = now.key[6:0];
   assign wild               = now.fields[FIELD_ANY_SOURCE] | now.fields[FIELD_ANY_TAG];
   assign prq_queue          = ~now.fields[FIELD_QUEUE];
   assign target_word        = prq_queue ? now.append_word : now.search_word;
@@ -375,7 +373,6 @@ module post_pipe
     take_slot    = 1'b0;
     clear_slot   = 1'b0;
     count_down   = 1'b0;
-    update_comm  = now.key[6:0];
     enable_write = 1'b0;
     read_word    = '0;
 
@@ -446,7 +443,6 @@ module post_pipe
           remove_entry       = 1'b1;
           remove_queue       = prq_queue;
           count_down         = ~prq_queue;
-          update_comm        = walk_found_data[6:0];
           result_word[62:4]  = walk_found_data[KEY_WIDTH-1:0];
           result_word[74:63] = walk_found_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
           result_word[94:87] = now.fields[FIELD_INDEX_LSB +: 8];
@@ -463,7 +459,6 @@ module post_pipe
         if (slot_ok) begin
           code               = RES_CFG_DONE;
           clear_slot         = 1'b1;
-          update_comm        = read_image[6:0];
           result_word[62:4]  = read_image[KEY_WIDTH-1:0];
           result_word[74:63] = read_image[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
         end
@@ -498,43 +493,42 @@ module post_pipe
     end
     result_word[3:0] = code;
 
-    extra = {take_slot, clear_slot, count_down, fault & (cause != CAUSE_COMM_DISABLED), enable_write,
-             now.fields[FIELD_ENABLE], now.fields[FIELD_ANY_SOURCE], now.fields[FIELD_ANY_TAG],
-             free_slot, slot, now.sequence_number, update_comm};
+    // The row that the commit writes is made here from the row as older
+    // operations leave it.
+    row_write  = count_down | (fault & (cause != CAUSE_COMM_DISABLED)) | enable_write;
+    row_enable = enable_write ? now.fields[FIELD_ENABLE] : comm_enable & ~(fault & (cause != CAUSE_COMM_DISABLED));
+    extra      = {take_slot, clear_slot, row_write, row_enable, now.fields[FIELD_ANY_SOURCE],
+                  now.fields[FIELD_ANY_TAG], comm_count - COUNT_WIDTH'(count_down),
+                  free_slot, slot, now.sequence_number, comm};
   end
 
   // ==========================================================================
   // Commit to the shadow list and the communicator row
   // ==========================================================================
-  localparam int COMM_LSB      = 0;
-  localparam int SEQ_LSB       = COMM_LSB + 7;
-  localparam int SLOT_LSB      = SEQ_LSB + SEQ_WIDTH;
-  localparam int FREE_LSB      = SLOT_LSB + SLOT_WIDTH;
-  localparam int ANY_TAG       = FREE_LSB + SLOT_WIDTH;
-  localparam int ANY_SOURCE    = ANY_TAG + 1;
-  localparam int ENABLE_VALUE  = ANY_TAG + 2;
-  localparam int ENABLE_WRITE  = ANY_TAG + 3;
-  localparam int DISABLE       = ANY_TAG + 4;
-  localparam int COUNT_DOWN    = ANY_TAG + 5;
-  localparam int CLEAR_SLOT    = ANY_TAG + 6;
-  localparam int TAKE_SLOT     = ANY_TAG + 7;
+  localparam int COMM_LSB   = 0;
+  localparam int SEQ_LSB    = COMM_LSB + 7;
+  localparam int SLOT_LSB   = SEQ_LSB + SEQ_WIDTH;
+  localparam int FREE_LSB   = SLOT_LSB + SLOT_WIDTH;
+  localparam int COUNT_LSB  = FREE_LSB + SLOT_WIDTH;
+  localparam int ANY_TAG    = COUNT_LSB + COUNT_WIDTH;
+  localparam int ANY_SOURCE = ANY_TAG + 1;
+  localparam int ROW_ENABLE = ANY_TAG + 2;
+  localparam int ROW_WRITE  = ANY_TAG + 3;
+  localparam int CLEAR_SLOT = ANY_TAG + 4;
+  localparam int TAKE_SLOT  = ANY_TAG + 5;
 
-  assign insert             = commit_fresh & commit_extra[TAKE_SLOT];
-  assign insert_slot        = commit_extra[FREE_LSB +: SLOT_WIDTH];
-  assign insert_key         = result_data[62:4];
-  assign insert_handle      = result_data[74:63];
-  assign insert_sequence    = commit_extra[SEQ_LSB +: SEQ_WIDTH];
-  assign insert_any_source  = commit_extra[ANY_SOURCE];
-  assign insert_any_tag     = commit_extra[ANY_TAG];
-  assign remove             = commit_fresh & commit_extra[CLEAR_SLOT];
-  assign remove_slot        = commit_extra[SLOT_LSB +: SLOT_WIDTH];
-  assign comm_update        = commit_fresh;
-  assign comm_update_comm   = commit_extra[COMM_LSB +: 7];
-  assign comm_count_down    = commit_extra[COUNT_DOWN];
-  assign comm_disable       = commit_extra[DISABLE];
-  assign comm_enable_write  = commit_extra[ENABLE_WRITE];
-  assign comm_enable_value  = commit_extra[ENABLE_VALUE];
-  assign comm_pending_set   = insert;
-  assign comm_pending_clear = remove & remove_last;
+  assign insert            = commit_fresh & commit_extra[TAKE_SLOT];
+  assign insert_slot       = commit_extra[FREE_LSB +: SLOT_WIDTH];
+  assign insert_key        = result_data[62:4];
+  assign insert_handle     = result_data[74:63];
+  assign insert_sequence   = commit_extra[SEQ_LSB +: SEQ_WIDTH];
+  assign insert_any_source = commit_extra[ANY_SOURCE];
+  assign insert_any_tag    = commit_extra[ANY_TAG];
+  assign remove            = commit_fresh & commit_extra[CLEAR_SLOT];
+  assign remove_slot       = commit_extra[SLOT_LSB +: SLOT_WIDTH];
+  assign comm_write        = commit_fresh & commit_extra[ROW_WRITE];
+  assign comm_write_comm   = commit_extra[COMM_LSB +: 7];
+  assign comm_write_enable = commit_extra[ROW_ENABLE];
+  assign comm_write_count  = commit_extra[COUNT_LSB +: COUNT_WIDTH];
 
 endmodule

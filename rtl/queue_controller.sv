@@ -8,6 +8,7 @@ module queue_controller
   input  logic                 reset,
   input  logic                 scan_en,
   input  logic                 idle,
+  input  logic                 quiet,
   input  logic                 init_write,
   input  logic [7:0]           init_address,
 
@@ -115,8 +116,8 @@ module queue_controller
     end
     bucket_clash    = bucket_miss[0] & bucket_miss[1] & (bucket_bank[0] == bucket_bank[1])
                     & (bucket_index[0] != bucket_index[1]);
-    bucket_grant[0] = bucket_miss[0] & ~(bucket_clash & ~arrival_older);
-    bucket_grant[1] = bucket_miss[1] & ~(bucket_clash & arrival_older);
+    bucket_grant[0] = bucket_miss[0] & ~(bucket_clash & ~arrival_older) & ~quiet;
+    bucket_grant[1] = bucket_miss[1] & ~(bucket_clash & arrival_older) & ~quiet;
     for (int port = 0; port < 2; port++) begin
       bucket_conflict[port] = bucket_miss[port] & ~bucket_grant[port];
     end
@@ -157,8 +158,9 @@ module queue_controller
   logic         find_hit      [3];
   logic         find_full     [3];
   logic [127:0] find_data     [3];
-  logic         complete      [3];
-  logic [127:0] complete_data [3];
+  logic         complete;
+  logic         complete_port;
+  logic [127:0] complete_data;
   logic         link          [2];
   logic [1:0]   link_bank     [2];
   logic [7:0]   link_index    [2];
@@ -223,6 +225,7 @@ module queue_controller
     .find_full     (find_full),
     .find_data     (find_data),
     .complete      (complete),
+    .complete_port (complete_port),
     .complete_data (complete_data),
     .create        (create),
     .create_bank   (create_bank),
@@ -252,7 +255,8 @@ module queue_controller
   // --------------------------------------------------------------------------
   // A walk goes first, then the searching pipe's prefetch, then the fetch
   // that completes a buffered link. A read whose word is complete in the
-  // buffer leaves the store free.
+  // buffer leaves the store free. While the pipes wait for room, their reads
+  // give way, so that the deferred writes drain.
   logic       port_request [3];
   logic [1:0] port_bank    [3];
   logic [7:0] port_index   [3];
@@ -288,7 +292,7 @@ module queue_controller
           port_store[WALK]          = 1'b1;
         end
       end else if (prefetch_request && prefetch_bank == 2'(bank_index)) begin
-        if (!probe_full[PREFETCH]) begin
+        if (!probe_full[PREFETCH] && !quiet) begin
           store_read[bank_index]    = 1'b1;
           store_address[bank_index] = prefetch_index;
           port_store[PREFETCH]      = 1'b1;
@@ -370,15 +374,15 @@ module queue_controller
   logic [127:0] port_data  [3];
   logic         port_equal [3];
 
+  // A word read for a buffered link completes it, from the prefetch or else
+  // from the fetch; a walk only takes the buffered next field.
   always_comb begin
     for (int port = 0; port < 3; port++) begin
       logic [127:0] stored;
-      find[port]          = port_valid_q[port];
-      find_bank[port]     = port_bank_q[port];
-      find_index[port]    = port_index_q[port];
-      stored              = bank_entry_data[port_bank_q[port]];
-      complete_data[port] = stored;
-      complete[port]      = port_store_q[port] & find_hit[port] & ~find_full[port];
+      find[port]       = port_valid_q[port];
+      find_bank[port]  = port_bank_q[port];
+      find_index[port] = port_index_q[port];
+      stored           = bank_entry_data[port_bank_q[port]];
       if (find_full[port]) begin
         port_data[port] = find_data[port];
       end else if (find_hit[port]) begin
@@ -390,6 +394,11 @@ module queue_controller
     end
   end
 
+  assign complete_port = ~(port_store_q[PREFETCH] & find_hit[PREFETCH] & ~find_full[PREFETCH]);
+  assign complete      = (port_store_q[PREFETCH] & find_hit[PREFETCH] & ~find_full[PREFETCH]) | port_store_q[FETCH];
+  assign complete_data = (port_store_q[PREFETCH] & find_hit[PREFETCH] & ~find_full[PREFETCH])
+                       ? bank_entry_data[port_bank_q[PREFETCH]] : bank_entry_data[port_bank_q[FETCH]];
+
   assign prefetch_data      = port_data[PREFETCH];
   assign walk_data          = port_data[WALK];
   assign prefetch_key_equal = find_full[PREFETCH] ? (find_data[PREFETCH][KEY_WIDTH-1:0] == prefetch_key)
@@ -400,18 +409,26 @@ module queue_controller
   // --------------------------------------------------------------------------
   // Free bitmaps
   // --------------------------------------------------------------------------
+  // Removals by the two pipes never commit in one cycle: a removal by the
+  // post pipe is a configuration packet, which no arrival passes.
+  logic       removal;
+  logic [1:0] removal_bank;
+  logic [7:0] removal_index;
+
+  assign removal       = commit[0].remove | commit[1].remove;
+  assign removal_bank  = commit[0].remove ? commit[0].bank : commit[1].bank;
+  assign removal_index = commit[0].remove ? commit[0].remove_index : commit[1].remove_index;
+
   for (genvar bank_index = 0; bank_index < 4; bank_index++) begin : g_bitmap
     free_bitmap u_free_bitmap (
-      .clk                  (clk),
-      .reset                (reset),
-      .scan_en              (scan_en),
-      .allocate             (create && create_bank == 2'(bank_index)),
-      .release_first        (commit[0].remove && commit[0].bank == 2'(bank_index)),
-      .release_first_index  (commit[0].remove_index),
-      .release_second       (commit[1].remove && commit[1].bank == 2'(bank_index)),
-      .release_second_index (commit[1].remove_index),
-      .free_valid           (free_valid[bank_index]),
-      .free_index           (free_index[bank_index])
+      .clk        (clk),
+      .reset      (reset),
+      .scan_en    (scan_en),
+      .allocate   (create && create_bank == 2'(bank_index)),
+      .free       (removal && removal_bank == 2'(bank_index)),
+      .free_entry (removal_index),
+      .free_valid (free_valid[bank_index]),
+      .free_index (free_index[bank_index])
     );
   end
 
@@ -422,6 +439,8 @@ module queue_controller
     if (!reset) begin
       assert (!(commit[0].create && commit[1].create))
         else $error("two new entries for one queue in one cycle");
+      assert (!(commit[0].remove && commit[1].remove))
+        else $error("two removals from one queue in one cycle");
       assert (!create || free_index[create_bank] == create_index)
         else $error("new entry is not the bank's free pick");
     end

@@ -28,10 +28,12 @@ module shadow_list
   // Removal by an arrival and by firmware
   input  logic                    take,
   input  logic [SLOT_WIDTH-1:0]   take_slot,
-  output logic                    take_last,
   input  logic                    remove,
   input  logic [SLOT_WIDTH-1:0]   remove_slot,
-  output logic                    remove_last,
+
+  // Pending flag of a communicator
+  input  logic [6:0]              pending_comm,
+  output logic                    pending,
 
   // Oldest of a set of slots
   input  logic [DEPTH-1:0]        select_mask,
@@ -134,34 +136,20 @@ module shadow_list
   end
 
   // --------------------------------------------------------------------------
-  // Last wildcard of a communicator
+  // Pending flag
   // --------------------------------------------------------------------------
-  logic [DEPTH-1:0] remaining;
-  logic [6:0]       take_comm;
-  logic [6:0]       remove_comm;
-  logic [DEPTH-1:0] take_sibling;
-  logic [DEPTH-1:0] remove_sibling;
-
-  assign remaining = slot_valid & ~take_select & ~remove_select;
-
-  always_comb begin
-    take_comm   = '0;
-    remove_comm = '0;
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      take_comm   = take_comm | ({7{take_select[slot]}} & slot_key[slot][6:0]);
-      remove_comm = remove_comm | ({7{remove_select[slot]}} & slot_key[slot][6:0]);
-    end
-  end
+  // A communicator is pending while any slot holds one of its wildcards.
+  logic [DEPTH-1:0] pending_slots;
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      take_sibling[slot]   = slot_key[slot][6:0] == take_comm;
-      remove_sibling[slot] = slot_key[slot][6:0] == remove_comm;
+      pending_slots[slot] = ((slot_valid[slot] & ~take_select[slot] & ~remove_select[slot])
+                             & (slot_key[slot][6:0] == pending_comm))
+                          | (insert_select[slot] & (insert_key[6:0] == pending_comm));
     end
   end
 
-  assign take_last   = ~|(remaining & take_sibling);
-  assign remove_last = ~|(remaining & remove_sibling);
+  assign pending = |pending_slots;
 
   // --------------------------------------------------------------------------
   // Age matrix

@@ -165,10 +165,8 @@ module tag_matcher (
   logic                    insert_any_tag;
   logic                    take;
   logic [SLOT_WIDTH-1:0]   take_slot;
-  logic                    take_last;
   logic                    remove;
   logic [SLOT_WIDTH-1:0]   remove_slot;
-  logic                    remove_last;
   logic [DEPTH-1:0]        select_mask;
   logic                    select_valid;
   logic [SLOT_WIDTH-1:0]   select_slot;
@@ -180,25 +178,20 @@ module tag_matcher (
   // Communicator state
   logic [6:0]             arrival_comm_read;
   logic                   arrival_comm_enable;
-  logic                   arrival_comm_update;
-  logic [6:0]             arrival_comm_update_comm;
-  logic                   arrival_comm_count_up;
-  logic                   arrival_comm_disable;
-  logic                   arrival_comm_pending_clear;
+  logic [COUNT_WIDTH-1:0] arrival_comm_count;
+  logic                   arrival_comm_write;
+  logic [6:0]             arrival_comm_write_comm;
+  logic                   arrival_comm_write_enable;
+  logic [COUNT_WIDTH-1:0] arrival_comm_write_count;
   logic [6:0]             post_comm_read;
   logic                   post_comm_enable;
-  logic                   post_comm_pending;
   logic [COUNT_WIDTH-1:0] post_comm_count;
-  logic                   post_comm_update;
-  logic [6:0]             post_comm_update_comm;
-  logic                   post_comm_count_down;
-  logic                   post_comm_disable;
-  logic                   post_comm_enable_write;
-  logic                   post_comm_enable_value;
-  logic                   post_comm_pending_set;
-  logic                   post_comm_pending_clear;
-  logic                   unused_arrival_pending;
-  logic [COUNT_WIDTH-1:0] unused_arrival_count;
+  logic                   post_comm_write;
+  logic [6:0]             post_comm_write_comm;
+  logic                   post_comm_write_enable;
+  logic [COUNT_WIDTH-1:0] post_comm_write_count;
+  logic [6:0]             pending_comm;
+  logic                   comm_pending;
 
   // Results
   logic        arrival_result_valid;
@@ -296,14 +289,13 @@ module tag_matcher (
     .select_handle        (select_handle),
     .take                 (take),
     .take_slot            (take_slot),
-    .take_last            (take_last),
     .comm                 (arrival_comm_read),
     .comm_enable          (arrival_comm_enable),
-    .comm_update          (arrival_comm_update),
-    .comm_update_comm     (arrival_comm_update_comm),
-    .comm_count_up        (arrival_comm_count_up),
-    .comm_disable         (arrival_comm_disable),
-    .comm_pending_clear   (arrival_comm_pending_clear),
+    .comm_count           (arrival_comm_count),
+    .comm_write           (arrival_comm_write),
+    .comm_write_comm      (arrival_comm_write_comm),
+    .comm_write_enable    (arrival_comm_write_enable),
+    .comm_write_count     (arrival_comm_write_count),
     .result_valid         (arrival_result_valid),
     .result_data          (arrival_result_data),
     .result_ready         (arrival_result_ready)
@@ -386,19 +378,15 @@ module tag_matcher (
     .insert_any_tag      (insert_any_tag),
     .remove              (remove),
     .remove_slot         (remove_slot),
-    .remove_last         (remove_last),
+    .pending_comm        (pending_comm),
+    .comm_pending        (comm_pending),
     .comm                (post_comm_read),
     .comm_enable         (post_comm_enable),
-    .comm_pending        (post_comm_pending),
     .comm_count          (post_comm_count),
-    .comm_update         (post_comm_update),
-    .comm_update_comm    (post_comm_update_comm),
-    .comm_count_down     (post_comm_count_down),
-    .comm_disable        (post_comm_disable),
-    .comm_enable_write   (post_comm_enable_write),
-    .comm_enable_value   (post_comm_enable_value),
-    .comm_pending_set    (post_comm_pending_set),
-    .comm_pending_clear  (post_comm_pending_clear),
+    .comm_write          (post_comm_write),
+    .comm_write_comm     (post_comm_write_comm),
+    .comm_write_enable   (post_comm_write_enable),
+    .comm_write_count    (post_comm_write_count),
     .result_valid        (post_result_valid),
     .result_data         (post_result_data),
     .result_ready        (post_result_ready)
@@ -490,6 +478,7 @@ module tag_matcher (
     .reset              (reset[2]),
     .scan_en            (scan_en),
     .idle               (idle),
+    .quiet              (~room),
     .init_write         (init_write),
     .init_address       (init_address),
     .bucket_request     (prq_bucket_request),
@@ -524,6 +513,7 @@ module tag_matcher (
     .reset              (reset[3]),
     .scan_en            (scan_en),
     .idle               (idle),
+    .quiet              (~room),
     .init_write         (init_write),
     .init_address       (init_address),
     .bucket_request     (umq_bucket_request),
@@ -585,10 +575,10 @@ module tag_matcher (
     .free_slot         (free_slot),
     .take              (take),
     .take_slot         (take_slot),
-    .take_last         (take_last),
     .remove            (remove),
     .remove_slot       (remove_slot),
-    .remove_last       (remove_last),
+    .pending_comm      (pending_comm),
+    .pending           (comm_pending),
     .select_mask       (select_mask),
     .select_valid      (select_valid),
     .select_slot       (select_slot),
@@ -602,29 +592,22 @@ module tag_matcher (
   // Communicator state
   // ==========================================================================
   comm_state u_comm_state (
-    .clk                   (clk),
-    .reset                 (reset[5]),
-    .arrival_update        (arrival_comm_update),
-    .arrival_update_comm   (arrival_comm_update_comm),
-    .arrival_count_up      (arrival_comm_count_up),
-    .arrival_disable       (arrival_comm_disable),
-    .arrival_pending_clear (arrival_comm_pending_clear),
-    .post_update           (post_comm_update),
-    .post_update_comm      (post_comm_update_comm),
-    .post_count_down       (post_comm_count_down),
-    .post_disable          (post_comm_disable),
-    .post_enable_write     (post_comm_enable_write),
-    .post_enable_value     (post_comm_enable_value),
-    .post_pending_set      (post_comm_pending_set),
-    .post_pending_clear    (post_comm_pending_clear),
-    .arrival_comm          (arrival_comm_read),
-    .arrival_enable        (arrival_comm_enable),
-    .arrival_pending       (unused_arrival_pending),
-    .arrival_count         (unused_arrival_count),
-    .post_comm             (post_comm_read),
-    .post_enable           (post_comm_enable),
-    .post_pending          (post_comm_pending),
-    .post_count            (post_comm_count)
+    .clk                  (clk),
+    .reset                (reset[5]),
+    .arrival_write        (arrival_comm_write),
+    .arrival_write_comm   (arrival_comm_write_comm),
+    .arrival_write_enable (arrival_comm_write_enable),
+    .arrival_write_count  (arrival_comm_write_count),
+    .post_write           (post_comm_write),
+    .post_write_comm      (post_comm_write_comm),
+    .post_write_enable    (post_comm_write_enable),
+    .post_write_count     (post_comm_write_count),
+    .arrival_comm         (arrival_comm_read),
+    .arrival_enable       (arrival_comm_enable),
+    .arrival_count        (arrival_comm_count),
+    .post_comm            (post_comm_read),
+    .post_enable          (post_comm_enable),
+    .post_count           (post_comm_count)
   );
 
   // ==========================================================================
