@@ -56,10 +56,10 @@ set PLACE_SITE                asap7sc7p5t
 set ROW_HEIGHT                0.270
 set CORE_UTILIZATION          54
 set CORE_MARGIN               2.160
-# From the first synthesis of the full RTL: 16,061 um2 of cells after the
-# scan swap and 14,045 um2 of SRAM at 53.9% of the core (make outline)
-set DIE_AREA                  {0 0 294.840 196.560}
-set CORE_AREA                 {2.160 2.160 292.680 194.400}
+# From the synthesis of the full RTL: 13,984 um2 of cells after the scan
+# swap and 14,045 um2 of SRAM at 53.7% of the core (make outline)
+set DIE_AREA                  {0 0 285.120 190.080}
+set CORE_AREA                 {2.160 2.160 282.960 187.920}
 
 # Bank columns, west to east; PRQ banks lie next to the west logic
 set BANK_ORDER                {*prq* *umq*}
@@ -104,6 +104,8 @@ set PDN_SRAM_BAR_STEP         4
 # Placement
 # ------------------------------------------------------------------------------
 set PLACE_DENSITY             0.50
+set ARRIVAL_SKID              u_arrival_pipe.u_stages.u_skid.*
+set ARRIVAL_STRIP_WIDTH       7.0
 
 # Signals stay on M1 to M7, below the supply straps
 set MIN_ROUTING_LAYER         M2

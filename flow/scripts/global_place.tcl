@@ -4,6 +4,29 @@
 
 source flow/scripts/load.tcl
 
+# ------------------------------------------------------------------------------
+# Arrival skid region
+# ------------------------------------------------------------------------------
+# The arrival inputs leave about 300 ps inside the block, and arr_ready needs
+# a short clock leaf of its own, so the skid's registers are held to a strip
+# along the west edge beside the arrival pins.
+set core   [$block getCoreArea]
+set region [odb::dbRegion_create $block arrival_skid]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] \
+    [expr {[$core xMin] + round($ARRIVAL_STRIP_WIDTH * $dbu)}] [$core yMax]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match $ARRIVAL_SKID [$inst getName]]} {
+        $region addInst $inst
+        incr members
+    }
+}
+puts "arrival skid region: $members registers"
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
 # Port buffers. The scan ports get theirs when the chains are stitched.
 set scan_nets [get_nets -of_objects [get_ports [list $SCAN_IN* $SCAN_OUT*]]]
 set_dont_touch $scan_nets
