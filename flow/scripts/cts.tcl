@@ -81,32 +81,36 @@ proc clock_parent {net} {
 # slow corner comes nearest to the target is kept.
 proc hang_clock_pin {pin_name candidates cells x y target name} {
   set iterm [[ord::get_db_block] findITerm $pin_name]
+  set old [$iterm getNet]
   set best {}
   foreach net $candidates {
     foreach cell $cells {
-      begin_trial
-      $iterm disconnect
-      $iterm connect $net
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
-        -location [list $x $y] -buffer_name $name -net_name $name
+      set buffer [hang_through_buffer $iterm $net $cell $x $y $name]
       estimate_parasitics -placement
       set error [expr {abs([clock_arrival [get_pins $pin_name] func_slow] - $target)}]
-      end_trial -undo
       if {$best eq "" || $error < [lindex $best 0]} {
         set best [list $error $net $cell]
       }
+      set leaf_net [$iterm getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $leaf_net
     }
   }
   lassign $best error net cell
-  set old [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] \
-    -location [list $x $y] -buffer_name $name -net_name $name]
+  set buffer [hang_through_buffer $iterm $net $cell $x $y $name]
   if {$old ne "NULL" && ![llength [$old getITerms]] && ![llength [$old getBTerms]]} {
     odb::dbNet_destroy $old
   }
   return $buffer
+}
+
+proc hang_through_buffer {iterm net cell x y name} {
+  $iterm disconnect
+  $iterm connect $net
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [$iterm getName]] \
+    -location [list $x $y] -buffer_name $name -net_name $name]
+  return [sta::sta_to_db_inst $buffer]
 }
 
 proc nearest_leaves {leaves x y count} {
@@ -133,11 +137,9 @@ set leaf_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 foreach item $sram_clocks {
   lassign $item iterm old_net
   lassign [$iterm getAvgXY] found x y
-  set candidates [nearest_leaves $leaves $x $y 3]
-  foreach net $candidates {
-    set parent [clock_parent $net]
-    if {$parent ne "NULL" && $parent ni $candidates} { lappend candidates $parent }
-  }
+  set candidates [nearest_leaves $leaves $x $y 2]
+  set parent [clock_parent [lindex $candidates 0]]
+  if {$parent ne "NULL"} { lappend candidates $parent }
   set inst_name [[$iterm getInst] getName]
   set name clock_sram_[string map {\\ "" \[ "" \] "" . _} $inst_name]
   hang_clock_pin $inst_name/clk $candidates $leaf_cells [expr {$x / $dbu}] [expr {$y / $dbu}] $mean $name
@@ -163,10 +165,10 @@ for {set net [clock_parent $ready_net]} {$net ne "NULL"} {set net [clock_parent 
 foreach net [nearest_leaves $leaves $x $y 2] {
   if {$net ni $candidates} { lappend candidates $net }
 }
-set ready_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set ready_cells {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set ready_buffer [hang_clock_pin $ready_pin $candidates $ready_cells \
   [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$mean - $arrival_lead}] clock_arr_ready]
-set_dont_touch $ready_buffer
+set_dont_touch [$ready_buffer getName]
 
 detailed_placement
 
