@@ -163,8 +163,11 @@ judge [expr {$clock_gap <= 2 * $MACRO_HALO + 1}] clock_pin \
 # Scan chains
 # ------------------------------------------------------------------------------
 # Each chain is followed from its scan input through the flops' SI and QN
-# pins, across buffers, to its scan output; every scan flop must lie on
-# exactly one chain.
+# pins, across buffers and inverters, to its scan output; every scan flop
+# must lie on exactly one chain.
+proc passes_through {inst} {
+    return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
 proc scan_loads {net scan_out} {
     set found {}
     set pending [list $net]
@@ -181,7 +184,7 @@ proc scan_loads {net scan_out} {
                 set inst [$iterm getInst]
                 if {[[$iterm getMTerm] getName] eq "SI"} {
                     lappend found $inst
-                } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                } elseif {[passes_through $inst]} {
                     lappend next [[$inst findITerm Y] getNet]
                 }
             }
@@ -199,7 +202,7 @@ proc fed_from_port {net} {
         }
         set driver [$net getFirstDriverTerm]
         if {$driver eq "NULL" || [$driver getObjectType] ne "dbITermObj"
-            || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+            || ![passes_through [$driver getInst]]} {
             return 0
         }
         set net [[[$driver getInst] getFirstInput] getNet]
@@ -253,7 +256,8 @@ judge [expr {[dict size $visited] == $scan_flops}] scan_coverage \
     "[dict size $visited] of $scan_flops scan flops on the chains"
 judge [expr {$longest - $shortest <= 1}] scan_balance "chains of $shortest to $longest flops"
 
-# Scan enable: buffers only, each within the fanout, down to every SE pin
+# Scan enable: buffers and inverters only, each within the fanout, down to
+# every SE pin
 set pending [list [[$block findBTerm $SCAN_ENABLE] getNet]]
 set reached 0
 set widest  0
@@ -268,12 +272,12 @@ while {[llength $pending]} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SE" && [string match SDFH* [[$inst getMaster] getName]]} {
             incr reached
-        } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        } elseif {[passes_through $inst]} {
             lappend pending [[$inst findITerm Y] getNet]
         }
     }
 }
-judge [expr {$reached == $scan_flops}] scan_enable "$reached of $scan_flops SE pins through buffers"
+judge [expr {$reached == $scan_flops}] scan_enable "$reached of $scan_flops SE pins through the tree"
 judge [expr {$widest <= $SCAN_FANOUT + 1}] scan_enable_fanout "largest net of the tree has $widest pins"
 
 # ------------------------------------------------------------------------------

@@ -104,6 +104,7 @@ set PDN_SRAM_BAR_STEP         4
 # Placement
 # ------------------------------------------------------------------------------
 set PLACE_DENSITY             0.50
+set SETUP_REPAIR_PASSES       10
 set ARRIVAL_SKID              u_arrival_pipe.u_stages.u_skid.*
 set ARRIVAL_STRIP_WIDTH       7.0
 
