@@ -55,6 +55,7 @@ module arrival_pipe
   input  logic                    prefetch_key_equal,
   input  logic [3:0]              prefetch_busy,
   output logic                    walk_request,
+  output logic                    walk_active,
   output logic [1:0]              walk_bank,
   output logic [7:0]              walk_index,
   output logic [KEY_WIDTH-1:0]    walk_key,
@@ -103,6 +104,7 @@ module arrival_pipe
   // ==========================================================================
   // Decode and arrival sequence number
   // ==========================================================================
+  // Arrivals decide in acceptance order, so each takes its number there.
   logic [127:0]         head_data;
   logic [SEQ_WIDTH-1:0] arrival_sequence;
   logic [1:0]           head_bank;
@@ -119,7 +121,6 @@ module arrival_pipe
     enter_op                 = '0;
     enter_op.key             = head_data[KEY_WIDTH-1:0];
     enter_op.handle          = head_data[KEY_WIDTH +: HANDLE_WIDTH];
-    enter_op.sequence_number = arrival_sequence;
     enter_op.bank            = head_bank;
     enter_op.bucket          = head_bucket;
     enter_op.opcode          = OP_POST;
@@ -130,7 +131,7 @@ module arrival_pipe
   always_ff @(posedge clk) begin
     if (reset) begin
       arrival_sequence <= '0;
-    end else if (enter) begin
+    end else if (decide) begin
       arrival_sequence <= arrival_sequence + 1'b1;
     end
   end
@@ -154,6 +155,7 @@ module arrival_pipe
   logic                 commit_fresh;
   logic [EXTRA-1:0]     commit_extra;
   logic                 walk_requests [2];
+  logic                 walk_actives  [2];
   logic [127:0]         walk_words    [2];
   logic                 walk_equals   [2];
   logic                 walk_done;
@@ -166,6 +168,7 @@ module arrival_pipe
   assign walk_equals[0] = walk_key_equal;
   assign walk_equals[1] = walk_key_equal;
   assign walk_request   = walk_requests[0];
+  assign walk_active    = walk_actives[0];
 
   op_stages #(
     .ARRIVAL    (1'b1),
@@ -220,6 +223,7 @@ module arrival_pipe
     .prefetch_key_equal    (prefetch_key_equal),
     .prefetch_busy         (prefetch_busy),
     .walk_request          (walk_requests),
+    .walk_active           (walk_actives),
     .walk_bank             (walk_bank),
     .walk_index            (walk_index),
     .walk_key              (walk_key),
@@ -261,6 +265,7 @@ module arrival_pipe
     .remove_queue          (1'b0),
     .append_entry          (append_entry),
     .result_word           (result_word),
+    .decide_sequence       (arrival_sequence),
     .extra                 (extra),
     .commit_fresh          (commit_fresh),
     .commit_extra          (commit_extra),

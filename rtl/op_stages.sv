@@ -70,6 +70,7 @@ module op_stages
 
   // Walk: 0 search queue, 1 append queue
   output logic                 walk_request [2],
+  output logic                 walk_active  [2],
   output logic [1:0]           walk_bank,
   output logic [7:0]           walk_index,
   output logic [KEY_WIDTH-1:0] walk_key,
@@ -117,6 +118,7 @@ module op_stages
   input  logic                 remove_queue,
   input  logic                 append_entry,
   input  logic [95:0]          result_word,
+  input  logic [SEQ_WIDTH-1:0] decide_sequence,
   input  logic [EXTRA-1:0]     extra,
 
   // Commit stage
@@ -504,6 +506,8 @@ module op_stages
 
   assign walk_request[0] = walker_read & ~walker_queue;
   assign walk_request[1] = walker_read & walker_queue;
+  assign walk_active[0]  = walker_busy & ~walker_queue;
+  assign walk_active[1]  = walker_busy & walker_queue;
   assign walk_bank       = stage[DECIDE].bank;
   assign walk_key        = stage[DECIDE].key;
 
@@ -704,7 +708,7 @@ module op_stages
     change.bucket = now.bucket;
     change_queue  = append_entry | remove_queue;
     free          = free_index[now.bank];
-    image         = {8'b0, now.handle, now.sequence_number, now.key};
+    image         = {8'b0, now.handle, decide_sequence, now.key};
 
     if (remove_entry) begin
       word                = remove_queue ? now.append_word : now.search_word;

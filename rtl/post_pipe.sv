@@ -55,6 +55,7 @@ module post_pipe
   input  logic                    prefetch_key_equal,
   input  logic [3:0]              prefetch_busy,
   output logic                    walk_request [2],
+  output logic                    walk_active  [2],
   output logic [1:0]              walk_bank,
   output logic [7:0]              walk_index,
   output logic [KEY_WIDTH-1:0]    walk_key,
@@ -106,8 +107,8 @@ module post_pipe
   // ==========================================================================
   // Decode and post sequence number
   // ==========================================================================
-  // WRITE_SEQ takes effect as it enters HASH, in order with the posts that
-  // take numbers there.
+  // Post-pipe packets decide in acceptance order, so a post takes its number
+  // and WRITE_SEQ presets the counter there.
   logic [127:0]         head_data;
   logic [SEQ_WIDTH-1:0] post_sequence;
   logic [1:0]           head_bank;
@@ -129,7 +130,6 @@ module post_pipe
     enter_op                 = '0;
     enter_op.key             = head_data[KEY_WIDTH-1:0];
     enter_op.handle          = head_data[KEY_WIDTH +: HANDLE_WIDTH];
-    enter_op.sequence_number = post_sequence;
     enter_op.bank            = head_bank;
     enter_op.bucket          = head_bucket;
     enter_op.opcode          = head_opcode;
@@ -163,10 +163,10 @@ module post_pipe
   always_ff @(posedge clk) begin
     if (reset) begin
       post_sequence <= '0;
-    end else if (enter && head_opcode == OP_POST) begin
+    end else if (decide && now.opcode == OP_POST) begin
       post_sequence <= post_sequence + 1'b1;
-    end else if (enter && head_opcode == OP_WRITE_SEQ) begin
-      post_sequence <= head_data[SEQ_WIDTH-1:0];
+    end else if (decide && now.opcode == OP_WRITE_SEQ) begin
+      post_sequence <= now.key[SEQ_WIDTH-1:0];
     end
   end
 
@@ -253,6 +253,7 @@ module post_pipe
     .prefetch_key_equal    (prefetch_key_equal),
     .prefetch_busy         (prefetch_busy),
     .walk_request          (walk_request),
+    .walk_active           (walk_active),
     .walk_bank             (walk_bank),
     .walk_index            (walk_index),
     .walk_key              (walk_key),
@@ -294,6 +295,7 @@ module post_pipe
     .remove_queue          (remove_queue),
     .append_entry          (append_entry),
     .result_word           (result_word),
+    .decide_sequence       (post_sequence),
     .extra                 (extra),
     .commit_fresh          (commit_fresh),
     .commit_extra          (commit_extra),
@@ -499,7 +501,7 @@ module post_pipe
     row_enable = enable_write ? now.fields[FIELD_ENABLE] : comm_enable & ~(fault & (cause != CAUSE_COMM_DISABLED));
     extra      = {take_slot, clear_slot, row_write, row_enable, now.fields[FIELD_ANY_SOURCE],
                   now.fields[FIELD_ANY_TAG], comm_count - COUNT_WIDTH'(count_down),
-                  free_slot, slot, now.sequence_number, comm};
+                  free_slot, slot, post_sequence, comm};
   end
 
   // ==========================================================================

@@ -29,6 +29,7 @@ module queue_controller
   input  logic [KEY_WIDTH-1:0] prefetch_key,
   output logic [127:0]         prefetch_data,
   output logic                 prefetch_key_equal,
+  input  logic                 walk_active,
   input  logic                 walk_request,
   input  logic [1:0]           walk_bank,
   input  logic [7:0]           walk_index,
@@ -283,7 +284,7 @@ module queue_controller
     end
     for (int bank_index = 0; bank_index < 4; bank_index++) begin
       store_address[bank_index] = fetch_index;
-      walk_busy[bank_index]     = walk_request & (walk_bank == 2'(bank_index));
+      walk_busy[bank_index]     = walk_active & (walk_bank == 2'(bank_index));
       if (walk_request && walk_bank == 2'(bank_index)) begin
         store_walk[bank_index] = 1'b1;
         if (!probe_full[WALK]) begin

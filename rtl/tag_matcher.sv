@@ -115,6 +115,8 @@ module tag_matcher (
   logic [127:0]         umq_prefetch_data;
   logic                 umq_prefetch_equal;
   logic                 arrival_walk_request;
+  logic                 arrival_walk_active;
+  logic                 post_walk_active [2];
   logic [1:0]           arrival_walk_bank;
   logic [7:0]           arrival_walk_index;
   logic [KEY_WIDTH-1:0] arrival_walk_key;
@@ -262,6 +264,7 @@ module tag_matcher (
     .prefetch_key_equal   (prq_prefetch_equal),
     .prefetch_busy        (prq_walk_busy),
     .walk_request         (arrival_walk_request),
+    .walk_active          (arrival_walk_active),
     .walk_bank            (arrival_walk_bank),
     .walk_index           (arrival_walk_index),
     .walk_key             (arrival_walk_key),
@@ -350,6 +353,7 @@ module tag_matcher (
     .prefetch_key_equal  (umq_prefetch_equal),
     .prefetch_busy       (umq_walk_busy),
     .walk_request        (post_walk_request),
+    .walk_active         (post_walk_active),
     .walk_bank           (post_walk_bank),
     .walk_index          (post_walk_index),
     .walk_key            (post_walk_key),
@@ -495,6 +499,7 @@ module tag_matcher (
     .prefetch_key       (arrival_prefetch_key),
     .prefetch_data      (prq_prefetch_data),
     .prefetch_key_equal (prq_prefetch_equal),
+    .walk_active        (arrival_walk_active | post_walk_active[1]),
     .walk_request       (prq_walk_request),
     .walk_bank          (prq_walk_bank),
     .walk_index         (prq_walk_index),
@@ -530,6 +535,7 @@ module tag_matcher (
     .prefetch_key       (post_prefetch_key),
     .prefetch_data      (umq_prefetch_data),
     .prefetch_key_equal (umq_prefetch_equal),
+    .walk_active        (post_walk_active[0]),
     .walk_request       (post_walk_request[0]),
     .walk_bank          (post_walk_bank),
     .walk_index         (post_walk_index),

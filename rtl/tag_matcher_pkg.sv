@@ -115,7 +115,6 @@ package tag_matcher_pkg;
     logic                    valid;
     logic [KEY_WIDTH-1:0]    key;
     logic [HANDLE_WIDTH-1:0] handle;
-    logic [SEQ_WIDTH-1:0]    sequence_number;
     logic [1:0]              bank;
     logic [7:0]              bucket;
     logic [3:0]              opcode;
