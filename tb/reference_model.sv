@@ -137,17 +137,6 @@ package reference_model_pkg;
       return -1;
     endfunction
 
-    function int free_slots();
-      int count;
-      count = 0;
-      for (int slot = 0; slot < SHADOW_DEPTH; slot++) begin
-        if (slot_occupancy[slot] == 0) begin
-          count++;
-        end
-      end
-      return count;
-    endfunction
-
     function int lowest_free_slot();
       for (int slot = 0; slot < SHADOW_DEPTH; slot++) begin
         if (slot_occupancy[slot] == 0) begin

@@ -82,11 +82,6 @@ package stimulus_pkg;
       return items[stream].pop_front();
     endfunction
 
-    function void clear();
-      items[STREAM_ARRIVAL].delete();
-      items[STREAM_POST].delete();
-    endfunction
-
     function logic [11:0] fresh_handle();
       do begin
         handle_counter++;

@@ -59,15 +59,15 @@ module tag_matcher_tb;
   // ==========================================================================
   // Run settings and clock
   // ==========================================================================
-  string       test_name;
-  int          parity_bucket;
-  int          parity_handle;
-  int unsigned seed;
-  real         period_ns;
-  longint      cycle_limit;
-  bit          trace;
+  string          test_name;
+  int unsigned    seed;
+  real            period_ns;
+  longint         cycle_limit;
+  bit             trace;
+  int             parity_bucket;
+  int             parity_handle;
+  scoreboard      board;
   stimulus_source source;
-  scoreboard   board;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -104,39 +104,38 @@ module tag_matcher_tb;
   // ==========================================================================
   // Monitor state
   // ==========================================================================
-  longint    cycle;
-  bit        in_reset;
-  int        reset_edges;
-  bit        power_on;
-  bit        walking;
-  bit        ready_seen [2];
-  longint    release_cycle;
-  longint    first_ready_cycle [2];
-  int        init_cycles;
-  int        accepted_since_reset;
-  bit        taken [2];
-  stimulus_t current [2];
-  bit        busy [2];
-  int        idle_count [2];
-  int        last_accepted_id [2];
-  longint    last_accept_cycle [2];
-  longint    total_accepted [2];
-  longint    accept_cycle_of [2][int];
-  int        discarded [2];
-  longint    last_activity;
-  bit        result_held;
+  longint      cycle;
+  bit          in_reset;
+  int          reset_edges;
+  bit          power_on;
+  bit          walking;
+  bit          ready_seen [2];
+  longint      release_cycle;
+  longint      first_ready_cycle [2];
+  int          init_cycles;
+  int          accepted_since_reset;
+  bit          taken [2];
+  stimulus_t   current [2];
+  bit          busy [2];
+  int          idle_count [2];
+  int          last_accepted_id [2];
+  longint      last_accept_cycle [2];
+  longint      total_accepted [2];
+  longint      accept_cycle_of [2][int];
+  int          discarded [2];
+  longint      last_activity;
+  bit          result_held;
   logic [95:0] result_held_data;
 
   // Throughput windows, [window][stream]
-  longint    window_first [8][2];
-  longint    window_last  [8][2];
-  longint    window_count [8][2];
+  longint      window_first [8][2];
+  longint      window_last  [8][2];
+  longint      window_count [8][2];
 
   // Result port pacing
-  int        res_block;
-  int        res_low_percent;
-  bit        res_seeded;
-
+  int          res_block;
+  int          res_low_percent;
+  bit          res_seeded;
 
   initial begin
     cycle = 0;

@@ -141,10 +141,6 @@ package tag_matcher_tb_pkg;
     return key[6:0];
   endfunction
 
-  function automatic logic [19:0] key_source(input logic [58:0] key);
-    return key[26:7];
-  endfunction
-
   function automatic logic [31:0] key_tag(input logic [58:0] key);
     return key[58:27];
   endfunction
@@ -259,22 +255,6 @@ package tag_matcher_tb_pkg;
   // ==========================================================================
   // Result fields
   // ==========================================================================
-  function automatic logic [3:0] result_code(input logic [95:0] result);
-    return result[3:0];
-  endfunction
-
-  function automatic logic [11:0] result_partner(input logic [95:0] result);
-    return result[86:75];
-  endfunction
-
-  function automatic logic [7:0] result_index(input logic [95:0] result);
-    return result[94:87];
-  endfunction
-
-  function automatic logic [2:0] result_cause(input logic [95:0] result);
-    return result[89:87];
-  endfunction
-
   function automatic int result_stream(input logic [3:0] code);
     case (code)
       CODE_ARR_MATCH, CODE_ARR_MATCH_WILD, CODE_ARR_QUEUED, CODE_ARR_EXCEPTION: return STREAM_ARRIVAL;
