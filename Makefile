@@ -16,6 +16,7 @@ RESET        := $(call design_field,d["reset"]["port"])
 RTL_FILES    ?= $(call design_field," ".join(d["files"]))
 BENCH_TOP    := $(call design_field,d["bench"]["top"])
 BENCH_FILES  := $(call design_field," ".join(d["bench"]["files"]))
+PERIOD_NS    := $(call design_field,d["clocks"][0]["period_ns"])
 BENCH_FLAGS  := $(call design_field," ".join(["--timescale " + d["bench"]["timescale"]] + ["-I " + i for i in d["bench"]["inc"]]))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
@@ -150,16 +151,21 @@ ci: ci-place equivalence early
 model:
 	$(MAKE) -C model
 
-# Each run is one set of plusargs, from the bench's list of runs or else its
-# own plusargs
+# One run for each plusargs entry of the bench, with the clock's period last;
+# a run passes on BENCH PASS alone, without a simulator error or BENCH FAIL
 bench:
-	python3 -c 'import json; b = json.load(open("design.json"))["bench"]; \
-	    [print(" ".join(run)) for run in b.get("runs", [b.get("plusargs", [])])]' | \
+	@mkdir -p build/bench
+	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | { \
 	while read -r plusargs; do \
-	    echo "bench run: $$plusargs"; \
-	    $(SIM_RUN) $(BENCH_FLAGS) $(RTL_FILES) tb/models/*.v $(BENCH_FILES) --top $(BENCH_TOP) $$plusargs \
-	        || exit 1; \
-	done
+	    name=$$(echo "$$plusargs" | tr -d '+' | tr ' =' ',_'); \
+	    $(SIM_RUN) $(BENCH_FLAGS) $(RTL_FILES) tb/models/*.v $(BENCH_FILES) --top $(BENCH_TOP) \
+	        $$plusargs +period_ns=$(PERIOD_NS) > build/bench/$$name.log 2>&1 \
+	        && grep -q "^BENCH PASS" build/bench/$$name.log && ! grep -q "BENCH FAIL" build/bench/$$name.log; \
+	    status=$$?; \
+	    printf '%-64s %s\n' "$$plusargs" "$$(grep "^BENCH" build/bench/$$name.log | tail -n 1)"; \
+	    [ $$status -eq 0 ] || failed=1; \
+	done; \
+	[ -z "$$failed" ]; }
 
 # ------------------------------------------------------------------------------
 # Housekeeping
