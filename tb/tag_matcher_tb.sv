@@ -2086,6 +2086,25 @@ module tag_matcher_tb;
     run_random(operations / 6);
     drain();
     read_pool_state();
+
+    // Few keys in two buckets, many wildcards, both pipes at full rate
+    drain();
+    build_pool(7'd104, 3, 2, 10);
+    random_wildcard_permille = 200;
+    run_random(operations / 2);
+    drain();
+    read_pool_state();
+
+    // Many buckets with result pulses
+    drain();
+    build_pool(7'd107, 8, 64, 200);
+    random_wildcard_permille = 40;
+    random_max_gap = 1;
+    res_low_percent = 10;
+    run_random(operations / 2);
+    res_low_percent = 0;
+    drain();
+    read_pool_state();
   endtask
 
   // ==========================================================================
