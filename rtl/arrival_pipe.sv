@@ -254,7 +254,6 @@ module arrival_pipe
     .walk_found            (walk_found),
     .walk_error            (walk_error),
     .walk_found_data       (walk_found_data),
-    .hold_decide           (1'b0),
     .config_walk           (1'b0),
     .config_walk_mode      (2'd0),
     .config_walk_queue     (1'b0),

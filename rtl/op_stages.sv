@@ -107,7 +107,6 @@ module op_stages
   output logic                 walk_found,
   output logic                 walk_error,
   output logic [127:0]         walk_found_data,
-  input  logic                 hold_decide,
   input  logic                 config_walk,
   input  logic [1:0]           config_walk_mode,
   input  logic                 config_walk_queue,
@@ -474,8 +473,7 @@ module op_stages
   logic walker_queue;
 
   assign commit_hold = commit_valid & ~result_ready;
-  assign walk_begin  = stage[DECIDE].valid & ~order_wait & ~commit_hold & ~walker_busy & ~walker_done
-                     & (need_walk | config_walk);
+  assign walk_begin  = stage[DECIDE].valid & ~hold_last & ~walker_done & (need_walk | config_walk);
 
   chain_walker u_walker (
     .clk                  (clk),
@@ -515,16 +513,23 @@ module op_stages
   // Holds
   // ==========================================================================
   // A stall holds every stage behind it too, so that the operations of one
-  // pipe always stay two stages apart.
+  // pipe stay two stages apart. The stages behind DECIDE see only the stalls
+  // known from flops. An operation that finds it must walk stays at DECIDE
+  // alone, and the operation behind it may close up to SECOND; it then waits
+  // out the walk there, and one more cycle at DECIDE so that it sees the
+  // commit of the one ahead.
+  logic take_decide;
+
   assign hold_last   = commit_hold | ~room
-                     | (stage[DECIDE].valid & (order_wait | walker_busy | walk_begin | hold_decide));
+                     | (stage[DECIDE].valid & (order_wait | walker_busy | commit_fresh));
   assign hold_second = hold_last;
   assign hold_head   = hold_second | (stage[HEAD].valid & stage[HEAD].search & prefetch_busy[stage[HEAD].bank]);
   assign hold_bucket = hold_head | (stage[BUCKET].valid & stage[BUCKET].search & prefetch_busy[stage[BUCKET].bank]);
   assign hold_hash   = hold_bucket | (stage[HASH].valid & (bucket_conflict[0] | bucket_conflict[1]));
-  assign hold        = {hold_last, hold_second, hold_head, hold_bucket, hold_hash};
+  assign decide      = stage[DECIDE].valid & ~hold_last & ~walk_begin;
+  assign take_decide = ~stage[DECIDE].valid | decide;
+  assign hold        = {~take_decide, hold_second, hold_head, hold_bucket, hold_hash};
 
-  assign decide     = stage[DECIDE].valid & ~hold_last;
   assign decide_key = stage[DECIDE].key;
 
   // ==========================================================================
@@ -619,7 +624,7 @@ module op_stages
       end
     end
     for (int index = BUCKET; index <= DECIDE; index++) begin
-      if (!hold[index - 1]) begin
+      if (!hold[index - 1] && (index != DECIDE || take_decide)) begin
         stage_next[index] = current[index - 1];
         hits_next[index]  = hits_current[index - 1];
         equal_next[index] = equal_current[index - 1];
@@ -762,6 +767,8 @@ module op_stages
   // ==========================================================================
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (!(stage[SECOND].valid && !hold_second && !take_decide))
+        else $error("operation moved into a DECIDE stage that stays taken");
       assert (!(remove_entry && append_entry && decide))
         else $error("operation both removes and appends");
       assert (!(append_entry && decide) || free_valid[now.bank])

@@ -284,7 +284,6 @@ module post_pipe
     .walk_found            (walk_found),
     .walk_error            (walk_error),
     .walk_found_data       (walk_found_data),
-    .hold_decide           (1'b0),
     .config_walk           (config_walk),
     .config_walk_mode      (config_walk_mode),
     .config_walk_queue     (config_walk_queue),
