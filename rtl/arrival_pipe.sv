@@ -148,6 +148,8 @@ module arrival_pipe
   logic                 exact_previous_valid;
   logic [7:0]           exact_previous;
   logic                 read_error;
+  logic                 append_free;
+  logic [7:0]           append_entry_index;
   logic                 remove_entry;
   logic                 append_entry;
   logic [95:0]          result_word;
@@ -250,6 +252,8 @@ module arrival_pipe
     .exact_previous_valid  (exact_previous_valid),
     .exact_previous        (exact_previous),
     .read_error            (read_error),
+    .append_free           (append_free),
+    .append_entry_index    (append_entry_index),
     .walk_done             (walk_done),
     .walk_found            (walk_found),
     .walk_error            (walk_error),
@@ -308,7 +312,7 @@ module arrival_pipe
       remove_entry = 1'b1;
     end else if (now.append_word.error) begin
       cause = CAUSE_PARITY;
-    end else if (!free_valid[now.bank]) begin
+    end else if (!append_free) begin
       cause = CAUSE_BANK_FULL;
     end else begin
       fault        = 1'b0;
@@ -328,7 +332,7 @@ module arrival_pipe
       result_word[86:75] = select_handle;
       result_word[91:87] = select_slot;
     end else if (queued) begin
-      result_word[94:87] = free_index[now.bank];
+      result_word[94:87] = append_entry_index;
     end else begin
       result_word[86:75] = exact.handle;
       result_word[94:87] = exact.index;

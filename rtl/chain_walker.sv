@@ -55,6 +55,7 @@ module chain_walker
   // --------------------------------------------------------------------------
   logic hit;
   logic error;
+  logic errors;
   logic last;
   logic stop;
 
@@ -66,16 +67,17 @@ module chain_walker
     endcase
   end
 
-  assign error = ^read_data;
+  assign error = pending & ^read_data;
   assign last  = remaining == 9'd1;
-  assign stop  = pending & (hit | error | last);
+  assign stop  = pending & (hit | last);
 
   // --------------------------------------------------------------------------
   // Reads
   // --------------------------------------------------------------------------
   // The next read leaves in the cycle that the word arrives, so the chain is
-  // walked at one entry a cycle.
-  assign read       = active & (~pending | ~stop);
+  // walked at one entry a cycle. It leaves before the word is checked, which
+  // keeps the compare off the address path; the read after a hit is wasted.
+  assign read       = active & ~(pending & last);
   assign read_queue = queue;
   assign read_index = pending ? read_data[ENTRY_NEXT_LSB +: 8] : index;
   assign busy       = active;
@@ -85,10 +87,12 @@ module chain_walker
       active  <= 1'b0;
       pending <= 1'b0;
       done    <= 1'b0;
+      errors  <= 1'b0;
     end else if (start) begin
       active  <= 1'b1;
       pending <= 1'b0;
       done    <= 1'b0;
+      errors  <= 1'b0;
     end else if (stop) begin
       active  <= 1'b0;
       pending <= 1'b0;
@@ -96,6 +100,7 @@ module chain_walker
     end else begin
       pending <= read;
       done    <= done & ~clear;
+      errors  <= errors | error;
     end
   end
 
@@ -121,12 +126,12 @@ module chain_walker
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (stop) begin
-      found                <= hit & ~error;
+      found                <= hit & ~error & ~errors;
       found_index          <= index;
       found_previous_valid <= previous_valid;
       found_previous       <= previous;
       found_data           <= read_data;
-      found_error          <= error;
+      found_error          <= error | errors;
     end
   end
 

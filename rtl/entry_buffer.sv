@@ -10,11 +10,11 @@ module entry_buffer
   input  logic         reset,
   input  logic         idle,
 
-  // Lookups in the address cycle of a read: prefetch, walk, drain
-  input  logic         probe        [3],
-  input  logic [1:0]   probe_bank   [3],
-  input  logic [7:0]   probe_index  [3],
-  output logic         probe_full   [3],
+  // Lookup in the address cycle of a prefetch
+  input  logic         probe,
+  input  logic [1:0]   probe_bank,
+  input  logic [7:0]   probe_index,
+  output logic         probe_full,
 
   // Lookups in the data cycle of a read, which may complete an entry
   input  logic         find         [3],
@@ -91,17 +91,11 @@ module entry_buffer
   // --------------------------------------------------------------------------
   // Lookups
   // --------------------------------------------------------------------------
-  logic [ENTRIES-1:0] probe_hits [3];
   logic [ENTRIES-1:0] find_hits  [3];
 
   // Only a dirty complete entry spares the read of the store. A clean one
   // matches the store, so it may be replaced while its read is in flight.
-  always_comb begin
-    for (int port = 0; port < 3; port++) begin
-      probe_hits[port] = probe[port] ? tag_hits({probe_bank[port], probe_index[port]}) : '0;
-      probe_full[port] = |(probe_hits[port] & slot_full & slot_dirty);
-    end
-  end
+  assign probe_full = probe & |(tag_hits({probe_bank, probe_index}) & slot_full & slot_dirty);
 
   always_comb begin
     for (int port = 0; port < 3; port++) begin

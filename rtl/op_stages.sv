@@ -103,6 +103,8 @@ module op_stages
   output logic                 exact_previous_valid,
   output logic [7:0]           exact_previous,
   output logic                 read_error,
+  output logic                 append_free,
+  output logic [7:0]           append_entry_index,
   output logic                 walk_done,
   output logic                 walk_found,
   output logic                 walk_error,
@@ -696,6 +698,18 @@ module op_stages
   end
 
   // ==========================================================================
+  // Free entry of the append bank
+  // ==========================================================================
+  // An entry that the other pipe frees in this cycle counts already, so an
+  // append right behind the removal that it waited for finds it.
+  logic freed_now;
+
+  assign freed_now          = other_append_commit.remove & (other_append_commit.bank == stage[DECIDE].bank);
+  assign append_free        = free_valid[stage[DECIDE].bank] | freed_now;
+  assign append_entry_index = free_valid[stage[DECIDE].bank] ? free_index[stage[DECIDE].bank]
+                                                             : other_append_commit.remove_index;
+
+  // ==========================================================================
   // COMMIT
   // ==========================================================================
   queue_commit_t change;
@@ -712,7 +726,7 @@ module op_stages
     change.bank   = now.bank;
     change.bucket = now.bucket;
     change_queue  = append_entry | remove_queue;
-    free          = free_index[now.bank];
+    free          = append_entry_index;
     image         = {8'b0, now.handle, decide_sequence, now.key};
 
     if (remove_entry) begin
@@ -771,7 +785,7 @@ module op_stages
         else $error("operation moved into a DECIDE stage that stays taken");
       assert (!(remove_entry && append_entry && decide))
         else $error("operation both removes and appends");
-      assert (!(append_entry && decide) || free_valid[now.bank])
+      assert (!(append_entry && decide) || append_free)
         else $error("append into a full bank");
       assert (!(remove_entry && decide) || exact_valid)
         else $error("removal without a found entry");

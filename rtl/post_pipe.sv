@@ -181,6 +181,8 @@ module post_pipe
   logic             exact_previous_valid;
   logic [7:0]       exact_previous;
   logic             read_error;
+  logic             append_free;
+  logic [7:0]       append_entry_index;
   logic             walk_done;
   logic             walk_found;
   logic             walk_error;
@@ -280,6 +282,8 @@ module post_pipe
     .exact_previous_valid  (exact_previous_valid),
     .exact_previous        (exact_previous),
     .read_error            (read_error),
+    .append_free           (append_free),
+    .append_entry_index    (append_entry_index),
     .walk_done             (walk_done),
     .walk_found            (walk_found),
     .walk_error            (walk_error),
@@ -408,13 +412,13 @@ module post_pipe
           result_word[94:87] = exact.index;
         end else if (now.append_word.error) begin
           cause = CAUSE_PARITY;
-        end else if (!free_valid[now.bank]) begin
+        end else if (!append_free) begin
           cause = CAUSE_BANK_FULL;
         end else begin
           fault        = 1'b0;
           append_entry = 1'b1;
           code         = RES_POST_QUEUED;
-          result_word[94:87] = free_index[now.bank];
+          result_word[94:87] = append_entry_index;
         end
       end
 

@@ -149,10 +149,7 @@ module queue_controller
   // --------------------------------------------------------------------------
   // Entry buffer
   // --------------------------------------------------------------------------
-  logic         probe         [3];
-  logic [1:0]   probe_bank    [3];
-  logic [7:0]   probe_index   [3];
-  logic         probe_full    [3];
+  logic         probe_full;
   logic         find          [3];
   logic [1:0]   find_bank     [3];
   logic [7:0]   find_index    [3];
@@ -199,25 +196,13 @@ module queue_controller
 
   end
 
-  always_comb begin
-    probe[PREFETCH]       = prefetch_request;
-    probe[WALK]           = walk_request;
-    probe[FETCH]          = fetch;
-    probe_bank[PREFETCH]  = prefetch_bank;
-    probe_index[PREFETCH] = prefetch_index;
-    probe_bank[WALK]      = walk_bank;
-    probe_index[WALK]     = walk_index;
-    probe_bank[FETCH]     = fetch_bank;
-    probe_index[FETCH]    = fetch_index;
-  end
-
   entry_buffer u_entry_buffer (
     .clk           (clk),
     .reset         (reset),
     .idle          (idle),
-    .probe         (probe),
-    .probe_bank    (probe_bank),
-    .probe_index   (probe_index),
+    .probe         (prefetch_request),
+    .probe_bank    (prefetch_bank),
+    .probe_index   (prefetch_index),
     .probe_full    (probe_full),
     .find          (find),
     .find_bank     (find_bank),
@@ -255,9 +240,9 @@ module queue_controller
   // Entry store arbitration
   // --------------------------------------------------------------------------
   // A walk goes first, then the searching pipe's prefetch, then the fetch
-  // that completes a buffered link. A read whose word is complete in the
-  // buffer leaves the store free. While the pipes wait for room, their reads
-  // give way, so that the deferred writes drain.
+  // that completes a buffered link. A prefetch whose word is dirty and
+  // complete in the buffer leaves the store free. While the pipes wait for
+  // room, their reads give way, so that the deferred writes drain.
   logic       port_request [3];
   logic [1:0] port_bank    [3];
   logic [7:0] port_index   [3];
@@ -287,13 +272,11 @@ module queue_controller
       walk_busy[bank_index]     = walk_active & (walk_bank == 2'(bank_index));
       if (walk_request && walk_bank == 2'(bank_index)) begin
         store_walk[bank_index] = 1'b1;
-        if (!probe_full[WALK]) begin
-          store_read[bank_index]    = 1'b1;
-          store_address[bank_index] = walk_index;
-          port_store[WALK]          = 1'b1;
-        end
+        store_read[bank_index]    = 1'b1;
+        store_address[bank_index] = walk_index;
+        port_store[WALK]          = 1'b1;
       end else if (prefetch_request && prefetch_bank == 2'(bank_index)) begin
-        if (!probe_full[PREFETCH] && !quiet) begin
+        if (!probe_full && !quiet) begin
           store_read[bank_index]    = 1'b1;
           store_address[bank_index] = prefetch_index;
           port_store[PREFETCH]      = 1'b1;
