@@ -530,7 +530,7 @@ module op_stages
   assign hold_hash   = hold_bucket | (stage[HASH].valid & (bucket_conflict[0] | bucket_conflict[1]));
   assign decide      = stage[DECIDE].valid & ~hold_last & ~walk_begin;
   assign take_decide = ~stage[DECIDE].valid | decide;
-  assign hold        = {~take_decide, hold_second, hold_head, hold_bucket, hold_hash};
+  assign hold        = {hold_last, hold_second, hold_head, hold_bucket, hold_hash};
 
   assign decide_key = stage[DECIDE].key;
 
@@ -621,16 +621,25 @@ module op_stages
       stage_next[index]       = current[index];
       hits_next[index]        = hits_current[index];
       equal_next[index]       = equal_current[index];
-      if (!hold[index]) begin
+      if (index != DECIDE && !hold[index]) begin
         stage_next[index].valid = 1'b0;
       end
     end
-    for (int index = BUCKET; index <= DECIDE; index++) begin
-      if (!hold[index - 1] && (index != DECIDE || take_decide)) begin
+    for (int index = BUCKET; index < DECIDE; index++) begin
+      if (!hold[index - 1]) begin
         stage_next[index] = current[index - 1];
         hits_next[index]  = hits_current[index - 1];
         equal_next[index] = equal_current[index - 1];
       end
+    end
+
+    // DECIDE loads whatever SECOND hands on, and only its valid flop waits
+    // for the decision. SECOND is empty whenever DECIDE keeps its operation.
+    stage_next[DECIDE].valid = current[DECIDE].valid & ~decide;
+    if (!hold_second && stage[SECOND].valid) begin
+      stage_next[DECIDE] = current[SECOND];
+      hits_next[DECIDE]  = hits_current[SECOND];
+      equal_next[DECIDE] = equal_current[SECOND];
     end
 
     // Reads issued now belong to the stage that the operation moves to
@@ -753,6 +762,8 @@ module op_stages
     end
   end
 
+  // The commit registers load whenever they are free, so that only the valid
+  // flops wait for the decision.
   always_ff @(posedge clk) begin
     if (reset) begin
       commit_valid <= 1'b0;
@@ -764,7 +775,7 @@ module op_stages
   end
 
   always_ff @(posedge clk) begin
-    if (decide) begin
+    if (!commit_hold) begin
       commit_change <= change;
       commit_queue  <= change_queue;
       commit_extra  <= extra;
