@@ -783,8 +783,20 @@ module op_stages
     end
   end
 
-  assign search_commit = (commit_fresh & ~commit_queue) ? commit_change : '0;
-  assign append_commit = (commit_fresh & commit_queue) ? commit_change : '0;
+  // Only the valid flags of a commit are gated, so that the fresh flop does
+  // not fan out to every field.
+  function automatic queue_commit_t gated(input queue_commit_t commit, input logic enable);
+    queue_commit_t result;
+    result              = commit;
+    result.bucket_write = commit.bucket_write & enable;
+    result.create       = commit.create & enable;
+    result.link         = commit.link & enable;
+    result.remove       = commit.remove & enable;
+    return result;
+  endfunction
+
+  assign search_commit = gated(commit_change, commit_fresh & ~commit_queue);
+  assign append_commit = gated(commit_change, commit_fresh & commit_queue);
   assign result_valid  = commit_valid;
 
   // ==========================================================================
