@@ -77,6 +77,9 @@ module arrival_pipe
   input  logic                    pattern_any_tag,
   input  logic                    shadow_insert,
   input  logic [DEPTH-1:0]        shadow_insert_select,
+  input  logic [SLOT_WIDTH-1:0]   insert_slot,
+  input  logic [SEQ_WIDTH-1:0]    insert_sequence,
+  input  logic [HANDLE_WIDTH-1:0] insert_handle,
   input  logic [DEPTH-1:0]        shadow_clear,
   output logic [DEPTH-1:0]        select_mask,
   input  logic                    select_valid,
@@ -143,6 +146,7 @@ module arrival_pipe
 
   op_t                  now;
   logic [DEPTH-1:0]     hits;
+  logic                 insert_hit;
   logic                 exact_valid;
   entry_view_t          exact;
   logic                 exact_previous_valid;
@@ -247,6 +251,7 @@ module arrival_pipe
     .shadow_clear          (shadow_clear),
     .decide_op             (now),
     .decide_hits           (hits),
+    .decide_insert         (insert_hit),
     .exact_valid           (exact_valid),
     .exact                 (exact),
     .exact_previous_valid  (exact_previous_valid),
@@ -292,8 +297,18 @@ module arrival_pipe
   assign comm        = now.key[6:0];
   assign select_mask = hits;
 
+  logic                    wild_valid;
+  logic [SLOT_WIDTH-1:0]   wild_slot;
+  logic [SEQ_WIDTH-1:0]    wild_sequence;
+  logic [HANDLE_WIDTH-1:0] wild_handle;
+
+  assign wild_valid    = select_valid | insert_hit;
+  assign wild_slot     = select_valid ? select_slot : insert_slot;
+  assign wild_sequence = select_valid ? select_sequence : insert_sequence;
+  assign wild_handle   = select_valid ? select_handle : insert_handle;
+
   always_comb begin
-    wild_wins    = select_valid & (~exact_valid | sequence_older(select_sequence, exact.sequence_number));
+    wild_wins    = wild_valid & (~exact_valid | sequence_older(wild_sequence, exact.sequence_number));
     fault        = 1'b1;
     cause        = CAUSE_COMM_DISABLED;
     wild         = 1'b0;
@@ -329,8 +344,8 @@ module arrival_pipe
     if (fault) begin
       result_word[89:87] = cause;
     end else if (wild) begin
-      result_word[86:75] = select_handle;
-      result_word[91:87] = select_slot;
+      result_word[86:75] = wild_handle;
+      result_word[91:87] = wild_slot;
     end else if (queued) begin
       result_word[94:87] = append_entry_index;
     end else begin
@@ -342,7 +357,7 @@ module arrival_pipe
     // operations leave it.
     extra = {wild, queued | (fault & (cause != CAUSE_COMM_DISABLED)),
              comm_enable & ~(fault & (cause != CAUSE_COMM_DISABLED)),
-             comm_count + COUNT_WIDTH'(queued), select_slot};
+             comm_count + COUNT_WIDTH'(queued), wild_slot};
   end
 
   // ==========================================================================

@@ -98,6 +98,7 @@ module op_stages
   // Decision
   output op_t                  decide_op,
   output logic [DEPTH-1:0]     decide_hits,
+  output logic                 decide_insert,
   output logic                 exact_valid,
   output entry_view_t          exact,
   output logic                 exact_previous_valid,
@@ -411,7 +412,7 @@ module op_stages
   always_comb begin
     now         = op_after(stage[DECIDE], other_search_commit, other_append_commit, 1'b1);
     decide_op   = now;
-    decide_hits = (hits[DECIDE] & ~shadow_clear) | ((shadow_insert & insert_equal[DECIDE]) ? shadow_insert_select : '0);
+    decide_hits = hits[DECIDE] & ~shadow_clear;
 
     first_ok  = now.first.read & (now.search_word.count != '0) & (now.first.index == now.search_word.head);
     second_ok = first_ok & now.second.read & (now.search_word.count >= 9'd2)
@@ -461,6 +462,10 @@ module op_stages
       walk_previous       = second_ok ? now.second.index : now.first.index;
     end
   end
+
+  // A wildcard inserted in this cycle is younger than every slot already
+  // held, so it stays out of the age compare and wins only alone.
+  assign decide_insert   = shadow_insert & insert_equal[DECIDE];
 
   assign walk_done       = walker_done;
   assign walk_found      = walker_done & walker_found;

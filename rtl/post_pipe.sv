@@ -201,6 +201,7 @@ module post_pipe
   logic [EXTRA-1:0] commit_extra;
   logic [DEPTH-1:0] unused_hits;
   logic [KEY_WIDTH-1:0] unused_key;
+  logic             unused_insert;
 
   op_stages #(
     .ARRIVAL    (1'b0),
@@ -277,6 +278,7 @@ module post_pipe
     .shadow_clear          ('0),
     .decide_op             (now),
     .decide_hits           (unused_hits),
+    .decide_insert         (unused_insert),
     .exact_valid           (exact_valid),
     .exact                 (exact),
     .exact_previous_valid  (exact_previous_valid),

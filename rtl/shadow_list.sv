@@ -178,28 +178,22 @@ module shadow_list
     end
   end
 
-  // Oldest selection, with a slot inserted in this cycle as the youngest
+  // Oldest selection
   logic [DEPTH-1:0] select_onehot;
 
-  function automatic logic older_than(input int row, input int column);
-    logic result;
-    if (insert_select[row]) begin
-      result = 1'b0;
-    end else if (insert_select[column]) begin
-      result = 1'b1;
-    end else if (row < column) begin
-      result = row_older[row][column];
-    end else begin
-      result = ~row_older[column][row];
-    end
-    return result;
+  function automatic logic older_than(
+    input logic [DEPTH-1:0] row_bits [DEPTH],
+    input int               row,
+    input int               column
+  );
+    return (row < column) ? row_bits[row][column] : ~row_bits[column][row];
   endfunction
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       select_onehot[slot] = select_mask[slot];
       for (int other = 0; other < DEPTH; other++) begin
-        if (other != slot && select_mask[other] && older_than(other, slot)) begin
+        if (other != slot && select_mask[other] && older_than(row_older, other, slot)) begin
           select_onehot[slot] = 1'b0;
         end
       end
@@ -213,12 +207,8 @@ module shadow_list
     select_handle   = '0;
     for (int slot = 0; slot < DEPTH; slot++) begin
       select_slot     = select_slot | ({SLOT_WIDTH{select_onehot[slot]}} & SLOT_WIDTH'(slot));
-      select_sequence = select_sequence
-                      | ({SEQ_WIDTH{select_onehot[slot]}}
-                         & (insert_select[slot] ? insert_sequence : slot_sequence[slot]));
-      select_handle   = select_handle
-                      | ({HANDLE_WIDTH{select_onehot[slot]}}
-                         & (insert_select[slot] ? insert_handle : slot_handle[slot]));
+      select_sequence = select_sequence | ({SEQ_WIDTH{select_onehot[slot]}} & slot_sequence[slot]);
+      select_handle   = select_handle | ({HANDLE_WIDTH{select_onehot[slot]}} & slot_handle[slot]);
     end
   end
 
