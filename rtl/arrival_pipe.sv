@@ -23,8 +23,6 @@ module arrival_pipe
   output logic [6:0]              stage_comm  [5],
   output logic [9:0]              stage_place [5],
   output logic [4:0]              stage_universal,
-  output logic [3:0]              hash_older,
-  output logic                    enter,
   output logic                    decide,
   output logic [KEY_WIDTH-1:0]    decide_key,
   output logic                    busy,
@@ -149,8 +147,6 @@ module arrival_pipe
   logic                 insert_hit;
   logic                 exact_valid;
   entry_view_t          exact;
-  logic                 exact_previous_valid;
-  logic [7:0]           exact_previous;
   logic                 read_error;
   logic                 append_free;
   logic [7:0]           append_entry_index;
@@ -164,10 +160,6 @@ module arrival_pipe
   logic                 walk_actives  [2];
   logic [127:0]         walk_words    [2];
   logic                 walk_equals   [2];
-  logic                 walk_done;
-  logic                 walk_found;
-  logic                 walk_error;
-  logic [127:0]         walk_found_data;
 
   assign walk_words[0]  = walk_data;
   assign walk_words[1]  = walk_data;
@@ -193,13 +185,13 @@ module arrival_pipe
     .port_ready            (arr_ready),
     .ready_phase           (ready_phase),
     .head_data             (head_data),
-    .enter                 (enter),
+    .enter                 (),
     .enter_op              (enter_op),
     .stage_valid           (stage_valid),
     .stage_comm            (stage_comm),
     .stage_place           (stage_place),
     .stage_universal       (stage_universal),
-    .hash_older            (hash_older),
+    .hash_older            (),
     .decide                (decide),
     .decide_key            (decide_key),
     .busy                  (busy),
@@ -254,15 +246,13 @@ module arrival_pipe
     .decide_insert         (insert_hit),
     .exact_valid           (exact_valid),
     .exact                 (exact),
-    .exact_previous_valid  (exact_previous_valid),
-    .exact_previous        (exact_previous),
     .read_error            (read_error),
     .append_free           (append_free),
     .append_entry_index    (append_entry_index),
-    .walk_done             (walk_done),
-    .walk_found            (walk_found),
-    .walk_error            (walk_error),
-    .walk_found_data       (walk_found_data),
+    .walk_done             (),
+    .walk_found            (),
+    .walk_error            (),
+    .walk_found_data       (),
     .config_walk           (1'b0),
     .config_walk_mode      (2'd0),
     .config_walk_queue     (1'b0),

@@ -101,8 +101,6 @@ module op_stages
   output logic                 decide_insert,
   output logic                 exact_valid,
   output entry_view_t          exact,
-  output logic                 exact_previous_valid,
-  output logic [7:0]           exact_previous,
   output logic                 read_error,
   output logic                 append_free,
   output logic [7:0]           append_entry_index,
@@ -386,6 +384,9 @@ module op_stages
   // ==========================================================================
   // DECIDE: view check
   // ==========================================================================
+  logic         exact_previous_valid;
+  logic [7:0]   exact_previous;
+
   // Entries read ahead stand only while they are still the head and its
   // successor. Otherwise, or when more entries follow, the operation walks
   // the chain. An entry that the other pipe appended after the read is taken

@@ -24,7 +24,6 @@ module post_pipe
   output logic [9:0]              stage_place [5],
   output logic [4:0]              stage_universal,
   output logic [3:0]              hash_older,
-  output logic                    enter,
   output logic                    decide,
   output logic [KEY_WIDTH-1:0]    decide_key,
   output logic                    busy,
@@ -178,8 +177,6 @@ module post_pipe
   op_t              now;
   logic             exact_valid;
   entry_view_t      exact;
-  logic             exact_previous_valid;
-  logic [7:0]       exact_previous;
   logic             read_error;
   logic             append_free;
   logic [7:0]       append_entry_index;
@@ -220,7 +217,7 @@ module post_pipe
     .port_ready            (post_ready),
     .ready_phase           (ready_phase),
     .head_data             (head_data),
-    .enter                 (enter),
+    .enter                 (),
     .enter_op              (enter_op),
     .stage_valid           (stage_valid),
     .stage_comm            (stage_comm),
@@ -281,8 +278,6 @@ module post_pipe
     .decide_insert         (unused_insert),
     .exact_valid           (exact_valid),
     .exact                 (exact),
-    .exact_previous_valid  (exact_previous_valid),
-    .exact_previous        (exact_previous),
     .read_error            (read_error),
     .append_free           (append_free),
     .append_entry_index    (append_entry_index),

@@ -63,8 +63,6 @@ module tag_matcher (
   logic [6:0]           arrival_comm  [5];
   logic [9:0]           arrival_place [5];
   logic [4:0]           arrival_universal;
-  logic [3:0]           arrival_hash_older;
-  logic                 arrival_enter;
   logic [2:0]           arrival_pending;
   logic                 arrival_captured;
   logic                 arrival_decide;
@@ -75,7 +73,6 @@ module tag_matcher (
   logic [9:0]           post_place [5];
   logic [4:0]           post_universal;
   logic [3:0]           post_hash_older;
-  logic                 post_enter;
   logic [2:0]           post_pending;
   logic                 post_captured;
   logic                 post_decide;
@@ -234,8 +231,6 @@ module tag_matcher (
     .stage_comm           (arrival_comm),
     .stage_place          (arrival_place),
     .stage_universal      (arrival_universal),
-    .hash_older           (arrival_hash_older),
-    .enter                (arrival_enter),
     .decide               (arrival_decide),
     .decide_key           (arrival_decide_key),
     .busy                 (arrival_busy),
@@ -327,7 +322,6 @@ module tag_matcher (
     .stage_place         (post_place),
     .stage_universal     (post_universal),
     .hash_older          (post_hash_older),
-    .enter               (post_enter),
     .decide              (post_decide),
     .decide_key          (post_decide_key),
     .busy                (post_busy),
