@@ -134,6 +134,9 @@ module bank
   // --------------------------------------------------------------------------
   // Key compare
   // --------------------------------------------------------------------------
-  assign entry_key_equal = entry_read_data[KEY_WIDTH-1:0] == compare_key;
+  // The stored and the pending words are compared side by side, so that the
+  // bypass selects one bit and stays off the compare path.
+  assign entry_key_equal = entry_bypass ? (entry_pending_data[KEY_WIDTH-1:0] == compare_key)
+                                        : (entry_macro_out[KEY_WIDTH-1:0] == compare_key);
 
 endmodule

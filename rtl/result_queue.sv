@@ -49,6 +49,8 @@ module result_queue #(
   // --------------------------------------------------------------------------
   // Pointers
   // --------------------------------------------------------------------------
+  // Ready ignores a pop in the same cycle, so that the result port's ready
+  // reaches only the pointers and the count.
   assign count_next = count + (POINTER_WIDTH+1)'(push) - (POINTER_WIDTH+1)'(pop);
 
   always_ff @(posedge clk) begin
@@ -65,7 +67,7 @@ module result_queue #(
         read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       count      <= count_next;
-      push_ready <= count_next < (POINTER_WIDTH+1)'(DEPTH);
+      push_ready <= count + (POINTER_WIDTH+1)'(push) < (POINTER_WIDTH+1)'(DEPTH);
     end
   end
 
