@@ -4,7 +4,7 @@
 package tag_matcher_pkg;
 
   // Sizes
-  localparam int SHADOW_DEPTH = 16;
+  localparam int SHADOW_DEPTH = 12;
   localparam int COMM_COUNT   = 128;
   localparam int KEY_WIDTH    = 59;
   localparam int SEQ_WIDTH    = 48;
