@@ -34,10 +34,12 @@ foreach port [get_ports -quiet {arr_* post_* res_* rst_n}] {
     set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
   }
   foreach cell $cells {
-    if {[get_property [get_lib_cells -of_objects $cell] is_sequential]
-        && ![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-      dict set port_flops [get_full_name $cell] [get_pins -of_objects $cell -filter "is_register_clock == 1"]
-    }
+    set library_cell [get_lib_cells -of_objects $cell]
+    if {![get_property $library_cell is_sequential] || [get_property $library_cell is_clock_gate]
+        || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    set clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+    if {[llength $clock_pin] != 1} { fail "[get_full_name $cell] has [llength $clock_pin] register clock pins" }
+    dict set port_flops [get_full_name $cell] $clock_pin
   }
 }
 set sram_pins [sram_clock_pins]
