@@ -61,6 +61,7 @@ module op_stages
 
   // Prefetch from the search queue
   output logic                 prefetch_request,
+  input  logic                 prefetch_grant,
   output logic [1:0]           prefetch_bank,
   output logic [7:0]           prefetch_index,
   output logic [KEY_WIDTH-1:0] prefetch_key,
@@ -207,6 +208,8 @@ module op_stages
   bucket_view_t     snoop_view    [2];
   logic             first_due;
   logic             second_due;
+  logic             first_stay;
+  logic             second_stay;
 
   always_comb begin
     for (int index = HASH; index <= DECIDE; index++) begin
@@ -304,6 +307,13 @@ module op_stages
       end
     end
     bucket_now.search_word = word_after(bucket_now.search_word, search_commit, bucket_now.bank, bucket_now.bucket);
+    if (first_stay) begin
+      bucket_now.first.equal           = prefetch_key_equal;
+      bucket_now.first.sequence_number = prefetch_data[ENTRY_SEQ_LSB +: SEQ_WIDTH];
+      bucket_now.first.handle          = prefetch_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
+      bucket_now.first.next            = prefetch_data[ENTRY_NEXT_LSB +: 8];
+      bucket_now.first.error           = ^prefetch_data;
+    end
 
     ahead             = stage[SECOND].valid ? stage[SECOND] : stage[DECIDE];
     ahead.search_word = word_after(ahead.search_word, search_commit, ahead.bank, ahead.bucket);
@@ -336,6 +346,13 @@ module op_stages
       head_now.first.handle          = prefetch_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
       head_now.first.next            = prefetch_data[ENTRY_NEXT_LSB +: 8];
       head_now.first.error           = ^prefetch_data;
+    end
+    if (second_stay) begin
+      head_now.second.equal           = prefetch_key_equal;
+      head_now.second.sequence_number = prefetch_data[ENTRY_SEQ_LSB +: SEQ_WIDTH];
+      head_now.second.handle          = prefetch_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
+      head_now.second.next            = prefetch_data[ENTRY_NEXT_LSB +: 8];
+      head_now.second.error           = ^prefetch_data;
     end
     head_now.first = entry_after(head_now.first, search_commit, head_now.bank);
 
@@ -373,13 +390,15 @@ module op_stages
   logic second_read;
 
   // Reads leave whether or not the stage moves on, so that the stalls stay
-  // off the address paths. A word counts only for an operation that moved.
-  assign head_read        = bucket_now.valid & bucket_now.search & (view_count != '0);
+  // off the address paths. The word is taken by the stage that the
+  // operation is in when it arrives, so a held operation reads only once.
+  assign head_read        = bucket_now.valid & bucket_now.search & (view_count != '0) & ~stage[BUCKET].first.read;
   assign second_read      = second_wanted;
   assign prefetch_request = head_read | second_read;
   assign prefetch_bank    = head_read ? bucket_now.bank : head_now.bank;
   assign prefetch_index   = head_read ? head_address : second_address;
-  assign prefetch_key     = second_due ? stage[SECOND].key : stage[HEAD].key;
+  assign prefetch_key     = second_due ? stage[SECOND].key
+                          : (first_due | second_stay) ? stage[HEAD].key : stage[BUCKET].key;
 
   // ==========================================================================
   // DECIDE: view check
@@ -648,19 +667,34 @@ module op_stages
       equal_next[DECIDE] = equal_current[SECOND];
     end
 
-    // Reads issued now belong to the stage that the operation moves to
-    stage_next[HEAD].shift         = hold[BUCKET] ? current[HEAD].shift : head_forward;
-    if (!hold[BUCKET]) begin
-      stage_next[HEAD].first       = '0;
-      stage_next[HEAD].first.read  = head_read;
-      stage_next[HEAD].first.index = head_address;
-      stage_next[HEAD].second      = '0;
-      stage_next[HEAD].late        = '0;
+    // An operation enters BUCKET with no entry read
+    if (!hold[HASH]) begin
+      stage_next[BUCKET].first  = '0;
+      stage_next[BUCKET].second = '0;
+      stage_next[BUCKET].late   = '0;
+      stage_next[BUCKET].shift  = 1'b0;
     end
-    if (!hold[HEAD]) begin
-      stage_next[SECOND].second       = '0;
-      stage_next[SECOND].second.read  = second_read;
-      stage_next[SECOND].second.index = second_address;
+
+    // Reads served now belong to the stage that the operation is in next
+    if (head_read && prefetch_grant) begin
+      if (hold[BUCKET]) begin
+        stage_next[BUCKET].first.read  = 1'b1;
+        stage_next[BUCKET].first.index = head_address;
+        stage_next[BUCKET].shift       = head_forward;
+      end else begin
+        stage_next[HEAD].first.read  = 1'b1;
+        stage_next[HEAD].first.index = head_address;
+        stage_next[HEAD].shift       = head_forward;
+      end
+    end
+    if (second_read && prefetch_grant) begin
+      if (hold[HEAD]) begin
+        stage_next[HEAD].second.read  = 1'b1;
+        stage_next[HEAD].second.index = second_address;
+      end else begin
+        stage_next[SECOND].second.read  = 1'b1;
+        stage_next[SECOND].second.index = second_address;
+      end
     end
 
     if (enter) begin
@@ -686,11 +720,15 @@ module op_stages
   // Words read from the tables, and commits on them in the cycle of the read
   always_ff @(posedge clk) begin
     if (reset) begin
-      first_due  <= 1'b0;
-      second_due <= 1'b0;
+      first_due   <= 1'b0;
+      second_due  <= 1'b0;
+      first_stay  <= 1'b0;
+      second_stay <= 1'b0;
     end else begin
-      first_due  <= head_read & ~hold_bucket;
-      second_due <= second_read & ~hold_head;
+      first_due   <= head_read & prefetch_grant & ~hold_bucket;
+      second_due  <= second_read & prefetch_grant & ~hold_head;
+      first_stay  <= head_read & prefetch_grant & hold_bucket;
+      second_stay <= second_read & prefetch_grant & hold_head;
     end
   end
 

@@ -27,6 +27,7 @@ module queue_controller
   input  logic [1:0]           prefetch_bank,
   input  logic [7:0]           prefetch_index,
   input  logic [KEY_WIDTH-1:0] prefetch_key,
+  output logic                 prefetch_grant,
   output logic [127:0]         prefetch_data,
   output logic                 prefetch_key_equal,
   input  logic                 walk_active,
@@ -383,6 +384,9 @@ module queue_controller
   assign complete_data = (port_store_q[PREFETCH] & find_hit[PREFETCH] & ~find_full[PREFETCH])
                        ? bank_entry_data[port_bank_q[PREFETCH]] : bank_entry_data[port_bank_q[FETCH]];
 
+  // A prefetch is served when it reads the store or finds its word dirty
+  // and complete in the buffer.
+  assign prefetch_grant     = prefetch_request & (port_store[PREFETCH] | (probe_full & ~walk_busy[prefetch_bank]));
   assign prefetch_data      = port_data[PREFETCH];
   assign walk_data          = port_data[WALK];
   assign prefetch_key_equal = find_full[PREFETCH] ? (find_data[PREFETCH][KEY_WIDTH-1:0] == prefetch_key)

@@ -100,6 +100,8 @@ module tag_matcher (
 
   // Entry reads
   logic                 arrival_prefetch_request;
+  logic                 arrival_prefetch_grant;
+  logic                 post_prefetch_grant;
   logic [1:0]           arrival_prefetch_bank;
   logic [7:0]           arrival_prefetch_index;
   logic [KEY_WIDTH-1:0] arrival_prefetch_key;
@@ -252,6 +254,7 @@ module tag_matcher (
     .bucket_conflict      (arrival_bucket_conflict),
     .bucket_read          (arrival_bucket_read),
     .prefetch_request     (arrival_prefetch_request),
+    .prefetch_grant       (arrival_prefetch_grant),
     .prefetch_bank        (arrival_prefetch_bank),
     .prefetch_index       (arrival_prefetch_index),
     .prefetch_key         (arrival_prefetch_key),
@@ -343,6 +346,7 @@ module tag_matcher (
     .bucket_conflict     (post_bucket_conflict),
     .bucket_read         (post_bucket_read),
     .prefetch_request    (post_prefetch_request),
+    .prefetch_grant      (post_prefetch_grant),
     .prefetch_bank       (post_prefetch_bank),
     .prefetch_index      (post_prefetch_index),
     .prefetch_key        (post_prefetch_key),
@@ -491,6 +495,7 @@ module tag_matcher (
     .bucket_conflict    (prq_bucket_conflict),
     .bucket_read        (prq_bucket_read),
     .prefetch_request   (arrival_prefetch_request),
+    .prefetch_grant     (arrival_prefetch_grant),
     .prefetch_bank      (arrival_prefetch_bank),
     .prefetch_index     (arrival_prefetch_index),
     .prefetch_key       (arrival_prefetch_key),
@@ -527,6 +532,7 @@ module tag_matcher (
     .bucket_conflict    (umq_bucket_conflict),
     .bucket_read        (umq_bucket_read),
     .prefetch_request   (post_prefetch_request),
+    .prefetch_grant     (post_prefetch_grant),
     .prefetch_bank      (post_prefetch_bank),
     .prefetch_index     (post_prefetch_index),
     .prefetch_key       (post_prefetch_key),
