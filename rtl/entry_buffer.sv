@@ -4,7 +4,7 @@
 module entry_buffer
   import tag_matcher_pkg::*;
 #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 10
 ) (
   input  logic         clk,
   input  logic         reset,
@@ -241,7 +241,7 @@ module entry_buffer
            + {1'b0, link[1] & ~|(tag_hits({link_bank[1], link_index[1]}) & slot_dirty)};
   end
 
-  assign pressure = spare_count < ($clog2(ENTRIES+1))'(5);
+  assign pressure = spare_count < ($clog2(ENTRIES+1))'(4);
 
   always_ff @(posedge clk) begin
     if (reset) begin

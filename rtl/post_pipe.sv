@@ -105,10 +105,8 @@ module post_pipe
 );
 
   // ==========================================================================
-  // Decode and post sequence number
+  // Decode
   // ==========================================================================
-  // Post-pipe packets decide in acceptance order, so a post takes its number
-  // and WRITE_SEQ presets the counter there.
   logic [127:0]         head_data;
   logic [SEQ_WIDTH-1:0] post_sequence;
   logic [1:0]           head_bank;
@@ -158,16 +156,6 @@ module post_pipe
         enter_op.barrier = 1'b1;
       end
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      post_sequence <= '0;
-    end else if (decide && now.opcode == OP_POST) begin
-      post_sequence <= post_sequence + 1'b1;
-    end else if (decide && now.opcode == OP_WRITE_SEQ) begin
-      post_sequence <= now.key[SEQ_WIDTH-1:0];
-    end
   end
 
   // ==========================================================================
@@ -305,6 +293,18 @@ module post_pipe
     .result_data           (result_data),
     .result_ready          (result_ready)
   );
+
+  // Post-pipe packets decide in acceptance order, so a post takes its number
+  // and WRITE_SEQ presets the counter there.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      post_sequence <= '0;
+    end else if (decide && now.opcode == OP_POST) begin
+      post_sequence <= post_sequence + 1'b1;
+    end else if (decide && now.opcode == OP_WRITE_SEQ) begin
+      post_sequence <= now.key[SEQ_WIDTH-1:0];
+    end
+  end
 
   // ==========================================================================
   // Decision
