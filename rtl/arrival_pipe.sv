@@ -317,8 +317,6 @@ module arrival_pipe
     end else if (exact_valid) begin
       fault        = 1'b0;
       remove_entry = 1'b1;
-    end else if (now.append_word.error) begin
-      cause = CAUSE_PARITY;
     end else if (!append_free) begin
       cause = CAUSE_BANK_FULL;
     end else begin

@@ -441,7 +441,8 @@ module op_stages
     left      = now.search_word.count - checked;
     late_ok   = now.late.read & (left == 9'd1) & (now.late.index == now.search_word.tail);
 
-    read_error = now.search_word.error | (first_ok & now.first.error) | (second_ok & now.second.error);
+    read_error = now.search_word.error | now.append_word.error
+               | (first_ok & now.first.error) | (second_ok & now.second.error);
 
     exact_valid          = 1'b0;
     exact                = now.first;

@@ -409,8 +409,6 @@ module post_pipe
           code         = RES_POST_MATCH;
           result_word[86:75] = exact.handle;
           result_word[94:87] = exact.index;
-        end else if (now.append_word.error) begin
-          cause = CAUSE_PARITY;
         end else if (!append_free) begin
           cause = CAUSE_BANK_FULL;
         end else begin
