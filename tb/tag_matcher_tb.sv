@@ -1275,6 +1275,88 @@ module tag_matcher_tb;
     end
     void'(source.send_packet(read_comm_packet(7'd17), CODE_CFG_DATA));
     void'(source.send_packet(read_comm_packet(7'd26), CODE_CFG_DATA));
+
+    // Shadow list churn
+    shadow_churn(7'd27, 40);
+  endtask
+
+  // Slot of the oldest wildcard of a communicator, or -1
+  function automatic int oldest_slot(logic [6:0] comm);
+    foreach (board.model.wildcards[position]) begin
+      if (board.model.wildcards[position].key[6:0] == comm) begin
+        return board.model.wildcards[position].slot;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int live_wildcards(logic [6:0] comm);
+    int count;
+    count = 0;
+    foreach (board.model.wildcards[position]) begin
+      count += board.model.wildcards[position].key[6:0] == comm;
+    end
+    return count;
+  endfunction
+
+  // Removals and refills leave slot ages apart from slot numbers. Every
+  // arrival matches every wildcard of the communicator, and no round sends
+  // more arrivals and removals than it has wildcards, so none stays unexpected.
+  task automatic shadow_churn(logic [6:0] comm, int rounds);
+    stimulus_t item;
+    int live;
+    int arrivals;
+    int removals;
+    int remove_id;
+    int arrival_id;
+    int slot;
+
+    drain();
+    for (int slot_index = 0; slot_index < SHADOW_DEPTH; slot_index++) begin
+      void'(source.send_packet(remove_shadow_packet(slot_index)));
+    end
+
+    for (int round = 0; round < rounds; round++) begin
+      // Refill
+      drain();
+      repeat (SHADOW_DEPTH - board.model.wildcards.size()) begin
+        void'(source.post_receive(make_key(comm, $urandom_range(15), $urandom), source.fresh_handle(), 1, 1,
+                                  CODE_POST_WILD_QUEUED));
+      end
+      drain();
+      live = live_wildcards(comm);
+
+      // Oldest removed, matching arrival right behind
+      slot = oldest_slot(comm);
+      remove_id = source.send_packet(remove_shadow_packet(slot), CODE_CFG_DONE);
+      item = source.make_item(arrival_header(make_key(comm, $urandom_range(15), $urandom), source.fresh_handle()));
+      item.after_other = remove_id;
+      item.after_delay = $urandom_range(3);
+      item.expect_code = CODE_ARR_MATCH_WILD;
+      arrival_id = source.push_item(STREAM_ARRIVAL, item);
+      live -= 2;
+
+      // Back-to-back arrivals with removals of random slots among them
+      removals = $urandom_range(live < 3 ? live : 3);
+      arrivals = $urandom_range(live - removals);
+      for (int index = 0; index < arrivals; index++) begin
+        arrival_id = source.arrive(make_key(comm, $urandom_range(15), $urandom), source.fresh_handle(),
+                                   CODE_ARR_MATCH_WILD);
+        if (index < removals) begin
+          void'(source.push_after(STREAM_POST, remove_shadow_packet($urandom_range(SHADOW_DEPTH - 1)),
+                                  arrival_id, $urandom_range(2)));
+        end
+      end
+      for (int index = arrivals; index < removals; index++) begin
+        void'(source.send_packet(remove_shadow_packet($urandom_range(SHADOW_DEPTH - 1))));
+      end
+    end
+
+    drain();
+    for (int slot_index = 0; slot_index < SHADOW_DEPTH; slot_index++) begin
+      source.read_shadow_halves(slot_index);
+    end
+    void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
   endtask
 
   // ==========================================================================
@@ -1532,6 +1614,73 @@ module tag_matcher_tb;
     drain();
   endtask
 
+  // Fills a PRQ bank, then frees two entries in different groups of sixteen
+  // at a time and posts two receives, which must take exactly those two
+  task automatic free_pick_spread(logic [1:0] bank);
+    logic [58:0] fill_keys[$];
+    logic [58:0] key_at[int];
+    int fill_ids[$];
+    int freed[2];
+    int post_ids[2];
+    logic [58:0] post_keys[2];
+    logic [58:0] key;
+    int count;
+
+    drain();
+    count = board.model.free_entries(QUEUE_PRQ, bank);
+    for (int index = 0; index < count; index++) begin
+      key = key_in_bucket(7'd3, index, 32'h0003_0000 + index, bank, 8'(index));
+      fill_keys.push_back(key);
+      fill_ids.push_back(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    idle_cycles(20);
+    foreach (fill_ids[index]) begin
+      key_at[source.post_index(fill_ids[index])] = fill_keys[index];
+    end
+
+    for (int round = 0; round < 16; round++) begin
+      // Two removals, the second in group 15 down to 0
+      freed[0] = -1;
+      freed[1] = -1;
+      for (int pick = 0; pick < 2; pick++) begin
+        int group;
+        group = pick == 0 ? (round * 7 + 3) % 16 : 15 - round;
+        for (int offset = 0; offset < 16 && freed[pick] < 0; offset++) begin
+          int index;
+          index = group * 16 + (round * 5 + offset) % 16;
+          if (key_at.exists(index) && index != freed[0]) begin
+            freed[pick] = index;
+          end
+        end
+        if (freed[pick] >= 0) begin
+          void'(source.send_packet(remove_entry_packet(key_at[freed[pick]], QUEUE_PRQ, bank, freed[pick]),
+                                   CODE_CFG_DONE));
+          key_at.delete(freed[pick]);
+          drain();
+        end
+      end
+
+      // Two receives into the freed entries, read back
+      for (int pick = 0; pick < 2; pick++) begin
+        post_keys[pick] = key_in_bucket(7'd3, 20'h1000 + round * 2 + pick, 32'h0003_8000 + round * 2 + pick, bank,
+                                        8'(round * 2 + pick + 100));
+        post_ids[pick] = source.post_receive(post_keys[pick], source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+      end
+      drain();
+      for (int pick = 0; pick < 2; pick++) begin
+        if (freed[0] >= 0 && freed[1] >= 0 && source.post_index(post_ids[pick]) != freed[0]
+            && source.post_index(post_ids[pick]) != freed[1]) begin
+          board.error(cycle, $sformatf("PRQ bank %0d: receive took entry %0d, freed were %0d and %0d", bank,
+                                       source.post_index(post_ids[pick]), freed[0], freed[1]));
+        end
+        key_at[source.post_index(post_ids[pick])] = post_keys[pick];
+        source.read_entry_halves(QUEUE_PRQ, post_keys[pick], source.post_index(post_ids[pick]));
+      end
+      drain();
+    end
+  endtask
+
   // ==========================================================================
   // config: reads, removals, SET_COMM and WRITE_SEQ
   // ==========================================================================
@@ -1676,6 +1825,9 @@ module tag_matcher_tb;
                            CODE_POST_QUEUED);
     void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd72), CODE_CFG_DATA));
     drain();
+
+    // Free picks across groups of PRQ bank 2
+    free_pick_spread(2'd2);
   endtask
 
   // ==========================================================================
