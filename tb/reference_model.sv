@@ -713,6 +713,11 @@ package reference_model_pkg;
       bank = op.data[75:74];
       index = op.data[83:76];
       bucket = key_bucket(key);
+      if (op.parity_fault) begin
+        check.expected = exception_word(STREAM_POST, op.data, CAUSE_PARITY);
+        comm_enable[key[6:0]] = 0;
+        return;
+      end
       position = bank == key_bank(key) ? find_index(queue_select, bank, bucket, index) : -1;
       if (position < 0) begin
         check.expected = result_word(CODE_CFG_MISS, key, '0, '0, index);

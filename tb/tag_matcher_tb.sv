@@ -1575,6 +1575,57 @@ module tag_matcher_tb;
 
     // Release by a walking arrival, full PRQ bank
     same_bucket_release(QUEUE_PRQ, 2'd1, 8'd70, 7'd97);
+
+    // Parity fault found by the walk of a post
+    walk_parity_fault();
+  endtask
+
+  // The faulty entry is the third and last of its chain, so a post or removal
+  // reads it in its walk and not as a head or second word. It is left in its
+  // bucket.
+  task automatic walk_parity_fault();
+    logic [58:0] key;
+    logic [58:0] faulty_key;
+    stimulus_t item;
+    int faulty_id;
+
+    for (int index = 0; index < 3; index++) begin
+      key = key_in_bucket(7'd98, index, 32'h0009_8000 + index, 2'd3, 8'd232);
+      faulty_id = source.arrive(key, index == 2 ? 12'(source.parity_handle) : source.fresh_handle(),
+                                CODE_ARR_QUEUED);
+    end
+    faulty_key = key;
+    drain();
+
+    // Write buffer drained by other entries
+    for (int index = 0; index < 40; index++) begin
+      key = key_in_bucket(7'd99, index, 32'h0009_9000 + index, 2'd3, 8'd100 + index);
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    drain();
+    for (int index = 0; index < 40; index++) begin
+      key = key_in_bucket(7'd99, index, 32'h0009_9000 + index, 2'd3, 8'd100 + index);
+      void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    end
+    drain();
+    idle_cycles(50);
+
+    item = source.make_item(post_packet(key_in_bucket(7'd98, 20'd9, 32'h0009_8009, 2'd3, 8'd232),
+                                        source.fresh_handle()));
+    item.parity_fault = 1;
+    item.expect_code = CODE_POST_EXCEPTION;
+    void'(source.push_item(STREAM_POST, item));
+    void'(source.send_packet(read_comm_packet(7'd98), CODE_CFG_DATA));
+    void'(source.send_packet(set_comm_packet(7'd98, 1), CODE_CFG_DONE));
+    drain();
+
+    item = source.make_item(remove_entry_packet(faulty_key, QUEUE_UMQ, 2'd3, source.arrival_index(faulty_id)));
+    item.parity_fault = 1;
+    item.expect_code = CODE_POST_EXCEPTION;
+    void'(source.push_item(STREAM_POST, item));
+    void'(source.send_packet(read_comm_packet(7'd98), CODE_CFG_DATA));
+    void'(source.send_packet(set_comm_packet(7'd98, 1), CODE_CFG_DONE));
+    drain();
   endtask
 
   // A chain of thirty in one bucket of a full bank, its newest entry taken by
@@ -1828,6 +1879,14 @@ module tag_matcher_tb;
 
     // Free picks across groups of PRQ bank 2
     free_pick_spread(2'd2);
+
+    // Every communicator row written by the post pipe and read back
+    for (int comm = 0; comm < 128; comm++) begin
+      void'(source.send_packet(set_comm_packet(comm, 0), CODE_CFG_DONE));
+      void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
+      void'(source.send_packet(set_comm_packet(comm, 1), CODE_CFG_DONE));
+      void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
+    end
   endtask
 
   // ==========================================================================
