@@ -52,6 +52,7 @@ module arrival_pipe
   output logic [KEY_WIDTH-1:0]    prefetch_key,
   input  logic [127:0]            prefetch_data,
   input  logic                    prefetch_key_equal,
+  input  logic                    prefetch_error,
   input  logic [3:0]              prefetch_busy,
   output logic                    walk_request,
   output logic                    walk_active,
@@ -60,6 +61,7 @@ module arrival_pipe
   output logic [KEY_WIDTH-1:0]    walk_key,
   input  logic [127:0]            walk_data,
   input  logic                    walk_key_equal,
+  input  logic                    walk_read_error,
   output queue_commit_t           search_commit,
   output queue_commit_t           append_commit,
   input  queue_commit_t           other_search_commit,
@@ -161,11 +163,14 @@ module arrival_pipe
   logic                 walk_actives  [2];
   logic [127:0]         walk_words    [2];
   logic                 walk_equals   [2];
+  logic                 walk_errors   [2];
 
   assign walk_words[0]  = walk_data;
   assign walk_words[1]  = walk_data;
   assign walk_equals[0] = walk_key_equal;
   assign walk_equals[1] = walk_key_equal;
+  assign walk_errors[0] = walk_read_error;
+  assign walk_errors[1] = walk_read_error;
   assign walk_request   = walk_requests[0];
   assign walk_active    = walk_actives[0];
 
@@ -221,6 +226,7 @@ module arrival_pipe
     .prefetch_key          (prefetch_key),
     .prefetch_data         (prefetch_data),
     .prefetch_key_equal    (prefetch_key_equal),
+    .prefetch_error        (prefetch_error),
     .prefetch_busy         (prefetch_busy),
     .walk_request          (walk_requests),
     .walk_active           (walk_actives),
@@ -229,6 +235,7 @@ module arrival_pipe
     .walk_key              (walk_key),
     .walk_data             (walk_words),
     .walk_key_equal        (walk_equals),
+    .walk_read_error       (walk_errors),
     .search_commit         (search_commit),
     .append_commit         (append_commit),
     .other_search_commit   (other_search_commit),

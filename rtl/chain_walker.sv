@@ -22,6 +22,7 @@ module chain_walker
   output logic                 read_queue,
   output logic [7:0]           read_index,
   input  logic [127:0]         read_data,
+  input  logic                 read_error,
   input  logic                 read_key_equal,
 
   // Result
@@ -67,7 +68,7 @@ module chain_walker
     endcase
   end
 
-  assign error = pending & ^read_data;
+  assign error = pending & read_error;
   assign last  = remaining == 9'd1;
   assign stop  = pending & (hit | last);
 
@@ -124,14 +125,19 @@ module chain_walker
   // --------------------------------------------------------------------------
   // Result
   // --------------------------------------------------------------------------
+  // The word and its place load on every arrival, so that the compare does
+  // not steer 145 enables. They are read only once the walk is done, and
+  // the last arrival is then the one that stopped it.
   always_ff @(posedge clk) begin
-    if (stop) begin
-      found                <= hit & ~error & ~errors;
+    if (pending) begin
       found_index          <= index;
       found_previous_valid <= previous_valid;
       found_previous       <= previous;
       found_data           <= read_data;
-      found_error          <= error | errors;
+    end
+    if (stop) begin
+      found       <= hit & ~error & ~errors;
+      found_error <= error | errors;
     end
   end
 

@@ -6,52 +6,55 @@ module entry_buffer
 #(
   parameter int ENTRIES = 10
 ) (
-  input  logic         clk,
-  input  logic         reset,
-  input  logic         idle,
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 idle,
 
-  // Lookup in the address cycle of a prefetch
-  input  logic         probe,
-  input  logic [1:0]   probe_bank,
-  input  logic [7:0]   probe_index,
-  output logic         probe_full,
+  // Lookups in the address cycle of the prefetch (0) and walk (1) reads
+  input  logic                 probe,
+  input  logic [1:0]           probe_bank  [2],
+  input  logic [7:0]           probe_index [2],
+  output logic                 probe_full,
 
   // Lookups in the data cycle of a read, which may complete an entry
-  input  logic         find         [3],
-  input  logic [1:0]   find_bank    [3],
-  input  logic [7:0]   find_index   [3],
-  output logic         find_hit     [3],
-  output logic         find_full    [3],
-  output logic [127:0] find_data    [3],
-  input  logic         complete,
-  input  logic         complete_port,
-  input  logic [127:0] complete_data,
+  input  logic                 find        [3],
+  input  logic [1:0]           fetch_bank_q,
+  input  logic [7:0]           fetch_index_q,
+  output logic                 find_hit    [3],
+  output logic                 find_full   [3],
+  output logic [127:0]         find_data   [3],
+  input  logic [KEY_WIDTH-1:0] find_key,
+  output logic                 find_equal,
+  output logic                 find_error  [2],
+  input  logic                 complete,
+  input  logic                 complete_port,
+  input  logic [127:0]         complete_data,
 
   // Commits
-  input  logic         create,
-  input  logic [1:0]   create_bank,
-  input  logic [7:0]   create_index,
-  input  logic [127:0] create_data,
-  input  logic         link         [2],
-  input  logic [1:0]   link_bank    [2],
-  input  logic [7:0]   link_index   [2],
-  input  logic [7:0]   link_next    [2],
-  input  logic         drop         [2],
-  input  logic [1:0]   drop_bank    [2],
-  input  logic [7:0]   drop_index   [2],
+  input  logic                 create,
+  input  logic [1:0]           create_bank,
+  input  logic [7:0]           create_index,
+  input  logic [127:0]         create_data,
+  input  logic                 link        [2],
+  input  logic [1:0]           link_bank   [2],
+  input  logic [7:0]           link_index  [2],
+  input  logic [7:0]           link_next   [2],
+  input  logic                 drop        [2],
+  input  logic [1:0]           drop_bank   [2],
+  input  logic [7:0]           drop_index  [2],
 
   // Write-back of complete entries
-  input  logic [3:0]   write_ready,
-  output logic [3:0]   write,
-  output logic [7:0]   write_index,
-  output logic [127:0] write_data,
+  input  logic [3:0]           write_ready,
+  output logic [3:0]           write,
+  output logic [7:0]           write_index,
+  output logic [127:0]         write_data,
 
   // Read of the store for an incomplete entry
-  output logic         fetch,
-  output logic [1:0]   fetch_bank,
-  output logic [7:0]   fetch_index,
+  output logic                 fetch,
+  output logic [1:0]           fetch_bank,
+  output logic [7:0]           fetch_index,
 
-  output logic         room
+  output logic                 room
 );
 
   localparam int FETCH_PORT = 2;
@@ -65,6 +68,7 @@ module entry_buffer
   logic [ENTRIES-1:0] slot_tail;
   logic [ENTRIES-1:0] slot_recent;
   logic [ENTRIES-1:0] slot_touched;
+  logic [ENTRIES-1:0] slot_parity;
   logic [9:0]         slot_tag  [ENTRIES];
   logic [127:0]       slot_data [ENTRIES];
 
@@ -92,14 +96,17 @@ module entry_buffer
   // Lookups
   // --------------------------------------------------------------------------
   logic [ENTRIES-1:0] find_hits  [3];
+  logic [ENTRIES-1:0] probe_hits [2];
 
   // Only a dirty complete entry spares the read of the store. A clean one
   // matches the store, so it may be replaced while its read is in flight.
-  assign probe_full = probe & |(tag_hits({probe_bank, probe_index}) & slot_full & slot_dirty);
+  assign probe_full = probe & |(tag_hits({probe_bank[0], probe_index[0]}) & slot_full & slot_dirty);
 
   always_comb begin
     for (int port = 0; port < 3; port++) begin
-      find_hits[port] = find[port] ? tag_hits({find_bank[port], find_index[port]}) : '0;
+      find_hits[port] = find[port] ? ((port == FETCH_PORT) ? tag_hits({fetch_bank_q, fetch_index_q})
+                                                           : probe_hits[port])
+                                   : '0;
       find_hit[port]  = |find_hits[port];
       find_full[port] = |(find_hits[port] & slot_full);
       find_data[port] = '0;
@@ -107,7 +114,22 @@ module entry_buffer
         find_data[port] = find_data[port] | ({128{find_hits[port][slot]}} & slot_data[slot]);
       end
     end
+    for (int port = 0; port < 2; port++) begin
+      find_error[port] = |(find_hits[port] & slot_parity);
+    end
   end
+
+  // Every slot is compared with the prefetch key beside the lookup, so that
+  // the key compare does not wait for the data mux.
+  logic [ENTRIES-1:0] slot_key_equal;
+
+  always_comb begin
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      slot_key_equal[slot] = slot_data[slot][KEY_WIDTH-1:0] == find_key;
+    end
+  end
+
+  assign find_equal = |(find_hits[0] & slot_key_equal);
 
   // --------------------------------------------------------------------------
   // Placement of commits
@@ -243,6 +265,34 @@ module entry_buffer
 
   assign pressure = spare_count < ($clog2(ENTRIES+1))'(4);
 
+  // Prefetch and walk lookups
+  // The slots that a read finds in its data cycle are taken at the end of
+  // its address cycle, with the commits of that cycle applied, so that the
+  // read word leaves its data cycle through muxes steered from flops.
+  logic [ENTRIES-1:0] probe_next [2];
+
+  always_comb begin
+    for (int port = 0; port < 2; port++) begin
+      for (int slot = 0; slot < ENTRIES; slot++) begin
+        logic [9:0] tag;
+        tag = slot_tag[slot];
+        if (create_select[slot]) begin
+          tag = {create_bank, create_index};
+        end
+        for (int link_port = 0; link_port < 2; link_port++) begin
+          if (link_select[link_port][slot]) begin
+            tag = {link_bank[link_port], link_index[link_port]};
+          end
+        end
+        probe_next[port][slot] = valid_next[slot] & (tag == {probe_bank[port], probe_index[port]});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    probe_hits <= probe_next;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid   <= '0;
@@ -266,24 +316,55 @@ module entry_buffer
   // --------------------------------------------------------------------------
   // Slot contents
   // --------------------------------------------------------------------------
+  // The parity of every word is kept beside it, so that a lookup gives the
+  // parity check without an XOR tree behind the data mux. A new next field
+  // leaves the parity of the word unchanged (entry_with_next corrects the
+  // parity bit), so the parity bit is formed from the word's parity bit
+  // folded with its next field, which no link changes, and the new next field.
+  // A new entry is built with its parity, so its parity check is clean.
+  function automatic logic folded(input logic [127:0] data);
+    return data[ENTRY_PARITY] ^ (^data[ENTRY_NEXT_LSB +: 8]);
+  endfunction
+
+  logic complete_parity;
+  logic complete_folded;
+  logic create_folded;
+  logic link_parity [2];
+
+  assign complete_parity = ^complete_data;
+  assign complete_folded = folded(complete_data);
+  assign create_folded   = folded(create_data);
+  assign link_parity[0]  = ^link_next[0];
+  assign link_parity[1]  = ^link_next[1];
+
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < ENTRIES; slot++) begin
       logic [127:0] data;
-      data = slot_data[slot];
+      logic         parity;
+      logic         fold;
+      data   = slot_data[slot];
+      parity = slot_parity[slot];
+      fold   = folded(slot_data[slot]);
       if (complete_select[slot]) begin
-        data = entry_with_next(complete_data, slot_data[slot][ENTRY_NEXT_LSB +: 8]);
+        data   = entry_with_next(complete_data, slot_data[slot][ENTRY_NEXT_LSB +: 8]);
+        parity = complete_parity;
+        fold   = complete_folded;
       end
       if (create_select[slot]) begin
-        data = create_data;
+        data   = create_data;
+        parity = 1'b0;
+        fold   = create_folded;
         slot_tag[slot] <= {create_bank, create_index};
       end
       for (int port = 0; port < 2; port++) begin
         if (link_select[port][slot]) begin
-          data = entry_with_next(data, link_next[port]);
+          data[ENTRY_NEXT_LSB +: 8] = link_next[port];
+          data[ENTRY_PARITY]        = fold ^ link_parity[port];
           slot_tag[slot] <= {link_bank[port], link_index[port]};
         end
       end
-      slot_data[slot] <= data;
+      slot_data[slot]   <= data;
+      slot_parity[slot] <= parity;
     end
   end
 

@@ -67,6 +67,7 @@ module op_stages
   output logic [KEY_WIDTH-1:0] prefetch_key,
   input  logic [127:0]         prefetch_data,
   input  logic                 prefetch_key_equal,
+  input  logic                 prefetch_error,
   input  logic [3:0]           prefetch_busy,
 
   // Walk: 0 search queue, 1 append queue
@@ -75,8 +76,9 @@ module op_stages
   output logic [1:0]           walk_bank,
   output logic [7:0]           walk_index,
   output logic [KEY_WIDTH-1:0] walk_key,
-  input  logic [127:0]         walk_data      [2],
-  input  logic                 walk_key_equal [2],
+  input  logic [127:0]         walk_data       [2],
+  input  logic                 walk_key_equal  [2],
+  input  logic                 walk_read_error [2],
 
   // Commits: own, and the other pipe's to this pipe's search and append queues
   output queue_commit_t        search_commit,
@@ -145,8 +147,10 @@ module op_stages
                                               input logic [1:0] bank, input logic [7:0] bucket);
     bucket_view_t result;
     result = view;
+    // A committed word is built with its parity, so it never shows an error
     if (commit.bucket_write && commit.bank == bank && commit.bucket == bucket) begin
-      result = bucket_view(commit.word);
+      result       = bucket_view(commit.word);
+      result.error = 1'b0;
     end
     return result;
   endfunction
@@ -283,11 +287,12 @@ module op_stages
   // ==========================================================================
   // The head address comes from the word just read or from a commit of this
   // pipe in the same cycle. When the operation two stages ahead is about to
-  // remove that head, its next pointer is used instead.
+  // remove that head, its next pointer is used instead. The forward choice
+  // comes from flops alone and leaves out the count just read, so that the
+  // word read only passes the data muxes on its way to the address.
   op_t          bucket_now;
   op_t          ahead;
   logic         head_forward;
-  logic [8:0]   view_count;
   logic [7:0]   head_address;
 
   always_comb begin
@@ -312,7 +317,7 @@ module op_stages
       bucket_now.first.sequence_number = prefetch_data[ENTRY_SEQ_LSB +: SEQ_WIDTH];
       bucket_now.first.handle          = prefetch_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
       bucket_now.first.next            = prefetch_data[ENTRY_NEXT_LSB +: 8];
-      bucket_now.first.error           = ^prefetch_data;
+      bucket_now.first.error           = prefetch_error;
     end
 
     ahead             = stage[SECOND].valid ? stage[SECOND] : stage[DECIDE];
@@ -321,9 +326,7 @@ module op_stages
     head_forward = ahead.valid & ahead.search
                  & (ahead.bank == bucket_now.bank) & (ahead.bucket == bucket_now.bucket)
                  & ahead.first.read & ahead.first.equal
-                 & (ahead.first.index == ahead.search_word.head) & (ahead.search_word.count != '0)
-                 & (bucket_now.search_word.count != '0);
-    view_count   = bucket_now.search_word.count - {8'b0, head_forward};
+                 & (ahead.first.index == ahead.search_word.head) & (ahead.search_word.count != '0);
     head_address = head_forward ? ahead.first.next : bucket_now.search_word.head;
   end
 
@@ -345,14 +348,14 @@ module op_stages
       head_now.first.sequence_number = prefetch_data[ENTRY_SEQ_LSB +: SEQ_WIDTH];
       head_now.first.handle          = prefetch_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
       head_now.first.next            = prefetch_data[ENTRY_NEXT_LSB +: 8];
-      head_now.first.error           = ^prefetch_data;
+      head_now.first.error           = prefetch_error;
     end
     if (second_stay) begin
       head_now.second.equal           = prefetch_key_equal;
       head_now.second.sequence_number = prefetch_data[ENTRY_SEQ_LSB +: SEQ_WIDTH];
       head_now.second.handle          = prefetch_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
       head_now.second.next            = prefetch_data[ENTRY_NEXT_LSB +: 8];
-      head_now.second.error           = ^prefetch_data;
+      head_now.second.error           = prefetch_error;
     end
     head_now.first = entry_after(head_now.first, search_commit, head_now.bank);
 
@@ -379,24 +382,29 @@ module op_stages
       second_now.second.sequence_number = prefetch_data[ENTRY_SEQ_LSB +: SEQ_WIDTH];
       second_now.second.handle          = prefetch_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
       second_now.second.next            = prefetch_data[ENTRY_NEXT_LSB +: 8];
-      second_now.second.error           = ^prefetch_data;
+      second_now.second.error           = prefetch_error;
     end
   end
 
   // ==========================================================================
   // Prefetch port
   // ==========================================================================
+  logic head_turn;
   logic head_read;
   logic second_read;
 
   // Reads leave whether or not the stage moves on, so that the stalls stay
   // off the address paths. The word is taken by the stage that the
   // operation is in when it arrives, so a held operation reads only once.
-  assign head_read        = bucket_now.valid & bucket_now.search & (view_count != '0) & ~stage[BUCKET].first.read;
+  // BUCKET and HEAD never hold operations together, so the port goes to the
+  // stage that is taken, known from flops.
+  assign head_turn        = stage[BUCKET].valid;
+  assign head_read        = bucket_now.valid & bucket_now.search & ~stage[BUCKET].first.read
+                          & (bucket_now.search_word.count > {8'b0, head_forward});
   assign second_read      = second_wanted;
   assign prefetch_request = head_read | second_read;
-  assign prefetch_bank    = head_read ? bucket_now.bank : head_now.bank;
-  assign prefetch_index   = head_read ? head_address : second_address;
+  assign prefetch_bank    = head_turn ? bucket_now.bank : head_now.bank;
+  assign prefetch_index   = head_turn ? head_address : second_address;
   assign prefetch_key     = second_due ? stage[SECOND].key
                           : (first_due | second_stay) ? stage[HEAD].key : stage[BUCKET].key;
 
@@ -519,6 +527,7 @@ module op_stages
     .read_index           (walk_index),
     .read_data            (walk_data[walker_queue]),
     .read_key_equal       (walk_key_equal[walker_queue]),
+    .read_error           (walk_read_error[walker_queue]),
     .clear                (decide),
     .busy                 (walker_busy),
     .done                 (walker_done),
@@ -769,7 +778,8 @@ module op_stages
   queue_commit_t change;
   logic          change_queue;
   queue_commit_t commit_change;
-  logic          commit_queue;
+  logic          search_fresh;
+  logic          append_fresh;
 
   always_comb begin
     bucket_view_t word;
@@ -786,9 +796,9 @@ module op_stages
     if (remove_entry) begin
       word                = remove_queue ? now.append_word : now.search_word;
       change.bucket_write = 1'b1;
-      change.word         = bucket_word(exact_previous_valid ? word.head : exact.next,
-                                        (exact.index == word.tail) ? exact_previous : word.tail,
-                                        word.count - 1'b1);
+      change.word         = bucket_fields(exact_previous_valid ? word.head : exact.next,
+                                          (exact.index == word.tail) ? exact_previous : word.tail,
+                                          word.count - 1'b1);
       change.link         = exact_previous_valid;
       change.link_index   = exact_previous;
       change.link_next    = exact.next;
@@ -797,7 +807,7 @@ module op_stages
     end else if (append_entry) begin
       word                = now.append_word;
       change.bucket_write = 1'b1;
-      change.word         = bucket_word((word.count == '0) ? free : word.head, free, word.count + 1'b1);
+      change.word         = bucket_fields((word.count == '0) ? free : word.head, free, word.count + 1'b1);
       change.link         = word.count != '0;
       change.link_index   = word.tail;
       change.link_next    = free;
@@ -808,21 +818,25 @@ module op_stages
   end
 
   // The commit registers load whenever they are free, so that only the valid
-  // flops wait for the decision.
+  // flops wait for the decision. Each queue's commit has its own fresh flop,
+  // which splits the fan-out of the fresh flag.
   always_ff @(posedge clk) begin
     if (reset) begin
       commit_valid <= 1'b0;
       commit_fresh <= 1'b0;
+      search_fresh <= 1'b0;
+      append_fresh <= 1'b0;
     end else begin
       commit_valid <= decide | commit_hold;
       commit_fresh <= decide;
+      search_fresh <= decide & ~change_queue;
+      append_fresh <= decide & change_queue;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!commit_hold) begin
       commit_change <= change;
-      commit_queue  <= change_queue;
       commit_extra  <= extra;
       result_data   <= result_word;
     end
@@ -840,8 +854,18 @@ module op_stages
     return result;
   endfunction
 
-  assign search_commit = gated(commit_change, commit_fresh & ~commit_queue);
-  assign append_commit = gated(commit_change, commit_fresh & commit_queue);
+  // The parity of a new bucket word is formed behind the commit register,
+  // off the decision path.
+  queue_commit_t commit_out;
+
+  always_comb begin
+    commit_out      = commit_change;
+    commit_out.word = bucket_word(commit_change.word[7:0], commit_change.word[BUCKET_TAIL_LSB +: 8],
+                                  commit_change.word[BUCKET_COUNT_LSB +: 9]);
+  end
+
+  assign search_commit = gated(commit_out, search_fresh);
+  assign append_commit = gated(commit_out, append_fresh);
   assign result_valid  = commit_valid;
 
   // ==========================================================================
@@ -851,6 +875,8 @@ module op_stages
     if (!reset) begin
       assert (!(stage[SECOND].valid && !hold_second && !take_decide))
         else $error("operation moved into a DECIDE stage that stays taken");
+      assert (!(stage[BUCKET].valid && stage[HEAD].valid))
+        else $error("operations in BUCKET and HEAD together");
       assert (!(remove_entry && append_entry && decide))
         else $error("operation both removes and appends");
       assert (!(append_entry && decide) || append_free)

@@ -30,6 +30,7 @@ module queue_controller
   output logic                 prefetch_grant,
   output logic [127:0]         prefetch_data,
   output logic                 prefetch_key_equal,
+  output logic                 prefetch_error,
   input  logic                 walk_active,
   input  logic                 walk_request,
   input  logic [1:0]           walk_bank,
@@ -37,6 +38,7 @@ module queue_controller
   input  logic [KEY_WIDTH-1:0] walk_key,
   output logic [127:0]         walk_data,
   output logic                 walk_key_equal,
+  output logic                 walk_error,
   output logic [3:0]           walk_busy,
 
   // Commits, one per pipe
@@ -152,11 +154,15 @@ module queue_controller
   // --------------------------------------------------------------------------
   logic         probe_full;
   logic         find          [3];
-  logic [1:0]   find_bank     [3];
-  logic [7:0]   find_index    [3];
+  logic [1:0]   probe_bank    [2];
+  logic [7:0]   probe_index   [2];
+  logic [1:0]   fetch_bank_q;
+  logic [7:0]   fetch_index_q;
   logic         find_hit      [3];
   logic         find_full     [3];
   logic [127:0] find_data     [3];
+  logic         find_error    [2];
+  logic         find_equal;
   logic         complete;
   logic         complete_port;
   logic [127:0] complete_data;
@@ -202,15 +208,18 @@ module queue_controller
     .reset         (reset),
     .idle          (idle),
     .probe         (prefetch_request),
-    .probe_bank    (prefetch_bank),
-    .probe_index   (prefetch_index),
+    .probe_bank    (probe_bank),
+    .probe_index   (probe_index),
     .probe_full    (probe_full),
     .find          (find),
-    .find_bank     (find_bank),
-    .find_index    (find_index),
+    .fetch_bank_q  (fetch_bank_q),
+    .fetch_index_q (fetch_index_q),
     .find_hit      (find_hit),
     .find_full     (find_full),
     .find_data     (find_data),
+    .find_error    (find_error),
+    .find_key      (prefetch_key),
+    .find_equal    (find_equal),
     .complete      (complete),
     .complete_port (complete_port),
     .complete_data (complete_data),
@@ -243,7 +252,9 @@ module queue_controller
   // A walk goes first, then the searching pipe's prefetch, then the fetch
   // that completes a buffered link. A prefetch whose word is dirty and
   // complete in the buffer leaves the store free. While the pipes wait for
-  // room, their reads give way, so that the deferred writes drain.
+  // room, their reads give way, so that the deferred writes drain. The
+  // address follows the request alone, because a read that gives way leaves
+  // its enable low and the bank then takes the deferred write's address.
   logic       port_request [3];
   logic [1:0] port_bank    [3];
   logic [7:0] port_index   [3];
@@ -262,6 +273,10 @@ module queue_controller
     port_index[PREFETCH]   = prefetch_index;
     port_index[WALK]       = walk_index;
     port_index[FETCH]      = fetch_index;
+    for (int port = 0; port < 2; port++) begin
+      probe_bank[port]  = port_bank[port];
+      probe_index[port] = port_index[port];
+    end
 
     store_read = '0;
     store_walk = '0;
@@ -277,10 +292,10 @@ module queue_controller
         store_address[bank_index] = walk_index;
         port_store[WALK]          = 1'b1;
       end else if (prefetch_request && prefetch_bank == 2'(bank_index)) begin
+        store_address[bank_index] = prefetch_index;
         if (!probe_full && !quiet) begin
-          store_read[bank_index]    = 1'b1;
-          store_address[bank_index] = prefetch_index;
-          port_store[PREFETCH]      = 1'b1;
+          store_read[bank_index] = 1'b1;
+          port_store[PREFETCH]   = 1'b1;
         end
       end else if (fetch && fetch_bank == 2'(bank_index)) begin
         store_read[bank_index] = 1'b1;
@@ -311,6 +326,9 @@ module queue_controller
     walk_read_q <= store_walk;
   end
 
+  assign fetch_bank_q  = port_bank_q[FETCH];
+  assign fetch_index_q = port_index_q[FETCH];
+
   // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
@@ -318,6 +336,7 @@ module queue_controller
   logic [127:0]         bank_entry_data  [4];
   logic [KEY_WIDTH-1:0] bank_compare_key [4];
   logic [3:0]           bank_key_equal;
+  logic [3:0]           bank_parity;
 
   for (genvar bank_index = 0; bank_index < 4; bank_index++) begin : g_bank
     assign bank_compare_key[bank_index] = walk_read_q[bank_index] ? walk_key : prefetch_key;
@@ -345,6 +364,8 @@ module queue_controller
       .compare_key          (bank_compare_key[bank_index]),
       .entry_key_equal      (bank_key_equal[bank_index])
     );
+
+    assign bank_parity[bank_index] = ^bank_entry_data[bank_index];
   end
 
   always_comb begin
@@ -365,8 +386,6 @@ module queue_controller
     for (int port = 0; port < 3; port++) begin
       logic [127:0] stored;
       find[port]       = port_valid_q[port];
-      find_bank[port]  = port_bank_q[port];
-      find_index[port] = port_index_q[port];
       stored           = bank_entry_data[port_bank_q[port]];
       if (find_full[port]) begin
         port_data[port] = find_data[port];
@@ -389,8 +408,11 @@ module queue_controller
   assign prefetch_grant     = prefetch_request & (port_store[PREFETCH] | (probe_full & ~walk_busy[prefetch_bank]));
   assign prefetch_data      = port_data[PREFETCH];
   assign walk_data          = port_data[WALK];
-  assign prefetch_key_equal = find_full[PREFETCH] ? (find_data[PREFETCH][KEY_WIDTH-1:0] == prefetch_key)
-                                                  : port_equal[PREFETCH];
+
+  // A buffered next field leaves the parity of the stored word unchanged
+  assign prefetch_error = find_full[PREFETCH] ? find_error[PREFETCH] : bank_parity[port_bank_q[PREFETCH]];
+  assign walk_error     = find_full[WALK] ? find_error[WALK] : bank_parity[port_bank_q[WALK]];
+  assign prefetch_key_equal = find_full[PREFETCH] ? find_equal : port_equal[PREFETCH];
   assign walk_key_equal     = find_full[WALK] ? (find_data[WALK][KEY_WIDTH-1:0] == walk_key)
                                               : port_equal[WALK];
 

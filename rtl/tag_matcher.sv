@@ -111,8 +111,10 @@ module tag_matcher (
   logic [KEY_WIDTH-1:0] post_prefetch_key;
   logic [127:0]         prq_prefetch_data;
   logic                 prq_prefetch_equal;
+  logic                 prq_prefetch_error;
   logic [127:0]         umq_prefetch_data;
   logic                 umq_prefetch_equal;
+  logic                 umq_prefetch_error;
   logic                 arrival_walk_request;
   logic                 arrival_walk_active;
   logic                 post_walk_active [2];
@@ -125,10 +127,13 @@ module tag_matcher (
   logic [KEY_WIDTH-1:0] post_walk_key;
   logic [127:0]         prq_walk_data;
   logic                 prq_walk_equal;
+  logic                 prq_walk_error;
   logic [127:0]         umq_walk_data;
   logic                 umq_walk_equal;
+  logic                 umq_walk_error;
   logic [127:0]         post_walk_data  [2];
   logic                 post_walk_equal [2];
+  logic                 post_walk_error [2];
   logic [3:0]           prq_walk_busy;
   logic [3:0]           umq_walk_busy;
 
@@ -260,6 +265,7 @@ module tag_matcher (
     .prefetch_key         (arrival_prefetch_key),
     .prefetch_data        (prq_prefetch_data),
     .prefetch_key_equal   (prq_prefetch_equal),
+    .prefetch_error       (prq_prefetch_error),
     .prefetch_busy        (prq_walk_busy),
     .walk_request         (arrival_walk_request),
     .walk_active          (arrival_walk_active),
@@ -268,6 +274,7 @@ module tag_matcher (
     .walk_key             (arrival_walk_key),
     .walk_data            (prq_walk_data),
     .walk_key_equal       (prq_walk_equal),
+    .walk_read_error      (prq_walk_error),
     .search_commit        (arrival_prq_commit),
     .append_commit        (arrival_umq_commit),
     .other_search_commit  (post_prq_commit),
@@ -352,6 +359,7 @@ module tag_matcher (
     .prefetch_key        (post_prefetch_key),
     .prefetch_data       (umq_prefetch_data),
     .prefetch_key_equal  (umq_prefetch_equal),
+    .prefetch_error      (umq_prefetch_error),
     .prefetch_busy       (umq_walk_busy),
     .walk_request        (post_walk_request),
     .walk_active         (post_walk_active),
@@ -360,6 +368,7 @@ module tag_matcher (
     .walk_key            (post_walk_key),
     .walk_data           (post_walk_data),
     .walk_key_equal      (post_walk_equal),
+    .walk_read_error     (post_walk_error),
     .search_commit       (post_umq_commit),
     .append_commit       (post_prq_commit),
     .other_search_commit (arrival_umq_commit),
@@ -474,6 +483,8 @@ module tag_matcher (
     post_walk_equal[0] = umq_walk_equal;
     post_walk_data[1]  = prq_walk_data;
     post_walk_equal[1] = prq_walk_equal;
+    post_walk_error[0] = umq_walk_error;
+    post_walk_error[1] = prq_walk_error;
   end
 
   assign room = prq_room & umq_room;
@@ -501,6 +512,7 @@ module tag_matcher (
     .prefetch_key       (arrival_prefetch_key),
     .prefetch_data      (prq_prefetch_data),
     .prefetch_key_equal (prq_prefetch_equal),
+    .prefetch_error     (prq_prefetch_error),
     .walk_active        (arrival_walk_active | post_walk_active[1]),
     .walk_request       (prq_walk_request),
     .walk_bank          (prq_walk_bank),
@@ -508,6 +520,7 @@ module tag_matcher (
     .walk_key           (arrival_walk_key),
     .walk_data          (prq_walk_data),
     .walk_key_equal     (prq_walk_equal),
+    .walk_error         (prq_walk_error),
     .walk_busy          (prq_walk_busy),
     .commit             (prq_commits),
     .free_valid         (prq_free_valid),
@@ -538,6 +551,7 @@ module tag_matcher (
     .prefetch_key       (post_prefetch_key),
     .prefetch_data      (umq_prefetch_data),
     .prefetch_key_equal (umq_prefetch_equal),
+    .prefetch_error     (umq_prefetch_error),
     .walk_active        (post_walk_active[0]),
     .walk_request       (post_walk_request[0]),
     .walk_bank          (post_walk_bank),
@@ -545,6 +559,7 @@ module tag_matcher (
     .walk_key           (post_walk_key),
     .walk_data          (umq_walk_data),
     .walk_key_equal     (umq_walk_equal),
+    .walk_error         (umq_walk_error),
     .walk_busy          (umq_walk_busy),
     .commit             (umq_commits),
     .free_valid         (umq_free_valid),

@@ -91,6 +91,15 @@ package tag_matcher_pkg;
     return {^fields, fields};
   endfunction
 
+  // Bucket word fields without the parity bit
+  function automatic logic [31:0] bucket_fields(
+    input logic [7:0] head,
+    input logic [7:0] tail,
+    input logic [8:0] count
+  );
+    return {7'b0, count, tail, head};
+  endfunction
+
   // Bucket word as an operation holds it
   typedef struct packed {
     logic       error;
