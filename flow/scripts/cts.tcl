@@ -179,7 +179,7 @@ detailed_placement
 read_constraints 1
 estimate_parasitics -placement
 
-repair_design
+with_scan_enable_free { repair_design }
 repair_timing -setup -setup_margin 10
 repair_timing -hold  -hold_margin  10 -max_buffer_percent 8
 detailed_placement

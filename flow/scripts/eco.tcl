@@ -28,18 +28,20 @@ proc router_markers {report} {
   return $count
 }
 
-# Extracted slack and router markers, now
+# Extracted slack, slew faults and router markers, now
 proc measure {label} {
   extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
   write_spef build/flow/eco_$label.spef
   read_spef build/flow/eco_$label.spef
   lassign [worst_slacks] setup hold
+  with_scan_enable_free { set slews [sta::max_slew_violation_count] }
   set markers [router_markers build/flow/reports/eco_drc_$label.rpt]
-  puts [format "%s repair: setup %.1f ps, hold %.1f ps, %d router markers" $label $setup $hold $markers]
-  return [list $setup $hold $markers]
+  puts [format "%s repair: setup %.1f ps, hold %.1f ps, %d slew faults, %d router markers" \
+    $label $setup $hold $slews $markers]
+  return [list $setup $hold $slews $markers]
 }
 
-lassign [measure before] setup hold markers
+lassign [measure before] setup hold slews markers
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -47,13 +49,15 @@ lassign [measure before] setup hold markers
 
 # Fillers leave no room for new cells, so they come out for the repair and
 # go back in behind it. The router then clears what the new decaps touch.
-if {$setup < 0 || $hold < 0} {
+if {$setup < 0 || $hold < 0 || $slews > 0} {
   remove_fillers
-  repair_routed_timing \
-    -setup_margin 0 \
-    -hold_margin  5 \
-    -extract_args [list -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules] \
-    -hold_args    {-max_buffer_percent 8}
+  with_scan_enable_free {
+    repair_routed_timing \
+      -setup_margin 0 \
+      -hold_margin  5 \
+      -extract_args [list -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules] \
+      -hold_args    {-max_buffer_percent 8}
+  }
   place_fill
   detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1
 } elseif {$markers > 0} {

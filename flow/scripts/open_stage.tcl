@@ -45,6 +45,17 @@ proc read_constraints {tree_built} {
   }
 }
 
+# scan_en is a constant in both modes, so the timer sees no slew on its
+# buffer tree and repairs pass over it, while sign-off still counts it.
+# The body runs with scan_en free in func mode.
+proc with_scan_enable_free {body} {
+  set_mode func
+  unset_case_analysis [get_ports $::SCAN_ENABLE]
+  uplevel 1 $body
+  set_mode func
+  set_case_analysis 0 [get_ports $::SCAN_ENABLE]
+}
+
 # Worst setup and hold slack of each scene, and full paths into a report file.
 proc report_scenes {stage} {
   file mkdir build/flow/reports

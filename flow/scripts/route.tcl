@@ -17,7 +17,7 @@ global_route -congestion_report_file build/flow/reports/congestion.rpt -verbose
 # Repairs move and add cells, and the incremental session routes them again
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design
+with_scan_enable_free { repair_design }
 repair_timing -setup -setup_margin 5
 repair_timing -hold  -hold_margin  8 -max_buffer_percent 8
 detailed_placement
