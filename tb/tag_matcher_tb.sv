@@ -1586,7 +1586,6 @@ module tag_matcher_tb;
   task automatic walk_parity_fault();
     logic [58:0] key;
     logic [58:0] faulty_key;
-    stimulus_t item;
     int faulty_id;
 
     for (int index = 0; index < 3; index++) begin
@@ -1610,21 +1609,19 @@ module tag_matcher_tb;
     drain();
     idle_cycles(50);
 
-    item = source.make_item(post_packet(key_in_bucket(7'd98, 20'd9, 32'h0009_8009, 2'd3, 8'd232),
-                                        source.fresh_handle()));
-    item.parity_fault = 1;
-    item.expect_code = CODE_POST_EXCEPTION;
-    void'(source.push_item(STREAM_POST, item));
-    void'(source.send_packet(read_comm_packet(7'd98), CODE_CFG_DATA));
-    void'(source.send_packet(set_comm_packet(7'd98, 1), CODE_CFG_DONE));
-    drain();
+    faulty_packet(post_packet(key_in_bucket(7'd98, 20'd9, 32'h0009_8009, 2'd3, 8'd232), source.fresh_handle()));
+    faulty_packet(remove_entry_packet(faulty_key, QUEUE_UMQ, 2'd3, source.arrival_index(faulty_id)));
+  endtask
 
-    item = source.make_item(remove_entry_packet(faulty_key, QUEUE_UMQ, 2'd3, source.arrival_index(faulty_id)));
+  // A packet that must end as PARITY, then its communicator enabled again
+  task automatic faulty_packet(logic [127:0] data);
+    stimulus_t item;
+    item = source.make_item(data);
     item.parity_fault = 1;
     item.expect_code = CODE_POST_EXCEPTION;
     void'(source.push_item(STREAM_POST, item));
-    void'(source.send_packet(read_comm_packet(7'd98), CODE_CFG_DATA));
-    void'(source.send_packet(set_comm_packet(7'd98, 1), CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(data[6:0]), CODE_CFG_DATA));
+    void'(source.send_packet(set_comm_packet(data[6:0], 1), CODE_CFG_DONE));
     drain();
   endtask
 
