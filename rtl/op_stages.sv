@@ -544,7 +544,6 @@ module op_stages
   assign walk_active[0]  = walker_busy & ~walker_queue;
   assign walk_active[1]  = walker_busy & walker_queue;
   assign walk_bank       = stage[DECIDE].bank;
-  assign walk_key        = stage[DECIDE].key;
 
   // ==========================================================================
   // Holds
@@ -726,6 +725,17 @@ module op_stages
       end
     end
   end
+
+  // The walk key goes to the key compare of all four banks, so it has a copy
+  // of the DECIDE key register of its own, which keeps that fan-out off the
+  // decision paths.
+  logic [KEY_WIDTH-1:0] walk_key_copy;
+
+  always_ff @(posedge clk) begin
+    walk_key_copy <= stage_next[DECIDE].key;
+  end
+
+  assign walk_key = walk_key_copy;
 
   // Words read from the tables, and commits on them in the cycle of the read
   always_ff @(posedge clk) begin
