@@ -135,7 +135,8 @@ floorplan_check: $(FLOW_DIR)/place.odb
 	    > $(FLOW_DIR)/floorplan_check.log || { grep "^FAIL" $(FLOW_DIR)/floorplan_check.log; exit 1; }
 
 equivalence: $(FLOW_DIR)/place.v
-	RTL_FILES="$(RTL_FILES)" NETLIST=$(FLOW_DIR)/place.v STAGES=$(SYNTH_DIR)/stages \
+	RTL_FILES="$(RTL_FILES)" SYNTH_NETLIST=$(NETLIST) NETLIST=$(FLOW_DIR)/place.v \
+	    STAGES=$(SYNTH_DIR)/stages \
 	    $(EQCHECK_RUN) build/equivalence
 
 early: $(FLOW_DIR)/place.def
