@@ -40,10 +40,9 @@ set_dont_touch [get_nets $SCAN_ENABLE]
 global_placement -timing_driven -routability_driven -density $PLACE_DENSITY
 
 # Setup repair comes before the scan chains and their enable tree are built,
-# since it removes and rebuilds buffers. Threshold swaps are left to the
-# later stages, so that SLVT stays within its share.
+# since it removes and rebuilds buffers
 estimate_parasitics -placement
-repair_timing -setup -max_passes $SETUP_REPAIR_PASSES -skip_vt_swap
+repair_timing -setup -max_passes $SETUP_REPAIR_PASSES
 
 estimate_parasitics -placement
 report_worst_slack -max
