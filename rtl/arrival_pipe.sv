@@ -158,6 +158,8 @@ module arrival_pipe
   logic [95:0]          result_word;
   logic [EXTRA-1:0]     extra;
   logic                 commit_fresh;
+  logic [SEQ_WIDTH-1:0] wild_sequence;
+  logic                 wild_older;
   logic [EXTRA-1:0]     commit_extra;
   logic                 walk_requests [2];
   logic                 walk_actives  [2];
@@ -255,6 +257,8 @@ module arrival_pipe
     .decide_insert         (insert_hit),
     .exact_valid           (exact_valid),
     .exact                 (exact),
+    .rival_sequence        (wild_sequence),
+    .rival_older           (wild_older),
     .read_error            (read_error),
     .append_free           (append_free),
     .append_entry_index    (append_entry_index),
@@ -298,7 +302,6 @@ module arrival_pipe
 
   logic                    wild_valid;
   logic [SLOT_WIDTH-1:0]   wild_slot;
-  logic [SEQ_WIDTH-1:0]    wild_sequence;
   logic [HANDLE_WIDTH-1:0] wild_handle;
 
   assign wild_valid    = select_valid | insert_hit;
@@ -307,7 +310,7 @@ module arrival_pipe
   assign wild_handle   = select_valid ? select_handle : insert_handle;
 
   always_comb begin
-    wild_wins    = wild_valid & (~exact_valid | sequence_older(wild_sequence, exact.sequence_number));
+    wild_wins    = wild_valid & (~exact_valid | wild_older);
     fault        = 1'b1;
     cause        = CAUSE_COMM_DISABLED;
     wild         = 1'b0;

@@ -268,23 +268,35 @@ module entry_buffer
   // Prefetch and walk lookups
   // The slots that a read finds in its data cycle are taken at the end of
   // its address cycle, with the commits of that cycle applied, so that the
-  // read word leaves its data cycle through muxes steered from flops.
+  // read word leaves its data cycle through muxes steered from flops. The
+  // commit indices are compared with the lookup ahead of the placement,
+  // which then only picks one result per slot.
   logic [ENTRIES-1:0] probe_next [2];
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
+      logic [9:0] probe_tag;
+      logic       create_equal;
+      logic       link_equal [2];
+
+      probe_tag    = {probe_bank[port], probe_index[port]};
+      create_equal = {create_bank, create_index} == probe_tag;
+      for (int link_port = 0; link_port < 2; link_port++) begin
+        link_equal[link_port] = {link_bank[link_port], link_index[link_port]} == probe_tag;
+      end
+
       for (int slot = 0; slot < ENTRIES; slot++) begin
-        logic [9:0] tag;
-        tag = slot_tag[slot];
+        logic equal;
+        equal = slot_tag[slot] == probe_tag;
         if (create_select[slot]) begin
-          tag = {create_bank, create_index};
+          equal = create_equal;
         end
         for (int link_port = 0; link_port < 2; link_port++) begin
           if (link_select[link_port][slot]) begin
-            tag = {link_bank[link_port], link_index[link_port]};
+            equal = link_equal[link_port];
           end
         end
-        probe_next[port][slot] = valid_next[slot] & (tag == {probe_bank[port], probe_index[port]});
+        probe_next[port][slot] = valid_next[slot] & equal;
       end
     end
   end

@@ -53,11 +53,12 @@ module free_bitmap (
   // Next free index
   // --------------------------------------------------------------------------
   // The search runs on the bitmap without the current pick, so that an
-  // allocation only steers the final mux.
+  // allocation only steers the final mux. It is written as a tree of
+  // pairwise choices, eight levels deep, so that synthesis does not build
+  // it as a chain across the bitmap.
   logic [255:0] other_bits;
-  logic [15:0]  group_any;
-  logic [3:0]   group_low [16];
-  logic [3:0]   group_first;
+  logic         node_valid [9][256];
+  logic [7:0]   node_index [9][256];
   logic         other_valid;
   logic [7:0]   other_index;
 
@@ -67,28 +68,25 @@ module free_bitmap (
   end
 
   always_comb begin
-    for (int group = 0; group < 16; group++) begin
-      group_any[group] = |other_bits[group*16 +: 16];
-      group_low[group] = '0;
-      for (int bit_index = 15; bit_index >= 0; bit_index--) begin
-        if (other_bits[group*16 + bit_index]) begin
-          group_low[group] = 4'(bit_index);
-        end
+    node_valid = '{default: '0};
+    node_index = '{default: '0};
+    for (int leaf = 0; leaf < 256; leaf++) begin
+      node_valid[0][leaf] = other_bits[leaf];
+    end
+
+    for (int level = 0; level < 8; level++) begin
+      for (int node = 0; node < (128 >> level); node++) begin
+        logic low_valid;
+        low_valid                          = node_valid[level][2*node];
+        node_valid[level + 1][node]        = low_valid | node_valid[level][2*node + 1];
+        node_index[level + 1][node]        = low_valid ? node_index[level][2*node] : node_index[level][2*node + 1];
+        node_index[level + 1][node][level] = ~low_valid;
       end
     end
   end
 
-  always_comb begin
-    group_first = '0;
-    for (int group = 15; group >= 0; group--) begin
-      if (group_any[group]) begin
-        group_first = 4'(group);
-      end
-    end
-  end
-
-  assign other_valid = |group_any;
-  assign other_index = {group_first, group_low[group_first]};
+  assign other_valid = node_valid[8][0];
+  assign other_index = node_index[8][0];
 
   // --------------------------------------------------------------------------
   // Pick register

@@ -104,6 +104,8 @@ module op_stages
   output logic                 decide_insert,
   output logic                 exact_valid,
   output entry_view_t          exact,
+  input  logic [SEQ_WIDTH-1:0] rival_sequence,
+  output logic                 rival_older,
   output logic                 read_error,
   output logic                 append_free,
   output logic [7:0]           append_entry_index,
@@ -424,6 +426,9 @@ module op_stages
   logic [8:0]   checked;
   logic [8:0]   left;
   logic         late_ok;
+  logic         more_left;
+  logic [7:0]   remove_tail;
+  logic         exact_at_tail;
   logic         need_walk;
   logic [7:0]   walk_start;
   logic         walk_previous_valid;
@@ -447,7 +452,14 @@ module op_stages
               & (now.second.index == now.first.next);
     checked   = second_ok ? 9'd2 : first_ok ? 9'd1 : 9'd0;
     left      = now.search_word.count - checked;
-    late_ok   = now.late.read & (left == 9'd1) & (now.late.index == now.search_word.tail);
+
+    // The count is compared with each possible number of checked entries, so
+    // that the subtraction stays off the decision.
+    late_ok   = now.late.read & (now.late.index == now.search_word.tail)
+              & (second_ok ? now.search_word.count == 9'd3
+                           : first_ok ? now.search_word.count == 9'd2 : now.search_word.count == 9'd1);
+    more_left = second_ok ? now.search_word.count != 9'd2
+                          : first_ok ? now.search_word.count != 9'd1 : now.search_word.count != 9'd0;
 
     read_error = now.search_word.error | now.append_word.error
                | (first_ok & now.first.error) | (second_ok & now.second.error);
@@ -456,6 +468,9 @@ module op_stages
     exact                = now.first;
     exact_previous_valid = 1'b0;
     exact_previous       = now.first.index;
+    remove_tail          = remove_queue ? now.append_word.tail : now.search_word.tail;
+    exact_at_tail        = now.first.index == remove_tail;
+    rival_older          = sequence_older(rival_sequence, now.first.sequence_number);
     need_walk            = 1'b0;
     walk_start           = now.search_word.head;
     walk_previous_valid  = 1'b0;
@@ -472,6 +487,8 @@ module op_stages
       exact.error           = walker_error;
       exact_previous_valid  = walker_previous_valid;
       exact_previous        = walker_previous;
+      exact_at_tail         = walker_index == remove_tail;
+      rival_older           = sequence_older(rival_sequence, walker_data[ENTRY_SEQ_LSB +: SEQ_WIDTH]);
       read_error            = read_error | walker_error;
     end else if (first_ok && now.first.equal) begin
       exact_valid = 1'b1;
@@ -479,15 +496,19 @@ module op_stages
       exact_valid          = 1'b1;
       exact                = now.second;
       exact_previous_valid = 1'b1;
+      exact_at_tail        = now.second.index == remove_tail;
+      rival_older          = sequence_older(rival_sequence, now.second.sequence_number);
     end else if (late_ok) begin
       exact_valid          = now.late.equal;
       exact                = now.late;
-      exact_previous_valid = checked != '0;
+      exact_previous_valid = first_ok;
       exact_previous       = second_ok ? now.second.index : now.first.index;
-    end else if (left != '0) begin
+      exact_at_tail        = now.late.index == remove_tail;
+      rival_older          = sequence_older(rival_sequence, now.late.sequence_number);
+    end else if (more_left) begin
       need_walk           = now.search & ~read_error;
       walk_start          = second_ok ? now.second.next : first_ok ? now.first.next : now.search_word.head;
-      walk_previous_valid = checked != '0;
+      walk_previous_valid = first_ok;
       walk_previous       = second_ok ? now.second.index : now.first.index;
     end
   end
@@ -807,7 +828,7 @@ module op_stages
       word                = remove_queue ? now.append_word : now.search_word;
       change.bucket_write = 1'b1;
       change.word         = bucket_fields(exact_previous_valid ? word.head : exact.next,
-                                          (exact.index == word.tail) ? exact_previous : word.tail,
+                                          exact_at_tail ? exact_previous : word.tail,
                                           word.count - 1'b1);
       change.link         = exact_previous_valid;
       change.link_index   = exact_previous;

@@ -272,6 +272,8 @@ module post_pipe
     .decide_insert         (unused_insert),
     .exact_valid           (exact_valid),
     .exact                 (exact),
+    .rival_sequence        ('0),
+    .rival_older           (),
     .read_error            (read_error),
     .append_free           (append_free),
     .append_entry_index    (append_entry_index),
