@@ -29,6 +29,8 @@ module entry_buffer
   input  logic                 complete,
   input  logic                 complete_port,
   input  logic [127:0]         complete_data,
+  input  logic                 complete_parity,
+  input  logic                 complete_folded,
 
   // Commits
   input  logic                 create,
@@ -338,16 +340,12 @@ module entry_buffer
     return data[ENTRY_PARITY] ^ (^data[ENTRY_NEXT_LSB +: 8]);
   endfunction
 
-  logic complete_parity;
-  logic complete_folded;
   logic create_folded;
   logic link_parity [2];
 
-  assign complete_parity = ^complete_data;
-  assign complete_folded = folded(complete_data);
-  assign create_folded   = folded(create_data);
-  assign link_parity[0]  = ^link_next[0];
-  assign link_parity[1]  = ^link_next[1];
+  assign create_folded  = folded(create_data);
+  assign link_parity[0] = ^link_next[0];
+  assign link_parity[1] = ^link_next[1];
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < ENTRIES; slot++) begin

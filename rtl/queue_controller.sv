@@ -166,6 +166,8 @@ module queue_controller
   logic         complete;
   logic         complete_port;
   logic [127:0] complete_data;
+  logic         complete_parity;
+  logic         complete_folded;
   logic         link          [2];
   logic [1:0]   link_bank     [2];
   logic [7:0]   link_index    [2];
@@ -204,44 +206,46 @@ module queue_controller
   end
 
   entry_buffer u_entry_buffer (
-    .clk           (clk),
-    .reset         (reset),
-    .idle          (idle),
-    .probe         (prefetch_request),
-    .probe_bank    (probe_bank),
-    .probe_index   (probe_index),
-    .probe_full    (probe_full),
-    .find          (find),
-    .fetch_bank_q  (fetch_bank_q),
-    .fetch_index_q (fetch_index_q),
-    .find_hit      (find_hit),
-    .find_full     (find_full),
-    .find_data     (find_data),
-    .find_error    (find_error),
-    .find_key      (prefetch_key),
-    .find_equal    (find_equal),
-    .complete      (complete),
-    .complete_port (complete_port),
-    .complete_data (complete_data),
-    .create        (create),
-    .create_bank   (create_bank),
-    .create_index  (create_index),
-    .create_data   (create_data),
-    .link          (link),
-    .link_bank     (link_bank),
-    .link_index    (link_index),
-    .link_next     (link_next),
-    .drop          (drop),
-    .drop_bank     (drop_bank),
-    .drop_index    (drop_index),
-    .write_ready   (entry_write_ready),
-    .write         (entry_write),
-    .write_index   (entry_write_index),
-    .write_data    (entry_write_data),
-    .fetch         (fetch),
-    .fetch_bank    (fetch_bank),
-    .fetch_index   (fetch_index),
-    .room          (buffer_room)
+    .clk             (clk),
+    .reset           (reset),
+    .idle            (idle),
+    .probe           (prefetch_request),
+    .probe_bank      (probe_bank),
+    .probe_index     (probe_index),
+    .probe_full      (probe_full),
+    .find            (find),
+    .fetch_bank_q    (fetch_bank_q),
+    .fetch_index_q   (fetch_index_q),
+    .find_hit        (find_hit),
+    .find_full       (find_full),
+    .find_data       (find_data),
+    .find_error      (find_error),
+    .find_key        (prefetch_key),
+    .find_equal      (find_equal),
+    .complete        (complete),
+    .complete_port   (complete_port),
+    .complete_data   (complete_data),
+    .complete_parity (complete_parity),
+    .complete_folded (complete_folded),
+    .create          (create),
+    .create_bank     (create_bank),
+    .create_index    (create_index),
+    .create_data     (create_data),
+    .link            (link),
+    .link_bank       (link_bank),
+    .link_index      (link_index),
+    .link_next       (link_next),
+    .drop            (drop),
+    .drop_bank       (drop_bank),
+    .drop_index      (drop_index),
+    .write_ready     (entry_write_ready),
+    .write           (entry_write),
+    .write_index     (entry_write_index),
+    .write_data      (entry_write_data),
+    .fetch           (fetch),
+    .fetch_bank      (fetch_bank),
+    .fetch_index     (fetch_index),
+    .room            (buffer_room)
   );
 
   assign room = cache_room & buffer_room;
@@ -337,6 +341,7 @@ module queue_controller
   logic [KEY_WIDTH-1:0] bank_compare_key [4];
   logic [3:0]           bank_key_equal;
   logic [3:0]           bank_parity;
+  logic [3:0]           bank_folded;
 
   for (genvar bank_index = 0; bank_index < 4; bank_index++) begin : g_bank
     assign bank_compare_key[bank_index] = walk_read_q[bank_index] ? walk_key : prefetch_key;
@@ -366,6 +371,8 @@ module queue_controller
     );
 
     assign bank_parity[bank_index] = ^bank_entry_data[bank_index];
+    assign bank_folded[bank_index] = bank_entry_data[bank_index][ENTRY_PARITY]
+                                   ^ (^bank_entry_data[bank_index][ENTRY_NEXT_LSB +: 8]);
   end
 
   always_comb begin
@@ -398,10 +405,19 @@ module queue_controller
     end
   end
 
-  assign complete_port = ~(port_store_q[PREFETCH] & find_hit[PREFETCH] & ~find_full[PREFETCH]);
-  assign complete      = (port_store_q[PREFETCH] & find_hit[PREFETCH] & ~find_full[PREFETCH]) | port_store_q[FETCH];
-  assign complete_data = (port_store_q[PREFETCH] & find_hit[PREFETCH] & ~find_full[PREFETCH])
-                       ? bank_entry_data[port_bank_q[PREFETCH]] : bank_entry_data[port_bank_q[FETCH]];
+  // The parity bits of a completing word come from the banks' own parity
+  // trees, so that no parity tree follows the choice of the word.
+  logic complete_prefetch;
+
+  assign complete_prefetch = port_store_q[PREFETCH] & find_hit[PREFETCH] & ~find_full[PREFETCH];
+  assign complete_port     = ~complete_prefetch;
+  assign complete          = complete_prefetch | port_store_q[FETCH];
+  assign complete_data     = complete_prefetch ? bank_entry_data[port_bank_q[PREFETCH]]
+                                               : bank_entry_data[port_bank_q[FETCH]];
+  assign complete_parity   = complete_prefetch ? bank_parity[port_bank_q[PREFETCH]]
+                                               : bank_parity[port_bank_q[FETCH]];
+  assign complete_folded   = complete_prefetch ? bank_folded[port_bank_q[PREFETCH]]
+                                               : bank_folded[port_bank_q[FETCH]];
 
   // A prefetch is served when it reads the store or finds its word dirty
   // and complete in the buffer.
