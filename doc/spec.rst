@@ -454,8 +454,9 @@ Run                        Traffic and checks
                            access on the first edge at which ready is high
 ``test=chains``            Chains longer than two entries, walks, bank
                            conflicts and many keys in one bucket
-``test=random``            Mixed random traffic of both pipes with random
-                           valid gaps and ``res_ready`` (``+seed=1``)
+``test=random``            Mixed random traffic of both pipes on two buckets
+                           and twelve keys with many wildcards, random valid
+                           gaps and ``res_ready`` (``+seed=16``)
 ========================== =====================================================
 
 Two runs print figure lines, which the sign-off limits bound as below.
