@@ -32,3 +32,35 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# Reserved port bits
+[[allow]]
+what   = "unread_input"
+names  = [
+  "arr_data[71]", "arr_data[72]", "arr_data[73]", "arr_data[74]", "arr_data[75]", "arr_data[76]",
+  "arr_data[77]", "arr_data[78]", "arr_data[79]", "arr_data[80]", "arr_data[81]", "arr_data[82]",
+  "arr_data[83]", "arr_data[84]", "arr_data[85]", "arr_data[86]", "arr_data[87]", "arr_data[88]",
+  "arr_data[89]", "arr_data[90]", "arr_data[91]", "arr_data[92]", "arr_data[93]", "arr_data[94]",
+  "arr_data[95]", "arr_data[96]", "arr_data[97]", "arr_data[98]", "arr_data[99]", "arr_data[100]",
+  "arr_data[101]", "arr_data[102]", "arr_data[103]", "arr_data[104]", "arr_data[105]",
+  "arr_data[106]", "arr_data[107]", "arr_data[108]", "arr_data[109]", "arr_data[110]",
+  "arr_data[111]", "arr_data[112]", "arr_data[113]", "arr_data[114]", "arr_data[115]",
+  "arr_data[116]", "arr_data[117]", "arr_data[118]", "arr_data[119]", "arr_data[120]",
+  "arr_data[121]", "arr_data[122]", "arr_data[123]", "arr_data[124]", "arr_data[125]",
+  "arr_data[126]", "arr_data[127]"
+]
+reason = "arrival header bits 127:71 are reserved and ignored by the matcher"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "post_data[86]", "post_data[87]", "post_data[88]", "post_data[89]", "post_data[90]",
+  "post_data[91]", "post_data[92]", "post_data[93]", "post_data[94]", "post_data[95]",
+  "post_data[96]", "post_data[97]", "post_data[98]", "post_data[99]", "post_data[100]",
+  "post_data[101]", "post_data[102]", "post_data[103]", "post_data[104]", "post_data[105]",
+  "post_data[106]", "post_data[107]", "post_data[108]", "post_data[109]", "post_data[110]",
+  "post_data[111]", "post_data[112]", "post_data[113]", "post_data[114]", "post_data[115]",
+  "post_data[116]", "post_data[117]", "post_data[118]", "post_data[119]", "post_data[120]",
+  "post_data[121]", "post_data[122]", "post_data[123]"
+]
+reason = "post packet bits 123:86 are reserved and ignored by every opcode"
