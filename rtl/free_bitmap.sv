@@ -68,8 +68,12 @@ module free_bitmap (
   end
 
   always_comb begin
-    node_valid = '{default: '0};
-    node_index = '{default: '0};
+    for (int level = 0; level < 9; level++) begin
+      for (int node = 0; node < 256; node++) begin
+        node_valid[level][node] = 1'b0;
+        node_index[level][node] = '0;
+      end
+    end
     for (int leaf = 0; leaf < 256; leaf++) begin
       node_valid[0][leaf] = other_bits[leaf];
     end
