@@ -10,7 +10,7 @@ module result_queue #(
 
   input  logic        push,
   input  logic [95:0] push_data,
-  output logic        push_ready,
+  output logic        room_next,
 
   input  logic        pop,
   output logic        head_valid,
@@ -49,16 +49,16 @@ module result_queue #(
   // --------------------------------------------------------------------------
   // Pointers
   // --------------------------------------------------------------------------
-  // Ready ignores a pop in the same cycle, so that the result port's ready
-  // reaches only the pointers and the count.
+  // Room for the next cycle ignores a pop in this one, so that the result
+  // port's ready reaches only the pointers and the count.
   assign count_next = count + (POINTER_WIDTH+1)'(push) - (POINTER_WIDTH+1)'(pop);
+  assign room_next  = count + (POINTER_WIDTH+1)'(push) < (POINTER_WIDTH+1)'(DEPTH);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
-      push_ready    <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
@@ -66,8 +66,7 @@ module result_queue #(
       if (pop) begin
         read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      count      <= count_next;
-      push_ready <= count + (POINTER_WIDTH+1)'(push) < (POINTER_WIDTH+1)'(DEPTH);
+      count <= count_next;
     end
   end
 
@@ -79,7 +78,7 @@ module result_queue #(
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!push || push_ready)
+      assert (!push || count < (POINTER_WIDTH+1)'(DEPTH))
         else $error("push into a full result queue");
       assert (!pop || head_valid)
         else $error("pop from an empty result queue");

@@ -8,6 +8,7 @@ module result_stage (
   input  logic        running,
   input  logic        scan_en,
 
+  input  logic        arrival_deciding,
   input  logic        arrival_valid,
   input  logic [95:0] arrival_result,
   output logic        arrival_ready,
@@ -25,6 +26,10 @@ module result_stage (
   localparam int POST_DEPTH    = 4;
 
   logic        output_take;
+  logic        arrival_push;
+  logic        post_push;
+  logic        arrival_room;
+  logic        post_room;
   logic        arrival_pop;
   logic        post_pop;
   logic        arrival_head_valid;
@@ -41,9 +46,9 @@ module result_stage (
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .push       (arrival_valid),
+    .push       (arrival_push),
     .push_data  (arrival_result),
-    .push_ready (arrival_ready),
+    .room_next  (arrival_room),
     .pop        (arrival_pop),
     .head_valid (arrival_head_valid),
     .head_data  (arrival_head)
@@ -55,13 +60,36 @@ module result_stage (
     .clk        (clk),
     .reset      (reset),
     .scan_en    (scan_en),
-    .push       (post_valid),
+    .push       (post_push),
     .push_data  (post_result),
-    .push_ready (post_ready),
+    .room_next  (post_room),
     .pop        (post_pop),
     .head_valid (post_head_valid),
     .head_data  (post_head)
   );
+
+  // --------------------------------------------------------------------------
+  // Readies
+  // --------------------------------------------------------------------------
+  // A post result is held back for a cycle in which an arrival result may
+  // wait at COMMIT with its queue full. That arrival can be older than the
+  // post, and it must be queued no later than the post's result so that
+  // arrival priority at the output register keeps the two in order.
+  logic arrival_blocked;
+
+  assign arrival_push    = arrival_valid & arrival_ready;
+  assign post_push       = post_valid & post_ready;
+  assign arrival_blocked = (arrival_deciding | (arrival_valid & ~arrival_ready)) & ~arrival_room;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_ready <= 1'b0;
+      post_ready    <= 1'b0;
+    end else begin
+      arrival_ready <= arrival_room;
+      post_ready    <= post_room & ~arrival_blocked;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Output register

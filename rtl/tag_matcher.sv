@@ -638,20 +638,21 @@ module tag_matcher (
   // Result stage
   // ==========================================================================
   result_stage u_result_stage (
-    .clk            (clk),
-    .reset          (reset[6]),
-    .rst_n          (rst_n),
-    .running        (running),
-    .scan_en        (scan_en),
-    .arrival_valid  (arrival_result_valid & arrival_result_ready),
-    .arrival_result (arrival_result_data),
-    .arrival_ready  (arrival_result_ready),
-    .post_valid     (post_result_valid & post_result_ready),
-    .post_result    (post_result_data),
-    .post_ready     (post_result_ready),
-    .res_valid      (res_valid),
-    .res_data       (res_data),
-    .res_ready      (res_ready)
+    .clk              (clk),
+    .reset            (reset[6]),
+    .rst_n            (rst_n),
+    .running          (running),
+    .scan_en          (scan_en),
+    .arrival_deciding (arrival_valid[4]),
+    .arrival_valid    (arrival_result_valid),
+    .arrival_result   (arrival_result_data),
+    .arrival_ready    (arrival_result_ready),
+    .post_valid       (post_result_valid),
+    .post_result      (post_result_data),
+    .post_ready       (post_result_ready),
+    .res_valid        (res_valid),
+    .res_data         (res_data),
+    .res_ready        (res_ready)
   );
 
 endmodule
