@@ -114,9 +114,25 @@ module input_skid #(
     end
   end
 
+  // Queue head. A pointer value past the last entry, which the pointers
+  // never take, reads zeros rather than beyond the queue.
+  logic [127:0]    stored_data;
+  logic [SIDE-1:0] stored_side;
+
+  always_comb begin
+    stored_data = '0;
+    stored_side = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == POINTER_WIDTH'(entry)) begin
+        stored_data = entry_data[entry];
+        stored_side = entry_side[entry];
+      end
+    end
+  end
+
   assign head_valid = ~queue_empty | (capture_live & (LAG == 0));
-  assign head_data  = queue_empty ? capture_data : entry_data[read_pointer];
-  assign head_side  = queue_empty ? capture_side : entry_side[read_pointer];
+  assign head_data  = queue_empty ? capture_data : stored_data;
+  assign head_side  = queue_empty ? capture_side : stored_side;
   assign queued     = count;
   assign captured   = capture_live;
 
