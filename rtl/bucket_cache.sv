@@ -55,10 +55,12 @@ module bucket_cache #(
     return onehot;
   endfunction
 
-  function automatic logic [LINES-1:0] tag_hits(input logic [9:0] tag);
+  function automatic logic [LINES-1:0] tag_hits(input logic [LINES-1:0] valid,
+                                                input logic [9:0]       tags [LINES],
+                                                input logic [9:0]       tag);
     logic [LINES-1:0] hits;
     for (int line = 0; line < LINES; line++) begin
-      hits[line] = line_valid[line] & (line_tag[line] == tag);
+      hits[line] = valid[line] & (tags[line] == tag);
     end
     return hits;
   endfunction
@@ -69,7 +71,7 @@ module bucket_cache #(
   always_comb begin
     for (int port = 0; port < 2; port++) begin
       logic [LINES-1:0] hits;
-      hits              = tag_hits({lookup_bank[port], lookup_bucket[port]});
+      hits              = tag_hits(line_valid, line_tag, {lookup_bank[port], lookup_bucket[port]});
       lookup_hit[port]  = |hits;
       lookup_word[port] = '0;
       for (int line = 0; line < LINES; line++) begin
@@ -99,7 +101,7 @@ module bucket_cache #(
     for (int port = 0; port < 2; port++) begin
       update_select[port] = '0;
       if (update[port]) begin
-        hits                = tag_hits({update_bank[port], update_bucket[port]});
+        hits                = tag_hits(line_valid, line_tag, {update_bank[port], update_bucket[port]});
         update_select[port] = hits;
         taken               = taken | hits;
       end
@@ -128,7 +130,7 @@ module bucket_cache #(
         fill_wanted = 1'b0;
       end
     end
-    if (|tag_hits(fill_tag)) begin
+    if (|tag_hits(line_valid, line_tag, fill_tag)) begin
       fill_wanted = 1'b0;
     end
     fill_select = fill_wanted ? lowest(~line_valid & ~taken) : '0;

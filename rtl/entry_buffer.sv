@@ -86,10 +86,12 @@ module entry_buffer
     return onehot;
   endfunction
 
-  function automatic logic [ENTRIES-1:0] tag_hits(input logic [9:0] tag);
+  function automatic logic [ENTRIES-1:0] tag_hits(input logic [ENTRIES-1:0] valid,
+                                                  input logic [9:0]         tags [ENTRIES],
+                                                  input logic [9:0]         tag);
     logic [ENTRIES-1:0] hits;
     for (int slot = 0; slot < ENTRIES; slot++) begin
-      hits[slot] = slot_valid[slot] & (slot_tag[slot] == tag);
+      hits[slot] = valid[slot] & (tags[slot] == tag);
     end
     return hits;
   endfunction
@@ -102,12 +104,14 @@ module entry_buffer
 
   // Only a dirty complete entry spares the read of the store. A clean one
   // matches the store, so it may be replaced while its read is in flight.
-  assign probe_full = probe & |(tag_hits({probe_bank[0], probe_index[0]}) & slot_full & slot_dirty);
+  assign probe_full = probe & |(tag_hits(slot_valid, slot_tag, {probe_bank[0], probe_index[0]})
+                                & slot_full & slot_dirty);
 
   always_comb begin
     for (int port = 0; port < 3; port++) begin
-      find_hits[port] = find[port] ? ((port == FETCH_PORT) ? tag_hits({fetch_bank_q, fetch_index_q})
-                                                           : probe_hits[port])
+      find_hits[port] = find[port] ? ((port == FETCH_PORT)
+                                      ? tag_hits(slot_valid, slot_tag, {fetch_bank_q, fetch_index_q})
+                                      : probe_hits[port])
                                    : '0;
       find_hit[port]  = |find_hits[port];
       find_full[port] = |(find_hits[port] & slot_full);
@@ -143,11 +147,13 @@ module entry_buffer
   logic [ENTRIES-1:0] drop_select;
   logic [ENTRIES-1:0] placed;
 
-  function automatic logic [ENTRIES-1:0] spare(input logic [ENTRIES-1:0] taken);
+  function automatic logic [ENTRIES-1:0] spare(input logic [ENTRIES-1:0] valid,
+                                               input logic [ENTRIES-1:0] dirty,
+                                               input logic [ENTRIES-1:0] taken);
     logic [ENTRIES-1:0] free_slots;
     logic [ENTRIES-1:0] clean_slots;
-    free_slots  = ~slot_valid & ~taken;
-    clean_slots = slot_valid & ~slot_dirty & ~taken;
+    free_slots  = ~valid & ~taken;
+    clean_slots = valid & ~dirty & ~taken;
     return lowest(|free_slots ? free_slots : clean_slots);
   endfunction
 
@@ -157,31 +163,31 @@ module entry_buffer
     drop_select = '0;
     for (int port = 0; port < 2; port++) begin
       if (drop[port]) begin
-        drop_select = drop_select | tag_hits({drop_bank[port], drop_index[port]});
+        drop_select = drop_select | tag_hits(slot_valid, slot_tag, {drop_bank[port], drop_index[port]});
       end
     end
 
     taken         = '0;
     create_select = '0;
     if (create) begin
-      create_select = tag_hits({create_bank, create_index});
+      create_select = tag_hits(slot_valid, slot_tag, {create_bank, create_index});
       taken         = create_select;
     end
     for (int port = 0; port < 2; port++) begin
       link_select[port] = '0;
       if (link[port]) begin
-        link_select[port] = tag_hits({link_bank[port], link_index[port]});
+        link_select[port] = tag_hits(slot_valid, slot_tag, {link_bank[port], link_index[port]});
         taken             = taken | link_select[port];
       end
     end
 
     if (create && create_select == '0) begin
-      create_select = spare(taken);
+      create_select = spare(slot_valid, slot_dirty, taken);
       taken         = taken | create_select;
     end
     for (int port = 0; port < 2; port++) begin
       if (link[port] && link_select[port] == '0) begin
-        link_select[port] = spare(taken);
+        link_select[port] = spare(slot_valid, slot_dirty, taken);
         taken             = taken | link_select[port];
       end
     end
@@ -252,7 +258,8 @@ module entry_buffer
     valid_next = (valid_next & ~drop_select) | placed;
     dirty_next = dirty_next | placed;
     for (int port = 0; port < 2; port++) begin
-      full_next = full_next & ~(link_select[port] & ~tag_hits({link_bank[port], link_index[port]}));
+      full_next = full_next
+                & ~(link_select[port] & ~tag_hits(slot_valid, slot_tag, {link_bank[port], link_index[port]}));
     end
     full_next = full_next | create_select;
 
@@ -261,8 +268,8 @@ module entry_buffer
       spare_count = spare_count + {{($clog2(ENTRIES+1)-1){1'b0}}, ~(slot_valid[slot] & slot_dirty[slot])};
     end
     writes = {1'b0, create}
-           + {1'b0, link[0] & ~|(tag_hits({link_bank[0], link_index[0]}) & slot_dirty)}
-           + {1'b0, link[1] & ~|(tag_hits({link_bank[1], link_index[1]}) & slot_dirty)};
+           + {1'b0, link[0] & ~|(tag_hits(slot_valid, slot_tag, {link_bank[0], link_index[0]}) & slot_dirty)}
+           + {1'b0, link[1] & ~|(tag_hits(slot_valid, slot_tag, {link_bank[1], link_index[1]}) & slot_dirty)};
   end
 
   assign pressure = spare_count < ($clog2(ENTRIES+1))'(4);
