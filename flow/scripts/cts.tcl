@@ -76,6 +76,28 @@ proc clock_parent {net} {
   return NULL
 }
 
+# The first cell above a clock net that is not a buffer (a clock gate), or
+# "port" when the net reaches the clock port through buffers alone.
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return port }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return NULL }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set net [clock_parent $net]
+  }
+  return NULL
+}
+
+# The leaves whose clock comes from the given source. A pin must never move
+# to a leaf behind another clock gate, which would gate its clock.
+proc leaves_from {leaves source} {
+  return [lmap leaf $leaves {
+    expr {[clock_source [lindex $leaf 2]] eq $source ? $leaf : [continue]}
+  }]
+}
+
 # Hangs a clock pin from one of the candidate nets through a buffer of its
 # own at (x, y). Each net and cell is tried, and the one whose arrival at the
 # slow corner comes nearest to the target is kept.
@@ -134,10 +156,14 @@ puts [format "register tree: %d leaves, mean %.1f ps, spread %.1f ps" [llength $
 
 # SRAM clock pins, each at the registers' mean
 set leaf_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set sram_leaves [leaves_from $leaves port]
 foreach item $sram_clocks {
   lassign $item iterm old_net
+  if {[clock_source $old_net] ne "port"} {
+    error "[[$iterm getInst] getName] is not clocked straight from the clock port"
+  }
   lassign [$iterm getAvgXY] found x y
-  set candidates [nearest_leaves $leaves $x $y 2]
+  set candidates [nearest_leaves $sram_leaves $x $y 2]
   set parent [clock_parent [lindex $candidates 0]]
   if {$parent ne "NULL"} { lappend candidates $parent }
   set inst_name [[$iterm getInst] getName]
@@ -157,12 +183,13 @@ set arrival_lead 20.0
 set ready_flop [sta::sta_to_db_inst [port_register arr_ready]]
 set ready_pin  [$ready_flop getName]/CLK
 set ready_net  [[$ready_flop findITerm CLK] getNet]
+set ready_source [clock_source $ready_net]
 lassign [$ready_flop getLocation] x y
 set candidates {}
-for {set net [clock_parent $ready_net]} {$net ne "NULL"} {set net [clock_parent $net]} {
+for {set net [clock_parent $ready_net]} {$net ne "NULL" && [clock_source $net] eq $ready_source} {set net [clock_parent $net]} {
   lappend candidates $net
 }
-foreach net [nearest_leaves $leaves $x $y 2] {
+foreach net [nearest_leaves [leaves_from $leaves $ready_source] $x $y 2] {
   if {$net ni $candidates} { lappend candidates $net }
 }
 set ready_cells {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
