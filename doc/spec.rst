@@ -199,7 +199,10 @@ Only the stalls below exist.
    PRQ therefore keeps its latency.
 5. Result backpressure. When the post result queue is full, the post pipe
    holds at RESULT. When ``res_ready`` blocks the output register, the arrival
-   pipe holds.
+   pipe holds. The post pipe also stops taking results while the arrival
+   result queue is full and an arrival result may wait at COMMIT, so that a
+   post result never leaves ahead of an older arrival's result of the same
+   communicator.
 6. Reset and init. Both ready outputs are low from the first edge of reset
    until the bucket-word walk ends (section `Reset`_).
 
