@@ -56,10 +56,10 @@ set PLACE_SITE                asap7sc7p5t
 set ROW_HEIGHT                0.270
 set CORE_UTILIZATION          54
 set CORE_MARGIN               2.160
-# From the synthesis of the full RTL: 13,984 um2 of cells after the scan
-# swap and 14,045 um2 of SRAM at 53.7% of the core (make outline)
-set DIE_AREA                  {0 0 285.120 190.080}
-set CORE_AREA                 {2.160 2.160 282.960 187.920}
+# From the synthesis of the frozen RTL: 13,381 um2 of cells after the scan
+# swap and 14,045 um2 of SRAM at 53.8% of the core (make outline)
+set DIE_AREA                  {0 0 281.880 187.920}
+set CORE_AREA                 {2.160 2.160 279.720 185.760}
 
 # Bank columns, west to east; PRQ banks lie next to the west logic
 set BANK_ORDER                {*prq* *umq*}
