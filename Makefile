@@ -144,7 +144,20 @@ early: $(FLOW_DIR)/place.def
 
 ci-place: place place_check floorplan_check place_report
 
-ci: ci-place equivalence early
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+SIGNOFF_CORES ?= 8
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_CORES) --out build/signoff/ci
+
+ci: ci-signoff ci-place equivalence early
+
+# Every stage from a clean build, the project's own checks, then the whole run
+signoff: finish handoff backend_checks floorplan_check
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # ------------------------------------------------------------------------------
 # Models and testbench
@@ -178,4 +191,4 @@ clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
 .PHONY: synth outline floorplan place place_report place_check floorplan_check equivalence \
-        early ci-place ci model bench tool_versions clean_flow
+        early ci-place ci-signoff ci signoff model bench tool_versions clean_flow
