@@ -33,7 +33,7 @@ if {[llength $entries] != 8 || [llength $buckets] != 8} {
     error "expected 8 entry stores and 8 bucket tables, found [llength $entries] and [llength $buckets]"
 }
 
-# A bank's two macros share the path of their bank; order the banks by queue
+# Pair the macros by the path of their bank, and order the banks by queue
 proc bank_path {name} {
     return [join [lrange [split $name .] 0 end-2] .]
 }
