@@ -5,7 +5,6 @@
 # ------------------------------------------------------------------------------
 # Platform
 # ------------------------------------------------------------------------------
-set PLATFORM                  asap7
 set FLOW_HOME                 [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set PLATFORM_DIR              $FLOW_HOME/platforms/asap7
 set LIB_DIR                   $PLATFORM_DIR/lib/NLDM
