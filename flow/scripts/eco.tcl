@@ -49,18 +49,25 @@ lassign [measure before] setup hold slews markers
 
 # Fillers leave no room for new cells, so they come out for the repair and
 # go back in behind it. The router then clears what the new decaps touch.
-# The scan enable tree is repaired on its own, because freeing scan_en for
-# the timing repair too would time its false paths in func mode.
+# The scan enable tree is repaired on its own after the timing repair,
+# because freeing scan_en for the timing repair too would time its false
+# paths in func mode.
 if {$setup < 0 || $hold < 0 || $slews > 0} {
   remove_fillers
+  if {$setup < 0 || $hold < 0} {
+    repair_routed_timing \
+      -rounds       6 \
+      -all_gains \
+      -setup_margin 0 \
+      -hold_margin  5 \
+      -extract_args [list -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules] \
+      -hold_args    {-max_buffer_percent 8}
+  }
+  global_route -start_incremental
   with_scan_enable_free { repair_design }
-  repair_routed_timing \
-    -rounds       6 \
-    -all_gains \
-    -setup_margin 0 \
-    -hold_margin  5 \
-    -extract_args [list -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules] \
-    -hold_args    {-max_buffer_percent 8}
+  detailed_placement
+  global_connect
+  global_route -end_incremental
   place_fill
   detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1
 } elseif {$markers > 0} {
