@@ -74,8 +74,10 @@ through their wrappers (``bucket_ram``, ``entry_ram`` and ``clock_gate``).
 Free entries are tracked in a 256-bit flop bitmap per bank (2,048 flops in
 all), and the next free index is computed one cycle ahead.
 
-The shadow depth is the design's size parameter. It is 16 entries, and any
-depth from 12 to 18 is accepted. A shadow entry keeps its slot from insertion
+The shadow depth is the design's size parameter (``SHADOW_DEPTH``), and any
+depth from 12 to 18 is accepted. It is set to 12 entries, the low end of the
+range, because the synthesized design is far above the planned cell count
+(section `Size`_). A shadow entry keeps its slot from insertion
 to removal, and an age matrix picks the oldest matching slot. A wildcard post
 that finds the list full ends as an exception. A communicator's pending
 flag is set while any wildcard of that communicator is in the shadow list, and
@@ -288,10 +290,18 @@ core is (5,800 + 14,045) / 0.54 = 36,750 um\ :sup:`2`. A 3:2 outline, longer
 east to west, then gives a height of the square root of 36,750 / 1.5, or
 157 um, and a width of 235 um.
 
-The first synthesis replaces these estimates, and the outline is fixed at RTL
-freeze. The synthesized netlist has N cells of A um\ :sup:`2`, set at RTL
-freeze from the first synthesis. The die is W x H um, set at RTL freeze from
-the first synthesis.
+The first synthesis replaced these estimates. The frozen RTL synthesizes at
+the slow corner to 87,540 cells and 15,907 registers. After the scan swap its
+standard cells take 13,381 um\ :sup:`2`, so the core at 54% is
+(13,381 + 14,045) / 0.54 = 50,790 um\ :sup:`2`. Rounded to the placement
+grid, the core is 277.56 x 183.60 um and the die, with a margin of 2.16 um,
+is 281.88 x 187.92 um (3:2), at 53.8% starting utilization. This outline is
+fixed at RTL freeze. The planning estimate of 52,000 cells was not reached:
+the design places at about 103,000 cells, mostly because its 15,907 registers
+(free bitmaps, entry buffers, shadow list, communicator rows, pipe stages and
+bank write registers) and their clock, scan and repair cells exceed the
+plan's allowance, and the shadow depth already stands at 12, the low end of
+its range.
 
 Bank field and regions
 ----------------------
