@@ -174,6 +174,7 @@ foreach item $sram_clocks {
 # The SRAM leaves load the nets above them, so the mean is taken again.
 estimate_parasitics -placement
 lassign [register_arrival_spread func_slow] mean least greatest
+puts [format "with SRAM leaves: mean %.1f ps, spread %.1f ps" $mean [expr {$greatest - $least}]]
 
 # The arr_ready flop leaves the block about 300 ps after its clock, so it
 # gets an early leaf of its own, 20 ps ahead of the mean. Routed wires

@@ -57,7 +57,6 @@ if {$setup < 0 || $hold < 0 || $slews > 0} {
   if {$setup < 0 || $hold < 0} {
     repair_routed_timing \
       -rounds       6 \
-      -all_gains \
       -setup_margin 0 \
       -hold_margin  5 \
       -extract_args [list -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules] \
