@@ -1,0 +1,62 @@
+=========================================
+Runs F1 and F2: full passes and sign-off
+=========================================
+
+Two full passes ran the whole flow from a clean build to GDS, then the project's
+own checks and a whole sign-off run. F1 built RTL d44dc2b with the flow of
+2b0227d and its first outline (285.12 x 190.08 um). F2 built the frozen RTL
+7d59258 with the flow of 48c4f54, the outline of 0f7e645 (281.88 x 187.92 um)
+and the routed ECO script of f5887fb. The flow of f5887fb differs from that
+only by a comment and an unused setting. F2 ran synthesis to routing at 6
+threads and the ECO and finish at 8, so a rebuild at another thread count can
+differ by a few picoseconds.
+
+F1: a clock gate above five SRAMs
+=================================
+
+The flow reported -26.2 ps of setup at SS and +11.4 ps of hold after the
+routed ECO, and every project check passed. Sign-off then failed ``equiv`` on
+five SRAM clock pins and ``gatesim`` on every run of the final netlist::
+
+   fail macros: 5 of 1456 macro inputs differ from the synthesised netlist:
+        u_umq.g_bank[3].u_bank.u_entry_ram.u_macro/clk, ...
+   fail final/test=workload: fails from seed1, seed2, seed3, ones
+
+The clock tree script hangs each SRAM clock pin on a leaf near the registers'
+mean arrival. Its list of leaves held every buffer that drives register clock
+pins, including those below a write register's clock gate, so five SRAMs were
+clocked only while that gate was open. The script now takes only leaves that
+reach the clock port through buffers, and the ``arr_ready`` leaf only from
+its own clock source (commit 48c4f54). The same run showed ``slack`` at
+-39.2 ps (func, SS) on an entry store read into another entry store's address,
+and ``power`` and ``ir`` could not run, because the workload failed on the
+final netlist. Structure passed once the reserved port bits were listed.
+
+F2: the frozen RTL
+==================
+
+The figures of F2 by stage are below (``func`` at SS, hold the worst of SS
+and FF).
+
+==================== ======== ======== ==========================================
+Stage                Setup    Hold     Notes
+==================== ======== ======== ==========================================
+Placement            -32.1    n/a      103,011 cells, overflow 6,787 tracks
+Global route (est.)  -148.5   +10.5    SRAM clock pins read late by the estimate
+Routed, before ECO   -89.4    +8.5     42 slew faults on the scan enable tree
+After the ECO        -71.9    +8.5     0 slew faults, 3 router markers
+==================== ======== ======== ==========================================
+
+The first routed ECO of this pass stopped with ``RCX-0577`` (83 shorts left by
+an undone round), and the ECO script of f5887fb, which repairs timing first
+and the scan enable tree inside an incremental global route, closed it. The
+worst routed path runs from the arrival pipe's ``second_due`` flop through
+about 30 cells into the address of PRQ entry store 2 (arrival 1130.5 ps,
+with one wire of 168 ps slew across the bank field). Placement put it 40 ps
+better, so the loss is routing detours where the M6 overflow over the PRQ
+entry stores lies.
+
+Project checks on F2 all passed: clock arrival, insertion 276.5 ps and skew
+62.8 ps at SS (187.4 ps and 47.0 ps at FF), 4,505 hold buffers at 2.44% of
+standard-cell area, SLVT at 17.55% of cells, routing layers, eight scan chains
+of 1,988 or 1,989 flops flushed whole, and the four-state reset check.
