@@ -15,14 +15,16 @@ Run RTL      Stage       WNS (ps) TNS (ns) Hold (ps) Overflow DRC Area (um2) Rec
 P1  ac82edc  placement   -1257.5  -6,206.7 n/a       2,449    n/a n/a        place-first
 P3  fca43fb  placement   -694.8   -1,876.0 n/a       2,349    n/a n/a        none
 P4  fca43fb  placement   -463.4   -712.5   n/a       1,976    n/a n/a        none
-B1  fca43fb  routed, GDS -313.6   n/a      +4.3      0        3   n/a        back-half
+B1  fca43fb  routed, GDS -313.6   n/a      +4.3      n/a      3   n/a        back-half
 P5  c413de1  placement   -121.2   -41.2    n/a       4,042    n/a n/a        place-first
-B2  c413de1  routed, GDS -14.8    n/a      +10.6     0        3   n/a        back-half
+B2  c413de1  routed, GDS -14.8    n/a      +10.6     n/a      3   n/a        back-half
 T7  d44dc2b  placement   -81.3    -11.2    n/a       3,060    n/a 14,600     place-timing
-B3  d44dc2b+ routed, GDS -59.8    n/a      +10.6     0        3   n/a        back-half
+B3  d44dc2b+ routed, GDS -59.8    n/a      +10.6     n/a      3   n/a        back-half
 T18 1a3325d  placement   -16.1    -0.14    n/a       4,127    n/a n/a        place-timing
 M1  eee7c56  mutants     n/a      n/a      n/a       n/a      n/a n/a        mutants
 S1  d44dc2b  simulation  n/a      n/a      n/a       n/a      n/a n/a        seed-sweep
+F1  d44dc2b  sign-off    -39.2    -2.39    +11.4     3,060    3   15,146     full-pass
+F2  7d59258  sign-off    -73.6    -17.35   +8.5      6,787    3   15,144     full-pass
 === ======== =========== ======== ======== ========= ======== === ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
