@@ -60,3 +60,20 @@ Project checks on F2 all passed: clock arrival, insertion 276.5 ps and skew
 62.8 ps at SS (187.4 ps and 47.0 ps at FF), 4,505 hold buffers at 2.44% of
 standard-cell area, SLVT at 17.55% of cells, routing layers, eight scan chains
 of 1,988 or 1,989 flops flushed whole, and the four-state reset check.
+
+The whole sign-off run on F2 failed ``slack`` (setup at SS in ``func``,
+-73.6 ps, 539 endpoints) and ``clocks``, and passed every other check that
+had finished when the session ended, gatesim and equiv among them, which F1
+had failed::
+
+   FAIL  slack        35 of 36 items passed
+         fail setup/func/SS: -0.073569 ns (at least 0), u_prq.g_bank[0]...u_macro/rd_out[46]
+              to u_prq.g_bank[2]...u_macro/addr_in[7]; 539 of 33299 endpoints miss
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 92.629 ps (at most 60), u_prq.g_bank[1].u_bank.u_entry_write.
+              pending_data[8]$_DFF_P_/CLK; 4 of 15907 pins over
+   PASS  gatesim      24 of 24 items passed
+   PASS  power        3 of 3 items passed
+
+``ir``, ``drc``, ``rtl``, ``mutants``, ``goals`` and ``record`` had not
+finished, so they were not judged on F2.
