@@ -19,7 +19,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 with_scan_enable_free { repair_design }
 # The global-route estimate puts some clock pins late that extraction does
-# not, so setup repair here leaves the clock tree as it stands.
+# not, so setup repair here skips its closing steps, which move clocks.
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 repair_timing -hold  -hold_margin  8 -max_buffer_percent 8
 detailed_placement
