@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/scripts/open_stage.tcl
+source flow/scripts/clock_arrival.tcl
 open_stage $::env(DB_IN)
 
 proc worst_slacks {} {
@@ -28,6 +29,23 @@ proc router_markers {report} {
   return $count
 }
 
+# Sign-off bounds clock-pin slew at the typical corner (60 ps); 75 ps at
+# SS keeps a register clock pin under that.
+set clock_slew_limit 75.0
+
+# Register clock pins over the limit, grouped by the leaf net that drives them
+proc slow_clock_pins {} {
+  set groups {}
+  foreach pin [register_clock_pins] {
+    if {[get_property $pin slew_max] > $::clock_slew_limit} {
+      set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set iterm [$inst findITerm [get_property $pin name]]
+      dict lappend groups [$iterm getNet] $iterm
+    }
+  }
+  return $groups
+}
+
 # Extracted slack, slew faults and router markers, now
 proc measure {label} {
   extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
@@ -35,10 +53,12 @@ proc measure {label} {
   read_spef build/flow/eco_$label.spef
   lassign [worst_slacks] setup hold
   with_scan_enable_free { set slews [sta::max_slew_violation_count] }
+  set clock_slews 0
+  dict for {net pins} [slow_clock_pins] { incr clock_slews [llength $pins] }
   set markers [router_markers build/flow/reports/eco_drc_$label.rpt]
-  puts [format "%s repair: setup %.1f ps, hold %.1f ps, %d slew faults, %d router markers" \
-    $label $setup $hold $slews $markers]
-  return [list $setup $hold $slews $markers]
+  puts [format "%s repair: setup %.1f ps, hold %.1f ps, %d slew faults, %d clock pins over %.0f ps, %d router markers" \
+    $label $setup $hold $slews $clock_slews $::clock_slew_limit $markers]
+  return [list $setup $hold [expr {$slews + $clock_slews}] $markers]
 }
 
 lassign [measure before] setup hold slews markers
@@ -64,6 +84,27 @@ if {$setup < 0 || $hold < 0 || $slews > 0} {
   }
   global_route -start_incremental
   with_scan_enable_free { repair_design }
+
+  # A group of far clock pins gets a leaf of its own beside it, driven from
+  # the net above its old leaf, so it stays behind the same clock gate.
+  dict for {net pins} [slow_clock_pins] {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set parent [[$driver findITerm A] getNet]
+    set x 0
+    set y 0
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x / 1000.0 / [llength $pins]}]
+      set y [expr {$y + $pin_y / 1000.0 / [llength $pins]}]
+      $iterm disconnect
+      $iterm connect $parent
+    }
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -location [list $x $y] \
+      -load_pins [lmap iterm $pins { get_pins [$iterm getName] }] \
+      -buffer_name clock_split -net_name clock_split
+  }
+
   detailed_placement
   global_connect
   global_route -end_incremental
