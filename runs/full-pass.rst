@@ -77,3 +77,17 @@ had failed::
 
 ``ir``, ``drc``, ``rtl``, ``mutants``, ``goals`` and ``record`` had not
 finished, so they were not judged on F2.
+
+F3: the flow after F2
+=====================
+
+Two flow changes came after F2 and were run on the same placement (flow
+3736db3, 8 threads), but not through sign-off. Setup repair at global route
+now leaves the clock tree alone (3bf3226), which took the routed design from
+-71.9 to -51.2 ps. The routed ECO then gives register clock pins whose slew at
+SS passes 75 ps a leaf of their own (3736db3). That cleared the four pins that
+sign-off read at 92.6 ps at TT and cut skew at SS from 65.7 to 48.7 ps, but
+setup fell to -63.7 ps (hold +8.1 ps, hold buffers 2.44%, insertion 260.7 ps).
+Every project check passed. A rebuild from the current checkout gives F3, not
+F2, and the README's figures remain those of F2 until a whole sign-off run on
+F3 has ended.

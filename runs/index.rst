@@ -25,6 +25,7 @@ M1  eee7c56  mutants     n/a      n/a      n/a       n/a      n/a n/a        mut
 S1  d44dc2b  simulation  n/a      n/a      n/a       n/a      n/a n/a        seed-sweep
 F1  d44dc2b  sign-off    -39.2    -2.39    +11.4     3,060    3   15,146     full-pass
 F2  7d59258  sign-off    -73.6    -17.35   +8.5      6,787    3   15,144     full-pass
+F3  7d59258  routed, GDS -63.7    n/a      +8.1      6,787    3   n/a        full-pass
 === ======== =========== ======== ======== ========= ======== === ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
