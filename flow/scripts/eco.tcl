@@ -91,12 +91,13 @@ if {$setup < 0 || $hold < 0 || $slews > 0} {
     set driver [[$net getFirstOutput] getInst]
     if {![string match BUF* [[$driver getMaster] getName]]} continue
     set parent [[$driver findITerm A] getNet]
+    set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
     set x 0
     set y 0
     foreach iterm $pins {
       lassign [[$iterm getInst] getLocation] pin_x pin_y
-      set x [expr {$x + $pin_x / 1000.0 / [llength $pins]}]
-      set y [expr {$y + $pin_y / 1000.0 / [llength $pins]}]
+      set x [expr {$x + $pin_x / $dbu / [llength $pins]}]
+      set y [expr {$y + $pin_y / $dbu / [llength $pins]}]
       $iterm disconnect
       $iterm connect $parent
     }
