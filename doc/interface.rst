@@ -99,9 +99,12 @@ Results of arrivals leave in arrival order, and results of post-pipe
 operations leave in post order. A post-pipe result never leaves ahead of the
 result of an earlier arrival of the same communicator, so firmware that has
 seen the ``CFG_DONE`` of a ``SET_COMM`` sees no later exception of an arrival
-accepted before it. Otherwise the interleaving of the two streams is free.
-Arrival results have priority, so a post result never delays an arrival
-result.
+accepted before it. In the same way an ``ARR_EXCEPTION`` never leaves ahead of
+the result of an earlier post-pipe packet of the same communicator, so
+firmware that takes over an arrival has seen every receive of that
+communicator posted before it. Otherwise the interleaving of the two streams
+is free. Arrival results that are not exceptions have priority, so a post
+result never delays them.
 
 Sequence numbers
 ----------------
@@ -275,7 +278,9 @@ Bits      Field      Meaning
 10:0      unexpected UMQ entries of this communicator
 11        pending    Some shadow slot holds a wildcard of this communicator
 12        enable     Communicator is matched in hardware
-63:13     zero       Read as 0
+13        returned   An operation of this communicator was returned as
+                     ``COMM_DISABLED`` since its last ``SET_COMM``
+63:14     zero       Read as 0
 ========= ========== ==========================================================
 
 Results
@@ -297,7 +302,8 @@ Code   Name              Meaning
 0x8    POST_EXCEPTION    Post-pipe packet handed to firmware (section 6)
 0x9    CFG_DATA          Read data of a configuration read
 0xA    CFG_DONE          Removal, ``SET_COMM`` or ``WRITE_SEQ`` done
-0xB    CFG_MISS          Removal found no such entry or slot
+0xB    CFG_MISS          Removal found no such entry or slot, or ``SET_COMM``
+                         refused an enable (section 6)
 ====== ================= ======================================================
 
 The fields of each result are given below. Fields not listed are 0.
@@ -344,7 +350,9 @@ CFG_MISS          94:87   index      Packet's index or slot
 ================= ======= ========== ==========================================
 
 The bank of a removed or new entry is the bank of its key's hash. For
-``SET_COMM`` and ``WRITE_SEQ`` every field of ``CFG_DONE`` is 0.
+``SET_COMM`` and ``WRITE_SEQ`` every field of ``CFG_DONE`` is 0. A refused
+``SET_COMM`` gives ``CFG_MISS`` with the communicator in bits 10:4 and every
+other field 0.
 
 Exceptions
 ==========
@@ -374,7 +382,19 @@ When several causes apply, the one listed first below wins:
 
 Configuration packets are executed whatever the communicator's enable. A
 communicator's later operations go to firmware until ``SET_COMM`` enables it
-again. Firmware can take a UMQ message out with ``REMOVE_ENTRY`` (which also
+again.
+
+Arrivals keep coming while an enable travels from firmware to the block, and
+one that is returned as ``COMM_DISABLED`` in that window would be overtaken by
+a later arrival that hardware matches. The communicator row therefore has a
+``returned`` bit, which every ``COMM_DISABLED`` exception of the communicator
+(arrival or ``POST``) sets and every ``SET_COMM`` of it clears. A ``SET_COMM``
+with enable 1 enables the communicator only while the bit is clear, and
+answers ``CFG_DONE``. With the bit set, the communicator stays disabled, the
+bit is cleared and the answer is ``CFG_MISS``. That answer leaves after the
+results of every operation of the communicator accepted before it, so
+firmware handles those and sends ``SET_COMM`` again. A ``SET_COMM`` with
+enable 0 always disables the communicator and answers ``CFG_DONE``. Firmware can take a UMQ message out with ``REMOVE_ENTRY`` (which also
 lowers the unexpected count) and a receive out with ``REMOVE_ENTRY`` or
 ``REMOVE_SHADOW`` (which clears the pending flag when it removes the last
 wildcard of the communicator). ``REMOVE_ENTRY`` walks the bucket of the given

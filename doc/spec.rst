@@ -60,8 +60,8 @@ Queue controller (2)  Four banks, free bitmaps, bucket cache, entry write
 Bank (8)              Bucket table and entry store behind wrappers, key
                       compare, next-pointer path
 Shadow list           Wildcard receives in flops, masked compare, age matrix
-Communicator state    128 rows of enable, pending flag and unexpected count,
-                      drain barrier
+Communicator state    128 rows of enable, returned flag, pending flag and
+                      unexpected count, drain barrier
 Result stage          Output register at the east edge, arrival results first,
                       queue for post-pipe results
 Reset and init        Two pin flops, pipelined fanout tree, bucket-word walk
@@ -81,7 +81,11 @@ range, because the synthesized design is far above the planned cell count
 to removal, and an age matrix picks the oldest matching slot. A wildcard post
 that finds the list full ends as an exception. A communicator's pending
 flag is set while any wildcard of that communicator is in the shadow list, and
-its unexpected count (11 bits) holds the number of its UMQ entries.
+its unexpected count (11 bits) holds the number of its UMQ entries. The
+returned flag records an operation returned as ``COMM_DISABLED`` since the
+communicator's last ``SET_COMM``, and an enable is refused while it is set,
+so that an arrival returned while the enable was on its way cannot be
+overtaken by a later one that hardware matches.
 
 Data formats
 ============
@@ -142,7 +146,9 @@ extra register. Read addresses and chip enables therefore reach the macros
 from the stage logic through the arbitration mux. Only write data and deferred
 write addresses are registered beside the macros. Arrival results take the
 output register first, so a post result never delays an arrival result, and
-post-pipe results wait in their own queue.
+post-pipe results wait in their own queue. The one exception is an arrival
+that ends as an exception, which waits for the post-pipe results decided
+before it (stall 8 of section `Stalls`_).
 
 Order and forwarding
 --------------------
@@ -207,6 +213,16 @@ Only the stalls below exist.
    communicator.
 6. Reset and init. Both ready outputs are low from the first edge of reset
    until the bucket-word walk ends (section `Reset`_).
+7. Write room. Both pipes hold before DECIDE while the entry write buffer or
+   the bucket cache of either queue controller lacks room for the updates of
+   the operations in flight. Meanwhile the pipes' prefetch reads and bucket
+   reads give way, so that the deferred writes drain. A chain walk keeps its
+   port, so appends to the bank of a long walk wait for the walk to end.
+8. Exception order. An arrival result that is an exception waits at COMMIT
+   until every post-pipe result decided before it has entered the output
+   register. The arrival pipe holds meanwhile. Firmware then sees the
+   receives of the communicator posted before the arrival ahead of the
+   arrival itself.
 
 Port budget
 -----------
