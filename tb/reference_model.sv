@@ -66,6 +66,7 @@ package reference_model_pkg;
 
     // Communicators and counters
     bit            comm_enable     [128];
+    bit            comm_returned   [128];
     int            comm_unexpected [128];
     logic [47:0]   post_sequence;
     logic [47:0]   arrival_sequence;
@@ -99,6 +100,7 @@ package reference_model_pkg;
       borrows.delete();
       for (int comm = 0; comm < 128; comm++) begin
         comm_enable[comm] = 1;
+        comm_returned[comm] = 0;
         comm_unexpected[comm] = 0;
       end
       post_sequence = '0;
@@ -474,6 +476,7 @@ package reference_model_pkg;
 
       if (!comm_enable[comm]) begin
         check.expected = exception_word(STREAM_ARRIVAL, op.data, CAUSE_COMM_DISABLED);
+        comm_returned[comm] = 1;
         return;
       end
       if (op.parity_fault) begin
@@ -557,6 +560,7 @@ package reference_model_pkg;
 
       if (!comm_enable[comm]) begin
         check.expected = exception_word(STREAM_POST, op.data, CAUSE_COMM_DISABLED);
+        comm_returned[comm] = 1;
         return;
       end
 
@@ -667,6 +671,7 @@ package reference_model_pkg;
       row[10:0] = comm_unexpected[comm];
       row[11] = comm_pending(comm);
       row[12] = comm_enable[comm];
+      row[13] = comm_returned[comm];
       check.expected = data_word(row);
     endfunction
 
@@ -745,6 +750,21 @@ package reference_model_pkg;
       remove_wildcard_at(position, op, check);
     endfunction
 
+    // An enable is refused while an operation returned since the last
+    // SET_COMM may still be in firmware's hands
+    function void set_comm(input logic [127:0] data, inout expectation_t check);
+      int comm;
+      comm = data[6:0];
+      check.expected = result_word(CODE_CFG_DONE, '0, '0, '0, '0);
+      if (data[85] && comm_returned[comm]) begin
+        check.expected[3:0] = CODE_CFG_MISS;
+        check.expected[10:4] = comm;
+      end else begin
+        comm_enable[comm] = data[85];
+      end
+      comm_returned[comm] = 0;
+    endfunction
+
     // ========================================================================
     // Entry point
     // ========================================================================
@@ -772,10 +792,7 @@ package reference_model_pkg;
         OPCODE_READ_SHADOW:   read_shadow(data, check);
         OPCODE_REMOVE_ENTRY:  remove_entry(op, check);
         OPCODE_REMOVE_SHADOW: remove_shadow(op, check);
-        OPCODE_SET_COMM: begin
-          comm_enable[data[6:0]] = data[85];
-          check.expected = result_word(CODE_CFG_DONE, '0, '0, '0, '0);
-        end
+        OPCODE_SET_COMM:      set_comm(data, check);
         OPCODE_WRITE_SEQ: begin
           post_sequence = data[47:0];
           check.expected = result_word(CODE_CFG_DONE, '0, '0, '0, '0);

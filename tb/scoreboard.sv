@@ -123,6 +123,7 @@ package scoreboard_pkg;
         arrivals[arrivals_answered].has_result = 1;
         arrivals[arrivals_answered].result = word;
         arrivals[arrivals_answered].result_cycle = cycle;
+        check_exception_order(arrivals[arrivals_answered], cycle);
         arrivals_answered++;
       end else begin
         if (posts_answered >= posts.size()) begin
@@ -152,6 +153,24 @@ package scoreboard_pkg;
                                  describe_result(op.result), describe_operation(op.stream, op.data),
                                  op.accept_cycle, describe_operation(STREAM_ARRIVAL, arrivals[position].data),
                                  arrivals[position].accept_cycle));
+          return;
+        end
+      end
+    endfunction
+
+    // An arrival handed to firmware must not pass an older post-pipe packet
+    // of its communicator
+    function void check_exception_order(operation_t op, longint cycle);
+      if (op.result[3:0] != CODE_ARR_EXCEPTION) begin
+        return;
+      end
+      foreach (posts[position]) begin
+        if (!posts[position].has_result && posts[position].order < op.order
+            && packet_comm(posts[position].data) == op.data[6:0]) begin
+          error(cycle, $sformatf("result %s of %s accepted at cycle %0d left ahead of %s accepted at cycle %0d",
+                                 describe_result(op.result), describe_operation(op.stream, op.data),
+                                 op.accept_cycle, describe_operation(STREAM_POST, posts[position].data),
+                                 posts[position].accept_cycle));
           return;
         end
       end

@@ -148,6 +148,13 @@ package stimulus_pkg;
       void'(send_packet(read_entry_packet(queue_select, key_bank(key), index, 1), CODE_CFG_DATA));
     endfunction
 
+    // With an operation returned since the last SET_COMM, the first enable
+    // is refused and clears the returned flag, and the second one enables
+    function int enable_after_refusal(logic [6:0] comm);
+      void'(send_packet(set_comm_packet(comm, 1), CODE_CFG_MISS));
+      return send_packet(set_comm_packet(comm, 1), CODE_CFG_DONE);
+    endfunction
+
     function void read_shadow_halves(logic [4:0] slot);
       void'(send_packet(read_shadow_packet(slot, 0), CODE_CFG_DATA));
       void'(send_packet(read_shadow_packet(slot, 1), CODE_CFG_DATA));

@@ -1151,7 +1151,7 @@ module tag_matcher_tb;
     second_id = source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd13, 20'd7, 32'd9), source.fresh_handle()),
                            wildcard_id, 0, CODE_ARR_EXCEPTION);
     drain();
-    void'(source.send_packet(set_comm_packet(7'd13, 1), CODE_CFG_DONE));
+    void'(source.enable_after_refusal(7'd13));
     void'(source.send_packet(remove_entry_packet(make_key(7'd13, 20'd1, 32'd9), QUEUE_UMQ,
                                           key_bank(make_key(7'd13, 20'd1, 32'd9)), source.arrival_index(first_id)),
                       CODE_CFG_DONE));
@@ -1451,7 +1451,7 @@ module tag_matcher_tb;
     // Firmware removal and enable
     void'(source.send_packet(remove_entry_packet(message_key, QUEUE_UMQ, key_bank(message_key),
                                           source.arrival_index(message_id)), CODE_CFG_DONE));
-    void'(source.send_packet(set_comm_packet(7'd30, 1), CODE_CFG_DONE));
+    void'(source.enable_after_refusal(7'd30));
     void'(source.send_packet(read_comm_packet(7'd30), CODE_CFG_DATA));
     handle = source.fresh_handle();
     wildcard_id = source.post_receive(make_key(7'd30, 20'd0, 32'd9), handle, 1, 0, CODE_POST_WILD_QUEUED);
@@ -1473,7 +1473,7 @@ module tag_matcher_tb;
     void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd31, 20'd1, 32'd5), source.fresh_handle()), last_id, 0,
                      CODE_ARR_EXCEPTION));
     drain();
-    last_id = source.send_packet(set_comm_packet(7'd31, 1), CODE_CFG_DONE);
+    last_id = source.enable_after_refusal(7'd31);
     void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd31, 20'd1, 32'd5), source.fresh_handle()), last_id, 0,
                      CODE_ARR_MATCH_WILD));
     drain();
@@ -1498,7 +1498,7 @@ module tag_matcher_tb;
     drain();
     void'(source.arrive(make_key(7'd49, 20'd3, 32'd3), source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
-    void'(source.send_packet(set_comm_packet(7'd49, 1), CODE_CFG_DONE));
+    void'(source.enable_after_refusal(7'd49));
     drain();
     void'(source.arrive(make_key(7'd49, 20'd3, 32'd3), source.fresh_handle(), CODE_ARR_QUEUED));
     drain();
@@ -1509,7 +1509,7 @@ module tag_matcher_tb;
     void'(source.arrive(make_key(7'd70, 20'd1, 32'd1), source.fresh_handle(), CODE_ARR_EXCEPTION));
     void'(source.post_receive(make_key(7'd70, 20'd1, 32'd1), source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
     void'(source.post_receive(make_key(7'd70, 20'd0, 32'd1), source.fresh_handle(), 1, 0, CODE_POST_EXCEPTION));
-    void'(source.send_packet(set_comm_packet(7'd70, 1), CODE_CFG_DONE));
+    void'(source.enable_after_refusal(7'd70));
     key = key_in_bucket(7'd70, 20'd1, 32'd1, 2'd0, 8'd3);
     post_id = source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
     drain();
@@ -1558,7 +1558,7 @@ module tag_matcher_tb;
     drain();
     void'(source.send_packet(remove_entry_packet(fill_keys[17], QUEUE_UMQ, 2'd2, source.arrival_index(fill_ids[17])),
                       CODE_CFG_DONE));
-    void'(source.send_packet(set_comm_packet(7'd86, 1), CODE_CFG_DONE));
+    void'(source.enable_after_refusal(7'd86));
     void'(source.send_packet(read_comm_packet(7'd85), CODE_CFG_DATA));
     drain();
     idle_cycles(20);
@@ -1832,7 +1832,7 @@ module tag_matcher_tb;
     void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(7'd43, 20'd1, 32'd1), source.fresh_handle()), post_id, 0,
                      CODE_ARR_EXCEPTION));
     drain();
-    void'(source.send_packet(set_comm_packet(7'd43, 1), CODE_CFG_DONE));
+    void'(source.enable_after_refusal(7'd43));
     void'(source.send_packet(read_comm_packet(7'd43), CODE_CFG_DATA));
     void'(source.send_packet(write_seq_packet(48'h1234_5678_9abc), CODE_CFG_DONE));
     key = key_in_bucket(7'd43, 20'd2, 32'd2, 2'd0, 8'd61);
@@ -2023,11 +2023,14 @@ module tag_matcher_tb;
     drain();
     expect_pair("arrival and disable of its communicator", arrival_id, post_id);
 
-    source.push_pair(arrival_header(key, source.fresh_handle()), set_comm_packet(7'd55, 1), CODE_ARR_EXCEPTION, CODE_CFG_DONE,
+    // The older arrival is returned, so the enable on its edge is refused
+    source.push_pair(arrival_header(key, source.fresh_handle()), set_comm_packet(7'd55, 1), CODE_ARR_EXCEPTION, CODE_CFG_MISS,
               arrival_id, post_id);
-    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
     drain();
     expect_pair("arrival and enable of its communicator", arrival_id, post_id);
+    post_id = source.send_packet(set_comm_packet(7'd55, 1), CODE_CFG_DONE);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), post_id, 0, CODE_ARR_QUEUED));
+    drain();
 
     model_findings();
   endtask
@@ -2095,15 +2098,19 @@ module tag_matcher_tb;
     void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd1), CODE_CFG_DATA));
     drain();
 
-    // Counterexample 2: the enable's CFG_DONE must not pass an older COMM_DISABLED arrival
+    // Counterexample 2: the enable's answer must not pass an older COMM_DISABLED arrival.
+    // That arrival makes the answer a refusal, and the enable sent again is taken.
     clean_start();
     fill_bank(QUEUE_PRQ, 2'd3, 0);
     post_id = source.post_receive(key_a, source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION);
     arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(key_a, source.fresh_handle()), post_id, 0,
                             CODE_ARR_EXCEPTION);
-    void'(source.push_after(STREAM_POST, set_comm_packet(7'd1, 1), arrival_id, 0, CODE_CFG_DONE));
+    void'(source.push_after(STREAM_POST, set_comm_packet(7'd1, 1), arrival_id, 0, CODE_CFG_MISS));
     wait_accepted(STREAM_POST, post_id);
     res_block = 10;
+    drain();
+    void'(source.send_packet(set_comm_packet(7'd1, 1), CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(7'd1), CODE_CFG_DATA));
     drain();
 
     // Counterexample 3: a younger post's removal may already make room for an older arrival
