@@ -445,7 +445,7 @@ result. Where the interface leaves a choice free (an entry index, a shadow slot
 or the interleaving of the two result streams), the testbench takes the
 block's choice and checks that it was allowed.
 
-The testbench has the twelve runs below, which take under 40 s together in
+The testbench has the thirteen runs below, which take under 40 s together in
 Verilator.
 
 ========================== =====================================================
@@ -486,6 +486,10 @@ Run                        Traffic and checks
 ``test=random``            Mixed random traffic of both pipes on two buckets
                            and twelve keys with many wildcards, random valid
                            gaps and ``res_ready`` (``+seed=16``)
+``test=firmware``          Firmware cases: shadow removal after a disable,
+                           enable against returned arrivals, removal in a
+                           chain in use, long walk against appends, exception
+                           order
 ========================== =====================================================
 
 Two runs print figure lines, which the sign-off limits bound as below.

@@ -22,6 +22,8 @@ package scoreboard_pkg;
     // Results seen, by stimulus item
     logic [95:0] arrival_results[int];
     logic [95:0] post_results[int];
+    longint      arrival_result_cycles[int];
+    longint      post_result_cycles[int];
 
     // Entries and slots reported by results, for random removals
     entry_reference_t recent_entries[$];
@@ -29,6 +31,9 @@ package scoreboard_pkg;
 
     // Statistics
     int     errors;
+    int     errors_at_mark;
+    int     error_limit;
+    string  first_error;
     int     checked;
     longint last_progress;
     int     max_latency;
@@ -40,6 +45,9 @@ package scoreboard_pkg;
       this.seed = seed;
       model = new();
       errors = 0;
+      errors_at_mark = 0;
+      error_limit = 30;
+      first_error = "";
       checked = 0;
       max_latency = 0;
       max_measured_latency = 0;
@@ -51,9 +59,22 @@ package scoreboard_pkg;
 
     function void error(longint cycle, string message);
       errors++;
-      if (errors <= 30) begin
+      if (first_error == "") begin
+        first_error = $sformatf("cycle %0d: %s", cycle, message);
+      end
+      if (errors - errors_at_mark <= error_limit) begin
         $display("ERROR run %s seed %0d cycle %0d: %s", run_name, seed, cycle, message);
       end
+    endfunction
+
+    // Errors of one directed case are counted from its mark
+    function void mark();
+      errors_at_mark = errors;
+      first_error = "";
+    endfunction
+
+    function int errors_since_mark();
+      return errors - errors_at_mark;
     endfunction
 
     function int outstanding();
@@ -236,6 +257,7 @@ package scoreboard_pkg;
 
       if (op.stream == STREAM_ARRIVAL) begin
         arrival_results[op.item] = op.result;
+        arrival_result_cycles[op.item] = op.result_cycle;
         latency = op.result_cycle - op.accept_cycle;
         if (latency > max_latency) begin
           max_latency = latency;
@@ -248,6 +270,7 @@ package scoreboard_pkg;
         end
       end else begin
         post_results[op.item] = op.result;
+        post_result_cycles[op.item] = op.result_cycle;
       end
 
       // Entries and slots for later removals

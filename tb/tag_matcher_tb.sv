@@ -89,6 +89,7 @@ module tag_matcher_tb;
       parity_handle = -1;
     end
     board = new(test_name, seed);
+    void'($value$plusargs("error_limit=%d", board.error_limit));
     source = new(board, parity_bucket, parity_handle);
 
     clk = 1'b0;
@@ -124,6 +125,7 @@ module tag_matcher_tb;
   longint      accept_cycle_of [2][int];
   int          discarded [2];
   longint      last_activity;
+  bit          case_running;
   bit          result_held;
   logic [95:0] result_held_data;
 
@@ -133,6 +135,7 @@ module tag_matcher_tb;
   longint      window_count [8][2];
 
   // Result port pacing
+  bit          res_hold;
   int          res_block;
   int          res_low_percent;
   bit          res_seeded;
@@ -147,9 +150,11 @@ module tag_matcher_tb;
     accepted_since_reset = 0;
     last_activity = 0;
     result_held = 0;
+    res_hold = 0;
     res_block = 0;
     res_low_percent = 0;
     res_seeded = 0;
+    case_running = 0;
     random_fill_percent = 0;
     for (int stream = 0; stream < 2; stream++) begin
       taken[stream] = 0;
@@ -271,7 +276,7 @@ module tag_matcher_tb;
     end
 
     // Watchdogs
-    if (board.errors > 30) begin
+    if (board.errors_since_mark() > board.error_limit && !case_running) begin
       fail_now("too many errors");
     end
     if (cycle > cycle_limit) begin
@@ -358,7 +363,9 @@ module tag_matcher_tb;
       res_seeded = 1;
       void'($urandom(seed * 7 + 3));
     end
-    if (res_block > 0) begin
+    if (res_hold) begin
+      res_ready = 1'b0;
+    end else if (res_block > 0) begin
       res_ready = 1'b0;
       res_block--;
     end else if (res_low_percent > 0) begin
@@ -2267,7 +2274,7 @@ module tag_matcher_tb;
   // ==========================================================================
   // random: constrained-random traffic with valid and res_ready gaps
   // ==========================================================================
-  // Plusargs other than the seed only serve runs outside the twelve
+  // Plusargs other than the seed only serve runs outside the listed ones
   task automatic test_random();
     int operations;
     int keys;
@@ -2508,6 +2515,623 @@ module tag_matcher_tb;
   endtask
 
   // ==========================================================================
+  // firmware: a communicator taken over by firmware and given back
+  // ==========================================================================
+  localparam int CASE_STALL_LIMIT = 2000;
+  localparam int STRESS_CYCLES    = 30000;
+
+  // Firmware's enable: each SET_COMM after a refusal is sent once the
+  // refusal has been seen, as section Exceptions of the interface asks
+  task automatic firmware_enable(logic [6:0] comm, int refusals);
+    for (int attempt = 0; attempt <= refusals; attempt++) begin
+      void'(source.send_packet(set_comm_packet(comm, 1), attempt < refusals ? CODE_CFG_MISS : CODE_CFG_DONE));
+      drain();
+    end
+  endtask
+
+  function automatic void expect_bucket(string label, int read_id, logic [7:0] head, int count);
+    logic [95:0] word;
+    word = source.post_result(read_id);
+    if (word[3:0] != CODE_CFG_DATA || word[11:4] != head || word[28:20] != count) begin
+      board.error(cycle, $sformatf("%s: READ_BUCKET gave %s, expected head %0d and count %0d", label,
+                                   describe_result(word), head, count));
+    end
+  endfunction
+
+  // A directed case must build the situation that it is named after
+  function automatic void expect_reached(bit reached, string situation);
+    if (!reached) begin
+      board.error(cycle, $sformatf("scenario not reached: %s", situation));
+    end
+  endfunction
+
+  // Three receives of one PRQ bucket, the middle one of communicator 5
+  function automatic void chain_of_three(logic [1:0] bank, logic [7:0] bucket, int tag_base,
+                                         output logic [58:0] keys[3], output int ids[3],
+                                         output logic [11:0] handles[3]);
+    for (int index = 0; index < 3; index++) begin
+      keys[index] = key_in_bucket(index == 1 ? 7'd5 : 7'd6, index + 1, tag_base + index, bank, bucket);
+      handles[index] = source.fresh_handle();
+      ids[index] = source.post_receive(keys[index], handles[index], 0, 0, CODE_POST_QUEUED);
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Case 1: wildcard removed by firmware
+  // --------------------------------------------------------------------------
+  task automatic firmware_wildcard_removed();
+    logic [58:0] full_key;
+    logic [11:0] wildcard_handle;
+    logic [4:0] slot;
+    int wildcard_id;
+    int arrival_id;
+
+    // W1 takes a slot
+    wildcard_handle = source.fresh_handle();
+    wildcard_id = source.post_receive(make_key(7'd5, 20'd0, 32'd7), wildcard_handle, 1, 0, CODE_POST_WILD_QUEUED);
+    drain();
+    slot = source.post_slot(wildcard_id);
+
+    // Exact post into a full bank disables communicator 5
+    fill_bank(QUEUE_PRQ, 2'd1, 0);
+    full_key = key_in_bucket(7'd5, 20'd9, 32'h0000_5109, 2'd1, 8'd77);
+    void'(source.post_receive(full_key, source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    drain();
+
+    // A is returned, W1 still pending
+    arrival_id = source.arrive(make_key(7'd5, 20'd3, 32'd7), source.fresh_handle(), CODE_ARR_EXCEPTION);
+    void'(source.push_after(STREAM_POST, read_comm_packet(7'd5), arrival_id, 0, CODE_CFG_DATA));
+    drain();
+
+    // Firmware pairs A with W1 and removes W1
+    void'(source.send_packet(remove_shadow_packet(slot), CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    source.read_shadow_halves(slot);
+    drain();
+
+    // Enable, refused once because of A
+    firmware_enable(7'd5, 1);
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    drain();
+
+    // Tag 7 is no longer taken by W1
+    arrival_id = source.arrive(make_key(7'd5, 20'd3, 32'd7), source.fresh_handle(), CODE_ARR_QUEUED);
+    void'(source.arrive(make_key(7'd5, 20'd4, 32'd7), source.fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.push_after(STREAM_POST, read_comm_packet(7'd5), arrival_id, 0, CODE_CFG_DATA));
+    drain();
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 2: enable against returned arrivals
+  // --------------------------------------------------------------------------
+  task automatic firmware_enable_against_returned();
+    logic [58:0] key;
+    logic [58:0] other_key;
+    logic [11:0] receive;
+    logic [11:0] second_receive;
+    int arrival_id;
+    int post_id;
+
+    key = key_in_bucket(7'd5, 20'd21, 32'h0000_5221, 2'd2, 8'd40);
+    other_key = key_in_bucket(7'd5, 20'd22, 32'h0000_5222, 2'd3, 8'd41);
+    receive = source.fresh_handle();
+    second_receive = source.fresh_handle();
+    void'(source.post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+    void'(source.post_receive(other_key, second_receive, 0, 0, CODE_POST_QUEUED));
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    drain();
+
+    // Disable, then an enable with nothing returned is taken at once
+    void'(source.send_packet(set_comm_packet(7'd5, 0), CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    void'(source.send_packet(set_comm_packet(7'd5, 0), CODE_CFG_DONE));
+    drain();
+
+    // A1 accepted just before the enable
+    arrival_id = source.arrive(key, source.fresh_handle(), CODE_ARR_EXCEPTION);
+    void'(source.push_after(STREAM_POST, set_comm_packet(7'd5, 1), arrival_id, 0, CODE_CFG_MISS));
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    drain();
+
+    // A2 sets the flag again, so the second enable is refused and the third taken
+    arrival_id = source.arrive(key, source.fresh_handle(), CODE_ARR_EXCEPTION);
+    void'(source.push_after(STREAM_POST, read_comm_packet(7'd5), arrival_id, 0, CODE_CFG_DATA));
+    drain();
+    void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_MISS));
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    drain();
+    post_id = source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_DONE);
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), post_id, 0, CODE_ARR_MATCH,
+                            receive));
+    drain();
+
+    // Same-edge arrival and enable, with the results held back
+    void'(source.send_packet(set_comm_packet(7'd5, 0), CODE_CFG_DONE));
+    drain();
+    source.push_pair(arrival_header(key, source.fresh_handle()), set_comm_packet(7'd5, 1), CODE_ARR_EXCEPTION,
+                     CODE_CFG_MISS, arrival_id, post_id);
+    wait_accepted(STREAM_POST, post_id);
+    res_block = 30;
+    drain();
+    expect_pair("arrival and refused enable", arrival_id, post_id);
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    drain();
+
+    // Disable with the flag set is done, clears the flag, and the enable is taken
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    void'(source.send_packet(set_comm_packet(7'd5, 0), CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_DONE));
+    drain();
+
+    // A returned exact post and a returned wildcard set the flag too
+    void'(source.send_packet(set_comm_packet(7'd5, 0), CODE_CFG_DONE));
+    void'(source.post_receive(key_in_bucket(7'd5, 20'd23, 32'h0000_5223, 2'd0, 8'd42), source.fresh_handle(), 0, 0,
+                              CODE_POST_EXCEPTION));
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_MISS));
+    void'(source.post_receive(make_key(7'd5, 20'd0, 32'h0000_5224), source.fresh_handle(), 1, 0, CODE_POST_EXCEPTION));
+    void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_MISS));
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    post_id = source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_DONE);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(other_key, source.fresh_handle()), post_id, 0,
+                            CODE_ARR_MATCH, second_receive));
+    drain();
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 3: removal in a chain in use
+  // --------------------------------------------------------------------------
+  task automatic firmware_removal_in_chain();
+    logic [58:0] walk_keys[$];
+    logic [11:0] walk_handles[$];
+    logic [58:0] keys[3];
+    logic [11:0] handles[3];
+    int ids[3];
+    logic [58:0] message_keys[$];
+    int message_ids[$];
+    logic [58:0] key;
+    int walker_id;
+    int arrival_id;
+    int remove_id;
+    int read_id;
+    int post_id;
+    int target;
+    int left;
+
+    // Long PRQ chain in bank 0, communicator 6 and 5 receives in bank 3
+    for (int index = 0; index < 80; index++) begin
+      walk_keys.push_back(key_in_bucket(7'd7, index, 32'h0007_1000 + index, 2'd0, 8'd10));
+      walk_handles.push_back(source.fresh_handle());
+      void'(source.post_receive(walk_keys[index], walk_handles[index], 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+
+    // A waits behind a walk while the removal of E2 reaches its decision
+    for (int variant = 0; variant < 6; variant++) begin
+      target = variant % 2 == 0 ? 0 : 2;
+      left = 2 - target;
+      void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_DONE));
+      chain_of_three(2'd3, 8'd90 + variant, 32'h0006_3000 + variant * 16, keys, ids, handles);
+      void'(source.send_packet(set_comm_packet(7'd5, 0), CODE_CFG_DONE));
+      drain();
+      walker_id = source.arrive(walk_keys[79 - variant], source.fresh_handle(), CODE_ARR_MATCH,
+                                walk_handles[79 - variant]);
+      arrival_id = source.arrive(keys[target], source.fresh_handle(), CODE_ARR_MATCH, handles[target]);
+      remove_id = source.push_after(STREAM_POST, remove_entry_packet(keys[1], QUEUE_PRQ, 2'd3,
+                                                                     source.post_index(ids[1])),
+                                    arrival_id, variant / 2, CODE_CFG_DONE);
+      read_id = source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd90 + variant), CODE_CFG_DATA);
+      drain();
+      expect_reached(accept_cycle_of[STREAM_POST][remove_id] < board.arrival_result_cycles[walker_id],
+                     $sformatf("variant %0d: removal accepted at cycle %0d, after the walk's result at cycle %0d",
+                               variant, accept_cycle_of[STREAM_POST][remove_id],
+                               board.arrival_result_cycles[walker_id]));
+      $display("INFO case 3 variant %0d: removal accepted %0d cycles before the walk's result", variant,
+               board.arrival_result_cycles[walker_id] - accept_cycle_of[STREAM_POST][remove_id]);
+      expect_bucket($sformatf("removal of E2 behind a waiting arrival, variant %0d", variant), read_id,
+                    source.post_index(ids[left]), 1);
+      void'(source.arrive(keys[left], source.fresh_handle(), CODE_ARR_MATCH, handles[left]));
+      void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd90 + variant), CODE_CFG_DATA));
+      drain();
+    end
+    void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_DONE));
+
+    // Removal of the head with an arrival of its key right behind
+    for (int delay = 0; delay < 3; delay++) begin
+      chain_of_three(2'd3, 8'd100 + delay, 32'h0006_3100 + delay * 16, keys, ids, handles);
+      drain();
+      remove_id = source.send_packet(remove_entry_packet(keys[0], QUEUE_PRQ, 2'd3, source.post_index(ids[0])),
+                                     CODE_CFG_DONE);
+      void'(source.push_after(STREAM_ARRIVAL, arrival_header(keys[0], source.fresh_handle()), remove_id, delay,
+                              CODE_ARR_QUEUED));
+      arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(keys[2], source.fresh_handle()), remove_id,
+                                     delay, CODE_ARR_MATCH, handles[2]);
+      read_id = source.push_after(STREAM_POST, read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd100 + delay), arrival_id, 0,
+                                  CODE_CFG_DATA);
+      drain();
+      expect_bucket($sformatf("removal of the head, delay %0d", delay), read_id, source.post_index(ids[1]), 1);
+    end
+
+    // Removal of the tail next to an append to the same bucket
+    chain_of_three(2'd3, 8'd110, 32'h0006_3200, keys, ids, handles);
+    drain();
+    void'(source.send_packet(remove_entry_packet(keys[2], QUEUE_PRQ, 2'd3, source.post_index(ids[2])), CODE_CFG_DONE));
+    key = key_in_bucket(7'd6, 20'd4, 32'h0006_3204, 2'd3, 8'd110);
+    post_id = source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    read_id = source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd110), CODE_CFG_DATA);
+    drain();
+    expect_bucket("removal of the tail before an append", read_id, source.post_index(ids[0]), 3);
+    void'(source.post_receive(key_in_bucket(7'd6, 20'd5, 32'h0006_3205, 2'd3, 8'd110), source.fresh_handle(), 0, 0,
+                              CODE_POST_QUEUED));
+    void'(source.send_packet(remove_entry_packet(key, QUEUE_PRQ, 2'd3, source.post_index(post_id)), CODE_CFG_DONE));
+    void'(source.arrive(keys[0], source.fresh_handle(), CODE_ARR_MATCH, handles[0]));
+    read_id = source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd110), CODE_CFG_DATA);
+    drain();
+    void'(source.arrive(keys[2], source.fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.arrive(keys[1], source.fresh_handle(), CODE_ARR_MATCH, handles[1]));
+    void'(source.arrive(key_in_bucket(7'd6, 20'd5, 32'h0006_3205, 2'd3, 8'd110), source.fresh_handle(),
+                        CODE_ARR_MATCH));
+    drain();
+
+    // UMQ removals with arrivals appending around them
+    for (int index = 0; index < 3; index++) begin
+      message_keys.push_back(key_in_bucket(7'd6, index + 1, 32'h0006_4000 + index, 2'd1, 8'd120));
+      message_ids.push_back(source.arrive(message_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    drain();
+    for (int index = 3; index < 6; index++) begin
+      message_keys.push_back(key_in_bucket(7'd6, index + 1, 32'h0006_4000 + index, 2'd1, 8'd120));
+    end
+    arrival_id = source.arrive(message_keys[3], source.fresh_handle(), CODE_ARR_QUEUED);
+    void'(source.arrive(message_keys[4], source.fresh_handle(), CODE_ARR_QUEUED));
+    void'(source.push_after(STREAM_POST, remove_entry_packet(message_keys[2], QUEUE_UMQ, 2'd1,
+                                                             source.arrival_index(message_ids[2])),
+                            arrival_id, 0, CODE_CFG_DONE));
+    remove_id = source.send_packet(remove_entry_packet(message_keys[0], QUEUE_UMQ, 2'd1,
+                                                       source.arrival_index(message_ids[0])), CODE_CFG_DONE);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(message_keys[5], source.fresh_handle()), remove_id, 0,
+                            CODE_ARR_QUEUED));
+    void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd1, 8'd120), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd6), CODE_CFG_DATA));
+    drain();
+    void'(source.send_packet(read_bucket_packet(QUEUE_UMQ, 2'd1, 8'd120), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd6), CODE_CFG_DATA));
+    for (int index = 0; index < 6; index++) begin
+      void'(source.post_receive(message_keys[index], source.fresh_handle(), 0, 0,
+                                index == 0 || index == 2 ? CODE_POST_QUEUED : CODE_POST_MATCH));
+    end
+    void'(source.send_packet(read_comm_packet(7'd6), CODE_CFG_DATA));
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 4: long walk against appends
+  // --------------------------------------------------------------------------
+  task automatic long_walk_against_appends(int walk_queue, logic [1:0] bank, logic [7:0] bucket, int appends);
+    logic [58:0] chain_keys[$];
+    logic [11:0] chain_handles[$];
+    logic [58:0] append_keys[$];
+    logic [11:0] append_handles[$];
+    stimulus_t item;
+    int walk_stream;
+    int append_stream;
+    int walker_id;
+    int first_id;
+    int last_id;
+    int id;
+    int during;
+    longint walk_end;
+    logic [3:0] walk_code;
+    logic [3:0] append_code;
+    logic [3:0] match_code;
+
+    walk_stream = walk_queue == QUEUE_PRQ ? STREAM_ARRIVAL : STREAM_POST;
+    append_stream = 1 - walk_stream;
+    walk_code = walk_queue == QUEUE_PRQ ? CODE_ARR_MATCH : CODE_POST_MATCH;
+    append_code = walk_queue == QUEUE_PRQ ? CODE_POST_QUEUED : CODE_ARR_QUEUED;
+    match_code = walk_queue == QUEUE_PRQ ? CODE_ARR_MATCH : CODE_POST_MATCH;
+
+    // 150 entries of one bucket
+    for (int index = 0; index < 150; index++) begin
+      chain_keys.push_back(key_in_bucket(7'd7, index, 32'h0007_2000 + index, bank, bucket));
+      chain_handles.push_back(source.fresh_handle());
+      if (walk_queue == QUEUE_PRQ) begin
+        void'(source.post_receive(chain_keys[index], chain_handles[index], 0, 0, CODE_POST_QUEUED));
+      end else begin
+        void'(source.arrive(chain_keys[index], chain_handles[index], CODE_ARR_QUEUED));
+      end
+    end
+    drain();
+    idle_cycles(20);
+
+    // The walk to the last entry, appends to other buckets of its bank behind it
+    if (walk_queue == QUEUE_PRQ) begin
+      walker_id = source.arrive(chain_keys[149], source.fresh_handle(), walk_code, chain_handles[149]);
+    end else begin
+      walker_id = source.post_receive(chain_keys[149], source.fresh_handle(), 0, 0, walk_code, chain_handles[149]);
+    end
+    for (int index = 0; index < appends; index++) begin
+      append_keys.push_back(key_in_bucket(7'd8, index, 32'h0008_2000 + index, bank,
+                                          bucket + 8'd1 + 8'(index % 200)));
+      append_handles.push_back(source.fresh_handle());
+      if (walk_queue == QUEUE_PRQ) begin
+        item = source.make_item(post_packet(append_keys[index], append_handles[index]));
+      end else begin
+        item = source.make_item(arrival_header(append_keys[index], append_handles[index]));
+      end
+      item.expect_code = append_code;
+      if (index == 0) begin
+        item.after_other = walker_id;
+      end
+      id = source.push_item(append_stream, item);
+      if (index == 0) begin
+        first_id = id;
+      end
+      last_id = id;
+    end
+    drain();
+    walk_end = walk_stream == STREAM_ARRIVAL ? board.arrival_result_cycles[walker_id]
+                                             : board.post_result_cycles[walker_id];
+    expect_reached(accept_cycle_of[append_stream][first_id] < walk_end,
+                   $sformatf("no append to %s bank %0d was accepted during the walk",
+                             walk_queue == QUEUE_PRQ ? "PRQ" : "UMQ", bank));
+    during = 0;
+    for (int index = first_id; index <= last_id; index++) begin
+      during += accept_cycle_of[append_stream][index] < walk_end;
+    end
+    $display("INFO %s walk of 150 in bank %0d: result %0d cycles after acceptance, %0d of %0d appends accepted before it",
+             walk_queue == QUEUE_PRQ ? "PRQ" : "UMQ", bank, walk_end - accept_cycle_of[walk_stream][walker_id],
+             during, appends);
+
+    // Every append is still there
+    for (int index = 0; index < appends; index++) begin
+      if (walk_queue == QUEUE_PRQ) begin
+        void'(source.arrive(append_keys[index], source.fresh_handle(), match_code, append_handles[index]));
+      end else begin
+        void'(source.post_receive(append_keys[index], source.fresh_handle(), 0, 0, match_code,
+                                  append_handles[index]));
+      end
+    end
+    void'(source.send_packet(read_bucket_packet(walk_queue, bank, bucket), CODE_CFG_DATA));
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 5: exception order
+  // --------------------------------------------------------------------------
+  bit stress_on;
+
+  function automatic logic [127:0] stress_arrival();
+    if ($urandom_range(99) < 35) begin
+      return arrival_header(make_key($urandom_range(1) ? 7'd5 : 7'd9, $urandom_range(7), $urandom_range(7)),
+                            source.fresh_handle());
+    end
+    return arrival_header(pool_key(), source.fresh_handle());
+  endfunction
+
+  function automatic logic [127:0] stress_post();
+    int pick;
+    logic [58:0] key;
+    pick = $urandom_range(99);
+    key = pool_key();
+    if (pick < 25) begin
+      return post_packet(make_key($urandom_range(1) ? 7'd5 : 7'd9, $urandom_range(7), $urandom_range(7)),
+                         source.fresh_handle(), pick < 5, 0);
+    end
+    if (pick < 80) begin
+      return post_packet(key, source.fresh_handle());
+    end
+    if (pick < 84) begin
+      return post_packet(make_key(key_comm(key), 20'd0, key_tag(key)), source.fresh_handle(), 1, 0);
+    end
+    if (pick < 91) begin
+      return set_comm_packet(key_comm(key), 1);
+    end
+    if (pick < 97) begin
+      return read_comm_packet($urandom_range(3) == 0 ? 7'd5 : key_comm(key));
+    end
+    return set_comm_packet($urandom_range(1) ? 7'd5 : 7'd9, 0);
+  endfunction
+
+  task automatic exception_order_stress(int operations);
+    longint target;
+    longint start;
+    int most_posts_waiting;
+
+    build_pool(7'd60, 4, 6, 24);
+    void'(source.send_packet(set_comm_packet(7'd5, 0), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(7'd9, 0), CODE_CFG_DONE));
+    drain();
+
+    // Result port low and high in random spans
+    stress_on = 1;
+    fork
+      while (stress_on) begin
+        res_block = $urandom_range(1, 40);
+        repeat (res_block + $urandom_range(1, 30)) @(posedge clk);
+      end
+    join_none
+
+    start = cycle;
+    most_posts_waiting = 0;
+    target = total_accepted[0] + total_accepted[1] + operations;
+    while (total_accepted[0] + total_accepted[1] < target && cycle - start < STRESS_CYCLES) begin
+      if (source.pending(STREAM_ARRIVAL) < 2) begin
+        void'(source.push_item(STREAM_ARRIVAL, source.make_item(stress_arrival())));
+      end
+      if (source.pending(STREAM_POST) < 2) begin
+        void'(source.push_item(STREAM_POST, source.make_item(stress_post())));
+      end
+      settle();
+      if (board.posts.size() - board.posts_answered > most_posts_waiting) begin
+        most_posts_waiting = board.posts.size() - board.posts_answered;
+      end
+    end
+    stress_on = 0;
+    res_block = 0;
+    if (total_accepted[0] + total_accepted[1] < target) begin
+      board.error(cycle, $sformatf("stress accepted %0d of %0d operations in %0d cycles",
+                                   operations - (target - total_accepted[0] - total_accepted[1]), operations,
+                                   STRESS_CYCLES));
+    end
+    drain();
+    $display("INFO exception order stress: %0d operations in %0d cycles, at most %0d post-pipe results waiting",
+             operations, cycle - start, most_posts_waiting);
+    read_pool_state();
+  endtask
+
+  task automatic firmware_exception_order();
+    logic [58:0] key;
+    logic [58:0] walk_key;
+    int first_id;
+    int wildcard_id;
+    int arrival_id;
+    int walker_id;
+    bit reached;
+
+    // Shadow list full of other communicators' wildcards
+    for (int index = 0; index < SHADOW_DEPTH; index++) begin
+      void'(source.post_receive(make_key(7'd40 + index, 20'd1, 32'd0), source.fresh_handle(), 0, 1,
+                                CODE_POST_WILD_QUEUED));
+    end
+    drain();
+    idle_cycles(20);
+
+    // P1 queued, P2 beyond the depth, A returned, all behind a low res_ready
+    key = key_in_bucket(7'd5, 20'd51, 32'h0000_5551, 2'd1, 8'd51);
+    res_hold = 1;
+    first_id = source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    wildcard_id = source.post_receive(make_key(7'd5, 20'd0, key_tag(key)), source.fresh_handle(), 1, 0,
+                                      CODE_POST_EXCEPTION);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), wildcard_id, 0,
+                                   CODE_ARR_EXCEPTION);
+    for (int wait_cycles = 0; wait_cycles < 300 && last_accepted_id[STREAM_ARRIVAL] < arrival_id; wait_cycles++) begin
+      @(posedge clk);
+    end
+    reached = last_accepted_id[STREAM_ARRIVAL] >= arrival_id;
+    idle_cycles(40);
+    res_hold = 0;
+    drain();
+    expect_reached(reached, "the arrival was not accepted while res_ready was held low");
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    drain();
+
+    // An older post of the communicator still walking when a younger arrival
+    // disables it: both arrival exceptions wait for the post's result
+    clean_start();
+    fill_bank(QUEUE_UMQ, 2'd3, 0);
+    for (int index = 0; index < 100; index++) begin
+      void'(source.arrive(key_in_bucket(7'd11, index, 32'h000b_0000 + index, 2'd0, 8'd70), source.fresh_handle(),
+                          CODE_ARR_QUEUED));
+    end
+    drain();
+    idle_cycles(20);
+    walk_key = key_in_bucket(7'd5, 20'd99, 32'h0005_0099, 2'd0, 8'd70);
+    walker_id = source.post_receive(walk_key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(key_in_bucket(7'd5, 20'd98, 32'h0005_0098, 2'd3,
+                                                                                8'd71), source.fresh_handle()),
+                                   walker_id, 2, CODE_ARR_EXCEPTION);
+    void'(source.arrive(walk_key, source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+    expect_reached(accept_cycle_of[STREAM_ARRIVAL][arrival_id] + 20 < board.post_result_cycles[walker_id],
+                   "the bank-full arrival was not accepted well before the walking post's result");
+    void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
+    drain();
+
+    // Random res_ready with a disabled communicator's exceptions among the traffic
+    clean_start();
+    exception_order_stress(1500);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Cases in turn, each from reset
+  // --------------------------------------------------------------------------
+  task automatic play_case(int number, string name, longint limit);
+    longint start;
+    bit hung;
+
+    reset_block(4);
+    wait_ready();
+    board.mark();
+    case_running = 1;
+    start = cycle;
+    hung = 0;
+    fork
+      begin
+        case (number)
+          1: firmware_wildcard_removed();
+          2: firmware_enable_against_returned();
+          3: firmware_removal_in_chain();
+          4: begin
+            long_walk_against_appends(QUEUE_PRQ, 2'd0, 8'd30, 100);
+            long_walk_against_appends(QUEUE_UMQ, 2'd2, 8'd60, 100);
+          end
+          default: firmware_exception_order();
+        endcase
+        drain();
+      end
+      begin
+        do begin
+          @(posedge clk);
+        end while (cycle - start < limit && board.errors_since_mark() <= board.error_limit
+                   && (stimulus_done() && board.idle() || cycle - last_activity <= CASE_STALL_LIMIT));
+        hung = 1;
+      end
+    join_any
+    disable fork;
+
+    // A stopped case leaves its stimulus behind and the block in reset
+    if (hung) begin
+      if (board.errors_since_mark() <= board.error_limit) begin
+        board.error(cycle, $sformatf("case stopped after %0d cycles, %0d operations without a result, %0d waiting",
+                                     cycle - start, board.outstanding(),
+                                     source.pending(STREAM_ARRIVAL) + source.pending(STREAM_POST)));
+      end
+      stress_on = 0;
+      res_hold = 0;
+      res_block = 0;
+      source.items[STREAM_ARRIVAL].delete();
+      source.items[STREAM_POST].delete();
+      settle();
+      arr_valid = 1'b0;
+      post_valid = 1'b0;
+      busy[STREAM_ARRIVAL] = 0;
+      busy[STREAM_POST] = 0;
+      reset_block(4);
+      wait_ready();
+    end
+    case_running = 0;
+    $display("INFO case %0d took %0d cycles", number, cycle - start);
+    if (board.errors_since_mark() == 0) begin
+      $display("CASE %0d %s PASS", number, name);
+    end else begin
+      $display("CASE %0d %s FAIL %s", number, name, board.first_error);
+    end
+  endtask
+
+  task automatic test_firmware();
+    if (!$test$plusargs("cycles=")) begin
+      cycle_limit = 200000;
+    end
+    power_up();
+    play_case(1, "wildcard_removed_by_firmware", 8000);
+    play_case(2, "enable_against_returned_arrivals", 8000);
+    play_case(3, "removal_in_chain_in_use", 12000);
+    play_case(4, "long_walk_against_appends", 12000);
+    play_case(5, "exception_order", 60000);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
@@ -2536,6 +3160,7 @@ module tag_matcher_tb;
       "random":        test_random();
       "chains":        test_chains();
       "backpressure":  test_backpressure();
+      "firmware":      test_firmware();
       default:         fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
