@@ -158,8 +158,8 @@ same cycle, the arrival is the older. At DECIDE an operation must see both
 queues, the shadow list and the communicator state as all older
 operations of either pipe leave them. It therefore waits at DECIDE while an
 older operation of the other pipe that it can interact with has not yet
-decided. Two operations interact when they share a bucket index, or when one
-is a wildcard post and the other an arrival of the same communicator.
+decided. Two operations interact when they share a bucket index or a
+communicator, or when one of them is a configuration packet.
 
 Decided operations that have not yet written the macros or the flops supply
 their effects by forwarding:
@@ -220,9 +220,10 @@ Only the stalls below exist.
    port, so appends to the bank of a long walk wait for the walk to end.
 8. Exception order. An arrival result that is an exception waits at COMMIT
    until every post-pipe result decided before it has entered the output
-   register. The arrival pipe holds meanwhile. Firmware then sees the
-   receives of the communicator posted before the arrival ahead of the
-   arrival itself.
+   register. The arrival pipe holds meanwhile. Post-pipe packets of the
+   arrival's communicator that were accepted before it have decided by then
+   (order wait), so firmware sees the receives of the communicator posted
+   before the arrival ahead of the arrival itself.
 
 Port budget
 -----------

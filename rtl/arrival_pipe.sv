@@ -98,6 +98,7 @@ module arrival_pipe
   output logic [6:0]              comm_write_comm,
   output logic                    comm_write_enable,
   output logic [COUNT_WIDTH-1:0]  comm_write_count,
+  output logic                    comm_return,
 
   // Results
   output logic                    result_valid,
@@ -143,7 +144,7 @@ module arrival_pipe
   // ==========================================================================
   // Stages
   // ==========================================================================
-  localparam int EXTRA = 3 + COUNT_WIDTH + SLOT_WIDTH;
+  localparam int EXTRA = 4 + COUNT_WIDTH + SLOT_WIDTH;
 
   op_t                  now;
   logic [DEPTH-1:0]     hits;
@@ -355,7 +356,8 @@ module arrival_pipe
 
     // The row that the commit writes is made here from the row as older
     // operations leave it.
-    extra = {wild, queued | (fault & (cause != CAUSE_COMM_DISABLED)),
+    extra = {fault & (cause == CAUSE_COMM_DISABLED),
+             wild, queued | (fault & (cause != CAUSE_COMM_DISABLED)),
              comm_enable & ~(fault & (cause != CAUSE_COMM_DISABLED)),
              comm_count + COUNT_WIDTH'(queued), wild_slot};
   end
@@ -367,6 +369,7 @@ module arrival_pipe
   localparam int ENABLE_BIT  = COUNT_LSB + COUNT_WIDTH;
   localparam int WRITE_BIT   = ENABLE_BIT + 1;
   localparam int TAKE_BIT    = WRITE_BIT + 1;
+  localparam int RETURN_BIT  = TAKE_BIT + 1;
 
   assign take              = commit_fresh & commit_extra[TAKE_BIT];
   assign take_slot         = commit_extra[SLOT_WIDTH-1:0];
@@ -374,5 +377,6 @@ module arrival_pipe
   assign comm_write_comm   = result_data[10:4];
   assign comm_write_enable = commit_extra[ENABLE_BIT];
   assign comm_write_count  = commit_extra[COUNT_LSB +: COUNT_WIDTH];
+  assign comm_return       = commit_fresh & commit_extra[RETURN_BIT];
 
 endmodule

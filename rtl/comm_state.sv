@@ -1,5 +1,5 @@
 // ============================================================================
-// comm_state.sv : communicator enable and unexpected count
+// comm_state.sv : communicator enable, returned flag and count
 // ============================================================================
 module comm_state
   import tag_matcher_pkg::*;
@@ -17,13 +17,19 @@ module comm_state
   input  logic                   post_write_enable,
   input  logic [COUNT_WIDTH-1:0] post_write_count,
 
+  // Returned flags, set by COMM_DISABLED exceptions and cleared by SET_COMM
+  input  logic                   arrival_return,
+  input  logic                   post_return_write,
+  input  logic                   post_return_value,
+
   // Reads, which see a write of the same cycle
   input  logic [6:0]             arrival_comm,
   output logic                   arrival_enable,
   output logic [COUNT_WIDTH-1:0] arrival_count,
   input  logic [6:0]             post_comm,
   output logic                   post_enable,
-  output logic [COUNT_WIDTH-1:0] post_count
+  output logic [COUNT_WIDTH-1:0] post_count,
+  output logic                   post_returned
 );
 
   localparam int ROW_WIDTH = COUNT_WIDTH + 1;
@@ -42,6 +48,32 @@ module comm_state
       end else if (arrival_write && arrival_write_comm == 7'(comm)) begin
         rows[comm] <= {arrival_write_enable, arrival_write_count};
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Returned flags
+  // --------------------------------------------------------------------------
+  logic [COMM_COUNT-1:0] returned;
+
+  always_ff @(posedge clk) begin
+    for (int comm = 0; comm < COMM_COUNT; comm++) begin
+      if (reset) begin
+        returned[comm] <= 1'b0;
+      end else if (post_return_write && post_write_comm == 7'(comm)) begin
+        returned[comm] <= post_return_value;
+      end else if (arrival_return && arrival_write_comm == 7'(comm)) begin
+        returned[comm] <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    post_returned = returned[post_comm];
+    if (post_return_write && post_write_comm == post_comm) begin
+      post_returned = post_return_value;
+    end else if (arrival_return && arrival_write_comm == post_comm) begin
+      post_returned = 1'b1;
     end
   end
 
@@ -79,6 +111,8 @@ module comm_state
     if (!reset) begin
       assert (!(arrival_write && post_write && arrival_write_comm == post_write_comm))
         else $error("two commits to one communicator row in one cycle");
+      assert (!(arrival_return && post_return_write && arrival_write_comm == post_write_comm))
+        else $error("two returned-flag writes to one communicator in one cycle");
     end
   end
 

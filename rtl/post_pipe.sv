@@ -95,10 +95,13 @@ module post_pipe
   output logic [6:0]              comm,
   input  logic                    comm_enable,
   input  logic [COUNT_WIDTH-1:0]  comm_count,
+  input  logic                    comm_returned,
   output logic                    comm_write,
   output logic [6:0]              comm_write_comm,
   output logic                    comm_write_enable,
   output logic [COUNT_WIDTH-1:0]  comm_write_count,
+  output logic                    comm_return_write,
+  output logic                    comm_return_value,
 
   // Results
   output logic                    result_valid,
@@ -163,7 +166,7 @@ module post_pipe
   // ==========================================================================
   // Stages
   // ==========================================================================
-  localparam int EXTRA = 6 + 2 * SLOT_WIDTH + SEQ_WIDTH + 7 + COUNT_WIDTH;
+  localparam int EXTRA = 8 + 2 * SLOT_WIDTH + SEQ_WIDTH + 7 + COUNT_WIDTH;
 
   op_t              now;
   logic             exact_valid;
@@ -334,9 +337,12 @@ module post_pipe
   logic                 enable_write;
   logic                 row_write;
   logic                 row_enable;
+  logic                 return_write;
+  logic                 refused;
 
   assign comm               = (now.opcode == OP_REMOVE_ENTRY && walk_found) ? walk_found_data[6:0] : now.key[6:0];
   assign pending_comm       = now.key[6:0];
+  assign refused            = now.fields[FIELD_ENABLE] & comm_returned;
   assign wild               = now.fields[FIELD_ANY_SOURCE] | now.fields[FIELD_ANY_TAG];
   assign prq_queue          = ~now.fields[FIELD_QUEUE];
   assign target_word        = prq_queue ? now.append_word : now.search_word;
@@ -438,7 +444,7 @@ module post_pipe
 
       OP_READ_COMM: begin
         code      = RES_CFG_DATA;
-        read_word = {51'b0, comm_enable, comm_pending, comm_count};
+        read_word = {50'b0, comm_returned, comm_enable, comm_pending, comm_count};
       end
 
       OP_REMOVE_ENTRY: begin
@@ -475,6 +481,10 @@ module post_pipe
       OP_SET_COMM: begin
         enable_write = 1'b1;
         result_word[74:4] = '0;
+        if (refused) begin
+          code              = RES_CFG_MISS;
+          result_word[10:4] = now.key[6:0];
+        end
       end
 
       OP_WRITE_SEQ: begin
@@ -503,9 +513,14 @@ module post_pipe
 
     // The row that the commit writes is made here from the row as older
     // operations leave it.
-    row_write  = count_down | (fault & (cause != CAUSE_COMM_DISABLED)) | enable_write;
-    row_enable = enable_write ? now.fields[FIELD_ENABLE] : comm_enable & ~(fault & (cause != CAUSE_COMM_DISABLED));
-    extra      = {take_slot, clear_slot, row_write, row_enable, now.fields[FIELD_ANY_SOURCE],
+    // An enable is refused while an operation returned as disabled may be
+    // unseen by firmware. Every SET_COMM clears the flag.
+    row_write    = count_down | (fault & (cause != CAUSE_COMM_DISABLED)) | enable_write;
+    row_enable   = enable_write ? now.fields[FIELD_ENABLE] & ~refused
+                                : comm_enable & ~(fault & (cause != CAUSE_COMM_DISABLED));
+    return_write = enable_write | (fault & (cause == CAUSE_COMM_DISABLED));
+    extra        = {return_write, ~enable_write,
+                  take_slot, clear_slot, row_write, row_enable, now.fields[FIELD_ANY_SOURCE],
                   now.fields[FIELD_ANY_TAG], comm_count - COUNT_WIDTH'(count_down),
                   free_slot, slot, post_sequence, comm};
   end
@@ -524,6 +539,8 @@ module post_pipe
   localparam int ROW_WRITE  = ANY_TAG + 3;
   localparam int CLEAR_SLOT = ANY_TAG + 4;
   localparam int TAKE_SLOT  = ANY_TAG + 5;
+  localparam int RETURN_VALUE = ANY_TAG + 6;
+  localparam int RETURN_WRITE = ANY_TAG + 7;
 
   assign insert            = commit_fresh & commit_extra[TAKE_SLOT];
   assign insert_slot       = commit_extra[FREE_LSB +: SLOT_WIDTH];
@@ -538,5 +555,7 @@ module post_pipe
   assign comm_write_comm   = commit_extra[COMM_LSB +: 7];
   assign comm_write_enable = commit_extra[ROW_ENABLE];
   assign comm_write_count  = commit_extra[COUNT_LSB +: COUNT_WIDTH];
+  assign comm_return_write = commit_fresh & commit_extra[RETURN_WRITE];
+  assign comm_return_value = commit_extra[RETURN_VALUE];
 
 endmodule

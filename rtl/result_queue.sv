@@ -14,7 +14,8 @@ module result_queue #(
 
   input  logic        pop,
   output logic        head_valid,
-  output logic [95:0] head_data
+  output logic [95:0] head_data,
+  output logic [$clog2(DEPTH):0] fill
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
@@ -71,6 +72,7 @@ module result_queue #(
   end
 
   assign head_valid = count != '0;
+  assign fill       = count;
   assign head_data  = entry_data[read_pointer];
 
   // --------------------------------------------------------------------------

@@ -24,6 +24,7 @@ module result_stage (
 
   localparam int ARRIVAL_DEPTH = 2;
   localparam int POST_DEPTH    = 4;
+  localparam int OWED_WIDTH    = $clog2(POST_DEPTH + 2);
 
   logic        output_take;
   logic        arrival_push;
@@ -36,6 +37,7 @@ module result_stage (
   logic        post_head_valid;
   logic [95:0] arrival_head;
   logic [95:0] post_head;
+  logic [$clog2(POST_DEPTH):0] post_fill;
 
   // --------------------------------------------------------------------------
   // Queues
@@ -51,7 +53,8 @@ module result_stage (
     .room_next  (arrival_room),
     .pop        (arrival_pop),
     .head_valid (arrival_head_valid),
-    .head_data  (arrival_head)
+    .head_data  (arrival_head),
+    .fill       ()
   );
 
   result_queue #(
@@ -65,7 +68,8 @@ module result_stage (
     .room_next  (post_room),
     .pop        (post_pop),
     .head_valid (post_head_valid),
-    .head_data  (post_head)
+    .head_data  (post_head),
+    .fill       (post_fill)
   );
 
   // --------------------------------------------------------------------------
@@ -76,18 +80,60 @@ module result_stage (
   // post, and it must be queued no later than the post's result so that
   // arrival priority at the output register keeps the two in order.
   logic arrival_blocked;
+  logic arrival_room_ready;
+  logic post_room_ready;
 
   assign arrival_push    = arrival_valid & arrival_ready;
   assign post_push       = post_valid & post_ready;
-  assign arrival_blocked = (arrival_deciding | (arrival_valid & ~arrival_ready)) & ~arrival_room;
+  assign arrival_blocked = (arrival_deciding | (arrival_valid & ~arrival_room_ready)) & ~arrival_room;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      arrival_ready <= 1'b0;
-      post_ready    <= 1'b0;
+      arrival_room_ready <= 1'b0;
+      post_room_ready    <= 1'b0;
     end else begin
-      arrival_ready <= arrival_room;
-      post_ready    <= post_room & ~arrival_blocked;
+      arrival_room_ready <= arrival_room;
+      post_room_ready    <= post_room & ~arrival_blocked;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Exception order
+  // --------------------------------------------------------------------------
+  // An arrival exception waits until the post-pipe results decided before it
+  // have entered the output register, so that firmware sees the receives
+  // posted ahead of the arrival first. The count is taken when the result
+  // reaches COMMIT, from the post result there and in the queue. Later post
+  // results queue behind those, so counting pops suffices. The pop of the
+  // same cycle is left out of the wait, to keep res_ready off the pipe hold.
+  // Post results decided after the arrival are not queued while it waits,
+  // because they must not leave ahead of it.
+  logic                  arrival_waited;
+  logic                  arrival_fresh;
+  logic                  arrival_exception;
+  logic                  exception_wait;
+  logic [OWED_WIDTH-1:0] owed;
+  logic [OWED_WIDTH-1:0] owed_now;
+  logic                  owed_at_commit;
+  logic                  owed_at_commit_now;
+
+  assign arrival_fresh      = arrival_valid & ~arrival_waited;
+  assign arrival_exception  = arrival_result[3:0] == tag_matcher_pkg::RES_ARR_EXCEPTION;
+  assign owed_now           = arrival_fresh ? OWED_WIDTH'(post_fill) + OWED_WIDTH'(post_valid) : owed;
+  assign owed_at_commit_now = arrival_fresh ? post_valid : owed_at_commit;
+  assign exception_wait     = arrival_valid & arrival_exception & (owed_now != '0);
+  assign arrival_ready      = arrival_room_ready & ~exception_wait;
+  assign post_ready         = post_room_ready & ~(exception_wait & ~owed_at_commit_now);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_waited <= 1'b0;
+      owed           <= '0;
+      owed_at_commit <= 1'b0;
+    end else begin
+      arrival_waited <= arrival_valid & ~arrival_push;
+      owed           <= owed_now - OWED_WIDTH'(post_pop && owed_now != '0);
+      owed_at_commit <= owed_at_commit_now & ~post_push;
     end
   end
 

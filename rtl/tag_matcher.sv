@@ -196,6 +196,10 @@ module tag_matcher (
   logic [6:0]             post_comm_write_comm;
   logic                   post_comm_write_enable;
   logic [COUNT_WIDTH-1:0] post_comm_write_count;
+  logic                   arrival_comm_return;
+  logic                   post_comm_returned;
+  logic                   post_comm_return_write;
+  logic                   post_comm_return_value;
   logic [6:0]             pending_comm;
   logic                   comm_pending;
 
@@ -307,6 +311,7 @@ module tag_matcher (
     .comm_write_comm      (arrival_comm_write_comm),
     .comm_write_enable    (arrival_comm_write_enable),
     .comm_write_count     (arrival_comm_write_count),
+    .comm_return          (arrival_comm_return),
     .result_valid         (arrival_result_valid),
     .result_data          (arrival_result_data),
     .result_ready         (arrival_result_ready)
@@ -397,10 +402,13 @@ module tag_matcher (
     .comm                (post_comm_read),
     .comm_enable         (post_comm_enable),
     .comm_count          (post_comm_count),
+    .comm_returned       (post_comm_returned),
     .comm_write          (post_comm_write),
     .comm_write_comm     (post_comm_write_comm),
     .comm_write_enable   (post_comm_write_enable),
     .comm_write_count    (post_comm_write_count),
+    .comm_return_write   (post_comm_return_write),
+    .comm_return_value   (post_comm_return_value),
     .result_valid        (post_result_valid),
     .result_data         (post_result_data),
     .result_ready        (post_result_ready)
@@ -626,12 +634,16 @@ module tag_matcher (
     .post_write_comm      (post_comm_write_comm),
     .post_write_enable    (post_comm_write_enable),
     .post_write_count     (post_comm_write_count),
+    .arrival_return       (arrival_comm_return),
+    .post_return_write    (post_comm_return_write),
+    .post_return_value    (post_comm_return_value),
     .arrival_comm         (arrival_comm_read),
     .arrival_enable       (arrival_comm_enable),
     .arrival_count        (arrival_comm_count),
     .post_comm            (post_comm_read),
     .post_enable          (post_comm_enable),
-    .post_count           (post_comm_count)
+    .post_count           (post_comm_count),
+    .post_returned        (post_comm_returned)
   );
 
   // ==========================================================================
