@@ -37,8 +37,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=reset_idle", "+test=reset_traffic",
                  "+test=wildcard", "+test=exceptions +parity_flip_bucket=201 +parity_flip_handle=4095", "+test=config", "+test=order",
-                 "+test=sequence_wrap", "+test=random +seed=16 +wildcards=400 +buckets=2 +keys=12", "+test=chains", "+test=backpressure",
-                 "+test=firmware"]
+                 "+test=sequence_wrap", "+test=random +seed=16 +wildcards=400 +buckets=2 +keys=12", "+test=chains", "+test=backpressure"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/reference_model.sv",

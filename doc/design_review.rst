@@ -138,6 +138,75 @@ The findings are listed below.
      - ``test=latency``, ``test=wildcard``, the pipeline model's property that
        a pending wildcard never holds an arrival with a PRQ hit
 
+Second review
+=============
+
+A second reading of the plan against the requirements worked five firmware
+and ordering cases through it. Each was then played as a directed case of the
+testbench on the RTL of the time. Three held for the design as it stood and
+were fixed, and two were already handled by the design but missing from the
+plan or the specification. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - A wildcard of a communicator that an exception had disabled could not
+       be removed, so firmware that completed it with a returned message left
+       it in the shadow list to match a later message again.
+     - Serious
+     - Already handled. ``REMOVE_SHADOW`` and ``READ_SHADOW`` exist, and
+       ``POST_WILD_QUEUED`` reports the slot (*Message tag matcher:
+       interface*, sections Formats and Results).
+     - ``test=exceptions``, firmware case 1
+   * - R15
+     - An arrival returned as ``COMM_DISABLED`` while an enable was on its
+       way was overtaken by a later arrival of the same key, which took the
+       receive in hardware after the enable.
+     - Serious
+     - Fixed. A returned flag per communicator, set by every
+       ``COMM_DISABLED`` exception and cleared by ``SET_COMM``, makes the
+       block refuse an enable with ``CFG_MISS`` while it is set (2 Units,
+       and the interface, section Exceptions).
+     - ``test=exceptions``, firmware case 2
+   * - R16
+     - A removal by firmware that walked a bucket while an older arrival was
+       about to remove the predecessor it found could leave the bucket head
+       on a freed entry.
+     - Serious
+     - Already handled. A configuration packet interacts with every
+       operation of the other pipe, so the removal waits at DECIDE for older
+       arrivals and starts its walk from the bucket word as they leave it,
+       and younger arrivals wait for the removal (4.2 Order and forwarding).
+       The models do not contain removals.
+     - ``test=exceptions``, firmware case 3, with the removal of a head, a tail and a
+       UMQ entry in flight with other operations of the bucket
+   * - R17
+     - A walk along a long chain kept its entry store busy while appends to
+       other buckets of that bank filled the entry write buffer, and no
+       stall covered a full buffer.
+     - Serious
+     - Already handled in the RTL and missing from the specification. Both
+       pipes hold before DECIDE while a write buffer or bucket cache lacks
+       room (4.3 Stalls, item 7).
+     - ``test=exceptions``, firmware case 4, a 150-entry chain in each queue
+   * - R18
+     - An arrival exception left ahead of an older post result of its
+       communicator, because arrival results have priority, so firmware
+       paired the arrival with a younger receive.
+     - Serious
+     - Fixed. An arrival exception waits at COMMIT for the post-pipe results
+       decided before it, and younger post results are held back meanwhile
+       (4.3 Stalls, item 8, and the interface, section Order).
+     - ``test=exceptions``, firmware case 5, and the testbench's order check in every
+       run
+
 Budgets
 =======
 

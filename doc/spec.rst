@@ -446,7 +446,7 @@ result. Where the interface leaves a choice free (an entry index, a shadow slot
 or the interleaving of the two result streams), the testbench takes the
 block's choice and checks that it was allowed.
 
-The testbench has the thirteen runs below, which take under 40 s together in
+The testbench has the twelve runs below, which take under 40 s together in
 Verilator.
 
 ========================== =====================================================
@@ -474,7 +474,10 @@ Run                        Traffic and checks
                            message
 ``test=exceptions``        Every exception cause that the ports can reach,
                            the operations after it going to firmware, removal
-                           and enable again
+                           and enable again, then five firmware cases: shadow
+                           removal after a disable, enable against returned
+                           arrivals, removal in a chain in use, long walk
+                           against appends, exception order
 ``test=sequence_wrap``     Post counter preset near wrap, exact and wildcard
                            receives on both sides of it
 ``test=reset_idle``        Reset alone, the outputs during reset and the init
@@ -487,10 +490,6 @@ Run                        Traffic and checks
 ``test=random``            Mixed random traffic of both pipes on two buckets
                            and twelve keys with many wildcards, random valid
                            gaps and ``res_ready`` (``+seed=16``)
-``test=firmware``          Firmware cases: shadow removal after a disable,
-                           enable against returned arrivals, removal in a
-                           chain in use, long walk against appends, exception
-                           order
 ========================== =====================================================
 
 Two runs print figure lines, which the sign-off limits bound as below.

@@ -2059,6 +2059,10 @@ module tag_matcher_tb;
     count = board.model.free_entries(queue_select, bank) - keep_free;
     for (int index = 0; index < count; index++) begin
       key = key_in_bucket(7'd2, index, 32'h0002_0000 + index, bank, 8'd2 + index % 250);
+      // A key on the parity fault bucket moves to the spare bucket 252
+      if (source.touches_parity_bucket(STREAM_ARRIVAL, {69'b0, key})) begin
+        key = key_in_bucket(7'd2, index, 32'h0002_0000 + index, bank, 8'd252);
+      end
       queue_entry(queue_select, key);
     end
     drain();
@@ -3153,14 +3157,16 @@ module tag_matcher_tb;
       "reset_idle":    test_reset_idle();
       "reset_traffic": test_reset_traffic();
       "wildcard":      test_wildcard();
-      "exceptions":    test_exceptions();
+      "exceptions":    begin
+        test_exceptions();
+        test_firmware();
+      end
       "config":        test_config();
       "order":         test_order();
       "sequence_wrap": test_sequence_wrap();
       "random":        test_random();
       "chains":        test_chains();
       "backpressure":  test_backpressure();
-      "firmware":      test_firmware();
       default:         fail_now($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
