@@ -774,6 +774,48 @@ module tag_matcher_tb;
     return real'(cycles) / real'(operations);
   endfunction
 
+  // Buckets of two receives, a head that no arrival takes and a second
+  // entry. Each bucket then gets an arrival that misses both entries and is
+  // queued, and right behind it one that matches the second entry. Every
+  // search ends within two entries and only the arrival pipe runs, so the
+  // pipe keeps one operation every two cycles.
+  localparam int MISS_PAIRS = 64;
+
+  task automatic miss_then_second_phase(int window);
+    stimulus_t item;
+    logic [58:0] second_keys[$];
+    logic [11:0] second_handles[$];
+    logic [58:0] key;
+    logic [1:0] bank;
+    logic [7:0] bucket;
+
+    for (int pair = 0; pair < MISS_PAIRS; pair++) begin
+      bank = 2'(pair);
+      bucket = 8'd40 + 8'(pair / 4);
+      void'(source.post_receive(key_in_bucket(7'd3, 20'd1, 32'h0000_0300 + pair, bank, bucket), source.fresh_handle(), 0, 0,
+                                CODE_POST_QUEUED));
+      second_keys.push_back(key_in_bucket(7'd3, 20'd2, 32'h0000_0300 + pair, bank, bucket));
+      second_handles.push_back(source.fresh_handle());
+      void'(source.post_receive(second_keys[pair], second_handles[pair], 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    idle_cycles(20);
+
+    for (int pair = 0; pair < MISS_PAIRS; pair++) begin
+      key = key_in_bucket(7'd3, 20'd3, 32'h0000_0300 + pair, 2'(pair), 8'd40 + 8'(pair / 4));
+      item = source.make_item(arrival_header(key, source.fresh_handle()));
+      item.window = window;
+      item.expect_code = CODE_ARR_QUEUED;
+      void'(source.push_item(STREAM_ARRIVAL, item));
+      item = source.make_item(arrival_header(second_keys[pair], source.fresh_handle()));
+      item.window = window;
+      item.expect_code = CODE_ARR_MATCH;
+      item.expect_partner = second_handles[pair];
+      void'(source.push_item(STREAM_ARRIVAL, item));
+    end
+    drain();
+  endtask
+
   task automatic test_workload();
     logic [58:0] no_heads[$];
     logic [58:0] waiting_heads[$];
@@ -796,7 +838,20 @@ module tag_matcher_tb;
     // Random flows, expected and unexpected
     avoid.push_back({2'd0, 8'd10});
     avoid.push_back({2'd1, 8'd20});
+    for (int pair = 0; pair < MISS_PAIRS; pair++) begin
+      avoid.push_back({2'(pair), 8'd40 + 8'(pair / 4)});
+    end
     mixed_flow_phase(3, 700, avoid);
+
+    // Second-entry matches behind misses of one bucket, outside the figures
+    miss_then_second_phase(4);
+    arrival_figure = cycles_per_operation(STREAM_ARRIVAL, 4, 4);
+    $display("INFO workload phase 4: arrivals %0d at %0.3f cycles each", window_count[4][STREAM_ARRIVAL],
+             arrival_figure);
+    if (arrival_figure > THROUGHPUT_LIMIT) begin
+      board.error(cycle, $sformatf("arrival pipe took %0.3f cycles per operation behind misses, limit %0.1f",
+                                   arrival_figure, THROUGHPUT_LIMIT));
+    end
 
     for (int window = 1; window <= 3; window++) begin
       $display("INFO workload phase %0d: arrivals %0d at %0.3f cycles each, posts %0d at %0.3f cycles each",
@@ -1578,10 +1633,10 @@ module tag_matcher_tb;
     drain();
 
     // Release by a walking post, full UMQ bank
-    same_bucket_release(QUEUE_UMQ, 2'd0, 8'd60, 7'd96);
+    same_bucket_release(QUEUE_UMQ, 2'd0, 8'd60, 7'd96, 7'd89);
 
     // Release by a walking arrival, full PRQ bank
-    same_bucket_release(QUEUE_PRQ, 2'd1, 8'd70, 7'd97);
+    same_bucket_release(QUEUE_PRQ, 2'd1, 8'd70, 7'd97, 7'd90);
 
     // Parity fault found by the walk of a post
     walk_parity_fault();
@@ -1635,7 +1690,8 @@ module tag_matcher_tb;
   // A chain of thirty in one bucket of a full bank, its newest entry taken by
   // a walk, and an append to the same bucket right behind: the order wait
   // makes the release visible, so the append must not end as BANK_FULL.
-  task automatic same_bucket_release(int queue_select, logic [1:0] bank, logic [7:0] bucket, logic [6:0] comm);
+  task automatic same_bucket_release(int queue_select, logic [1:0] bank, logic [7:0] bucket, logic [6:0] comm,
+                                     logic [6:0] probe_comm);
     logic [58:0] chain_keys[$];
     logic [58:0] key;
     int fill_count;
@@ -1656,6 +1712,19 @@ module tag_matcher_tb;
     drain();
     idle_cycles(20);
 
+    // One more append to the full bank
+    key = key_in_bucket(probe_comm, 20'd1, 32'h0009_6002, bank, bucket + 8'd120);
+    if (queue_select == QUEUE_UMQ) begin
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_EXCEPTION));
+    end else begin
+      void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
+    end
+    void'(source.send_packet(read_comm_packet(probe_comm), CODE_CFG_DATA));
+    drain();
+    void'(source.send_packet(set_comm_packet(probe_comm, 1), CODE_CFG_DONE));
+    drain();
+    idle_cycles(20);
+
     key = key_in_bucket(comm, 20'd1, 32'h0009_6001, bank, bucket);
     if (queue_select == QUEUE_UMQ) begin
       walker_id = source.post_receive(chain_keys[29], source.fresh_handle(), 0, 0, CODE_POST_MATCH);
@@ -1667,6 +1736,43 @@ module tag_matcher_tb;
                               CODE_POST_QUEUED));
     end
     drain();
+  endtask
+
+  // The block goes idle after every append, so that each new entry is linked
+  // to an old tail that is only in the entry store. The read-back covers the
+  // next field and the parity of every linked word, and the matches read
+  // every entry again from its head.
+  task automatic link_after_write_back(int queue_select, logic [1:0] bank, logic [7:0] bucket, logic [6:0] comm);
+    logic [58:0] keys[$];
+    int ids[$];
+    logic [7:0] index_of[$];
+
+    for (int index = 0; index < 4; index++) begin
+      keys.push_back(key_in_bucket(comm, index, 32'h0000_4600 + index, bank, bucket));
+      if (queue_select == QUEUE_UMQ) begin
+        ids.push_back(source.arrive(keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
+      end else begin
+        ids.push_back(source.post_receive(keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      end
+      drain();
+      idle_cycles(20);
+    end
+    foreach (keys[index]) begin
+      index_of.push_back(queue_select == QUEUE_UMQ ? source.arrival_index(ids[index]) : source.post_index(ids[index]));
+      source.read_entry_halves(queue_select, keys[index], index_of[index]);
+    end
+    void'(source.send_packet(read_bucket_packet(queue_select, bank, bucket), CODE_CFG_DATA));
+    drain();
+    idle_cycles(20);
+
+    foreach (keys[index]) begin
+      if (queue_select == QUEUE_UMQ) begin
+        void'(source.post_receive(keys[index], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+      end else begin
+        void'(source.arrive(keys[index], source.fresh_handle(), CODE_ARR_MATCH));
+      end
+      drain();
+    end
   endtask
 
   // Fills a PRQ bank, then frees two entries in different groups of sixteen
@@ -1881,6 +1987,10 @@ module tag_matcher_tb;
     void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd3, 8'd72), CODE_CFG_DATA));
     drain();
 
+    // Appends behind tails that were already written back
+    link_after_write_back(QUEUE_UMQ, 2'd0, 8'd90, 7'd46);
+    link_after_write_back(QUEUE_PRQ, 2'd1, 8'd91, 7'd47);
+
     // Free picks across groups of PRQ bank 2
     free_pick_spread(2'd2);
 
@@ -2039,7 +2149,69 @@ module tag_matcher_tb;
     void'(source.push_after(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), post_id, 0, CODE_ARR_QUEUED));
     drain();
 
+    // Bucket word committed by the other pipe in the cycle of the read
+    for (int delay = 2; delay <= 8; delay++) begin
+      bucket_read_at_commit(QUEUE_UMQ, 8'd100 + 8'(delay), delay);
+      bucket_read_at_commit(QUEUE_PRQ, 8'd110 + 8'(delay), delay);
+    end
+
     model_findings();
+  endtask
+
+  // A post on one bucket, then an arrival on the same bucket a few cycles
+  // later. Posts on ten other buckets run just ahead, with no idle cycle, so
+  // that the bucket caches hold other buckets and the arrival's bucket read
+  // can meet the post's commit. The chain is read back and emptied after.
+  task automatic bucket_read_at_commit(int queue_select, logic [7:0] bucket, int delay);
+    logic [58:0] keys[$];
+    int ids[$];
+    int post_id;
+
+    for (int index = 0; index < 4; index++) begin
+      keys.push_back(key_in_bucket(7'd56 + 7'(queue_select), index, 32'h0000_5600 + 32'(bucket), 2'd1, bucket));
+    end
+    if (queue_select == QUEUE_UMQ) begin
+      ids.push_back(source.arrive(keys[0], source.fresh_handle(), CODE_ARR_QUEUED));
+      ids.push_back(source.arrive(keys[1], source.fresh_handle(), CODE_ARR_QUEUED));
+    end else begin
+      ids.push_back(source.post_receive(keys[0], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    idle_cycles(20);
+
+    for (int index = 0; index < 10; index++) begin
+      void'(source.post_receive(key_in_bucket(7'd58, index, 32'h0000_5800 + 32'(bucket), 2'(index), 8'd130 + 8'(index)),
+                                source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    end
+    if (queue_select == QUEUE_UMQ) begin
+      post_id = source.post_receive(keys[0], source.fresh_handle(), 0, 0, CODE_POST_MATCH);
+      ids.push_back(source.push_after(STREAM_ARRIVAL, arrival_header(keys[2], source.fresh_handle()), post_id, delay,
+                                      CODE_ARR_QUEUED));
+    end else begin
+      post_id = source.post_receive(keys[1], source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+      void'(source.push_after(STREAM_ARRIVAL, arrival_header(keys[1], source.fresh_handle()), post_id, delay,
+                              CODE_ARR_MATCH));
+    end
+    drain();
+
+    void'(source.send_packet(read_bucket_packet(queue_select, 2'd1, bucket), CODE_CFG_DATA));
+    if (queue_select == QUEUE_UMQ) begin
+      source.read_entry_halves(QUEUE_UMQ, keys[1], source.arrival_index(ids[1]));
+      void'(source.post_receive(keys[1], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+      void'(source.post_receive(keys[2], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    end else begin
+      void'(source.post_receive(keys[3], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      drain();
+      source.read_entry_halves(QUEUE_PRQ, keys[0], source.post_index(ids[0]));
+      void'(source.arrive(keys[3], source.fresh_handle(), CODE_ARR_MATCH));
+      void'(source.arrive(keys[0], source.fresh_handle(), CODE_ARR_MATCH));
+    end
+    drain();
+    for (int index = 0; index < 10; index++) begin
+      void'(source.arrive(key_in_bucket(7'd58, index, 32'h0000_5800 + 32'(bucket), 2'(index), 8'd130 + 8'(index)),
+                          source.fresh_handle(), CODE_ARR_MATCH));
+    end
+    drain();
   endtask
 
   // A message for the UMQ or a receive for the PRQ that nothing matches
@@ -2193,6 +2365,7 @@ module tag_matcher_tb;
     int wildcard_ids[$];
     logic [11:0] receive;
     logic [11:0] wildcard_handle;
+    int ahead[3];
 
     power_up();
 
@@ -2266,6 +2439,27 @@ module tag_matcher_tb;
     void'(source.arrive(make_key(7'd94, 20'd1, 32'd5), source.fresh_handle(), CODE_ARR_MATCH_WILD, wildcards[0]));
     void'(source.arrive(make_key(7'd94, 20'd2, 32'd5), source.fresh_handle(), CODE_ARR_MATCH_WILD, wildcards[1]));
     drain();
+
+    // Equal numbers after a preset. The exact receive was posted first, so
+    // it wins over the wildcard at the head, at the second entry and in a walk.
+    ahead = '{0, 1, 3};
+    for (int position = 0; position < 3; position++) begin
+      key = key_in_bucket(7'd96, 20'd5, 32'h0000_0016 + position, 2'd2, 8'd82 + position);
+      for (int index = 0; index < ahead[position]; index++) begin
+        void'(source.post_receive(key_in_bucket(7'd96, 20'd6 + index, 32'h0000_0016 + position, 2'd2, 8'd82 + position),
+                                  source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      end
+      receive = source.fresh_handle();
+      wildcard_handle = source.fresh_handle();
+      void'(source.send_packet(write_seq_packet(48'h0000_1234_5678), CODE_CFG_DONE));
+      void'(source.post_receive(key, receive, 0, 0, CODE_POST_QUEUED));
+      void'(source.send_packet(write_seq_packet(48'h0000_1234_5678), CODE_CFG_DONE));
+      void'(source.post_receive(make_key(7'd96, 20'd0, key_tag(key)), wildcard_handle, 1, 0, CODE_POST_WILD_QUEUED));
+      drain();
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, receive));
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH_WILD, wildcard_handle));
+      drain();
+    end
 
     // Counter keeps counting after the wrap
     key = key_in_bucket(7'd95, 20'd5, 32'h0000_0015, 2'd1, 8'd81);
@@ -2435,6 +2629,31 @@ module tag_matcher_tb;
     posted_ahead_phase(0, heads, key_in_bucket(7'd99, 20'd5, 32'h0000_9905, 2'd0, 8'd161), 60, 4);
     heads.delete();
     posted_ahead_phase(0, heads, key_in_bucket(7'd99, 20'd6, 32'h0000_9906, 2'd1, 8'd162), 60, 2);
+
+    // Second-entry match right behind an arrival that passed the first two.
+    // The older arrival removes nothing there, so the younger one must read
+    // the second entry itself and not the entry after it.
+    for (int variant = 0; variant < 4; variant++) begin
+      chain_keys.delete();
+      chain_handles.delete();
+      for (int index = 0; index < 3 + variant % 2; index++) begin
+        chain_keys.push_back(key_in_bucket(7'd101, index, 32'h0001_0100 + 16 * variant + index, 2'd2, 8'd180 + variant));
+        chain_handles.push_back(source.fresh_handle());
+        void'(source.post_receive(chain_keys[index], chain_handles[index], 0, 0, CODE_POST_QUEUED));
+      end
+      drain();
+      if (variant < 2) begin
+        key = chain_keys[chain_keys.size() - 1];
+        void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, chain_handles[chain_keys.size() - 1]));
+      end else begin
+        key = key_in_bucket(7'd101, 20'd99, 32'h0001_01ff, 2'd2, 8'd180 + variant);
+        void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
+      end
+      void'(source.arrive(chain_keys[1], source.fresh_handle(), CODE_ARR_MATCH, chain_handles[1]));
+      void'(source.arrive(chain_keys[0], source.fresh_handle(), CODE_ARR_MATCH, chain_handles[0]));
+      void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd2, 8'd180 + variant), CODE_CFG_DATA));
+      drain();
+    end
 
     // Removal inside a chain while an arrival walks it
     chain_keys.delete();
