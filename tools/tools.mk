@@ -17,6 +17,9 @@ SYNTH_RUN       = $(SYNTH) $(SYNTH_SCRIPT)
 PNR            := laypnr
 PNR_RUN         = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
+# Routed-design steps that only this tool has, sourced by route.tcl and eco.tcl
+PNR_HOOKS      := tools/pnr_hooks.tcl
+
 # Fails on the placer's warnings for an SDC name that matches nothing
 LOG_CHECK       = tools/log_check.sh
 
