@@ -16,10 +16,10 @@ BACKEND_SOURCES := flow/settings.tcl flow/scripts/open_stage.tcl flow/scripts/cl
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-# One stage: $(call backend_stage,name,input database,output database,variables)
+# One stage: $(call backend_stage,name,input database,output database,variables,more sources)
 define backend_stage
 $(STAMP_DIR)/$(1).md5: $(2) FORCE
-	$$(call write_stamp,$$@,$(2) flow/scripts/$(1).tcl $(BACKEND_SOURCES))
+	$$(call write_stamp,$$@,$(2) flow/scripts/$(1).tcl $(BACKEND_SOURCES) $(5))
 
 $(3): $(STAMP_DIR)/$(1).md5 $(2)
 	@mkdir -p $(FLOW_DIR)/reports
@@ -28,8 +28,8 @@ $(3): $(STAMP_DIR)/$(1).md5 $(2)
 endef
 
 $(eval $(call backend_stage,cts,$(FLOW_DIR)/place.odb,$(FLOW_DIR)/cts.odb))
-$(eval $(call backend_stage,route,$(FLOW_DIR)/cts.odb,$(FLOW_DIR)/route.odb,GROUTE_OUT=$(FLOW_DIR)/groute.odb))
-$(eval $(call backend_stage,eco,$(FLOW_DIR)/route.odb,$(FLOW_DIR)/eco.odb))
+$(eval $(call backend_stage,route,$(FLOW_DIR)/cts.odb,$(FLOW_DIR)/route.odb,GROUTE_OUT=$(FLOW_DIR)/groute.odb PNR_HOOKS=$(PNR_HOOKS),$(PNR_HOOKS)))
+$(eval $(call backend_stage,eco,$(FLOW_DIR)/route.odb,$(FLOW_DIR)/eco.odb,PNR_HOOKS=$(PNR_HOOKS),$(PNR_HOOKS)))
 $(eval $(call backend_stage,finish,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/final.odb))
 
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/route.odb ;

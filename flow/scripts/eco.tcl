@@ -4,6 +4,7 @@
 
 source flow/scripts/open_stage.tcl
 source flow/scripts/clock_arrival.tcl
+source $::env(PNR_HOOKS)
 open_stage $::env(DB_IN)
 
 proc worst_slacks {} {
@@ -63,6 +64,11 @@ proc measure {label} {
 
 lassign [measure before] setup hold slews markers
 
+# Sign-off's extraction reads a few ps more on the entry store address paths
+# than this one (3.5 to 4.4 ps on the last two layouts), so setup is
+# repaired to a margin.
+set setup_margin 10.0
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -72,15 +78,10 @@ lassign [measure before] setup hold slews markers
 # The scan enable tree is repaired on its own after the timing repair,
 # because freeing scan_en for the timing repair too would time its false
 # paths in func mode.
-if {$setup < 0 || $hold < 0 || $slews > 0} {
+if {$setup < $setup_margin || $hold < 0 || $slews > 0} {
   remove_fillers
-  if {$setup < 0 || $hold < 0} {
-    repair_routed_timing \
-      -rounds       6 \
-      -setup_margin 0 \
-      -hold_margin  5 \
-      -extract_args [list -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules] \
-      -hold_args    {-max_buffer_percent 8}
+  if {$setup < $setup_margin || $hold < 0} {
+    routed_timing_repair $setup_margin 5 $::PLATFORM_DIR/rcx_patterns.rules 8
   }
   global_route -start_incremental
   with_scan_enable_free { repair_design }
@@ -112,7 +113,7 @@ if {$setup < 0 || $hold < 0 || $slews > 0} {
   place_fill
   detailed_route -output_drc build/flow/reports/eco_drc.rpt -verbose 1
 } elseif {$markers > 0} {
-  finish_route
+  routed_marker_repair
 }
 
 global_connect

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/scripts/open_stage.tcl
+source $::env(PNR_HOOKS)
 open_stage $::env(DB_IN)
 
 set diode_cells [get_lib_cells -quiet *DIODE*]
@@ -64,6 +65,6 @@ global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
-check_wiring
+routed_wiring_check
 
 write_db $::env(DB_OUT)
