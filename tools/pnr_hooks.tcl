@@ -2,10 +2,13 @@
 # pnr_hooks.tcl : routed-design steps of laypnr's own
 # ==============================================================================
 
-# Timing repair on the routed design, extracted again after every round
+# Timing repair on the routed design, extracted again after every round.
+# Rounds go on while they gain anything, because with a setup margin the
+# repair falls short of its target early and would stop there.
 proc routed_timing_repair {setup_margin hold_margin rules max_buffer_percent} {
   repair_routed_timing \
     -rounds       6 \
+    -all_gains \
     -setup_margin $setup_margin \
     -hold_margin  $hold_margin \
     -extract_args [list -ext_model_file $rules] \
