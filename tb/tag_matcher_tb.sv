@@ -838,9 +838,6 @@ module tag_matcher_tb;
     // Random flows, expected and unexpected
     avoid.push_back({2'd0, 8'd10});
     avoid.push_back({2'd1, 8'd20});
-    for (int pair = 0; pair < MISS_PAIRS; pair++) begin
-      avoid.push_back({2'(pair), 8'd40 + 8'(pair / 4)});
-    end
     mixed_flow_phase(3, 700, avoid);
 
     // Second-entry matches behind misses of one bucket, outside the figures
