@@ -6,6 +6,7 @@ source flow/scripts/open_stage.tcl
 source flow/scripts/clock_arrival.tcl
 source $::env(PNR_HOOKS)
 open_stage $::env(DB_IN)
+source flow/scripts/extraction.tcl
 
 proc worst_slacks {} {
   set worst {}
@@ -64,10 +65,7 @@ proc measure {label} {
 
 lassign [measure before] setup hold slews markers
 
-# Sign-off's extraction reads a few ps more on the entry store address paths
-# than this one (3.5 to 4.4 ps on the last two layouts), so setup is
-# repaired to a margin.
-set setup_margin 10.0
+set setup_margin 0.0
 
 # ------------------------------------------------------------------------------
 # Repair
