@@ -157,7 +157,7 @@ ci: ci-signoff ci-place equivalence early
 
 # Every stage from a clean build, the project's own checks, then the whole run
 signoff: finish handoff backend_checks floorplan_check
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # ------------------------------------------------------------------------------
 # Models and testbench
