@@ -58,7 +58,9 @@ holds its entries oldest first.
 An arrival is matched against the exact receives of its bucket in the PRQ and,
 while its communicator has wildcard receives pending, against the shadow list
 of wildcard receives. Of all receives that match, the one posted first wins
-(lowest post sequence number, section 3.3). The winner is removed and an
+(lowest post sequence number, section 3.3). An exact and a wildcard receive
+can carry equal numbers only after ``WRITE_SEQ`` has moved the counter back,
+and the exact receive then wins. The winner is removed and an
 ``ARR_MATCH`` or ``ARR_MATCH_WILD`` result is sent. With no match, the arrival
 is appended to the tail of its UMQ bucket and ``ARR_QUEUED`` is sent.
 
