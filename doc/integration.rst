@@ -139,3 +139,15 @@ Clock arrival report            Clock arrival at every port flop and SRAM clock
 
 The SRAM macros have only a typical timing view, so any figure of the
 Liberty view that depends on a macro arc is an estimate.
+
+Firmware
+========
+
+Host firmware handles every exception result and must follow the enable
+protocol of *Message tag matcher: interface*, section Exceptions. A
+``SET_COMM`` that enables a communicator is refused with ``CFG_MISS`` while
+an operation of that communicator returned as ``COMM_DISABLED`` may still be
+unseen by firmware. Firmware then handles the results that arrived before the
+``CFG_MISS`` and sends the enable again. Under steady traffic on a disabled
+communicator an enable can be refused several times in a row, so firmware
+should not treat a refusal as an error.
