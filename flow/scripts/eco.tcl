@@ -6,7 +6,6 @@ source flow/scripts/open_stage.tcl
 source flow/scripts/clock_arrival.tcl
 source $::env(PNR_HOOKS)
 open_stage $::env(DB_IN)
-source flow/scripts/extraction.tcl
 
 proc worst_slacks {} {
   set worst {}
@@ -83,6 +82,24 @@ if {$setup < $setup_margin || $hold < 0 || $slews > 0} {
   }
   global_route -start_incremental
   with_scan_enable_free { repair_design }
+
+  # Registers that launch a path within 10 ps of failing take the strongest
+  # scan flop of their threshold. Their clock-to-output is the one part of
+  # these paths that the repair leaves alone, and sign-off reads the wire-bound
+  # entry store address paths 3 to 4 ps slower than this extraction.
+  set launchers [dict create]
+  foreach path [find_timing_paths -path_delay max -scenes func_slow -group_path_count 2000 -slack_max 10.0] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^SDFHx[123](_ASAP7_75t_\w+)$} [get_property $cell ref_name] -> flavor]} {
+      dict set launchers [get_full_name $cell] [list $cell SDFHx4$flavor]
+    }
+  }
+  dict for {name change} $launchers {
+    replace_cell {*}$change
+  }
+  puts "eco: [dict size $launchers] launching registers take the strongest scan flop"
 
   # A group of far clock pins gets a leaf of its own beside it, driven from
   # the net above its old leaf, so it stays behind the same clock gate.

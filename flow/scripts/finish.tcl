@@ -5,7 +5,6 @@
 source flow/scripts/open_stage.tcl
 source flow/scripts/clock_arrival.tcl
 open_stage $::env(DB_IN)
-source flow/scripts/extraction.tcl
 
 # ------------------------------------------------------------------------------
 # Final database
