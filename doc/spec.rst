@@ -313,7 +313,10 @@ standard cells take 13,381 um\ :sup:`2`, so the core at 54% is
 (13,381 + 14,045) / 0.54 = 50,790 um\ :sup:`2`. Rounded to the placement
 grid, the core is 277.56 x 183.60 um and the die, with a margin of 2.16 um,
 is 281.88 x 187.92 um (3:2), at 53.8% starting utilization. This outline is
-fixed at RTL freeze. The planning estimate of 52,000 cells was not reached:
+fixed at RTL freeze. The returned flag and the exception-order stall came
+after the freeze, from a review of firmware cases, and add 534 cells and 136
+registers (88,074 cells and 16,043 registers), so the same outline starts at
+54.0%. The planning estimate of 52,000 cells was not reached:
 the design places at about 103,000 cells, mostly because its 15,907 registers
 (free bitmaps, entry buffers, shadow list, communicator rows, pipe stages and
 bank write registers) and their clock, scan and repair cells exceed the

@@ -25,10 +25,18 @@ M1  eee7c56  mutants     n/a      n/a      n/a       n/a      n/a n/a        mut
 S1  d44dc2b  simulation  n/a      n/a      n/a       n/a      n/a n/a        seed-sweep
 F1  d44dc2b  sign-off    -39.2    -2.39    +11.4     3,060    3   15,146     full-pass
 F2  7d59258  sign-off    -73.6    -17.35   +8.5      6,787    3   15,144     full-pass
-F3  7d59258  routed, GDS -63.7    n/a      +8.1      6,787    3   n/a        full-pass
+F3  7d59258  sign-off    -68.1    -12.77   +4.7      6,787    3   15,144     full-pass
+F4  f1a0e48  sign-off    -3.5     -0.005   +9.9      4,349    3   15,319     full-pass
+F5  f1a0e48  sign-off    -3.5     -0.005   +9.9      4,349    3   15,319     full-pass
+F6  f1a0e48  sign-off    +4.6     0        +5.3      4,349    3   15,322     full-pass
 === ======== =========== ======== ======== ========= ======== === ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
 after placement, and DRC in the router's markers after detailed routing. Run
 B3 placed d44dc2b with uncommitted RTL edits of the timing work, so it
 cannot be rebuilt, and is kept for its lessons only.
+
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run
+(F6). It is written by the sign-off command itself, through
+``make signoff SIGNOFF_FLAGS=--record``, and its ``record`` check holds later
+runs within 2% of it.
