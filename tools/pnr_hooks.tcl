@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # Timing repair on the routed design, extracted again after every round.
-# Rounds go on while they gain anything, because with a setup margin the
-# repair falls short of its target early and would stop there.
+# Rounds go on while they gain anything, because the repair otherwise stops
+# after the first round that falls short of its target.
 proc routed_timing_repair {setup_margin hold_margin rules max_buffer_percent} {
   repair_routed_timing \
     -rounds       6 \
