@@ -64,8 +64,6 @@ proc measure {label} {
 
 lassign [measure before] setup hold slews markers
 
-set setup_margin 0.0
-
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -75,10 +73,10 @@ set setup_margin 0.0
 # The scan enable tree is repaired on its own after the timing repair,
 # because freeing scan_en for the timing repair too would time its false
 # paths in func mode.
-if {$setup < $setup_margin || $hold < 0 || $slews > 0} {
+if {$setup < 0 || $hold < 0 || $slews > 0} {
   remove_fillers
-  if {$setup < $setup_margin || $hold < 0} {
-    routed_timing_repair $setup_margin 5 $::PLATFORM_DIR/rcx_patterns.rules 8
+  if {$setup < 0 || $hold < 0} {
+    routed_timing_repair 0 5 $::PLATFORM_DIR/rcx_patterns.rules 8
   }
   global_route -start_incremental
   with_scan_enable_free { repair_design }
