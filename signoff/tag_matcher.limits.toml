@@ -69,3 +69,9 @@ max    = 2.0
 [[goal]]
 figure = "bench_head_match_latency"
 max    = 9
+
+# Outline fixed at RTL freeze: 281.88 x 187.92 um, 3:2, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 52970
+max    = 52972
