@@ -57,30 +57,52 @@ finish: $(FLOW_DIR)/final.odb $(FLOW_DIR)/$(TOP).gds
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Each corner's timing view is written in a session of its own, since a
-# session with both corners gives the fast view the slow clock-to-output.
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/$(TOP).spef flow/scripts/handoff.tcl
+# Every view comes from the signed-off database. A session that fails
+# leaves none of its files behind.
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := ss ff
+HANDOFF_SOURCES := $(FLOW_DIR)/final.odb flow/settings.tcl constraints/func.sdc constraints/shift.sdc
+
+HANDOFF_ABSTRACT := $(addprefix $(HANDOFF_DIR)/,$(TOP).lef $(TOP)_pg.v $(TOP)_max.spef $(TOP)_min.spef \
+                    func.sdc shift.sdc)
+
+$(HANDOFF_ABSTRACT) &: $(HANDOFF_SOURCES) flow/scripts/handoff_abstract.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	CORNER=$* $(PNR_RUN) flow/scripts/handoff.tcl > $(FLOW_DIR)/handoff_$*.log
+	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/scripts/handoff_abstract.tcl > $(FLOW_DIR)/handoff_abstract.log \
+	    || { rm -f $(HANDOFF_ABSTRACT); exit 1; }
 
-$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/$(TOP)_slow.lib ;
+# One timing view: $(call handoff_view,mode,corner,RC corner)
+define handoff_view
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_SOURCES) $(HANDOFF_DIR)/$(TOP)_$(3).spef flow/scripts/handoff.tcl
+	MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) $$(PNR_RUN) flow/scripts/handoff.tcl \
+	    > $(FLOW_DIR)/handoff_$(1)_$(2).log || { rm -f $$@; exit 1; }
+endef
 
-$(HANDOFF_DIR)/%: $(FLOW_DIR)/%
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(mode),ss,max)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_view,$(mode),ff,min)))
+
+# The GDS that sign-off's DRC reads, and the netlist without supply pins
+$(HANDOFF_DIR)/$(TOP).gds: $(FLOW_DIR)/$(TOP).gds
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+$(HANDOFF_DIR)/$(TOP).v: $(FLOW_DIR)/$(TOP).v
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/clock_arrival.rpt: $(FLOW_DIR)/final.odb $(FLOW_DIR)/$(TOP).spef checks/clock_arrival.tcl
+$(HANDOFF_DIR)/clock_arrival.rpt: $(HANDOFF_SOURCES) $(FLOW_DIR)/$(TOP).spef checks/clock_arrival.tcl \
+                                  flow/scripts/clock_arrival.tcl flow/scripts/open_stage.tcl
 	@mkdir -p $(HANDOFF_DIR)
-	REPORT=$@ $(PNR_RUN) checks/clock_arrival.tcl > $(FLOW_DIR)/check_clock_arrival.log
+	REPORT=$@.new $(PNR_RUN) checks/clock_arrival.tcl > $(FLOW_DIR)/handoff_clock_arrival.log \
+	    || { grep "^FAIL" $(FLOW_DIR)/handoff_clock_arrival.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
 
-HANDOFF_FILES := $(TOP).gds $(TOP).v $(TOP).spef func.sdc shift.sdc $(TOP).lef \
-                 $(TOP)_slow.lib $(TOP)_fast.lib clock_arrival.rpt
+HANDOFF_FILES := $(HANDOFF_ABSTRACT) $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).v clock_arrival.rpt) \
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+                     $(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
 
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+handoff: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF_FILES) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
 
 # ------------------------------------------------------------------------------
 # Checks

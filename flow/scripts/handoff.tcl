@@ -1,41 +1,44 @@
 # ==============================================================================
-# handoff.tcl : block abstract and timing view of one corner
+# handoff.tcl : Liberty timing view of one mode and corner
 # ==============================================================================
 
 source flow/settings.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $::NUM_CORES}]
-file mkdir build/handoff
 
-set corner $::env(CORNER)
-set libraries [expr {$corner eq "slow" ? $::SLOW_LIB_FILES : $::FAST_LIB_FILES}]
+set handoff [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
+set mode    $::env(MODE)
+set corner  $::env(CORNER)
+
+# Slow cells with the maximum RC, fast cells with the minimum RC. A session
+# holds one corner alone, since with both loaded the fast view takes the
+# slow corner's clock-to-output.
+switch $corner {
+  ss      { set libraries $::SLOW_LIB_FILES; set parasitics $handoff/tag_matcher_max.spef }
+  ff      { set libraries $::FAST_LIB_FILES; set parasitics $handoff/tag_matcher_min.spef }
+  default { error "CORNER is ss or ff, not $corner" }
+}
 foreach lib [concat $libraries $::ADDITIONAL_LIBS] {
   read_liberty $lib
 }
 read_db build/flow/final.odb
+read_spef $parasitics
 
 # ------------------------------------------------------------------------------
-# Abstract
+# Constraints without drivers
 # ------------------------------------------------------------------------------
 
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers build/handoff/tag_matcher.lef
-}
-
-# ------------------------------------------------------------------------------
-# Timing view
-# ------------------------------------------------------------------------------
-
-# The model would count the driving cell of the clock port into every arc,
-# which makes hold at the parent look better than flat timing. The view is
-# written from a copy of the constraints without set_driving_cell.
-set source [open constraints/func.sdc]
-set text   [read $source]
+# A driving cell on the inputs would be counted into every arc of the view,
+# clock port included, and the chip adds its own drivers, so the view is
+# written from a copy of the mode's constraints without set_driving_cell.
+set source [open constraints/$mode.sdc]
+set lines  [split [read $source] \n]
 close $source
-set kept [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}]
+set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
 if {[string match *set_driving_cell* [join $kept \n]]} {
-  error "constraints/func.sdc sets a driving cell in a form this script cannot remove"
+  error "constraints/$mode.sdc sets a driving cell in a form this script cannot remove"
 }
-set view_sdc build/handoff/func_views.sdc
+set view_sdc build/flow/handoff/${mode}_${corner}.sdc
+file mkdir [file dirname $view_sdc]
 set sink [open $view_sdc w]
 puts $sink [join $kept \n]
 close $sink
@@ -43,7 +46,10 @@ close $sink
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-read_spef build/flow/tag_matcher.spef
 
-write_timing_model -library_name tag_matcher_$corner -cell_name tag_matcher \
-  build/handoff/tag_matcher_$corner.lib
+# ------------------------------------------------------------------------------
+# Timing view
+# ------------------------------------------------------------------------------
+
+write_timing_model -library_name tag_matcher_${mode}_$corner -cell_name tag_matcher \
+  $handoff/tag_matcher_${mode}_$corner.lib
