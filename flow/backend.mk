@@ -122,7 +122,11 @@ check_scan_shift: $(FLOW_DIR)/$(TOP).v
 check_reset_state:
 	@SIM_RUN="$(SIM_RUN)" checks/reset_state.sh
 
-backend_checks: $(addprefix check_,$(LAYOUT_CHECKS)) check_scan_shift check_reset_state
+# Port slack through each timing view against the netlist with its SPEF
+check_port_timing: $(HANDOFF_FILES)
+	@PNR_RUN="$(PNR_RUN)" HANDOFF_DIR=$(HANDOFF_DIR) checks/port_timing.sh
 
-.PHONY: cts route eco finish handoff backend_checks check_scan_shift check_reset_state \
+backend_checks: $(addprefix check_,$(LAYOUT_CHECKS)) check_scan_shift check_reset_state check_port_timing
+
+.PHONY: cts route eco finish handoff backend_checks check_scan_shift check_reset_state check_port_timing \
         $(addprefix check_,$(LAYOUT_CHECKS))
