@@ -104,6 +104,12 @@ HANDOFF_FILES := $(HANDOFF_ABSTRACT) $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TO
 handoff: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
 
+# Pin, supply and scan chain tables of the integration notes
+handoff_tables: $(HANDOFF_DIR)/$(TOP).lef
+	HANDOFF_DIR=$(HANDOFF_DIR) TABLES=$(FLOW_DIR)/handoff/tables.rst \
+	    $(PNR_RUN) flow/scripts/handoff_tables.tcl > $(FLOW_DIR)/handoff_tables.log
+	@cat $(FLOW_DIR)/handoff/tables.rst
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -128,5 +134,5 @@ check_port_timing: $(HANDOFF_FILES)
 
 backend_checks: $(addprefix check_,$(LAYOUT_CHECKS)) check_scan_shift check_reset_state check_port_timing
 
-.PHONY: cts route eco finish handoff backend_checks check_scan_shift check_reset_state check_port_timing \
+.PHONY: cts route eco finish handoff handoff_tables backend_checks check_scan_shift check_reset_state check_port_timing \
         $(addprefix check_,$(LAYOUT_CHECKS))
