@@ -19,39 +19,73 @@ it.
 Pins and layers
 ===============
 
-Each group of pins stands on one edge, as listed below. Exact pin positions
-are given in the block's LEF view.
+Each group of pins stands on one edge, on the layer given below. The
+positions are the centres of the LEF view's pin shapes along their edge, in
+um from the block's lower left corner (y on the west and east edges, x on the
+north and south edges). For a bus the table gives the range of its centres
+and the centre of bit 0. The table was generated from the LEF view of run F6
+by ``make handoff_tables``.
 
-====================================== ====== ===== ===========================
-Pins                                   Edge   Layer Neighbour
-====================================== ====== ===== ===========================
-``arr_valid``, ``arr_data``,           west   M4    Receive parser, across the
-``arr_ready``                                       DMA block
-``post_valid``, ``post_data``,         north  M5    Host command engine
-``post_ready``
-``res_valid``, ``res_data``,           east   M4    DMA engine
-``res_ready``
-``clk``, ``rst_n``, ``scan_en``,       south  M5    Clock, reset and test
-``scan_in``, ``scan_out``                           control
-====================================== ====== ===== ===========================
+==================== ========= ==== ===== ===== ================== ==========
+Port                 Direction Bits Edge  Layer Centres (um)       Bit 0 (um)
+==================== ========= ==== ===== ===== ================== ==========
+``arr_data[127:0]``  input     128  west  M4    87.660 to 99.852   99.852
+``arr_ready``        output    1    west  M4    156.108
+``arr_valid``        input     1    west  M4    155.916
+``clk``              input     1    south M5    104.940
+``post_data[127:0]`` input     128  north M5    76.044 to 88.236   88.236
+``post_ready``       output    1    north M5    95.148
+``post_valid``       input     1    north M5    95.052
+``res_data[95:0]``   output    96   east  M4    128.460 to 137.580 137.580
+``res_ready``        input     1    east  M4    152.172
+``res_valid``        output    1    east  M4    152.268
+``rst_n``            input     1    south M5    93.804
+``scan_en``          input     1    south M5    102.924
+``scan_in[7:0]``     input     8    south M5    0.780 to 1.452     1.452
+``scan_out[7:0]``    output    8    south M5    90.828 to 91.500   91.500
+==================== ========= ==== ===== ===== ================== ==========
 
-The block routes its signals on M1 to M7 and its power on M8 and M9, so the
-whole stack up to M9 is taken over its outline. Chip signals must go around
-the block, and the chip grid joins it only at its M9 straps.
+The pins of each bus lie at a pitch of 0.096 um. The neighbour of each edge is
+the receive parser on the west (across the DMA block), the host command engine
+on the north, the DMA engine on the east, and clock, reset and test control on
+the south.
 
 Clock
 =====
 
 ``clk`` enters on the south edge, where the west logic meets the bank field.
 It runs at 941 ps (1.0625 GHz) in the functional mode and at 10 ns in the
-shift mode. Inside the block the insertion delay from the pin is at most
-350 ps at every flop and SRAM clock pin, with a skew of at most 80 ps. The
-``arr_ready`` flop has its own short leaf at the west edge and is clocked up
-to 40 ps before the mean arrival. The chip clock tree must reach the block's
-pin earlier than its neighbours' registers by the block's insertion delay, as
-the clock arrival report and the Liberty view give it, so that the port
-registers on both sides are clocked together. The block assumes a clock uncertainty of
-30 ps for setup and 8 ps for hold.
+shift mode. The specification holds the insertion delay from the pin to at
+most 350 ps at every flop and SRAM clock pin, and the skew to at most 80 ps.
+The block assumes a clock uncertainty of 30 ps for setup and 8 ps for hold.
+
+The arrivals measured on run F6 are listed below, from the clock arrival report
+of ``make handoff``. Each arrival is taken midway between the early and the
+late arrival with extracted parasitics, in the functional mode.
+
+=================================== ========= =========
+Arrival                             SS (ps)   FF (ps)
+=================================== ========= =========
+Mean of all registers               229.0     149.2
+Earliest register                   210.9     137.6
+Latest register                     250.3     159.3
+Spread of all registers             39.4      21.7
+Spread of the port registers        20.7      14.7
+Spread of the 16 SRAM clock pins    23.3      19.6
+``arr_ready`` register from mean    -18.1     -11.7
+=================================== ========= =========
+
+The port registers are the 275 registers next to the ports, clock and scan
+ports aside. The mean of all registers is the block's insertion delay. The ``arr_ready``
+register (``u_arrival_pipe.u_stages.u_skid.port_ready``) has a leaf of its
+own at the west edge, the buffer ``clock_arr_ready35102`` (BUFx2, SLVT), which
+clocks no other pin. It is clocked up to 40 ps before the mean, so that the
+parser's path back from ``arr_ready`` starts early. The chip clock tree must
+reach the block's pin earlier than the neighbours' registers by the block's
+insertion delay, so that the port registers on both sides are clocked
+together. The Liberty views carry the same delay as their clock tree path
+(at SS 194 to 213 ps early and 242 to 261 ps late over the clock pin's slew,
+at FF 129 to 138 ps and 156 to 165 ps).
 
 Reset
 =====
@@ -61,14 +95,21 @@ it on a clock edge within the port budget of section `Port timing`_. It
 passes two flops at the pin. The flops that drive ``arr_ready``,
 ``post_ready`` and ``res_valid`` clear on the first edge that samples
 ``rst_n`` low, and a header or packet transferred on that edge is discarded.
+
 After ``rst_n`` returns high, both ready outputs stay low while the block
-clears its bucket tables, for about 260 cycles. The full behaviour at the ports is given in *Message tag matcher: interface*,
-section Reset.
+clears its bucket tables. In the testbench run ``test=reset_idle`` on the
+RTL, this took 262 cycles, counted from the first edge that sampled ``rst_n``
+high to the first edge with ``post_ready`` high, both after power-on and
+after a second reset.
+The first header or packet is accepted on the first edge at which its ready
+output is high, and ``res_valid`` stays low until the first result. The full
+behaviour at the ports is given in *Message tag matcher: interface*, section
+Reset.
 
 Port timing
 ===========
 
-The port budgets are counted from the mean clock arrival at the block's port
+The port budgets are counted from the mean clock arrival at the block's
 registers. Each port is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and
 to drive a load of 4 fF, and all minimum delays are 0 ps, so the block keeps
 hold on its own. The budgets in the functional mode are listed below.
@@ -88,6 +129,11 @@ keep the parser's path to ``arr_data`` and ``arr_valid``, and the path from
 ``arr_ready`` back to the parser, each within 612 ps. In the shift mode the
 ``arr_*`` ports have 65% of the 10 ns period outside and all other ports 45%.
 
+In the hand-off SDC every port delay names its reference register, the one
+nearest the mean arrival at SS, which on run F6 is
+``u_shadow_list.g_slot[7].handle[2]`` in both modes. The SDC is then read
+without the sign-off command's helper, on the netlist with its SPEF.
+
 Scan
 ====
 
@@ -101,44 +147,145 @@ Port           Dir   Width Use
 ``scan_out``   out   8     Chain outputs
 ============== ===== ===== ====================================================
 
-``scan_en`` is 0 in the functional mode (``func``) and 1 in the shift mode
-(``shift``, 10 ns on ``clk``). While it is 1 the SRAMs are disabled and all
-clock gates are open. The chains are built from flops with an inverted output,
-so a chain may invert the pattern between ``scan_in`` and ``scan_out``. The
-order and length of each chain are those of the scan-inserted netlist.
+``scan_en`` must be held low in the functional mode (``func``), where the
+constraints fix it at 0. The shift mode (``shift``) holds it at 1 and clocks
+``clk`` at 10 ns (100 MHz). While ``scan_en`` is high all clock gates are
+open and the SRAM wrappers hold every chip enable low, so a shift neither
+reads nor writes an array. Each chain runs from ``scan_in[i]`` to
+``scan_out[i]``. The chains are built from flops with an inverted output
+(SDFH), so a chain with an odd number of flops inverts the pattern. The
+chains of run F6 are listed below, as traced back from each ``scan_out`` pin
+in the final database by ``make handoff_tables``.
+
+============== =============== ===== =======
+Input          Output          Flops Inverts
+============== =============== ===== =======
+``scan_in[0]`` ``scan_out[0]`` 2005  yes
+``scan_in[1]`` ``scan_out[1]`` 2005  yes
+``scan_in[2]`` ``scan_out[2]`` 2006  no
+``scan_in[3]`` ``scan_out[3]`` 2005  yes
+``scan_in[4]`` ``scan_out[4]`` 2005  yes
+``scan_in[5]`` ``scan_out[5]`` 2006  no
+``scan_in[6]`` ``scan_out[6]`` 2005  yes
+``scan_in[7]`` ``scan_out[7]`` 2006  no
+============== =============== ===== =======
+
+
+The order of the flops in each chain is that of the scan-inserted netlist.
 
 Power
 =====
 
-The block's supply pins are its ``VDD`` and ``VSS`` straps on M9. The block's
-own static IR drop is held within 3% of the supply per rail, with all SRAMs
-active at 3.0 mW for each 256x128 and 1.2 mW for each 256x32. The drop in the
-chip grid up to the M9 straps adds to the block's own, so the chip grid may
-take only what remains of the chip's limit after the block's 3%.
+.. note::
+
+   The power grid is being rebuilt with straps on M8 and M9. The figures of
+   this section are those of run F6 and will be updated once the new grid has
+   been signed off.
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are the
+grid's top straps, as the final database and the LEF view give them. The
+rails and straps of run F6 are listed below, as generated from the final
+database by ``make handoff_tables``. The last column tells whether the shapes
+are pins.
+
+=== ===== ===== ========== ===== ========== ========== ===
+Net Layer Kind  Direction  Count Width (um) Pitch (um) Pin
+=== ===== ===== ========== ===== ========== ========== ===
+VDD M1    rail  horizontal 340   0.018      0.540      no
+VSS M1    rail  horizontal 341   0.018      0.540      no
+VDD M2    rail  horizontal 340   0.018      0.540      no
+VSS M2    rail  horizontal 341   0.018      0.540      no
+VDD M9    strap vertical   34    1.600      8.000      yes
+VSS M9    strap vertical   35    1.600      8.000      yes
+=== ===== ===== ========== ===== ========== ========== ===
+
+Via stacks join the straps to the rails and to the SRAMs' own supply pins. In the sign-off run of F6, with the block fed
+at its supply pins and all SRAMs active at 3.0 mW for each 256x128 and
+1.2 mW for each 256x32, the static drop from the pins to the cells was 2.92%
+of the supply on ``VDD`` and 2.70% on ``VSS``.
+
+The specification's limit of 3% per rail is shared between the two levels,
+since the chip grid's drop up to the block's pins and the block's own drop
+add. The chip grid may take only what the block leaves of the 3%, which on
+run F6 is 0.08% on ``VDD`` and 0.30% on ``VSS``. That share is too small for
+a chip grid, so the split between the two levels is to be set on the rebuilt
+grid.
+
+Routing keep-out
+================
+
+The block's signals are routed on M1 to M7, and its grid uses the layers of
+section `Power`_. The LEF view obstructs every layer that the block uses over
+its whole outline, which on run F6 are the threshold-voltage layers and M1 to
+M9. Chip signals
+must therefore be routed around the block, and no chip wire, via or fill may
+be placed over it. The chip grid joins the block only at its supply pins,
+from above or on their own layer, and the chip's signal wires reach the
+block only at its pins on the block's edge.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views below into ``build/handoff/``, each named
-after the block.
+``make handoff`` builds the views below into ``build/handoff/`` from the
+signed-off database (``build/flow/final.odb``), each named after the block.
+On run F6 it took 2 minutes at 4 threads.
 
-=============================== ================================================
-View                            Use
-=============================== ================================================
-GDS                             Layout for the chip merge
-LEF                             Outline, pins and obstructions for the chip
-                                floorplan and router
-Liberty timing view, slow and   Timing of the block at the slow and fast
-fast                            corners
-Scan-inserted netlist           Chip netlist, simulation and equivalence
-SPEF                            Parasitics of the block for flat timing
-SDC, ``func`` and ``shift``     Constraints of both modes
-Clock arrival report            Clock arrival at every port flop and SRAM clock
-                                pin
-=============================== ================================================
+================================== =============================================
+File                               View
+================================== =============================================
+``tag_matcher.gds``                Layout, merged with the cells' layouts as
+                                   sign-off's DRC reads it
+``tag_matcher.lef``                Outline, pins, supply pins and obstructions
+``tag_matcher.v``                  Scan-inserted netlist, without supply pins
+                                   and without taps, fill and decaps
+``tag_matcher_pg.v``               The same with supply pins, and every
+                                   instance of the layout
+``tag_matcher_max.spef``,          Parasitics for the slow and the fast corner
+``tag_matcher_min.spef``
+``func.sdc``, ``shift.sdc``        Constraints of both modes, port budgets
+                                   against the reference register
+``tag_matcher_func_ss.lib``,       Timing views of both modes at SS and FF
+``tag_matcher_func_ff.lib``,
+``tag_matcher_shift_ss.lib``,
+``tag_matcher_shift_ff.lib``
+``clock_arrival.rpt``              Clock arrival at every port register and
+                                   SRAM clock pin at SS and FF
+================================== =============================================
 
-The SRAM macros have only a typical timing view, so any figure of the
-Liberty view that depends on a macro arc is an estimate.
+The SRAM macros have no layout in the kit, so the GDS holds each one as an
+empty cell under its macro name (``fakeram_256x128``, ``fakeram7_256x32``),
+which the chip merge must fill. The kit's extraction rules hold a single
+model, so the two SPEF files hold the same extraction.
+
+Each timing view is written in a session of its own, from the mode's
+constraints without the driving cells, with the clock propagated and the
+parasitics of its corner. It models, against the rising edge of ``clk``:
+
+- setup and hold at every input that reaches a register,
+- early and late clock-to-output delay at every output,
+- the clock's insertion delay as its shortest and longest clock tree path,
+  and the minimum period and pulse width,
+- pin capacitances and the limits of transition and load.
+
+It leaves out power, crosstalk and the input ``scan_en``, which each mode
+holds constant. The reserved bits ``arr_data[127:71]`` and
+``post_data[123:86]`` have no arc. The setup and hold checks at the inputs
+already hold the block's 5% derates, whereas the clock-to-output arcs are
+written without them. The chip must therefore time the views with its own
+cell derates of 5%, which apply to the block's arcs as to any cell's.
+Without them the output arcs are up to 29 ps optimistic. The views of the two
+modes differ by less than 0.1 ps, because the scan flops' library keeps an
+unconditioned setup and hold arc on the data pin beside the arcs that depend
+on the scan enable, so case analysis on ``scan_en`` removes no arc at a port
+register. The SRAM macros have only a typical timing view, so any figure of
+the Liberty views that depends on a macro arc is an estimate.
+
+``make check_port_timing`` times every port of both modes through each
+timing view and through the netlist with its SPEF, with the same constraints
+and port delays counted from the clock pin on both sides, and passes when
+every setup and hold slack agrees within 2 ps. On run F6 the largest
+difference was 0.67 ps at SS and 0.48 ps at FF (``scan_out[0]``, setup), over
+560 checks in each mode and corner.
 
 Firmware
 ========

@@ -120,8 +120,8 @@ puts $sink "Obstructed layers: [join $layers {, }]\n"
 # Supply pins and straps
 # ------------------------------------------------------------------------------
 
-# Straps are the supply shapes of stripe type, grouped by layer; the pitch
-# is between straps of one net.
+# Rails along the rows and straps, grouped by layer; the pitch is between
+# shapes of one net.
 set rows {}
 foreach net [$block getNets] {
   if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
@@ -136,15 +136,17 @@ foreach net [$block getNets] {
   set straps {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} continue
+      set kinds {STRIPE strap FOLLOWPIN rail}
+      if {[$box isVia] || ![dict exists $kinds [$box getWireShapeType]]} continue
+      set kind [dict get $kinds [$box getWireShapeType]]
       set along [expr {[$box getDY] > [$box getDX] ? "vertical" : "horizontal"}]
       set across [expr {$along eq "vertical" ? [$box xMin] : [$box yMin]}]
       set size [expr {$along eq "vertical" ? [$box getDX] : [$box getDY]}]
-      dict lappend straps [list [[$box getTechLayer] getName] $along $size] $across
+      dict lappend straps [list [[$box getTechLayer] getName] $kind $along $size] $across
     }
   }
   dict for {key places} $straps {
-    lassign $key layer along size
+    lassign $key layer kind along size
     set places [lsort -integer -unique $places]
     set steps {}
     foreach first [lrange $places 0 end-1] second [lrange $places 1 end] {
@@ -154,11 +156,12 @@ foreach net [$block getNets] {
     if {[llength $steps]} {
       set pitch [format %.3f [expr {[tcl::mathfunc::min {*}$steps] / double($dbu)}]]
     }
-    lappend rows [list [$net getName] $layer $along [llength $places] [format %.3f [expr {$size / double($dbu)}]] \
-      $pitch [expr {$layer in $pin_layers ? "yes" : "no"}]]
+    lappend rows [list [$net getName] $layer $kind $along [llength $places] \
+      [format %.3f [expr {$size / double($dbu)}]] $pitch [expr {$layer in $pin_layers ? "yes" : "no"}]]
   }
 }
-puts $sink [rst_table {Net Layer Direction Straps "Width (um)" "Pitch (um)" "Pin"} [lsort -index 1 [lsort -index 0 $rows]]]
+puts $sink [rst_table {Net Layer Kind Direction Count "Width (um)" "Pitch (um)" "Pin"} \
+  [lsort -dictionary -index 1 [lsort -index 0 $rows]]]
 puts $sink ""
 
 # ------------------------------------------------------------------------------
