@@ -2,7 +2,7 @@
 # synth.tcl : synthesis of the tag matcher at the slow corner
 # ==============================================================================
 # Run as: gatesyn tools/synth.tcl, with TOP, RESET, RTL_FILES, SDC_FILE and
-# SYNTH_DIR set.
+# SYNTH_DIR set; gatesyn tools/synth.tcl units writes only units.rpt.
 
 source flow/settings.tcl
 
@@ -32,6 +32,15 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs $::env(RESET)
 
+# The netlist is flat, so the count by unit comes from a second run that
+# keeps the units' borders and writes no netlist. No logic is shared across
+# those borders there, so it counts a few percent more cells.
+set units_only [expr {"units" in $argv}]
+if {$units_only} {
+    set_keep_hierarchy {arrival_pipe post_pipe queue_controller bank shadow_list
+                        comm_state result_stage reset_init}
+}
+
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
@@ -41,11 +50,16 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-file delete -force $out_dir/stages
-synthesize -stages $out_dir/stages
+if {$units_only} {
+    synthesize
+    report_cell_usage              > $out_dir/units.rpt
+} else {
+    file delete -force $out_dir/stages
+    synthesize -stages $out_dir/stages
 
-report_results                     > $out_dir/results.rpt
-report_cell_usage -flat            > $out_dir/cells.rpt
-report_design_area                 > $out_dir/area.rpt
-report_checks -path_count 20       > $out_dir/timing.rpt
-write_netlist $out_dir/$top.v
+    report_results                 > $out_dir/results.rpt
+    report_cell_usage -flat        > $out_dir/cells.rpt
+    report_design_area             > $out_dir/area.rpt
+    report_checks -path_count 20   > $out_dir/timing.rpt
+    write_netlist $out_dir/$top.v
+}
