@@ -72,7 +72,17 @@ $(NETLIST): $(STAMP_DIR)/synth.md5
 	    $(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1
 	@grep -h "^cells\|^registers\|^area\|^worst" $(SYNTH_DIR)/results.rpt
 
-synth: $(NETLIST)
+# Cells and registers by unit, from a second run that keeps the units apart
+$(SYNTH_DIR)/units.rpt: $(NETLIST)
+	RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) SYNTH_DIR=$(SYNTH_DIR) RESET=$(RESET) \
+	    $(SYNTH_RUN) units > $(SYNTH_DIR)/units.log 2>&1
+
+synth: $(NETLIST) $(SYNTH_DIR)/units.rpt
+
+# The specification's table of units
+unit_table: $(SYNTH_DIR)/units.rpt
+	python3 flow/scripts/unit_table.py $< > doc/unit_sizes.rst.new
+	mv doc/unit_sizes.rst.new doc/unit_sizes.rst
 
 # ------------------------------------------------------------------------------
 # Floorplan, scan swap, taps and power grid
@@ -190,5 +200,5 @@ tool_versions:
 clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
-.PHONY: synth outline floorplan place place_report place_check floorplan_check equivalence \
+.PHONY: synth unit_table outline floorplan place place_report place_check floorplan_check equivalence \
         early ci-place ci-signoff ci signoff model bench tool_versions clean_flow
