@@ -128,6 +128,13 @@ place: $(FLOW_DIR)/place.odb
 place_report: $(REPORT_DIR)/place_summary.txt
 	@cat $<
 
+# Density and registers of each floorplan region
+region_report: $(FLOW_DIR)/place.odb
+	@mkdir -p $(REPORT_DIR)
+	DB_IN=$< REPORT=$(REPORT_DIR)/place_regions.rpt $(PNR_RUN) flow/scripts/region_report.tcl \
+	    > $(FLOW_DIR)/region_report.log
+	@cat $(REPORT_DIR)/place_regions.rpt
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -200,5 +207,5 @@ tool_versions:
 clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
-.PHONY: synth unit_table outline floorplan place place_report place_check floorplan_check equivalence \
+.PHONY: synth unit_table outline floorplan place place_report region_report place_check floorplan_check equivalence \
         early ci-place ci-signoff ci signoff model bench tool_versions clean_flow
