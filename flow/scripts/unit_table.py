@@ -4,6 +4,7 @@
 
 import argparse
 import json
+import os
 import re
 import subprocess
 import sys
@@ -89,6 +90,18 @@ def read_report(path):
     return modules, total, top
 
 
+def read_results(path):
+    figures = {}
+    with open(path) as results:
+        for line in results:
+            match = re.match(r"^(cells|registers) (\d+)$", line.strip())
+            if match:
+                figures[match.group(1)] = int(match.group(2))
+    if set(figures) != {"cells", "registers"}:
+        fail(f"{path}: no cells or registers line")
+    return figures
+
+
 # ------------------------------------------------------------------------------
 # Units
 # ------------------------------------------------------------------------------
@@ -132,6 +145,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
     parser.add_argument("--rtl", help="RTL commit named in the text; the last commit of rtl/ by default")
+    parser.add_argument("--flat", help="results of the flat run; results.rpt beside the report by default")
     parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
 
@@ -144,6 +158,7 @@ def main():
 
     macros = set(json.load(open(args.design))["macros"])
     modules, total, top = read_report(args.report)
+    flat = read_results(args.flat or os.path.join(os.path.dirname(args.report), "results.rpt"))
     units = count_units(modules, top, macros)
 
     order = list(UNITS.values()) + [TOP_UNIT]
@@ -156,16 +171,20 @@ def main():
     if cells + macro_count != total["cells"]:
         fail(f"units hold {cells + macro_count} cells, the design {total['cells']}")
 
+    registers = sum(row["registers"] for row in units.values())
+    if registers != flat["registers"]:
+        fail(f"units hold {registers} registers, the flat netlist {flat['registers']}")
+
     rows = []
     for unit in order:
         row = units[unit]
         rows.append([unit, f"{row['instances']:,}", f"{row['registers']:,}", f"{row['gates']:,}",
                      f"{row['cells']:,}", f"{row['area']:,.0f}", f"{100 * row['cells'] / cells:.1f}%"])
-    rows.append(["Total", "", f"{sum(r['registers'] for r in units.values()):,}",
+    rows.append(["Total", "", f"{registers:,}",
                  f"{sum(r['gates'] for r in units.values()):,}", f"{cells:,}",
                  f"{sum(r['area'] for r in units.values()):,.0f}", "100%"])
 
-    header = ["Unit", "Instances", "Registers", "Clock gates", "Cells", "Area (um2)", "Share"]
+    header = ["Unit", "Instances", "Registers", "Clock gates", "Cells", "Area (um\\ :sup:`2`)", "Share"]
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
 
@@ -182,11 +201,13 @@ def main():
     print(rule)
     print(line(header))
     print(rule)
-    for row in rows[:-1]:
+    for row in rows:
         print(line(row))
     print(rule)
-    print(line(rows[-1]))
-    print(rule)
+    print()
+    print(f"With the units kept apart, synthesis counts {cells:,} standard cells against")
+    print(f"{flat['cells'] - macro_count:,} in the flat netlist, because no logic is shared across the")
+    print(f"units' borders. The {registers:,} registers are the same in both.")
 
 
 if __name__ == "__main__":
