@@ -11,8 +11,8 @@ The tag matcher pairs the MPI message headers that arrive from the receive
 parser with the receives that the host has posted, in MPI order, and reports
 each outcome to the DMA engine. It serves the single port of an 800G HPC NIC,
 which holds one matcher. The block is ``tag_matcher``, one flat level of about
-52,000 placed standard cells and 16 SRAM macros in ASAP7, clocked at
-1.0625 GHz (941 ps) from one pin.
+110,000 placed standard cells (88,000 synthesized) and 16 SRAM macros in
+ASAP7, clocked at 1.0625 GHz (941 ps) from one pin.
 
 An arrival searches the posted-receive queue (PRQ). When it finds a matching
 receive, the receive is removed and a match result is sent. Otherwise the
@@ -298,75 +298,117 @@ Floorplan
 Size
 ----
 
-The planning estimate is 52,000 placed cells at about 0.125 um\ :sup:`2` each,
-or 6,500 um\ :sup:`2`, of which 5,800 um\ :sup:`2` stand at the floorplan
-before the clock tree, hold buffers and repair. The macros take
-14,045 um\ :sup:`2` (8 x 16.72 x 84 um plus 8 x 8.36 x 42 um). At the
-starting utilization of 54% of standard cells and macros over the core, the
-core is (5,800 + 14,045) / 0.54 = 36,750 um\ :sup:`2`. A 3:2 outline, longer
-east to west, then gives a height of the square root of 36,750 / 1.5, or
-157 um, and a width of 235 um.
+The planning estimate was 52,000 placed cells at about 0.125 um\ :sup:`2`
+each, or 6,500 um\ :sup:`2`, of which 5,800 um\ :sup:`2` stand at the
+floorplan before the clock tree, hold buffers and repair. The macros take
+14,045 um\ :sup:`2` (8 x 16.72 x 84 um plus 8 x 8.36 x 42 um). At the starting
+utilization of 54% of standard cells and macros over the core, the core would
+be (5,800 + 14,045) / 0.54 = 36,750 um\ :sup:`2`. A 3:2 outline, longer east
+to west, then gives a height of the square root of 36,750 / 1.5, or 157 um,
+and a width of 235 um.
 
-The first synthesis replaced these estimates. The frozen RTL synthesizes at
-the slow corner to 87,540 cells and 15,907 registers. After the scan swap its
-standard cells take 13,381 um\ :sup:`2`, so the core at 54% is
-(13,381 + 14,045) / 0.54 = 50,790 um\ :sup:`2`. Rounded to the placement
-grid, the core is 277.56 x 183.60 um and the die, with a margin of 2.16 um,
-is 281.88 x 187.92 um (3:2), at 53.8% starting utilization. This outline is
-fixed at RTL freeze. The returned flag and the exception-order stall came
-after the freeze, from a review of firmware cases, and add 534 cells and 136
-registers (88,074 cells and 16,043 registers), so the same outline starts at
-54.0%. The planning estimate of 52,000 cells was not reached:
-the design places at about 103,000 cells, mostly because its 15,907 registers
-(free bitmaps, entry buffers, shadow list, communicator rows, pipe stages and
-bank write registers) and their clock, scan and repair cells exceed the
-plan's allowance, and the shadow depth already stands at 12, the low end of
-its range.
+The first synthesis corrected this estimate, and the outline was derived from
+the synthesized netlist instead. At the first RTL freeze (7d59258) the design
+synthesized at the slow corner to 87,540 cells and 15,907 registers, whose
+standard cells take 13,381 um\ :sup:`2` after the scan swap. The core at 54%
+is then (13,381 + 14,045) / 0.54 = 50,790 um\ :sup:`2`. The outline script
+takes the smallest 3:2 die on the row grid (steps of two rows, 0.54 um) at or
+under that utilization. That is a core of 277.56 x 183.60 um
+(50,960 um\ :sup:`2`) and, with a margin of 2.16 um, a die of
+281.88 x 187.92 um at 53.8%. The outline is fixed there.
+
+The frozen RTL (f1a0e48, runs F4 to F6) adds the returned flag and the
+exception-order stall, and synthesizes to 88,074 cells (88,058 standard cells
+and the 16 macros) with 16,043 registers at a shadow depth of 12. The same
+outline then starts at 54.0%. Run F6 places 102,013 standard cells besides
+8,495 tap and end cells, and sign-off counts 109,541 cells in its final
+layout. The size of the block is therefore about 88,000 synthesized and
+110,000 placed standard cells, and this replaces the estimate of 52,000.
+
+The estimate allowed far fewer registers than the design holds. The 16,043
+registers take 4,679 um\ :sup:`2`, or 38% of the synthesized standard-cell
+area, before the scan swap enlarges them and the clock tree and hold repair
+are built for them. The queue controllers alone, with the free bitmaps
+(2,048 flops), the entry write buffers and the bucket caches, hold half of
+all cells. No logic was added to reach a size and no function was cut to
+come nearer the estimate. The shadow depth, the one size parameter, stands
+at 12, the low end of its range.
+
+.. include:: unit_sizes.rst
 
 Bank field and regions
 ----------------------
 
-A bank column is an entry store (84 um tall) with its bucket table stacked
-above it, 126 um in all, so the core height of 157 um holds one row of columns
-and leaves a band of 31 um above them. Eight columns are 8 x 16.72 = 134 um
-wide. They stand in mirrored pairs (MY west of a channel, R0 east of it), so
-that the pins of two columns face one channel. Four channels of 10 um bring the
-bank field to 174 um, which leaves 235 - 174 = 61 um for the west logic. The
-bucket table keeps its pins on the channel side, so the 8.36 um strip beside
-it lies on the back of the column. The strips of two pairs that stand back to
-back join into one area 16.72 um wide.
+A bank column is an entry store (84 um tall) at the south edge of the core
+with its bucket table stacked on the next row above it, from 2.16 to
+128.40 um, so 126.24 um in all. The core height of 183.60 um holds one row of
+columns and leaves a band of 183.60 - 126.24 = 57.36 um above them. The eight
+columns are 8 x 16.72 = 133.76 um wide and stand in mirrored pairs (MY west of
+a channel, R0 east of it), so that the pins of two columns face one channel.
+Four channels of 10 um bring the bank field to 173.76 um, placed against the
+east edge of the core, which leaves 277.56 - 173.76 = 103.80 um for the west
+logic. The PRQ banks take the four western columns, nearest the west logic.
 
-The regions follow the data flow from west to east, as listed below.
+The columns are rounded to the 0.054 um site grid, so the field begins at
+105.95 um, and two pairs stand back to back, parted only by that rounding
+(0.02 um). The bucket table keeps its pins on the channel side, so
+the part of the column above the entry store and beside the bucket table,
+8.36 x 42.24 um, is a strip on the back of the column. The strips of two
+columns that stand back to back join into one of 16.72 um, which gives three
+joined strips, one of 8.36 um facing the west logic and one of 8.36 um at the
+east edge.
 
-=========== ================ =================== ==============================
-Region      Size (um)        Area (um\ :sup:`2`) Contents
-=========== ================ =================== ==============================
-West logic  61 x 157         9,577               Arrival skid and ``arr_ready``
-                                                 flop within 10 um of the west
-                                                 pins, both pipes, shadow list,
-                                                 communicator state
-Band        174 x 31         5,394               Post skid near the north pins,
-                                                 queue controllers, free
-                                                 bitmaps, result stage at the
-                                                 east end
-Bank field  174 x 126        14,045 of macros    Eight bank columns, PRQ banks
-                                                 nearest the west logic
-Channels    4 x (10 x 126)   5,040               Key compare, next-pointer
-                                                 path, write registers, hold
-                                                 buffers
-Strips      8 x (8.36 x 42)  2,809               Overflow of the channels and
-                                                 the band
-=========== ================ =================== ==============================
+The keep-outs are a halo of 1 um around every macro, in which the rows are
+cut and placement is blocked, so a channel has 8 um of rows. The macros
+block routing on M1 to M4 only, so signals cross the bank field on M5 to M7.
+Apart from the macros, one region constrains placement: the registers of the
+arrival skid are held to a strip 7 um wide along the west edge of the core,
+beside the arrival pins. The channels and the strips at the ends of the field
+are narrower than 14 um, where a regular tap pattern can leave a row segment
+without a tap. The taps step uses the tap cell as the end cap too, so every
+row segment between macros has a tap at each end.
 
-The standard-cell regions add up to 22,820 um\ :sup:`2`, which is the core
-less the macros (36,895 - 14,045 = 22,850 um\ :sup:`2`) within rounding. The
-planned 6,500 um\ :sup:`2` of cells fill 28% of it. The region densities
-after the first global placement replace this figure, and the regions are
-redrawn from the first placement's congestion and timing.
+The regions follow the data flow from west to east, and the plan gives them
+these units. The west logic holds the arrival skid, both pipes, the shadow list and the communicator state. The
+band holds the post skid near the north pins, the queue controllers with
+their free bitmaps, and the result stage. The channels hold the bank slices
+(key compare, next-pointer path, write registers) and hold buffers, and the
+strips take what overflows from the channels and the band. Only the arrival
+skid is fenced. The timing-driven placer, at a target density of 0.50, places
+every other unit by its connections.
 
-The channels (10 um) and the strip at the east edge (8.36 um) are narrower
-than 14 um, where the standard tap insertion places no tap. The floorplan
-script therefore places tap cells in each row segment between macros.
+The placed density of each region in run F6 is listed below, as
+``make region_report`` prints it for the placed database, with the channels
+and strips, which it lists one by one, summed. The density is the area of
+standard cells, taps aside, over the rows that the region leaves outside the
+keep-outs, and the regions are taken from where the macros stand.
+
+========== ================= =================== ======= ======= ======================
+Region     Size (um)         Rows (um\ :sup:`2`) Cells   Density Registers placed there
+========== ================= =================== ======= ======= ======================
+West logic 103.79 x 183.60   18,968              50,000  40.3%   9,729 of 16,043
+Band       173.77 x 57.36    9,868               34,170  45.2%   3,953
+Channels   4 x (10 x 126.24) 3,995               11,815  39.8%   1,385
+Strips     5 x 42.24 tall    2,419               6,028   37.6%   976
+Core       277.56 x 183.60   35,251              102,013 41.4%   16,043
+========== ================= =================== ======= ======= ======================
+
+The channels range from 29.2% (the easternmost) to 48.7%, and the strips
+from 1.9% (the one at the east edge) to 50.4%. The arrival skid strip holds
+its 228 registers at 6.6%. The 8,495 tap and end cells add 0.7 points over
+the core.
+
+The units' registers show where placement put them. The west logic holds the
+communicator state, the shadow list, nearly all of the result stage (681 of
+691 registers), 71% of the arrival pipe, 59% of the post pipe with its skid
+at the north edge, 56% of the UMQ controller and its free bitmaps. The band
+holds 53% of the PRQ controller, whose free bitmaps lie at its east end, and
+both bucket caches, each above its own banks. The channels hold 71% of the
+bank registers, and the strips hold 729 queue controller and 230 bank
+registers. The result stage therefore stands beside the pipes that feed it
+rather than at the east end of the band, and its output register lies 173 to
+226 um from the result pins. The result interface meets its budget of
+section `Timing budgets`_ from there (run F6 sign-off).
 
 Pins and layers
 ---------------
@@ -414,11 +456,13 @@ Cell mix
 --------
 
 Hold buffers must stay under 8% of the standard-cell area, which is
-520 um\ :sup:`2` of the planned 6,500 um\ :sup:`2`. The macros have 1,440
-inputs that need hold margin (8 x 138 on the entry stores and 8 x 42 on the
-bucket tables). Allowing five hold buffers (HB1xp67, 0.0583 um\ :sup:`2`) on
-each, they take 420 um\ :sup:`2`, or 6.5%. SLVT cells are at most 25% of all
-cells (13,000 of 52,000 planned), and LVT cells are unrestricted.
+1,226 um\ :sup:`2` of the 15,322 um\ :sup:`2` in the final layout of run
+F6. The macros have 1,440 inputs that need hold margin (8 x 138 on
+the entry stores and 8 x 42 on the bucket tables). Allowing five hold buffers
+(HB1xp67, 0.0583 um\ :sup:`2`) on each, they take 420 um\ :sup:`2`, or 2.7%.
+The planning estimate gave the same buffers 6.5% of its 6,500 um\ :sup:`2`.
+SLVT cells are at most 25% of all cells (27,385 of the 109,541 in F6), and
+LVT cells are unrestricted.
 
 Power grid
 ==========
