@@ -383,15 +383,15 @@ and strips, which it lists one by one, summed. The density is the area of
 standard cells, taps aside, over the rows that the region leaves outside the
 keep-outs, and the regions are taken from where the macros stand.
 
-========== ================= =================== ======= ======= ======================
-Region     Size (um)         Rows (um\ :sup:`2`) Cells   Density Registers placed there
-========== ================= =================== ======= ======= ======================
-West logic 103.79 x 183.60   18,968              50,000  40.3%   9,729 of 16,043
-Band       173.77 x 57.36    9,868               34,170  45.2%   3,953
-Channels   4 x (10 x 126.24) 3,995               11,815  39.8%   1,385
-Strips     5 x 42.24 tall    2,419               6,028   37.6%   976
-Core       277.56 x 183.60   35,251              102,013 41.4%   16,043
-========== ================= =================== ======= ======= ======================
+========== ============================== =================== ======= ======= ======================
+Region     Size (um)                      Rows (um\ :sup:`2`) Cells   Density Registers placed there
+========== ============================== =================== ======= ======= ======================
+West logic 103.79 x 183.60                18,968              50,000  40.3%   9,729 of 16,043
+Band       173.77 x 57.36                 9,868               34,170  45.2%   3,953
+Channels   4 x (10 x 126.24)              3,995               11,815  39.8%   1,385
+Strips     (2 x 8.36 + 3 x 16.72) x 42.24 2,419               6,028   37.6%   976
+Core       277.56 x 183.60                35,251              102,013 41.4%   16,043
+========== ============================== =================== ======= ======= ======================
 
 The channels range from 29.2% (the easternmost) to 48.7%, and the strips
 from 1.9% (the one at the east edge) to 50.4%. The arrival skid strip holds
