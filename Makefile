@@ -39,6 +39,7 @@ export TOP THREADS REPORT_DIR
 # ------------------------------------------------------------------------------
 # A stamp holds the md5 of every input of a stage and is rewritten only when
 # one of them changes, so a stage reruns on new content, never on a new date.
+# An output therefore depends on its stamp alone, which builds the inputs.
 define write_stamp
 	@mkdir -p $(STAMP_DIR)
 	@md5sum $(2) > $(1).new
@@ -50,7 +51,7 @@ define stage
 $(STAMP_DIR)/$(1).md5: $(2) FORCE
 	$$(call write_stamp,$$@,$(2) flow/scripts/$(1).tcl $(SETTINGS) $(FUNC_SDC))
 
-$(3): $(STAMP_DIR)/$(1).md5 $(2)
+$(3): $(STAMP_DIR)/$(1).md5
 	@mkdir -p $(FLOW_DIR) $(REPORT_DIR)
 	$(if $(filter %.odb,$(2)),DB_IN=$(2)) NETLIST=$(NETLIST) DB_OUT=$$@.new SDC_FILE=$(FUNC_SDC) \
 	    DEF_OUT=$(basename $(3)).def VERILOG_OUT=$(basename $(3)).v \
@@ -117,7 +118,7 @@ $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb ;
 $(STAMP_DIR)/place_report.md5: $(FLOW_DIR)/place.odb FORCE
 	$(call write_stamp,$@,$< flow/scripts/place_report.tcl $(SETTINGS) $(FUNC_SDC))
 
-$(REPORT_DIR)/place_summary.txt: $(STAMP_DIR)/place_report.md5 $(FLOW_DIR)/place.odb
+$(REPORT_DIR)/place_summary.txt: $(STAMP_DIR)/place_report.md5
 	@mkdir -p $(REPORT_DIR)
 	DB_IN=$(FLOW_DIR)/place.odb SDC_FILE=$(FUNC_SDC) SUMMARY=$@.new \
 	    $(PNR_RUN) flow/scripts/place_report.tcl > $(FLOW_DIR)/place_report.log

@@ -21,7 +21,7 @@ define backend_stage
 $(STAMP_DIR)/$(1).md5: $(2) FORCE
 	$$(call write_stamp,$$@,$(2) flow/scripts/$(1).tcl $(BACKEND_SOURCES) $(5))
 
-$(3): $(STAMP_DIR)/$(1).md5 $(2)
+$(3): $(STAMP_DIR)/$(1).md5
 	@mkdir -p $(FLOW_DIR)/reports
 	DB_IN=$(2) DB_OUT=$$@.new $(4) $$(PNR_RUN) flow/scripts/$(1).tcl > $(FLOW_DIR)/$(1).log
 	mv $$@.new $$@
@@ -41,7 +41,7 @@ $(FLOW_DIR)/final.def $(FLOW_DIR)/$(TOP).v $(FLOW_DIR)/$(TOP).spef: $(FLOW_DIR)/
 $(STAMP_DIR)/gds.md5: $(FLOW_DIR)/final.def FORCE
 	$(call write_stamp,$@,$(FLOW_DIR)/final.def flow/scripts/stream_gds.py)
 
-$(FLOW_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.md5 $(FLOW_DIR)/final.def
+$(FLOW_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.md5
 	klayout -zz -r flow/scripts/stream_gds.py -rd platform=$(PLATFORM_DIR) \
 	    -rd def_file=$(FLOW_DIR)/final.def -rd gds_file=$@.new.gds \
 	    -rd png_file=$(FLOW_DIR)/layout.png > $(FLOW_DIR)/gds.log
