@@ -143,11 +143,8 @@ An arrival accepted on edge 0 whose match lies at the bucket head raises
 when ``res_ready`` is high. This meets the latency bound of section
 `Testbench`_ with no cycle to spare, so a read address must never pass an
 extra register. Read addresses and chip enables therefore reach the macros
-from the stage logic through the arbitration mux. Only write data, deferred
-write addresses and the compare key are registered beside the macros. The key
-of the operation whose read leaves is registered with the address, in one copy
-for each bank pair and one for the entry write buffer, so that the key compare
-in the data cycle starts at a flop beside the macros. Arrival results take the
+from the stage logic through the arbitration mux. Only write data and deferred
+write addresses are registered beside the macros. Arrival results take the
 output register first, so a post result never delays an arrival result, and
 post-pipe results wait in their own queue. The one exception is an arrival
 that ends as an exception, which waits for the post-pipe results decided

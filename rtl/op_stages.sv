@@ -399,8 +399,7 @@ module op_stages
   // off the address paths. The word is taken by the stage that the
   // operation is in when it arrives, so a held operation reads only once.
   // BUCKET and HEAD never hold operations together, so the port goes to the
-  // stage that is taken, known from flops. The key leaves with the address
-  // and the queue registers it for the compare in the data cycle.
+  // stage that is taken, known from flops.
   assign head_turn        = stage[BUCKET].valid;
   assign head_read        = bucket_now.valid & bucket_now.search & ~stage[BUCKET].first.read
                           & (bucket_now.search_word.count > {8'b0, head_forward});
@@ -408,7 +407,8 @@ module op_stages
   assign prefetch_request = head_read | second_read;
   assign prefetch_bank    = head_turn ? bucket_now.bank : head_now.bank;
   assign prefetch_index   = head_turn ? head_address : second_address;
-  assign prefetch_key     = head_turn ? stage[BUCKET].key : stage[HEAD].key;
+  assign prefetch_key     = second_due ? stage[SECOND].key
+                          : (first_due | second_stay) ? stage[HEAD].key : stage[BUCKET].key;
 
   // ==========================================================================
   // DECIDE: view check

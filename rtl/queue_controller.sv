@@ -150,21 +150,6 @@ module queue_controller
   end
 
   // --------------------------------------------------------------------------
-  // Compare keys
-  // --------------------------------------------------------------------------
-  // Each bank pair and the entry buffer register their own copy of the key
-  // that left with the read, so that every compare in the data cycle starts
-  // at a flop beside it. Synthesis keeps the copies apart.
-  logic [KEY_WIDTH-1:0] pair_key [2];
-  logic [KEY_WIDTH-1:0] buffer_key;
-
-  always_ff @(posedge clk) begin
-    pair_key[0] <= prefetch_key;
-    pair_key[1] <= prefetch_key;
-    buffer_key  <= prefetch_key;
-  end
-
-  // --------------------------------------------------------------------------
   // Entry buffer
   // --------------------------------------------------------------------------
   logic         probe_full;
@@ -235,7 +220,7 @@ module queue_controller
     .find_full       (find_full),
     .find_data       (find_data),
     .find_error      (find_error),
-    .find_key        (buffer_key),
+    .find_key        (prefetch_key),
     .find_equal      (find_equal),
     .complete        (complete),
     .complete_port   (complete_port),
@@ -359,7 +344,7 @@ module queue_controller
   logic [3:0]           bank_folded;
 
   for (genvar bank_index = 0; bank_index < 4; bank_index++) begin : g_bank
-    assign bank_compare_key[bank_index] = walk_read_q[bank_index] ? walk_key : pair_key[bank_index / 2];
+    assign bank_compare_key[bank_index] = walk_read_q[bank_index] ? walk_key : prefetch_key;
 
     bank u_bank (
       .clk                  (clk),
