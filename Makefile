@@ -139,8 +139,12 @@ equivalence: $(FLOW_DIR)/place.v
 	    STAGES=$(SYNTH_DIR)/stages \
 	    $(EQCHECK_RUN) build/equivalence
 
+# One timing run for each mode and corner
+EARLY_CORES ?= 6
+
 early: $(FLOW_DIR)/place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def -j $(EARLY_CORES) \
+	    --out build/signoff/early
 
 ci-place: place place_check floorplan_check place_report
 
