@@ -146,22 +146,70 @@ early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place.def -j $(EARLY_CORES) \
 	    --out build/signoff/early
 
-ci-place: place place_check floorplan_check place_report
-
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 SIGNOFF_CORES ?= 8
 
+# Every stage from a clean build, the project's own checks, then the whole run
+signoff: finish handoff backend_checks floorplan_check
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# CI's counts are fixed here and passed on the command line, so that neither
+# the machine nor the environment changes them (README, Building).
+CI_DIR           := build/ci
+CI_THREADS       := 4
+CI_SIGNOFF_CORES := 8
+CI_EARLY_CORES   := 6
+CI_SLOTS         := 3
+
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_CORES) --out build/signoff/ci
 
-ci: ci-signoff ci-place equivalence early
+ci-place: place place_check floorplan_check place_report
 
-# Every stage from a clean build, the project's own checks, then the whole run
-signoff: finish handoff backend_checks floorplan_check
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# $(call ci_job,goal,make options): one job, named after its goal, whose
+# output is kept in its own log and printed whole when it ends
+define ci_job
+@start=$$(date +%s); \
+if $(MAKE) --no-print-directory $(2) $(1) > $(CI_DIR)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+echo "$$result  $(1) after $$(( $$(date +%s) - start )) s"; \
+sed 's/^/    /' $(CI_DIR)/$(1).log; \
+[ $$result = PASS ] && touch $(CI_DIR)/$(1).pass
+endef
+
+# Jobs behind the placement take its database as built, since several makes
+# checking the stage stamps at once would rewrite them together
+AS_PLACED := -o $(FLOW_DIR)/place.odb
+
+CI_JOBS := ci-signoff place early equivalence place_report place_check floorplan_check
+
+ci-job-ci-signoff:                   ; +$(call ci_job,ci-signoff)
+ci-job-place:                        ; +$(call ci_job,place)
+ci-job-early:           ci-job-place ; +$(call ci_job,early,$(AS_PLACED))
+ci-job-equivalence:     ci-job-place ; +$(call ci_job,equivalence,$(AS_PLACED))
+ci-job-place_report:    ci-job-place ; +$(call ci_job,place_report,$(AS_PLACED))
+ci-job-place_check:     ci-job-place ; +$(call ci_job,place_check,$(AS_PLACED))
+ci-job-floorplan_check: ci-job-place ; +$(call ci_job,floorplan_check,$(AS_PLACED))
+
+# Every job runs even when another fails, and a job behind a failed placement
+# counts as failed
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	+@$(MAKE) --no-print-directory -k -j $(CI_SLOTS) --output-sync=target \
+	    THREADS=$(CI_THREADS) SIGNOFF_CORES=$(CI_SIGNOFF_CORES) EARLY_CORES=$(CI_EARLY_CORES) \
+	    $(addprefix ci-job-,$(CI_JOBS)); \
+	status=$$?; passed=0; failed=; \
+	for job in $(CI_JOBS); do \
+	    if [ -e $(CI_DIR)/$$job.pass ]; then passed=$$((passed + 1)); else failed="$$failed $$job"; fi; \
+	done; \
+	[ -z "$$failed" ] || echo "CI: failed or not run:$$failed"; \
+	echo "CI: $$passed passed, $$(( $(words $(CI_JOBS)) - passed )) failed"; \
+	[ $$status -eq 0 ] && [ -z "$$failed" ]
 
 # ------------------------------------------------------------------------------
 # Models and testbench
@@ -195,4 +243,5 @@ clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
 .PHONY: synth outline floorplan place place_report place_check floorplan_check equivalence \
-        early ci-place ci-signoff ci signoff model bench tool_versions clean_flow
+        early ci-place ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench \
+        tool_versions clean_flow
