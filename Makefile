@@ -159,7 +159,9 @@ signoff: finish handoff backend_checks floorplan_check
 # Continuous integration
 # ------------------------------------------------------------------------------
 # CI's counts are fixed here and passed on the command line, so that neither
-# the machine nor the environment changes them (README, Building).
+# the machine nor the environment changes them. Three jobs run at a time: the
+# sign-off checks, the placement and then the early run, and the short jobs
+# one after another.
 CI_DIR           := build/ci
 CI_THREADS       := 4
 CI_SIGNOFF_CORES := 8
@@ -170,13 +172,16 @@ ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_CORES) --out build/signoff/ci
 
-ci-place: place place_check floorplan_check place_report
+# The placement and the early run set CI's length, so the other jobs run at a
+# lower priority and take the cores that these two leave
+CI_FIRST := place early
 
 # $(call ci_job,goal,make options): one job, named after its goal, whose
 # output is kept in its own log and printed whole when it ends
 define ci_job
 @start=$$(date +%s); \
-if $(MAKE) --no-print-directory $(2) $(1) > $(CI_DIR)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+if $(if $(filter $(1),$(CI_FIRST)),,nice -n 10) $(MAKE) --no-print-directory $(2) $(1) \
+        > $(CI_DIR)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
 echo "$$result  $(1) after $$(( $$(date +%s) - start )) s"; \
 sed 's/^/    /' $(CI_DIR)/$(1).log; \
 [ $$result = PASS ] && touch $(CI_DIR)/$(1).pass
@@ -243,5 +248,5 @@ clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
 .PHONY: synth outline floorplan place place_report place_check floorplan_check equivalence \
-        early ci-place ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench \
+        early ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench \
         tool_versions clean_flow
