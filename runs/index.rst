@@ -29,6 +29,7 @@ F3  7d59258  sign-off    -68.1    -12.77   +4.7      6,787    3   15,144     ful
 F4  f1a0e48  sign-off    -3.5     -0.005   +9.9      4,349    3   15,319     full-pass
 F5  f1a0e48  sign-off    -3.5     -0.005   +9.9      4,349    3   15,319     full-pass
 F6  f1a0e48  sign-off    +4.6     0        +5.3      4,349    3   15,322     full-pass
+X1  f1a0e48  correlation n/a      n/a      n/a       n/a      n/a n/a        correlation
 === ======== =========== ======== ======== ========= ======== === ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
