@@ -29,9 +29,8 @@ endef
 
 $(eval $(call backend_stage,cts,$(FLOW_DIR)/place.odb,$(FLOW_DIR)/cts.odb))
 $(eval $(call backend_stage,route,$(FLOW_DIR)/cts.odb,$(FLOW_DIR)/route.odb,GROUTE_OUT=$(FLOW_DIR)/groute.odb PNR_HOOKS=$(PNR_HOOKS),$(PNR_HOOKS)))
-$(eval $(call backend_stage,eco,$(FLOW_DIR)/route.odb,$(FLOW_DIR)/eco.odb,PNR_HOOKS=$(PNR_HOOKS),$(PNR_HOOKS) flow/scripts/routed_checks.tcl))
-$(eval $(call backend_stage,second_eco,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/second_eco.odb,PNR_HOOKS=$(PNR_HOOKS),$(PNR_HOOKS) flow/scripts/routed_checks.tcl))
-$(eval $(call backend_stage,finish,$(FLOW_DIR)/second_eco.odb,$(FLOW_DIR)/final.odb))
+$(eval $(call backend_stage,eco,$(FLOW_DIR)/route.odb,$(FLOW_DIR)/eco.odb,PNR_HOOKS=$(PNR_HOOKS),$(PNR_HOOKS)))
+$(eval $(call backend_stage,finish,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/final.odb))
 
 $(FLOW_DIR)/groute.odb: $(FLOW_DIR)/route.odb ;
 $(FLOW_DIR)/final.def $(FLOW_DIR)/$(TOP).v $(FLOW_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb ;
@@ -52,7 +51,7 @@ $(FLOW_DIR)/layout.png: $(FLOW_DIR)/$(TOP).gds ;
 
 cts:    $(FLOW_DIR)/cts.odb
 route:  $(FLOW_DIR)/route.odb
-eco:    $(FLOW_DIR)/second_eco.odb
+eco:    $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb $(FLOW_DIR)/$(TOP).gds
 
 # ------------------------------------------------------------------------------
