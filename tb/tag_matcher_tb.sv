@@ -1772,6 +1772,49 @@ module tag_matcher_tb;
     end
   endtask
 
+  // An arrival links an old UMQ tail that only the entry store holds, so the
+  // link waits in the write buffer until the old tail is read and completed
+  // there. Arrivals to another bank run just ahead of it without an idle
+  // cycle, one more in each round, so that the completed word lands in each
+  // slot of the buffer in turn and, in the last rounds, in a reused clean
+  // slot. The old tail's stored next field is that of a new tail. The
+  // completed word is read back with its parity, and after an idle spell
+  // every entry is matched again from the store.
+  task automatic link_completion_in_every_slot(logic [1:0] bank, logic [6:0] comm, int rounds);
+    logic [58:0] old_key;
+    logic [58:0] new_key;
+    logic [58:0] ahead_keys[$];
+    int old_id;
+    int new_id;
+
+    for (int round = 0; round < rounds; round++) begin
+      old_key = key_in_bucket(comm, 20'd1, 32'h0000_4800 + round, bank, 8'd100 + 8'(round));
+      new_key = key_in_bucket(comm, 20'd2, 32'h0000_4800 + round, bank, 8'd100 + 8'(round));
+      old_id = source.arrive(old_key, source.fresh_handle(), CODE_ARR_QUEUED);
+      drain();
+      idle_cycles(20);
+
+      ahead_keys.delete();
+      for (int index = 0; index < round; index++) begin
+        ahead_keys.push_back(key_in_bucket(comm, 20'd3 + index, 32'h0000_4900 + round, bank + 2'd1,
+                                           8'd120 + 8'(index)));
+        void'(source.arrive(ahead_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
+      end
+      new_id = source.arrive(new_key, source.fresh_handle(), CODE_ARR_QUEUED);
+      drain();
+      source.read_entry_halves(QUEUE_UMQ, old_key, source.arrival_index(old_id));
+      drain();
+      idle_cycles(20);
+
+      void'(source.post_receive(old_key, source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+      void'(source.post_receive(new_key, source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+      foreach (ahead_keys[index]) begin
+        void'(source.post_receive(ahead_keys[index], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+      end
+      drain();
+    end
+  endtask
+
   // Fills a PRQ bank, then frees two entries in different groups of sixteen
   // at a time and posts two receives, which must take exactly those two
   task automatic free_pick_spread(logic [1:0] bank);
@@ -1987,6 +2030,7 @@ module tag_matcher_tb;
     // Appends behind tails that were already written back
     link_after_write_back(QUEUE_UMQ, 2'd0, 8'd90, 7'd46);
     link_after_write_back(QUEUE_PRQ, 2'd1, 8'd91, 7'd47);
+    link_completion_in_every_slot(2'd2, 7'd48, 12);
 
     // Free picks across groups of PRQ bank 2
     free_pick_spread(2'd2);
@@ -2212,11 +2256,14 @@ module tag_matcher_tb;
   endtask
 
   // A message for the UMQ or a receive for the PRQ that nothing matches
-  function automatic void queue_entry(int queue_select, logic [58:0] key);
+  function automatic void queue_entry(int queue_select, logic [58:0] key, logic [11:0] handle = '0);
+    if (handle == '0) begin
+      handle = source.fresh_handle();
+    end
     if (queue_select == QUEUE_UMQ) begin
-      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
+      void'(source.arrive(key, handle, CODE_ARR_QUEUED));
     end else begin
-      void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      void'(source.post_receive(key, handle, 0, 0, CODE_POST_QUEUED));
     end
   endfunction
 
@@ -2527,6 +2574,142 @@ module tag_matcher_tb;
   // ==========================================================================
   // chains: long walks, bank conflicts, many keys in one bucket
   // ==========================================================================
+  // A leader and a follower of one pipe accepted two cycles apart, while the
+  // leader compares the head or the second entry of a two-entry chain. The
+  // follower either wants the entry that the leader passes by (the leader
+  // is then queued) or lies in another bank (the leader then matches it).
+  // A compare of the leader's entry against the follower's key turns one
+  // outcome into the other. The chain is read from the store or, with no
+  // idle spell after its appends, from the entry write buffer.
+  task automatic follower_behind_compare(int pipe, int target, bit leader_matches, bit buffered, int variant);
+    logic [58:0] chain_keys[2];
+    logic [58:0] leader_key;
+    logic [58:0] follower_key;
+    logic [11:0] chain_handles[2];
+    logic [1:0]  bank;
+    logic [7:0]  bucket;
+    logic [3:0]  match_code;
+    logic [3:0]  queue_code;
+    int leader_id;
+    int follower_id;
+
+    bank = 2'd3;
+    bucket = 8'd200 + 8'(variant);
+    for (int index = 0; index < 2; index++) begin
+      chain_keys[index] = key_in_bucket(7'd102, 20'd1 + index, 32'h0001_0200 + 4 * variant, bank, bucket);
+      chain_handles[index] = source.fresh_handle();
+      queue_entry(pipe == STREAM_ARRIVAL ? QUEUE_PRQ : QUEUE_UMQ, chain_keys[index], chain_handles[index]);
+    end
+    drain();
+    if (!buffered) begin
+      idle_cycles(20);
+    end
+
+    match_code = pipe == STREAM_ARRIVAL ? CODE_ARR_MATCH : CODE_POST_MATCH;
+    queue_code = pipe == STREAM_ARRIVAL ? CODE_ARR_QUEUED : CODE_POST_QUEUED;
+    if (leader_matches) begin
+      leader_key = chain_keys[target];
+      follower_key = key_in_bucket(7'd103, 20'd9, 32'h0001_0300 + variant, 2'd0, 8'd210 + 8'(variant));
+    end else begin
+      leader_key = key_in_bucket(7'd102, 20'd9, 32'h0001_0200 + 4 * variant, bank, bucket);
+      follower_key = chain_keys[target];
+    end
+    if (pipe == STREAM_ARRIVAL) begin
+      leader_id = source.arrive(leader_key, source.fresh_handle(), leader_matches ? match_code : queue_code,
+                                leader_matches ? int'(chain_handles[target]) : -1);
+      follower_id = source.arrive(follower_key, source.fresh_handle(), leader_matches ? queue_code : match_code);
+    end else begin
+      leader_id = source.post_receive(leader_key, source.fresh_handle(), 0, 0,
+                                      leader_matches ? match_code : queue_code,
+                                      leader_matches ? int'(chain_handles[target]) : -1);
+      follower_id = source.post_receive(follower_key, source.fresh_handle(), 0, 0,
+                                        leader_matches ? queue_code : match_code);
+    end
+    drain();
+    expect_reached(accept_distance(pipe, leader_id, pipe, follower_id) == 2,
+                   $sformatf("%s follower accepted two cycles behind its leader (variant %0d)",
+                             pipe == STREAM_ARRIVAL ? "arrival" : "post", variant));
+    void'(source.send_packet(read_bucket_packet(pipe == STREAM_ARRIVAL ? QUEUE_PRQ : QUEUE_UMQ, bank, bucket),
+                             CODE_CFG_DATA));
+    drain();
+  endtask
+
+  // The PRQ bucket cache holds eight words after an idle spell, taken in
+  // this order: buckets one to three of a busy bank, four buckets of other
+  // banks, and a fourth bucket of the busy bank. Once all eight are written
+  // back, with no idle cycle since, three arrivals change the first three
+  // and a post the fourth, while operations on buckets outside the cache
+  // read the busy bank's table in every cycle, so that its deferred writes wait and those four words stay
+  // changed in the cache. An arrival then takes a receive of a bucket outside
+  // the cache, and its new word must replace one of the other banks' words
+  // alone. The changed words are read back after another idle spell.
+  task automatic cache_line_behind_busy_bank(logic [1:0] bank, logic [6:0] comm);
+    logic [58:0] cached_keys[8];
+    logic [58:0] message_keys[$];
+    logic [58:0] late_key;
+    logic [58:0] key;
+    int first_id;
+
+    // Receive behind the cache, messages for the posts, all in the busy bank
+    late_key = key_in_bucket(comm, 20'd1, 32'h0001_0500, bank, 8'd240);
+    void'(source.post_receive(late_key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    for (int index = 0; index < 8; index++) begin
+      message_keys.push_back(key_in_bucket(comm + 7'd1, 20'd2 + index, 32'h0001_0501, bank, 8'd160 + 8'(index)));
+      void'(source.arrive(message_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    drain();
+    idle_cycles(20);
+
+    // Eight words in order, then written back while arrivals on other banks run
+    for (int index = 0; index < 8; index++) begin
+      cached_keys[index] = key_in_bucket(comm + 7'd2 + 7'(index / 3), 20'd20 + index, 32'h0001_0502,
+                                         (index < 3 || index == 7) ? bank : bank + 2'(1 + index % 3),
+                                         8'd230 + 8'(index));
+      first_id = source.post_receive(cached_keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+      if (index == 0) begin
+        void'(source.post_receive(cached_keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      end
+    end
+    for (int index = 0; index < 10; index++) begin
+      key = key_in_bucket(comm + 7'd5, 20'd40 + index, 32'h0001_0503, bank + 2'(1 + index % 3), 8'd200 + 8'(index));
+      if (index == 0) begin
+        void'(source.push_after(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), first_id, 2,
+                                CODE_ARR_QUEUED));
+      end else begin
+        void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
+      end
+    end
+
+    // Changes of the four busy-bank words among reads that miss the cache.
+    // The first change of the first word goes into the bank's write
+    // register, which the reads then hold, and a second change follows.
+    source.push_pair(arrival_header(cached_keys[0], source.fresh_handle()),
+                     post_packet(cached_keys[7], source.fresh_handle()), CODE_ARR_MATCH, CODE_POST_QUEUED,
+                     first_id, first_id);
+    void'(source.arrive(cached_keys[0], source.fresh_handle(), CODE_ARR_MATCH));
+    void'(source.arrive(cached_keys[1], source.fresh_handle(), CODE_ARR_MATCH));
+    void'(source.arrive(cached_keys[2], source.fresh_handle(), CODE_ARR_MATCH));
+    for (int index = 0; index < 6; index++) begin
+      if (index == 1) begin
+        void'(source.arrive(late_key, source.fresh_handle(), CODE_ARR_MATCH));
+      end
+      key = key_in_bucket(comm + 7'd6, 20'd60 + index, 32'h0001_0504, bank, 8'd180 + 8'(index));
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    foreach (message_keys[index]) begin
+      void'(source.post_receive(message_keys[index], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    end
+    drain();
+    idle_cycles(20);
+
+    for (int index = 0; index < 8; index++) begin
+      void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, key_bank(cached_keys[index]), 8'd230 + 8'(index)),
+                               CODE_CFG_DATA));
+    end
+    void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, bank, 8'd240), CODE_CFG_DATA));
+    drain();
+  endtask
+
   task automatic test_chains();
     logic [58:0] chain_keys[$];
     logic [11:0] chain_handles[$];
@@ -2652,6 +2835,12 @@ module tag_matcher_tb;
       drain();
     end
 
+    // Leaders whose compare outcome the follower's key would reverse
+    for (int variant = 0; variant < 16; variant++) begin
+      follower_behind_compare(variant[3] ? STREAM_POST : STREAM_ARRIVAL, variant[0], variant[1], variant[2],
+                              variant);
+    end
+
     // Removal inside a chain while an arrival walks it
     chain_keys.delete();
     chain_ids.delete();
@@ -2674,6 +2863,10 @@ module tag_matcher_tb;
       end
     end
     drain();
+
+    // Bucket cache lines replaced while a bank's deferred writes wait
+    cache_line_behind_busy_bank(2'd1, 7'd104);
+    cache_line_behind_busy_bank(2'd3, 7'd112);
   endtask
 
   // ==========================================================================
