@@ -401,7 +401,12 @@ lowers the unexpected count) and a receive out with ``REMOVE_ENTRY`` or
 ``REMOVE_SHADOW`` (which clears the pending flag when it removes the last
 wildcard of the communicator). ``REMOVE_ENTRY`` walks the bucket of the given
 key and unlinks the entry whose index and bank are given, and answers
-``CFG_MISS`` when the chain does not hold it.
+``CFG_MISS`` when the chain does not hold it. A removal of an entry or
+wildcard of a communicator that an exception has handed to firmware finds
+it, once firmware has seen its append result and no result that took it out.
+No operation of a disabled communicator is matched in hardware, and every
+result that took an entry of the communicator out leaves ahead of that
+exception (section Order).
 
 Throughput and latency
 ======================

@@ -12,10 +12,10 @@ checked in Murphi before the RTL of the pipes and the queue controllers is
 written. Two models stand in ``model/``. The message model executes whole
 operations and lets them decide in any order that the order rules allow. The
 pipeline model clocks both pipes stage by stage with their tables. Both are run
-by ``make -C model`` (outside CI), which generates the verifier, compiles it
-with ``cc -O2 -mcx16`` into ``build/model/`` and runs it on two threads with a
-limit of 300 s. A run fails when it finds an error, reaches the limit or prints
-no verdict.
+by ``make -C model`` (outside CI), which generates the verifier with a fixed
+thread count and an initial state set of fixed size, compiles it with
+``cc -O2 -mcx16`` into ``build/model/`` and runs it with a limit of 300 s. A
+run fails when it finds an error, reaches the limit or prints no verdict.
 
 Both models check the properties below. The reference executes the accepted
 operations one at a time in acceptance order, an arrival first on a shared
@@ -30,18 +30,20 @@ edge, as the interface specification (section "Order") requires.
 * No state is stuck: every state can make progress until all operations have
   retired.
 
-The sizes, state counts and run times are listed below, measured with two
-threads on the project's machine.
+The sizes, state counts and run times are listed below, measured by
+``make -C model`` with the thread counts and the 256 MB initial state set of
+``model/Makefile`` on the project's machine.
 
 ============ =================================== ============ ======== ======
 Model        Size                                States       Run time Result
 ============ =================================== ============ ======== ======
-messages.m   2 communicators, 3 keys, 2 buckets, 1,092,603    22 s     pass
+messages.m   2 communicators, 3 keys, 2 buckets, 1,129,086    26 s     pass
              banks of 2, shadow depth 1,
-             5 operations
-pipeline.m   1 communicator, 2 keys in 1 bucket, 1,767,730    152 s    pass
+             5 operations, 2 threads
+pipeline.m   1 communicator, 2 keys in 1 bucket, 2,603,952    163 s    pass
              banks of 3, shadow depth 1,
-             5 operations, result queue of 2
+             5 operations, result queue of 2,
+             1 removal, 3 threads
 ============ =================================== ============ ======== ======
 
 Message model
@@ -51,7 +53,8 @@ Coverage
 --------
 
 Operations are arrivals and exact posts of three keys, wildcard posts (any
-source) of either communicator and the firmware's ``SET_COMM`` enable. Keys 0
+source) of either communicator, and the firmware's ``SET_COMM`` enable,
+``REMOVE_ENTRY`` and ``REMOVE_SHADOW``. Keys 0
 and 1 belong to communicator 0 and lie in different buckets, and keys 1 and 2
 share a bucket but not their communicator, so that both kinds of collision
 occur. Each pipe holds up to three undecided operations and decides them in its
@@ -62,21 +65,46 @@ every decided operation leaves them, which is what the forwarding of the
 pipeline delivers.
 
 Results leave in acceptance order within each pipe and in any interleaving
-between the pipes, within rule 3 of section 4. Firmware is a state machine per
-communicator (hardware, firmware, enabling). It takes a communicator over on
-the first exception for it and sends ``SET_COMM`` at any later time. A result
-that its state does not expect is an error, in particular a ``COMM_DISABLED``
-result of an operation accepted before the enable once its ``CFG_DONE`` has
-arrived.
+between the pipes, within rule 3 of section 4. A configuration packet waits
+for every older arrival and its result leaves after theirs. Firmware is a
+state machine per communicator (hardware, firmware, enabling). It takes a
+communicator over on the first exception for it and sends ``SET_COMM`` at any
+later time. While it holds the communicator it may remove any entry or
+wildcard of it whose append result it has seen and whose end no later result
+has shown. A removal names the operation that appended the entry, which stands
+for the bank and index of the packet, and ``REMOVE_SHADOW`` frees whatever
+its slot holds. The block keeps the returned flag of each communicator: every
+``COMM_DISABLED`` result sets it, every ``SET_COMM`` clears it, and an enable
+is refused while it is set. A result that firmware's state does not expect is
+an error, in particular:
+
+* a removal answered with ``CFG_MISS``, or a ``REMOVE_SHADOW`` that frees
+  another receive than the one firmware holds;
+* a ``SET_COMM`` answer other than a refusal exactly when an operation of the
+  communicator accepted since its previous ``SET_COMM`` was returned as
+  ``COMM_DISABLED``;
+* an enable taken while an older operation returned as ``COMM_DISABLED`` had
+  not reached firmware when the enable was sent;
+* a ``COMM_DISABLED`` result of an operation accepted before the enable once
+  its ``CFG_DONE`` has arrived.
+
+With the rules of section 4, a removal that firmware sends for an entry or
+wildcard of a communicator it holds always finds it. No operation of the
+disabled communicator matches in hardware, and the results that took its
+entries out reach firmware ahead of the exception that handed it over.
 
 Omissions
 ---------
 
 The message model leaves out cycle timing, port conflicts, parity errors,
-unknown opcodes, configuration reads, ``REMOVE_ENTRY``, ``REMOVE_SHADOW``,
-``WRITE_SEQ`` and the sequence wrap, handles, and reset. Firmware never
-matches or re-posts what it holds. A run with six operations took 12.8 million
-states and 314 s, past the limit, so five are checked.
+unknown opcodes, configuration reads, ``WRITE_SEQ`` and the sequence wrap,
+handles, reset, and a ``SET_COMM`` that disables. Entry indices are not
+modelled: a removal names its entry directly, so a ``REMOVE_ENTRY`` whose index
+was freed and taken by a newer entry, or whose key or bank is wrong, is left
+out. Firmware removes only entries of communicators that it holds, and never
+matches or re-posts what it holds. Before the removals were added, a run with
+six operations took 12.8 million states and 314 s, past the limit, so five
+are checked.
 
 Pipeline model
 ==============
@@ -113,12 +141,20 @@ the drain barrier, the walk of a chain with no match in its first two entries
 queue of two, and an arrival result takes the output register first.
 ``res_ready`` changes freely every cycle.
 
+The post pipe also takes ``REMOVE_ENTRY``. It walks its bucket for one cycle
+at DECIDE and then takes the entry of its index as the older operations leave
+the queue, decided or not yet written, or answers ``CFG_MISS``. It waits at
+DECIDE for every older arrival, and every younger arrival waits for it.
+
 Tables
 ------
 
 The model holds the entry owners of one PRQ and one UMQ bank, the free index
 registered for each for the next cycle, one shadow slot, and the row of the
-only communicator (enable, pending flag, unexpected count). Chains are kept in
+only communicator (enable, pending flag, unexpected count). An append also
+takes an entry that the other pipe releases in the same cycle, as the RTL
+does. A removal names a PRQ index that an entry holds when the removal is
+accepted, as firmware names one from an append result. Chains are kept in
 age order. The bucket word, link pointers and entry contents are not modelled
 apart from the owners, so the snoop of section 4 rule 6 is checked as a
 window: a commit that changes a table after a younger operation read it and
@@ -128,8 +164,9 @@ Further checks
 --------------
 
 An entry or a shadow slot must never be taken twice, and a removal must free
-the entry that the removed operation owns. The entry owners must agree with
-the decisions at every cycle. Results of one pipe must leave in acceptance
+the entry that the removed operation owns. A queue releases at most one entry
+a cycle, because the two pipes share one release path to the free bitmaps.
+The entry owners must agree with the decisions at every cycle. Results of one pipe must leave in acceptance
 order. A wildcard post at DECIDE must never hold an arrival that has a hit in
 its PRQ chain, which is the latency rule of the architecture plan for head
 matches behind a wildcard.
@@ -139,22 +176,29 @@ Omissions
 
 The pipeline model leaves out port conflicts between the pipes, banks and
 buckets other than the one shared pair, the bucket word and link fields, parity
-errors, configuration packets, the second communicator, reset and the init
-walk, and the sequence wrap. It checks the order and the windows within one
-bucket index, where every operation interacts with every other, so the
-skipping of non-interacting operations is covered only by the message model.
-It is checked with five operations. It makes no claim about throughput.
+errors, configuration packets other than ``REMOVE_ENTRY`` of the PRQ, more
+than one removal a run, the length of a removal's walk, the second
+communicator, reset and the init walk, and the sequence wrap. It checks the
+order and the windows within one bucket index, where every operation interacts
+with every other, so the skipping of non-interacting operations is covered
+only by the message model. UMQ removals and ``REMOVE_SHADOW`` are left to the
+message model, because with them the run passed 300 s. It is checked with
+five operations. It makes no claim about throughput.
 
 Rules of the design
 ===================
 
 The rules below were decided while the models were written, or were found
 necessary by a counterexample. Each is a constant in a model, true in the
-design, and the counterexample in section 5 returns when it is set false.
+design, and the counterexample in section 5 returns when it is set false,
+except where a rule says otherwise.
 
 1. Two operations interact, and the younger waits at DECIDE for the older,
-   when they share a bucket index or a communicator, whatever their kinds.
-   Configuration packets that name a communicator count as operations of it.
+   when they share a bucket index or a communicator, whatever their kinds, or
+   when one of them is a configuration packet. The message model also passes
+   when configuration packets wait only for operations of their communicator,
+   so that constant (``CONFIG_WAITS_ALL``) gives no counterexample there. The
+   pipeline model needs the removal's wait (rule 14).
 2. A wildcard post waits at DECIDE until every older arrival has decided. An
    arrival accepted on the same edge is older.
 3. A post-pipe result never leaves the block ahead of the result of an older
@@ -174,7 +218,9 @@ design, and the counterexample in section 5 returns when it is set false.
 7. A read in the cycle of a commit returns the committed value.
 8. When both pipes commit in one cycle, the older commit is applied first. An
    entry that an arrival appends and a post removes in the same cycle ends
-   free.
+   free. Rule 12 already keeps the commits of two interacting operations in
+   different cycles, so counterexample 5 returns only when rule 12 is set
+   false as well.
 9. A commit applies the decision that its operation took, even when a younger
    operation has since matched the entry that it appends.
 10. The free index registered for the next cycle skips entries taken by
@@ -183,14 +229,21 @@ design, and the counterexample in section 5 returns when it is set false.
     DECIDE by a full COMMIT stage has not decided and keeps taking commits.
 12. When both pipes have an operation at DECIDE, only the older decides in
     that cycle, and the younger decides in the next cycle at the earliest. This
-    keeps two decisions out of one cycle's timing path. The pipeline model also
-    passes when the younger decides in the same cycle on the older's result.
+    keeps two decisions out of one cycle's timing path, and two releases of one
+    queue out of one cycle. Without removals the pipeline model also passes
+    when the younger decides in the same cycle on the older's result.
+13. An enable is refused while the communicator's returned flag is set. Every
+    ``COMM_DISABLED`` result of the communicator sets the flag and every
+    ``SET_COMM`` of it clears it.
+14. A ``REMOVE_ENTRY`` waits at DECIDE for every older arrival, and every
+    younger arrival waits for it.
 
 Counterexamples
 ===============
 
 The earlier versions of the rules gave the counterexamples below, and each
-becomes a case of the testbench.
+becomes a case of the testbench, in the model findings of ``test=order``
+under its number.
 
 === ============ =========================================================
 No. Rule         Failing case
@@ -214,6 +267,21 @@ No. Rule         Failing case
 6   10           Result backpressure bunches the arrival pipe, and two
                  arrivals that decide in consecutive cycles take the same
                  UMQ entry.
+7   13           A wildcard post finds the shadow list full and disables its
+                 communicator. An arrival of the communicator is returned as
+                 ``COMM_DISABLED``, and firmware sends the enable before that
+                 result reaches it. The enable is taken, and a later
+                 arrival would be matched in hardware ahead of the returned
+                 one.
+8   14           Held results back up the arrival pipe, and an arrival that
+                 matches a receive waits at DECIDE. A ``REMOVE_ENTRY`` of that
+                 receive accepted after it decides first, so the arrival is
+                 queued where acceptance order matches it, and the removal
+                 answers ``CFG_DONE`` instead of ``CFG_MISS``.
+9   12           A ``REMOVE_ENTRY`` of the older of two receives of one key
+                 and an arrival of that key right behind it decide in one
+                 cycle on the removal's result, and both release a PRQ entry
+                 in the same cycle.
 === ============ =========================================================
 
 Case 3 is allowed by rule 4 rather than prevented, so a test of ``BANK_FULL``

@@ -159,7 +159,10 @@ queues, the shadow list and the communicator state as all older
 operations of either pipe leave them. It therefore waits at DECIDE while an
 older operation of the other pipe that it can interact with has not yet
 decided. Two operations interact when they share a bucket index or a
-communicator, or when one of them is a configuration packet.
+communicator, or when one of them is a configuration packet. An operation
+that waits for an older one decides in the next cycle at the earliest, so
+that the two pipes never release entries of one queue in the same cycle,
+which the free bitmaps could not take.
 
 Decided operations that have not yet written the macros or the flops supply
 their effects by forwarding:
@@ -467,14 +470,16 @@ Run                        Traffic and checks
                            run, post result queue filled
 ``test=order``             Interacting operations of both pipes in flight
                            together, including a post walking a UMQ chain while
-                           a younger arrival of the same key enters
+                           a younger arrival of the same key enters, and the
+                           counterexamples of the model checking
 ``test=wildcard``          Two wildcards taken by arrivals in flight, an arrival
                            next to a wildcard of its communicator in the same
                            cycle and on the next, head-matching arrivals behind
                            a pending wildcard
 ``test=config``            Every configuration packet, including a register read
                            right after a post that takes the last unexpected
-                           message
+                           message, and links to old UMQ tails completed in
+                           every slot of the entry write buffer
 ``test=exceptions``        Every exception cause that the ports can reach,
                            the operations after it going to firmware, removal
                            and enable again, then five firmware cases: shadow
@@ -489,7 +494,10 @@ Run                        Traffic and checks
 ``test=reset_traffic``     Reset with both valids high in mid-traffic, then an
                            access on the first edge at which ready is high
 ``test=chains``            Chains longer than two entries, walks, bank
-                           conflicts and many keys in one bucket
+                           conflicts and many keys in one bucket, head and
+                           second-entry compares with another key right
+                           behind, and bucket cache lines replaced while a
+                           bank's writes wait
 ``test=random``            Mixed random traffic of both pipes on two buckets
                            and twelve keys with many wildcards, random valid
                            gaps and ``res_ready`` (``+seed=16``)

@@ -2,11 +2,13 @@
 # Makefile : build and run the Murphi models
 # ============================================================================
 
-BUILD   ?= $(abspath $(CURDIR)/../build/model)
-RUMUR   ?= rumur
-CC      ?= cc
-THREADS ?= 2
-LIMIT   ?= 300
+BUILD            ?= $(abspath $(CURDIR)/../build/model)
+RUMUR            ?= rumur
+CC               ?= cc
+THREADS_messages ?= 2
+THREADS_pipeline ?= 3
+CAPACITY         ?= 268435456
+LIMIT            ?= 300
 
 MODELS  := messages pipeline
 
@@ -17,7 +19,7 @@ all: $(MODELS)
 
 # Generation
 $(BUILD)/%.c: %.m | $(BUILD)
-	$(RUMUR) --threads $(THREADS) --deadlock-detection stuck \
+	$(RUMUR) --threads $(THREADS_$*) --set-capacity $(CAPACITY) --deadlock-detection stuck \
 	  --counterexample-trace full --output $@ $<
 
 $(BUILD)/%: $(BUILD)/%.c

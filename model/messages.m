@@ -12,9 +12,12 @@ const
 -- Rule choices
 -- Each flag below is true in the design. Setting one false gives back the
 -- earlier version of its rule, for which the checker finds a counterexample.
+-- CONFIG_WAITS_ALL is the exception: both settings pass.
   ORDER_WAIT_BY_COMM   : true;
   RESULT_AFTER_ARRIVAL : true;
   LATER_FREE_COUNTS    : true;
+  RETURNED_FLAG        : true;
+  CONFIG_WAITS_ALL     : true;
 
 type
   op_index  : 0..OP_COUNT-1;
@@ -23,8 +26,8 @@ type
   key_id    : 0..2;
   bucket_id : 0..1;
 
-  op_kind   : enum { ARRIVAL, POST_EXACT, POST_WILD, SET_COMM };
-  op_status : enum { WAITING, IN_PRQ, IN_UMQ, IN_SHADOW, MATCHED, EXCEPTION, DONE };
+  op_kind   : enum { ARRIVAL, POST_EXACT, POST_WILD, SET_COMM, REMOVE_ENTRY, REMOVE_SHADOW };
+  op_status : enum { WAITING, IN_PRQ, IN_UMQ, IN_SHADOW, MATCHED, EXCEPTION, REMOVED, DONE, MISS };
   op_cause  : enum { NO_CAUSE, WILD_UNEXPECTED, SHADOW_FULL, BANK_FULL, COMM_DISABLED };
   fw_state  : enum { HARDWARE, FIRMWARE, ENABLING };
 
@@ -36,6 +39,7 @@ type
     partner   : op_index;
     cause     : op_cause;
     delivered : boolean;
+    target    : op_index;
   end;
 
 var
@@ -44,10 +48,12 @@ var
   enable     : array [comm_id] of boolean;
   pending    : array [comm_id] of boolean;
   unexpected : array [comm_id] of op_number;
+  returned   : array [comm_id] of boolean;
 
   firmware     : array [comm_id] of fw_state;
   fw_again     : array [comm_id] of boolean;
   fw_enable_op : array [comm_id] of op_index;
+  fw_missed    : array [comm_id] of boolean;
 
 -- ============================================================================
 -- Keys
@@ -78,12 +84,18 @@ begin
   return ops[i].kind = ARRIVAL;
 end;
 
+function is_config(i : op_index) : boolean;
+begin
+  return ops[i].kind = SET_COMM | ops[i].kind = REMOVE_ENTRY | ops[i].kind = REMOVE_SHADOW;
+end;
+
 -- ============================================================================
 -- Order rules
 -- ============================================================================
 
 function interacts(i : op_index; j : op_index) : boolean;
 begin
+  if CONFIG_WAITS_ALL & (is_config(i) | is_config(j)) then return true; endif;
   if has_key(i) & has_key(j) then
     if key_bucket(ops[i].key) = key_bucket(ops[j].key) then return true; endif;
   endif;
@@ -165,12 +177,50 @@ begin
   endfor;
 end;
 
+-- A removal names its entry by bank and index, which here is the operation
+-- that appended it. REMOVE_SHADOW frees whatever its slot holds.
+procedure remove(i : op_index);
+var j : op_index; w : op_number;
+begin
+  if ops[i].kind = REMOVE_ENTRY then
+    j := ops[i].target;
+    if ops[j].status = IN_UMQ then
+      ops[j].status := REMOVED;
+      unexpected[ops[j].comm] := unexpected[ops[j].comm] - 1;
+      ops[i].status := DONE;
+    elsif ops[j].status = IN_PRQ then
+      ops[j].status := REMOVED;
+      ops[i].status := DONE;
+    else
+      ops[i].status := MISS;
+    endif;
+  else
+    w := OP_COUNT;
+    for k : op_index do
+      if k < issued & ops[k].status = IN_SHADOW then w := k; endif;
+    endfor;
+    if w = OP_COUNT then
+      ops[i].status := MISS;
+    else
+      ops[w].status := REMOVED;
+      ops[i].partner := w;
+      ops[i].status := DONE;
+      refresh_pending(ops[w].comm);
+    endif;
+  endif;
+end;
+
 procedure decide(i : op_index);
 var c : comm_id; best : op_number;
 begin
   c := ops[i].comm;
+  if ops[i].kind = REMOVE_ENTRY | ops[i].kind = REMOVE_SHADOW then
+    remove(i);
+    return;
+  endif;
   if !enable[c] & ops[i].kind != SET_COMM then
     end_exception(i, COMM_DISABLED);
+    returned[c] := true;
     return;
   endif;
 
@@ -223,8 +273,13 @@ begin
     endif;
 
   case SET_COMM:
-    enable[c] := true;
-    ops[i].status := DONE;
+    if returned[c] & RETURNED_FLAG then
+      ops[i].status := MISS;
+    else
+      enable[c] := true;
+      ops[i].status := DONE;
+    endif;
+    returned[c] := false;
   endswitch;
 end;
 
@@ -232,18 +287,57 @@ end;
 -- Firmware
 -- ============================================================================
 
+-- An enable is refused when an operation of its communicator accepted
+-- since the communicator's last SET_COMM was returned as COMM_DISABLED.
+-- Firmware has seen all of those by the time the answer reaches it.
+function refusal_due(s : op_index) : boolean;
+var c : comm_id; last : op_number;
+begin
+  if !RETURNED_FLAG then return false; endif;
+  c := ops[s].comm;
+  last := OP_COUNT;
+  for j : op_index do
+    if j < s & ops[j].kind = SET_COMM & ops[j].comm = c then last := j; endif;
+  endfor;
+  for j : op_index do
+    if j < s & (last = OP_COUNT | j > last) & ops[j].comm = c
+     & ops[j].status = EXCEPTION & ops[j].cause = COMM_DISABLED then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- Firmware owns a communicator from the first exception it receives for it
--- until the CFG_DONE of its SET_COMM. Results that its state does not expect
--- are errors.
+-- until the CFG_DONE of its SET_COMM, and removes entries of it meanwhile.
+-- Results that its state does not expect are errors.
 procedure receive(i : op_index);
 var c : comm_id;
 begin
   c := ops[i].comm;
   ops[i].delivered := true;
 
+  if ops[i].kind = REMOVE_ENTRY | ops[i].kind = REMOVE_SHADOW then
+    if ops[i].status = MISS then error "removal of an entry that firmware holds found nothing"; endif;
+    if ops[i].kind = REMOVE_SHADOW & ops[i].partner != ops[i].target then
+      error "REMOVE_SHADOW freed another receive than the one firmware holds";
+    endif;
+    return;
+  endif;
+
   if ops[i].kind = SET_COMM then
-    if firmware[c] != ENABLING then error "CFG_DONE while firmware did not enable"; endif;
-    if fw_again[c] then firmware[c] := FIRMWARE; else firmware[c] := HARDWARE; endif;
+    if firmware[c] != ENABLING then error "SET_COMM answer while firmware did not enable"; endif;
+    if (ops[i].status = MISS) != refusal_due(i) then
+      error "SET_COMM answer disagrees with the operations returned before it";
+    endif;
+    if ops[i].status = MISS then
+      firmware[c] := FIRMWARE;
+    else
+      if fw_missed[c] then
+        error "enable taken while an older returned operation was unseen when it was sent";
+      endif;
+      if fw_again[c] then firmware[c] := FIRMWARE; else firmware[c] := HARDWARE; endif;
+    endif;
     fw_again[c] := false;
     return;
   endif;
@@ -260,8 +354,35 @@ begin
     firmware[c] := FIRMWARE;
   case ENABLING:
     if i > fw_enable_op[c] then fw_again[c] := true; endif;
+    if i < fw_enable_op[c] & ops[i].cause = COMM_DISABLED then fw_missed[c] := true; endif;
   case FIRMWARE:
   endswitch;
+end;
+
+-- Firmware believes an entry of its own is still queued when it has seen
+-- the append's result and no result that took the entry out.
+function believed_queued(j : op_index) : boolean;
+begin
+  if j >= issued then return false; endif;
+  if !ops[j].delivered then return false; endif;
+  for k : op_index do
+    if k < issued & (ops[k].kind = REMOVE_ENTRY | ops[k].kind = REMOVE_SHADOW) then
+      if ops[k].target = j then return false; endif;
+    endif;
+  endfor;
+  switch ops[j].status
+  case IN_UMQ, IN_PRQ, IN_SHADOW:
+    return true;
+  case MATCHED:
+    return ops[j].partner > j & !ops[ops[j].partner].delivered;
+  else
+    return false;
+  endswitch;
+end;
+
+function shadow_entry(j : op_index) : boolean;
+begin
+  return ops[j].kind = POST_WILD;
 end;
 
 function may_deliver(i : op_index) : boolean;
@@ -271,7 +392,9 @@ begin
   for j : op_index do
     if j < i & !ops[j].delivered then
       if in_arrival_pipe(i) = in_arrival_pipe(j) then return false; endif;
-      if RESULT_AFTER_ARRIVAL & in_arrival_pipe(j) & ops[j].comm = ops[i].comm then return false; endif;
+      if RESULT_AFTER_ARRIVAL & in_arrival_pipe(j) & (ops[j].comm = ops[i].comm | is_config(i)) then
+        return false;
+      endif;
     endif;
   endfor;
   return true;
@@ -291,6 +414,7 @@ var
   partner : array [op_index] of op_number;
   cause   : array [op_index] of op_cause;
   on      : array [comm_id] of boolean;
+  back    : array [comm_id] of boolean;
   count   : array [comm_id] of op_number;
   best    : op_number;
   used    : op_number;
@@ -304,6 +428,7 @@ begin
   endfor;
   for k : comm_id do
     on[k] := true;
+    back[k] := false;
     count[k] := 0;
   endfor;
 
@@ -311,9 +436,33 @@ begin
     if i < issued then
       c := ops[i].comm;
       full := ops[i].status = EXCEPTION & (ops[i].cause = BANK_FULL | ops[i].cause = SHADOW_FULL);
-      if !on[c] & ops[i].kind != SET_COMM then
+      if ops[i].kind = REMOVE_ENTRY then
+        if status[ops[i].target] = IN_UMQ then
+          status[ops[i].target] := REMOVED;
+          count[ops[ops[i].target].comm] := count[ops[ops[i].target].comm] - 1;
+          status[i] := DONE;
+        elsif status[ops[i].target] = IN_PRQ then
+          status[ops[i].target] := REMOVED;
+          status[i] := DONE;
+        else
+          status[i] := MISS;
+        endif;
+      elsif ops[i].kind = REMOVE_SHADOW then
+        best := OP_COUNT;
+        for j : op_index do
+          if j < i & status[j] = IN_SHADOW then best := j; endif;
+        endfor;
+        if best = OP_COUNT then
+          status[i] := MISS;
+        else
+          status[best] := REMOVED;
+          partner[i] := best;
+          status[i] := DONE;
+        endif;
+      elsif !on[c] & ops[i].kind != SET_COMM then
         status[i] := EXCEPTION;
         cause[i] := COMM_DISABLED;
+        back[c] := true;
       else
         switch ops[i].kind
         case ARRIVAL:
@@ -377,8 +526,13 @@ begin
           endif;
 
         case SET_COMM:
-          on[c] := true;
-          status[i] := DONE;
+          if back[c] & RETURNED_FLAG then
+            status[i] := MISS;
+          else
+            on[c] := true;
+            status[i] := DONE;
+          endif;
+          back[c] := false;
         endswitch;
       endif;
     endif;
@@ -389,6 +543,7 @@ begin
       if status[i] != ops[i].status then return false; endif;
       if status[i] = EXCEPTION & cause[i] != ops[i].cause then return false; endif;
       if status[i] = MATCHED & partner[i] != ops[i].partner then return false; endif;
+      if ops[i].kind = REMOVE_SHADOW & status[i] = DONE & partner[i] != ops[i].partner then return false; endif;
     endif;
   endfor;
   return true;
@@ -413,8 +568,10 @@ startstate "reset"
     enable[c] := true;
     pending[c] := false;
     unexpected[c] := 0;
+    returned[c] := false;
     firmware[c] := HARDWARE;
     fw_again[c] := false;
+    fw_missed[c] := false;
   endfor;
   undefine fw_enable_op;
 end;
@@ -459,8 +616,23 @@ ruleset c : comm_id do
     firmware[c] = FIRMWARE & issued < OP_COUNT & waiting_in_pipe(false) < PIPE_DEPTH
   ==>
     fw_enable_op[c] := issued;
+    fw_missed[c] := false;
     firmware[c] := ENABLING;
     accept(SET_COMM, 0, c);
+  end;
+end;
+
+ruleset j : op_index do
+  rule "firmware removes an entry it holds"
+    issued < OP_COUNT & waiting_in_pipe(false) < PIPE_DEPTH & believed_queued(j)
+    & firmware[ops[j].comm] = FIRMWARE
+  ==>
+    if shadow_entry(j) then
+      accept(REMOVE_SHADOW, 0, ops[j].comm);
+    else
+      accept(REMOVE_ENTRY, 0, ops[j].comm);
+    endif;
+    ops[issued - 1].target := j;
   end;
 end;
 

@@ -11,11 +11,11 @@ const
 -- Rule choices
 -- Each flag below is true in the design. Setting one false gives back the
 -- earlier version of its rule, for which the checker finds a counterexample.
--- ONE_DECISION_A_CYCLE is the exception: both settings pass.
   SNOOP_UNTIL_DECIDE   : true;
   FREE_SKIPS_TAKEN     : true;
   ONE_DECISION_A_CYCLE : true;
   COMMIT_IN_ORDER      : true;
+  REMOVAL_ORDER_WAIT   : true;
 
 type
   op_index  : 0..OP_COUNT-1;
@@ -26,10 +26,10 @@ type
   queue_id  : 0..1;
   age       : 0..15;
 
-  op_kind   : enum { ARRIVAL, POST_EXACT, POST_WILD };
+  op_kind   : enum { ARRIVAL, POST_EXACT, POST_WILD, REMOVE_ENTRY };
   op_stage  : enum { IN, HASH, BUCKET, HEAD, SECOND, DECIDE, COMMIT, RESULT,
                      QUEUED, OUT, GONE };
-  op_status : enum { WAITING, IN_PRQ, IN_UMQ, IN_SHADOW, MATCHED, EXCEPTION };
+  op_status : enum { WAITING, IN_PRQ, IN_UMQ, IN_SHADOW, MATCHED, EXCEPTION, REMOVED, DONE, MISS };
   op_cause  : enum { NO_CAUSE, WILD_UNEXPECTED, SHADOW_FULL, BANK_FULL, COMM_DISABLED };
 
   operation : record
@@ -41,6 +41,7 @@ type
     partner   : op_index;
     cause     : op_cause;
     entry     : entry_id;
+    queue     : queue_id;
     walked    : boolean;
     written   : boolean;
     stale     : boolean;
@@ -60,8 +61,15 @@ var
   pending    : boolean;
   unexpected : op_number;
 
+  -- releases of the current cycle, cleared at its end
+  released   : array [queue_id] of boolean;
+  freed      : array [queue_id] of entry_ref;
+  freed_by   : array [queue_id] of boolean;
+
 -- PRQ is queue 0 and UMQ queue 1. Both keys hash to the same bucket index,
 -- and there is one communicator, so every pair of operations interacts.
+-- A REMOVE_ENTRY names a PRQ entry index (fields queue and entry), as
+-- firmware learned it from an append result.
 
 -- ============================================================================
 -- Helpers
@@ -75,6 +83,7 @@ end;
 function search_queue(i : op_index) : queue_id;
 begin
   if ops[i].kind = ARRIVAL then return 0; endif;
+  if ops[i].kind = REMOVE_ENTRY then return ops[i].queue; endif;
   return 1;
 end;
 
@@ -178,20 +187,53 @@ begin
   ops[j].partner := i;
 end;
 
+-- An entry that the other pipe releases in this cycle counts already.
 procedure append(i : op_index; q : queue_id; s : op_status);
 begin
-  if next_free[q] = BANK_ENTRIES then
-    ops[i].status := EXCEPTION;
-    ops[i].cause := BANK_FULL;
-  else
+  if next_free[q] != BANK_ENTRIES then
     ops[i].status := s;
     ops[i].entry := next_free[q];
+  elsif freed[q] != BANK_ENTRIES & freed_by[q] != arrival_pipe(i) then
+    ops[i].status := s;
+    ops[i].entry := freed[q];
+  else
+    ops[i].status := EXCEPTION;
+    ops[i].cause := BANK_FULL;
+  endif;
+end;
+
+-- The removal takes the entry of its index as older operations leave the
+-- queue, decided or not yet written.
+procedure remove(i : op_index);
+var q : queue_id; holder : op_number;
+begin
+  q := ops[i].queue;
+  holder := OP_COUNT;
+  for j : op_index do
+    if live(j) then
+      if (q = 0 & ops[j].status = IN_PRQ) | (q = 1 & ops[j].status = IN_UMQ) then
+        if ops[j].entry = ops[i].entry then holder := j; endif;
+      endif;
+    endif;
+  endfor;
+  if holder = OP_COUNT then
+    ops[i].status := MISS;
+  else
+    ops[holder].status := REMOVED;
+    ops[holder].partner := i;
+    ops[i].partner := holder;
+    ops[i].status := DONE;
   endif;
 end;
 
 procedure decide(i : op_index);
 var best : op_number;
 begin
+  if ops[i].kind = REMOVE_ENTRY then
+    remove(i);
+    unexpected := view_count(IN_UMQ);
+    return;
+  endif;
   if !enable then
     ops[i].status := EXCEPTION;
     ops[i].cause := COMM_DISABLED;
@@ -252,7 +294,12 @@ end;
 function blocker(i : op_index) : op_number;
 begin
   for j : op_index do
-    if j < i & ops[j].status = WAITING then return j; endif;
+    if j < i & ops[j].status = WAITING then
+      if REMOVAL_ORDER_WAIT | arrival_pipe(i) = arrival_pipe(j)
+       | (ops[i].kind != REMOVE_ENTRY & ops[j].kind != REMOVE_ENTRY) then
+        return j;
+      endif;
+    endif;
   endfor;
   return OP_COUNT;
 end;
@@ -274,7 +321,12 @@ begin
   endif;
   if !stage_free(arrival_pipe(i), COMMIT) then return; endif;
 
-  if ops[i].kind != POST_WILD & enable then
+  -- A removal walks its bucket from the head.
+  if ops[i].kind = REMOVE_ENTRY & !ops[i].walked then
+    ops[i].walked := true;
+    return;
+  endif;
+  if (ops[i].kind = ARRIVAL | ops[i].kind = POST_EXACT) & enable then
     hit := chain_hit(i);
     if (hit = OP_COUNT | hit >= 2) & chain_length(i) > 2 & !ops[i].walked then
       ops[i].walked := true;
@@ -301,7 +353,7 @@ begin
   for j : op_index do
     if live(j) & j > i then
       if ops[j].status = WAITING & ops[j].stage != IN then
-        if row then ops[j].stale := true; endif;
+        if row & ops[j].kind != REMOVE_ENTRY then ops[j].stale := true; endif;
         if ops[j].kind != POST_WILD & ops[j].stage != HASH
          & ((prq & search_queue(j) = 0) | (umq & search_queue(j) = 1)) then
           ops[j].stale := true;
@@ -318,11 +370,16 @@ begin
   mark_readers(i, q = 0, q = 1, q = 1);
 end;
 
-procedure free_entry(i : op_index; q : queue_id);
+-- The free bitmap takes one release a cycle.
+procedure free_entry(i : op_index; q : queue_id; by_arrival : boolean);
 var e : entry_id;
 begin
   e := ops[i].entry;
   if owner[q][e] != i then error "removal of an entry it does not own"; endif;
+  if released[q] then error "two releases of one queue in one cycle"; endif;
+  released[q] := true;
+  freed[q] := e;
+  freed_by[q] := by_arrival;
   owner[q][e] := OP_COUNT;
   mark_readers(i, q = 0, q = 1, q = 1);
 end;
@@ -345,10 +402,12 @@ begin
       shadow := OP_COUNT;
       mark_readers(i, false, false, true);
     elsif ops[j].kind = POST_EXACT then
-      free_entry(j, 0);
+      free_entry(j, 0, arrival_pipe(i));
     else
-      free_entry(j, 1);
+      free_entry(j, 1, arrival_pipe(i));
     endif;
+  case DONE:
+    free_entry(ops[i].partner, ops[i].queue, false);
   case EXCEPTION:
     if ops[i].cause != COMM_DISABLED then mark_readers(i, false, false, true); endif;
   endswitch;
@@ -378,7 +437,21 @@ begin
   for i : op_index do
     if live(i) then
       full := ops[i].status = EXCEPTION & ops[i].cause = BANK_FULL;
-      if !on then
+      if ops[i].kind = REMOVE_ENTRY then
+        best := OP_COUNT;
+        for j : op_index do
+          if j < i & ((ops[i].queue = 0 & status[j] = IN_PRQ) | (ops[i].queue = 1 & status[j] = IN_UMQ)) then
+            if ops[j].entry = ops[i].entry then best := j; endif;
+          endif;
+        endfor;
+        if best = OP_COUNT then
+          status[i] := MISS;
+        else
+          status[best] := REMOVED;
+          partner[i] := best;
+          status[i] := DONE;
+        endif;
+      elsif !on then
         status[i] := EXCEPTION; cause[i] := COMM_DISABLED;
       elsif ops[i].kind = POST_WILD then
         used := 0;
@@ -430,7 +503,7 @@ begin
     if live(i) then
       if status[i] != ops[i].status then return false; endif;
       if status[i] = EXCEPTION & cause[i] != ops[i].cause then return false; endif;
-      if status[i] = MATCHED & partner[i] != ops[i].partner then return false; endif;
+      if (status[i] = MATCHED | status[i] = DONE) & partner[i] != ops[i].partner then return false; endif;
     endif;
   endfor;
   return true;
@@ -465,6 +538,11 @@ startstate "reset"
   enable := true;
   pending := false;
   unexpected := 0;
+  for q : queue_id do
+    released[q] := false;
+    freed[q] := BANK_ENTRIES;
+    freed_by[q] := false;
+  endfor;
 end;
 
 -- ============================================================================
@@ -481,7 +559,7 @@ end;
 procedure accept(arrival : boolean; kind : op_kind; k : key_id);
 begin
   ops[issued].kind := kind;
-  if kind != POST_WILD then ops[issued].key := k; endif;
+  if kind = ARRIVAL | kind = POST_EXACT then ops[issued].key := k; endif;
   ops[issued].stage := IN;
   ops[issued].status := WAITING;
   ops[issued].cause := NO_CAUSE;
@@ -492,7 +570,7 @@ begin
   accepted[arrival] := true;
 end;
 
-procedure clock(arrival_in : 0..2; post_in : 0..3; res_ready : boolean);
+procedure clock(arrival_in : 0..2; post_in : 0..6; res_ready : boolean);
 var j : op_number; first : op_number; second : op_number;
 begin
   -- output register
@@ -579,7 +657,11 @@ begin
   -- ports, arrival first on the same edge
   for p : boolean do accepted[p] := false; endfor;
   if arrival_in != 0 & ready[true] then accept(true, ARRIVAL, arrival_in - 1); endif;
-  if post_in = 3 & ready[false] then
+  if post_in >= 4 & ready[false] then
+    accept(false, REMOVE_ENTRY, 0);
+    ops[issued - 1].queue := (post_in - 4) / BANK_ENTRIES;
+    ops[issued - 1].entry := (post_in - 4) % BANK_ENTRIES;
+  elsif post_in = 3 & ready[false] then
     accept(false, POST_WILD, 0);
   elsif post_in != 0 & ready[false] then
     accept(false, POST_EXACT, post_in - 1);
@@ -589,15 +671,24 @@ begin
   for p : boolean do
     ready[p] := !accepted[p] & stage_free(p, IN);
   endfor;
-  for q : queue_id do next_free[q] := lowest_free(q); endfor;
+  for q : queue_id do
+    next_free[q] := lowest_free(q);
+    released[q] := false;
+    freed[q] := BANK_ENTRIES;
+    freed_by[q] := false;
+  endfor;
 end;
 
+-- A removal names an entry that the PRQ holds, as firmware would, and a run
+-- has one removal at most.
 ruleset arrival_in : 0..2 do
-ruleset post_in : 0..3 do
+ruleset post_in : 0..6 do
 ruleset res_ready : boolean do
   rule "clock"
     issued + (arrival_in != 0 ? 1 : 0) + (post_in != 0 ? 1 : 0) <= OP_COUNT
     & !(issued = OP_COUNT & quiescent())
+    & (post_in < 4 | (owner[(post_in - 4) / BANK_ENTRIES][(post_in - 4) % BANK_ENTRIES] != OP_COUNT
+                      & !exists j : op_index do live(j) & ops[j].kind = REMOVE_ENTRY endexists))
   ==>
     clock(arrival_in, post_in, res_ready);
   end;
@@ -635,6 +726,7 @@ invariant "tables agree with decisions"
     owner[q][e] != OP_COUNT ->
       (ops[owner[q][e]].entry = e & ops[owner[q][e]].written
        & ((q = 0 & ops[owner[q][e]].status = IN_PRQ) | (q = 1 & ops[owner[q][e]].status = IN_UMQ)
-          | (ops[owner[q][e]].status = MATCHED & !ops[ops[owner[q][e]].partner].written)))
+          | ((ops[owner[q][e]].status = MATCHED | ops[owner[q][e]].status = REMOVED)
+             & !ops[ops[owner[q][e]].partner].written)))
   endforall endforall
   & (quiescent() -> ((shadow = OP_COUNT) = (view_count(IN_SHADOW) = 0)));

@@ -2396,6 +2396,79 @@ module tag_matcher_tb;
       void'(source.post_receive(key_b, source.fresh_handle(), 0, 0, CODE_POST_MATCH, handles[index]));
     end
     drain();
+
+    // Counterexample 7: a full shadow list disables the communicator, and the
+    // enable is sent before firmware has the arrival returned in between.
+    // The enable is refused, and the receive waits for the enable sent again.
+    clean_start();
+    handles.delete();
+    handles.push_back(source.fresh_handle());
+    void'(source.post_receive(key_in_bucket(7'd21, 20'd1, 32'd9, 2'd2, 8'd31), handles[0], 0, 0, CODE_POST_QUEUED));
+    for (int slot = 0; slot < SHADOW_DEPTH; slot++) begin
+      void'(source.post_receive(make_key(7'd22, 20'd0, 32'd100 + slot), source.fresh_handle(), 1, 0,
+                                CODE_POST_WILD_QUEUED));
+    end
+    drain();
+    post_id = source.post_receive(make_key(7'd21, 20'd0, 32'd9), source.fresh_handle(), 1, 0, CODE_POST_EXCEPTION);
+    arrival_id = source.push_after(STREAM_ARRIVAL,
+                                   arrival_header(key_in_bucket(7'd21, 20'd2, 32'd9, 2'd3, 8'd32), source.fresh_handle()),
+                                   post_id, 0, CODE_ARR_EXCEPTION);
+    void'(source.push_after(STREAM_POST, set_comm_packet(7'd21, 1), arrival_id, 0, CODE_CFG_MISS));
+    wait_accepted(STREAM_POST, post_id);
+    res_block = 10;
+    drain();
+    void'(source.send_packet(set_comm_packet(7'd21, 1), CODE_CFG_DONE));
+    drain();
+    void'(source.arrive(key_in_bucket(7'd21, 20'd1, 32'd9, 2'd2, 8'd31), source.fresh_handle(), CODE_ARR_MATCH,
+                        handles[0]));
+    drain();
+
+    // Counterexample 8: a removal right behind an arrival that takes the same
+    // receive, with held results backing up the arrival pipe so that the
+    // arrival waits at DECIDE. The arrival is older and matches, and the
+    // removal finds nothing.
+    key_a = key_in_bucket(7'd23, 20'd1, 32'd9, 2'd1, 8'd33);
+    key_b = key_in_bucket(7'd23, 20'd2, 32'd9, 2'd1, 8'd33);
+    for (int variant = 0; variant < 6; variant++) begin
+      clean_start();
+      handles.delete();
+      handles.push_back(source.fresh_handle());
+      post_id = source.post_receive(key_a, handles[0], 0, 0, CODE_POST_QUEUED);
+      drain();
+      res_block = 40;
+      for (int index = 0; index < 3 + variant % 3; index++) begin
+        void'(source.arrive(key_b, source.fresh_handle(), CODE_ARR_QUEUED));
+      end
+      arrival_id = source.arrive(key_a, source.fresh_handle(), CODE_ARR_MATCH, handles[0]);
+      void'(source.push_after(STREAM_POST, remove_entry_packet(key_a, QUEUE_PRQ, 2'd1, source.post_index(post_id)),
+                              arrival_id, variant / 3 * 2, CODE_CFG_MISS));
+      drain();
+      void'(source.send_packet(read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd33), CODE_CFG_DATA));
+      drain();
+    end
+
+    // Counterexample 9: a removal of the older of two equal receives and an
+    // arrival of their key right behind it. Both release an entry of the PRQ,
+    // in different cycles. The bank is then filled up, which needs every
+    // entry that the pairs released.
+    clean_start();
+    key_a = key_in_bucket(7'd24, 20'd1, 32'd9, 2'd1, 8'd34);
+    for (int delay = 0; delay < 4; delay++) begin
+      handles.delete();
+      handles.push_back(source.fresh_handle());
+      handles.push_back(source.fresh_handle());
+      post_id = source.post_receive(key_a, handles[0], 0, 0, CODE_POST_QUEUED);
+      void'(source.post_receive(key_a, handles[1], 0, 0, CODE_POST_QUEUED));
+      drain();
+      last_id = source.send_packet(remove_entry_packet(key_a, QUEUE_PRQ, 2'd1, source.post_index(post_id)),
+                                   CODE_CFG_DONE);
+      void'(source.push_after(STREAM_ARRIVAL, arrival_header(key_a, source.fresh_handle()), last_id, delay,
+                              CODE_ARR_MATCH, handles[1]));
+      drain();
+    end
+    fill_bank(QUEUE_PRQ, 2'd1, 0);
+    void'(source.post_receive(key_a, source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
+    drain();
   endtask
 
   // ==========================================================================
