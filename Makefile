@@ -262,9 +262,15 @@ bench:
 tool_versions:
 	@$(TOOL_VERSIONS)
 
+# Tools of the machine that CI needs and no registry offers
+tool_check:
+	@for tool in signoff $(CI_TOOLS) verilator yosys yosys-abc openroad; do \
+	    command -v $$tool >/dev/null 2>&1 || { echo "CI: $$tool is not installed" >&2; exit 1; }; \
+	done
+
 clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
 .PHONY: synth unit_table outline floorplan place place_report region_report place_check floorplan_check \
         equivalence early ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench \
-        tool_versions clean_flow
+        tool_versions tool_check clean_flow
