@@ -23,7 +23,7 @@ Each group of pins stands on one edge, on the layer given below. The
 positions are the centres of the LEF view's pin shapes along their edge, in
 um from the block's lower left corner (y on the west and east edges, x on the
 north and south edges). For a bus the table gives the range of its centres
-and the centre of bit 0. The table was generated from the LEF view of run F6
+and the centre of bit 0. The table was generated from the LEF view of run F8
 by ``make handoff_tables``.
 
 ==================== ========= ==== ===== ===== ================== ==========
@@ -59,7 +59,7 @@ shift mode. The specification holds the insertion delay from the pin to at
 most 350 ps at every flop and SRAM clock pin, and the skew to at most 80 ps.
 The block assumes a clock uncertainty of 30 ps for setup and 8 ps for hold.
 
-The arrivals measured on run F6 are listed below, from the clock arrival report
+The arrivals measured on run F8 are listed below, from the clock arrival report
 of ``make handoff``. Each arrival is taken midway between the early and the
 late arrival with extracted parasitics, in the functional mode.
 
@@ -130,7 +130,7 @@ keep the parser's path to ``arr_data`` and ``arr_valid``, and the path from
 ``arr_*`` ports have 65% of the 10 ns period outside and all other ports 45%.
 
 In the hand-off SDC every port delay names its reference register, the one
-nearest the mean arrival at SS, which on run F6 is
+nearest the mean arrival at SS, which on run F8 is
 ``u_shadow_list.g_slot[7].handle[2]`` in both modes. The SDC is then read
 without the sign-off command's helper, on the netlist with its SPEF.
 
@@ -154,7 +154,7 @@ open and the SRAM wrappers hold every chip enable low, so a shift neither
 reads nor writes an array. Each chain runs from ``scan_in[i]`` to
 ``scan_out[i]``. The chains are built from flops with an inverted output
 (SDFH), so a chain with an odd number of flops inverts the pattern. The
-chains of run F6 are listed below, as traced back from each ``scan_out`` pin
+chains of run F8 are listed below, as traced back from each ``scan_out`` pin
 in the final database by ``make handoff_tables``.
 
 ============== =============== ===== =======
@@ -176,17 +176,12 @@ The order of the flops in each chain is that of the scan-inserted netlist.
 Power
 =====
 
-.. note::
-
-   The power grid is being rebuilt with straps on M8 and M9. The figures of
-   this section are those of run F6 and will be updated once the new grid has
-   been signed off.
-
-The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are the
-grid's top straps, as the final database and the LEF view give them. The
-rails and straps of run F6 are listed below, as generated from the final
-database by ``make handoff_tables``. The last column tells whether the shapes
-are pins.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
+the M9 straps, which run the full height of the core, as the final database
+and the LEF view give them. The specification's section Power grid gives the
+grid. The rails and straps of run F8 are listed below, as generated from the
+final database by ``make handoff_tables``. The last column tells whether the
+shapes are pins.
 
 === ===== ===== ========== ===== ========== ========== ===
 Net Layer Kind  Direction  Count Width (um) Pitch (um) Pin
@@ -199,24 +194,33 @@ VDD M9    strap vertical   34    1.600      8.000      yes
 VSS M9    strap vertical   35    1.600      8.000      yes
 === ===== ===== ========== ===== ========== ========== ===
 
-Via stacks join the straps to the rails and to the SRAMs' own supply pins. In the sign-off run of F6, with the block fed
-at its supply pins and all SRAMs active at 3.0 mW for each 256x128 and
-1.2 mW for each 256x32, the static drop from the pins to the cells was 2.92%
-of the supply on ``VDD`` and 2.70% on ``VSS``.
+The chip grid joins the block on its M9 straps only, through V9 cuts from the
+pad layer or from the chip's own straps that cross them. The block has no M8
+strap between its M9 straps, so each strap must be fed along its length, as
+sign-off assumes, or at points close enough that the chip's own drop along
+the strap stays within its share.
 
-The specification's limit of 3% per rail is shared between the two levels,
-since the chip grid's drop up to the block's pins and the block's own drop
-add. The chip grid may take only what the block leaves of the 3%, which on
-run F6 is 0.08% on ``VDD`` and 0.30% on ``VSS``. That share is too small for
-a chip grid, so the split between the two levels is to be set on the rebuilt
-grid.
+In the sign-off run of F8, with each M9 strap fed along its length, all SRAMs
+active at 3.0 mW for each 256x128 and 1.2 mW for each 256x32 and the
+standard cells at the workload's activity, the static drop from the pins to
+the cells was 2.92% of the supply on ``VDD`` and 2.70% on ``VSS``. The
+worst drop lies at the bucket tables, whose supply bars reach the straps
+through one stack in four, and the standard cells drop about 1%.
+
+The specification's limit of 3% per supply covers the chip grid's drop up to
+the block's pins and the block's own drop together. On F8 the block leaves
+the chip 0.08% on ``VDD`` and 0.30% on ``VSS``, which is too little
+for a chip grid. The block's share must fall before the two levels can be
+budgeted, by more or wider stacks at the bucket tables. Such stacks change
+the blockage that placement reads, so they need a new placement and a new
+sign-off run, and they are not in this release.
 
 Routing keep-out
 ================
 
 The block's signals are routed on M1 to M7, and its grid uses the layers of
 section `Power`_. The LEF view obstructs every layer that the block uses over
-its whole outline, which on run F6 are the threshold-voltage layers and M1 to
+its whole outline, which on run F8 are the threshold-voltage layers and M1 to
 M9. Chip signals
 must therefore be routed around the block, and no chip wire, via or fill may
 be placed over it. The chip grid joins the block only at its supply pins,
@@ -228,7 +232,7 @@ Hand-off views
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the
 signed-off database (``build/flow/final.odb``), each named after the block.
-On run F6 it took 2 minutes at 4 threads.
+On run F8 it took 1.2 minutes at 8 threads.
 
 ================================== =============================================
 File                               View
@@ -283,7 +287,7 @@ the Liberty views that depends on a macro arc is an estimate.
 ``make check_port_timing`` times every port of both modes through each
 timing view and through the netlist with its SPEF, with the same constraints
 and port delays counted from the clock pin on both sides, and passes when
-every setup and hold slack agrees within 2 ps. On run F6 the largest
+every setup and hold slack agrees within 2 ps. On run F8 the largest
 difference was 0.67 ps at SS and 0.48 ps at FF (``scan_out[0]``, setup), over
 560 checks in each mode and corner.
 

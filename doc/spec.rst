@@ -430,7 +430,8 @@ Pins                Edge  Layer Position
 
 The macros keep the orientations R0, MY, MX and R180, because their pins lie
 on one edge on M4. Macros block M1 to M4 only, so signals cross the bank field
-on M5 to M7. Signals use M1 to M7, and power uses M8 and M9.
+on M5 to M7. Signals use M1 to M7, and power uses the M9 straps, with the pads
+of its via stacks on M3 to M8.
 
 Timing budgets
 --------------
@@ -470,17 +471,61 @@ LVT cells are unrestricted.
 Power grid
 ==========
 
-The standard-cell rails run on M1 and M2. The straps run on M8 and M9 only,
-with via stacks down to the rails and to the M4 supply pins of the SRAMs. The
-block's supply pins (``VDD`` and ``VSS``) are its M9 straps.
+The grid has two levels. The standard-cell rails run on M1 and M2, 18 nm
+wide, along every row edge, with ``VSS`` on the core's lower edge and the
+supplies alternating every 0.27 um. Vertical M9 straps carry the current over
+the core and are the block's supply pins. The rails reach the M9 straps
+through via stacks of two cuts, and the SRAMs' M4 supply bars reach them
+through stacks of the same kind. M8 carries only the pads of these stacks.
+The straps are given in the table below.
 
-The static IR drop is at most 3% per rail, which is 21 mV at the typical
-corner (0.7 V). For the analysis all macros are active, at 3.0 mW for each
-256x128 and 1.2 mW for each 256x32. The macros thus draw 8 x 3.0 + 8 x 1.2 =
-33.6 mW, or 48 mA at 0.7 V, nearly all of it in the bank field. The standard
-cells add the power that the workload run's activity gives. The strap width
-and pitch are set by the power-grid script so that the measured drop stays
-within the limit.
+===== ======= ========== ========== ============== ============================
+Layer Supply  Width (um) Pitch (um) Centre (um)    Joined to
+===== ======= ========== ========== ============== ============================
+M9    VSS     1.600      8.000      x = 4.16 + 8k  Rails, SRAM bars
+M9    VDD     1.600      8.000      x = 8.16 + 8k  Rails, SRAM bars
+===== ======= ========== ========== ============== ============================
+
+Every bucket table, 8.36 um wide, lies under at least one M9 strap of each
+supply, since the straps of one supply are 8 um apart and 1.6 um wide. Only
+one pair of SRAM supply bars in four keeps its stack, because a stack on every
+bar blocks about two M6 tracks in six across the bank field, where M6 carries
+the horizontal signals over the macros. That still leaves a stack every
+3.07 um along each strap over a macro.
+
+The static IR drop is at most 3% per supply, which is 21 mV at the typical
+corner (0.7 V). Sign-off feeds each M9 strap along its whole length, as the
+chip grid will through the pad layer above it, and takes the power of the
+workload run. Run F8 reads 2.92% on ``VDD`` and 2.70% on ``VSS``. The
+worst drop lies at the bucket tables, whose current comes through few
+stacks, and the standard cells drop about 1%.
+
+M8 mesh
+-------
+
+A mesh of horizontal M8 straps joined to the M9 straps was built and is not
+part of the signed-off grid. An M8 strap lies along the rails, so it must
+never cover a rail of the other supply, or that rail loses every stack. Each
+strap is therefore centred on a rail of its own supply. The nearest rail of
+the other supply is 0.27 um away and carries stack pads up to 0.096 um tall,
+and M8 needs 0.040 um of spacing for a strap under 0.5 um wide. The strap may
+thus be at most 2 x (0.270 - 0.048 - 0.040) = 0.364 um wide, and 0.288 um
+leaves 0.038 um on each side. A pitch of a whole number of rail pairs
+(15 x 0.54 = 8.1 um) keeps every strap of one supply on its own rails, and the
+other supply's straps lie half a pitch (4.05 um) away. The straps must stop
+short of the macros, whose thinned stacks leave pads off the row grid. The
+grid builder cannot lay them, because it takes a strap layer along the rails
+for one that must cross them, so the power-grid script drew them after the
+rest of the grid (commit d008316).
+
+The mesh leaves the block's own drop unchanged, because the M9 straps that it
+joins are already fed along their length. It adds coupling to the M7 wires
+below it: at a pitch of 2.7 um it cost the worst setup path 4.3 ps (run K2),
+and at 8.1 um 0.8 ps (run F7). F7 placed and routed exactly as F6, but the
+routed repair then took other choices, and with two repair passes and setup
+margins of 0, 4 and 7 ps it ended 0.56 to 0.81 ps short at sign-off, where
+F6's grid signs off. The block is therefore released with F6's grid. The
+runs are recorded in *Runs K1 to K4 and F7*.
 
 Verification
 ============
@@ -599,8 +644,8 @@ Pins and macros                Pin edges and layers, macro orientation, macro
                                keep-out on M1 to M4 only (section
                                `Pins and layers`_)
 Routing layers                 No signal wire above M7, power only on the M1
-                               and M2 rails, the M8 and M9 straps and the via
-                               stacks between them (section `Power grid`_)
+                               and M2 rails, the M9 straps and the via stacks
+                               between them (section `Power grid`_)
 ============================== =================================================
 
 A check that cannot run fails. CI runs the sign-off groups ``lock``,

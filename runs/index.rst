@@ -9,35 +9,48 @@ fill and taps. Placement figures are the flow's own estimates, and routed
 figures come from extracted parasitics. Each record holds the report lines,
 the cause and the fix, in the file named in the last column.
 
-=== ======== =========== ======== ======== ========= ======== === ========== ============
-Run RTL      Stage       WNS (ps) TNS (ns) Hold (ps) Overflow DRC Area (um2) Record
-=== ======== =========== ======== ======== ========= ======== === ========== ============
-P1  ac82edc  placement   -1257.5  -6,206.7 n/a       2,449    n/a n/a        place-first
-P3  fca43fb  placement   -694.8   -1,876.0 n/a       2,349    n/a n/a        none
-P4  fca43fb  placement   -463.4   -712.5   n/a       1,976    n/a n/a        none
-B1  fca43fb  routed, GDS -313.6   n/a      +4.3      n/a      3   n/a        back-half
-P5  c413de1  placement   -121.2   -41.2    n/a       4,042    n/a n/a        place-first
-B2  c413de1  routed, GDS -14.8    n/a      +10.6     n/a      3   n/a        back-half
-T7  d44dc2b  placement   -81.3    -11.2    n/a       3,060    n/a 14,600     place-timing
-B3  d44dc2b+ routed, GDS -59.8    n/a      +10.6     n/a      3   n/a        back-half
-T18 1a3325d  placement   -16.1    -0.14    n/a       4,127    n/a n/a        place-timing
-M1  eee7c56  mutants     n/a      n/a      n/a       n/a      n/a n/a        mutants
-S1  d44dc2b  simulation  n/a      n/a      n/a       n/a      n/a n/a        seed-sweep
-F1  d44dc2b  sign-off    -39.2    -2.39    +11.4     3,060    3   15,146     full-pass
-F2  7d59258  sign-off    -73.6    -17.35   +8.5      6,787    3   15,144     full-pass
-F3  7d59258  sign-off    -68.1    -12.77   +4.7      6,787    3   15,144     full-pass
-F4  f1a0e48  sign-off    -3.5     -0.005   +9.9      4,349    3   15,319     full-pass
-F5  f1a0e48  sign-off    -3.5     -0.005   +9.9      4,349    3   15,319     full-pass
-F6  f1a0e48  sign-off    +4.6     0        +5.3      4,349    3   15,322     full-pass
-X1  f1a0e48  correlation n/a      n/a      n/a       n/a      n/a n/a        correlation
-=== ======== =========== ======== ======== ========= ======== === ========== ============
+=== ======== ============ ======== ======== ========= ======== === ========== ============
+Run RTL      Stage        WNS (ps) TNS (ns) Hold (ps) Overflow DRC Area (um2) Record
+=== ======== ============ ======== ======== ========= ======== === ========== ============
+P1  ac82edc  placement    -1257.5  -6,206.7 n/a       2,449    n/a n/a        place-first
+P3  fca43fb  placement    -694.8   -1,876.0 n/a       2,349    n/a n/a        none
+P4  fca43fb  placement    -463.4   -712.5   n/a       1,976    n/a n/a        none
+B1  fca43fb  routed, GDS  -313.6   n/a      +4.3      n/a      3   n/a        back-half
+P5  c413de1  placement    -121.2   -41.2    n/a       4,042    n/a n/a        place-first
+B2  c413de1  routed, GDS  -14.8    n/a      +10.6     n/a      3   n/a        back-half
+T7  d44dc2b  placement    -81.3    -11.2    n/a       3,060    n/a 14,600     place-timing
+B3  d44dc2b+ routed, GDS  -59.8    n/a      +10.6     n/a      3   n/a        back-half
+T18 1a3325d  placement    -16.1    -0.14    n/a       4,127    n/a n/a        place-timing
+M1  eee7c56  mutants      n/a      n/a      n/a       n/a      n/a n/a        mutants
+M2  f1a0e48  mutants      n/a      n/a      n/a       n/a      n/a n/a        mutants
+S1  d44dc2b  simulation   n/a      n/a      n/a       n/a      n/a n/a        seed-sweep
+F1  d44dc2b  sign-off     -39.2    -2.39    +11.4     3,060    3   15,146     full-pass
+F2  7d59258  sign-off     -73.6    -17.35   +8.5      6,787    3   15,144     full-pass
+F3  7d59258  sign-off     -68.1    -12.77   +4.7      6,787    3   15,144     full-pass
+F4  f1a0e48  sign-off     -3.5     -0.005   +9.9      4,349    3   15,319     full-pass
+F5  f1a0e48  sign-off     -3.5     -0.005   +9.9      4,349    3   15,319     full-pass
+F6  f1a0e48  sign-off     +4.6     0        +5.3      4,349    3   15,322     full-pass
+X1  f1a0e48  correlation  n/a      n/a      n/a       n/a      n/a n/a        correlation
+K1  d610fe9  global route -462.2   n/a      +5.3      6,422    139 n/a        closure
+K2  d610fe9  routed ECO   -25.6    n/a      +7.1      5,905    124 n/a        closure
+K3  d610fe9+ routed       -224.2   n/a      +7.5      1,942    124 n/a        closure
+K4  f1a0e48  global route -181.7   n/a      +10.5     3,624    n/a n/a        closure
+F7  f1a0e48  slack        -0.56    -0.001   +11.6     4,349    3   n/a        closure
+F8  f1a0e48  sign-off     +4.6     0        +5.3      4,349    3   15,322     release
+=== ======== ============ ======== ======== ========= ======== === ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
-after placement, and DRC in the router's markers after detailed routing. Run
+after placement (after the global router's repair for K1 to K4),
+and DRC in the router's markers after detailed routing. K3 built d610fe9 with an
+uncommitted edit, one compare key register per queue in place of one per
+bank pair, as its record describes. K1, K2 and K4 ran grid scripts that were not
+committed, and F7 ran the grid of d008316 with its second ECO started by
+hand. Their records describe each. Run
 B3 placed d44dc2b with uncommitted RTL edits of the timing work, so it
 cannot be rebuilt, and is kept for its lessons only.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(F6). It is written by the sign-off command itself, through
-``make signoff SIGNOFF_FLAGS=--record``, and its ``record`` check holds later
-runs within 2% of it.
+(F8, whose figures and file equal F6's). It is written by the sign-off
+command itself, through ``make signoff SIGNOFF_FLAGS=--record``, and its
+``record`` check holds later runs within 2% of it. A release run
+(``--release``) compares with it and cannot write it.
