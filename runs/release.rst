@@ -81,4 +81,11 @@ here too: the SRAM timing views are typical only, so paths through the macros
 are estimates, and the power leaves out glitches.
 
 The release run, ``make signoff SIGNOFF_FLAGS=--release`` at the release
-commit on the same build, is recorded below once it has ended.
+commit fc5becb on the same build, reran the project's checks, which passed
+again, and the sign-off command, which took 75 minutes and ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tag_matcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures lie within 2% of the record on all 17 items, and the release
+bars left nothing open. Commit fc5becb is tagged ``v1.0``.
