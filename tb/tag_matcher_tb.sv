@@ -1777,9 +1777,8 @@ module tag_matcher_tb;
   // there. Arrivals to another bank run just ahead of it without an idle
   // cycle, one more in each round, so that the completed word lands in each
   // slot of the buffer in turn and, in the last rounds, in a reused clean
-  // slot. The old tail's stored next field is that of a new tail. The
-  // completed word is read back with its parity, and after an idle spell
-  // every entry is matched again from the store.
+  // slot. The completed word is read back with its parity, and after an idle
+  // spell every entry is matched again from the store.
   task automatic link_completion_in_every_slot(logic [1:0] bank, logic [6:0] comm, int rounds);
     logic [58:0] old_key;
     logic [58:0] new_key;
@@ -2710,12 +2709,13 @@ module tag_matcher_tb;
   // The PRQ bucket cache holds eight words after an idle spell, taken in
   // this order: buckets one to three of a busy bank, four buckets of other
   // banks, and a fourth bucket of the busy bank. Once all eight are written
-  // back, with no idle cycle since, three arrivals change the first three
-  // and a post the fourth, while operations on buckets outside the cache
-  // read the busy bank's table in every cycle, so that its deferred writes wait and those four words stay
-  // changed in the cache. An arrival then takes a receive of a bucket outside
-  // the cache, and its new word must replace one of the other banks' words
-  // alone. The changed words are read back after another idle spell.
+  // back, with no idle cycle since, arrivals change the first three and a
+  // post the fourth, while operations on buckets outside the cache read the
+  // busy bank's table in every cycle, so that its deferred writes wait and
+  // those four words stay changed in the cache. An arrival then takes a
+  // receive of a bucket outside the cache, and its new word must replace one
+  // of the other banks' words alone. The changed words are read back after
+  // another idle spell.
   task automatic cache_line_behind_busy_bank(logic [1:0] bank, logic [6:0] comm);
     logic [58:0] cached_keys[8];
     logic [58:0] message_keys[$];
