@@ -287,3 +287,12 @@ No. Rule         Failing case
 Case 3 is allowed by rule 4 rather than prevented, so a test of ``BANK_FULL``
 lets the block go idle before the append, as the interface specification
 (section "Free order") says.
+
+Cases 7 to 9 were each run once on a copy of the RTL with its rule undone,
+and pass on the RTL. Without the refusal, case 7 gets ``CFG_DONE`` where
+``CFG_MISS`` is due. With a ``REMOVE_ENTRY`` that skips the order wait, case
+8 gets the arrival queued and the removal done. With the younger operation
+allowed to decide in the cycle of the older one, case 9 stops on the RTL's
+check of two commits to one bucket in a cycle, and with that check compiled
+out it matches the wrong receive and ends appends of the fill as
+``BANK_FULL``.
