@@ -132,7 +132,7 @@ keep the parser's path to ``arr_data`` and ``arr_valid``, and the path from
 In the hand-off SDC every port delay names its reference register, the one
 nearest the mean arrival at SS, which on run F8 is
 ``u_shadow_list.g_slot[7].handle[2]`` in both modes. The SDC is then read
-without the sign-off command's helper, on the netlist with its SPEF.
+without the sign-off command's own SDC procedures, on the netlist with its SPEF.
 
 Scan
 ====

@@ -63,7 +63,7 @@ of 1,988 or 1,989 flops flushed whole, and the four-state reset check.
 
 The whole sign-off run on F2 failed ``slack`` (setup at SS in ``func``,
 -73.6 ps, 539 endpoints) and ``clocks``, and passed every other check that
-had finished when the session ended, gatesim and equiv among them, which F1
+had finished when the run was stopped, gatesim and equiv among them, which F1
 had failed::
 
    FAIL  slack        35 of 36 items passed
