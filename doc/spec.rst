@@ -666,4 +666,4 @@ corner (FF) for hold, with extracted parasitics and 5% OCV. ``make signoff``
 rebuilds the design from a clean checkout to GDS and runs the command and the
 own checks. The design is signed off when that run gives SIGNOFF PASS in both
 modes at both corners and the own checks pass, with the outline and pin edges
-unchanged. Until then each miss stands in ``signoff/pending`` with its figure.
+unchanged. Until then each miss stands in ``tb/pending`` with its figure.
