@@ -11,7 +11,6 @@ module entry_buffer
   input  logic                 idle,
 
   // Lookups in the address cycle of the prefetch (0) and walk (1) reads
-  input  logic                 probe,
   input  logic [1:0]           probe_bank  [2],
   input  logic [7:0]           probe_index [2],
   output logic                 probe_full,
@@ -104,8 +103,7 @@ module entry_buffer
 
   // Only a dirty complete entry spares the read of the store. A clean one
   // matches the store, so it may be replaced while its read is in flight.
-  assign probe_full = probe & |(tag_hits(slot_valid, slot_tag, {probe_bank[0], probe_index[0]})
-                                & slot_full & slot_dirty);
+  assign probe_full = |(tag_hits(slot_valid, slot_tag, {probe_bank[0], probe_index[0]}) & slot_full & slot_dirty);
 
   always_comb begin
     for (int port = 0; port < 3; port++) begin

@@ -69,6 +69,11 @@ module op_stages
   input  logic                 prefetch_key_equal,
   input  logic                 prefetch_error,
   input  logic [3:0]           prefetch_busy,
+  output logic                 second_arm,
+  output logic                 second_live,
+  output logic                 second_from_word,
+  input  logic                 second_granted,
+  input  logic [7:0]           second_index,
 
   // Walk: 0 search queue, 1 append queue
   output logic                 walk_request [2],
@@ -337,11 +342,15 @@ module op_stages
   // ==========================================================================
   // The next pointer of the head comes from the word just read, from a
   // commit of this pipe in the same cycle, or from the operation at DECIDE
-  // when it is about to unlink that second entry.
+  // when it is about to unlink that second entry. The pipe only arms the
+  // read from its flops. While the head word is still arriving, the queue
+  // controller adds the head compare and takes the word's next pointer
+  // beside the bank, so that no compare result crosses the bank field to an
+  // address.
   op_t         head_now;
+  logic        head_link;
   logic        second_forward;
   logic [7:0]  second_address;
-  logic        second_wanted;
 
   always_comb begin
     head_now = stage[HEAD];
@@ -352,7 +361,9 @@ module op_stages
       head_now.first.next            = prefetch_data[ENTRY_NEXT_LSB +: 8];
       head_now.first.error           = prefetch_error;
     end
-    if (second_stay) begin
+    if (second_stay && second_granted) begin
+      head_now.second.read            = 1'b1;
+      head_now.second.index           = second_index;
       head_now.second.equal           = prefetch_key_equal;
       head_now.second.sequence_number = prefetch_data[ENTRY_SEQ_LSB +: SEQ_WIDTH];
       head_now.second.handle          = prefetch_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
@@ -366,10 +377,17 @@ module op_stages
                    & stage[DECIDE].first.read & (stage[DECIDE].first.index == head_now.first.index)
                    & ~stage[DECIDE].first.equal & stage[DECIDE].second.read & stage[DECIDE].second.equal
                    & (stage[DECIDE].second.index == stage[DECIDE].first.next);
-    second_address = second_forward ? stage[DECIDE].second.next : head_now.first.next;
-    second_wanted  = head_now.valid & head_now.search & head_now.first.read & ~head_now.first.equal
-                   & ~head_now.second.read
-                   & (head_now.search_word.count >= {8'b0, head_now.shift} + {8'b0, second_forward} + 9'd2);
+    head_link      = search_commit.link & (search_commit.bank == stage[HEAD].bank)
+                   & (search_commit.link_index == stage[HEAD].first.index);
+    second_address = second_forward ? stage[DECIDE].second.next
+                   : head_link ? search_commit.link_next : stage[HEAD].first.next;
+
+    // A head word in its data cycle has no compare in the flops yet
+    second_arm       = stage[HEAD].valid & stage[HEAD].search & head_now.first.read & ~stage[HEAD].first.equal
+                     & ~stage[HEAD].second.read
+                     & (stage[HEAD].search_word.count >= {8'b0, stage[HEAD].shift} + {8'b0, second_forward} + 9'd2);
+    second_live      = first_due;
+    second_from_word = first_due & ~second_forward & ~head_link;
   end
 
   // ==========================================================================
@@ -379,7 +397,9 @@ module op_stages
 
   always_comb begin
     second_now = stage[SECOND];
-    if (second_due) begin
+    if (second_due && second_granted) begin
+      second_now.second.read            = 1'b1;
+      second_now.second.index           = second_index;
       second_now.second.equal           = prefetch_key_equal;
       second_now.second.sequence_number = prefetch_data[ENTRY_SEQ_LSB +: SEQ_WIDTH];
       second_now.second.handle          = prefetch_data[ENTRY_HANDLE_LSB +: HANDLE_WIDTH];
@@ -393,7 +413,6 @@ module op_stages
   // ==========================================================================
   logic head_turn;
   logic head_read;
-  logic second_read;
 
   // Reads leave whether or not the stage moves on, so that the stalls stay
   // off the address paths. The word is taken by the stage that the
@@ -403,8 +422,7 @@ module op_stages
   assign head_turn        = stage[BUCKET].valid;
   assign head_read        = bucket_now.valid & bucket_now.search & ~stage[BUCKET].first.read
                           & (bucket_now.search_word.count > {8'b0, head_forward});
-  assign second_read      = second_wanted;
-  assign prefetch_request = head_read | second_read;
+  assign prefetch_request = head_read;
   assign prefetch_bank    = head_turn ? bucket_now.bank : head_now.bank;
   assign prefetch_index   = head_turn ? head_address : second_address;
   assign prefetch_key     = second_due ? stage[SECOND].key
@@ -717,15 +735,6 @@ module op_stages
         stage_next[HEAD].shift       = head_forward;
       end
     end
-    if (second_read && prefetch_grant) begin
-      if (hold[HEAD]) begin
-        stage_next[HEAD].second.read  = 1'b1;
-        stage_next[HEAD].second.index = second_address;
-      end else begin
-        stage_next[SECOND].second.read  = 1'b1;
-        stage_next[SECOND].second.index = second_address;
-      end
-    end
 
     if (enter) begin
       stage_next[HASH]       = enter_op;
@@ -758,7 +767,9 @@ module op_stages
 
   assign walk_key = walk_key_copy;
 
-  // Words read from the tables, and commits on them in the cycle of the read
+  // Words read from the tables, and commits on them in the cycle of the read.
+  // The second read's flags mark where its word would arrive, and the queue
+  // controller's registered grant says whether it was read.
   always_ff @(posedge clk) begin
     if (reset) begin
       first_due   <= 1'b0;
@@ -767,9 +778,9 @@ module op_stages
       second_stay <= 1'b0;
     end else begin
       first_due   <= head_read & prefetch_grant & ~hold_bucket;
-      second_due  <= second_read & prefetch_grant & ~hold_head;
+      second_due  <= second_arm & ~hold_head;
       first_stay  <= head_read & prefetch_grant & hold_bucket;
-      second_stay <= second_read & prefetch_grant & hold_head;
+      second_stay <= second_arm & hold_head;
     end
   end
 

@@ -31,6 +31,11 @@ module queue_controller
   output logic [127:0]         prefetch_data,
   output logic                 prefetch_key_equal,
   output logic                 prefetch_error,
+  input  logic                 second_arm,
+  input  logic                 second_live,
+  input  logic                 second_from_word,
+  output logic                 second_granted,
+  output logic [7:0]           second_index,
   input  logic                 walk_active,
   input  logic                 walk_request,
   input  logic [1:0]           walk_bank,
@@ -209,7 +214,6 @@ module queue_controller
     .clk             (clk),
     .reset           (reset),
     .idle            (idle),
-    .probe           (prefetch_request),
     .probe_bank      (probe_bank),
     .probe_index     (probe_index),
     .probe_full      (probe_full),
@@ -266,15 +270,21 @@ module queue_controller
   logic [3:0] store_read;
   logic [7:0] store_address [4];
   logic [3:0] store_walk;
+  logic       prefetch_open;
+  logic       prefetch_served;
+  logic [3:0] second_request;
+  logic [7:0] prefetch_address [4];
+  logic [7:0] second_next;
+  logic       second_grant;
 
   always_comb begin
-    port_request[PREFETCH] = prefetch_request;
+    port_request[PREFETCH] = prefetch_request | (|second_request);
     port_request[WALK]     = walk_request;
     port_request[FETCH]    = fetch;
     port_bank[PREFETCH]    = prefetch_bank;
     port_bank[WALK]        = walk_bank;
     port_bank[FETCH]       = fetch_bank;
-    port_index[PREFETCH]   = prefetch_index;
+    port_index[PREFETCH]   = second_from_word ? second_next : prefetch_index;
     port_index[WALK]       = walk_index;
     port_index[FETCH]      = fetch_index;
     for (int port = 0; port < 2; port++) begin
@@ -282,24 +292,27 @@ module queue_controller
       probe_index[port] = port_index[port];
     end
 
-    store_read = '0;
-    store_walk = '0;
-    for (int port = 0; port < 3; port++) begin
-      port_store[port] = 1'b0;
+    for (int bank_index = 0; bank_index < 4; bank_index++) begin
+      walk_busy[bank_index] = walk_active & (walk_bank == 2'(bank_index));
     end
+    prefetch_open   = ~(walk_request & (walk_bank == prefetch_bank)) & ~probe_full & ~quiet;
+    prefetch_served = prefetch_open | (probe_full & ~walk_busy[prefetch_bank]);
+
+    store_read           = '0;
+    store_walk           = '0;
+    port_store[PREFETCH] = port_request[PREFETCH] & prefetch_open;
+    port_store[WALK]     = walk_request;
+    port_store[FETCH]    = 1'b0;
     for (int bank_index = 0; bank_index < 4; bank_index++) begin
       store_address[bank_index] = fetch_index;
-      walk_busy[bank_index]     = walk_active & (walk_bank == 2'(bank_index));
       if (walk_request && walk_bank == 2'(bank_index)) begin
-        store_walk[bank_index] = 1'b1;
+        store_walk[bank_index]    = 1'b1;
         store_read[bank_index]    = 1'b1;
         store_address[bank_index] = walk_index;
-        port_store[WALK]          = 1'b1;
-      end else if (prefetch_request && prefetch_bank == 2'(bank_index)) begin
-        store_address[bank_index] = prefetch_index;
+      end else if ((prefetch_request && prefetch_bank == 2'(bank_index)) || second_request[bank_index]) begin
+        store_address[bank_index] = prefetch_address[bank_index];
         if (!probe_full && !quiet) begin
           store_read[bank_index] = 1'b1;
-          port_store[PREFETCH]   = 1'b1;
         end
       end else if (fetch && fetch_bank == 2'(bank_index)) begin
         store_read[bank_index] = 1'b1;
@@ -329,6 +342,16 @@ module queue_controller
     end
     walk_read_q <= store_walk;
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_granted <= 1'b0;
+    end else begin
+      second_granted <= second_grant;
+    end
+  end
+
+  assign second_index = port_index_q[PREFETCH];
 
   assign fetch_bank_q  = port_bank_q[FETCH];
   assign fetch_index_q = port_index_q[FETCH];
@@ -405,6 +428,29 @@ module queue_controller
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Second read beside the banks
+  // --------------------------------------------------------------------------
+  // The pipe arms the second read from its flops. While the head word is in
+  // its data cycle, each bank adds its own compare and takes its own next
+  // pointer, so that the compare reaches only the address of the store that
+  // it read. The grant returns to the pipe registered, so the pipe still
+  // arms the read in the cycle after a grant when it holds the operation in
+  // HEAD, and that arm is ignored.
+  always_comb begin
+    for (int bank_index = 0; bank_index < 4; bank_index++) begin
+      logic       head_equal;
+      logic [7:0] head_next;
+      head_equal = find_full[PREFETCH] ? find_equal : bank_key_equal[bank_index];
+      head_next  = find_hit[PREFETCH] ? find_data[PREFETCH][ENTRY_NEXT_LSB +: 8]
+                                      : bank_entry_data[bank_index][ENTRY_NEXT_LSB +: 8];
+      second_request[bank_index]   = second_arm & ~second_granted & (prefetch_bank == 2'(bank_index))
+                                   & ~(second_live & head_equal);
+      prefetch_address[bank_index] = second_from_word ? head_next : prefetch_index;
+    end
+    second_next = port_data[PREFETCH][ENTRY_NEXT_LSB +: 8];
+  end
+
   // The parity bits of a completing word come from the banks' own parity
   // trees, so that no parity tree follows the choice of the word.
   logic complete_prefetch;
@@ -421,7 +467,8 @@ module queue_controller
 
   // A prefetch is served when it reads the store or finds its word dirty
   // and complete in the buffer.
-  assign prefetch_grant     = prefetch_request & (port_store[PREFETCH] | (probe_full & ~walk_busy[prefetch_bank]));
+  assign prefetch_grant     = prefetch_request & prefetch_served;
+  assign second_grant       = (|second_request) & prefetch_served;
   assign prefetch_data      = port_data[PREFETCH];
   assign walk_data          = port_data[WALK];
 
@@ -469,6 +516,8 @@ module queue_controller
         else $error("two removals from one queue in one cycle");
       assert (!create || free_index[create_bank] == create_index)
         else $error("new entry is not the bank's free pick");
+      assert (!(second_arm && second_live) || (port_valid_q[PREFETCH] && port_bank_q[PREFETCH] == prefetch_bank))
+        else $error("second read armed on another bank's head word");
     end
   end
 

@@ -115,6 +115,16 @@ module tag_matcher (
   logic [127:0]         umq_prefetch_data;
   logic                 umq_prefetch_equal;
   logic                 umq_prefetch_error;
+  logic                 arrival_second_arm;
+  logic                 arrival_second_live;
+  logic                 arrival_second_from_word;
+  logic                 post_second_arm;
+  logic                 post_second_live;
+  logic                 post_second_from_word;
+  logic                 prq_second_granted;
+  logic [7:0]           prq_second_index;
+  logic                 umq_second_granted;
+  logic [7:0]           umq_second_index;
   logic                 arrival_walk_request;
   logic                 arrival_walk_active;
   logic                 post_walk_active [2];
@@ -271,6 +281,11 @@ module tag_matcher (
     .prefetch_key_equal   (prq_prefetch_equal),
     .prefetch_error       (prq_prefetch_error),
     .prefetch_busy        (prq_walk_busy),
+    .second_arm           (arrival_second_arm),
+    .second_live          (arrival_second_live),
+    .second_from_word     (arrival_second_from_word),
+    .second_granted       (prq_second_granted),
+    .second_index         (prq_second_index),
     .walk_request         (arrival_walk_request),
     .walk_active          (arrival_walk_active),
     .walk_bank            (arrival_walk_bank),
@@ -366,6 +381,11 @@ module tag_matcher (
     .prefetch_key_equal  (umq_prefetch_equal),
     .prefetch_error      (umq_prefetch_error),
     .prefetch_busy       (umq_walk_busy),
+    .second_arm          (post_second_arm),
+    .second_live         (post_second_live),
+    .second_from_word    (post_second_from_word),
+    .second_granted      (umq_second_granted),
+    .second_index        (umq_second_index),
     .walk_request        (post_walk_request),
     .walk_active         (post_walk_active),
     .walk_bank           (post_walk_bank),
@@ -521,6 +541,11 @@ module tag_matcher (
     .prefetch_data      (prq_prefetch_data),
     .prefetch_key_equal (prq_prefetch_equal),
     .prefetch_error     (prq_prefetch_error),
+    .second_arm         (arrival_second_arm),
+    .second_live        (arrival_second_live),
+    .second_from_word   (arrival_second_from_word),
+    .second_granted     (prq_second_granted),
+    .second_index       (prq_second_index),
     .walk_active        (arrival_walk_active | post_walk_active[1]),
     .walk_request       (prq_walk_request),
     .walk_bank          (prq_walk_bank),
@@ -560,6 +585,11 @@ module tag_matcher (
     .prefetch_data      (umq_prefetch_data),
     .prefetch_key_equal (umq_prefetch_equal),
     .prefetch_error     (umq_prefetch_error),
+    .second_arm         (post_second_arm),
+    .second_live        (post_second_live),
+    .second_from_word   (post_second_from_word),
+    .second_granted     (umq_second_granted),
+    .second_index       (umq_second_index),
     .walk_active        (post_walk_active[0]),
     .walk_request       (post_walk_request[0]),
     .walk_bank          (post_walk_bank),
