@@ -10,10 +10,12 @@ module entry_buffer
   input  logic                 reset,
   input  logic                 idle,
 
-  // Lookups in the address cycle of the prefetch (0) and walk (1) reads
+  // Lookups in the address cycle of the prefetch (0) and walk (1) reads,
+  // and of each bank's prefetch address
   input  logic [1:0]           probe_bank  [2],
   input  logic [7:0]           probe_index [2],
-  output logic                 probe_full,
+  input  logic [7:0]           store_index [4],
+  output logic [3:0]           store_full,
 
   // Lookups in the data cycle of a read, which may complete an entry
   input  logic                 find        [3],
@@ -103,7 +105,14 @@ module entry_buffer
 
   // Only a dirty complete entry spares the read of the store. A clean one
   // matches the store, so it may be replaced while its read is in flight.
-  assign probe_full = |(tag_hits(slot_valid, slot_tag, {probe_bank[0], probe_index[0]}) & slot_full & slot_dirty);
+  // Each bank looks up its own address, because a second read's address is
+  // the next pointer of that bank's word, which must steer no other enable.
+  always_comb begin
+    for (int bank_index = 0; bank_index < 4; bank_index++) begin
+      store_full[bank_index] = |(tag_hits(slot_valid, slot_tag, {2'(bank_index), store_index[bank_index]})
+                                 & slot_full & slot_dirty);
+    end
+  end
 
   always_comb begin
     for (int port = 0; port < 3; port++) begin

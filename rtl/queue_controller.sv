@@ -157,7 +157,8 @@ module queue_controller
   // --------------------------------------------------------------------------
   // Entry buffer
   // --------------------------------------------------------------------------
-  logic         probe_full;
+  logic [7:0]   prefetch_address [4];
+  logic [3:0]   store_full;
   logic         find          [3];
   logic [1:0]   probe_bank    [2];
   logic [7:0]   probe_index   [2];
@@ -216,7 +217,8 @@ module queue_controller
     .idle            (idle),
     .probe_bank      (probe_bank),
     .probe_index     (probe_index),
-    .probe_full      (probe_full),
+    .store_index     (prefetch_address),
+    .store_full      (store_full),
     .find            (find),
     .fetch_bank_q    (fetch_bank_q),
     .fetch_index_q   (fetch_index_q),
@@ -270,10 +272,9 @@ module queue_controller
   logic [3:0] store_read;
   logic [7:0] store_address [4];
   logic [3:0] store_walk;
-  logic       prefetch_open;
+  logic       walk_here;
   logic       prefetch_served;
   logic [3:0] second_request;
-  logic [7:0] prefetch_address [4];
   logic [7:0] second_next;
   logic       second_grant;
 
@@ -295,24 +296,27 @@ module queue_controller
     for (int bank_index = 0; bank_index < 4; bank_index++) begin
       walk_busy[bank_index] = walk_active & (walk_bank == 2'(bank_index));
     end
-    prefetch_open   = ~(walk_request & (walk_bank == prefetch_bank)) & ~probe_full & ~quiet;
-    prefetch_served = prefetch_open | (probe_full & ~walk_busy[prefetch_bank]);
+    walk_here       = walk_request & (walk_bank == prefetch_bank);
+    prefetch_served = (~walk_here & ~store_full[prefetch_bank] & ~quiet)
+                    | (store_full[prefetch_bank] & ~walk_busy[prefetch_bank]);
 
-    store_read           = '0;
-    store_walk           = '0;
-    port_store[PREFETCH] = port_request[PREFETCH] & prefetch_open;
-    port_store[WALK]     = walk_request;
-    port_store[FETCH]    = 1'b0;
+    store_read = '0;
+    store_walk = '0;
+    for (int port = 0; port < 3; port++) begin
+      port_store[port] = 1'b0;
+    end
     for (int bank_index = 0; bank_index < 4; bank_index++) begin
       store_address[bank_index] = fetch_index;
       if (walk_request && walk_bank == 2'(bank_index)) begin
         store_walk[bank_index]    = 1'b1;
         store_read[bank_index]    = 1'b1;
         store_address[bank_index] = walk_index;
+        port_store[WALK]          = 1'b1;
       end else if ((prefetch_request && prefetch_bank == 2'(bank_index)) || second_request[bank_index]) begin
         store_address[bank_index] = prefetch_address[bank_index];
-        if (!probe_full && !quiet) begin
+        if (!store_full[bank_index] && !quiet) begin
           store_read[bank_index] = 1'b1;
+          port_store[PREFETCH]   = 1'b1;
         end
       end else if (fetch && fetch_bank == 2'(bank_index)) begin
         store_read[bank_index] = 1'b1;
