@@ -11,9 +11,10 @@ The ordering protocol of the matcher and the hazards of its two pipes are
 checked in Murphi before the RTL of the pipes and the queue controllers is
 written. Two models stand in ``model/``. The message model executes whole
 operations and lets them decide in any order that the order rules allow. The
-pipeline model clocks both pipes stage by stage with their tables. Both are run
-by ``make -C model`` (outside CI), which generates the verifier with a fixed
-thread count and an initial state set of fixed size, compiles it with
+pipeline model clocks both pipes stage by stage with their tables and the
+entry reads of their searches. Both are run by ``make -C model`` (outside CI),
+which generates the verifier with a fixed thread count and an initial state
+set of fixed size, compiles it with
 ``cc -O2 -mcx16`` into ``build/model/`` and runs it with a limit of 300 s. A
 run fails when it finds an error, reaches the limit or prints no verdict.
 
@@ -40,7 +41,7 @@ Model        Size                                States       Run time Result
 messages.m   2 communicators, 3 keys, 2 buckets, 1,129,086    26 s     pass
              banks of 2, shadow depth 1,
              5 operations, 2 threads
-pipeline.m   1 communicator, 2 keys in 1 bucket, 2,603,952    163 s    pass
+pipeline.m   1 communicator, 2 keys in 1 bucket, 2,669,866    203 s    pass
              banks of 3, shadow depth 1,
              5 operations, result queue of 2,
              1 removal, 3 threads
@@ -124,9 +125,10 @@ Stage    Work in the model
 ======== ============================================================
 IN       Header registered, order stamp (arrival first on one edge)
 HASH     Communicator row and shadow hit vector read
-BUCKET   Bucket word of the search queue read
-HEAD     Head entry read
-SECOND   Second entry read after a head miss
+BUCKET   Bucket word of the search queue read, head entry read
+HEAD     Head word arrives, second entry read after a head miss,
+         decided by the queue controller
+SECOND   Second word arrives
 DECIDE   Order wait, drain barrier, walk, decision, free index taken
 COMMIT   Entry, bitmap, shadow slot and row written, younger readers
          updated
@@ -160,6 +162,24 @@ apart from the owners, so the snoop of section 4 rule 6 is checked as a
 window: a commit that changes a table after a younger operation read it and
 before that operation decides must reach it.
 
+Entry reads
+-----------
+
+The searches of both pipes read their queue's entries in the form of the
+RTL. An operation in BUCKET reads the head, and the port goes to it whenever
+BUCKET holds an operation. An operation in HEAD arms the second read from
+what the pipe's registers show: a head read, no head match, no second read
+and two entries or more. The queue controller makes the read after adding the
+head word's compare and its own registered grant, which makes it ignore the
+arm in the cycle after a grant. The second word reaches the operation in the
+next cycle, in HEAD or SECOND, and the pipe's registers show it from the cycle
+after that. A read holds the entry index, which is the position in the written
+chain, and the compare of its owner's key with the operation's key. A new
+entry cancels every read of its index by an undecided search, as rule 6
+requires. At DECIDE the entries read stand while they are still the head and
+its successor. Whenever they settle the search, by a match in one of them or
+by no match with no entry left, they must give the entry that the queue gives.
+
 Further checks
 --------------
 
@@ -169,7 +189,12 @@ a cycle, because the two pipes share one release path to the free bitmaps.
 The entry owners must agree with the decisions at every cycle. Results of one pipe must leave in acceptance
 order. A wildcard post at DECIDE must never hold an arrival that has a hit in
 its PRQ chain, which is the latency rule of the architecture plan for head
-matches behind a wildcard.
+matches behind a wildcard. The entries read must settle a search as the queue
+does, the second entry must not be read again while its word is on its way,
+that word must reach an operation in HEAD or SECOND, and no operation may
+decide while it waits for that word. Without the cancelling of reads by a new
+entry, the model stops on the first of these checks, because an index freed
+and taken again by a new entry then shows the old entry's compare.
 
 Omissions
 ---------
@@ -184,6 +209,21 @@ with every other, so the skipping of non-interacting operations is covered
 only by the message model. UMQ removals and ``REMOVE_SHADOW`` are left to the
 message model, because with them the run passed 300 s. It is checked with
 five operations. It makes no claim about throughput.
+
+The entry reads are checked for what they settle, but the walk still follows
+the queue itself. An operation walks exactly when its match lies beyond the
+first two entries of a chain longer than two, as if its reads, the forwarded
+head and second pointers and the late match always covered the first two
+entries. Those forwardings, the late match, reads refused for a walk or a
+full entry buffer, the buffer's lookups and the deferred writes are left out.
+When the walk was taken from the reads instead, the model stopped on the
+property that a wildcard post at DECIDE never holds an arrival with a PRQ
+hit. An exact post had read an empty UMQ, an arrival of the other key
+appended to it, and the post walked where the RTL decides by the late match. The model's stages may close up
+where the RTL's holds keep the operations of one pipe two stages apart, and
+the head read then takes the port. The model also passes when the queue
+controller takes the arm in the cycle after a grant, so at this size it does
+not show that the grant must mask the arm.
 
 Rules of the design
 ===================
@@ -220,7 +260,7 @@ except where a rule says otherwise.
    entry that an arrival appends and a post removes in the same cycle ends
    free. Rule 12 already keeps the commits of two interacting operations in
    different cycles, so counterexample 5 returns only when rule 12 is set
-   false as well.
+   false as well, and the check of the entries read set aside (rule 12).
 9. A commit applies the decision that its operation took, even when a younger
    operation has since matched the entry that it appends.
 10. The free index registered for the next cycle skips entries taken by
@@ -230,8 +270,12 @@ except where a rule says otherwise.
 12. When both pipes have an operation at DECIDE, only the older decides in
     that cycle, and the younger decides in the next cycle at the earliest. This
     keeps two decisions out of one cycle's timing path, and two releases of one
-    queue out of one cycle. Without removals the pipeline model also passes
-    when the younger decides in the same cycle on the older's result.
+    queue out of one cycle. The younger's entry reads cannot show a decision
+    of the same cycle, so with this rule set false the pipeline model first
+    stops on the check of the entries read. An arrival and an exact post of
+    one key share an edge, and the post finds the UMQ empty where the
+    arrival's append of that cycle counts. With that check set aside,
+    counterexample 9 returns.
 13. An enable is refused while the communicator's returned flag is set. Every
     ``COMM_DISABLED`` result of the communicator sets the flag and every
     ``SET_COMM`` of it clears it.

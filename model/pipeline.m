@@ -45,6 +45,11 @@ type
     walked    : boolean;
     written   : boolean;
     stale     : boolean;
+    first     : entry_ref;
+    first_eq  : boolean;
+    second    : entry_ref;
+    second_eq : boolean;
+    asked     : boolean;
   end;
 
 var
@@ -70,6 +75,11 @@ var
 -- and there is one communicator, so every pair of operations interacts.
 -- A REMOVE_ENTRY names a PRQ entry index (fields queue and entry), as
 -- firmware learned it from an append result.
+
+-- Entry reads of a search: first and second hold the indices read at the
+-- head and behind it (BANK_ENTRIES for none), with the key compare of the
+-- word read. Asked marks a second read that the queue controller granted
+-- and whose word the pipe's flops do not show yet.
 
 -- ============================================================================
 -- Helpers
@@ -153,6 +163,64 @@ function chain_length(i : op_index) : op_number;
 begin
   if ops[i].kind = ARRIVAL then return view_count(IN_PRQ); endif;
   return view_count(IN_UMQ);
+end;
+
+function searching(i : op_index) : boolean;
+begin
+  return ops[i].kind = ARRIVAL | ops[i].kind = POST_EXACT;
+end;
+
+-- Entry index at a position of the written chain, oldest owner first, as
+-- the bucket word and the links show it
+function chain_entry(q : queue_id; position : op_number) : entry_ref;
+var n : op_number;
+begin
+  n := 0;
+  for j : op_index do
+    for e : entry_id do
+      if owner[q][e] = j then
+        if n = position then return e; endif;
+        n := n + 1;
+      endif;
+    endfor;
+  endfor;
+  return BANK_ENTRIES;
+end;
+
+function chain_count(q : queue_id) : op_number;
+var n : op_number;
+begin
+  n := 0;
+  for e : entry_id do
+    if owner[q][e] != OP_COUNT then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- Next pointer of a written entry
+function chain_after(q : queue_id; e : entry_ref) : entry_ref;
+var found : boolean;
+begin
+  if e = BANK_ENTRIES then return BANK_ENTRIES; endif;
+  if owner[q][e] = OP_COUNT then return BANK_ENTRIES; endif;
+  found := false;
+  for j : op_index do
+    for f : entry_id do
+      if owner[q][f] = j then
+        if found then return f; endif;
+        if f = e then found := true; endif;
+      endif;
+    endfor;
+  endfor;
+  return BANK_ENTRIES;
+end;
+
+-- Key compare of an entry read for a search
+function read_equal(i : op_index; q : queue_id; e : entry_ref) : boolean;
+begin
+  if e = BANK_ENTRIES then return false; endif;
+  if owner[q][e] = OP_COUNT then return false; endif;
+  return ops[owner[q][e]].key = ops[i].key;
 end;
 
 function lowest_free(q : queue_id) : entry_ref;
@@ -310,7 +378,8 @@ begin
 end;
 
 procedure try_decide(i : op_index);
-var j : op_number; hit : op_number;
+var j : op_number; hit : op_number; q : queue_id; count : op_number;
+    first_ok : boolean; second_ok : boolean; settled : boolean; found : op_number;
 begin
   j := blocker(i);
   if j != OP_COUNT then
@@ -334,7 +403,31 @@ begin
     endif;
   endif;
 
+  -- Entries read ahead stand while they are still the head and its
+  -- successor, and whatever they settle must be what the queue holds.
+  if searching(i) then
+    q := search_queue(i);
+    count := chain_count(q);
+    first_ok := ops[i].first != BANK_ENTRIES & ops[i].first = chain_entry(q, 0);
+    second_ok := first_ok & ops[i].second != BANK_ENTRIES & ops[i].second = chain_entry(q, 1);
+    settled := true;
+    found := OP_COUNT;
+    if first_ok & ops[i].first_eq then
+      found := 0;
+    elsif second_ok & ops[i].second_eq then
+      found := 1;
+    elsif !(count = 0 | (first_ok & count = 1) | (second_ok & count = 2)) then
+      settled := false;
+    endif;
+    if settled & chain_hit(i) != found then error "decision on entries that the queue no longer holds"; endif;
+  endif;
+
   if ops[i].stale then error "decision on a stale read"; endif;
+  ops[i].first := BANK_ENTRIES;
+  ops[i].first_eq := false;
+  ops[i].second := BANK_ENTRIES;
+  ops[i].second_eq := false;
+  if ops[i].asked then error "decision with a second word in flight"; endif;
   decide(i);
   ops[i].decision := ops[i].status;
   ops[i].stage := COMMIT;
@@ -363,11 +456,28 @@ begin
   endfor;
 end;
 
+-- A new entry cancels every read of its index by an undecided search.
 procedure take_entry(i : op_index; q : queue_id);
+var e : entry_id;
 begin
-  if owner[q][ops[i].entry] != OP_COUNT then error "entry allocated twice"; endif;
-  owner[q][ops[i].entry] := i;
+  e := ops[i].entry;
+  if owner[q][e] != OP_COUNT then error "entry allocated twice"; endif;
+  owner[q][e] := i;
   mark_readers(i, q = 0, q = 1, q = 1);
+  for j : op_index do
+    if live(j) then
+      if searching(j) & search_queue(j) = q & ops[j].status = WAITING then
+        if ops[j].first = e then
+          ops[j].first := BANK_ENTRIES;
+          ops[j].first_eq := false;
+        endif;
+        if ops[j].second = e then
+          ops[j].second := BANK_ENTRIES;
+          ops[j].second_eq := false;
+        endif;
+      endif;
+    endif;
+  endfor;
 end;
 
 -- The free bitmap takes one release a cycle.
@@ -549,6 +659,50 @@ end;
 -- Clock
 -- ============================================================================
 
+-- Entry reads of one pipe's search queue. The port goes to the head read
+-- when BUCKET holds an operation. The pipe arms the second read from its
+-- flops, and the queue controller adds the head compare and its own
+-- registered grant, which keeps an operation held in HEAD from reading its
+-- second entry again while the word is on its way.
+procedure reads(arrival : boolean);
+var b : op_number; h : op_number; q : queue_id; granted : boolean; shown : boolean;
+begin
+  granted := false;
+  shown := true;
+  for j : op_index do
+    if live(j) then
+      if arrival_pipe(j) = arrival & ops[j].asked then
+        granted := true;
+        if ops[j].stage != HEAD & ops[j].stage != SECOND then error "second word taken by no operation"; endif;
+        if at(arrival, HEAD) = j then shown := false; endif;
+        ops[j].asked := false;
+      endif;
+    endif;
+  endfor;
+
+  b := at(arrival, BUCKET);
+  h := at(arrival, HEAD);
+  if b != OP_COUNT then
+    if searching(b) & ops[b].first = BANK_ENTRIES then
+      q := search_queue(b);
+      ops[b].first := chain_entry(q, 0);
+      ops[b].first_eq := read_equal(b, q, ops[b].first);
+    endif;
+  elsif h != OP_COUNT then
+    q := search_queue(h);
+    if searching(h) & ops[h].first != BANK_ENTRIES & !ops[h].first_eq
+     & (ops[h].second = BANK_ENTRIES | !shown) & chain_count(q) >= 2
+     & chain_after(q, ops[h].first) != BANK_ENTRIES then
+      if !granted then
+        if ops[h].second != BANK_ENTRIES then error "second entry read twice"; endif;
+        ops[h].second := chain_after(q, ops[h].first);
+        ops[h].second_eq := read_equal(h, q, ops[h].second);
+        ops[h].asked := true;
+      endif;
+    endif;
+  endif;
+end;
+
 procedure advance(arrival : boolean; source : op_stage; target : op_stage);
 var j : op_number;
 begin
@@ -566,6 +720,11 @@ begin
   ops[issued].walked := false;
   ops[issued].written := false;
   ops[issued].stale := false;
+  ops[issued].first := BANK_ENTRIES;
+  ops[issued].first_eq := false;
+  ops[issued].second := BANK_ENTRIES;
+  ops[issued].second_eq := false;
+  ops[issued].asked := false;
   issued := issued + 1;
   accepted[arrival] := true;
 end;
@@ -645,7 +804,10 @@ begin
     endif;
   endif;
 
-  -- front stages
+  -- entry reads, then front stages
+  for p : boolean do
+    reads(p);
+  endfor;
   for p : boolean do
     advance(p, SECOND, DECIDE);
     advance(p, HEAD, SECOND);
