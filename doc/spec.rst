@@ -56,7 +56,7 @@ Arrival pipe          Input skid at the west edge, hash, PRQ search, UMQ
 Post pipe             Input skid at the north edge, opcode decode, UMQ search,
                       PRQ append, wildcard insert, configuration access
 Queue controller (2)  Four banks, free bitmaps, bucket cache, entry write
-                      buffer, port arbitration
+                      buffer, port arbitration, second-read decision
 Bank (8)              Bucket table and entry store behind wrappers, key
                       compare, next-pointer path
 Shadow list           Wildcard receives in flops, masked compare, age matrix
@@ -129,7 +129,8 @@ Cycle Stage   Work
               (arrivals)
 2     BUCKET  Bucket word from the bucket cache or the bucket table
 3     HEAD    Entry read at the head
-4     SECOND  Head key compare, read of the next entry only after a head miss
+4     SECOND  Head key compare beside the bank, read of the next entry only
+              after a head miss
 5     DECIDE  Second compare, shadow winner by sequence number, effects of
               older operations, free entry
 6     COMMIT  Bucket, entry, bitmap and communicator updates into the queue
@@ -142,13 +143,29 @@ An arrival accepted on edge 0 whose match lies at the bucket head raises
 ``res_valid`` in cycle 8, and its result is accepted on edge 9 at the latest
 when ``res_ready`` is high. This meets the latency bound of section
 `Testbench`_ with no cycle to spare, so a read address must never pass an
-extra register. Read addresses and chip enables therefore reach the macros
-from the stage logic through the arbitration mux. Only write data and deferred
-write addresses are registered beside the macros. Arrival results take the
-output register first, so a post result never delays an arrival result, and
-post-pipe results wait in their own queue. The one exception is an arrival
-that ends as an exception, which waits for the post-pipe results decided
-before it (stall 8 of section `Stalls`_).
+extra register. The head read's address and chip enable therefore reach the
+macros from the stage logic through the arbitration mux. Only write data and
+deferred write addresses are registered beside the macros. Arrival results
+take the output register first, so a post result never delays an arrival
+result, and post-pipe results wait in their own queue. The one exception is
+an arrival that ends as an exception, which waits for the post-pipe results
+decided before it (stall 8 of section `Stalls`_).
+
+The read of the second entry is decided in the queue controller beside the
+bank. The stage logic arms it from its registers alone: an operation in HEAD
+that searches, whose head was read, whose registers show no head match and no
+second read, and whose bucket holds at least two entries, one more for each
+pointer forwarded to it. While the head word is in its data cycle, each bank
+adds its own key compare of that word and takes the word's next pointer as the
+address, unless the stage logic sends a forwarded or relinked pointer. The
+entry write buffer is looked up per bank with that address. A compare result
+therefore reaches only the address and chip enable of the entry store that it
+read, and the head word's next pointer no longer crosses the bank field. The
+grant of the second read and its index return to the pipe through registers
+of the queue controller, and the pipe takes the word in the stage where the
+operation is when it arrives. The chain walk still takes each next pointer
+through the walker in the stage logic to the next address, but no compare
+steers that read.
 
 Order and forwarding
 --------------------
@@ -194,7 +211,11 @@ Only the stalls below exist.
 
 1. Port conflict. Each macro serves one access per cycle. When both pipes need
    one macro in the same cycle, the older operation wins and the other stalls
-   for one cycle.
+   for one cycle. A second read that does not get its macro is armed again
+   while its operation stays in HEAD, and an operation that moves on without
+   it walks from the second entry at DECIDE (item 3). The queue controller
+   ignores the arm in the cycle after it granted a second read, so that an
+   operation held in HEAD reads its second entry once.
 2. Order wait. An operation waits at DECIDE as described in section
    `Order and forwarding`_.
 3. Long chain. With no match in the first two entries, the operation walks the
@@ -239,7 +260,11 @@ tail is merged in the write buffer, and the arrival costs one entry read,
 because its head address is forwarded from the older arrival. That is two
 accesses. Bucket words stay in the bucket cache and are written back once. A
 match at the second entry costs one read of that entry, and the rewritten head
-stays in the write buffer. Writes are deferred into free cycles. The workload
+stays in the write buffer. The second entry is read only after a head miss,
+because reading it with every head would cost the single flow three accesses
+every two cycles on one macro. The miss is known only from the head word's
+compare, which is why that decision stands beside the bank (section
+`Stages and latency`_). Writes are deferred into free cycles. The workload
 run measures whether the remaining port conflicts keep both pipes at one
 operation every two cycles.
 
@@ -448,13 +473,17 @@ the one input whose load lies across the block, because it holds the arrival
 pipe in the west logic, and it must reach that load within those 487 ps.
 
 The bucket table's read data reaches an entry store address in one cycle,
-through the bucket cache merge and the arbitration mux. The SRAM read path
-budget is 941 - 30 - 240 - 50 = 621 ps for that logic and its wires, less the
-5% derate, where 240 ps is the clock-to-output of the macro (218 ps in its
-typical-only view plus the 10% derate that sign-off adds to it) and 50 ps its
-setup. These figures rest on a typical-only SRAM view and are estimates. From
-the HASH register to a bucket table address across the block, the budget is
-941 - 30 - 50 = 861 ps less the register's clock-to-output.
+through the bucket cache merge and the arbitration mux. An entry store's read
+data reaches the address and chip enable of the same store in one cycle for
+the second read, through the bank's key compare, the second-read decision and
+the arbitration mux of the queue controller, without passing through the west
+logic. The SRAM read path budget of both is 941 - 30 - 240 - 50 = 621 ps for
+that logic and its wires, less the 5% derate, where 240 ps is the
+clock-to-output of the macro (218 ps in its typical-only view plus the 10%
+derate that sign-off adds to it) and 50 ps its setup. These figures rest on a
+typical-only SRAM view and are estimates. From the HASH register to a bucket
+table address across the block, the budget is 941 - 30 - 50 = 861 ps less the
+register's clock-to-output.
 
 Cell mix
 --------
