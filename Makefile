@@ -136,6 +136,13 @@ region_report: $(FLOW_DIR)/place.odb
 	    > $(FLOW_DIR)/region_report.log
 	@cat $(REPORT_DIR)/place_regions.rpt
 
+# Nets against free tracks at the bank field's boundaries
+routing_budget: $(FLOW_DIR)/place.odb
+	@mkdir -p $(REPORT_DIR)
+	DB_IN=$< REPORT=$(REPORT_DIR)/routing_budget.rpt $(PNR_RUN) flow/scripts/routing_budget.tcl \
+	    > $(FLOW_DIR)/routing_budget.log
+	@cat $(REPORT_DIR)/routing_budget.rpt
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -271,6 +278,6 @@ tool_check:
 clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
-.PHONY: synth unit_table outline floorplan place place_report region_report place_check floorplan_check \
+.PHONY: synth unit_table outline floorplan place place_report region_report routing_budget place_check floorplan_check \
         equivalence early ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench \
         tool_versions tool_check clean_flow

@@ -28,11 +28,11 @@ $(3): $(STAMP_DIR)/$(1).md5
 endef
 
 $(eval $(call backend_stage,cts,$(FLOW_DIR)/place.odb,$(FLOW_DIR)/cts.odb))
-$(eval $(call backend_stage,route,$(FLOW_DIR)/cts.odb,$(FLOW_DIR)/route.odb,GROUTE_OUT=$(FLOW_DIR)/groute.odb PNR_HOOKS=$(PNR_HOOKS),$(PNR_HOOKS)))
+$(eval $(call backend_stage,groute,$(FLOW_DIR)/cts.odb,$(FLOW_DIR)/groute.odb))
+$(eval $(call backend_stage,route,$(FLOW_DIR)/groute.odb,$(FLOW_DIR)/route.odb,PNR_HOOKS=$(PNR_HOOKS),$(PNR_HOOKS)))
 $(eval $(call backend_stage,eco,$(FLOW_DIR)/route.odb,$(FLOW_DIR)/eco.odb,PNR_HOOKS=$(PNR_HOOKS),$(PNR_HOOKS)))
 $(eval $(call backend_stage,finish,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/final.odb))
 
-$(FLOW_DIR)/groute.odb: $(FLOW_DIR)/route.odb ;
 $(FLOW_DIR)/final.def $(FLOW_DIR)/$(TOP).v $(FLOW_DIR)/$(TOP).spef: $(FLOW_DIR)/final.odb ;
 
 # ------------------------------------------------------------------------------
@@ -50,6 +50,7 @@ $(FLOW_DIR)/$(TOP).gds: $(STAMP_DIR)/gds.md5
 $(FLOW_DIR)/layout.png: $(FLOW_DIR)/$(TOP).gds ;
 
 cts:    $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
 route:  $(FLOW_DIR)/route.odb
 eco:    $(FLOW_DIR)/eco.odb
 finish: $(FLOW_DIR)/final.odb $(FLOW_DIR)/$(TOP).gds
@@ -134,5 +135,5 @@ check_port_timing: $(HANDOFF_FILES)
 
 backend_checks: $(addprefix check_,$(LAYOUT_CHECKS)) check_scan_shift check_reset_state check_port_timing
 
-.PHONY: cts route eco finish handoff handoff_tables backend_checks check_scan_shift check_reset_state check_port_timing \
+.PHONY: cts groute route eco finish handoff handoff_tables backend_checks check_scan_shift check_reset_state check_port_timing \
         $(addprefix check_,$(LAYOUT_CHECKS))

@@ -112,3 +112,9 @@ set MIN_ROUTING_LAYER         M2
 set MIN_CLK_ROUTING_LAYER     M4
 set MAX_ROUTING_LAYER         M7
 set ROUTING_LAYER_ADJUSTMENT  0.25
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+set GROUTE_SETUP_MARGIN       5
+set GROUTE_HOLD_MARGIN        8

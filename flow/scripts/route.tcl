@@ -1,5 +1,5 @@
 # ==============================================================================
-# route.tcl : global and detailed routing with repair
+# route.tcl : detailed routing after global route
 # ==============================================================================
 
 source flow/scripts/open_stage.tcl
@@ -7,28 +7,6 @@ source $::env(PNR_HOOKS)
 open_stage $::env(DB_IN)
 
 set diode_cells [get_lib_cells -quiet *DIODE*]
-
-# ------------------------------------------------------------------------------
-# Global route
-# ------------------------------------------------------------------------------
-
-file mkdir build/flow/reports
-global_route -congestion_report_file build/flow/reports/congestion.rpt -verbose
-
-# Repairs move and add cells, and the incremental session routes them again
-global_route -start_incremental
-estimate_parasitics -global_routing
-with_scan_enable_free { repair_design }
-# The global-route estimate puts some clock pins late that extraction does
-# not, so setup repair here skips its closing steps, which move clocks.
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold  -hold_margin  8 -max_buffer_percent 8
-detailed_placement
-global_connect
-global_route -end_incremental -congestion_report_file build/flow/reports/congestion_repair.rpt
-
-report_scenes groute
-write_db $::env(GROUTE_OUT)
 
 # ------------------------------------------------------------------------------
 # Antennas and fill
