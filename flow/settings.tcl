@@ -63,6 +63,8 @@ set CORE_AREA                 {2.160 2.160 279.720 185.760}
 # Bank columns, west to east; PRQ banks lie next to the west logic
 set BANK_ORDER                {*prq* *umq*}
 set MACRO_CHANNEL             10.0
+# The corridor under the field opens every channel at its south end too
+set FIELD_CORRIDOR            19.44
 set MACRO_HALO                1.0
 set MACRO_ENTRY               fakeram_256x128
 set MACRO_BUCKET              fakeram7_256x32

@@ -57,9 +57,14 @@ set entry_width   [expr {[$entry_master getWidth] / double($dbu)}]
 set entry_height  [expr {[$entry_master getHeight] / double($dbu)}]
 set bucket_width  [expr {[$bucket_master getWidth] / double($dbu)}]
 
-# The bucket table starts on the next row above the entry store, which also
-# keeps its M4 pins on the M4 track grid.
-set bucket_y [expr {$core_y0 + ceil($entry_height / $ROW_HEIGHT) * $ROW_HEIGHT}]
+# The field stands on a corridor, so that each channel opens at both ends
+# and the read data can leave the entry stores southward. The corridor and
+# the bucket table's place above the entry store are whole steps of 2.16 um
+# (eight rows, 45 M4 tracks), which keeps every macro pin on the M4 track
+# grid.
+set macro_step 2.16
+set entry_y    [expr {$core_y0 + round($FIELD_CORRIDOR / $macro_step) * $macro_step}]
+set bucket_y   [expr {$entry_y + ceil($entry_height / $macro_step) * $macro_step}]
 
 set field_width [expr {8 * $entry_width + 4 * $MACRO_CHANNEL}]
 set field_x     [expr {$core_x1 - $field_width}]
@@ -90,7 +95,7 @@ foreach entry $columns index {0 1 2 3 4 5 6 7} {
         error "no bucket table beside $entry"
     }
 
-    place_macro -macro_name $entry  -location [list $column_x $core_y0]  -orientation $orient -exact
+    place_macro -macro_name $entry  -location [list $column_x $entry_y]  -orientation $orient -exact
     place_macro -macro_name $bucket -location [list $bucket_x $bucket_y] -orientation $orient -exact
     puts [format "bank column %d %-4s %s" $index $orient [bank_path $entry]]
 }

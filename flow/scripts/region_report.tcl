@@ -34,15 +34,20 @@ if {[llength $entries] != 8 || [llength $buckets] != 8} {
 }
 set entries [lmap entry [lsort -integer -index 0 $entries] {lindex $entry 1}]
 
-set field_x0  [[lindex $entries 0] xMin]
-set field_top 0
+set field_x0     [[lindex $entries 0] xMin]
+set field_top    0
+set field_bottom [$core yMax]
 foreach box [concat $entries $buckets] {
-    set field_top [expr {max($field_top, [$box yMax])}]
+    set field_top    [expr {max($field_top, [$box yMax])}]
+    set field_bottom [expr {min($field_bottom, [$box yMin])}]
 }
 
 set regions {}
 lappend regions west_logic [list [$core xMin] [$core yMin] $field_x0 [$core yMax]]
 lappend regions band       [list $field_x0 $field_top [$core xMax] [$core yMax]]
+if {$field_bottom > [$core yMin]} {
+    lappend regions corridor [list $field_x0 [$core yMin] [$core xMax] $field_bottom]
+}
 
 # Channels lie between the columns of a pair, where their pins face. Two
 # pairs stand back to back, parted only by the rounding to the site grid.
@@ -50,7 +55,7 @@ set apart   [expr {round(2 * $MACRO_HALO * $dbu)}]
 set channel 0
 foreach west [lrange $entries 0 end-1] east [lrange $entries 1 end] {
     if {[$east xMin] - [$west xMax] > $apart} {
-        lappend regions channel_$channel [list [$west xMax] [$core yMin] [$east xMin] $field_top]
+        lappend regions channel_$channel [list [$west xMax] $field_bottom [$east xMin] $field_top]
         incr channel
     }
 }
