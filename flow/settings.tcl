@@ -108,6 +108,8 @@ set PLACE_DENSITY             0.50
 set SETUP_REPAIR_PASSES       10
 set ARRIVAL_SKID              u_arrival_pipe.u_stages.u_skid.*
 set ARRIVAL_STRIP_WIDTH       7.0
+set RESULT_OUTPUT             {u_result_stage.res_* u_result_stage.u_output_gate.*}
+set RESULT_STRIP_WIDTH        8.0
 
 # Signals stay on M1 to M7, below the supply straps
 set MIN_ROUTING_LAYER         M2

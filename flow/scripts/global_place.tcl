@@ -25,6 +25,34 @@ foreach inst [$block getInsts] {
 puts "arrival skid region: $members registers"
 
 # ------------------------------------------------------------------------------
+# Result output region
+# ------------------------------------------------------------------------------
+# The output register and its clock gate stand beside the result pins at the
+# east edge, above the bank field, so that the res_* port paths stay short.
+set field_top [$core yMin]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set field_top [expr {max($field_top, [[$inst getBBox] yMax])}]
+    }
+}
+set region [odb::dbRegion_create $block result_output]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+    [expr {[$core xMax] - round($RESULT_STRIP_WIDTH * $dbu)}] \
+    [expr {$field_top + round($MACRO_HALO * $dbu)}] [$core xMax] [$core yMax]
+set members 0
+foreach inst [$block getInsts] {
+    foreach pattern $RESULT_OUTPUT {
+        if {[string match $pattern [$inst getName]]} {
+            $region addInst $inst
+            incr members
+            break
+        }
+    }
+}
+puts "result output region: $members cells"
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 # Port buffers. The scan ports get theirs when the chains are stitched.
