@@ -92,13 +92,22 @@ set TAPCELL_DISTANCE          25
 # Power grid
 # ------------------------------------------------------------------------------
 # Each supply has an M9 strap every 8 um, so every bucket table (8.36 um
-# wide) lies under at least one strap of each
+# wide) lies under at least one strap of each. The M8 straps lie over rails
+# of their own supply (VDD rails 0.27 um above the core edge, VSS rails on
+# it, 0.54 um apart) and are narrow enough to keep their spacing to the
+# stack pads of the other supply's rails 0.27 um away.
 set PDN_RAIL_WIDTH            0.018
 set PDN_STRAP_WIDTH           1.600
 set PDN_STRAP_PITCH           8.000
 set PDN_STRAP_OFFSET          2.000
+set PDN_MESH_WIDTH            0.288
+set PDN_MESH_PITCH            8.100
+set PDN_MESH_FIRST_RAIL       0.270
+set PDN_MESH_NET_SHIFT        4.050
+set PDN_MESH_CLEARANCE        0.080
 set PDN_CUT_PITCH             {0.114 0.114}
 set PDN_STACK_CUTS            2
+set PDN_BUCKET_STACK_CUTS     4
 set PDN_SRAM_BAR_STEP         4
 
 # ------------------------------------------------------------------------------
