@@ -127,7 +127,14 @@ set MAX_ROUTING_LAYER         M7
 set ROUTING_LAYER_ADJUSTMENT  0.25
 
 # ------------------------------------------------------------------------------
-# Global route
+# Clock tree, global route and routed repair
 # ------------------------------------------------------------------------------
+# Margins in ps. Scan links between neighbouring flops on different leaves
+# set hold at FF, and each repair leaves them just above its own margin, so
+# hold repair keeps 15 ps where sign-off is to read 10.
+set CTS_SETUP_MARGIN          10
+set CTS_HOLD_MARGIN           15
 set GROUTE_SETUP_MARGIN       5
-set GROUTE_HOLD_MARGIN        8
+set GROUTE_HOLD_MARGIN        15
+set ECO_SETUP_MARGIN          0
+set ECO_HOLD_MARGIN           15

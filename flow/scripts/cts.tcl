@@ -208,8 +208,8 @@ read_constraints 1
 estimate_parasitics -placement
 
 with_scan_enable_free { repair_design }
-repair_timing -setup -setup_margin 10
-repair_timing -hold  -hold_margin  10 -max_buffer_percent 8
+repair_timing -setup -setup_margin $CTS_SETUP_MARGIN
+repair_timing -hold  -hold_margin  $CTS_HOLD_MARGIN -max_buffer_percent 8
 detailed_placement
 global_connect
 check_placement

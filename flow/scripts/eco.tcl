@@ -76,7 +76,7 @@ lassign [measure before] setup hold slews markers
 if {$setup < 0 || $hold < 0 || $slews > 0} {
   remove_fillers
   if {$setup < 0 || $hold < 0} {
-    routed_timing_repair 0 5 $::PLATFORM_DIR/rcx_patterns.rules 8
+    routed_timing_repair $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN $::PLATFORM_DIR/rcx_patterns.rules 8
   }
   global_route -start_incremental
   with_scan_enable_free { repair_design }
