@@ -63,6 +63,8 @@ set CORE_AREA                 {2.160 2.160 279.720 185.760}
 # Bank columns, west to east; PRQ banks lie next to the west logic
 set BANK_ORDER                {*prq* *umq*}
 set MACRO_CHANNEL             10.0
+# The corridor under the field opens every channel at its south end too
+set FIELD_CORRIDOR            19.44
 set MACRO_HALO                1.0
 set MACRO_ENTRY               fakeram_256x128
 set MACRO_BUCKET              fakeram7_256x32
@@ -90,13 +92,22 @@ set TAPCELL_DISTANCE          25
 # Power grid
 # ------------------------------------------------------------------------------
 # Each supply has an M9 strap every 8 um, so every bucket table (8.36 um
-# wide) lies under at least one strap of each
+# wide) lies under at least one strap of each. The M8 straps lie over rails
+# of their own supply (VDD rails 0.27 um above the core edge, VSS rails on
+# it, 0.54 um apart) and are narrow enough to keep their spacing to the
+# stack pads of the other supply's rails 0.27 um away.
 set PDN_RAIL_WIDTH            0.018
 set PDN_STRAP_WIDTH           1.600
 set PDN_STRAP_PITCH           8.000
 set PDN_STRAP_OFFSET          2.000
+set PDN_MESH_WIDTH            0.288
+set PDN_MESH_PITCH            8.100
+set PDN_MESH_FIRST_RAIL       0.270
+set PDN_MESH_NET_SHIFT        4.050
+set PDN_MESH_CLEARANCE        0.080
 set PDN_CUT_PITCH             {0.114 0.114}
 set PDN_STACK_CUTS            2
+set PDN_BUCKET_STACK_CUTS     4
 set PDN_SRAM_BAR_STEP         4
 
 # ------------------------------------------------------------------------------
@@ -106,9 +117,24 @@ set PLACE_DENSITY             0.50
 set SETUP_REPAIR_PASSES       10
 set ARRIVAL_SKID              u_arrival_pipe.u_stages.u_skid.*
 set ARRIVAL_STRIP_WIDTH       7.0
+set RESULT_OUTPUT             {u_result_stage.res_* u_result_stage.u_output_gate.*}
+set RESULT_STRIP_WIDTH        8.0
 
 # Signals stay on M1 to M7, below the supply straps
 set MIN_ROUTING_LAYER         M2
 set MIN_CLK_ROUTING_LAYER     M4
 set MAX_ROUTING_LAYER         M7
 set ROUTING_LAYER_ADJUSTMENT  0.25
+
+# ------------------------------------------------------------------------------
+# Clock tree, global route and routed repair
+# ------------------------------------------------------------------------------
+# Margins in ps. Scan links between neighbouring flops on different leaves
+# set hold at FF, and each repair leaves them just above its own margin, so
+# hold repair keeps 15 ps where sign-off is to read 10.
+set CTS_SETUP_MARGIN          10
+set CTS_HOLD_MARGIN           15
+set GROUTE_SETUP_MARGIN       5
+set GROUTE_HOLD_MARGIN        15
+set ECO_SETUP_MARGIN          0
+set ECO_HOLD_MARGIN           15
