@@ -88,4 +88,5 @@ again, and the sign-off command, which took 75 minutes and ended::
    SIGNOFF PASS tag_matcher: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its figures lie within 2% of the record on all 17 items, and the release
-bars left nothing open. Commit fc5becb is tagged ``v1.0``.
+bars left nothing open. Commit fc5becb is release 1.0
+(*Message tag matcher: releases*).

@@ -1,0 +1,39 @@
+================================
+Message tag matcher: releases
+================================
+
+.. sectnum::
+
+Releases
+========
+
+A release of the tag matcher is a commit of this repository, from which the
+layout and every hand-off view can be rebuilt with the installed tools. The
+repository carries no tags, so a release is named by its commit and by the
+sign-off run that passed on it. The releases are listed below.
+
+======= ======== ========== ============ =====================================
+Release Commit   Build of   Sign-off run Verdict
+======= ======== ========== ============ =====================================
+1.0     fc5becb  a71b117    F8           SIGNOFF PASS with ``--release``
+======= ======== ========== ============ =====================================
+
+The build is the commit from which the layout was built. A release commit may
+differ from its build only in files that are no input of a flow stage, so
+that ``make signoff`` at the release commit rebuilds nothing and reruns the
+project's checks and the sign-off command.
+
+Release 1.0
+===========
+
+Release 1.0 is commit fc5becb. Run F8 built commit a71b117 from a clean clone
+with ``make signoff`` at 8 threads. The sign-off command wrote its record
+(``runs/signoff.csv``) in a run of its own at a71b117, because it refuses
+``--record`` together with ``--release``. At fc5becb, on the same build, it
+then gave SIGNOFF PASS with ``--release`` and an empty pending list. The
+release commit differs from a71b117 in the documents, the run records,
+``runs/signoff.csv`` and the CI entry's tool check only. The runs are
+recorded in *Run F8: clean rebuild and release*.
+
+The hand-off views of release 1.0 are not committed. They are rebuilt by
+``make handoff`` from a checkout of fc5becb.
