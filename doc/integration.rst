@@ -256,6 +256,18 @@ File                               View
                                    SRAM clock pin at SS and FF
 ================================== =============================================
 
+The LEF, the four Liberty views and both SDC files of a release are also
+committed in ``views/``, where an integrator can take them from the release
+commit without building. ``make views`` copies them from ``build/handoff/``
+after the release build, and they are committed with the release. Each file
+begins with a line saying that it is generated and how. The sign-off command
+holds each committed view equal to the one that it finds built, the Liberty
+views within 1% or 0.5 ps and the LEF and SDC files byte for byte, so a
+sign-off run fails while ``views/`` is empty or holds the views of another
+layout. Two runs of ``make handoff`` on the database of release 1.0 gave
+equal views, byte for byte. The GDS, the netlists and the SPEF files are not
+committed.
+
 The SRAM macros have no layout in the kit, so the GDS holds each one as an
 empty cell under its macro name (``fakeram_256x128``, ``fakeram7_256x32``),
 which the chip merge must fill. The kit's extraction rules hold a single

@@ -66,14 +66,15 @@ HANDOFF_SOURCES := $(FLOW_DIR)/final.odb flow/settings.tcl constraints/func.sdc 
 HANDOFF_ABSTRACT := $(addprefix $(HANDOFF_DIR)/,$(TOP).lef $(TOP)_pg.v $(TOP)_max.spef $(TOP)_min.spef \
                     func.sdc shift.sdc)
 
-$(HANDOFF_ABSTRACT) &: $(HANDOFF_SOURCES) flow/scripts/handoff_abstract.tcl
+$(HANDOFF_ABSTRACT) &: $(HANDOFF_SOURCES) flow/scripts/handoff_abstract.tcl flow/scripts/view_note.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_RUN) flow/scripts/handoff_abstract.tcl > $(FLOW_DIR)/handoff_abstract.log \
 	    || { rm -f $(HANDOFF_ABSTRACT); exit 1; }
 
 # One timing view: $(call handoff_view,mode,corner,RC corner)
 define handoff_view
-$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_SOURCES) $(HANDOFF_DIR)/$(TOP)_$(3).spef flow/scripts/handoff.tcl
+$(HANDOFF_DIR)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_SOURCES) $(HANDOFF_DIR)/$(TOP)_$(3).spef flow/scripts/handoff.tcl \
+                                     flow/scripts/view_note.tcl
 	MODE=$(1) CORNER=$(2) HANDOFF_DIR=$(HANDOFF_DIR) $$(PNR_RUN) flow/scripts/handoff.tcl \
 	    > $(FLOW_DIR)/handoff_$(1)_$(2).log || { rm -f $$@; exit 1; }
 endef
@@ -97,12 +98,23 @@ $(HANDOFF_DIR)/clock_arrival.rpt: $(HANDOFF_SOURCES) $(FLOW_DIR)/$(TOP).spef che
 	    || { grep "^FAIL" $(FLOW_DIR)/handoff_clock_arrival.log; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-HANDOFF_FILES := $(HANDOFF_ABSTRACT) $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).v clock_arrival.rpt) \
-                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+HANDOFF_LIBS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
                      $(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).lib))
+HANDOFF_FILES := $(HANDOFF_ABSTRACT) $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).v clock_arrival.rpt) \
+                 $(HANDOFF_LIBS)
 
 handoff: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES) | awk '{ printf "%12d  %s\n", $$5, $$NF }'
+
+# The views that an integrator takes from a release commit. They are copied
+# from the release build and committed, and sign-off holds them equal to the
+# views that it finds built.
+VIEWS_DIR   := views
+VIEW_FILES  := $(addprefix $(HANDOFF_DIR)/,$(TOP).lef func.sdc shift.sdc) $(HANDOFF_LIBS)
+
+views: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
 
 # Pin, supply and scan chain tables of the integration notes
 handoff_tables: $(HANDOFF_DIR)/$(TOP).lef
@@ -134,5 +146,5 @@ check_port_timing: $(HANDOFF_FILES)
 
 backend_checks: $(addprefix check_,$(LAYOUT_CHECKS)) check_scan_shift check_reset_state check_port_timing
 
-.PHONY: cts route eco finish handoff handoff_tables backend_checks check_scan_shift check_reset_state check_port_timing \
+.PHONY: cts route eco finish handoff views handoff_tables backend_checks check_scan_shift check_reset_state check_port_timing \
         $(addprefix check_,$(LAYOUT_CHECKS))

@@ -64,3 +64,16 @@ names  = [
   "post_data[121]", "post_data[122]", "post_data[123]"
 ]
 reason = "post packet bits 123:86 are reserved and ignored by every opcode"
+
+# Committed hand-off views, copied from the release build by make views
+[[rebuilt]]
+committed = "views/tag_matcher.lef"
+built     = "build/handoff/tag_matcher.lef"
+
+[[rebuilt]]
+committed = "views/tag_matcher_*.lib"
+built     = "build/handoff/tag_matcher_*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/handoff/*.sdc"

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source flow/scripts/view_note.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $::NUM_CORES}]
 
 set handoff [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
@@ -53,3 +54,4 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name tag_matcher_${mode}_$corner -cell_name tag_matcher \
   $handoff/tag_matcher_${mode}_$corner.lib
+mark_generated $handoff/tag_matcher_${mode}_$corner.lib

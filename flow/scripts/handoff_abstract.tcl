@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/settings.tcl
+source flow/scripts/view_note.tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : $::NUM_CORES}]
 
 set handoff [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
@@ -20,6 +21,7 @@ set block [ord::get_db_block]
 
 # Every layer that holds a shape of the block is blocked over the whole die
 write_abstract_lef -bloat_occupied_layers $handoff/tag_matcher.lef
+mark_generated $handoff/tag_matcher.lef
 
 # The supply pins are whatever the power grid made them, so they are read
 # back from the database and listed for the log.
@@ -80,4 +82,5 @@ foreach mode {func shift} {
 }
 foreach mode {func shift} {
   write_sdc -mode $mode -digits 3 $handoff/$mode.sdc
+  mark_generated $handoff/$mode.sdc
 }
