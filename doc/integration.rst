@@ -303,6 +303,71 @@ every setup and hold slack agrees within 2 ps. On run F8 the largest
 difference was 0.67 ps at SS and 0.48 ps at FF (``scan_out[0]``, setup), over
 560 checks in each mode and corner.
 
+Flat timing of the hand-off netlist
+===================================
+
+The hand-off netlist timed flat with the hand-off ``func.sdc`` and SPEF reads
+about 4 ps less setup slack at SS than sign-off. The constraints are not the
+cause. The hand-off SPEF is the router's extraction of the final database,
+whereas sign-off extracts the layout again in OpenROAD, and the two
+extractions differ on the entry store address paths as described in *Run X1:
+flow and sign-off timing of F6 compared*.
+
+The worst slack in ``func`` mode is listed below for each extraction and each
+timer, in ps. Every row times the hand-off netlist with the hand-off
+``func.sdc`` on the release 1.0 build, whose ``final.def`` equals that of run
+F8 (md5 789d6f90). Sign-off's extraction is the one written by ``signoff run
+signoff/tag_matcher.toml --only slack -j 4 --out build/signoff/slack`` on the
+same build. That run read +4.64 ps of setup and +21.96 ps of hold at SS, and
++184.2 ps of setup and +5.26 ps of hold at FF.
+
+============================ ======== ========== ========= ========== =========
+Parasitics                   Timer    Setup, SS  Hold, SS  Setup, FF  Hold, FF
+============================ ======== ========== ========= ========== =========
+Hand-off SPEF                router   +0.02      +22.89    +187.86    +5.74
+Hand-off SPEF                OpenROAD +0.89      +22.86    +187.89    +5.73
+Sign-off's extraction        router   +4.06      +21.98    +188.40    +5.27
+Sign-off's extraction        OpenROAD +4.64      +21.96    +188.40    +5.26
+============================ ======== ========== ========= ========== =========
+
+The OpenROAD rows come from ``make check_handoff_timing`` (9 minutes at
+4 threads, most of it in reading the SPEF), once as it stands and once with ``HANDOFF_TIMING_SPEF=build/signoff/slack/parasitics/SS.spef``,
+and the router rows from the same two calls with ``HANDOFF_TIMER='$(PNR_RUN)'``.
+On sign-off's extraction the hand-off ``func.sdc`` repeats sign-off's worst
+setup at SS and its worst hold at both corners to 0.01 ps. The router's timer
+on the hand-off SPEF gives +0.02 ps, which is the flow's own final figure and
+the 0.0 ps noted for release 1.0. Its worst path runs from PRQ entry store 0
+(``rd_out``) to the entry buffer's ``probe_hits[1][3]``. On the same files
+OpenROAD reads its worst path into UMQ entry store 3 (``addr_in[7]``) from
+the post pipe's ``second_due`` through ``remap30772``, which ends at the pin
+of sign-off's worst path. The extraction therefore accounts for about 4 ps of
+setup and the timer for the rest.
+
+Everything else that the two sessions apply is equal: the clock (941 ps,
+propagated), the uncertainty (30 ps for setup, 8 ps for hold), the derates
+(0.95 and 1.05 on cells and nets, 0.90 and 1.10 on the SRAMs), the case
+analysis on ``scan_en``, the drivers and loads, and the SS libraries, which
+sign-off lists with RVT first. The port delays differ in their reference
+register only. The hand-off SDC counts every port delay from
+``u_shadow_list.g_slot[7].handle[2]``, the register nearest the mean arrival
+in the hand-off session at SS on the router's extraction. Sign-off chooses
+the register nearest its own mean in each session. In sign-off's extraction
+the hand-off reference is clocked 0.60 ps before the mean at SS and 3.45 ps
+before it at FF, so with the hand-off SDC every input gains setup slack and
+loses hold slack by about that much, and every output the reverse. The worst
+setup at FF, from ``arr_data[38]``, therefore reads +188.40 ps against
+sign-off's +184.2 ps. The worst setup at SS and the worst hold at both
+corners are not port paths. A hand-off session with both corners loaded
+chose ``u_result_stage.u_arrival_queue.g_entry[0].data[30]`` instead, which in
+sign-off's extraction is still 3.36 ps early at FF, so the generator keeps
+its choice.
+
+The hand-off SPEF stays the router's extraction. Neither extraction is known
+to be the closer one, and on these paths the router's reads lower, so a chip
+that times the block on it errs to the safe side. Its flat timing of the
+block then reads the entry store address paths about 4 ps below sign-off's
++4.6 ps, and hold at FF about 0.5 ps above sign-off's +5.3 ps.
+
 Firmware
 ========
 

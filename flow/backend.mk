@@ -144,7 +144,30 @@ check_reset_state:
 check_port_timing: $(HANDOFF_FILES)
 	@PNR_RUN="$(PNR_RUN)" HANDOFF_DIR=$(HANDOFF_DIR) checks/port_timing.sh
 
+# The hand-off netlist timed flat with its SDC and SPEF in func mode. OpenROAD
+# times it, as at sign-off, because the router's timer reads the worst path
+# about 0.9 ps lower on the same files. HANDOFF_TIMING_SPEF replaces the
+# parasitics of both corners.
+HANDOFF_TIMER       ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_TIMING_SPEF ?=
+
+check_handoff_timing: $(HANDOFF_FILES)
+	@mkdir -p $(FLOW_DIR)/checks
+	@for corner in ss ff; do \
+	    log=$(FLOW_DIR)/checks/handoff_timing_$$corner.log; \
+	    HANDOFF_DIR=$(HANDOFF_DIR) CORNER=$$corner SPEF=$(HANDOFF_TIMING_SPEF) \
+	        REPORT=$(FLOW_DIR)/checks/handoff_timing_$$corner.rpt \
+	        $(HANDOFF_TIMER) checks/handoff_timing.tcl > $$log 2>&1; \
+	    grep -h "^FAIL" $$log && exit 1; \
+	    [ $$(grep -c "^RESULT" $$log) -eq 2 ] || { echo "FAIL handoff_timing: $$corner ended without a result, see $$log"; exit 1; }; \
+	    grep -h "^RESULT" $$log | sed 's/^RESULT /  /'; \
+	done
+	@awk '$$1 == "RESULT" && $$5 < 0 { bad++ } END { exit bad > 0 }' \
+	        $(FLOW_DIR)/checks/handoff_timing_ss.log $(FLOW_DIR)/checks/handoff_timing_ff.log \
+	    && echo "PASS handoff_timing: setup and hold met in func mode at SS and FF" \
+	    || { echo "FAIL handoff_timing: negative slack"; exit 1; }
+
 backend_checks: $(addprefix check_,$(LAYOUT_CHECKS)) check_scan_shift check_reset_state check_port_timing
 
 .PHONY: cts route eco finish handoff views handoff_tables backend_checks check_scan_shift check_reset_state check_port_timing \
-        $(addprefix check_,$(LAYOUT_CHECKS))
+        check_handoff_timing $(addprefix check_,$(LAYOUT_CHECKS))
