@@ -64,3 +64,10 @@ names  = [
   "post_data[121]", "post_data[122]", "post_data[123]"
 ]
 reason = "post packet bits 123:86 are reserved and ignored by every opcode"
+
+# Own checks on their test cases
+[[fault]]
+name    = "reset_state_valid"
+patch   = "tests/cases/reset_state_valid.patch"
+command = "make check_reset_state THREADS=3"
+says    = "FAIL reset_state: arr_ready 0, post_ready 0, res_valid x"
