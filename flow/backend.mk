@@ -134,5 +134,20 @@ check_port_timing: $(HANDOFF_FILES)
 
 backend_checks: $(addprefix check_,$(LAYOUT_CHECKS)) check_scan_shift check_reset_state check_port_timing
 
+# ------------------------------------------------------------------------------
+# Test cases of the checks
+# ------------------------------------------------------------------------------
+# A case damages a built file in place, so that its check can be seen to
+# fail. The sign-off faults check runs it in a scratch copy of the project
+# and its build, and SCRATCH=yes must be given to run one by hand.
+CASES := $(basename $(notdir $(wildcard tests/cases/*.tcl tests/cases/*.py)))
+
+$(addprefix case_,$(CASES)): case_%:
+	@[ "$(SCRATCH)" = yes ] || { echo "case_$*: damages build/ in place, give SCRATCH=yes in a scratch copy"; exit 1; }
+	@mkdir -p build/cases
+	@if [ -f tests/cases/$*.tcl ]; then $(PNR_RUN) tests/cases/$*.tcl; else python3 tests/cases/$*.py; fi \
+	    > build/cases/$*.log 2>&1 || { cat build/cases/$*.log; exit 1; }
+	@tail -n 1 build/cases/$*.log
+
 .PHONY: cts route eco finish handoff handoff_tables backend_checks check_scan_shift check_reset_state check_port_timing \
-        $(addprefix check_,$(LAYOUT_CHECKS))
+        $(addprefix check_,$(LAYOUT_CHECKS)) $(addprefix case_,$(CASES))

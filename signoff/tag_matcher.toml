@@ -71,3 +71,10 @@ name    = "reset_state_valid"
 patch   = "tests/cases/reset_state_valid.patch"
 command = "make check_reset_state THREADS=3"
 says    = "FAIL reset_state: arr_ready 0, post_ready 0, res_valid x"
+
+[[fault]]
+name    = "floorplan_macro_turned"
+build   = "make case_floorplan_macro_turned SCRATCH=yes THREADS=3"
+command = "make floorplan_check THREADS=3 -o build/flow/place.odb"
+says    = "FAIL column_pairs"
+needs   = ["build/flow/place.odb"]
