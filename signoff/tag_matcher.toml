@@ -78,3 +78,21 @@ build   = "make case_floorplan_macro_turned SCRATCH=yes THREADS=3"
 command = "make floorplan_check THREADS=3 -o build/flow/place.odb"
 says    = "FAIL column_pairs"
 needs   = ["build/flow/place.odb"]
+
+# The cases on the routed database and the views take a minute or two
+# each, so they run at a release only
+[[fault]]
+name    = "clock_arrival_sram"
+build   = "make case_clock_arrival_sram SCRATCH=yes THREADS=3"
+command = "make check_clock_arrival THREADS=3 -o build/flow/final.odb -o build/flow/tag_matcher.spef"
+says    = "FAIL clock_arrival: 2 pins without a clock arrival, first u_umq.g_bank[3].u_bank.u_bucket_ram.u_macro/clk"
+needs   = ["build/flow/final.odb", "build/flow/tag_matcher.spef"]
+release = true
+
+[[fault]]
+name    = "clock_tree_late_leaf"
+build   = "make case_clock_tree_late_leaf SCRATCH=yes THREADS=3"
+command = "make check_clock_tree THREADS=3 -o build/flow/final.odb -o build/flow/tag_matcher.spef"
+says    = "FAIL clock_tree: skew"
+needs   = ["build/flow/final.odb", "build/flow/tag_matcher.spef"]
+release = true
