@@ -96,3 +96,19 @@ command = "make check_clock_tree THREADS=3 -o build/flow/final.odb -o build/flow
 says    = "FAIL clock_tree: skew"
 needs   = ["build/flow/final.odb", "build/flow/tag_matcher.spef"]
 release = true
+
+[[fault]]
+name    = "hold_area_margin"
+build   = "make case_hold_area_margin SCRATCH=yes THREADS=3"
+command = "make check_hold_area THREADS=3 -o build/flow/final.odb -o build/flow/tag_matcher.spef"
+says    = "FAIL hold_area"
+needs   = ["build/flow/final.odb"]
+release = true
+
+[[fault]]
+name    = "vt_share_swap"
+build   = "make case_vt_share_swap SCRATCH=yes THREADS=3"
+command = "make check_vt_share THREADS=3 -o build/flow/final.odb -o build/flow/tag_matcher.spef"
+says    = "FAIL vt_share: SLVT"
+needs   = ["build/flow/final.odb"]
+release = true
