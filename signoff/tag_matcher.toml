@@ -112,3 +112,11 @@ command = "make check_vt_share THREADS=3 -o build/flow/final.odb -o build/flow/t
 says    = "FAIL vt_share: SLVT"
 needs   = ["build/flow/final.odb"]
 release = true
+
+[[fault]]
+name    = "routing_layers_m8"
+build   = "make case_routing_layers_m8 SCRATCH=yes THREADS=3"
+command = "make check_routing_layers THREADS=3 -o build/flow/final.odb -o build/flow/tag_matcher.spef"
+says    = "FAIL routing_layers: 1 faults, first: signal net"
+needs   = ["build/flow/final.odb"]
+release = true
