@@ -120,3 +120,11 @@ command = "make check_routing_layers THREADS=3 -o build/flow/final.odb -o build/
 says    = "FAIL routing_layers: 1 faults, first: signal net"
 needs   = ["build/flow/final.odb"]
 release = true
+
+[[fault]]
+name    = "scan_shift_skip"
+build   = "make case_scan_shift_skip SCRATCH=yes"
+command = "make check_scan_shift THREADS=3 -o build/flow/tag_matcher.v"
+says    = "FAIL scan_shift: chains hold 16042 flops, the netlist has 16043 scan flops"
+needs   = ["build/flow/tag_matcher.v"]
+release = true
