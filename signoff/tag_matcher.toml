@@ -128,3 +128,16 @@ command = "make check_scan_shift THREADS=3 -o build/flow/tag_matcher.v"
 says    = "FAIL scan_shift: chains hold 16042 flops, the netlist has 16043 scan flops"
 needs   = ["build/flow/tag_matcher.v"]
 release = true
+
+# Every view is taken as built, so that make rewrites none of them
+[[fault]]
+name    = "port_timing_arc"
+build   = "make case_port_timing_arc SCRATCH=yes"
+command = """make check_port_timing THREADS=3 -o build/handoff/tag_matcher.lef -o build/handoff/tag_matcher_pg.v \
+  -o build/handoff/tag_matcher_max.spef -o build/handoff/tag_matcher_min.spef -o build/handoff/func.sdc \
+  -o build/handoff/shift.sdc -o build/handoff/tag_matcher.gds -o build/handoff/tag_matcher.v \
+  -o build/handoff/clock_arrival.rpt -o build/handoff/tag_matcher_func_ss.lib -o build/handoff/tag_matcher_func_ff.lib \
+  -o build/handoff/tag_matcher_shift_ss.lib -o build/handoff/tag_matcher_shift_ff.lib"""
+says    = "FAIL port_timing: 2 port checks differ by more than 2.0 ps"
+needs   = ["build/handoff/tag_matcher.v", "build/handoff/tag_matcher_max.spef", "build/handoff/tag_matcher_min.spef"]
+release = true
