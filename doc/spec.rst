@@ -654,6 +654,50 @@ passes, coverage from RTL freeze on), the flow through global placement, the
 equivalence check of that netlist against the RTL, the early sign-off run on
 the placed database, and the floorplan and scan checks above.
 
+Test cases of the own checks
+----------------------------
+
+Every own check has a test case in ``tests/cases/`` on which it must fail. A
+case is a patch of the RTL, or a script that damages one built file in
+place. A script runs through ``make case_NAME SCRATCH=yes`` and must only
+run in a scratch copy of the project and its build. Each case is a fault in
+``signoff/tag_matcher.toml``. The sign-off command's ``faults`` check plants
+it in a copy of the project and its build, where the check must pass before
+the damage and fail after it, printing the line given there. The check is
+called with the damaged file taken as built (``make -o``), so that no stage
+of the flow reruns in the copy.
+
+The cases are listed below with the start of the line that each check prints.
+
+============================== ================= ==================================== ==============================================
+Case                           Check             Fault                                Line printed
+============================== ================= ==================================== ==============================================
+``reset_state_valid.patch``    Reset state       The ``res_valid`` flop loses its     ``FAIL reset_state: arr_ready 0, post_ready 0,
+                                                 reset                                res_valid x``
+``floorplan_macro_turned.tcl`` Pins and macros   The entry store of PRQ bank 2        ``FAIL column_pairs``
+                                                 stands R0 in place of MY
+``clock_arrival_sram.tcl``     Clock arrival     The clock pin of the UMQ bank 3      ``FAIL clock_arrival: 2 pins without a clock
+                                                 bucket table is off its leaf         arrival``
+``clock_tree_late_leaf.tcl``   Clock arrival     One register is clocked through an   ``FAIL clock_tree: skew``
+                                                 extra delay cell (HB4xp67)
+``hold_area_margin.tcl``       Hold-buffer share Hold buffers ahead of register       ``FAIL hold_area``
+                                                 inputs, 9% of the cell area
+``vt_share_swap.tcl``          SLVT share        LVT cells swapped to SLVT, 26% of    ``FAIL vt_share: SLVT``
+                                                 the cells
+``routing_layers_m8.tcl``      Routing layers    A via and a 2 um run on M8 on one    ``FAIL routing_layers: 1 faults, first: signal
+                                                 signal net                           net``
+``scan_shift_skip.py``         Scan shift        One flop stitched out of its chain   ``FAIL scan_shift: chains hold 16042 flops,
+                                                 in the final netlist                 the netlist has 16043 scan flops``
+``port_timing_arc.py``         Port timing       Clock-to-output of ``res_valid``     ``FAIL port_timing: 2 port checks differ by
+                                                 20 ps slower in the ``func`` view    more than 2.0 ps``
+                                                 at SS
+============================== ================= ==================================== ==============================================
+
+The floorplan case damages the placed database, the scan case the final
+netlist, the port timing case a hand-off view, and the others the routed
+database. The reset and floorplan cases run in every whole sign-off run. The
+other seven take a minute or two each and run only with ``--release``.
+
 .. include:: model_checking.rst
 
 Sign-off
