@@ -698,6 +698,30 @@ netlist, the port timing case a hand-off view, and the others the routed
 database. The reset and floorplan cases run in every whole sign-off run. The
 other seven take a minute or two each and run only with ``--release``.
 
+Equivalence
+-----------
+
+The placed netlist is proved equal to the RTL in two steps, with ``scan_en``
+held at 0 and the scan outputs left out. The first step compares the RTL with
+the synthesized netlist at the 99 output bits and the 1,456 inputs of the 16
+SRAM macros. Its registers are not paired, and the proof holds for every input
+sequence from every start state of the netlist, each matched by some start
+state of the RTL. Where the RTL holds an unknown value (a read past the end of
+an array, for example), the netlist may hold any value. The second step
+compares the synthesized and the placed netlist register by register, since
+layout keeps every register and its name. Neither step rests on random cycles.
+
+The sign-off command's check of the RTL against the synthesized netlist
+pairs registers instead. On the release 1.0 layout (``signoff run --only
+rtl``) it proves the next state of 16,374 of the 16,375 registers and rests
+the last one, ``u_arrival_pipe.u_stages.commit_change[153]``, on 64 random
+runs of 20,000 cycles. That register holds the parity bit (bit 127 of
+``create_data``) of an entry that the arrival pipe creates, which goes
+through the entry write buffer to the entry stores. The first step above
+proves the register only where it acts on the entry stores' write data and
+on the outputs, and the second step proves its next state equal in both
+netlists. No step proves that next state against the RTL for all inputs.
+
 .. include:: model_checking.rst
 
 Sign-off
