@@ -77,3 +77,80 @@ built     = "build/handoff/tag_matcher_*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built     = "build/handoff/*.sdc"
+
+# Own checks on their test cases
+[[fault]]
+name    = "reset_state_valid"
+patch   = "tests/cases/reset_state_valid.patch"
+command = "make check_reset_state THREADS=3"
+says    = "FAIL reset_state: arr_ready 0, post_ready 0, res_valid x"
+
+[[fault]]
+name    = "floorplan_macro_turned"
+build   = "make case_floorplan_macro_turned SCRATCH=yes THREADS=3"
+command = "make floorplan_check THREADS=3 -o build/flow/place.odb"
+says    = "FAIL column_pairs"
+needs   = ["build/flow/place.odb"]
+
+# The cases on the routed database and the views take a minute or two
+# each, so they run at a release only
+[[fault]]
+name    = "clock_arrival_sram"
+build   = "make case_clock_arrival_sram SCRATCH=yes THREADS=3"
+command = "make check_clock_arrival THREADS=3 -o build/flow/final.odb -o build/flow/tag_matcher.spef"
+says    = "FAIL clock_arrival: 2 pins without a clock arrival, first u_umq.g_bank[3].u_bank.u_bucket_ram.u_macro/clk"
+needs   = ["build/flow/final.odb", "build/flow/tag_matcher.spef"]
+release = true
+
+[[fault]]
+name    = "clock_tree_late_leaf"
+build   = "make case_clock_tree_late_leaf SCRATCH=yes THREADS=3"
+command = "make check_clock_tree THREADS=3 -o build/flow/final.odb -o build/flow/tag_matcher.spef"
+says    = "FAIL clock_tree: skew"
+needs   = ["build/flow/final.odb", "build/flow/tag_matcher.spef"]
+release = true
+
+[[fault]]
+name    = "hold_area_margin"
+build   = "make case_hold_area_margin SCRATCH=yes THREADS=3"
+command = "make check_hold_area THREADS=3 -o build/flow/final.odb -o build/flow/tag_matcher.spef"
+says    = "FAIL hold_area"
+needs   = ["build/flow/final.odb"]
+release = true
+
+[[fault]]
+name    = "vt_share_swap"
+build   = "make case_vt_share_swap SCRATCH=yes THREADS=3"
+command = "make check_vt_share THREADS=3 -o build/flow/final.odb -o build/flow/tag_matcher.spef"
+says    = "FAIL vt_share: SLVT"
+needs   = ["build/flow/final.odb"]
+release = true
+
+[[fault]]
+name    = "routing_layers_m8"
+build   = "make case_routing_layers_m8 SCRATCH=yes THREADS=3"
+command = "make check_routing_layers THREADS=3 -o build/flow/final.odb -o build/flow/tag_matcher.spef"
+says    = "FAIL routing_layers: 1 faults, first: signal net"
+needs   = ["build/flow/final.odb"]
+release = true
+
+[[fault]]
+name    = "scan_shift_skip"
+build   = "make case_scan_shift_skip SCRATCH=yes"
+command = "make check_scan_shift THREADS=3 -o build/flow/tag_matcher.v"
+says    = "FAIL scan_shift: chains hold"
+needs   = ["build/flow/tag_matcher.v"]
+release = true
+
+# Every view is taken as built, so that make rewrites none of them
+[[fault]]
+name    = "port_timing_arc"
+build   = "make case_port_timing_arc SCRATCH=yes"
+command = """make check_port_timing THREADS=3 -o build/handoff/tag_matcher.lef -o build/handoff/tag_matcher_pg.v \
+  -o build/handoff/tag_matcher_max.spef -o build/handoff/tag_matcher_min.spef -o build/handoff/func.sdc \
+  -o build/handoff/shift.sdc -o build/handoff/tag_matcher.gds -o build/handoff/tag_matcher.v \
+  -o build/handoff/clock_arrival.rpt -o build/handoff/tag_matcher_func_ss.lib -o build/handoff/tag_matcher_func_ff.lib \
+  -o build/handoff/tag_matcher_shift_ss.lib -o build/handoff/tag_matcher_shift_ff.lib"""
+says    = "FAIL port_timing: 2 port checks differ by more than 2.0 ps"
+needs   = ["build/handoff/tag_matcher.v", "build/handoff/tag_matcher_max.spef", "build/handoff/tag_matcher_min.spef"]
+release = true
