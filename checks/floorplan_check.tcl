@@ -288,8 +288,8 @@ set top_signal [[$tech findLayer $MAX_ROUTING_LAYER] getRoutingLevel]
 judge [expr {$top_signal <= 7 && [$block getMaxRoutingLayer] <= 7}] signal_layers \
     "signals up to $MAX_ROUTING_LAYER, block limit level [$block getMaxRoutingLayer]"
 
-# Other layers may hold only the pads of via stacks, no longer than a strap
-# is wide
+# Supplies run on the rails of M1 and M2 and the straps of M8 and M9. Other
+# layers may hold only the pads of via stacks, no longer than a strap is wide
 set strap_layers {}
 set pad_limit [expr {round(($PDN_STRAP_WIDTH + 0.1) * $dbu)}]
 foreach net [$block getNets] {
@@ -302,14 +302,14 @@ foreach net [$block getNets] {
                 continue
             }
             set layer [[$box getTechLayer] getName]
-            if {$layer in {M1 M2 M9} || max([$box getDX], [$box getDY]) > $pad_limit} {
+            if {$layer in {M1 M2 M8 M9} || max([$box getDX], [$box getDY]) > $pad_limit} {
                 lappend strap_layers $layer
             }
         }
     }
 }
 set strap_layers [lsort -unique $strap_layers]
-judge [expr {$strap_layers eq {M1 M2 M9}}] supply_layers "rails and straps on $strap_layers"
+judge [expr {$strap_layers eq {M1 M2 M8 M9}}] supply_layers "rails and straps on $strap_layers"
 
 set pin_layers {}
 foreach bterm [$block getBTerms] {
