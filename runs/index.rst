@@ -37,10 +37,27 @@ K3  d610fe9+ routed       -224.2   n/a      +7.5      1,942    124 n/a        cl
 K4  f1a0e48  global route -181.7   n/a      +10.5     3,624    n/a n/a        closure
 F7  f1a0e48  slack        -0.56    -0.001   +11.6     4,349    3   n/a        closure
 F8  f1a0e48  sign-off     +4.6     0        +5.3      4,349    3   15,322     release
+L1  f1a0e48  routed, GDS  0.0      0        +5.7      3,533    3   n/a        floorplan
+L2  f1a0e48  global route -3.9     n/a      n/a       2,067    n/a n/a        floorplan
+L3  f1a0e48  global route +24.7    n/a      n/a       6,768    n/a n/a        floorplan
+L4  f1a0e48  placement    -40.0    -2,753.9 n/a       n/a      n/a n/a        floorplan
+L5  c88944f  placement    -19.8    -434.1   n/a       n/a      n/a n/a        floorplan
+L6  c88944f  global route +12.0    n/a      n/a       1,051    n/a n/a        floorplan
+L7  c88944f  global route -323.9   n/a      n/a       3,737    n/a n/a        floorplan
+L8  c88944f  global route -109.3   n/a      n/a       5,986    n/a n/a        floorplan
+L9  c88944f  global route +12.6    n/a      n/a       2,964    n/a n/a        floorplan
+L10 c88944f  global route +18.9    n/a      n/a       2,670    n/a n/a        floorplan
+L11 c88944f  global route -327.7   n/a      n/a       3,082    n/a n/a        floorplan
+L12 c88944f  global route -280.1   n/a      n/a       4,785    n/a n/a        floorplan
+L13 c88944f  routed, GDS  +23.9    0        +11.5     972      3   15,531     floorplan
+L14 c88944f  global route +11.9    n/a      n/a       2,092    n/a n/a        floorplan
+L15 c88944f  global route +5.1     n/a      n/a       2,051    n/a n/a        floorplan
 === ======== ============ ======== ======== ========= ======== === ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
-after placement (after the global router's repair for K1 to K4),
+after placement (after the global router's repair for K1 to K4; at the first
+pass of the global route for the L runs, whose WNS at global route is taken
+after the router's repair),
 and DRC in the router's markers after detailed routing. K3 built d610fe9 with an
 uncommitted edit, one compare key register per queue in place of one per
 bank pair, as its record describes. K1, K2 and K4 ran grid scripts that were not
