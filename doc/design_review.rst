@@ -116,7 +116,9 @@ The findings are listed below.
      - Serious
      - Read addresses and chip enables go from the stage logic through the
        arbitration mux, and only write data and deferred write addresses are
-       registered at the macros (4.1, 6.4 Timing budgets).
+       registered at the macros (4.1, 6.4 Timing budgets). Since release 1.1
+       the second entry read takes its address from the head word beside the
+       bank, with no register either (finding D3).
      - Placement timing at SS to every ``addr_in`` and ``ce_in``, from bucket
        ``rd_out`` and from the hash, and the ``head_match_latency`` figure
    * - R12
@@ -237,3 +239,135 @@ their arithmetic, which the specification keeps in the sections named.
      - Clocked up to 40 ps early, within the 47 ps window (5% of 941 ps) and
        the skew limit.
      - 5.1 Clock
+
+Review of release 1.0
+=====================
+
+Release 1.0 was reviewed against the specification after its sign-off, from
+its documents, scripts, run records and one clean rebuild. The release 1.1
+plan was then reviewed in turn (findings D2a to D4a). Each finding below
+gives the failing case and the run or test that shows its fix. The runs are
+recorded in *Runs L1 to L15: routing room, grid and floorplan* and in the
+release record of run F9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The specification puts power on M8 and M9, and the signed-off grid
+       had straps on M9 only, with M8 holding stack pads.
+     - Serious
+     - Horizontal M8 straps over the logic, band, corridor and channels,
+       each on a rail of its own supply (specification, section Power grid).
+     - Run F9, the routing layers check, sign-off's ``grid`` and ``drc``
+   * - D2
+     - After placement 4,349 tracks overflowed, and global route read the
+       address paths 87 ps below placement, because every net between the
+       west logic and a channel crossed the PRQ entry stores on M6, the one
+       horizontal layer over a macro, and the channels opened only to the
+       north.
+     - Serious
+     - A routing budget by boundary and layer (specification, section Routing budget),
+       and a corridor of 19.44 um under the field that opens every channel
+       at both ends.
+     - Runs L1, L2, L11 to L14 (two placements of each floorplan), F9
+   * - D3
+     - A word read from one entry store was compared and sent back across
+       the field through the pipe's second-read decision to another store's
+       address in the same cycle (F8's worst path, K2's read loop).
+     - Serious
+     - The pipe arms the second read from its flops, and the queue
+       controller adds each bank's compare beside the bank, so a compare
+       reaches only its own store (specification, section Pipeline).
+     - All twelve testbench runs (2.000 cycles per operation on both pipes,
+       latency 9), ``make model``, runs L5 and F9
+   * - D4
+     - The drop was 2.92% of the 3% limit, at the bucket tables, whose thinned
+       stacks carry 0.46 mA each through about 30 ohm.
+     - Serious
+     - Stacks of four cuts along the bar at the bucket tables, which take no
+       M6 track (specification, section Power grid).
+     - Runs L1 (drop split by stack and bar), L7 to L10 (the denser grid
+       that was dropped), F9 (sign-off's ``ir``)
+   * - D5
+     - Hold at FF was +5.3 ps, set by scan links from a flop's QN to a
+       neighbour's SI on another leaf, thin against what flat timing at a
+       top may lose.
+     - Moderate
+     - Hold margins of 15 ps in every repair.
+     - Run F9, sign-off's ``slack``
+   * - D6
+     - The output register stood in the west logic, 173 to 226 um from the
+       result pins, where the specification puts it at the east edge.
+     - Moderate
+     - The output register and its clock gate are held to a strip of 8 um
+       beside the result pins.
+     - Run F9, the placed database
+   * - D7
+     - The README named release 1.0 by a tag that does not reach the
+       delivered repository.
+     - Minor
+     - Releases are named by commit and run (*Message tag matcher:
+       releases*).
+     - None needed
+   * - D8
+     - The hand-off netlist timed flat with its ``func.sdc`` read 0.0 ps of
+       setup against sign-off's +4.6 ps, and no view was committed.
+     - Moderate
+     - The difference was traced to the extraction and the timer (*Message
+       tag matcher: integration notes*). The LEF, Liberty and SDC views are
+       committed under ``views/`` and held equal to the built ones.
+     - Sign-off's ``rebuilt`` in run F9
+   * - D9
+     - The project's own checks had been seen to fail once each, but none of
+       the bad inputs was kept.
+     - Moderate
+     - Each check keeps its bad input in ``tests/cases/``, and sign-off plants
+       it in a copy (specification, section Test cases of the own checks).
+     - Sign-off's ``faults`` in every whole run, all nine at a release
+   * - D10
+     - Sign-off's DRC read 111 of the die's 551 windows, and its RTL check
+       rests one compare point on 20,000 random cycles. Neither was stated.
+     - Minor
+     - The release runs the DRC with four more seeds, and the specification
+       says what equivalence proves (specification, section Equivalence).
+     - Run F9 and its DRC seeds
+   * - D2a
+     - Routing every channel's nets through its north mouth would overflow,
+       since two banks have about 669 port nets and a 10 um mouth holds about
+       481 adjusted tracks.
+     - Serious
+     - The budget counts every boundary by layer, and the corridor adds a
+       south mouth to every channel.
+     - ``make routing_budget`` on runs L11 and L13
+   * - D2b
+     - Floorplans compared before the netlist and grid were settled would
+       have had to be compared again.
+     - Serious
+     - The RTL and the stack form were settled first, and the floorplans
+       compared on them with two placements each.
+     - Runs L11 to L14
+   * - D3a
+     - Moving the address muxes alone would leave the loop in place.
+     - Serious
+     - The second-read decision itself moved beside the banks.
+     - Run L5, whose worst classes no longer contain the loop
+   * - D3b
+     - A new counterexample would have no place in a locked testbench.
+     - Moderate
+     - The interface's order rules are unchanged, and the extended pipeline
+       model finds no counterexample in the adopted form.
+     - ``make model``
+   * - D4a
+     - The M8 mesh cannot lower the block's drop, because sign-off feeds
+       every M9 strap along its length.
+     - Serious
+     - The drop is lowered at the bucket tables' stacks, and the mesh answers
+       the layer line only.
+     - Run F9

@@ -23,26 +23,26 @@ Each group of pins stands on one edge, on the layer given below. The
 positions are the centres of the LEF view's pin shapes along their edge, in
 um from the block's lower left corner (y on the west and east edges, x on the
 north and south edges). For a bus the table gives the range of its centres
-and the centre of bit 0. The table was generated from the LEF view of run F8
+and the centre of bit 0. The table was generated from the LEF view of run F9
 by ``make handoff_tables``.
 
 ==================== ========= ==== ===== ===== ================== ==========
 Port                 Direction Bits Edge  Layer Centres (um)       Bit 0 (um)
 ==================== ========= ==== ===== ===== ================== ==========
-``arr_data[127:0]``  input     128  west  M4    87.660 to 99.852   99.852
-``arr_ready``        output    1    west  M4    156.108
-``arr_valid``        input     1    west  M4    155.916
+``arr_data[127:0]``  input     128  west  M4    69.516 to 81.708   81.708
+``arr_ready``        output    1    west  M4    165.516
+``arr_valid``        input     1    west  M4    165.612
 ``clk``              input     1    south M5    104.940
-``post_data[127:0]`` input     128  north M5    76.044 to 88.236   88.236
-``post_ready``       output    1    north M5    95.148
-``post_valid``       input     1    north M5    95.052
-``res_data[95:0]``   output    96   east  M4    128.460 to 137.580 137.580
-``res_ready``        input     1    east  M4    152.172
-``res_valid``        output    1    east  M4    152.268
-``rst_n``            input     1    south M5    93.804
-``scan_en``          input     1    south M5    102.924
+``post_data[127:0]`` input     128  north M5    72.012 to 84.204   84.204
+``post_ready``       output    1    north M5    84.300
+``post_valid``       input     1    north M5    84.396
+``res_data[95:0]``   output    96   east  M4    147.852 to 156.972 156.972
+``res_ready``        input     1    east  M4    157.836
+``res_valid``        output    1    east  M4    157.740
+``rst_n``            input     1    south M5    81.132
+``scan_en``          input     1    south M5    102.156
 ``scan_in[7:0]``     input     8    south M5    0.780 to 1.452     1.452
-``scan_out[7:0]``    output    8    south M5    90.828 to 91.500   91.500
+``scan_out[7:0]``    output    8    south M5    97.356 to 98.028   98.028
 ==================== ========= ==== ===== ===== ================== ==========
 
 The pins of each bus lie at a pitch of 0.096 um. The neighbour of each edge is
@@ -59,33 +59,31 @@ shift mode. The specification holds the insertion delay from the pin to at
 most 350 ps at every flop and SRAM clock pin, and the skew to at most 80 ps.
 The block assumes a clock uncertainty of 30 ps for setup and 8 ps for hold.
 
-The arrivals measured on run F8 are listed below, from the clock arrival report
+The arrivals measured on run F9 are listed below, from the clock arrival report
 of ``make handoff``. Each arrival is taken midway between the early and the
 late arrival with extracted parasitics, in the functional mode.
 
 =================================== ========= =========
 Arrival                             SS (ps)   FF (ps)
 =================================== ========= =========
-Mean of all registers               229.0     149.2
-Earliest register                   210.9     137.6
-Latest register                     250.3     159.3
-Spread of all registers             39.4      21.7
-Spread of the port registers        20.7      14.7
-Spread of the 16 SRAM clock pins    23.3      19.6
-``arr_ready`` register from mean    -18.1     -11.7
+Mean of all registers               209.5     137.8
+Earliest register                   198.0     125.8
+Latest register                     235.3     153.4
+Spread of all registers             37.3      27.7
+Spread of the port registers        23.1      13.3
+Spread of the 16 SRAM clock pins    26.2      20.1
+``arr_ready`` register from mean    -11.1     -4.8
 =================================== ========= =========
 
 The port registers are the 275 registers next to the ports, clock and scan
 ports aside. The mean of all registers is the block's insertion delay. The ``arr_ready``
 register (``u_arrival_pipe.u_stages.u_skid.port_ready``) has a leaf of its
-own at the west edge, the buffer ``clock_arr_ready35102`` (BUFx2, SLVT), which
+own at the west edge, the buffer ``clock_arr_ready29281`` (BUFx2, SLVT), which
 clocks no other pin. It is clocked up to 40 ps before the mean, so that the
 parser's path back from ``arr_ready`` starts early. The chip clock tree must
 reach the block's pin earlier than the neighbours' registers by the block's
 insertion delay, so that the port registers on both sides are clocked
-together. The Liberty views carry the same delay as their clock tree path
-(at SS 194 to 213 ps early and 242 to 261 ps late over the clock pin's slew,
-at FF 129 to 138 ps and 156 to 165 ps).
+together. The Liberty views carry the same delay as their clock tree path.
 
 Reset
 =====
@@ -130,8 +128,8 @@ keep the parser's path to ``arr_data`` and ``arr_valid``, and the path from
 ``arr_*`` ports have 65% of the 10 ns period outside and all other ports 45%.
 
 In the hand-off SDC every port delay names its reference register, the one
-nearest the mean arrival at SS, which on run F8 is
-``u_shadow_list.g_slot[7].handle[2]`` in both modes. The SDC is then read
+nearest the mean arrival at SS, which on run F9 is
+``u_shadow_list.g_slot[10].handle[4]`` in both modes. The SDC is then read
 without the sign-off command's own SDC procedures, on the netlist with its SPEF.
 
 Scan
@@ -154,20 +152,20 @@ open and the SRAM wrappers hold every chip enable low, so a shift neither
 reads nor writes an array. Each chain runs from ``scan_in[i]`` to
 ``scan_out[i]``. The chains are built from flops with an inverted output
 (SDFH), so a chain with an odd number of flops inverts the pattern. The
-chains of run F8 are listed below, as traced back from each ``scan_out`` pin
+chains of run F9 are listed below, as traced back from each ``scan_out`` pin
 in the final database by ``make handoff_tables``.
 
 ============== =============== ===== =======
 Input          Output          Flops Inverts
 ============== =============== ===== =======
-``scan_in[0]`` ``scan_out[0]`` 2005  yes
-``scan_in[1]`` ``scan_out[1]`` 2005  yes
-``scan_in[2]`` ``scan_out[2]`` 2006  no
-``scan_in[3]`` ``scan_out[3]`` 2005  yes
-``scan_in[4]`` ``scan_out[4]`` 2005  yes
-``scan_in[5]`` ``scan_out[5]`` 2006  no
-``scan_in[6]`` ``scan_out[6]`` 2005  yes
-``scan_in[7]`` ``scan_out[7]`` 2006  no
+``scan_in[0]`` ``scan_out[0]`` 2007  yes
+``scan_in[1]`` ``scan_out[1]`` 2008  no
+``scan_in[2]`` ``scan_out[2]`` 2007  yes
+``scan_in[3]`` ``scan_out[3]`` 2008  no
+``scan_in[4]`` ``scan_out[4]`` 2008  no
+``scan_in[5]`` ``scan_out[5]`` 2007  yes
+``scan_in[6]`` ``scan_out[6]`` 2008  no
+``scan_in[7]`` ``scan_out[7]`` 2008  no
 ============== =============== ===== =======
 
 
@@ -178,8 +176,9 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 the M9 straps, which run the full height of the core, as the final database
-and the LEF view give them. The specification's section Power grid gives the
-grid. The rails and straps of run F8 are listed below, as generated from the
+and the LEF view give them. Horizontal M8 straps join the M9 straps of their
+supply between the macros. The specification's section Power grid gives the
+grid. The rails and straps of run F9 are listed below, as generated from the
 final database by ``make handoff_tables``. The last column tells whether the
 shapes are pins.
 
@@ -190,37 +189,37 @@ VDD M1    rail  horizontal 340   0.018      0.540      no
 VSS M1    rail  horizontal 341   0.018      0.540      no
 VDD M2    rail  horizontal 340   0.018      0.540      no
 VSS M2    rail  horizontal 341   0.018      0.540      no
+VDD M8    strap horizontal 23    0.288      8.100      no
+VSS M8    strap horizontal 23    0.288      8.100      no
 VDD M9    strap vertical   34    1.600      8.000      yes
 VSS M9    strap vertical   35    1.600      8.000      yes
 === ===== ===== ========== ===== ========== ========== ===
 
 The chip grid joins the block on its M9 straps only, through V9 cuts from the
-pad layer or from the chip's own straps that cross them. The block has no M8
-strap between its M9 straps, so each strap must be fed along its length, as
-sign-off assumes, or at points close enough that the chip's own drop along
-the strap stays within its share.
+pad layer or from the chip's own straps that cross them. The M8 straps are
+not pins and stop short of the macros, so each M9 strap must still be fed
+along its length, as sign-off assumes, or at points close enough that the
+chip's own drop along the strap stays within its share.
 
-In the sign-off run of F8, with each M9 strap fed along its length, all SRAMs
+In the sign-off run of F9, with each M9 strap fed along its length, all SRAMs
 active at 3.0 mW for each 256x128 and 1.2 mW for each 256x32 and the
 standard cells at the workload's activity, the static drop from the pins to
-the cells was 2.92% of the supply on ``VDD`` and 2.70% on ``VSS``. The
-worst drop lies at the bucket tables, whose supply bars reach the straps
-through one stack in four, and the standard cells drop about 1%.
+the cells was 2.37% of the supply on ``VDD`` (at UMQ 3's bucket table) and
+2.15% on ``VSS`` (at PRQ 0's bucket table). The worst drop lies at the
+bucket tables, whose supply bars reach the straps through one stack in four,
+each of four cuts, and the standard cells drop about 1%.
 
 The specification's limit of 3% per supply covers the chip grid's drop up to
-the block's pins and the block's own drop together. On F8 the block leaves
-the chip 0.08% on ``VDD`` and 0.30% on ``VSS``, which is too little
-for a chip grid. The block's share must fall before the two levels can be
-budgeted, by more or wider stacks at the bucket tables. Such stacks change
-the blockage that placement reads, so they need a new placement and a new
-sign-off run, and they are not in this release.
+the block's pins and the block's own drop together. On F9 the block leaves
+the chip 0.63% on ``VDD`` and 0.85% on ``VSS``. The chip
+grid's drop to the M9 straps must stay within those shares.
 
 Routing keep-out
 ================
 
 The block's signals are routed on M1 to M7, and its grid uses the layers of
 section `Power`_. The LEF view obstructs every layer that the block uses over
-its whole outline, which on run F8 are the threshold-voltage layers and M1 to
+its whole outline, which on run F9 are the threshold-voltage layers and M1 to
 M9. Chip signals
 must therefore be routed around the block, and no chip wire, via or fill may
 be placed over it. The chip grid joins the block only at its supply pins,
@@ -232,7 +231,7 @@ Hand-off views
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the
 signed-off database (``build/flow/final.odb``), each named after the block.
-On run F8 it took 1.2 minutes at 8 threads.
+On run F9 it took 2.6 minutes at 6 threads.
 
 ================================== =============================================
 File                               View
@@ -265,7 +264,8 @@ holds each committed view equal to the one that it finds built, the Liberty
 views within 1% or 0.5 ps and the LEF and SDC files byte for byte, so a
 sign-off run fails while ``views/`` is empty or holds the views of another
 layout. Two runs of ``make handoff`` on the database of release 1.0 gave
-equal views, byte for byte. The GDS, the netlists and the SPEF files are not
+equal views, byte for byte, and the views of release 1.1 were copied from
+the build of run F9. The GDS, the netlists and the SPEF files are not
 committed.
 
 The SRAM macros have no layout in the kit, so the GDS holds each one as an
@@ -299,15 +299,17 @@ the Liberty views that depends on a macro arc is an estimate.
 ``make check_port_timing`` times every port of both modes through each
 timing view and through the netlist with its SPEF, with the same constraints
 and port delays counted from the clock pin on both sides, and passes when
-every setup and hold slack agrees within 2 ps. On run F8 the largest
-difference was 0.67 ps at SS and 0.48 ps at FF (``scan_out[0]``, setup), over
+every setup and hold slack agrees within 2 ps. On run F9 the largest
+difference was 0.60 ps at SS and 0.48 ps at FF (``scan_out[7]``, setup), over
 560 checks in each mode and corner.
 
 Flat timing of the hand-off netlist
 ===================================
 
-The hand-off netlist timed flat with the hand-off ``func.sdc`` and SPEF reads
-about 4 ps less setup slack at SS than sign-off. The constraints are not the
+On the layout of release 1.0, the hand-off netlist timed flat with the
+hand-off ``func.sdc`` and SPEF read about 4 ps less setup slack at SS than
+sign-off. The trace below was made on that layout and was not repeated on
+release 1.1. The constraints are not the
 cause. The hand-off SPEF is the router's extraction of the final database,
 whereas sign-off extracts the layout again in OpenROAD, and the two
 extractions differ on the entry store address paths as described in *Run X1:

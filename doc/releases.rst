@@ -37,3 +37,15 @@ recorded in *Run F8: clean rebuild and release*.
 
 The hand-off views of release 1.0 are not committed. They are rebuilt by
 ``make handoff`` from a checkout of fc5becb.
+
+Release 1.1
+===========
+
+Release 1.1 was built from commit 18ceaf6 by run F9, in a clean clone at 6
+threads. Its hand-off views were committed in 7e16c2e, and the floorplan
+check's supply rule was mended in cd6b3a8, which changes no stage input. At
+cd6b3a8 the sign-off command gave SIGNOFF PASS with ``--record`` on that
+build. The release commit adds the record and the documents of run F9 and
+ran the sign-off command with ``--release`` on the same build. Its hand-off
+views are committed in ``views/``. The runs are recorded in *Run F9: release
+1.1*.

@@ -353,6 +353,12 @@ outline then starts at 54.0%. Run F6 places 102,013 standard cells besides
 layout. The size of the block is therefore about 88,000 synthesized and
 110,000 placed standard cells, and this replaces the estimate of 52,000.
 
+Release 1.1 decides the second entry read beside the banks (commit c88944f),
+which adds 18 registers to the queue controllers and synthesizes to 90,471
+cells (90,455 standard cells and the 16 macros) with 16,061 registers. The
+outline then starts at 54.4%, and sign-off counts 112,292 cells in the
+final layout of run F9.
+
 The estimate allowed far fewer registers than the design holds. The 16,043
 registers take 4,679 um\ :sup:`2`, or 38% of the synthesized standard-cell
 area, before the scan swap enlarges them and the clock tree and hold repair
@@ -367,20 +373,28 @@ at 12, the low end of its range.
 Bank field and regions
 ----------------------
 
-A bank column is an entry store (84 um tall) at the south edge of the core
-with its bucket table stacked on the next row above it, from 2.16 to
-128.40 um, so 126.24 um in all. The core height of 183.60 um holds one row of
-columns and leaves a band of 183.60 - 126.24 = 57.36 um above them. The eight
-columns are 8 x 16.72 = 133.76 um wide and stand in mirrored pairs (MY west of
-a channel, R0 east of it), so that the pins of two columns face one channel.
-Four channels of 10 um bring the bank field to 173.76 um, placed against the
-east edge of the core, which leaves 277.56 - 173.76 = 103.80 um for the west
-logic. The PRQ banks take the four western columns, nearest the west logic.
+A bank column is an entry store (84 um tall) with its bucket table stacked
+on the next 2.16 um step above it, 126.24 um in all. The column stands on a
+corridor of 19.44 um at the south edge of the core, from 21.60 to 147.84 um,
+which leaves a band of 183.60 - 19.44 - 126.24 = 37.92 um above the columns.
+The eight columns are 8 x 16.72 = 133.76 um wide and stand in mirrored pairs
+(MY west of a channel, R0 east of it), so that the pins of two columns face
+one channel. Four channels of 10 um bring the bank field to 173.76 um,
+placed against the east edge of the core, which leaves
+277.56 - 173.76 = 103.80 um for the west logic. The PRQ banks take the four
+western columns, nearest the west logic.
+
+The corridor opens every channel at its south end as well as at its north
+end. The entry stores' read data leave their macros in the lowest 37 um of
+each column, and the corridor gives them horizontal tracks on M2, M4 and M6
+to the west logic, where over a macro only M6 runs east to west. The
+corridor and the bucket table's step are whole multiples of 2.16 um (eight
+rows, 45 M4 tracks), which keeps every macro pin on the M4 track grid.
 
 The columns are rounded to the 0.054 um site grid, so the field begins at
 105.95 um, and two pairs stand back to back, parted only by that rounding
-(0.02 um). The bucket table keeps its pins on the channel side, so
-the part of the column above the entry store and beside the bucket table,
+(0.02 um). The bucket table keeps its pins on the channel side, so the part
+of the column above the entry store and beside the bucket table,
 8.36 x 42.24 um, is a strip on the back of the column. The strips of two
 columns that stand back to back join into one of 16.72 um, which gives three
 joined strips, one of 8.36 um facing the west logic and one of 8.36 um at the
@@ -389,23 +403,27 @@ east edge.
 The keep-outs are a halo of 1 um around every macro, in which the rows are
 cut and placement is blocked, so a channel has 8 um of rows. The macros
 block routing on M1 to M4 only, so signals cross the bank field on M5 to M7.
-Apart from the macros, one region constrains placement: the registers of the
+Apart from the macros, two regions constrain placement. The registers of the
 arrival skid are held to a strip 7 um wide along the west edge of the core,
-beside the arrival pins. The channels and the strips at the ends of the field
-are narrower than 14 um, where a regular tap pattern can leave a row segment
-without a tap. The taps step uses the tap cell as the end cap too, so every
-row segment between macros has a tap at each end.
+beside the arrival pins, and the result output register (``res_data``,
+``res_valid``) with its clock gate to a strip 8 um wide along the east edge
+of the band, beside the result pins. The channels and the strips at the ends
+of the field are narrower than 14 um, where a regular tap pattern can leave a
+row segment without a tap. The taps step uses the tap cell as the end cap
+too, so every row segment between macros has a tap at each end.
 
-The regions follow the data flow from west to east, and the plan gives them
-these units. The west logic holds the arrival skid, both pipes, the shadow list and the communicator state. The
+The regions follow the data flow from west to east. The west logic holds the
+arrival skid, both pipes, the shadow list and the communicator state. The
 band holds the post skid near the north pins, the queue controllers with
-their free bitmaps, and the result stage. The channels hold the bank slices
-(key compare, next-pointer path, write registers) and hold buffers, and the
-strips take what overflows from the channels and the band. Only the arrival
-skid is fenced. The timing-driven placer, at a target density of 0.50, places
-every other unit by its connections.
+their free bitmaps, and the result output register at the east end. The
+corridor takes queue controller logic and the read data on their way west.
+The channels hold the bank slices (key compare, second-read decision,
+next-pointer path, write registers) and hold buffers, and the strips take
+what overflows from the channels and the band. The timing-driven placer, at
+a target density of 0.50, places every unit outside the two regions by its
+connections.
 
-The placed density of each region in run F6 is listed below, as
+The placed density of each region in run F9 is listed below, as
 ``make region_report`` prints it for the placed database, with the channels
 and strips, which it lists one by one, summed. The density is the area of
 standard cells, taps aside, over the rows that the region leaves outside the
@@ -414,29 +432,70 @@ keep-outs, and the regions are taken from where the macros stand.
 ========== ============================== =================== ======= ======= ======================
 Region     Size (um)                      Rows (um\ :sup:`2`) Cells   Density Registers placed there
 ========== ============================== =================== ======= ======= ======================
-West logic 103.79 x 183.60                18,968              50,000  40.3%   9,729 of 16,043
-Band       173.77 x 57.36                 9,868               34,170  45.2%   3,953
-Channels   4 x (10 x 126.24)              3,995               11,815  39.8%   1,385
-Strips     (2 x 8.36 + 3 x 16.72) x 42.24 2,419               6,028   37.6%   976
-Core       277.56 x 183.60                35,251              102,013 41.4%   16,043
+West logic 103.79 x 183.60                18,967              52,641  41.6%   9,734 of 16,061
+Band       173.77 x 37.92                 6,489               22,012  44.4%   2,485
+Corridor   173.77 x 19.44                 3,225               10,444  44.2%   1,260
+Channels   4 x (10 x 126.24)              3,995               12,141  41.9%   1,610
+Strips     (2 x 8.36 + 3 x 16.72) x 42.24 2,419               7,045   39.3%   972
+Core       277.56 x 183.60                35,096              104,283 42.2%   16,061
 ========== ============================== =================== ======= ======= ======================
 
-The channels range from 29.2% (the easternmost) to 48.7%, and the strips
-from 1.9% (the one at the east edge) to 50.4%. The arrival skid strip holds
-its 228 registers at 6.6%. The 8,495 tap and end cells add 0.7 points over
-the core.
+The channels range from 36.8% to 45.6%, and the strips from 18.6% (the one
+at the east edge) to 50.1%. The arrival skid strip holds its 228 registers at
+6.6%. The result output region holds its 97 registers and clock gate at the
+east end of the band, 2.3 to 8.8 um from the die's east edge and the result
+pins. The west logic holds the communicator state, the shadow
+list and 594 of the result stage's 691 registers, and the band and corridor
+hold most of the UMQ controller, whose free bitmaps stand above and below its
+banks.
 
-The units' registers show where placement put them. The west logic holds the
-communicator state, the shadow list, nearly all of the result stage (681 of
-691 registers), 71% of the arrival pipe, 59% of the post pipe with its skid
-at the north edge, 56% of the UMQ controller and its free bitmaps. The band
-holds 53% of the PRQ controller, whose free bitmaps lie at its east end, and
-both bucket caches, each above its own banks. The channels hold 71% of the
-bank registers, and the strips hold 729 queue controller and 230 bank
-registers. The result stage therefore stands beside the pipes that feed it
-rather than at the east end of the band, and its output register lies 173 to
-226 um from the result pins. The result interface meets its budget of
-section `Timing budgets`_ from there (run F6 sign-off).
+Routing budget
+--------------
+
+Every net between the west logic and a channel crosses the field's west
+boundary and the columns on its way. Over a macro, M5 and M7 run north to
+south and M6 is the only layer that runs east to west, so a net whose pins
+all lie within the height of the columns must cross them on M6 unless it can
+leave through the end of a channel. The budget below counts, for each
+boundary, the nets whose pins lie on both sides of it (from
+``make routing_budget`` on the placed database) against the free tracks of
+each layer that crosses it, that is the tracks less those that supply wires
+or macro obstructions cover. The global router keeps a quarter of each
+layer's tracks in reserve (adjustment 0.25), so the usable share is 75% of
+the free tracks. The demand is that of run L11 for release 1.0's floorplan
+and of run F9 for the corridor, both on the netlist and grid of release 1.1.
+
+============================== ====== ====== ====== ============ ===========
+Boundary                       Layers Free   Usable Nets, 1.0    Nets, 1.1
+                                      tracks tracks floorplan    corridor
+============================== ====== ====== ====== ============ ===========
+First PRQ column, within the   M6     1,767  1,325  1,786        795
+field's height
+Second and third PRQ columns   M6     1,767  1,325  1,458        712
+Channel 0 north mouth          M3 M5  633    475    311          221
+                               M7
+Channel 0 south mouth          M3 M5  625    469    closed       547
+                               M7
+Channel 2 north mouth          M3 M5  638    479    376          431
+                               M7
+Band at the field's west edge  M2 M4  2,226  1,670  856          782
+                               M6
+Corridor at the field's west   M2 M4  1,144  858    none         452
+edge                           M6
+============================== ====== ====== ====== ============ ===========
+
+On release 1.0's floorplan the first PRQ column must carry 1,786 nets on
+1,325 usable M6 tracks, 35% over, and the global route overflowed there.
+The corridor takes more than half of that traffic, and every boundary but
+channel 0's south mouth stays within its usable tracks. The first global
+route of F9 overflowed by 972 tracks, against 3,082 and 4,785 on release
+1.0's floorplan (runs L11 and L12), almost all on M6 in the corridor under
+the PRQ columns and in the band's lowest 15 um, where the channels' north
+mouths open. A channel's two banks have about 669 signal pins on their
+facing edges, more than one mouth's usable tracks, which the second mouth
+answers. The SRAM stacks take 205 of the 1,972 M6 tracks over a column at
+their bars, and their wider pads at the bucket tables take M5 and M7 tracks
+only, so they change no figure of the table.
 
 Pins and layers
 ---------------
@@ -455,8 +514,8 @@ Pins                Edge  Layer Position
 
 The macros keep the orientations R0, MY, MX and R180, because their pins lie
 on one edge on M4. Macros block M1 to M4 only, so signals cross the bank field
-on M5 to M7. Signals use M1 to M7, and power uses the M9 straps, with the pads
-of its via stacks on M3 to M8.
+on M5 to M7. Signals use M1 to M7, and power uses the straps on M8 and M9,
+with the pads of its via stacks on M3 to M8.
 
 Timing budgets
 --------------
@@ -489,31 +548,36 @@ Cell mix
 --------
 
 Hold buffers must stay under 8% of the standard-cell area, which is
-1,226 um\ :sup:`2` of the 15,322 um\ :sup:`2` in the final layout of run
-F6. The macros have 1,440 inputs that need hold margin (8 x 138 on
+1,242 um\ :sup:`2` of the 15,531 um\ :sup:`2` in the final layout of run
+F9, where they take 461 um\ :sup:`2` (2.97%). The macros have 1,440 inputs that need hold margin (8 x 138 on
 the entry stores and 8 x 42 on the bucket tables). Allowing five hold buffers
 (HB1xp67, 0.0583 um\ :sup:`2`) on each, they take 420 um\ :sup:`2`, or 2.7%.
 The planning estimate gave the same buffers 6.5% of its 6,500 um\ :sup:`2`.
-SLVT cells are at most 25% of all cells (27,385 of the 109,541 in F6), and
-LVT cells are unrestricted.
+SLVT cells are at most 25% of all cells (28,073 of the 112,292 that the
+threshold-voltage check counts in F9, which has 23,157), and LVT cells are
+unrestricted.
 
 Power grid
 ==========
 
-The grid has two levels. The standard-cell rails run on M1 and M2, 18 nm
+The grid has three levels. The standard-cell rails run on M1 and M2, 18 nm
 wide, along every row edge, with ``VSS`` on the core's lower edge and the
 supplies alternating every 0.27 um. Vertical M9 straps carry the current over
-the core and are the block's supply pins. The rails reach the M9 straps
-through via stacks of two cuts, and the SRAMs' M4 supply bars reach them
-through stacks of the same kind. M8 carries only the pads of these stacks.
-The straps are given in the table below.
+the core and are the block's supply pins. Horizontal M8 straps join the M9
+straps of their supply across the logic, the band, the corridor and the
+channels. The rails reach the M9 straps through via stacks of two cuts, and
+the SRAMs' M4 supply bars reach them through stacks of two cuts at the entry
+stores and four at the bucket tables. The straps are given in the table
+below.
 
-===== ======= ========== ========== ============== ============================
-Layer Supply  Width (um) Pitch (um) Centre (um)    Joined to
-===== ======= ========== ========== ============== ============================
-M9    VSS     1.600      8.000      x = 4.16 + 8k  Rails, SRAM bars
-M9    VDD     1.600      8.000      x = 8.16 + 8k  Rails, SRAM bars
-===== ======= ========== ========== ============== ============================
+===== ======= ========== ========== ================ =========================
+Layer Supply  Width (um) Pitch (um) Centre (um)      Joined to
+===== ======= ========== ========== ================ =========================
+M9    VSS     1.600      8.000      x = 4.16 + 8k    Rails, SRAM bars, M8
+M9    VDD     1.600      8.000      x = 8.16 + 8k    Rails, SRAM bars, M8
+M8    VDD     0.288      8.100      y = 2.43 + 8.1k  Rail stacks of its rail
+M8    VSS     0.288      8.100      y = 6.48 + 8.1k  Rail stacks of its rail
+===== ======= ========== ========== ================ =========================
 
 Every bucket table, 8.36 um wide, lies under at least one M9 strap of each
 supply, since the straps of one supply are 8 um apart and 1.6 um wide. Only
@@ -522,39 +586,43 @@ bar blocks about two M6 tracks in six across the bank field, where M6 carries
 the horizontal signals over the macros. That still leaves a stack every
 3.07 um along each strap over a macro.
 
+An M8 strap lies along the rails, so it must never cover a rail of the other
+supply, or that rail loses every stack. Each strap is therefore centred on a
+rail of its own supply. The nearest rail of the other supply is 0.27 um away
+and carries stack pads up to 0.096 um tall, and M8 needs 0.040 um of spacing
+for a strap under 0.5 um wide. The strap may thus be at most
+2 x (0.270 - 0.048 - 0.040) = 0.364 um wide, and 0.288 um leaves 0.038 um on
+each side. A pitch of a whole number of rail pairs (15 x 0.54 = 8.1 um) keeps
+every strap of one supply on its own rails, and the other supply's straps lie
+half a pitch (4.05 um) away. The straps stop 0.08 um short of the macros,
+whose thinned stacks leave pads off the row grid. The grid builder cannot lay
+them, because it takes a strap layer along the rails for one that must cross
+them, so the power-grid script draws them after the rest of the grid. The
+mesh costs the M7 wires below it some coupling (0.8 ps on the worst path of
+run F7) and leaves the block's own drop unchanged, because the M9 straps are
+fed along their length.
+
+Static drop
+-----------
+
 The static IR drop is at most 3% per supply, which is 21 mV at the typical
 corner (0.7 V). Sign-off feeds each M9 strap along its whole length, as the
-chip grid will through the pad layer above it, and takes the power of the
-workload run. Run F8 reads 2.92% on ``VDD`` and 2.70% on ``VSS``. The
-worst drop lies at the bucket tables, whose current comes through few
-stacks, and the standard cells drop about 1%.
+chip grid will through the pad layer above it, takes the power of the
+workload run, and injects each macro's current at its centre on every M4 bar
+that has a stack. The drop at a macro is then the stack's resistance and the
+M4 bar's between the strap and the macro's centre, times the current of one
+stack.
 
-M8 mesh
--------
-
-A mesh of horizontal M8 straps joined to the M9 straps was built and is not
-part of the signed-off grid. An M8 strap lies along the rails, so it must
-never cover a rail of the other supply, or that rail loses every stack. Each
-strap is therefore centred on a rail of its own supply. The nearest rail of
-the other supply is 0.27 um away and carries stack pads up to 0.096 um tall,
-and M8 needs 0.040 um of spacing for a strap under 0.5 um wide. The strap may
-thus be at most 2 x (0.270 - 0.048 - 0.040) = 0.364 um wide, and 0.288 um
-leaves 0.038 um on each side. A pitch of a whole number of rail pairs
-(15 x 0.54 = 8.1 um) keeps every strap of one supply on its own rails, and the
-other supply's straps lie half a pitch (4.05 um) away. The straps must stop
-short of the macros, whose thinned stacks leave pads off the row grid. The
-grid builder cannot lay them, because it takes a strap layer along the rails
-for one that must cross them, so the power-grid script drew them after the
-rest of the grid (commit d008316).
-
-The mesh leaves the block's own drop unchanged, because the M9 straps that it
-joins are already fed along their length. It adds coupling to the M7 wires
-below it: at a pitch of 2.7 um it cost the worst setup path 4.3 ps (run K2),
-and at 8.1 um 0.8 ps (run F7). F7 placed and routed exactly as F6, but the
-routed repair then took other choices, and with two repair passes and setup
-margins of 0, 4 and 7 ps it ended 0.56 to 0.81 ps short at sign-off, where
-F6's grid signs off. The block is therefore released with F6's grid. The
-runs are recorded in *Runs K1 to K4 and F7*.
+A bucket table hangs from one strap of each supply through 13 stacks, so
+each carries 0.46 mA. Release 1.0 read 20.4 mV there (2.92%), which runs L1
+split into about 14 mV in a stack of two cuts (about 30 ohm, of which V5's
+single cut is 11.8 ohm) and 2.1 mV per um of M4 bar (3.0 um at UMQ 3). Four
+cuts along the bar on V4 and V6 to V8 bring the stack to about 20 ohm,
+which gives 0.46 x (20 + 13.8) = 15.5 mV, or 2.2%, at UMQ 3. The wider pads
+take M5 and M7 tracks under the strap and no M6 track. A grid of M9 straps
+every 4 um, which would have doubled the stacks, was dropped, because its
+rail stacks raised the overflow by 2,000 to 3,000 tracks (runs L7 to L10).
+Run F9 reads 2.37% on ``VDD`` and 2.15% on ``VSS``.
 
 Verification
 ============

@@ -52,6 +52,7 @@ L12 c88944f  global route -280.1   n/a      n/a       4,785    n/a n/a        fl
 L13 c88944f  routed, GDS  +23.9    0        +11.5     972      3   15,531     floorplan
 L14 c88944f  global route +11.9    n/a      n/a       2,092    n/a n/a        floorplan
 L15 c88944f  global route +5.1     n/a      n/a       2,051    n/a n/a        floorplan
+F9  c88944f  sign-off     +36.0    0        +11.4     972      3   15,531     release-1-1
 === ======== ============ ======== ======== ========= ======== === ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
@@ -67,7 +68,7 @@ B3 placed d44dc2b with uncommitted RTL edits of the timing work, so it
 cannot be rebuilt, and is kept for its lessons only.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(F8, whose figures and file equal F6's). It is written by the sign-off
+(F9, the record run of release 1.1). It is written by the sign-off
 command itself, through ``make signoff SIGNOFF_FLAGS=--record``, and its
 ``record`` check holds later runs within 2% of it. A release run
 (``--release``) compares with it and cannot write it.
