@@ -16,6 +16,7 @@ sign-off run that passed on it. The releases are listed below.
 Release Commit   Build of   Sign-off run Verdict
 ======= ======== ========== ============ =====================================
 1.0     fc5becb  a71b117    F8           SIGNOFF PASS with ``--release``
+1.1     9f3faa5  18ceaf6    F9           SIGNOFF PASS with ``--release``
 ======= ======== ========== ============ =====================================
 
 The build is the commit from which the layout was built. A release commit may
@@ -41,7 +42,7 @@ The hand-off views of release 1.0 are not committed. They are rebuilt by
 Release 1.1
 ===========
 
-Release 1.1 was built from commit 18ceaf6 by run F9, in a clean clone at 6
+Release 1.1 is commit 9f3faa5. It was built from commit 18ceaf6 by run F9, in a clean clone at 6
 threads. Its hand-off views were committed in 7e16c2e, and the floorplan
 check's supply rule was mended in cd6b3a8, which changes no stage input. At
 cd6b3a8 the sign-off command gave SIGNOFF PASS with ``--record`` on that

@@ -819,6 +819,17 @@ proves the register only where it acts on the entry stores' write data and
 on the outputs, and the second step proves its next state equal in both
 netlists. No step proves that next state against the RTL for all inputs.
 
+On the release 1.1 layout (run F9) the same check proves 16,381 of 16,393
+registers and rests 12 on the random runs: ``commit_change[153]``,
+``stage[1][158]``, ``stage[2][158]``, ``stage[3][158]``, ``stage[2][79]``,
+``stage[3][79]`` and ``stage[4][79]`` of the post pipe's stage logic, the
+walker's ``errors``, ``found`` and ``found_error``, and ``slot_parity[0]``
+and ``slot_parity[1]`` of the UMQ entry buffer. They hold parity bits and
+the walker's results. The two steps above cover them as they cover the
+register of release 1.0, only where they act on the outputs and the SRAM
+inputs, so none of the twelve is proved register by register against the
+RTL.
+
 .. include:: model_checking.rst
 
 Sign-off

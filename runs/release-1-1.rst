@@ -119,9 +119,29 @@ The record run's DRC read 111 of the die's 551 windows. Four more seeds of
 the ``drc`` check, each with its own ``--out`` (``signoff run
 signoff/tag_matcher.toml --only drc --seed N -j 3 --out
 build/signoff/drc_seedN``), ran on the same build beside the record and
-release runs. Seeds 1 and 2 passed with no marker (55 and 57 minutes). The
-windows of each run were told apart by the extent of each layer in its clip,
-and the record run and seeds 1 and 2 covered 237 distinct windows together.
+release runs. All four passed with no marker (55, 57, 56 and 56 minutes).
+The windows of each run were told apart by the extent of each layer in its
+clip. The release run and the four seeds covered 311 of the 551 windows
+together, and the other windows were not checked.
+
+Release run
+===========
+
+At the release commit 9f3faa5, ``make signoff THREADS=6 SIGNOFF_FLAGS=--release``
+reran the project's checks, which printed the lines above again, and the
+sign-off command, which took 74 minutes on the same build and ended::
+
+   SIGNOFF PASS tag_matcher: 31 passed; not applicable: frozen, antenna, levels
+
+The release run planted all nine faults of the project's checks, seven of
+them only at a release, and each check failed on its case as expected
+(``faults 9 of 9 items passed``), and the record check found every figure
+within 2% of the record (``record 17 of 17 items passed``). Its RTL check
+proved 16,381 of 16,393 registers' next states and rested 12 compare points
+of 50,138 on 64 random runs of 20,000 cycles, with no difference::
+
+   not a full proof: 12 of 50138 compare points rest on 20000 random cycles
+   (u_post_pipe.u_stages.commit_change[153], u_post_pipe.u_stages.stage[1][158], ...)
 
 Not run or not checked
 ======================
