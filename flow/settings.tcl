@@ -34,7 +34,7 @@ set FAST_LIB_FILES            [corner_libs FF]
 set ADDITIONAL_LIBS           [list $LIB_DIR/fakeram_256x128.lib \
                                    $LIB_DIR/fakeram7_256x32.lib]
 
-set NUM_CORES                 8
+set NUM_CORES                 6
 
 # ------------------------------------------------------------------------------
 # Synthesis
