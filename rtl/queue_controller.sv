@@ -262,9 +262,11 @@ module queue_controller
   // A walk goes first, then the searching pipe's prefetch, then the fetch
   // that completes a buffered link. A prefetch whose word is dirty and
   // complete in the buffer leaves the store free. While the pipes wait for
-  // room, their reads give way, so that the deferred writes drain. The
-  // address follows the request alone, because a read that gives way leaves
-  // its enable low and the bank then takes the deferred write's address.
+  // room, their reads give way to the fetch, because a rewritten head leaves
+  // the buffer only after the fetch has completed its word. A held read that
+  // kept the store would lock the buffer for good. Otherwise the address
+  // follows the request alone, because a read that gives way leaves its
+  // enable low and the bank then takes the deferred write's address.
   logic       port_request [3];
   logic [1:0] port_bank    [3];
   logic [7:0] port_index   [3];
@@ -312,9 +314,9 @@ module queue_controller
         store_read[bank_index]    = 1'b1;
         store_address[bank_index] = walk_index;
         port_store[WALK]          = 1'b1;
-      end else if ((prefetch_request && prefetch_bank == 2'(bank_index)) || second_request[bank_index]) begin
+      end else if (((prefetch_request && prefetch_bank == 2'(bank_index)) || second_request[bank_index]) && !quiet) begin
         store_address[bank_index] = prefetch_address[bank_index];
-        if (!store_full[bank_index] && !quiet) begin
+        if (!store_full[bank_index]) begin
           store_read[bank_index] = 1'b1;
           port_store[PREFETCH]   = 1'b1;
         end
