@@ -167,6 +167,26 @@ handoff_timing: $(HANDOFF_FILES)
 backend_checks: $(addprefix check_,$(LAYOUT_CHECKS)) check_scan_shift check_reset_state check_port_timing
 
 # ------------------------------------------------------------------------------
+# Rule markers
+# ------------------------------------------------------------------------------
+# Every marker of the router's rule check on a routed database, fixed shapes
+# included, grouped by rule, layer and place, and the drawn shapes of the GDS
+# that touch each marker. DRC_DB and DRC_GDS may name copies of another
+# build's files.
+DRC_DB  ?= $(FLOW_DIR)/final.odb
+DRC_GDS ?= $(FLOW_DIR)/$(TOP).gds
+
+drc_classes: $(DRC_DB) $(DRC_GDS) flow/scripts/drc_list.tcl flow/scripts/drc_classes.py flow/scripts/drc_drawn.py
+	@mkdir -p $(FLOW_DIR)/reports
+	DB_IN=$(DRC_DB) DRC_REPORT=$(FLOW_DIR)/reports/drc_markers.rpt PLACES=$(FLOW_DIR)/reports/drc_places.txt \
+	    $(PNR_RUN) flow/scripts/drc_list.tcl > $(FLOW_DIR)/drc_list.log
+	python3 flow/scripts/drc_classes.py $(FLOW_DIR)/reports/drc_markers.rpt $(FLOW_DIR)/reports/drc_places.txt \
+	    $(FLOW_DIR)/reports/drc_classes.csv > $(FLOW_DIR)/reports/drc_classes.rpt
+	klayout -zz -r flow/scripts/drc_drawn.py -rd platform=$(PLATFORM_DIR) -rd gds_file=$(DRC_GDS) \
+	    -rd markers_file=$(FLOW_DIR)/reports/drc_classes.csv >> $(FLOW_DIR)/reports/drc_classes.rpt
+	@cat $(FLOW_DIR)/reports/drc_classes.rpt
+
+# ------------------------------------------------------------------------------
 # Test cases of the checks
 # ------------------------------------------------------------------------------
 # A case damages a built file in place, so that its check can be seen to
@@ -182,4 +202,4 @@ $(addprefix case_,$(CASES)): case_%:
 	@tail -n 1 build/cases/$*.log
 
 .PHONY: cts groute route eco finish handoff views handoff_tables backend_checks check_scan_shift check_reset_state \
-        check_port_timing handoff_timing $(addprefix check_,$(LAYOUT_CHECKS)) $(addprefix case_,$(CASES))
+        check_port_timing handoff_timing drc_classes $(addprefix check_,$(LAYOUT_CHECKS)) $(addprefix case_,$(CASES))
