@@ -28,7 +28,6 @@ proc microns {box} {
 
 set places [open $::env(PLACES) w]
 
-puts $places "core [microns [$block getCoreArea]]"
 puts $places "halo $MACRO_HALO"
 
 foreach inst [$block getInsts] {
