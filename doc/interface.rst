@@ -413,7 +413,14 @@ Throughput and latency
 
 Each pipe accepts at most one operation every two cycles and sustains that
 rate while matches lie within two entries of the bucket head and no bank
-conflict, order wait or backpressure intervenes. With ``res_ready`` high, an
+conflict, order wait or backpressure intervenes. A bank conflict arises
+when the operations of both pipes need one entry store more than once a
+cycle on average. A head match needs one read of its store. A match at the
+second entry needs two reads, and the head that it rewrites needs one more
+read, to complete the word in the write buffer, and one write. Later
+matches at the second entry of the same bucket share that read and write,
+but matches at the second entry of different buckets of one bank, back to
+back, are a bank conflict and slow the pipe. With ``res_ready`` high, an
 arrival that matches at its bucket's head with no port conflict is accepted
 on edge 0 and its result is accepted on edge 9 at the latest.
 

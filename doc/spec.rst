@@ -239,9 +239,12 @@ Only the stalls below exist.
    until the bucket-word walk ends (section `Reset`_).
 7. Write room. Both pipes hold before DECIDE while the entry write buffer or
    the bucket cache of either queue controller lacks room for the updates of
-   the operations in flight. Meanwhile the pipes' prefetch reads and bucket
-   reads give way, so that the deferred writes drain. A chain walk keeps its
-   port, so appends to the bank of a long walk wait for the walk to end.
+   the operations in flight. Meanwhile the pipes' prefetch reads, second
+   reads and bucket reads give way, and each entry store serves the fetch
+   that completes a buffered word, so that the deferred writes drain. A held
+   read that kept its store would block that fetch, and the buffer would
+   never regain room. A chain walk keeps its port, so appends to the bank of
+   a long walk wait for the walk to end.
 8. Exception order. An arrival result that is an exception waits at COMMIT
    until every post-pipe result decided before it has entered the output
    register. The arrival pipe holds meanwhile. Post-pipe packets of the
@@ -260,7 +263,11 @@ tail is merged in the write buffer, and the arrival costs one entry read,
 because its head address is forwarded from the older arrival. That is two
 accesses. Bucket words stay in the bucket cache and are written back once. A
 match at the second entry costs one read of that entry, and the rewritten head
-stays in the write buffer. The second entry is read only after a head miss,
+stays in the write buffer. There a fetch completes it from the store and a
+write-back ends it, once for all the matches of that bucket that follow. A
+stream of matches at the second entries of different buckets of one bank
+costs four accesses an operation and slows the pipe, which the interface
+counts as a bank conflict. The second entry is read only after a head miss,
 because reading it with every head would cost the single flow three accesses
 every two cycles on one macro. The miss is known only from the head word's
 compare, which is why that decision stands beside the bank (section
