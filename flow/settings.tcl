@@ -66,6 +66,10 @@ set MACRO_CHANNEL             10.0
 # The corridor under the field opens every channel at its south end too
 set FIELD_CORRIDOR            19.44
 set MACRO_HALO                1.0
+# Entry stores of neighbouring pairs stand back to back. Their M4
+# obstructions, and the supply bars that end 0.048 um inside them, are wide
+# metal, which the M4 spacing table keeps 0.072 um from any other M4.
+set MACRO_PAIR_GAP            0.072
 set MACRO_ENTRY               fakeram_256x128
 set MACRO_BUCKET              fakeram7_256x32
 

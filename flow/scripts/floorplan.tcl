@@ -70,6 +70,10 @@ set field_width [expr {8 * $entry_width + 4 * $MACRO_CHANNEL}]
 set field_x     [expr {$core_x1 - $field_width}]
 set site_width  0.054
 
+# Neighbouring pairs stand back to back. A pair that the rounding to sites
+# leaves closer than MACRO_PAIR_GAP to its west neighbour moves east to the
+# next site that keeps the gap.
+set pair_east ""
 foreach entry $columns index {0 1 2 3 4 5 6 7} {
     set pair     [expr {$index / 2}]
     set column_x [expr {$field_x + $pair * (2 * $entry_width + $MACRO_CHANNEL)}]
@@ -77,9 +81,14 @@ foreach entry $columns index {0 1 2 3 4 5 6 7} {
         set column_x [expr {$column_x + $entry_width + $MACRO_CHANNEL}]
     }
     set column_x [expr {round($column_x / $site_width) * $site_width}]
+    if {$index % 2 == 0 && $pair_east ne ""} {
+        set least    [expr {ceil(($pair_east + $MACRO_PAIR_GAP) / $site_width - 1e-6) * $site_width}]
+        set column_x [expr {max($column_x, $least)}]
+    }
     if {$index % 2} {
-        set orient   R0
-        set bucket_x $column_x
+        set orient    R0
+        set bucket_x  $column_x
+        set pair_east [expr {$column_x + $entry_width}]
     } else {
         set orient   MY
         set bucket_x [expr {$column_x + $entry_width - $bucket_width}]
