@@ -399,13 +399,21 @@ corridor and the bucket table's step are whole multiples of 2.16 um (eight
 rows, 45 M4 tracks), which keeps every macro pin on the M4 track grid.
 
 The columns are rounded to the 0.054 um site grid, so the field begins at
-105.95 um, and two pairs stand back to back, parted only by that rounding
-(0.02 um). The bucket table keeps its pins on the channel side, so the part
-of the column above the entry store and beside the bucket table,
-8.36 x 42.24 um, is a strip on the back of the column. The strips of two
-columns that stand back to back join into one of 16.72 um, which gives three
-joined strips, one of 8.36 um facing the west logic and one of 8.36 um at the
-east edge.
+105.95 um. Neighbouring pairs stand back to back at three seams, at x =
+149.40, 192.81 and 236.28 um. The entry store's abstract covers M1 to M4 of
+the whole macro with an obstruction and has supply bars on M4 that end
+0.048 um inside its edge, and the kit keeps M4 wider than 0.025 um at
+0.072 um from other M4. Abutted stores would leave a bar end 0.048 um from
+the neighbour's obstruction, so the pairs are parted instead. The east pair
+of each seam moves to the first site that leaves 0.072 um, which gives
+0.074 um. The rounding alone left 0.02 um, where the router marked both
+obstructions and every bar end (run G1).
+
+The bucket table keeps its pins on the channel side, so the part of the
+column above the entry store and beside the bucket table, 8.36 x 42.24 um,
+is a strip on the back of the column. The strips of two columns that stand
+back to back join into one of 16.72 um, which gives three joined strips, one
+of 8.36 um facing the west logic and one of 8.36 um at the east edge.
 
 The keep-outs are a halo of 1 um around every macro, in which the rows are
 cut and placement is blocked, so a channel has 8 um of rows. The macros
