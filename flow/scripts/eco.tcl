@@ -73,9 +73,9 @@ lassign [measure before] setup hold slews markers
 # The scan enable tree is repaired on its own after the timing repair,
 # because freeing scan_en for the timing repair too would time its false
 # paths in func mode.
-if {$setup < 0 || $hold < 0 || $slews > 0} {
+if {$setup < 0 || $hold < $ECO_HOLD_FLOOR || $slews > 0} {
   remove_fillers
-  if {$setup < 0 || $hold < 0} {
+  if {$setup < 0 || $hold < $ECO_HOLD_FLOOR} {
     routed_timing_repair $ECO_SETUP_MARGIN $ECO_HOLD_MARGIN $::PLATFORM_DIR/rcx_patterns.rules 8
   }
   global_route -start_incremental
