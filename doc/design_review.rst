@@ -371,3 +371,92 @@ release record of run F9.
      - The drop is lowered at the bucket tables' stacks, and the mesh answers
        the layer line only.
      - Run F9
+
+Review of release 1.1
+=====================
+
+Release 1.1 was reviewed from its documents, records and one clean rebuild,
+and the plan for release 1.2 was reviewed in turn (findings E1a to E3a).
+Each finding below gives the failing case and the run or test that shows
+its fix. The runs are recorded in *Run G1: check_drc on release 1.1's final
+database*, *Runs L16 to L21: back-to-back entry stores*, *Run M3:
+second-read cases and a deadlock* and the release record of run F10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The routed database kept three M4 spacing markers, one along each
+       seam where entry stores stand back to back 0.02 um apart.
+     - Moderate
+     - The stores of each seam are parted by 0.074 um, at least the 0.072 um
+       that wide M4 keeps (specification, section Bank field and regions).
+       Abutting them would leave the supply bars 0.048 um from the
+       neighbour's obstruction.
+     - Runs L18 to L21 (two placements of each form), L20 routed, F10
+   * - E2
+     - Every detailed route put 1,314 violations aside as not its own, and
+       no record said what they were.
+     - Moderate
+     - ``make drc_classes`` lists and classes them. All lay at the same
+       seams, between the abstracts' supply bars and obstructions, and none
+       in the GDS. The parted seams leave none.
+     - Run G1 (1,317 markers on release 1.1), L20 and F10 (none)
+   * - E3
+     - No run measured the post pipe with matches at the second UMQ entry,
+       and three mutants of the second-read logic survived. A new case with
+       second-entry matches in ten buckets of one bank stopped the block,
+       because a held read kept the entry store from the fetch that frees
+       the write buffer.
+     - Serious
+     - The fetch takes the store while the pipes wait for write room (commit
+       2d8cb82, specification, section Stalls, item 7). New phases hold the
+       post pipe to the bound at the second UMQ entry and load the UMQ
+       stores with deferred writes.
+     - ``test=workload``, the phases of *Run M3*, and sign-off's
+       ``mutants``
+   * - E4
+     - Release 1.1 repeated neither the flat timing of the hand-off netlist
+       nor CI on the release, and its placement at CI's 4 threads was not
+       compared with the release's 6.
+     - Minor
+     - The placements were compared first and are equal. The flow's
+       default is 6 threads, so a plain ``make signoff`` rebuilds the
+       release. The flat timing and CI were repeated on release 1.2.
+     - Runs C1 and F10
+   * - E1a
+     - The release would be built at a thread count that no comparison used.
+     - Serious
+     - One count, 6, for every layout run and the release, made the
+       Makefile's default.
+     - Run C1, runs L16 to L21, F10
+   * - E2a
+     - Classing the uncounted violations after the floorplan comparison
+       would redo it.
+     - Serious
+     - The classes were taken on release 1.1's final database first. None
+       called for a grid mend.
+     - Run G1
+   * - E2b
+     - A stack mend could undo the drop margin.
+     - Serious
+     - No stack was changed, and the bucket tables keep their four cuts.
+     - Run F10 (sign-off's ``ir``)
+   * - E2c
+     - Sign-off's DRC windows cannot be aimed at a class.
+     - Serious
+     - Each class was judged by the router's own list of places.
+     - Run G1
+   * - E3a
+     - One operation after a head match cannot catch the needless second
+       read.
+     - Serious
+     - A sustained window in which posts take UMQ heads of buckets kept at
+       two or more entries while arrivals append to the same bank.
+     - ``test=workload``, *Run M3*

@@ -216,6 +216,10 @@ first two entries of a chain longer than two, as if its reads, the forwarded
 head and second pointers and the late match always covered the first two
 entries. Those forwardings, the late match, reads refused for a walk or a
 full entry buffer, the buffer's lookups and the deferred writes are left out.
+The deadlock that the testbench found in release 1.1, where a held second
+read kept its entry store from the fetch that frees a full write buffer
+(*Run M3: second-read cases and a deadlock*), lies in this omission, so
+neither model could have shown it.
 When the walk was taken from the reads instead, the model stopped on the
 property that a wildcard post at DECIDE never holds an arrival with a PRQ
 hit. An exact post had read an empty UMQ, an arrival of the other key
