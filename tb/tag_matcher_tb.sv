@@ -658,34 +658,43 @@ module tag_matcher_tb;
   // workload: sustained rate of both pipes
   // ==========================================================================
 
-  // Receives of one key posted ahead of its arrivals, optionally behind
-  // waiting heads of other keys in the same bucket
-  task automatic posted_ahead_phase(int window, logic [58:0] head_keys[$], logic [58:0] flow_key,
-                                    int count, int lead);
+  // Header or packet of one key for either stream
+  function automatic stimulus_t flow_item(int stream, logic [58:0] key, int window);
+    stimulus_t item;
+    if (stream == STREAM_POST) begin
+      item = source.make_item(post_packet(key, source.fresh_handle()));
+    end else begin
+      item = source.make_item(arrival_header(key, source.fresh_handle()));
+    end
+    item.window = window;
+    return item;
+  endfunction
+
+  // Operations of one key queued ahead on one stream (receives posted or
+  // messages queued), then those of the other stream that take them,
+  // optionally behind waiting heads of other keys in the same bucket
+  task automatic flow_ahead_phase(int window, int ahead, logic [58:0] head_keys[$], logic [58:0] flow_key,
+                                  int count, int lead);
     stimulus_t item;
     int lead_id;
     int id;
     for (int index = 0; index < head_keys.size(); index++) begin
-      item = source.make_item(post_packet(head_keys[index], source.fresh_handle()));
-      item.window = window;
-      item.expect_code = CODE_POST_QUEUED;
-      void'(source.push_item(STREAM_POST, item));
+      item = flow_item(ahead, head_keys[index], window);
+      item.expect_code = ahead == STREAM_POST ? CODE_POST_QUEUED : CODE_ARR_QUEUED;
+      void'(source.push_item(ahead, item));
     end
     for (int index = 0; index < count; index++) begin
-      item = source.make_item(post_packet(flow_key, source.fresh_handle()));
-      item.window = window;
-      id = source.push_item(STREAM_POST, item);
+      id = source.push_item(ahead, flow_item(ahead, flow_key, window));
       if (index == lead - 1) begin
         lead_id = id;
       end
     end
     for (int index = 0; index < count; index++) begin
-      item = source.make_item(arrival_header(flow_key, source.fresh_handle()));
-      item.window = window;
+      item = flow_item(1 - ahead, flow_key, window);
       if (index == 0) begin
         item.after_other = lead_id;
       end
-      void'(source.push_item(STREAM_ARRIVAL, item));
+      void'(source.push_item(1 - ahead, item));
     end
     drain();
   endtask
@@ -718,7 +727,6 @@ module tag_matcher_tb;
                                     ref flow_half_t due_here[$], ref flow_half_t due_there[$],
                                     ref int live[int], input logic [9:0] avoid[$]);
     flow_half_t half;
-    stimulus_t item;
     if (due_here.size() > 0 && due_here[0].due <= step) begin
       half = due_here.pop_front();
       live[key_hash(half.key)]--;
@@ -730,13 +738,7 @@ module tag_matcher_tb;
     end else begin
       return;
     end
-    if (stream == STREAM_POST) begin
-      item = source.make_item(post_packet(half.key, source.fresh_handle()));
-    end else begin
-      item = source.make_item(arrival_header(half.key, source.fresh_handle()));
-    end
-    item.window = window;
-    void'(source.push_item(stream, item));
+    void'(source.push_item(stream, flow_item(stream, half.key, window)));
   endfunction
 
   // Flows of random keys, half expected and half unexpected, at most two
@@ -816,6 +818,25 @@ module tag_matcher_tb;
     drain();
   endtask
 
+  // Phases with messages queued ahead of the posts
+  localparam int MIRROR_COUNT = 150;
+  localparam int MIRROR_LEAD  = 16;
+
+  // Rate of both pipes over one phase
+  function automatic void check_window_rate(int window, string label);
+    real figure;
+    for (int stream = 0; stream < 2; stream++) begin
+      figure = cycles_per_operation(stream, window, window);
+      $display("INFO workload phase %0d: %s %0d at %0.3f cycles each", window,
+               stream == STREAM_ARRIVAL ? "arrivals" : "posts", window_count[window][stream], figure);
+      if (figure > THROUGHPUT_LIMIT) begin
+        board.error(cycle, $sformatf("%s pipe took %0.3f cycles per operation with %s, limit %0.1f",
+                                     stream == STREAM_ARRIVAL ? "arrival" : "post", figure, label,
+                                     THROUGHPUT_LIMIT));
+      end
+    end
+  endfunction
+
   task automatic test_workload();
     logic [58:0] no_heads[$];
     logic [58:0] waiting_heads[$];
@@ -828,12 +849,12 @@ module tag_matcher_tb;
 
     // Single flow posted ahead
     flow_key = key_in_bucket(7'd1, 20'd5, 32'h0000_0100, 2'd0, 8'd10);
-    posted_ahead_phase(1, no_heads, flow_key, 300, 8);
+    flow_ahead_phase(1, STREAM_POST, no_heads, flow_key, 300, 8);
 
     // Second-entry stream behind a waiting head
     waiting_heads.push_back(key_in_bucket(7'd2, 20'd1, 32'h0000_0007, 2'd1, 8'd20));
     flow_key = key_in_bucket(7'd2, 20'd2, 32'h0000_0008, 2'd1, 8'd20);
-    posted_ahead_phase(2, waiting_heads, flow_key, 300, 8);
+    flow_ahead_phase(2, STREAM_POST, waiting_heads, flow_key, 300, 8);
 
     // Random flows, expected and unexpected
     avoid.push_back({2'd0, 8'd10});
@@ -848,6 +869,23 @@ module tag_matcher_tb;
     if (arrival_figure > THROUGHPUT_LIMIT) begin
       board.error(cycle, $sformatf("arrival pipe took %0.3f cycles per operation behind misses, limit %0.1f",
                                    arrival_figure, THROUGHPUT_LIMIT));
+    end
+
+    // Second-entry stream of posts behind a waiting UMQ head
+    waiting_heads.delete();
+    waiting_heads.push_back(key_in_bucket(7'd7, 20'd1, 32'h0000_0070, 2'd2, 8'd30));
+    flow_key = key_in_bucket(7'd7, 20'd2, 32'h0000_0071, 2'd2, 8'd30);
+    flow_ahead_phase(5, STREAM_ARRIVAL, waiting_heads, flow_key, MIRROR_COUNT, 8);
+
+    // Posts taking UMQ heads while arrivals append to the same bucket. The
+    // long lead keeps the heads in the entry store, so that a needless
+    // second read would take the port from the deferred writes.
+    flow_key = key_in_bucket(7'd8, 20'd2, 32'h0000_0081, 2'd3, 8'd31);
+    flow_ahead_phase(6, STREAM_ARRIVAL, no_heads, flow_key, MIRROR_COUNT, MIRROR_LEAD);
+
+    for (int window = 5; window <= 6; window++) begin
+      check_window_rate(window, window == 5 ? "second-entry posts behind a waiting UMQ head"
+                                            : "posts at the UMQ head behind queued messages");
     end
 
     for (int window = 1; window <= 3; window++) begin
@@ -2874,14 +2912,14 @@ module tag_matcher_tb;
     heads.delete();
     heads.push_back(key_in_bucket(7'd99, 20'd1, 32'h0000_9901, 2'd2, 8'd160));
     heads.push_back(key_in_bucket(7'd99, 20'd2, 32'h0000_9902, 2'd2, 8'd160));
-    posted_ahead_phase(0, heads, key_in_bucket(7'd99, 20'd3, 32'h0000_9903, 2'd2, 8'd160), 60, 6);
+    flow_ahead_phase(0, STREAM_POST, heads, key_in_bucket(7'd99, 20'd3, 32'h0000_9903, 2'd2, 8'd160), 60, 6);
 
     // Second-entry stream and single flow with receives posted ahead
     heads.delete();
     heads.push_back(key_in_bucket(7'd99, 20'd4, 32'h0000_9904, 2'd0, 8'd161));
-    posted_ahead_phase(0, heads, key_in_bucket(7'd99, 20'd5, 32'h0000_9905, 2'd0, 8'd161), 60, 4);
+    flow_ahead_phase(0, STREAM_POST, heads, key_in_bucket(7'd99, 20'd5, 32'h0000_9905, 2'd0, 8'd161), 60, 4);
     heads.delete();
-    posted_ahead_phase(0, heads, key_in_bucket(7'd99, 20'd6, 32'h0000_9906, 2'd1, 8'd162), 60, 2);
+    flow_ahead_phase(0, STREAM_POST, heads, key_in_bucket(7'd99, 20'd6, 32'h0000_9906, 2'd1, 8'd162), 60, 2);
 
     // Second-entry match right behind an arrival that passed the first two.
     // The older arrival removes nothing there, so the younger one must read
