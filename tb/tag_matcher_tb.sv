@@ -2821,6 +2821,87 @@ module tag_matcher_tb;
     drain();
   endtask
 
+  // Searches that match the second entry of ten buckets of one bank, back
+  // to back. Every match rewrites a head that only the entry store holds, so
+  // each link waits in the entry write buffer for the fetch that completes
+  // it while the next searches want the same store. The rate is not held
+  // here, but every search must end with its result.
+  localparam int CONFLICT_BUCKETS = 10;
+  localparam int CONFLICT_LIMIT   = 1000;
+
+  task automatic drain_within(string label, int limit);
+    longint start;
+    start = cycle;
+    while (!(stimulus_done() && board.idle())) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail_now($sformatf("%s: %0d operations without a result and %0d waiting after %0d cycles", label,
+                           board.outstanding(), source.pending(STREAM_ARRIVAL) + source.pending(STREAM_POST),
+                           limit));
+      end
+    end
+  endtask
+
+  // The searching pipe of the given queue takes the entry of the key
+  function automatic void take_entry(int queue_select, logic [58:0] key, logic [11:0] partner);
+    if (queue_select == QUEUE_UMQ) begin
+      void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_MATCH, partner));
+    end else begin
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, partner));
+    end
+  endfunction
+
+  task automatic second_entry_in_every_bucket(int queue_select, logic [1:0] bank, logic [6:0] comm, int depth);
+    logic [58:0] keys[CONFLICT_BUCKETS][$];
+    logic [11:0] handles[CONFLICT_BUCKETS][$];
+    int head_ids[CONFLICT_BUCKETS];
+    int id;
+    string label;
+
+    label = $sformatf("second-entry matches in %0d buckets of %s bank %0d, %0d entries each", CONFLICT_BUCKETS,
+                      queue_select == QUEUE_PRQ ? "PRQ" : "UMQ", bank, depth);
+    for (int bucket = 0; bucket < CONFLICT_BUCKETS; bucket++) begin
+      for (int position = 0; position < depth; position++) begin
+        keys[bucket].push_back(key_in_bucket(comm, 20'd1 + position, 32'h0000_0900 + bucket, bank,
+                                             8'd60 + 8'(bucket)));
+        handles[bucket].push_back(source.fresh_handle());
+        if (queue_select == QUEUE_UMQ) begin
+          id = source.arrive(keys[bucket][position], handles[bucket][position], CODE_ARR_QUEUED);
+        end else begin
+          id = source.post_receive(keys[bucket][position], handles[bucket][position], 0, 0, CODE_POST_QUEUED);
+        end
+        if (position == 0) begin
+          head_ids[bucket] = id;
+        end
+      end
+    end
+    drain();
+    idle_cycles(20);
+
+    // Second entries, back to back
+    for (int bucket = 0; bucket < CONFLICT_BUCKETS; bucket++) begin
+      take_entry(queue_select, keys[bucket][1], handles[bucket][1]);
+    end
+    drain_within(label, CONFLICT_LIMIT);
+
+    // Rewritten heads read back, then every bucket emptied
+    for (int bucket = 0; bucket < CONFLICT_BUCKETS; bucket++) begin
+      void'(source.send_packet(read_bucket_packet(queue_select, bank, 8'd60 + 8'(bucket)), CODE_CFG_DATA));
+      source.read_entry_halves(queue_select, keys[bucket][0],
+                               queue_select == QUEUE_UMQ ? source.arrival_index(head_ids[bucket])
+                                                         : source.post_index(head_ids[bucket]));
+    end
+    drain();
+    for (int bucket = 0; bucket < CONFLICT_BUCKETS; bucket++) begin
+      for (int position = 0; position < depth; position++) begin
+        if (position != 1) begin
+          take_entry(queue_select, keys[bucket][position], handles[bucket][position]);
+        end
+      end
+    end
+    drain_within(label, CONFLICT_LIMIT);
+  endtask
+
   task automatic test_chains();
     logic [58:0] chain_keys[$];
     logic [11:0] chain_handles[$];
@@ -2978,6 +3059,13 @@ module tag_matcher_tb;
     // Bucket cache lines replaced while a bank's deferred writes wait
     cache_line_behind_busy_bank(2'd1, 7'd104);
     cache_line_behind_busy_bank(2'd3, 7'd112);
+
+    // Second-entry matches in ten buckets of one bank, each queue, with the
+    // rewritten head alone and with an entry behind it
+    second_entry_in_every_bucket(QUEUE_PRQ, 2'd0, 7'd9, 2);
+    second_entry_in_every_bucket(QUEUE_UMQ, 2'd0, 7'd10, 2);
+    second_entry_in_every_bucket(QUEUE_PRQ, 2'd2, 7'd9, 3);
+    second_entry_in_every_bucket(QUEUE_UMQ, 2'd2, 7'd10, 3);
   endtask
 
   // ==========================================================================
