@@ -1045,6 +1045,103 @@ module tag_matcher_tb;
       board.error(cycle, $sformatf("head match latency %0d edges, limit %0d", board.max_measured_latency,
                                    LATENCY_LIMIT));
     end
+
+    // Head matches behind a second-entry match that meets a relink
+    for (int variant = 0; variant < 3; variant++) begin
+      head_matches_behind_relink(3 + 2 * variant, variant);
+    end
+  endtask
+
+  // A post held in HASH behind a walk of the UMQ costs an arrival one cycle
+  // of port conflict on the bucket tables of bank 1. That arrival matches the
+  // second entry of one bucket, and the next one, accepted four cycles
+  // later, the second entry of another bucket of that bank, so it reaches
+  // HEAD just as the first one's relink commits. Four head matches in bank 2
+  // follow back to back. The conflict is over before the second arrival is
+  // accepted, and nothing ahead of the head matches stalls after that, so
+  // each of them must meet the head-match bound.
+  localparam int RELINK_HEADS = 4;
+
+  task automatic head_matches_behind_relink(int walk, int variant);
+    logic [58:0] waiting_keys[2];
+    logic [58:0] second_keys[2];
+    logic [11:0] second_handles[2];
+    logic [58:0] head_keys[RELINK_HEADS];
+    logic [11:0] head_handles[RELINK_HEADS];
+    logic [58:0] chain_keys[$];
+    logic [58:0] held_key;
+    stimulus_t item;
+    int held_id;
+    int first_id;
+    int second_id;
+    int head_ids[RELINK_HEADS];
+    longint latency;
+
+    for (int index = 0; index < 2; index++) begin
+      waiting_keys[index] = key_in_bucket(7'd13, 20'd1, 32'h0001_3000 + 16 * variant + index, 2'd1,
+                                          8'd80 + 8'(index));
+      second_keys[index] = key_in_bucket(7'd13, 20'd2, 32'h0001_3000 + 16 * variant + index, 2'd1,
+                                         8'd80 + 8'(index));
+      second_handles[index] = source.fresh_handle();
+      void'(source.post_receive(waiting_keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      void'(source.post_receive(second_keys[index], second_handles[index], 0, 0, CODE_POST_QUEUED));
+    end
+    for (int index = 0; index < RELINK_HEADS; index++) begin
+      head_keys[index] = key_in_bucket(7'd13, 20'd3, 32'h0001_3000 + 16 * variant + index, 2'd2,
+                                       8'd82 + 8'(index));
+      head_handles[index] = source.fresh_handle();
+      void'(source.post_receive(head_keys[index], head_handles[index], 0, 0, CODE_POST_QUEUED));
+    end
+    for (int index = 0; index <= walk; index++) begin
+      chain_keys.push_back(key_in_bucket(7'd15, 20'd10 + index, 32'h0001_3000 + 16 * variant, 2'd3, 8'd83));
+      void'(source.arrive(chain_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    drain();
+    idle_cycles(20);
+
+    // Walking post, then the post that it holds in HASH
+    void'(source.post_receive(chain_keys[walk], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    held_key = key_in_bucket(7'd14, 20'd7, 32'h0001_3000 + 16 * variant, 2'd1, 8'd90);
+    item = source.make_item(post_packet(held_key, source.fresh_handle()));
+    item.gap = 4;
+    item.expect_code = CODE_POST_QUEUED;
+    held_id = source.push_item(STREAM_POST, item);
+
+    // Second-entry matches in two buckets of bank 1, then the head matches
+    first_id = source.push_after(STREAM_ARRIVAL, arrival_header(second_keys[0], source.fresh_handle()), held_id,
+                                 walk - 1, CODE_ARR_MATCH, second_handles[0]);
+    item = source.make_item(arrival_header(second_keys[1], source.fresh_handle()));
+    item.gap = 2;
+    item.expect_code = CODE_ARR_MATCH;
+    item.expect_partner = second_handles[1];
+    second_id = source.push_item(STREAM_ARRIVAL, item);
+    for (int index = 0; index < RELINK_HEADS; index++) begin
+      head_ids[index] = source.arrive(head_keys[index], source.fresh_handle(), CODE_ARR_MATCH, head_handles[index]);
+    end
+    drain();
+
+    expect_reached(board.arrival_result_cycles[first_id] - accept_cycle_of[STREAM_ARRIVAL][first_id]
+                   == LATENCY_LIMIT + 1,
+                   $sformatf("arrival behind a held post met one cycle of port conflict (walk %0d)", walk));
+    expect_reached(accept_distance(STREAM_ARRIVAL, first_id, STREAM_ARRIVAL, second_id) == 4,
+                   $sformatf("second arrival accepted four cycles behind the first (walk %0d)", walk));
+    for (int index = 0; index < RELINK_HEADS; index++) begin
+      latency = board.arrival_result_cycles[head_ids[index]] - accept_cycle_of[STREAM_ARRIVAL][head_ids[index]];
+      if (latency > LATENCY_LIMIT) begin
+        board.error(cycle, $sformatf("head match %0d behind a relink in bank 1 (walk %0d) took %0d edges, limit %0d",
+                                     index, walk, latency, LATENCY_LIMIT));
+      end
+    end
+
+    // Remaining entries taken out
+    for (int index = 0; index < 2; index++) begin
+      void'(source.arrive(waiting_keys[index], source.fresh_handle(), CODE_ARR_MATCH));
+    end
+    void'(source.arrive(held_key, source.fresh_handle(), CODE_ARR_MATCH));
+    for (int index = 0; index < walk; index++) begin
+      void'(source.post_receive(chain_keys[index], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    end
+    drain();
   endtask
 
   // ==========================================================================
