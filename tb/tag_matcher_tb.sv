@@ -130,9 +130,10 @@ module tag_matcher_tb;
   logic [95:0] result_held_data;
 
   // Throughput windows, [window][stream]
-  longint      window_first [8][2];
-  longint      window_last  [8][2];
-  longint      window_count [8][2];
+  localparam int WINDOWS = 13;
+  longint      window_first [WINDOWS][2];
+  longint      window_last  [WINDOWS][2];
+  longint      window_count [WINDOWS][2];
 
   // Result port pacing
   bit          res_hold;
@@ -166,7 +167,7 @@ module tag_matcher_tb;
       discarded[stream] = 0;
       ready_seen[stream] = 0;
       first_ready_cycle[stream] = 0;
-      for (int window = 0; window < 8; window++) begin
+      for (int window = 0; window < WINDOWS; window++) begin
         window_first[window][stream] = -1;
         window_last[window][stream] = -1;
         window_count[window][stream] = 0;
@@ -819,7 +820,7 @@ module tag_matcher_tb;
   endtask
 
   // Phases with messages queued ahead of the posts
-  localparam int MIRROR_COUNT = 150;
+  localparam int MIRROR_COUNT = 100;
   localparam int MIRROR_LEAD  = 16;
 
   // Rate of both pipes over one phase
@@ -871,21 +872,29 @@ module tag_matcher_tb;
                                    arrival_figure, THROUGHPUT_LIMIT));
     end
 
-    // Second-entry stream of posts behind a waiting UMQ head
-    waiting_heads.delete();
-    waiting_heads.push_back(key_in_bucket(7'd7, 20'd1, 32'h0000_0070, 2'd2, 8'd30));
-    flow_key = key_in_bucket(7'd7, 20'd2, 32'h0000_0071, 2'd2, 8'd30);
-    flow_ahead_phase(5, STREAM_ARRIVAL, waiting_heads, flow_key, MIRROR_COUNT, 8);
+    // Second-entry streams of posts behind a waiting UMQ head, one bank at
+    // a time
+    for (int bank = 0; bank < 4; bank++) begin
+      waiting_heads.delete();
+      waiting_heads.push_back(key_in_bucket(7'd7, 20'd1, 32'h0000_0070, 2'(bank), 8'd30));
+      flow_key = key_in_bucket(7'd7, 20'd2, 32'h0000_0071, 2'(bank), 8'd30);
+      flow_ahead_phase(5 + bank, STREAM_ARRIVAL, waiting_heads, flow_key, MIRROR_COUNT, 8);
+    end
 
-    // Posts taking UMQ heads while arrivals append to the same bucket. The
-    // long lead keeps the heads in the entry store, so that a needless
-    // second read would take the port from the deferred writes.
-    flow_key = key_in_bucket(7'd8, 20'd2, 32'h0000_0081, 2'd3, 8'd31);
-    flow_ahead_phase(6, STREAM_ARRIVAL, no_heads, flow_key, MIRROR_COUNT, MIRROR_LEAD);
+    // Posts taking UMQ heads while arrivals append to the same bucket, one
+    // bank at a time. The long lead keeps the heads in the entry store, so
+    // that a needless second read would take the port from the deferred
+    // writes.
+    for (int bank = 0; bank < 4; bank++) begin
+      flow_key = key_in_bucket(7'd8, 20'd2, 32'h0000_0081, 2'(bank), 8'd31);
+      flow_ahead_phase(9 + bank, STREAM_ARRIVAL, no_heads, flow_key, MIRROR_COUNT, MIRROR_LEAD);
+    end
 
-    for (int window = 5; window <= 6; window++) begin
-      check_window_rate(window, window == 5 ? "second-entry posts behind a waiting UMQ head"
-                                            : "posts at the UMQ head behind queued messages");
+    for (int bank = 0; bank < 4; bank++) begin
+      check_window_rate(5 + bank, $sformatf("second-entry posts behind a waiting head of UMQ bank %0d", bank));
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      check_window_rate(9 + bank, $sformatf("posts at the head of UMQ bank %0d behind queued messages", bank));
     end
 
     for (int window = 1; window <= 3; window++) begin
