@@ -130,9 +130,10 @@ module tag_matcher_tb;
   logic [95:0] result_held_data;
 
   // Throughput windows, [window][stream]
-  longint      window_first [8][2];
-  longint      window_last  [8][2];
-  longint      window_count [8][2];
+  localparam int WINDOWS = 13;
+  longint      window_first [WINDOWS][2];
+  longint      window_last  [WINDOWS][2];
+  longint      window_count [WINDOWS][2];
 
   // Result port pacing
   bit          res_hold;
@@ -166,7 +167,7 @@ module tag_matcher_tb;
       discarded[stream] = 0;
       ready_seen[stream] = 0;
       first_ready_cycle[stream] = 0;
-      for (int window = 0; window < 8; window++) begin
+      for (int window = 0; window < WINDOWS; window++) begin
         window_first[window][stream] = -1;
         window_last[window][stream] = -1;
         window_count[window][stream] = 0;
@@ -658,34 +659,43 @@ module tag_matcher_tb;
   // workload: sustained rate of both pipes
   // ==========================================================================
 
-  // Receives of one key posted ahead of its arrivals, optionally behind
-  // waiting heads of other keys in the same bucket
-  task automatic posted_ahead_phase(int window, logic [58:0] head_keys[$], logic [58:0] flow_key,
-                                    int count, int lead);
+  // Header or packet of one key for either stream
+  function automatic stimulus_t flow_item(int stream, logic [58:0] key, int window);
+    stimulus_t item;
+    if (stream == STREAM_POST) begin
+      item = source.make_item(post_packet(key, source.fresh_handle()));
+    end else begin
+      item = source.make_item(arrival_header(key, source.fresh_handle()));
+    end
+    item.window = window;
+    return item;
+  endfunction
+
+  // Operations of one key queued ahead on one stream (receives posted or
+  // messages queued), then those of the other stream that take them,
+  // optionally behind waiting heads of other keys in the same bucket
+  task automatic flow_ahead_phase(int window, int ahead, logic [58:0] head_keys[$], logic [58:0] flow_key,
+                                  int count, int lead);
     stimulus_t item;
     int lead_id;
     int id;
     for (int index = 0; index < head_keys.size(); index++) begin
-      item = source.make_item(post_packet(head_keys[index], source.fresh_handle()));
-      item.window = window;
-      item.expect_code = CODE_POST_QUEUED;
-      void'(source.push_item(STREAM_POST, item));
+      item = flow_item(ahead, head_keys[index], window);
+      item.expect_code = ahead == STREAM_POST ? CODE_POST_QUEUED : CODE_ARR_QUEUED;
+      void'(source.push_item(ahead, item));
     end
     for (int index = 0; index < count; index++) begin
-      item = source.make_item(post_packet(flow_key, source.fresh_handle()));
-      item.window = window;
-      id = source.push_item(STREAM_POST, item);
+      id = source.push_item(ahead, flow_item(ahead, flow_key, window));
       if (index == lead - 1) begin
         lead_id = id;
       end
     end
     for (int index = 0; index < count; index++) begin
-      item = source.make_item(arrival_header(flow_key, source.fresh_handle()));
-      item.window = window;
+      item = flow_item(1 - ahead, flow_key, window);
       if (index == 0) begin
         item.after_other = lead_id;
       end
-      void'(source.push_item(STREAM_ARRIVAL, item));
+      void'(source.push_item(1 - ahead, item));
     end
     drain();
   endtask
@@ -718,7 +728,6 @@ module tag_matcher_tb;
                                     ref flow_half_t due_here[$], ref flow_half_t due_there[$],
                                     ref int live[int], input logic [9:0] avoid[$]);
     flow_half_t half;
-    stimulus_t item;
     if (due_here.size() > 0 && due_here[0].due <= step) begin
       half = due_here.pop_front();
       live[key_hash(half.key)]--;
@@ -730,13 +739,7 @@ module tag_matcher_tb;
     end else begin
       return;
     end
-    if (stream == STREAM_POST) begin
-      item = source.make_item(post_packet(half.key, source.fresh_handle()));
-    end else begin
-      item = source.make_item(arrival_header(half.key, source.fresh_handle()));
-    end
-    item.window = window;
-    void'(source.push_item(stream, item));
+    void'(source.push_item(stream, flow_item(stream, half.key, window)));
   endfunction
 
   // Flows of random keys, half expected and half unexpected, at most two
@@ -816,6 +819,25 @@ module tag_matcher_tb;
     drain();
   endtask
 
+  // Phases with messages queued ahead of the posts
+  localparam int MIRROR_COUNT = 100;
+  localparam int MIRROR_LEAD  = 16;
+
+  // Rate of both pipes over one phase
+  function automatic void check_window_rate(int window, string label);
+    real figure;
+    for (int stream = 0; stream < 2; stream++) begin
+      figure = cycles_per_operation(stream, window, window);
+      $display("INFO workload phase %0d: %s %0d at %0.3f cycles each", window,
+               stream == STREAM_ARRIVAL ? "arrivals" : "posts", window_count[window][stream], figure);
+      if (figure > THROUGHPUT_LIMIT) begin
+        board.error(cycle, $sformatf("%s pipe took %0.3f cycles per operation with %s, limit %0.1f",
+                                     stream == STREAM_ARRIVAL ? "arrival" : "post", figure, label,
+                                     THROUGHPUT_LIMIT));
+      end
+    end
+  endfunction
+
   task automatic test_workload();
     logic [58:0] no_heads[$];
     logic [58:0] waiting_heads[$];
@@ -828,12 +850,12 @@ module tag_matcher_tb;
 
     // Single flow posted ahead
     flow_key = key_in_bucket(7'd1, 20'd5, 32'h0000_0100, 2'd0, 8'd10);
-    posted_ahead_phase(1, no_heads, flow_key, 300, 8);
+    flow_ahead_phase(1, STREAM_POST, no_heads, flow_key, 300, 8);
 
     // Second-entry stream behind a waiting head
     waiting_heads.push_back(key_in_bucket(7'd2, 20'd1, 32'h0000_0007, 2'd1, 8'd20));
     flow_key = key_in_bucket(7'd2, 20'd2, 32'h0000_0008, 2'd1, 8'd20);
-    posted_ahead_phase(2, waiting_heads, flow_key, 300, 8);
+    flow_ahead_phase(2, STREAM_POST, waiting_heads, flow_key, 300, 8);
 
     // Random flows, expected and unexpected
     avoid.push_back({2'd0, 8'd10});
@@ -848,6 +870,31 @@ module tag_matcher_tb;
     if (arrival_figure > THROUGHPUT_LIMIT) begin
       board.error(cycle, $sformatf("arrival pipe took %0.3f cycles per operation behind misses, limit %0.1f",
                                    arrival_figure, THROUGHPUT_LIMIT));
+    end
+
+    // Second-entry streams of posts behind a waiting UMQ head, one bank at
+    // a time
+    for (int bank = 0; bank < 4; bank++) begin
+      waiting_heads.delete();
+      waiting_heads.push_back(key_in_bucket(7'd7, 20'd1, 32'h0000_0070, 2'(bank), 8'd30));
+      flow_key = key_in_bucket(7'd7, 20'd2, 32'h0000_0071, 2'(bank), 8'd30);
+      flow_ahead_phase(5 + bank, STREAM_ARRIVAL, waiting_heads, flow_key, MIRROR_COUNT, 8);
+    end
+
+    // Posts taking UMQ heads while arrivals append to the same bucket, one
+    // bank at a time. The long lead keeps the heads in the entry store, so
+    // that a needless second read would take the port from the deferred
+    // writes.
+    for (int bank = 0; bank < 4; bank++) begin
+      flow_key = key_in_bucket(7'd8, 20'd2, 32'h0000_0081, 2'(bank), 8'd31);
+      flow_ahead_phase(9 + bank, STREAM_ARRIVAL, no_heads, flow_key, MIRROR_COUNT, MIRROR_LEAD);
+    end
+
+    for (int bank = 0; bank < 4; bank++) begin
+      check_window_rate(5 + bank, $sformatf("second-entry posts behind a waiting head of UMQ bank %0d", bank));
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      check_window_rate(9 + bank, $sformatf("posts at the head of UMQ bank %0d behind queued messages", bank));
     end
 
     for (int window = 1; window <= 3; window++) begin
@@ -1007,6 +1054,103 @@ module tag_matcher_tb;
       board.error(cycle, $sformatf("head match latency %0d edges, limit %0d", board.max_measured_latency,
                                    LATENCY_LIMIT));
     end
+
+    // Head matches behind a second-entry match that meets a relink
+    for (int variant = 0; variant < 3; variant++) begin
+      head_matches_behind_relink(3 + 2 * variant, variant);
+    end
+  endtask
+
+  // A post held in HASH behind a walk of the UMQ costs an arrival one cycle
+  // of port conflict on the bucket tables of bank 1. That arrival matches the
+  // second entry of one bucket, and the next one, accepted four cycles
+  // later, the second entry of another bucket of that bank, so it reaches
+  // HEAD just as the first one's relink commits. Four head matches in bank 2
+  // follow back to back. The conflict is over before the second arrival is
+  // accepted, and nothing ahead of the head matches stalls after that, so
+  // each of them must meet the head-match bound.
+  localparam int RELINK_HEADS = 4;
+
+  task automatic head_matches_behind_relink(int walk, int variant);
+    logic [58:0] waiting_keys[2];
+    logic [58:0] second_keys[2];
+    logic [11:0] second_handles[2];
+    logic [58:0] head_keys[RELINK_HEADS];
+    logic [11:0] head_handles[RELINK_HEADS];
+    logic [58:0] chain_keys[$];
+    logic [58:0] held_key;
+    stimulus_t item;
+    int held_id;
+    int first_id;
+    int second_id;
+    int head_ids[RELINK_HEADS];
+    longint latency;
+
+    for (int index = 0; index < 2; index++) begin
+      waiting_keys[index] = key_in_bucket(7'd13, 20'd1, 32'h0001_3000 + 16 * variant + index, 2'd1,
+                                          8'd80 + 8'(index));
+      second_keys[index] = key_in_bucket(7'd13, 20'd2, 32'h0001_3000 + 16 * variant + index, 2'd1,
+                                         8'd80 + 8'(index));
+      second_handles[index] = source.fresh_handle();
+      void'(source.post_receive(waiting_keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+      void'(source.post_receive(second_keys[index], second_handles[index], 0, 0, CODE_POST_QUEUED));
+    end
+    for (int index = 0; index < RELINK_HEADS; index++) begin
+      head_keys[index] = key_in_bucket(7'd13, 20'd3, 32'h0001_3000 + 16 * variant + index, 2'd2,
+                                       8'd82 + 8'(index));
+      head_handles[index] = source.fresh_handle();
+      void'(source.post_receive(head_keys[index], head_handles[index], 0, 0, CODE_POST_QUEUED));
+    end
+    for (int index = 0; index <= walk; index++) begin
+      chain_keys.push_back(key_in_bucket(7'd15, 20'd10 + index, 32'h0001_3000 + 16 * variant, 2'd3, 8'd83));
+      void'(source.arrive(chain_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    drain();
+    idle_cycles(20);
+
+    // Walking post, then the post that it holds in HASH
+    void'(source.post_receive(chain_keys[walk], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    held_key = key_in_bucket(7'd14, 20'd7, 32'h0001_3000 + 16 * variant, 2'd1, 8'd90);
+    item = source.make_item(post_packet(held_key, source.fresh_handle()));
+    item.gap = 4;
+    item.expect_code = CODE_POST_QUEUED;
+    held_id = source.push_item(STREAM_POST, item);
+
+    // Second-entry matches in two buckets of bank 1, then the head matches
+    first_id = source.push_after(STREAM_ARRIVAL, arrival_header(second_keys[0], source.fresh_handle()), held_id,
+                                 walk - 1, CODE_ARR_MATCH, second_handles[0]);
+    item = source.make_item(arrival_header(second_keys[1], source.fresh_handle()));
+    item.gap = 2;
+    item.expect_code = CODE_ARR_MATCH;
+    item.expect_partner = second_handles[1];
+    second_id = source.push_item(STREAM_ARRIVAL, item);
+    for (int index = 0; index < RELINK_HEADS; index++) begin
+      head_ids[index] = source.arrive(head_keys[index], source.fresh_handle(), CODE_ARR_MATCH, head_handles[index]);
+    end
+    drain();
+
+    expect_reached(board.arrival_result_cycles[first_id] - accept_cycle_of[STREAM_ARRIVAL][first_id]
+                   == LATENCY_LIMIT + 1,
+                   $sformatf("arrival behind a held post met one cycle of port conflict (walk %0d)", walk));
+    expect_reached(accept_distance(STREAM_ARRIVAL, first_id, STREAM_ARRIVAL, second_id) == 4,
+                   $sformatf("second arrival accepted four cycles behind the first (walk %0d)", walk));
+    for (int index = 0; index < RELINK_HEADS; index++) begin
+      latency = board.arrival_result_cycles[head_ids[index]] - accept_cycle_of[STREAM_ARRIVAL][head_ids[index]];
+      if (latency > LATENCY_LIMIT) begin
+        board.error(cycle, $sformatf("head match %0d behind a relink in bank 1 (walk %0d) took %0d edges, limit %0d",
+                                     index, walk, latency, LATENCY_LIMIT));
+      end
+    end
+
+    // Remaining entries taken out
+    for (int index = 0; index < 2; index++) begin
+      void'(source.arrive(waiting_keys[index], source.fresh_handle(), CODE_ARR_MATCH));
+    end
+    void'(source.arrive(held_key, source.fresh_handle(), CODE_ARR_MATCH));
+    for (int index = 0; index < walk; index++) begin
+      void'(source.post_receive(chain_keys[index], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    end
+    drain();
   endtask
 
   // ==========================================================================
@@ -2783,6 +2927,87 @@ module tag_matcher_tb;
     drain();
   endtask
 
+  // Searches that match the second entry of ten buckets of one bank, back
+  // to back. Every match rewrites a head that only the entry store holds, so
+  // each link waits in the entry write buffer for the fetch that completes
+  // it while the next searches want the same store. The rate is not held
+  // here, but every search must end with its result.
+  localparam int CONFLICT_BUCKETS = 10;
+  localparam int CONFLICT_LIMIT   = 1000;
+
+  task automatic drain_within(string label, int limit);
+    longint start;
+    start = cycle;
+    while (!(stimulus_done() && board.idle())) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail_now($sformatf("%s: %0d operations without a result and %0d waiting after %0d cycles", label,
+                           board.outstanding(), source.pending(STREAM_ARRIVAL) + source.pending(STREAM_POST),
+                           limit));
+      end
+    end
+  endtask
+
+  // The searching pipe of the given queue takes the entry of the key
+  function automatic void take_entry(int queue_select, logic [58:0] key, logic [11:0] partner);
+    if (queue_select == QUEUE_UMQ) begin
+      void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_MATCH, partner));
+    end else begin
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_MATCH, partner));
+    end
+  endfunction
+
+  task automatic second_entry_in_every_bucket(int queue_select, logic [1:0] bank, logic [6:0] comm, int depth);
+    logic [58:0] keys[CONFLICT_BUCKETS][$];
+    logic [11:0] handles[CONFLICT_BUCKETS][$];
+    int head_ids[CONFLICT_BUCKETS];
+    int id;
+    string label;
+
+    label = $sformatf("second-entry matches in %0d buckets of %s bank %0d, %0d entries each", CONFLICT_BUCKETS,
+                      queue_select == QUEUE_PRQ ? "PRQ" : "UMQ", bank, depth);
+    for (int bucket = 0; bucket < CONFLICT_BUCKETS; bucket++) begin
+      for (int position = 0; position < depth; position++) begin
+        keys[bucket].push_back(key_in_bucket(comm, 20'd1 + position, 32'h0000_0900 + bucket, bank,
+                                             8'd60 + 8'(bucket)));
+        handles[bucket].push_back(source.fresh_handle());
+        if (queue_select == QUEUE_UMQ) begin
+          id = source.arrive(keys[bucket][position], handles[bucket][position], CODE_ARR_QUEUED);
+        end else begin
+          id = source.post_receive(keys[bucket][position], handles[bucket][position], 0, 0, CODE_POST_QUEUED);
+        end
+        if (position == 0) begin
+          head_ids[bucket] = id;
+        end
+      end
+    end
+    drain();
+    idle_cycles(20);
+
+    // Second entries, back to back
+    for (int bucket = 0; bucket < CONFLICT_BUCKETS; bucket++) begin
+      take_entry(queue_select, keys[bucket][1], handles[bucket][1]);
+    end
+    drain_within(label, CONFLICT_LIMIT);
+
+    // Rewritten heads read back, then every bucket emptied
+    for (int bucket = 0; bucket < CONFLICT_BUCKETS; bucket++) begin
+      void'(source.send_packet(read_bucket_packet(queue_select, bank, 8'd60 + 8'(bucket)), CODE_CFG_DATA));
+      source.read_entry_halves(queue_select, keys[bucket][0],
+                               queue_select == QUEUE_UMQ ? source.arrival_index(head_ids[bucket])
+                                                         : source.post_index(head_ids[bucket]));
+    end
+    drain();
+    for (int bucket = 0; bucket < CONFLICT_BUCKETS; bucket++) begin
+      for (int position = 0; position < depth; position++) begin
+        if (position != 1) begin
+          take_entry(queue_select, keys[bucket][position], handles[bucket][position]);
+        end
+      end
+    end
+    drain_within(label, CONFLICT_LIMIT);
+  endtask
+
   task automatic test_chains();
     logic [58:0] chain_keys[$];
     logic [11:0] chain_handles[$];
@@ -2874,14 +3099,14 @@ module tag_matcher_tb;
     heads.delete();
     heads.push_back(key_in_bucket(7'd99, 20'd1, 32'h0000_9901, 2'd2, 8'd160));
     heads.push_back(key_in_bucket(7'd99, 20'd2, 32'h0000_9902, 2'd2, 8'd160));
-    posted_ahead_phase(0, heads, key_in_bucket(7'd99, 20'd3, 32'h0000_9903, 2'd2, 8'd160), 60, 6);
+    flow_ahead_phase(0, STREAM_POST, heads, key_in_bucket(7'd99, 20'd3, 32'h0000_9903, 2'd2, 8'd160), 60, 6);
 
     // Second-entry stream and single flow with receives posted ahead
     heads.delete();
     heads.push_back(key_in_bucket(7'd99, 20'd4, 32'h0000_9904, 2'd0, 8'd161));
-    posted_ahead_phase(0, heads, key_in_bucket(7'd99, 20'd5, 32'h0000_9905, 2'd0, 8'd161), 60, 4);
+    flow_ahead_phase(0, STREAM_POST, heads, key_in_bucket(7'd99, 20'd5, 32'h0000_9905, 2'd0, 8'd161), 60, 4);
     heads.delete();
-    posted_ahead_phase(0, heads, key_in_bucket(7'd99, 20'd6, 32'h0000_9906, 2'd1, 8'd162), 60, 2);
+    flow_ahead_phase(0, STREAM_POST, heads, key_in_bucket(7'd99, 20'd6, 32'h0000_9906, 2'd1, 8'd162), 60, 2);
 
     // Second-entry match right behind an arrival that passed the first two.
     // The older arrival removes nothing there, so the younger one must read
@@ -2940,6 +3165,13 @@ module tag_matcher_tb;
     // Bucket cache lines replaced while a bank's deferred writes wait
     cache_line_behind_busy_bank(2'd1, 7'd104);
     cache_line_behind_busy_bank(2'd3, 7'd112);
+
+    // Second-entry matches in ten buckets of one bank, each queue, with the
+    // rewritten head alone and with an entry behind it
+    second_entry_in_every_bucket(QUEUE_PRQ, 2'd0, 7'd9, 2);
+    second_entry_in_every_bucket(QUEUE_UMQ, 2'd0, 7'd10, 2);
+    second_entry_in_every_bucket(QUEUE_PRQ, 2'd2, 7'd9, 3);
+    second_entry_in_every_bucket(QUEUE_UMQ, 2'd2, 7'd10, 3);
   endtask
 
   // ==========================================================================
