@@ -23,6 +23,7 @@ B3  d44dc2b+ routed, GDS  -59.8    n/a      +10.6     n/a      3   n/a        ba
 T18 1a3325d  placement    -16.1    -0.14    n/a       4,127    n/a n/a        place-timing
 M1  eee7c56  mutants      n/a      n/a      n/a       n/a      n/a n/a        mutants
 M2  f1a0e48  mutants      n/a      n/a      n/a       n/a      n/a n/a        mutants
+M3  2d8cb82  mutants      n/a      n/a      n/a       n/a      n/a n/a        mutants
 S1  d44dc2b  simulation   n/a      n/a      n/a       n/a      n/a n/a        seed-sweep
 F1  d44dc2b  sign-off     -39.2    -2.39    +11.4     3,060    3   15,146     full-pass
 F2  7d59258  sign-off     -73.6    -17.35   +8.5      6,787    3   15,144     full-pass

@@ -235,3 +235,166 @@ By induction from reset, where both registers are set alike, the bitmap,
 ``free_valid`` and every value of ``free_index`` that is read are the same as
 in the RTL.
 
+
+==================================================
+Run M3: second-entry matches and the write buffer
+==================================================
+
+Ten arrivals back to back, each matching the second entry of its own bucket
+of PRQ bank 0 (twenty receives posted ahead, two a bucket), stopped the block
+at 474a282. Each match rewrites a head that only the entry store holds, so
+its link waits in the entry write buffer until a fetch completes the word.
+Once the buffer lacked room, the held arrival's second read still won bank
+0's store in the arbitration, without reading it because the pipes were
+waiting for room, and the fetch behind it never ran. Eight results came out
+and no transfer followed. Posts matching the second entry of ten UMQ buckets
+of one bank stopped the same way. Commit 2d8cb82 lets the fetch take the
+port while the pipes wait for room.
+
+Three survivors of the release 1.1 sign-off lie in the same second-read
+logic: a UMQ second read after a head match that needs none
+(mutant 0), a UMQ second grant stuck at 0, so that the post pipe never gets
+its second word and walks (mutant 92), and a relink of the arrival pipe's
+second read taken from any link of the bank (mutant 1). Each was made by
+hand in a copy of the RTL of 2d8cb82, and the queue controller of 474a282
+in another copy. The builds and logs stay in the build folder.
+
+New cases
+=========
+
+The cases are listed below with the run and phase that hold them, what they
+assert and the failure that they gave on the bad input. Every case passes on
+2d8cb82, and no case enters the windows of the three figure lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 26 36
+
+   * - Case
+     - Run and phase
+     - Asserts
+     - Failure seen
+   * - Ten searches back to back, each matching the second entry of its own
+       bucket of one bank, in the PRQ and the UMQ, with two and with three
+       entries a bucket
+     - ``test=chains``, last phase
+     - Every result as the scoreboard checks it, the rewritten heads and
+       their bucket words read back, and no result missing 1,000 cycles
+       after the searches. The rate is not asserted
+     - Queue controller of 474a282: ``second-entry matches in 10 buckets of
+       PRQ bank 0, 2 entries each: 2 operations without a result and 0
+       waiting after 1000 cycles``. Each of the other three variants, run
+       alone, stops in the same way
+   * - Posts matching the second entry behind a UMQ head that no post
+       takes, 100 messages queued eight ahead, each bank in turn
+     - ``test=workload``, phases 5 to 8
+     - At most 2.0 cycles per operation in both pipes in each phase
+     - Mutant 92: ``post pipe took 4.606 cycles per operation with
+       second-entry posts behind a waiting head of UMQ bank 0, limit 2.0``
+       (5.400 per arrival), in all four phases
+   * - Posts taking the UMQ head while arrivals append to the same bucket
+       sixteen messages ahead, 100 each, each bank in turn
+     - ``test=workload``, phases 9 to 12
+     - At most 2.0 cycles per operation in both pipes in each phase
+     - Mutant 0 in bank 1's compare: ``post pipe took 2.747 cycles per
+       operation with posts at the head of UMQ bank 1 behind queued
+       messages, limit 2.0`` (3.051 per arrival)
+   * - A post held in HASH behind a UMQ walk of 3, 5 or 7 entries costs an
+       arrival one cycle of port conflict, that arrival and the next, four
+       cycles later, match second entries in two buckets of bank 1, and four
+       head matches in bank 2 follow back to back
+     - ``test=latency``, after the head-match figure
+     - Each head match answered within 9 edges, and scenario checks of the
+       one-cycle conflict and the four-cycle distance
+     - Mutant 1: ``head match 0 behind a relink in bank 1 (walk 3) took 12
+       edges, limit 9``, twelve errors
+
+The phases of the workload run mirror its first two phases with the UMQ as
+the searched queue. Their traffic is the one that *Message tag matcher:
+specification*, section Port budget, counts at two accesses every two cycles
+on one macro, and every match lies at the head or the second entry, so the
+rate of one operation every two cycles applies. The lead of sixteen matters.
+In a sweep of the lead with mutant 0 made in every bank, on the earlier form
+of the phase (150 operations in bank 3), the post pipe took 2.000 cycles
+per operation with a lead of 4, 2.027 with 8, 4.067 with 12, 3.248 with 16
+and 3.034 with 24. With a short lead the heads are still in the entry write
+buffer, so the needless read does not reach the store. In a first run of
+the sign-off command below, on f4a1a94, that form let mutant 0 survive,
+because the drawn mutant sits in the compare of bank 1 only. Both mirrored
+phases therefore play every bank.
+
+The ten-bucket case is a bank conflict, and it asserts only that the block
+finishes with the right results. Run alone on 2d8cb82, its PRQ variant with
+two entries answered its slowest arrival after 29 edges.
+
+Mutant 1 changes only the address of a second read, and only in a cycle in
+which the arrival pipe's own relink of bank B commits while a younger
+arrival of bank B with a head miss is in HEAD. The younger arrival then
+reads the entry that the relink points to, finds it is not the successor of
+its head and walks from the true second entry. The result is the same,
+a few cycles later. Arrivals of one pipe stay two stages apart unless an
+older one stalls or walks while the younger is still outside the pipe, so
+the case needs a stall ahead of the pair. It takes the one-cycle port conflict of
+*Message tag matcher: specification*, section Stalls, item 1, which ends
+before the younger arrival is accepted. The bound is the interface's
+head-match latency: the four head matches use bank 2 alone with
+``res_ready`` high, and once they are accepted no operation ahead of them
+meets a stall that the specification lists, because the younger arrival
+matches its second entry. The mutant's walk is not such a stall, and it
+delays every head match behind it by three cycles.
+
+Sign-off figures
+================
+
+``signoff run signoff/tag_matcher.toml --only
+lock,design,bench,coverage,mutants -j 3 --out build/signoff/e3`` on
+e4f3564 passed all five checks (bench in 265 s, coverage in 270 s, mutants
+in 818 s). It drew the same mutants as the release run of release 1.1 (F9,
+``--release`` on the build of 18ceaf6), whose verdicts are the first column
+below. The check names the first run that fails. On mutant 92 that is the
+latency run, whose relink case does not reach its conflict because the
+mutant changes the walking post's timing, and the workload run fails as
+well (``post pipe took 4.606 cycles per operation with second-entry posts
+behind a waiting head of UMQ bank 0``). Mutant 0 fails the workload run with
+the line quoted above for its bank 1 copy.
+
+====== ======= ================================= ============== ===========================
+Mutant Draw    Place                             F9             e4f3564
+====== ======= ================================= ============== ===========================
+0      all     ``queue_controller.sv``, UMQ      survived       caught, ``test=workload``
+               second request
+1      all     ``op_stages.sv``, arrival pipe's  survived       caught, ``test=latency``
+               ``head_link``
+17     all     ``result_queue.sv``, post result  survived       survived
+               queue room
+92     control ``queue_controller.sv``, UMQ      survived       caught, ``test=latency``
+               second grant
+106    control ``entry_ram.sv``, PRQ bank 1      survived       survived
+               store enable
+====== ======= ================================= ============== ===========================
+
+The totals and the other figures follow.
+
+============================= ============== ==============
+Figure                        F9             e4f3564
+============================= ============== ==============
+Mutants, all modules          27 of 30       29 of 30
+Mutants, control logic        18 of 20       19 of 20
+Line coverage                 100%           100%
+Branch coverage               99.78%         99.78%
+Twelve runs, RTL (sign-off)   6.90 s         5.86 s
+============================= ============== ==============
+
+The twelve runs also pass in the simulator on 2d8cb82, and a Verilator
+build of the testbench ran them one after another in 5.6 s and 8.5 s on two
+passes, well under the 40 s allowed. The figure lines are unchanged: 2.000 cycles per arrival and per post, and a
+head-match latency of 9.
+
+Mutants 17 and 106 survive, as in Run M2, where mutant 17 has its own
+argument and mutant 106 is the store enable argued there as mutant 104.
+The workload run now carries the UMQ phases, so the activity that gives the
+power figure changes at the next whole sign-off. The relink case rests on
+timing that its scenario checks hold, and they fail if a later RTL moves the
+conflict or the distance, and the mirrored phases hold the post pipe's
+second read but leave its relink (the post pipe's copy of ``head_link``)
+without a case, because the interface bounds the latency of arrivals only.
