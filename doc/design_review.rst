@@ -380,7 +380,8 @@ and the plan for release 1.2 was reviewed in turn (findings E1a to E3a).
 Each finding below gives the failing case and the run or test that shows
 its fix. The runs are recorded in *Run G1: check_drc on release 1.1's final
 database*, *Runs L16 to L21: back-to-back entry stores*, *Run M3:
-second-read cases and a deadlock* and the release record of run F10.
+second-entry matches and the write buffer* and the release record of run
+F10.
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +420,8 @@ second-read cases and a deadlock* and the release record of run F10.
        2d8cb82, specification, section Stalls, item 7). New phases hold the
        post pipe to the bound at the second UMQ entry and load the UMQ
        stores with deferred writes.
-     - ``test=workload``, the phases of *Run M3*, and sign-off's
-       ``mutants``
+     - ``test=chains`` (the deadlock case), ``test=workload`` (the UMQ
+       phases), ``test=latency`` (the relink case), sign-off's ``mutants``
    * - E4
      - Release 1.1 repeated neither the flat timing of the hand-off netlist
        nor CI on the release, and its placement at CI's 4 threads was not
@@ -459,4 +460,4 @@ second-read cases and a deadlock* and the release record of run F10.
      - Serious
      - A sustained window in which posts take UMQ heads of buckets kept at
        two or more entries while arrivals append to the same bank.
-     - ``test=workload``, *Run M3*
+     - ``test=workload``, phases 9 to 12 (*Run M3*)

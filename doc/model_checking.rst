@@ -218,8 +218,8 @@ entries. Those forwardings, the late match, reads refused for a walk or a
 full entry buffer, the buffer's lookups and the deferred writes are left out.
 The deadlock that the testbench found in release 1.1, where a held second
 read kept its entry store from the fetch that frees a full write buffer
-(*Run M3: second-read cases and a deadlock*), lies in this omission, so
-neither model could have shown it.
+(*Run M3: second-entry matches and the write buffer*), lies in this
+omission, so neither model could have shown it.
 When the walk was taken from the reads instead, the model stopped on the
 property that a wildcard post at DECIDE never holds an arrival with a PRQ
 hit. An exact post had read an empty UMQ, an arrival of the other key

@@ -24,8 +24,8 @@ obstruction, under the 0.072 um that the kit keeps wide M4 from other M4,
 so every bar end would still be marked. Their figures are kept below for
 the spread that placement alone gives.
 
-The deadlock case of the testbench (*Run M3: second-read cases and a
-deadlock*) then changed the RTL (commit 2d8cb82), and the floorplans were
+The deadlock case of the testbench (*Run M3: second-entry matches and the
+write buffer*) then changed the RTL (commit 2d8cb82), and the floorplans were
 compared again on its netlist, as the plan asks for any netlist change.
 
 Parted stores on the new netlist (L18 to L21)
