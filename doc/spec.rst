@@ -294,7 +294,9 @@ tree. The insertion delay is at most 350 ps at every flop and SRAM clock pin,
 and the skew is within 80 ps. The SRAM clock pins are taken off the macro tree
 that the tree builder makes and are hung on the register tree, so that SRAMs
 and flops are balanced together. The clock uncertainty is 30 ps for setup and
-8 ps for hold.
+8 ps for hold. Over its 16,077 flop and SRAM clock pins, run F10 reads an
+insertion delay of up to 249.3 ps and a skew of 39.1 ps at SS, and 165.5 ps
+and 30.0 ps at FF.
 
 The ``arr_ready`` flop gets its own short leaf at the west edge and is clocked
 up to 40 ps before the mean arrival. That stays within the port register
@@ -366,6 +368,13 @@ cells (90,455 standard cells and the 16 macros) with 16,061 registers. The
 outline then starts at 54.4%, and sign-off counts 112,292 cells in the
 final layout of run F9.
 
+Release 1.2 lets the fetch that completes a buffered word take its entry
+store while the pipes wait for write room (commit 2d8cb82, stall 7 of
+section `Stalls`_). It synthesizes to 90,303 cells (90,287 standard cells
+and the 16 macros) with the same 16,061 registers, and the outline still
+starts at 54.4%. The final layout of run F10 holds 114,827 standard cells
+besides the taps and the fill.
+
 The estimate allowed far fewer registers than the design holds. The 16,043
 registers take 4,679 um\ :sup:`2`, or 38% of the synthesized standard-cell
 area, before the scan swap enlarges them and the clock tree and hold repair
@@ -407,13 +416,16 @@ the whole macro with an obstruction and has supply bars on M4 that end
 the neighbour's obstruction, so the pairs are parted instead. The east pair
 of each seam moves to the first site that leaves 0.072 um, which gives
 0.074 um. The rounding alone left 0.02 um, where the router marked both
-obstructions and every bar end (run G1).
+obstructions and every bar end (run G1). The parting takes one site from
+each of channels 1 to 3, so channel 0 is 10.01 um wide, channel 2 9.96 um
+and channels 1 and 3 9.90 um.
 
 The bucket table keeps its pins on the channel side, so the part of the
 column above the entry store and beside the bucket table, 8.36 x 42.24 um,
 is a strip on the back of the column. The strips of two columns that stand
-back to back join into one of 16.72 um, which gives three joined strips, one
-of 8.36 um facing the west logic and one of 8.36 um at the east edge.
+back to back join across the seam into one of 16.79 um, which gives three
+joined strips, one of 8.36 um facing the west logic and one of 8.36 um at
+the east edge.
 
 The keep-outs are a halo of 1 um around every macro, in which the rows are
 cut and placement is blocked, so a channel has 8 um of rows. The macros
@@ -429,40 +441,40 @@ too, so every row segment between macros has a tap at each end.
 
 The regions follow the data flow from west to east. The west logic holds the
 arrival skid, both pipes, the shadow list and the communicator state. The
-band holds the post skid near the north pins, the queue controllers with
-their free bitmaps, and the result output register at the east end. The
-corridor takes queue controller logic and the read data on their way west.
+band holds the post skid near the north pins, queue controller logic and
+the result output register at the east end. The corridor takes queue
+controller logic and the read data on their way west.
 The channels hold the bank slices (key compare, second-read decision,
 next-pointer path, write registers) and hold buffers, and the strips take
 what overflows from the channels and the band. The timing-driven placer, at
 a target density of 0.50, places every unit outside the two regions by its
 connections.
 
-The placed density of each region in run F9 is listed below, as
+The placed density of each region in run F10 is listed below, as
 ``make region_report`` prints it for the placed database, with the channels
 and strips, which it lists one by one, summed. The density is the area of
 standard cells, taps aside, over the rows that the region leaves outside the
 keep-outs, and the regions are taken from where the macros stand.
 
-========== ============================== =================== ======= ======= ======================
-Region     Size (um)                      Rows (um\ :sup:`2`) Cells   Density Registers placed there
-========== ============================== =================== ======= ======= ======================
-West logic 103.79 x 183.60                18,967              52,641  41.6%   9,734 of 16,061
-Band       173.77 x 37.92                 6,489               22,012  44.4%   2,485
-Corridor   173.77 x 19.44                 3,225               10,444  44.2%   1,260
-Channels   4 x (10 x 126.24)              3,995               12,141  41.9%   1,610
-Strips     (2 x 8.36 + 3 x 16.72) x 42.24 2,419               7,045   39.3%   972
-Core       277.56 x 183.60                35,096              104,283 42.2%   16,061
-========== ============================== =================== ======= ======= ======================
+========== =================================== =================== ======= ======= ======================
+Region     Size (um)                           Rows (um\ :sup:`2`) Cells   Density Registers placed there
+========== =================================== =================== ======= ======= ======================
+West logic 103.79 x 183.60                     18,967              53,379  41.0%   9,319 of 16,061
+Band       173.77 x 37.92                      6,489               21,969  44.9%   2,574
+Corridor   173.77 x 19.44                      3,225               10,485  44.1%   1,387
+Channels   (10.01 + 9.96 + 2 x 9.90) x 126.24  3,974               12,136  42.4%   1,814
+Strips     (2 x 8.36 + 3 x 16.79) x 42.24      2,426               6,248   36.8%   967
+Core       277.56 x 183.60                     35,082              104,217 41.9%   16,061
+========== =================================== =================== ======= ======= ======================
 
-The channels range from 36.8% to 45.6%, and the strips from 18.6% (the one
-at the east edge) to 50.1%. The arrival skid strip holds its 228 registers at
-6.6%. The result output region holds its 97 registers and clock gate at the
-east end of the band, 2.3 to 8.8 um from the die's east edge and the result
-pins. The west logic holds the communicator state, the shadow
-list and 594 of the result stage's 691 registers, and the band and corridor
-hold most of the UMQ controller, whose free bitmaps stand above and below its
-banks.
+The channels range from 40.2% to 45.1%, and the strips from 0.1% (the one
+at the east edge) to 47.2%. The arrival skid strip holds its 228 registers
+at 6.6%. The result output region holds its 97 registers and clock gate at
+the east end of the band, 3.7 to 10.2 um from the die's east edge and the
+result pins. The west logic holds the communicator state, the shadow list,
+all eight free bitmaps and 424 of the result stage's 691 registers, and
+channel 0 holds another 101 of them. The band and corridor hold 1,100 of
+the UMQ controller's 2,938 registers.
 
 Routing budget
 --------------
@@ -478,39 +490,46 @@ each layer that crosses it, that is the tracks less those that supply wires
 or macro obstructions cover. The global router keeps a quarter of each
 layer's tracks in reserve (adjustment 0.25), so the usable share is 75% of
 the free tracks. The demand is that of run L11 for release 1.0's floorplan
-and of run F9 for the corridor, both on the netlist and grid of release 1.1.
+and of run F9 for the corridor, both on the netlist and grid of release 1.1,
+and that of run F10 on the netlist and parted seams of release 1.2. The free
+tracks are those of release 1.2. Channel 2 is one site narrower than in
+release 1.1, where its north mouth had 638 free and 479 usable tracks.
 
-============================== ====== ====== ====== ============ ===========
-Boundary                       Layers Free   Usable Nets, 1.0    Nets, 1.1
-                                      tracks tracks floorplan    corridor
-============================== ====== ====== ====== ============ ===========
-First PRQ column, within the   M6     1,767  1,325  1,786        795
+============================== ====== ====== ====== ========== ========= =========
+Boundary                       Layers Free   Usable Nets, 1.0  Nets, 1.1 Nets, 1.2
+                                      tracks tracks floorplan  (F9)      (F10)
+============================== ====== ====== ====== ========== ========= =========
+First PRQ column, within the   M6     1,767  1,325  1,786      795       812
 field's height
-Second and third PRQ columns   M6     1,767  1,325  1,458        712
-Channel 0 north mouth          M3 M5  633    475    311          221
+Second and third PRQ columns   M6     1,767  1,325  1,458      712       704
+Channel 0 north mouth          M3 M5  633    475    311        221       423
                                M7
-Channel 0 south mouth          M3 M5  625    469    closed       547
+Channel 0 south mouth          M3 M5  625    469    closed     547       632
                                M7
-Channel 2 north mouth          M3 M5  638    479    376          431
+Channel 2 north mouth          M3 M5  635    476    376        431       372
                                M7
-Band at the field's west edge  M2 M4  2,226  1,670  856          782
+Band at the field's west edge  M2 M4  2,226  1,670  856        782       1,058
                                M6
-Corridor at the field's west   M2 M4  1,144  858    none         452
+Corridor at the field's west   M2 M4  1,144  858    none       452       812
 edge                           M6
-============================== ====== ====== ====== ============ ===========
+============================== ====== ====== ====== ========== ========= =========
 
 On release 1.0's floorplan the first PRQ column must carry 1,786 nets on
 1,325 usable M6 tracks, 35% over, and the global route overflowed there.
-The corridor takes more than half of that traffic, and every boundary but
-channel 0's south mouth stays within its usable tracks. The first global
-route of F9 overflowed by 972 tracks, against 3,082 and 4,785 on release
-1.0's floorplan (runs L11 and L12), almost all on M6 in the corridor under
-the PRQ columns and in the band's lowest 15 um, where the channels' north
-mouths open. A channel's two banks have about 669 signal pins on their
-facing edges, more than one mouth's usable tracks, which the second mouth
-answers. The SRAM stacks take 205 of the 1,972 M6 tracks over a column at
-their bars, and their wider pads at the bucket tables take M5 and M7 tracks
-only, so they change no figure of the table.
+The corridor takes more than half of that traffic, and in both later
+releases every boundary but channel 0's south mouth stays within its usable
+tracks. The first global route overflowed by 972 tracks in F9 and by 2,601
+in F10, against 3,082 and 4,785 on release 1.0's floorplan (runs L11 and
+L12), and the global router's repair left 1,030 and 2,028 tracks. Two
+placements of one floorplan differ by up to 1,622 tracks (runs L18 to L21),
+about as much as F10 differs from F9. The overflow is almost all on M6
+(2,186 of F10's 2,601 tracks), in the corridor under the PRQ columns and in
+the band's lowest 15 um, where the channels' north mouths open. A channel's
+two banks have about 669 signal pins on their facing edges, more than one
+mouth's usable tracks, which the second mouth answers. The SRAM stacks take
+205 of the 1,972 M6 tracks over a column at their bars, and their wider
+pads at the bucket tables take M5 and M7 tracks only, so they change no
+figure of the table.
 
 Pins and layers
 ---------------
@@ -521,7 +540,7 @@ The pin edges and layers are listed below.
 Pins                Edge  Layer Position
 =================== ===== ===== ================================================
 ``arr_*``           west  M4    Beside the arrival skid
-``post_*``          north M5    Above the west logic and the band
+``post_*``          north M5    Above the band
 ``res_*``           east  M4    Beside the band
 ``clk``, ``rst_n``, south M5    Where the west logic meets the bank field
 ``scan_*``
@@ -563,13 +582,14 @@ Cell mix
 --------
 
 Hold buffers must stay under 8% of the standard-cell area, which is
-1,242 um\ :sup:`2` of the 15,531 um\ :sup:`2` in the final layout of run
-F9, where they take 461 um\ :sup:`2` (2.97%). The macros have 1,440 inputs that need hold margin (8 x 138 on
-the entry stores and 8 x 42 on the bucket tables). Allowing five hold buffers
-(HB1xp67, 0.0583 um\ :sup:`2`) on each, they take 420 um\ :sup:`2`, or 2.7%.
+1,253 um\ :sup:`2` of the 15,662 um\ :sup:`2` in the final layout of run
+F10, where 8,022 hold buffers take 650 um\ :sup:`2` (4.15%). The macros
+have 1,440 inputs that need hold margin (8 x 138 on the entry stores and
+8 x 42 on the bucket tables). Allowing five hold buffers (HB1xp67,
+0.0583 um\ :sup:`2`) on each, they take 420 um\ :sup:`2`, or 2.7%.
 The planning estimate gave the same buffers 6.5% of its 6,500 um\ :sup:`2`.
-SLVT cells are at most 25% of all cells (28,073 of the 112,292 that the
-threshold-voltage check counts in F9, which has 23,157), and LVT cells are
+SLVT cells are at most 25% of all cells (28,706 of the 114,827 that the
+threshold-voltage check counts in F10, which has 22,280), and LVT cells are
 unrestricted.
 
 Power grid
