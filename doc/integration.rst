@@ -23,26 +23,28 @@ Each group of pins stands on one edge, on the layer given below. The
 positions are the centres of the LEF view's pin shapes along their edge, in
 um from the block's lower left corner (y on the west and east edges, x on the
 north and south edges). For a bus the table gives the range of its centres
-and the centre of bit 0. The table was generated from the LEF view of run F9
-by ``make handoff_tables``.
+and the centre of bit 0. The table was generated from the LEF view of run
+F10 by ``make handoff_tables``. The positions along each edge are set by
+the pin placer, and they moved in release 1.2, whose netlist and seams both
+changed. The edges and layers are those of every earlier release.
 
 ==================== ========= ==== ===== ===== ================== ==========
 Port                 Direction Bits Edge  Layer Centres (um)       Bit 0 (um)
 ==================== ========= ==== ===== ===== ================== ==========
-``arr_data[127:0]``  input     128  west  M4    69.516 to 81.708   81.708
-``arr_ready``        output    1    west  M4    165.516
-``arr_valid``        input     1    west  M4    165.612
+``arr_data[127:0]``  input     128  west  M4    168.300 to 180.492 180.492
+``arr_ready``        output    1    west  M4    165.228
+``arr_valid``        input     1    west  M4    165.132
 ``clk``              input     1    south M5    104.940
-``post_data[127:0]`` input     128  north M5    72.012 to 84.204   84.204
-``post_ready``       output    1    north M5    84.300
-``post_valid``       input     1    north M5    84.396
-``res_data[95:0]``   output    96   east  M4    147.852 to 156.972 156.972
-``res_ready``        input     1    east  M4    157.836
-``res_valid``        output    1    east  M4    157.740
-``rst_n``            input     1    south M5    81.132
-``scan_en``          input     1    south M5    102.156
+``post_data[127:0]`` input     128  north M5    172.140 to 184.332 184.332
+``post_ready``       output    1    north M5    109.644
+``post_valid``       input     1    north M5    109.740
+``res_data[95:0]``   output    96   east  M4    156.588 to 165.708 165.708
+``res_ready``        input     1    east  M4    165.804
+``res_valid``        output    1    east  M4    165.900
+``rst_n``            input     1    south M5    102.924
+``scan_en``          input     1    south M5    102.828
 ``scan_in[7:0]``     input     8    south M5    0.780 to 1.452     1.452
-``scan_out[7:0]``    output    8    south M5    97.356 to 98.028   98.028
+``scan_out[7:0]``    output    8    south M5    98.700 to 99.372   99.372
 ==================== ========= ==== ===== ===== ================== ==========
 
 The pins of each bus lie at a pitch of 0.096 um. The neighbour of each edge is
@@ -59,26 +61,26 @@ shift mode. The specification holds the insertion delay from the pin to at
 most 350 ps at every flop and SRAM clock pin, and the skew to at most 80 ps.
 The block assumes a clock uncertainty of 30 ps for setup and 8 ps for hold.
 
-The arrivals measured on run F9 are listed below, from the clock arrival report
+The arrivals measured on run F10 are listed below, from the clock arrival report
 of ``make handoff``. Each arrival is taken midway between the early and the
 late arrival with extracted parasitics, in the functional mode.
 
 =================================== ========= =========
 Arrival                             SS (ps)   FF (ps)
 =================================== ========= =========
-Mean of all registers               209.5     137.8
-Earliest register                   198.0     125.8
-Latest register                     235.3     153.4
-Spread of all registers             37.3      27.7
-Spread of the port registers        23.1      13.3
-Spread of the 16 SRAM clock pins    26.2      20.1
-``arr_ready`` register from mean    -11.1     -4.8
+Mean of all registers               214.7     140.3
+Earliest register                   193.0     124.3
+Latest register                     232.1     154.2
+Spread of all registers             39.1      30.0
+Spread of the port registers        33.1      19.9
+Spread of the 16 SRAM clock pins    19.2      12.4
+``arr_ready`` register from mean    -21.7     -11.1
 =================================== ========= =========
 
 The port registers are the 275 registers next to the ports, clock and scan
 ports aside. The mean of all registers is the block's insertion delay. The ``arr_ready``
 register (``u_arrival_pipe.u_stages.u_skid.port_ready``) has a leaf of its
-own at the west edge, the buffer ``clock_arr_ready29281`` (BUFx2, SLVT), which
+own at the west edge, the buffer ``clock_arr_ready28977`` (BUFx2, SLVT), which
 clocks no other pin. It is clocked up to 40 ps before the mean, so that the
 parser's path back from ``arr_ready`` starts early. The chip clock tree must
 reach the block's pin earlier than the neighbours' registers by the block's
@@ -128,8 +130,8 @@ keep the parser's path to ``arr_data`` and ``arr_valid``, and the path from
 ``arr_*`` ports have 65% of the 10 ns period outside and all other ports 45%.
 
 In the hand-off SDC every port delay names its reference register, the one
-nearest the mean arrival at SS, which on run F9 is
-``u_shadow_list.g_slot[10].handle[4]`` in both modes. The SDC is then read
+nearest the mean arrival at SS, which on run F10 is
+``u_comm_state.rows[96][8]`` in both modes. The SDC is then read
 without the sign-off command's own SDC procedures, on the netlist with its SPEF.
 
 Scan
@@ -152,7 +154,7 @@ open and the SRAM wrappers hold every chip enable low, so a shift neither
 reads nor writes an array. Each chain runs from ``scan_in[i]`` to
 ``scan_out[i]``. The chains are built from flops with an inverted output
 (SDFH), so a chain with an odd number of flops inverts the pattern. The
-chains of run F9 are listed below, as traced back from each ``scan_out`` pin
+chains of run F10 are listed below, as traced back from each ``scan_out`` pin
 in the final database by ``make handoff_tables``.
 
 ============== =============== ===== =======
@@ -178,7 +180,7 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
 the M9 straps, which run the full height of the core, as the final database
 and the LEF view give them. Horizontal M8 straps join the M9 straps of their
 supply between the macros. The specification's section Power grid gives the
-grid. The rails and straps of run F9 are listed below, as generated from the
+grid. The rails and straps of run F10 are listed below, as generated from the
 final database by ``make handoff_tables``. The last column tells whether the
 shapes are pins.
 
@@ -219,19 +221,18 @@ Routing keep-out
 
 The block's signals are routed on M1 to M7, and its grid uses the layers of
 section `Power`_. The LEF view obstructs every layer that the block uses over
-its whole outline, which on run F9 are the threshold-voltage layers and M1 to
-M9. Chip signals
-must therefore be routed around the block, and no chip wire, via or fill may
-be placed over it. The chip grid joins the block only at its supply pins,
-from above or on their own layer, and the chip's signal wires reach the
-block only at its pins on the block's edge.
+its whole outline, which on run F10 are the threshold-voltage layers and M1
+to M9. Chip signals must therefore be routed around the block, and no chip
+wire, via or fill may be placed over it. The chip grid joins the block only
+at its supply pins, from above or on their own layer, and the chip's signal
+wires reach the block only at its pins on the block's edge.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views below into ``build/handoff/`` from the
 signed-off database (``build/flow/final.odb``), each named after the block.
-On run F9 it took 2.6 minutes at 6 threads.
+On run F10 it took 1.2 minutes at 6 threads.
 
 ================================== =============================================
 File                               View
@@ -264,9 +265,9 @@ holds each committed view equal to the one that it finds built, the Liberty
 views within 1% or 0.5 ps and the LEF and SDC files byte for byte, so a
 sign-off run fails while ``views/`` is empty or holds the views of another
 layout. Two runs of ``make handoff`` on the database of release 1.0 gave
-equal views, byte for byte, and the views of release 1.1 were copied from
-the build of run F9. The GDS, the netlists and the SPEF files are not
-committed.
+equal views, byte for byte, and the views of releases 1.1 and 1.2 were
+copied from the builds of runs F9 and F10. The GDS, the netlists and the
+SPEF files are not committed.
 
 The SRAM macros have no layout in the kit, so the GDS holds each one as an
 empty cell under its macro name (``fakeram_256x128``, ``fakeram7_256x32``),
@@ -299,9 +300,9 @@ the Liberty views that depends on a macro arc is an estimate.
 ``make check_port_timing`` times every port of both modes through each
 timing view and through the netlist with its SPEF, with the same constraints
 and port delays counted from the clock pin on both sides, and passes when
-every setup and hold slack agrees within 2 ps. On run F9 the largest
-difference was 0.60 ps at SS and 0.48 ps at FF (``scan_out[7]``, setup), over
-560 checks in each mode and corner.
+every setup and hold slack agrees within 2 ps. On run F10 the largest
+difference was 0.67 ps at SS (``scan_out[1]``, setup) and 0.46 ps at FF
+(``scan_out[5]``, setup), over 560 checks in each mode and corner.
 
 Flat timing of the hand-off netlist
 ===================================
@@ -309,7 +310,7 @@ Flat timing of the hand-off netlist
 On the layout of release 1.0, the hand-off netlist timed flat with the
 hand-off ``func.sdc`` and SPEF read about 4 ps less setup slack at SS than
 sign-off. The trace below was made on that layout and was not repeated on
-release 1.1. The constraints are not the
+releases 1.1 and 1.2. The constraints are not the
 cause. The hand-off SPEF is the router's extraction of the final database,
 whereas sign-off extracts the layout again in OpenROAD, and the two
 extractions differ on the entry store address paths as described in *Run X1:
