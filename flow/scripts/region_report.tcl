@@ -49,8 +49,8 @@ if {$field_bottom > [$core yMin]} {
     lappend regions corridor [list $field_x0 [$core yMin] [$core xMax] $field_bottom]
 }
 
-# Channels lie between the columns of a pair, where their pins face. Two
-# pairs stand back to back, parted only by the rounding to the site grid.
+# Channels lie between the columns of a pair, where their pins face.
+# Neighbouring pairs stand back to back, less than two halos apart.
 set apart   [expr {round(2 * $MACRO_HALO * $dbu)}]
 set channel 0
 foreach west [lrange $entries 0 end-1] east [lrange $entries 1 end] {
