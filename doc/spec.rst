@@ -683,10 +683,19 @@ Run                        Traffic and checks
                            single flow posted ahead, a stream that matches the
                            second entry behind a waiting head, then a few hundred
                            flows of random keys, expected and unexpected in equal
-                           share, all matches at the head or the second entry
+                           share, all matches at the head or the second entry.
+                           Then second-entry matches behind misses of one
+                           bucket, and in each UMQ bank in turn posts that
+                           match the second entry behind a head that no post
+                           takes, and posts that take the heads of a bucket
+                           kept sixteen messages deep while arrivals append
+                           to it, each phase held to the bound in both pipes
 ``test=latency``           Arrivals that match at the bucket head while posts
                            run on other banks, with post stalls and a
-                           ``res_ready`` pulse outside the measured window
+                           ``res_ready`` pulse outside the measured window.
+                           After the figure, head matches behind two
+                           second-entry matches of one bank that follow a
+                           one-cycle port conflict, each held to 9 edges
 ``test=backpressure``      ``res_ready`` low for random spans while both pipes
                            run, post result queue filled
 ``test=order``             Interacting operations of both pipes in flight
@@ -717,8 +726,10 @@ Run                        Traffic and checks
 ``test=chains``            Chains longer than two entries, walks, bank
                            conflicts and many keys in one bucket, head and
                            second-entry compares with another key right
-                           behind, and bucket cache lines replaced while a
-                           bank's writes wait
+                           behind, bucket cache lines replaced while a
+                           bank's writes wait, and searches back to back that
+                           match the second entries of ten buckets of one
+                           bank, in each queue, which must all end
 ``test=random``            Mixed random traffic of both pipes on two buckets
                            and twelve keys with many wildcards, random valid
                            gaps and ``res_ready`` (``+seed=16``)
@@ -739,8 +750,10 @@ Line                               Run      Meaning                        Bound
 ================================== ======== ============================== ===========
 
 The sustained window of a workload phase runs from its first to its last
-acceptance, and each figure is the largest over the phases. The workload run
-also gives the activity for the power analysis.
+acceptance, and the two throughput figures are taken over the first three
+phases together. The later phases of the run are held to the same bound by
+their own checks and do not enter the figures. The workload run also gives
+the activity for the power analysis.
 
 All runs together must reach 90% of the RTL's lines and of its branches. The
 testbench must catch the share of drawn mutants that sign-off requires. The
