@@ -9,52 +9,60 @@ fill and taps. Placement figures are the flow's own estimates, and routed
 figures come from extracted parasitics. Each record holds the report lines,
 the cause and the fix, in the file named in the last column.
 
-=== ======== ============ ======== ======== ========= ======== === ========== ============
-Run RTL      Stage        WNS (ps) TNS (ns) Hold (ps) Overflow DRC Area (um2) Record
-=== ======== ============ ======== ======== ========= ======== === ========== ============
-P1  ac82edc  placement    -1257.5  -6,206.7 n/a       2,449    n/a n/a        place-first
-P3  fca43fb  placement    -694.8   -1,876.0 n/a       2,349    n/a n/a        none
-P4  fca43fb  placement    -463.4   -712.5   n/a       1,976    n/a n/a        none
-B1  fca43fb  routed, GDS  -313.6   n/a      +4.3      n/a      3   n/a        back-half
-P5  c413de1  placement    -121.2   -41.2    n/a       4,042    n/a n/a        place-first
-B2  c413de1  routed, GDS  -14.8    n/a      +10.6     n/a      3   n/a        back-half
-T7  d44dc2b  placement    -81.3    -11.2    n/a       3,060    n/a 14,600     place-timing
-B3  d44dc2b+ routed, GDS  -59.8    n/a      +10.6     n/a      3   n/a        back-half
-T18 1a3325d  placement    -16.1    -0.14    n/a       4,127    n/a n/a        place-timing
-M1  eee7c56  mutants      n/a      n/a      n/a       n/a      n/a n/a        mutants
-M2  f1a0e48  mutants      n/a      n/a      n/a       n/a      n/a n/a        mutants
-M3  2d8cb82  mutants      n/a      n/a      n/a       n/a      n/a n/a        mutants
-S1  d44dc2b  simulation   n/a      n/a      n/a       n/a      n/a n/a        seed-sweep
-F1  d44dc2b  sign-off     -39.2    -2.39    +11.4     3,060    3   15,146     full-pass
-F2  7d59258  sign-off     -73.6    -17.35   +8.5      6,787    3   15,144     full-pass
-F3  7d59258  sign-off     -68.1    -12.77   +4.7      6,787    3   15,144     full-pass
-F4  f1a0e48  sign-off     -3.5     -0.005   +9.9      4,349    3   15,319     full-pass
-F5  f1a0e48  sign-off     -3.5     -0.005   +9.9      4,349    3   15,319     full-pass
-F6  f1a0e48  sign-off     +4.6     0        +5.3      4,349    3   15,322     full-pass
-X1  f1a0e48  correlation  n/a      n/a      n/a       n/a      n/a n/a        correlation
-K1  d610fe9  global route -462.2   n/a      +5.3      6,422    139 n/a        closure
-K2  d610fe9  routed ECO   -25.6    n/a      +7.1      5,905    124 n/a        closure
-K3  d610fe9+ routed       -224.2   n/a      +7.5      1,942    124 n/a        closure
-K4  f1a0e48  global route -181.7   n/a      +10.5     3,624    n/a n/a        closure
-F7  f1a0e48  slack        -0.56    -0.001   +11.6     4,349    3   n/a        closure
-F8  f1a0e48  sign-off     +4.6     0        +5.3      4,349    3   15,322     release
-L1  f1a0e48  routed, GDS  0.0      0        +5.7      3,533    3   n/a        floorplan
-L2  f1a0e48  global route -3.9     n/a      n/a       2,067    n/a n/a        floorplan
-L3  f1a0e48  global route +24.7    n/a      n/a       6,768    n/a n/a        floorplan
-L4  f1a0e48  placement    -40.0    -2,753.9 n/a       n/a      n/a n/a        floorplan
-L5  c88944f  placement    -19.8    -434.1   n/a       n/a      n/a n/a        floorplan
-L6  c88944f  global route +12.0    n/a      n/a       1,051    n/a n/a        floorplan
-L7  c88944f  global route -323.9   n/a      n/a       3,737    n/a n/a        floorplan
-L8  c88944f  global route -109.3   n/a      n/a       5,986    n/a n/a        floorplan
-L9  c88944f  global route +12.6    n/a      n/a       2,964    n/a n/a        floorplan
-L10 c88944f  global route +18.9    n/a      n/a       2,670    n/a n/a        floorplan
-L11 c88944f  global route -327.7   n/a      n/a       3,082    n/a n/a        floorplan
-L12 c88944f  global route -280.1   n/a      n/a       4,785    n/a n/a        floorplan
-L13 c88944f  routed, GDS  +23.9    0        +11.5     972      3   15,531     floorplan
-L14 c88944f  global route +11.9    n/a      n/a       2,092    n/a n/a        floorplan
-L15 c88944f  global route +5.1     n/a      n/a       2,051    n/a n/a        floorplan
-F9  c88944f  sign-off     +36.0    0        +11.4     972      3   15,531     release-1-1
-=== ======== ============ ======== ======== ========= ======== === ========== ============
+=== ======== ============ ======== ======== ========= ======== ===== ========== ============
+Run RTL      Stage        WNS (ps) TNS (ns) Hold (ps) Overflow DRC   Area (um2) Record
+=== ======== ============ ======== ======== ========= ======== ===== ========== ============
+P1  ac82edc  placement    -1257.5  -6,206.7 n/a       2,449    n/a   n/a        place-first
+P3  fca43fb  placement    -694.8   -1,876.0 n/a       2,349    n/a   n/a        none
+P4  fca43fb  placement    -463.4   -712.5   n/a       1,976    n/a   n/a        none
+B1  fca43fb  routed, GDS  -313.6   n/a      +4.3      n/a      3     n/a        back-half
+P5  c413de1  placement    -121.2   -41.2    n/a       4,042    n/a   n/a        place-first
+B2  c413de1  routed, GDS  -14.8    n/a      +10.6     n/a      3     n/a        back-half
+T7  d44dc2b  placement    -81.3    -11.2    n/a       3,060    n/a   14,600     place-timing
+B3  d44dc2b+ routed, GDS  -59.8    n/a      +10.6     n/a      3     n/a        back-half
+T18 1a3325d  placement    -16.1    -0.14    n/a       4,127    n/a   n/a        place-timing
+M1  eee7c56  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
+M2  f1a0e48  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
+M3  2d8cb82  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
+S1  d44dc2b  simulation   n/a      n/a      n/a       n/a      n/a   n/a        seed-sweep
+F1  d44dc2b  sign-off     -39.2    -2.39    +11.4     3,060    3     15,146     full-pass
+F2  7d59258  sign-off     -73.6    -17.35   +8.5      6,787    3     15,144     full-pass
+F3  7d59258  sign-off     -68.1    -12.77   +4.7      6,787    3     15,144     full-pass
+F4  f1a0e48  sign-off     -3.5     -0.005   +9.9      4,349    3     15,319     full-pass
+F5  f1a0e48  sign-off     -3.5     -0.005   +9.9      4,349    3     15,319     full-pass
+F6  f1a0e48  sign-off     +4.6     0        +5.3      4,349    3     15,322     full-pass
+X1  f1a0e48  correlation  n/a      n/a      n/a       n/a      n/a   n/a        correlation
+K1  d610fe9  global route -462.2   n/a      +5.3      6,422    139   n/a        closure
+K2  d610fe9  routed ECO   -25.6    n/a      +7.1      5,905    124   n/a        closure
+K3  d610fe9+ routed       -224.2   n/a      +7.5      1,942    124   n/a        closure
+K4  f1a0e48  global route -181.7   n/a      +10.5     3,624    n/a   n/a        closure
+F7  f1a0e48  slack        -0.56    -0.001   +11.6     4,349    3     n/a        closure
+F8  f1a0e48  sign-off     +4.6     0        +5.3      4,349    3     15,322     release
+L1  f1a0e48  routed, GDS  0.0      0        +5.7      3,533    3     n/a        floorplan
+L2  f1a0e48  global route -3.9     n/a      n/a       2,067    n/a   n/a        floorplan
+L3  f1a0e48  global route +24.7    n/a      n/a       6,768    n/a   n/a        floorplan
+L4  f1a0e48  placement    -40.0    -2,753.9 n/a       n/a      n/a   n/a        floorplan
+L5  c88944f  placement    -19.8    -434.1   n/a       n/a      n/a   n/a        floorplan
+L6  c88944f  global route +12.0    n/a      n/a       1,051    n/a   n/a        floorplan
+L7  c88944f  global route -323.9   n/a      n/a       3,737    n/a   n/a        floorplan
+L8  c88944f  global route -109.3   n/a      n/a       5,986    n/a   n/a        floorplan
+L9  c88944f  global route +12.6    n/a      n/a       2,964    n/a   n/a        floorplan
+L10 c88944f  global route +18.9    n/a      n/a       2,670    n/a   n/a        floorplan
+L11 c88944f  global route -327.7   n/a      n/a       3,082    n/a   n/a        floorplan
+L12 c88944f  global route -280.1   n/a      n/a       4,785    n/a   n/a        floorplan
+L13 c88944f  routed, GDS  +23.9    0        +11.5     972      3     15,531     floorplan
+L14 c88944f  global route +11.9    n/a      n/a       2,092    n/a   n/a        floorplan
+L15 c88944f  global route +5.1     n/a      n/a       2,051    n/a   n/a        floorplan
+F9  c88944f  sign-off     +36.0    0        +11.4     972      3     15,531     release-1-1
+C1  c88944f  placement    +14.1    n/a      n/a       n/a      n/a   n/a        release-1-2
+G1  c88944f  rule check   n/a      n/a      n/a       n/a      1,317 n/a        drc-classes
+L16 c88944f  global route +8.8     n/a      n/a       2,604    n/a   n/a        seams
+L17 c88944f  global route +27.7    n/a      n/a       2,330    n/a   n/a        seams
+L18 2d8cb82  global route +16.6    n/a      n/a       1,108    n/a   n/a        seams
+L19 2d8cb82  global route +13.3    n/a      n/a       2,730    n/a   n/a        seams
+L20 2d8cb82  routed ECO   +35.1    0        +15.5     2,601    0     15,662     seams
+L21 2d8cb82  global route +12.8    n/a      n/a       2,523    n/a   n/a        seams
+=== ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
 after placement (after the global router's repair for K1 to K4; at the first
@@ -66,7 +74,10 @@ bank pair, as its record describes. K1, K2 and K4 ran grid scripts that were not
 committed, and F7 ran the grid of d008316 with its second ECO started by
 hand. Their records describe each. Run
 B3 placed d44dc2b with uncommitted RTL edits of the timing work, so it
-cannot be rebuilt, and is kept for its lessons only.
+cannot be rebuilt, and is kept for its lessons only. G1 ran the router's rule
+check on F9's final database, and its DRC column counts every marker that
+the check lists, the three that detailed routing counts and the 1,314 that
+it leaves out. L20's WNS and hold are taken after its routed ECO.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (F9, the record run of release 1.1). It is written by the sign-off
