@@ -508,9 +508,9 @@ Channel 0 south mouth          M3 M5  625    469    closed     547       632
                                M7
 Channel 2 north mouth          M3 M5  635    476    376        431       372
                                M7
-Band at the field's west edge  M2 M4  2,226  1,670  856        782       1,058
+Band at the field's west edge  M2 M4  2,226  1,670  856        782       554
                                M6
-Corridor at the field's west   M2 M4  1,144  858    none       452       812
+Corridor at the field's west   M2 M4  1,144  858    none       452       393
 edge                           M6
 ============================== ====== ====== ====== ========== ========= =========
 
