@@ -203,17 +203,17 @@ not pins and stop short of the macros, so each M9 strap must still be fed
 along its length, as sign-off assumes, or at points close enough that the
 chip's own drop along the strap stays within its share.
 
-In the sign-off run of F9, with each M9 strap fed along its length, all SRAMs
+In the sign-off run of F10, with each M9 strap fed along its length, all SRAMs
 active at 3.0 mW for each 256x128 and 1.2 mW for each 256x32 and the
 standard cells at the workload's activity, the static drop from the pins to
 the cells was 2.37% of the supply on ``VDD`` (at UMQ 3's bucket table) and
-2.15% on ``VSS`` (at PRQ 0's bucket table). The worst drop lies at the
+2.14% on ``VSS`` (at PRQ 0's bucket table). The worst drop lies at the
 bucket tables, whose supply bars reach the straps through one stack in four,
 each of four cuts, and the standard cells drop about 1%.
 
 The specification's limit of 3% per supply covers the chip grid's drop up to
-the block's pins and the block's own drop together. On F9 the block leaves
-the chip 0.63% on ``VDD`` and 0.85% on ``VSS``. The chip
+the block's pins and the block's own drop together. On F10 the block leaves
+the chip 0.63% on ``VDD`` and 0.86% on ``VSS``. The chip
 grid's drop to the M9 straps must stay within those shares.
 
 Routing keep-out
@@ -307,10 +307,22 @@ difference was 0.67 ps at SS (``scan_out[1]``, setup) and 0.46 ps at FF
 Flat timing of the hand-off netlist
 ===================================
 
-On the layout of release 1.0, the hand-off netlist timed flat with the
-hand-off ``func.sdc`` and SPEF read about 4 ps less setup slack at SS than
-sign-off. The trace below was made on that layout and was not repeated on
-releases 1.1 and 1.2. The constraints are not the
+On release 1.2, ``make handoff_timing`` times the hand-off netlist flat
+with the hand-off ``func.sdc`` and SPEF. The figures of run F10 are listed
+below against sign-off's on the same build, in ps.
+
+========== ================== ==========
+Check      ``handoff_timing`` Sign-off
+========== ================== ==========
+Setup, SS  +40.5              +45.1
+Hold, SS   +41.9              +41.5
+Setup, FF  +184.5             +187.9
+Hold, FF   +15.5              +15.2
+========== ================== ==========
+
+On the layout of release 1.0, the hand-off netlist read about 4 ps less
+setup slack at SS than sign-off, as it does here. The trace below was made
+on that layout and was not repeated on releases 1.1 and 1.2. The constraints are not the
 cause. The hand-off SPEF is the router's extraction of the final database,
 whereas sign-off extracts the layout again in OpenROAD, and the two
 extractions differ on the entry store address paths as described in *Run X1:

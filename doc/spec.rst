@@ -657,7 +657,8 @@ which gives 0.46 x (20 + 13.8) = 15.5 mV, or 2.2%, at UMQ 3. The wider pads
 take M5 and M7 tracks under the strap and no M6 track. A grid of M9 straps
 every 4 um, which would have doubled the stacks, was dropped, because its
 rail stacks raised the overflow by 2,000 to 3,000 tracks (runs L7 to L10).
-Run F9 reads 2.37% on ``VDD`` and 2.15% on ``VSS``.
+Run F10 reads 2.37% on ``VDD`` and 2.14% on ``VSS`` (2.37% and 2.15% in
+run F9).
 
 Verification
 ============
@@ -877,6 +878,11 @@ the walker's results. The two steps above cover them as they cover the
 register of release 1.0, only where they act on the outputs and the SRAM
 inputs, so none of the twelve is proved register by register against the
 RTL.
+
+On the release 1.2 layout (run F10) the check proves 16,382 of 16,393
+registers and rests 11 on the random runs, the twelve of release 1.1 less
+``commit_change[153]``, which it now proves. The eleven are covered in the
+same way, and none of them is proved register by register against the RTL.
 
 .. include:: model_checking.rst
 

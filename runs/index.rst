@@ -62,6 +62,7 @@ L18 2d8cb82  global route +16.6    n/a      n/a       1,108    n/a   n/a        
 L19 2d8cb82  global route +13.3    n/a      n/a       2,730    n/a   n/a        seams
 L20 2d8cb82  routed ECO   +35.1    0        +15.5     2,601    0     15,662     seams
 L21 2d8cb82  global route +12.8    n/a      n/a       2,523    n/a   n/a        seams
+F10 2d8cb82  sign-off     +45.1    0        +15.2     2,601    0     15,662     release-1-2
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
@@ -80,7 +81,7 @@ the check lists, the three that detailed routing counts and the 1,314 that
 it leaves out. L20's WNS and hold are taken after its routed ECO.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(F9, the record run of release 1.1). It is written by the sign-off
+(F10, the record run of release 1.2). It is written by the sign-off
 command itself, through ``make signoff SIGNOFF_FLAGS=--record``, and its
 ``record`` check holds later runs within 2% of it. A release run
 (``--release``) compares with it and cannot write it.
