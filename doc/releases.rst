@@ -17,6 +17,7 @@ Release Commit   Build of   Sign-off run Verdict
 ======= ======== ========== ============ =====================================
 1.0     fc5becb  a71b117    F8           SIGNOFF PASS with ``--release``
 1.1     9f3faa5  18ceaf6    F9           SIGNOFF PASS with ``--release``
+1.2     b9884d8  3696a45    F10          SIGNOFF PASS with ``--release``
 ======= ======== ========== ============ =====================================
 
 The build is the commit from which the layout was built. A release commit may
@@ -50,3 +51,19 @@ build. The release commit adds the record and the documents of run F9 and
 ran the sign-off command with ``--release`` on the same build. Its hand-off
 views are committed in ``views/``. The runs are recorded in *Run F9: release
 1.1*.
+
+Release 1.2
+===========
+
+Release 1.2 is commit b9884d8. It was built from commit 3696a45 by run F10,
+in a clean clone at 6 threads, the Makefile's default. Its hand-off views
+were committed in 922b43c. At 80e3db2, which adds the testbench cases, the
+views and documents but no stage input, the sign-off command gave SIGNOFF
+PASS with ``--record`` on that build. The release commit adds the record
+and the documents of run F10 and ran the sign-off command with
+``--release`` on the same build. The RTL differs from release 1.1 in the
+queue controller's arbitration (commit 2d8cb82), the floorplan in the gap
+between back-to-back entry stores, and the routed ECO in its hold floor.
+The pin placer moved the pins along their edges, so the LEF view of
+release 1.2 replaces that of release 1.1 at the chip. The runs are recorded
+in *Run F10: release 1.2*.

@@ -131,3 +131,37 @@ because the hand-off SPEF is the router's extraction (*Message tag
 matcher: integration notes*, section Flat timing of the hand-off netlist).
 Hold at FF reads 0.3 ps more than sign-off's, on another pair of
 neighbouring skid registers.
+
+Release run
+===========
+
+Release 1.2 is commit b9884d8, which adds ``runs/signoff.csv`` and the
+documents of this run to 80e3db2 and changes no stage input. The clone took
+it, and ``make signoff SIGNOFF_FLAGS=--release`` reran the project's checks
+and the sign-off command on the same build in 67 minutes. It ended::
+
+   PASS  faults       9 of 9 items passed, 93 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tag_matcher: 31 passed; not applicable: frozen, antenna, levels
+
+Every figure equals the record run's, and the notes repeat its DRC windows
+(111 of 551) and its 11 compare points on random cycles.
+
+Continuous integration
+======================
+
+``.ci/run`` ran in a clean clone of b9884d8 with an empty HOME, after the
+release run, with no other job on the machine. It passed all seven jobs in
+571 s::
+
+   PASS  place after 110 s
+   PASS  equivalence after 75 s
+   PASS  place_report after 17 s
+   PASS  place_check after 10 s
+   PASS  floorplan_check after 3 s
+   PASS  ci-signoff after 458 s
+   PASS  early after 444 s
+   CI: 7 passed, 0 failed
+
+CI's placement at 4 threads equals the release's at 6 (``place.def`` md5
+2f8bba9d in both), as run C1 found on release 1.1.
