@@ -180,6 +180,19 @@ SIGNOFF_CORES ?= 8
 signoff: finish handoff backend_checks floorplan_check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# The specification's power tables, from the last sign-off run by default
+POWER_RUN      ?= build/signoff/$(TOP)
+POWER_TABLE    ?= $(POWER_RUN)/power/instances.tsv
+POWER_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
+POWER_REPORT   ?= $(POWER_RUN)/report.json
+POWER_NAME     ?= $(error give the run's name, for example POWER_NAME=F10)
+
+power_groups:
+	python3 flow/scripts/power_groups.py --table $(POWER_TABLE) --activity $(POWER_ACTIVITY) \
+	    --report $(POWER_REPORT) --limits signoff/$(TOP).limits.toml --run $(POWER_NAME) \
+	    > doc/power_groups.rst.new || { rm -f doc/power_groups.rst.new; exit 1; }
+	mv doc/power_groups.rst.new doc/power_groups.rst
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -278,6 +291,6 @@ tool_check:
 clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
-.PHONY: synth unit_table outline floorplan place place_report region_report routing_budget place_check floorplan_check \
+.PHONY: synth unit_table power_groups outline floorplan place place_report region_report routing_budget place_check floorplan_check \
         equivalence early ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench \
         tool_versions tool_check clean_flow
