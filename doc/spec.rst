@@ -592,6 +592,36 @@ SLVT cells are at most 25% of all cells (28,706 of the 114,827 that the
 threshold-voltage check counts in F10, which has 22,280), and LVT cells are
 unrestricted.
 
+Power
+=====
+
+The power of the block is sign-off's power analysis of the final layout at
+the typical corner, with extracted parasitics, on the activity of the
+testbench's workload run (section `Testbench`_) at the signed-off period.
+The activity comes from a simulation without cell delays, so glitches are
+not counted. Sign-off books every instance in one of four groups: macros,
+the clock network (the clock gates and the clock tree's buffers), registers
+(sequential) and all other cells (combinational). To each SRAM macro it adds
+the fixed power that the specification assumes for the static drop, 3.0 mW
+for an entry store and 1.2 mW for a bucket table, or 33.6 mW for the 16
+macros. That power counts in the macro group and the total, but in none of
+the internal, switching and leakage figures.
+
+The SRAM models are abstract, so their power is an estimate. Each model books
+1.345 pJ on every edge of its clock pin, rising and falling, whether
+``ce_in`` is high or not, and 0.129 mW of leakage. On silicon a macro spends
+most of its access energy only on the cycles on which it is enabled.
+
+.. include:: power_groups.rst
+
+In run F10 the macro models spend 45.7 mW on their clock pins on every
+cycle, while ``ce_in`` is high on 5.7% to 22.6% of the cycles. Of the
+8,040 registers that synthesis finds with a load enable (``$_DFFE_`` and
+``$_SDFFE_``), 7,974 take a clock edge on every cycle and hold their value
+through a mux, at about 1.29 uW each (10.3 mW). The 6,058 registers behind
+the 49 clock gates take 0.14 uW each on average. The communicator state has
+no clock gate, and its 1,664 registers take 2.1 mW.
+
 Power grid
 ==========
 
