@@ -6,6 +6,7 @@ module comm_state
 (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
 
   // Rows written by each pipe's commit
   input  logic                   arrival_write,
@@ -39,24 +40,53 @@ module comm_state
   // --------------------------------------------------------------------------
   logic [ROW_WIDTH-1:0] rows [COMM_COUNT];
 
-  always_ff @(posedge clk) begin
-    for (int comm = 0; comm < COMM_COUNT; comm++) begin
+  // Each row takes a clock edge only in reset and on a commit to its
+  // communicator
+  for (genvar comm = 0; comm < COMM_COUNT; comm++) begin : g_row
+    logic                 row_clk;
+    logic                 post_hit;
+    logic                 arrival_hit;
+    logic [ROW_WIDTH-1:0] row;
+
+    assign post_hit    = post_write && post_write_comm == 7'(comm);
+    assign arrival_hit = arrival_write && arrival_write_comm == 7'(comm);
+
+    clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (reset | post_hit | arrival_hit),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
       if (reset) begin
-        rows[comm] <= {1'b1, {COUNT_WIDTH{1'b0}}};
-      end else if (post_write && post_write_comm == 7'(comm)) begin
-        rows[comm] <= {post_write_enable, post_write_count};
-      end else if (arrival_write && arrival_write_comm == 7'(comm)) begin
-        rows[comm] <= {arrival_write_enable, arrival_write_count};
+        row <= {1'b1, {COUNT_WIDTH{1'b0}}};
+      end else if (post_hit) begin
+        row <= {post_write_enable, post_write_count};
+      end else begin
+        row <= {arrival_write_enable, arrival_write_count};
       end
     end
+
+    assign rows[comm] = row;
   end
 
   // --------------------------------------------------------------------------
   // Returned flags
   // --------------------------------------------------------------------------
+  // Every flag has an enable of its own, so the flags share one gate that
+  // opens on any write of a flag.
+  logic                  returned_clk;
   logic [COMM_COUNT-1:0] returned;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_returned_gate (
+    .clk         (clk),
+    .enable      (reset | post_return_write | arrival_return),
+    .test_enable (scan_en),
+    .gated_clk   (returned_clk)
+  );
+
+  always_ff @(posedge returned_clk) begin
     for (int comm = 0; comm < COMM_COUNT; comm++) begin
       if (reset) begin
         returned[comm] <= 1'b0;

@@ -6,6 +6,7 @@ module reset_init #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   output logic [LEAVES-1:0] reset,
   output logic              init_write,
@@ -35,11 +36,20 @@ module reset_init #(
   // --------------------------------------------------------------------------
   logic init_done;
 
-  always_ff @(posedge clk) begin
+  logic init_clk;
+
+  clock_gate u_init_gate (
+    .clk         (clk),
+    .enable      (reset[0] | ~init_done),
+    .test_enable (scan_en),
+    .gated_clk   (init_clk)
+  );
+
+  always_ff @(posedge init_clk) begin
     if (reset[0]) begin
       init_done    <= 1'b0;
       init_address <= '0;
-    end else if (!init_done) begin
+    end else begin
       init_address <= init_address + 1'b1;
       init_done    <= &init_address;
     end

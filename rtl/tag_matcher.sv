@@ -45,6 +45,7 @@ module tag_matcher (
   ) u_reset_init (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .reset        (reset),
     .init_write   (init_write),
     .init_address (init_address),
@@ -656,6 +657,7 @@ module tag_matcher (
   comm_state u_comm_state (
     .clk                  (clk),
     .reset                (reset[5]),
+    .scan_en              (scan_en),
     .arrival_write        (arrival_comm_write),
     .arrival_write_comm   (arrival_comm_write_comm),
     .arrival_write_enable (arrival_comm_write_enable),
