@@ -6,6 +6,7 @@ module bucket_cache #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        idle,
 
   // Lookups, one per pipe
@@ -197,19 +198,34 @@ module bucket_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int line = 0; line < LINES; line++) begin
+  // Line contents
+  for (genvar line = 0; line < LINES; line++) begin : g_line
+    logic        line_clk;
+    logic [9:0]  tag;
+    logic [31:0] word;
+
+    clock_gate u_line_gate (
+      .clk         (clk),
+      .enable      (update_select[0][line] | update_select[1][line] | fill_select[line]),
+      .test_enable (scan_en),
+      .gated_clk   (line_clk)
+    );
+
+    always_ff @(posedge line_clk) begin
       if (update_select[0][line]) begin
-        line_tag[line]  <= {update_bank[0], update_bucket[0]};
-        line_word[line] <= update_word[0];
+        tag  <= {update_bank[0], update_bucket[0]};
+        word <= update_word[0];
       end else if (update_select[1][line]) begin
-        line_tag[line]  <= {update_bank[1], update_bucket[1]};
-        line_word[line] <= update_word[1];
-      end else if (fill_select[line]) begin
-        line_tag[line]  <= fill_tag;
-        line_word[line] <= fill_data;
+        tag  <= {update_bank[1], update_bucket[1]};
+        word <= update_word[1];
+      end else begin
+        tag  <= fill_tag;
+        word <= fill_data;
       end
     end
+
+    assign line_tag[line]  = tag;
+    assign line_word[line] = word;
   end
 
   // --------------------------------------------------------------------------

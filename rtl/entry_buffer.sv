@@ -8,6 +8,7 @@ module entry_buffer
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
   input  logic                 idle,
 
   // Lookups in the address cycle of the prefetch (0) and walk (1) reads,
@@ -361,35 +362,84 @@ module entry_buffer
   assign link_parity[0] = ^link_next[0];
   assign link_parity[1] = ^link_next[1];
 
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < ENTRIES; slot++) begin
-      logic [127:0] data;
-      logic         parity;
+  // A slot's key, sequence number and handle change only when a commit or a
+  // completion is placed in it, and its tag and next field only on a commit.
+  // The word's parity bit changes on all three and stays on the free clock.
+  for (genvar slot = 0; slot < ENTRIES; slot++) begin : g_slot
+    logic                      body_clk;
+    logic                      tag_clk;
+    logic                      tag_load;
+    logic [ENTRY_NEXT_LSB-1:0] body;
+    logic [7:0]                next;
+    logic                      word_parity;
+    logic                      parity;
+    logic [9:0]                tag;
+
+    assign tag_load = create_select[slot] | link_select[0][slot] | link_select[1][slot];
+
+    clock_gate u_body_gate (
+      .clk         (clk),
+      .enable      (create_select[slot] | complete_select[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (body_clk)
+    );
+
+    clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_load),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge body_clk) begin
+      if (create_select[slot]) begin
+        body   <= create_data[ENTRY_NEXT_LSB-1:0];
+        parity <= 1'b0;
+      end else begin
+        body   <= complete_data[ENTRY_NEXT_LSB-1:0];
+        parity <= complete_parity;
+      end
+    end
+
+    always_ff @(posedge tag_clk) begin
+      if (link_select[1][slot]) begin
+        tag  <= {link_bank[1], link_index[1]};
+        next <= link_next[1];
+      end else if (link_select[0][slot]) begin
+        tag  <= {link_bank[0], link_index[0]};
+        next <= link_next[0];
+      end else begin
+        tag  <= {create_bank, create_index};
+        next <= create_data[ENTRY_NEXT_LSB +: 8];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      logic [127:0] completed;
+      logic         parity_next;
       logic         fold;
-      data   = slot_data[slot];
-      parity = slot_parity[slot];
-      fold   = folded(slot_data[slot]);
+      completed   = entry_with_next(complete_data, next);
+      parity_next = word_parity;
+      fold        = folded(slot_data[slot]);
       if (complete_select[slot]) begin
-        data   = entry_with_next(complete_data, slot_data[slot][ENTRY_NEXT_LSB +: 8]);
-        parity = complete_parity;
-        fold   = complete_folded;
+        parity_next = completed[ENTRY_PARITY];
+        fold        = complete_folded;
       end
       if (create_select[slot]) begin
-        data   = create_data;
-        parity = 1'b0;
-        fold   = create_folded;
-        slot_tag[slot] <= {create_bank, create_index};
+        parity_next = create_data[ENTRY_PARITY];
+        fold        = create_folded;
       end
       for (int port = 0; port < 2; port++) begin
         if (link_select[port][slot]) begin
-          data[ENTRY_NEXT_LSB +: 8] = link_next[port];
-          data[ENTRY_PARITY]        = fold ^ link_parity[port];
-          slot_tag[slot] <= {link_bank[port], link_index[port]};
+          parity_next = fold ^ link_parity[port];
         end
       end
-      slot_data[slot]   <= data;
-      slot_parity[slot] <= parity;
+      word_parity <= parity_next;
     end
+
+    assign slot_data[slot]   = {word_parity, next, body};
+    assign slot_parity[slot] = parity;
+    assign slot_tag[slot]    = tag;
   end
 
   // --------------------------------------------------------------------------

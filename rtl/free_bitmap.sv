@@ -101,18 +101,24 @@ module free_bitmap (
   assign keep_valid = allocate ? other_valid : free_valid;
   assign keep_index = allocate ? other_index : free_index;
 
+  // The index changes only in reset, on an allocation and on a free, so it
+  // shares the bitmap's clock. In any other cycle the kept index is the
+  // index itself.
   always_ff @(posedge clk) begin
     if (reset) begin
       free_valid <= 1'b1;
+    end else begin
+      free_valid <= keep_valid | free;
+    end
+  end
+
+  always_ff @(posedge bitmap_clk) begin
+    if (reset) begin
       free_index <= '0;
     end else if (keep_valid) begin
-      free_valid <= 1'b1;
       free_index <= keep_index;
     end else if (free) begin
-      free_valid <= 1'b1;
       free_index <= free_entry;
-    end else begin
-      free_valid <= 1'b0;
     end
   end
 

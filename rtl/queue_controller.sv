@@ -88,6 +88,7 @@ module queue_controller
   bucket_cache u_bucket_cache (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .idle          (idle),
     .lookup_bank   (bucket_bank),
     .lookup_bucket (bucket_index),
@@ -214,6 +215,7 @@ module queue_controller
   entry_buffer u_entry_buffer (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .idle            (idle),
     .probe_bank      (probe_bank),
     .probe_index     (probe_index),
