@@ -138,10 +138,19 @@ module arrival_pipe
     enter_op.words           = 1'b1;
   end
 
-  always_ff @(posedge clk) begin
+  logic sequence_clk;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (reset | decide),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (reset) begin
       arrival_sequence <= '0;
-    end else if (decide) begin
+    end else begin
       arrival_sequence <= arrival_sequence + 1'b1;
     end
   end

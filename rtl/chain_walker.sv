@@ -6,6 +6,7 @@ module chain_walker
 (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
 
   // Start
   input  logic                 start,
@@ -105,16 +106,38 @@ module chain_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The step gate opens on every arrival, and the stop keeps its hold
+  // inside, so that the key compare stays off the gate's enable.
+  logic start_clk;
+  logic step_clk;
+
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start | pending),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    mode   <= start_mode;
+    queue  <= start_queue;
+    target <= start_target;
+  end
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
-      mode           <= start_mode;
-      queue          <= start_queue;
       index          <= start_index;
       previous_valid <= start_previous_valid;
       previous       <= start_previous;
       remaining      <= start_remaining;
-      target         <= start_target;
-    end else if (pending && !stop) begin
+    end else if (!stop) begin
       index          <= read_data[ENTRY_NEXT_LSB +: 8];
       previous_valid <= 1'b1;
       previous       <= index;
@@ -128,13 +151,23 @@ module chain_walker
   // The word and its place load on every arrival, so that the compare does
   // not steer 145 enables. They are read only once the walk is done, and
   // the last arrival is then the one that stopped it.
+  logic found_clk;
+
+  clock_gate u_found_gate (
+    .clk         (clk),
+    .enable      (pending),
+    .test_enable (scan_en),
+    .gated_clk   (found_clk)
+  );
+
+  always_ff @(posedge found_clk) begin
+    found_index          <= index;
+    found_previous_valid <= previous_valid;
+    found_previous       <= previous;
+    found_data           <= read_data;
+  end
+
   always_ff @(posedge clk) begin
-    if (pending) begin
-      found_index          <= index;
-      found_previous_valid <= previous_valid;
-      found_previous       <= previous;
-      found_data           <= read_data;
-    end
     if (stop) begin
       found       <= hit & ~error & ~errors;
       found_error <= error | errors;

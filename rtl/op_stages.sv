@@ -201,7 +201,18 @@ module op_stages
   // ==========================================================================
   // Stage registers
   // ==========================================================================
-  op_t              stage         [5];
+  // The fields from key to words (the fixed part) are loaded when an
+  // operation moves in and never change while it is held, so they have a
+  // gated clock of their own. The other fields take the commits of both
+  // pipes and the order count in every cycle and stay on the free clock.
+  localparam int FIXED_WIDTH  = KEY_WIDTH + HANDLE_WIDTH + 2 + 8 + 4 + 15 + 3;
+  localparam int FIXED_MSB    = $bits(op_t) - 2;
+  localparam int FIXED_LSB    = FIXED_MSB - FIXED_WIDTH + 1;
+  localparam int MOVING_WIDTH = $bits(op_t) - FIXED_WIDTH;
+
+  op_t                     stage         [5];
+  logic [FIXED_WIDTH-1:0]  stage_fixed   [5];
+  logic [MOVING_WIDTH-1:0] stage_moving  [5];
   logic [DEPTH-1:0] hits          [5];
   logic             insert_equal  [5];
   logic [4:0]       hold;
@@ -221,6 +232,13 @@ module op_stages
   logic             second_due;
   logic             first_stay;
   logic             second_stay;
+
+  always_comb begin
+    for (int index = HASH; index <= DECIDE; index++) begin
+      stage[index] = {stage_moving[index][MOVING_WIDTH-1], stage_fixed[index],
+                      stage_moving[index][MOVING_WIDTH-2:0]};
+    end
+  end
 
   always_comb begin
     for (int index = HASH; index <= DECIDE; index++) begin
@@ -553,6 +571,7 @@ module op_stages
   chain_walker u_walker (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
     .start                (walk_begin),
     .start_mode           (config_walk ? config_walk_mode : 2'd0),
     .start_queue          (config_walk & config_walk_queue),
@@ -747,13 +766,28 @@ module op_stages
 
   always_ff @(posedge clk) begin
     for (int index = HASH; index <= DECIDE; index++) begin
-      stage[index]        <= stage_next[index];
+      stage_moving[index] <= {stage_next[index].valid, stage_next[index][FIXED_LSB-1:0]};
       hits[index]         <= hits_next[index];
       insert_equal[index] <= equal_next[index];
       if (reset) begin
-        stage[index].valid <= 1'b0;
+        stage_moving[index][MOVING_WIDTH-1] <= 1'b0;
       end
     end
+  end
+
+  // Fixed part, which a stage loads from the stage behind it
+  logic [FIXED_WIDTH-1:0] fixed_next [5];
+  logic [4:0]             fixed_load;
+
+  always_comb begin
+    fixed_load[HASH] = enter;
+    fixed_next[HASH] = enter_op[FIXED_MSB:FIXED_LSB];
+    for (int index = BUCKET; index < DECIDE; index++) begin
+      fixed_load[index] = ~hold[index - 1];
+      fixed_next[index] = stage_fixed[index - 1];
+    end
+    fixed_load[DECIDE] = ~hold_second & stage[SECOND].valid;
+    fixed_next[DECIDE] = stage_fixed[SECOND];
   end
 
   // The walk key goes to the key compare of all four banks, so it has a copy
@@ -761,8 +795,28 @@ module op_stages
   // decision paths.
   logic [KEY_WIDTH-1:0] walk_key_copy;
 
-  always_ff @(posedge clk) begin
-    walk_key_copy <= stage_next[DECIDE].key;
+  for (genvar index = HASH; index <= DECIDE; index++) begin : g_fixed
+    logic                   fixed_clk;
+    logic [FIXED_WIDTH-1:0] fixed;
+
+    clock_gate u_fixed_gate (
+      .clk         (clk),
+      .enable      (fixed_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (fixed_clk)
+    );
+
+    always_ff @(posedge fixed_clk) begin
+      fixed <= fixed_next[index];
+    end
+
+    assign stage_fixed[index] = fixed;
+
+    if (index == DECIDE) begin : g_walk_key
+      always_ff @(posedge fixed_clk) begin
+        walk_key_copy <= fixed_next[index][FIXED_WIDTH-1 -: KEY_WIDTH];
+      end
+    end
   end
 
   assign walk_key = walk_key_copy;
@@ -876,12 +930,19 @@ module op_stages
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!commit_hold) begin
-      commit_change <= change;
-      commit_extra  <= extra;
-      result_data   <= result_word;
-    end
+  logic commit_clk;
+
+  clock_gate u_commit_gate (
+    .clk         (clk),
+    .enable      (~commit_hold),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    commit_change <= change;
+    commit_extra  <= extra;
+    result_data   <= result_word;
   end
 
   // Only the valid flags of a commit are gated, so that the fresh flop does

@@ -315,12 +315,21 @@ module post_pipe
 
   // Post-pipe packets decide in acceptance order, so a post takes its number
   // and WRITE_SEQ presets the counter there.
-  always_ff @(posedge clk) begin
+  logic sequence_clk;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (reset | (decide & (now.opcode == OP_POST | now.opcode == OP_WRITE_SEQ))),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (reset) begin
       post_sequence <= '0;
-    end else if (decide && now.opcode == OP_POST) begin
+    end else if (now.opcode == OP_POST) begin
       post_sequence <= post_sequence + 1'b1;
-    end else if (decide && now.opcode == OP_WRITE_SEQ) begin
+    end else begin
       post_sequence <= now.key[SEQ_WIDTH-1:0];
     end
   end
