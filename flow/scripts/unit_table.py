@@ -24,6 +24,18 @@ TOP_UNIT = "Between the units"
 REGISTER = re.compile(r"^(DFF|SDF)")
 CLOCK_GATE = re.compile(r"^ICG")
 
+# Units by instance path in the flat netlist, first match wins
+INSTANCE_UNITS = [
+    (re.compile(r"^u_(prq|umq)\.g_bank\[\d+\]\.u_bank\."), "Bank"),
+    (re.compile(r"^u_arrival_pipe\."),                     "Arrival pipe"),
+    (re.compile(r"^u_post_pipe\."),                        "Post pipe"),
+    (re.compile(r"^u_(prq|umq)\."),                        "Queue controller"),
+    (re.compile(r"^u_shadow_list\."),                      "Shadow list"),
+    (re.compile(r"^u_comm_state\."),                       "Communicator state"),
+    (re.compile(r"^u_result_stage\."),                     "Result stage"),
+    (re.compile(r"^u_reset_init\."),                       "Reset and init"),
+]
+
 
 def fail(message):
     print(f"unit_table: {message}", file=sys.stderr)
@@ -102,6 +114,37 @@ def read_results(path):
     return figures
 
 
+def read_netlist(path):
+    """Registers by unit, and those of them clocked from a clock gate."""
+    instance = re.compile(r"^\s*(\S+)\s+\\?(\S+)\s+\($")
+    pin = re.compile(r"^\s*\.(\w+)\((.*)\),?$")
+    clocks = {}
+    gated_nets = set()
+    cell = name = None
+    with open(path) as netlist:
+        for line in netlist:
+            match = instance.match(line)
+            if match:
+                cell, name = match.groups()
+                continue
+            match = pin.match(line)
+            if match and cell:
+                if REGISTER.match(cell) and match.group(1) == "CLK":
+                    clocks[name] = match.group(2).strip()
+                elif CLOCK_GATE.match(cell) and match.group(1) == "GCLK":
+                    gated_nets.add(match.group(2).strip())
+    if not clocks:
+        fail(f"{path}: no registers found")
+
+    counts = {}
+    for register, net in clocks.items():
+        unit = next((unit for pattern, unit in INSTANCE_UNITS if pattern.match(register)), TOP_UNIT)
+        row = counts.setdefault(unit, {"registers": 0, "gated": 0})
+        row["registers"] += 1
+        row["gated"] += net in gated_nets
+    return counts
+
+
 # ------------------------------------------------------------------------------
 # Units
 # ------------------------------------------------------------------------------
@@ -146,6 +189,7 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--rtl", help="RTL commit named in the text; the last commit of rtl/ by default")
     parser.add_argument("--flat", help="results of the flat run; results.rpt beside the report by default")
+    parser.add_argument("--netlist", help="flat netlist; the top's netlist beside the report by default")
     parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
 
@@ -160,6 +204,7 @@ def main():
     modules, total, top = read_report(args.report)
     flat = read_results(args.flat or os.path.join(os.path.dirname(args.report), "results.rpt"))
     units = count_units(modules, top, macros)
+    clocked = read_netlist(args.netlist or os.path.join(os.path.dirname(args.report), f"{top}.v"))
 
     order = list(UNITS.values()) + [TOP_UNIT]
     missing = [unit for unit in order if unit not in units]
@@ -175,16 +220,26 @@ def main():
     if registers != flat["registers"]:
         fail(f"units hold {registers} registers, the flat netlist {flat['registers']}")
 
+    # The flat netlist must hold each unit's registers, so that its gated
+    # count belongs to the same registers
+    for unit in order:
+        flat_count = clocked.get(unit, {"registers": 0})["registers"]
+        if flat_count != units[unit]["registers"]:
+            fail(f"{unit}: {flat_count} registers in the flat netlist, {units[unit]['registers']} by unit")
+    gated = sum(row["gated"] for row in clocked.values())
+
     rows = []
     for unit in order:
         row = units[unit]
-        rows.append([unit, f"{row['instances']:,}", f"{row['registers']:,}", f"{row['gates']:,}",
+        rows.append([unit, f"{row['instances']:,}", f"{row['registers']:,}",
+                     f"{clocked.get(unit, {'gated': 0})['gated']:,}", f"{row['gates']:,}",
                      f"{row['cells']:,}", f"{row['area']:,.0f}", f"{100 * row['cells'] / cells:.1f}%"])
-    rows.append(["Total", "", f"{registers:,}",
+    rows.append(["Total", "", f"{registers:,}", f"{gated:,}",
                  f"{sum(r['gates'] for r in units.values()):,}", f"{cells:,}",
                  f"{sum(r['area'] for r in units.values()):,.0f}", "100%"])
 
-    header = ["Unit", "Instances", "Registers", "Clock gates", "Cells", "Area (um\\ :sup:`2`)", "Share"]
+    header = ["Unit", "Instances", "Registers", "Gated", "Clock gates", "Cells",
+              "Area (um\\ :sup:`2`)", "Share"]
     widths = [max(len(row[column]) for row in rows + [header]) for column in range(len(header))]
     rule = " ".join("=" * width for width in widths)
 
@@ -192,11 +247,13 @@ def main():
         cells_text = [row[0].ljust(widths[0])] + [text.rjust(width) for text, width in zip(row[1:], widths[1:])]
         return " ".join(cells_text).rstrip()
 
-    print(".. Generated by flow/scripts/unit_table.py from build/synth/units.rpt (make unit_table)")
+    print(".. Generated by flow/scripts/unit_table.py from build/synth/units.rpt and the")
+    print(".. flat netlist beside it (make unit_table)")
     print()
     print(f"The standard cells and registers of each unit, from synthesis of RTL {args.rtl}")
     print("with the units kept apart, are listed below. The banks also hold the")
-    print(f"{macro_count} SRAM macros.")
+    print(f"{macro_count} SRAM macros. The gated registers take their clock from a clock gate")
+    print("in the flat netlist.")
     print()
     print(rule)
     print(line(header))
