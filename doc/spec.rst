@@ -305,6 +305,78 @@ Clocking the flop early also shortens the input paths that end at it, so its
 D input depends on registered state alone. The skid computes ready as if each
 cycle with ready high brought a header, and keeps room for it.
 
+Clock gating
+------------
+
+A group of eight or more registers whose next state is a hold whenever one
+enable is low takes its clock through a clock gate. Every gate is an ICG cell
+behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable, so
+that every flop shifts in the ``shift`` mode. The groups of the register
+units are listed below, with the flops behind each gate and the enable that
+opens it. The banks keep their write-register gates, the result stage its
+output and queue gates, and the shadow list its slot and age gates.
+
+=================== ========================================= ===== ===== ==============================================
+Unit                Group                                     Flops Gates Enable
+=================== ========================================= ===== ===== ==============================================
+Communicator state  Row (enable and unexpected count)            12   128 Reset, or a commit to the row's communicator
+Communicator state  Returned flags                              128     1 Reset, or a write of any returned flag
+Reset and init      Init walk address and done flag               9     1 Reset, or the walk still running
+Queue controller    Bucket cache line (tag and word)             42     8 An update or a fill placed in the line
+Queue controller    Entry buffer slot body (key, sequence,      120    10 A create or a completion placed in the slot
+                    handle and the slot's parity flag)
+Queue controller    Entry buffer slot tag and next field         18    10 A create or a link placed in the slot
+Queue controller    Free index of a bank                          8     0 Shares the bitmap's gate (reset, allocation
+                                                                          or free)
+Either pipe         Stage fixed part (key, handle, bank,        103     5 HASH: an operation enters. BUCKET, HEAD and
+                    bucket, opcode, packet fields, search,                SECOND: the stage behind is not held. DECIDE:
+                    barrier and words flags)                              SECOND hands on an operation
+Either pipe         Walk key copy                                59     0 Shares the DECIDE gate
+Arrival pipe        Commit, extra and result registers          315     1 The commit is not held
+Post pipe           Commit, extra and result registers          379     1 The commit is not held
+Either pipe         Walker start fields (mode, queue, target)    11     1 A walk starts
+Either pipe         Walker position (index, previous, count)     26     1 A walk starts or a word arrives
+Either pipe         Walker result (index, previous, word)       145     1 A word arrives
+Arrival pipe        Sequence number                              48     1 Reset, or a decision
+Post pipe           Sequence number                              48     1 Reset, or a decided post or ``WRITE_SEQ``
+=================== ========================================= ===== ===== ==============================================
+
+The gates of the queue controller and of either pipe are counted for each
+copy, and the flops are those of the synthesized netlist.
+The stage registers are not one group, because a held stage still takes
+the commits of both pipes into the words and entries it has read, compares
+the other pipe's appends for a late match and counts its order wait down.
+An arrival held at SECOND behind an older post to its bucket would lose the
+late match with a gated clock, and a frozen order count would never
+release. Only the fixed part, which nothing forwards into, is gated.
+
+Synthesis of RTL 9f83bec finds a load enable on 1,299 registers against
+8,040 for release 1.2, and the flat netlist holds 255 clock gates against
+49. The registers that stay on the free clock, or keep an enable of their
+own behind a gate, are listed below with the reason.
+
+=================== ================================================== ================================================
+Unit                Registers                                          Reason
+=================== ================================================== ================================================
+Either pipe         Stage valid, order count, search and append        Change while the stage is held (forwarded
+                    words, first, second and late entries, shift       commits, late match, order count)
+                    flag
+Either pipe         Shadow hit vectors and insert flags by stage       Cleared by older arrivals' takes every cycle
+Either pipe         Skid order counts (4 bits per entry)               Fewer than eight flops under one enable
+Either pipe         Walker position, behind its gate                   Held on the stop inside the gate, so that the
+                                                                       key compare does not reach the gate's enable
+Either pipe         Walker and commit control flags                    Single flops
+Queue controller    Free index, behind the bitmap gate                 Held in the cycle that fills the bank
+Queue controller    Entry word parity bit (one per slot)               Single flop, changes on create, completion
+                                                                       and link
+Queue controller    Slot and line flags, lookup hits, room flags       Load on every cycle
+Shadow list         Age matrix bits, behind the age gate               Each bit has an enable of its own
+Shadow list         Slot valid flags                                   Set and cleared by slot, one flop each
+Communicator state  Returned flags, behind their gate                  Each flag has an enable of its own
+Result stage        Queue pointers and ``res_valid``                   Fewer than eight flops under one enable
+Reset and init      Pin flops, fanout tree and ready phase             Load on every cycle
+=================== ================================================== ================================================
+
 Reset
 -----
 
