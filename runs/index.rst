@@ -63,6 +63,7 @@ L19 2d8cb82  global route +13.3    n/a      n/a       2,730    n/a   n/a        
 L20 2d8cb82  routed ECO   +35.1    0        +15.5     2,601    0     15,662     seams
 L21 2d8cb82  global route +12.8    n/a      n/a       2,523    n/a   n/a        seams
 F10 2d8cb82  sign-off     +45.1    0        +15.2     2,601    0     15,662     release-1-2
+M4  9f83bec  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity

@@ -398,3 +398,67 @@ timing that its scenario checks hold, and they fail if a later RTL moves the
 conflict or the distance, and the mirrored phases hold the post pipe's
 second read but leave its relink (the post pipe's copy of ``head_link``)
 without a case, because the interface bounds the latency of arrivals only.
+
+======================================
+Run M4: mutants of the gated registers
+======================================
+
+Commit 9f83bec puts 7,308 more registers behind clock gates (specification,
+section Clock gating), which moves the draw. ``signoff run
+signoff/tag_matcher.toml --only coverage,mutants -j 3 --out
+build/signoff/h1_mutants`` on that commit passed both checks with the
+locked testbench (coverage in 292 s, mutants in 782 s)::
+
+   PASS  coverage     3 of 3 items passed, 292 s
+   PASS  mutants      2 of 2 items passed, 782 s
+         note: survivor 9 (all): rtl/comm_state.sv:93: 'post_return_write && post_write_comm == 7'(comm)' inverted, in the logic of u_comm_state.returned
+         note: survivor 16 (all): rtl/result_queue.sv:56: u_result_stage.u_post_queue.push stuck at 1 ...
+         note: survivor 107 (control): rtl/op_stages.sv:786: u_post_pipe.u_stages.fixed_load[1] stuck at 1
+         note: survivor 108 (control): rtl/entry_ram.sv:18: u_prq.g_bank[1].u_bank.u_entry_ram.macro_enable stuck at 1
+
+The figures against those of Run M3 follow.
+
+============================= ============== ==============
+Figure                        e4f3564        9f83bec
+============================= ============== ==============
+Mutants, all modules          29 of 30       28 of 30
+Mutants, control logic        19 of 20       18 of 20
+Line coverage                 100%           100%
+Branch coverage               99.78%         99.78%
+============================= ============== ==============
+
+Mutants 16 and 108 are mutants 17 and 106 of Run M3 under new numbers.
+Mutants 9 and 107 are new, and the testbench is locked, so each is argued
+here and no test was added.
+
+Mutant 9
+========
+
+The mutant inverts the post write of the returned flag of communicator 33
+(the compare with ``7'h21``). The flag then takes the post pipe's return
+value whenever its clock gate opens and no post writes communicator 33. The
+gate opens only in reset and on a returned-flag write of any communicator,
+and the return value is then that of the post pipe's commit register, which
+is 1 for every operation but ``SET_COMM``. A
+wrong flag of communicator 33 therefore needs an exception or a
+``SET_COMM`` on another communicator while that value is 1, followed by a
+``READ_COMM`` or a ``SET_COMM`` enable of communicator 33 before its own
+flag is written again. No run of the testbench has that order. Before the
+gate the mutant copied the return value into the flag on every cycle. A
+case that disables communicator 33 by an arrival exception on another
+communicator's heels and then reads its row would catch it, once the
+testbench may change.
+
+Mutant 107
+==========
+
+The mutant opens the post pipe's BUCKET gate of the fixed part on every
+cycle, so BUCKET loads the HASH fixed part even while it is held. This
+changes no output. An operation reaches BUCKET only from HASH, and no new
+operation can enter HASH in the cycle it leaves, because HASH is still
+taken, nor while it is held in BUCKET, because every BUCKET hold is also a
+HASH hold. HASH therefore keeps the fixed part of the operation in BUCKET for
+as long as BUCKET holds it, and the extra loads write the same value. With
+BUCKET empty only fields of an empty stage change, and the prefetch key that
+they drive is compared only for a stage whose word arrives. The proof that
+replaces such a mutant did not finish on this design within its time.
