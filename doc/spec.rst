@@ -328,21 +328,29 @@ Queue controller    Entry buffer slot body (key, sequence,      120    10 A crea
 Queue controller    Entry buffer slot tag and next field         18    10 A create or a link placed in the slot
 Queue controller    Free index of a bank                          8     0 Shares the bitmap's gate (reset, allocation
                                                                           or free)
-Either pipe         Stage fixed part (key, handle, bank,        103     5 HASH: an operation enters. BUCKET, HEAD and
-                    bucket, opcode, packet fields, search,                SECOND: the stage behind is not held. DECIDE:
-                    barrier and words flags)                              SECOND hands on an operation
+Arrival pipe        Stage fixed part (key, handle, bank,         84     5 HASH: an operation enters. BUCKET, HEAD and
+                    bucket, search, barrier and words flags)              SECOND: the stage behind is not held. DECIDE:
+                                                                          SECOND hands on an operation
+Post pipe           Stage fixed part, also with the opcode      103     5 As in the arrival pipe
+                    and packet fields
 Either pipe         Walk key copy                                59     0 Shares the DECIDE gate
 Arrival pipe        Commit, extra and result registers          315     1 The commit is not held
 Post pipe           Commit, extra and result registers          379     1 The commit is not held
 Either pipe         Walker start fields (mode, queue, target)    11     1 A walk starts
 Either pipe         Walker position (index, previous, count)     26     1 A walk starts or a word arrives
-Either pipe         Walker result (index, previous, word)       145     1 A word arrives
+Arrival pipe        Walker result (index, previous, word)        85     1 A word arrives
+Post pipe           Walker result (index, previous, word)       145     1 A word arrives
 Arrival pipe        Sequence number                              48     1 Reset, or a decision
 Post pipe           Sequence number                              48     1 Reset, or a decided post or ``WRITE_SEQ``
 =================== ========================================= ===== ===== ==============================================
 
 The gates of the queue controller and of either pipe are counted for each
-copy, and the flops are those of the synthesized netlist.
+copy. The flops are those of the synthesized netlist, which drops the bits
+that are constant in one pipe (one arrival stage keeps 83 flops of its
+fixed part and one post stage 102). The commit gate and the gates of
+BUCKET, HEAD and SECOND open in every cycle without a stall, empty stages
+included, so they remove the hold multiplexers but save little clock power.
+
 The stage registers are not one group, because a held stage still takes
 the commits of both pipes into the words and entries it has read, compares
 the other pipe's appends for a late match and counts its order wait down.
