@@ -72,6 +72,8 @@ module op_stages
   output logic                 second_arm,
   output logic                 second_live,
   output logic                 second_from_word,
+  output logic                 head_read_planned,
+  output logic                 second_read_planned,
   input  logic                 second_granted,
   input  logic [7:0]           second_index,
 
@@ -423,6 +425,13 @@ module op_stages
   assign head_read        = bucket_now.valid & bucket_now.search & ~stage[BUCKET].first.read
                           & (bucket_now.search_word.count > {8'b0, head_forward});
   assign prefetch_request = head_read;
+
+  // Store clock enables, from the stage flops alone. Each covers its read
+  // above whatever the word and the commits then show.
+  assign head_read_planned   = stage[BUCKET].valid & stage[BUCKET].search & ~stage[BUCKET].first.read;
+  assign second_read_planned = stage[HEAD].valid & stage[HEAD].search & stage[HEAD].first.read
+                             & ~stage[HEAD].first.equal & ~stage[HEAD].second.read
+                             & (stage[HEAD].search_word.count >= 9'd2);
   assign prefetch_bank    = head_turn ? bucket_now.bank : head_now.bank;
   assign prefetch_index   = head_turn ? head_address : second_address;
   assign prefetch_key     = second_due ? stage[SECOND].key

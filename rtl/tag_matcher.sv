@@ -118,9 +118,13 @@ module tag_matcher (
   logic                 arrival_second_arm;
   logic                 arrival_second_live;
   logic                 arrival_second_from_word;
+  logic                 arrival_head_planned;
+  logic                 arrival_second_planned;
   logic                 post_second_arm;
   logic                 post_second_live;
   logic                 post_second_from_word;
+  logic                 post_head_planned;
+  logic                 post_second_planned;
   logic                 prq_second_granted;
   logic [7:0]           prq_second_index;
   logic                 umq_second_granted;
@@ -284,6 +288,8 @@ module tag_matcher (
     .second_arm           (arrival_second_arm),
     .second_live          (arrival_second_live),
     .second_from_word     (arrival_second_from_word),
+    .head_read_planned    (arrival_head_planned),
+    .second_read_planned  (arrival_second_planned),
     .second_granted       (prq_second_granted),
     .second_index         (prq_second_index),
     .walk_request         (arrival_walk_request),
@@ -384,6 +390,8 @@ module tag_matcher (
     .second_arm          (post_second_arm),
     .second_live         (post_second_live),
     .second_from_word    (post_second_from_word),
+    .head_read_planned   (post_head_planned),
+    .second_read_planned (post_second_planned),
     .second_granted      (umq_second_granted),
     .second_index        (umq_second_index),
     .walk_request        (post_walk_request),
@@ -544,6 +552,8 @@ module tag_matcher (
     .second_arm         (arrival_second_arm),
     .second_live        (arrival_second_live),
     .second_from_word   (arrival_second_from_word),
+    .head_planned       (arrival_head_planned),
+    .second_planned     (arrival_second_planned),
     .second_granted     (prq_second_granted),
     .second_index       (prq_second_index),
     .walk_active        (arrival_walk_active | post_walk_active[1]),
@@ -588,6 +598,8 @@ module tag_matcher (
     .second_arm         (post_second_arm),
     .second_live        (post_second_live),
     .second_from_word   (post_second_from_word),
+    .head_planned       (post_head_planned),
+    .second_planned     (post_second_planned),
     .second_granted     (umq_second_granted),
     .second_index       (umq_second_index),
     .walk_active        (post_walk_active[0]),
