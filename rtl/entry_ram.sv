@@ -4,6 +4,7 @@
 module entry_ram (
   input  logic         clk,
   input  logic         scan_en,
+  input  logic         clock_enable,
   input  logic         enable,
   input  logic         write,
   input  logic [7:0]   address,
@@ -17,8 +18,18 @@ module entry_ram (
 
   assign macro_enable = enable & ~scan_en;
 
+  // Clock gate
+  logic macro_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable),
     .we_in   (write),
     .addr_in (address),

@@ -34,6 +34,8 @@ module queue_controller
   input  logic                 second_arm,
   input  logic                 second_live,
   input  logic                 second_from_word,
+  input  logic                 head_planned,
+  input  logic                 second_planned,
   output logic                 second_granted,
   output logic [7:0]           second_index,
   input  logic                 walk_active,
@@ -363,6 +365,29 @@ module queue_controller
   assign fetch_index_q = port_index_q[FETCH];
 
   // --------------------------------------------------------------------------
+  // Macro clock enables
+  // --------------------------------------------------------------------------
+  // Each enable is decoded from flops of the stages, the walker and the entry
+  // buffer, one cycle ahead of the arbitration above. It takes every request
+  // that could win its macro, before the bucket cache compare, the read word
+  // and the other requests narrow it down.
+  logic [3:0] table_planned;
+  logic [3:0] store_planned;
+  logic       prefetch_planned;
+
+  assign prefetch_planned = head_planned | (second_planned & ~second_granted);
+
+  always_comb begin
+    for (int bank_index = 0; bank_index < 4; bank_index++) begin
+      table_planned[bank_index] = (bucket_request[0] & (bucket_bank[0] == 2'(bank_index)))
+                                | (bucket_request[1] & (bucket_bank[1] == 2'(bank_index)));
+      store_planned[bank_index] = (prefetch_planned & (prefetch_bank == 2'(bank_index)))
+                                | (walk_request & (walk_bank == 2'(bank_index)))
+                                | (fetch & (fetch_bank == 2'(bank_index)));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Banks
   // --------------------------------------------------------------------------
   logic [31:0]          bank_bucket_data [4];
@@ -381,6 +406,7 @@ module queue_controller
       .scan_en              (scan_en),
       .init_write           (init_write),
       .init_address         (init_address),
+      .bucket_planned       (table_planned[bank_index]),
       .bucket_read          (table_read[bank_index]),
       .bucket_read_address  (table_address[bank_index]),
       .bucket_read_data     (bank_bucket_data[bank_index]),
@@ -388,6 +414,7 @@ module queue_controller
       .bucket_write_address (bucket_write_index),
       .bucket_write_data    (bucket_write_word),
       .bucket_write_ready   (bucket_write_ready[bank_index]),
+      .entry_planned        (store_planned[bank_index]),
       .entry_read           (store_read[bank_index]),
       .entry_read_address   (store_address[bank_index]),
       .entry_read_data      (bank_entry_data[bank_index]),
@@ -514,6 +541,38 @@ module queue_controller
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  // A gated macro keeps its last word on the read port, so every use of a
+  // stored word is checked against a read in the cycle before it. A prefetch
+  // served from the buffer is exempt when its entry was removed in its
+  // address cycle, because the pipe then drops the word.
+  logic [3:0] table_read_done;
+  logic [3:0] store_read_done;
+  logic       prefetch_removed;
+
+  always_ff @(posedge clk) begin
+    table_read_done  <= table_read & ~{4{init_write | scan_en}};
+    store_read_done  <= store_read & ~{4{scan_en}};
+    prefetch_removed <= (drop[0] && drop_bank[0] == port_bank[PREFETCH] && drop_index[0] == port_index[PREFETCH])
+                      | (drop[1] && drop_bank[1] == port_bank[PREFETCH] && drop_index[1] == port_index[PREFETCH]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int port = 0; port < 2; port++) begin
+        assert (!fill[port] || table_read_done[read_bank[port]])
+          else $error("bucket word used later than the cycle after its read");
+      end
+      assert (!(second_live && !find_full[PREFETCH] && !prefetch_removed) || store_read_done[port_bank_q[PREFETCH]])
+        else $error("head entry used later than the cycle after its read");
+      assert (!(second_granted && !find_full[PREFETCH] && !prefetch_removed) || store_read_done[port_bank_q[PREFETCH]])
+        else $error("second entry used later than the cycle after its read");
+      assert (!(port_valid_q[WALK] && !find_full[WALK]) || store_read_done[port_bank_q[WALK]])
+        else $error("walked entry used later than the cycle after its read");
+      assert (!complete || store_read_done[complete_prefetch ? port_bank_q[PREFETCH] : port_bank_q[FETCH]])
+        else $error("fetched entry used later than the cycle after its read");
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(commit[0].create && commit[1].create))
