@@ -35,6 +35,9 @@ EQCHECK_RUN     = tools/eqcheck.sh
 SIM            := poppy
 SIM_RUN         = $(SIM) sim --threads $(THREADS)
 
+# How the simulator starts the line of a failed assertion
+SIM_ERROR      := ^ERROR
+
 # ------------------------------------------------------------------------------
 # Tools that CI calls
 # ------------------------------------------------------------------------------
