@@ -248,7 +248,8 @@ model:
 	$(MAKE) -C model
 
 # One run for each plusargs entry of the bench, with the clock's period last;
-# a run passes on BENCH PASS alone, without a simulator error or BENCH FAIL
+# a run passes on BENCH PASS alone, without a simulator error or BENCH FAIL,
+# and a failed run shows its first failed assertion
 bench:
 	@mkdir -p build/bench
 	@python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | { \
@@ -259,9 +260,27 @@ bench:
 	        && grep -q "^BENCH PASS" build/bench/$$name.log && ! grep -q "BENCH FAIL" build/bench/$$name.log; \
 	    status=$$?; \
 	    printf '%-64s %s\n' "$$plusargs" "$$(grep "^BENCH" build/bench/$$name.log | tail -n 1)"; \
-	    [ $$status -eq 0 ] || failed=1; \
+	    [ $$status -eq 0 ] || { grep -m 1 "$(SIM_ERROR)" build/bench/$$name.log | sed 's/^/    /'; failed=1; }; \
 	done; \
 	[ -z "$$failed" ]; }
+
+# Enabled and clocked cycles of each SRAM on the workload run, from the
+# counters that checks/sram_duty.sv binds into every bank
+sram_duty:
+	@mkdir -p build/bench
+	@$(SIM_RUN) $(BENCH_FLAGS) $(RTL_FILES) tb/models/*.v $(BENCH_FILES) checks/sram_duty.sv --top $(BENCH_TOP) \
+	    +test=workload +period_ns=$(PERIOD_NS) > build/bench/sram_duty.log 2>&1 \
+	    && grep -q "^BENCH PASS" build/bench/sram_duty.log \
+	    || { echo "FAIL sram_duty: the workload run failed, see build/bench/sram_duty.log"; exit 1; }
+	@awk '/^DUTY/ { \
+	    split($$2, path, "."); bank = path[3] "." path[4]; \
+	    printf "%-22s %-7s %6d %6d %6d %6.1f%% %6.1f%%\n", bank, "bucket", $$3, $$4, $$5, 100 * $$4 / $$3, 100 * $$5 / $$3; \
+	    printf "%-22s %-7s %6d %6d %6d %6.1f%% %6.1f%%\n", bank, "entry", $$3, $$6, $$7, 100 * $$6 / $$3, 100 * $$7 / $$3; \
+	    cycles += 2 * $$3; enabled += $$4 + $$6; clocked += $$5 + $$7 } \
+	    BEGIN { printf "%-22s %-7s %6s %6s %6s %7s %7s\n", "bank", "macro", "cycles", "ce_in", "clock", "ce_in", "clock" } \
+	    END { if (!cycles) { print "FAIL sram_duty: no counts"; exit 1 } \
+	          printf "%-30s %6d %6d %6d %6.1f%% %6.1f%%\n", "all 16 macros", cycles, enabled, clocked, \
+	          100 * enabled / cycles, 100 * clocked / cycles }' build/bench/sram_duty.log
 
 # ------------------------------------------------------------------------------
 # Housekeeping
@@ -279,5 +298,5 @@ clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
 .PHONY: synth unit_table outline floorplan place place_report region_report routing_budget place_check floorplan_check \
-        equivalence early ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench \
+        equivalence early ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench sram_duty \
         tool_versions tool_check clean_flow
