@@ -86,6 +86,12 @@ command = "make check_reset_state THREADS=3"
 says    = "FAIL reset_state: arr_ready 0, post_ready 0, res_valid x"
 
 [[fault]]
+name    = "read_sample_late"
+patch   = "tests/cases/read_sample_late.patch"
+command = "make bench THREADS=3"
+says    = "bucket word used later than the cycle after its read"
+
+[[fault]]
 name    = "floorplan_macro_turned"
 build   = "make case_floorplan_macro_turned SCRATCH=yes THREADS=3"
 command = "make floorplan_check THREADS=3 -o build/flow/place.odb"
