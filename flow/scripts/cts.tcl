@@ -23,15 +23,28 @@ if {$scan_enable_loads > $SCAN_FANOUT} {
 # Register tree
 # ------------------------------------------------------------------------------
 
-# The SRAM clock pins come off before the tree is built, because the tree
-# builder would give them a macro tree of their own that is not balanced
-# against the registers. Each gets its own leaf after the tree.
-set sram_clocks {}
+# Each SRAM clock pin hangs on the output of its own clock gate. The gates
+# come off before the tree is built, because the tree builder would give
+# them a tree of their own that is not balanced against the registers. Each
+# gate gets its own leaf after the tree.
+#
+# The gates are sized up from the wrapper's cell, because the SRAM clock pin
+# (25 fF) gives the small gate a slew of 119 ps and a delay of 82 ps at SS.
+set sram_gate_cell [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  lappend sram_clocks [list $iterm [$iterm getNet]]
-  $iterm disconnect
+  set sram_pin [$inst findITerm clk]
+  set gated_net [$sram_pin getNet]
+  set driver [expr {$gated_net eq "NULL" ? "NULL" : [$gated_net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]
+      || [llength [$gated_net getITerms]] != 2 || [llength [$gated_net getBTerms]]} {
+    error "[$inst getName]/clk is not on the output of a clock gate of its own"
+  }
+  [$driver getInst] swapMaster $sram_gate_cell
+  set gate_pin [[$driver getInst] findITerm CLK]
+  lappend sram_gates [list $gate_pin [$gate_pin getNet] $sram_pin]
+  $gate_pin disconnect
 }
 
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -99,9 +112,10 @@ proc leaves_from {leaves source} {
 }
 
 # Hangs a clock pin from one of the candidate nets through a buffer of its
-# own at (x, y). Each net and cell is tried, and the one whose arrival at the
-# slow corner comes nearest to the target is kept.
-proc hang_clock_pin {pin_name candidates cells x y target name} {
+# own at (x, y). Each net and cell is tried, and the one that brings the
+# arrival at the measured pin nearest to the target at the slow corner is
+# kept. The measured pin is the hung pin itself or one behind it.
+proc hang_clock_pin {pin_name measured_pin candidates cells x y target name} {
   set iterm [[ord::get_db_block] findITerm $pin_name]
   set old [$iterm getNet]
   set best {}
@@ -109,7 +123,7 @@ proc hang_clock_pin {pin_name candidates cells x y target name} {
     foreach cell $cells {
       set buffer [hang_through_buffer $iterm $net $cell $x $y $name]
       estimate_parasitics -placement
-      set error [expr {abs([clock_arrival [get_pins $pin_name] func_slow] - $target)}]
+      set error [expr {abs([clock_arrival [get_pins $measured_pin] func_slow] - $target)}]
       if {$best eq "" || $error < [lindex $best 0]} {
         set best [list $error $net $cell]
       }
@@ -154,21 +168,36 @@ set leaves [clock_leaves]
 lassign [register_arrival_spread func_slow] mean least greatest
 puts [format "register tree: %d leaves, mean %.1f ps, spread %.1f ps" [llength $leaves] $mean [expr {$greatest - $least}]]
 
-# SRAM clock pins, each at the registers' mean
+# SRAM clock gates, each on a leaf from the port, early by the gate's own
+# delay so that the SRAM clock pin behind it arrives at the registers' mean.
+# Each gate moves beside its SRAM clock pin first, which keeps its own delay
+# short. The taps tried are the nearest leaves, their parents and the
+# nearest leaf's grandparent. Taps higher up load the trunk and delay every
+# register behind it.
 set leaf_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set sram_leaves [leaves_from $leaves port]
-foreach item $sram_clocks {
-  lassign $item iterm old_net
+foreach item $sram_gates {
+  lassign $item gate_pin old_net sram_pin
+  set gate [$gate_pin getInst]
+  set gate_name [$gate getName]
   if {[clock_source $old_net] ne "port"} {
-    error "[[$iterm getInst] getName] is not clocked straight from the clock port"
+    error "$gate_name is not clocked straight from the clock port"
   }
-  lassign [$iterm getAvgXY] found x y
-  set candidates [nearest_leaves $sram_leaves $x $y 2]
-  set parent [clock_parent [lindex $candidates 0]]
-  if {$parent ne "NULL"} { lappend candidates $parent }
-  set inst_name [[$iterm getInst] getName]
-  set name clock_sram_[string map {\\ "" \[ "" \] "" . _} $inst_name]
-  hang_clock_pin $inst_name/clk $candidates $leaf_cells [expr {$x / $dbu}] [expr {$y / $dbu}] $mean $name
+  lassign [$sram_pin getAvgXY] found x y
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  set nearest [nearest_leaves $sram_leaves $x $y 3]
+  set candidates $nearest
+  foreach net $nearest {
+    set parent [clock_parent $net]
+    if {$parent ne "NULL" && $parent ni $candidates} { lappend candidates $parent }
+  }
+  set parent [clock_parent [lindex $nearest 0]]
+  set grandparent [expr {$parent eq "NULL" ? "NULL" : [clock_parent $parent]}]
+  if {$grandparent ne "NULL" && $grandparent ni $candidates} { lappend candidates $grandparent }
+  set sram_name [[$sram_pin getInst] getName]
+  set name clock_sram_[string map {\\ "" \[ "" \] "" . _} $sram_name]
+  hang_clock_pin $gate_name/CLK $sram_name/clk $candidates $leaf_cells \
+    [expr {$x / $dbu}] [expr {$y / $dbu}] $mean $name
 }
 
 # The SRAM leaves load the nets above them, so the mean is taken again.
@@ -194,7 +223,7 @@ foreach net [nearest_leaves [leaves_from $leaves $ready_source] $x $y 2] {
   if {$net ni $candidates} { lappend candidates $net }
 }
 set ready_cells {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
-set ready_buffer [hang_clock_pin $ready_pin $candidates $ready_cells \
+set ready_buffer [hang_clock_pin $ready_pin $ready_pin $candidates $ready_cells \
   [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$mean - $arrival_lead}] clock_arr_ready]
 set_dont_touch [$ready_buffer getName]
 
@@ -220,6 +249,25 @@ check_placement
 
 file mkdir build/flow/reports
 estimate_parasitics -placement
+
+# Each SRAM pin must still hang on its own gate, and each gate on the port
+foreach item $sram_gates {
+  lassign $item gate_pin old_net sram_pin
+  set gate_name [[$gate_pin getInst] getName]
+  set sram_name [[$sram_pin getInst] getName]
+  set gated_net [$sram_pin getNet]
+  if {[$gated_net getFirstOutput] eq "NULL" || [[[$gated_net getFirstOutput] getInst] getName] ne $gate_name} {
+    error "$sram_name/clk has left the output of $gate_name"
+  }
+  if {[clock_source [$gate_pin getNet]] ne "port"} {
+    error "$gate_name is not clocked straight from the clock port"
+  }
+  set gate_time [clock_arrival [get_pins $gate_name/CLK] func_slow]
+  set pin_time  [clock_arrival [get_pins $sram_name/clk] func_slow]
+  puts [format "SRAM gate %s: gate %.1f ps, pin %.1f ps, gate delay %.1f ps" \
+    $gate_name $gate_time $pin_time [expr {$pin_time - $gate_time}]]
+}
+
 report_clock_arrivals func_slow
 report_clock_arrivals func_fast
 file delete build/flow/reports/cts_setup.rpt build/flow/reports/cts_hold.rpt

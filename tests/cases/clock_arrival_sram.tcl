@@ -2,9 +2,9 @@
 # clock_arrival_sram.tcl : one SRAM clock pin left off the tree
 # ==============================================================================
 
-# The SRAM clock pins come off before the tree is built and are hung on
-# leaves of their own after it. Here the last bucket table is left off, as
-# if its leaf had never been made.
+# Each SRAM clock pin hangs on the output of its own clock gate, which the
+# tree hangs on a leaf of its own. Here the last bucket table's pin is taken
+# off its gate, as if it had lost its clock.
 set database build/flow/final.odb
 read_db $database
 
