@@ -166,6 +166,13 @@ handoff_timing: $(HANDOFF_FILES)
 
 backend_checks: $(addprefix check_,$(LAYOUT_CHECKS)) check_scan_shift check_reset_state check_port_timing
 
+# Setup slack at SS into every clock gate's enable, after the tree
+gate_enables: $(FLOW_DIR)/cts.odb
+	@mkdir -p $(REPORT_DIR)
+	DB_IN=$< REPORT=$(REPORT_DIR)/gate_enables.rpt $(PNR_RUN) flow/scripts/gate_enable_report.tcl \
+	    > $(FLOW_DIR)/gate_enables.log
+	@head -n 2 $(REPORT_DIR)/gate_enables.rpt
+
 # ------------------------------------------------------------------------------
 # Rule markers
 # ------------------------------------------------------------------------------
@@ -201,5 +208,5 @@ $(addprefix case_,$(CASES)): case_%:
 	    > build/cases/$*.log 2>&1 || { cat build/cases/$*.log; exit 1; }
 	@tail -n 1 build/cases/$*.log
 
-.PHONY: cts groute route eco finish handoff views handoff_tables backend_checks check_scan_shift check_reset_state \
+.PHONY: cts groute route eco finish handoff views handoff_tables backend_checks check_scan_shift check_reset_state gate_enables \
         check_port_timing handoff_timing drc_classes $(addprefix check_,$(LAYOUT_CHECKS)) $(addprefix case_,$(CASES))
