@@ -291,9 +291,17 @@ Clock
 
 One clock, ``clk``, reaches every flop and the 16 SRAM clock pins through one
 tree. The insertion delay is at most 350 ps at every flop and SRAM clock pin,
-and the skew is within 80 ps. The SRAM clock pins are taken off the macro tree
-that the tree builder makes and are hung on the register tree, so that SRAMs
-and flops are balanced together. The clock uncertainty is 30 ps for setup and
+and the skew is within 80 ps. Each SRAM clock pin is driven by its own clock
+gate (section `SRAM clock gates`_). The tree script takes these gates off the
+clock before the tree builder runs, because it would give them a tree of
+their own that is not balanced against the registers. After the tree, each
+gate is moved beside its SRAM clock pin and hung, through a buffer of its
+own, on a leaf net, a leaf's parent or the nearest leaf's grandparent, all
+fed from the clock port. The tap is chosen so that the SRAM pin behind the
+gate arrives nearest the mean arrival of the registers, which puts the gate's
+own clock pin ahead of that mean by the gate's delay. The script stops when
+an SRAM clock pin is not on the output of a gate of its own or when a gate is
+not fed from the clock port. The clock uncertainty is 30 ps for setup and
 8 ps for hold. Over its 16,077 flop and SRAM clock pins, run F10 reads an
 insertion delay of up to 249.3 ps and a skew of 39.1 ps at SS, and 165.5 ps
 and 30.0 ps at FF.
@@ -304,6 +312,117 @@ window of sign-off (5% of the period, or 47 ps) and within the skew limit.
 Clocking the flop early also shortens the input paths that end at it, so its
 D input depends on registered state alone. The skid computes ready as if each
 cycle with ready high brought a header, and keeps room for it.
+
+SRAM clock gates
+----------------
+
+Each SRAM wrapper (``bucket_ram``, ``entry_ram``) clocks its macro through a
+``clock_gate`` whose test enable is ``scan_en``, so that the gate is open in
+shift mode while the chip enable is held low. The gate's enable is decoded in
+the bank and the queue controller from flops alone, with a few gates, one
+cycle ahead of the access. It never passes the arbitration mux, the bucket
+cache compare or a word read from an SRAM. The chip enable itself comes
+through the arbitration mux in the cycle of the access, and for a second read
+from the same store's read data, so an enable taken from it would meet the
+gate at the gate's early clock arrival on the paths that set the block's
+margins. The flow sizes the 16 SRAM gates up to ``ICGx8DC``, because the
+SRAM clock pin (25 fF) gives the wrapper's ``ICGx2`` a slew of 119 ps and a
+delay of 82 ps at SS.
+
+The gate is placed beside its SRAM clock pin, and the tree script hangs it
+as section `Clock`_ describes. At the clock tree stage of commit 599bc15,
+timed with placement parasitics, the gates' own delay is 34.3 to 36.1 ps and
+the 16 SRAM clock pins arrive from 10.2 ps before to 11.9 ps after the
+registers' mean of 228.7 ps at SS (6.8 ps before to 9.7 ps after 145.3 ps at
+FF). Over the flops and SRAM pins that stage reads an insertion delay of at
+most 248.0 ps and a skew of 37.8 ps at SS. The enable paths of the SRAM gates
+meet setup at SS by at least +106.8 ps there, and those of all 65 gates of
+the block by at least +47.7 ps (``make gate_enables``). These are estimates
+ahead of routing.
+
+Each enable is the OR of the terms below. Each term covers one source of an
+access and is a superset of it.
+
+============= ===================== ============================================= ==============================
+SRAM          Term                  Decoded from                                  Access it covers
+============= ===================== ============================================= ==============================
+Bucket table  ``init_write``        Init walk counter and reset leaf              Bucket clear walk
+Bucket table  Pending write         Write register's pending flag                 Deferred bucket word write
+Bucket table  Bucket request        HASH valid, words flag and bank of either     Bucket read of a cache miss
+                                    pipe
+Entry store   Pending write         Write register's pending flag                 Deferred entry write
+Entry store   Head read planned     BUCKET valid and search flags, head not yet   Head read
+                                    read, prefetch bank
+Entry store   Second read planned   HEAD valid and search flags, head read, no    Second read
+                                    head match and no second read in the flops,
+                                    at least two entries, no grant in the
+                                    previous cycle, prefetch bank
+Entry store   Walk                  Walker's read flag and DECIDE bank of the     Chain walk read
+                                    walking pipe
+Entry store   Fetch                 Entry buffer's fetch choice                   Fetch that completes a
+                                                                                  buffered entry
+============= ===================== ============================================= ==============================
+
+Beyond the accesses, an enable also opens the gate in these cycles: a bucket
+request that hits the bucket cache, shares a read or loses a bank conflict, a
+head read of an empty bucket or of a word held complete in the entry buffer, a
+second read after a head match (which is known only from the word being read),
+a pending write or a fetch while reads hold the port, and a read that gives
+way while the pipes wait for write room. None is missed, because each chip
+enable term is the matching gate term ANDed with further conditions: the
+arbitration grant, the cache miss, the count of the word read, the head
+compare, the forwarded pointers and the commits of the cycle only narrow it.
+The bank asserts in simulation, on every cycle out of reset and outside shift
+mode, that no chip enable is set while its gate is closed. With any one term
+left out (for the bucket request, either pipe's), a testbench run fails that
+assertion: the walk term in the chains and config runs, every other term in
+the workload run.
+
+The macro models drive their read data unknown after every edge without a
+read, which catches logic that takes a word later than the cycle after its
+read. A gated SRAM gets no such edge and keeps its last word, so the queue
+controller asserts the same rule at the points where words are taken: the
+bucket word for the bucket cache and the pipe, the head word, the second
+word, the walked word and the word that completes a buffered entry must each
+come from a read of that store in the cycle before. A prefetch served from
+the entry buffer is exempt when its entry was removed in the address cycle,
+because the pipe then drops the word. The case ``read_sample_late`` of
+sign-off's faults check takes the bucket word one cycle late and must fail
+this assertion.
+
+On the workload run of the testbench (``make sram_duty`` at commit
+c162ce8), the gates are open on the cycles below, against the cycles on
+which the chip enable is set. The run has 5,396 cycles out of reset, the
+bucket clear walk included.
+
+======= ============== ============== ============== ==============
+Bank    Bucket table   Bucket table   Entry store    Entry store
+        enabled        clocked        enabled        clocked
+======= ============== ============== ============== ==============
+PRQ 0   22.9%          36.0%          17.8%          23.3%
+PRQ 1   20.6%          33.9%          17.0%          22.2%
+PRQ 2   16.9%          24.5%          6.5%           11.9%
+PRQ 3   16.1%          23.8%          6.0%           11.5%
+UMQ 0   20.5%          35.5%          11.2%          19.5%
+UMQ 1   18.8%          33.9%          10.9%          18.7%
+UMQ 2   20.1%          24.0%          11.1%          13.7%
+UMQ 3   20.4%          24.2%          11.4%          13.8%
+======= ============== ============== ============== ==============
+
+Over all 16 SRAMs, the chip enables are set on 15.5% of the cycles and the
+gates are open on 23.1%.
+
+The largest excess, 13 to 15 points, is in the bucket tables of banks 0 and 1,
+where many bucket requests hit the bucket cache and need no read. The macro
+models book their access energy on every clock edge, with or without a chip
+enable, so sign-off's power analysis charges the gated macros for 23.1% of the
+cycles instead of all of them. Scaled from the 45.7 mW that the models book on
+their clock pins in run F10, that is an estimate of 10.6 mW, and 12.7 mW for
+the macro group less its fixed IR powers. All of the 35.1 mW saved is the
+models' charge on cycles without a chip enable, because a gate is never closed
+while its chip enable is set. A real macro spends most of its access energy
+only when it is enabled, so on silicon the gate saves the clock pin and its
+branch, which is less than the analysis shows.
 
 Reset
 -----
