@@ -376,7 +376,9 @@ The bank asserts in simulation, on every cycle out of reset and outside shift
 mode, that no chip enable is set while its gate is closed. With any one term
 left out (for the bucket request, either pipe's), a testbench run fails that
 assertion: the walk term in the chains and config runs, every other term in
-the workload run.
+the workload run. Without the fetch term the workload run's own checks still
+pass, so the case ``sram_enable_fetch`` of sign-off's faults check leaves it
+out and must see the assertion fail.
 
 The macro models drive their read data unknown after every edge without a
 read, which catches logic that takes a word later than the cycle after its

@@ -86,6 +86,12 @@ command = "make check_reset_state THREADS=3"
 says    = "FAIL reset_state: arr_ready 0, post_ready 0, res_valid x"
 
 [[fault]]
+name    = "sram_enable_fetch"
+patch   = "tests/cases/sram_enable_fetch.patch"
+command = "make bench THREADS=3"
+says    = "entry store enabled with its clock gated off"
+
+[[fault]]
 name    = "read_sample_late"
 patch   = "tests/cases/read_sample_late.patch"
 command = "make bench THREADS=3"
