@@ -329,16 +329,18 @@ margins. The flow sizes the 16 SRAM gates up to ``ICGx8DC``, because the
 SRAM clock pin (25 fF) gives the wrapper's ``ICGx2`` a slew of 119 ps and a
 delay of 82 ps at SS.
 
-The gate is placed beside its SRAM clock pin, and the tree script hangs it
-as section `Clock`_ describes. At the clock tree stage of commit 599bc15,
-timed with placement parasitics, the gates' own delay is 34.3 to 36.1 ps and
-the 16 SRAM clock pins arrive from 10.2 ps before to 11.9 ps after the
-registers' mean of 228.7 ps at SS (6.8 ps before to 9.7 ps after 145.3 ps at
-FF). Over the flops and SRAM pins that stage reads an insertion delay of at
-most 248.0 ps and a skew of 37.8 ps at SS. The enable paths of the SRAM gates
-meet setup at SS by at least +106.8 ps there, and those of all 65 gates of
-the block by at least +47.7 ps (``make gate_enables``). These are estimates
-ahead of routing.
+The gate is placed beside its SRAM clock pin, and the tree script hangs it as
+section `Clock`_ describes. At the clock tree stage of commit 599bc15, timed
+with placement parasitics, the gates' own delay is 34.3 to 36.1 ps and the 16
+SRAM clock pins arrive from 10.2 ps before to 11.9 ps after the registers'
+mean of 228.7 ps at SS (6.8 ps before to 9.7 ps after 145.3 ps at FF). The
+clock tree and clock arrival checks, run on that database with placement
+parasitics in place of extracted ones, pass. Over its 16,077 flop and SRAM
+clock pins the clock tree check reads an insertion delay of up to 265.8 ps and
+a skew of 37.8 ps at SS, and 174.4 ps and 26.9 ps at FF. The enable paths of
+the SRAM gates meet setup at SS by at least +106.8 ps there, and those of all
+65 gates of the block by at least +47.7 ps (``make gate_enables``). These are
+estimates ahead of routing.
 
 Each enable is the OR of the terms below. Each term covers one source of an
 access and is a superset of it.
