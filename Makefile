@@ -46,10 +46,10 @@ define write_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-# One stage: $(call stage,name,input database or netlist,output database)
+# One stage: $(call stage,name,input database or netlist,output database,more sources)
 define stage
 $(STAMP_DIR)/$(1).md5: $(2) FORCE
-	$$(call write_stamp,$$@,$(2) flow/scripts/$(1).tcl $(SETTINGS) $(FUNC_SDC))
+	$$(call write_stamp,$$@,$(2) flow/scripts/$(1).tcl $(SETTINGS) $(FUNC_SDC) $(4))
 
 $(3): $(STAMP_DIR)/$(1).md5
 	@mkdir -p $(FLOW_DIR) $(REPORT_DIR)
@@ -99,7 +99,15 @@ $(FLOW_DIR)/outline.log: $(STAMP_DIR)/outline.md5
 outline: $(FLOW_DIR)/outline.log
 	@grep "^OUTLINE" $<
 
-$(eval $(call stage,floorplan,$(NETLIST),$(FLOW_DIR)/1_floorplan.odb))
+# Every port's pin, taken from the LEF view of release 1.2
+PIN_TABLE    := flow/pin_table.txt
+PIN_SOURCE   ?= views/$(TOP).lef
+
+pin_table:
+	python3 flow/scripts/pin_table.py $(PIN_SOURCE) > $(PIN_TABLE).new
+	mv $(PIN_TABLE).new $(PIN_TABLE)
+
+$(eval $(call stage,floorplan,$(NETLIST),$(FLOW_DIR)/1_floorplan.odb,$(PIN_TABLE)))
 $(eval $(call stage,scan_swap,$(FLOW_DIR)/1_floorplan.odb,$(FLOW_DIR)/2_scan_swap.odb))
 $(eval $(call stage,taps,$(FLOW_DIR)/2_scan_swap.odb,$(FLOW_DIR)/3_taps.odb))
 $(eval $(call stage,pdn,$(FLOW_DIR)/3_taps.odb,$(FLOW_DIR)/4_pdn.odb))
@@ -278,6 +286,6 @@ tool_check:
 clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
-.PHONY: synth unit_table outline floorplan place place_report region_report routing_budget place_check floorplan_check \
+.PHONY: synth unit_table pin_table outline floorplan place place_report region_report routing_budget place_check floorplan_check \
         equivalence early ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench \
         tool_versions tool_check clean_flow

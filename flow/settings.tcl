@@ -73,8 +73,8 @@ set MACRO_PAIR_GAP            0.072
 set MACRO_ENTRY               fakeram_256x128
 set MACRO_BUCKET              fakeram7_256x32
 
-set IO_PLACER_H               M4
-set IO_PLACER_V               M5
+# Pins of every port, fixed from release 1.2 on (flow/scripts/pin_table.py)
+set PIN_TABLE                 flow/pin_table.txt
 
 # ------------------------------------------------------------------------------
 # Scan

@@ -132,27 +132,35 @@ cut_rows -halo_width_x $MACRO_HALO -halo_width_y $MACRO_HALO
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
-# Arrival pins west, post pins north, result pins east beside the band above
-# the columns, and the south pins under the west logic. The clock pin stands
-# where the west logic meets the bank field.
-set column_top [expr {$bucket_y + [$bucket_master getHeight] / double($dbu)}]
-set west_end   [expr {$field_x - $MACRO_HALO}]
-
-place_pin -pin_name clk -layer $IO_PLACER_V -location [list $west_end $die_y0] -force_to_die_boundary
-
-proc port_names {pattern} {
-    return [lmap port [get_ports $pattern] {get_name $port}]
+# Every port stands where the pin table puts it, whatever the netlist, so
+# that the chip's top level keeps its routes. The table holds the pins of
+# release 1.2: arrival pins west, post pins north, result pins east beside
+# the band, and the clock pin south where the west logic meets the bank field.
+set pin_rows [dict create]
+set channel  [open $PIN_TABLE]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    lassign $line port layer x y width height
+    dict set pin_rows $port [list $layer $x $y $width $height]
 }
-set_io_pin_constraint -pin_names [port_names {arr_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {post_*}] -region top:*
-set_io_pin_constraint -pin_names [port_names {res_*}] \
-    -region [format "right:%.2f-%.2f" $column_top $die_y1]
-set_io_pin_constraint -pin_names [port_names {rst_n scan_*}] \
-    -region [format "bottom:%.2f-%.2f" $die_x0 [expr {$west_end - 2.0}]]
-foreach bus {arr_data post_data res_data scan_in scan_out} {
-    set_io_pin_constraint -group -order -pin_names [port_names "$bus\[*\]"]
+close $channel
+
+set ports [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+}]
+set missing [lmap port $ports {expr {[dict exists $pin_rows $port] ? [continue] : $port}}]
+set unknown [lmap port [dict keys $pin_rows] {expr {$port in $ports ? [continue] : $port}}]
+if {[llength $missing] || [llength $unknown]} {
+    error "pin table $PIN_TABLE: no row for [llength $missing] ports {[lrange $missing 0 4]},\
+           [llength $unknown] rows for no port {[lrange $unknown 0 4]}"
 }
 
-place_pins -hor_layers $IO_PLACER_H -ver_layers $IO_PLACER_V
+dict for {port row} $pin_rows {
+    lassign $row layer x y width height
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+puts "pins: [dict size $pin_rows] ports from $PIN_TABLE"
 
 write_db $::env(DB_OUT)
