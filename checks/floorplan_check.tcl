@@ -154,6 +154,52 @@ foreach bterm [$block getBTerms] {
 }
 judge [expr {$misplaced == 0}] pin_sides "$misplaced pins off their edge or layer"
 
+# Every pin exactly at its row of the pin table, and every row a port
+set rows    [dict create]
+set channel [open $PIN_TABLE]
+foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*(#|$)} $line]} {
+        dict set rows [lindex $line 0] [lrange $line 1 end]
+    }
+}
+close $channel
+
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    if {![dict exists $rows $name]} {
+        puts "  $name has no row in $PIN_TABLE"
+        incr moved
+        continue
+    }
+    lassign [dict get $rows $name] layer x y width height
+    dict unset rows $name
+    set want [lmap value [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] \
+                               [expr {$x + $width / 2}] [expr {$y + $height / 2}]] {
+        expr {round($value * $dbu)}
+    }]
+    set shapes {}
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$shapes ne [list [list $layer {*}$want]]} {
+        if {$moved < 5} {
+            puts "  $name stands at {$shapes}, the table at {$layer $want}"
+        }
+        incr moved
+    }
+}
+foreach name [dict keys $rows] {
+    puts "  $name is in $PIN_TABLE but not a port"
+    incr moved
+}
+judge [expr {$moved == 0}] pin_table "$moved pins off their row of $PIN_TABLE"
+
 set clock_box [[$block findBTerm clk] getBBox]
 set clock_gap [microns [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - $bank_west)}]]
 judge [expr {$clock_gap <= 2 * $MACRO_HALO + 1}] clock_pin \

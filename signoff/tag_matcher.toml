@@ -92,6 +92,13 @@ command = "make floorplan_check THREADS=3 -o build/flow/place.odb"
 says    = "FAIL column_pairs"
 needs   = ["build/flow/place.odb"]
 
+[[fault]]
+name    = "floorplan_pin_moved"
+build   = "make case_floorplan_pin_moved SCRATCH=yes THREADS=3"
+command = "make floorplan_check THREADS=3 -o build/flow/place.odb"
+says    = "FAIL pin_table"
+needs   = ["build/flow/place.odb"]
+
 # The cases on the routed database and the views take a minute or two
 # each, so they run at a release only
 [[fault]]
