@@ -123,6 +123,11 @@ set ARRIVAL_SKID              u_arrival_pipe.u_stages.u_skid.*
 set ARRIVAL_STRIP_WIDTH       7.0
 set RESULT_OUTPUT             {u_result_stage.res_* u_result_stage.u_output_gate.*}
 set RESULT_STRIP_WIDTH        8.0
+# The registers that take the post data from its pins stand in a strip under
+# them, 24 rows deep and 4 um wider than the pins on each side
+set POST_CAPTURE_PORTS        {post_data[*]}
+set POST_STRIP_DEPTH          6.48
+set POST_STRIP_MARGIN         4.0
 
 # Signals stay on M1 to M7, below the supply straps
 set MIN_ROUTING_LAYER         M2

@@ -53,6 +53,55 @@ foreach inst [$block getInsts] {
 puts "result output region: $members cells"
 
 # ------------------------------------------------------------------------------
+# Post capture region
+# ------------------------------------------------------------------------------
+# The registers that take the post data straight from the pins are held to a
+# strip under those pins. Placed freely, they stood up to 130 um from their
+# pins, and the estimates before detailed routing gave such a port net up to
+# 15 ps more delay than extraction, so hold repaired there fell under 10 ps
+# once routed. Reserved bits drive nothing and are passed over.
+set pin_west  [$core xMax]
+set pin_east  [$core xMin]
+set capture_registers {}
+foreach port [get_ports $POST_CAPTURE_PORTS] {
+    set bterm [$block findBTerm [get_name $port]]
+    set net   [$bterm getNet]
+    set found {}
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+                lappend found [$iterm getInst]
+            }
+        }
+    }
+    if {![llength $found]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    if {[$box yMax] != [[$block getDieArea] yMax]} {
+        error "[$bterm getName] is not on the north edge"
+    }
+    set pin_west [expr {min($pin_west, [$box xMin])}]
+    set pin_east [expr {max($pin_east, [$box xMax])}]
+    lappend capture_registers {*}$found
+}
+if {![llength $capture_registers]} {
+    error "no register takes $POST_CAPTURE_PORTS straight from the pins"
+}
+set margin [expr {round($POST_STRIP_MARGIN * $dbu)}]
+set region [odb::dbRegion_create $block post_capture]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+    [expr {max([$core xMin], $pin_west - $margin)}] \
+    [expr {[$core yMax] - round($POST_STRIP_DEPTH * $dbu)}] \
+    [expr {min([$core xMax], $pin_east + $margin)}] [$core yMax]
+set capture_registers [lsort -unique $capture_registers]
+foreach inst $capture_registers {
+    $region addInst $inst
+}
+puts "post capture region: [llength $capture_registers] registers"
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 # Port buffers. The scan ports get theirs when the chains are stitched.
