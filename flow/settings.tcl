@@ -147,6 +147,6 @@ set GROUTE_SETUP_MARGIN       5
 set GROUTE_HOLD_MARGIN        15
 set ECO_SETUP_MARGIN          0
 set ECO_HOLD_MARGIN           15
-# Detailed routing can take hold below the 10 ps that sign-off is to read
-# (the post inputs at FF), so the routed repair also runs under that floor
+# Detailed routing can take hold below the 10 ps that sign-off is to read,
+# so the routed repair also runs under that floor
 set ECO_HOLD_FLOOR            10

@@ -52,6 +52,12 @@ proc measure {label} {
   extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
   write_spef build/flow/eco_$label.spef
   read_spef build/flow/eco_$label.spef
+  # Port budgets count from the register nearest the mean clock arrival at
+  # the time the constraints are read. They are read again on this
+  # extraction, as sign-off reads them, and the parasitics once more for the
+  # output loads that they set.
+  read_constraints 1
+  read_spef build/flow/eco_$label.spef
   lassign [worst_slacks] setup hold
   with_scan_enable_free { set slews [sta::max_slew_violation_count] }
   set clock_slews 0

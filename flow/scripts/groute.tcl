@@ -13,6 +13,13 @@ file mkdir build/flow/reports
 
 global_route -congestion_report_file build/flow/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# Port budgets count from the register nearest the mean clock arrival at the
+# time the constraints are read, which was before any wire was estimated.
+# They are read again on the global routes, or the port paths are repaired
+# against a register that lies some picoseconds off the mean.
+read_constraints 1
+estimate_parasitics -global_routing
 report_scenes groute_first
 
 # Repairs move and add cells, and the incremental session routes them again
