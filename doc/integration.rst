@@ -24,9 +24,19 @@ positions are the centres of the LEF view's pin shapes along their edge, in
 um from the block's lower left corner (y on the west and east edges, x on the
 north and south edges). For a bus the table gives the range of its centres
 and the centre of bit 0. The table was generated from the LEF view of run
-F10 by ``make handoff_tables``. The positions along each edge are set by
-the pin placer, and they moved in release 1.2, whose netlist and seams both
-changed. The edges and layers are those of every earlier release.
+F10 by ``make handoff_tables``. The edges and layers are those of every
+earlier release.
+
+The positions hold from release 1.2 on. Up to release 1.2 the pin placer set
+them along each edge from the netlist, and they moved in release 1.2 against
+release 1.1. The floorplan now places every port from a committed pin table,
+``flow/pin_table.txt``, which ``make pin_table`` generated from the LEF view
+of release 1.2 (``flow/scripts/pin_table.py``). The table gives the layer,
+centre and size of each pin, and the floorplan stops on a port without a row
+or a row without a port. The floorplan check (``make floorplan_check``, item
+``pin_table``) holds every pin to its row, so a new netlist cannot move a pin
+unnoticed, and a pin can move only by a change of the table that these notes
+record.
 
 ==================== ========= ==== ===== ===== ================== ==========
 Port                 Direction Bits Edge  Layer Centres (um)       Bit 0 (um)

@@ -558,7 +558,10 @@ Port budgets count from the mean clock arrival at the port registers. The
 arrival interface has an input and output delay of 612 ps, because the parser
 drives it unregistered from its last stage across the neighbouring DMA block.
 That leaves 941 - 612 - 30 = 299 ps inside the block, so the arrival skid and
-the ``arr_ready`` flop stand within 10 um of the west pins. The post and
+the ``arr_ready`` flop stand within 10 um of the west pins. The registers that
+take ``post_data`` from its pins stand in a strip 6.48 um deep under those
+pins, because a long port net is estimated slower before detailed routing
+than it is extracted, and hold repaired on the estimate is then lost. The post and
 result interfaces have 424 ps outside and leave 941 - 424 - 30 = 487 ps
 inside. ``rst_n`` has 45% of the period outside (423 ps) and must reach the
 three flops named in section `Reset`_ within the 488 ps left. ``res_ready`` is

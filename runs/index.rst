@@ -63,6 +63,8 @@ L19 2d8cb82  global route +13.3    n/a      n/a       2,730    n/a   n/a        
 L20 2d8cb82  routed ECO   +35.1    0        +15.5     2,601    0     15,662     seams
 L21 2d8cb82  global route +12.8    n/a      n/a       2,523    n/a   n/a        seams
 F10 2d8cb82  sign-off     +45.1    0        +15.2     2,601    0     15,662     release-1-2
+L22 2d8cb82  slack        +24.3    0        +4.4      2,870    0     n/a        post-hold
+L23 2d8cb82  slack        +33.6    0        +12.3     2,870    0     15,447     post-hold
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
@@ -78,7 +80,9 @@ B3 placed d44dc2b with uncommitted RTL edits of the timing work, so it
 cannot be rebuilt, and is kept for its lessons only. G1 ran the router's rule
 check on F9's final database, and its DRC column counts every marker that
 the check lists, the three that detailed routing counts and the 1,314 that
-it leaves out. L20's WNS and hold are taken after its routed ECO.
+it leaves out. L20's WNS and hold are taken after its routed ECO. L22 and
+L23 were routed through the ECO, and their WNS and hold are those of
+sign-off's timing check alone.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (F10, the record run of release 1.2). It is written by the sign-off
