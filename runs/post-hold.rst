@@ -146,18 +146,22 @@ shape, and ``make floorplan_check`` passed its new item::
 The LEF view that ``make handoff`` wrote from L22's and from L23's final
 database equals ``views/tag_matcher.lef`` of release 1.2 byte for byte. The
 test case ``floorplan_pin_moved`` moves ``post_data[0]`` 0.096 um east on
-a copy of L22's placement, and the check then failed::
+a copy of the placement, and the check then failed::
 
    post_data[0] stands at {{M5 184416 187836 184440 187920}}, the table at {M5 184320 187836 184344 187920}
    FAIL pin_table              1 pins off their row of flow/pin_table.txt
+
+Sign-off's faults check, run alone on L23's build, planted it with the
+other two cases that run outside a release::
+
+   floorplan_pin_moved pass the command exited with 2 and printed 'FAIL pin_table'
 
 Not run or not checked
 ======================
 
 Neither run went through the whole sign-off. Power, drop, DRC, LVS, the
-equivalence proofs, the electrical and clock checks and the faults check
-were not run, and the test case was run by hand in a scratch copy, not by
-sign-off's faults check. L22's hold buffers before its ECO were not counted,
+equivalence proofs and the electrical and clock checks were not run, nor
+the cases that sign-off plants only at a release. L22's hold buffers before its ECO were not counted,
 because L23 rebuilt its later stages in the same folder. The clock tree
 script, which another change of this release rewrites, reads the
 constraints again after the tree on the placement estimate, and the final
