@@ -159,9 +159,13 @@ other two cases that run outside a release::
 Not run or not checked
 ======================
 
-Neither run went through the whole sign-off. Power, drop, DRC, LVS, the
-equivalence proofs and the electrical and clock checks were not run, nor
-the cases that sign-off plants only at a release. L22's hold buffers before its ECO were not counted,
+Neither run went through the whole sign-off. Sign-off's electrical check
+passed on L23's build (13 of 13 items), and its early run passed on L23's
+placement. Its clock check, run with the electrical one, had not ended
+after 28 minutes and was stopped, so the clock slew and the port register
+window were not judged by it. Power, drop, DRC, LVS and the equivalence
+proofs were not run, nor the cases that sign-off plants only at a
+release. L22's hold buffers before its ECO were not counted,
 because L23 rebuilt its later stages in the same folder. The clock tree
 script, which another change of this release rewrites, reads the
 constraints again after the tree on the placement estimate, and the final
