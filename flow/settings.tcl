@@ -73,8 +73,8 @@ set MACRO_PAIR_GAP            0.072
 set MACRO_ENTRY               fakeram_256x128
 set MACRO_BUCKET              fakeram7_256x32
 
-set IO_PLACER_H               M4
-set IO_PLACER_V               M5
+# Pins of every port, fixed from release 1.2 on (flow/scripts/pin_table.py)
+set PIN_TABLE                 flow/pin_table.txt
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -123,6 +123,11 @@ set ARRIVAL_SKID              u_arrival_pipe.u_stages.u_skid.*
 set ARRIVAL_STRIP_WIDTH       7.0
 set RESULT_OUTPUT             {u_result_stage.res_* u_result_stage.u_output_gate.*}
 set RESULT_STRIP_WIDTH        8.0
+# The registers that take the post data from its pins stand in a strip under
+# them, 24 rows deep and 4 um wider than the pins on each side
+set POST_CAPTURE_PORTS        {post_data[*]}
+set POST_STRIP_DEPTH          6.48
+set POST_STRIP_MARGIN         4.0
 
 # Signals stay on M1 to M7, below the supply straps
 set MIN_ROUTING_LAYER         M2
@@ -142,6 +147,6 @@ set GROUTE_SETUP_MARGIN       5
 set GROUTE_HOLD_MARGIN        15
 set ECO_SETUP_MARGIN          0
 set ECO_HOLD_MARGIN           15
-# Detailed routing can take hold below the 10 ps that sign-off is to read
-# (the post inputs at FF), so the routed repair also runs under that floor
+# Detailed routing can take hold below the 10 ps that sign-off is to read,
+# so the routed repair also runs under that floor
 set ECO_HOLD_FLOOR            10
