@@ -34,6 +34,12 @@ extract_parasitics -ext_model_file $::PLATFORM_DIR/rcx_patterns.rules
 write_spef build/flow/tag_matcher.spef
 read_spef build/flow/tag_matcher.spef
 
+# Port budgets count from the register nearest the mean clock arrival, so
+# the constraints are read again on the extraction, as sign-off reads them,
+# and the parasitics once more for the output loads that they set.
+read_constraints 1
+read_spef build/flow/tag_matcher.spef
+
 file delete build/flow/reports/final_setup.rpt build/flow/reports/final_hold.rpt
 report_scenes final
 report_clock_arrivals func_slow
