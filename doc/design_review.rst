@@ -461,3 +461,116 @@ F10.
      - A sustained window in which posts take UMQ heads of buckets kept at
        two or more entries while arrivals append to the same bank.
      - ``test=workload``, phases 9 to 12 (*Run M3*)
+
+Review of release 1.2
+=====================
+
+Release 1.2 was reviewed from its documents, records and one clean rebuild,
+and the plan for release 1.3, which recovers power by clock gating, was
+reviewed in turn (findings H1a to H2c). Each finding below gives the failing
+case and the run or test that shows its fix. The runs are recorded in *Runs
+L22 and L23: post input hold and fixed pins*, *Run M4: mutants of the gated
+registers*, *Run M5: mutants of the release 1.3 RTL*, *Runs L24 and L25:
+the gated netlist* and the release record of run F11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - 8,040 registers with a load enable took a clock edge on every cycle
+       and held through a multiplexer, 10.3 of the sequential group's
+       13.9 mW. The communicator state had no clock gate at all.
+     - Serious
+     - Every group of eight or more registers whose next state is a hold
+       under one enable takes its clock through a ``clock_gate``: 13,366 of
+       16,061 registers behind 255 gates (specification, section Clock
+       gating). The registers left on the free clock are listed by unit
+       with the reason.
+     - The 12 testbench runs, ``make equivalence``, sign-off's ``rtl``,
+       ``equiv`` and ``power`` (run F11), run M4
+   * - H2
+     - The 16 SRAM clocks ran on every cycle, and the macro models booked
+       their access energy on every edge, while ``ce_in`` was high on 6% to
+       23% of the cycles.
+     - Serious
+     - Each macro is clocked through its own gate, enabled one cycle ahead
+       from flops alone on a superset of its accesses (specification,
+       section SRAM clock gates). The bank asserts that no chip enable comes
+       without its clock enable.
+     - ``make sram_duty``, sign-off's ``power`` (run F11), the fault case
+       ``sram_enable_fetch``
+   * - H3
+     - The routed ECO found three post input endpoints at +9.7 ps of hold at
+       FF, under its 10 ps floor, and added 2,296 hold buffers.
+     - Moderate
+     - The post data capture registers stand in a strip under their pins,
+       and the global route, the ECO and the final stage read the
+       constraints again on their own parasitics, as sign-off does.
+     - Runs L22, L23 and F11 (the routed ECO adds no buffer)
+   * - H4
+     - The pin placer moved every port along its edge with each netlist.
+     - Moderate
+     - Every port is placed from a committed table of release 1.2's
+       positions, and the floorplan check holds each pin to its row.
+     - ``make floorplan_check`` (item ``pin_table``), the fault case
+       ``floorplan_pin_moved``, sign-off's ``rebuilt`` on the LEF view
+   * - H5
+     - The global route overflowed by 2,028 tracks after its repair, and
+       channel 0's south mouth carried 632 nets on 469 usable tracks.
+     - Moderate
+     - Both figures are reported on the gated netlist's placement beside
+       F10's: 2,476 tracks at the first pass and 2,131 after the repair,
+       and 795 nets at channel 0's south mouth. No new floorplan attempt
+       was made, so the pending row stays.
+     - Runs L25 and F11, ``make routing_budget``
+   * - H1a
+     - Gating a whole stage on its hold would freeze the forwarded commits
+       and the order count of a held operation.
+     - Serious
+     - Only the fields that a held stage keeps whole (key, communicator,
+       data) are gated. The forwarded fields and the order count stay on
+       the free clock.
+     - ``test=order``, ``test=chains``, ``test=random``, sign-off's ``rtl``
+   * - H1b
+     - The power aims had no derivation.
+     - Moderate
+     - The aims come from the per-instance power table, grouped by class,
+       unit and macro (specification, section Power).
+     - ``make power_groups`` on runs F10 and F11
+   * - H2a
+     - The clock tree script hung every SRAM clock pin on a leaf straight
+       from the port and stopped on any other source.
+     - Serious
+     - The script hangs each SRAM's gate from the port, ahead of the
+       registers' mean by the gate's delay, keeps the pin on the gate's
+       output and stops on any other connection.
+     - The ``clock_tree`` and ``clock_arrival`` checks, the fault case
+       ``clock_arrival_sram``
+   * - H2b
+     - An enable taken from ``ce_in`` would meet the gate at its early clock
+       on the paths that set the block's margins.
+     - Serious
+     - The enables come from stage, write-register, walker and fetch flops
+       through a few gates, never through read data or the arbitration.
+     - ``make gate_enables`` (run L25, worst +42.1 ps over 271 gates),
+       sign-off's ``slack``
+   * - H2c
+     - A gated SRAM sees no idle edge, so its model no longer drives its
+       read data unknown after an idle cycle, and a late sample would pass.
+     - Moderate
+     - The queue controller asserts that every bucket, head, second, walked
+       and fetched word is used in the cycle after its read.
+     - The fault case ``read_sample_late``
+   * - H3a
+     - Repairing only the endpoints under the floor would leave them just
+       over 10 ps at the router's extraction.
+     - Serious
+     - Every repair keeps its 15 ps margin. The cause of the post inputs'
+       loss was mended instead, so that the ECO has nothing to repair.
+     - Runs L23 and F11

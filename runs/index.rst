@@ -66,6 +66,10 @@ F10 2d8cb82  sign-off     +45.1    0        +15.2     2,601    0     15,662     
 M4  9f83bec  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
 L22 2d8cb82  slack        +24.3    0        +4.4      2,870    0     n/a        post-hold
 L23 2d8cb82  slack        +33.6    0        +12.3     2,870    0     15,447     post-hold
+L24 9f83bec  global route -22.8    n/a      n/a       1,977    n/a   n/a        gating
+L25 f686a16  routed, GDS  +36.0    0        +12.4     2,476    0     14,837     gating
+M5  f686a16  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
+F11 f686a16  sign-off     +45.9    0        +10.7     2,476    0     14,837     release-1-3
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
@@ -83,10 +87,12 @@ check on F9's final database, and its DRC column counts every marker that
 the check lists, the three that detailed routing counts and the 1,314 that
 it leaves out. L20's WNS and hold are taken after its routed ECO. L22 and
 L23 were routed through the ECO, and their WNS and hold are those of
-sign-off's timing check alone.
+sign-off's timing check alone. L24 ran at 3 threads, every other L run
+from L16 on at 6, and L25's WNS and hold are taken after its routed ECO,
+which changed nothing.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(F10, the record run of release 1.2). It is written by the sign-off
+(F11, the record run of release 1.3). It is written by the sign-off
 command itself, through ``make signoff SIGNOFF_FLAGS=--record``, and its
 ``record`` check holds later runs within 2% of it. A release run
 (``--release``) compares with it and cannot write it.

@@ -462,3 +462,25 @@ as long as BUCKET holds it, and the extra loads write the same value. With
 BUCKET empty only fields of an empty stage change, and the prefetch key that
 they drive is compared only for a stage whose word arrives. The proof that
 replaces such a mutant did not finish on this design within its time.
+
+Run M5: mutants of the release 1.3 RTL
+======================================
+
+The SRAM clock gates and their assertions (commit 0901dd5) move the draw
+once more. Sign-off's ``mutants`` check on run L25's build, which holds the
+register and SRAM gating together, passed at 28 of 30 and 18 of 20, with
+these survivors::
+
+   PASS  mutants      2 of 2 items passed, 3106 s
+         note: survivor 9 (all): rtl/comm_state.sv:93: 'post_return_write && post_write_comm == 7'(comm)' inverted, in the logic of u_comm_state.returned
+         note: survivor 16 (all): rtl/result_queue.sv:56: u_result_stage.u_post_queue.push stuck at 1 in 'count + (POINTER_WIDTH+1)'(push)', in the logic of u_result_stage.u_post_queue.room_next
+         note: survivor 108 (control): rtl/op_stages.sv:795: u_post_pipe.u_stages.fixed_load[1] stuck at 1
+         note: survivor 109 (control): rtl/entry_ram.sv:19: u_prq.g_bank[1].u_bank.u_entry_ram.macro_enable stuck at 1
+
+These are the four survivors of Run M4 under new numbers. Mutant 108 is
+Run M4's mutant 107, and mutant 109 is Run M4's mutant 108 and Run M3's
+mutant 106, so their arguments above stand. Sign-off mutates a netlist
+written from the RTL, which keeps none of its assertions, and the bank's
+enable assertion reads the bank's own enable ahead of the wrapper, so no
+assertion acts on mutant 109 either. Coverage stays at 100% of lines and
+99.78% of branches.
