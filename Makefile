@@ -194,12 +194,13 @@ POWER_TABLE    ?= $(POWER_RUN)/power/instances.tsv
 POWER_ACTIVITY ?= $(POWER_RUN)/activity/activity.tcl
 POWER_REPORT   ?= $(POWER_RUN)/report.json
 POWER_NAME     ?= $(error give the run's name, for example POWER_NAME=F10)
+POWER_DOC      ?= doc/power_groups.rst
 
 power_groups:
 	python3 flow/scripts/power_groups.py --table $(POWER_TABLE) --activity $(POWER_ACTIVITY) \
 	    --report $(POWER_REPORT) --limits signoff/$(TOP).limits.toml --run $(POWER_NAME) \
-	    > doc/power_groups.rst.new || { rm -f doc/power_groups.rst.new; exit 1; }
-	mv doc/power_groups.rst.new doc/power_groups.rst
+	    > $(POWER_DOC).new || { rm -f $(POWER_DOC).new; exit 1; }
+	mv $(POWER_DOC).new $(POWER_DOC)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
