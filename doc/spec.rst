@@ -11,7 +11,7 @@ The tag matcher pairs the MPI message headers that arrive from the receive
 parser with the receives that the host has posted, in MPI order, and reports
 each outcome to the DMA engine. It serves the single port of an 800G HPC NIC,
 which holds one matcher. The block is ``tag_matcher``, one flat level of about
-110,000 placed standard cells (88,000 synthesized) and 16 SRAM macros in
+103,000 placed standard cells (82,000 synthesized) and 16 SRAM macros in
 ASAP7, clocked at 1.0625 GHz (941 ps) from one pin.
 
 An arrival searches the posted-receive queue (PRQ). When it finds a matching
@@ -65,7 +65,8 @@ Communicator state    128 rows of enable, returned flag, pending flag and
 Result stage          Output register at the east edge, arrival results first,
                       queue for post-pipe results
 Reset and init        Two pin flops, pipelined fanout tree, bucket-word walk
-Clock gates           ICG wrappers on register groups
+Clock gates           ICG wrappers on register groups (255) and on the SRAM
+                      clocks (16), 271 in all
 ===================== =========================================================
 
 Each bank holds one ``fakeram7_256x32`` bucket table and one
@@ -302,9 +303,13 @@ gate arrives nearest the mean arrival of the registers, which puts the gate's
 own clock pin ahead of that mean by the gate's delay. The script stops when
 an SRAM clock pin is not on the output of a gate of its own or when a gate is
 not fed from the clock port. The clock uncertainty is 30 ps for setup and
-8 ps for hold. Over its 16,077 flop and SRAM clock pins, run F10 reads an
-insertion delay of up to 249.3 ps and a skew of 39.1 ps at SS, and 165.5 ps
-and 30.0 ps at FF.
+8 ps for hold. Over its 16,077 flop and SRAM clock pins, run F11 reads an
+insertion delay of up to 284.4 ps and a skew of 62.3 ps at SS, and 189.8 ps
+and 46.1 ps at FF, against 249.3 ps and 39.1 ps at SS in run F10. The skew
+is set by the clock pin of PRQ 0's entry store, which arrives 40.0 ps before
+the registers' mean of 244.4 ps at SS, and the latest register lies 22.2 ps
+after it. Sign-off's own clock check reads a latency of 245.5 ps and a skew
+of 44.0 ps at SS, and a slew of 31.6 ps at TT.
 
 The ``arr_ready`` flop gets its own short leaf at the west edge and is clocked
 up to 40 ps before the mean arrival. That stays within the port register
@@ -422,6 +427,17 @@ the SRAM gates meet setup at SS by at least +106.8 ps there, and those of all
 65 gates of the block by at least +47.7 ps (``make gate_enables``). These are
 estimates ahead of routing.
 
+At the clock tree stage of run L25, which built the stage inputs of run F11
+at the same thread count, the enables of all 271 gates meet setup at SS by
+at least +42.1 ps, at the gate of line 5 of the UMQ bucket cache from the
+fill flop, and those of the 16 SRAM gates by at least +152.2 ps (``make
+gate_enables``). In the routed layout of run F11, with extracted parasitics,
+the 16 SRAM clock pins arrive from 40.0 ps before to 19.2 ps after the
+registers' mean of 244.4 ps at SS, and from 29.6 ps before to 12.8 ps after
+160.6 ps at FF (hand-off clock arrival report). Their spread of 59.3 ps at
+SS is wider than the 19.2 ps of run F10, where the SRAM pins hung on
+ungated leaves.
+
 Each enable is the OR of the terms below. Each term covers one source of an
 access and is a superset of it.
 
@@ -494,7 +510,10 @@ UMQ 3   20.4%          24.2%          11.4%          13.8%
 ======= ============== ============== ============== ==============
 
 Over all 16 SRAMs, the chip enables are set on 15.5% of the cycles and the
-gates are open on 23.1%.
+gates are open on 23.1%. The power analysis of run F11 counts the same
+shares from its own activity (``make power_groups``): 13,419 enabled and
+20,012 clocked macro-cycles in 5,410 cycles, with 601 clock edges at PRQ 3's
+entry store and 1,969 at UMQ 0's bucket table, the fewest and the most.
 
 The largest excess, 13 to 15 points, is in the bucket tables of banks 0 and 1,
 where many bucket requests hit the bucket cache and need no read. The macro
@@ -502,11 +521,13 @@ models book their access energy on every clock edge, with or without a chip
 enable, so sign-off's power analysis charges the gated macros for 23.1% of the
 cycles instead of all of them. Scaled from the 45.7 mW that the models book on
 their clock pins in run F10, that is an estimate of 10.6 mW, and 12.7 mW for
-the macro group less its fixed IR powers. All of the 35.1 mW saved is the
-models' charge on cycles without a chip enable, because a gate is never closed
-while its chip enable is set. A real macro spends most of its access energy
-only when it is enabled, so on silicon the gate saves the clock pin and its
-branch, which is less than the analysis shows.
+the macro group less its fixed IR powers. Run F11 reads 10.6 mW on the models'
+clock pins and 12.8 mW for the macro group less its fixed IR powers, 35.2 mW
+less than run F10. Nearly all of it is the models' charge on cycles without a
+chip enable, because a gate is never closed while its chip enable is set. A
+real macro spends most of its access energy only when it is enabled, so on
+silicon the gate saves the clock pin and its branch, which is less than the
+analysis shows.
 
 Reset
 -----
@@ -577,6 +598,14 @@ section `Stalls`_). It synthesizes to 90,303 cells (90,287 standard cells
 and the 16 macros) with the same 16,061 registers, and the outline still
 starts at 54.4%. The final layout of run F10 holds 114,827 standard cells
 besides the taps and the fill.
+
+Release 1.3 gates the clocks of the register groups and the SRAMs (section
+`Clock gating`_). Registers that hold through a clock gate need no hold
+multiplexer, so the design synthesizes to 81,803 cells (81,787 standard
+cells and the 16 macros) with the same 16,061 registers, and the outline
+starts at 52.9%. The final layout of run F11 holds 103,402 standard cells
+besides the taps and the fill, with 14,837 um\ :sup:`2` of standard-cell
+area, and sign-off reads a utilisation of 57.2%.
 
 The estimate allowed far fewer registers than the design holds. The 16,043
 registers take 4,679 um\ :sup:`2`, or 38% of the synthesized standard-cell
@@ -653,7 +682,7 @@ what overflows from the channels and the band. The timing-driven placer, at
 a target density of 0.50, places every unit outside the two regions by its
 connections.
 
-The placed density of each region in run F10 is listed below, as
+The placed density of each region in run F11 is listed below, as
 ``make region_report`` prints it for the placed database, with the channels
 and strips, which it lists one by one, summed. The density is the area of
 standard cells, taps aside, over the rows that the region leaves outside the
@@ -662,72 +691,74 @@ keep-outs, and the regions are taken from where the macros stand.
 ========== =================================== =================== ======= ======= ======================
 Region     Size (um)                           Rows (um\ :sup:`2`) Cells   Density Registers placed there
 ========== =================================== =================== ======= ======= ======================
-West logic 103.79 x 183.60                     18,967              53,379  41.0%   9,319 of 16,061
-Band       173.77 x 37.92                      6,489               21,969  44.9%   2,574
-Corridor   173.77 x 19.44                      3,225               10,485  44.1%   1,387
-Channels   (10.01 + 9.96 + 2 x 9.90) x 126.24  3,974               12,136  42.4%   1,814
-Strips     (2 x 8.36 + 3 x 16.79) x 42.24      2,426               6,248   36.8%   967
-Core       277.56 x 183.60                     35,082              104,217 41.9%   16,061
+West logic 103.79 x 183.60                     18,967              48,986  38.7%   9,226 of 16,061
+Band       173.77 x 37.92                      6,489               19,787  43.0%   2,642
+Corridor   173.77 x 19.44                      3,225               9,142   42.7%   1,380
+Channels   (10.01 + 9.96 + 2 x 9.90) x 126.24  3,974               10,063  38.1%   1,825
+Strips     (2 x 8.36 + 3 x 16.79) x 42.24      2,426               5,506   34.4%   988
+Core       277.56 x 183.60                     35,082              93,484  39.5%   16,061
 ========== =================================== =================== ======= ======= ======================
 
-The channels range from 40.2% to 45.1%, and the strips from 0.1% (the one
-at the east edge) to 47.2%. The arrival skid strip holds its 228 registers
-at 6.6%. The result output region holds its 97 registers and clock gate at
-the east end of the band, 3.7 to 10.2 um from the die's east edge and the
-result pins. The west logic holds the communicator state, the shadow list,
-all eight free bitmaps and 424 of the result stage's 691 registers, and
-channel 0 holds another 101 of them. The band and corridor hold 1,100 of
-the UMQ controller's 2,938 registers.
+The channels range from 27.7% to 47.2%, and the strips from 0.4% (the one
+at the east edge) to 47.6%. The arrival skid strip holds its 228 registers
+at 6.6%. The west logic holds the communicator state, the shadow list and
+252 of the result stage's 691 registers, and channel 1 holds another 239 of
+them. The band and corridor hold 1,235 of the UMQ
+controller's 2,938 registers.
 
 Routing budget
 --------------
 
 Every net between the west logic and a channel crosses the field's west
 boundary and the columns on its way. Over a macro, M5 and M7 run north to
-south and M6 is the only layer that runs east to west, so a net whose pins
-all lie within the height of the columns must cross them on M6 unless it can
-leave through the end of a channel. The budget below counts, for each
-boundary, the nets whose pins lie on both sides of it (from
-``make routing_budget`` on the placed database) against the free tracks of
-each layer that crosses it, that is the tracks less those that supply wires
-or macro obstructions cover. The global router keeps a quarter of each
-layer's tracks in reserve (adjustment 0.25), so the usable share is 75% of
-the free tracks. The demand is that of run L11 for release 1.0's floorplan
-and of run F9 for the corridor, both on the netlist and grid of release 1.1,
-and that of run F10 on the netlist and parted seams of release 1.2. The free
-tracks are those of release 1.2. Channel 2 is one site narrower than in
-release 1.1, where its north mouth had 638 free and 479 usable tracks.
+south and M6 is the only layer that runs east to west, so a net whose pins all
+lie within the height of the columns must cross them on M6 unless it can leave
+through the end of a channel. The budget below counts, for each boundary, the
+nets whose pins lie on both sides of it (from ``make routing_budget`` on the
+placed database) against the free tracks of each layer that crosses it, that
+is the tracks less those that supply wires or macro obstructions cover. The
+global router keeps a quarter of each layer's tracks in reserve (adjustment
+0.25), so the usable share is 75% of the free tracks. The demand is that of
+run L11 for release 1.0's floorplan and of run F9 for the corridor, both on
+the netlist and grid of release 1.1, that of run F10 on the netlist and parted
+seams of release 1.2, and that of run F11 on the gated netlist of release 1.3.
+The free tracks are those of releases 1.2 and 1.3, which share the grid and
+the floorplan. Channel 2 is one site narrower than in release 1.1, where its
+north mouth had 638 free and 479 usable tracks.
 
-============================== ====== ====== ====== ========== ========= =========
-Boundary                       Layers Free   Usable Nets, 1.0  Nets, 1.1 Nets, 1.2
-                                      tracks tracks floorplan  (F9)      (F10)
-============================== ====== ====== ====== ========== ========= =========
-First PRQ column, within the   M6     1,767  1,325  1,786      795       812
+============================== ====== ====== ====== ========== ========= ========= =========
+Boundary                       Layers Free   Usable Nets, 1.0  Nets, 1.1 Nets, 1.2 Nets, 1.3
+                                      tracks tracks floorplan  (F9)      (F10)     (F11)
+============================== ====== ====== ====== ========== ========= ========= =========
+First PRQ column, within the   M6     1,767  1,325  1,786      795       812       712
 field's height
-Second and third PRQ columns   M6     1,767  1,325  1,458      712       704
-Channel 0 north mouth          M3 M5  633    475    311        221       423
+Second and third PRQ columns   M6     1,767  1,325  1,458      712       704       625
+Channel 0 north mouth          M3 M5  633    475    311        221       423       324
                                M7
-Channel 0 south mouth          M3 M5  625    469    closed     547       632
+Channel 0 south mouth          M3 M5  625    469    closed     547       632       795
                                M7
-Channel 2 north mouth          M3 M5  635    476    376        431       372
+Channel 2 north mouth          M3 M5  635    476    376        431       372       544
                                M7
-Band at the field's west edge  M2 M4  2,226  1,670  856        782       554
+Band at the field's west edge  M2 M4  2,226  1,670  856        782       554       602
                                M6
-Corridor at the field's west   M2 M4  1,144  858    none       452       393
+Corridor at the field's west   M2 M4  1,144  858    none       452       393       357
 edge                           M6
-============================== ====== ====== ====== ========== ========= =========
+============================== ====== ====== ====== ========== ========= ========= =========
 
 On release 1.0's floorplan the first PRQ column must carry 1,786 nets on
 1,325 usable M6 tracks, 35% over, and the global route overflowed there.
-The corridor takes more than half of that traffic, and in both later
-releases every boundary but channel 0's south mouth stays within its usable
-tracks. The first global route overflowed by 972 tracks in F9 and by 2,601
-in F10, against 3,082 and 4,785 on release 1.0's floorplan (runs L11 and
-L12), and the global router's repair left 1,030 and 2,028 tracks. Two
-placements of one floorplan differ by up to 1,622 tracks (runs L18 to L21),
-about as much as F10 differs from F9. The overflow is almost all on M6
-(2,186 of F10's 2,601 tracks), in the corridor under the PRQ columns and in
-the band's lowest 15 um, where the channels' north mouths open. A channel's
+The corridor takes more than half of that traffic, and in releases 1.1 and
+1.2 every boundary but channel 0's south mouth stays within its usable
+tracks. On the gated netlist of release 1.3, channel 0's south mouth
+carries 795 nets, 70% over its usable tracks, and channel 2's north mouth
+544, 14% over. The first global route overflowed by 972 tracks in F9, 2,601
+in F10 and 2,476 in F11, against 3,082 and 4,785 on release 1.0's floorplan
+(runs L11 and L12), and the global router's repair left 1,030, 2,028 and
+2,131 tracks. Two placements of one floorplan differ by up to 1,622 tracks
+(runs L18 to L21), about as much as F10 differs from F9. The overflow is
+almost all on M6 (2,186 of F10's 2,601 tracks and 2,018 of F11's 2,476),
+and in F10 it lay in the corridor under the PRQ columns and in the band's
+lowest 15 um, where the channels' north mouths open. A channel's
 two banks have about 669 signal pins on their facing edges, more than one
 mouth's usable tracks, which the second mouth answers. The SRAM stacks take
 205 of the 1,972 M6 tracks over a column at their bars, and their wider
@@ -788,15 +819,18 @@ Cell mix
 --------
 
 Hold buffers must stay under 8% of the standard-cell area, which is
-1,253 um\ :sup:`2` of the 15,662 um\ :sup:`2` in the final layout of run
-F10, where 8,022 hold buffers take 650 um\ :sup:`2` (4.15%). The macros
+1,187 um\ :sup:`2` of the 14,837 um\ :sup:`2` in the final layout of run
+F11, where 7,182 hold buffers take 598 um\ :sup:`2` (4.03%). Run F10 had
+8,022 (4.15%), of which the routed ECO added 2,296, and in F11 the routed
+ECO adds none. The macros
 have 1,440 inputs that need hold margin (8 x 138 on the entry stores and
 8 x 42 on the bucket tables). Allowing five hold buffers (HB1xp67,
 0.0583 um\ :sup:`2`) on each, they take 420 um\ :sup:`2`, or 2.7%.
 The planning estimate gave the same buffers 6.5% of its 6,500 um\ :sup:`2`.
-SLVT cells are at most 25% of all cells (28,706 of the 114,827 that the
-threshold-voltage check counts in F10, which has 22,280), and LVT cells are
-unrestricted.
+SLVT cells are at most 25% of all cells (25,850 of the 103,402 that the
+threshold-voltage check counts in F11, which has 23,492, or 22.72%), and LVT
+cells are unrestricted. The share rose from 19.40% in run F10 (22,280 of
+114,827), as the cells fell by 11,425 and the SLVT cells rose by 1,212.
 
 Power
 =====
@@ -827,6 +861,55 @@ cycle, while ``ce_in`` is high on 5.7% to 22.6% of the cycles. Of the
 through a mux, at about 1.29 uW each (10.3 mW). The 6,058 registers behind
 the 49 clock gates take 0.14 uW each on average. The communicator state has
 no clock gate, and its 1,664 registers take 2.1 mW.
+
+Release 1.3 gates those clocks (sections `Clock gating`_ and
+`SRAM clock gates`_), against the aims below, which are the project's own.
+A gated register takes 0.23 to 0.26 uW in run F10, so gating the 8,040
+registers with a load enable saves about 8 mW of the 21.1 mW that the clock
+and sequential groups take, which leaves 13 mW and 1 mW for the added gates.
+A gate opened on the accesses alone would leave the models 15.5% of their
+45.7 mW and their 2.1 mW of leakage, about 9 mW. The macro aim of 15 mW
+allows an enable that opens on nearly twice the accesses. Taken together
+the two aims remove 40.1 mW from the 110.5 mW of run F10, and the total of
+72 mW leaves 1.6 mW for growth of the combinational group. Every margin of
+release 1.2 must be kept, and the figures of each release are listed below.
+
+=============================== ======================== ================ ================
+Aim                             Bound                    Run F10          Run F11
+=============================== ======================== ================ ================
+Power on the workload           At most 72 mW            110.5 mW         66.4 mW
+Clock and sequential groups     At most 14 mW            21.1 mW          12.98 mW
+Macro group less the 33.6 mW of At most 15 mW            47.97 mW         12.80 mW
+fixed IR powers
+Setup into clock-gate enables   At least +15 ps          No new gate      +42.1 ps
+at SS, after the clock tree
+Hold buffers that the routed    At most 300, their share 2,296, 4.15% of  0, 4.03% of cell
+ECO adds                        under F10's              cell area        area
+Pin positions                   Those of release 1.2     Moved            Those of release
+                                                                          1.2
+Setup at sign-off               At least +15 ps          +45.1 ps         +45.9 ps
+Routed setup before the ECO     At least 0 ps            +35.2 ps         +36.0 ps
+Hold at FF                      At least +10 ps          +15.2 ps         +10.7 ps
+Static drop per rail            At most 2.4%             2.37%, 2.14%     1.26%, 1.23%
+Clock insertion delay and skew  At most 350 ps, within   249.3 ps, 39.1   284.4 ps, 62.3
+at SS                           80 ps                    ps               ps
+Bench figures                   2.000, 2.000 and 9       Met              Met
+=============================== ======================== ================ ================
+
+The enable slack of run F11 is read by ``make gate_enables`` on the clock
+tree stage of run L25, which built the same stage inputs at the same thread
+count. In run F11 the groups take 5.90 mW (clock), 7.08 mW (sequential),
+7.07 mW (combinational) and 46.40 mW (macro, of which 12.80 mW is the
+models' own), and the internal, switching and leakage power is 22.12, 8.32
+and 2.40 mW. The registers that keep a load enable of their own fall to
+1,299, which take 1.36 mW, and the 10,786 registers of class ``$_DFF_P_``,
+most of them behind the gates, take 4.88 mW. The 271 clock gates take
+0.41 mW and the 1,357 clock buffers 5.49 mW. The communicator state takes
+0.15 mW in place of 2.1 mW. The macro models spend 10.6 mW on their clock
+pins, which now take an edge on 601 to 1,969 of the 5,410 cycles. On
+silicon the SRAM gates save less than this analysis shows, as section
+`SRAM clock gates`_ explains, so the macro figures and the total are
+estimates.
 
 Power grid
 ==========
@@ -894,7 +977,12 @@ take M5 and M7 tracks under the strap and no M6 track. A grid of M9 straps
 every 4 um, which would have doubled the stacks, was dropped, because its
 rail stacks raised the overflow by 2,000 to 3,000 tracks (runs L7 to L10).
 Run F10 reads 2.37% on ``VDD`` and 2.14% on ``VSS`` (2.37% and 2.15% in
-run F9).
+run F9). Run F11 reads 1.26% (8.8 mV) on ``VDD``, at UMQ 0's bucket table,
+and 1.23% (8.6 mV) on ``VSS``, at a clock buffer. The fixed powers of the
+specification stay, but the gated macro models book a quarter to two fifths
+of their former power on top of them, so the current through each bucket
+table's stacks falls by about half. That fall rests on the models' power
+estimate.
 
 Verification
 ============
@@ -1119,6 +1207,14 @@ On the release 1.2 layout (run F10) the check proves 16,382 of 16,393
 registers and rests 11 on the random runs, the twelve of release 1.1 less
 ``commit_change[153]``, which it now proves. The eleven are covered in the
 same way, and none of them is proved register by register against the RTL.
+
+On the release 1.3 layout (run F11) the check proves 16,407 of 16,409
+registers and rests 2 of its 50,154 compare points on the random runs,
+``commit_change[153]`` of the arrival pipe's and of the post pipe's stage
+logic, the parity bit of the entry that each pipe creates. The eleven of
+release 1.2 are all proved. The arrival pipe's register rested in release
+1.1 too, and the post pipe's is new to the list. The two are covered in the
+same way, and neither is proved register by register against the RTL.
 
 .. include:: model_checking.rst
 
