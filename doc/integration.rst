@@ -24,8 +24,9 @@ positions are the centres of the LEF view's pin shapes along their edge, in
 um from the block's lower left corner (y on the west and east edges, x on the
 north and south edges). For a bus the table gives the range of its centres
 and the centre of bit 0. The table was generated from the LEF view of run
-F10 by ``make handoff_tables``. The edges and layers are those of every
-earlier release.
+F10 by ``make handoff_tables``, and the LEF view of run F11 (release 1.3)
+is byte for byte the same. The edges and layers are those of every earlier
+release.
 
 The positions hold from release 1.2 on. Up to release 1.2 the pin placer set
 them along each edge from the netlist, and they moved in release 1.2 against
@@ -71,31 +72,44 @@ shift mode. The specification holds the insertion delay from the pin to at
 most 350 ps at every flop and SRAM clock pin, and the skew to at most 80 ps.
 The block assumes a clock uncertainty of 30 ps for setup and 8 ps for hold.
 
-The arrivals measured on run F10 are listed below, from the clock arrival report
-of ``make handoff``. Each arrival is taken midway between the early and the
-late arrival with extracted parasitics, in the functional mode.
+From release 1.3 on, 271 clock gates inside the block open the clock only on
+the cycles that need it: 255 gates on register groups and one gate on each
+of the 16 SRAM clock pins. Every gate takes ``scan_en`` on its test enable,
+so all of them are open in the shift mode. An SRAM's gate is enabled a cycle
+ahead of every access of its macro and hangs from the clock port ahead of
+the registers' mean by its own delay, so that its SRAM clock pin arrives
+near that mean.
+
+The arrivals measured on run F11 are listed below, from the clock arrival
+report of ``make handoff``. Each arrival is taken midway between the early
+and the late arrival with extracted parasitics, in the functional mode.
 
 =================================== ========= =========
 Arrival                             SS (ps)   FF (ps)
 =================================== ========= =========
-Mean of all registers               214.7     140.3
-Earliest register                   193.0     124.3
-Latest register                     232.1     154.2
-Spread of all registers             39.1      30.0
-Spread of the port registers        33.1      19.9
-Spread of the 16 SRAM clock pins    19.2      12.4
-``arr_ready`` register from mean    -21.7     -11.1
+Mean of all registers               244.4     160.6
+Earliest register                   221.3     147.0
+Latest register                     266.6     177.2
+Spread of all registers             45.3      30.2
+Spread of the port registers        32.9      22.3
+Spread of the 16 SRAM clock pins    59.3      42.4
+``arr_ready`` register from mean    -23.0     -13.6
 =================================== ========= =========
 
 The port registers are the 275 registers next to the ports, clock and scan
-ports aside. The mean of all registers is the block's insertion delay. The ``arr_ready``
-register (``u_arrival_pipe.u_stages.u_skid.port_ready``) has a leaf of its
-own at the west edge, the buffer ``clock_arr_ready28977`` (BUFx2, SLVT), which
-clocks no other pin. It is clocked up to 40 ps before the mean, so that the
-parser's path back from ``arr_ready`` starts early. The chip clock tree must
-reach the block's pin earlier than the neighbours' registers by the block's
-insertion delay, so that the port registers on both sides are clocked
-together. The Liberty views carry the same delay as their clock tree path.
+ports aside. The mean of all registers is the block's insertion delay, about
+30 ps more at SS than in release 1.2 (214.7 ps), so the chip must start the
+block's clock that much earlier. The SRAM clock pins arrive from 40.0 ps
+before to 19.2 ps after the mean at SS, and the clock tree check reads an
+insertion delay of up to 284.4 ps and a skew of 62.3 ps at SS over every flop
+and SRAM clock pin. The ``arr_ready`` register
+(``u_arrival_pipe.u_stages.u_skid.port_ready``) has a leaf of its own at the
+west edge, the buffer ``clock_arr_ready27293`` (BUFx2, SLVT), which clocks no
+other pin. It is clocked up to 40 ps before the mean, so that the parser's
+path back from ``arr_ready`` starts early. The chip clock tree must reach the
+block's pin earlier than the neighbours' registers by the block's insertion
+delay, so that the port registers on both sides are clocked together. The
+Liberty views carry the same delay as their clock tree path.
 
 Reset
 =====
@@ -140,9 +154,13 @@ keep the parser's path to ``arr_data`` and ``arr_valid``, and the path from
 ``arr_*`` ports have 65% of the 10 ns period outside and all other ports 45%.
 
 In the hand-off SDC every port delay names its reference register, the one
-nearest the mean arrival at SS, which on run F10 is
-``u_comm_state.rows[96][8]`` in both modes. The SDC is then read
-without the sign-off command's own SDC procedures, on the netlist with its SPEF.
+nearest the mean arrival at SS, which on run F11 is
+``u_result_stage.u_arrival_queue.g_entry[0].data[14]`` in both modes. The SDC
+is then read without the sign-off command's own SDC procedures, on the netlist
+with its SPEF. The register is chosen again on every netlist, so the SDC views
+of release 1.3 (``views/func.sdc``, ``views/shift.sdc``) name another
+register than those of release 1.2 (``u_comm_state.rows[96][8]``), with the
+same budgets, and they replace them at the chip.
 
 Scan
 ====
@@ -164,8 +182,11 @@ open and the SRAM wrappers hold every chip enable low, so a shift neither
 reads nor writes an array. Each chain runs from ``scan_in[i]`` to
 ``scan_out[i]``. The chains are built from flops with an inverted output
 (SDFH), so a chain with an odd number of flops inverts the pattern. The
-chains of run F10 are listed below, as traced back from each ``scan_out`` pin
-in the final database by ``make handoff_tables``.
+chains of run F11 are listed below. The flop counts are those of the scan
+shift check, and the inversions were traced back from each ``scan_out`` pin
+through the hand-off netlist. The inverters that timing repair put into the
+chains come in pairs, so they leave each chain's inversion as its flops set
+it. The chains are those of release 1.2, flop for flop in count.
 
 ============== =============== ===== =======
 Input          Output          Flops Inverts
@@ -186,13 +207,25 @@ The order of the flops in each chain is that of the scan-inserted netlist.
 Power
 =====
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are
-the M9 straps, which run the full height of the core, as the final database
-and the LEF view give them. Horizontal M8 straps join the M9 straps of their
+On the testbench's workload run, at TT and the signed-off period, the block
+takes 66.4 mW on run F11, against 110.5 mW on release 1.2. The 16 SRAM
+macros take 46.4 mW of it, of which 33.6 mW is the fixed power that the
+specification assumes for the static drop (3.0 mW for each 256x128 and
+1.2 mW for each 256x32). The rest of the macros' figure comes from abstract
+models, which book their access energy on every edge of their clock pin, so
+it is an estimate. Most of the 44.1 mW saved since release 1.2 is that
+charge on the idle edges that the SRAM clock gates now remove. A real macro
+spends most of its access energy only when it is enabled, so on silicon the
+gates save less than these figures show, and the chip's power budget should
+not rest on the difference.
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Their pins are the
+M9 straps, which run the full height of the core, as the final database and
+the LEF view give them. Horizontal M8 straps join the M9 straps of their
 supply between the macros. The specification's section Power grid gives the
 grid. The rails and straps of run F10 are listed below, as generated from the
-final database by ``make handoff_tables``. The last column tells whether the
-shapes are pins.
+final database by ``make handoff_tables``, and those of run F11 are the same.
+The last column tells whether the shapes are pins.
 
 === ===== ===== ========== ===== ========== ========== ===
 Net Layer Kind  Direction  Count Width (um) Pitch (um) Pin
@@ -213,29 +246,34 @@ not pins and stop short of the macros, so each M9 strap must still be fed
 along its length, as sign-off assumes, or at points close enough that the
 chip's own drop along the strap stays within its share.
 
-In the sign-off run of F10, with each M9 strap fed along its length, all SRAMs
-active at 3.0 mW for each 256x128 and 1.2 mW for each 256x32 and the
-standard cells at the workload's activity, the static drop from the pins to
-the cells was 2.37% of the supply on ``VDD`` (at UMQ 3's bucket table) and
-2.14% on ``VSS`` (at PRQ 0's bucket table). The worst drop lies at the
-bucket tables, whose supply bars reach the straps through one stack in four,
-each of four cuts, and the standard cells drop about 1%.
+In the sign-off run of F11, with each M9 strap fed along its length, all
+SRAMs active at 3.0 mW for each 256x128 and 1.2 mW for each 256x32 on top of
+their models' power, and the standard cells at the workload's activity, the
+static drop from the pins to the cells was 1.26% of the supply on ``VDD`` (at
+UMQ 0's bucket table) and 1.23% on ``VSS`` (at a clock buffer in channel 2).
+On release 1.2 (run F10) it was 2.37% on ``VDD`` and 2.14% on ``VSS``, both
+at bucket tables, whose supply bars reach the straps through one stack in
+four, each of four cuts. The drop at the bucket tables fell by about half
+because the gated SRAM models book less power, which is an estimate, and it
+is now about that of the standard cells.
 
 The specification's limit of 3% per supply covers the chip grid's drop up to
-the block's pins and the block's own drop together. On F10 the block leaves
-the chip 0.63% on ``VDD`` and 0.86% on ``VSS``. The chip
-grid's drop to the M9 straps must stay within those shares.
+the block's pins and the block's own drop together. On F11 the block leaves
+the chip 1.74% on ``VDD`` and 1.77% on ``VSS``. The chip grid's drop to the
+M9 straps must stay within those shares. A chip that does not rely on the
+SRAM models' power can keep to the shares of release 1.2, 0.63% on ``VDD``
+and 0.86% on ``VSS``.
 
 Routing keep-out
 ================
 
 The block's signals are routed on M1 to M7, and its grid uses the layers of
 section `Power`_. The LEF view obstructs every layer that the block uses over
-its whole outline, which on run F10 are the threshold-voltage layers and M1
-to M9. Chip signals must therefore be routed around the block, and no chip
-wire, via or fill may be placed over it. The chip grid joins the block only
-at its supply pins, from above or on their own layer, and the chip's signal
-wires reach the block only at its pins on the block's edge.
+its whole outline, which on runs F10 and F11 are the threshold-voltage layers
+and M1 to M9. Chip signals must therefore be routed around the block, and no
+chip wire, via or fill may be placed over it. The chip grid joins the block
+only at its supply pins, from above or on their own layer, and the chip's
+signal wires reach the block only at its pins on the block's edge.
 
 Hand-off views
 ==============
@@ -274,10 +312,13 @@ begins with a line saying that it is generated and how. The sign-off command
 holds each committed view equal to the one that it finds built, the Liberty
 views within 1% or 0.5 ps and the LEF and SDC files byte for byte, so a
 sign-off run fails while ``views/`` is empty or holds the views of another
-layout. Two runs of ``make handoff`` on the database of release 1.0 gave
-equal views, byte for byte, and the views of releases 1.1 and 1.2 were
-copied from the builds of runs F9 and F10. The GDS, the netlists and the
-SPEF files are not committed.
+layout. Two runs of ``make handoff`` on the database of release 1.0 gave equal
+views, byte for byte, and the views of releases 1.1 and 1.2 were copied from
+the builds of runs F9 and F10. The views of release 1.3 were copied from the
+build of run L25, which built the stage inputs of run F11 at the same thread
+count, and sign-off's check holds them to F11's build. Its LEF view is that of
+release 1.2, byte for byte, while the Liberty and SDC views follow the gated
+netlist. The GDS, the netlists and the SPEF files are not committed.
 
 The SRAM macros have no layout in the kit, so the GDS holds each one as an
 empty cell under its macro name (``fakeram_256x128``, ``fakeram7_256x32``),
@@ -310,29 +351,39 @@ the Liberty views that depends on a macro arc is an estimate.
 ``make check_port_timing`` times every port of both modes through each
 timing view and through the netlist with its SPEF, with the same constraints
 and port delays counted from the clock pin on both sides, and passes when
-every setup and hold slack agrees within 2 ps. On run F10 the largest
-difference was 0.67 ps at SS (``scan_out[1]``, setup) and 0.46 ps at FF
-(``scan_out[5]``, setup), over 560 checks in each mode and corner.
+every setup and hold slack agrees within 2 ps. On run F11 the largest
+difference was 0.69 ps at SS (``res_data[18]``, setup, in both modes) and
+0.48 ps at FF (``scan_out[0]``, setup, ``func``), over 560 checks in each
+mode and corner.
 
 Flat timing of the hand-off netlist
 ===================================
 
-On release 1.2, ``make handoff_timing`` times the hand-off netlist flat
-with the hand-off ``func.sdc`` and SPEF. The figures of run F10 are listed
-below against sign-off's on the same build, in ps.
+``make handoff_timing`` times the hand-off netlist flat with the hand-off
+``func.sdc`` and SPEF. On release 1.3 it was run at one thread on the
+hand-off views of run L25, which built the stage inputs of run F11 at the
+same thread count, and on release 1.2 on those of run F10. Its figures are
+listed below against sign-off's on the same builds, in ps.
 
-========== ================== ==========
-Check      ``handoff_timing`` Sign-off
-========== ================== ==========
-Setup, SS  +40.5              +45.1
-Hold, SS   +41.9              +41.5
-Setup, FF  +184.5             +187.9
-Hold, FF   +15.5              +15.2
-========== ================== ==========
+========== =============== =============== =============== ===============
+Check      L25, flat       L25, sign-off   F10, flat       F10, sign-off
+========== =============== =============== =============== ===============
+Setup, SS  +39.0           +45.9           +40.5           +45.1
+Hold, SS   +27.9           +31.3           +41.9           +41.5
+Setup, FF  +177.9          +174.5          +184.5          +187.9
+Hold, FF   +12.4           +10.7           +15.5           +15.2
+========== =============== =============== =============== ===============
+
+On release 1.3 the worst setup at SS ends, flat and at sign-off, at the
+address of PRQ 3's entry store (``addr_in[1]``). The worst hold at FF lies
+on two different scan links between pipe registers, and the flat timing
+reads it 1.7 ps above sign-off's +10.7 ps, so a chip that times the block
+on the hand-off SPEF should keep that much in hand for hold at FF.
 
 On the layout of release 1.0, the hand-off netlist read about 4 ps less
-setup slack at SS than sign-off, as it does here. The trace below was made
-on that layout and was not repeated on releases 1.1 and 1.2. The constraints are not the
+setup slack at SS than sign-off, as it does on release 1.2, and on release
+1.3 it reads 6.9 ps less. The trace below was made
+on that layout and was not repeated on later releases. The constraints are not the
 cause. The hand-off SPEF is the router's extraction of the final database,
 whereas sign-off extracts the layout again in OpenROAD, and the two
 extractions differ on the entry store address paths as described in *Run X1:
