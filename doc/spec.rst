@@ -874,27 +874,27 @@ the two aims remove 40.1 mW from the 110.5 mW of run F10, and the total of
 72 mW leaves 1.6 mW for growth of the combinational group. Every margin of
 release 1.2 must be kept, and the figures of each release are listed below.
 
-=============================== ======================== ================ ================
-Aim                             Bound                    Run F10          Run F11
-=============================== ======================== ================ ================
-Power on the workload           At most 72 mW            110.5 mW         66.4 mW
-Clock and sequential groups     At most 14 mW            21.1 mW          12.98 mW
-Macro group less the 33.6 mW of At most 15 mW            47.97 mW         12.80 mW
-fixed IR powers
-Setup into clock-gate enables   At least +15 ps          No new gate      +42.1 ps
+============================== ======================== ==================== ====================
+Aim                            Bound                    Run F10              Run F11
+============================== ======================== ==================== ====================
+Power on the workload          At most 72 mW            110.5 mW             66.4 mW
+Clock and sequential groups    At most 14 mW            21.1 mW              12.98 mW
+Macro group less the 33.6 mW   At most 15 mW            47.97 mW             12.80 mW
+of fixed IR powers
+Setup into clock-gate enables  At least +15 ps          No new gate          +42.1 ps
 at SS, after the clock tree
-Hold buffers that the routed    At most 300, their share 2,296, 4.15% of  0, 4.03% of cell
-ECO adds                        under F10's              cell area        area
-Pin positions                   Those of release 1.2     Moved            Those of release
-                                                                          1.2
-Setup at sign-off               At least +15 ps          +45.1 ps         +45.9 ps
-Routed setup before the ECO     At least 0 ps            +35.2 ps         +36.0 ps
-Hold at FF                      At least +10 ps          +15.2 ps         +10.7 ps
-Static drop per rail            At most 2.4%             2.37%, 2.14%     1.26%, 1.23%
-Clock insertion delay and skew  At most 350 ps, within   249.3 ps, 39.1   284.4 ps, 62.3
-at SS                           80 ps                    ps               ps
-Bench figures                   2.000, 2.000 and 9       Met              Met
-=============================== ======================== ================ ================
+Hold buffers that the routed   At most 300, their share 2,296, 4.15% of cell 0, 4.03% of cell
+ECO adds                       under F10's              area                 area
+Pin positions                  Those of release 1.2     Moved                Unchanged
+Setup at sign-off              At least +15 ps          +45.1 ps             +45.9 ps
+Routed setup before the ECO    At least 0 ps            +35.2 ps             +36.0 ps
+Hold at FF                     At least +10 ps          +15.2 ps             +10.7 ps
+Static drop per rail           At most 2.4%             2.37%, 2.14%         1.26%, 1.23%
+(VDD, VSS)
+Clock insertion delay and      At most 350 ps, within   249.3 ps, 39.1 ps    284.4 ps, 62.3 ps
+skew at SS                     80 ps
+Bench figures                  2.000, 2.000 and 9       Met                  Met
+============================== ======================== ==================== ====================
 
 The enable slack of run F11 is read by ``make gate_enables`` on the clock
 tree stage of run L25, which built the same stage inputs at the same thread
