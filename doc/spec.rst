@@ -780,6 +780,13 @@ Pins                Edge  Layer Position
 ``scan_*``
 =================== ===== ===== ================================================
 
+Every port is placed from the pin table ``flow/pin_table.txt``, which holds
+the layer, centre and size of each pin at its position in release 1.2's LEF
+view, so a new netlist leaves the pins where they stand. The floorplan stops
+on a port without a row or a row without a port, and the floorplan check
+holds every pin to its row. The positions are listed in *Message tag
+matcher: integration notes*, section Pins and layers.
+
 The macros keep the orientations R0, MY, MX and R180, because their pins lie
 on one edge on M4. Macros block M1 to M4 only, so signals cross the bank field
 on M5 to M7. Signals use M1 to M7, and power uses the straps on M8 and M9,
@@ -1110,7 +1117,8 @@ Utilization                    Starting utilization (section `Size`_)
 Hold-buffer share              Hold buffers over standard-cell area (section
                                `Cell mix`_)
 SLVT share                     SLVT cells over all cells (section `Cell mix`_)
-Pins and macros                Pin edges and layers, macro orientation, macro
+Pins and macros                Pin edges and layers, every pin at its row of
+                               the pin table, macro orientation, macro
                                keep-out on M1 to M4 only (section
                                `Pins and layers`_)
 Routing layers                 No signal wire above M7, power only on the M1
@@ -1146,6 +1154,8 @@ Case                           Check             Fault                          
                                                  reset                                res_valid x``
 ``floorplan_macro_turned.tcl`` Pins and macros   The entry store of PRQ bank 2        ``FAIL column_pairs``
                                                  stands R0 in place of MY
+``floorplan_pin_moved.tcl``    Pins and macros   The pin of ``post_data[0]`` moved    ``FAIL pin_table``
+                                                 two tracks east on its edge
 ``clock_arrival_sram.tcl``     Clock arrival     The clock pin of the UMQ bank 3      ``FAIL clock_arrival: 2 pins without a clock
                                                  bucket table is off its leaf         arrival``
 ``clock_tree_late_leaf.tcl``   Clock arrival     One register is clocked through an   ``FAIL clock_tree: skew``
@@ -1163,10 +1173,12 @@ Case                           Check             Fault                          
                                                  at SS
 ============================== ================= ==================================== ==============================================
 
-The floorplan case damages the placed database, the scan case the final
+The floorplan cases damage the placed database, the scan case the final
 netlist, the port timing case a hand-off view, and the others the routed
-database. The reset and floorplan cases run in every whole sign-off run. The
-other seven take a minute or two each and run only with ``--release``.
+database. The reset and floorplan cases run in every whole sign-off run, as
+do the cases ``sram_enable_fetch`` and ``read_sample_late``, which patch the
+RTL and must fail the testbench's assertions (section `SRAM clock gates`_).
+The other seven take a minute or two each and run only with ``--release``.
 
 Equivalence
 -----------
