@@ -200,8 +200,8 @@ for {set chain 0} {$chain < $::SCAN_CHAINS} {incr chain} {
       incr flops
       incr inversions
       set net [[$inst findITerm SI] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      incr inversions [string match INV* $master]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      incr inversions [regexp {^(INV|CKINV)} $master]
       set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
       set net [[lindex $inputs 0] getNet]
     } else {
