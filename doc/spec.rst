@@ -916,7 +916,10 @@ most of them behind the gates, take 4.88 mW. The 271 clock gates take
 pins, which now take an edge on 601 to 1,969 of the 5,410 cycles. On
 silicon the SRAM gates save less than this analysis shows, as section
 `SRAM clock gates`_ explains, so the macro figures and the total are
-estimates.
+estimates. Run F11's power is split by class, unit and macro in the tables
+below, in the same way as run F10's.
+
+.. include:: power_release.rst
 
 Power grid
 ==========
