@@ -18,6 +18,7 @@ Release Commit   Build of   Sign-off run Verdict
 1.0     fc5becb  a71b117    F8           SIGNOFF PASS with ``--release``
 1.1     9f3faa5  18ceaf6    F9           SIGNOFF PASS with ``--release``
 1.2     b9884d8  3696a45    F10          SIGNOFF PASS with ``--release``
+1.3     7b5056b  48f0461    F11          SIGNOFF PASS with ``--release``
 ======= ======== ========== ============ =====================================
 
 The build is the commit from which the layout was built. A release commit may
@@ -71,12 +72,13 @@ in *Run F10: release 1.2*.
 Release 1.3
 ===========
 
-Release 1.3 was built from commit 48f0461 by run F11,
+Release 1.3 is commit 7b5056b. It was built from commit 48f0461 by run F11,
 in a clean clone at 6 threads, with ``make signoff SIGNOFF_FLAGS=--record``,
 which gave SIGNOFF PASS and wrote the record. The hand-off views of 48f0461
 were committed from run L25, which built the same stage inputs at the same
 thread count. The release commit adds the record and the documents of run
-F11 and runs the sign-off command with ``--release`` on the same build. The
+F11, and the sign-off command gave SIGNOFF PASS with ``--release`` on the
+same build, with all 12 faults caught. The
 release gates the clocks of 13,366 registers behind 255 gates and of each
 SRAM macro behind a gate of its own, which brings the power on the workload
 from 110.5 mW to 66.4 mW. It places every pin from a table of release 1.2's

@@ -102,3 +102,41 @@ two figures come from the same traffic. The SRAM macros' share is an
 estimate, because their models book their access energy on every clock
 edge (*Message tag matcher: specification*, section Power). The DRC read
 111 of the die's 551 windows, and the other windows were not checked.
+
+Release run
+===========
+
+Release 1.3 is commit 7b5056b, which adds ``runs/signoff.csv`` and the
+documents of this run to 48f0461 and changes no stage input. The clone took
+it, and ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_CORES=11`` reran the
+project's checks and the sign-off command on the same build in 54 minutes,
+with no stage rebuilt. It ended::
+
+   PASS  faults       12 of 12 items passed, 179 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS tag_matcher: 31 passed; not applicable: frozen, antenna, levels
+
+Every figure equals the record run's, and the notes repeat its DRC windows
+(111 of 551) and its 2 compare points on random cycles. ``make
+gate_enables`` on F11's clock tree database, which equals L25's, reads a
+worst enable slack of +42.1 ps over the 271 gates.
+
+Continuous integration
+======================
+
+``.ci/run`` ran in a clean clone of 7b5056b with an empty HOME, at the
+lowest scheduling priority while the release run was going, so its times
+are longer than on a quiet machine. It passed all seven jobs in 1,337 s
+(22.3 minutes)::
+
+   PASS  place after 324 s
+   PASS  equivalence after 543 s
+   PASS  place_report after 47 s
+   PASS  place_check after 24 s
+   PASS  floorplan_check after 9 s
+   PASS  ci-signoff after 1280 s
+   PASS  early after 980 s
+   CI: 7 passed, 0 failed
+
+CI's placement at 4 threads equals the release's at 6 (``place.def`` md5
+7102f9a0 in both).
