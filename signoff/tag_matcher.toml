@@ -78,6 +78,23 @@ built     = "build/handoff/tag_matcher_*.lib"
 committed = "views/*.sdc"
 built     = "build/handoff/*.sdc"
 
+# Throughput clause at the second entries of many buckets, each queue
+[[goal]]
+figure = "bench_prq_second_arrival_cycles_per_op"
+max    = 2.0
+
+[[goal]]
+figure = "bench_prq_second_post_cycles_per_op"
+max    = 2.0
+
+[[goal]]
+figure = "bench_umq_second_arrival_cycles_per_op"
+max    = 2.0
+
+[[goal]]
+figure = "bench_umq_second_post_cycles_per_op"
+max    = 2.0
+
 # Own checks on their test cases
 [[fault]]
 name    = "reset_state_valid"

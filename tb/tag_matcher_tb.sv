@@ -130,7 +130,7 @@ module tag_matcher_tb;
   logic [95:0] result_held_data;
 
   // Throughput windows, [window][stream]
-  localparam int WINDOWS = 13;
+  localparam int WINDOWS = 15;
   longint      window_first [WINDOWS][2];
   longint      window_last  [WINDOWS][2];
   longint      window_count [WINDOWS][2];
@@ -838,6 +838,138 @@ module tag_matcher_tb;
     end
   endfunction
 
+  // Second-entry windows over many buckets. Every bucket gets an older entry
+  // that no operation of the window takes, then one entry queued ahead
+  // behind it and taken by the other stream at the second entry. The lead
+  // exceeds the ten words of the entry write buffer, so that each word is
+  // written back between its updates.
+  localparam int RATE_COUNT    = 192;
+  localparam int RATE_LEAD     = 16;
+  localparam int RATE_SEED     = 14;
+  localparam int RATE_ONE_BANK = 2;
+  // Both entries of every bucket and the 17 that earlier phases leave in
+  // the bank must fit its 256
+  localparam int ONE_BANK_COUNT = 112;
+
+  typedef enum {BANKS_ALTERNATE, BANKS_ONE, BANKS_UNIFORM} bank_order_t;
+
+  // The draw has its own generator, so that a simulator's seed of $urandom
+  // leaves the windows and their stated figures as they are
+  int unsigned rate_state = RATE_SEED;
+
+  function automatic int rate_draw(int top);
+    rate_state ^= rate_state << 13;
+    rate_state ^= rate_state >> 17;
+    rate_state ^= rate_state << 5;
+    return rate_state % (top + 1);
+  endfunction
+
+  // Buckets that earlier phases use or leave entries in
+  function automatic bit rate_reserved(logic [7:0] bucket);
+    return bucket == 8'd10 || bucket == 8'd20 || bucket == 8'd30 || bucket == 8'd31
+           || (bucket >= 8'd40 && bucket <= 8'd55);
+  endfunction
+
+  function automatic void draw_places(bank_order_t order, int count, ref logic [9:0] places[$]);
+    bit used[logic [9:0]];
+    logic [1:0] bank;
+    logic [7:0] bucket;
+    places.delete();
+    while (places.size() < count) begin
+      case (order)
+        BANKS_ONE:     bank = 2'(RATE_ONE_BANK);
+        BANKS_UNIFORM: bank = 2'(rate_draw(3));
+        default: begin
+          do begin
+            bank = 2'(rate_draw(3));
+          end while (places.size() > 0 && bank == places[places.size() - 1][9:8]);
+        end
+      endcase
+      do begin
+        bucket = 8'(rate_draw(255));
+      end while (rate_reserved(bucket) || used.exists({bank, bucket}));
+      used[{bank, bucket}] = 1;
+      places.push_back({bank, bucket});
+    end
+  endfunction
+
+  // Fewest operations that the leading stream was ahead at an acceptance,
+  // while it still had operations to offer
+  function automatic int smallest_lead(int ahead, int ahead_ids[$], int behind_ids[$]);
+    int lead;
+    int taken;
+    lead = ahead_ids.size();
+    taken = 0;
+    foreach (behind_ids[index]) begin
+      while (taken < ahead_ids.size()
+             && accept_cycle_of[ahead][ahead_ids[taken]] <= accept_cycle_of[1 - ahead][behind_ids[index]]) begin
+        taken++;
+      end
+      if (taken < ahead_ids.size() && taken - index < lead) begin
+        lead = taken - index;
+      end
+    end
+    return lead;
+  endfunction
+
+  // ahead is the stream that queues: posts for the PRQ, arrivals for the UMQ.
+  // Each operation of the other stream waits until the lead is queued ahead
+  // of it, because a pipe that closed up on the queueing one would find its
+  // words still merged in the buffer.
+  task automatic second_entry_window(int window, int ahead, bank_order_t order, logic [6:0] comm);
+    logic [9:0] places[$];
+    logic [58:0] old_keys[$];
+    logic [58:0] keys[$];
+    int ahead_ids[$];
+    int behind_ids[$];
+    stimulus_t item;
+    logic [3:0] queued_code;
+    logic [3:0] match_code;
+
+    queued_code = ahead == STREAM_POST ? CODE_POST_QUEUED : CODE_ARR_QUEUED;
+    match_code = ahead == STREAM_POST ? CODE_ARR_MATCH : CODE_POST_MATCH;
+    draw_places(order, order == BANKS_ONE ? ONE_BANK_COUNT : RATE_COUNT, places);
+    foreach (places[index]) begin
+      old_keys.push_back(key_in_bucket(comm, 20'd1, 32'h0000_0900 + index, places[index][9:8], places[index][7:0]));
+      keys.push_back(key_in_bucket(comm, 20'd2, 32'h0000_0900 + index, places[index][9:8], places[index][7:0]));
+    end
+
+    // Older entries, written back before the window
+    foreach (old_keys[index]) begin
+      item = flow_item(ahead, old_keys[index], 0);
+      item.expect_code = queued_code;
+      void'(source.push_item(ahead, item));
+    end
+    drain();
+    idle_cycles(20);
+
+    // Window
+    foreach (keys[index]) begin
+      item = flow_item(ahead, keys[index], window);
+      item.expect_code = queued_code;
+      ahead_ids.push_back(source.push_item(ahead, item));
+    end
+    foreach (keys[index]) begin
+      item = flow_item(1 - ahead, keys[index], window);
+      item.expect_code = match_code;
+      item.after_other = ahead_ids[index + RATE_LEAD - 1 < keys.size() ? index + RATE_LEAD - 1 : keys.size() - 1];
+      behind_ids.push_back(source.push_item(1 - ahead, item));
+    end
+    drain();
+    $display("INFO workload phase %0d: %s led by at least %0d, cycles %0d to %0d", window,
+             ahead == STREAM_POST ? "arrivals" : "posts", smallest_lead(ahead, ahead_ids, behind_ids),
+             window_first[window][ahead], window_last[window][1 - ahead]);
+
+    // Older entries taken at the head
+    foreach (old_keys[index]) begin
+      item = flow_item(1 - ahead, old_keys[index], 0);
+      item.expect_code = match_code;
+      void'(source.push_item(1 - ahead, item));
+    end
+    drain();
+    idle_cycles(20);
+  endtask
+
   task automatic test_workload();
     logic [58:0] no_heads[$];
     logic [58:0] waiting_heads[$];
@@ -915,6 +1047,14 @@ module tag_matcher_tb;
       board.error(cycle, $sformatf("post pipe took %0.3f cycles per operation, limit %0.1f",
                                    post_figure, THROUGHPUT_LIMIT));
     end
+
+    // Second entries of many buckets, no bank twice in a row on one pipe
+    second_entry_window(13, STREAM_POST, BANKS_ALTERNATE, 7'd11);
+    second_entry_window(14, STREAM_ARRIVAL, BANKS_ALTERNATE, 7'd12);
+    $display("FIGURE prq_second_arrival_cycles_per_op %0.3f", cycles_per_operation(STREAM_ARRIVAL, 13, 13));
+    $display("FIGURE prq_second_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 13, 13));
+    $display("FIGURE umq_second_arrival_cycles_per_op %0.3f", cycles_per_operation(STREAM_ARRIVAL, 14, 14));
+    $display("FIGURE umq_second_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 14, 14));
   endtask
 
   // ==========================================================================
