@@ -130,7 +130,7 @@ module tag_matcher_tb;
   logic [95:0] result_held_data;
 
   // Throughput windows, [window][stream]
-  localparam int WINDOWS = 15;
+  localparam int WINDOWS = 19;
   longint      window_first [WINDOWS][2];
   longint      window_last  [WINDOWS][2];
   longint      window_count [WINDOWS][2];
@@ -970,6 +970,23 @@ module tag_matcher_tb;
     idle_cycles(20);
   endtask
 
+  // Rate of each pipe in one window, held to the figure measured on the RTL
+  function automatic void check_stated_rate(int window, string label, real arrival_bound, real post_bound);
+    real figure;
+    real bound;
+    for (int stream = 0; stream < 2; stream++) begin
+      figure = cycles_per_operation(stream, window, window);
+      bound = stream == STREAM_ARRIVAL ? arrival_bound : post_bound;
+      $display("INFO workload phase %0d, %s: %s %0d at %0.3f cycles each, stated %0.3f", window, label,
+               stream == STREAM_ARRIVAL ? "arrivals" : "posts", window_count[window][stream], figure, bound);
+      // The stated figures are rounded to three decimals
+      if (figure > bound + 0.0005) begin
+        board.error(cycle, $sformatf("%s pipe took %0.3f cycles per operation with %s, stated %0.3f",
+                                     stream == STREAM_ARRIVAL ? "arrival" : "post", figure, label, bound));
+      end
+    end
+  endfunction
+
   task automatic test_workload();
     logic [58:0] no_heads[$];
     logic [58:0] waiting_heads[$];
@@ -1055,6 +1072,17 @@ module tag_matcher_tb;
     $display("FIGURE prq_second_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 13, 13));
     $display("FIGURE umq_second_arrival_cycles_per_op %0.3f", cycles_per_operation(STREAM_ARRIVAL, 14, 14));
     $display("FIGURE umq_second_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 14, 14));
+
+    // Bank conflicts: one bank, then a uniform bank draw
+    second_entry_window(15, STREAM_POST, BANKS_ONE, 7'd13);
+    second_entry_window(16, STREAM_POST, BANKS_UNIFORM, 7'd14);
+    second_entry_window(17, STREAM_ARRIVAL, BANKS_ONE, 7'd15);
+    second_entry_window(18, STREAM_ARRIVAL, BANKS_UNIFORM, 7'd16);
+    // Figures of run R1, on the RTL of release 1.3
+    check_stated_rate(15, "PRQ second entries in one bank", 10.054, 8.360);
+    check_stated_rate(16, "PRQ second entries, uniform bank draw", 4.031, 3.634);
+    check_stated_rate(17, "UMQ second entries in one bank", 9.568, 10.018);
+    check_stated_rate(18, "UMQ second entries, uniform bank draw", 4.230, 4.314);
   endtask
 
   // ==========================================================================
