@@ -70,6 +70,7 @@ L24 9f83bec  global route -22.8    n/a      n/a       1,977    n/a   n/a        
 L25 f686a16  routed, GDS  +36.0    0        +12.4     2,476    0     14,837     gating
 M5  f686a16  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
 F11 f686a16  sign-off     +45.9    0        +10.7     2,476    0     14,837     release-1-3
+R1  f686a16  simulation   n/a      n/a      n/a       n/a      n/a   n/a        rates
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
@@ -89,7 +90,8 @@ it leaves out. L20's WNS and hold are taken after its routed ECO. L22 and
 L23 were routed through the ECO, and their WNS and hold are those of
 sign-off's timing check alone. L24 ran at 3 threads, every other L run
 from L16 on at 6, and L25's WNS and hold are taken after its routed ECO,
-which changed nothing.
+which changed nothing. R1 ran the bench of 0a1b66f, whose rate windows are
+new, on the RTL of release 1.3.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (F11, the record run of release 1.3). It is written by the sign-off

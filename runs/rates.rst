@@ -1,0 +1,131 @@
+==================================================
+Run R1: second-entry rates over many buckets
+==================================================
+
+Run R1 measured both pipes at matches on the second entries of many
+buckets, on the RTL of release 1.3 (f686a16) with the bench of 0a1b66f.
+The figures come from the workload run of ``make bench THREADS=3`` and are
+the same in sign-off's bench check (``signoff run signoff/tag_matcher.toml
+--only bench``), whose 15 items passed.
+
+1. Windows
+==========
+
+Each window draws its buckets and first queues one older entry in every
+bucket, a receive in the PRQ or an unexpected message in the UMQ. The block
+then drains and idles for 20 cycles, so that every word stands in its entry
+store. In the window one stream queues a new entry behind the older one in
+each bucket, and the other stream takes the new entries at the second entry,
+in the same order of buckets. An operation of the second stream is offered
+once the operation 15 places further on in the first stream has been
+accepted, so the lead is at least 16 operations (32 committed words), while
+the entry write buffer holds 10. Apart from this, both pipes are offered an
+operation in every cycle that they are ready. The older entries are taken at
+the head after the window, and each window has a communicator of its own.
+
+The windows of the workload run are listed below.
+
+====== ===== ======== ==========================================
+Window Queue Buckets  Banks
+====== ===== ======== ==========================================
+13     PRQ   192      all four, never one bank twice in a row
+14     UMQ   192      all four, never one bank twice in a row
+15     PRQ   112      bank 2 alone
+16     PRQ   192      uniform draw
+17     UMQ   112      bank 2 alone
+18     UMQ   192      uniform draw
+====== ===== ======== ==========================================
+
+A one-bank window holds 112 buckets, because both entries of each bucket and
+the 17 entries that earlier phases leave in bank 2 must fit in its 256. The
+buckets of earlier phases are never drawn. The draw uses the bench's own
+generator from seed 14 rather than ``$urandom``, so a simulator's seed does
+not move it, and the run repeats bit for bit.
+
+2. Figures
+==========
+
+Windows 13 and 14 print the four figure lines below, each with a goal of at
+most 2.0 cycles an operation in the sign-off configuration. The bench holds
+windows 15 to 18 to R1's figures, with no tolerance beyond their rounding to
+three decimals. A stated figure lowered by 0.001 was seen to fail the run.
+
+========================================== ========== ========
+Window and figure line                     Arrivals   Posts
+========================================== ========== ========
+13 ``prq_second_*_cycles_per_op``          3.728      3.372
+14 ``umq_second_*_cycles_per_op``          3.654      3.717
+15 PRQ, one bank                           10.054     8.360
+16 PRQ, uniform draw                       4.031      3.634
+17 UMQ, one bank                           9.568      10.018
+18 UMQ, uniform draw                       4.230      4.314
+========================================== ========== ========
+
+Windows 1 to 12 and the lines ``arrival_cycles_per_op`` and
+``post_cycles_per_op`` read 2.000 as before. The workload run now takes
+15,322 cycles (5,410 before) and runs in 0.64 s in sign-off's build of the
+bench (0.25 s before) and in 2.0 s under ``make bench`` (1.9 s before).
+
+3. What limits the rate
+=======================
+
+The counts come from the workload run built with ``tb/buffer_trace.sv``
+beside the bench files, in the way that ``make sram_duty`` adds its
+counters, and from ``tb/window_counts.py`` on its log. Each window's count
+runs from its first acceptance to its last, and a message is a removal in
+that span. The table gives the counts per message of windows 13 and 14.
+
+======================================== ======= =======
+Per message                              PRQ 13  UMQ 14
+======================================== ======= =======
+Write-backs                              3.02    2.99
+Fetch reads                              3.39    3.35
+Fetch reads of the word fetched before   1.41    1.42
+Cycles with a fetch refused its store    0.50    0.53
+Head reads refused                       0.29    0.56
+Second reads refused                     0.15    0.23
+Cycles with write room low               0.70    1.04
+======================================== ======= =======
+
+The buffer writes back three words for each message, as expected: the new
+entry, the old tail once the post links it, and the head once the arrival
+relinks it. At 0.76 write-backs a cycle in both windows, the write-back bus
+is not yet the limit. The fetch is. Each message needs two fetches, one for
+the old tail and one for the head, because neither word is in the buffer
+after the lead. The fetch port reads 3.39 words a message, however, and 1.41
+of them read again the word fetched in the cycle before. ``fetch_select``
+picks the lowest dirty slot that is not yet complete, and a slot becomes
+complete only at the end of its fetch's data cycle, so a fetch that wins its
+store is issued again in that data cycle. With the cycles in which a fetch
+gives way to a head or second read, the fetch port is busy in 98% of the
+cycles of both windows. Linked words wait in the buffer for
+their fetch, the buffer runs short of room (132 and 196 cycles), and both
+pipes hold before DECIDE (section Stalls, item 7). Both streams of a window
+share one communicator, so a pipe held for room also holds the other through
+the order wait (150 and 111 cycles of the arrival and post pipes at DECIDE
+in window 13, against 37 and 100 for room).
+
+A scratch copy of the RTL, not committed, in which the fetch skips the slot
+that it picked in the cycle before, ran windows 13 and 14 at 3.372 and 2.995,
+and at 3.110 and 3.141. It read 2.01 fetches a message and kept the
+write-back bus busy in 84% and 90% of the cycles. Without the repeated
+fetch, the single write-back bus with three write-backs a message becomes
+the limit, near the 3.0 cycles an operation that this traffic needs of it.
+
+In the one-bank windows every access lands on the entry store of bank 2. Per
+message it serves a head read, a second read, 3.84 (PRQ) or 3.98 (UMQ) fetch
+reads, of which 1.87 or 1.99 are repeats, and 2.92 or 2.95 write-backs,
+8.8 or 9.0 accesses in all. The store is busy in 81% of the cycles, write
+room is low in 66% and 70% of them, and a head read is refused 2.14 and 3.10
+times a message. The uniform draws run between the two cases, with the
+counts per message of windows 13 and 14, and with more refused head reads
+(0.49 and 0.90 a message) from runs of operations in one bank.
+
+4. Open items
+=============
+
+All four figures of windows 13 and 14 miss the goal of 2.0 and stand as
+failing goals, while every bench run passes. The figures of windows 15 to 18
+hold only for this RTL and are to be tightened with any RTL change that
+speeds them up. The trace is not part of the bench. Power was not measured
+on the longer workload run.
