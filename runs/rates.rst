@@ -23,6 +23,13 @@ the entry write buffer holds 10. Apart from this, both pipes are offered an
 operation in every cycle that they are ready. The older entries are taken at
 the head after the window, and each window has a communicator of its own.
 
+In the UMQ windows the post pipe would close up on the arrivals, so the lead
+held it in 68 of the 666 cycles in which both streams of window 14 ran (63
+of 1,006 in window 17, 80 of 776 in window 18). In the PRQ windows it held
+the arrival pipe in 2 cycles at most. An earlier version of window 14,
+without this hold and with another draw, read 2.817 and 2.660 while its lead
+fell to 2 operations, so that its words merged in the buffer.
+
 The windows of the workload run are listed below.
 
 ====== ===== ======== ==========================================
@@ -65,6 +72,9 @@ Windows 1 to 12 and the lines ``arrival_cycles_per_op`` and
 ``post_cycles_per_op`` read 2.000 as before. The workload run now takes
 15,322 cycles (5,410 before) and runs in 0.64 s in sign-off's build of the
 bench (0.25 s before) and in 2.0 s under ``make bench`` (1.9 s before).
+On F11's final netlist, built as sign-off's gate simulation builds it, the
+run gave the same figures from three random starts and from all ones, in
+10.7 to 11.6 s (3.6 to 6.8 s before).
 
 3. What limits the rate
 =======================
