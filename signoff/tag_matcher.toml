@@ -95,6 +95,23 @@ max    = 2.0
 figure = "bench_umq_second_post_cycles_per_op"
 max    = 2.0
 
+# The same clause where the matched entry has another behind it
+[[goal]]
+figure = "bench_prq_middle_arrival_cycles_per_op"
+max    = 2.0
+
+[[goal]]
+figure = "bench_prq_middle_post_cycles_per_op"
+max    = 2.0
+
+[[goal]]
+figure = "bench_umq_middle_arrival_cycles_per_op"
+max    = 2.0
+
+[[goal]]
+figure = "bench_umq_middle_post_cycles_per_op"
+max    = 2.0
+
 # Own checks on their test cases
 [[fault]]
 name    = "reset_state_valid"

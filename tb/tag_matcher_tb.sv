@@ -130,7 +130,7 @@ module tag_matcher_tb;
   logic [95:0] result_held_data;
 
   // Throughput windows, [window][stream]
-  localparam int WINDOWS = 19;
+  localparam int WINDOWS = 21;
   longint      window_first [WINDOWS][2];
   longint      window_last  [WINDOWS][2];
   longint      window_count [WINDOWS][2];
@@ -915,10 +915,15 @@ module tag_matcher_tb;
   // ahead is the stream that queues: posts for the PRQ, arrivals for the UMQ.
   // Each operation of the other stream waits until the lead is queued ahead
   // of it, because a pipe that closed up on the queueing one would find its
-  // words still merged in the buffer.
-  task automatic second_entry_window(int window, int ahead, bank_order_t order, logic [6:0] comm);
+  // words still merged in the buffer. With middle set, every bucket holds a
+  // second older entry, which the other stream takes at the second entry
+  // while the entry queued in the window stands behind it, so the matched
+  // entry is never the tail.
+  task automatic second_entry_window(int window, int ahead, bank_order_t order, logic [6:0] comm,
+                                     bit middle = 0);
     logic [9:0] places[$];
     logic [58:0] old_keys[$];
+    logic [58:0] middle_keys[$];
     logic [58:0] keys[$];
     int ahead_ids[$];
     int behind_ids[$];
@@ -932,11 +937,20 @@ module tag_matcher_tb;
     foreach (places[index]) begin
       old_keys.push_back(key_in_bucket(comm, 20'd1, 32'h0000_0900 + index, places[index][9:8], places[index][7:0]));
       keys.push_back(key_in_bucket(comm, 20'd2, 32'h0000_0900 + index, places[index][9:8], places[index][7:0]));
+      if (middle) begin
+        middle_keys.push_back(key_in_bucket(comm, 20'd3, 32'h0000_0900 + index, places[index][9:8],
+                                            places[index][7:0]));
+      end
     end
 
     // Older entries, written back before the window
     foreach (old_keys[index]) begin
       item = flow_item(ahead, old_keys[index], 0);
+      item.expect_code = queued_code;
+      void'(source.push_item(ahead, item));
+    end
+    foreach (middle_keys[index]) begin
+      item = flow_item(ahead, middle_keys[index], 0);
       item.expect_code = queued_code;
       void'(source.push_item(ahead, item));
     end
@@ -950,7 +964,7 @@ module tag_matcher_tb;
       ahead_ids.push_back(source.push_item(ahead, item));
     end
     foreach (keys[index]) begin
-      item = flow_item(1 - ahead, keys[index], window);
+      item = flow_item(1 - ahead, middle ? middle_keys[index] : keys[index], window);
       item.expect_code = match_code;
       item.after_other = ahead_ids[index + RATE_LEAD - 1 < keys.size() ? index + RATE_LEAD - 1 : keys.size() - 1];
       behind_ids.push_back(source.push_item(1 - ahead, item));
@@ -960,11 +974,19 @@ module tag_matcher_tb;
              ahead == STREAM_POST ? "arrivals" : "posts", smallest_lead(ahead, ahead_ids, behind_ids),
              window_first[window][ahead], window_last[window][1 - ahead]);
 
-    // Older entries taken at the head
+    // Older entries taken at the head, then the entries queued behind the
+    // middle ones
     foreach (old_keys[index]) begin
       item = flow_item(1 - ahead, old_keys[index], 0);
       item.expect_code = match_code;
       void'(source.push_item(1 - ahead, item));
+    end
+    if (middle) begin
+      foreach (keys[index]) begin
+        item = flow_item(1 - ahead, keys[index], 0);
+        item.expect_code = match_code;
+        void'(source.push_item(1 - ahead, item));
+      end
     end
     drain();
     idle_cycles(20);
@@ -1083,6 +1105,14 @@ module tag_matcher_tb;
     check_stated_rate(16, "PRQ second entries, uniform bank draw", 4.031, 3.634);
     check_stated_rate(17, "UMQ second entries in one bank", 9.568, 10.018);
     check_stated_rate(18, "UMQ second entries, uniform bank draw", 4.230, 4.314);
+
+    // Second entries of three-entry buckets, no bank twice in a row on one pipe
+    second_entry_window(19, STREAM_POST, BANKS_ALTERNATE, 7'd17, 1);
+    second_entry_window(20, STREAM_ARRIVAL, BANKS_ALTERNATE, 7'd18, 1);
+    $display("FIGURE prq_middle_arrival_cycles_per_op %0.3f", cycles_per_operation(STREAM_ARRIVAL, 19, 19));
+    $display("FIGURE prq_middle_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 19, 19));
+    $display("FIGURE umq_middle_arrival_cycles_per_op %0.3f", cycles_per_operation(STREAM_ARRIVAL, 20, 20));
+    $display("FIGURE umq_middle_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 20, 20));
   endtask
 
   // ==========================================================================
