@@ -304,6 +304,19 @@ sram_duty:
 	          printf "%-30s %6d %6d %6d %6.1f%% %6.1f%%\n", "all 16 macros", cycles, enabled, clocked, \
 	          100 * enabled / cycles, 100 * clocked / cycles }' build/bench/sram_duty.log
 
+# Buffer, port and hold counts of each rate window, from the workload run
+# with the trace bind of tb/buffer_trace.sv beside the bench files
+rate_trace:
+	@mkdir -p build/bench
+	@$(SIM_RUN) $(BENCH_FLAGS) $(RTL_FILES) tb/models/*.v $(BENCH_FILES) tb/buffer_trace.sv --top $(BENCH_TOP) \
+	    +test=workload +period_ns=$(PERIOD_NS) > build/bench/rate_trace.log 2>&1 \
+	    && grep -q "^BENCH PASS" build/bench/rate_trace.log && ! grep -q "BENCH FAIL" build/bench/rate_trace.log \
+	    || { echo "FAIL rate_trace: the workload run failed, see build/bench/rate_trace.log"; exit 1; }
+	@python3 tb/window_counts.py build/bench/rate_trace.log > build/bench/rate_trace.txt \
+	    && grep -q "^Window" build/bench/rate_trace.txt \
+	    || { echo "FAIL rate_trace: no table from build/bench/rate_trace.log"; exit 1; }
+	@cat build/bench/rate_trace.txt
+
 # ------------------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------------------
@@ -320,5 +333,5 @@ clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
 .PHONY: synth unit_table power_groups pin_table outline floorplan place place_report region_report routing_budget place_check floorplan_check \
-        equivalence early ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench sram_duty \
+        equivalence early ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench sram_duty rate_trace \
         tool_versions tool_check clean_flow
