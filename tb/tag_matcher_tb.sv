@@ -3206,6 +3206,374 @@ module tag_matcher_tb;
     drain_within(label, CONFLICT_LIMIT);
   endtask
 
+  // ==========================================================================
+  // Head reads that meet a change of the same entry
+  // ==========================================================================
+  // A head word that the entry write buffer keeps from its read is a copy of
+  // the store. It must give way to a create, link or removal of that entry
+  // committed in the read's address or data cycle, and it must never take a
+  // slot that a commit of the cycle needs. Both pipes accept on one phase,
+  // so a commit meets a head read in its address cycle, and in its data
+  // cycle only where a wait or a walk has moved one of them by a cycle. Each
+  // case reads back the bucket and its entries, so that a stale or lost
+  // next field shows.
+
+  // Stream that appends to the queue, or with search set the one that searches it
+  function automatic int queue_stream(int queue_select, bit search);
+    return (queue_select == QUEUE_PRQ) == search ? STREAM_ARRIVAL : STREAM_POST;
+  endfunction
+
+  function automatic logic [3:0] append_code(int queue_select);
+    return queue_select == QUEUE_PRQ ? CODE_POST_QUEUED : CODE_ARR_QUEUED;
+  endfunction
+
+  function automatic logic [3:0] match_code(int queue_select);
+    return queue_select == QUEUE_PRQ ? CODE_ARR_MATCH : CODE_POST_MATCH;
+  endfunction
+
+  function automatic stimulus_t queue_item(int queue_select, bit search, logic [58:0] key, logic [11:0] handle,
+                                           logic [3:0] expect_code, int partner = -1);
+    stimulus_t item;
+    if (queue_stream(queue_select, search) == STREAM_ARRIVAL) begin
+      item = source.make_item(arrival_header(key, handle));
+    end else begin
+      item = source.make_item(post_packet(key, handle));
+    end
+    item.expect_code = expect_code;
+    item.expect_partner = partner;
+    return item;
+  endfunction
+
+  function automatic int queue_push(int queue_select, bit search, logic [58:0] key, logic [11:0] handle,
+                                    logic [3:0] expect_code, int partner = -1);
+    return source.push_item(queue_stream(queue_select, search),
+                            queue_item(queue_select, search, key, handle, expect_code, partner));
+  endfunction
+
+  // Index of an entry from the result of the operation that queued it
+  function automatic logic [7:0] queued_index(int queue_select, int id);
+    return queue_select == QUEUE_UMQ ? source.arrival_index(id) : source.post_index(id);
+  endfunction
+
+  // The bucket word and both halves of each live entry, oldest first
+  function automatic void read_bucket_back(int queue_select, logic [58:0] keys[$], int ids[$]);
+    void'(source.send_packet(read_bucket_packet(queue_select, key_bank(keys[0]), key_bucket(keys[0])),
+                             CODE_CFG_DATA));
+    foreach (keys[index]) begin
+      source.read_entry_halves(queue_select, keys[index], queued_index(queue_select, ids[index]));
+    end
+  endfunction
+
+  function automatic void expect_distance(string label, int stream_a, int id_a, int stream_b, int id_b,
+                                           int distance);
+    longint measured;
+    measured = accept_distance(stream_a, id_a, stream_b, id_b);
+    expect_reached(measured == distance, $sformatf("%s (accepted %0d cycles apart)", label, measured));
+  endfunction
+
+  function automatic void expect_empty(int queue_select, logic [1:0] bank, logic [7:0] bucket, string label);
+    expect_reached(board.model.chain[queue_select][bank][bucket].size() == 0,
+                   $sformatf("%s starts on an empty bucket", label));
+  endfunction
+
+  // Entries queued into one bucket and written back
+  task automatic stored_chain(int queue_select, logic [1:0] bank, logic [7:0] bucket, logic [6:0] comm,
+                              int tag, int count, ref logic [58:0] keys[$], ref logic [11:0] handles[$],
+                              ref int ids[$]);
+    for (int index = 0; index < count; index++) begin
+      keys.push_back(key_in_bucket(comm, 20'd1 + index, tag, bank, bucket));
+      handles.push_back(source.fresh_handle());
+      ids.push_back(queue_push(queue_select, 0, keys[index], handles[index], append_code(queue_select)));
+    end
+    drain();
+    idle_cycles(20);
+  endtask
+
+  // Every entry taken by the searching pipe, oldest first
+  task automatic take_chain(int queue_select, logic [58:0] keys[$], logic [11:0] handles[$]);
+    foreach (keys[index]) begin
+      void'(queue_push(queue_select, 1, keys[index], source.fresh_handle(), match_code(queue_select),
+                       handles[index]));
+    end
+    drain();
+  endtask
+
+  // Chain H, X1, X2, R. Two searches take X1 and then X2 at the second
+  // entry, the given distance apart, so that the second one reads H around
+  // the first one's relink of H. H must then lead to R.
+  task automatic head_read_behind_relink(int queue_select, logic [1:0] bank, logic [7:0] bucket,
+                                         logic [6:0] comm, int distance);
+    logic [58:0] keys[$];
+    logic [11:0] handles[$];
+    int ids[$];
+    stimulus_t item;
+    int first_id;
+    int second_id;
+    int stream;
+    string label;
+
+    label = $sformatf("%s head read behind a relink, %0d cycles", queue_select == QUEUE_PRQ ? "PRQ" : "UMQ",
+                      distance);
+    drain();
+    expect_empty(queue_select, bank, bucket, label);
+    stored_chain(queue_select, bank, bucket, comm, 32'h0002_0000 + distance, 4, keys, handles, ids);
+
+    first_id = queue_push(queue_select, 1, keys[1], source.fresh_handle(), match_code(queue_select), handles[1]);
+    item = queue_item(queue_select, 1, keys[2], source.fresh_handle(), match_code(queue_select), handles[2]);
+    item.gap = distance - 1;
+    stream = queue_stream(queue_select, 1);
+    second_id = source.push_item(stream, item);
+    drain();
+    expect_distance(label, stream, first_id, stream, second_id, distance);
+    for (int index = 2; index > 0; index--) begin
+      keys.delete(index);
+      handles.delete(index);
+      ids.delete(index);
+    end
+    read_bucket_back(queue_select, keys, ids);
+    drain();
+    take_chain(queue_select, keys, handles);
+  endtask
+
+  // An append and a search of one bucket, the search the given distance
+  // behind. With a head, the append links it while the search reads it,
+  // and otherwise the new entry is the head that the search reads as it is
+  // created. The search takes the new entry or misses it, and a second
+  // append then links what is left. An arrival is the older on a shared
+  // edge, so in the PRQ at distance 0 the post takes the arrival instead.
+  task automatic head_read_against_append(int queue_select, logic [1:0] bank, logic [7:0] bucket,
+                                          logic [6:0] comm, int distance, bit with_head, bit take);
+    logic [58:0] keys[$];
+    logic [11:0] handles[$];
+    int ids[$];
+    logic [58:0] new_key;
+    logic [58:0] miss_key;
+    logic [11:0] new_handle;
+    stimulus_t item;
+    bit search_first;
+    int tag;
+    int append_id;
+    int search_id;
+    string label;
+
+    search_first = distance == 0 && queue_select == QUEUE_PRQ;
+    tag = 32'h0002_1000 + 16 * distance + 2 * with_head + take;
+    label = $sformatf("%s head read against an append, %0d cycles behind, %s head, %s",
+                      queue_select == QUEUE_PRQ ? "PRQ" : "UMQ", distance, with_head ? "old" : "no",
+                      take ? "taken" : "missed");
+    drain();
+    expect_empty(queue_select, bank, bucket, label);
+    if (with_head) begin
+      stored_chain(queue_select, bank, bucket, comm, tag, 1, keys, handles, ids);
+    end
+
+    new_key = key_in_bucket(comm, 20'd2, tag, bank, bucket);
+    miss_key = key_in_bucket(comm, 20'd3, tag, bank, bucket);
+    new_handle = source.fresh_handle();
+    item = queue_item(queue_select, 0, new_key, new_handle,
+                      take && search_first ? match_code(1 - queue_select) : append_code(queue_select));
+    item.sync = distance == 0;
+    append_id = source.push_item(queue_stream(queue_select, 0), item);
+    item = queue_item(queue_select, 1, take ? new_key : miss_key, source.fresh_handle(),
+                      take && !search_first ? match_code(queue_select) : append_code(1 - queue_select));
+    item.sync = distance == 0;
+    if (distance > 0) begin
+      item.after_other = append_id;
+      item.after_delay = distance - 1;
+    end
+    search_id = source.push_item(queue_stream(queue_select, 1), item);
+    drain();
+    expect_distance(label, queue_stream(queue_select, 0), append_id, queue_stream(queue_select, 1), search_id,
+                    distance);
+    if (!take) begin
+      keys.push_back(new_key);
+      handles.push_back(new_handle);
+      ids.push_back(append_id);
+    end
+
+    // Second append, then the bucket read back
+    keys.push_back(key_in_bucket(comm, 20'd4, tag, bank, bucket));
+    handles.push_back(source.fresh_handle());
+    ids.push_back(queue_push(queue_select, 0, keys[keys.size() - 1], handles[handles.size() - 1],
+                             append_code(queue_select)));
+    drain();
+    read_bucket_back(queue_select, keys, ids);
+    drain();
+    take_chain(queue_select, keys, handles);
+    if (!take) begin
+      void'(queue_push(1 - queue_select, 1, miss_key, source.fresh_handle(), match_code(1 - queue_select)));
+      drain();
+    end
+  endtask
+
+  // Chain H, X, R, S in a full bank. The post pipe removes H, or X and so
+  // relinks H, by REMOVE_ENTRY, and a search follows at the given distance,
+  // so that it reads H as the removal commits. It takes X at the head, or
+  // S at the end of a walk, which leaves H as the relink made it. An append
+  // right behind the removal takes the entry freed first, which is the
+  // removed one unless the search is the older. The head left is read back
+  // right behind, before the block goes idle, and the whole bucket once it
+  // is.
+  task automatic head_read_against_removal(int queue_select, logic [1:0] bank, logic [7:0] bucket,
+                                           logic [6:0] comm, int distance, int removed);
+    logic [58:0] keys[$];
+    logic [11:0] handles[$];
+    int ids[$];
+    stimulus_t item;
+    logic [7:0] freed_first;
+    int taken;
+    int remove_id;
+    int append_id;
+    int search_id;
+    string label;
+
+    label = $sformatf("%s head read against the removal of entry %0d, %0d cycles behind",
+                      queue_select == QUEUE_PRQ ? "PRQ" : "UMQ", removed, distance);
+    taken = removed == 0 ? 1 : 3;
+    drain();
+    expect_empty(queue_select, bank, bucket, label);
+    stored_chain(queue_select, bank, bucket, comm, 32'h0002_2000 + 16 * removed + distance, 4, keys, handles,
+                 ids);
+    expect_reached(board.model.free_entries(queue_select, bank) == 0, $sformatf("%s in a full bank", label));
+    freed_first = queued_index(queue_select, ids[distance == 0 && queue_select == QUEUE_PRQ ? taken : removed]);
+
+    item = source.make_item(remove_entry_packet(keys[removed], queue_select, bank,
+                                                queued_index(queue_select, ids[removed])));
+    item.expect_code = CODE_CFG_DONE;
+    item.sync = distance == 0;
+    remove_id = source.push_item(STREAM_POST, item);
+    item = queue_item(queue_select, 0, key_in_bucket(comm, 20'd5, 32'h0002_2000 + 16 * removed + distance, bank,
+                                                     bucket),
+                      source.fresh_handle(), append_code(queue_select));
+    if (queue_select == QUEUE_UMQ) begin
+      item.after_other = remove_id;
+    end
+    keys.push_back(item.data[58:0]);
+    handles.push_back(item.data[70:59]);
+    append_id = source.push_item(queue_stream(queue_select, 0), item);
+    ids.push_back(append_id);
+
+    // The arrival waits on the last post accepted, which is the append from
+    // distance 4 on
+    item = queue_item(queue_select, 1, keys[taken], source.fresh_handle(), match_code(queue_select),
+                      handles[taken]);
+    item.sync = distance == 0;
+    if (queue_select == QUEUE_UMQ) begin
+      item.gap = distance - 1;
+    end else if (distance == 2) begin
+      item.after_other = remove_id;
+      item.after_delay = 1;
+    end else if (distance > 2) begin
+      item.after_other = append_id;
+      item.after_delay = distance - 3;
+    end
+    search_id = source.push_item(queue_stream(queue_select, 1), item);
+    keys.delete(taken);
+    handles.delete(taken);
+    ids.delete(taken);
+    keys.delete(removed);
+    handles.delete(removed);
+    ids.delete(removed);
+    for (int half = 0; half < 2; half++) begin
+      item = source.make_item(read_entry_packet(queue_select, bank, queued_index(queue_select, ids[0]), half));
+      item.expect_code = CODE_CFG_DATA;
+      if (queue_select == QUEUE_PRQ) begin
+        item.after_other = search_id;
+      end
+      void'(source.push_item(STREAM_POST, item));
+    end
+    drain();
+    expect_distance(label, STREAM_POST, remove_id, queue_stream(queue_select, 1), search_id, distance);
+    expect_reached(queued_index(queue_select, append_id) == freed_first,
+                   $sformatf("%s, new entry in the place freed first", label));
+    read_bucket_back(queue_select, keys, ids);
+    drain();
+    take_chain(queue_select, keys, handles);
+  endtask
+
+  // Removals in a bank kept four entries short of full, so that each
+  // case's chain fills it
+  task automatic removals_in_full_bank(int queue_select, logic [1:0] bank, logic [7:0] bucket, logic [6:0] comm);
+    logic [58:0] fill_keys[$];
+    logic [11:0] fill_handles[$];
+    int count;
+
+    drain();
+    count = board.model.free_entries(queue_select, bank) - 4;
+    for (int index = 0; index < count; index++) begin
+      fill_keys.push_back(key_in_bucket(comm, 20'h100 + index, 32'h0002_4000 + index, bank, 8'(index % 240)));
+      fill_handles.push_back(source.fresh_handle());
+      void'(queue_push(queue_select, 0, fill_keys[index], fill_handles[index], append_code(queue_select)));
+    end
+    for (int removed = 0; removed < 2; removed++) begin
+      for (int distance = queue_select == QUEUE_PRQ ? 0 : 2; distance <= 8; distance += 2) begin
+        head_read_against_removal(queue_select, bank, bucket, comm, distance, removed);
+      end
+    end
+    take_chain(queue_select, fill_keys, fill_handles);
+  endtask
+
+  // Ten buckets of H, X, R, whose X are taken back to back while the
+  // appending pipe adds one entry behind the old tail of each of ten other
+  // buckets of the bank. Both pipes want the one store, so the buffer runs
+  // at its room limit while heads are read and relinked, and a head word
+  // kept there must leave the slots that commits need.
+  task automatic head_reads_under_pressure(int queue_select, logic [1:0] bank, logic [6:0] comm);
+    logic [58:0] first_keys[20];
+    logic [58:0] last_keys[20];
+    logic [58:0] middle_keys[10];
+    logic [11:0] first_handles[20];
+    logic [11:0] last_handles[20];
+    logic [11:0] middle_handles[10];
+    int first_ids[20];
+    int last_ids[20];
+    logic [58:0] keys[$];
+    logic [11:0] handles[$];
+    int ids[$];
+    string label;
+
+    label = $sformatf("%s head reads with the write buffer at its room limit",
+                      queue_select == QUEUE_PRQ ? "PRQ" : "UMQ");
+    drain();
+    for (int bucket = 0; bucket < 20; bucket++) begin
+      expect_empty(queue_select, bank, 8'd100 + 8'(bucket), label);
+      first_keys[bucket] = key_in_bucket(comm, 20'd1, 32'h0002_3000 + bucket, bank, 8'd100 + 8'(bucket));
+      first_handles[bucket] = source.fresh_handle();
+      first_ids[bucket] = queue_push(queue_select, 0, first_keys[bucket], first_handles[bucket],
+                                     append_code(queue_select));
+      last_keys[bucket] = key_in_bucket(comm, 20'd3, 32'h0002_3000 + bucket, bank, 8'd100 + 8'(bucket));
+      last_handles[bucket] = source.fresh_handle();
+      if (bucket < 10) begin
+        middle_keys[bucket] = key_in_bucket(comm, 20'd2, 32'h0002_3000 + bucket, bank, 8'd100 + 8'(bucket));
+        middle_handles[bucket] = source.fresh_handle();
+        void'(queue_push(queue_select, 0, middle_keys[bucket], middle_handles[bucket], append_code(queue_select)));
+        last_ids[bucket] = queue_push(queue_select, 0, last_keys[bucket], last_handles[bucket],
+                                      append_code(queue_select));
+      end
+    end
+    drain();
+    idle_cycles(20);
+
+    for (int bucket = 0; bucket < 10; bucket++) begin
+      void'(queue_push(queue_select, 1, middle_keys[bucket], source.fresh_handle(), match_code(queue_select),
+                       middle_handles[bucket]));
+      last_ids[10 + bucket] = queue_push(queue_select, 0, last_keys[10 + bucket], last_handles[10 + bucket],
+                                         append_code(queue_select));
+    end
+    drain_within(label, CONFLICT_LIMIT);
+    for (int bucket = 0; bucket < 20; bucket++) begin
+      keys = {first_keys[bucket], last_keys[bucket]};
+      ids = {first_ids[bucket], last_ids[bucket]};
+      read_bucket_back(queue_select, keys, ids);
+    end
+    drain();
+    for (int bucket = 0; bucket < 20; bucket++) begin
+      keys = {first_keys[bucket], last_keys[bucket]};
+      handles = {first_handles[bucket], last_handles[bucket]};
+      take_chain(queue_select, keys, handles);
+    end
+  endtask
+
   task automatic test_chains();
     logic [58:0] chain_keys[$];
     logic [11:0] chain_handles[$];
@@ -3370,6 +3738,21 @@ module tag_matcher_tb;
     second_entry_in_every_bucket(QUEUE_UMQ, 2'd0, 7'd10, 2);
     second_entry_in_every_bucket(QUEUE_PRQ, 2'd2, 7'd9, 3);
     second_entry_in_every_bucket(QUEUE_UMQ, 2'd2, 7'd10, 3);
+
+    // Head reads that meet a change of the same entry, in each queue
+    for (int queue_select = 0; queue_select < 2; queue_select++) begin
+      for (int distance = 2; distance <= 6; distance += 2) begin
+        head_read_behind_relink(queue_select, 2'd1, 8'd241 + 8'(queue_select), 7'd20, distance);
+      end
+      for (int distance = 0; distance <= 8; distance += 2) begin
+        for (int variant = 0; variant < 4; variant++) begin
+          head_read_against_append(queue_select, 2'd1, 8'd243 + 8'(queue_select), 7'd21, distance, variant[1],
+                                   variant[0]);
+        end
+      end
+      removals_in_full_bank(queue_select, 2'd1, 8'd245 + 8'(queue_select), 7'd22);
+      head_reads_under_pressure(queue_select, 2'd2, 7'd23);
+    end
   endtask
 
   // ==========================================================================
