@@ -1836,6 +1836,8 @@ module tag_matcher_tb;
 
     power_up();
     parity_faults();
+    parity_head_linked(QUEUE_PRQ, 2'd1, 8'd150, 7'd110);
+    parity_head_linked(QUEUE_UMQ, 2'd1, 8'd151, 7'd116);
 
     // Wildcard with an unexpected message
     message_key = make_key(7'd30, 20'd1, 32'd9);
@@ -2012,6 +2014,77 @@ module tag_matcher_tb;
 
     faulty_packet(post_packet(key_in_bucket(7'd98, 20'd9, 32'h0009_8009, 2'd3, 8'd232), source.fresh_handle()));
     faulty_packet(remove_entry_packet(faulty_key, QUEUE_UMQ, 2'd3, source.arrival_index(faulty_id)));
+  endtask
+
+  // A head that reads with a parity error. Two searches of other
+  // communicators read it back to back, and the second must see the error
+  // too, also where the buffer kept the word from the first read. An append
+  // then links the head, and a third search reads it while the linked word
+  // stands in the entry write buffer, which must keep the error with it.
+  // Configuration reads keep the block busy meanwhile, because an idle
+  // block drops the buffer's clean words.
+  //
+  // The head is read back after an idle spell and then left in its bucket.
+  // The macro model inverts a bit of every word that it reads, so the word
+  // written back from the buffer reads clean, and the next trip through the
+  // buffer would bring the error back.
+  task automatic parity_head_linked(int queue_select, logic [1:0] bank, logic [7:0] bucket, logic [6:0] comm);
+    logic [58:0] keys[$];
+    int ids[$];
+    stimulus_t item;
+    logic [3:0] exception_code;
+    int append_id;
+    int read_id;
+    string label;
+
+    label = $sformatf("%s head with a parity error, linked", queue_select == QUEUE_PRQ ? "PRQ" : "UMQ");
+    exception_code = queue_select == QUEUE_PRQ ? CODE_ARR_EXCEPTION : CODE_POST_EXCEPTION;
+    drain();
+    expect_empty(queue_select, bank, bucket, label);
+    keys.push_back(key_in_bucket(comm, 20'd1, 32'h0002_5000, bank, bucket));
+    ids.push_back(queue_push(queue_select, 0, keys[0], 12'(source.parity_handle), append_code(queue_select)));
+    drain();
+    idle_cycles(20);
+
+    for (int index = 1; index <= 2; index++) begin
+      item = queue_item(queue_select, 1, key_in_bucket(comm + 7'(index), 20'd2, 32'h0002_5000, bank, bucket),
+                        source.fresh_handle(), exception_code);
+      item.parity_fault = 1;
+      void'(source.push_item(queue_stream(queue_select, 1), item));
+    end
+    drain();
+
+    keys.push_back(key_in_bucket(comm + 7'd3, 20'd3, 32'h0002_5000, bank, bucket));
+    append_id = queue_push(queue_select, 0, keys[1], source.fresh_handle(), append_code(queue_select));
+    ids.push_back(append_id);
+    for (int index = 0; index < 8; index++) begin
+      item = source.make_item(read_comm_packet(comm));
+      item.expect_code = CODE_CFG_DATA;
+      if (queue_select == QUEUE_UMQ && index == 0) begin
+        item.after_other = append_id;
+      end
+      read_id = source.push_item(STREAM_POST, item);
+
+      // Third search, about ten cycles behind the append
+      if (index == 2) begin
+        item = queue_item(queue_select, 1, key_in_bucket(comm + 7'd4, 20'd4, 32'h0002_5000, bank, bucket),
+                          source.fresh_handle(), exception_code);
+        item.parity_fault = 1;
+        if (queue_select == QUEUE_PRQ) begin
+          item.after_other = read_id;
+          item.after_delay = 1;
+        end
+        void'(source.push_item(queue_stream(queue_select, 1), item));
+      end
+    end
+    drain();
+    idle_cycles(20);
+
+    read_bucket_back(queue_select, keys, ids);
+    void'(source.send_packet(set_comm_packet(comm + 7'd1, 1), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(comm + 7'd2, 1), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(comm + 7'd4, 1), CODE_CFG_DONE));
+    drain();
   endtask
 
   // A packet that must end as PARITY, then its communicator enabled again
