@@ -1,6 +1,6 @@
-==================================================
-Run R1: second-entry rates over many buckets
-==================================================
+=========================================================
+Runs R1 and R2: second-entry rates over many buckets
+=========================================================
 
 Run R1 measured both pipes at matches on the second entries of many
 buckets, on the RTL of release 1.3 (f686a16) with the bench of 0a1b66f.
@@ -131,11 +131,66 @@ times a message. The uniform draws run between the two cases, with the
 counts per message of windows 13 and 14, and with more refused head reads
 (0.49 and 0.90 a message) from runs of operations in one bank.
 
-4. Open items
+4. Three-entry buckets (run R2)
+===============================
+
+In windows 13 and 14 the matched entry is always its bucket's tail. Windows
+19 (PRQ) and 20 (UMQ) match at the second entry of three-entry buckets
+instead, so the removal relinks the head to the entry behind. Before the
+window each bucket gets its older entry and then the entry that the window
+matches, both written back. In the window the leading stream queues a third
+entry behind the second, and the other stream takes the second. The draw,
+the bank order, the lead of 16 operations and the offer on every ready
+cycle are those of windows 13 and 14, on 192 further buckets, and the
+communicators are 17 and 18. The older and the third entries are taken at
+the head after the window.
+
+Run R2 ran the bench of fe0112e on the RTL of release 1.3 (f686a16). The
+first 18 windows printed what they printed in R1, and the new figure lines
+are given below, each with a goal of at most 2.0.
+
+=============================================== ========== ========
+Window and figure line                          Arrivals   Posts
+=============================================== ========== ========
+19 ``prq_middle_*_cycles_per_op``               3.864      3.497
+20 ``umq_middle_*_cycles_per_op``               3.791      3.832
+=============================================== ========== ========
+
+Each message again costs three write-backs and two fetches, but the two
+fetches now read two words, the old tail that the post links and the head
+that the arrival relinks (the mirror in the UMQ). The counts of ``make
+rate_trace`` per message are given below.
+
+======================================== ======= =======
+Per message                              PRQ 19  UMQ 20
+======================================== ======= =======
+Write-backs                              3.02    3.02
+Fetch reads                              3.54    3.49
+Fetch reads of the word fetched before   1.53    1.52
+Cycles with a fetch refused its store    0.47    0.46
+Head reads refused                       0.40    0.65
+Second reads refused                     0.19    0.22
+Cycles with write room low               0.78    1.13
+======================================== ======= =======
+
+The fetch port limits these windows as it limits windows 13 and 14. A rule
+that writes no link into the predecessor of a removed tail removes nothing
+here, because the removed entry is not the tail. A scratch copy of the RTL,
+not committed, that keeps every head word read from the store as a clean
+slot of the buffer, and changes nothing else, ran windows 19 and 20 at
+3.675 and 3.277, and at 3.466 and 3.508. With the repeated fetch and the
+single write-back bus in place, the kept word alone does not reach 2.0.
+
+The workload run now takes 20,132 cycles (15,322 in R1). Its times are
+given with the bench runs in the record of the head-read cases (run R3).
+
+5. Open items
 =============
 
-All four figures of windows 13 and 14 miss the goal of 2.0 and stand as
-failing goals, while every bench run passes. The figures of windows 15 to 18
-hold only for this RTL and are to be tightened with any RTL change that
-speeds them up. The trace is not part of the bench. Power was not measured
-on the longer workload run.
+All four figures of windows 13 and 14 and all four of windows 19 and 20
+miss the goal of 2.0 and stand as failing goals, while every bench run
+passes. The figures of windows 15 to 18 hold only for this RTL and are to
+be tightened with any RTL change that speeds them up. The trace is not part
+of the bench, and ``make rate_trace`` runs it with the workload and prints
+the counts of every window. Power was not measured on the longer workload
+run.
