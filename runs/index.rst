@@ -72,6 +72,7 @@ M5  f686a16  mutants      n/a      n/a      n/a       n/a      n/a   n/a        
 F11 f686a16  sign-off     +45.9    0        +10.7     2,476    0     14,837     release-1-3
 R1  f686a16  simulation   n/a      n/a      n/a       n/a      n/a   n/a        rates
 R2  f686a16  simulation   n/a      n/a      n/a       n/a      n/a   n/a        rates
+R3  f686a16  simulation   n/a      n/a      n/a       n/a      n/a   n/a        head-reads
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
@@ -92,8 +93,9 @@ L23 were routed through the ECO, and their WNS and hold are those of
 sign-off's timing check alone. L24 ran at 3 threads, every other L run
 from L16 on at 6, and L25's WNS and hold are taken after its routed ECO,
 which changed nothing. R1 ran the bench of 0a1b66f, whose rate windows are
-new, on the RTL of release 1.3, and R2 the bench of fe0112e with windows 19
-and 20 on the same RTL.
+new, on the RTL of release 1.3, R2 the bench of fe0112e with windows 19 and
+20, and R3 the bench of 10307c1 with the head-read cases, on that RTL and on
+scratch copies of it.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
 (F11, the record run of release 1.3). It is written by the sign-off
