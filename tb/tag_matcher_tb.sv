@@ -1958,6 +1958,63 @@ module tag_matcher_tb;
     end
   endtask
 
+  // Rows of a communicator and the eight around it
+  task automatic read_rows_around(logic [6:0] comm);
+    for (int offset = -4; offset <= 4; offset++) begin
+      void'(source.send_packet(read_comm_packet(comm + 7'(offset)), CODE_CFG_DATA));
+    end
+  endtask
+
+  // The returned flags share one clock gate, so a flag write of one
+  // communicator clocks the flags of all others. A write carries the value
+  // of the post pipe's commit register, which is 1 behind any packet but
+  // SET_COMM, so each arrival exception follows a post of another
+  // communicator. The rows around are read before their own flags change.
+  task automatic returned_flags_around(logic [6:0] comm);
+    logic [6:0] lower;
+    logic [6:0] upper;
+    logic [58:0] receive_key;
+    int post_id;
+
+    lower = comm - 7'd1;
+    upper = comm + 7'd1;
+    receive_key = key_in_bucket(comm ^ 7'h40, 20'd1, 32'h0000_4a00 + 32'(comm), 2'd3, 8'd200 + 8'(comm[4:0]));
+
+    // Neighbours returned while the flag of comm is clear
+    void'(source.send_packet(set_comm_packet(lower, 0), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(upper, 0), CODE_CFG_DONE));
+    post_id = source.post_receive(receive_key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(lower, 20'd1, 32'd1), source.fresh_handle()),
+                            post_id, 0, CODE_ARR_EXCEPTION));
+    drain();
+    read_rows_around(comm);
+    void'(source.post_receive(make_key(upper, 20'd2, 32'd2), source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
+    read_rows_around(comm);
+    drain();
+
+    // Own flag set right behind its disable, and again behind a read
+    post_id = source.send_packet(set_comm_packet(comm, 0), CODE_CFG_DONE);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(comm, 20'd3, 32'd3), source.fresh_handle()),
+                            post_id, 0, CODE_ARR_EXCEPTION));
+    drain();
+    read_rows_around(comm);
+    drain();
+    void'(source.arrive(make_key(comm, 20'd4, 32'd4), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+
+    // Neighbours' refusals clear only their own flags
+    void'(source.send_packet(set_comm_packet(lower, 1), CODE_CFG_MISS));
+    read_rows_around(comm);
+    void'(source.send_packet(set_comm_packet(upper, 1), CODE_CFG_MISS));
+    read_rows_around(comm);
+    void'(source.enable_after_refusal(comm));
+    void'(source.send_packet(set_comm_packet(lower, 1), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(upper, 1), CODE_CFG_DONE));
+    read_rows_around(comm);
+    void'(source.arrive(receive_key, source.fresh_handle(), CODE_ARR_MATCH));
+    drain();
+  endtask
+
   // Fills a PRQ bank, then frees two entries in different groups of sixteen
   // at a time and posts two receives, which must take exactly those two
   task automatic free_pick_spread(logic [1:0] bank);
@@ -2184,6 +2241,13 @@ module tag_matcher_tb;
       void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
       void'(source.send_packet(set_comm_packet(comm, 1), CODE_CFG_DONE));
       void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
+    end
+    drain();
+
+    // Returned flags written around communicators 1, 9 and so on to 121,
+    // so that every row is read
+    for (int comm = 1; comm < 128; comm += 8) begin
+      returned_flags_around(comm);
     end
   endtask
 
