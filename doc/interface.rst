@@ -427,6 +427,29 @@ on edge 0 and its result is accepted on edge 9 at the latest.
 A search that finds no match in the first two entries walks the rest of the
 chain at one entry a cycle and holds its pipe meanwhile.
 
+With ``res_ready`` low, the block holds at most six post-pipe results: one in
+the output register, four in the post result queue and one at the end of the
+post pipe. Packets accepted behind them wait in the post pipe and in its input
+queue, and ``post_ready`` then stays low until ``res_ready`` rises. The number
+of packets that the post pipe accepts before ``post_ready`` stays low is given
+below for an idle block whose ``res_ready`` is already low, with no arrival in
+the block, packets that need no walk and each packet accepted the given number
+of cycles after the one before.
+
+================ ========= ===================================================
+Spacing (cycles) Accepted  Waiting behind the six results
+================ ========= ===================================================
+2                11        Two in the pipe, three in its input queue
+4                9         One in the pipe, two in its input queue
+6 or more        8         Two in its input queue
+================ ========= ===================================================
+
+The pipe stops as a whole when its last stage holds, so its operations keep
+the spacing at which they were accepted. A packet accepted after the stop
+stays in the input queue, and ``post_ready`` falls once two packets wait
+there. Because ``post_ready`` comes from a flop, at the full rate a third
+packet is taken before it falls.
+
 Reset
 =====
 

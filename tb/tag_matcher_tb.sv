@@ -3241,6 +3241,56 @@ module tag_matcher_tb;
   // ==========================================================================
   // backpressure: res_ready low for long stretches and pulses
   // ==========================================================================
+  // With res_ready low from an idle block, the post pipe keeps six results
+  // and the packets behind them wait in the pipe and its input queue. How
+  // many are accepted before post_ready stays low depends on their spacing,
+  // and the interface gives the number for each spacing.
+  task automatic post_results_held(int gap, int spacing, int expected);
+    logic [58:0] keys[$];
+    int ids[$];
+    stimulus_t item;
+    longint first_total;
+    int accepted;
+
+    drain();
+    idle_cycles(10);
+    res_hold = 1;
+    first_total = total_accepted[STREAM_POST];
+    for (int index = 0; index < expected + 3; index++) begin
+      keys.push_back(key_in_bucket(7'd61, index, 32'h0006_1000 + 32'(spacing * 16 + index), 2'(index),
+                                   8'd140 + 8'(index)));
+      item = source.make_item(post_packet(keys[index], source.fresh_handle()));
+      item.gap = gap;
+      item.expect_code = CODE_POST_QUEUED;
+      ids.push_back(source.push_item(STREAM_POST, item));
+    end
+
+    // The count ends after 200 cycles without a transfer
+    do begin
+      @(posedge clk);
+    end while (cycle - last_accept_cycle[STREAM_POST] < 200);
+    accepted = total_accepted[STREAM_POST] - first_total;
+    $display("INFO %0d post-pipe packets accepted %0d cycles apart with res_ready low", accepted, spacing);
+    if (accepted != expected) begin
+      board.error(cycle, $sformatf("%0d post-pipe packets accepted %0d cycles apart with res_ready low, %0d expected",
+                                   accepted, spacing, expected));
+    end
+    for (int index = 1; index < accepted; index++) begin
+      expect_reached(accept_distance(STREAM_POST, ids[index - 1], STREAM_POST, ids[index]) == spacing,
+                     $sformatf("post-pipe packets %0d and %0d accepted %0d cycles apart", index - 1, index, spacing));
+    end
+    if (res_valid !== 1'b1) begin
+      board.error(cycle, "no result waiting while res_ready is held low");
+    end
+    res_hold = 0;
+    drain();
+
+    foreach (keys[index]) begin
+      void'(source.arrive(keys[index], source.fresh_handle(), CODE_ARR_MATCH));
+    end
+    drain();
+  endtask
+
   task automatic test_backpressure();
     longint accepted_before;
     longint accepted_after;
@@ -3294,6 +3344,12 @@ module tag_matcher_tb;
     end
     drain();
     read_pool_state();
+
+    // Post-pipe results held at each spacing
+    post_results_held(0, 2, 11);
+    post_results_held(2, 4, 9);
+    post_results_held(4, 6, 8);
+    post_results_held(10, 12, 8);
   endtask
 
   // ==========================================================================
