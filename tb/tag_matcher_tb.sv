@@ -1059,6 +1059,11 @@ module tag_matcher_tb;
     for (int variant = 0; variant < 3; variant++) begin
       head_matches_behind_relink(3 + 2 * variant, variant);
     end
+
+    // The same in the post pipe, in one bucket and in two
+    for (int variant = 0; variant < 6; variant++) begin
+      second_read_behind_post_relink(3 + 2 * (variant / 2), variant, variant % 2 == 0);
+    end
   endtask
 
   // A post held in HASH behind a walk of the UMQ costs an arrival one cycle
@@ -1149,6 +1154,97 @@ module tag_matcher_tb;
     void'(source.arrive(held_key, source.fresh_handle(), CODE_ARR_MATCH));
     for (int index = 0; index < walk; index++) begin
       void'(source.post_receive(chain_keys[index], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    end
+    drain();
+  endtask
+
+  // Mirror of the case above in the post pipe. An arrival held back by a
+  // PRQ walk enters HASH together with a post and, being older, costs it one
+  // cycle of port conflict on the bucket tables of bank 1. That post matches
+  // the second message of a UMQ bucket, and the next post, accepted four
+  // cycles later, reaches HEAD as the first one's relink commits. In the
+  // same bucket the relink gives the younger post the address of its second
+  // read, and in the next bucket it must leave that read alone. The
+  // interface bounds no post latency, so the latencies are only reported.
+  task automatic second_read_behind_post_relink(int walk, int variant, bit same_bucket);
+    logic [58:0] waiting_keys[2];
+    logic [58:0] second_keys[2];
+    logic [11:0] second_handles[2];
+    logic [58:0] chain_keys[$];
+    logic [58:0] held_key;
+    logic [7:0] bucket;
+    stimulus_t item;
+    int held_id;
+    int first_id;
+    int second_id;
+    int lone_id;
+    longint first_latency;
+    longint second_latency;
+    longint lone_latency;
+
+    for (int index = 0; index < 2; index++) begin
+      bucket = same_bucket ? 8'd84 : 8'd84 + 8'(index);
+      waiting_keys[index] = key_in_bucket(7'd16, 20'd1 + index, 32'h0001_6000 + 16 * variant, 2'd1, bucket);
+      second_keys[index] = key_in_bucket(7'd16, 20'd3 + index, 32'h0001_6000 + 16 * variant, 2'd1, bucket);
+      second_handles[index] = source.fresh_handle();
+    end
+    if (same_bucket) begin
+      void'(source.arrive(waiting_keys[0], source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    for (int index = 0; index < 2; index++) begin
+      if (!same_bucket) begin
+        void'(source.arrive(waiting_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
+      end
+      void'(source.arrive(second_keys[index], second_handles[index], CODE_ARR_QUEUED));
+    end
+    for (int index = 0; index <= walk; index++) begin
+      chain_keys.push_back(key_in_bucket(7'd18, 20'd10 + index, 32'h0001_6000 + 16 * variant, 2'd3, 8'd87));
+      void'(source.post_receive(chain_keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    idle_cycles(20);
+
+    // Walking arrival, then the arrival that it holds in HASH
+    void'(source.arrive(chain_keys[walk], source.fresh_handle(), CODE_ARR_MATCH));
+    held_key = key_in_bucket(7'd17, 20'd7, 32'h0001_6000 + 16 * variant, 2'd1, 8'd94);
+    item = source.make_item(arrival_header(held_key, source.fresh_handle()));
+    item.gap = 4;
+    item.expect_code = CODE_ARR_QUEUED;
+    held_id = source.push_item(STREAM_ARRIVAL, item);
+
+    // Second-message matches behind the relink
+    first_id = source.push_after(STREAM_POST, post_packet(second_keys[0], source.fresh_handle()), held_id, walk - 2,
+                                 CODE_POST_MATCH, second_handles[0]);
+    item = source.make_item(post_packet(second_keys[1], source.fresh_handle()));
+    item.gap = 2;
+    item.expect_code = CODE_POST_MATCH;
+    item.expect_partner = second_handles[1];
+    second_id = source.push_item(STREAM_POST, item);
+    drain();
+
+    // A lone head match gives the latency without the conflict
+    lone_id = source.post_receive(held_key, source.fresh_handle(), 0, 0, CODE_POST_MATCH);
+    drain();
+    lone_latency = board.post_result_cycles[lone_id] - accept_cycle_of[STREAM_POST][lone_id];
+    first_latency = board.post_result_cycles[first_id] - accept_cycle_of[STREAM_POST][first_id];
+    second_latency = board.post_result_cycles[second_id] - accept_cycle_of[STREAM_POST][second_id];
+    $display("INFO post relink in UMQ bank 1, %s bucket (walk %0d): posts answered after %0d and %0d edges, a lone post after %0d",
+             same_bucket ? "same" : "next", walk, first_latency, second_latency, lone_latency);
+    expect_reached(first_latency == lone_latency + 1,
+                   $sformatf("post behind a held arrival met one cycle of port conflict (walk %0d)", walk));
+    expect_reached(accept_distance(STREAM_POST, first_id, STREAM_POST, second_id) == 4,
+                   $sformatf("second post accepted four cycles behind the first (walk %0d)", walk));
+
+    // Remaining entries taken out
+    if (same_bucket) begin
+      void'(source.post_receive(waiting_keys[0], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        void'(source.post_receive(waiting_keys[index], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+      end
+    end
+    for (int index = 0; index < walk; index++) begin
+      void'(source.arrive(chain_keys[index], source.fresh_handle(), CODE_ARR_MATCH));
     end
     drain();
   endtask
