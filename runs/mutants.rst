@@ -484,3 +484,144 @@ written from the RTL, which keeps none of its assertions, and the bank's
 enable assertion reads the bank's own enable ahead of the wrapper, so no
 assertion acts on mutant 109 either. Coverage stays at 100% of lines and
 99.78% of branches.
+
+=========================================================
+Run M6: cases for mutants 9 and 16 and the post relink
+=========================================================
+
+With the testbench open for release 1.4, the two survivors of Run M5 that
+change what the ports show get cases of their own, and the post pipe's
+relink, which Run M3 left without a case, gets one too. Each mutant was run
+first as a hand edit of a copy of the RTL in the build folder and then from
+the mutant netlist of release 1.3's sign-off (``+signoff_mutant=N`` on a
+Verilator build of that netlist with this testbench). The builds and logs
+stay in the build folder. The RTL is that of release 1.3 (f686a16), and the
+testbench that of 79e1772.
+
+Mutant 9
+========
+
+Sign-off's list gives the mutant as ``rtl/comm_state.sv:93:
+'post_return_write && post_write_comm == 7'(comm)' inverted, in the logic of
+u_comm_state.returned``, drawn for communicator 33. Whenever the flags'
+shared gate opens, flag 33 takes the post pipe's return value on a flag
+write of any other communicator and keeps its own value on a ``SET_COMM`` of
+communicator 33. That value comes from the post pipe's commit register, and
+it is 0 behind a ``SET_COMM`` and 1 behind every other packet.
+
+The config run now ends with a case for every eighth communicator from 1 to
+121. The two neighbours of the communicator are disabled, and one of them
+is returned by an arrival right behind a post of another communicator and
+the other by a ``POST``. The communicator itself is then returned right
+behind its own disable and again behind a read, and both neighbours' enables
+are refused before its own enable is refused once and taken. The nine rows
+around it are read after each step, so every row is read while flags of
+other communicators change. On the mutant the run fails at the first read of
+row 33, after communicator 32's arrival exception::
+
+   ERROR run config seed 1 cycle 6285: READ_COMM packet 30000000000000000000000000000021
+     accepted at cycle 6275: expected CFG_DATA 000000000000000000010009 ...,
+     got CFG_DATA 000000000000000000030009 ..., differing bits 000000000000000000020000
+
+Later reads find the flag cleared by a neighbour's refusal, and the
+enable that should be refused is taken (``CFG_DONE`` where ``CFG_MISS`` is
+expected), six errors in all. The same inversion made by hand for
+communicators 0, 5 and 124 fails the run as well.
+
+Mutant 16
+=========
+
+The mutant makes the post result queue report itself full one result
+early. Run M2 argued that the delay stayed within what the interface left
+free. *Message tag matcher: interface*, section Throughput and latency, now
+states how many post-pipe packets the block takes with ``res_ready`` low
+before ``post_ready`` stays low. Six results are held (the output register,
+four in the post result queue and one at the end of the pipe), and the
+packets behind them wait in the pipe and its input queue. The number
+therefore depends on the spacing, as follows.
+
+================ ======== ========
+Spacing (cycles) RTL      Mutant
+================ ======== ========
+2                11       10
+4                9        8
+6                8        7
+12               8        7
+================ ======== ========
+
+The backpressure run now offers packets at each of these spacings to an
+idle block with ``res_ready`` low, counts the packets taken until 200 cycles
+pass without a transfer, checks the spacing, then raises ``res_ready`` and
+checks every result. On the mutant it fails with four errors, the first
+being::
+
+   ERROR run backpressure seed 1 cycle 5209: 10 post-pipe packets accepted 2 cycles apart
+     with res_ready low, 11 expected
+
+Post relink
+===========
+
+The latency run now mirrors its relink case in the post pipe. An arrival
+held back by a walk of 3, 5 or 7 PRQ entries enters HASH together with a
+post of bank 1 and costs it one cycle of port conflict. That post matches
+the second message of a UMQ bucket, and the next post, accepted four cycles
+later, reaches HEAD as the first one's relink commits. In the same bucket
+the relink gives the younger post's second read its address (the post
+pipe's ``head_link`` is high), and in the next bucket it must leave the read
+alone. Scenario checks hold the conflict and the distance, the scoreboard
+checks results and order, and an INFO line reports the latencies. Every
+variant gives 11 edges for the first post, 10 for the second and 10 for a
+lone post::
+
+   INFO post relink in UMQ bank 1, same bucket (walk 3): posts answered after 11 and 10 edges, a lone post after 10
+
+Two hand edits of a copy show what the case reaches: the post pipe's
+``head_link`` stuck at 0, and its index compare stuck at 1. Each makes the
+second post walk from its true second entry in one of the two variants and
+answer after 13 edges, with the same results. Both pass every run, because
+the interface bounds the latency of arrivals only. They remain without a
+catch unless a post latency is stated.
+
+Sign-off figures
+================
+
+``signoff run signoff/tag_matcher.toml --only mutants -j 3 --out
+build/signoff/mutants`` on 79e1772 passed, with mutant 9 caught by
+``test=config`` and mutant 16 by ``test=backpressure``::
+
+   PASS  mutants      2 of 2 items passed, 590 s
+           note: survivor 108 (control): rtl/op_stages.sv:795: u_post_pipe.u_stages.fixed_load[1] stuck at 1
+           note: survivor 109 (control): rtl/entry_ram.sv:19: u_prq.g_bank[1].u_bank.u_entry_ram.macro_enable stuck at 1
+
+Its items read ``100 % (at least 85), 30 of 30 caught (1 others proved
+equivalent)`` and ``90 % (at least 70), 18 of 20 caught``. The coverage
+check (``--only coverage``, its own output folder) and the bench check
+(``--only design,bench``) passed on the same commit. The figures against
+those of release 1.3's sign-off (F11) follow.
+
+============================= ============== ==============
+Figure                        F11            79e1772
+============================= ============== ==============
+Mutants, all modules          28 of 30       30 of 30
+Mutants, control logic        18 of 20       18 of 20
+Line coverage                 100%           100%
+Branch coverage               99.78%         99.78%
+Twelve runs, RTL (sign-off)   3.24 s         3.94 s
+============================= ============== ==============
+
+The three changed runs are compared below. The cycles and the first times
+are those of the sign-off bench's Verilator runs, and the second times are
+single runs in the simulator, compile included. The simulator's twelve runs
+(``make bench THREADS=3``) took 20.1 s in all, and the figure lines did not
+move (2.000 cycles per arrival and per post, head-match latency 9).
+
+===================== ================ ================ ================
+Run                   Cycles           Verilator        Simulator
+===================== ================ ================ ================
+``test=config``       5,503 to 8,640   0.28 to 0.35 s   0.74 to 0.98 s
+``test=backpressure`` 5,063 to 6,339   0.25 to 0.18 s   0.87 to 0.97 s
+``test=latency``      1,254 to 1,853   0.04 to 0.08 s   0.32 to 0.57 s
+===================== ================ ================ ================
+
+Mutants 108 and 109 survive as in Run M5, and their arguments stand. The
+gate-level runs of the bench were not repeated here.
