@@ -73,6 +73,7 @@ F11 f686a16  sign-off     +45.9    0        +10.7     2,476    0     14,837     
 R1  f686a16  simulation   n/a      n/a      n/a       n/a      n/a   n/a        rates
 R2  f686a16  simulation   n/a      n/a      n/a       n/a      n/a   n/a        rates
 R3  f686a16  simulation   n/a      n/a      n/a       n/a      n/a   n/a        head-reads
+M6  f686a16  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity

@@ -1257,6 +1257,11 @@ module tag_matcher_tb;
     for (int variant = 0; variant < 3; variant++) begin
       head_matches_behind_relink(3 + 2 * variant, variant);
     end
+
+    // The same in the post pipe, in one bucket and in two
+    for (int variant = 0; variant < 6; variant++) begin
+      second_read_behind_post_relink(3 + 2 * (variant / 2), variant, variant % 2 == 0);
+    end
   endtask
 
   // A post held in HASH behind a walk of the UMQ costs an arrival one cycle
@@ -1347,6 +1352,97 @@ module tag_matcher_tb;
     void'(source.arrive(held_key, source.fresh_handle(), CODE_ARR_MATCH));
     for (int index = 0; index < walk; index++) begin
       void'(source.post_receive(chain_keys[index], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    end
+    drain();
+  endtask
+
+  // Mirror of the case above in the post pipe. An arrival held back by a
+  // PRQ walk enters HASH together with a post and, being older, costs it one
+  // cycle of port conflict on the bucket tables of bank 1. That post matches
+  // the second message of a UMQ bucket, and the next post, accepted four
+  // cycles later, reaches HEAD as the first one's relink commits. In the
+  // same bucket the relink gives the younger post the address of its second
+  // read, and in the next bucket it must leave that read alone. The
+  // interface bounds no post latency, so the latencies are only reported.
+  task automatic second_read_behind_post_relink(int walk, int variant, bit same_bucket);
+    logic [58:0] waiting_keys[2];
+    logic [58:0] second_keys[2];
+    logic [11:0] second_handles[2];
+    logic [58:0] chain_keys[$];
+    logic [58:0] held_key;
+    logic [7:0] bucket;
+    stimulus_t item;
+    int held_id;
+    int first_id;
+    int second_id;
+    int lone_id;
+    longint first_latency;
+    longint second_latency;
+    longint lone_latency;
+
+    for (int index = 0; index < 2; index++) begin
+      bucket = same_bucket ? 8'd84 : 8'd84 + 8'(index);
+      waiting_keys[index] = key_in_bucket(7'd16, 20'd1 + index, 32'h0001_6000 + 16 * variant, 2'd1, bucket);
+      second_keys[index] = key_in_bucket(7'd16, 20'd3 + index, 32'h0001_6000 + 16 * variant, 2'd1, bucket);
+      second_handles[index] = source.fresh_handle();
+    end
+    if (same_bucket) begin
+      void'(source.arrive(waiting_keys[0], source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    for (int index = 0; index < 2; index++) begin
+      if (!same_bucket) begin
+        void'(source.arrive(waiting_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
+      end
+      void'(source.arrive(second_keys[index], second_handles[index], CODE_ARR_QUEUED));
+    end
+    for (int index = 0; index <= walk; index++) begin
+      chain_keys.push_back(key_in_bucket(7'd18, 20'd10 + index, 32'h0001_6000 + 16 * variant, 2'd3, 8'd87));
+      void'(source.post_receive(chain_keys[index], source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    idle_cycles(20);
+
+    // Walking arrival, then the arrival that it holds in HASH
+    void'(source.arrive(chain_keys[walk], source.fresh_handle(), CODE_ARR_MATCH));
+    held_key = key_in_bucket(7'd17, 20'd7, 32'h0001_6000 + 16 * variant, 2'd1, 8'd94);
+    item = source.make_item(arrival_header(held_key, source.fresh_handle()));
+    item.gap = 4;
+    item.expect_code = CODE_ARR_QUEUED;
+    held_id = source.push_item(STREAM_ARRIVAL, item);
+
+    // Second-message matches behind the relink
+    first_id = source.push_after(STREAM_POST, post_packet(second_keys[0], source.fresh_handle()), held_id, walk - 2,
+                                 CODE_POST_MATCH, second_handles[0]);
+    item = source.make_item(post_packet(second_keys[1], source.fresh_handle()));
+    item.gap = 2;
+    item.expect_code = CODE_POST_MATCH;
+    item.expect_partner = second_handles[1];
+    second_id = source.push_item(STREAM_POST, item);
+    drain();
+
+    // A lone head match gives the latency without the conflict
+    lone_id = source.post_receive(held_key, source.fresh_handle(), 0, 0, CODE_POST_MATCH);
+    drain();
+    lone_latency = board.post_result_cycles[lone_id] - accept_cycle_of[STREAM_POST][lone_id];
+    first_latency = board.post_result_cycles[first_id] - accept_cycle_of[STREAM_POST][first_id];
+    second_latency = board.post_result_cycles[second_id] - accept_cycle_of[STREAM_POST][second_id];
+    $display("INFO post relink in UMQ bank 1, %s bucket (walk %0d): posts answered after %0d and %0d edges, a lone post after %0d",
+             same_bucket ? "same" : "next", walk, first_latency, second_latency, lone_latency);
+    expect_reached(first_latency == lone_latency + 1,
+                   $sformatf("post behind a held arrival met one cycle of port conflict (walk %0d)", walk));
+    expect_reached(accept_distance(STREAM_POST, first_id, STREAM_POST, second_id) == 4,
+                   $sformatf("second post accepted four cycles behind the first (walk %0d)", walk));
+
+    // Remaining entries taken out
+    if (same_bucket) begin
+      void'(source.post_receive(waiting_keys[0], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    end else begin
+      for (int index = 0; index < 2; index++) begin
+        void'(source.post_receive(waiting_keys[index], source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+      end
+    end
+    for (int index = 0; index < walk; index++) begin
+      void'(source.arrive(chain_keys[index], source.fresh_handle(), CODE_ARR_MATCH));
     end
     drain();
   endtask
@@ -2229,6 +2325,63 @@ module tag_matcher_tb;
     end
   endtask
 
+  // Rows of a communicator and the eight around it
+  task automatic read_rows_around(logic [6:0] comm);
+    for (int offset = -4; offset <= 4; offset++) begin
+      void'(source.send_packet(read_comm_packet(comm + 7'(offset)), CODE_CFG_DATA));
+    end
+  endtask
+
+  // The returned flags share one clock gate, so a flag write of one
+  // communicator clocks the flags of all others. A write carries the value
+  // of the post pipe's commit register, which is 1 behind any packet but
+  // SET_COMM, so each arrival exception follows a post of another
+  // communicator. The rows around are read before their own flags change.
+  task automatic returned_flags_around(logic [6:0] comm);
+    logic [6:0] lower;
+    logic [6:0] upper;
+    logic [58:0] receive_key;
+    int post_id;
+
+    lower = comm - 7'd1;
+    upper = comm + 7'd1;
+    receive_key = key_in_bucket(comm ^ 7'h40, 20'd1, 32'h0000_4a00 + 32'(comm), 2'd3, 8'd200 + 8'(comm[4:0]));
+
+    // Neighbours returned while the flag of comm is clear
+    void'(source.send_packet(set_comm_packet(lower, 0), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(upper, 0), CODE_CFG_DONE));
+    post_id = source.post_receive(receive_key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(lower, 20'd1, 32'd1), source.fresh_handle()),
+                            post_id, 0, CODE_ARR_EXCEPTION));
+    drain();
+    read_rows_around(comm);
+    void'(source.post_receive(make_key(upper, 20'd2, 32'd2), source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
+    read_rows_around(comm);
+    drain();
+
+    // Own flag set right behind its disable, and again behind a read
+    post_id = source.send_packet(set_comm_packet(comm, 0), CODE_CFG_DONE);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(comm, 20'd3, 32'd3), source.fresh_handle()),
+                            post_id, 0, CODE_ARR_EXCEPTION));
+    drain();
+    read_rows_around(comm);
+    drain();
+    void'(source.arrive(make_key(comm, 20'd4, 32'd4), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+
+    // Neighbours' refusals clear only their own flags
+    void'(source.send_packet(set_comm_packet(lower, 1), CODE_CFG_MISS));
+    read_rows_around(comm);
+    void'(source.send_packet(set_comm_packet(upper, 1), CODE_CFG_MISS));
+    read_rows_around(comm);
+    void'(source.enable_after_refusal(comm));
+    void'(source.send_packet(set_comm_packet(lower, 1), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(upper, 1), CODE_CFG_DONE));
+    read_rows_around(comm);
+    void'(source.arrive(receive_key, source.fresh_handle(), CODE_ARR_MATCH));
+    drain();
+  endtask
+
   // Fills a PRQ bank, then frees two entries in different groups of sixteen
   // at a time and posts two receives, which must take exactly those two
   task automatic free_pick_spread(logic [1:0] bank);
@@ -2455,6 +2608,13 @@ module tag_matcher_tb;
       void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
       void'(source.send_packet(set_comm_packet(comm, 1), CODE_CFG_DONE));
       void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
+    end
+    drain();
+
+    // Returned flags written around communicators 1, 9 and so on to 121,
+    // so that every row is read
+    for (int comm = 1; comm < 128; comm += 8) begin
+      returned_flags_around(comm);
     end
   endtask
 
@@ -3831,6 +3991,56 @@ module tag_matcher_tb;
   // ==========================================================================
   // backpressure: res_ready low for long stretches and pulses
   // ==========================================================================
+  // With res_ready low from an idle block, the post pipe keeps six results
+  // and the packets behind them wait in the pipe and its input queue. How
+  // many are accepted before post_ready stays low depends on their spacing,
+  // and the interface gives the number for each spacing.
+  task automatic post_results_held(int gap, int spacing, int expected);
+    logic [58:0] keys[$];
+    int ids[$];
+    stimulus_t item;
+    longint first_total;
+    int accepted;
+
+    drain();
+    idle_cycles(10);
+    res_hold = 1;
+    first_total = total_accepted[STREAM_POST];
+    for (int index = 0; index < expected + 3; index++) begin
+      keys.push_back(key_in_bucket(7'd61, index, 32'h0006_1000 + 32'(spacing * 16 + index), 2'(index),
+                                   8'd140 + 8'(index)));
+      item = source.make_item(post_packet(keys[index], source.fresh_handle()));
+      item.gap = gap;
+      item.expect_code = CODE_POST_QUEUED;
+      ids.push_back(source.push_item(STREAM_POST, item));
+    end
+
+    // The count ends after 200 cycles without a transfer
+    do begin
+      @(posedge clk);
+    end while (cycle - last_accept_cycle[STREAM_POST] < 200);
+    accepted = total_accepted[STREAM_POST] - first_total;
+    $display("INFO %0d post-pipe packets accepted %0d cycles apart with res_ready low", accepted, spacing);
+    if (accepted != expected) begin
+      board.error(cycle, $sformatf("%0d post-pipe packets accepted %0d cycles apart with res_ready low, %0d expected",
+                                   accepted, spacing, expected));
+    end
+    for (int index = 1; index < accepted; index++) begin
+      expect_reached(accept_distance(STREAM_POST, ids[index - 1], STREAM_POST, ids[index]) == spacing,
+                     $sformatf("post-pipe packets %0d and %0d accepted %0d cycles apart", index - 1, index, spacing));
+    end
+    if (res_valid !== 1'b1) begin
+      board.error(cycle, "no result waiting while res_ready is held low");
+    end
+    res_hold = 0;
+    drain();
+
+    foreach (keys[index]) begin
+      void'(source.arrive(keys[index], source.fresh_handle(), CODE_ARR_MATCH));
+    end
+    drain();
+  endtask
+
   task automatic test_backpressure();
     longint accepted_before;
     longint accepted_after;
@@ -3884,6 +4094,12 @@ module tag_matcher_tb;
     end
     drain();
     read_pool_state();
+
+    // Post-pipe results held at each spacing
+    post_results_held(0, 2, 11);
+    post_results_held(2, 4, 9);
+    post_results_held(4, 6, 8);
+    post_results_held(10, 12, 8);
   endtask
 
   // ==========================================================================
