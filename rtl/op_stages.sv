@@ -983,8 +983,31 @@ module op_stages
   // ==========================================================================
   // Checks
   // ==========================================================================
+  // The fixed part is cut out of op_t by position, so it is held to the
+  // fields from key to words. A field moved into that range or widened there
+  // fails here instead of moving the gate onto forwarded fields.
+  localparam logic [$bits(op_t)-1:0] FIXED_MASK = {{($bits(op_t) - FIXED_WIDTH){1'b0}}, {FIXED_WIDTH{1'b1}}}
+                                                  << FIXED_LSB;
+
+  function automatic op_t fixed_fields();
+    op_t fields;
+    fields         = '0;
+    fields.key     = '1;
+    fields.handle  = '1;
+    fields.bank    = '1;
+    fields.bucket  = '1;
+    fields.opcode  = '1;
+    fields.fields  = '1;
+    fields.search  = '1;
+    fields.barrier = '1;
+    fields.words   = '1;
+    return fields;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (fixed_fields() == FIXED_MASK)
+        else $error("stage fixed part is not the fields from key to words of op_t");
       assert (!(stage[SECOND].valid && !hold_second && !take_decide))
         else $error("operation moved into a DECIDE stage that stays taken");
       assert (!(stage[BUCKET].valid && stage[HEAD].valid))
