@@ -369,7 +369,11 @@ the commits of both pipes into the words and entries it has read, compares
 the other pipe's appends for a late match and counts its order wait down.
 An arrival held at SECOND behind an older post to its bucket would lose the
 late match with a gated clock, and a frozen order count would never
-release. Only the fixed part, which nothing forwards into, is gated.
+release. Only the fixed part, which nothing forwards into, is gated. It is
+cut out of the operation's packed type by position, so an assertion in the
+stage logic holds its bounds to those of the fields from key to words, and a
+field moved into that range or widened there fails the testbench (case
+``stage_fixed_reordered``).
 
 Synthesis of RTL 9f83bec finds a load enable on 1,299 registers against
 8,040 for release 1.2, and the flat netlist holds 255 clock gates against
@@ -1180,7 +1184,10 @@ The floorplan cases damage the placed database, the scan case the final
 netlist, the port timing case a hand-off view, and the others the routed
 database. The reset and floorplan cases run in every whole sign-off run, as
 do the cases ``sram_enable_fetch`` and ``read_sample_late``, which patch the
-RTL and must fail the testbench's assertions (section `SRAM clock gates`_).
+RTL and must fail the testbench's assertions (section `SRAM clock gates`_),
+and ``stage_fixed_reordered``, which moves the order count of the operation
+type into the stage's fixed part and must fail the assertion on its bounds
+(section `Clock gating`_).
 The other seven take a minute or two each and run only with ``--release``.
 
 Equivalence

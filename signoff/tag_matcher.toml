@@ -98,6 +98,12 @@ command = "make bench THREADS=3"
 says    = "bucket word used later than the cycle after its read"
 
 [[fault]]
+name    = "stage_fixed_reordered"
+patch   = "tests/cases/stage_fixed_reordered.patch"
+command = "make bench THREADS=2"
+says    = "stage fixed part is not the fields from key to words of op_t"
+
+[[fault]]
 name    = "floorplan_macro_turned"
 build   = "make case_floorplan_macro_turned SCRATCH=yes THREADS=3"
 command = "make floorplan_check THREADS=3 -o build/flow/place.odb"
