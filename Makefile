@@ -172,6 +172,16 @@ equivalence: $(FLOW_DIR)/place.v
 	    STAGES=$(SYNTH_DIR)/stages \
 	    $(EQCHECK_RUN) build/equivalence
 
+# Surviving mutants proved to change no output, each at the level where its
+# argument holds
+PROOFS     := store_enable bucket_gate
+PROOF_JOBS ?= 2
+
+$(addprefix proof_,$(PROOFS)): proof_%:
+	@PROOF_JOBS=$(PROOF_JOBS) checks/proof.sh $*
+
+proofs: $(addprefix proof_,$(PROOFS))
+
 # One timing run for each mode and corner
 EARLY_CORES ?= 6
 
@@ -320,5 +330,5 @@ clean_flow:
 	rm -rf $(FLOW_DIR) $(STAMP_DIR)
 
 .PHONY: synth unit_table power_groups pin_table outline floorplan place place_report region_report routing_budget place_check floorplan_check \
-        equivalence early ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench sram_duty \
+        equivalence proofs $(addprefix proof_,$(PROOFS)) early ci-signoff ci $(addprefix ci-job-,$(CI_JOBS)) signoff model bench sram_duty \
         tool_versions tool_check clean_flow
