@@ -1131,6 +1131,13 @@ Pins and macros                Pin edges and layers, every pin at its row of
 Routing layers                 No signal wire above M7, power only on the M1
                                and M2 rails, the M9 straps and the via stacks
                                between them (section `Power grid`_)
+Mutant proofs                  Two drawn mutants that change no output the
+                               other units read, each proved by induction
+                               against the RTL: the entry store enable held at
+                               1 on the bank with its write register and macro
+                               model, and the post BUCKET gate held open on
+                               the post pipe (``make proofs``, section
+                               `Testbench`_)
 ============================== =================================================
 
 A check that cannot run fails. CI runs the sign-off groups ``lock``,
@@ -1187,8 +1194,15 @@ do the cases ``sram_enable_fetch`` and ``read_sample_late``, which patch the
 RTL and must fail the testbench's assertions (section `SRAM clock gates`_),
 and ``stage_fixed_reordered``, which moves the order count of the operation
 type into the stage's fixed part and must fail the assertion on its bounds
-(section `Clock gating`_).
-The other seven take a minute or two each and run only with ``--release``.
+(section `Clock gating`_). The other seven take a minute or two each and run
+only with ``--release``.
+
+The cases ``write_register_idle_load`` and ``stage_enter_on_hold`` patch the
+RTL so that the mutant of a proof changes what the proof compares, and the
+proof must fail. In the first the write register loads on every cycle, and in
+the second an operation enters HASH while BUCKET holds one. The first runs in
+every whole sign-off run, and the second, whose proof takes about six minutes,
+only with ``--release``.
 
 Equivalence
 -----------

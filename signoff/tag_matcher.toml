@@ -104,6 +104,21 @@ command = "make bench THREADS=2"
 says    = "stage fixed part is not the fields from key to words of op_t"
 
 [[fault]]
+name    = "write_register_idle_load"
+patch   = "tests/cases/write_register_idle_load.patch"
+command = "make proof_store_enable PROOF_JOBS=2"
+says    = "FAIL proof_store_enable: task prove ended FAIL"
+
+# The post pipe's proof takes about six minutes, so its case runs at a
+# release only
+[[fault]]
+name    = "stage_enter_on_hold"
+patch   = "tests/cases/stage_enter_on_hold.patch"
+command = "make proof_bucket_gate PROOF_JOBS=2"
+says    = "FAIL proof_bucket_gate: task bmc ended FAIL"
+release = true
+
+[[fault]]
 name    = "floorplan_macro_turned"
 build   = "make case_floorplan_macro_turned SCRATCH=yes THREADS=3"
 command = "make floorplan_check THREADS=3 -o build/flow/place.odb"
