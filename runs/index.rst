@@ -70,6 +70,7 @@ L24 9f83bec  global route -22.8    n/a      n/a       1,977    n/a   n/a        
 L25 f686a16  routed, GDS  +36.0    0        +12.4     2,476    0     14,837     gating
 M5  f686a16  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
 F11 f686a16  sign-off     +45.9    0        +10.7     2,476    0     14,837     release-1-3
+M7  409ef76  proofs       n/a      n/a      n/a       n/a      n/a   n/a        mutants
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity

@@ -484,3 +484,137 @@ written from the RTL, which keeps none of its assertions, and the bank's
 enable assertion reads the bank's own enable ahead of the wrapper, so no
 assertion acts on mutant 109 either. Coverage stays at 100% of lines and
 99.78% of branches.
+
+=====================================================
+Run M7: proofs of the mutants that change no output
+=====================================================
+
+Mutants 108 and 109 of Run M5 survive the testbench because neither changes
+an output that the rest of the block reads. Sign-off's own proof of such a
+mutant did not finish on this design (Run M4), and a proof on the mutant's
+module alone could only find a difference, because each argument rests on
+facts outside that module. Each mutant is now proved at the level where its
+argument holds, as a miter of two copies of the RTL of 409ef76 (release 1.3's
+RTL with the fixed-part assertion of the stage logic), one as written and one
+with the mutation that sign-off lists, applied by connecting the named net to
+1 after the RTL is read. The proofs are
+k-induction in SymbiYosys 0.68 with Yosys 0.69 and Yices 2.7.0, and each
+comes with covers that show the mutation and the compared outputs are
+reached (``make proof_store_enable``, ``make proof_bucket_gate``, or ``make
+proofs`` for both, at two processes).
+
+Entry store enable held at 1
+============================
+
+Mutant 109 is ``rtl/entry_ram.sv:19: u_prq.g_bank[1].u_bank.u_entry_ram.macro_enable
+stuck at 1``. The proof (``checks/store_enable_proof.sv``) takes the whole
+bank with its write registers, the entry store wrapper and clock gates and
+the bench's macro models, with the bucket table idle. The entry store's
+inputs are free and registered, so that each holds for a cycle, and the gated
+clocks run as clocks of their own at two solver steps a cycle. The run starts
+from any state with a reset in its first cycle, and ``scan_en`` stays at 0.
+The macro model's unknown read word after an idle or write cycle is any
+value, chosen apart in each copy.
+
+Two assumptions are the bank's own assertions, which the testbench checks: a
+write enters only a free write register, and a read comes only with its
+clock enable. The write register's ready flag is compared in every cycle, and
+the read word and its key compare in the cycle after a read. A read is
+compared when its entry has been written through the register since the last
+reset, because the interface does not define the word of an entry that no
+queue holds. The entry is a probe of arbitrary number, so the proof holds for
+every entry.
+
+The induction rests on these invariants. Both write registers are pending
+and bypass alike, and once a write has entered since the reset they hold the
+same address and word. Both stores agree on the probe entry unless its write
+still waits in the register. A word that has left the register is already in
+the store. The last is the
+fact of Run M2's argument, which is why the idle write stores what the store
+already holds.
+
+Post BUCKET gate held open
+==========================
+
+Mutant 108 is ``rtl/op_stages.sv:795: u_post_pipe.u_stages.fixed_load[1]
+stuck at 1``. The proof (``checks/bucket_gate_proof.sv``) takes the post pipe
+whole, with its stage logic, skid, walker and decoder, from a start of zeros,
+and leaves every input free in every cycle, including the resets, the grants
+and the other pipe's commits. Each clock gate is taken as the enable of the
+registers behind it, and ``scan_en`` stays at 0. The pipe's own assertions are
+left out, because they hold only with the rest of the block.
+
+Every output is compared in every cycle except three, which are compared when
+the unit that reads them does so.
+
+* A stage's communicator and place, which the arrival pipe's order wait reads
+  only with the stage's valid bit, are compared while that bit is set.
+* The prefetch bank and index, which the UMQ controller takes only for a head
+  or second read, a planned read or an armed one, are compared in those
+  cycles.
+* The prefetch key, whose compare the pipe takes back only in the data cycle
+  of its own read, is compared in the cycle after a granted head read and in
+  the cycle after an armed second read that ``second_granted`` answers, with
+  no reset between.
+
+The induction rests on the state of both copies being equal except for the
+fields of an empty BUCKET, HEAD or SECOND stage, and on HASH being empty and
+holding the fixed part of the operation in BUCKET while BUCKET holds it. The
+second is the fact of Run M4's argument, and it makes every extra load of the
+mutant write the value already held. The covers reach an operation held in
+BUCKET while the mutant reloads it, and an empty BUCKET whose fields differ
+between the copies.
+
+Results
+=======
+
+``make proofs`` on 409ef76 passed both proofs, and the figures are below. A
+test case patches the RTL so that the mutant changes what its proof
+compares, and each proof fails on it.
+
+============== ======= ================================ ============== ============================================
+Proof          Mutant  Tasks and depth                  Time           On its test case
+============== ======= ================================ ============== ============================================
+store_enable   109     induction and base case to 12    11 s           ``write_register_idle_load``: base case fails
+                       half cycles, cover                              at step 7, the stores differ on the probe
+                                                                       entry, 4 s
+bucket_gate    108     bounded run of 8 cycles,         348 s          ``stage_enter_on_hold``: the bounded run fails
+                       induction and base case to 4                    in cycle 7, BUCKET holds an operation while
+                       cycles, cover to 12                             HASH holds another, 33 s
+============== ======= ================================ ============== ============================================
+
+The lines printed were these::
+
+   PASS proof_store_enable: tasks prove cover passed, 11 s
+   PASS proof_bucket_gate: tasks bmc prove cover passed, 348 s
+   FAIL proof_store_enable: task prove ended FAIL after 4 s, see build/proofs/store_enable.log
+   FAIL proof_bucket_gate: task bmc ended FAIL after 33 s, see build/proofs/bucket_gate.log
+
+Sign-off's ``faults`` check plants ``write_register_idle_load`` in every run
+and passed it (``--only faults``, 7 of 7 items). ``stage_enter_on_hold`` runs
+at a release only, and its line above comes from the same command in a
+scratch copy with the patch applied.
+
+What the proofs leave out
+=========================
+
+The mutant of the entry store changes one thing at the ports. After a reset
+that drops a write still in the register, or after power-on, it may store
+that register's old word into an entry that no queue holds, and
+``READ_ENTRY`` of that entry then returns that word where the RTL returns
+the older one. The interface leaves that word undefined, so no test may
+check it. The dropped ``~scan_en`` term acts only in the ``shift`` mode,
+which the proof leaves out. The post pipe's
+proof starts from zeros, as sign-off's own proofs do, and not from any state.
+
+Sign-off's mutant check still lists both mutants as survivors, because its
+own proof does not finish. ``signoff run signoff/tag_matcher.toml --only
+mutants -j 2`` on the commit that adds the proofs drew the same four
+survivors as Run M5, under the same numbers and places, and passed in 960 s::
+
+   PASS  mutants      2 of 2 items passed, 960 s
+         note: survivor 108 (control): rtl/op_stages.sv:795: u_post_pipe.u_stages.fixed_load[1] stuck at 1
+         note: survivor 109 (control): rtl/entry_ram.sv:19: u_prq.g_bank[1].u_bank.u_entry_ram.macro_enable stuck at 1
+
+Coverage stays at 100% of lines and 99.78% of branches (``--only
+coverage``), so the fixed-part assertion of 409ef76 moved neither figure.
