@@ -74,6 +74,7 @@ R1  f686a16  simulation   n/a      n/a      n/a       n/a      n/a   n/a        
 R2  f686a16  simulation   n/a      n/a      n/a       n/a      n/a   n/a        rates
 R3  f686a16  simulation   n/a      n/a      n/a       n/a      n/a   n/a        head-reads
 M6  f686a16  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
+M7  409ef76  proofs       n/a      n/a      n/a       n/a      n/a   n/a        mutants
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
