@@ -42,7 +42,7 @@ def fields(line):
 
 def add_queue(count, cycle, values, last_fetch):
     count["cycles"] += 1
-    count["write_back"] += values["write"] != "0000"
+    count["write_back"] += values["write"].count("1")
     if values["fetch_served"] == "1":
         count["fetch_read"] += 1
         count["fetch_repeat"] += last_fetch == (cycle - 1, values["fetch_word"])
