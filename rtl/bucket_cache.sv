@@ -27,11 +27,11 @@ module bucket_cache #(
   input  logic [7:0]  fill_bucket   [2],
   input  logic [31:0] fill_word     [2],
 
-  // Write-back
+  // Write-back, one bus per channel (banks 0-1, 2-3)
   input  logic [3:0]  write_ready,
   output logic [3:0]  write,
-  output logic [7:0]  write_bucket,
-  output logic [31:0] write_word,
+  output logic [7:0]  write_bucket [2],
+  output logic [31:0] write_word   [2],
 
   output logic        room
 );
@@ -141,21 +141,29 @@ module bucket_cache #(
   // Write-back
   // --------------------------------------------------------------------------
   logic [LINES-1:0] ready_lines;
-  logic [LINES-1:0] write_select;
+  logic [LINES-1:0] upper_lines;
+  logic [LINES-1:0] write_select [2];
+  logic [LINES-1:0] written;
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
       ready_lines[line] = line_valid[line] & line_dirty[line] & write_ready[line_tag[line][9:8]];
+      upper_lines[line] = line_tag[line][9];
     end
-    write_select = lowest(ready_lines);
-    write        = '0;
-    write_bucket = '0;
-    write_word   = '0;
-    for (int line = 0; line < LINES; line++) begin
-      if (write_select[line]) begin
-        write[line_tag[line][9:8]] = 1'b1;
-        write_bucket               = line_tag[line][7:0];
-        write_word                 = line_word[line];
+
+    write   = '0;
+    written = '0;
+    for (int channel = 0; channel < 2; channel++) begin
+      write_select[channel] = lowest(ready_lines & ((channel == 1) ? upper_lines : ~upper_lines));
+      written               = written | write_select[channel];
+      write_bucket[channel] = '0;
+      write_word[channel]   = '0;
+      for (int line = 0; line < LINES; line++) begin
+        if (write_select[channel][line]) begin
+          write[line_tag[line][9:8]] = 1'b1;
+          write_bucket[channel]      = line_tag[line][7:0];
+          write_word[channel]        = line_word[line];
+        end
       end
     end
   end
@@ -169,7 +177,7 @@ module bucket_cache #(
 
   always_comb begin
     valid_next = line_valid;
-    dirty_next = line_dirty & ~write_select;
+    dirty_next = line_dirty & ~written;
     if (idle) begin
       valid_next = line_valid & line_dirty;
     end

@@ -47,11 +47,11 @@ module entry_buffer
   input  logic [1:0]           drop_bank   [2],
   input  logic [7:0]           drop_index  [2],
 
-  // Write-back of complete entries
+  // Write-back of complete entries, one bus per channel (banks 0-1, 2-3)
   input  logic [3:0]           write_ready,
   output logic [3:0]           write,
-  output logic [7:0]           write_index,
-  output logic [127:0]         write_data,
+  output logic [7:0]           write_index [2],
+  output logic [127:0]         write_data  [2],
 
   // Read of the store for an incomplete entry
   output logic                 fetch,
@@ -206,14 +206,16 @@ module entry_buffer
   // Write-back and fetch
   // --------------------------------------------------------------------------
   logic [ENTRIES-1:0] write_candidates;
-  logic [ENTRIES-1:0] write_select;
+  logic [ENTRIES-1:0] write_select [2];
+  logic [ENTRIES-1:0] written;
   logic [ENTRIES-1:0] fetch_select;
 
   // A new tail waits for its link and a word changed in the last two cycles
   // waits for its next change, so that each is written once. They go only
-  // when nothing else waits, when the buffer runs short, or when the block
-  // is idle.
+  // when nothing else of their channel waits, when the buffer runs short, or
+  // when the block is idle.
   logic [ENTRIES-1:0] write_settled;
+  logic [ENTRIES-1:0] upper_slots;
   logic               pressure;
 
   always_comb begin
@@ -222,21 +224,38 @@ module entry_buffer
                              & write_ready[slot_tag[slot][9:8]];
     end
     write_settled = write_candidates & ~slot_tail & ~slot_recent;
-    write_select  = lowest((|write_settled && !pressure && !idle) ? write_settled : write_candidates);
-    fetch_select = lowest(slot_valid & slot_dirty & ~slot_full);
 
-    write       = '0;
-    write_index = '0;
-    write_data  = '0;
-    fetch       = |fetch_select;
-    fetch_bank  = '0;
-    fetch_index = '0;
     for (int slot = 0; slot < ENTRIES; slot++) begin
-      if (write_select[slot]) begin
-        write[slot_tag[slot][9:8]] = 1'b1;
-        write_index                = slot_tag[slot][7:0];
-        write_data                 = slot_data[slot];
+      upper_slots[slot] = slot_tag[slot][9];
+    end
+
+    write   = '0;
+    written = '0;
+    for (int channel = 0; channel < 2; channel++) begin
+      logic [ENTRIES-1:0] channel_slots;
+      logic [ENTRIES-1:0] settled;
+
+      channel_slots         = (channel == 1) ? upper_slots : ~upper_slots;
+      settled               = write_settled & channel_slots;
+      write_select[channel] = lowest((|settled && !pressure && !idle) ? settled : write_candidates & channel_slots);
+      written               = written | write_select[channel];
+
+      write_index[channel] = '0;
+      write_data[channel]  = '0;
+      for (int slot = 0; slot < ENTRIES; slot++) begin
+        if (write_select[channel][slot]) begin
+          write[slot_tag[slot][9:8]] = 1'b1;
+          write_index[channel]       = slot_tag[slot][7:0];
+          write_data[channel]        = slot_data[slot];
+        end
       end
+    end
+
+    fetch_select = lowest(slot_valid & slot_dirty & ~slot_full);
+    fetch        = |fetch_select;
+    fetch_bank   = '0;
+    fetch_index  = '0;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
       if (fetch_select[slot]) begin
         fetch_bank  = slot_tag[slot][9:8];
         fetch_index = slot_tag[slot][7:0];
@@ -258,7 +277,7 @@ module entry_buffer
     complete_select = complete ? (find_hits[complete_port ? FETCH_PORT : 0] & ~slot_full) : '0;
 
     valid_next = slot_valid;
-    dirty_next = slot_dirty & ~write_select;
+    dirty_next = slot_dirty & ~written;
     full_next  = slot_full | complete_select;
     if (idle) begin
       valid_next = slot_valid & slot_dirty;
@@ -453,6 +472,8 @@ module entry_buffer
         else $error("entry buffer has no slot for a link");
       assert (!link[1] || link_select[1] != '0)
         else $error("entry buffer has no slot for a link");
+      assert (!(|(write_select[0] & upper_slots)) && !(|(write_select[1] & ~upper_slots)))
+        else $error("write-back on the bus of the other channel");
     end
   end
 

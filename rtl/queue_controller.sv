@@ -74,8 +74,8 @@ module queue_controller
   logic [31:0] update_word   [2];
   logic [3:0]  bucket_write_ready;
   logic [3:0]  bucket_write;
-  logic [7:0]  bucket_write_index;
-  logic [31:0] bucket_write_word;
+  logic [7:0]  bucket_write_index [2];
+  logic [31:0] bucket_write_word  [2];
   logic        cache_room;
 
   always_comb begin
@@ -190,8 +190,8 @@ module queue_controller
   logic [127:0] create_data;
   logic [3:0]   entry_write_ready;
   logic [3:0]   entry_write;
-  logic [7:0]   entry_write_index;
-  logic [127:0] entry_write_data;
+  logic [7:0]   entry_write_index [2];
+  logic [127:0] entry_write_data  [2];
   logic         fetch;
   logic [1:0]   fetch_bank;
   logic [7:0]   fetch_index;
@@ -413,16 +413,16 @@ module queue_controller
       .bucket_read_address  (table_address[bank_index]),
       .bucket_read_data     (bank_bucket_data[bank_index]),
       .bucket_write         (bucket_write[bank_index]),
-      .bucket_write_address (bucket_write_index),
-      .bucket_write_data    (bucket_write_word),
+      .bucket_write_address (bucket_write_index[bank_index / 2]),
+      .bucket_write_data    (bucket_write_word[bank_index / 2]),
       .bucket_write_ready   (bucket_write_ready[bank_index]),
       .entry_planned        (store_planned[bank_index]),
       .entry_read           (store_read[bank_index]),
       .entry_read_address   (store_address[bank_index]),
       .entry_read_data      (bank_entry_data[bank_index]),
       .entry_write          (entry_write[bank_index]),
-      .entry_write_address  (entry_write_index),
-      .entry_write_data     (entry_write_data),
+      .entry_write_address  (entry_write_index[bank_index / 2]),
+      .entry_write_data     (entry_write_data[bank_index / 2]),
       .entry_write_ready    (entry_write_ready[bank_index]),
       .compare_key          (bank_compare_key[bank_index]),
       .entry_key_equal      (bank_key_equal[bank_index])
