@@ -10,6 +10,7 @@ module entry_buffer
   input  logic                 reset,
   input  logic                 scan_en,
   input  logic                 idle,
+  input  logic                 quiet,
 
   // Lookups in the address cycle of the prefetch (0) and walk (1) reads,
   // and of each bank's prefetch address
@@ -54,9 +55,11 @@ module entry_buffer
   output logic [127:0]         write_data  [2],
 
   // Read of the store for an incomplete entry
+  input  logic [3:0]           avoid_banks,
   output logic                 fetch,
   output logic [1:0]           fetch_bank,
   output logic [7:0]           fetch_index,
+  output logic [3:0]           fetch_waiting,
 
   output logic                 room
 );
@@ -209,6 +212,8 @@ module entry_buffer
   logic [ENTRIES-1:0] write_select [2];
   logic [ENTRIES-1:0] written;
   logic [ENTRIES-1:0] fetch_select;
+  logic [ENTRIES-1:0] fetch_busy;
+  logic [ENTRIES-1:0] complete_select;
 
   // A new tail waits for its link and a word changed in the last two cycles
   // waits for its next change, so that each is written once. They go only
@@ -250,15 +255,37 @@ module entry_buffer
         end
       end
     end
+  end
 
-    fetch_select = lowest(slot_valid & slot_dirty & ~slot_full);
-    fetch        = |fetch_select;
-    fetch_bank   = '0;
-    fetch_index  = '0;
+  // A slot whose fetch or completing read is in its data cycle is not
+  // fetched again, and a slot of a bank that no planned read holds goes
+  // first. The preference is dropped while the pipes wait for room, because
+  // their held reads then give way and must not steer the fetch off every
+  // waiting slot.
+  always_comb begin
+    logic [ENTRIES-1:0] waiting;
+    logic [ENTRIES-1:0] candidates;
+    logic [ENTRIES-1:0] preferred;
+
+    waiting    = slot_valid & slot_dirty & ~slot_full;
+    fetch_busy = find_hits[FETCH_PORT] | complete_select;
+    candidates = waiting & ~fetch_busy;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      preferred[slot] = candidates[slot] & ~avoid_banks[slot_tag[slot][9:8]];
+    end
+    fetch_select = lowest((|preferred && !quiet) ? preferred : candidates);
+
+    fetch         = |fetch_select;
+    fetch_bank    = '0;
+    fetch_index   = '0;
+    fetch_waiting = '0;
     for (int slot = 0; slot < ENTRIES; slot++) begin
       if (fetch_select[slot]) begin
         fetch_bank  = slot_tag[slot][9:8];
         fetch_index = slot_tag[slot][7:0];
+      end
+      if (waiting[slot]) begin
+        fetch_waiting[slot_tag[slot][9:8]] = 1'b1;
       end
     end
   end
@@ -269,13 +296,12 @@ module entry_buffer
   logic [ENTRIES-1:0] valid_next;
   logic [ENTRIES-1:0] dirty_next;
   logic [ENTRIES-1:0] full_next;
-  logic [ENTRIES-1:0] complete_select;
   logic [$clog2(ENTRIES+1)-1:0] spare_count;
   logic [1:0]                   writes;
 
-  always_comb begin
-    complete_select = complete ? (find_hits[complete_port ? FETCH_PORT : 0] & ~slot_full) : '0;
+  assign complete_select = complete ? (find_hits[complete_port ? FETCH_PORT : 0] & ~slot_full) : '0;
 
+  always_comb begin
     valid_next = slot_valid;
     dirty_next = slot_dirty & ~written;
     full_next  = slot_full | complete_select;
@@ -472,6 +498,8 @@ module entry_buffer
         else $error("entry buffer has no slot for a link");
       assert (!link[1] || link_select[1] != '0)
         else $error("entry buffer has no slot for a link");
+      assert (!(|(fetch_select & fetch_busy)))
+        else $error("fetch of an entry whose read is in its data cycle");
       assert (!(|(write_select[0] & upper_slots)) && !(|(write_select[1] & ~upper_slots)))
         else $error("write-back on the bus of the other channel");
     end

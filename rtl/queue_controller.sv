@@ -192,9 +192,11 @@ module queue_controller
   logic [3:0]   entry_write;
   logic [7:0]   entry_write_index [2];
   logic [127:0] entry_write_data  [2];
+  logic [3:0]   read_banks;
   logic         fetch;
   logic [1:0]   fetch_bank;
   logic [7:0]   fetch_index;
+  logic [3:0]   fetch_waiting;
   logic         buffer_room;
 
   always_comb begin
@@ -219,6 +221,7 @@ module queue_controller
     .reset           (reset),
     .scan_en         (scan_en),
     .idle            (idle),
+    .quiet           (quiet),
     .probe_bank      (probe_bank),
     .probe_index     (probe_index),
     .store_index     (prefetch_address),
@@ -252,9 +255,11 @@ module queue_controller
     .write           (entry_write),
     .write_index     (entry_write_index),
     .write_data      (entry_write_data),
+    .avoid_banks     (read_banks),
     .fetch           (fetch),
     .fetch_bank      (fetch_bank),
     .fetch_index     (fetch_index),
+    .fetch_waiting   (fetch_waiting),
     .room            (buffer_room)
   );
 
@@ -379,13 +384,19 @@ module queue_controller
 
   assign prefetch_planned = head_planned | (second_planned & ~second_granted);
 
+  // Banks that a planned read holds, which the fetch avoids
+  always_comb begin
+    for (int bank_index = 0; bank_index < 4; bank_index++) begin
+      read_banks[bank_index] = (prefetch_planned & (prefetch_bank == 2'(bank_index)))
+                             | (walk_request & (walk_bank == 2'(bank_index)));
+    end
+  end
+
   always_comb begin
     for (int bank_index = 0; bank_index < 4; bank_index++) begin
       table_planned[bank_index] = (bucket_request[0] & (bucket_bank[0] == 2'(bank_index)))
                                 | (bucket_request[1] & (bucket_bank[1] == 2'(bank_index)));
-      store_planned[bank_index] = (prefetch_planned & (prefetch_bank == 2'(bank_index)))
-                                | (walk_request & (walk_bank == 2'(bank_index)))
-                                | (fetch & (fetch_bank == 2'(bank_index)));
+      store_planned[bank_index] = read_banks[bank_index] | fetch_waiting[bank_index];
     end
   end
 
