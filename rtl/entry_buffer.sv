@@ -35,6 +35,13 @@ module entry_buffer
   input  logic                 complete_parity,
   input  logic                 complete_folded,
 
+  // Head word read from the store, kept as a clean complete entry
+  input  logic                 keep,
+  input  logic [1:0]           keep_bank,
+  input  logic [7:0]           keep_index,
+  input  logic [127:0]         keep_data,
+  input  logic                 keep_error,
+
   // Commits
   input  logic                 create,
   input  logic [1:0]           create_bank,
@@ -152,21 +159,28 @@ module entry_buffer
   // Placement of commits
   // --------------------------------------------------------------------------
   // A commit goes to the entry that holds its index, or else to a free slot,
-  // or else to a clean one.
+  // or else to a clean one. A clean slot placed in the last two cycles is
+  // taken last, because it may be a kept head word whose relink is on its
+  // way.
   logic [ENTRIES-1:0] create_select;
   logic [ENTRIES-1:0] link_select [2];
   logic [ENTRIES-1:0] drop_select;
+  logic [ENTRIES-1:0] keep_select;
   logic [ENTRIES-1:0] placed;
 
   function automatic logic [ENTRIES-1:0] spare(input logic [ENTRIES-1:0] valid,
                                                input logic [ENTRIES-1:0] dirty,
+                                               input logic [ENTRIES-1:0] recent,
                                                input logic [ENTRIES-1:0] taken);
     logic [ENTRIES-1:0] free_slots;
+    logic [ENTRIES-1:0] old_slots;
     logic [ENTRIES-1:0] clean_slots;
     free_slots  = ~valid & ~taken;
     clean_slots = valid & ~dirty & ~taken;
-    return lowest(|free_slots ? free_slots : clean_slots);
+    old_slots   = clean_slots & ~recent;
+    return lowest(|free_slots ? free_slots : |old_slots ? old_slots : clean_slots);
   endfunction
+
 
   always_comb begin
     logic [ENTRIES-1:0] taken;
@@ -193,17 +207,42 @@ module entry_buffer
     end
 
     if (create && create_select == '0) begin
-      create_select = spare(slot_valid, slot_dirty, taken);
+      create_select = spare(slot_valid, slot_dirty, slot_recent, taken);
       taken         = taken | create_select;
     end
     for (int port = 0; port < 2; port++) begin
       if (link[port] && link_select[port] == '0) begin
-        link_select[port] = spare(slot_valid, slot_dirty, taken);
+        link_select[port] = spare(slot_valid, slot_dirty, slot_recent, taken);
         taken             = taken | link_select[port];
       end
     end
     placed = taken;
   end
+
+  // Kept head word
+  // A head word read from the store is placed last, in a free slot or an
+  // old clean one, so that a relink of it needs no fetch. It is dropped when
+  // a commit of the cycle names its entry, because the commit's own slot
+  // would then stand beside it with the same tag.
+  logic keep_clash;
+
+  always_comb begin
+    logic [9:0]         keep_tag;
+    logic [ENTRIES-1:0] free_slots;
+    logic [ENTRIES-1:0] old_slots;
+
+    keep_tag   = {keep_bank, keep_index};
+    keep_clash = (create && {create_bank, create_index} == keep_tag);
+    for (int port = 0; port < 2; port++) begin
+      keep_clash = keep_clash
+                 | (link[port] && {link_bank[port], link_index[port]} == keep_tag)
+                 | (drop[port] && {drop_bank[port], drop_index[port]} == keep_tag);
+    end
+    free_slots  = ~slot_valid & ~placed;
+    old_slots   = slot_valid & ~slot_dirty & ~slot_recent & ~placed & ~drop_select;
+    keep_select = (keep && !keep_clash) ? lowest(|free_slots ? free_slots : old_slots) : '0;
+  end
+
 
   // --------------------------------------------------------------------------
   // Write-back and fetch
@@ -308,13 +347,13 @@ module entry_buffer
     if (idle) begin
       valid_next = slot_valid & slot_dirty;
     end
-    valid_next = (valid_next & ~drop_select) | placed;
-    dirty_next = dirty_next | placed;
+    valid_next = (valid_next & ~drop_select) | placed | keep_select;
+    dirty_next = (dirty_next | placed) & ~keep_select;
     for (int port = 0; port < 2; port++) begin
       full_next = full_next
                 & ~(link_select[port] & ~tag_hits(slot_valid, slot_tag, {link_bank[port], link_index[port]}));
     end
-    full_next = full_next | create_select;
+    full_next = full_next | create_select | keep_select;
 
     spare_count = '0;
     for (int slot = 0; slot < ENTRIES; slot++) begin
@@ -339,10 +378,12 @@ module entry_buffer
     for (int port = 0; port < 2; port++) begin
       logic [9:0] probe_tag;
       logic       create_equal;
+      logic       keep_equal;
       logic       link_equal [2];
 
       probe_tag    = {probe_bank[port], probe_index[port]};
       create_equal = {create_bank, create_index} == probe_tag;
+      keep_equal   = {keep_bank, keep_index} == probe_tag;
       for (int link_port = 0; link_port < 2; link_port++) begin
         link_equal[link_port] = {link_bank[link_port], link_index[link_port]} == probe_tag;
       end
@@ -350,6 +391,9 @@ module entry_buffer
       for (int slot = 0; slot < ENTRIES; slot++) begin
         logic equal;
         equal = slot_tag[slot] == probe_tag;
+        if (keep_select[slot]) begin
+          equal = keep_equal;
+        end
         if (create_select[slot]) begin
           equal = create_equal;
         end
@@ -380,9 +424,9 @@ module entry_buffer
       slot_valid <= valid_next;
       slot_dirty <= dirty_next;
       slot_full  <= full_next;
-      slot_tail    <= (slot_tail & ~link_select[0] & ~link_select[1]) | create_select;
-      slot_touched <= placed;
-      slot_recent  <= placed | slot_touched;
+      slot_tail    <= (slot_tail & ~link_select[0] & ~link_select[1] & ~keep_select) | create_select;
+      slot_touched <= placed | keep_select;
+      slot_recent  <= placed | keep_select | slot_touched;
       room       <= spare_count >= ($clog2(ENTRIES+1))'(writes) + ($clog2(ENTRIES+1))'(3);
     end
   end
@@ -420,11 +464,11 @@ module entry_buffer
     logic                      parity;
     logic [9:0]                tag;
 
-    assign tag_load = create_select[slot] | link_select[0][slot] | link_select[1][slot];
+    assign tag_load = create_select[slot] | link_select[0][slot] | link_select[1][slot] | keep_select[slot];
 
     clock_gate u_body_gate (
       .clk         (clk),
-      .enable      (create_select[slot] | complete_select[slot]),
+      .enable      (create_select[slot] | complete_select[slot] | keep_select[slot]),
       .test_enable (scan_en),
       .gated_clk   (body_clk)
     );
@@ -440,6 +484,9 @@ module entry_buffer
       if (create_select[slot]) begin
         body   <= create_data[ENTRY_NEXT_LSB-1:0];
         parity <= 1'b0;
+      end else if (keep_select[slot]) begin
+        body   <= keep_data[ENTRY_NEXT_LSB-1:0];
+        parity <= keep_error;
       end else begin
         body   <= complete_data[ENTRY_NEXT_LSB-1:0];
         parity <= complete_parity;
@@ -453,6 +500,9 @@ module entry_buffer
       end else if (link_select[0][slot]) begin
         tag  <= {link_bank[0], link_index[0]};
         next <= link_next[0];
+      end else if (keep_select[slot]) begin
+        tag  <= {keep_bank, keep_index};
+        next <= keep_data[ENTRY_NEXT_LSB +: 8];
       end else begin
         tag  <= {create_bank, create_index};
         next <= create_data[ENTRY_NEXT_LSB +: 8];
@@ -469,6 +519,9 @@ module entry_buffer
       if (complete_select[slot]) begin
         parity_next = completed[ENTRY_PARITY];
         fold        = complete_folded;
+      end
+      if (keep_select[slot]) begin
+        parity_next = keep_data[ENTRY_PARITY];
       end
       if (create_select[slot]) begin
         parity_next = create_data[ENTRY_PARITY];
@@ -502,6 +555,10 @@ module entry_buffer
         else $error("fetch of an entry whose read is in its data cycle");
       assert (!(|(write_select[0] & upper_slots)) && !(|(write_select[1] & ~upper_slots)))
         else $error("write-back on the bus of the other channel");
+      for (int slot = 0; slot < ENTRIES; slot++) begin
+        assert (!(|(tag_hits(slot_valid, slot_tag, slot_tag[slot]) & ~(ENTRIES'(1) << slot))) || !slot_valid[slot])
+          else $error("two entry buffer slots hold one entry");
+      end
     end
   end
 

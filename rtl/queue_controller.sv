@@ -197,7 +197,13 @@ module queue_controller
   logic [1:0]   fetch_bank;
   logic [7:0]   fetch_index;
   logic [3:0]   fetch_waiting;
+  logic         keep;
+  logic [127:0] keep_data;
+  logic         keep_error;
   logic         buffer_room;
+  logic         removal;
+  logic [1:0]   removal_bank;
+  logic [7:0]   removal_index;
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
@@ -240,6 +246,11 @@ module queue_controller
     .complete_data   (complete_data),
     .complete_parity (complete_parity),
     .complete_folded (complete_folded),
+    .keep            (keep),
+    .keep_bank       (port_bank_q[PREFETCH]),
+    .keep_index      (port_index_q[PREFETCH]),
+    .keep_data       (keep_data),
+    .keep_error      (keep_error),
     .create          (create),
     .create_bank     (create_bank),
     .create_index    (create_index),
@@ -499,7 +510,28 @@ module queue_controller
 
   // The parity bits of a completing word come from the banks' own parity
   // trees, so that no parity tree follows the choice of the word.
-  logic complete_prefetch;
+  // A head word read from the store that the buffer does not hold is kept
+  // there, on a data path of its own beside the completion's. A head
+  // removed in the read's address cycle is not kept.
+  logic       complete_prefetch;
+  logic       removed_q;
+  logic [1:0] removed_bank_q;
+  logic [7:0] removed_index_q;
+  logic       head_removed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      removed_q <= 1'b0;
+    end else begin
+      removed_q <= removal;
+    end
+    removed_bank_q  <= removal_bank;
+    removed_index_q <= removal_index;
+  end
+
+  assign head_removed = removed_q & (removed_bank_q == port_bank_q[PREFETCH])
+                      & (removed_index_q == port_index_q[PREFETCH]);
+
 
   assign complete_prefetch = port_store_q[PREFETCH] & find_hit[PREFETCH] & ~find_full[PREFETCH];
   assign complete_port     = ~complete_prefetch;
@@ -510,6 +542,9 @@ module queue_controller
                                                : bank_parity[port_bank_q[FETCH]];
   assign complete_folded   = complete_prefetch ? bank_folded[port_bank_q[PREFETCH]]
                                                : bank_folded[port_bank_q[FETCH]];
+  assign keep              = port_store_q[PREFETCH] & ~second_granted & ~find_hit[PREFETCH] & ~head_removed;
+  assign keep_data         = bank_entry_data[port_bank_q[PREFETCH]];
+  assign keep_error        = bank_parity[port_bank_q[PREFETCH]];
 
   // A prefetch is served when it reads the store or finds its word dirty
   // and complete in the buffer.
@@ -530,10 +565,6 @@ module queue_controller
   // --------------------------------------------------------------------------
   // Removals by the two pipes never commit in one cycle: a removal by the
   // post pipe is a configuration packet, which no arrival passes.
-  logic       removal;
-  logic [1:0] removal_bank;
-  logic [7:0] removal_index;
-
   assign removal       = commit[0].remove | commit[1].remove;
   assign removal_bank  = commit[0].remove ? commit[0].bank : commit[1].bank;
   assign removal_index = commit[0].remove ? commit[0].remove_index : commit[1].remove_index;
