@@ -181,7 +181,6 @@ module entry_buffer
     return lowest(|free_slots ? free_slots : |old_slots ? old_slots : clean_slots);
   endfunction
 
-
   always_comb begin
     logic [ENTRIES-1:0] taken;
 
@@ -243,7 +242,6 @@ module entry_buffer
     keep_select = (keep && !keep_clash) ? lowest(|free_slots ? free_slots : old_slots) : '0;
   end
 
-
   // --------------------------------------------------------------------------
   // Write-back and fetch
   // --------------------------------------------------------------------------
@@ -297,10 +295,10 @@ module entry_buffer
   end
 
   // A slot whose fetch or completing read is in its data cycle is not
-  // fetched again, and a slot of a bank that no planned read holds goes
-  // first. The preference is dropped while the pipes wait for room, because
-  // their held reads then give way and must not steer the fetch off every
-  // waiting slot.
+  // fetched again, and a slot of a bank that no planned read or pending
+  // write holds goes first. The preference is dropped while the pipes wait
+  // for room, because their held reads then give way and must not steer the
+  // fetch off every waiting slot.
   always_comb begin
     logic [ENTRIES-1:0] waiting;
     logic [ENTRIES-1:0] candidates;
@@ -336,7 +334,7 @@ module entry_buffer
   logic [ENTRIES-1:0] dirty_next;
   logic [ENTRIES-1:0] full_next;
   logic [$clog2(ENTRIES+1)-1:0] spare_count;
-  logic [1:0]                   writes;
+  logic [$clog2(ENTRIES+1)-1:0] spare_after;
 
   assign complete_select = complete ? (find_hits[complete_port ? FETCH_PORT : 0] & ~slot_full) : '0;
 
@@ -359,9 +357,10 @@ module entry_buffer
     for (int slot = 0; slot < ENTRIES; slot++) begin
       spare_count = spare_count + {{($clog2(ENTRIES+1)-1){1'b0}}, ~(slot_valid[slot] & slot_dirty[slot])};
     end
-    writes = {1'b0, create}
-           + {1'b0, link[0] & ~|(tag_hits(slot_valid, slot_tag, {link_bank[0], link_index[0]}) & slot_dirty)}
-           + {1'b0, link[1] & ~|(tag_hits(slot_valid, slot_tag, {link_bank[1], link_index[1]}) & slot_dirty)};
+    spare_after = '0;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      spare_after = spare_after + {{($clog2(ENTRIES+1)-1){1'b0}}, ~(valid_next[slot] & dirty_next[slot])};
+    end
   end
 
   assign pressure = spare_count < ($clog2(ENTRIES+1))'(4);
@@ -427,7 +426,7 @@ module entry_buffer
       slot_tail    <= (slot_tail & ~link_select[0] & ~link_select[1] & ~keep_select) | create_select;
       slot_touched <= placed | keep_select;
       slot_recent  <= placed | keep_select | slot_touched;
-      room       <= spare_count >= ($clog2(ENTRIES+1))'(writes) + ($clog2(ENTRIES+1))'(3);
+      room       <= spare_after >= ($clog2(ENTRIES+1))'(3);
     end
   end
 

@@ -189,6 +189,7 @@ module queue_controller
   logic [7:0]   create_index;
   logic [127:0] create_data;
   logic [3:0]   entry_write_ready;
+  logic [3:0]   entry_write_open;
   logic [3:0]   entry_write;
   logic [7:0]   entry_write_index [2];
   logic [127:0] entry_write_data  [2];
@@ -262,11 +263,11 @@ module queue_controller
     .drop            (drop),
     .drop_bank       (drop_bank),
     .drop_index      (drop_index),
-    .write_ready     (entry_write_ready),
+    .write_ready     (entry_write_open),
     .write           (entry_write),
     .write_index     (entry_write_index),
     .write_data      (entry_write_data),
-    .avoid_banks     (read_banks),
+    .avoid_banks     (read_banks | ~entry_write_ready),
     .fetch           (fetch),
     .fetch_bank      (fetch_bank),
     .fetch_index     (fetch_index),
@@ -287,6 +288,9 @@ module queue_controller
   // kept the store would lock the buffer for good. Otherwise the address
   // follows the request alone, because a read that gives way leaves its
   // enable low and the bank then takes the deferred write's address.
+  // A fetch waits while its bank's write register holds a word, which then
+  // goes to the store, so that a run of fetches cannot keep the register
+  // from taking the next word.
   logic       port_request [3];
   logic [1:0] port_bank    [3];
   logic [7:0] port_index   [3];
@@ -340,7 +344,7 @@ module queue_controller
           store_read[bank_index] = 1'b1;
           port_store[PREFETCH]   = 1'b1;
         end
-      end else if (fetch && fetch_bank == 2'(bank_index)) begin
+      end else if (fetch && fetch_bank == 2'(bank_index) && entry_write_ready[bank_index]) begin
         store_read[bank_index] = 1'b1;
         port_store[FETCH]      = 1'b1;
       end
@@ -400,6 +404,15 @@ module queue_controller
     for (int bank_index = 0; bank_index < 4; bank_index++) begin
       read_banks[bank_index] = (prefetch_planned & (prefetch_bank == 2'(bank_index)))
                              | (walk_request & (walk_bank == 2'(bank_index)));
+    end
+  end
+
+  // A write register whose store no read can take this cycle writes its
+  // word now, so it takes the next word on the same edge.
+  always_comb begin
+    for (int bank_index = 0; bank_index < 4; bank_index++) begin
+      entry_write_open[bank_index] = entry_write_ready[bank_index]
+                                   | ~(read_banks[bank_index] | fetch_waiting[bank_index]);
     end
   end
 
@@ -531,7 +544,6 @@ module queue_controller
 
   assign head_removed = removed_q & (removed_bank_q == port_bank_q[PREFETCH])
                       & (removed_index_q == port_index_q[PREFETCH]);
-
 
   assign complete_prefetch = port_store_q[PREFETCH] & find_hit[PREFETCH] & ~find_full[PREFETCH];
   assign complete_port     = ~complete_prefetch;
