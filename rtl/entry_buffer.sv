@@ -81,10 +81,12 @@ module entry_buffer
   logic [ENTRIES-1:0] slot_full;
   logic [ENTRIES-1:0] slot_tail;
   logic [ENTRIES-1:0] slot_recent;
+  logic [ENTRIES-1:0] slot_kept;
   logic [ENTRIES-1:0] slot_touched;
   logic [ENTRIES-1:0] slot_parity;
   logic [9:0]         slot_tag  [ENTRIES];
   logic [127:0]       slot_data [ENTRIES];
+  logic [$clog2(ENTRIES+1)-1:0] spare_count;
 
   function automatic logic [ENTRIES-1:0] lowest(input logic [ENTRIES-1:0] mask);
     logic [ENTRIES-1:0] onehot;
@@ -98,6 +100,19 @@ module entry_buffer
     return onehot;
   endfunction
 
+  function automatic logic [ENTRIES-1:0] highest(input logic [ENTRIES-1:0] mask);
+    logic [ENTRIES-1:0] reversed;
+    logic [ENTRIES-1:0] onehot;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      reversed[slot] = mask[ENTRIES - 1 - slot];
+    end
+    reversed = lowest(reversed);
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      onehot[slot] = reversed[ENTRIES - 1 - slot];
+    end
+    return onehot;
+  endfunction
+
   function automatic logic [ENTRIES-1:0] tag_hits(input logic [ENTRIES-1:0] valid,
                                                   input logic [9:0]         tags [ENTRIES],
                                                   input logic [9:0]         tag);
@@ -107,6 +122,13 @@ module entry_buffer
     end
     return hits;
   endfunction
+
+  always_comb begin
+    spare_count = '0;
+    for (int slot = 0; slot < ENTRIES; slot++) begin
+      spare_count = spare_count + {{($clog2(ENTRIES+1)-1){1'b0}}, ~(slot_valid[slot] & slot_dirty[slot])};
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Lookups
@@ -158,28 +180,59 @@ module entry_buffer
   // --------------------------------------------------------------------------
   // Placement of commits
   // --------------------------------------------------------------------------
-  // A commit goes to the entry that holds its index, or else to a free slot,
-  // or else to a clean one. A clean slot placed in the last two cycles is
-  // taken last, because it may be a kept head word whose relink is on its
-  // way.
+  // A commit goes to the entry that holds its index, or else to the lowest
+  // free slot, or else to the lowest clean one.
   logic [ENTRIES-1:0] create_select;
   logic [ENTRIES-1:0] link_select [2];
   logic [ENTRIES-1:0] drop_select;
   logic [ENTRIES-1:0] keep_select;
+  logic [ENTRIES-1:0] commit_hits;
   logic [ENTRIES-1:0] placed;
 
   function automatic logic [ENTRIES-1:0] spare(input logic [ENTRIES-1:0] valid,
                                                input logic [ENTRIES-1:0] dirty,
-                                               input logic [ENTRIES-1:0] recent,
                                                input logic [ENTRIES-1:0] taken);
     logic [ENTRIES-1:0] free_slots;
-    logic [ENTRIES-1:0] old_slots;
     logic [ENTRIES-1:0] clean_slots;
     free_slots  = ~valid & ~taken;
     clean_slots = valid & ~dirty & ~taken;
-    old_slots   = clean_slots & ~recent;
-    return lowest(|free_slots ? free_slots : |old_slots ? old_slots : clean_slots);
+    return lowest(|free_slots ? free_slots : clean_slots);
   endfunction
+
+  // Kept head word
+  // A head word read from the store goes to the highest free slot, or else
+  // to the highest clean slot that holds no kept word and was not placed in
+  // the last two cycles, so that a relink of it needs no fetch. Commits take
+  // spare slots from the other end and never the one that the word takes,
+  // so a kept word stays until the commits of a few cycles have used the
+  // spare slots below it. The word gives way to a commit that names its
+  // slot's entry or its own, and it waits unless a spare slot is left for
+  // every commit of the cycle besides its own.
+  logic               keep_wanted;
+  logic [ENTRIES-1:0] keep_slot;
+  logic [ENTRIES-1:0] keep_held;
+
+  always_comb begin
+    logic [9:0]         keep_tag;
+    logic [ENTRIES-1:0] free_slots;
+    logic [ENTRIES-1:0] old_slots;
+    logic               keep_clash;
+    logic [1:0]         placements;
+
+    keep_tag   = {keep_bank, keep_index};
+    keep_clash = (create && {create_bank, create_index} == keep_tag);
+    for (int port = 0; port < 2; port++) begin
+      keep_clash = keep_clash
+                 | (link[port] && {link_bank[port], link_index[port]} == keep_tag)
+                 | (drop[port] && {drop_bank[port], drop_index[port]} == keep_tag);
+    end
+    placements  = {1'b0, create} + {1'b0, link[0]} + {1'b0, link[1]};
+    free_slots  = ~slot_valid;
+    old_slots   = slot_valid & ~slot_dirty & ~slot_recent & ~slot_kept;
+    keep_slot   = highest(|free_slots ? free_slots : old_slots);
+    keep_wanted = keep & ~keep_clash & (|keep_slot)
+                & (spare_count > ($clog2(ENTRIES+1))'(placements));
+  end
 
   always_comb begin
     logic [ENTRIES-1:0] taken;
@@ -204,42 +257,22 @@ module entry_buffer
         taken             = taken | link_select[port];
       end
     end
+    commit_hits = taken;
+    keep_held   = keep_wanted ? keep_slot & ~commit_hits : '0;
+    keep_select = keep_held & ~drop_select;
+    taken       = taken | keep_held;
 
     if (create && create_select == '0) begin
-      create_select = spare(slot_valid, slot_dirty, slot_recent, taken);
+      create_select = spare(slot_valid, slot_dirty, taken);
       taken         = taken | create_select;
     end
     for (int port = 0; port < 2; port++) begin
       if (link[port] && link_select[port] == '0) begin
-        link_select[port] = spare(slot_valid, slot_dirty, slot_recent, taken);
+        link_select[port] = spare(slot_valid, slot_dirty, taken);
         taken             = taken | link_select[port];
       end
     end
-    placed = taken;
-  end
-
-  // Kept head word
-  // A head word read from the store is placed last, in a free slot or an
-  // old clean one, so that a relink of it needs no fetch. It is dropped when
-  // a commit of the cycle names its entry, because the commit's own slot
-  // would then stand beside it with the same tag.
-  logic keep_clash;
-
-  always_comb begin
-    logic [9:0]         keep_tag;
-    logic [ENTRIES-1:0] free_slots;
-    logic [ENTRIES-1:0] old_slots;
-
-    keep_tag   = {keep_bank, keep_index};
-    keep_clash = (create && {create_bank, create_index} == keep_tag);
-    for (int port = 0; port < 2; port++) begin
-      keep_clash = keep_clash
-                 | (link[port] && {link_bank[port], link_index[port]} == keep_tag)
-                 | (drop[port] && {drop_bank[port], drop_index[port]} == keep_tag);
-    end
-    free_slots  = ~slot_valid & ~placed;
-    old_slots   = slot_valid & ~slot_dirty & ~slot_recent & ~placed & ~drop_select;
-    keep_select = (keep && !keep_clash) ? lowest(|free_slots ? free_slots : old_slots) : '0;
+    placed = taken & ~keep_held;
   end
 
   // --------------------------------------------------------------------------
@@ -305,7 +338,7 @@ module entry_buffer
     logic [ENTRIES-1:0] preferred;
 
     waiting    = slot_valid & slot_dirty & ~slot_full;
-    fetch_busy = find_hits[FETCH_PORT] | complete_select;
+    fetch_busy = find_hits[FETCH_PORT] | find_hits[0];
     candidates = waiting & ~fetch_busy;
     for (int slot = 0; slot < ENTRIES; slot++) begin
       preferred[slot] = candidates[slot] & ~avoid_banks[slot_tag[slot][9:8]];
@@ -333,8 +366,8 @@ module entry_buffer
   logic [ENTRIES-1:0] valid_next;
   logic [ENTRIES-1:0] dirty_next;
   logic [ENTRIES-1:0] full_next;
-  logic [$clog2(ENTRIES+1)-1:0] spare_count;
-  logic [$clog2(ENTRIES+1)-1:0] spare_after;
+  logic [1:0]                   writes;
+  logic [1:0]                   cleaned;
 
   assign complete_select = complete ? (find_hits[complete_port ? FETCH_PORT : 0] & ~slot_full) : '0;
 
@@ -353,14 +386,10 @@ module entry_buffer
     end
     full_next = full_next | create_select | keep_select;
 
-    spare_count = '0;
-    for (int slot = 0; slot < ENTRIES; slot++) begin
-      spare_count = spare_count + {{($clog2(ENTRIES+1)-1){1'b0}}, ~(slot_valid[slot] & slot_dirty[slot])};
-    end
-    spare_after = '0;
-    for (int slot = 0; slot < ENTRIES; slot++) begin
-      spare_after = spare_after + {{($clog2(ENTRIES+1)-1){1'b0}}, ~(valid_next[slot] & dirty_next[slot])};
-    end
+    writes = {1'b0, create}
+           + {1'b0, link[0] & ~|(tag_hits(slot_valid, slot_tag, {link_bank[0], link_index[0]}) & slot_dirty)}
+           + {1'b0, link[1] & ~|(tag_hits(slot_valid, slot_tag, {link_bank[1], link_index[1]}) & slot_dirty)};
+    cleaned = {1'b0, |(write_select[0] & ~commit_hits)} + {1'b0, |(write_select[1] & ~commit_hits)};
   end
 
   assign pressure = spare_count < ($clog2(ENTRIES+1))'(4);
@@ -418,6 +447,7 @@ module entry_buffer
       slot_tail    <= '0;
       slot_touched <= '0;
       slot_recent  <= '0;
+      slot_kept    <= '0;
       room         <= 1'b0;
     end else begin
       slot_valid <= valid_next;
@@ -426,7 +456,9 @@ module entry_buffer
       slot_tail    <= (slot_tail & ~link_select[0] & ~link_select[1] & ~keep_select) | create_select;
       slot_touched <= placed | keep_select;
       slot_recent  <= placed | keep_select | slot_touched;
-      room       <= spare_after >= ($clog2(ENTRIES+1))'(3);
+      slot_kept    <= (slot_kept & ~placed & ~drop_select) | keep_select;
+      room       <= spare_count + ($clog2(ENTRIES+1))'(cleaned)
+                    >= ($clog2(ENTRIES+1))'(writes) + ($clog2(ENTRIES+1))'(3);
     end
   end
 
@@ -499,12 +531,12 @@ module entry_buffer
       end else if (link_select[0][slot]) begin
         tag  <= {link_bank[0], link_index[0]};
         next <= link_next[0];
-      end else if (keep_select[slot]) begin
-        tag  <= {keep_bank, keep_index};
-        next <= keep_data[ENTRY_NEXT_LSB +: 8];
-      end else begin
+      end else if (create_select[slot]) begin
         tag  <= {create_bank, create_index};
         next <= create_data[ENTRY_NEXT_LSB +: 8];
+      end else begin
+        tag  <= {keep_bank, keep_index};
+        next <= keep_data[ENTRY_NEXT_LSB +: 8];
       end
     end
 
