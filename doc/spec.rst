@@ -194,7 +194,7 @@ their effects by forwarding:
 3. Entry forwarding. Entries that are written but not yet in the entry store,
    including a head rewritten to unlink the second entry, are read from the
    entry write buffer. The buffer merges a new tail with its link and writes
-   each entry back once.
+   each entry back once (section `Entry write buffer`_).
 4. Late match. An operation compares its key with the entries that older
    operations of the other pipe appended to its search queue after its own
    read. An arrival and a post with equal keys in flight together match each
@@ -204,6 +204,74 @@ their effects by forwarding:
    added.
 6. State forwarding. Communicator enable, pending flag and unexpected count
    are taken as older operations leave them.
+
+Entry write buffer
+------------------
+
+Each queue controller holds an entry write buffer of ten slots. A slot holds
+one entry word with its bank and index, and the flags in the table below.
+
+========= =====================================================================
+Flag      Set while the slot
+========= =====================================================================
+Valid     Holds a word
+Dirty     Holds a word that the entry store does not hold yet
+Full      Holds a complete word
+Tail      Holds a new entry that waits for its link
+Recent    Was placed in the last two cycles
+Kept      Holds a kept head word that no commit has taken since
+========= =====================================================================
+
+The buffer keeps these rules.
+
+1. Placement. A create or a link that an operation commits is placed at the
+   end of its COMMIT cycle in the slot that holds its entry, or else in the
+   lowest free slot, or else in the lowest clean slot. A link placed in a
+   slot that did not hold its entry leaves the word incomplete.
+2. Kept head word. A head word that the searching pipe reads from the entry
+   store, and that no slot holds, is placed at the end of its data cycle as
+   a clean complete word with the parity error flag of the word read. It
+   takes the highest free slot, or else the highest clean slot that is
+   neither kept nor recent, and the commits of that cycle skip that slot. It
+   is not placed when a commit of the cycle names its entry or the entry of
+   that slot, when its entry was removed in the read's address cycle, or
+   unless a spare slot is left for every commit of the cycle besides it. The
+   relink that follows a second-entry match then finds its head complete and
+   needs no fetch, in buckets of any length.
+3. Completion. A fetch reads the entry store for an incomplete dirty slot,
+   and the word read is merged with the buffered next field at the end of
+   the data cycle. A head or second read that reads such an entry completes
+   it too. A slot is not fetched while its own fetch or a head or second read
+   of it is in its data cycle. The fetch prefers a slot of a bank that
+   no planned head, second or walk read holds and whose write register is
+   empty, and it drops that preference while the pipes wait for write room.
+4. Write-back. A complete dirty slot is written back on the bus of its
+   channel, one bus for banks 0 and 1 and one for banks 2 and 3, at most one
+   slot on each bus in a cycle. New tails and recent words wait while
+   another slot of their channel is ready, unless fewer than four slots are
+   spare or the block is idle. A written word stays in its slot, clean.
+5. Freeing. A slot is freed when its entry is removed and when the block
+   goes idle with the slot clean. A placement may replace a clean word.
+6. Room. Write room is registered at the end of every cycle. It is high
+   while, counting the cycle's placements and write-backs, at least three
+   slots will be spare (free or clean) after the cycle. The operations that
+   decided before room fell place at most three words in the next two cycles
+   (an append's new entry and old tail, and a removal's relink), so every
+   commit finds a slot.
+
+Each entry store serves a walk first, then the searching pipe's head or
+second read, then a fetch whose bank's write register is empty. The write
+register writes its word in a cycle without a read. It takes a new word when
+it is empty, and also when no planned read and no waiting fetch can take its
+store in that cycle, because its word is then written in the same cycle.
+Each bank has one write register, fed from one bus, so the writes of a bank
+reach its store in the order in which they left the buffer, and a read of
+the word that the register holds takes it from the register. The bucket
+cache writes back one line on each channel's bus in a cycle in the same way.
+
+The buffer asserts in simulation that every commit finds a slot, that no two
+slots hold one entry, that no fetch names a slot whose read is in its data
+cycle and that each bus carries only words of its own channel.
 
 Stalls
 ------
@@ -244,8 +312,9 @@ Only the stalls below exist.
    reads and bucket reads give way, and each entry store serves the fetch
    that completes a buffered word, so that the deferred writes drain. A held
    read that kept its store would block that fetch, and the buffer would
-   never regain room. A chain walk keeps its port, so appends to the bank of
-   a long walk wait for the walk to end.
+   never regain room. A fetch whose bank's write register holds a word waits
+   for one cycle, in which the store takes that word. A chain walk keeps its
+   port, so appends to the bank of a long walk wait for the walk to end.
 8. Exception order. An arrival result that is an exception waits at COMMIT
    until every post-pipe result decided before it has entered the output
    register. The arrival pipe holds meanwhile. Post-pipe packets of the
@@ -263,12 +332,21 @@ removes its head. The post costs one entry write, because the link of the old
 tail is merged in the write buffer, and the arrival costs one entry read,
 because its head address is forwarded from the older arrival. That is two
 accesses. Bucket words stay in the bucket cache and are written back once. A
-match at the second entry costs one read of that entry, and the rewritten head
-stays in the write buffer. There a fetch completes it from the store and a
-write-back ends it, once for all the matches of that bucket that follow. A
-stream of matches at the second entries of different buckets of one bank
-costs four accesses an operation and slows the pipe, which the interface
-counts as a bank conflict. The second entry is read only after a head miss,
+match at the second entry costs one read of that entry. The head word read
+for it is kept in the write buffer, so the rewritten head needs no fetch, and
+one write-back ends it, once for all the matches of that bucket that follow.
+A stream of matches at the second entries of different buckets of one bank
+costs three accesses an operation (head read, second read and the head's
+write-back) and slows the pipe, which the interface counts as a bank
+conflict. Matches at the second entries of many buckets, each behind an older
+entry that stays and with the new entries queued far ahead, cost six
+accesses a message: the head and second reads, the fetch of the old tail that
+the append links, and the write-backs of the new entry, the old tail and the
+head. Over four banks in turn that takes three quarters of each store's
+cycles at one operation every two cycles on each pipe. A bank into which the
+buckets of both pipes fall for a few operations in a row is asked for more
+than one access a cycle, its words wait in the write buffer, and write room
+falls (stall 7). The second entry is read only after a head miss,
 because reading it with every head would cost the single flow three accesses
 every two cycles on one macro. The miss is known only from the head word's
 compare, which is why that decision stands beside the bank (section
@@ -457,16 +535,17 @@ Entry store   Second read planned   HEAD valid and search flags, head read, no  
                                     previous cycle, prefetch bank
 Entry store   Walk                  Walker's read flag and DECIDE bank of the     Chain walk read
                                     walking pipe
-Entry store   Fetch                 Entry buffer's fetch choice                   Fetch that completes a
-                                                                                  buffered entry
+Entry store   Fetch                 Any incomplete dirty slot of the bank in the  Fetch that completes a
+                                    entry buffer                                  buffered entry
 ============= ===================== ============================================= ==============================
 
 Beyond the accesses, an enable also opens the gate in these cycles: a bucket
 request that hits the bucket cache, shares a read or loses a bank conflict, a
 head read of an empty bucket or of a word held complete in the entry buffer, a
 second read after a head match (which is known only from the word being read),
-a pending write or a fetch while reads hold the port, and a read that gives
-way while the pipes wait for write room. None is missed, because each chip
+a pending write or a fetch while reads hold the port, an incomplete word that
+waits while the fetch serves another slot, and a read that gives way while
+the pipes wait for write room. None is missed, because each chip
 enable term is the matching gate term ANDed with further conditions: the
 arbitration grant, the cache miss, the count of the word read, the head
 compare, the forwarded pointers and the commits of the cycle only narrow it.
@@ -764,6 +843,15 @@ mouth's usable tracks, which the second mouth answers. The SRAM stacks take
 205 of the 1,972 M6 tracks over a column at their bars, and their wider
 pads at the bucket tables take M5 and M7 tracks only, so they change no
 figure of the table.
+
+Release 1.4 gives each queue controller one entry write-back bus and one
+bucket write-back bus per channel, where release 1.3 had one of each for all
+four banks of the queue. A bus carries an index and a word (136 nets for the
+entry stores, 40 for the bucket tables), so each queue adds 176 nets between
+its controller and its banks. Each channel's mouth still takes one bus of
+each kind, but the two channels of a queue now take different nets. The
+counts at the boundaries above come from the first placement of that
+netlist, which has not been run.
 
 Pins and layers
 ---------------
