@@ -261,10 +261,8 @@ The buffer keeps these rules.
 
 Each entry store serves a walk first, then the searching pipe's head or
 second read, then a fetch whose bank's write register is empty. The write
-register writes its word in a cycle without a read. It takes a new word when
-it is empty, and also when no planned read and no waiting fetch can take its
-store in that cycle, because its word is then written in the same cycle.
-Each bank has one write register, fed from one bus, so the writes of a bank
+register writes its word in a cycle without a read and takes a new word when
+it is empty. Each bank has one write register, fed from one bus, so the writes of a bank
 reach its store in the order in which they left the buffer, and a read of
 the word that the register holds takes it from the register. The bucket
 cache writes back one line on each channel's bus in a cycle in the same way.

@@ -189,7 +189,6 @@ module queue_controller
   logic [7:0]   create_index;
   logic [127:0] create_data;
   logic [3:0]   entry_write_ready;
-  logic [3:0]   entry_write_open;
   logic [3:0]   entry_write;
   logic [7:0]   entry_write_index [2];
   logic [127:0] entry_write_data  [2];
@@ -263,7 +262,7 @@ module queue_controller
     .drop            (drop),
     .drop_bank       (drop_bank),
     .drop_index      (drop_index),
-    .write_ready     (entry_write_open),
+    .write_ready     (entry_write_ready),
     .write           (entry_write),
     .write_index     (entry_write_index),
     .write_data      (entry_write_data),
@@ -404,15 +403,6 @@ module queue_controller
     for (int bank_index = 0; bank_index < 4; bank_index++) begin
       read_banks[bank_index] = (prefetch_planned & (prefetch_bank == 2'(bank_index)))
                              | (walk_request & (walk_bank == 2'(bank_index)));
-    end
-  end
-
-  // A write register whose store no read can take this cycle writes its
-  // word now, so it takes the next word on the same edge.
-  always_comb begin
-    for (int bank_index = 0; bank_index < 4; bank_index++) begin
-      entry_write_open[bank_index] = entry_write_ready[bank_index]
-                                   | ~(read_banks[bank_index] | fetch_waiting[bank_index]);
     end
   end
 

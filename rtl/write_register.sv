@@ -58,7 +58,7 @@ module write_register #(
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!write || write_ready || commit)
+      assert (!write || write_ready)
         else $error("write register overrun");
     end
   end
