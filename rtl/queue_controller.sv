@@ -74,8 +74,8 @@ module queue_controller
   logic [31:0] update_word   [2];
   logic [3:0]  bucket_write_ready;
   logic [3:0]  bucket_write;
-  logic [7:0]  bucket_write_index;
-  logic [31:0] bucket_write_word;
+  logic [7:0]  bucket_write_index [2];
+  logic [31:0] bucket_write_word  [2];
   logic        cache_room;
 
   always_comb begin
@@ -190,12 +190,20 @@ module queue_controller
   logic [127:0] create_data;
   logic [3:0]   entry_write_ready;
   logic [3:0]   entry_write;
-  logic [7:0]   entry_write_index;
-  logic [127:0] entry_write_data;
+  logic [7:0]   entry_write_index [2];
+  logic [127:0] entry_write_data  [2];
+  logic [3:0]   read_banks;
   logic         fetch;
   logic [1:0]   fetch_bank;
   logic [7:0]   fetch_index;
+  logic [3:0]   fetch_waiting;
+  logic         keep;
+  logic [127:0] keep_data;
+  logic         keep_error;
   logic         buffer_room;
+  logic         removal;
+  logic [1:0]   removal_bank;
+  logic [7:0]   removal_index;
 
   always_comb begin
     for (int port = 0; port < 2; port++) begin
@@ -219,6 +227,7 @@ module queue_controller
     .reset           (reset),
     .scan_en         (scan_en),
     .idle            (idle),
+    .quiet           (quiet),
     .probe_bank      (probe_bank),
     .probe_index     (probe_index),
     .store_index     (prefetch_address),
@@ -237,6 +246,11 @@ module queue_controller
     .complete_data   (complete_data),
     .complete_parity (complete_parity),
     .complete_folded (complete_folded),
+    .keep            (keep),
+    .keep_bank       (port_bank_q[PREFETCH]),
+    .keep_index      (port_index_q[PREFETCH]),
+    .keep_data       (keep_data),
+    .keep_error      (keep_error),
     .create          (create),
     .create_bank     (create_bank),
     .create_index    (create_index),
@@ -252,9 +266,11 @@ module queue_controller
     .write           (entry_write),
     .write_index     (entry_write_index),
     .write_data      (entry_write_data),
+    .avoid_banks     (read_banks | ~entry_write_ready),
     .fetch           (fetch),
     .fetch_bank      (fetch_bank),
     .fetch_index     (fetch_index),
+    .fetch_waiting   (fetch_waiting),
     .room            (buffer_room)
   );
 
@@ -271,6 +287,9 @@ module queue_controller
   // kept the store would lock the buffer for good. Otherwise the address
   // follows the request alone, because a read that gives way leaves its
   // enable low and the bank then takes the deferred write's address.
+  // A fetch waits while its bank's write register holds a word, which then
+  // goes to the store, so that a run of fetches cannot keep the register
+  // from taking the next word.
   logic       port_request [3];
   logic [1:0] port_bank    [3];
   logic [7:0] port_index   [3];
@@ -324,7 +343,7 @@ module queue_controller
           store_read[bank_index] = 1'b1;
           port_store[PREFETCH]   = 1'b1;
         end
-      end else if (fetch && fetch_bank == 2'(bank_index)) begin
+      end else if (fetch && fetch_bank == 2'(bank_index) && entry_write_ready[bank_index]) begin
         store_read[bank_index] = 1'b1;
         port_store[FETCH]      = 1'b1;
       end
@@ -379,13 +398,19 @@ module queue_controller
 
   assign prefetch_planned = head_planned | (second_planned & ~second_granted);
 
+  // Banks that a planned read holds, which the fetch avoids
+  always_comb begin
+    for (int bank_index = 0; bank_index < 4; bank_index++) begin
+      read_banks[bank_index] = (prefetch_planned & (prefetch_bank == 2'(bank_index)))
+                             | (walk_request & (walk_bank == 2'(bank_index)));
+    end
+  end
+
   always_comb begin
     for (int bank_index = 0; bank_index < 4; bank_index++) begin
       table_planned[bank_index] = (bucket_request[0] & (bucket_bank[0] == 2'(bank_index)))
                                 | (bucket_request[1] & (bucket_bank[1] == 2'(bank_index)));
-      store_planned[bank_index] = (prefetch_planned & (prefetch_bank == 2'(bank_index)))
-                                | (walk_request & (walk_bank == 2'(bank_index)))
-                                | (fetch & (fetch_bank == 2'(bank_index)));
+      store_planned[bank_index] = read_banks[bank_index] | fetch_waiting[bank_index];
     end
   end
 
@@ -413,16 +438,16 @@ module queue_controller
       .bucket_read_address  (table_address[bank_index]),
       .bucket_read_data     (bank_bucket_data[bank_index]),
       .bucket_write         (bucket_write[bank_index]),
-      .bucket_write_address (bucket_write_index),
-      .bucket_write_data    (bucket_write_word),
+      .bucket_write_address (bucket_write_index[bank_index / 2]),
+      .bucket_write_data    (bucket_write_word[bank_index / 2]),
       .bucket_write_ready   (bucket_write_ready[bank_index]),
       .entry_planned        (store_planned[bank_index]),
       .entry_read           (store_read[bank_index]),
       .entry_read_address   (store_address[bank_index]),
       .entry_read_data      (bank_entry_data[bank_index]),
       .entry_write          (entry_write[bank_index]),
-      .entry_write_address  (entry_write_index),
-      .entry_write_data     (entry_write_data),
+      .entry_write_address  (entry_write_index[bank_index / 2]),
+      .entry_write_data     (entry_write_data[bank_index / 2]),
       .entry_write_ready    (entry_write_ready[bank_index]),
       .compare_key          (bank_compare_key[bank_index]),
       .entry_key_equal      (bank_key_equal[bank_index])
@@ -488,7 +513,27 @@ module queue_controller
 
   // The parity bits of a completing word come from the banks' own parity
   // trees, so that no parity tree follows the choice of the word.
-  logic complete_prefetch;
+  // A head word read from the store that the buffer does not hold is kept
+  // there, on a data path of its own beside the completion's. A head
+  // removed in the read's address cycle is not kept.
+  logic       complete_prefetch;
+  logic       removed_q;
+  logic [1:0] removed_bank_q;
+  logic [7:0] removed_index_q;
+  logic       head_removed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      removed_q <= 1'b0;
+    end else begin
+      removed_q <= removal;
+    end
+    removed_bank_q  <= removal_bank;
+    removed_index_q <= removal_index;
+  end
+
+  assign head_removed = removed_q & (removed_bank_q == port_bank_q[PREFETCH])
+                      & (removed_index_q == port_index_q[PREFETCH]);
 
   assign complete_prefetch = port_store_q[PREFETCH] & find_hit[PREFETCH] & ~find_full[PREFETCH];
   assign complete_port     = ~complete_prefetch;
@@ -499,6 +544,9 @@ module queue_controller
                                                : bank_parity[port_bank_q[FETCH]];
   assign complete_folded   = complete_prefetch ? bank_folded[port_bank_q[PREFETCH]]
                                                : bank_folded[port_bank_q[FETCH]];
+  assign keep              = port_store_q[PREFETCH] & ~second_granted & ~find_hit[PREFETCH] & ~head_removed;
+  assign keep_data         = bank_entry_data[port_bank_q[PREFETCH]];
+  assign keep_error        = bank_parity[port_bank_q[PREFETCH]];
 
   // A prefetch is served when it reads the store or finds its word dirty
   // and complete in the buffer.
@@ -519,10 +567,6 @@ module queue_controller
   // --------------------------------------------------------------------------
   // Removals by the two pipes never commit in one cycle: a removal by the
   // post pipe is a configuration packet, which no arrival passes.
-  logic       removal;
-  logic [1:0] removal_bank;
-  logic [7:0] removal_index;
-
   assign removal       = commit[0].remove | commit[1].remove;
   assign removal_bank  = commit[0].remove ? commit[0].bank : commit[1].bank;
   assign removal_index = commit[0].remove ? commit[0].remove_index : commit[1].remove_index;
