@@ -1100,11 +1100,11 @@ module tag_matcher_tb;
     second_entry_window(16, STREAM_POST, BANKS_UNIFORM, 7'd14);
     second_entry_window(17, STREAM_ARRIVAL, BANKS_ONE, 7'd15);
     second_entry_window(18, STREAM_ARRIVAL, BANKS_UNIFORM, 7'd16);
-    // Figures of run R1, on the RTL of release 1.3
-    check_stated_rate(15, "PRQ second entries in one bank", 10.054, 8.360);
-    check_stated_rate(16, "PRQ second entries, uniform bank draw", 4.031, 3.634);
-    check_stated_rate(17, "UMQ second entries in one bank", 9.568, 10.018);
-    check_stated_rate(18, "UMQ second entries, uniform bank draw", 4.230, 4.314);
+    // Figures of run R4, on the RTL of release 1.4
+    check_stated_rate(15, "PRQ second entries in one bank", 7.171, 5.946);
+    check_stated_rate(16, "PRQ second entries, uniform bank draw", 2.754, 2.408);
+    check_stated_rate(17, "UMQ second entries in one bank", 6.595, 6.919);
+    check_stated_rate(18, "UMQ second entries, uniform bank draw", 2.754, 2.754);
 
     // Second entries of three-entry buckets, no bank twice in a row on one pipe
     second_entry_window(19, STREAM_POST, BANKS_ALTERNATE, 7'd17, 1);
