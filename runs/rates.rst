@@ -1,6 +1,6 @@
-=========================================================
-Runs R1 and R2: second-entry rates over many buckets
-=========================================================
+=================================================================
+Runs R1, R2 and R4: second-entry rates over many buckets
+=================================================================
 
 Run R1 measured both pipes at matches on the second entries of many
 buckets, on the RTL of release 1.3 (f686a16) with the bench of 0a1b66f.
@@ -184,13 +184,77 @@ single write-back bus in place, the kept word alone does not reach 2.0.
 The workload run now takes 20,132 cycles (15,322 in R1). Its times are
 given with the bench runs in the record of the head-read cases (run R3).
 
-5. Open items
+5. The entry write path of release 1.4 (run R4)
+===============================================
+
+The RTL of f9c2b7a changes the entry write path at the two causes found
+above (section 3). The fetch never picks a slot whose fetch or completing
+read is in its data cycle, and it prefers a bank that no planned head,
+second or walk read holds. Each channel of the buffer has its own
+write-back bus, and a head word read from the store is kept in the buffer,
+so that the relink of a second-entry match needs no fetch. The
+specification describes the buffer in its section "Entry write buffer".
+Run R4 ran the bench of 570477c on that RTL with ``make bench THREADS=8``
+(12 runs passed in 36 s) and ``make rate_trace THREADS=4``.
+
+The figure lines of the rate windows are given below against R1 and R2,
+which ran on the RTL of release 1.3.
+
+========================================== =============== ===============
+Window and figure line                     R4 arr. / post  1.3 arr. / post
+========================================== =============== ===============
+13 ``prq_second_*_cycles_per_op``          2.576 / 2.188   3.728 / 3.372
+14 ``umq_second_*_cycles_per_op``          2.471 / 2.471   3.654 / 3.717
+15 PRQ, one bank                           7.171 / 5.946   10.054 / 8.360
+16 PRQ, uniform draw                       2.754 / 2.408   4.031 / 3.634
+17 UMQ, one bank                           6.595 / 6.919   9.568 / 10.018
+18 UMQ, uniform draw                       2.754 / 2.754   4.230 / 4.314
+19 ``prq_middle_*_cycles_per_op``          2.618 / 2.377   3.864 / 3.497
+20 ``umq_middle_*_cycles_per_op``          2.398 / 2.398   3.791 / 3.832
+========================================== =============== ===============
+
+Windows 1 to 12, ``arrival_cycles_per_op`` and ``post_cycles_per_op`` read
+2.000 as before, and the latency run reads 9 cycles. The bench now holds
+windows 15 to 18 at R4's figures (570477c), so a slower write path fails
+the workload run.
+
+The counts of ``make rate_trace`` per message are given below.
+
+======================================== ======= ======= ======= =======
+Per message                              PRQ 13  UMQ 14  PRQ 19  UMQ 20
+======================================== ======= ======= ======= =======
+Write-backs                              3.04    3.04    3.04    3.04
+Fetch reads                              1.16    1.33    1.29    1.31
+Fetch reads of the word fetched before   0.00    0.00    0.00    0.00
+Cycles with a fetch refused its store    0.68    0.76    0.78    0.80
+Head reads refused                       0.05    0.17    0.14    0.18
+Cycles with write room low               0.10    0.26    0.23    0.25
+Arrival cycles at DECIDE, order wait     0.25    0.09    0.19    0.03
+Arrival cycles at DECIDE, write room     0.04    0.16    0.03    0.17
+Post cycles at DECIDE, order wait        0.07    0.09    0.10    0.06
+Post cycles at DECIDE, write room        0.06    0.06    0.18    0.06
+======================================== ======= ======= ======= =======
+
+The fetch now reads 1.2 to 1.3 words a message, near the one that the kept
+head word leaves, and no fetch repeats. The two write-back buses carry
+1.09 to 1.16 write-backs a cycle between them, and write room is low 0.10
+to 0.26 times a message, against 0.70 to 1.13 in R1 and R2. The write
+path is therefore no longer the limit. What is left shows as cycles
+held at DECIDE. Both streams of a window share one communicator, so every
+arrival interacts with every older post and waits for it to decide (order
+wait). After a stall for write room or a port, the post skid stays one
+packet header beyond its lag, so that arrivals wait for older posts at
+DECIDE and lose about two acceptances in every 14 cycles. In window 13 the
+arrivals waited 47 cycles for order, against 8 for write room.
+
+6. Open items
 =============
 
-All four figures of windows 13 and 14 and all four of windows 19 and 20
-miss the goal of 2.0 and stand as failing goals, while every bench run
-passes. The figures of windows 15 to 18 hold only for this RTL and are to
-be tightened with any RTL change that speeds them up. The trace is not part
-of the bench, and ``make rate_trace`` runs it with the workload and prints
-the counts of every window. Power was not measured on the longer workload
-run.
+All eight figures of windows 13, 14, 19 and 20 still miss the goal of 2.0
+and stand as failing goals in tb/pending, while every bench run passes.
+The change of the write path is one attempt at the goal. The next one is
+at the order wait and the post skid's recovery after a stall, which the
+counts above point to. The figures of windows 15 to 18 hold only for this
+RTL and are to be tightened with any RTL change that speeds them up. The
+trace is not part of the bench, and ``make rate_trace`` runs it with the
+workload and prints the counts of every window.
