@@ -1,6 +1,6 @@
-=================================================================
-Runs R1, R2 and R4: second-entry rates over many buckets
-=================================================================
+======================================================================
+Runs R1, R2, R4 and R5: second-entry rates over many buckets
+======================================================================
 
 Run R1 measured both pipes at matches on the second entries of many
 buckets, on the RTL of release 1.3 (f686a16) with the bench of 0a1b66f.
@@ -247,14 +247,49 @@ packet header beyond its lag, so that arrivals wait for older posts at
 DECIDE and lose about two acceptances in every 14 cycles. In window 13 the
 arrivals waited 47 cycles for order, against 8 for write room.
 
+Run R5 traced the same workload run on 570477c with a scratch copy of
+``tb/buffer_trace.sv``, not committed, that also records each stage's hold
+and valid bits, the skid counts and the cause of each order wait. A
+scratch script matched the operations in order and charged each acceptance
+slot lost while a header was offered to the nearest hold in the five cycles
+before it. The goal of 2.0 allows no lost slot, so every count below is a
+miss.
+
+====== ======== ============ =========== ====================== ============
+Window Pipe     Lost slots   Write room  Order wait, same comm. Bucket cache
+====== ======== ============ =========== ====================== ============
+13     Arrival  55 (0.29)    12          39                     4
+13     Post     18 (0.09)    13          5                      0
+14     Arrival  45 (0.23)    32          13                     0
+14     Post     4            4           0                      0
+19     Arrival  59 (0.31)    32          21                     6
+19     Post     36 (0.19)    24          10                     2
+20     Arrival  38 (0.20)    34          2                      2
+20     Post     8            8           0                      0
+====== ======== ============ =========== ====================== ============
+
+Port conflicts at HEAD and BUCKET cost no slot. The order waits come from
+the post skid. Its lag of one header and depth of three let a post enter
+HASH two cycles late without ``post_ready`` falling, and in window 13, 108
+of 192 posts did so after a write-room stall. An arrival must decide after
+the post accepted just before it, so each younger arrival of the same
+communicator then waits at DECIDE for that post, although their buckets
+differ, until a post slot is lost. A change that leaves the post skid no
+header beyond its lag would trade those waits for one post slot. A rule
+that lets operations of one communicator in different buckets pass each
+other is not safe, because an older operation can still end as an
+exception that disables the communicator. Write-room holds stay the larger
+share in windows 14, 19 and 20, so by these counts the skid change alone
+would leave about 2.15 to 2.37 cycles an operation. Neither change was made.
+
 6. Open items
 =============
 
 All eight figures of windows 13, 14, 19 and 20 still miss the goal of 2.0
 and stand as failing goals in tb/pending, while every bench run passes.
-The change of the write path is one attempt at the goal. The next one is
-at the order wait and the post skid's recovery after a stall, which the
-counts above point to. The figures of windows 15 to 18 hold only for this
+The change of the write path is one attempt at the goal, of the three
+that the goal is owed. The next one is at the post skid's recovery after a
+stall and at write room, which run R5 points to. The figures of windows 15 to 18 hold only for this
 RTL and are to be tightened with any RTL change that speeds them up. The
 trace is not part of the bench, and ``make rate_trace`` runs it with the
 workload and prints the counts of every window.
