@@ -574,3 +574,161 @@ the gated netlist* and the release record of run F11.
      - Every repair keeps its 15 ps margin. The cause of the post inputs'
        loss was mended instead, so that the ECO has nothing to repair.
      - Runs L23 and F11
+
+Review of release 1.3
+=====================
+
+Release 1.3 was reviewed from its documents, records and one clean rebuild,
+and the plan for release 1.4, which opens the testbench for the rates of
+second-entry matches and the surviving mutants, was reviewed in turn
+(findings J1a to J7a). The plan for the entry write path was reviewed before
+its RTL (findings J1c to J1f). The runs are recorded in *Runs R1, R2, R4 and
+R5: second-entry rates over many buckets*, *Run R3: head reads against changes
+of the same entry*, *Run M6: cases for mutants 9 and 16 and the post relink*, *Run M7:
+proofs of the mutants that change no output*, *Run D1: DRC windows of
+release 1.4* and the release record of run F12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - No window measured matches at the second entries of many buckets
+       with both pipes at full rate. With receives posted ahead behind old
+       tails, each message costs three write-backs and two fetches, and the
+       entry write buffer issued one of each a cycle for its queue.
+     - Serious
+     - Windows 13 and 14 of the workload run measure that traffic in each
+       queue, each pipe's rate a figure line held to the goal of 2.0. The
+       write path now writes back one word per channel, never repeats a
+       fetch and keeps a head word from its read. The windows read 2.576 /
+       2.188 and 2.471 / 2.471 against 3.728 / 3.372 and 3.654 / 3.717, and
+       the goal stays open (``tb/pending``) after one of its three
+       attempts. Run R5 charges the slots left to write room and to order
+       waits behind the post skid.
+     - ``test=workload`` (runs R1, R4, R5 and F12), sign-off's ``goals``
+   * - J2
+     - The rates of bank conflicts were not stated, and no run measured a
+       one-bank stream or a uniform bank draw.
+     - Moderate
+     - Windows 15 to 18 measure both in each queue. The interface states the
+       figures with the accesses that set them, and the workload run fails
+       when a window is slower than its stated figure.
+     - ``test=workload`` (run R4)
+   * - J3
+     - Mutant 9, a returned flag written on another communicator's flag
+       write, survived the testbench.
+     - Serious
+     - The config run writes the returned flags of other communicators and
+       reads the rows around them before their own flags change.
+     - ``test=config``, sign-off's ``mutants`` (run M6)
+   * - J4
+     - Mutant 16, a post result queue full one result early, changed the
+       ports, and no check saw it.
+     - Moderate
+     - The interface states how many post packets the block takes with
+       ``res_ready`` low, by spacing, and the backpressure run holds the
+       block to each number.
+     - ``test=backpressure``, sign-off's ``mutants`` (run M6)
+   * - J5
+     - Mutants 108 and 109 were argued to change no output, not shown.
+     - Moderate
+     - Each is proved at the level where its argument holds, 109 on the bank
+       with its write register and the macro model and 108 on the post
+       pipe, with the reads of its outputs stated. Each proof fails on its
+       own test case.
+     - ``make proofs`` (run M7), the fault cases
+       ``write_register_idle_load`` and ``stage_enter_on_hold``
+   * - J6
+     - No run had the post pipe's copy of ``head_link`` relink a younger
+       post's second read.
+     - Moderate
+     - The latency run mirrors the arrival pipe's relink case in the post
+       pipe, in the same bucket and in the next, and reports the post's
+       latency.
+     - ``test=latency`` (run M6)
+   * - J7
+     - The stage's fixed part was picked by bit position, so a reordered
+       field would move the gate onto forwarded fields silently.
+     - Moderate
+     - The stage logic asserts that the fixed part's bounds are those of the
+       fields from key to words of ``op_t``. The assertion adds no cell.
+     - The fault case ``stage_fixed_reordered``
+   * - J8
+     - Sign-off's DRC read 111 of the die's 551 windows, and the other 440
+       had never been read.
+     - Moderate
+     - Further seeds of the ``drc`` check ran on release 1.4's build, each
+       with its own output folder, and ``flow/scripts/drc_windows.py``
+       counts the windows that each drew from its clips. Not every window
+       has been read yet.
+     - Run D1
+   * - J1a
+     - A window with a short lead merges its words in the buffer and reads
+       2.000 without the traffic that it is meant to measure.
+     - Serious
+     - The windows lead by 16 operations, past the buffer's ten slots, and
+       the rate is counted against the buffer's ports by ``make
+       rate_trace``.
+     - Runs R1 and R4
+   * - J1b
+     - A uniform bank draw cannot hold exactly 2.0, because runs of
+       operations in one bank are a bank conflict.
+     - Serious
+     - The windows judged against 2.0 take no bank twice in a row on one
+       pipe. The uniform draw and the one-bank stream are stated figures.
+     - ``test=workload``
+   * - J3a
+     - A failing window would leave the mutant cases unjudged, because the
+       mutants check counts a catch only while every run passes.
+     - Moderate
+     - A rate that misses is a failing goal on its figure line, never an
+       error in its run, and the cases for mutants 9 and 16 were judged
+       first.
+     - Run M6
+   * - J5a
+     - A proof of mutant 108 or 109 on its own module could only be
+       refuted.
+     - Moderate
+     - Each proof takes the level where its argument's facts hold.
+     - Run M7
+   * - J7a
+     - An elaboration-time error would break sign-off's design check.
+     - Moderate
+     - The bounds are checked by an assertion, seen to fail in the
+       testbench build of a reordered copy.
+     - The fault case ``stage_fixed_reordered``, sign-off's ``design``
+   * - J1c
+     - A rule that a removed tail writes no link into its predecessor
+       helps only buckets of two entries, and a match at a second entry
+       that is not the tail still relinks a head that only the store holds.
+     - Serious
+     - The tail rule was not taken. The head word is kept from its read
+       instead, and windows 19 and 20 measure matches that relink a head in
+       buckets of three, held to the goal of 2.0.
+     - ``test=workload`` (runs R2 and R4)
+   * - J1d
+     - A wrong tail rule, one that read a stale count, passed every run.
+     - Serious
+     - The tail rule was not taken, so no link field is left stale.
+     - None needed
+   * - J1e
+     - A kept head word needs rules of its own: it must not be placed beside
+       a change of its entry in the same cycle, must not take a slot that a
+       commit needs, and must carry its read's parity error.
+     - Moderate
+     - The buffer follows those rules, and the chains and exceptions runs
+       hold head reads against appends, relinks and removals of their entry
+       and a relinked head with a parity error.
+     - ``test=chains``, ``test=exceptions`` (run R3)
+   * - J1f
+     - A fetch that prefers a bank with no planned read could wait behind
+       reads forever while the pipes hold for room.
+     - Moderate
+     - The preference is dropped on the global hold flag.
+     - ``test=workload``, ``test=backpressure``

@@ -416,13 +416,49 @@ rate while matches lie within two entries of the bucket head and no bank
 conflict, order wait or backpressure intervenes. A bank conflict arises
 when the operations of both pipes need one entry store more than once a
 cycle on average. A head match needs one read of its store. A match at the
-second entry needs two reads, and the head that it rewrites needs one more
-read, to complete the word in the write buffer, and one write. Later
-matches at the second entry of the same bucket share that read and write,
-but matches at the second entry of different buckets of one bank, back to
-back, are a bank conflict and slow the pipe. With ``res_ready`` high, an
-arrival that matches at its bucket's head with no port conflict is accepted
-on edge 0 and its result is accepted on edge 9 at the latest.
+second entry needs two reads, the head and the second entry. The head word
+read is kept in the entry write buffer, so the head that the match rewrites
+needs one write-back and no further read. Matches at the second entries of
+different buckets of one bank, back to back, are a bank conflict and slow
+the pipe. With ``res_ready`` high, an arrival that matches at its bucket's
+head with no port conflict is accepted on edge 0 and its result is accepted
+on edge 9 at the latest.
+
+The rate is not yet sustained for matches at the second entries of many
+buckets when the entries were queued long before (receives posted ahead
+behind older receives that stay, or the mirror in the UMQ). Each message
+then costs its queue three write-backs (the new entry, the old tail that
+the append links and the head that the match relinks) and one or two
+fetches, and the pipes lose acceptances to write room and order waits. The
+rates measured on release 1.4 (run F12) are given below, with both pipes
+offered an operation on every cycle that they are ready, 192 buckets over
+all four banks and no two consecutive operations of one pipe in one bank.
+
+=================================== ========= ======== ========
+Traffic                             Queue     Arrivals Posts
+=================================== ========= ======== ========
+Second entry, buckets of two        PRQ       2.576    2.188
+Second entry, buckets of two        UMQ       2.471    2.471
+Second entry, buckets of three      PRQ       2.618    2.377
+Second entry, buckets of three      UMQ       2.398    2.398
+=================================== ========= ======== ========
+
+The bank-conflict rates, in cycles an operation for the same traffic in
+buckets of two, are given below for a stream in one bank and for a uniform
+draw of banks (run R4, equal in F12). In one bank every access lands on one
+store, which serves per message a head read, a second read, about 1.5
+fetch reads and 2.9 to 3.0 write-backs, and the store then limits the rate.
+In a uniform draw a quarter of consecutive operations share a bank. The
+testbench fails when a stream runs slower than its figure.
+
+=================================== ========= ======== ========
+Stream                              Queue     Arrivals Posts
+=================================== ========= ======== ========
+One bank, 112 buckets               PRQ       7.171    5.946
+One bank, 112 buckets               UMQ       6.595    6.919
+Uniform bank draw, 192 buckets      PRQ       2.754    2.408
+Uniform bank draw, 192 buckets      UMQ       2.754    2.754
+=================================== ========= ======== ========
 
 A search that finds no match in the first two entries walks the rest of the
 chain at one entry a cycle and holds its pipe meanwhile.

@@ -87,3 +87,19 @@ stands the post data capture registers under their pins, so that the routed
 ECO adds no hold buffer. The testbench is that of release 1.2, unchanged.
 The Liberty and SDC views replace those of release 1.2 at the chip. The runs
 are recorded in *Run F11: release 1.3*.
+
+Release 1.4
+===========
+
+Release 1.4 was built from commit 570477c by run F12, in a clean clone at
+6 threads, with ``make views``. At 2cc55f8, which adds the views, the unit
+table, rate records and pending rows but no stage input, ``make signoff
+SIGNOFF_FLAGS=--record`` wrote the record on that build and ended in
+SIGNOFF OPEN. Every check passed except the goals of the eight figure lines
+of windows 13, 14, 19 and 20, which measure second-entry matches over many
+buckets and miss the throughput clause's 2.0 cycles an operation, so
+release 1.4 is not signed off. The RTL differs from release 1.3 in the
+entry write path, and the testbench adds the rate windows, the cases for
+the surviving mutants and the post relink case. The LEF view is that of
+release 1.3 byte for byte, and the Liberty and SDC views replace those of
+release 1.3 at the chip. The runs are recorded in *Run F12: release 1.4*.

@@ -284,7 +284,10 @@ Only the stalls below exist.
    ignores the arm in the cycle after it granted a second read, so that an
    operation held in HEAD reads its second entry once.
 2. Order wait. An operation waits at DECIDE as described in section
-   `Order and forwarding`_.
+   `Order and forwarding`_. After a stall, a post can stand two cycles
+   behind its slot in the post skid without ``post_ready`` falling, and
+   every younger arrival of its communicator then waits for it, so the
+   arrival pipe loses acceptances until a post slot is lost.
 3. Long chain. With no match in the first two entries, the operation walks the
    rest of the chain at one entry a cycle and holds its pipe meanwhile.
 4. Drain barrier. A wildcard post holds the post pipe until every older
@@ -344,7 +347,11 @@ head. Over four banks in turn that takes three quarters of each store's
 cycles at one operation every two cycles on each pipe. A bank into which the
 buckets of both pipes fall for a few operations in a row is asked for more
 than one access a cycle, its words wait in the write buffer, and write room
-falls (stall 7). The second entry is read only after a head miss,
+falls (stall 7). The entry write buffer therefore writes back on one bus
+for each channel (section `Entry write buffer`_). Release 1.4 runs such
+matches at 2.188 to 2.618 cycles an operation (runs R4 and F12), short of
+one every two cycles, and loses the other acceptances to write room and to
+order waits behind the post skid (stall 2, run R5). The second entry is read only after a head miss,
 because reading it with every head would cost the single flow three accesses
 every two cycles on one macro. The miss is known only from the head word's
 compare, which is why that decision stands beside the bank (section
@@ -1169,6 +1176,11 @@ Line                               Run      Meaning                        Bound
                                             over the sustained window
 ``FIGURE post_cycles_per_op X``    workload Cycles per accepted post over  At most 2.0
                                             the sustained window
+``FIGURE prq_second_arrival_``     workload Cycles per accepted operation  At most 2.0
+``cycles_per_op X``, the same for           of each pipe in windows 13      (project
+``post`` and for ``umq_second``,            (PRQ) and 14 (UMQ), second      goal)
+``prq_middle`` and ``umq_middle``           entries of buckets of two, and
+                                            in 19 and 20, buckets of three
 ``FIGURE head_match_latency X``    latency  Largest count of edges from a  At most 9
                                             header's acceptance to its
                                             result's acceptance

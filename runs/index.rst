@@ -75,6 +75,10 @@ R2  f686a16  simulation   n/a      n/a      n/a       n/a      n/a   n/a        
 R3  f686a16  simulation   n/a      n/a      n/a       n/a      n/a   n/a        head-reads
 M6  f686a16  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
 M7  409ef76  proofs       n/a      n/a      n/a       n/a      n/a   n/a        mutants
+R4  f9c2b7a  simulation   n/a      n/a      n/a       n/a      n/a   n/a        rates
+R5  f9c2b7a  simulation   n/a      n/a      n/a       n/a      n/a   n/a        rates
+F12 f9c2b7a  sign-off     +29.7    0        +11.5     2,674    0     15,786     release-1-4
+D1  f9c2b7a  DRC windows  n/a      n/a      n/a       n/a      0     n/a        drc-windows
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
@@ -97,10 +101,13 @@ from L16 on at 6, and L25's WNS and hold are taken after its routed ECO,
 which changed nothing. R1 ran the bench of 0a1b66f, whose rate windows are
 new, on the RTL of release 1.3, R2 the bench of fe0112e with windows 19 and
 20, and R3 the bench of 10307c1 with the head-read cases, on that RTL and on
-scratch copies of it.
+scratch copies of it. R4 ran the bench of 570477c on the RTL with the new
+entry write path, and R5 the same with a scratch copy of the trace that
+was not committed. D1 ran sign-off's DRC check alone under further seeds
+on F12's build, and its DRC column counts markers outside the stock rules.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(F11, the record run of release 1.3). It is written by the sign-off
+(F12, the record run of release 1.4). It is written by the sign-off
 command itself, through ``make signoff SIGNOFF_FLAGS=--record``, and its
 ``record`` check holds later runs within 2% of it. A release run
 (``--release``) compares with it and cannot write it.
