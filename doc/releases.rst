@@ -19,6 +19,8 @@ Release Commit   Build of   Sign-off run Verdict
 1.1     9f3faa5  18ceaf6    F9           SIGNOFF PASS with ``--release``
 1.2     b9884d8  3696a45    F10          SIGNOFF PASS with ``--release``
 1.3     7b5056b  48f0461    F11          SIGNOFF PASS with ``--release``
+1.4     12afc4c  570477c    F12          SIGNOFF FAIL with ``--release``,
+                                         on the rate goals alone
 ======= ======== ========== ============ =====================================
 
 The build is the commit from which the layout was built. A release commit may
@@ -98,7 +100,9 @@ SIGNOFF_FLAGS=--record`` wrote the record on that build and ended in
 SIGNOFF OPEN. Every check passed except the goals of the eight figure lines
 of windows 13, 14, 19 and 20, which measure second-entry matches over many
 buckets and miss the throughput clause's 2.0 cycles an operation, so
-release 1.4 is not signed off. The RTL differs from release 1.3 in the
+release 1.4 is not signed off. At the release commit, 12afc4c, which adds
+the record and documents, ``--release`` failed on the same goals alone,
+with all 15 faults caught and the record met. The RTL differs from release 1.3 in the
 entry write path, and the testbench adds the rate windows, the cases for
 the surviving mutants and the post relink case. The LEF view is that of
 release 1.3 byte for byte, and the Liberty and SDC views replace those of

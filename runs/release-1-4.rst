@@ -98,3 +98,19 @@ windows, so the two figures describe different activity. Of the 64.8 mW, the mac
 take 45.3 mW, which is an estimate, as in release 1.3. The setup margin
 fell by 16.2 ps. Its worst path runs from a post pipe stage register to an
 address pin of UMQ bank 0's entry store.
+
+Release run
+===========
+
+At the release commit 12afc4c, on the same build, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt nothing and ended::
+
+   FAIL  goals        5 of 13 items passed, 0 s
+   PASS  faults       15 of 15 items passed, 368 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF FAIL tag_matcher (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+
+A release allows no open item, so the eight rate goals fail it, and every
+other check passed. CI ran beside it at nice 19 on a clean clone of
+12afc4c with an empty HOME and passed seven of seven jobs in 1,116 s, with
+a placement equal to F12's (md5 8f34a6cb).
