@@ -348,11 +348,12 @@ cycles at one operation every two cycles on each pipe. A bank into which the
 buckets of both pipes fall for a few operations in a row is asked for more
 than one access a cycle, its words wait in the write buffer, and write room
 falls (stall 7). The entry write buffer therefore writes back on one bus
-for each channel (section `Entry write buffer`_). Release 1.4 runs such
-matches at 2.188 to 2.618 cycles an operation (runs R4 and F12), short of
-one every two cycles, and loses the other acceptances to write room and to
-order waits behind the post skid (stall 2, run R5). The second entry is read only after a head miss,
-because reading it with every head would cost the single flow three accesses
+for each channel (section `Entry write buffer`_). Even so, such matches run
+slower than one operation every two cycles, and the pipes lose the other
+acceptances to write room and to order waits behind the post skid (stall
+2). The interface gives the rates (*Message tag matcher: interface*,
+section Throughput and latency). The second entry is read only after a
+head miss, because reading it with every head would cost the single flow three accesses
 every two cycles on one macro. The miss is known only from the head word's
 compare, which is why that decision stands beside the bank (section
 `Stages and latency`_). Writes are deferred into free cycles. The workload

@@ -8,6 +8,7 @@
 # the window, and the square that holds most of them places the clip.
 
 import argparse
+import collections
 import pathlib
 import sys
 
@@ -54,11 +55,9 @@ def square_of(clip_file):
 
     # Each clip also holds the shapes of one tap cell, which may stand a few
     # windows away, so the clip goes to the square that holds most of them
-    counts = {}
-    for point in centres:
-        square = (int((point.x - outline.left) // step_x), int((point.y - outline.bottom) // step_y))
-        counts[square] = counts.get(square, 0) + 1
-    column, line = max(counts, key=counts.get)
+    counts = collections.Counter((int((point.x - outline.left) // step_x),
+                                  int((point.y - outline.bottom) // step_y)) for point in centres)
+    column, line = counts.most_common(1)[0][0]
     window = db.DBox(outline.left + column * step_x, outline.bottom + line * step_y,
                      outline.left + (column + 1) * step_x, outline.bottom + (line + 1) * step_y)
     reach = window.enlarged(MARGIN_UM + SMALL_UM)
