@@ -1,36 +1,35 @@
 // ============================================================================
-// comm_state.sv : communicator enable, returned flag and count
+// comm_state.sv : communicator enable, counts and returns
 // ============================================================================
 module comm_state
   import tag_matcher_pkg::*;
 (
-  input  logic                   clk,
-  input  logic                   reset,
-  input  logic                   scan_en,
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
 
   // Rows written by each pipe's commit
-  input  logic                   arrival_write,
-  input  logic [6:0]             arrival_write_comm,
-  input  logic                   arrival_write_enable,
-  input  logic [COUNT_WIDTH-1:0] arrival_write_count,
-  input  logic                   post_write,
-  input  logic [6:0]             post_write_comm,
-  input  logic                   post_write_enable,
-  input  logic [COUNT_WIDTH-1:0] post_write_count,
+  input  logic                     arrival_write,
+  input  logic [6:0]               arrival_write_comm,
+  input  logic                     arrival_write_enable,
+  input  logic [COUNT_WIDTH-1:0]   arrival_write_count,
+  input  logic                     post_write,
+  input  logic [6:0]               post_write_comm,
+  input  logic                     post_write_enable,
+  input  logic [COUNT_WIDTH-1:0]   post_write_count,
 
-  // Returned flags, set by COMM_DISABLED exceptions and cleared by SET_COMM
-  input  logic                   arrival_return,
-  input  logic                   post_return_write,
-  input  logic                   post_return_value,
+  // COMM_DISABLED exceptions committed by each pipe
+  input  logic                     arrival_return,
+  input  logic                     post_return,
 
   // Reads, which see a write of the same cycle
-  input  logic [6:0]             arrival_comm,
-  output logic                   arrival_enable,
-  output logic [COUNT_WIDTH-1:0] arrival_count,
-  input  logic [6:0]             post_comm,
-  output logic                   post_enable,
-  output logic [COUNT_WIDTH-1:0] post_count,
-  output logic                   post_returned
+  input  logic [6:0]               arrival_comm,
+  output logic                     arrival_enable,
+  output logic [COUNT_WIDTH-1:0]   arrival_count,
+  input  logic [6:0]               post_comm,
+  output logic                     post_enable,
+  output logic [COUNT_WIDTH-1:0]   post_count,
+  output logic [RETURNS_WIDTH-1:0] post_returns
 );
 
   localparam int ROW_WIDTH = COUNT_WIDTH + 1;
@@ -72,39 +71,36 @@ module comm_state
   end
 
   // --------------------------------------------------------------------------
-  // Returned flags
+  // Returns counts
   // --------------------------------------------------------------------------
-  // Every flag has an enable of its own, so the flags share one gate that
-  // opens on any write of a flag.
-  logic                  returned_clk;
-  logic [COMM_COUNT-1:0] returned;
+  // The two pipes never return one communicator in the same cycle, so each
+  // count steps by one at most.
+  logic [RETURNS_WIDTH-1:0] returns [COMM_COUNT];
 
-  clock_gate u_returned_gate (
-    .clk         (clk),
-    .enable      (reset | post_return_write | arrival_return),
-    .test_enable (scan_en),
-    .gated_clk   (returned_clk)
-  );
+  for (genvar comm = 0; comm < COMM_COUNT; comm++) begin : g_returns
+    logic                     returns_clk;
+    logic                     return_hit;
+    logic [RETURNS_WIDTH-1:0] count;
 
-  always_ff @(posedge returned_clk) begin
-    for (int comm = 0; comm < COMM_COUNT; comm++) begin
+    assign return_hit = (arrival_return && arrival_write_comm == 7'(comm))
+                      | (post_return && post_write_comm == 7'(comm));
+
+    clock_gate u_returns_gate (
+      .clk         (clk),
+      .enable      (reset | return_hit),
+      .test_enable (scan_en),
+      .gated_clk   (returns_clk)
+    );
+
+    always_ff @(posedge returns_clk) begin
       if (reset) begin
-        returned[comm] <= 1'b0;
-      end else if (post_return_write && post_write_comm == 7'(comm)) begin
-        returned[comm] <= post_return_value;
-      end else if (arrival_return && arrival_write_comm == 7'(comm)) begin
-        returned[comm] <= 1'b1;
+        count <= '0;
+      end else begin
+        count <= count + 1'b1;
       end
     end
-  end
 
-  always_comb begin
-    post_returned = returned[post_comm];
-    if (post_return_write && post_write_comm == post_comm) begin
-      post_returned = post_return_value;
-    end else if (arrival_return && arrival_write_comm == post_comm) begin
-      post_returned = 1'b1;
-    end
+    assign returns[comm] = count;
   end
 
   // --------------------------------------------------------------------------
@@ -134,6 +130,12 @@ module comm_state
   assign {arrival_enable, arrival_count} = arrival_row;
   assign {post_enable, post_count}       = post_row;
 
+  logic post_return_now;
+
+  assign post_return_now = (arrival_return && arrival_write_comm == post_comm)
+                         | (post_return && post_write_comm == post_comm);
+  assign post_returns    = returns[post_comm] + RETURNS_WIDTH'(post_return_now);
+
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
@@ -141,8 +143,8 @@ module comm_state
     if (!reset) begin
       assert (!(arrival_write && post_write && arrival_write_comm == post_write_comm))
         else $error("two commits to one communicator row in one cycle");
-      assert (!(arrival_return && post_return_write && arrival_write_comm == post_write_comm))
-        else $error("two returned-flag writes to one communicator in one cycle");
+      assert (!(arrival_return && post_return && arrival_write_comm == post_write_comm))
+        else $error("two returns of one communicator in one cycle");
     end
   end
 

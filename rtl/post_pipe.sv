@@ -99,16 +99,15 @@ module post_pipe
   input  logic                    comm_pending,
 
   // Communicator state
-  output logic [6:0]              comm,
-  input  logic                    comm_enable,
-  input  logic [COUNT_WIDTH-1:0]  comm_count,
-  input  logic                    comm_returned,
-  output logic                    comm_write,
-  output logic [6:0]              comm_write_comm,
-  output logic                    comm_write_enable,
-  output logic [COUNT_WIDTH-1:0]  comm_write_count,
-  output logic                    comm_return_write,
-  output logic                    comm_return_value,
+  output logic [6:0]               comm,
+  input  logic                     comm_enable,
+  input  logic [COUNT_WIDTH-1:0]   comm_count,
+  input  logic [RETURNS_WIDTH-1:0] comm_returns,
+  output logic                     comm_write,
+  output logic [6:0]               comm_write_comm,
+  output logic                     comm_write_enable,
+  output logic [COUNT_WIDTH-1:0]   comm_write_count,
+  output logic                     comm_return,
 
   // Results
   output logic                    result_valid,
@@ -135,6 +134,10 @@ module post_pipe
 
   assign head_opcode = head_data[127:124];
   assign head_wild   = head_data[71] | head_data[72];
+
+  // SET_COMM carries its returns field in key bits that the packet leaves
+  // unused, so that the stages need no wider operation.
+  localparam int RETURNS_LSB = 7;
 
   always_comb begin
     enter_op                 = '0;
@@ -164,6 +167,10 @@ module post_pipe
         enter_op.words   = 1'b1;
         enter_op.barrier = 1'b1;
       end
+      OP_SET_COMM: begin
+        enter_op.key[RETURNS_LSB +: RETURNS_WIDTH] = head_data[101:86];
+        enter_op.barrier                           = 1'b1;
+      end
       default: begin
         enter_op.barrier = 1'b1;
       end
@@ -173,7 +180,7 @@ module post_pipe
   // ==========================================================================
   // Stages
   // ==========================================================================
-  localparam int EXTRA = 8 + 2 * SLOT_WIDTH + SEQ_WIDTH + 7 + COUNT_WIDTH;
+  localparam int EXTRA = 7 + 2 * SLOT_WIDTH + SEQ_WIDTH + 7 + COUNT_WIDTH;
 
   op_t              now;
   logic             exact_valid;
@@ -360,12 +367,12 @@ module post_pipe
   logic                 enable_write;
   logic                 row_write;
   logic                 row_enable;
-  logic                 return_write;
+  logic                 comm_disabled;
   logic                 refused;
 
   assign comm               = (now.opcode == OP_REMOVE_ENTRY && walk_found) ? walk_found_data[6:0] : now.key[6:0];
   assign pending_comm       = now.key[6:0];
-  assign refused            = now.fields[FIELD_ENABLE] & comm_returned;
+  assign refused            = now.fields[FIELD_ENABLE] & (now.key[RETURNS_LSB +: RETURNS_WIDTH] != comm_returns);
   assign wild               = now.fields[FIELD_ANY_SOURCE] | now.fields[FIELD_ANY_TAG];
   assign prq_queue          = ~now.fields[FIELD_QUEUE];
   assign target_word        = prq_queue ? now.append_word : now.search_word;
@@ -467,7 +474,7 @@ module post_pipe
 
       OP_READ_COMM: begin
         code      = RES_CFG_DATA;
-        read_word = {50'b0, comm_returned, comm_enable, comm_pending, comm_count};
+        read_word = {35'b0, comm_returns, comm_enable, comm_pending, comm_count};
       end
 
       OP_REMOVE_ENTRY: begin
@@ -536,16 +543,17 @@ module post_pipe
 
     // The row that the commit writes is made here from the row as older
     // operations leave it.
-    // An enable is refused while an operation returned as disabled may be
-    // unseen by firmware. Every SET_COMM clears the flag.
-    row_write    = count_down | (fault & (cause != CAUSE_COMM_DISABLED)) | enable_write;
-    row_enable   = enable_write ? now.fields[FIELD_ENABLE] & ~refused
-                                : comm_enable & ~(fault & (cause != CAUSE_COMM_DISABLED));
-    return_write = enable_write | (fault & (cause == CAUSE_COMM_DISABLED));
-    extra        = {return_write, ~enable_write,
-                  take_slot, clear_slot, row_write, row_enable, now.fields[FIELD_ANY_SOURCE],
-                  now.fields[FIELD_ANY_TAG], comm_count - COUNT_WIDTH'(count_down),
-                  free_slot, slot, post_sequence, comm};
+    // An enable is refused when its returns field differs from the
+    // communicator's count, because firmware has then not yet taken every
+    // COMM_DISABLED result of the communicator.
+    comm_disabled = fault & (cause == CAUSE_COMM_DISABLED);
+    row_write     = count_down | (fault & ~comm_disabled) | enable_write;
+    row_enable    = enable_write ? now.fields[FIELD_ENABLE] & ~refused
+                                 : comm_enable & ~(fault & ~comm_disabled);
+    extra         = {comm_disabled,
+                   take_slot, clear_slot, row_write, row_enable, now.fields[FIELD_ANY_SOURCE],
+                   now.fields[FIELD_ANY_TAG], comm_count - COUNT_WIDTH'(count_down),
+                   free_slot, slot, post_sequence, comm};
   end
 
   // ==========================================================================
@@ -562,8 +570,7 @@ module post_pipe
   localparam int ROW_WRITE  = ANY_TAG + 3;
   localparam int CLEAR_SLOT = ANY_TAG + 4;
   localparam int TAKE_SLOT  = ANY_TAG + 5;
-  localparam int RETURN_VALUE = ANY_TAG + 6;
-  localparam int RETURN_WRITE = ANY_TAG + 7;
+  localparam int RETURN     = ANY_TAG + 6;
 
   assign insert            = commit_fresh & commit_extra[TAKE_SLOT];
   assign insert_slot       = commit_extra[FREE_LSB +: SLOT_WIDTH];
@@ -578,7 +585,6 @@ module post_pipe
   assign comm_write_comm   = commit_extra[COMM_LSB +: 7];
   assign comm_write_enable = commit_extra[ROW_ENABLE];
   assign comm_write_count  = commit_extra[COUNT_LSB +: COUNT_WIDTH];
-  assign comm_return_write = commit_fresh & commit_extra[RETURN_WRITE];
-  assign comm_return_value = commit_extra[RETURN_VALUE];
+  assign comm_return       = commit_fresh & commit_extra[RETURN];
 
 endmodule

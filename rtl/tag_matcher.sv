@@ -197,26 +197,25 @@ module tag_matcher (
   logic [DEPTH-1:0]        shadow_clear;
 
   // Communicator state
-  logic [6:0]             arrival_comm_read;
-  logic                   arrival_comm_enable;
-  logic [COUNT_WIDTH-1:0] arrival_comm_count;
-  logic                   arrival_comm_write;
-  logic [6:0]             arrival_comm_write_comm;
-  logic                   arrival_comm_write_enable;
-  logic [COUNT_WIDTH-1:0] arrival_comm_write_count;
-  logic [6:0]             post_comm_read;
-  logic                   post_comm_enable;
-  logic [COUNT_WIDTH-1:0] post_comm_count;
-  logic                   post_comm_write;
-  logic [6:0]             post_comm_write_comm;
-  logic                   post_comm_write_enable;
-  logic [COUNT_WIDTH-1:0] post_comm_write_count;
-  logic                   arrival_comm_return;
-  logic                   post_comm_returned;
-  logic                   post_comm_return_write;
-  logic                   post_comm_return_value;
-  logic [6:0]             pending_comm;
-  logic                   comm_pending;
+  logic [6:0]               arrival_comm_read;
+  logic                     arrival_comm_enable;
+  logic [COUNT_WIDTH-1:0]   arrival_comm_count;
+  logic                     arrival_comm_write;
+  logic [6:0]               arrival_comm_write_comm;
+  logic                     arrival_comm_write_enable;
+  logic [COUNT_WIDTH-1:0]   arrival_comm_write_count;
+  logic [6:0]               post_comm_read;
+  logic                     post_comm_enable;
+  logic [COUNT_WIDTH-1:0]   post_comm_count;
+  logic                     post_comm_write;
+  logic [6:0]               post_comm_write_comm;
+  logic                     post_comm_write_enable;
+  logic [COUNT_WIDTH-1:0]   post_comm_write_count;
+  logic                     arrival_comm_return;
+  logic [RETURNS_WIDTH-1:0] post_comm_returns;
+  logic                     post_comm_return;
+  logic [6:0]               pending_comm;
+  logic                     comm_pending;
 
   // Results
   logic        arrival_result_valid;
@@ -431,13 +430,12 @@ module tag_matcher (
     .comm                (post_comm_read),
     .comm_enable         (post_comm_enable),
     .comm_count          (post_comm_count),
-    .comm_returned       (post_comm_returned),
+    .comm_returns        (post_comm_returns),
     .comm_write          (post_comm_write),
     .comm_write_comm     (post_comm_write_comm),
     .comm_write_enable   (post_comm_write_enable),
     .comm_write_count    (post_comm_write_count),
-    .comm_return_write   (post_comm_return_write),
-    .comm_return_value   (post_comm_return_value),
+    .comm_return         (post_comm_return),
     .result_valid        (post_result_valid),
     .result_data         (post_result_data),
     .result_ready        (post_result_ready)
@@ -679,15 +677,14 @@ module tag_matcher (
     .post_write_enable    (post_comm_write_enable),
     .post_write_count     (post_comm_write_count),
     .arrival_return       (arrival_comm_return),
-    .post_return_write    (post_comm_return_write),
-    .post_return_value    (post_comm_return_value),
+    .post_return          (post_comm_return),
     .arrival_comm         (arrival_comm_read),
     .arrival_enable       (arrival_comm_enable),
     .arrival_count        (arrival_comm_count),
     .post_comm            (post_comm_read),
     .post_enable          (post_comm_enable),
     .post_count           (post_comm_count),
-    .post_returned        (post_comm_returned)
+    .post_returns         (post_comm_returns)
   );
 
   // ==========================================================================

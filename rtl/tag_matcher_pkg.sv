@@ -4,11 +4,12 @@
 package tag_matcher_pkg;
 
   // Sizes
-  localparam int SHADOW_DEPTH = 12;
-  localparam int COMM_COUNT   = 128;
-  localparam int KEY_WIDTH    = 59;
-  localparam int SEQ_WIDTH    = 48;
-  localparam int HANDLE_WIDTH = 12;
+  localparam int SHADOW_DEPTH  = 12;
+  localparam int COMM_COUNT    = 128;
+  localparam int KEY_WIDTH     = 59;
+  localparam int SEQ_WIDTH     = 48;
+  localparam int HANDLE_WIDTH  = 12;
+  localparam int RETURNS_WIDTH = 16;
 
   // Derived sizes
   localparam int SLOT_WIDTH   = 5;
