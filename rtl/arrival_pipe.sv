@@ -36,6 +36,7 @@ module arrival_pipe
   input  logic                    other_captured,
   input  logic                    other_decide,
   input  logic [KEY_WIDTH-1:0]    other_decide_key,
+  input  logic                    other_walk_open,
 
   // PRQ (search) and UMQ (append)
   output logic                    bucket_request  [2],
@@ -100,6 +101,7 @@ module arrival_pipe
   // Communicator state
   output logic [6:0]              comm,
   input  logic                    comm_enable,
+  input  logic                    comm_second_enable,
   input  logic [COUNT_WIDTH-1:0]  comm_count,
   output logic                    comm_write,
   output logic [6:0]              comm_write_comm,
@@ -222,6 +224,7 @@ module arrival_pipe
     .busy                  (busy),
     .pending               (pending),
     .captured              (captured),
+    .walk_open             (),
     .hash_key              (lookup_key),
     .other_valid           (other_valid),
     .other_comm            (other_comm),
@@ -231,6 +234,9 @@ module arrival_pipe
     .other_captured        (other_captured),
     .other_decide          (other_decide),
     .other_decide_key      (other_decide_key),
+    .other_walk_open       (other_walk_open),
+    .second_enable         (comm_second_enable),
+    .decide_enable         (comm_enable),
     .bucket_request        (bucket_request),
     .bucket_bank           (bucket_bank),
     .bucket_index          (bucket_index),

@@ -26,6 +26,8 @@ module comm_state
   input  logic [6:0]               arrival_comm,
   output logic                     arrival_enable,
   output logic [COUNT_WIDTH-1:0]   arrival_count,
+  input  logic [6:0]               arrival_second_comm,
+  output logic                     arrival_second_enable,
   input  logic [6:0]               post_comm,
   output logic                     post_enable,
   output logic [COUNT_WIDTH-1:0]   post_count,
@@ -129,6 +131,16 @@ module comm_state
 
   assign {arrival_enable, arrival_count} = arrival_row;
   assign {post_enable, post_count}       = post_row;
+
+  // Enable of the arrival at SECOND
+  always_comb begin
+    arrival_second_enable = rows[arrival_second_comm][ROW_WIDTH-1];
+    if (post_write && post_write_comm == arrival_second_comm) begin
+      arrival_second_enable = post_write_enable;
+    end else if (arrival_write && arrival_write_comm == arrival_second_comm) begin
+      arrival_second_enable = arrival_write_enable;
+    end
+  end
 
   logic post_return_now;
 

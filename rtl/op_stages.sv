@@ -39,6 +39,7 @@ module op_stages
   output logic [KEY_WIDTH-1:0] hash_key,
   output logic [2:0]           pending,
   output logic                 captured,
+  output logic                 walk_open,
 
   // Other pipe's stages
   input  logic [4:0]           other_valid,
@@ -49,6 +50,11 @@ module op_stages
   input  logic                 other_captured,
   input  logic                 other_decide,
   input  logic [KEY_WIDTH-1:0] other_decide_key,
+  input  logic                 other_walk_open,
+
+  // Communicator enables of the operations at SECOND and DECIDE
+  input  logic                 second_enable,
+  input  logic                 decide_enable,
 
   // Bucket words: 0 search queue, 1 append queue
   output logic                 bucket_request  [2],
@@ -281,13 +287,28 @@ module op_stages
                        + {2'b0, stage[SECOND].valid} + {2'b0, stage[DECIDE].valid};
   assign pending       = stage_count + 3'(queued);
 
+  // An arrival that is sure to match at its first or second entry passes a
+  // POST of its communicator and of another bucket that walks at the other
+  // DECIDE stage with room in its PRQ bank. That POST cannot decide before
+  // the arrival commits, and the match neither changes the communicator row
+  // nor leaves an exception ahead of the POST's result.
+  logic decide_match;
+  logic passing;
+  logic same_comm [5];
+
+  assign passing = ARRIVAL & other_walk_open & decide_match
+                 & ~(stage[DECIDE].second.read & stage[DECIDE].second.error);
+
   always_comb begin
     order_wait = (stage[DECIDE].barrier & (stage[DECIDE].older != '0))
                | (stage[DECIDE].older > {1'b0, other_count});
     for (int index = HASH; index <= DECIDE; index++) begin
+      same_comm[index] = other_comm[index] == stage[DECIDE].key[6:0];
+      if (index == DECIDE) begin
+        same_comm[index] = same_comm[index] & ~passing;
+      end
       if (other_valid[index] && {1'b0, other_rank[index]} < stage[DECIDE].older
-          && (other_universal[index] || stage_universal[DECIDE]
-              || other_comm[index] == stage[DECIDE].key[6:0]
+          && (other_universal[index] || stage_universal[DECIDE] || same_comm[index]
               || other_place[index] == {stage[DECIDE].bank, stage[DECIDE].bucket})) begin
         order_wait = 1'b1;
       end
@@ -612,6 +633,10 @@ module op_stages
   assign walk_active[1]  = walker_busy & walker_queue;
   assign walk_bank       = stage[DECIDE].bank;
 
+  // Walk that an arrival of the same communicator may pass
+  assign walk_open = ~ARRIVAL & stage[DECIDE].valid & (stage[DECIDE].opcode == OP_POST) & stage[DECIDE].search
+                   & walker_busy & free_valid[stage[DECIDE].bank];
+
   // ==========================================================================
   // Holds
   // ==========================================================================
@@ -781,6 +806,34 @@ module op_stages
       if (reset) begin
         stage_moving[index][MOVING_WIDTH-1] <= 1'b0;
       end
+    end
+  end
+
+  // Sure match at DECIDE
+  // The flag is made a cycle ahead from the stage's next contents, so that
+  // the order wait reads it from a flop. It holds for the cycle's entries
+  // and enable while the other pipe commits nothing, which a walking POST
+  // ensures. The second entry's word arrives late in SECOND, so an operation
+  // moving in is judged by its first entry alone, and the order wait checks
+  // the second entry's parity from the DECIDE flops.
+  function automatic logic sure_match(input op_t op, input logic second_allowed);
+    logic at_head;
+    logic after_head;
+    logic clean;
+    at_head    = op.first.read & (op.search_word.count != '0) & (op.first.index == op.search_word.head);
+    after_head = second_allowed & at_head & op.second.read & (op.search_word.count >= 9'd2)
+               & (op.second.index == op.first.next);
+    clean      = ~op.search_word.error & ~op.append_word.error & ~(at_head & op.first.error);
+    return op.valid & op.search & clean & ((at_head & op.first.equal) | (after_head & op.second.equal));
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset || !ARRIVAL) begin
+      decide_match <= 1'b0;
+    end else if (!hold_second && stage[SECOND].valid) begin
+      decide_match <= sure_match(current[SECOND], 1'b0) & second_enable;
+    end else begin
+      decide_match <= sure_match(current[DECIDE], 1'b1) & decide_enable;
     end
   end
 
@@ -1018,6 +1071,8 @@ module op_stages
         else $error("append into a full bank");
       assert (!(remove_entry && decide) || exact_valid)
         else $error("removal without a found entry");
+      assert (!(decide && passing) || (exact_valid && !read_error && decide_enable))
+        else $error("arrival passed a walking POST without a sure match");
     end
   end
 

@@ -76,6 +76,7 @@ module tag_matcher (
   logic [3:0]           post_hash_older;
   logic [2:0]           post_pending;
   logic                 post_captured;
+  logic                 post_walk_open;
   logic                 post_decide;
   logic [KEY_WIDTH-1:0] post_decide_key;
   logic                 post_busy;
@@ -199,6 +200,7 @@ module tag_matcher (
   // Communicator state
   logic [6:0]               arrival_comm_read;
   logic                     arrival_comm_enable;
+  logic                     arrival_comm_second_enable;
   logic [COUNT_WIDTH-1:0]   arrival_comm_count;
   logic                     arrival_comm_write;
   logic [6:0]               arrival_comm_write_comm;
@@ -269,6 +271,7 @@ module tag_matcher (
     .other_captured       (post_captured),
     .other_decide         (post_decide),
     .other_decide_key     (post_decide_key),
+    .other_walk_open      (post_walk_open),
     .bucket_request       (arrival_bucket_request),
     .bucket_bank          (arrival_bucket_bank),
     .bucket_index         (arrival_bucket_index),
@@ -327,6 +330,7 @@ module tag_matcher (
     .take_slot            (take_slot),
     .comm                 (arrival_comm_read),
     .comm_enable          (arrival_comm_enable),
+    .comm_second_enable   (arrival_comm_second_enable),
     .comm_count           (arrival_comm_count),
     .comm_write           (arrival_comm_write),
     .comm_write_comm      (arrival_comm_write_comm),
@@ -363,6 +367,7 @@ module tag_matcher (
     .busy                (post_busy),
     .pending             (post_pending),
     .captured            (post_captured),
+    .walk_open           (post_walk_open),
     .other_valid         (arrival_valid),
     .other_comm          (arrival_comm),
     .other_place         (arrival_place),
@@ -665,26 +670,28 @@ module tag_matcher (
   // Communicator state
   // ==========================================================================
   comm_state u_comm_state (
-    .clk                  (clk),
-    .reset                (reset[5]),
-    .scan_en              (scan_en),
-    .arrival_write        (arrival_comm_write),
-    .arrival_write_comm   (arrival_comm_write_comm),
-    .arrival_write_enable (arrival_comm_write_enable),
-    .arrival_write_count  (arrival_comm_write_count),
-    .post_write           (post_comm_write),
-    .post_write_comm      (post_comm_write_comm),
-    .post_write_enable    (post_comm_write_enable),
-    .post_write_count     (post_comm_write_count),
-    .arrival_return       (arrival_comm_return),
-    .post_return          (post_comm_return),
-    .arrival_comm         (arrival_comm_read),
-    .arrival_enable       (arrival_comm_enable),
-    .arrival_count        (arrival_comm_count),
-    .post_comm            (post_comm_read),
-    .post_enable          (post_comm_enable),
-    .post_count           (post_comm_count),
-    .post_returns         (post_comm_returns)
+    .clk                   (clk),
+    .reset                 (reset[5]),
+    .scan_en               (scan_en),
+    .arrival_write         (arrival_comm_write),
+    .arrival_write_comm    (arrival_comm_write_comm),
+    .arrival_write_enable  (arrival_comm_write_enable),
+    .arrival_write_count   (arrival_comm_write_count),
+    .post_write            (post_comm_write),
+    .post_write_comm       (post_comm_write_comm),
+    .post_write_enable     (post_comm_write_enable),
+    .post_write_count      (post_comm_write_count),
+    .arrival_return        (arrival_comm_return),
+    .post_return           (post_comm_return),
+    .arrival_comm          (arrival_comm_read),
+    .arrival_enable        (arrival_comm_enable),
+    .arrival_count         (arrival_comm_count),
+    .arrival_second_comm   (arrival_comm[3]),
+    .arrival_second_enable (arrival_comm_second_enable),
+    .post_comm             (post_comm_read),
+    .post_enable           (post_comm_enable),
+    .post_count            (post_comm_count),
+    .post_returns          (post_comm_returns)
   );
 
   // ==========================================================================
