@@ -98,22 +98,29 @@ module shadow_list
     assign slot_any_tag[slot]    = any_tag;
   end
 
+  logic [DEPTH-1:0] slot_valid_next;
+
+  assign slot_valid_next = (slot_valid | insert_select) & ~take_select & ~remove_select;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid <= '0;
     end else begin
-      slot_valid <= (slot_valid | insert_select) & ~take_select & ~remove_select;
+      slot_valid <= slot_valid_next;
     end
   end
 
   // --------------------------------------------------------------------------
   // Free slot
   // --------------------------------------------------------------------------
+  // A slot that an arrival takes in this cycle counts as free. A wildcard
+  // decides only after every older arrival has decided, and those commit one
+  // cycle later, so its own insert never meets a take of the same slot.
   always_comb begin
-    free_valid = ~&slot_valid;
+    free_valid = ~&slot_valid_next;
     free_slot  = '0;
     for (int slot = DEPTH - 1; slot >= 0; slot--) begin
-      if (!slot_valid[slot]) begin
+      if (!slot_valid_next[slot]) begin
         free_slot = SLOT_WIDTH'(slot);
       end
     end
