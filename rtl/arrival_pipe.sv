@@ -322,7 +322,7 @@ module arrival_pipe
   logic       queued;
 
   assign comm        = now.key[6:0];
-  assign select_mask = hits;
+  assign select_mask = insert_hit ? hits | shadow_insert_select : hits;
 
   logic                    wild_valid;
   logic [SLOT_WIDTH-1:0]   wild_slot;

@@ -558,8 +558,8 @@ module op_stages
     end
   end
 
-  // A wildcard inserted in this cycle is younger than every slot already
-  // held, so it stays out of the age compare and wins only alone.
+  // A wildcard inserted in this cycle joins the oldest selection of the
+  // shadow list, by its post sequence number.
   assign decide_insert   = shadow_insert & insert_equal[DECIDE];
 
   assign walk_done       = walker_done;

@@ -93,6 +93,7 @@ module post_pipe
   output logic [HANDLE_WIDTH-1:0] insert_handle,
   output logic                    insert_any_source,
   output logic                    insert_any_tag,
+  output logic [SEQ_WIDTH-1:0]    post_sequence,
   output logic                    remove,
   output logic [SLOT_WIDTH-1:0]   remove_slot,
   output logic [6:0]              pending_comm,
@@ -120,7 +121,6 @@ module post_pipe
   // Decode
   // ==========================================================================
   logic [127:0]         head_data;
-  logic [SEQ_WIDTH-1:0] post_sequence;
   logic [1:0]           head_bank;
   logic [7:0]           head_bucket;
   logic [3:0]           head_opcode;

@@ -1,5 +1,5 @@
 // ============================================================================
-// shadow_list.sv : wildcard receives in flops with age order
+// shadow_list.sv : wildcard receives in flops, oldest first
 // ============================================================================
 module shadow_list
   import tag_matcher_pkg::*;
@@ -22,6 +22,7 @@ module shadow_list
   input  logic [HANDLE_WIDTH-1:0] insert_handle,
   input  logic                    insert_any_source,
   input  logic                    insert_any_tag,
+  input  logic [SEQ_WIDTH-1:0]    post_sequence,
   output logic                    free_valid,
   output logic [SLOT_WIDTH-1:0]   free_slot,
 
@@ -159,34 +160,54 @@ module shadow_list
   assign pending = |pending_slots;
 
   // --------------------------------------------------------------------------
-  // Age matrix
+  // Order matrix
   // --------------------------------------------------------------------------
-  // Only the pairs above the diagonal are stored. A set bit at (row, column)
-  // means that the row's slot was inserted before the column's.
-  logic [DEPTH-1:0] row_older [DEPTH];
-  logic             age_clk;
+  // The post counter holds a wildcard's number in its decision cycle, and
+  // the insert follows one cycle later. Its compare against every held slot
+  // is registered there, so that no 48-bit compare lies on an arrival's
+  // decision. No insert falls in a post decision cycle, so the held numbers
+  // compared are those of the insert cycle.
+  logic [DEPTH-1:0] new_older;
 
-  clock_gate u_age_gate (
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      new_older[slot] <= sequence_older(post_sequence, slot_sequence[slot]);
+    end
+  end
+
+  // Only the pairs above the diagonal are stored. A set bit at (row, column)
+  // means that the row's slot holds the older number, or the same number
+  // and the earlier insert.
+  logic [DEPTH-1:0] row_older [DEPTH];
+  logic [DEPTH-1:0] row_older_now [DEPTH];
+  logic             order_clk;
+
+  clock_gate u_order_gate (
     .clk         (clk),
     .enable      (insert),
     .test_enable (scan_en),
-    .gated_clk   (age_clk)
+    .gated_clk   (order_clk)
   );
 
-  for (genvar row = 0; row < DEPTH; row++) begin : g_age_row
-    for (genvar column = row + 1; column < DEPTH; column++) begin : g_age_column
-      always_ff @(posedge age_clk) begin
-        if (insert_select[row]) begin
-          row_older[row][column] <= 1'b0;
-        end else if (insert_select[column]) begin
-          row_older[row][column] <= 1'b1;
-        end
+  for (genvar row = 0; row < DEPTH; row++) begin : g_order_row
+    for (genvar column = row + 1; column < DEPTH; column++) begin : g_order_column
+      assign row_older_now[row][column] = insert_select[row]    ? new_older[column]
+                                        : insert_select[column] ? ~new_older[row]
+                                        : row_older[row][column];
+
+      always_ff @(posedge order_clk) begin
+        row_older[row][column] <= row_older_now[row][column];
       end
     end
   end
 
   // Oldest selection
+  // Numbers spread over half the circle can leave every slot of the mask
+  // beaten. The lowest slot of the mask is then taken, so that exactly one
+  // slot is selected.
   logic [DEPTH-1:0] select_onehot;
+  logic [DEPTH-1:0] lowest_onehot;
+  logic [DEPTH-1:0] final_onehot;
 
   function automatic logic older_than(
     input logic [DEPTH-1:0] row_bits [DEPTH],
@@ -200,22 +221,33 @@ module shadow_list
     for (int slot = 0; slot < DEPTH; slot++) begin
       select_onehot[slot] = select_mask[slot];
       for (int other = 0; other < DEPTH; other++) begin
-        if (other != slot && select_mask[other] && older_than(row_older, other, slot)) begin
+        if (other != slot && select_mask[other] && older_than(row_older_now, other, slot)) begin
           select_onehot[slot] = 1'b0;
         end
       end
     end
   end
 
+  assign lowest_onehot = select_mask & (~select_mask + 1'b1);
+  assign final_onehot  = (select_onehot != '0) ? select_onehot : lowest_onehot;
+
+  // A slot inserted in this cycle gives the insert's number and handle,
+  // because its own flops load only at the end of the cycle.
+  logic [DEPTH-1:0] held_onehot;
+  logic             insert_chosen;
+
+  assign held_onehot   = final_onehot & ~insert_select;
+  assign insert_chosen = |(final_onehot & insert_select);
+
   always_comb begin
     select_valid    = |select_mask;
     select_slot     = '0;
-    select_sequence = '0;
-    select_handle   = '0;
+    select_sequence = {SEQ_WIDTH{insert_chosen}} & insert_sequence;
+    select_handle   = {HANDLE_WIDTH{insert_chosen}} & insert_handle;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      select_slot     = select_slot | ({SLOT_WIDTH{select_onehot[slot]}} & SLOT_WIDTH'(slot));
-      select_sequence = select_sequence | ({SEQ_WIDTH{select_onehot[slot]}} & slot_sequence[slot]);
-      select_handle   = select_handle | ({HANDLE_WIDTH{select_onehot[slot]}} & slot_handle[slot]);
+      select_slot     = select_slot | ({SLOT_WIDTH{final_onehot[slot]}} & SLOT_WIDTH'(slot));
+      select_sequence = select_sequence | ({SEQ_WIDTH{held_onehot[slot]}} & slot_sequence[slot]);
+      select_handle   = select_handle | ({HANDLE_WIDTH{held_onehot[slot]}} & slot_handle[slot]);
     end
   end
 
@@ -236,8 +268,18 @@ module shadow_list
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+  logic insert_before;
+
+  always_ff @(posedge clk) begin
+    insert_before <= insert;
+  end
+
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (!insert || post_sequence == insert_sequence + 1'b1)
+        else $error("wildcard inserted later than the cycle after its decision");
+      assert (!(insert && insert_before))
+        else $error("shadow inserts in two cycles in a row");
       assert (!insert || |(~slot_valid & insert_select))
         else $error("wildcard inserted into a taken shadow slot");
       assert (!take || |(slot_valid & take_select))
@@ -245,7 +287,9 @@ module shadow_list
       assert (!(take && remove && take_slot == remove_slot))
         else $error("shadow slot removed twice in one cycle");
       assert ($onehot0(select_onehot))
-        else $error("age matrix selected more than one slot");
+        else $error("order matrix selected more than one slot");
+      assert ($countones(select_mask) == 0 || $onehot(final_onehot))
+        else $error("no single shadow slot selected");
     end
   end
 

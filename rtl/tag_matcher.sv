@@ -184,6 +184,7 @@ module tag_matcher (
   logic [HANDLE_WIDTH-1:0] insert_handle;
   logic                    insert_any_source;
   logic                    insert_any_tag;
+  logic [SEQ_WIDTH-1:0]    post_sequence;
   logic                    take;
   logic [SLOT_WIDTH-1:0]   take_slot;
   logic                    remove;
@@ -424,6 +425,7 @@ module tag_matcher (
     .insert_handle       (insert_handle),
     .insert_any_source   (insert_any_source),
     .insert_any_tag      (insert_any_tag),
+    .post_sequence       (post_sequence),
     .remove              (remove),
     .remove_slot         (remove_slot),
     .pending_comm        (pending_comm),
@@ -646,6 +648,7 @@ module tag_matcher (
     .insert_handle     (insert_handle),
     .insert_any_source (insert_any_source),
     .insert_any_tag    (insert_any_tag),
+    .post_sequence     (post_sequence),
     .free_valid        (slot_free),
     .free_slot         (free_slot),
     .take              (take),
