@@ -163,16 +163,20 @@ module shadow_list
   // Order matrix
   // --------------------------------------------------------------------------
   // The post counter holds a wildcard's number in its decision cycle, and
-  // the insert follows one cycle later. Its compare against every held slot
-  // is registered there, so that no 48-bit compare lies on an arrival's
-  // decision. No insert falls in a post decision cycle, so the held numbers
-  // compared are those of the insert cycle.
+  // the insert follows one cycle later into the free slot of that cycle.
+  // The compare against every held slot and the slot itself are registered
+  // there, so that neither the 48-bit compares nor the decode of the insert
+  // slot lie on an arrival's decision. No insert falls in a post decision
+  // cycle, so the held numbers compared are those of the insert cycle.
+  // Without an insert the registered slot is a free one, so it is in no mask.
   logic [DEPTH-1:0] new_older;
+  logic [DEPTH-1:0] new_slot;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
       new_older[slot] <= sequence_older(post_sequence, slot_sequence[slot]);
     end
+    new_slot <= ~slot_valid_next & (slot_valid_next + 1'b1);
   end
 
   // Only the pairs above the diagonal are stored. A set bit at (row, column)
@@ -191,8 +195,8 @@ module shadow_list
 
   for (genvar row = 0; row < DEPTH; row++) begin : g_order_row
     for (genvar column = row + 1; column < DEPTH; column++) begin : g_order_column
-      assign row_older_now[row][column] = insert_select[row]    ? new_older[column]
-                                        : insert_select[column] ? ~new_older[row]
+      assign row_older_now[row][column] = new_slot[row]    ? new_older[column]
+                                        : new_slot[column] ? ~new_older[row]
                                         : row_older[row][column];
 
       always_ff @(posedge order_clk) begin
@@ -236,8 +240,8 @@ module shadow_list
   logic [DEPTH-1:0] held_onehot;
   logic             insert_chosen;
 
-  assign held_onehot   = final_onehot & ~insert_select;
-  assign insert_chosen = |(final_onehot & insert_select);
+  assign held_onehot   = final_onehot & ~new_slot;
+  assign insert_chosen = |(final_onehot & new_slot);
 
   always_comb begin
     select_valid    = |select_mask;
@@ -280,6 +284,8 @@ module shadow_list
         else $error("wildcard inserted later than the cycle after its decision");
       assert (!(insert && insert_before))
         else $error("shadow inserts in two cycles in a row");
+      assert (!insert || new_slot == insert_select)
+        else $error("wildcard inserted into another slot than the free one");
       assert (!insert || |(~slot_valid & insert_select))
         else $error("wildcard inserted into a taken shadow slot");
       assert (!take || |(slot_valid & take_select))
