@@ -66,8 +66,15 @@ package reference_model_pkg;
 
     // Communicators and counters
     bit            comm_enable     [128];
-    bit            comm_returned   [128];
+    logic [15:0]   comm_returns    [128];
     int            comm_unexpected [128];
+
+    // Exact POST that ended as PARITY after a walk, while no arrival of its
+    // communicator has been returned since; -1 when there is none
+    longint        walk_parity_order  [128];
+    longint        walk_parity_cycle  [128];
+    int            walk_parity_bank   [128];
+    int            walk_parity_bucket [128];
     logic [47:0]   post_sequence;
     logic [47:0]   arrival_sequence;
 
@@ -100,8 +107,9 @@ package reference_model_pkg;
       borrows.delete();
       for (int comm = 0; comm < 128; comm++) begin
         comm_enable[comm] = 1;
-        comm_returned[comm] = 0;
+        comm_returns[comm] = '0;
         comm_unexpected[comm] = 0;
+        walk_parity_order[comm] = -1;
       end
       post_sequence = '0;
       arrival_sequence = '0;
@@ -451,6 +459,90 @@ package reference_model_pkg;
     endfunction
 
     // ========================================================================
+    // Wildcard order
+    // ========================================================================
+
+    // A held wildcard is older than another by its number, and by insertion
+    // when the numbers are equal
+    function bit wildcard_older(input int position, input int other);
+      if (wildcards[position].sequence_number == wildcards[other].sequence_number) begin
+        return position < other;
+      end
+      return sequence_older(wildcards[position].sequence_number, wildcards[other].sequence_number);
+    endfunction
+
+    function bit wildcard_matches(input int position, input logic [58:0] key);
+      return wildcards[position].key[6:0] == key[6:0]
+             && (wildcards[position].any_source || wildcards[position].key[26:7] == key[26:7])
+             && (wildcards[position].any_tag || wildcards[position].key[58:27] == key[58:27]);
+    endfunction
+
+    // Position of the matching wildcard older than every other match, or -1
+    // with free set when their numbers have no oldest and any one may win
+    function int oldest_wildcard(input logic [58:0] key, input operation_t op, input int exact,
+                                 input logic [47:0] exact_sequence, output bit free);
+      int matching[$];
+      int chosen;
+      bit beaten;
+      free = 0;
+      foreach (wildcards[position]) begin
+        if (wildcard_matches(position, key)) begin
+          matching.push_back(position);
+        end
+      end
+      if (matching.size() == 0) begin
+        return -1;
+      end
+      foreach (matching[candidate]) begin
+        beaten = 0;
+        foreach (matching[other]) begin
+          if (other != candidate && !wildcard_older(matching[candidate], matching[other])) begin
+            beaten = 1;
+          end
+        end
+        if (!beaten) begin
+          return matching[candidate];
+        end
+      end
+
+      // No oldest: bind the one that the result names, else one the exact receive beats
+      free = 1;
+      chosen = matching[0];
+      foreach (matching[candidate]) begin
+        if (op.result[3:0] == CODE_ARR_MATCH_WILD && wildcards[matching[candidate]].slot == op.result[91:87]) begin
+          return matching[candidate];
+        end
+        if (op.result[3:0] == CODE_ARR_MATCH && exact >= 0
+            && !sequence_older(wildcards[matching[candidate]].sequence_number, exact_sequence)) begin
+          chosen = matching[candidate];
+        end
+      end
+      return chosen;
+    endfunction
+
+    // An arrival that matches may take effect ahead of an older exact POST
+    // of its communicator and another bucket while that POST walks, which
+    // the ports see only when the walk ends as PARITY
+    function bit passes_walking_post(input operation_t op, input int bank, input int bucket);
+      int comm;
+      comm = op.data[6:0];
+      return walk_parity_order[comm] >= 0 && op.order > walk_parity_order[comm]
+             && op.accept_cycle < walk_parity_cycle[comm]
+             && (bank != walk_parity_bank[comm] || bucket != walk_parity_bucket[comm])
+             && (op.result[3:0] == CODE_ARR_MATCH || op.result[3:0] == CODE_ARR_MATCH_WILD);
+    endfunction
+
+    function void return_disabled(input int stream, input operation_t op, inout expectation_t check);
+      int comm;
+      comm = op.data[6:0];
+      check.expected = exception_word(stream, op.data, CAUSE_COMM_DISABLED);
+      comm_returns[comm]++;
+      if (stream == STREAM_ARRIVAL) begin
+        walk_parity_order[comm] = -1;
+      end
+    endfunction
+
+    // ========================================================================
     // Arrival
     // ========================================================================
     function void arrival(input operation_t op, inout expectation_t check);
@@ -465,6 +557,8 @@ package reference_model_pkg;
       int wild;
       int index;
       int id;
+      bit passing;
+      bit free;
 
       key = op.data[58:0];
       handle = op.data[70:59];
@@ -474,10 +568,13 @@ package reference_model_pkg;
       sequence_number = arrival_sequence;
       arrival_sequence++;
 
+      passing = 0;
       if (!comm_enable[comm]) begin
-        check.expected = exception_word(STREAM_ARRIVAL, op.data, CAUSE_COMM_DISABLED);
-        comm_returned[comm] = 1;
-        return;
+        passing = passes_walking_post(op, bank, bucket);
+        if (!passing || op.parity_fault) begin
+          return_disabled(STREAM_ARRIVAL, op, check);
+          return;
+        end
       end
       if (op.parity_fault) begin
         check.expected = exception_word(STREAM_ARRIVAL, op.data, CAUSE_PARITY);
@@ -487,18 +584,9 @@ package reference_model_pkg;
 
       // Oldest exact receive and oldest matching wildcard
       exact = find_key(QUEUE_PRQ, bank, bucket, key);
-      wild = -1;
-      foreach (wildcards[position]) begin
-        if (wildcards[position].key[6:0] == key[6:0]
-            && (wildcards[position].any_source || wildcards[position].key[26:7] == key[26:7])
-            && (wildcards[position].any_tag || wildcards[position].key[58:27] == key[58:27])) begin
-          if (wild < 0 || sequence_older(wildcards[position].sequence_number, wildcards[wild].sequence_number)) begin
-            wild = position;
-          end
-        end
-      end
+      exact_sequence = exact >= 0 ? entries[chain[QUEUE_PRQ][bank][bucket][exact]].sequence_number : '0;
+      wild = oldest_wildcard(key, op, exact, exact_sequence, free);
       if (exact >= 0 && wild >= 0) begin
-        exact_sequence = entries[chain[QUEUE_PRQ][bank][bucket][exact]].sequence_number;
         if (sequence_older(wildcards[wild].sequence_number, exact_sequence)) begin
           exact = -1;
         end else begin
@@ -517,6 +605,12 @@ package reference_model_pkg;
         check.expected = result_word(CODE_ARR_MATCH_WILD, key, handle, wildcards[wild].handle, '0);
         check.expected[91:87] = wildcards[wild].slot;
         remove_wildcard_at(wild, op, check);
+        return;
+      end
+
+      // A passing arrival keeps only a match
+      if (passing) begin
+        return_disabled(STREAM_ARRIVAL, op, check);
         return;
       end
 
@@ -559,8 +653,7 @@ package reference_model_pkg;
       post_sequence++;
 
       if (!comm_enable[comm]) begin
-        check.expected = exception_word(STREAM_POST, op.data, CAUSE_COMM_DISABLED);
-        comm_returned[comm] = 1;
+        return_disabled(STREAM_POST, op, check);
         return;
       end
 
@@ -586,6 +679,10 @@ package reference_model_pkg;
       if (op.parity_fault) begin
         check.expected = exception_word(STREAM_POST, op.data, CAUSE_PARITY);
         comm_enable[comm] = 0;
+        walk_parity_order[comm] = op.order;
+        walk_parity_cycle[comm] = op.result_cycle;
+        walk_parity_bank[comm] = bank;
+        walk_parity_bucket[comm] = bucket;
         return;
       end
 
@@ -671,7 +768,7 @@ package reference_model_pkg;
       row[10:0] = comm_unexpected[comm];
       row[11] = comm_pending(comm);
       row[12] = comm_enable[comm];
-      row[13] = comm_returned[comm];
+      row[28:13] = comm_returns[comm];
       check.expected = data_word(row);
     endfunction
 
@@ -750,19 +847,19 @@ package reference_model_pkg;
       remove_wildcard_at(position, op, check);
     endfunction
 
-    // An enable is refused while an operation returned since the last
-    // SET_COMM may still be in firmware's hands
+    // An enable is refused while its count differs from the row's, so an
+    // operation returned that firmware had not taken keeps it off
     function void set_comm(input logic [127:0] data, inout expectation_t check);
       int comm;
       comm = data[6:0];
       check.expected = result_word(CODE_CFG_DONE, '0, '0, '0, '0);
-      if (data[85] && comm_returned[comm]) begin
+      if (data[85] && data[101:86] != comm_returns[comm]) begin
         check.expected[3:0] = CODE_CFG_MISS;
         check.expected[10:4] = comm;
       end else begin
         comm_enable[comm] = data[85];
       end
-      comm_returned[comm] = 0;
+      walk_parity_order[comm] = -1;
     endfunction
 
     // ========================================================================

@@ -45,6 +45,9 @@ package stimulus_pkg;
       item.expect_code = '0;
       item.expect_partner = -1;
       item.parity_fault = 0;
+      item.after_result = -1;
+      item.returns_given = 0;
+      item.returns_skew = 0;
       return item;
     endfunction
 
@@ -148,11 +151,36 @@ package stimulus_pkg;
       void'(send_packet(read_entry_packet(queue_select, key_bank(key), index, 1), CODE_CFG_DATA));
     endfunction
 
-    // With an operation returned since the last SET_COMM, the first enable
-    // is refused and clears the returned flag, and the second one enables
+    // An enable whose count misses the last return is refused and changes nothing
+    function int enable_stale(logic [6:0] comm);
+      stimulus_t item;
+      item = make_item(set_comm_packet(comm, 1));
+      item.expect_code = CODE_CFG_MISS;
+      item.returns_skew = -1;
+      return push_item(STREAM_POST, item);
+    endfunction
+
+    // Enable sent once the given packet's answer is in, so that firmware's
+    // count holds every return that left ahead of that answer
+    function int enable_after(logic [6:0] comm, int answered_id, logic [3:0] expect_code = CODE_CFG_DONE);
+      stimulus_t item;
+      item = make_item(set_comm_packet(comm, 1));
+      item.expect_code = expect_code;
+      item.after_result = answered_id;
+      return push_item(STREAM_POST, item);
+    endfunction
+
     function int enable_after_refusal(logic [6:0] comm);
-      void'(send_packet(set_comm_packet(comm, 1), CODE_CFG_MISS));
-      return send_packet(set_comm_packet(comm, 1), CODE_CFG_DONE);
+      return enable_after(comm, enable_stale(comm));
+    endfunction
+
+    // SET_COMM with a count of its own rather than firmware's
+    function int set_comm_counted(logic [6:0] comm, bit enable, logic [15:0] returns, logic [3:0] expect_code);
+      stimulus_t item;
+      item = make_item(set_comm_packet(comm, enable, returns));
+      item.expect_code = expect_code;
+      item.returns_given = 1;
+      return push_item(STREAM_POST, item);
     endfunction
 
     function void read_shadow_halves(logic [4:0] slot);

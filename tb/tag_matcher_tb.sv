@@ -129,6 +129,9 @@ module tag_matcher_tb;
   bit          result_held;
   logic [95:0] result_held_data;
 
+  // Firmware's count of COMM_DISABLED results taken, per communicator
+  logic [15:0] firmware_returns [128];
+
   // Throughput windows, [window][stream]
   localparam int WINDOWS = 21;
   longint      window_first [WINDOWS][2];
@@ -157,6 +160,9 @@ module tag_matcher_tb;
     res_seeded = 0;
     case_running = 0;
     random_fill_percent = 0;
+    foreach (firmware_returns[comm]) begin
+      firmware_returns[comm] = '0;
+    end
     for (int stream = 0; stream < 2; stream++) begin
       taken[stream] = 0;
       busy[stream] = 0;
@@ -216,6 +222,9 @@ module tag_matcher_tb;
           board.result(res_data, cycle);
         end
         board.reset_block();
+        foreach (firmware_returns[comm]) begin
+          firmware_returns[comm] = '0;
+        end
         result_held = 0;
       end else if ((!power_on || reset_edges >= POWER_ON_SETTLE)
                    && (arr_ready !== 1'b0 || post_ready !== 1'b0 || res_valid !== 1'b0)) begin
@@ -273,6 +282,7 @@ module tag_matcher_tb;
       if (res_fire) begin
         last_activity = cycle;
         board.result(res_data, cycle);
+        count_return(res_data);
       end
     end
 
@@ -308,6 +318,13 @@ module tag_matcher_tb;
     end
   endfunction
 
+  function automatic void count_return(logic [95:0] word);
+    if ((word[3:0] == CODE_ARR_EXCEPTION || word[3:0] == CODE_POST_EXCEPTION)
+        && word[89:87] == CAUSE_COMM_DISABLED) begin
+      firmware_returns[word[10:4]]++;
+    end
+  endfunction
+
   function automatic void record_accept(int stream, logic [127:0] data);
     stimulus_t item;
     int window;
@@ -339,6 +356,9 @@ module tag_matcher_tb;
       return 0;
     end
     if (item.quiet && (!board.idle() || busy[other])) begin
+      return 0;
+    end
+    if (item.after_result >= 0 && !board.post_results.exists(item.after_result)) begin
       return 0;
     end
     if (item.after_other >= 0) begin
@@ -409,6 +429,12 @@ module tag_matcher_tb;
     end
     if (present_post) begin
       current[STREAM_POST] = source.pop(STREAM_POST);
+
+      // Firmware writes its count into an enable as it sends it
+      if (current[STREAM_POST].data[127:124] == OPCODE_SET_COMM && !current[STREAM_POST].returns_given) begin
+        current[STREAM_POST].data[101:86] = firmware_returns[current[STREAM_POST].data[6:0]]
+                                            + current[STREAM_POST].returns_skew;
+      end
       post_data = current[STREAM_POST].data;
       post_valid = 1'b1;
       busy[STREAM_POST] = 1;
@@ -2332,12 +2358,12 @@ module tag_matcher_tb;
     end
   endtask
 
-  // The returned flags share one clock gate, so a flag write of one
-  // communicator clocks the flags of all others. A write carries the value
-  // of the post pipe's commit register, which is 1 behind any packet but
-  // SET_COMM, so each arrival exception follows a post of another
-  // communicator. The rows around are read before their own flags change.
-  task automatic returned_flags_around(logic [6:0] comm);
+  // The return counts share one clock gate, so a count write of one
+  // communicator clocks the counts of all others. Each arrival exception
+  // follows a post of another communicator, so that the post pipe's commit
+  // register holds something else then. The rows around are read before
+  // their own counts change.
+  task automatic return_counts_around(logic [6:0] comm);
     logic [6:0] lower;
     logic [6:0] upper;
     logic [58:0] receive_key;
@@ -2347,7 +2373,7 @@ module tag_matcher_tb;
     upper = comm + 7'd1;
     receive_key = key_in_bucket(comm ^ 7'h40, 20'd1, 32'h0000_4a00 + 32'(comm), 2'd3, 8'd200 + 8'(comm[4:0]));
 
-    // Neighbours returned while the flag of comm is clear
+    // Neighbours returned while the count of comm stays
     void'(source.send_packet(set_comm_packet(lower, 0), CODE_CFG_DONE));
     void'(source.send_packet(set_comm_packet(upper, 0), CODE_CFG_DONE));
     post_id = source.post_receive(receive_key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
@@ -2359,7 +2385,7 @@ module tag_matcher_tb;
     read_rows_around(comm);
     drain();
 
-    // Own flag set right behind its disable, and again behind a read
+    // Own count raised right behind its disable, and again behind a read
     post_id = source.send_packet(set_comm_packet(comm, 0), CODE_CFG_DONE);
     void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(comm, 20'd3, 32'd3), source.fresh_handle()),
                             post_id, 0, CODE_ARR_EXCEPTION));
@@ -2369,10 +2395,10 @@ module tag_matcher_tb;
     void'(source.arrive(make_key(comm, 20'd4, 32'd4), source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
 
-    // Neighbours' refusals clear only their own flags
-    void'(source.send_packet(set_comm_packet(lower, 1), CODE_CFG_MISS));
+    // Neighbours' stale enables are refused and change no count
+    void'(source.enable_stale(lower));
     read_rows_around(comm);
-    void'(source.send_packet(set_comm_packet(upper, 1), CODE_CFG_MISS));
+    void'(source.enable_stale(upper));
     read_rows_around(comm);
     void'(source.enable_after_refusal(comm));
     void'(source.send_packet(set_comm_packet(lower, 1), CODE_CFG_DONE));
@@ -2611,10 +2637,10 @@ module tag_matcher_tb;
     end
     drain();
 
-    // Returned flags written around communicators 1, 9 and so on to 121,
+    // Return counts written around communicators 1, 9 and so on to 121,
     // so that every row is read
     for (int comm = 1; comm < 128; comm += 8) begin
-      returned_flags_around(comm);
+      return_counts_around(comm);
     end
   endtask
 
@@ -4108,13 +4134,15 @@ module tag_matcher_tb;
   localparam int CASE_STALL_LIMIT = 2000;
   localparam int STRESS_CYCLES    = 30000;
 
-  // Firmware's enable: each SET_COMM after a refusal is sent once the
-  // refusal has been seen, as section Exceptions of the interface asks
+  // Firmware's enable once it has taken every result, after the given
+  // number of enables with a count one short
   task automatic firmware_enable(logic [6:0] comm, int refusals);
-    for (int attempt = 0; attempt <= refusals; attempt++) begin
-      void'(source.send_packet(set_comm_packet(comm, 1), attempt < refusals ? CODE_CFG_MISS : CODE_CFG_DONE));
+    repeat (refusals) begin
+      void'(source.enable_stale(comm));
       drain();
     end
+    void'(source.send_packet(set_comm_packet(comm, 1), CODE_CFG_DONE));
+    drain();
   endtask
 
   function automatic void expect_bucket(string label, int read_id, logic [7:0] head, int count);
@@ -4178,7 +4206,7 @@ module tag_matcher_tb;
     source.read_shadow_halves(slot);
     drain();
 
-    // Enable, refused once because of A
+    // Enable, refused once on a count without A
     firmware_enable(7'd5, 1);
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
     drain();
@@ -4225,11 +4253,11 @@ module tag_matcher_tb;
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
     drain();
 
-    // A2 sets the flag again, so the second enable is refused and the third taken
+    // A2 raises the count again, so an enable without it is refused and one with it taken
     arrival_id = source.arrive(key, source.fresh_handle(), CODE_ARR_EXCEPTION);
     void'(source.push_after(STREAM_POST, read_comm_packet(7'd5), arrival_id, 0, CODE_CFG_DATA));
     drain();
-    void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_MISS));
+    void'(source.enable_stale(7'd5));
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
     drain();
     post_id = source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_DONE);
@@ -4250,7 +4278,7 @@ module tag_matcher_tb;
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
     drain();
 
-    // Disable with the flag set is done, clears the flag, and the enable is taken
+    // A disable is done whatever the count, and an enable with firmware's count is taken
     void'(source.arrive(key, source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
@@ -4259,16 +4287,18 @@ module tag_matcher_tb;
     void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_DONE));
     drain();
 
-    // A returned exact post and a returned wildcard set the flag too
+    // A returned exact post and a returned wildcard count too. Each enable
+    // right behind one is sent before its result is taken, and the last one
+    // waits for the answer before it.
     void'(source.send_packet(set_comm_packet(7'd5, 0), CODE_CFG_DONE));
     void'(source.post_receive(key_in_bucket(7'd5, 20'd23, 32'h0000_5223, 2'd0, 8'd42), source.fresh_handle(), 0, 0,
                               CODE_POST_EXCEPTION));
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
     void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_MISS));
     void'(source.post_receive(make_key(7'd5, 20'd0, 32'h0000_5224), source.fresh_handle(), 1, 0, CODE_POST_EXCEPTION));
-    void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_MISS));
+    post_id = source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_MISS);
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
-    post_id = source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_DONE);
+    post_id = source.enable_after(7'd5, post_id);
     void'(source.push_after(STREAM_ARRIVAL, arrival_header(other_key, source.fresh_handle()), post_id, 0,
                             CODE_ARR_MATCH, second_receive));
     drain();

@@ -93,6 +93,9 @@ package tag_matcher_tb_pkg;
     logic [3:0]   expect_code;
     int           expect_partner;
     bit           parity_fault;
+    int           after_result;
+    bit           returns_given;
+    int           returns_skew;
   } stimulus_t;
 
   // An entry that a result reported
@@ -235,12 +238,14 @@ package tag_matcher_tb_pkg;
     return data;
   endfunction
 
-  function automatic logic [127:0] set_comm_packet(input logic [6:0] comm, input bit enable);
+  function automatic logic [127:0] set_comm_packet(input logic [6:0] comm, input bit enable,
+                                                   input logic [15:0] returns = '0);
     logic [127:0] data;
     data = '0;
     data[127:124] = OPCODE_SET_COMM;
     data[6:0] = comm;
     data[85] = enable;
+    data[101:86] = returns;
     return data;
   endfunction
 
