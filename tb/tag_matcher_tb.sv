@@ -668,6 +668,16 @@ module tag_matcher_tb;
     end
   endfunction
 
+  // A directed case reports its verdict, and a failed one raises an error
+  function automatic void case_verdict(string name);
+    if (board.errors_since_mark() == 0) begin
+      $display("CASE %s PASS", name);
+    end else begin
+      $display("CASE %s FAIL %s", name, board.first_error);
+      $error("case %s: %0d errors", name, board.errors_since_mark());
+    end
+  endfunction
+
   task automatic wait_accepted(int stream, int id);
     while (last_accepted_id[stream] < id) begin
       @(posedge clk);
@@ -1802,6 +1812,7 @@ module tag_matcher_tb;
     // Shadow list churn
     shadow_churn(7'd27, 40);
   endtask
+
 
   // Slot of the oldest wildcard of a communicator, or -1
   function automatic int oldest_slot(logic [6:0] comm);
@@ -4672,6 +4683,79 @@ module tag_matcher_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Case 6: enable under steady traffic
+  // --------------------------------------------------------------------------
+  localparam int STEADY_ARRIVALS  = 30;
+  localparam int STEADY_SPACING   = 100;
+  localparam int FIRMWARE_DELAY   = 400;
+  localparam int ENABLE_ATTEMPTS  = 3;
+
+  // A wildcard refused for an unexpected message disables communicator 90
+  // while one of its arrivals comes every 100 cycles. Firmware answers the
+  // exception and each CFG_MISS with an enable 400 cycles later, which
+  // must be taken within three attempts.
+  task automatic enable_under_steady_traffic();
+    logic [6:0] comm;
+    logic [95:0] answer;
+    longint answer_cycle;
+    longint start;
+    int arrival_id;
+    int wildcard_id;
+    int enable_id;
+    int attempts;
+    bit enabled;
+
+    comm = 7'd90;
+    arrival_id = source.arrive(key_in_bucket(comm, 20'd1, 32'h0009_0001, 2'd1, 8'd20), source.fresh_handle(),
+                               CODE_ARR_QUEUED);
+    wildcard_id = source.push_after(STREAM_POST, post_packet(make_key(comm, 20'd0, 32'h0009_0002),
+                                                             source.fresh_handle(), 1, 0),
+                                    arrival_id, 30, CODE_POST_EXCEPTION);
+    wait_accepted(STREAM_POST, wildcard_id);
+    start = cycle;
+    attempts = 0;
+    enabled = 0;
+    fork
+      // Steady arrivals of the communicator
+      for (int index = 0; index < STEADY_ARRIVALS; index++) begin
+        void'(source.arrive(key_in_bucket(comm, 20'd100 + index, 32'h0009_0100 + index, 2'(index), 8'd24 + 8'(index)),
+                            source.fresh_handle()));
+        idle_cycles(STEADY_SPACING);
+      end
+
+      // Firmware
+      begin
+        while (!board.post_results.exists(wildcard_id)) begin
+          @(posedge clk);
+        end
+        answer_cycle = board.post_result_cycles[wildcard_id];
+        while (!enabled && attempts < ENABLE_ATTEMPTS + 2) begin
+          while (cycle < answer_cycle + FIRMWARE_DELAY) begin
+            @(posedge clk);
+          end
+          enable_id = source.send_packet(set_comm_packet(comm, 1));
+          attempts++;
+          while (!board.post_results.exists(enable_id)) begin
+            @(posedge clk);
+          end
+          answer = board.post_results[enable_id];
+          answer_cycle = board.post_result_cycles[enable_id];
+          enabled = answer[3:0] == CODE_CFG_DONE;
+        end
+      end
+    join
+    void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
+    drain();
+
+    $display("INFO steady traffic: enable %0s on attempt %0d, %0d cycles after the exception",
+             enabled ? "taken" : "still refused", attempts, answer_cycle - start);
+    if (!enabled || attempts > ENABLE_ATTEMPTS) begin
+      board.error(cycle, $sformatf("steady traffic: enable of communicator %0d %0s after %0d attempts, bound %0d",
+                                   comm, enabled ? "taken only" : "still refused", attempts, ENABLE_ATTEMPTS));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Cases in turn, each from reset
   // --------------------------------------------------------------------------
   task automatic play_case(int number, string name, longint limit);
@@ -4694,7 +4778,8 @@ module tag_matcher_tb;
             long_walk_against_appends(QUEUE_PRQ, 2'd0, 8'd30, 100);
             long_walk_against_appends(QUEUE_UMQ, 2'd2, 8'd60, 100);
           end
-          default: firmware_exception_order();
+          5: firmware_exception_order();
+          default: enable_under_steady_traffic();
         endcase
         drain();
       end
@@ -4730,11 +4815,7 @@ module tag_matcher_tb;
     end
     case_running = 0;
     $display("INFO case %0d took %0d cycles", number, cycle - start);
-    if (board.errors_since_mark() == 0) begin
-      $display("CASE %0d %s PASS", number, name);
-    end else begin
-      $display("CASE %0d %s FAIL %s", number, name, board.first_error);
-    end
+    case_verdict($sformatf("%0d %s", number, name));
   endtask
 
   task automatic test_firmware();
@@ -4747,6 +4828,7 @@ module tag_matcher_tb;
     play_case(3, "removal_in_chain_in_use", 12000);
     play_case(4, "long_walk_against_appends", 12000);
     play_case(5, "exception_order", 60000);
+    play_case(6, "enable_under_steady_traffic", 8000);
   endtask
 
   // ==========================================================================
