@@ -1811,6 +1811,85 @@ module tag_matcher_tb;
 
     // Shadow list churn
     shadow_churn(7'd27, 40);
+
+    // Slots freed by an older arrival of the wildcard's communicator
+    slot_freed_by_older_arrival();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slot freed under a wildcard
+  // --------------------------------------------------------------------------
+  localparam logic [6:0] FREEING_COMM = 7'd50;
+
+  // Twelve any_tag wildcards of communicator 50, one source each
+  function automatic void fill_shadow_by_source(ref int sources[SHADOW_DEPTH]);
+    for (int index = 0; index < SHADOW_DEPTH; index++) begin
+      sources[index] = index + 1;
+      void'(source.post_receive(make_key(FREEING_COMM, 20'(sources[index]), 32'h0005_0000), source.fresh_handle(),
+                                0, 1, CODE_POST_WILD_QUEUED));
+    end
+  endfunction
+
+  // The slot that an arrival took must be the one that the wildcard after it got
+  function automatic void expect_slot_reused(string label, int arrival_id, int wildcard_id);
+    logic [95:0] taken;
+    logic [95:0] inserted;
+    taken = source.arrival_result(arrival_id);
+    inserted = source.post_result(wildcard_id);
+    if (inserted[3:0] != CODE_POST_WILD_QUEUED || inserted[91:87] != taken[91:87]) begin
+      board.error(cycle, $sformatf("%s: arrival freed slot %0d, wildcard gave %s", label, taken[91:87],
+                                   describe_result(inserted)));
+    end
+  endfunction
+
+  // An arrival frees a slot of a full list and a wildcard of its
+  // communicator follows, on the same edge with res_ready high, then 2 to
+  // 16 cycles later behind four arrival results that res_ready holds back.
+  // Each round starts from reset.
+  task automatic slot_freed_by_older_arrival();
+    int sources[SHADOW_DEPTH];
+    int delays[$] = '{0, 2, 4, 6, 8, 10, 14};
+    int arrival_id;
+    int wildcard_id;
+
+    board.mark();
+    clean_start();
+    fill_shadow_by_source(sources);
+    drain();
+
+    // Same edge
+    source.push_pair(arrival_header(make_key(FREEING_COMM, 20'(sources[3]), 32'h0005_7777), source.fresh_handle()),
+                     post_packet(make_key(FREEING_COMM, 20'd0, 32'h0005_1000), source.fresh_handle(), 1, 0),
+                     CODE_ARR_MATCH_WILD, CODE_POST_WILD_QUEUED, arrival_id, wildcard_id);
+    void'(source.send_packet(read_comm_packet(FREEING_COMM), CODE_CFG_DATA));
+    drain();
+    expect_pair("freed slot on the same edge", arrival_id, wildcard_id);
+    expect_slot_reused("freed slot on the same edge", arrival_id, wildcard_id);
+
+    // Later, behind held arrival results
+    foreach (delays[round]) begin
+      clean_start();
+      fill_shadow_by_source(sources);
+      drain();
+      res_hold = 1;
+      for (int index = 0; index < 4; index++) begin
+        void'(source.arrive(key_in_bucket(7'd51, 20'(16 * round + index), 32'h0005_1100, 2'(index), 8'd70 + 8'(round)),
+                            source.fresh_handle(), CODE_ARR_QUEUED));
+      end
+      arrival_id = source.arrive(make_key(FREEING_COMM, 20'(sources[round]), 32'h0005_7777), source.fresh_handle(),
+                                 CODE_ARR_MATCH_WILD);
+      wildcard_id = source.push_after(STREAM_POST, post_packet(make_key(FREEING_COMM, 20'd0, 32'h0005_1001 + round),
+                                                               source.fresh_handle(), 1, 0),
+                                      arrival_id, delays[round], CODE_POST_WILD_QUEUED);
+      wait_accepted(STREAM_POST, wildcard_id);
+      idle_cycles(24);
+      res_hold = 0;
+      void'(source.send_packet(read_comm_packet(FREEING_COMM), CODE_CFG_DATA));
+      drain();
+      report_distance($sformatf("freed slot, round %0d", round), STREAM_ARRIVAL, arrival_id, STREAM_POST, wildcard_id);
+      expect_slot_reused($sformatf("freed slot %0d cycles later", delays[round]), arrival_id, wildcard_id);
+    end
+    case_verdict("slot_freed_by_older_arrival");
   endtask
 
 
