@@ -1814,6 +1814,9 @@ module tag_matcher_tb;
 
     // Slots freed by an older arrival of the wildcard's communicator
     slot_freed_by_older_arrival();
+
+    // Wildcards by sequence number, not by insertion
+    wildcards_by_sequence();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1892,6 +1895,63 @@ module tag_matcher_tb;
     case_verdict("slot_freed_by_older_arrival");
   endtask
 
+  // --------------------------------------------------------------------------
+  // Wildcard order
+  // --------------------------------------------------------------------------
+  // Wildcard of tag 52000 that takes the given post sequence number
+  function automatic int numbered_wildcard(logic [6:0] comm, logic [47:0] number, logic [11:0] handle);
+    void'(source.send_packet(write_seq_packet(number), CODE_CFG_DONE));
+    return source.post_receive(make_key(comm, 20'd0, 32'h0005_2000), handle, 1, 0, CODE_POST_WILD_QUEUED);
+  endfunction
+
+  // W1 takes number 5000 and W2, inserted after it, 4000, so an arrival
+  // that both match takes W2. Then each round from reset holds W1 and
+  // inserts W2 while an arrival accepted 2 to 10 cycles after it decides,
+  // so that some round decides in the cycle of the insert.
+  task automatic wildcards_by_sequence();
+    logic [6:0] comm;
+    logic [11:0] first_handle;
+    logic [11:0] second_handle;
+    logic [95:0] word;
+    int wildcard_id;
+    int arrival_id;
+
+    board.mark();
+    clean_start();
+    comm = 7'd52;
+    first_handle = source.fresh_handle();
+    second_handle = source.fresh_handle();
+    void'(numbered_wildcard(comm, 48'd5000, first_handle));
+    wildcard_id = numbered_wildcard(comm, 48'd4000, second_handle);
+    drain();
+    arrival_id = source.arrive(make_key(comm, 20'd7, 32'h0005_2000), source.fresh_handle(), CODE_ARR_MATCH_WILD,
+                               second_handle);
+    drain();
+    word = source.arrival_result(arrival_id);
+    if (word[91:87] != source.post_slot(wildcard_id) || word[86:75] != second_handle) begin
+      board.error(cycle, $sformatf("wildcard order: arrival gave %s, expected slot %0d partner %0h",
+                                   describe_result(word), source.post_slot(wildcard_id), second_handle));
+    end
+
+    // Older number inserted while the arrival decides
+    for (int delay = 1; delay <= 8; delay++) begin
+      clean_start();
+      void'(numbered_wildcard(comm, 48'd5000, first_handle));
+      drain();
+      second_handle = source.fresh_handle();
+      wildcard_id = numbered_wildcard(comm, 48'd4000, second_handle);
+      arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(make_key(comm, 20'd8 + delay, 32'h0005_2000),
+                                                                    source.fresh_handle()),
+                                     wildcard_id, delay, CODE_ARR_MATCH_WILD, second_handle);
+      drain();
+      report_distance($sformatf("wildcard order, delay %0d", delay), STREAM_POST, wildcard_id, STREAM_ARRIVAL,
+                      arrival_id);
+    end
+    void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
+    source.read_shadow_halves(source.post_slot(wildcard_id));
+    drain();
+    case_verdict("wildcards_by_sequence");
+  endtask
 
   // Slot of the oldest wildcard of a communicator, or -1
   function automatic int oldest_slot(logic [6:0] comm);
