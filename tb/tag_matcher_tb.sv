@@ -1298,6 +1298,66 @@ module tag_matcher_tb;
     for (int variant = 0; variant < 6; variant++) begin
       second_read_behind_post_relink(3 + 2 * (variant / 2), variant, variant % 2 == 0);
     end
+
+    // Head matches behind a walking post of their communicator
+    board.mark();
+    foreach (walk_lengths[variant]) begin
+      head_match_behind_walk(walk_lengths[variant], variant, 0);
+    end
+    head_match_behind_walk(0, walk_lengths.size(), 1);
+    case_verdict("head_match_behind_walk");
+  endtask
+
+  // L messages of communicator 9 in one UMQ bucket of bank 0 and a receive
+  // K at a PRQ head of bank 1. A POST of communicator 9 into the UMQ
+  // bucket that matches none of them is accepted on edge 0 and walks them,
+  // or with wild set a wildcard POST of communicator 10 and its own K,
+  // and the arrival K on edge 2 must have its result by edge 9.
+  int walk_lengths[$] = '{0, 1, 2, 3, 4, 8, 16, 60};
+
+  task automatic head_match_behind_walk(int length, int variant, bit wild);
+    logic [6:0] comm;
+    logic [7:0] message_bucket;
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    logic [127:0] packet;
+    int post_id;
+    int arrival_id;
+    longint latency;
+
+    comm = wild ? 7'd10 : 7'd9;
+    message_bucket = 8'd230 + 8'(variant);
+    for (int index = 0; index < length; index++) begin
+      void'(source.arrive(key_in_bucket(comm, 20'd1000 + index, 32'h0009_1000 + 32'(variant * 256 + index), 2'd0,
+                                        message_bucket), source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    head_key = key_in_bucket(comm, 20'd2000 + variant, 32'h0009_2000 + variant, 2'd1, 8'd230 + 8'(variant));
+    receive = source.fresh_handle();
+    void'(source.post_receive(head_key, receive, 0, 0, CODE_POST_QUEUED));
+    drain();
+    idle_cycles(10);
+
+    if (wild) begin
+      packet = post_packet(make_key(comm, 20'd0, 32'h0009_3000 + variant), source.fresh_handle(), 1, 0);
+    end else begin
+      packet = post_packet(key_in_bucket(comm, 20'd3000 + variant, 32'h0009_3000 + variant, 2'd0, message_bucket),
+                           source.fresh_handle());
+    end
+    post_id = source.send_packet(packet, wild ? CODE_POST_WILD_QUEUED : CODE_POST_QUEUED);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()), post_id, 1,
+                                   CODE_ARR_MATCH, receive);
+    drain();
+
+    expect_reached(accept_distance(STREAM_POST, post_id, STREAM_ARRIVAL, arrival_id) == 2,
+                   $sformatf("head match accepted 2 cycles after the %0s", wild ? "wildcard" : "walking post"));
+    latency = board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id];
+    $display("INFO head match behind %0s: result %0d cycles after its header", wild ? "a wildcard post" :
+             $sformatf("a walk of %0d", length), latency);
+    if (latency > LATENCY_LIMIT) begin
+      board.error(cycle, $sformatf("head match behind %0s: latency %0d edges, limit %0d",
+                                   wild ? "a wildcard post" : $sformatf("a walk of %0d", length), latency,
+                                   LATENCY_LIMIT));
+    end
   endtask
 
   // A post held in HASH behind a walk of the UMQ costs an arrival one cycle
