@@ -129,6 +129,9 @@ module tag_matcher_tb;
   bit          result_held;
   logic [95:0] result_held_data;
 
+  // Firmware's count of COMM_DISABLED results taken, per communicator
+  logic [15:0] firmware_returns [128];
+
   // Throughput windows, [window][stream]
   localparam int WINDOWS = 21;
   longint      window_first [WINDOWS][2];
@@ -157,6 +160,9 @@ module tag_matcher_tb;
     res_seeded = 0;
     case_running = 0;
     random_fill_percent = 0;
+    foreach (firmware_returns[comm]) begin
+      firmware_returns[comm] = '0;
+    end
     for (int stream = 0; stream < 2; stream++) begin
       taken[stream] = 0;
       busy[stream] = 0;
@@ -216,6 +222,9 @@ module tag_matcher_tb;
           board.result(res_data, cycle);
         end
         board.reset_block();
+        foreach (firmware_returns[comm]) begin
+          firmware_returns[comm] = '0;
+        end
         result_held = 0;
       end else if ((!power_on || reset_edges >= POWER_ON_SETTLE)
                    && (arr_ready !== 1'b0 || post_ready !== 1'b0 || res_valid !== 1'b0)) begin
@@ -273,6 +282,7 @@ module tag_matcher_tb;
       if (res_fire) begin
         last_activity = cycle;
         board.result(res_data, cycle);
+        count_return(res_data);
       end
     end
 
@@ -308,6 +318,13 @@ module tag_matcher_tb;
     end
   endfunction
 
+  function automatic void count_return(logic [95:0] word);
+    if ((word[3:0] == CODE_ARR_EXCEPTION || word[3:0] == CODE_POST_EXCEPTION)
+        && word[89:87] == CAUSE_COMM_DISABLED) begin
+      firmware_returns[word[10:4]]++;
+    end
+  endfunction
+
   function automatic void record_accept(int stream, logic [127:0] data);
     stimulus_t item;
     int window;
@@ -339,6 +356,9 @@ module tag_matcher_tb;
       return 0;
     end
     if (item.quiet && (!board.idle() || busy[other])) begin
+      return 0;
+    end
+    if (item.after_result >= 0 && !board.post_results.exists(item.after_result)) begin
       return 0;
     end
     if (item.after_other >= 0) begin
@@ -409,6 +429,12 @@ module tag_matcher_tb;
     end
     if (present_post) begin
       current[STREAM_POST] = source.pop(STREAM_POST);
+
+      // Firmware writes its count into an enable as it sends it
+      if (current[STREAM_POST].data[127:124] == OPCODE_SET_COMM && !current[STREAM_POST].returns_given) begin
+        current[STREAM_POST].data[101:86] = firmware_returns[current[STREAM_POST].data[6:0]]
+                                            + current[STREAM_POST].returns_skew;
+      end
       post_data = current[STREAM_POST].data;
       post_valid = 1'b1;
       busy[STREAM_POST] = 1;
@@ -639,6 +665,16 @@ module tag_matcher_tb;
   function automatic void expect_pair(string label, int arrival_id, int post_id);
     if (accept_distance(STREAM_ARRIVAL, arrival_id, STREAM_POST, post_id) != 0) begin
       board.error(cycle, $sformatf("%s: pair presented together was not accepted on one edge", label));
+    end
+  endfunction
+
+  // A directed case reports its verdict, and a failed one raises an error
+  function automatic void case_verdict(string name);
+    if (board.errors_since_mark() == 0) begin
+      $display("CASE %s PASS", name);
+    end else begin
+      $display("CASE %s FAIL %s", name, board.first_error);
+      $error("case %s: %0d errors", name, board.errors_since_mark());
     end
   endfunction
 
@@ -1262,6 +1298,66 @@ module tag_matcher_tb;
     for (int variant = 0; variant < 6; variant++) begin
       second_read_behind_post_relink(3 + 2 * (variant / 2), variant, variant % 2 == 0);
     end
+
+    // Head matches behind a walking post of their communicator
+    board.mark();
+    foreach (walk_lengths[variant]) begin
+      head_match_behind_walk(walk_lengths[variant], variant, 0);
+    end
+    head_match_behind_walk(0, walk_lengths.size(), 1);
+    case_verdict("head_match_behind_walk");
+  endtask
+
+  // L messages of communicator 9 in one UMQ bucket of bank 0 and a receive
+  // K at a PRQ head of bank 1. A POST of communicator 9 into the UMQ
+  // bucket that matches none of them is accepted on edge 0 and walks them,
+  // or with wild set a wildcard POST of communicator 10 and its own K,
+  // and the arrival K on edge 2 must have its result by edge 9.
+  int walk_lengths[$] = '{0, 1, 2, 3, 4, 8, 16, 60};
+
+  task automatic head_match_behind_walk(int length, int variant, bit wild);
+    logic [6:0] comm;
+    logic [7:0] message_bucket;
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    logic [127:0] packet;
+    int post_id;
+    int arrival_id;
+    longint latency;
+
+    comm = wild ? 7'd10 : 7'd9;
+    message_bucket = 8'd230 + 8'(variant);
+    for (int index = 0; index < length; index++) begin
+      void'(source.arrive(key_in_bucket(comm, 20'd1000 + index, 32'h0009_1000 + 32'(variant * 256 + index), 2'd0,
+                                        message_bucket), source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    head_key = key_in_bucket(comm, 20'd2000 + variant, 32'h0009_2000 + variant, 2'd1, 8'd230 + 8'(variant));
+    receive = source.fresh_handle();
+    void'(source.post_receive(head_key, receive, 0, 0, CODE_POST_QUEUED));
+    drain();
+    idle_cycles(10);
+
+    if (wild) begin
+      packet = post_packet(make_key(comm, 20'd0, 32'h0009_3000 + variant), source.fresh_handle(), 1, 0);
+    end else begin
+      packet = post_packet(key_in_bucket(comm, 20'd3000 + variant, 32'h0009_3000 + variant, 2'd0, message_bucket),
+                           source.fresh_handle());
+    end
+    post_id = source.send_packet(packet, wild ? CODE_POST_WILD_QUEUED : CODE_POST_QUEUED);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()), post_id, 1,
+                                   CODE_ARR_MATCH, receive);
+    drain();
+
+    expect_reached(accept_distance(STREAM_POST, post_id, STREAM_ARRIVAL, arrival_id) == 2,
+                   $sformatf("head match accepted 2 cycles after the %0s", wild ? "wildcard" : "walking post"));
+    latency = board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id];
+    $display("INFO head match behind %0s: result %0d cycles after its header", wild ? "a wildcard post" :
+             $sformatf("a walk of %0d", length), latency);
+    if (latency > LATENCY_LIMIT) begin
+      board.error(cycle, $sformatf("head match behind %0s: latency %0d edges, limit %0d",
+                                   wild ? "a wildcard post" : $sformatf("a walk of %0d", length), latency,
+                                   LATENCY_LIMIT));
+    end
   endtask
 
   // A post held in HASH behind a walk of the UMQ costs an arrival one cycle
@@ -1775,6 +1871,146 @@ module tag_matcher_tb;
 
     // Shadow list churn
     shadow_churn(7'd27, 40);
+
+    // Slots freed by an older arrival of the wildcard's communicator
+    slot_freed_by_older_arrival();
+
+    // Wildcards by sequence number, not by insertion
+    wildcards_by_sequence();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Slot freed under a wildcard
+  // --------------------------------------------------------------------------
+  localparam logic [6:0] FREEING_COMM = 7'd50;
+
+  // Twelve any_tag wildcards of communicator 50, one source each
+  function automatic void fill_shadow_by_source(ref int sources[SHADOW_DEPTH]);
+    for (int index = 0; index < SHADOW_DEPTH; index++) begin
+      sources[index] = index + 1;
+      void'(source.post_receive(make_key(FREEING_COMM, 20'(sources[index]), 32'h0005_0000), source.fresh_handle(),
+                                0, 1, CODE_POST_WILD_QUEUED));
+    end
+  endfunction
+
+  // The slot that an arrival took must be the one that the wildcard after it got
+  function automatic void expect_slot_reused(string label, int arrival_id, int wildcard_id);
+    logic [95:0] taken;
+    logic [95:0] inserted;
+    taken = source.arrival_result(arrival_id);
+    inserted = source.post_result(wildcard_id);
+    if (inserted[3:0] != CODE_POST_WILD_QUEUED || inserted[91:87] != taken[91:87]) begin
+      board.error(cycle, $sformatf("%s: arrival freed slot %0d, wildcard gave %s", label, taken[91:87],
+                                   describe_result(inserted)));
+    end
+  endfunction
+
+  // An arrival frees a slot of a full list and a wildcard of its
+  // communicator follows, on the same edge with res_ready high, then 2 to
+  // 16 cycles later behind four arrival results that res_ready holds back.
+  // Each round starts from reset.
+  task automatic slot_freed_by_older_arrival();
+    int sources[SHADOW_DEPTH];
+    int delays[$] = '{0, 2, 4, 6, 8, 10, 14};
+    int arrival_id;
+    int wildcard_id;
+
+    board.mark();
+    clean_start();
+    fill_shadow_by_source(sources);
+    drain();
+
+    // Same edge
+    source.push_pair(arrival_header(make_key(FREEING_COMM, 20'(sources[3]), 32'h0005_7777), source.fresh_handle()),
+                     post_packet(make_key(FREEING_COMM, 20'd0, 32'h0005_1000), source.fresh_handle(), 1, 0),
+                     CODE_ARR_MATCH_WILD, CODE_POST_WILD_QUEUED, arrival_id, wildcard_id);
+    void'(source.send_packet(read_comm_packet(FREEING_COMM), CODE_CFG_DATA));
+    drain();
+    expect_pair("freed slot on the same edge", arrival_id, wildcard_id);
+    expect_slot_reused("freed slot on the same edge", arrival_id, wildcard_id);
+
+    // Later, behind held arrival results
+    foreach (delays[round]) begin
+      clean_start();
+      fill_shadow_by_source(sources);
+      drain();
+      res_hold = 1;
+      for (int index = 0; index < 4; index++) begin
+        void'(source.arrive(key_in_bucket(7'd51, 20'(16 * round + index), 32'h0005_1100, 2'(index), 8'd70 + 8'(round)),
+                            source.fresh_handle(), CODE_ARR_QUEUED));
+      end
+      arrival_id = source.arrive(make_key(FREEING_COMM, 20'(sources[round]), 32'h0005_7777), source.fresh_handle(),
+                                 CODE_ARR_MATCH_WILD);
+      wildcard_id = source.push_after(STREAM_POST, post_packet(make_key(FREEING_COMM, 20'd0, 32'h0005_1001 + round),
+                                                               source.fresh_handle(), 1, 0),
+                                      arrival_id, delays[round], CODE_POST_WILD_QUEUED);
+      wait_accepted(STREAM_POST, wildcard_id);
+      idle_cycles(24);
+      res_hold = 0;
+      void'(source.send_packet(read_comm_packet(FREEING_COMM), CODE_CFG_DATA));
+      drain();
+      report_distance($sformatf("freed slot, round %0d", round), STREAM_ARRIVAL, arrival_id, STREAM_POST, wildcard_id);
+      expect_slot_reused($sformatf("freed slot %0d cycles later", delays[round]), arrival_id, wildcard_id);
+    end
+    case_verdict("slot_freed_by_older_arrival");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Wildcard order
+  // --------------------------------------------------------------------------
+  // Wildcard of tag 52000 that takes the given post sequence number
+  function automatic int numbered_wildcard(logic [6:0] comm, logic [47:0] number, logic [11:0] handle);
+    void'(source.send_packet(write_seq_packet(number), CODE_CFG_DONE));
+    return source.post_receive(make_key(comm, 20'd0, 32'h0005_2000), handle, 1, 0, CODE_POST_WILD_QUEUED);
+  endfunction
+
+  // W1 takes number 5000 and W2, inserted after it, 4000, so an arrival
+  // that both match takes W2. Then each round from reset holds W1 and
+  // inserts W2 while an arrival accepted 2 to 10 cycles after it decides,
+  // so that some round decides in the cycle of the insert.
+  task automatic wildcards_by_sequence();
+    logic [6:0] comm;
+    logic [11:0] first_handle;
+    logic [11:0] second_handle;
+    logic [95:0] word;
+    int wildcard_id;
+    int arrival_id;
+
+    board.mark();
+    clean_start();
+    comm = 7'd52;
+    first_handle = source.fresh_handle();
+    second_handle = source.fresh_handle();
+    void'(numbered_wildcard(comm, 48'd5000, first_handle));
+    wildcard_id = numbered_wildcard(comm, 48'd4000, second_handle);
+    drain();
+    arrival_id = source.arrive(make_key(comm, 20'd7, 32'h0005_2000), source.fresh_handle(), CODE_ARR_MATCH_WILD,
+                               second_handle);
+    drain();
+    word = source.arrival_result(arrival_id);
+    if (word[91:87] != source.post_slot(wildcard_id) || word[86:75] != second_handle) begin
+      board.error(cycle, $sformatf("wildcard order: arrival gave %s, expected slot %0d partner %0h",
+                                   describe_result(word), source.post_slot(wildcard_id), second_handle));
+    end
+
+    // Older number inserted while the arrival decides
+    for (int delay = 1; delay <= 8; delay++) begin
+      clean_start();
+      void'(numbered_wildcard(comm, 48'd5000, first_handle));
+      drain();
+      second_handle = source.fresh_handle();
+      wildcard_id = numbered_wildcard(comm, 48'd4000, second_handle);
+      arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(make_key(comm, 20'd8 + delay, 32'h0005_2000),
+                                                                    source.fresh_handle()),
+                                     wildcard_id, delay, CODE_ARR_MATCH_WILD, second_handle);
+      drain();
+      report_distance($sformatf("wildcard order, delay %0d", delay), STREAM_POST, wildcard_id, STREAM_ARRIVAL,
+                      arrival_id);
+    end
+    void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
+    source.read_shadow_halves(source.post_slot(wildcard_id));
+    drain();
+    case_verdict("wildcards_by_sequence");
   endtask
 
   // Slot of the oldest wildcard of a communicator, or -1
@@ -2332,12 +2568,12 @@ module tag_matcher_tb;
     end
   endtask
 
-  // The returned flags share one clock gate, so a flag write of one
-  // communicator clocks the flags of all others. A write carries the value
-  // of the post pipe's commit register, which is 1 behind any packet but
-  // SET_COMM, so each arrival exception follows a post of another
-  // communicator. The rows around are read before their own flags change.
-  task automatic returned_flags_around(logic [6:0] comm);
+  // The return counts share one clock gate, so a count write of one
+  // communicator clocks the counts of all others. Each arrival exception
+  // follows a post of another communicator, so that the post pipe's commit
+  // register holds something else then. The rows around are read before
+  // their own counts change.
+  task automatic return_counts_around(logic [6:0] comm);
     logic [6:0] lower;
     logic [6:0] upper;
     logic [58:0] receive_key;
@@ -2347,7 +2583,7 @@ module tag_matcher_tb;
     upper = comm + 7'd1;
     receive_key = key_in_bucket(comm ^ 7'h40, 20'd1, 32'h0000_4a00 + 32'(comm), 2'd3, 8'd200 + 8'(comm[4:0]));
 
-    // Neighbours returned while the flag of comm is clear
+    // Neighbours returned while the count of comm stays
     void'(source.send_packet(set_comm_packet(lower, 0), CODE_CFG_DONE));
     void'(source.send_packet(set_comm_packet(upper, 0), CODE_CFG_DONE));
     post_id = source.post_receive(receive_key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
@@ -2359,7 +2595,7 @@ module tag_matcher_tb;
     read_rows_around(comm);
     drain();
 
-    // Own flag set right behind its disable, and again behind a read
+    // Own count raised right behind its disable, and again behind a read
     post_id = source.send_packet(set_comm_packet(comm, 0), CODE_CFG_DONE);
     void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(comm, 20'd3, 32'd3), source.fresh_handle()),
                             post_id, 0, CODE_ARR_EXCEPTION));
@@ -2369,10 +2605,10 @@ module tag_matcher_tb;
     void'(source.arrive(make_key(comm, 20'd4, 32'd4), source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
 
-    // Neighbours' refusals clear only their own flags
-    void'(source.send_packet(set_comm_packet(lower, 1), CODE_CFG_MISS));
+    // Neighbours' stale enables are refused and change no count
+    void'(source.enable_stale(lower));
     read_rows_around(comm);
-    void'(source.send_packet(set_comm_packet(upper, 1), CODE_CFG_MISS));
+    void'(source.enable_stale(upper));
     read_rows_around(comm);
     void'(source.enable_after_refusal(comm));
     void'(source.send_packet(set_comm_packet(lower, 1), CODE_CFG_DONE));
@@ -2611,10 +2847,10 @@ module tag_matcher_tb;
     end
     drain();
 
-    // Returned flags written around communicators 1, 9 and so on to 121,
+    // Return counts written around communicators 1, 9 and so on to 121,
     // so that every row is read
     for (int comm = 1; comm < 128; comm += 8) begin
-      returned_flags_around(comm);
+      return_counts_around(comm);
     end
   endtask
 
@@ -4108,13 +4344,15 @@ module tag_matcher_tb;
   localparam int CASE_STALL_LIMIT = 2000;
   localparam int STRESS_CYCLES    = 30000;
 
-  // Firmware's enable: each SET_COMM after a refusal is sent once the
-  // refusal has been seen, as section Exceptions of the interface asks
+  // Firmware's enable once it has taken every result, after the given
+  // number of enables with a count one short
   task automatic firmware_enable(logic [6:0] comm, int refusals);
-    for (int attempt = 0; attempt <= refusals; attempt++) begin
-      void'(source.send_packet(set_comm_packet(comm, 1), attempt < refusals ? CODE_CFG_MISS : CODE_CFG_DONE));
+    repeat (refusals) begin
+      void'(source.enable_stale(comm));
       drain();
     end
+    void'(source.send_packet(set_comm_packet(comm, 1), CODE_CFG_DONE));
+    drain();
   endtask
 
   function automatic void expect_bucket(string label, int read_id, logic [7:0] head, int count);
@@ -4178,7 +4416,7 @@ module tag_matcher_tb;
     source.read_shadow_halves(slot);
     drain();
 
-    // Enable, refused once because of A
+    // Enable, refused once on a count without A
     firmware_enable(7'd5, 1);
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
     drain();
@@ -4225,11 +4463,11 @@ module tag_matcher_tb;
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
     drain();
 
-    // A2 sets the flag again, so the second enable is refused and the third taken
+    // A2 raises the count again, so an enable without it is refused and one with it taken
     arrival_id = source.arrive(key, source.fresh_handle(), CODE_ARR_EXCEPTION);
     void'(source.push_after(STREAM_POST, read_comm_packet(7'd5), arrival_id, 0, CODE_CFG_DATA));
     drain();
-    void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_MISS));
+    void'(source.enable_stale(7'd5));
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
     drain();
     post_id = source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_DONE);
@@ -4250,7 +4488,7 @@ module tag_matcher_tb;
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
     drain();
 
-    // Disable with the flag set is done, clears the flag, and the enable is taken
+    // A disable is done whatever the count, and an enable with firmware's count is taken
     void'(source.arrive(key, source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
@@ -4259,16 +4497,18 @@ module tag_matcher_tb;
     void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_DONE));
     drain();
 
-    // A returned exact post and a returned wildcard set the flag too
+    // A returned exact post and a returned wildcard count too. Each enable
+    // right behind one is sent before its result is taken, and the last one
+    // waits for the answer before it.
     void'(source.send_packet(set_comm_packet(7'd5, 0), CODE_CFG_DONE));
     void'(source.post_receive(key_in_bucket(7'd5, 20'd23, 32'h0000_5223, 2'd0, 8'd42), source.fresh_handle(), 0, 0,
                               CODE_POST_EXCEPTION));
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
     void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_MISS));
     void'(source.post_receive(make_key(7'd5, 20'd0, 32'h0000_5224), source.fresh_handle(), 1, 0, CODE_POST_EXCEPTION));
-    void'(source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_MISS));
+    post_id = source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_MISS);
     void'(source.send_packet(read_comm_packet(7'd5), CODE_CFG_DATA));
-    post_id = source.send_packet(set_comm_packet(7'd5, 1), CODE_CFG_DONE);
+    post_id = source.enable_after(7'd5, post_id);
     void'(source.push_after(STREAM_ARRIVAL, arrival_header(other_key, source.fresh_handle()), post_id, 0,
                             CODE_ARR_MATCH, second_receive));
     drain();
@@ -4642,6 +4882,79 @@ module tag_matcher_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Case 6: enable under steady traffic
+  // --------------------------------------------------------------------------
+  localparam int STEADY_ARRIVALS  = 30;
+  localparam int STEADY_SPACING   = 100;
+  localparam int FIRMWARE_DELAY   = 400;
+  localparam int ENABLE_ATTEMPTS  = 3;
+
+  // A wildcard refused for an unexpected message disables communicator 90
+  // while one of its arrivals comes every 100 cycles. Firmware answers the
+  // exception and each CFG_MISS with an enable 400 cycles later, which
+  // must be taken within three attempts.
+  task automatic enable_under_steady_traffic();
+    logic [6:0] comm;
+    logic [95:0] answer;
+    longint answer_cycle;
+    longint start;
+    int arrival_id;
+    int wildcard_id;
+    int enable_id;
+    int attempts;
+    bit enabled;
+
+    comm = 7'd90;
+    arrival_id = source.arrive(key_in_bucket(comm, 20'd1, 32'h0009_0001, 2'd1, 8'd20), source.fresh_handle(),
+                               CODE_ARR_QUEUED);
+    wildcard_id = source.push_after(STREAM_POST, post_packet(make_key(comm, 20'd0, 32'h0009_0002),
+                                                             source.fresh_handle(), 1, 0),
+                                    arrival_id, 30, CODE_POST_EXCEPTION);
+    wait_accepted(STREAM_POST, wildcard_id);
+    start = cycle;
+    attempts = 0;
+    enabled = 0;
+    fork
+      // Steady arrivals of the communicator
+      for (int index = 0; index < STEADY_ARRIVALS; index++) begin
+        void'(source.arrive(key_in_bucket(comm, 20'd100 + index, 32'h0009_0100 + index, 2'(index), 8'd24 + 8'(index)),
+                            source.fresh_handle()));
+        idle_cycles(STEADY_SPACING);
+      end
+
+      // Firmware
+      begin
+        while (!board.post_results.exists(wildcard_id)) begin
+          @(posedge clk);
+        end
+        answer_cycle = board.post_result_cycles[wildcard_id];
+        while (!enabled && attempts < ENABLE_ATTEMPTS + 2) begin
+          while (cycle < answer_cycle + FIRMWARE_DELAY) begin
+            @(posedge clk);
+          end
+          enable_id = source.send_packet(set_comm_packet(comm, 1));
+          attempts++;
+          while (!board.post_results.exists(enable_id)) begin
+            @(posedge clk);
+          end
+          answer = board.post_results[enable_id];
+          answer_cycle = board.post_result_cycles[enable_id];
+          enabled = answer[3:0] == CODE_CFG_DONE;
+        end
+      end
+    join
+    void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
+    drain();
+
+    $display("INFO steady traffic: enable %0s on attempt %0d, %0d cycles after the exception",
+             enabled ? "taken" : "still refused", attempts, answer_cycle - start);
+    if (!enabled || attempts > ENABLE_ATTEMPTS) begin
+      board.error(cycle, $sformatf("steady traffic: enable of communicator %0d %0s after %0d attempts, bound %0d",
+                                   comm, enabled ? "taken only" : "still refused", attempts, ENABLE_ATTEMPTS));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Cases in turn, each from reset
   // --------------------------------------------------------------------------
   task automatic play_case(int number, string name, longint limit);
@@ -4664,7 +4977,8 @@ module tag_matcher_tb;
             long_walk_against_appends(QUEUE_PRQ, 2'd0, 8'd30, 100);
             long_walk_against_appends(QUEUE_UMQ, 2'd2, 8'd60, 100);
           end
-          default: firmware_exception_order();
+          5: firmware_exception_order();
+          default: enable_under_steady_traffic();
         endcase
         drain();
       end
@@ -4700,11 +5014,7 @@ module tag_matcher_tb;
     end
     case_running = 0;
     $display("INFO case %0d took %0d cycles", number, cycle - start);
-    if (board.errors_since_mark() == 0) begin
-      $display("CASE %0d %s PASS", number, name);
-    end else begin
-      $display("CASE %0d %s FAIL %s", number, name, board.first_error);
-    end
+    case_verdict($sformatf("%0d %s", number, name));
   endtask
 
   task automatic test_firmware();
@@ -4717,6 +5027,7 @@ module tag_matcher_tb;
     play_case(3, "removal_in_chain_in_use", 12000);
     play_case(4, "long_walk_against_appends", 12000);
     play_case(5, "exception_order", 60000);
+    play_case(6, "enable_under_steady_traffic", 8000);
   endtask
 
   // ==========================================================================
