@@ -337,7 +337,7 @@ parasitics of its corner. It models, against the rising edge of ``clk``:
 
 It leaves out power, crosstalk and the input ``scan_en``, which each mode
 holds constant. The reserved bits ``arr_data[127:71]`` and
-``post_data[123:86]`` have no arc. The setup and hold checks at the inputs
+``post_data[123:102]`` have no arc. The setup and hold checks at the inputs
 already hold the block's 5% derates, whereas the clock-to-output arcs are
 written without them. The chip must therefore time the views with its own
 cell derates of 5%, which apply to the block's arcs as to any cell's.
@@ -448,10 +448,22 @@ Firmware
 ========
 
 Host firmware handles every exception result and must follow the enable
-protocol of *Message tag matcher: interface*, section Exceptions. A
-``SET_COMM`` that enables a communicator is refused with ``CFG_MISS`` while
-an operation of that communicator returned as ``COMM_DISABLED`` may still be
-unseen by firmware. Firmware then handles the results that arrived before the
-``CFG_MISS`` and sends the enable again. Under steady traffic on a disabled
-communicator an enable can be refused several times in a row, so firmware
-should not treat a refusal as an error.
+protocol of *Message tag matcher: interface*, section Exceptions. For each
+communicator, firmware keeps a count of the ``COMM_DISABLED`` results that it
+has taken from the result port, modulo 65,536, and sends it in the
+``returns`` field of every ``SET_COMM``. To enable a communicator, firmware
+first handles the results that it has counted and then sends ``SET_COMM``
+with enable 1. The block compares the count with its own count of the
+communicator's ``COMM_DISABLED`` exceptions and refuses the enable with
+``CFG_MISS`` when they differ, which happens when an exception that the block
+has counted had not reached firmware when it took its count. Firmware then
+handles the results taken up to the ``CFG_MISS`` and sends ``SET_COMM`` again
+with its updated count.
+
+Only exceptions between firmware's count and the block's decision refuse an
+enable, so the enable of a communicator whose arrivals keep coming succeeds
+once that interval holds none of them. An enable can still be refused
+several times in a row, and firmware should not treat a refusal as an error.
+A wrong enable would need 65,536 ``COMM_DISABLED`` exceptions of one
+communicator in that interval, which take over 123 us at the full arrival
+rate of one every two cycles.

@@ -57,12 +57,16 @@ holds its entries oldest first.
 
 An arrival is matched against the exact receives of its bucket in the PRQ and,
 while its communicator has wildcard receives pending, against the shadow list
-of wildcard receives. Of all receives that match, the one posted first wins
-(lowest post sequence number, section 3.3). An exact and a wildcard receive
-can carry equal numbers only after ``WRITE_SEQ`` has moved the counter back,
-and the exact receive then wins. The winner is removed and an
-``ARR_MATCH`` or ``ARR_MATCH_WILD`` result is sent. With no match, the arrival
-is appended to the tail of its UMQ bucket and ``ARR_QUEUED`` is sent.
+of wildcard receives. The exact candidate is the first receive of its chain
+with an equal key, and the wildcard candidate the matching wildcard with the
+lowest post sequence number (section `Sequence numbers`_). Of wildcards with
+equal numbers the one inserted first is the candidate. When the numbers of
+the matching wildcards have no lowest, which needs them to spread over half
+of the 2\ :sup:`48` values, the candidate is one of them and which one is
+free. Of the two candidates, the lower number wins, and the exact receive
+when neither is older. The winner is removed and an ``ARR_MATCH`` or
+``ARR_MATCH_WILD`` result is sent. With no match, the arrival is appended to
+the tail of its UMQ bucket and ``ARR_QUEUED`` is sent.
 
 An exact post (neither wildcard flag set) is matched against the UMQ entries of
 its bucket. The oldest entry with an equal key wins, is removed and gives
@@ -85,7 +89,8 @@ Order
 Operations take effect in the order in which they were accepted at the ports.
 An arrival and a post accepted on the same edge take effect arrival first.
 Every result is the one that executing the operations one at a time in that
-order gives, with the exception stated in section 3.4. In particular:
+order gives, with two exceptions: the free choices of section `Free order`_
+and the walking ``POST`` described below. In particular:
 
 * An arrival and a post with equal keys that are in the block together match
   each other once: the later one finds the earlier one in its queue.
@@ -96,6 +101,13 @@ order gives, with the exception stated in section 3.4. In particular:
   after it is compared with it.
 * A configuration read returns the state that every earlier operation of both
   pipes leaves.
+
+An arrival that matches (``ARR_MATCH`` or ``ARR_MATCH_WILD``) may take effect
+ahead of an earlier exact ``POST`` of its communicator whose key hashes to
+another bucket, while that ``POST`` walks its UMQ chain. Both orders give the
+same results unless the walk finds a parity error. That ``POST`` then ends as
+a ``PARITY`` exception and disables the communicator, and the arrival keeps
+its match as if it had been accepted first.
 
 Results of arrivals leave in arrival order, and results of post-pipe
 operations leave in post order. A post-pipe result never leaves ahead of the
@@ -116,9 +128,9 @@ Every accepted ``POST`` packet, exact or wildcard, takes the next value of the
 accepted arrival takes the next value of a 48-bit arrival sequence number. Both
 counters are 0 after reset. Sequence numbers are compared modulo 2\ :sup:`48`:
 a is older than b when (b - a) mod 2\ :sup:`48` lies in 1 to 2\ :sup:`47` - 1.
-The order between an exact and a wildcard receive is therefore exact while
-they were posted fewer than 2\ :sup:`47` posts apart (73 hours at
-531 M posts/s). ``WRITE_SEQ`` presets the post counter.
+Without ``WRITE_SEQ``, which presets the post counter, two receives are
+therefore ordered as they were posted while they were posted fewer than
+2\ :sup:`47` posts apart (73 hours at 531 M posts/s).
 
 Free order
 ----------
@@ -127,14 +139,17 @@ Which free entry of its bank an append takes, and which free slot a wildcard
 takes, is free. The result reports the index or slot.
 
 A bank's free entries and the shadow list's free slots are judged when the
-appending operation decides. An entry or slot freed by an earlier operation of
-the other pipe in another bucket or communicator may not yet be free then, and
-one freed by a later operation of the other pipe may already be free. An append
-to a full bank can therefore end as ``BANK_FULL`` although acceptance order
-would have made room, or be queued although acceptance order would have found
-the bank full, and likewise for ``SHADOW_FULL``. Only these choices are free.
-Tests of ``BANK_FULL`` and ``SHADOW_FULL`` let the block go idle before the
-append, or accept either outcome.
+appending operation decides. An entry freed by an earlier operation of the
+other pipe with another bucket index may not yet be free then, whereas every
+slot freed by an earlier operation is free. An entry or slot freed by a later
+operation of the other pipe may already be free. An append to a full bank can
+therefore end as ``BANK_FULL`` although acceptance order would have made
+room, or be queued although acceptance order would have found the bank full.
+A wildcard can be inserted although acceptance order would have found the
+shadow list full, and never ends as ``SHADOW_FULL`` while acceptance order
+leaves a slot. Only these choices are free. Tests of ``BANK_FULL`` and
+``SHADOW_FULL`` let the block go idle before the append, or accept either
+outcome.
 
 Formats
 =======
@@ -203,6 +218,7 @@ REMOVE_ENTRY   83:76     index      Entry index
 REMOVE_SHADOW  80:76     slot       Shadow slot
 SET_COMM       6:0       comm       Communicator
 SET_COMM       85        enable     New enable
+SET_COMM       101:86    returns    ``COMM_DISABLED`` results taken
 WRITE_SEQ      47:0      sequence   Next post sequence number
 ============== ========= ========== ==========================================
 
@@ -280,9 +296,9 @@ Bits      Field      Meaning
 10:0      unexpected UMQ entries of this communicator
 11        pending    Some shadow slot holds a wildcard of this communicator
 12        enable     Communicator is matched in hardware
-13        returned   An operation of this communicator was returned as
-                     ``COMM_DISABLED`` since its last ``SET_COMM``
-63:14     zero       Read as 0
+28:13     returns    ``COMM_DISABLED`` exceptions of this communicator,
+                     modulo 2\ :sup:`16`
+63:29     zero       Read as 0
 ========= ========== ==========================================================
 
 Results
@@ -387,16 +403,22 @@ communicator's later operations go to firmware until ``SET_COMM`` enables it
 again.
 
 Arrivals keep coming while an enable travels from firmware to the block, and
-one that is returned as ``COMM_DISABLED`` in that window would be overtaken by
-a later arrival that hardware matches. The communicator row therefore has a
-``returned`` bit, which every ``COMM_DISABLED`` exception of the communicator
-(arrival or ``POST``) sets and every ``SET_COMM`` of it clears. A ``SET_COMM``
-with enable 1 enables the communicator only while the bit is clear, and
-answers ``CFG_DONE``. With the bit set, the communicator stays disabled, the
-bit is cleared and the answer is ``CFG_MISS``. That answer leaves after the
-results of every operation of the communicator accepted before it, so
-firmware handles those and sends ``SET_COMM`` again. A ``SET_COMM`` with
-enable 0 always disables the communicator and answers ``CFG_DONE``. Firmware can take a UMQ message out with ``REMOVE_ENTRY`` (which also
+one that is returned as ``COMM_DISABLED`` in that time would be overtaken by
+a later arrival that hardware matches. The communicator row therefore counts
+every ``COMM_DISABLED`` exception of the communicator (arrival or ``POST``) in
+its ``returns`` field, modulo 2\ :sup:`16`. Firmware counts the
+``COMM_DISABLED`` results of the communicator that it has taken from the
+result port in the same way and sends that count in the ``returns`` field of
+``SET_COMM``. A ``SET_COMM`` with enable 1 whose count equals the row's
+enables the communicator and answers ``CFG_DONE``. With another count the
+communicator stays disabled and the answer is ``CFG_MISS``. That answer
+leaves after the results of every operation of the communicator accepted
+before it, so firmware handles those and sends ``SET_COMM`` again with its
+updated count. A ``SET_COMM`` with enable 0 always disables the communicator
+and answers ``CFG_DONE``, and its count is ignored. No ``SET_COMM`` changes
+the row's count.
+
+Firmware can take a UMQ message out with ``REMOVE_ENTRY`` (which also
 lowers the unexpected count) and a receive out with ``REMOVE_ENTRY`` or
 ``REMOVE_SHADOW`` (which clears the pending flag when it removes the last
 wildcard of the communicator). ``REMOVE_ENTRY`` walks the bucket of the given

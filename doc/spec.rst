@@ -59,8 +59,8 @@ Queue controller (2)  Four banks, free bitmaps, bucket cache, entry write
                       buffer, port arbitration, second-read decision
 Bank (8)              Bucket table and entry store behind wrappers, key
                       compare, next-pointer path
-Shadow list           Wildcard receives in flops, masked compare, age matrix
-Communicator state    128 rows of enable, returned flag, pending flag and
+Shadow list           Wildcard receives in flops, masked compare, order matrix
+Communicator state    128 rows of enable, returns count, pending flag and
                       unexpected count, drain barrier
 Result stage          Output register at the east edge, arrival results first,
                       queue for post-pipe results
@@ -79,14 +79,28 @@ The shadow depth is the design's size parameter (``SHADOW_DEPTH``), and any
 depth from 12 to 18 is accepted. It is set to 12 entries, the low end of the
 range, because the synthesized design is far above the planned cell count
 (section `Size`_). A shadow entry keeps its slot from insertion
-to removal, and an age matrix picks the oldest matching slot. A wildcard post
-that finds the list full ends as an exception. A communicator's pending
-flag is set while any wildcard of that communicator is in the shadow list, and
-its unexpected count (11 bits) holds the number of its UMQ entries. The
-returned flag records an operation returned as ``COMM_DISABLED`` since the
-communicator's last ``SET_COMM``, and an enable is refused while it is set,
-so that an arrival returned while the enable was on its way cannot be
-overtaken by a later one that hardware matches.
+to removal. A wildcard post that finds the list full ends as an exception.
+
+The shadow list picks the matching slot with the oldest post sequence number
+through an order matrix, which is written when a slot is inserted. The new
+slot's number is compared modulo 2\ :sup:`48` with that of every held slot,
+and the new slot goes ahead of a held slot only when its number is older, so
+a held slot stays ahead of an equal number. A number never changes while its
+slot is held, so the matrix stays valid until the slot is freed. An arrival
+that decides in the cycle of an insert and also matches the new wildcard
+orders it by number in the same way. When the matching numbers have no
+oldest, the selection still gives exactly one slot with its own sequence
+number and handle.
+
+A communicator's pending flag is set while any wildcard of that communicator
+is in the shadow list, and its unexpected count (11 bits) holds the number of
+its UMQ entries. Its returns count (16 bits) counts its ``COMM_DISABLED``
+exceptions modulo 2\ :sup:`16` as they commit, and a ``SET_COMM`` enable is
+refused when the count that it carries differs, so that an arrival returned
+while the enable was on its way cannot be overtaken by a later one that
+hardware matches. The compare is made when the ``SET_COMM`` decides, which
+is after every older arrival has decided (order wait), and the count then
+includes an exception that commits in that cycle.
 
 Data formats
 ============
@@ -177,7 +191,22 @@ queues, the shadow list and the communicator state as all older
 operations of either pipe leave them. It therefore waits at DECIDE while an
 older operation of the other pipe that it can interact with has not yet
 decided. Two operations interact when they share a bucket index or a
-communicator, or when one of them is a configuration packet. An operation
+communicator, or when one of them is a configuration packet.
+
+An arrival does not wait for an older exact ``POST`` of its communicator when
+that ``POST`` is at DECIDE with its chain walk in progress in that cycle, has
+another bucket, and would append to a PRQ bank that has a free entry now, and
+when the arrival's own outcome is a match. Only younger post-pipe operations
+take PRQ entries and arrivals only free them, so the ``POST`` cannot end as
+``BANK_FULL``, and a walking ``POST`` cannot decide in the arrival's cycle,
+so the two commits never meet on one communicator row. A matching arrival can
+neither disable the communicator nor put an exception ahead of the ``POST``'s
+result, so the results differ from acceptance order only when the walk finds
+a parity error, as the interface allows (*Message tag matcher: interface*,
+section Order). A head match therefore keeps its latency behind a long walk
+of another bucket, as it does behind a wildcard post.
+
+An operation
 that waits for an older one decides in the next cycle at the earliest, so
 that the two pipes never release entries of one queue in the same cycle,
 which the free bitmaps could not take.
@@ -293,12 +322,14 @@ Only the stalls below exist.
 4. Drain barrier. A wildcard post holds the post pipe until every older
    arrival has decided, counting an arrival that entered HASH in the same
    cycle as older. The wildcard then reads the unexpected count of its
-   communicator as those arrivals leave it. If the count is not zero or the
-   shadow list is full, the post ends as an exception. Otherwise it enters the
-   shadow list and sets the pending flag. Younger arrivals are held only by
-   the order wait and not by the barrier, because every PRQ entry is older
-   than the wildcard while posts are held. An arrival with a head match in the
-   PRQ therefore keeps its latency.
+   communicator as those arrivals leave it. Its free slots count a slot
+   taken or removed in its decision cycle as free, so it sees every take of
+   an older arrival, committed or committing. If the count is not zero or
+   the shadow list is full, the post ends as an exception. Otherwise it
+   enters the shadow list and sets the pending flag. Younger arrivals are
+   held only by the order wait and not by the barrier, because every PRQ
+   entry is older than the wildcard while posts are held. An arrival with a
+   head match in the PRQ therefore keeps its latency.
 5. Result backpressure. When the post result queue is full, the post pipe
    holds at RESULT. When ``res_ready`` blocks the output register, the arrival
    pipe holds. The post pipe also stops taking results while the arrival
@@ -363,10 +394,10 @@ operation every two cycles.
 Sequence wrap
 -------------
 
-Sequence numbers are compared modulo 2\ :sup:`48`. The order between a PRQ
-entry and a wildcard is exact while they were posted fewer than 2\ :sup:`47`
-posts apart. At the full post rate that is 1.41 x 10\ :sup:`14` posts over
-531.25 M posts/s, or 73 hours.
+Sequence numbers are compared modulo 2\ :sup:`48`. Without ``WRITE_SEQ``,
+the order between two receives, exact or wildcard, follows their posting
+while they were posted fewer than 2\ :sup:`47` posts apart. At the full post
+rate that is 1.41 x 10\ :sup:`14` posts over 531.25 M posts/s, or 73 hours.
 
 Clocking, reset and test
 ========================
@@ -1102,9 +1133,10 @@ This specification and a cycle-level reference model come before the RTL. The
 self-checking testbench is written from this specification and the interface
 document, not by the author of the RTL. The reference model executes the
 accepted operations one at a time in acceptance order and predicts each
-result. Where the interface leaves a choice free (an entry index, a shadow slot
-or the interleaving of the two result streams), the testbench takes the
-block's choice and checks that it was allowed.
+result. Where the interface leaves a choice free (an entry index, a shadow
+slot, the wildcard taken when the matching numbers have no oldest, or the
+interleaving of the two result streams), the testbench takes the block's
+choice and checks that it was allowed.
 
 The testbench has the twelve runs below, which take under 40 s together in
 Verilator.
