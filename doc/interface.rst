@@ -9,11 +9,13 @@ Overview
 
 The tag matcher has one clock (``clk``), a synchronous active-low reset
 (``rst_n``) and three valid/ready interfaces. A transfer happens on a rising
-edge of ``clk`` where valid and ready are both high. Arrivals come from the
+edge of ``clk`` where valid and ready are both high. Once ``res_valid`` is
+high, it stays high and ``res_data`` stays unchanged until the result is
+taken or the block is reset. Arrivals come from the
 receive parser, posted receives and configuration packets come from the host
 command engine, and every outcome leaves on the result interface to the DMA
 engine. Everything below is seen at the ports, so a testbench can check the
-block from this document and the hash in section 4.3 alone.
+block from this document and the hash of section `Hash`_ alone.
 
 Ports
 =====
@@ -28,21 +30,23 @@ Port           Dir   Width Edge  Function
 clk            in    1     south Receive datapath clock, 1.0625 GHz
 rst_n          in    1     south Synchronous reset, active low
 arr_valid      in    1     west  Arrival header valid
-arr_data       in    128   west  Arrival header (section 4.1)
+arr_data       in    128   west  Arrival header (`Formats`_)
 arr_ready      out   1     west  Arrival pipe can take a header
 post_valid     in    1     north Post or configuration packet valid
-post_data      in    128   north Post or configuration packet (section 4.2)
+post_data      in    128   north Post or configuration packet (`Formats`_)
 post_ready     out   1     north Post pipe can take a packet
 res_valid      out   1     east  Result valid
-res_data       out   96    east  Result word (section 5)
+res_data       out   96    east  Result word (`Results`_)
 res_ready      in    1     east  DMA engine takes the result
 scan_en        in    1     south Scan shift enable; 0 in functional mode
 scan_in        in    8     south Scan chain inputs
 scan_out       out   8     south Scan chain outputs
 ============== ===== ===== ===== =============================================
 
-``scan_en`` must be 0 whenever the block is used functionally. While it is 1
-the SRAMs are disabled and every clock gate is open.
+``scan_en`` must be 0 whenever the block is used functionally. It may rise
+only while no operation is in the block, and ``rst_n`` must be asserted after
+shift mode before the block is used again. While ``scan_en`` is 1 the SRAMs
+are disabled and every clock gate is open.
 
 Operation
 =========
@@ -52,8 +56,8 @@ Matching
 
 Each queue (the posted-receive queue, PRQ, and the unexpected-message queue,
 UMQ) has four banks of 256 buckets and 256 entries. An entry is kept in the
-bank and bucket that its key hashes to (section 4.3), and each bucket's chain
-holds its entries oldest first.
+bank and bucket that its key hashes to (section `Hash`_), and each bucket's
+chain holds its entries oldest first.
 
 An arrival is matched against the exact receives of its bucket in the PRQ and,
 while its communicator has wildcard receives pending, against the shadow list
@@ -77,7 +81,7 @@ A wildcard post (``any_source`` or ``any_tag`` set) is never compared with the
 UMQ. If its communicator holds no unexpected message and the shadow list has a
 free slot, it is inserted into the shadow list, its communicator's pending
 flag is set and ``POST_WILD_QUEUED`` is sent. Otherwise it ends as an
-exception (section 6).
+exception (section `Exceptions`_).
 
 A receive matches a message when the communicators are equal, the source ranks
 are equal or the receive has ``any_source``, and the tags are equal or the
@@ -116,9 +120,11 @@ seen the ``CFG_DONE`` of a ``SET_COMM`` sees no later exception of an arrival
 accepted before it. In the same way an ``ARR_EXCEPTION`` never leaves ahead of
 the result of an earlier post-pipe packet of the same communicator, so
 firmware that takes over an arrival has seen every receive of that
-communicator posted before it. Otherwise the interleaving of the two streams
-is free. Arrival results that are not exceptions have priority, so a post
-result never delays them.
+communicator posted before it. For these rules a packet's communicator is its
+bits 6:0 for ``POST``, ``REMOVE_ENTRY``, ``READ_COMM``, ``SET_COMM`` and an
+unknown opcode. The other packets have none. Otherwise the interleaving of
+the two streams is free. Arrival results that are not exceptions have
+priority, so a post result never delays them.
 
 Sequence numbers
 ----------------
@@ -250,7 +256,8 @@ Bits      Field      Meaning
 127       parity     Even parity over the whole word
 ========= ========== ==========================================================
 
-The ``next`` field of a bucket's tail entry is undefined.
+The ``next`` field of a bucket's tail entry is undefined. A free entry reads
+as an undefined word.
 
 Bucket word
 -----------
@@ -271,7 +278,9 @@ Bits      Field      Meaning
 Shadow slot
 -----------
 
-``READ_SHADOW`` returns half of a 128-bit image of one slot.
+The shadow list has as many slots as the shadow depth, which is 12 in this
+block and can be set from 12 to 18 in the design. ``READ_SHADOW`` returns
+half of a 128-bit image of one slot, in the format below.
 
 ========= ========== ==========================================================
 Bits      Field      Meaning
@@ -284,6 +293,9 @@ Bits      Field      Meaning
 121       valid      Slot holds a receive
 127:122   zero       Read as 0
 ========= ========== ==========================================================
+
+A free slot, and a slot at or above the shadow depth, reads with ``valid``
+and bits 127:122 at 0, and its other fields are undefined.
 
 Communicator row
 ----------------
@@ -316,12 +328,12 @@ Code   Name              Meaning
 0x4    POST_MATCH        Exact post matched a UMQ entry
 0x5    POST_QUEUED       Exact post appended to the PRQ
 0x6    POST_WILD_QUEUED  Wildcard post inserted into the shadow list
-0x7    ARR_EXCEPTION     Arrival handed to firmware (section 6)
-0x8    POST_EXCEPTION    Post-pipe packet handed to firmware (section 6)
+0x7    ARR_EXCEPTION     Arrival handed to firmware
+0x8    POST_EXCEPTION    Post-pipe packet handed to firmware
 0x9    CFG_DATA          Read data of a configuration read
 0xA    CFG_DONE          Removal, ``SET_COMM`` or ``WRITE_SEQ`` done
 0xB    CFG_MISS          Removal found no such entry or slot, or ``SET_COMM``
-                         refused an enable (section 6)
+                         refused an enable
 ====== ================= ======================================================
 
 The fields of each result are given below. Fields not listed are 0.
@@ -352,14 +364,14 @@ POST_WILD_QUEUED  74:63   handle     Post's handle
 POST_WILD_QUEUED  91:87   slot       Shadow slot taken
 ARR_EXCEPTION     62:4    key        Arrival's key
 ARR_EXCEPTION     74:63   handle     Arrival's handle
-ARR_EXCEPTION     89:87   cause      Section 6
+ARR_EXCEPTION     89:87   cause      `Exceptions`_
 POST_EXCEPTION    62:4    key        Packet bits 58:0
 POST_EXCEPTION    74:63   handle     Packet bits 70:59
-POST_EXCEPTION    89:87   cause      Section 6
+POST_EXCEPTION    89:87   cause      `Exceptions`_
 POST_EXCEPTION    90      any_source Packet bit 71
 POST_EXCEPTION    91      any_tag    Packet bit 72
 POST_EXCEPTION    95:92   opcode     Packet bits 127:124
-CFG_DATA          67:4    data       Word read (section 4)
+CFG_DATA          67:4    data       Word read (`Formats`_)
 CFG_DONE          62:4    key        Removed entry's or slot's key
 CFG_DONE          74:63   handle     Removed entry's or slot's handle
 CFG_DONE          94:87   index      Removed entry's index or slot
@@ -367,7 +379,8 @@ CFG_MISS          62:4    key        Packet bits 58:0
 CFG_MISS          94:87   index      Packet's index or slot
 ================= ======= ========== ==========================================
 
-The bank of a removed or new entry is the bank of its key's hash. For
+The bank of a removed or new entry is the bank of its key's hash. In
+``CFG_DATA`` a bucket word fills data bits 31:0, and bits 63:32 are 0. For
 ``SET_COMM`` and ``WRITE_SEQ`` every field of ``CFG_DONE`` is 0. A refused
 ``SET_COMM`` gives ``CFG_MISS`` with the communicator in bits 10:4 and every
 other field 0.
@@ -390,7 +403,8 @@ Cause Name            Condition
 3     BANK_FULL       Append to a bank with no free entry
 4     PARITY          Parity error in a bucket word or entry that the
                       operation read
-5     BAD_OPCODE      Post packet with an opcode not in section 4.2
+5     BAD_OPCODE      Post packet with an opcode not listed in
+                      section `Post packet`_
 6     COMM_DISABLED   Arrival or ``POST`` of a disabled communicator
 ===== =============== =========================================================
 
@@ -435,26 +449,59 @@ Throughput and latency
 
 Each pipe accepts at most one operation every two cycles and sustains that
 rate while matches lie within two entries of the bucket head and no bank
-conflict, order wait or backpressure intervenes. A bank conflict arises
-when the operations of both pipes need one entry store more than once a
-cycle on average. A head match needs one read of its store. A match at the
-second entry needs two reads, the head and the second entry. The head word
-read is kept in the entry write buffer, so the head that the match rewrites
-needs one write-back and no further read. Matches at the second entries of
-different buckets of one bank, back to back, are a bank conflict and slow
-the pipe. With ``res_ready`` high, an arrival that matches at its bucket's
-head with no port conflict is accepted on edge 0 and its result is accepted
-on edge 9 at the latest.
+conflict, order wait or backpressure intervenes. On which edges each ready
+output is high is free. A bank conflict arises when the operations of both
+pipes need one entry store more than once a cycle on average. A head match
+needs one read of its store. A match at the second entry needs two reads,
+the head and the second entry. The head word read is kept in the entry write
+buffer, so the head that the match rewrites needs one write-back and no
+further read. Matches at the second entries of different buckets of one
+bank, back to back, are a bank conflict and slow the pipe. With
+``res_ready`` high, an arrival that matches at its bucket's head with no port
+conflict and no bank conflict in the block is accepted on edge 0 and its
+result is accepted on edge 9 at the latest.
 
 The rate is not yet sustained for matches at the second entries of many
 buckets when the entries were queued long before (receives posted ahead
 behind older receives that stay, or the mirror in the UMQ). Each message
 then costs its queue three write-backs (the new entry, the old tail that
 the append links and the head that the match relinks) and one or two
-fetches, and the pipes lose acceptances to write room and order waits. The
-rates measured on release 1.4 (run F12) are given below, with both pipes
-offered an operation on every cycle that they are ready, 192 buckets over
-all four banks and no two consecutive operations of one pipe in one bank.
+fetches, and the pipes lose acceptances to write room and order waits.
+
+The rates of this traffic are given for the rate windows of the testbench's
+workload run, which run after its other phases and are built as follows.
+
+1. Buckets. The windows draw their buckets from one generator, a 32-bit
+   xorshift (shifts 13, 17 and 5) seeded with 14 at the start of the run,
+   each draw taken modulo the number of values. They run in this order:
+   buckets of two in the PRQ and the UMQ, the PRQ in one bank and in the
+   uniform draw, the UMQ in the same two, and buckets of three in the PRQ
+   and the UMQ. For each bucket the bank is drawn first and then the bucket
+   index, which is drawn again while it is 10, 20, 30, 31 or 40 to 55 (the
+   buckets of the other phases) or already drawn in that bank. In the
+   windows over all four banks the bank is drawn again while it equals the
+   previous bucket's, and in the uniform draw it is taken as drawn. The
+   one-bank windows draw no bank and use bank 2.
+2. Older entries. The queueing pipe (posts for the PRQ, arrivals for the UMQ)
+   queues one older entry in every bucket in the order drawn, for buckets of
+   three a second one in every bucket after that, and the block then drains
+   and stays idle for 20 cycles, so that every word stands in its entry
+   store.
+3. Window. The queueing pipe appends one new entry to every bucket, and the
+   other pipe matches in the same bucket order, taking the new entry in
+   buckets of two and the second older entry in buckets of three. Each match
+   is offered only once the append 15 buckets further on has been accepted
+   (the last 15 once every append has), so the appends start the window
+   alone and lead the matches by at least 16 buckets until they end. The
+   appends are never held back. Apart from this, both pipes are offered an
+   operation on every cycle that they are ready.
+4. Communicator. Every operation of a window has the window's own
+   communicator, and no other operation is in the block while it runs.
+5. Figure. A pipe's figure is the number of cycles from its first to its
+   last acceptance in the window, divided by its operations less one.
+
+The rates of release 1.4 (run F12) over 192 buckets in all four banks are
+given below, in cycles an operation.
 
 =================================== ========= ======== ========
 Traffic                             Queue     Arrivals Posts
@@ -465,22 +512,24 @@ Second entry, buckets of three      PRQ       2.618    2.377
 Second entry, buckets of three      UMQ       2.398    2.398
 =================================== ========= ======== ========
 
-The bank-conflict rates, in cycles an operation for the same traffic in
-buckets of two, are given below for a stream in one bank and for a uniform
-draw of banks (run R4, equal in F12). In one bank every access lands on one
-store, which serves per message a head read, a second read, about 1.5
-fetch reads and 2.9 to 3.0 write-backs, and the store then limits the rate.
-In a uniform draw a quarter of consecutive operations share a bank. The
-testbench fails when a stream runs slower than its figure.
+The bank-conflict rates of run R4, equal in F12, are given below for
+buckets of two, in 112 buckets of bank 2 and in 192 buckets of the uniform
+draw. In one bank every access lands on one store, which serves per message
+a head read, a second read, about 1.5 fetch reads and 2.9 to 3.0
+write-backs, and the store then limits the rate. The testbench fails when
+one of these four windows runs slower than its figure.
 
 =================================== ========= ======== ========
-Stream                              Queue     Arrivals Posts
+Window                              Queue     Arrivals Posts
 =================================== ========= ======== ========
 One bank, 112 buckets               PRQ       7.171    5.946
 One bank, 112 buckets               UMQ       6.595    6.919
 Uniform bank draw, 192 buckets      PRQ       2.754    2.408
 Uniform bank draw, 192 buckets      UMQ       2.754    2.754
 =================================== ========= ======== ========
+
+The figures of both tables are those of these windows. They bound no other
+stream of the same traffic, whose rate depends on its bucket order and lead.
 
 A search that finds no match in the first two entries walks the rest of the
 chain at one entry a cycle and holds its pipe meanwhile.
@@ -515,12 +564,12 @@ Reset
 low, ``arr_ready``, ``post_ready`` and ``res_valid`` are cleared. A header or
 packet transferred on that edge is discarded and gives no result. A result
 transferred on that edge counts as delivered. All results still inside the
-block are dropped.
+block are dropped. One cycle of ``rst_n`` low is a complete reset.
 
 After ``rst_n`` returns high, the block clears every bucket word of all eight
 banks (about 260 cycles) and then raises both ready outputs. The first
 transfer after reset may happen on the first edge at which ready is high.
 
 After reset every queue and the shadow list are empty, every communicator is
-enabled with its pending flag and unexpected count clear, and both sequence
-counters are 0.
+enabled with its pending flag clear and its unexpected and returns counts
+at 0, and both sequence counters are 0.

@@ -154,9 +154,9 @@ Cycle Stage   Work
 8     OUT     Result register at the east edge, ``res_valid`` high
 ===== ======= ==================================================================
 
-An arrival accepted on edge 0 whose match lies at the bucket head raises
-``res_valid`` in cycle 8, and its result is accepted on edge 9 at the latest
-when ``res_ready`` is high. This meets the latency bound of section
+An arrival accepted on edge 0 whose match lies at the bucket head, with no
+port conflict and no bank conflict, raises ``res_valid`` in cycle 8, and its
+result is accepted on edge 9 at the latest when ``res_ready`` is high. This meets the latency bound of section
 `Testbench`_ with no cycle to spare, so a read address must never pass an
 extra register. The head read's address and chip enable therefore reach the
 macros from the stage logic through the arbitration mux. Only write data and
