@@ -146,10 +146,10 @@ takes, is free. The result reports the index or slot.
 
 A bank's free entries and the shadow list's free slots are judged when the
 appending operation decides. An entry freed by an earlier operation of the
-other pipe with another bucket index may not yet be free then, whereas every
-slot freed by an earlier operation is free. An entry or slot freed by a later
-operation of the other pipe may already be free. An append to a full bank can
-therefore end as ``BANK_FULL`` although acceptance order would have made
+other pipe with another bucket index may not yet be free then, and a free by
+a configuration packet is always seen. Every slot freed by an earlier
+operation is free then. An entry or slot freed by a later operation of the
+other pipe may already be free. An append to a full bank can therefore end as ``BANK_FULL`` although acceptance order would have made
 room, or be queued although acceptance order would have found the bank full.
 A wildcard can be inserted although acceptance order would have found the
 shadow list full, and never ends as ``SHADOW_FULL`` while acceptance order
@@ -442,7 +442,7 @@ wildcard of a communicator that an exception has handed to firmware finds
 it, once firmware has seen its append result and no result that took it out.
 No operation of a disabled communicator is matched in hardware, and every
 result that took an entry of the communicator out leaves ahead of that
-exception (section Order).
+exception (section `Order`_).
 
 Throughput and latency
 ======================
