@@ -2313,6 +2313,28 @@ module tag_matcher_tb;
 
     // Parity fault found by the walk of a post
     walk_parity_fault();
+
+    // Head match past a walking post that ends as PARITY
+    head_match_past_faulty_walk();
+  endtask
+
+  // Forty messages queued and taken in buckets 100 to 139 of one bank push
+  // its earlier words out of the entry write buffer, so that they are read
+  // from the store with their parity
+  task automatic flush_write_buffer(logic [1:0] bank, logic [6:0] comm, logic [31:0] tag_base);
+    logic [58:0] key;
+
+    for (int index = 0; index < 40; index++) begin
+      key = key_in_bucket(comm, index, tag_base + index, bank, 8'd100 + index);
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    drain();
+    for (int index = 0; index < 40; index++) begin
+      key = key_in_bucket(comm, index, tag_base + index, bank, 8'd100 + index);
+      void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_MATCH));
+    end
+    drain();
+    idle_cycles(50);
   endtask
 
   // The faulty entry is the third and last of its chain, so a post or removal
@@ -2331,21 +2353,89 @@ module tag_matcher_tb;
     faulty_key = key;
     drain();
 
-    // Write buffer drained by other entries
-    for (int index = 0; index < 40; index++) begin
-      key = key_in_bucket(7'd99, index, 32'h0009_9000 + index, 2'd3, 8'd100 + index);
-      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED));
-    end
-    drain();
-    for (int index = 0; index < 40; index++) begin
-      key = key_in_bucket(7'd99, index, 32'h0009_9000 + index, 2'd3, 8'd100 + index);
-      void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_MATCH));
-    end
-    drain();
-    idle_cycles(50);
+    flush_write_buffer(2'd3, 7'd99, 32'h0009_9000);
 
     faulty_packet(post_packet(key_in_bucket(7'd98, 20'd9, 32'h0009_8009, 2'd3, 8'd232), source.fresh_handle()));
     faulty_packet(remove_entry_packet(faulty_key, QUEUE_UMQ, 2'd3, source.arrival_index(faulty_id)));
+  endtask
+
+  // Six messages of communicator 102 in UMQ bucket 240 of bank 0, the fourth
+  // with the faulty handle, and a receive at a PRQ head of bank 1. A POST
+  // into the UMQ bucket walks the chain from edge 0 and the head match comes
+  // on edge 2. The latency bound leaves the arrival no time to wait for the
+  // walk, so it must pass the POST and keep its match while the POST ends as
+  // PARITY and disables the communicator.
+  task automatic head_match_past_faulty_walk();
+    localparam logic [6:0] COMM = 7'd102;
+    localparam int FAULTY_DEPTH = 4;
+    logic [58:0] key;
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    logic [95:0] word;
+    stimulus_t item;
+    int post_id;
+    int arrival_id;
+    int read_id;
+    longint latency;
+
+    board.mark();
+    clean_start();
+
+    // Chain with the faulty entry and the receive
+    for (int depth = 1; depth <= 6; depth++) begin
+      key = key_in_bucket(COMM, 20'(depth), 32'h000a_2000 + depth, 2'd0, 8'd240);
+      void'(source.arrive(key, depth == FAULTY_DEPTH ? 12'(source.parity_handle) : source.fresh_handle(),
+                          CODE_ARR_QUEUED));
+    end
+    head_key = key_in_bucket(COMM, 20'd20, 32'h000a_2020, 2'd1, 8'd240);
+    receive = source.fresh_handle();
+    void'(source.post_receive(head_key, receive, 0, 0, CODE_POST_QUEUED));
+    drain();
+
+    flush_write_buffer(2'd0, 7'd103, 32'h000a_3000);
+
+    // Walking post and the head match behind it
+    item = source.make_item(post_packet(key_in_bucket(COMM, 20'd30, 32'h000a_2030, 2'd0, 8'd240),
+                                        source.fresh_handle()));
+    item.parity_fault = 1;
+    item.expect_code = CODE_POST_EXCEPTION;
+    post_id = source.push_item(STREAM_POST, item);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()), post_id, 1,
+                                   CODE_ARR_MATCH, receive);
+    read_id = source.send_packet(read_comm_packet(COMM), CODE_CFG_DATA);
+    drain();
+
+    expect_reached(accept_distance(STREAM_POST, post_id, STREAM_ARRIVAL, arrival_id) == 2,
+                   "head match accepted 2 cycles after the walking post");
+    word = source.arrival_result(arrival_id);
+    if (word[3:0] != CODE_ARR_MATCH || word[86:75] != receive) begin
+      board.error(cycle, $sformatf("head match past a faulty walk gave %s, expected ARR_MATCH of %0h",
+                                   describe_result(word), receive));
+    end
+    latency = board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id];
+    $display("INFO head match past a faulty walk: result %0d cycles after its header, post result %0d after",
+             latency, board.post_result_cycles[post_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id]);
+    if (latency > LATENCY_LIMIT) begin
+      board.error(cycle, $sformatf("head match past a faulty walk: latency %0d edges, limit %0d", latency,
+                                   LATENCY_LIMIT));
+    end
+    word = source.post_result(post_id);
+    if (word[3:0] != CODE_POST_EXCEPTION || word[89:87] != CAUSE_PARITY) begin
+      board.error(cycle, $sformatf("faulty walk gave %s, expected POST_EXCEPTION PARITY", describe_result(word)));
+    end
+    if (board.post_result_cycles[post_id] <= board.arrival_result_cycles[arrival_id]) begin
+      board.error(cycle, "faulty walk: the PARITY result left ahead of the head match");
+    end
+    word = source.post_result(read_id);
+    if (word[3:0] != CODE_CFG_DATA || word[16] !== 1'b0) begin
+      board.error(cycle, $sformatf("faulty walk: READ_COMM gave %s, expected the communicator disabled",
+                                   describe_result(word)));
+    end
+
+    // The faulty entry stays, and the next case starts from reset
+    void'(source.send_packet(set_comm_packet(COMM, 1), CODE_CFG_DONE));
+    drain();
+    case_verdict("head_match_past_faulty_walk");
   endtask
 
   // A head that reads with a parity error. Two searches of other
