@@ -1877,6 +1877,9 @@ module tag_matcher_tb;
 
     // Wildcards by sequence number, not by insertion
     wildcards_by_sequence();
+
+    // Wildcards whose numbers have no oldest
+    wildcards_without_oldest();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2011,6 +2014,98 @@ module tag_matcher_tb;
     source.read_shadow_halves(source.post_slot(wildcard_id));
     drain();
     case_verdict("wildcards_by_sequence");
+  endtask
+
+  // Which of the wildcards an arrival took, by partner and slot, or -1
+  function automatic int wildcard_taken(int arrival_id, logic [11:0] handles[3], int wildcard_ids[3]);
+    logic [95:0] word;
+    word = source.arrival_result(arrival_id);
+    foreach (handles[index]) begin
+      if (word[3:0] == CODE_ARR_MATCH_WILD && word[86:75] == handles[index]
+          && word[91:87] == source.post_slot(wildcard_ids[index])) begin
+        return index;
+      end
+    end
+    board.error(cycle, $sformatf("wildcards without an oldest: arrival gave %s, none of the three",
+                                 describe_result(word)));
+    return -1;
+  endfunction
+
+  // Three wildcards of communicator 53 a third of the 2^48 circle apart, so
+  // that each is older than the next and the last is older than the first.
+  // The first arrival may take any one of them, and the two left must still
+  // be held and go to the next two arrivals. Each round starts from reset and
+  // turns the numbers one place against the insertion order. Wildcards of
+  // communicator 54 hold the low slots in rounds 1 and 2 and are removed
+  // between the inserts, so that the slot order need not follow the
+  // insertion order either.
+  task automatic wildcards_without_oldest();
+    localparam logic [6:0] COMM = 7'd53;
+    localparam logic [47:0] THIRD = 48'h5555_5555_5555;
+    logic [11:0] handles[3];
+    int wildcard_ids[3];
+    int read_ids[3];
+    int arrival_ids[3];
+    int taken[3];
+    int dummy_ids[$];
+    logic [95:0] word;
+
+    board.mark();
+    for (int round = 0; round < 3; round++) begin
+      clean_start();
+      dummy_ids.delete();
+      repeat (round) begin
+        dummy_ids.push_back(source.post_receive(make_key(7'd54, 20'd0, 32'h0005_4000), source.fresh_handle(), 1, 0,
+                                                CODE_POST_WILD_QUEUED));
+      end
+      foreach (handles[index]) begin
+        if (index > 0 && dummy_ids.size() > 0) begin
+          drain();
+          void'(source.send_packet(remove_shadow_packet(source.post_slot(dummy_ids.pop_back())), CODE_CFG_DONE));
+        end
+        handles[index] = source.fresh_handle();
+        wildcard_ids[index] = numbered_wildcard(COMM, 48'h1000 + THIRD * 48'((index + round) % 3), handles[index]);
+      end
+      drain();
+
+      // First arrival takes any one
+      arrival_ids[0] = source.arrive(make_key(COMM, 20'd60 + round, 32'h0005_2000), source.fresh_handle(),
+                                     CODE_ARR_MATCH_WILD);
+      drain();
+      taken[0] = wildcard_taken(arrival_ids[0], handles, wildcard_ids);
+      $display("INFO wildcards without an oldest, round %0d: the first arrival took wildcard %0d", round, taken[0]);
+
+      // The other two still held
+      foreach (wildcard_ids[index]) begin
+        void'(source.send_packet(read_shadow_packet(source.post_slot(wildcard_ids[index]), 0), CODE_CFG_DATA));
+        read_ids[index] = source.send_packet(read_shadow_packet(source.post_slot(wildcard_ids[index]), 1),
+                                             CODE_CFG_DATA);
+      end
+      drain();
+      foreach (read_ids[index]) begin
+        word = source.post_result(read_ids[index]);
+        if (word[61] != (index != taken[0]) || index != taken[0] && word[58:47] != handles[index]) begin
+          board.error(cycle, $sformatf("wildcards without an oldest: slot of wildcard %0d reads %s after %0d was taken",
+                                       index, describe_result(word), taken[0]));
+        end
+      end
+
+      // Next two arrivals take the rest
+      for (int step = 1; step < 3; step++) begin
+        arrival_ids[step] = source.arrive(make_key(COMM, 20'd70 + step, 32'h0005_2000), source.fresh_handle(),
+                                          CODE_ARR_MATCH_WILD);
+      end
+      void'(source.send_packet(read_comm_packet(COMM), CODE_CFG_DATA));
+      drain();
+      for (int step = 1; step < 3; step++) begin
+        taken[step] = wildcard_taken(arrival_ids[step], handles, wildcard_ids);
+      end
+      if (taken[0] == taken[1] || taken[0] == taken[2] || taken[1] == taken[2]) begin
+        board.error(cycle, $sformatf("wildcards without an oldest: arrivals took wildcards %0d, %0d and %0d",
+                                     taken[0], taken[1], taken[2]));
+      end
+    end
+    case_verdict("wildcards_without_oldest");
   endtask
 
   // Slot of the oldest wildcard of a communicator, or -1
