@@ -65,8 +65,8 @@ Communicator state    128 rows of enable, returns count, pending flag and
 Result stage          Output register at the east edge, arrival results first,
                       queue for post-pipe results
 Reset and init        Two pin flops, pipelined fanout tree, bucket-word walk
-Clock gates           ICG wrappers on register groups (255) and on the SRAM
-                      clocks (16), 271 in all
+Clock gates           ICG wrappers on register groups (382) and on the SRAM
+                      clocks (16), 398 in all
 ===================== =========================================================
 
 Each bank holds one ``fakeram7_256x32`` bucket table and one
@@ -442,13 +442,14 @@ behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable, so
 that every flop shifts in the ``shift`` mode. The groups of the register
 units are listed below, with the flops behind each gate and the enable that
 opens it. The banks keep their write-register gates, the result stage its
-output and queue gates, and the shadow list its slot and age gates.
+output and queue gates, and the shadow list its slot and order gates.
 
 =================== ========================================= ===== ===== ==============================================
 Unit                Group                                     Flops Gates Enable
 =================== ========================================= ===== ===== ==============================================
 Communicator state  Row (enable and unexpected count)            12   128 Reset, or a commit to the row's communicator
-Communicator state  Returned flags                              128     1 Reset, or a write of any returned flag
+Communicator state  Returns count                                16   128 Reset, or a ``COMM_DISABLED`` of the row's
+                                                                          communicator
 Reset and init      Init walk address and done flag               9     1 Reset, or the walk still running
 Queue controller    Bucket cache line (tag and word)             42     8 An update or a fill placed in the line
 Queue controller    Entry buffer slot body (key, sequence,      120    10 A create or a completion placed in the slot
@@ -510,9 +511,8 @@ Queue controller    Free index, behind the bitmap gate                 Held in t
 Queue controller    Entry word parity bit (one per slot)               Single flop, changes on create, completion
                                                                        and link
 Queue controller    Slot and line flags, lookup hits, room flags       Load on every cycle
-Shadow list         Age matrix bits, behind the age gate               Each bit has an enable of its own
+Shadow list         Order matrix bits, behind the order gate           Each bit has an enable of its own
 Shadow list         Slot valid flags                                   Set and cleared by slot, one flop each
-Communicator state  Returned flags, behind their gate                  Each flag has an enable of its own
 Result stage        Queue pointers and ``res_valid``                   Fewer than eight flops under one enable
 Reset and init      Pin flops, fanout tree and ready phase             Load on every cycle
 =================== ================================================== ================================================
