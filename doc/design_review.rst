@@ -732,3 +732,81 @@ release 1.4* and the release record of run F12.
      - Moderate
      - The preference is dropped on the global hold flag.
      - ``test=workload``, ``test=backpressure``
+
+Release 1.4
+===========
+
+Release 1.4 was driven through its ports against the interface at both ends
+of the shadow depth, which found four faults (K1 to K4) and fourteen places
+where the documents were false or left a behaviour at the ports open. The
+fixes of the four faults change the enable protocol and two order rules, so
+their plan was reviewed with its RTL before the layout run (findings K1a to
+K1c). The runs are recorded in *Run F13: release 1.5* and *Run M8: mutants
+of release 1.5*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - A communicator disabled once, with one arrival every 100 cycles,
+       is refused at every ``SET_COMM``, because the returned flag covers
+       firmware's whole round trip.
+     - Serious
+     - Each row counts its ``COMM_DISABLED`` exceptions, ``SET_COMM``
+       carries firmware's count, and the enable is refused only when the
+       two differ.
+     - ``enable_under_steady_traffic`` in ``test=exceptions``
+   * - K2
+     - A wildcard misses the shadow slot that an older arrival of its
+       communicator takes in the wildcard's decision cycle, and ends as
+       ``SHADOW_FULL``.
+     - Moderate
+     - A slot taken or removed in the cycle counts as free.
+     - ``slot_freed_by_older_arrival`` in ``test=wildcard``
+   * - K3
+     - After ``WRITE_SEQ`` moved the counter back, the wildcard inserted
+       first wins over one with a lower sequence number.
+     - Moderate
+     - The age matrix becomes an order matrix written at insertion from
+       the sequence numbers, and an arrival in the insert cycle compares
+       the new slot too.
+     - ``wildcards_by_sequence`` and ``wildcards_without_oldest`` in
+       ``test=wildcard``
+   * - K4
+     - A head match behind a ``POST`` of its communicator that walks 60
+       entries of another bucket takes 69 cycles.
+     - Serious
+     - A sure match passes a walking exact ``POST`` of another bucket whose
+       PRQ bank has room. The interface states the one visible effect, a
+       walk that ends as ``PARITY``.
+     - ``head_match_behind_walk`` in ``test=latency``,
+       ``head_match_past_faulty_walk`` in ``test=exceptions``
+   * - K1a
+     - Arrivals of a disabled communicator every 8 cycles or more often
+       make every enable fail, because the one accepted just before the
+       ``SET_COMM`` is returned before it decides and is unseen.
+     - Moderate
+     - Inherent in refusing an enable while a returned arrival is unseen.
+       The interface and the integration notes state the window and the
+       rate at which the enable cannot succeed.
+     - The model's count rule in every run
+   * - K1b
+     - A second enable sent to an enabled communicator can enable it again
+       after an arrival's ``BANK_FULL`` has disabled it, since only
+       ``COMM_DISABLED`` is counted.
+     - Minor
+     - The interface allows an enable only to a disabled communicator with
+       no other ``SET_COMM`` of it outstanding.
+     - None (a rule for firmware)
+   * - K1c
+     - The integration notes gave 123 us for 65,536 returns, counting the
+       arrival pipe alone.
+     - Minor
+     - 61.7 us, with both pipes.
+     - None needed

@@ -460,10 +460,20 @@ has counted had not reached firmware when it took its count. Firmware then
 handles the results taken up to the ``CFG_MISS`` and sends ``SET_COMM`` again
 with its updated count.
 
+Firmware sends an enable only to a disabled communicator, and only while no
+other ``SET_COMM`` of it is outstanding. The count holds only
+``COMM_DISABLED`` exceptions, so an enable sent to an enabled communicator
+could enable it again after another exception had just disabled it, before
+firmware has seen that exception.
+
 Only exceptions between firmware's count and the block's decision refuse an
-enable, so the enable of a communicator whose arrivals keep coming succeeds
-once that interval holds none of them. An enable can still be refused
-several times in a row, and firmware should not treat a refusal as an error.
-A wrong enable would need 65,536 ``COMM_DISABLED`` exceptions of one
-communicator in that interval, which take over 123 us at the full arrival
-rate of one every two cycles.
+enable. The window is firmware's own time from taking its count to sending
+``SET_COMM``, plus about 8 cycles from the acceptance of the packet to its
+decision, and an arrival of the communicator accepted in it is returned and
+unseen. The enable of a communicator whose arrivals keep coming therefore
+succeeds once that window holds none of them, after a few attempts when
+they come once in 100 cycles, and never while they come every 8 cycles or
+more often. An enable can be refused several times in a row, and firmware
+should not treat a refusal as an error. A wrong enable would need 65,536
+``COMM_DISABLED`` exceptions of one communicator in the window, which take
+at least 61.7 us with both pipes at one operation every two cycles.

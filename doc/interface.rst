@@ -425,12 +425,22 @@ its ``returns`` field, modulo 2\ :sup:`16`. Firmware counts the
 result port in the same way and sends that count in the ``returns`` field of
 ``SET_COMM``. A ``SET_COMM`` with enable 1 whose count equals the row's
 enables the communicator and answers ``CFG_DONE``. With another count the
-communicator stays disabled and the answer is ``CFG_MISS``. That answer
+communicator is disabled and the answer is ``CFG_MISS``. That answer
 leaves after the results of every operation of the communicator accepted
 before it, so firmware handles those and sends ``SET_COMM`` again with its
 updated count. A ``SET_COMM`` with enable 0 always disables the communicator
 and answers ``CFG_DONE``, and its count is ignored. No ``SET_COMM`` changes
 the row's count.
+
+An enable with enable 1 may be sent only to a disabled communicator, with no
+other ``SET_COMM`` of it outstanding, because the count holds only
+``COMM_DISABLED`` exceptions. An arrival of the communicator accepted up to 8
+edges before the ``SET_COMM`` is returned before the ``SET_COMM`` decides,
+and its result cannot have reached firmware, so the enable of a communicator
+whose arrivals come every 8 cycles or more often is refused every time. A
+wrong enable needs 65,536 ``COMM_DISABLED`` exceptions between firmware's
+count and the decision, at least 61.7 us at one operation every two cycles
+on each pipe.
 
 Firmware can take a UMQ message out with ``REMOVE_ENTRY`` (which also
 lowers the unexpected count) and a receive out with ``REMOVE_ENTRY`` or
