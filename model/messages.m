@@ -4,10 +4,15 @@
 
 -- Sizes
 const
-  OP_COUNT       : 5;
-  PIPE_DEPTH     : 3;
-  BANK_ENTRIES   : 2;
-  SHADOW_DEPTH   : 1;
+  OP_COUNT        : 5;
+  PIPE_DEPTH      : 3;
+  BANK_ENTRIES    : 2;
+  SHADOW_DEPTH    : 1;
+
+-- The block counts modulo 2^16. Five operations leave at most two returns
+-- unseen by an enable, so 3 is the smallest modulus that cannot alias here,
+-- and with 2 the checker finds an enable taken on a wrapped count.
+  RETURNS_MODULUS : 3;
 
 -- Rule choices
 -- Each flag below is true in the design. Setting one false gives back the
@@ -16,22 +21,23 @@ const
   ORDER_WAIT_BY_COMM   : true;
   RESULT_AFTER_ARRIVAL : true;
   LATER_FREE_COUNTS    : true;
-  RETURNED_FLAG        : true;
+  RETURNS_COUNT        : true;
   CONFIG_WAITS_ALL     : true;
 
 type
-  op_index  : 0..OP_COUNT-1;
-  op_number : 0..OP_COUNT;
-  comm_id   : 0..1;
-  key_id    : 0..2;
-  bucket_id : 0..1;
+  op_index     : 0..OP_COUNT-1;
+  op_number    : 0..OP_COUNT;
+  comm_id      : 0..1;
+  key_id       : 0..2;
+  bucket_id    : 0..1;
+  return_count : 0..RETURNS_MODULUS-1;
 
-  op_kind   : enum { ARRIVAL, POST_EXACT, POST_WILD, SET_COMM, REMOVE_ENTRY, REMOVE_SHADOW };
-  op_status : enum { WAITING, IN_PRQ, IN_UMQ, IN_SHADOW, MATCHED, EXCEPTION, REMOVED, DONE, MISS };
-  op_cause  : enum { NO_CAUSE, WILD_UNEXPECTED, SHADOW_FULL, BANK_FULL, COMM_DISABLED };
-  fw_state  : enum { HARDWARE, FIRMWARE, ENABLING };
+  op_kind      : enum { ARRIVAL, POST_EXACT, POST_WILD, SET_COMM, REMOVE_ENTRY, REMOVE_SHADOW };
+  op_status    : enum { WAITING, IN_PRQ, IN_UMQ, IN_SHADOW, MATCHED, EXCEPTION, REMOVED, DONE, MISS };
+  op_cause     : enum { NO_CAUSE, WILD_UNEXPECTED, SHADOW_FULL, BANK_FULL, COMM_DISABLED };
+  fw_state     : enum { HARDWARE, FIRMWARE, ENABLING };
 
-  operation : record
+  operation    : record
     kind      : op_kind;
     key       : key_id;
     comm      : comm_id;
@@ -40,6 +46,7 @@ type
     cause     : op_cause;
     delivered : boolean;
     target    : op_index;
+    returns   : return_count;
   end;
 
 var
@@ -48,12 +55,13 @@ var
   enable     : array [comm_id] of boolean;
   pending    : array [comm_id] of boolean;
   unexpected : array [comm_id] of op_number;
-  returned   : array [comm_id] of boolean;
+  returns    : array [comm_id] of return_count;
 
   firmware     : array [comm_id] of fw_state;
   fw_again     : array [comm_id] of boolean;
   fw_enable_op : array [comm_id] of op_index;
   fw_missed    : array [comm_id] of boolean;
+  fw_returns   : array [comm_id] of return_count;
 
 -- ============================================================================
 -- Keys
@@ -220,7 +228,7 @@ begin
   endif;
   if !enable[c] & ops[i].kind != SET_COMM then
     end_exception(i, COMM_DISABLED);
-    returned[c] := true;
+    returns[c] := (returns[c] + 1) % RETURNS_MODULUS;
     return;
   endif;
 
@@ -273,13 +281,12 @@ begin
     endif;
 
   case SET_COMM:
-    if returned[c] & RETURNED_FLAG then
+    if RETURNS_COUNT & ops[i].returns != returns[c] then
       ops[i].status := MISS;
     else
       enable[c] := true;
       ops[i].status := DONE;
     endif;
-    returned[c] := false;
   endswitch;
 end;
 
@@ -287,25 +294,21 @@ end;
 -- Firmware
 -- ============================================================================
 
--- An enable is refused when an operation of its communicator accepted
--- since the communicator's last SET_COMM was returned as COMM_DISABLED.
+-- An enable is refused when its count differs from the number of
+-- COMM_DISABLED exceptions among the older operations of its communicator.
 -- Firmware has seen all of those by the time the answer reaches it.
 function refusal_due(s : op_index) : boolean;
-var c : comm_id; last : op_number;
+var c : comm_id; n : return_count;
 begin
-  if !RETURNED_FLAG then return false; endif;
+  if !RETURNS_COUNT then return false; endif;
   c := ops[s].comm;
-  last := OP_COUNT;
+  n := 0;
   for j : op_index do
-    if j < s & ops[j].kind = SET_COMM & ops[j].comm = c then last := j; endif;
-  endfor;
-  for j : op_index do
-    if j < s & (last = OP_COUNT | j > last) & ops[j].comm = c
-     & ops[j].status = EXCEPTION & ops[j].cause = COMM_DISABLED then
-      return true;
+    if j < s & ops[j].comm = c & ops[j].status = EXCEPTION & ops[j].cause = COMM_DISABLED then
+      n := (n + 1) % RETURNS_MODULUS;
     endif;
   endfor;
-  return false;
+  return n != ops[s].returns;
 end;
 
 -- Firmware owns a communicator from the first exception it receives for it
@@ -343,6 +346,9 @@ begin
   endif;
 
   if ops[i].status != EXCEPTION then return; endif;
+  if ops[i].cause = COMM_DISABLED then
+    fw_returns[c] := (fw_returns[c] + 1) % RETURNS_MODULUS;
+  endif;
 
   switch firmware[c]
   case HARDWARE:
@@ -414,7 +420,7 @@ var
   partner : array [op_index] of op_number;
   cause   : array [op_index] of op_cause;
   on      : array [comm_id] of boolean;
-  back    : array [comm_id] of boolean;
+  counted : array [comm_id] of return_count;
   count   : array [comm_id] of op_number;
   best    : op_number;
   used    : op_number;
@@ -428,7 +434,7 @@ begin
   endfor;
   for k : comm_id do
     on[k] := true;
-    back[k] := false;
+    counted[k] := 0;
     count[k] := 0;
   endfor;
 
@@ -462,7 +468,7 @@ begin
       elsif !on[c] & ops[i].kind != SET_COMM then
         status[i] := EXCEPTION;
         cause[i] := COMM_DISABLED;
-        back[c] := true;
+        counted[c] := (counted[c] + 1) % RETURNS_MODULUS;
       else
         switch ops[i].kind
         case ARRIVAL:
@@ -526,13 +532,12 @@ begin
           endif;
 
         case SET_COMM:
-          if back[c] & RETURNED_FLAG then
+          if RETURNS_COUNT & ops[i].returns != counted[c] then
             status[i] := MISS;
           else
             on[c] := true;
             status[i] := DONE;
           endif;
-          back[c] := false;
         endswitch;
       endif;
     endif;
@@ -568,10 +573,11 @@ startstate "reset"
     enable[c] := true;
     pending[c] := false;
     unexpected[c] := 0;
-    returned[c] := false;
+    returns[c] := 0;
     firmware[c] := HARDWARE;
     fw_again[c] := false;
     fw_missed[c] := false;
+    fw_returns[c] := 0;
   endfor;
   undefine fw_enable_op;
 end;
@@ -619,6 +625,7 @@ ruleset c : comm_id do
     fw_missed[c] := false;
     firmware[c] := ENABLING;
     accept(SET_COMM, 0, c);
+    ops[issued - 1].returns := fw_returns[c];
   end;
 end;
 
@@ -683,4 +690,9 @@ invariant "no match left in the queues"
 invariant "communicator row agrees with queues"
   forall c : comm_id do
     unexpected[c] = comm_count(c, IN_UMQ) & pending[c] = (comm_count(c, IN_SHADOW) != 0)
+  endforall;
+
+invariant "enable sent only to a disabled communicator"
+  forall c : comm_id do
+    firmware[c] = FIRMWARE -> !enable[c]
   endforall;
