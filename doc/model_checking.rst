@@ -38,9 +38,10 @@ The sizes, state counts and run times are listed below, measured by
 ============ =================================== ============ ======== ======
 Model        Size                                States       Run time Result
 ============ =================================== ============ ======== ======
-messages.m   2 communicators, 3 keys, 2 buckets, 1,129,086    26 s     pass
+messages.m   2 communicators, 3 keys, 2 buckets, 1,129,404    15 s     pass
              banks of 2, shadow depth 1,
-             5 operations, 2 threads
+             5 operations, counts modulo 3,
+             2 threads
 pipeline.m   1 communicator, 2 keys in 1 bucket, 2,669,866    203 s    pass
              banks of 3, shadow depth 1,
              5 operations, result queue of 2,
@@ -74,16 +75,20 @@ later time. While it holds the communicator it may remove any entry or
 wildcard of it whose append result it has seen and whose end no later result
 has shown. A removal names the operation that appended the entry, which stands
 for the bank and index of the packet, and ``REMOVE_SHADOW`` frees whatever
-its slot holds. The block keeps the returned flag of each communicator: every
-``COMM_DISABLED`` result sets it, every ``SET_COMM`` clears it, and an enable
-is refused while it is set. A result that firmware's state does not expect is
-an error, in particular:
+its slot holds. The block counts the ``COMM_DISABLED`` exceptions of each
+communicator, and firmware counts the ``COMM_DISABLED`` results that it takes
+and sends its count with every enable. An enable is refused when the counts
+differ, and no ``SET_COMM`` changes the block's count. Firmware sends an
+enable only from its firmware state, in which no other ``SET_COMM`` of the
+communicator is outstanding, and the checker confirms that the communicator
+is disabled whenever firmware is in that state. A result that firmware's
+state does not expect is an error, in particular:
 
 * a removal answered with ``CFG_MISS``, or a ``REMOVE_SHADOW`` that frees
   another receive than the one firmware holds;
-* a ``SET_COMM`` answer other than a refusal exactly when an operation of the
-  communicator accepted since its previous ``SET_COMM`` was returned as
-  ``COMM_DISABLED``;
+* a ``SET_COMM`` answer other than a refusal exactly when its count differs
+  from the number of ``COMM_DISABLED`` exceptions among the older operations
+  of the communicator;
 * an enable taken while an older operation returned as ``COMM_DISABLED`` had
   not reached firmware when the enable was sent;
 * a ``COMM_DISABLED`` result of an operation accepted before the enable once
@@ -106,6 +111,12 @@ out. Firmware removes only entries of communicators that it holds, and never
 matches or re-posts what it holds. Before the removals were added, a run with
 six operations took 12.8 million states and 314 s, past the limit, so five
 are checked.
+
+The counts are kept modulo 3 in place of 2\ :sup:`16`. A communicator is
+disabled by its second operation at the earliest and the enable is one more,
+so five operations leave at most two returns unseen by an enable and the
+counts never alias. With modulus 2 the checker finds an enable taken while
+two arrivals returned as ``COMM_DISABLED`` were unseen.
 
 Pipeline model
 ==============
@@ -280,9 +291,11 @@ except where a rule says otherwise.
     one key share an edge, and the post finds the UMQ empty where the
     arrival's append of that cycle counts. With that check set aside,
     counterexample 9 returns.
-13. An enable is refused while the communicator's returned flag is set. Every
-    ``COMM_DISABLED`` result of the communicator sets the flag and every
-    ``SET_COMM`` of it clears it.
+13. An enable is refused when the count of ``COMM_DISABLED`` results that it
+    carries differs from the communicator's count of ``COMM_DISABLED``
+    exceptions. No ``SET_COMM`` changes that count, and firmware sends an
+    enable only to a disabled communicator with no other ``SET_COMM`` of it
+    outstanding.
 14. A ``REMOVE_ENTRY`` waits at DECIDE for every older arrival, and every
     younger arrival waits for it.
 
@@ -338,7 +351,8 @@ lets the block go idle before the append, as the interface specification
 
 Cases 7 to 9 were each run once on a copy of the RTL with its rule undone,
 and pass on the RTL. Without the refusal, case 7 gets ``CFG_DONE`` where
-``CFG_MISS`` is due. With a ``REMOVE_ENTRY`` that skips the order wait, case
+``CFG_MISS`` is due. That copy was made while the refusal came from the
+returned flag, and no copy without the count compare has been run. With a ``REMOVE_ENTRY`` that skips the order wait, case
 8 gets the arrival queued and the removal done. With the younger operation
 allowed to decide in the cycle of the older one, case 9 stops on the RTL's
 check of two commits to one bucket in a cycle, and with that check compiled
