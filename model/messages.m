@@ -10,8 +10,9 @@ const
   SHADOW_DEPTH    : 1;
 
 -- The block counts modulo 2^16. Five operations leave at most two returns
--- unseen by an enable, so 3 is the smallest modulus that cannot alias here,
--- and with 2 the checker finds an enable taken on a wrapped count.
+-- of all communicators unseen by an enable, so 3 is the smallest modulus
+-- that cannot alias here, and with 2 the checker finds an enable taken on a
+-- wrapped count.
   RETURNS_MODULUS : 3;
 
 -- Rule choices
@@ -21,7 +22,7 @@ const
   ORDER_WAIT_BY_COMM   : true;
   RESULT_AFTER_ARRIVAL : true;
   LATER_FREE_COUNTS    : true;
-  RETURNS_COUNT        : true;
+  RETURNS_CHECK        : true;
   CONFIG_WAITS_ALL     : true;
 
 type
@@ -55,13 +56,14 @@ var
   enable     : array [comm_id] of boolean;
   pending    : array [comm_id] of boolean;
   unexpected : array [comm_id] of op_number;
-  returns    : array [comm_id] of return_count;
+  returned   : array [comm_id] of boolean;
+  returns    : return_count;
 
   firmware     : array [comm_id] of fw_state;
   fw_again     : array [comm_id] of boolean;
   fw_enable_op : array [comm_id] of op_index;
   fw_missed    : array [comm_id] of boolean;
-  fw_returns   : array [comm_id] of return_count;
+  fw_returns   : return_count;
 
 -- ============================================================================
 -- Keys
@@ -228,7 +230,8 @@ begin
   endif;
   if !enable[c] & ops[i].kind != SET_COMM then
     end_exception(i, COMM_DISABLED);
-    returns[c] := (returns[c] + 1) % RETURNS_MODULUS;
+    returned[c] := true;
+    returns := (returns + 1) % RETURNS_MODULUS;
     return;
   endif;
 
@@ -281,10 +284,11 @@ begin
     endif;
 
   case SET_COMM:
-    if RETURNS_COUNT & ops[i].returns != returns[c] then
+    if RETURNS_CHECK & returned[c] & ops[i].returns != returns then
       ops[i].status := MISS;
     else
       enable[c] := true;
+      returned[c] := false;
       ops[i].status := DONE;
     endif;
   endswitch;
@@ -294,21 +298,27 @@ end;
 -- Firmware
 -- ============================================================================
 
--- An enable is refused when its count differs from the number of
--- COMM_DISABLED exceptions among the older operations of its communicator.
--- Firmware has seen all of those by the time the answer reaches it.
+-- An enable is refused when an older operation of its communicator was
+-- returned after the last enable that succeeded and its count differs from
+-- the number of older operations of all communicators returned. Firmware has
+-- seen all of those by the time the answer reaches it.
 function refusal_due(s : op_index) : boolean;
-var c : comm_id; n : return_count;
+var c : comm_id; n : return_count; flag : boolean;
 begin
-  if !RETURNS_COUNT then return false; endif;
+  if !RETURNS_CHECK then return false; endif;
   c := ops[s].comm;
   n := 0;
+  flag := false;
   for j : op_index do
-    if j < s & ops[j].comm = c & ops[j].status = EXCEPTION & ops[j].cause = COMM_DISABLED then
+    if j < s & ops[j].status = EXCEPTION & ops[j].cause = COMM_DISABLED then
       n := (n + 1) % RETURNS_MODULUS;
+      if ops[j].comm = c then flag := true; endif;
+    endif;
+    if j < s & ops[j].comm = c & ops[j].kind = SET_COMM & ops[j].status = DONE then
+      flag := false;
     endif;
   endfor;
-  return n != ops[s].returns;
+  return flag & n != ops[s].returns;
 end;
 
 -- Firmware owns a communicator from the first exception it receives for it
@@ -347,7 +357,7 @@ begin
 
   if ops[i].status != EXCEPTION then return; endif;
   if ops[i].cause = COMM_DISABLED then
-    fw_returns[c] := (fw_returns[c] + 1) % RETURNS_MODULUS;
+    fw_returns := (fw_returns + 1) % RETURNS_MODULUS;
   endif;
 
   switch firmware[c]
@@ -420,7 +430,8 @@ var
   partner : array [op_index] of op_number;
   cause   : array [op_index] of op_cause;
   on      : array [comm_id] of boolean;
-  counted : array [comm_id] of return_count;
+  flagged : array [comm_id] of boolean;
+  counted : return_count;
   count   : array [comm_id] of op_number;
   best    : op_number;
   used    : op_number;
@@ -434,9 +445,10 @@ begin
   endfor;
   for k : comm_id do
     on[k] := true;
-    counted[k] := 0;
+    flagged[k] := false;
     count[k] := 0;
   endfor;
+  counted := 0;
 
   for i : op_index do
     if i < issued then
@@ -468,7 +480,8 @@ begin
       elsif !on[c] & ops[i].kind != SET_COMM then
         status[i] := EXCEPTION;
         cause[i] := COMM_DISABLED;
-        counted[c] := (counted[c] + 1) % RETURNS_MODULUS;
+        flagged[c] := true;
+        counted := (counted + 1) % RETURNS_MODULUS;
       else
         switch ops[i].kind
         case ARRIVAL:
@@ -532,10 +545,11 @@ begin
           endif;
 
         case SET_COMM:
-          if RETURNS_COUNT & ops[i].returns != counted[c] then
+          if RETURNS_CHECK & flagged[c] & ops[i].returns != counted then
             status[i] := MISS;
           else
             on[c] := true;
+            flagged[c] := false;
             status[i] := DONE;
           endif;
         endswitch;
@@ -573,12 +587,13 @@ startstate "reset"
     enable[c] := true;
     pending[c] := false;
     unexpected[c] := 0;
-    returns[c] := 0;
+    returned[c] := false;
     firmware[c] := HARDWARE;
     fw_again[c] := false;
     fw_missed[c] := false;
-    fw_returns[c] := 0;
   endfor;
+  returns := 0;
+  fw_returns := 0;
   undefine fw_enable_op;
 end;
 
@@ -625,7 +640,7 @@ ruleset c : comm_id do
     fw_missed[c] := false;
     firmware[c] := ENABLING;
     accept(SET_COMM, 0, c);
-    ops[issued - 1].returns := fw_returns[c];
+    ops[issued - 1].returns := fw_returns;
   end;
 end;
 
