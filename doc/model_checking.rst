@@ -38,7 +38,7 @@ The sizes, state counts and run times are listed below, measured by
 ============ =================================== ============ ======== ======
 Model        Size                                States       Run time Result
 ============ =================================== ============ ======== ======
-messages.m   2 communicators, 3 keys, 2 buckets, 1,129,404    15 s     pass
+messages.m   2 communicators, 3 keys, 2 buckets, 1,129,530    17 s     pass
              banks of 2, shadow depth 1,
              5 operations, counts modulo 3,
              2 threads
@@ -75,10 +75,13 @@ later time. While it holds the communicator it may remove any entry or
 wildcard of it whose append result it has seen and whose end no later result
 has shown. A removal names the operation that appended the entry, which stands
 for the bank and index of the packet, and ``REMOVE_SHADOW`` frees whatever
-its slot holds. The block counts the ``COMM_DISABLED`` exceptions of each
-communicator, and firmware counts the ``COMM_DISABLED`` results that it takes
-and sends its count with every enable. An enable is refused when the counts
-differ, and no ``SET_COMM`` changes the block's count. Firmware sends an
+its slot holds. The block keeps one count of the ``COMM_DISABLED``
+exceptions of both communicators and a returned flag per communicator, which
+each of its ``COMM_DISABLED`` exceptions sets. Firmware keeps one count of
+the ``COMM_DISABLED`` results that it takes and sends it with every enable.
+An enable is refused when the communicator's flag is set and the counts
+differ. Otherwise it enables the communicator and clears the flag, and no
+``SET_COMM`` changes the count. Firmware sends an
 enable only from its firmware state, in which no other ``SET_COMM`` of the
 communicator is outstanding, and the checker confirms that the communicator
 is disabled whenever firmware is in that state. A result that firmware's
@@ -86,9 +89,10 @@ state does not expect is an error, in particular:
 
 * a removal answered with ``CFG_MISS``, or a ``REMOVE_SHADOW`` that frees
   another receive than the one firmware holds;
-* a ``SET_COMM`` answer other than a refusal exactly when its count differs
-  from the number of ``COMM_DISABLED`` exceptions among the older operations
-  of the communicator;
+* a ``SET_COMM`` answer other than a refusal exactly when an older operation
+  of the communicator returned as ``COMM_DISABLED`` after its last enable
+  that succeeded and the count differs from the number of older operations
+  of both communicators returned as ``COMM_DISABLED``;
 * an enable taken while an older operation returned as ``COMM_DISABLED`` had
   not reached firmware when the enable was sent;
 * a ``COMM_DISABLED`` result of an operation accepted before the enable once
@@ -112,11 +116,13 @@ matches or re-posts what it holds. Before the removals were added, a run with
 six operations took 12.8 million states and 314 s, past the limit, so five
 are checked.
 
-The counts are kept modulo 3 in place of 2\ :sup:`16`. A communicator is
-disabled by its second operation at the earliest and the enable is one more,
-so five operations leave at most two returns unseen by an enable and the
-counts never alias. With modulus 2 the checker finds an enable taken while
-two arrivals returned as ``COMM_DISABLED`` were unseen.
+The counts are kept modulo 3 in place of 2\ :sup:`16`. No operation is
+returned before the first communicator is disabled, which takes the second
+operation at the earliest, and the enable is one more. Five operations
+therefore leave at most two returns of both communicators together unseen by
+an enable, and the counts never alias. With modulus 2 the checker finds an
+enable taken while an arrival and a wildcard post of the communicator
+returned as ``COMM_DISABLED`` were unseen.
 
 Pipeline model
 ==============
@@ -252,8 +258,10 @@ except where a rule says otherwise.
    when they share a bucket index or a communicator, whatever their kinds, or
    when one of them is a configuration packet. The message model also passes
    when configuration packets wait only for operations of their communicator,
-   so that constant (``CONFIG_WAITS_ALL``) gives no counterexample there. The
-   pipeline model needs the removal's wait (rule 14).
+   so that constant (``CONFIG_WAITS_ALL``) gives no counterexample there. A
+   younger return of another communicator that decides ahead of an enable
+   would refuse it where acceptance order takes it, but that needs six
+   operations. The pipeline model needs the removal's wait (rule 14).
 2. A wildcard post waits at DECIDE until every older arrival has decided. An
    arrival accepted on the same edge is older.
 3. A post-pipe result never leaves the block ahead of the result of an older
@@ -291,11 +299,12 @@ except where a rule says otherwise.
     one key share an edge, and the post finds the UMQ empty where the
     arrival's append of that cycle counts. With that check set aside,
     counterexample 9 returns.
-13. An enable is refused when the count of ``COMM_DISABLED`` results that it
-    carries differs from the communicator's count of ``COMM_DISABLED``
-    exceptions. No ``SET_COMM`` changes that count, and firmware sends an
-    enable only to a disabled communicator with no other ``SET_COMM`` of it
-    outstanding.
+13. An enable is refused when the communicator's returned flag is set and
+    the count of ``COMM_DISABLED`` results that it carries differs from the
+    block's count of ``COMM_DISABLED`` exceptions of all communicators. Only
+    an enable that succeeds clears the flag, no ``SET_COMM`` changes the
+    count, and firmware sends an enable only to a disabled communicator with
+    no other ``SET_COMM`` of it outstanding.
 14. A ``REMOVE_ENTRY`` waits at DECIDE for every older arrival, and every
     younger arrival waits for it.
 
@@ -352,7 +361,7 @@ lets the block go idle before the append, as the interface specification
 Cases 7 to 9 were each run once on a copy of the RTL with its rule undone,
 and pass on the RTL. Without the refusal, case 7 gets ``CFG_DONE`` where
 ``CFG_MISS`` is due. That copy was made while the refusal came from the
-returned flag, and no copy without the count compare has been run. With a ``REMOVE_ENTRY`` that skips the order wait, case
+returned flag alone, and no copy without the present refusal has been run. With a ``REMOVE_ENTRY`` that skips the order wait, case
 8 gets the arrival queued and the removal done. With the younger operation
 allowed to decide in the cycle of the older one, case 9 stops on the RTL's
 check of two commits to one bucket in a cycle, and with that check compiled
