@@ -44,6 +44,7 @@ module bucket_gate_proof
   input  logic                    comm_pending,
   input  logic                    comm_enable,
   input  logic [COUNT_WIDTH-1:0]  comm_count,
+  input  logic                    comm_returned,
   input  logic [RETURNS_WIDTH-1:0] comm_returns,
   input  logic                    result_ready
 );
@@ -105,6 +106,7 @@ module bucket_gate_proof
     logic                    comm_write_enable;
     logic [COUNT_WIDTH-1:0]  comm_write_count;
     logic                    comm_return;
+    logic                    comm_return_clear;
     logic                    walk_open;
     logic [SEQ_WIDTH-1:0]    post_sequence;
     logic                    result_valid;
@@ -189,6 +191,7 @@ module bucket_gate_proof
     assert (g_copy[1].comm_write_enable == g_copy[0].comm_write_enable);
     assert (g_copy[1].comm_write_count == g_copy[0].comm_write_count);
     assert (g_copy[1].comm_return == g_copy[0].comm_return);
+    assert (g_copy[1].comm_return_clear == g_copy[0].comm_return_clear);
     assert (g_copy[1].walk_open == g_copy[0].walk_open);
     assert (g_copy[1].post_sequence == g_copy[0].post_sequence);
     assert (g_copy[1].result_valid == g_copy[0].result_valid);

@@ -18,9 +18,10 @@ module comm_state
   input  logic                     post_write_enable,
   input  logic [COUNT_WIDTH-1:0]   post_write_count,
 
-  // COMM_DISABLED exceptions committed by each pipe
+  // COMM_DISABLED exceptions committed by each pipe, and enables taken
   input  logic                     arrival_return,
   input  logic                     post_return,
+  input  logic                     post_return_clear,
 
   // Reads, which see a write of the same cycle
   input  logic [6:0]               arrival_comm,
@@ -31,6 +32,7 @@ module comm_state
   input  logic [6:0]               post_comm,
   output logic                     post_enable,
   output logic [COUNT_WIDTH-1:0]   post_count,
+  output logic                     post_returned,
   output logic [RETURNS_WIDTH-1:0] post_returns
 );
 
@@ -73,36 +75,44 @@ module comm_state
   end
 
   // --------------------------------------------------------------------------
-  // Returns counts
+  // Returned flags and returns count
   // --------------------------------------------------------------------------
-  // The two pipes never return one communicator in the same cycle, so each
-  // count steps by one at most.
-  logic [RETURNS_WIDTH-1:0] returns [COMM_COUNT];
+  // Every flag has an enable of its own, so the flags share one gate that
+  // opens on any write of a flag. The count of the block steps by up to two,
+  // because the pipes can return two communicators in one cycle, and loads
+  // itself when an enable alone opens the gate.
+  logic                     returned_clk;
+  logic [COMM_COUNT-1:0]    returned;
+  logic [RETURNS_WIDTH-1:0] returns;
+  logic [RETURNS_WIDTH-1:0] returns_next;
 
-  for (genvar comm = 0; comm < COMM_COUNT; comm++) begin : g_returns
-    logic                     returns_clk;
-    logic                     return_hit;
-    logic [RETURNS_WIDTH-1:0] count;
+  assign returns_next = returns + RETURNS_WIDTH'(arrival_return) + RETURNS_WIDTH'(post_return);
 
-    assign return_hit = (arrival_return && arrival_write_comm == 7'(comm))
-                      | (post_return && post_write_comm == 7'(comm));
+  clock_gate u_returned_gate (
+    .clk         (clk),
+    .enable      (reset | arrival_return | post_return | post_return_clear),
+    .test_enable (scan_en),
+    .gated_clk   (returned_clk)
+  );
 
-    clock_gate u_returns_gate (
-      .clk         (clk),
-      .enable      (reset | return_hit),
-      .test_enable (scan_en),
-      .gated_clk   (returns_clk)
-    );
-
-    always_ff @(posedge returns_clk) begin
-      if (reset) begin
-        count <= '0;
-      end else begin
-        count <= count + 1'b1;
-      end
+  always_ff @(posedge returned_clk) begin
+    if (reset) begin
+      returns <= '0;
+    end else begin
+      returns <= returns_next;
     end
 
-    assign returns[comm] = count;
+    for (int comm = 0; comm < COMM_COUNT; comm++) begin
+      if (reset) begin
+        returned[comm] <= 1'b0;
+      end else if (post_return_clear && post_write_comm == 7'(comm)) begin
+        returned[comm] <= 1'b0;
+      end else if (post_return && post_write_comm == 7'(comm)) begin
+        returned[comm] <= 1'b1;
+      end else if (arrival_return && arrival_write_comm == 7'(comm)) begin
+        returned[comm] <= 1'b1;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -142,11 +152,19 @@ module comm_state
     end
   end
 
-  logic post_return_now;
+  // Flag and count of the post, with the returns committing in this cycle
+  always_comb begin
+    post_returned = returned[post_comm];
+    if (post_return_clear && post_write_comm == post_comm) begin
+      post_returned = 1'b0;
+    end else if (post_return && post_write_comm == post_comm) begin
+      post_returned = 1'b1;
+    end else if (arrival_return && arrival_write_comm == post_comm) begin
+      post_returned = 1'b1;
+    end
+  end
 
-  assign post_return_now = (arrival_return && arrival_write_comm == post_comm)
-                         | (post_return && post_write_comm == post_comm);
-  assign post_returns    = returns[post_comm] + RETURNS_WIDTH'(post_return_now);
+  assign post_returns = returns_next;
 
   // --------------------------------------------------------------------------
   // Checks
@@ -157,6 +175,10 @@ module comm_state
         else $error("two commits to one communicator row in one cycle");
       assert (!(arrival_return && post_return && arrival_write_comm == post_write_comm))
         else $error("two returns of one communicator in one cycle");
+      assert (!(arrival_return && post_return_clear && arrival_write_comm == post_write_comm))
+        else $error("returned flag set and cleared in one cycle");
+      assert (!(post_return && post_return_clear))
+        else $error("one commit both returns and enables");
     end
   end
 

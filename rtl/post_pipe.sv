@@ -104,12 +104,14 @@ module post_pipe
   output logic [6:0]               comm,
   input  logic                     comm_enable,
   input  logic [COUNT_WIDTH-1:0]   comm_count,
+  input  logic                     comm_returned,
   input  logic [RETURNS_WIDTH-1:0] comm_returns,
   output logic                     comm_write,
   output logic [6:0]               comm_write_comm,
   output logic                     comm_write_enable,
   output logic [COUNT_WIDTH-1:0]   comm_write_count,
   output logic                     comm_return,
+  output logic                     comm_return_clear,
 
   // Results
   output logic                    result_valid,
@@ -181,7 +183,7 @@ module post_pipe
   // ==========================================================================
   // Stages
   // ==========================================================================
-  localparam int EXTRA = 7 + 2 * SLOT_WIDTH + SEQ_WIDTH + 7 + COUNT_WIDTH;
+  localparam int EXTRA = 8 + 2 * SLOT_WIDTH + SEQ_WIDTH + 7 + COUNT_WIDTH;
 
   op_t              now;
   logic             exact_valid;
@@ -373,11 +375,14 @@ module post_pipe
   logic                 row_write;
   logic                 row_enable;
   logic                 comm_disabled;
+  logic                 count_differs;
   logic                 refused;
+  logic                 return_clear;
 
   assign comm               = (now.opcode == OP_REMOVE_ENTRY && walk_found) ? walk_found_data[6:0] : now.key[6:0];
   assign pending_comm       = now.key[6:0];
-  assign refused            = now.fields[FIELD_ENABLE] & (now.key[RETURNS_LSB +: RETURNS_WIDTH] != comm_returns);
+  assign count_differs      = now.key[RETURNS_LSB +: RETURNS_WIDTH] != comm_returns;
+  assign refused            = now.fields[FIELD_ENABLE] & comm_returned & count_differs;
   assign wild               = now.fields[FIELD_ANY_SOURCE] | now.fields[FIELD_ANY_TAG];
   assign prq_queue          = ~now.fields[FIELD_QUEUE];
   assign target_word        = prq_queue ? now.append_word : now.search_word;
@@ -479,7 +484,7 @@ module post_pipe
 
       OP_READ_COMM: begin
         code      = RES_CFG_DATA;
-        read_word = {35'b0, comm_returns, comm_enable, comm_pending, comm_count};
+        read_word = {34'b0, comm_returns, comm_returned, comm_enable, comm_pending, comm_count};
       end
 
       OP_REMOVE_ENTRY: begin
@@ -548,14 +553,15 @@ module post_pipe
 
     // The row that the commit writes is made here from the row as older
     // operations leave it.
-    // An enable is refused when its returns field differs from the
-    // communicator's count, because firmware has then not yet taken every
-    // COMM_DISABLED result of the communicator.
+    // An enable is refused while the communicator has a return and the
+    // packet's count differs from the block's, because firmware may then
+    // not yet have taken that return.
     comm_disabled = fault & (cause == CAUSE_COMM_DISABLED);
+    return_clear  = enable_write & now.fields[FIELD_ENABLE] & ~refused;
     row_write     = count_down | (fault & ~comm_disabled) | enable_write;
     row_enable    = enable_write ? now.fields[FIELD_ENABLE] & ~refused
                                  : comm_enable & ~(fault & ~comm_disabled);
-    extra         = {comm_disabled,
+    extra         = {return_clear, comm_disabled,
                    take_slot, clear_slot, row_write, row_enable, now.fields[FIELD_ANY_SOURCE],
                    now.fields[FIELD_ANY_TAG], comm_count - COUNT_WIDTH'(count_down),
                    free_slot, slot, post_sequence, comm};
@@ -576,6 +582,7 @@ module post_pipe
   localparam int CLEAR_SLOT = ANY_TAG + 4;
   localparam int TAKE_SLOT  = ANY_TAG + 5;
   localparam int RETURN     = ANY_TAG + 6;
+  localparam int CLEAR      = ANY_TAG + 7;
 
   assign insert            = commit_fresh & commit_extra[TAKE_SLOT];
   assign insert_slot       = commit_extra[FREE_LSB +: SLOT_WIDTH];
@@ -591,5 +598,6 @@ module post_pipe
   assign comm_write_enable = commit_extra[ROW_ENABLE];
   assign comm_write_count  = commit_extra[COUNT_LSB +: COUNT_WIDTH];
   assign comm_return       = commit_fresh & commit_extra[RETURN];
+  assign comm_return_clear = commit_fresh & commit_extra[CLEAR];
 
 endmodule

@@ -215,8 +215,10 @@ module tag_matcher (
   logic                     post_comm_write_enable;
   logic [COUNT_WIDTH-1:0]   post_comm_write_count;
   logic                     arrival_comm_return;
+  logic                     post_comm_returned;
   logic [RETURNS_WIDTH-1:0] post_comm_returns;
   logic                     post_comm_return;
+  logic                     post_comm_return_clear;
   logic [6:0]               pending_comm;
   logic                     comm_pending;
 
@@ -437,12 +439,14 @@ module tag_matcher (
     .comm                (post_comm_read),
     .comm_enable         (post_comm_enable),
     .comm_count          (post_comm_count),
+    .comm_returned       (post_comm_returned),
     .comm_returns        (post_comm_returns),
     .comm_write          (post_comm_write),
     .comm_write_comm     (post_comm_write_comm),
     .comm_write_enable   (post_comm_write_enable),
     .comm_write_count    (post_comm_write_count),
     .comm_return         (post_comm_return),
+    .comm_return_clear   (post_comm_return_clear),
     .result_valid        (post_result_valid),
     .result_data         (post_result_data),
     .result_ready        (post_result_ready)
@@ -686,6 +690,7 @@ module tag_matcher (
     .post_write_count      (post_comm_write_count),
     .arrival_return        (arrival_comm_return),
     .post_return           (post_comm_return),
+    .post_return_clear     (post_comm_return_clear),
     .arrival_comm          (arrival_comm_read),
     .arrival_enable        (arrival_comm_enable),
     .arrival_count         (arrival_comm_count),
@@ -694,6 +699,7 @@ module tag_matcher (
     .post_comm             (post_comm_read),
     .post_enable           (post_comm_enable),
     .post_count            (post_comm_count),
+    .post_returned         (post_comm_returned),
     .post_returns          (post_comm_returns)
   );
 
