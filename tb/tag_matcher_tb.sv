@@ -129,8 +129,8 @@ module tag_matcher_tb;
   bit          result_held;
   logic [95:0] result_held_data;
 
-  // Firmware's count of COMM_DISABLED results taken, per communicator
-  logic [15:0] firmware_returns [128];
+  // Firmware's count of COMM_DISABLED results taken, of all communicators
+  logic [15:0] firmware_returns;
 
   // Throughput windows, [window][stream]
   localparam int WINDOWS = 21;
@@ -160,9 +160,7 @@ module tag_matcher_tb;
     res_seeded = 0;
     case_running = 0;
     random_fill_percent = 0;
-    foreach (firmware_returns[comm]) begin
-      firmware_returns[comm] = '0;
-    end
+    firmware_returns = '0;
     for (int stream = 0; stream < 2; stream++) begin
       taken[stream] = 0;
       busy[stream] = 0;
@@ -222,9 +220,7 @@ module tag_matcher_tb;
           board.result(res_data, cycle);
         end
         board.reset_block();
-        foreach (firmware_returns[comm]) begin
-          firmware_returns[comm] = '0;
-        end
+        firmware_returns = '0;
         result_held = 0;
       end else if ((!power_on || reset_edges >= POWER_ON_SETTLE)
                    && (arr_ready !== 1'b0 || post_ready !== 1'b0 || res_valid !== 1'b0)) begin
@@ -321,7 +317,7 @@ module tag_matcher_tb;
   function automatic void count_return(logic [95:0] word);
     if ((word[3:0] == CODE_ARR_EXCEPTION || word[3:0] == CODE_POST_EXCEPTION)
         && word[89:87] == CAUSE_COMM_DISABLED) begin
-      firmware_returns[word[10:4]]++;
+      firmware_returns++;
     end
   endfunction
 
@@ -432,8 +428,7 @@ module tag_matcher_tb;
 
       // Firmware writes its count into an enable as it sends it
       if (current[STREAM_POST].data[127:124] == OPCODE_SET_COMM && !current[STREAM_POST].returns_given) begin
-        current[STREAM_POST].data[101:86] = firmware_returns[current[STREAM_POST].data[6:0]]
-                                            + current[STREAM_POST].returns_skew;
+        current[STREAM_POST].data[101:86] = firmware_returns + current[STREAM_POST].returns_skew;
       end
       post_data = current[STREAM_POST].data;
       post_valid = 1'b1;
@@ -2753,12 +2748,12 @@ module tag_matcher_tb;
     end
   endtask
 
-  // The return counts share one clock gate, so a count write of one
-  // communicator clocks the counts of all others. Each arrival exception
+  // The returned flags share one clock gate, so a flag write of one
+  // communicator clocks the flags of all others. Each arrival exception
   // follows a post of another communicator, so that the post pipe's commit
   // register holds something else then. The rows around are read before
-  // their own counts change.
-  task automatic return_counts_around(logic [6:0] comm);
+  // their own flags change.
+  task automatic returned_flags_around(logic [6:0] comm);
     logic [6:0] lower;
     logic [6:0] upper;
     logic [58:0] receive_key;
@@ -2768,7 +2763,7 @@ module tag_matcher_tb;
     upper = comm + 7'd1;
     receive_key = key_in_bucket(comm ^ 7'h40, 20'd1, 32'h0000_4a00 + 32'(comm), 2'd3, 8'd200 + 8'(comm[4:0]));
 
-    // Neighbours returned while the count of comm stays
+    // Neighbours returned while the flag of comm stays
     void'(source.send_packet(set_comm_packet(lower, 0), CODE_CFG_DONE));
     void'(source.send_packet(set_comm_packet(upper, 0), CODE_CFG_DONE));
     post_id = source.post_receive(receive_key, source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
@@ -2780,7 +2775,7 @@ module tag_matcher_tb;
     read_rows_around(comm);
     drain();
 
-    // Own count raised right behind its disable, and again behind a read
+    // Own flag set right behind its disable, and again behind a read
     post_id = source.send_packet(set_comm_packet(comm, 0), CODE_CFG_DONE);
     void'(source.push_after(STREAM_ARRIVAL, arrival_header(make_key(comm, 20'd3, 32'd3), source.fresh_handle()),
                             post_id, 0, CODE_ARR_EXCEPTION));
@@ -2790,7 +2785,7 @@ module tag_matcher_tb;
     void'(source.arrive(make_key(comm, 20'd4, 32'd4), source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
 
-    // Neighbours' stale enables are refused and change no count
+    // Neighbours' stale enables are refused and change no flag
     void'(source.enable_stale(lower));
     read_rows_around(comm);
     void'(source.enable_stale(upper));
@@ -3032,10 +3027,10 @@ module tag_matcher_tb;
     end
     drain();
 
-    // Return counts written around communicators 1, 9 and so on to 121,
+    // Returned flags written around communicators 1, 9 and so on to 121,
     // so that every row is read
     for (int comm = 1; comm < 128; comm += 8) begin
-      return_counts_around(comm);
+      returned_flags_around(comm);
     end
   endtask
 
