@@ -5134,6 +5134,170 @@ module tag_matcher_tb;
     end
   endtask
 
+
+  // Two communicators disabled by SET_COMM, with their flags left as they are
+  task automatic disable_pair(logic [6:0] first, logic [6:0] second);
+    void'(source.send_packet(set_comm_packet(first, 0), CODE_CFG_DONE));
+    void'(source.send_packet(set_comm_packet(second, 0), CODE_CFG_DONE));
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 7: enable with the returned flag clear
+  // --------------------------------------------------------------------------
+  // Only a set flag lets the count refuse an enable. Communicator 21
+  // returns twice, so that the block's count is 2 while 20 and 22 are
+  // disabled without a return, and their enables carry counts that match
+  // nothing. An enable 0 of 23 leaves its flag set.
+  task automatic enable_with_flag_clear();
+    logic [58:0] key;
+    int message_id;
+    int enable_id;
+
+    disable_pair(7'd20, 7'd21);
+    void'(source.arrive(make_key(7'd21, 20'd1, 32'h0002_1001), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    void'(source.arrive(make_key(7'd21, 20'd2, 32'h0002_1002), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+
+    // Disabled by SET_COMM, count far off
+    void'(source.send_packet(read_comm_packet(7'd20), CODE_CFG_DATA));
+    enable_id = source.set_comm_counted(7'd20, 1, 16'h8002, CODE_CFG_DONE);
+    void'(source.send_packet(read_comm_packet(7'd20), CODE_CFG_DATA));
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(key_in_bucket(7'd20, 20'd3, 32'h0002_0003, 2'd1, 8'd33),
+                                                           source.fresh_handle()),
+                            enable_id, 0, CODE_ARR_QUEUED));
+    drain();
+
+    // Disabled by a refused wildcard, count one short
+    key = key_in_bucket(7'd22, 20'd1, 32'h0002_2001, 2'd2, 8'd34);
+    message_id = source.arrive(key, source.fresh_handle(), CODE_ARR_QUEUED);
+    drain();
+    void'(source.post_receive(make_key(7'd22, 20'd0, 32'h0002_2001), source.fresh_handle(), 1, 0,
+                              CODE_POST_EXCEPTION));
+    void'(source.send_packet(read_comm_packet(7'd22), CODE_CFG_DATA));
+    drain();
+    void'(source.send_packet(remove_entry_packet(key, QUEUE_UMQ, 2'd2, source.arrival_index(message_id)),
+                             CODE_CFG_DONE));
+    void'(source.set_comm_counted(7'd22, 1, 16'd1, CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(7'd22), CODE_CFG_DATA));
+    drain();
+
+    // Returned: refused until the count is firmware's, then the flag is clear
+    void'(source.enable_after_refusal(7'd21));
+    void'(source.send_packet(read_comm_packet(7'd21), CODE_CFG_DATA));
+    void'(source.send_packet(set_comm_packet(7'd21, 0), CODE_CFG_DONE));
+    void'(source.set_comm_counted(7'd21, 1, 16'h0123, CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(7'd21), CODE_CFG_DATA));
+    drain();
+
+    // An enable 0 keeps a set flag
+    void'(source.send_packet(set_comm_packet(7'd23, 0), CODE_CFG_DONE));
+    drain();
+    void'(source.arrive(make_key(7'd23, 20'd1, 32'h0002_3001), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+    void'(source.send_packet(set_comm_packet(7'd23, 0), CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(7'd23), CODE_CFG_DATA));
+    void'(source.enable_after_refusal(7'd23));
+    void'(source.send_packet(read_comm_packet(7'd23), CODE_CFG_DATA));
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 8: enable behind another communicator's unseen return
+  // --------------------------------------------------------------------------
+  // Communicator 24 has returned and firmware has taken it. An arrival of
+  // 25 then returns while res_ready is held low, so the enable of 24 goes
+  // out with a count one short of the block's and is refused. The next
+  // attempt, sent once the refusal is taken, carries both returns.
+  task automatic enable_behind_unseen_return();
+    int arrival_id;
+    int enable_id;
+    int wait_cycles;
+
+    disable_pair(7'd24, 7'd25);
+    void'(source.arrive(make_key(7'd24, 20'd1, 32'h0002_4001), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+
+    res_hold = 1;
+    arrival_id = source.arrive(make_key(7'd25, 20'd1, 32'h0002_5001), source.fresh_handle(), CODE_ARR_EXCEPTION);
+    enable_id = source.push_after(STREAM_POST, set_comm_packet(7'd24, 1), arrival_id, 20, CODE_CFG_MISS);
+    for (wait_cycles = 0; wait_cycles < 200 && last_accepted_id[STREAM_POST] < enable_id; wait_cycles++) begin
+      @(posedge clk);
+    end
+    idle_cycles(20);
+    res_hold = 0;
+    drain();
+
+    enable_id = source.enable_after(7'd24, enable_id);
+    void'(source.send_packet(read_comm_packet(7'd24), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd25), CODE_CFG_DATA));
+    void'(source.enable_after(7'd25, enable_id));
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 9: returns count across 2^16
+  // --------------------------------------------------------------------------
+  localparam int WRAP_RETURNS = 65536;
+  localparam int WRAP_READS   = 6;
+
+  // Key of a disabled communicator that keeps off the parity fault buckets.
+  // Each pipe keeps to two banks of its own, to avoid bank conflicts.
+  function automatic logic [58:0] wrap_key(logic [6:0] comm, int index);
+    logic [58:0] key;
+    int shift;
+    shift = 0;
+    do begin
+      key = key_in_bucket(comm, 20'(index), 32'h0003_0000 + 32'(index), {comm[0], 1'(index)},
+                          8'((index + 100 * comm[0] + shift) % 200));
+      shift++;
+    end while (source.touches_parity_bucket(STREAM_ARRIVAL, arrival_header(key, 12'd1)));
+    return key;
+  endfunction
+
+  // Communicators 100 and 101 are disabled, and their arrivals and POSTs
+  // return back to back on both pipes until the count nears 2^16. Single
+  // arrivals of 100 then step it across the wrap, each read behind it.
+  task automatic returns_count_wrap();
+    longint start;
+    int bulk;
+    int arrival_id;
+    int read_ids[$];
+    string counts;
+
+    disable_pair(7'd100, 7'd101);
+    start = cycle;
+
+    // Both pipes at full rate
+    bulk = (WRAP_RETURNS - WRAP_READS + 2) / 2;
+    for (int index = 0; index < bulk; index++) begin
+      arrival_id = source.arrive(wrap_key(7'd100, index), source.fresh_handle(), CODE_ARR_EXCEPTION);
+      void'(source.post_receive(wrap_key(7'd101, index), source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
+    end
+    read_ids.push_back(source.push_after(STREAM_POST, read_comm_packet(7'd100), arrival_id, 0, CODE_CFG_DATA));
+
+    // Across the wrap, one return at a time, each arrival behind the read before
+    for (int index = 0; index < WRAP_READS; index++) begin
+      arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(wrap_key(7'd100, bulk + index), source.fresh_handle()),
+                                     read_ids[index], 0, CODE_ARR_EXCEPTION);
+      read_ids.push_back(source.push_after(STREAM_POST, read_comm_packet(7'd100), arrival_id, 0, CODE_CFG_DATA));
+    end
+    drain();
+    counts = "";
+    foreach (read_ids[index]) begin
+      counts = {counts, $sformatf(" %04h", source.post_result(read_ids[index]) >> 18 & 96'hffff)};
+    end
+    $display("INFO returns count wrap: %0d returns in %0d cycles, counts read%s", 2 * bulk + WRAP_READS,
+             cycle - start, counts);
+
+    // Enables on the wrapped count
+    void'(source.enable_after_refusal(7'd100));
+    void'(source.send_packet(read_comm_packet(7'd100), CODE_CFG_DATA));
+    void'(source.send_packet(set_comm_packet(7'd101, 1), CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(7'd101), CODE_CFG_DATA));
+    drain();
+  endtask
+
   // --------------------------------------------------------------------------
   // Cases in turn, each from reset
   // --------------------------------------------------------------------------
@@ -5158,7 +5322,10 @@ module tag_matcher_tb;
             long_walk_against_appends(QUEUE_UMQ, 2'd2, 8'd60, 100);
           end
           5: firmware_exception_order();
-          default: enable_under_steady_traffic();
+          6: enable_under_steady_traffic();
+          7: enable_with_flag_clear();
+          8: enable_behind_unseen_return();
+          default: returns_count_wrap();
         endcase
         drain();
       end
@@ -5208,6 +5375,9 @@ module tag_matcher_tb;
     play_case(4, "long_walk_against_appends", 12000);
     play_case(5, "exception_order", 60000);
     play_case(6, "enable_under_steady_traffic", 8000);
+    play_case(7, "enable_with_flag_clear", 8000);
+    play_case(8, "enable_behind_unseen_return", 8000);
+    play_case(9, "returns_count_wrap", 140000);
   endtask
 
   // ==========================================================================
