@@ -741,7 +741,8 @@ of the shadow depth, which found four faults (K1 to K4) and fourteen places
 where the documents were false or left a behaviour at the ports open. The
 fixes of the four faults change the enable protocol and two order rules, so
 their plan was reviewed with its RTL before the layout run (findings K1a to
-K1c). The runs are recorded in *Run F13: release 1.5* and *Run M8: mutants
+K1c). The first layout run of the fixes read the area of K1's first form
+(finding K1d). The runs are recorded in *Run F13: release 1.5* and *Run M8: mutants
 of release 1.5*.
 
 .. list-table::
@@ -758,9 +759,10 @@ of release 1.5*.
        is refused at every ``SET_COMM``, because the returned flag covers
        firmware's whole round trip.
      - Serious
-     - Each row counts its ``COMM_DISABLED`` exceptions, ``SET_COMM``
-       carries firmware's count, and the enable is refused only when the
-       two differ.
+     - The block counts every ``COMM_DISABLED`` exception in one count,
+       ``SET_COMM`` carries firmware's count, and the enable is refused only
+       while the communicator's returned flag is set and the two counts
+       differ.
      - ``enable_under_steady_traffic`` in ``test=exceptions``
    * - K2
      - A wildcard misses the shadow slot that an older arrival of its
@@ -810,3 +812,12 @@ of release 1.5*.
      - Minor
      - 61.7 us, with both pipes.
      - None needed
+   * - K1d
+     - A 16-bit returns count in each of the 128 rows adds 2,048 flops, 128
+       clock gates and 128 incrementers, and the frozen outline then starts
+       at 57.4% against 54% (run L26).
+     - Serious
+     - One count for the block and the returned flag of release 1.4 in each
+       row. An enable is then also refused while another communicator's
+       return is unseen, which the interface states.
+     - Run F13, the floorplan check

@@ -448,32 +448,32 @@ Firmware
 ========
 
 Host firmware handles every exception result and must follow the enable
-protocol of *Message tag matcher: interface*, section Exceptions. For each
-communicator, firmware keeps a count of the ``COMM_DISABLED`` results that it
-has taken from the result port, modulo 65,536, and sends it in the
+protocol of *Message tag matcher: interface*, section Exceptions. Firmware
+keeps one count of the ``COMM_DISABLED`` results of all communicators that
+it has taken from the result port, modulo 65,536, and sends it in the
 ``returns`` field of every ``SET_COMM``. To enable a communicator, firmware
 first handles the results that it has counted and then sends ``SET_COMM``
-with enable 1. The block compares the count with its own count of the
-communicator's ``COMM_DISABLED`` exceptions and refuses the enable with
-``CFG_MISS`` when they differ, which happens when an exception that the block
-has counted had not reached firmware when it took its count. Firmware then
-handles the results taken up to the ``CFG_MISS`` and sends ``SET_COMM`` again
-with its updated count.
+with enable 1. The block refuses the enable with ``CFG_MISS`` when the
+communicator's returned flag is set and its own count differs, which
+happens when an exception that the block has counted had not reached
+firmware when it took its count. Firmware then handles the results taken up
+to the ``CFG_MISS`` and sends ``SET_COMM`` again with its updated count.
 
 Firmware sends an enable only to a disabled communicator, and only while no
-other ``SET_COMM`` of it is outstanding. The count holds only
-``COMM_DISABLED`` exceptions, so an enable sent to an enabled communicator
-could enable it again after another exception had just disabled it, before
-firmware has seen that exception.
+other ``SET_COMM`` of it is outstanding. Only ``COMM_DISABLED`` sets the flag,
+so an enable sent to an enabled communicator could enable it again after
+another exception had just disabled it, before firmware has seen that
+exception.
 
 Only exceptions between firmware's count and the block's decision refuse an
-enable. The window is firmware's own time from taking its count to sending
-``SET_COMM``, plus about 8 cycles from the acceptance of the packet to its
-decision, and an arrival of the communicator accepted in it is returned and
-unseen. The enable of a communicator whose arrivals keep coming therefore
-succeeds once that window holds none of them, after a few attempts when
-they come once in 100 cycles, and never while they come every 8 cycles or
-more often. An enable can be refused several times in a row, and firmware
-should not treat a refusal as an error. A wrong enable would need 65,536
-``COMM_DISABLED`` exceptions of one communicator in the window, which take
-at least 61.7 us with both pipes at one operation every two cycles.
+enable, and those of any communicator count while the flag is set. The
+window is firmware's own time from taking its count to sending ``SET_COMM``,
+plus about 8 cycles from the acceptance of the packet to its decision, and
+an arrival accepted in it that is returned is unseen. The enable of a
+communicator therefore succeeds once that window holds no return, after one
+or two attempts when the arrivals of disabled communicators come once in
+100 cycles, and never while those of the communicator itself come every 8
+cycles or more often. An enable can be refused several times in a row, and
+firmware should not treat a refusal as an error. A wrong enable would need
+65,536 ``COMM_DISABLED`` exceptions in the window, which take at least
+61.7 us with both pipes at one operation every two cycles.

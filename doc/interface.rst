@@ -224,7 +224,8 @@ REMOVE_ENTRY   83:76     index      Entry index
 REMOVE_SHADOW  80:76     slot       Shadow slot
 SET_COMM       6:0       comm       Communicator
 SET_COMM       85        enable     New enable
-SET_COMM       101:86    returns    ``COMM_DISABLED`` results taken
+SET_COMM       101:86    returns    ``COMM_DISABLED`` results taken, all
+                                    communicators
 WRITE_SEQ      47:0      sequence   Next post sequence number
 ============== ========= ========== ==========================================
 
@@ -308,9 +309,12 @@ Bits      Field      Meaning
 10:0      unexpected UMQ entries of this communicator
 11        pending    Some shadow slot holds a wildcard of this communicator
 12        enable     Communicator is matched in hardware
-28:13     returns    ``COMM_DISABLED`` exceptions of this communicator,
-                     modulo 2\ :sup:`16`
-63:29     zero       Read as 0
+13        returned   An operation of this communicator was returned as
+                     ``COMM_DISABLED`` since the enable that last
+                     enabled it
+29:14     returns    ``COMM_DISABLED`` exceptions of all communicators,
+                     modulo 2\ :sup:`16` (the same in every row)
+63:30     zero       Read as 0
 ========= ========== ==========================================================
 
 Results
@@ -418,29 +422,34 @@ again.
 
 Arrivals keep coming while an enable travels from firmware to the block, and
 one that is returned as ``COMM_DISABLED`` in that time would be overtaken by
-a later arrival that hardware matches. The communicator row therefore counts
-every ``COMM_DISABLED`` exception of the communicator (arrival or ``POST``) in
-its ``returns`` field, modulo 2\ :sup:`16`. Firmware counts the
-``COMM_DISABLED`` results of the communicator that it has taken from the
-result port in the same way and sends that count in the ``returns`` field of
-``SET_COMM``. A ``SET_COMM`` with enable 1 whose count equals the row's
-enables the communicator and answers ``CFG_DONE``. With another count the
-communicator is disabled and the answer is ``CFG_MISS``. That answer
-leaves after the results of every operation of the communicator accepted
-before it, so firmware handles those and sends ``SET_COMM`` again with its
-updated count. A ``SET_COMM`` with enable 0 always disables the communicator
-and answers ``CFG_DONE``, and its count is ignored. No ``SET_COMM`` changes
-the row's count.
+a later arrival that hardware matches. The block therefore counts every
+``COMM_DISABLED`` exception (arrival or ``POST``, of any communicator) in one
+``returns`` count, modulo 2\ :sup:`16`, and each communicator row has a
+``returned`` flag, which every ``COMM_DISABLED`` exception of the
+communicator sets. Firmware counts the ``COMM_DISABLED`` results that it has
+taken from the result port in the same way and sends that count in the
+``returns`` field of ``SET_COMM``. A ``SET_COMM`` with enable 1 is refused
+when the communicator's flag is set and the two counts differ: the
+communicator is disabled, its flag stays set and the answer is
+``CFG_MISS``. Otherwise it enables the communicator, clears its flag and
+answers ``CFG_DONE``. The flag and the count are read when the ``SET_COMM``
+decides, after every earlier arrival of the communicator. A refusal leaves
+after the results of every operation of the communicator accepted before
+it, so firmware handles those and sends ``SET_COMM`` again with its updated
+count. A ``SET_COMM`` with enable 0 always disables the communicator and
+answers ``CFG_DONE``, and its count is ignored. No ``SET_COMM`` changes the
+count, and only an enable that succeeds clears a flag.
 
 An enable with enable 1 may be sent only to a disabled communicator, with no
-other ``SET_COMM`` of it outstanding, because the count holds only
-``COMM_DISABLED`` exceptions. An arrival of the communicator accepted up to 8
-edges before the ``SET_COMM`` is returned before the ``SET_COMM`` decides,
-and its result cannot have reached firmware, so the enable of a communicator
-whose arrivals come every 8 cycles or more often is refused every time. A
-wrong enable needs 65,536 ``COMM_DISABLED`` exceptions between firmware's
-count and the decision, at least 61.7 us at one operation every two cycles
-on each pipe.
+other ``SET_COMM`` of it outstanding, because only ``COMM_DISABLED`` sets the
+flag. An enable is also refused while the communicator's flag is set and a
+``COMM_DISABLED`` result of another communicator has not reached firmware.
+An arrival of the communicator accepted up to 8 edges before the
+``SET_COMM`` is returned before the ``SET_COMM`` decides, and its result
+cannot have reached firmware, so the enable of a communicator whose arrivals
+come every 8 cycles or more often is refused every time. A wrong enable
+needs 65,536 ``COMM_DISABLED`` exceptions between firmware's count and the
+decision, at least 61.7 us at one operation every two cycles on each pipe.
 
 Firmware can take a UMQ message out with ``REMOVE_ENTRY`` (which also
 lowers the unexpected count) and a receive out with ``REMOVE_ENTRY`` or
@@ -581,5 +590,5 @@ banks (about 260 cycles) and then raises both ready outputs. The first
 transfer after reset may happen on the first edge at which ready is high.
 
 After reset every queue and the shadow list are empty, every communicator is
-enabled with its pending flag clear and its unexpected and returns counts
+enabled with its pending and returned flags clear and its unexpected count
 at 0, and both sequence counters are 0.

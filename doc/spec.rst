@@ -60,13 +60,13 @@ Queue controller (2)  Four banks, free bitmaps, bucket cache, entry write
 Bank (8)              Bucket table and entry store behind wrappers, key
                       compare, next-pointer path
 Shadow list           Wildcard receives in flops, masked compare, order matrix
-Communicator state    128 rows of enable, returns count, pending flag and
-                      unexpected count, drain barrier
+Communicator state    128 rows of enable, returned flag, pending flag and
+                      unexpected count, one returns count, drain barrier
 Result stage          Output register at the east edge, arrival results first,
                       queue for post-pipe results
 Reset and init        Two pin flops, pipelined fanout tree, bucket-word walk
-Clock gates           ICG wrappers on register groups (382) and on the SRAM
-                      clocks (16), 398 in all
+Clock gates           ICG wrappers on register groups (255) and on the SRAM
+                      clocks (16), 271 in all
 ===================== =========================================================
 
 Each bank holds one ``fakeram7_256x32`` bucket table and one
@@ -94,13 +94,18 @@ number and handle.
 
 A communicator's pending flag is set while any wildcard of that communicator
 is in the shadow list, and its unexpected count (11 bits) holds the number of
-its UMQ entries. Its returns count (16 bits) counts its ``COMM_DISABLED``
-exceptions modulo 2\ :sup:`16` as they commit, and a ``SET_COMM`` enable is
-refused when the count that it carries differs, so that an arrival returned
-while the enable was on its way cannot be overtaken by a later one that
-hardware matches. The compare is made when the ``SET_COMM`` decides, which
-is after every older arrival has decided (order wait), and the count then
-includes an exception that commits in that cycle.
+its UMQ entries. Its returned flag is set by each of its ``COMM_DISABLED``
+exceptions as they commit and cleared by an enable that succeeds. One 16-bit
+returns count, shared by all communicators, counts every ``COMM_DISABLED``
+exception and steps by up to two a cycle, one for each pipe. A ``SET_COMM``
+enable is refused when the flag is set and the count that it carries
+differs, so that an arrival returned while the enable was on its way cannot
+be overtaken by a later one that hardware matches. A count in each row would
+let busy communicators refuse only their own enables, but its 2,048 flops
+and 128 incrementers would start the frozen outline at 57.4% (run L26). The
+compare is made when the ``SET_COMM`` decides, which is after every older
+arrival has decided (order wait), and the flag and count then include an
+exception that commits in that cycle.
 
 Data formats
 ============
@@ -448,8 +453,8 @@ output and queue gates, and the shadow list its slot and order gates.
 Unit                Group                                     Flops Gates Enable
 =================== ========================================= ===== ===== ==============================================
 Communicator state  Row (enable and unexpected count)            12   128 Reset, or a commit to the row's communicator
-Communicator state  Returns count                                16   128 Reset, or a ``COMM_DISABLED`` of the row's
-                                                                          communicator
+Communicator state  Returned flags and the returns count        144     1 Reset, a ``COMM_DISABLED`` or an enable
+                                                                          that succeeds
 Reset and init      Init walk address and done flag               9     1 Reset, or the walk still running
 Queue controller    Bucket cache line (tag and word)             42     8 An update or a fill placed in the line
 Queue controller    Entry buffer slot body (key, sequence,      120    10 A create or a completion placed in the slot
@@ -512,6 +517,7 @@ Queue controller    Entry word parity bit (one per slot)               Single fl
                                                                        and link
 Queue controller    Slot and line flags, lookup hits, room flags       Load on every cycle
 Shadow list         Order matrix bits, behind the order gate           Each bit has an enable of its own
+Communicator state  Returned flags, behind their gate                  Each flag has an enable of its own
 Shadow list         Slot valid flags                                   Set and cleared by slot, one flop each
 Result stage        Queue pointers and ``res_valid``                   Fewer than eight flops under one enable
 Reset and init      Pin flops, fanout tree and ready phase             Load on every cycle
