@@ -39,11 +39,6 @@ package reference_model_pkg;
       int     stream;
     } borrow_t;
 
-    typedef struct {
-      int     comm;
-      longint result_cycle;
-    } recent_return_t;
-
     // ========================================================================
     // State
     // ========================================================================
@@ -74,15 +69,8 @@ package reference_model_pkg;
     bit            comm_returned   [128];
     int            comm_unexpected [128];
 
-    // Block's count of COMM_DISABLED results in acceptance order, and the
-    // recent arrival returns, whose commits may fall on either side of a
-    // configuration packet's decision
+    // Block's count of COMM_DISABLED results
     logic [15:0]   returns_count;
-    recent_return_t recent_returns[$];
-
-    // Younger arrivals that may have committed a return before the packet
-    // being checked decided, which the scoreboard sets before each packet
-    int            younger_returns;
 
     // Exact POST that ended as PARITY after a walk, while no arrival of its
     // communicator has been returned since; -1 when there is none
@@ -127,8 +115,6 @@ package reference_model_pkg;
         walk_parity_order[comm] = -1;
       end
       returns_count = '0;
-      recent_returns.delete();
-      younger_returns = 0;
       post_sequence = '0;
       arrival_sequence = '0;
     endfunction
@@ -558,10 +544,6 @@ package reference_model_pkg;
       returns_count++;
       if (stream == STREAM_ARRIVAL) begin
         walk_parity_order[comm] = -1;
-        recent_returns.push_back('{comm, op.result_cycle});
-        if (recent_returns.size() > 64) begin
-          void'(recent_returns.pop_front());
-        end
       end
     endfunction
 
@@ -783,52 +765,17 @@ package reference_model_pkg;
       end
     endfunction
 
-    // The block's count read when a packet decides. Returns of other
-    // communicators' arrivals whose results left after the packet was
-    // accepted may still be uncommitted, and younger arrivals may already
-    // have committed theirs, so the count lies in a window from lowest.
-    function void count_window(input operation_t op, output logic [15:0] lowest, output int spread);
-      int late;
-      late = 0;
-      foreach (recent_returns[index]) begin
-        if (recent_returns[index].comm != op.data[6:0] && recent_returns[index].result_cycle > op.accept_cycle) begin
-          late++;
-        end
-      end
-      lowest = returns_count - 16'(late);
-      spread = late + younger_returns;
-    endfunction
-
-    function bit in_window(input logic [15:0] count, input logic [15:0] lowest, input int spread);
-      logic [15:0] offset;
-      offset = count - lowest;
-      return offset <= spread;
-    endfunction
-
-    function void read_comm(input operation_t op, inout expectation_t check);
+    function void read_comm(input logic [127:0] data, inout expectation_t check);
       int comm;
-      int spread;
-      logic [15:0] lowest;
-      logic [15:0] count;
       logic [63:0] row;
-      comm = op.data[6:0];
-      count_window(op, lowest, spread);
+      comm = data[6:0];
       row = '0;
       row[10:0] = comm_unexpected[comm];
       row[11] = comm_pending(comm);
       row[12] = comm_enable[comm];
       row[13] = comm_returned[comm];
-      row[29:14] = lowest;
+      row[29:14] = returns_count;
       check.expected = data_word(row);
-
-      // Count field checked against its window when returns were in flight
-      if (spread > 0) begin
-        count = op.result[33:18];
-        check.care[33:18] = '0;
-        if (!in_window(count, lowest, spread)) begin
-          check.note = $sformatf("returns count %0d outside %0d to %0d", count, lowest, lowest + 16'(spread));
-        end
-      end
     endfunction
 
     function void read_shadow(input logic [127:0] data, inout expectation_t check);
@@ -906,35 +853,19 @@ package reference_model_pkg;
       remove_wildcard_at(position, op, check);
     endfunction
 
-    // An enable of a returned communicator is refused while its count
-    // differs from the block's. Inside a window of returns in flight either
-    // answer can be right, and the observed one binds.
-    function void set_comm(input operation_t op, inout expectation_t check);
+    // An enable of a returned communicator is refused when the packet's
+    // count differs from the block's
+    function void set_comm(input logic [127:0] data, inout expectation_t check);
       int comm;
-      int spread;
-      logic [15:0] lowest;
-      logic [15:0] count;
-      bit refused;
-      comm = op.data[6:0];
-      count = op.data[101:86];
-      refused = 0;
-      if (op.data[85] && comm_returned[comm]) begin
-        count_window(op, lowest, spread);
-        if (!in_window(count, lowest, spread)) begin
-          refused = 1;
-        end else if (spread > 0) begin
-          refused = op.result[3:0] == CODE_CFG_MISS;
-        end
-      end
-
+      comm = data[6:0];
       check.expected = result_word(CODE_CFG_DONE, '0, '0, '0, '0);
-      if (refused) begin
+      if (data[85] && comm_returned[comm] && data[101:86] != returns_count) begin
         check.expected[3:0] = CODE_CFG_MISS;
         check.expected[10:4] = comm;
         comm_enable[comm] = 0;
       end else begin
-        comm_enable[comm] = op.data[85];
-        if (op.data[85]) begin
+        comm_enable[comm] = data[85];
+        if (data[85]) begin
           comm_returned[comm] = 0;
         end
       end
@@ -964,11 +895,11 @@ package reference_model_pkg;
         OPCODE_POST:          post(op, check);
         OPCODE_READ_BUCKET:   read_bucket(data, check);
         OPCODE_READ_ENTRY:    read_entry(data, check);
-        OPCODE_READ_COMM:     read_comm(op, check);
+        OPCODE_READ_COMM:     read_comm(data, check);
         OPCODE_READ_SHADOW:   read_shadow(data, check);
         OPCODE_REMOVE_ENTRY:  remove_entry(op, check);
         OPCODE_REMOVE_SHADOW: remove_shadow(op, check);
-        OPCODE_SET_COMM:      set_comm(op, check);
+        OPCODE_SET_COMM:      set_comm(data, check);
         OPCODE_WRITE_SEQ: begin
           post_sequence = data[47:0];
           check.expected = result_word(CODE_CFG_DONE, '0, '0, '0, '0);

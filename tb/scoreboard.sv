@@ -222,30 +222,12 @@ package scoreboard_pkg;
       end
     endfunction
 
-    // Younger arrivals of other communicators, accepted before the packet's
-    // result, that may have committed a return ahead of its decision
-    function int younger_returns(operation_t op);
-      int count;
-      count = 0;
-      foreach (arrivals[position]) begin
-        if (arrivals[position].accept_cycle < op.result_cycle && arrivals[position].data[6:0] != op.data[6:0]
-            && (!arrivals[position].has_result || (arrivals[position].result[3:0] == CODE_ARR_EXCEPTION
-                                                   && arrivals[position].result[89:87] == CAUSE_COMM_DISABLED))) begin
-          count++;
-        end
-      end
-      return count;
-    endfunction
-
     function void check(operation_t op);
       expectation_t expectation;
       entry_reference_t entry;
       logic [95:0] difference;
       int latency;
 
-      if (op.stream == STREAM_POST) begin
-        model.younger_returns = younger_returns(op);
-      end
       expectation = model.execute(op);
       checked++;
       difference = (op.result ^ expectation.expected) & expectation.care;
