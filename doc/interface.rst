@@ -433,7 +433,7 @@ when the communicator's flag is set and the two counts differ: the
 communicator is disabled, its flag stays set and the answer is
 ``CFG_MISS``. Otherwise it enables the communicator, clears its flag and
 answers ``CFG_DONE``. The flag and the count are read when the ``SET_COMM``
-decides, after every earlier arrival of the communicator. A refusal leaves
+decides, after every earlier arrival of every communicator. A refusal leaves
 after the results of every operation of the communicator accepted before
 it, so firmware handles those and sends ``SET_COMM`` again with its updated
 count. A ``SET_COMM`` with enable 0 always disables the communicator and
