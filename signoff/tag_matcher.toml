@@ -54,16 +54,13 @@ reason = "arrival header bits 127:71 are reserved and ignored by the matcher"
 [[allow]]
 what   = "unread_input"
 names  = [
-  "post_data[86]", "post_data[87]", "post_data[88]", "post_data[89]", "post_data[90]",
-  "post_data[91]", "post_data[92]", "post_data[93]", "post_data[94]", "post_data[95]",
-  "post_data[96]", "post_data[97]", "post_data[98]", "post_data[99]", "post_data[100]",
-  "post_data[101]", "post_data[102]", "post_data[103]", "post_data[104]", "post_data[105]",
-  "post_data[106]", "post_data[107]", "post_data[108]", "post_data[109]", "post_data[110]",
-  "post_data[111]", "post_data[112]", "post_data[113]", "post_data[114]", "post_data[115]",
-  "post_data[116]", "post_data[117]", "post_data[118]", "post_data[119]", "post_data[120]",
-  "post_data[121]", "post_data[122]", "post_data[123]"
+  "post_data[102]", "post_data[103]", "post_data[104]", "post_data[105]", "post_data[106]",
+  "post_data[107]", "post_data[108]", "post_data[109]", "post_data[110]", "post_data[111]",
+  "post_data[112]", "post_data[113]", "post_data[114]", "post_data[115]", "post_data[116]",
+  "post_data[117]", "post_data[118]", "post_data[119]", "post_data[120]", "post_data[121]",
+  "post_data[122]", "post_data[123]"
 ]
-reason = "post packet bits 123:86 are reserved and ignored by every opcode"
+reason = "post packet bits 123:102 are reserved and ignored by every opcode"
 
 # Committed hand-off views, copied from the release build by make views
 [[rebuilt]]

@@ -2522,9 +2522,15 @@ module tag_matcher_tb;
                                    describe_result(word)));
     end
 
-    // The faulty entry stays, and the next case starts from reset
+    // The faulty entry stays, and the next case starts from reset. Three
+    // idle cycles go before that reset: without them, sign-off's Verilator
+    // builds of the netlists (Yosys's reading of the RTL, and the final
+    // netlist) keep both ready outputs high on the reset's second edge,
+    // with the reset pin low and the ready flops' input still computed from
+    // the pin as high. The RTL build clears them as the ready logic says.
     void'(source.send_packet(set_comm_packet(COMM, 1), CODE_CFG_DONE));
     drain();
+    idle_cycles(3);
     case_verdict("head_match_past_faulty_walk");
   endtask
 
