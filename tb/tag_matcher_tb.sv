@@ -5305,6 +5305,102 @@ module tag_matcher_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Case 10: returned flag of every communicator
+  // --------------------------------------------------------------------------
+  // Each communicator returns once and is then sent an enable that carries
+  // firmware's count from before the round's returns. The block's count has
+  // passed it when the enable decides, so only the flag can refuse it. Each
+  // round works all communicators at once, half of them returning an arrival
+  // and half a POST, and the next round swaps the halves. The enables with
+  // firmware's count wait for a drain, so that no return is unseen when they
+  // decide.
+  localparam int FLAG_COMMS = 128;
+
+  // Every SET_COMM decides after all earlier arrivals, so the arrivals wait
+  // for the last disable and run beside the POSTs, ahead of any enable.
+  task automatic return_every_communicator(bit round, logic [15:0] returns_before,
+                                           output int refused_reads[FLAG_COMMS]);
+    int disable_ids[FLAG_COMMS];
+    int arrival_ids[FLAG_COMMS];
+    logic [58:0] key;
+    stimulus_t item;
+
+    for (int comm = 0; comm < FLAG_COMMS; comm++) begin
+      disable_ids[comm] = source.send_packet(set_comm_packet(comm, 0), CODE_CFG_DONE);
+    end
+
+    // Returns, every second POST a wildcard
+    for (int comm = 0; comm < FLAG_COMMS; comm++) begin
+      key = key_in_bucket(comm, 20'(round), 32'h000c_0000 + comm, 2'(comm), 8'(comm));
+      if (comm % 2 == round) begin
+        arrival_ids[comm] = source.push_after(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()),
+                                              disable_ids[FLAG_COMMS - 1], 0, CODE_ARR_EXCEPTION);
+      end else begin
+        arrival_ids[comm] = -1;
+        void'(source.post_receive(key, source.fresh_handle(), comm % 4 > 1, 0, CODE_POST_EXCEPTION));
+      end
+    end
+
+    // Enables on the stale count
+    for (int comm = 0; comm < FLAG_COMMS; comm++) begin
+      item = source.make_item(set_comm_packet(comm, 1, returns_before));
+      item.returns_given = 1;
+      item.after_other = arrival_ids[comm];
+      item.expect_code = CODE_CFG_MISS;
+      void'(source.push_item(STREAM_POST, item));
+      refused_reads[comm] = source.send_packet(read_comm_packet(comm), CODE_CFG_DATA);
+    end
+  endtask
+
+  task automatic enable_every_communicator(output int enabled_reads[FLAG_COMMS]);
+    for (int comm = 0; comm < FLAG_COMMS; comm++) begin
+      void'(source.send_packet(set_comm_packet(comm, 1), CODE_CFG_DONE));
+      enabled_reads[comm] = source.send_packet(read_comm_packet(comm), CODE_CFG_DATA);
+    end
+  endtask
+
+  function automatic void expect_flags(string label, int read_ids[FLAG_COMMS], bit returned);
+    logic [95:0] word;
+    string wrong;
+    wrong = "";
+    for (int comm = 0; comm < FLAG_COMMS; comm++) begin
+      word = source.post_result(read_ids[comm]);
+      if (word[3:0] != CODE_CFG_DATA || word[17] !== returned || word[16] !== !returned) begin
+        wrong = {wrong, $sformatf(" %0d", comm)};
+      end
+    end
+    if (wrong != "") begin
+      board.error(cycle, $sformatf("%s: READ_COMM gave a returned flag other than %0d or an enable other than %0d in communicators%s",
+                                   label, returned, !returned, wrong));
+    end
+  endfunction
+
+  // The second round queues behind the first round's enables, which decide
+  // before any of its returns
+  task automatic flag_of_every_communicator();
+    int refused_reads[2][FLAG_COMMS];
+    int enabled_reads[2][FLAG_COMMS];
+    longint start;
+
+    start = cycle;
+    return_every_communicator(0, '0, refused_reads[0]);
+    drain();
+    $display("INFO flag of every communicator: first round refused by cycle %0d", cycle - start);
+    enable_every_communicator(enabled_reads[0]);
+    return_every_communicator(1, 16'(FLAG_COMMS), refused_reads[1]);
+    drain();
+    $display("INFO flag of every communicator: second round refused by cycle %0d", cycle - start);
+    enable_every_communicator(enabled_reads[1]);
+    drain();
+    $display("INFO flag of every communicator: %0d cycles", cycle - start);
+
+    for (int round = 0; round < 2; round++) begin
+      expect_flags($sformatf("round %0d, refused enables", round + 1), refused_reads[round], 1);
+      expect_flags($sformatf("round %0d, enables taken", round + 1), enabled_reads[round], 0);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Cases in turn, each from reset
   // --------------------------------------------------------------------------
   task automatic play_case(int number, string name, longint limit);
@@ -5331,7 +5427,8 @@ module tag_matcher_tb;
           6: enable_under_steady_traffic();
           7: enable_with_flag_clear();
           8: enable_behind_unseen_return();
-          default: returns_count_wrap();
+          9: returns_count_wrap();
+          default: flag_of_every_communicator();
         endcase
         drain();
       end
@@ -5384,6 +5481,7 @@ module tag_matcher_tb;
     play_case(7, "enable_with_flag_clear", 8000);
     play_case(8, "enable_behind_unseen_return", 8000);
     play_case(9, "returns_count_wrap", 140000);
+    play_case(10, "flag_of_every_communicator", 8000);
   endtask
 
   // ==========================================================================
