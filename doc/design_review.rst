@@ -742,8 +742,8 @@ where the documents were false or left a behaviour at the ports open. The
 fixes of the four faults change the enable protocol and two order rules, so
 their plan was reviewed with its RTL before the layout run (findings K1a to
 K1c). The first layout run of the fixes read the area of K1's first form
-(finding K1d). The runs are recorded in *Run F13: release 1.5* and *Run M8: mutants
-of release 1.5*.
+(finding K1d). The runs are recorded in *Run F13: release 1.5* and *Run M8:
+mutants of release 1.5*.
 
 .. list-table::
    :header-rows: 1

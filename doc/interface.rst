@@ -519,8 +519,8 @@ workload run, which run after its other phases and are built as follows.
 5. Figure. A pipe's figure is the number of cycles from its first to its
    last acceptance in the window, divided by its operations less one.
 
-The rates of release 1.4 (run F12) over 192 buckets in all four banks are
-given below, in cycles an operation.
+The rates of release 1.5 (run F13, equal in F12) over 192 buckets in all four
+banks are given below, in cycles an operation.
 
 =================================== ========= ======== ========
 Traffic                             Queue     Arrivals Posts
@@ -531,7 +531,7 @@ Second entry, buckets of three      PRQ       2.618    2.377
 Second entry, buckets of three      UMQ       2.398    2.398
 =================================== ========= ======== ========
 
-The bank-conflict rates of run R4, equal in F12, are given below for
+The bank-conflict rates of run R4, equal in F12 and F13, are given below for
 buckets of two, in 112 buckets of bank 2 and in 192 buckets of the uniform
 draw. In one bank every access lands on one store, which serves per message
 a head read, a second read, about 1.5 fetch reads and 2.9 to 3.0

@@ -107,3 +107,24 @@ entry write path, and the testbench adds the rate windows, the cases for
 the surviving mutants and the post relink case. The LEF view is that of
 release 1.3 byte for byte, and the Liberty and SDC views replace those of
 release 1.3 at the chip. The runs are recorded in *Run F12: release 1.4*.
+
+Release 1.5
+===========
+
+Release 1.5 was built from commit 2eae1f9 by run F13, in this checkout on
+an empty build folder at 6 threads, with ``make views``. CI placed the same
+commit from a clean clone and got the same placement. At 9b351c7, which adds
+the views, ``make signoff SIGNOFF_FLAGS=--record`` wrote the record and
+failed on the list of reserved input bits and on one reset in sign-off's
+netlist simulations, both mended in c44170e without a stage input. At
+c44170e, ``--release`` failed on the eight rate goals of release 1.4 alone,
+with all 15 faults caught and the record met, so release 1.5 is not signed
+off. The release commit adds the case of run M8 for the mutant check's one
+survivor, after which sign-off's bench, coverage, mutant and gate
+simulation checks passed on the same build, and documents. The RTL differs
+from release 1.4 in the enable protocol (a returns count carried by
+``SET_COMM``), the free shadow slots, the order of wildcards by sequence
+number and a head match that passes a walking ``POST``. The LEF view is
+that of release 1.4 byte for byte, and the Liberty and SDC views replace
+those of release 1.4 at the chip, whose ``SET_COMM`` packets must now carry
+the count. The runs are recorded in *Run F13: release 1.5*.

@@ -733,6 +733,13 @@ starts at 52.9%. The final layout of run F11 holds 103,402 standard cells
 besides the taps and the fill, with 14,837 um\ :sup:`2` of standard-cell
 area, and sign-off reads a utilisation of 57.2%.
 
+Release 1.5 adds the order compares of the shadow list and one returns
+count, and synthesizes to 88,396 cells with 16,208 registers. The outline
+starts at 54.6%. The final layout of run F13 holds 115,074 standard cells
+besides the taps and the fill, with 16,014 um\ :sup:`2` of standard-cell
+area, and sign-off reads a utilisation of 59.5%. A returns count in each
+communicator row had started the outline at 57.4% (run L26).
+
 The estimate allowed far fewer registers than the design holds. The 16,043
 registers take 4,679 um\ :sup:`2`, or 38% of the synthesized standard-cell
 area, before the scan swap enlarges them and the clock tree and hold repair

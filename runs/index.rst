@@ -79,6 +79,9 @@ R4  f9c2b7a  simulation   n/a      n/a      n/a       n/a      n/a   n/a        
 R5  f9c2b7a  simulation   n/a      n/a      n/a       n/a      n/a   n/a        rates
 F12 f9c2b7a  sign-off     +29.7    0        +11.5     2,674    0     15,786     release-1-4
 D1  f9c2b7a  DRC windows  n/a      n/a      n/a       n/a      0     n/a        drc-windows
+L26 74d7195  routed, GDS  +25.5    0        +15.1     n/a      0     17,771     release-1-5
+F13 2eae1f9  sign-off     +21.1    0        +10.8     2,820    0     16,014     release-1-5
+M8  2eae1f9  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
@@ -96,18 +99,21 @@ check on F9's final database, and its DRC column counts every marker that
 the check lists, the three that detailed routing counts and the 1,314 that
 it leaves out. L20's WNS and hold are taken after its routed ECO. L22 and
 L23 were routed through the ECO, and their WNS and hold are those of
-sign-off's timing check alone. L24 ran at 3 threads, every other L run
-from L16 on at 6, and L25's WNS and hold are taken after its routed ECO,
-which changed nothing. R1 ran the bench of 0a1b66f, whose rate windows are
-new, on the RTL of release 1.3, R2 the bench of fe0112e with windows 19 and
-20, and R3 the bench of 10307c1 with the head-read cases, on that RTL and on
+sign-off's timing check alone. L24 ran at 3 threads, every other L run from
+L16 on at 6, and L25's WNS and hold are taken after its routed ECO, which
+changed nothing. R1 ran the bench of 0a1b66f, whose rate windows are new,
+on the RTL of release 1.3, R2 the bench of fe0112e with windows 19 and 20,
+and R3 the bench of 10307c1 with the head-read cases, on that RTL and on
 scratch copies of it. R4 ran the bench of 570477c on the RTL with the new
-entry write path, and R5 the same with a scratch copy of the trace that
-was not committed. D1 ran sign-off's DRC check alone under further seeds
-on F12's build, and its DRC column counts markers outside the stock rules.
+entry write path, and R5 the same with a scratch copy of the trace that was
+not committed. D1 ran sign-off's DRC check alone under further seeds on
+F12's build, and its DRC column counts markers outside the stock rules. L26
+built the first form of the four fault fixes, and its figures are the
+flow's own after the routed ECO. Its congestion reports were overwritten by
+F13's build, so its overflow is not given.
 
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(F12, the record run of release 1.4). It is written by the sign-off
+(F13, the record run of release 1.5). It is written by the sign-off
 command itself, through ``make signoff SIGNOFF_FLAGS=--record``, and its
 ``record`` check holds later runs within 2% of it. A release run
 (``--release``) compares with it and cannot write it.

@@ -759,3 +759,41 @@ survivors as Run M5, under the same numbers and places, and passed in 960 s::
 
 Coverage stays at 100% of lines and 99.78% of branches (``--only
 coverage``), so the fixed-part assertion of 409ef76 moved neither figure.
+
+=====================================
+Run M8: mutants of release 1.5
+=====================================
+
+The mutant check of release 1.5's release run (F13, at c44170e) drew its
+mutants from the RTL with the four fault fixes and caught 29 of 30 and 20
+of 20, with one survivor::
+
+   note: survivor 9 (all): rtl/comm_state.sv:113: u_comm_state.returned[33] stuck at 0 in 'returned[comm] <= 1'b1;'
+
+The returned flag decides an enable only while a return is unseen, and no
+case sent an enable then for most communicators. The case
+``flag_of_every_communicator`` of the exceptions run (commit 7f4e2e9) works
+all 128 communicators in two rounds of 2,967 cycles in all. Each flag is set
+once by an arrival's ``COMM_DISABLED`` and once by a ``POST``'s, an enable
+carrying firmware's count from before those returns must be refused and
+the flag read set, and the enable with the updated count must be taken and
+the flag read clear. On a scratch copy of the RTL whose arrival set of
+``returned[33]`` does nothing, the run fails::
+
+   ERROR ... SET_COMM packet 70000000202000000000000000000021 ...: expected CFG_MISS ..., got CFG_DONE ...
+   ERROR ... round 2, refused enables: READ_COMM gave a returned flag other than 1 or an enable other than 0 in communicators 33
+   BENCH FAIL run exceptions seed 1: 3 errors
+
+``signoff run signoff/tag_matcher.toml --only bench,coverage,mutants,gatesim``
+at 7f4e2e9 on F13's build then passed every item::
+
+   PASS  bench        15 of 15 items passed, 396 s
+   PASS  coverage     3 of 3 items passed, 399 s
+   PASS  gatesim      24 of 24 items passed, 488 s
+   PASS  mutants      2 of 2 items passed, 540 s
+   all 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+``make proofs`` on 2eae1f9 passed both proofs of release 1.4's survivors
+(``proof_store_enable`` in 4 s, ``proof_bucket_gate`` in 134 s), although
+this draw holds neither mutant.
