@@ -21,6 +21,8 @@ Release Commit   Build of   Sign-off run Verdict
 1.3     7b5056b  48f0461    F11          SIGNOFF PASS with ``--release``
 1.4     12afc4c  570477c    F12          SIGNOFF FAIL with ``--release``,
                                          on the rate goals alone
+1.5     d62609a  2eae1f9    F13          SIGNOFF FAIL with ``--release``
+                                         at c44170e, on the rate goals alone
 ======= ======== ========== ============ =====================================
 
 The build is the commit from which the layout was built. A release commit may
@@ -119,7 +121,7 @@ failed on the list of reserved input bits and on one reset in sign-off's
 netlist simulations, both mended in c44170e without a stage input. At
 c44170e, ``--release`` failed on the eight rate goals of release 1.4 alone,
 with all 15 faults caught and the record met, so release 1.5 is not signed
-off. The release commit adds the case of run M8 for the mutant check's one
+off. The release commit, d62609a, adds the case of run M8 for the mutant check's one
 survivor, after which sign-off's bench, coverage, mutant and gate
 simulation checks passed on the same build, and documents. The RTL differs
 from release 1.4 in the enable protocol (a returns count carried by
