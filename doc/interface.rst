@@ -106,12 +106,16 @@ and the walking ``POST`` described below. In particular:
 * A configuration read returns the state that every earlier operation of both
   pipes leaves.
 
-An arrival that matches (``ARR_MATCH`` or ``ARR_MATCH_WILD``) may take effect
-ahead of an earlier exact ``POST`` of its communicator whose key hashes to
-another bucket, while that ``POST`` walks its UMQ chain. Both orders give the
-same results unless the walk finds a parity error. That ``POST`` then ends as
-a ``PARITY`` exception and disables the communicator, and the arrival keeps
-its match as if it had been accepted first.
+An arrival whose bucket holds a matching receive at its head or second entry
+may take effect ahead of earlier post-pipe packets while an exact ``POST`` of
+another bucket walks its UMQ chain. It passes that ``POST`` and the packets
+held behind it that cannot change its match or see it: exact ``POST`` packets
+of other buckets, ``READ_COMM`` and ``SET_COMM`` of other communicators, and
+``WRITE_SEQ``. Both orders give the same results unless one of those ``POST``
+packets of the arrival's communicator ends as an exception (``PARITY``,
+``BANK_FULL`` or, behind another, ``COMM_DISABLED``). The communicator is
+then disabled after the arrival, which keeps its match as if it had been
+accepted first.
 
 Results of arrivals leave in arrival order, and results of post-pipe
 operations leave in post order. A post-pipe result never leaves ahead of the
@@ -422,34 +426,45 @@ again.
 
 Arrivals keep coming while an enable travels from firmware to the block, and
 one that is returned as ``COMM_DISABLED`` in that time would be overtaken by
-a later arrival that hardware matches. The block therefore counts every
-``COMM_DISABLED`` exception (arrival or ``POST``, of any communicator) in one
-``returns`` count, modulo 2\ :sup:`16`, and each communicator row has a
+a later arrival that hardware matches. Each communicator row therefore has a
 ``returned`` flag, which every ``COMM_DISABLED`` exception of the
-communicator sets. Firmware counts the ``COMM_DISABLED`` results that it has
-taken from the result port in the same way and sends that count in the
-``returns`` field of ``SET_COMM``. A ``SET_COMM`` with enable 1 is refused
-when the communicator's flag is set and the two counts differ: the
-communicator is disabled, its flag stays set and the answer is
-``CFG_MISS``. Otherwise it enables the communicator, clears its flag and
-answers ``CFG_DONE``. The flag and the count are read when the ``SET_COMM``
-decides, after every earlier arrival of every communicator. A refusal leaves
-after the results of every operation of the communicator accepted before
-it, so firmware handles those and sends ``SET_COMM`` again with its updated
+communicator sets, and the block counts every ``COMM_DISABLED`` exception
+(arrival or ``POST``, of any communicator) in one ``returns`` count, modulo
+2\ :sup:`16`. Firmware counts the ``COMM_DISABLED`` results that it has
+taken from the result port and sends that count, n, in the ``returns`` field
+of ``SET_COMM``. The block keeps its own count, t, of the ``COMM_DISABLED``
+results taken from the port since reset, and the communicators of the last
+32 of them. A ``SET_COMM`` with enable 1 is refused when the communicator's
+flag is set and, as the ``SET_COMM`` decides, one of the following holds:
+
+* a ``COMM_DISABLED`` result of the communicator is still in the block, in
+  the output register included;
+* one of the last (t - n) mod 2\ :sup:`16` results taken is a
+  ``COMM_DISABLED`` result of the communicator;
+* (t - n) mod 2\ :sup:`16` is more than 32.
+
+A refused enable leaves the communicator disabled and its flag set, and
+answers ``CFG_MISS``. Otherwise the enable sets the communicator's enable,
+clears its flag and answers ``CFG_DONE``. The flag is read after every
+earlier arrival of every communicator has been decided. A refusal leaves
+after the results of every operation of the communicator accepted before it,
+so firmware handles those and sends ``SET_COMM`` again with its updated
 count. A ``SET_COMM`` with enable 0 always disables the communicator and
-answers ``CFG_DONE``, and its count is ignored. No ``SET_COMM`` changes the
-count, and only an enable that succeeds clears a flag.
+answers ``CFG_DONE``, and its count is ignored. No ``SET_COMM`` changes
+either count, and only an enable that succeeds clears a flag. ``READ_COMM``
+returns the ``returns`` count, which counts each exception when it is
+decided.
 
 An enable with enable 1 may be sent only to a disabled communicator, with no
 other ``SET_COMM`` of it outstanding, because only ``COMM_DISABLED`` sets the
-flag. An enable is also refused while the communicator's flag is set and a
-``COMM_DISABLED`` result of another communicator has not reached firmware.
-An arrival of the communicator accepted up to 8 edges before the
-``SET_COMM`` is returned before the ``SET_COMM`` decides, and its result
-cannot have reached firmware, so the enable of a communicator whose arrivals
-come every 8 cycles or more often is refused every time. A wrong enable
-needs 65,536 ``COMM_DISABLED`` exceptions between firmware's count and the
-decision, at least 61.7 us at one operation every two cycles on each pipe.
+flag. Returns of other communicators refuse an enable only when more than 32
+of them were taken between firmware's count and the decision. An arrival of
+the communicator accepted up to 8 edges before the ``SET_COMM`` is returned
+before the ``SET_COMM`` decides, and its result cannot have reached firmware,
+so the enable of a communicator whose arrivals come every 8 cycles or more
+often is refused every time. A wrong enable needs 65,536 ``COMM_DISABLED``
+results taken between firmware's count and the decision, at least 61.7 us at
+one result a cycle.
 
 Firmware can take a UMQ message out with ``REMOVE_ENTRY`` (which also
 lowers the unexpected count) and a receive out with ``REMOVE_ENTRY`` or
@@ -591,4 +606,5 @@ transfer after reset may happen on the first edge at which ready is high.
 
 After reset every queue and the shadow list are empty, every communicator is
 enabled with its pending and returned flags clear and its unexpected count
-at 0, and both sequence counters are 0.
+at 0, and both sequence counters, the returns count and the count of taken
+returns are 0.

@@ -23,6 +23,10 @@ module comm_state
   input  logic                     post_return,
   input  logic                     post_return_clear,
 
+  // COMM_DISABLED results taken from the result port
+  input  logic                     taken_return,
+  input  logic [6:0]               taken_comm,
+
   // Reads, which see a write of the same cycle
   input  logic [6:0]               arrival_comm,
   output logic                     arrival_enable,
@@ -33,7 +37,9 @@ module comm_state
   output logic                     post_enable,
   output logic [COUNT_WIDTH-1:0]   post_count,
   output logic                     post_returned,
-  output logic [RETURNS_WIDTH-1:0] post_returns
+  output logic [RETURNS_WIDTH-1:0] post_returns,
+  input  logic [RETURNS_WIDTH-1:0] post_seen,
+  output logic                     post_unseen
 );
 
   localparam int ROW_WIDTH = COUNT_WIDTH + 1;
@@ -116,6 +122,39 @@ module comm_state
   end
 
   // --------------------------------------------------------------------------
+  // Taken returns
+  // --------------------------------------------------------------------------
+  // Firmware counts the returns it has taken, so the refusal of an enable
+  // counts them at the result port too, where the two counts name the same
+  // results. The history needs no reset, because no entry beyond the taken
+  // count is ever read.
+  logic                     taken_clk;
+  logic [RETURNS_WIDTH-1:0] taken;
+  logic [6:0]               history [HISTORY_DEPTH];
+
+  clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (reset | taken_return),
+    .test_enable (scan_en),
+    .gated_clk   (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    if (reset) begin
+      taken <= '0;
+    end else begin
+      taken <= taken + 1'b1;
+    end
+  end
+
+  always_ff @(posedge taken_clk) begin
+    history[0] <= taken_comm;
+    for (int entry = 1; entry < HISTORY_DEPTH; entry++) begin
+      history[entry] <= history[entry - 1];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Reads
   // --------------------------------------------------------------------------
   logic [ROW_WIDTH-1:0] arrival_row;
@@ -166,6 +205,21 @@ module comm_state
 
   assign post_returns = returns_next;
 
+  // Return of the post's communicator among the results taken after
+  // firmware's count, or a count too far behind to tell
+  logic [RETURNS_WIDTH-1:0] unseen_span;
+  logic [HISTORY_DEPTH-1:0] unseen_hits;
+
+  assign unseen_span = taken - post_seen;
+
+  always_comb begin
+    for (int entry = 0; entry < HISTORY_DEPTH; entry++) begin
+      unseen_hits[entry] = (unseen_span > RETURNS_WIDTH'(entry)) && history[entry] == post_comm;
+    end
+  end
+
+  assign post_unseen = (unseen_span > RETURNS_WIDTH'(HISTORY_DEPTH)) | (|unseen_hits);
+
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
@@ -179,6 +233,8 @@ module comm_state
         else $error("returned flag set and cleared in one cycle");
       assert (!(post_return && post_return_clear))
         else $error("one commit both returns and enables");
+      assert (!taken_return || returned[taken_comm])
+        else $error("return taken from a communicator without its flag");
     end
   end
 

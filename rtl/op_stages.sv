@@ -32,6 +32,7 @@ module op_stages
   output logic [6:0]           stage_comm  [5],
   output logic [9:0]           stage_place [5],
   output logic [4:0]           stage_universal,
+  output logic [1:0]           stage_kind  [5],
   output logic [3:0]           hash_older,
   output logic                 decide,
   output logic [KEY_WIDTH-1:0] decide_key,
@@ -46,6 +47,7 @@ module op_stages
   input  logic [6:0]           other_comm  [5],
   input  logic [9:0]           other_place [5],
   input  logic [4:0]           other_universal,
+  input  logic [1:0]           other_kind  [5],
   input  logic [2:0]           other_pending,
   input  logic                 other_captured,
   input  logic                 other_decide,
@@ -153,6 +155,12 @@ module op_stages
   localparam int SECOND = 3;
   localparam int DECIDE = 4;
 
+  // What a sure match may pass behind a walk
+  localparam logic [1:0] KIND_OTHER = 2'd0;
+  localparam logic [1:0] KIND_EXACT = 2'd1;
+  localparam logic [1:0] KIND_ROW   = 2'd2;
+  localparam logic [1:0] KIND_SEQ   = 2'd3;
+
   // ==========================================================================
   // Snoop
   // ==========================================================================
@@ -254,6 +262,16 @@ module op_stages
       stage_comm[index]      = stage[index].key[6:0];
       stage_place[index]     = {stage[index].bank, stage[index].bucket};
       stage_universal[index] = stage[index].valid & ~ARRIVAL & (stage[index].opcode != OP_POST);
+      case (stage[index].opcode)
+        OP_POST:      stage_kind[index] = stage[index].search ? KIND_EXACT : KIND_OTHER;
+        OP_READ_COMM: stage_kind[index] = KIND_ROW;
+        OP_SET_COMM:  stage_kind[index] = KIND_ROW;
+        OP_WRITE_SEQ: stage_kind[index] = KIND_SEQ;
+        default:      stage_kind[index] = KIND_OTHER;
+      endcase
+      if (ARRIVAL) begin
+        stage_kind[index] = KIND_OTHER;
+      end
     end
   end
 
@@ -288,13 +306,18 @@ module op_stages
   assign pending       = stage_count + 3'(queued);
 
   // An arrival that is sure to match at its first or second entry passes a
-  // POST of its communicator and of another bucket that walks at the other
-  // DECIDE stage with room in its PRQ bank. That POST cannot decide before
-  // the arrival commits, and the match neither changes the communicator row
-  // nor leaves an exception ahead of the POST's result.
+  // POST of another bucket that walks at the other DECIDE stage, and the
+  // operations held behind that walk that can neither change the match nor
+  // see it: exact POSTs of other buckets, row reads and writes of other
+  // communicators, and WRITE_SEQ. None of them can decide before the arrival
+  // commits. The match changes no communicator row and leaves no exception,
+  // and an exception of one of those POSTs disables the communicator only
+  // after the arrival.
   logic decide_match;
   logic passing;
-  logic same_comm [5];
+  logic same_comm  [5];
+  logic same_place [5];
+  logic held_wait  [5];
 
   assign passing = ARRIVAL & other_walk_open & decide_match
                  & ~(stage[DECIDE].second.read & stage[DECIDE].second.error);
@@ -303,13 +326,22 @@ module op_stages
     order_wait = (stage[DECIDE].barrier & (stage[DECIDE].older != '0))
                | (stage[DECIDE].older > {1'b0, other_count});
     for (int index = HASH; index <= DECIDE; index++) begin
-      same_comm[index] = other_comm[index] == stage[DECIDE].key[6:0];
+      same_comm[index]  = other_comm[index] == stage[DECIDE].key[6:0];
+      same_place[index] = other_place[index] == {stage[DECIDE].bank, stage[DECIDE].bucket};
+      case (other_kind[index])
+        KIND_EXACT: held_wait[index] = same_place[index];
+        KIND_ROW:   held_wait[index] = same_comm[index];
+        KIND_SEQ:   held_wait[index] = 1'b0;
+        default:    held_wait[index] = 1'b1;
+      endcase
       if (index == DECIDE) begin
         same_comm[index] = same_comm[index] & ~passing;
       end
       if (other_valid[index] && {1'b0, other_rank[index]} < stage[DECIDE].older
-          && (other_universal[index] || stage_universal[DECIDE] || same_comm[index]
-              || other_place[index] == {stage[DECIDE].bank, stage[DECIDE].bucket})) begin
+          && (index < DECIDE && passing
+              ? held_wait[index]
+              : (other_universal[index] || stage_universal[DECIDE] || same_comm[index]
+                 || same_place[index]))) begin
         order_wait = 1'b1;
       end
     end
@@ -633,9 +665,9 @@ module op_stages
   assign walk_active[1]  = walker_busy & walker_queue;
   assign walk_bank       = stage[DECIDE].bank;
 
-  // Walk that an arrival of the same communicator may pass
+  // Walk that a sure match may pass
   assign walk_open = ~ARRIVAL & stage[DECIDE].valid & (stage[DECIDE].opcode == OP_POST) & stage[DECIDE].search
-                   & walker_busy & free_valid[stage[DECIDE].bank];
+                   & walker_busy;
 
   // ==========================================================================
   // Holds

@@ -23,6 +23,7 @@ module post_pipe
   output logic [6:0]              stage_comm  [5],
   output logic [9:0]              stage_place [5],
   output logic [4:0]              stage_universal,
+  output logic [1:0]              stage_kind  [5],
   output logic [3:0]              hash_older,
   output logic                    decide,
   output logic [KEY_WIDTH-1:0]    decide_key,
@@ -34,6 +35,7 @@ module post_pipe
   input  logic [6:0]              other_comm  [5],
   input  logic [9:0]              other_place [5],
   input  logic [4:0]              other_universal,
+  input  logic [1:0]              other_kind  [5],
   input  logic [2:0]              other_pending,
   input  logic                    other_captured,
   input  logic                    other_decide,
@@ -106,6 +108,9 @@ module post_pipe
   input  logic [COUNT_WIDTH-1:0]   comm_count,
   input  logic                     comm_returned,
   input  logic [RETURNS_WIDTH-1:0] comm_returns,
+  output logic [RETURNS_WIDTH-1:0] comm_seen,
+  input  logic                     comm_unseen,
+  input  logic                     comm_held,
   output logic                     comm_write,
   output logic [6:0]               comm_write_comm,
   output logic                     comm_write_enable,
@@ -234,6 +239,7 @@ module post_pipe
     .stage_comm            (stage_comm),
     .stage_place           (stage_place),
     .stage_universal       (stage_universal),
+    .stage_kind            (stage_kind),
     .hash_older            (hash_older),
     .decide                (decide),
     .decide_key            (decide_key),
@@ -246,6 +252,7 @@ module post_pipe
     .other_comm            (other_comm),
     .other_place           (other_place),
     .other_universal       (other_universal),
+    .other_kind            (other_kind),
     .other_pending         (other_pending),
     .other_captured        (other_captured),
     .other_decide          (other_decide),
@@ -375,14 +382,13 @@ module post_pipe
   logic                 row_write;
   logic                 row_enable;
   logic                 comm_disabled;
-  logic                 count_differs;
   logic                 refused;
   logic                 return_clear;
 
   assign comm               = (now.opcode == OP_REMOVE_ENTRY && walk_found) ? walk_found_data[6:0] : now.key[6:0];
   assign pending_comm       = now.key[6:0];
-  assign count_differs      = now.key[RETURNS_LSB +: RETURNS_WIDTH] != comm_returns;
-  assign refused            = now.fields[FIELD_ENABLE] & comm_returned & count_differs;
+  assign comm_seen          = now.key[RETURNS_LSB +: RETURNS_WIDTH];
+  assign refused            = now.fields[FIELD_ENABLE] & comm_returned & (comm_unseen | comm_held);
   assign wild               = now.fields[FIELD_ANY_SOURCE] | now.fields[FIELD_ANY_TAG];
   assign prq_queue          = ~now.fields[FIELD_QUEUE];
   assign target_word        = prq_queue ? now.append_word : now.search_word;
@@ -553,9 +559,9 @@ module post_pipe
 
     // The row that the commit writes is made here from the row as older
     // operations leave it.
-    // An enable is refused while the communicator has a return and the
-    // packet's count differs from the block's, because firmware may then
-    // not yet have taken that return.
+    // An enable is refused while a return of the communicator is held in
+    // the block or was taken after firmware's count, because a later arrival
+    // that hardware matches would overtake it.
     comm_disabled = fault & (cause == CAUSE_COMM_DISABLED);
     return_clear  = enable_write & now.fields[FIELD_ENABLE] & ~refused;
     row_write     = count_down | (fault & ~comm_disabled) | enable_write;

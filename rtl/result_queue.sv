@@ -15,7 +15,9 @@ module result_queue #(
   input  logic        pop,
   output logic        head_valid,
   output logic [95:0] head_data,
-  output logic [$clog2(DEPTH):0] fill
+  output logic [$clog2(DEPTH):0] fill,
+  output logic [DEPTH-1:0]  entry_valid,
+  output logic [95:0]       entries [DEPTH]
 );
 
   localparam int POINTER_WIDTH = $clog2(DEPTH);
@@ -74,6 +76,13 @@ module result_queue #(
   assign head_valid = count != '0;
   assign fill       = count;
   assign head_data  = entry_data[read_pointer];
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      entry_valid[entry] = POINTER_WIDTH'(entry - read_pointer) < count;
+      entries[entry]     = entry_data[entry];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Checks

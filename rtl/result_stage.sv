@@ -1,7 +1,9 @@
 // ============================================================================
 // result_stage.sv : result queues and output register
 // ============================================================================
-module result_stage (
+module result_stage
+  import tag_matcher_pkg::*;
+(
   input  logic        clk,
   input  logic        reset,
   input  logic        rst_n,
@@ -19,7 +21,13 @@ module result_stage (
 
   output logic        res_valid,
   output logic [95:0] res_data,
-  input  logic        res_ready
+  input  logic        res_ready,
+
+  // COMM_DISABLED results taken, and those still held for a communicator
+  output logic        taken_return,
+  output logic [6:0]  taken_comm,
+  input  logic [6:0]  probe_comm,
+  output logic        probe_return
 );
 
   localparam int ARRIVAL_DEPTH = 2;
@@ -38,6 +46,10 @@ module result_stage (
   logic [95:0] arrival_head;
   logic [95:0] post_head;
   logic [$clog2(POST_DEPTH):0] post_fill;
+  logic [ARRIVAL_DEPTH-1:0]    arrival_entry_valid;
+  logic [95:0]                 arrival_entries [ARRIVAL_DEPTH];
+  logic [POST_DEPTH-1:0]       post_entry_valid;
+  logic [95:0]                 post_entries [POST_DEPTH];
 
   // --------------------------------------------------------------------------
   // Queues
@@ -54,7 +66,9 @@ module result_stage (
     .pop        (arrival_pop),
     .head_valid (arrival_head_valid),
     .head_data  (arrival_head),
-    .fill       ()
+    .fill       (),
+    .entry_valid (arrival_entry_valid),
+    .entries     (arrival_entries)
   );
 
   result_queue #(
@@ -69,7 +83,9 @@ module result_stage (
     .pop        (post_pop),
     .head_valid (post_head_valid),
     .head_data  (post_head),
-    .fill       (post_fill)
+    .fill       (post_fill),
+    .entry_valid (post_entry_valid),
+    .entries     (post_entries)
   );
 
   // --------------------------------------------------------------------------
@@ -118,7 +134,7 @@ module result_stage (
   logic                  owed_at_commit_now;
 
   assign arrival_fresh      = arrival_valid & ~arrival_waited;
-  assign arrival_exception  = arrival_result[3:0] == tag_matcher_pkg::RES_ARR_EXCEPTION;
+  assign arrival_exception  = arrival_result[3:0] == RES_ARR_EXCEPTION;
   assign owed_now           = arrival_fresh ? OWED_WIDTH'(post_fill) + OWED_WIDTH'(post_valid) : owed;
   assign owed_at_commit_now = arrival_fresh ? post_valid : owed_at_commit;
   assign exception_wait     = arrival_valid & arrival_exception & (owed_now != '0);
@@ -167,6 +183,31 @@ module result_stage (
       res_valid <= 1'b0;
     end else if (output_take) begin
       res_valid <= output_load;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Returns
+  // --------------------------------------------------------------------------
+  function automatic logic return_of(input logic [95:0] word, input logic [6:0] comm);
+    return (word[3:0] == RES_ARR_EXCEPTION || word[3:0] == RES_POST_EXCEPTION)
+         && word[89:87] == CAUSE_COMM_DISABLED && word[10:4] == comm;
+  endfunction
+
+  assign taken_return = res_valid & res_ready & return_of(res_data, res_data[10:4]);
+  assign taken_comm   = res_data[10:4];
+
+  // A result in the output register counts as held until the edge that
+  // takes it, as firmware's count was made before it.
+  always_comb begin
+    probe_return = (arrival_valid & return_of(arrival_result, probe_comm))
+                 | (post_valid & return_of(post_result, probe_comm))
+                 | (res_valid & return_of(res_data, probe_comm));
+    for (int entry = 0; entry < ARRIVAL_DEPTH; entry++) begin
+      probe_return |= arrival_entry_valid[entry] & return_of(arrival_entries[entry], probe_comm);
+    end
+    for (int entry = 0; entry < POST_DEPTH; entry++) begin
+      probe_return |= post_entry_valid[entry] & return_of(post_entries[entry], probe_comm);
     end
   end
 

@@ -64,6 +64,7 @@ module tag_matcher (
   logic [6:0]           arrival_comm  [5];
   logic [9:0]           arrival_place [5];
   logic [4:0]           arrival_universal;
+  logic [1:0]           arrival_kind [5];
   logic [2:0]           arrival_pending;
   logic                 arrival_captured;
   logic                 arrival_decide;
@@ -73,6 +74,7 @@ module tag_matcher (
   logic [6:0]           post_comm  [5];
   logic [9:0]           post_place [5];
   logic [4:0]           post_universal;
+  logic [1:0]           post_kind    [5];
   logic [3:0]           post_hash_older;
   logic [2:0]           post_pending;
   logic                 post_captured;
@@ -217,6 +219,11 @@ module tag_matcher (
   logic                     arrival_comm_return;
   logic                     post_comm_returned;
   logic [RETURNS_WIDTH-1:0] post_comm_returns;
+  logic [RETURNS_WIDTH-1:0] post_comm_seen;
+  logic                     post_comm_unseen;
+  logic                     post_comm_held;
+  logic                     taken_return;
+  logic [6:0]               taken_comm;
   logic                     post_comm_return;
   logic                     post_comm_return_clear;
   logic [6:0]               pending_comm;
@@ -261,6 +268,7 @@ module tag_matcher (
     .stage_comm           (arrival_comm),
     .stage_place          (arrival_place),
     .stage_universal      (arrival_universal),
+    .stage_kind           (arrival_kind),
     .decide               (arrival_decide),
     .decide_key           (arrival_decide_key),
     .busy                 (arrival_busy),
@@ -270,6 +278,7 @@ module tag_matcher (
     .other_comm           (post_comm),
     .other_place          (post_place),
     .other_universal      (post_universal),
+    .other_kind           (post_kind),
     .other_pending        (post_pending),
     .other_captured       (post_captured),
     .other_decide         (post_decide),
@@ -364,6 +373,7 @@ module tag_matcher (
     .stage_comm          (post_comm),
     .stage_place         (post_place),
     .stage_universal     (post_universal),
+    .stage_kind          (post_kind),
     .hash_older          (post_hash_older),
     .decide              (post_decide),
     .decide_key          (post_decide_key),
@@ -375,6 +385,7 @@ module tag_matcher (
     .other_comm          (arrival_comm),
     .other_place         (arrival_place),
     .other_universal     (arrival_universal),
+    .other_kind          (arrival_kind),
     .other_pending       (arrival_pending),
     .other_captured      (arrival_captured),
     .other_decide        (arrival_decide),
@@ -441,6 +452,9 @@ module tag_matcher (
     .comm_count          (post_comm_count),
     .comm_returned       (post_comm_returned),
     .comm_returns        (post_comm_returns),
+    .comm_seen           (post_comm_seen),
+    .comm_unseen         (post_comm_unseen),
+    .comm_held           (post_comm_held),
     .comm_write          (post_comm_write),
     .comm_write_comm     (post_comm_write_comm),
     .comm_write_enable   (post_comm_write_enable),
@@ -691,6 +705,8 @@ module tag_matcher (
     .arrival_return        (arrival_comm_return),
     .post_return           (post_comm_return),
     .post_return_clear     (post_comm_return_clear),
+    .taken_return          (taken_return),
+    .taken_comm            (taken_comm),
     .arrival_comm          (arrival_comm_read),
     .arrival_enable        (arrival_comm_enable),
     .arrival_count         (arrival_comm_count),
@@ -700,7 +716,9 @@ module tag_matcher (
     .post_enable           (post_comm_enable),
     .post_count            (post_comm_count),
     .post_returned         (post_comm_returned),
-    .post_returns          (post_comm_returns)
+    .post_returns          (post_comm_returns),
+    .post_seen             (post_comm_seen),
+    .post_unseen           (post_comm_unseen)
   );
 
   // ==========================================================================
@@ -721,7 +739,11 @@ module tag_matcher (
     .post_ready       (post_result_ready),
     .res_valid        (res_valid),
     .res_data         (res_data),
-    .res_ready        (res_ready)
+    .res_ready        (res_ready),
+    .taken_return     (taken_return),
+    .taken_comm       (taken_comm),
+    .probe_comm       (post_comm_read),
+    .probe_return     (post_comm_held)
   );
 
 endmodule

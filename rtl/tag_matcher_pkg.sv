@@ -10,6 +10,7 @@ package tag_matcher_pkg;
   localparam int SEQ_WIDTH     = 48;
   localparam int HANDLE_WIDTH  = 12;
   localparam int RETURNS_WIDTH = 16;
+  localparam int HISTORY_DEPTH = 32;
 
   // Derived sizes
   localparam int SLOT_WIDTH   = 5;
