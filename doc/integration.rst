@@ -72,13 +72,13 @@ shift mode. The specification holds the insertion delay from the pin to at
 most 350 ps at every flop and SRAM clock pin, and the skew to at most 80 ps.
 The block assumes a clock uncertainty of 30 ps for setup and 8 ps for hold.
 
-From release 1.3 on, 271 clock gates inside the block open the clock only on
-the cycles that need it: 255 gates on register groups and one gate on each
-of the 16 SRAM clock pins. Every gate takes ``scan_en`` on its test enable,
-so all of them are open in the shift mode. An SRAM's gate is enabled a cycle
-ahead of every access of its macro and hangs from the clock port ahead of
-the registers' mean by its own delay, so that its SRAM clock pin arrives
-near that mean.
+Since release 1.3, clock gates inside the block open the clock only on the
+cycles that need it, 272 in release 1.6: 256 gates on register groups and one
+gate on each of the 16 SRAM clock pins. Every gate takes ``scan_en`` on its
+test enable, so all of them are open in the shift mode. An SRAM's gate is
+enabled a cycle ahead of every access of its macro and hangs from the clock
+port ahead of the registers' mean by its own delay, so that its SRAM clock
+pin arrives near that mean.
 
 The arrivals measured on run F11 are listed below, from the clock arrival
 report of ``make handoff``. Each arrival is taken midway between the early
@@ -451,13 +451,15 @@ Host firmware handles every exception result and must follow the enable
 protocol of *Message tag matcher: interface*, section Exceptions. Firmware
 keeps one count of the ``COMM_DISABLED`` results of all communicators that
 it has taken from the result port, modulo 65,536, and sends it in the
-``returns`` field of every ``SET_COMM``. To enable a communicator, firmware
-first handles the results that it has counted and then sends ``SET_COMM``
-with enable 1. The block refuses the enable with ``CFG_MISS`` when the
-communicator's returned flag is set and its own count differs, which
-happens when an exception that the block has counted had not reached
-firmware when it took its count. Firmware then handles the results taken up
-to the ``CFG_MISS`` and sends ``SET_COMM`` again with its updated count.
+``returns`` field of every ``SET_COMM``. Firmware starts its count at 0 when
+the block is reset. To enable a communicator, firmware first handles the
+results that it has counted and then sends ``SET_COMM`` with enable 1. The
+block refuses the enable with ``CFG_MISS`` while the communicator's returned
+flag is set and one of its own ``COMM_DISABLED`` results is still in the
+block or was taken after firmware took its count, and also when more than
+32 such results of any communicator were taken in that time. Firmware then
+handles the results taken up to the ``CFG_MISS`` and sends ``SET_COMM`` again
+with its updated count.
 
 Firmware sends an enable only to a disabled communicator, and only while no
 other ``SET_COMM`` of it is outstanding. Only ``COMM_DISABLED`` sets the flag,
@@ -465,15 +467,16 @@ so an enable sent to an enabled communicator could enable it again after
 another exception had just disabled it, before firmware has seen that
 exception.
 
-Only exceptions between firmware's count and the block's decision refuse an
-enable, and those of any communicator count while the flag is set. The
-window is firmware's own time from taking its count to sending ``SET_COMM``,
-plus about 8 cycles from the acceptance of the packet to its decision, and
-an arrival accepted in it that is returned is unseen. The enable of a
-communicator therefore succeeds once that window holds no return, after one
-or two attempts when the arrivals of disabled communicators come once in
-100 cycles, and never while those of the communicator itself come every 8
-cycles or more often. An enable can be refused several times in a row, and
+The window in which a return refuses the enable is firmware's own time from
+taking its count to sending ``SET_COMM``, plus about 8 cycles from the
+acceptance of the packet to its decision, and longer while the post pipe
+waits for a walk. Returns of other communicators refuse the enable only
+when more than 32 are taken in that window, which needs at least 32 cycles
+at the port's one result a cycle. An arrival of the communicator itself that
+is accepted in the window and returned is unseen, so the enable of a
+communicator whose arrivals come every 8 cycles or more often never
+succeeds, and one whose arrivals are rarer than the window succeeds once the
+window holds none. An enable can be refused several times in a row, and
 firmware should not treat a refusal as an error. A wrong enable would need
-65,536 ``COMM_DISABLED`` exceptions in the window, which take at least
-61.7 us with both pipes at one operation every two cycles.
+65,536 ``COMM_DISABLED`` results taken in the window, which take at least
+61.7 us at one result a cycle.

@@ -61,12 +61,13 @@ Bank (8)              Bucket table and entry store behind wrappers, key
                       compare, next-pointer path
 Shadow list           Wildcard receives in flops, masked compare, order matrix
 Communicator state    128 rows of enable, returned flag, pending flag and
-                      unexpected count, one returns count, drain barrier
+                      unexpected count, one returns count, taken returns
+                      count and history of 32, drain barrier
 Result stage          Output register at the east edge, arrival results first,
                       queue for post-pipe results
 Reset and init        Two pin flops, pipelined fanout tree, bucket-word walk
-Clock gates           ICG wrappers on register groups (255) and on the SRAM
-                      clocks (16), 271 in all
+Clock gates           ICG wrappers on register groups (256) and on the SRAM
+                      clocks (16), 272 in all
 ===================== =========================================================
 
 Each bank holds one ``fakeram7_256x32`` bucket table and one
@@ -97,15 +98,25 @@ is in the shadow list, and its unexpected count (11 bits) holds the number of
 its UMQ entries. Its returned flag is set by each of its ``COMM_DISABLED``
 exceptions as they commit and cleared by an enable that succeeds. One 16-bit
 returns count, shared by all communicators, counts every ``COMM_DISABLED``
-exception and steps by up to two a cycle, one for each pipe. A ``SET_COMM``
-enable is refused when the flag is set and the count that it carries
-differs, so that an arrival returned while the enable was on its way cannot
-be overtaken by a later one that hardware matches. A count in each row would
-let busy communicators refuse only their own enables, but its 2,048 flops
-and 128 incrementers would start the frozen outline at 57.4% (run L26). The
-compare is made when the ``SET_COMM`` decides, which is after every older
-arrival has decided (order wait), and the flag and count then include an
-exception that commits in that cycle.
+exception and steps by up to two a cycle, one for each pipe. ``READ_COMM``
+returns it.
+
+The enable decision needs the results that firmware has taken, so a second
+16-bit count steps on each ``COMM_DISABLED`` result taken at the result port,
+and a shift register of 32 communicator numbers holds those of the last 32
+taken. A ``SET_COMM`` enable is refused while the flag is set and one of the
+communicator's returns is still in the block, or is among the last (t - n)
+results taken, where t is the taken count and n the count that the packet
+carries, or while t - n is more than 32. The result stage compares the
+communicator with every result that it holds (the commit stage of each pipe,
+both queues and the output register), and the history compare is limited to
+the first t - n entries. Only the communicator's own returns then refuse its
+enable while firmware's count lags by 32 results or less, with 240 flops for
+the history and the count against the 2,048 of a count in each row, which
+would start the frozen outline at 57.4% (run L26). The decision is made when
+the ``SET_COMM`` decides, which is after every older arrival has decided
+(order wait), and the flag then includes an exception that commits in that
+cycle, whose result is still at the commit stage.
 
 Data formats
 ============
@@ -198,18 +209,25 @@ older operation of the other pipe that it can interact with has not yet
 decided. Two operations interact when they share a bucket index or a
 communicator, or when one of them is a configuration packet.
 
-An arrival does not wait for an older exact ``POST`` of its communicator when
-that ``POST`` is at DECIDE with its chain walk in progress in that cycle, has
-another bucket, and would append to a PRQ bank that has a free entry now, and
-when the arrival's own outcome is a match. Only younger post-pipe operations
-take PRQ entries and arrivals only free them, so the ``POST`` cannot end as
-``BANK_FULL``, and a walking ``POST`` cannot decide in the arrival's cycle,
-so the two commits never meet on one communicator row. A matching arrival can
-neither disable the communicator nor put an exception ahead of the ``POST``'s
-result, so the results differ from acceptance order only when the walk finds
-a parity error, as the interface allows (*Message tag matcher: interface*,
-section Order). A head match therefore keeps its latency behind a long walk
-of another bucket, as it does behind a wildcard post.
+An arrival that is sure to match at its head or second entry does not wait
+for an older exact ``POST`` of another bucket that is at DECIDE with its
+chain walk in progress, nor for the older post-pipe operations held behind
+that walk that can neither change its match nor see it: exact ``POST``
+operations of other buckets, ``READ_COMM`` and ``SET_COMM`` of other
+communicators, and ``WRITE_SEQ``. Each post-pipe stage reports its kind for
+this purpose. None of these can decide while the walk runs, and a walking
+``POST`` cannot decide in the arrival's cycle, so the commits never meet on
+one communicator row and the arrival's entries and enable stay as read. A
+matching arrival neither changes a communicator row nor leaves an exception,
+so the results differ from acceptance order only when one of those ``POST``
+operations of the arrival's communicator ends as an exception, which then
+disables the communicator after the arrival, as the interface allows
+(*Message tag matcher: interface*, section Order). Operations still in the
+post skid, configuration packets that read or write queues or the shadow
+list, wildcard posts and operations of the arrival's own bucket are still
+waited for. A head match therefore keeps its latency behind a long walk of
+another bucket and the operations queued behind it, as it does behind a
+wildcard post.
 
 An operation
 that waits for an older one decides in the next cycle at the earliest, so
@@ -455,6 +473,7 @@ Unit                Group                                     Flops Gates Enable
 Communicator state  Row (enable and unexpected count)            12   128 Reset, or a commit to the row's communicator
 Communicator state  Returned flags and the returns count        144     1 Reset, a ``COMM_DISABLED`` or an enable
                                                                           that succeeds
+Communicator state  Taken returns count and history             240     1 Reset, or a ``COMM_DISABLED`` result taken
 Reset and init      Init walk address and done flag               9     1 Reset, or the walk still running
 Queue controller    Bucket cache line (tag and word)             42     8 An update or a fill placed in the line
 Queue controller    Entry buffer slot body (key, sequence,      120    10 A create or a completion placed in the slot

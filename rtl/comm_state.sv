@@ -38,6 +38,7 @@ module comm_state
   output logic [COUNT_WIDTH-1:0]   post_count,
   output logic                     post_returned,
   output logic [RETURNS_WIDTH-1:0] post_returns,
+  input  logic [6:0]               post_seen_comm,
   input  logic [RETURNS_WIDTH-1:0] post_seen,
   output logic                     post_unseen
 );
@@ -126,8 +127,9 @@ module comm_state
   // --------------------------------------------------------------------------
   // Firmware counts the returns it has taken, so the refusal of an enable
   // counts them at the result port too, where the two counts name the same
-  // results. The history needs no reset, because no entry beyond the taken
-  // count is ever read.
+  // results. The history needs no reset: an entry beyond the taken count
+  // counts only when firmware's count lags by more than the history, which
+  // refuses the enable anyway.
   logic                     taken_clk;
   logic [RETURNS_WIDTH-1:0] taken;
   logic [6:0]               history [HISTORY_DEPTH];
@@ -214,7 +216,7 @@ module comm_state
 
   always_comb begin
     for (int entry = 0; entry < HISTORY_DEPTH; entry++) begin
-      unseen_hits[entry] = (unseen_span > RETURNS_WIDTH'(entry)) && history[entry] == post_comm;
+      unseen_hits[entry] = (unseen_span > RETURNS_WIDTH'(entry)) && history[entry] == post_seen_comm;
     end
   end
 

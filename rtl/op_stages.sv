@@ -310,9 +310,10 @@ module op_stages
   // operations held behind that walk that can neither change the match nor
   // see it: exact POSTs of other buckets, row reads and writes of other
   // communicators, and WRITE_SEQ. None of them can decide before the arrival
-  // commits. The match changes no communicator row and leaves no exception,
-  // and an exception of one of those POSTs disables the communicator only
-  // after the arrival.
+  // commits, and packets still in the other skid are always waited for. The
+  // match changes no communicator row and leaves no exception, and an
+  // exception of one of those POSTs disables the communicator only after the
+  // arrival.
   logic decide_match;
   logic passing;
   logic same_comm  [5];

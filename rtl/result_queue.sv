@@ -79,7 +79,7 @@ module result_queue #(
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      entry_valid[entry] = POINTER_WIDTH'(entry - read_pointer) < count;
+      entry_valid[entry] = (entry + DEPTH - int'(read_pointer)) % DEPTH < int'(count);
       entries[entry]     = entry_data[entry];
     end
   end

@@ -717,6 +717,7 @@ module tag_matcher (
     .post_count            (post_comm_count),
     .post_returned         (post_comm_returned),
     .post_returns          (post_comm_returns),
+    .post_seen_comm        (pending_comm),
     .post_seen             (post_comm_seen),
     .post_unseen           (post_comm_unseen)
   );
@@ -742,7 +743,7 @@ module tag_matcher (
     .res_ready        (res_ready),
     .taken_return     (taken_return),
     .taken_comm       (taken_comm),
-    .probe_comm       (post_comm_read),
+    .probe_comm       (pending_comm),
     .probe_return     (post_comm_held)
   );
 
