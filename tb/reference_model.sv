@@ -28,6 +28,16 @@ package reference_model_pkg;
       bit          any_tag;
     } wildcard_t;
 
+    // Post-pipe packet as a sure match behind a walk sees it
+    typedef struct {
+      longint order;
+      longint result_cycle;
+      int     kind;
+      int     comm;
+      int     place;
+      bit     walks;
+    } trail_entry_t;
+
     // An index or slot taken before the model saw its release, which a
     // younger operation of the other pipe must then make
     typedef struct {
@@ -69,15 +79,26 @@ package reference_model_pkg;
     bit            comm_returned   [128];
     int            comm_unexpected [128];
 
-    // Block's count of COMM_DISABLED results
+    // Block's count of COMM_DISABLED results, as decided
     logic [15:0]   returns_count;
 
-    // Exact POST that ended as PARITY after a walk, while no arrival of its
-    // communicator has been returned since; -1 when there is none
-    longint        walk_parity_order  [128];
-    longint        walk_parity_cycle  [128];
-    int            walk_parity_bank   [128];
-    int            walk_parity_bucket [128];
+    // Place of each communicator's last COMM_DISABLED result among those
+    // taken at the port, -1 before its first
+    longint        last_take [128];
+
+    // POST whose exception disabled the communicator, while a sure match
+    // may still pass it; -1 otherwise
+    longint        disabled_by [128];
+
+    // Latest post-pipe packets, oldest first
+    localparam int TRAIL_DEPTH = 16;
+    localparam int KIND_HELD   = 0;
+    localparam int KIND_EXACT  = 1;
+    localparam int KIND_ROW    = 2;
+    localparam int KIND_SEQ    = 3;
+    trail_entry_t  trail[$];
+    bit            post_walks;
+
     logic [47:0]   post_sequence;
     logic [47:0]   arrival_sequence;
 
@@ -112,8 +133,10 @@ package reference_model_pkg;
         comm_enable[comm] = 1;
         comm_returned[comm] = 0;
         comm_unexpected[comm] = 0;
-        walk_parity_order[comm] = -1;
+        last_take[comm] = -1;
+        disabled_by[comm] = -1;
       end
+      trail.delete();
       returns_count = '0;
       post_sequence = '0;
       arrival_sequence = '0;
@@ -524,16 +547,59 @@ package reference_model_pkg;
       return chosen;
     endfunction
 
-    // An arrival that matches may take effect ahead of an older exact POST
-    // of its communicator and another bucket while that POST walks, which
-    // the ports see only when the walk ends as PARITY
-    function bit passes_walking_post(input operation_t op, input int bank, input int bucket);
+    // A sure match (an exact receive at the head or second entry) may take
+    // effect ahead of the post-pipe packets from a walking exact POST of
+    // another bucket up to itself, when each of them is an exact POST of
+    // another bucket, READ_COMM or SET_COMM of another communicator, or
+    // WRITE_SEQ. The ports show this only where one of them disabled the
+    // communicator. The walk is judged loosely, by its result being taken
+    // after the arrival came.
+    function bit may_pass(input operation_t op, input int place, input int exact);
       int comm;
       comm = op.data[6:0];
-      return walk_parity_order[comm] >= 0 && op.order > walk_parity_order[comm]
-             && op.accept_cycle < walk_parity_cycle[comm]
-             && (bank != walk_parity_bank[comm] || bucket != walk_parity_bucket[comm])
-             && (op.result[3:0] == CODE_ARR_MATCH || op.result[3:0] == CODE_ARR_MATCH_WILD);
+      if (disabled_by[comm] < 0 || op.parity_fault || exact < 0 || exact > 1) begin
+        return 0;
+      end
+      for (int position = trail.size() - 1; position >= 0; position--) begin
+        case (trail[position].kind)
+          KIND_EXACT: if (trail[position].place == place) return 0;
+          KIND_ROW:   if (trail[position].comm == comm) return 0;
+          KIND_SEQ:   ;
+          default:    return 0;
+        endcase
+        if (trail[position].walks && trail[position].order <= disabled_by[comm]
+            && op.accept_cycle < trail[position].result_cycle) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void record_trail(input operation_t op);
+      trail_entry_t entry;
+      entry.order = op.order;
+      entry.result_cycle = op.result_cycle;
+      entry.comm = op.data[6:0];
+      entry.place = key_hash(op.data[58:0]);
+      entry.walks = post_walks;
+      case (op.data[127:124])
+        OPCODE_POST:      entry.kind = op.data[72:71] == 2'b00 ? KIND_EXACT : KIND_HELD;
+        OPCODE_READ_COMM: entry.kind = KIND_ROW;
+        OPCODE_SET_COMM:  entry.kind = KIND_ROW;
+        OPCODE_WRITE_SEQ: entry.kind = KIND_SEQ;
+        default:          entry.kind = KIND_HELD;
+      endcase
+      trail.push_back(entry);
+      if (trail.size() > TRAIL_DEPTH) begin
+        void'(trail.pop_front());
+      end
+    endfunction
+
+    // Exception that clears the enable. by_order names the POST that a sure
+    // match may still pass, or is -1.
+    function void disable_comm(input int comm, input longint by_order);
+      comm_enable[comm] = 0;
+      disabled_by[comm] = by_order;
     endfunction
 
     function void return_disabled(input int stream, input operation_t op, inout expectation_t check);
@@ -542,8 +608,13 @@ package reference_model_pkg;
       check.expected = exception_word(stream, op.data, CAUSE_COMM_DISABLED);
       comm_returned[comm] = 1;
       returns_count++;
+      if (op.take_index > last_take[comm]) begin
+        last_take[comm] = op.take_index;
+      end
+
+      // A later arrival of the communicator decides after this one
       if (stream == STREAM_ARRIVAL) begin
-        walk_parity_order[comm] = -1;
+        disabled_by[comm] = -1;
       end
     endfunction
 
@@ -562,7 +633,6 @@ package reference_model_pkg;
       int wild;
       int index;
       int id;
-      bit passing;
       bit free;
 
       key = op.data[58:0];
@@ -573,22 +643,21 @@ package reference_model_pkg;
       sequence_number = arrival_sequence;
       arrival_sequence++;
 
-      passing = 0;
+      exact = find_key(QUEUE_PRQ, bank, bucket, key);
       if (!comm_enable[comm]) begin
-        passing = passes_walking_post(op, bank, bucket);
-        if (!passing || op.parity_fault) begin
+        if (!may_pass(op, key_hash(key), exact)
+            || (op.result[3:0] != CODE_ARR_MATCH && op.result[3:0] != CODE_ARR_MATCH_WILD)) begin
           return_disabled(STREAM_ARRIVAL, op, check);
           return;
         end
       end
       if (op.parity_fault) begin
         check.expected = exception_word(STREAM_ARRIVAL, op.data, CAUSE_PARITY);
-        comm_enable[comm] = 0;
+        disable_comm(comm, -1);
         return;
       end
 
       // Oldest exact receive and oldest matching wildcard
-      exact = find_key(QUEUE_PRQ, bank, bucket, key);
       exact_sequence = exact >= 0 ? entries[chain[QUEUE_PRQ][bank][bucket][exact]].sequence_number : '0;
       wild = oldest_wildcard(key, op, exact, exact_sequence, free);
       if (exact >= 0 && wild >= 0) begin
@@ -613,16 +682,10 @@ package reference_model_pkg;
         return;
       end
 
-      // A passing arrival keeps only a match
-      if (passing) begin
-        return_disabled(STREAM_ARRIVAL, op, check);
-        return;
-      end
-
       // No receive: the message becomes unexpected
       if (!choose_entry(QUEUE_UMQ, bank, bucket, op, CODE_ARR_QUEUED, index, check)) begin
         check.expected = exception_word(STREAM_ARRIVAL, op.data, CAUSE_BANK_FULL);
-        comm_enable[comm] = 0;
+        disable_comm(comm, -1);
         return;
       end
       append_entry(QUEUE_UMQ, bank, bucket, index, key, sequence_number, handle, op);
@@ -666,13 +729,13 @@ package reference_model_pkg;
       if (any_source || any_tag) begin
         if (comm_unexpected[comm] != 0) begin
           check.expected = exception_word(STREAM_POST, op.data, CAUSE_WILD_UNEXPECTED);
-          comm_enable[comm] = 0;
+          disable_comm(comm, -1);
           return;
         end
         slot = choose_slot(comm, op, check);
         if (slot < 0) begin
           check.expected = exception_word(STREAM_POST, op.data, CAUSE_SHADOW_FULL);
-          comm_enable[comm] = 0;
+          disable_comm(comm, -1);
           return;
         end
         insert_wildcard(slot, key, sequence_number, handle, any_source, any_tag, op);
@@ -681,18 +744,18 @@ package reference_model_pkg;
         return;
       end
 
+      // Walk past the second entry. Where a parity fault lies in the chain
+      // is not known, so a faulty search may have walked any chain of three.
+      position = find_key(QUEUE_UMQ, bank, bucket, key);
+      post_walks = chain[QUEUE_UMQ][bank][bucket].size() > 2 && (position < 0 || position > 1 || op.parity_fault);
+
       if (op.parity_fault) begin
         check.expected = exception_word(STREAM_POST, op.data, CAUSE_PARITY);
-        comm_enable[comm] = 0;
-        walk_parity_order[comm] = op.order;
-        walk_parity_cycle[comm] = op.result_cycle;
-        walk_parity_bank[comm] = bank;
-        walk_parity_bucket[comm] = bucket;
+        disable_comm(comm, op.order);
         return;
       end
 
       // Exact receive against the unexpected messages
-      position = find_key(QUEUE_UMQ, bank, bucket, key);
       if (position >= 0) begin
         id = remove_entry_at(QUEUE_UMQ, bank, bucket, position, op, check);
         check.expected = result_word(CODE_POST_MATCH, key, handle, entries[id].handle, entries[id].index);
@@ -703,7 +766,7 @@ package reference_model_pkg;
 
       if (!choose_entry(QUEUE_PRQ, bank, bucket, op, CODE_POST_QUEUED, index, check)) begin
         check.expected = exception_word(STREAM_POST, op.data, CAUSE_BANK_FULL);
-        comm_enable[comm] = 0;
+        disable_comm(comm, op.order);
         return;
       end
       append_entry(QUEUE_PRQ, bank, bucket, index, key, sequence_number, handle, op);
@@ -823,7 +886,7 @@ package reference_model_pkg;
       bucket = key_bucket(key);
       if (op.parity_fault) begin
         check.expected = exception_word(STREAM_POST, op.data, CAUSE_PARITY);
-        comm_enable[key[6:0]] = 0;
+        disable_comm(key[6:0], -1);
         return;
       end
       position = bank == key_bank(key) ? find_index(queue_select, bank, bucket, index) : -1;
@@ -853,23 +916,56 @@ package reference_model_pkg;
       remove_wildcard_at(position, op, check);
     endfunction
 
-    // An enable of a returned communicator is refused when the packet's
-    // count differs from the block's
-    function void set_comm(input logic [127:0] data, inout expectation_t check);
+    // An enable of a returned communicator is refused while one of its own
+    // returns is in the block or was taken after firmware's count n, or while
+    // that count lags the block's count t of taken returns by more than 32.
+    // Every return of the communicator accepted before the SET_COMM leaves
+    // ahead of its answer, so the first two tests are exact. The ports give t
+    // at the decision only between its values at acceptance and at the
+    // answer, and where these lie on both sides of the bound the answer
+    // decides.
+    function bit enable_refused(input operation_t op);
+      logic [15:0] seen;
+      longint      first_unseen;
+      bit          far_any;
+      bit          far_all;
+
+      seen = op.data[101:86];
+      first_unseen = op.taken_before_result - longint'(16'(op.taken_before_result[15:0] - seen));
+      if (last_take[op.data[6:0]] >= first_unseen) begin
+        return 1;
+      end
+
+      far_any = 0;
+      far_all = 1;
+      for (longint taken = op.taken_at_accept; taken <= op.taken_before_result; taken++) begin
+        if (16'(taken[15:0] - seen) > 16'd32) begin
+          far_any = 1;
+        end else begin
+          far_all = 0;
+        end
+      end
+      if (far_all || !far_any) begin
+        return far_all;
+      end
+      return op.result[3:0] == CODE_CFG_MISS;
+    endfunction
+
+    function void set_comm(input operation_t op, inout expectation_t check);
       int comm;
-      comm = data[6:0];
+      comm = op.data[6:0];
       check.expected = result_word(CODE_CFG_DONE, '0, '0, '0, '0);
-      if (data[85] && comm_returned[comm] && data[101:86] != returns_count) begin
+      disabled_by[comm] = -1;
+      if (op.data[85] && comm_returned[comm] && enable_refused(op)) begin
         check.expected[3:0] = CODE_CFG_MISS;
         check.expected[10:4] = comm;
         comm_enable[comm] = 0;
       end else begin
-        comm_enable[comm] = data[85];
-        if (data[85]) begin
+        comm_enable[comm] = op.data[85];
+        if (op.data[85]) begin
           comm_returned[comm] = 0;
         end
       end
-      walk_parity_order[comm] = -1;
     endfunction
 
     // ========================================================================
@@ -877,7 +973,8 @@ package reference_model_pkg;
     // ========================================================================
 
     // Applies one operation and returns what its result must be. The observed
-    // result only binds the free choices (entry index, shadow slot).
+    // result binds only the free choices (entry index, shadow slot, a sure
+    // match that passed a walk, an enable decided while t crossed the bound).
     function expectation_t execute(input operation_t op);
       expectation_t check;
       logic [127:0] data;
@@ -891,6 +988,7 @@ package reference_model_pkg;
         return check;
       end
 
+      post_walks = 0;
       case (data[127:124])
         OPCODE_POST:          post(op, check);
         OPCODE_READ_BUCKET:   read_bucket(data, check);
@@ -899,16 +997,17 @@ package reference_model_pkg;
         OPCODE_READ_SHADOW:   read_shadow(data, check);
         OPCODE_REMOVE_ENTRY:  remove_entry(op, check);
         OPCODE_REMOVE_SHADOW: remove_shadow(op, check);
-        OPCODE_SET_COMM:      set_comm(data, check);
+        OPCODE_SET_COMM:      set_comm(op, check);
         OPCODE_WRITE_SEQ: begin
           post_sequence = data[47:0];
           check.expected = result_word(CODE_CFG_DONE, '0, '0, '0, '0);
         end
         default: begin
           check.expected = exception_word(STREAM_POST, data, CAUSE_BAD_OPCODE);
-          comm_enable[data[6:0]] = 0;
+          disable_comm(data[6:0], -1);
         end
       endcase
+      record_trail(op);
       return check;
     endfunction
 

@@ -25,6 +25,9 @@ package scoreboard_pkg;
     longint      arrival_result_cycles[int];
     longint      post_result_cycles[int];
 
+    // COMM_DISABLED results taken at the port since reset
+    longint      taken_returns;
+
     // Entries and slots reported by results, for random removals
     entry_reference_t recent_entries[$];
     int               recent_slots[$];
@@ -93,6 +96,7 @@ package scoreboard_pkg;
       posts_answered = 0;
       recent_entries.delete();
       recent_slots.delete();
+      taken_returns = 0;
     endfunction
 
     function void reset_block();
@@ -117,6 +121,9 @@ package scoreboard_pkg;
       op.has_result = 0;
       op.result = '0;
       op.result_cycle = 0;
+      op.take_index = -1;
+      op.taken_at_accept = taken_returns;
+      op.taken_before_result = 0;
       if (stream == STREAM_ARRIVAL) begin
         arrivals.push_back(op);
       end else begin
@@ -126,6 +133,8 @@ package scoreboard_pkg;
 
     function void result(logic [95:0] word, longint cycle);
       int stream;
+      longint take_index;
+      longint taken_before;
       last_progress = cycle;
       if ($isunknown(word[3:0])) begin
         error(cycle, $sformatf("result code has unknown bits: %024h", word));
@@ -136,6 +145,18 @@ package scoreboard_pkg;
         error(cycle, $sformatf("result with undefined code: %s", describe_result(word)));
         return;
       end
+
+      // Returns taken, counted as firmware counts them. A packet accepted on
+      // the edge of a take decides after it.
+      taken_before = taken_returns;
+      take_index = -1;
+      if (is_return(word)) begin
+        take_index = taken_returns++;
+        for (int position = posts.size() - 1; position >= 0 && posts[position].accept_cycle == cycle; position--) begin
+          posts[position].taken_at_accept++;
+        end
+      end
+
       if (stream == STREAM_ARRIVAL) begin
         if (arrivals_answered >= arrivals.size()) begin
           error(cycle, $sformatf("arrival result without an operation: %s", describe_result(word)));
@@ -144,6 +165,8 @@ package scoreboard_pkg;
         arrivals[arrivals_answered].has_result = 1;
         arrivals[arrivals_answered].result = word;
         arrivals[arrivals_answered].result_cycle = cycle;
+        arrivals[arrivals_answered].take_index = take_index;
+        arrivals[arrivals_answered].taken_before_result = taken_before;
         check_exception_order(arrivals[arrivals_answered], cycle);
         arrivals_answered++;
       end else begin
@@ -154,6 +177,8 @@ package scoreboard_pkg;
         posts[posts_answered].has_result = 1;
         posts[posts_answered].result = word;
         posts[posts_answered].result_cycle = cycle;
+        posts[posts_answered].take_index = take_index;
+        posts[posts_answered].taken_before_result = taken_before;
         check_comm_order(posts[posts_answered], cycle);
         posts_answered++;
       end

@@ -315,8 +315,7 @@ module tag_matcher_tb;
   endfunction
 
   function automatic void count_return(logic [95:0] word);
-    if ((word[3:0] == CODE_ARR_EXCEPTION || word[3:0] == CODE_POST_EXCEPTION)
-        && word[89:87] == CAUSE_COMM_DISABLED) begin
+    if (is_return(word)) begin
       firmware_returns++;
     end
   endfunction
@@ -2791,10 +2790,11 @@ module tag_matcher_tb;
     void'(source.arrive(make_key(comm, 20'd4, 32'd4), source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
 
-    // Neighbours' stale enables are refused and change no flag
-    void'(source.enable_stale(lower));
+    // Neighbours' stale enables are refused and change no flag. The last
+    // four returns are those of lower, upper and comm twice.
+    void'(source.enable_stale(lower, 4));
     read_rows_around(comm);
-    void'(source.enable_stale(upper));
+    void'(source.enable_stale(upper, 3));
     read_rows_around(comm);
     void'(source.enable_after_refusal(comm));
     void'(source.send_packet(set_comm_packet(lower, 1), CODE_CFG_DONE));
@@ -5209,13 +5209,14 @@ module tag_matcher_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Case 8: enable behind another communicator's unseen return
+  // Case 8: enable beside another communicator's unseen return
   // --------------------------------------------------------------------------
   // Communicator 24 has returned and firmware has taken it. An arrival of
   // 25 then returns while res_ready is held low, so the enable of 24 goes
-  // out with a count one short of the block's and is refused. The next
-  // attempt, sent once the refusal is taken, carries both returns.
-  task automatic enable_behind_unseen_return();
+  // out with a count one short of the block's. Only returns of 24 itself can
+  // refuse it, so it is taken. The enable of 25, sent once the first answer
+  // is taken, carries its return.
+  task automatic enable_beside_unseen_return();
     int arrival_id;
     int enable_id;
     int wait_cycles;
@@ -5226,7 +5227,7 @@ module tag_matcher_tb;
 
     res_hold = 1;
     arrival_id = source.arrive(make_key(7'd25, 20'd1, 32'h0002_5001), source.fresh_handle(), CODE_ARR_EXCEPTION);
-    enable_id = source.push_after(STREAM_POST, set_comm_packet(7'd24, 1), arrival_id, 20, CODE_CFG_MISS);
+    enable_id = source.push_after(STREAM_POST, set_comm_packet(7'd24, 1), arrival_id, 20, CODE_CFG_DONE);
     for (wait_cycles = 0; wait_cycles < 200 && last_accepted_id[STREAM_POST] < enable_id; wait_cycles++) begin
       @(posedge clk);
     end
@@ -5234,7 +5235,6 @@ module tag_matcher_tb;
     res_hold = 0;
     drain();
 
-    enable_id = source.enable_after(7'd24, enable_id);
     void'(source.send_packet(read_comm_packet(7'd24), CODE_CFG_DATA));
     void'(source.send_packet(read_comm_packet(7'd25), CODE_CFG_DATA));
     void'(source.enable_after(7'd25, enable_id));
@@ -5426,7 +5426,7 @@ module tag_matcher_tb;
           5: firmware_exception_order();
           6: enable_under_steady_traffic();
           7: enable_with_flag_clear();
-          8: enable_behind_unseen_return();
+          8: enable_beside_unseen_return();
           9: returns_count_wrap();
           default: flag_of_every_communicator();
         endcase
@@ -5479,7 +5479,7 @@ module tag_matcher_tb;
     play_case(5, "exception_order", 60000);
     play_case(6, "enable_under_steady_traffic", 8000);
     play_case(7, "enable_with_flag_clear", 8000);
-    play_case(8, "enable_behind_unseen_return", 8000);
+    play_case(8, "enable_beside_unseen_return", 8000);
     play_case(9, "returns_count_wrap", 140000);
     play_case(10, "flag_of_every_communicator", 8000);
   endtask

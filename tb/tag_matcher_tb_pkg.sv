@@ -70,6 +70,9 @@ package tag_matcher_tb_pkg;
     bit           has_result;
     logic [95:0]  result;
     longint       result_cycle;
+    longint       take_index;
+    longint       taken_at_accept;
+    longint       taken_before_result;
   } operation_t;
 
   // What the model expects of one result
@@ -260,6 +263,11 @@ package tag_matcher_tb_pkg;
   // ==========================================================================
   // Result fields
   // ==========================================================================
+  function automatic bit is_return(input logic [95:0] result);
+    return (result[3:0] == CODE_ARR_EXCEPTION || result[3:0] == CODE_POST_EXCEPTION)
+           && result[89:87] == CAUSE_COMM_DISABLED;
+  endfunction
+
   function automatic int result_stream(input logic [3:0] code);
     case (code)
       CODE_ARR_MATCH, CODE_ARR_MATCH_WILD, CODE_ARR_QUEUED, CODE_ARR_EXCEPTION: return STREAM_ARRIVAL;
