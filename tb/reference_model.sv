@@ -948,6 +948,9 @@ package reference_model_pkg;
       if (far_all || !far_any) begin
         return far_all;
       end
+      $display("INFO enable of communicator %0d with the lag of taken returns %0d at acceptance and %0d at the answer: %s",
+               op.data[6:0], 16'(op.taken_at_accept[15:0] - seen), 16'(op.taken_before_result[15:0] - seen),
+               code_name(op.result[3:0]));
       return op.result[3:0] == CODE_CFG_MISS;
     endfunction
 

@@ -151,14 +151,19 @@ package stimulus_pkg;
       void'(send_packet(read_entry_packet(queue_select, key_bank(key), index, 1), CODE_CFG_DATA));
     endfunction
 
+    // Enable with firmware's count less the given number of returns
+    function int enable_behind(logic [6:0] comm, int behind, logic [3:0] expect_code);
+      stimulus_t item;
+      item = make_item(set_comm_packet(comm, 1));
+      item.expect_code = expect_code;
+      item.returns_skew = -behind;
+      return push_item(STREAM_POST, item);
+    endfunction
+
     // An enable whose count misses the communicator's own return, the given
     // number of returns back, is refused and changes nothing
     function int enable_stale(logic [6:0] comm, int behind = 1);
-      stimulus_t item;
-      item = make_item(set_comm_packet(comm, 1));
-      item.expect_code = CODE_CFG_MISS;
-      item.returns_skew = -behind;
-      return push_item(STREAM_POST, item);
+      return enable_behind(comm, behind, CODE_CFG_MISS);
     endfunction
 
     // Enable sent once the given packet's answer is in, so that firmware's

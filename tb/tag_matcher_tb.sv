@@ -1300,6 +1300,88 @@ module tag_matcher_tb;
     end
     head_match_behind_walk(0, walk_lengths.size(), 1);
     case_verdict("head_match_behind_walk");
+
+    // Head matches that pass a walk and the packets held behind it
+    board.mark();
+    clean_start();
+    for (int variant = 0; variant < 3; variant++) begin
+      foreach (held_walk_lengths[index]) begin
+        head_match_behind_held_walk(held_walk_lengths[index], variant, variant * 3 + index);
+      end
+    end
+    fill_bank(QUEUE_PRQ, 2'd0, 0);
+    foreach (held_walk_lengths[index]) begin
+      head_match_behind_held_walk(held_walk_lengths[index], 3, 9 + index);
+    end
+    case_verdict("head_match_behind_held_walk");
+  endtask
+
+  // L messages of communicator 11 in a UMQ bucket of bank 0 and a receive K
+  // of 11 at a PRQ head of bank 1. A POST into the message bucket walks from
+  // edge 0, and the arrival K comes behind it as follows:
+  //   0  POST of 11 matching none, then a POST of 11 to an empty bucket of
+  //      bank 2 on edge 2, arrival on edge 4
+  //   1  POST of 11 matching none, then READ_COMM of 12, arrival on edge 4
+  //   2  POST of 13, then READ_COMM of 12, arrival on edge 4
+  //   3  POST of 11 taking the L-th message with PRQ bank 0 full, arrival on
+  //      edge 2
+  int held_walk_lengths[$] = '{3, 8, 30};
+
+  task automatic head_match_behind_held_walk(int length, int variant, int round);
+    localparam logic [6:0] COMM = 7'd11;
+    logic [7:0] bucket;
+    logic [58:0] message_keys[$];
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    logic [127:0] walk_packet;
+    string label;
+    int walk_id;
+    int held_id;
+    int arrival_id;
+    longint latency;
+
+    bucket = 8'd100 + 8'(round);
+    for (int index = 0; index < length; index++) begin
+      message_keys.push_back(key_in_bucket(COMM, 20'd1000 + index, 32'h000b_0000 + 32'(round * 256 + index), 2'd0,
+                                           bucket));
+      void'(source.arrive(message_keys[index], source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    head_key = key_in_bucket(COMM, 20'd2000 + round, 32'h000b_2000 + round, 2'd1, bucket);
+    receive = source.fresh_handle();
+    void'(source.post_receive(head_key, receive, 0, 0, CODE_POST_QUEUED));
+    drain();
+    idle_cycles(10);
+
+    // Walk and what is held behind it
+    case (variant)
+      2:       walk_packet = post_packet(key_in_bucket(7'd13, 20'd3000, 32'h000b_3000 + round, 2'd0, bucket),
+                                         source.fresh_handle());
+      3:       walk_packet = post_packet(message_keys[length - 1], source.fresh_handle());
+      default: walk_packet = post_packet(key_in_bucket(COMM, 20'd3000, 32'h000b_3000 + round, 2'd0, bucket),
+                                         source.fresh_handle());
+    endcase
+    walk_id = source.send_packet(walk_packet, variant == 3 ? CODE_POST_MATCH : CODE_POST_QUEUED);
+    held_id = walk_id;
+    if (variant == 0) begin
+      held_id = source.post_receive(key_in_bucket(COMM, 20'd4000, 32'h000b_4000 + round, 2'd2, bucket),
+                                    source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    end else if (variant < 3) begin
+      held_id = source.send_packet(read_comm_packet(7'd12), CODE_CFG_DATA);
+    end
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()), held_id, 1,
+                                   CODE_ARR_MATCH, receive);
+    drain();
+
+    label = $sformatf("head match behind held walk %0d of %0d", variant, length);
+    expect_reached(accept_distance(STREAM_POST, walk_id, STREAM_ARRIVAL, arrival_id) == (variant == 3 ? 2 : 4)
+                   && accept_distance(STREAM_POST, walk_id, STREAM_POST, held_id) == (variant == 3 ? 0 : 2),
+                   $sformatf("%s accepted on its edges", label));
+    latency = board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id];
+    $display("INFO %s: result %0d cycles after its header, walk result %0d after", label, latency,
+             board.post_result_cycles[walk_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id]);
+    if (latency > LATENCY_LIMIT) begin
+      board.error(cycle, $sformatf("%s: latency %0d edges, limit %0d", label, latency, LATENCY_LIMIT));
+    end
   endtask
 
   // L messages of communicator 9 in one UMQ bucket of bank 0 and a receive
@@ -5075,18 +5157,40 @@ module tag_matcher_tb;
   localparam int FIRMWARE_DELAY   = 400;
   localparam int ENABLE_ATTEMPTS  = 3;
 
+  // Firmware's enables with its count, each sent 400 cycles after the answer
+  // before it, until one is taken or the limit is reached
+  task automatic firmware_enables(logic [6:0] comm, int limit, logic [3:0] expect_code, inout longint answer_cycle,
+                                  output int attempts, output bit enabled);
+    logic [95:0] answer;
+    int enable_id;
+
+    attempts = 0;
+    enabled = 0;
+    while (!enabled && attempts < limit) begin
+      while (cycle < answer_cycle + FIRMWARE_DELAY) begin
+        @(posedge clk);
+      end
+      enable_id = source.send_packet(set_comm_packet(comm, 1), expect_code);
+      attempts++;
+      while (!board.post_results.exists(enable_id)) begin
+        @(posedge clk);
+      end
+      answer = board.post_results[enable_id];
+      answer_cycle = board.post_result_cycles[enable_id];
+      enabled = answer[3:0] == CODE_CFG_DONE;
+    end
+  endtask
+
   // A wildcard refused for an unexpected message disables communicator 90
   // while one of its arrivals comes every 100 cycles. Firmware answers the
   // exception and each CFG_MISS with an enable 400 cycles later, which
   // must be taken within three attempts.
   task automatic enable_under_steady_traffic();
     logic [6:0] comm;
-    logic [95:0] answer;
     longint answer_cycle;
     longint start;
     int arrival_id;
     int wildcard_id;
-    int enable_id;
     int attempts;
     bit enabled;
 
@@ -5114,19 +5218,7 @@ module tag_matcher_tb;
           @(posedge clk);
         end
         answer_cycle = board.post_result_cycles[wildcard_id];
-        while (!enabled && attempts < ENABLE_ATTEMPTS + 2) begin
-          while (cycle < answer_cycle + FIRMWARE_DELAY) begin
-            @(posedge clk);
-          end
-          enable_id = source.send_packet(set_comm_packet(comm, 1));
-          attempts++;
-          while (!board.post_results.exists(enable_id)) begin
-            @(posedge clk);
-          end
-          answer = board.post_results[enable_id];
-          answer_cycle = board.post_result_cycles[enable_id];
-          enabled = answer[3:0] == CODE_CFG_DONE;
-        end
+        firmware_enables(comm, ENABLE_ATTEMPTS + 2, '0, answer_cycle, attempts, enabled);
       end
     join
     void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
@@ -5216,25 +5308,34 @@ module tag_matcher_tb;
   // out with a count one short of the block's. Only returns of 24 itself can
   // refuse it, so it is taken. The enable of 25, sent once the first answer
   // is taken, carries its return.
-  task automatic enable_beside_unseen_return();
+  // An arrival of one communicator returned while res_ready is held low,
+  // and an enable of another or the same one decided while that return is
+  // still in the block
+  task automatic enable_beside_held_return(logic [6:0] enabled, logic [6:0] returning, logic [3:0] expect_code,
+                                           output int enable_id);
     int arrival_id;
-    int enable_id;
     int wait_cycles;
 
-    disable_pair(7'd24, 7'd25);
-    void'(source.arrive(make_key(7'd24, 20'd1, 32'h0002_4001), source.fresh_handle(), CODE_ARR_EXCEPTION));
-    drain();
-
     res_hold = 1;
-    arrival_id = source.arrive(make_key(7'd25, 20'd1, 32'h0002_5001), source.fresh_handle(), CODE_ARR_EXCEPTION);
-    enable_id = source.push_after(STREAM_POST, set_comm_packet(7'd24, 1), arrival_id, 20, CODE_CFG_DONE);
+    arrival_id = source.arrive(make_key(returning, 20'd1, 32'h0001_0000 + 32'(returning)), source.fresh_handle(),
+                               CODE_ARR_EXCEPTION);
+    enable_id = source.push_after(STREAM_POST, set_comm_packet(enabled, 1), arrival_id, 20, expect_code);
     for (wait_cycles = 0; wait_cycles < 200 && last_accepted_id[STREAM_POST] < enable_id; wait_cycles++) begin
       @(posedge clk);
     end
     idle_cycles(20);
     res_hold = 0;
     drain();
+  endtask
 
+  task automatic enable_beside_unseen_return();
+    int enable_id;
+
+    disable_pair(7'd24, 7'd25);
+    void'(source.arrive(make_key(7'd24, 20'd1, 32'h0002_4001), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+
+    enable_beside_held_return(7'd24, 7'd25, CODE_CFG_DONE, enable_id);
     void'(source.send_packet(read_comm_packet(7'd24), CODE_CFG_DATA));
     void'(source.send_packet(read_comm_packet(7'd25), CODE_CFG_DATA));
     void'(source.enable_after(7'd25, enable_id));
@@ -5401,6 +5502,242 @@ module tag_matcher_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Case 11: enable beside other communicators' returns
+  // --------------------------------------------------------------------------
+  localparam logic [6:0] BESIDE_COMM     = 7'd40;
+  localparam int         BESIDE_ATTEMPTS = 3;
+
+  // Communicator 40 and the streams' communicators from 41 on are disabled
+  // by a wildcard refused for their unexpected message. 40 returns once and
+  // is then quiet, while each stream returns an arrival every spacing
+  // cycles, the streams evenly staggered. Firmware sends the enable of 40
+  // with its count 400 cycles after the start and after each refusal. The
+  // other communicators' returns never lag the count by 32, so the first
+  // enable must be taken.
+  task automatic enable_beside_returns(int streams, int spacing);
+    logic [6:0] comm;
+    longint answer_cycle;
+    int attempts;
+    bit enabled;
+    bit done;
+
+    // Unexpected message and refused wildcard of each
+    for (int index = 0; index <= streams; index++) begin
+      void'(source.arrive(wrap_key(BESIDE_COMM + 7'(index), 0), source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    drain();
+    for (int index = 0; index <= streams; index++) begin
+      comm = BESIDE_COMM + 7'(index);
+      void'(source.post_receive(make_key(comm, 20'd0, 32'h0004_0000), source.fresh_handle(), 1, 0,
+                                CODE_POST_EXCEPTION));
+    end
+    drain();
+    void'(source.arrive(wrap_key(BESIDE_COMM, 1), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+
+    answer_cycle = cycle;
+    attempts = 0;
+    enabled = 0;
+    done = 0;
+    fork
+      // Streams
+      for (int tick = 0; !done; tick++) begin
+        for (int index = 0; index < streams; index++) begin
+          if (tick % spacing == index * spacing / streams) begin
+            void'(source.arrive(wrap_key(BESIDE_COMM + 7'(index + 1), 2 + tick / spacing), source.fresh_handle(),
+                                CODE_ARR_EXCEPTION));
+          end
+        end
+        @(posedge clk);
+      end
+
+      // Firmware
+      begin
+        firmware_enables(BESIDE_COMM, BESIDE_ATTEMPTS, CODE_CFG_DONE, answer_cycle, attempts, enabled);
+        idle_cycles(2 * spacing);
+        done = 1;
+      end
+    join
+    void'(source.send_packet(read_comm_packet(BESIDE_COMM), CODE_CFG_DATA));
+    drain();
+
+    $display("INFO enable beside %0d streams every %0d cycles: %0s on attempt %0d", streams, spacing,
+             enabled ? "taken" : "refused", attempts);
+    if (!enabled || attempts > 1) begin
+      board.error(cycle, $sformatf("enable beside %0d streams every %0d cycles refused %0d times", streams,
+                                   spacing, enabled ? attempts - 1 : attempts));
+    end
+  endtask
+
+  task automatic enable_beside_stream_sets();
+    enable_beside_returns(1, 8);
+    clean_start();
+    enable_beside_returns(1, 12);
+    clean_start();
+    enable_beside_returns(4, 40);
+    clean_start();
+    enable_beside_returns(16, 100);
+  endtask
+
+  // Enables with firmware's count less the given numbers of returns, the
+  // first refused and the second taken, in an idle block
+  task automatic enable_refused_then_taken(logic [6:0] comm, int refused_behind, int taken_behind);
+    drain();
+    void'(source.enable_behind(comm, refused_behind, CODE_CFG_MISS));
+    drain();
+    void'(source.enable_behind(comm, taken_behind, CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 12: the 32-result bound
+  // --------------------------------------------------------------------------
+  // Communicator 60 returns once, then 61 returns 40 times. With the block
+  // idle, an enable of 60 whose count lags the taken returns by 33 is
+  // refused and one that lags by 32 is taken. After a fresh return of 60
+  // and 40 more of 61, the enable goes out 31 behind while 61 returns an
+  // arrival every other cycle, so the count passes the bound before the
+  // enable decides and it is refused.
+  localparam int BOUND_RETURNS = 40;
+
+  task automatic enable_return_bound();
+    logic [95:0] answer;
+    stimulus_t item;
+    int arrival_ids[$];
+    int enable_id;
+
+    disable_pair(7'd60, 7'd61);
+    void'(source.arrive(wrap_key(7'd60, 0), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+    for (int index = 0; index < BOUND_RETURNS; index++) begin
+      void'(source.arrive(wrap_key(7'd61, index), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    end
+    drain();
+
+    // Idle block
+    enable_refused_then_taken(7'd60, 33, 32);
+
+    // Count moving during the enable
+    enable_id = source.send_packet(set_comm_packet(7'd60, 0), CODE_CFG_DONE);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(wrap_key(7'd60, 1), source.fresh_handle()), enable_id, 0,
+                            CODE_ARR_EXCEPTION));
+    drain();
+    for (int index = 0; index < BOUND_RETURNS; index++) begin
+      void'(source.arrive(wrap_key(7'd61, BOUND_RETURNS + index), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    end
+    drain();
+    for (int index = 0; index < 24; index++) begin
+      arrival_ids.push_back(source.arrive(wrap_key(7'd61, 2 * BOUND_RETURNS + index), source.fresh_handle(),
+                                          CODE_ARR_EXCEPTION));
+    end
+    item = source.make_item(set_comm_packet(7'd60, 1));
+    item.returns_skew = -31;
+    item.after_other = arrival_ids[8];
+    enable_id = source.push_item(STREAM_POST, item);
+    drain();
+    answer = source.post_result(enable_id);
+    expect_reached(answer[3:0] == CODE_CFG_MISS, "returns taken past the bound while the enable decided");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 13: own return unseen
+  // --------------------------------------------------------------------------
+  // The return of communicator 70 is held in the block by res_ready low
+  // while its enable decides, so the enable is refused. Two returns of 71
+  // follow it. An enable whose count misses 70's return is refused, and one
+  // that covers it, two short of the block's, is taken.
+  task automatic enable_against_own_unseen_return();
+    int enable_id;
+
+    disable_pair(7'd70, 7'd71);
+    enable_beside_held_return(7'd70, 7'd70, CODE_CFG_MISS, enable_id);
+
+    void'(source.arrive(make_key(7'd71, 20'd1, 32'h0007_1001), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    void'(source.arrive(make_key(7'd71, 20'd2, 32'h0007_1002), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+    enable_refused_then_taken(7'd70, 3, 2);
+    void'(source.arrive(make_key(7'd70, 20'd2, 32'h0007_0002), source.fresh_handle(), CODE_ARR_QUEUED));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 14: outcomes of a sure match that passes a walk
+  // --------------------------------------------------------------------------
+  // PRQ bank 0 is full. Each round has its own communicator with a receive
+  // K at a PRQ head of bank 1, eight messages in one UMQ bucket to walk, and
+  // the arrival K behind the walk:
+  //   0  walk of its own ending as BANK_FULL, which the arrival passes
+  //   1  walk of communicator 76, then an exact POST of its own to bank 0,
+  //      BANK_FULL, which the arrival passes too
+  //   2  walk of its own ending as BANK_FULL, then an exact POST of its own
+  //      in the bucket of K, which the arrival may not pass
+  //   3  walk of communicator 76, then a SET_COMM of its own with enable 0,
+  //      which the arrival may not pass
+  // Rounds 0 and 1 end with a later arrival of the communicator returned.
+  localparam int PASS_MESSAGES = 8;
+
+  task automatic pass_round(int round);
+    logic [6:0] comm;
+    logic [6:0] walk_comm;
+    logic [1:0] walk_bank;
+    logic [7:0] bucket;
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    bit passes;
+    int walk_id;
+    int held_id;
+    int arrival_id;
+
+    comm = 7'd80 + 7'(round);
+    walk_comm = round % 2 == 0 ? comm : 7'd76;
+    walk_bank = round % 2 == 0 ? 2'd0 : 2'd2;
+    bucket = 8'd60 + 8'(round);
+    passes = round < 2;
+    for (int index = 0; index < PASS_MESSAGES; index++) begin
+      void'(source.arrive(key_in_bucket(walk_comm, 20'd100 + index, 32'h0008_0000 + 32'(round * 256 + index),
+                                        walk_bank, bucket), source.fresh_handle(), CODE_ARR_QUEUED));
+    end
+    head_key = key_in_bucket(comm, 20'd200, 32'h0008_2000 + round, 2'd1, bucket);
+    receive = source.fresh_handle();
+    void'(source.post_receive(head_key, receive, 0, 0, CODE_POST_QUEUED));
+    drain();
+    idle_cycles(10);
+
+    walk_id = source.post_receive(key_in_bucket(walk_comm, 20'd300, 32'h0008_3000 + round, walk_bank, bucket),
+                                  source.fresh_handle(), 0, 0,
+                                  round % 2 == 0 ? CODE_POST_EXCEPTION : CODE_POST_QUEUED);
+    case (round)
+      0:       held_id = walk_id;
+      1:       held_id = source.post_receive(key_in_bucket(comm, 20'd400, 32'h0008_4000, 2'd0, bucket),
+                                             source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION);
+      2:       held_id = source.post_receive(key_in_bucket(comm, 20'd400, 32'h0008_4000, 2'd1, bucket),
+                                             source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION);
+      default: held_id = source.send_packet(set_comm_packet(comm, 0), CODE_CFG_DONE);
+    endcase
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()), held_id, 1,
+                                   passes ? CODE_ARR_MATCH : CODE_ARR_EXCEPTION, passes ? receive : -1);
+    drain();
+    expect_reached(accept_cycle_of[STREAM_ARRIVAL][arrival_id] < board.post_result_cycles[walk_id],
+                   $sformatf("pass round %0d: arrival accepted during the walk", round));
+    $display("INFO pass round %0d: arrival result %0d cycles after its header, walk result %0d after", round,
+             board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id],
+             board.post_result_cycles[walk_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id]);
+
+    if (passes) begin
+      void'(source.arrive(key_in_bucket(comm, 20'd500, 32'h0008_5000, 2'd1, bucket + 8'd10), source.fresh_handle(),
+                          CODE_ARR_EXCEPTION));
+      drain();
+    end
+  endtask
+
+  task automatic pass_outcomes();
+    fill_bank(QUEUE_PRQ, 2'd0, 0);
+    for (int round = 0; round < 4; round++) begin
+      pass_round(round);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Cases in turn, each from reset
   // --------------------------------------------------------------------------
   task automatic play_case(int number, string name, longint limit);
@@ -5428,7 +5765,11 @@ module tag_matcher_tb;
           7: enable_with_flag_clear();
           8: enable_beside_unseen_return();
           9: returns_count_wrap();
-          default: flag_of_every_communicator();
+          10: flag_of_every_communicator();
+          11: enable_beside_stream_sets();
+          12: enable_return_bound();
+          13: enable_against_own_unseen_return();
+          default: pass_outcomes();
         endcase
         drain();
       end
@@ -5482,6 +5823,10 @@ module tag_matcher_tb;
     play_case(8, "enable_beside_unseen_return", 8000);
     play_case(9, "returns_count_wrap", 140000);
     play_case(10, "flag_of_every_communicator", 8000);
+    play_case(11, "enable_beside_other_returns", 12000);
+    play_case(12, "enable_return_bound", 4000);
+    play_case(13, "enable_against_own_unseen_return", 4000);
+    play_case(14, "pass_outcomes", 6000);
   endtask
 
   // ==========================================================================
