@@ -210,24 +210,23 @@ decided. Two operations interact when they share a bucket index or a
 communicator, or when one of them is a configuration packet.
 
 An arrival that is sure to match at its head or second entry does not wait
-for an older exact ``POST`` of another bucket that is at DECIDE with its
-chain walk in progress, nor for the older post-pipe operations held behind
-that walk that can neither change its match nor see it: exact ``POST``
-operations of other buckets, ``READ_COMM`` and ``SET_COMM`` of other
-communicators, and ``WRITE_SEQ``. Each post-pipe stage reports its kind for
-this purpose. None of these can decide while the walk runs, and a walking
-``POST`` cannot decide in the arrival's cycle, so the commits never meet on
-one communicator row and the arrival's entries and enable stay as read. A
-matching arrival neither changes a communicator row nor leaves an exception,
-so the results differ from acceptance order only when one of those ``POST``
-operations of the arrival's communicator ends as an exception, which then
-disables the communicator after the arrival, as the interface allows
-(*Message tag matcher: interface*, section Order). Operations still in the
-post skid, configuration packets that read or write queues or the shadow
-list, wildcard posts and operations of the arrival's own bucket are still
-waited for. A head match therefore keeps its latency behind a long walk of
-another bucket and the operations queued behind it, as it does behind a
-wildcard post.
+for the older post-pipe operations that can neither change its match nor
+see it: exact ``POST`` operations of other buckets, ``READ_COMM`` and
+``SET_COMM`` of other communicators, and ``WRITE_SEQ``. Each post-pipe stage
+reports its kind for this purpose. The sure-match flag is made a cycle ahead
+from the stage's next contents, so the pass is dropped for a cycle in which
+the post pipe commits into the arrival's PRQ bank or disables its
+communicator. A matching arrival neither changes a communicator row nor
+leaves an exception, and it commits to another bucket than the operations
+it passes, so the results differ from acceptance order only when one of
+those ``POST`` operations of the arrival's communicator ends as an
+exception, which then disables the communicator after the arrival, as the
+interface allows (*Message tag matcher: interface*, section Order).
+Operations still in the post skid, configuration packets that read or write
+queues or the shadow list, wildcard posts and operations of the arrival's
+own bucket are still waited for. A head match therefore keeps its latency
+behind a long walk of another bucket and the operations queued behind it,
+as it does behind a wildcard post.
 
 An operation
 that waits for an older one decides in the next cycle at the earliest, so

@@ -40,7 +40,6 @@ module op_stages
   output logic [KEY_WIDTH-1:0] hash_key,
   output logic [2:0]           pending,
   output logic                 captured,
-  output logic                 walk_open,
 
   // Other pipe's stages
   input  logic [4:0]           other_valid,
@@ -52,11 +51,14 @@ module op_stages
   input  logic                 other_captured,
   input  logic                 other_decide,
   input  logic [KEY_WIDTH-1:0] other_decide_key,
-  input  logic                 other_walk_open,
 
   // Communicator enables of the operations at SECOND and DECIDE
   input  logic                 second_enable,
   input  logic                 decide_enable,
+
+  // Communicator disabled by the other pipe's commit in this cycle
+  input  logic                 other_disable,
+  input  logic [6:0]           other_disable_comm,
 
   // Bucket words: 0 search queue, 1 append queue
   output logic                 bucket_request  [2],
@@ -305,23 +307,34 @@ module op_stages
                        + {2'b0, stage[SECOND].valid} + {2'b0, stage[DECIDE].valid};
   assign pending       = stage_count + 3'(queued);
 
-  // An arrival that is sure to match at its first or second entry passes a
-  // POST of another bucket that walks at the other DECIDE stage, and the
-  // operations held behind that walk that can neither change the match nor
-  // see it: exact POSTs of other buckets, row reads and writes of other
-  // communicators, and WRITE_SEQ. None of them can decide before the arrival
-  // commits, and packets still in the other skid are always waited for. The
-  // match changes no communicator row and leaves no exception, and an
-  // exception of one of those POSTs disables the communicator only after the
-  // arrival.
+  // An arrival that is sure to match at its first or second entry passes the
+  // older post-pipe operations that can neither change the match nor see it:
+  // exact POSTs of other buckets, row reads and writes of other
+  // communicators, and WRITE_SEQ. Operations still in the other skid are
+  // always waited for. The match changes no communicator row and leaves no
+  // exception, so an exception of one of those POSTs disables the
+  // communicator only after the arrival. Every other commit of the other
+  // pipe that could change the match comes from an operation that the
+  // arrival waits for, or that waits for it.
   logic decide_match;
   logic passing;
   logic same_comm  [5];
   logic same_place [5];
   logic held_wait  [5];
+  logic usual_wait [5];
 
-  assign passing = ARRIVAL & other_walk_open & decide_match
-                 & ~(stage[DECIDE].second.read & stage[DECIDE].second.error);
+  // The flag was made before this cycle's commits, so a commit of the other
+  // pipe into the arrival's PRQ bank, or a disable of its communicator, stops
+  // the pass for a cycle.
+  logic search_touched;
+  logic disabled_now;
+
+  assign search_touched = (other_search_commit.bucket_write | other_search_commit.create
+                           | other_search_commit.link | other_search_commit.remove)
+                        & (other_search_commit.bank == stage[DECIDE].bank);
+  assign disabled_now   = other_disable & (other_disable_comm == stage[DECIDE].key[6:0]);
+  assign passing        = ARRIVAL & decide_match & ~disabled_now & ~search_touched
+                        & ~(stage[DECIDE].second.read & stage[DECIDE].second.error);
 
   always_comb begin
     order_wait = (stage[DECIDE].barrier & (stage[DECIDE].older != '0))
@@ -329,20 +342,16 @@ module op_stages
     for (int index = HASH; index <= DECIDE; index++) begin
       same_comm[index]  = other_comm[index] == stage[DECIDE].key[6:0];
       same_place[index] = other_place[index] == {stage[DECIDE].bank, stage[DECIDE].bucket};
+      usual_wait[index] = other_universal[index] | stage_universal[DECIDE] | same_comm[index]
+                        | same_place[index];
       case (other_kind[index])
         KIND_EXACT: held_wait[index] = same_place[index];
         KIND_ROW:   held_wait[index] = same_comm[index];
         KIND_SEQ:   held_wait[index] = 1'b0;
-        default:    held_wait[index] = 1'b1;
+        default:    held_wait[index] = usual_wait[index];
       endcase
-      if (index == DECIDE) begin
-        same_comm[index] = same_comm[index] & ~passing;
-      end
       if (other_valid[index] && {1'b0, other_rank[index]} < stage[DECIDE].older
-          && (index < DECIDE && passing
-              ? held_wait[index]
-              : (other_universal[index] || stage_universal[DECIDE] || same_comm[index]
-                 || same_place[index]))) begin
+          && (passing ? held_wait[index] : usual_wait[index])) begin
         order_wait = 1'b1;
       end
     end
@@ -665,10 +674,6 @@ module op_stages
   assign walk_active[0]  = walker_busy & ~walker_queue;
   assign walk_active[1]  = walker_busy & walker_queue;
   assign walk_bank       = stage[DECIDE].bank;
-
-  // Walk that a sure match may pass
-  assign walk_open = ~ARRIVAL & stage[DECIDE].valid & (stage[DECIDE].opcode == OP_POST) & stage[DECIDE].search
-                   & walker_busy;
 
   // ==========================================================================
   // Holds

@@ -78,7 +78,6 @@ module tag_matcher (
   logic [3:0]           post_hash_older;
   logic [2:0]           post_pending;
   logic                 post_captured;
-  logic                 post_walk_open;
   logic                 post_decide;
   logic [KEY_WIDTH-1:0] post_decide_key;
   logic                 post_busy;
@@ -283,7 +282,6 @@ module tag_matcher (
     .other_captured       (post_captured),
     .other_decide         (post_decide),
     .other_decide_key     (post_decide_key),
-    .other_walk_open      (post_walk_open),
     .bucket_request       (arrival_bucket_request),
     .bucket_bank          (arrival_bucket_bank),
     .bucket_index         (arrival_bucket_index),
@@ -343,6 +341,8 @@ module tag_matcher (
     .comm                 (arrival_comm_read),
     .comm_enable          (arrival_comm_enable),
     .comm_second_enable   (arrival_comm_second_enable),
+    .other_disable        (post_comm_write & ~post_comm_write_enable),
+    .other_disable_comm   (post_comm_write_comm),
     .comm_count           (arrival_comm_count),
     .comm_write           (arrival_comm_write),
     .comm_write_comm      (arrival_comm_write_comm),
@@ -380,7 +380,6 @@ module tag_matcher (
     .busy                (post_busy),
     .pending             (post_pending),
     .captured            (post_captured),
-    .walk_open           (post_walk_open),
     .other_valid         (arrival_valid),
     .other_comm          (arrival_comm),
     .other_place         (arrival_place),
