@@ -28,14 +28,13 @@ package reference_model_pkg;
       bit          any_tag;
     } wildcard_t;
 
-    // Post-pipe packet as a sure match behind a walk sees it
+    // Post-pipe packet as a passing sure match sees it
     typedef struct {
       longint order;
       longint result_cycle;
       int     kind;
       int     comm;
       int     place;
-      bit     walks;
     } trail_entry_t;
 
     // An index or slot taken before the model saw its release, which a
@@ -97,7 +96,6 @@ package reference_model_pkg;
     localparam int KIND_ROW    = 2;
     localparam int KIND_SEQ    = 3;
     trail_entry_t  trail[$];
-    bit            post_walks;
 
     logic [47:0]   post_sequence;
     logic [47:0]   arrival_sequence;
@@ -548,28 +546,27 @@ package reference_model_pkg;
     endfunction
 
     // A sure match (an exact receive at the head or second entry) may take
-    // effect ahead of the post-pipe packets from a walking exact POST of
-    // another bucket up to itself, when each of them is an exact POST of
-    // another bucket, READ_COMM or SET_COMM of another communicator, or
-    // WRITE_SEQ. The ports show this only where one of them disabled the
-    // communicator. The walk is judged loosely, by its result being taken
-    // after the arrival came.
+    // effect ahead of the post-pipe packets up to itself that are exact
+    // POSTs of another bucket, READ_COMM or SET_COMM of another
+    // communicator, or WRITE_SEQ. The ports show this only where one of them
+    // disabled the communicator, and only while that POST had not answered
+    // when the arrival was accepted.
     function bit may_pass(input operation_t op, input int place, input int exact);
       int comm;
       comm = op.data[6:0];
       if (disabled_by[comm] < 0 || op.parity_fault || exact < 0 || exact > 1) begin
         return 0;
       end
-      for (int position = trail.size() - 1; position >= 0; position--) begin
+      for (int position = trail.size() - 1; position >= 0 && trail[position].order >= disabled_by[comm];
+           position--) begin
         case (trail[position].kind)
           KIND_EXACT: if (trail[position].place == place) return 0;
           KIND_ROW:   if (trail[position].comm == comm) return 0;
           KIND_SEQ:   ;
           default:    return 0;
         endcase
-        if (trail[position].walks && trail[position].order <= disabled_by[comm]
-            && op.accept_cycle < trail[position].result_cycle) begin
-          return 1;
+        if (trail[position].order == disabled_by[comm]) begin
+          return op.accept_cycle < trail[position].result_cycle;
         end
       end
       return 0;
@@ -581,7 +578,6 @@ package reference_model_pkg;
       entry.result_cycle = op.result_cycle;
       entry.comm = op.data[6:0];
       entry.place = key_hash(op.data[58:0]);
-      entry.walks = post_walks;
       case (op.data[127:124])
         OPCODE_POST:      entry.kind = op.data[72:71] == 2'b00 ? KIND_EXACT : KIND_HELD;
         OPCODE_READ_COMM: entry.kind = KIND_ROW;
@@ -744,11 +740,6 @@ package reference_model_pkg;
         return;
       end
 
-      // Walk past the second entry. Where a parity fault lies in the chain
-      // is not known, so a faulty search may have walked any chain of three.
-      position = find_key(QUEUE_UMQ, bank, bucket, key);
-      post_walks = chain[QUEUE_UMQ][bank][bucket].size() > 2 && (position < 0 || position > 1 || op.parity_fault);
-
       if (op.parity_fault) begin
         check.expected = exception_word(STREAM_POST, op.data, CAUSE_PARITY);
         disable_comm(comm, op.order);
@@ -756,6 +747,7 @@ package reference_model_pkg;
       end
 
       // Exact receive against the unexpected messages
+      position = find_key(QUEUE_UMQ, bank, bucket, key);
       if (position >= 0) begin
         id = remove_entry_at(QUEUE_UMQ, bank, bucket, position, op, check);
         check.expected = result_word(CODE_POST_MATCH, key, handle, entries[id].handle, entries[id].index);
@@ -977,7 +969,7 @@ package reference_model_pkg;
 
     // Applies one operation and returns what its result must be. The observed
     // result binds only the free choices (entry index, shadow slot, a sure
-    // match that passed a walk, an enable decided while t crossed the bound).
+    // match that passed a POST, an enable decided while t crossed the bound).
     function expectation_t execute(input operation_t op);
       expectation_t check;
       logic [127:0] data;
@@ -991,7 +983,6 @@ package reference_model_pkg;
         return check;
       end
 
-      post_walks = 0;
       case (data[127:124])
         OPCODE_POST:          post(op, check);
         OPCODE_READ_BUCKET:   read_bucket(data, check);
