@@ -5661,7 +5661,7 @@ module tag_matcher_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Case 14: outcomes of a sure match that passes a walk
+  // Case 14: outcomes of a sure match that passes a POST
   // --------------------------------------------------------------------------
   // PRQ bank 0 is full. Each round has its own communicator with a receive
   // K at a PRQ head of bank 1, eight messages in one UMQ bucket to walk, and
@@ -5673,8 +5673,27 @@ module tag_matcher_tb;
   //      in the bucket of K, which the arrival may not pass
   //   3  walk of communicator 76, then a SET_COMM of its own with enable 0,
   //      which the arrival may not pass
+  //   4  walk of its own ending as BANK_FULL, then a READ_COMM of its own,
+  //      which the arrival may not pass
   // Rounds 0 and 1 end with a later arrival of the communicator returned.
+  localparam int PASS_ROUNDS   = 5;
   localparam int PASS_MESSAGES = 8;
+
+  // Receive K of the round's communicator at a PRQ head of bank 1
+  task automatic pass_receive(int round, output logic [58:0] head_key, output logic [11:0] receive);
+    head_key = key_in_bucket(7'd80 + 7'(round), 20'd200, 32'h0008_2000 + round, 2'd1, 8'd60 + 8'(round));
+    receive = source.fresh_handle();
+    void'(source.post_receive(head_key, receive, 0, 0, CODE_POST_QUEUED));
+    drain();
+    idle_cycles(10);
+  endtask
+
+  // Later arrival of the round's communicator, which must be returned
+  task automatic pass_later_return(int round);
+    void'(source.arrive(key_in_bucket(7'd80 + 7'(round), 20'd500, 32'h0008_5000, 2'd1, 8'd70 + 8'(round)),
+                        source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+  endtask
 
   task automatic pass_round(int round);
     logic [6:0] comm;
@@ -5697,11 +5716,7 @@ module tag_matcher_tb;
       void'(source.arrive(key_in_bucket(walk_comm, 20'd100 + index, 32'h0008_0000 + 32'(round * 256 + index),
                                         walk_bank, bucket), source.fresh_handle(), CODE_ARR_QUEUED));
     end
-    head_key = key_in_bucket(comm, 20'd200, 32'h0008_2000 + round, 2'd1, bucket);
-    receive = source.fresh_handle();
-    void'(source.post_receive(head_key, receive, 0, 0, CODE_POST_QUEUED));
-    drain();
-    idle_cycles(10);
+    pass_receive(round, head_key, receive);
 
     walk_id = source.post_receive(key_in_bucket(walk_comm, 20'd300, 32'h0008_3000 + round, walk_bank, bucket),
                                   source.fresh_handle(), 0, 0,
@@ -5712,7 +5727,8 @@ module tag_matcher_tb;
                                              source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION);
       2:       held_id = source.post_receive(key_in_bucket(comm, 20'd400, 32'h0008_4000, 2'd1, bucket),
                                              source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION);
-      default: held_id = source.send_packet(set_comm_packet(comm, 0), CODE_CFG_DONE);
+      3:       held_id = source.send_packet(set_comm_packet(comm, 0), CODE_CFG_DONE);
+      default: held_id = source.send_packet(read_comm_packet(comm), CODE_CFG_DATA);
     endcase
     arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()), held_id, 1,
                                    passes ? CODE_ARR_MATCH : CODE_ARR_EXCEPTION, passes ? receive : -1);
@@ -5724,16 +5740,54 @@ module tag_matcher_tb;
              board.post_result_cycles[walk_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id]);
 
     if (passes) begin
-      void'(source.arrive(key_in_bucket(comm, 20'd500, 32'h0008_5000, 2'd1, bucket + 8'd10), source.fresh_handle(),
-                          CODE_ARR_EXCEPTION));
-      drain();
+      pass_later_return(round);
     end
+  endtask
+
+  // Pass without a walk. An exact POST into an empty UMQ bucket of the full
+  // bank 0 ends as BANK_FULL at once, and the arrival K of the same
+  // communicator follows it by the given delay. The arrival may keep its
+  // match or be returned, as the model judges, and answers within the
+  // latency limit either way. A later arrival of the communicator is
+  // returned.
+  task automatic pass_without_walk(int round, int delay);
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    logic [95:0] answer;
+    int post_id;
+    int arrival_id;
+    longint latency;
+    string label;
+
+    pass_receive(round, head_key, receive);
+    post_id = source.post_receive(key_in_bucket(7'd80 + 7'(round), 20'd300, 32'h0008_3000 + round, 2'd0,
+                                                8'd60 + 8'(round)),
+                                  source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()), post_id, delay);
+    drain();
+
+    label = $sformatf("pass round %0d without a walk", round);
+    expect_reached(accept_distance(STREAM_POST, post_id, STREAM_ARRIVAL, arrival_id) > 0,
+                   $sformatf("%s: arrival accepted after the POST", label));
+    answer = source.arrival_result(arrival_id);
+    latency = board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id];
+    $display("INFO %s: arrival %0d cycles after the POST, %s %0d cycles after its header, POST result %0d after",
+             label, accept_distance(STREAM_POST, post_id, STREAM_ARRIVAL, arrival_id), code_name(answer[3:0]),
+             latency, board.post_result_cycles[post_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id]);
+    if (latency > LATENCY_LIMIT) begin
+      board.error(cycle, $sformatf("%s: latency %0d edges, limit %0d", label, latency, LATENCY_LIMIT));
+    end
+
+    pass_later_return(round);
   endtask
 
   task automatic pass_outcomes();
     fill_bank(QUEUE_PRQ, 2'd0, 0);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < PASS_ROUNDS; round++) begin
       pass_round(round);
+    end
+    for (int step = 0; step < 3; step++) begin
+      pass_without_walk(PASS_ROUNDS + step, 2 * step);
     end
   endtask
 
