@@ -1130,7 +1130,7 @@ module tag_matcher_tb;
     second_entry_window(16, STREAM_POST, BANKS_UNIFORM, 7'd14);
     second_entry_window(17, STREAM_ARRIVAL, BANKS_ONE, 7'd15);
     second_entry_window(18, STREAM_ARRIVAL, BANKS_UNIFORM, 7'd16);
-    // Figures of run R4, on the RTL of release 1.4
+    // Figures of run F14
     check_stated_rate(15, "PRQ second entries in one bank", 7.081, 5.784);
     check_stated_rate(16, "PRQ second entries, uniform bank draw", 2.639, 2.440);
     check_stated_rate(17, "UMQ second entries in one bank", 6.595, 6.919);
