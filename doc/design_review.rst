@@ -821,3 +821,76 @@ mutants of release 1.5*.
        row. An enable is then also refused while another communicator's
        return is unseen, which the interface states.
      - Run F13, the floorplan check
+
+Release 1.5
+===========
+
+Release 1.5 was driven through its ports against the requirements and the
+interface at shadow depths of 12 and 18, which found two faults that its
+fixes had left (L1 and L2). The RTL of the fixes was read once against the
+interface before the layout run, which found L1a to L1c, and the testbench
+found L2a. The runs are recorded in *Run F14: release 1.6*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A communicator with its returned flag set and no traffic of its own
+       is refused at every ``SET_COMM`` while other disabled communicators
+       return an arrival every 8 to 100 cycles, because any return between
+       firmware's count and the decision refused it.
+     - Serious
+     - The block counts the ``COMM_DISABLED`` results taken at the result
+       port and keeps the communicators of the last 32. An enable is refused
+       only while a return of its own communicator is still in the block or
+       was taken after firmware's count, or when that count lags by more
+       than 32 results.
+     - ``enable_beside_other_returns``, ``enable_return_bound`` and
+       ``enable_against_own_unseen_return`` in ``test=exceptions``
+   * - L2
+     - A head match waits for the whole walk of a ``POST`` whose PRQ bank is
+       full, and for a ``POST`` or ``READ_COMM`` held behind a walk: 12, 17
+       and 39 cycles for walks of 3, 8 and 30 entries.
+     - Serious
+     - A sure match passes exact ``POST`` packets of other buckets,
+       ``READ_COMM`` and ``SET_COMM`` of other communicators and
+       ``WRITE_SEQ`` in the post pipe's stages. The interface states the
+       visible effect, an exception of such a ``POST`` of the arrival's
+       communicator after the arrival keeps its match.
+     - ``head_match_behind_held_walk`` in ``test=latency``,
+       ``pass_outcomes`` in ``test=exceptions``
+   * - L1a
+     - ``res_ready`` reaches the clock-gate enable of the taken count and the
+       history, a new path from the east edge to the communicator state.
+     - Minor
+     - Left as it is. The port path is timed in both modes, and sign-off
+       reads its slack (*Run F14: release 1.6*).
+     - Sign-off's slack check
+   * - L1b
+     - The result queue took an entry as valid by a pointer difference that
+       holds only for depths that are powers of two.
+     - Minor
+     - The distance from the read pointer is taken modulo the depth.
+     - The bench runs at depths 2 and 4
+   * - L1c
+     - The stage kinds of the arrival pipe are constant and the post pipe's
+       pass logic is unused, because both pipes share one stage module.
+     - Minor
+     - Left as it is. Synthesis removes both.
+     - None needed
+   * - L2a
+     - After the first fix of L2, which passed only while a walk ran, a walk
+       of 3 entries ended before the arrival reached DECIDE, and the arrival
+       then waited for the packet held behind it: 12 cycles.
+     - Serious
+     - The pass holds wherever the packets stand in the post pipe's stages.
+       It is dropped for a cycle in which the post pipe commits into the
+       arrival's PRQ bank or disables its communicator.
+     - ``head_match_behind_held_walk`` in ``test=latency``
+

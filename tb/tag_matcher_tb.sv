@@ -5747,9 +5747,10 @@ module tag_matcher_tb;
   // Pass without a walk. An exact POST into an empty UMQ bucket of the full
   // bank 0 ends as BANK_FULL at once, and the arrival K of the same
   // communicator follows it by the given delay. The arrival may keep its
-  // match or be returned, as the model judges, and answers within the
-  // latency limit either way. A later arrival of the communicator is
-  // returned.
+  // match or be returned, as the model judges. A kept match answers within
+  // the latency limit. A returned arrival has no match, and its exception
+  // leaves after the POST's result by the order rules, so it has no limit.
+  // A later arrival of the communicator is returned.
   task automatic pass_without_walk(int round, int delay);
     logic [58:0] head_key;
     logic [11:0] receive;
@@ -5774,7 +5775,7 @@ module tag_matcher_tb;
     $display("INFO %s: arrival %0d cycles after the POST, %s %0d cycles after its header, POST result %0d after",
              label, accept_distance(STREAM_POST, post_id, STREAM_ARRIVAL, arrival_id), code_name(answer[3:0]),
              latency, board.post_result_cycles[post_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id]);
-    if (latency > LATENCY_LIMIT) begin
+    if (answer[3:0] == CODE_ARR_MATCH && latency > LATENCY_LIMIT) begin
       board.error(cycle, $sformatf("%s: latency %0d edges, limit %0d", label, latency, LATENCY_LIMIT));
     end
 
