@@ -9,21 +9,31 @@ const
   BANK_ENTRIES    : 2;
   SHADOW_DEPTH    : 1;
 
--- The block counts modulo 2^16. Five operations leave at most two returns
--- of all communicators unseen by an enable, so 3 is the smallest modulus
--- that cannot alias here, and with 2 the checker finds an enable taken on a
--- wrapped count.
-  RETURNS_MODULUS : 3;
+-- The block counts returns modulo 2^16 and keeps the communicators of the
+-- last 32 taken. Here a disable, three returns and an enable let three
+-- returns be taken between the enable's count and its decision, so a
+-- history of one is overrun while a modulus of 4 cannot wrap, as 32 and
+-- 2^16 stand to each other in the block.
+  HISTORY_DEPTH   : 1;
+  RETURNS_MODULUS : 4;
 
 -- Rule choices
--- Each flag below is true in the design. Setting one false gives back the
--- earlier version of its rule, for which the checker finds a counterexample.
--- CONFIG_WAITS_ALL is the exception: both settings pass.
+-- Each flag below is true in the design. Setting one false gives back an
+-- earlier or weaker form of its rule, for which the checker finds a
+-- counterexample. CONFIG_WAITS_ALL passes both ways, and EXCEPTION_AFTER_POST
+-- fails only with six operations.
   ORDER_WAIT_BY_COMM   : true;
   RESULT_AFTER_ARRIVAL : true;
+  EXCEPTION_AFTER_POST : true;
   LATER_FREE_COUNTS    : true;
-  RETURNS_CHECK        : true;
   CONFIG_WAITS_ALL     : true;
+
+-- Enable refusal
+-- RETURNS_TAKEN false compares the count of decided returns with firmware's.
+  RETURNS_CHECK        : true;
+  RETURNS_TAKEN        : true;
+  REFUSE_HELD          : true;
+  REFUSE_LAG           : true;
 
 type
   op_index     : 0..OP_COUNT-1;
@@ -32,11 +42,13 @@ type
   key_id       : 0..2;
   bucket_id    : 0..1;
   return_count : 0..RETURNS_MODULUS-1;
+  history_slot : 0..HISTORY_DEPTH-1;
 
-  op_kind      : enum { ARRIVAL, POST_EXACT, POST_WILD, SET_COMM, REMOVE_ENTRY, REMOVE_SHADOW };
+  op_kind      : enum { ARRIVAL, POST_EXACT, POST_WILD, SET_COMM, SET_COMM_OFF, REMOVE_ENTRY,
+                        REMOVE_SHADOW };
   op_status    : enum { WAITING, IN_PRQ, IN_UMQ, IN_SHADOW, MATCHED, EXCEPTION, REMOVED, DONE, MISS };
   op_cause     : enum { NO_CAUSE, WILD_UNEXPECTED, SHADOW_FULL, BANK_FULL, COMM_DISABLED };
-  fw_state     : enum { HARDWARE, FIRMWARE, ENABLING };
+  fw_state     : enum { HARDWARE, DISABLING, FIRMWARE, ENABLING };
 
   operation    : record
     kind      : op_kind;
@@ -48,6 +60,7 @@ type
     delivered : boolean;
     target    : op_index;
     returns   : return_count;
+    lag       : op_number;
   end;
 
 var
@@ -58,12 +71,13 @@ var
   unexpected : array [comm_id] of op_number;
   returned   : array [comm_id] of boolean;
   returns    : return_count;
+  taken      : return_count;
+  history    : array [history_slot] of comm_id;
 
   firmware     : array [comm_id] of fw_state;
   fw_again     : array [comm_id] of boolean;
   fw_enable_op : array [comm_id] of op_index;
   fw_missed    : array [comm_id] of boolean;
-  fw_returns   : return_count;
 
 -- ============================================================================
 -- Keys
@@ -96,7 +110,8 @@ end;
 
 function is_config(i : op_index) : boolean;
 begin
-  return ops[i].kind = SET_COMM | ops[i].kind = REMOVE_ENTRY | ops[i].kind = REMOVE_SHADOW;
+  return ops[i].kind = SET_COMM | ops[i].kind = SET_COMM_OFF
+       | ops[i].kind = REMOVE_ENTRY | ops[i].kind = REMOVE_SHADOW;
 end;
 
 -- ============================================================================
@@ -220,12 +235,48 @@ begin
   endif;
 end;
 
+-- COMM_DISABLED result of a communicator decided and not yet taken
+function return_held(c : comm_id) : boolean;
+begin
+  for j : op_index do
+    if j < issued & ops[j].status = EXCEPTION & ops[j].cause = COMM_DISABLED
+     & ops[j].comm = c & !ops[j].delivered then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Enable refusal against the returns taken since firmware's count
+function enable_refused(i : op_index) : boolean;
+var c : comm_id; span : return_count;
+begin
+  c := ops[i].comm;
+  if !RETURNS_CHECK | !returned[c] then return false; endif;
+  if !RETURNS_TAKEN then return ops[i].returns != returns; endif;
+
+  if REFUSE_HELD & return_held(c) then return true; endif;
+  span := (taken + RETURNS_MODULUS - ops[i].returns) % RETURNS_MODULUS;
+  if REFUSE_LAG & span > HISTORY_DEPTH then return true; endif;
+  for e : history_slot do
+    if e < span then
+      if history[e] = c then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
 procedure decide(i : op_index);
 var c : comm_id; best : op_number;
 begin
   c := ops[i].comm;
   if ops[i].kind = REMOVE_ENTRY | ops[i].kind = REMOVE_SHADOW then
     remove(i);
+    return;
+  endif;
+  if ops[i].kind = SET_COMM_OFF then
+    enable[c] := false;
+    ops[i].status := DONE;
     return;
   endif;
   if !enable[c] & ops[i].kind != SET_COMM then
@@ -284,46 +335,82 @@ begin
     endif;
 
   case SET_COMM:
-    if RETURNS_CHECK & returned[c] & ops[i].returns != returns then
+    if enable_refused(i) then
       ops[i].status := MISS;
     else
       enable[c] := true;
       returned[c] := false;
       ops[i].status := DONE;
     endif;
+    undefine ops[i].returns;
   endswitch;
+end;
+
+-- ============================================================================
+-- Result port
+-- ============================================================================
+
+procedure take_result(i : op_index);
+var e : history_slot;
+begin
+  if ops[i].status = EXCEPTION & ops[i].cause = COMM_DISABLED then
+    taken := (taken + 1) % RETURNS_MODULUS;
+    e := HISTORY_DEPTH - 1;
+    while e > 0 do
+      if isundefined(history[e - 1]) then
+        undefine history[e];
+      else
+        history[e] := history[e - 1];
+      endif;
+      e := e - 1;
+    end;
+    history[0] := ops[i].comm;
+  endif;
 end;
 
 -- ============================================================================
 -- Firmware
 -- ============================================================================
 
+-- Firmware's count is that of the COMM_DISABLED results it has taken.
+function firmware_returns() : return_count;
+var n : return_count;
+begin
+  n := 0;
+  for j : op_index do
+    if j < issued & ops[j].delivered & ops[j].status = EXCEPTION & ops[j].cause = COMM_DISABLED then
+      n := (n + 1) % RETURNS_MODULUS;
+    endif;
+  endfor;
+  return n;
+end;
+
 -- An enable is refused when an older operation of its communicator was
--- returned after the last enable that succeeded and its count differs from
--- the number of older operations of all communicators returned. Firmware has
--- seen all of those by the time the answer reaches it.
+-- returned after the last enable that succeeded, and either a return of the
+-- communicator had not reached firmware when the enable was sent, or more
+-- returns than the history holds were taken between that time and the
+-- decision. Firmware has seen the former by the time the answer reaches it.
 function refusal_due(s : op_index) : boolean;
-var c : comm_id; n : return_count; flag : boolean;
+var c : comm_id; flag : boolean;
 begin
   if !RETURNS_CHECK then return false; endif;
   c := ops[s].comm;
-  n := 0;
   flag := false;
   for j : op_index do
-    if j < s & ops[j].status = EXCEPTION & ops[j].cause = COMM_DISABLED then
-      n := (n + 1) % RETURNS_MODULUS;
-      if ops[j].comm = c then flag := true; endif;
+    if j < s & ops[j].status = EXCEPTION & ops[j].cause = COMM_DISABLED & ops[j].comm = c then
+      flag := true;
     endif;
     if j < s & ops[j].comm = c & ops[j].kind = SET_COMM & ops[j].status = DONE then
       flag := false;
     endif;
   endfor;
-  return flag & n != ops[s].returns;
+  return flag & (fw_missed[c] | ops[s].lag > HISTORY_DEPTH);
 end;
 
--- Firmware owns a communicator from the first exception it receives for it
--- until the CFG_DONE of its SET_COMM, and removes entries of it meanwhile.
--- Results that its state does not expect are errors.
+-- Firmware owns a communicator from the first exception it receives for it,
+-- or from the CFG_DONE of its disable, until the CFG_DONE of its enable, and
+-- removes entries of it meanwhile. Results that its state does not expect
+-- are errors.
 procedure receive(i : op_index);
 var c : comm_id;
 begin
@@ -338,17 +425,25 @@ begin
     return;
   endif;
 
+  if ops[i].kind = SET_COMM_OFF then
+    if firmware[c] != DISABLING then error "disable answered while firmware did not disable"; endif;
+    if ops[i].status != DONE then error "disable refused"; endif;
+    firmware[c] := FIRMWARE;
+    return;
+  endif;
+
   if ops[i].kind = SET_COMM then
     if firmware[c] != ENABLING then error "SET_COMM answer while firmware did not enable"; endif;
-    if (ops[i].status = MISS) != refusal_due(i) then
-      error "SET_COMM answer disagrees with the operations returned before it";
+    if ops[i].status = DONE & fw_missed[c] then
+      error "enable taken while an older returned operation was unseen when it was sent";
     endif;
+    if (ops[i].status = MISS) != refusal_due(i) then
+      error "SET_COMM answer disagrees with the returns unseen when it was sent";
+    endif;
+    undefine ops[i].lag;
     if ops[i].status = MISS then
       firmware[c] := FIRMWARE;
     else
-      if fw_missed[c] then
-        error "enable taken while an older returned operation was unseen when it was sent";
-      endif;
       if fw_again[c] then firmware[c] := FIRMWARE; else firmware[c] := HARDWARE; endif;
     endif;
     fw_again[c] := false;
@@ -356,8 +451,13 @@ begin
   endif;
 
   if ops[i].status != EXCEPTION then return; endif;
+  -- returns taken while an enable waits
   if ops[i].cause = COMM_DISABLED then
-    fw_returns := (fw_returns + 1) % RETURNS_MODULUS;
+    for s : op_index do
+      if s < issued & ops[s].kind = SET_COMM & ops[s].status = WAITING then
+        ops[s].lag := ops[s].lag + 1;
+      endif;
+    endfor;
   endif;
 
   switch firmware[c]
@@ -371,7 +471,7 @@ begin
   case ENABLING:
     if i > fw_enable_op[c] then fw_again[c] := true; endif;
     if i < fw_enable_op[c] & ops[i].cause = COMM_DISABLED then fw_missed[c] := true; endif;
-  case FIRMWARE:
+  case DISABLING, FIRMWARE:
   endswitch;
 end;
 
@@ -411,6 +511,10 @@ begin
       if RESULT_AFTER_ARRIVAL & in_arrival_pipe(j) & (ops[j].comm = ops[i].comm | is_config(i)) then
         return false;
       endif;
+      if EXCEPTION_AFTER_POST & in_arrival_pipe(i) & ops[i].status = EXCEPTION
+       & ops[j].kind != REMOVE_SHADOW & ops[j].comm = ops[i].comm then
+        return false;
+      endif;
     endif;
   endfor;
   return true;
@@ -423,7 +527,9 @@ end;
 -- Replays the accepted operations one at a time in acceptance order. An
 -- append may end as full while an older removal is still in flight, so the
 -- replay follows the block there. An append that the replay finds full may
--- not succeed, unless later removals are allowed to count.
+-- not succeed, unless later removals are allowed to count. Whether an enable
+-- is refused depends on when results are taken, so the replay follows the
+-- block there too, and a refusal needs the returned flag.
 function reference_agrees() : boolean;
 var
   status  : array [op_index] of op_status;
@@ -431,7 +537,6 @@ var
   cause   : array [op_index] of op_cause;
   on      : array [comm_id] of boolean;
   flagged : array [comm_id] of boolean;
-  counted : return_count;
   count   : array [comm_id] of op_number;
   best    : op_number;
   used    : op_number;
@@ -448,7 +553,6 @@ begin
     flagged[k] := false;
     count[k] := 0;
   endfor;
-  counted := 0;
 
   for i : op_index do
     if i < issued then
@@ -468,7 +572,7 @@ begin
       elsif ops[i].kind = REMOVE_SHADOW then
         best := OP_COUNT;
         for j : op_index do
-          if j < i & status[j] = IN_SHADOW then best := j; endif;
+          if status[j] = IN_SHADOW then best := j; endif;
         endfor;
         if best = OP_COUNT then
           status[i] := MISS;
@@ -477,17 +581,19 @@ begin
           partner[i] := best;
           status[i] := DONE;
         endif;
+      elsif ops[i].kind = SET_COMM_OFF then
+        on[c] := false;
+        status[i] := DONE;
       elsif !on[c] & ops[i].kind != SET_COMM then
         status[i] := EXCEPTION;
         cause[i] := COMM_DISABLED;
         flagged[c] := true;
-        counted := (counted + 1) % RETURNS_MODULUS;
       else
         switch ops[i].kind
         case ARRIVAL:
           best := OP_COUNT;
           for j : op_index do
-            if best = OP_COUNT & j < i then
+            if best = OP_COUNT then
               if (status[j] = IN_PRQ & ops[j].key = ops[i].key)
                | (status[j] = IN_SHADOW & ops[j].comm = c) then
                 best := j;
@@ -496,7 +602,7 @@ begin
           endfor;
           used := 0;
           for j : op_index do
-            if j < i & status[j] = IN_UMQ then used := used + 1; endif;
+            if status[j] = IN_UMQ then used := used + 1; endif;
           endfor;
           if !full & used = BANK_ENTRIES & !LATER_FREE_COUNTS then return false; endif;
           if best != OP_COUNT then
@@ -511,13 +617,13 @@ begin
         case POST_EXACT:
           best := OP_COUNT;
           for j : op_index do
-            if best = OP_COUNT & j < i then
+            if best = OP_COUNT then
               if status[j] = IN_UMQ & ops[j].key = ops[i].key then best := j; endif;
             endif;
           endfor;
           used := 0;
           for j : op_index do
-            if j < i & status[j] = IN_PRQ then used := used + 1; endif;
+            if status[j] = IN_PRQ then used := used + 1; endif;
           endfor;
           if !full & used = BANK_ENTRIES & !LATER_FREE_COUNTS then return false; endif;
           if best != OP_COUNT then
@@ -533,7 +639,7 @@ begin
         case POST_WILD:
           used := 0;
           for j : op_index do
-            if j < i & status[j] = IN_SHADOW then used := used + 1; endif;
+            if status[j] = IN_SHADOW then used := used + 1; endif;
           endfor;
           if !full & used = SHADOW_DEPTH & !LATER_FREE_COUNTS then return false; endif;
           if count[c] != 0 then
@@ -545,7 +651,8 @@ begin
           endif;
 
         case SET_COMM:
-          if RETURNS_CHECK & flagged[c] & ops[i].returns != counted then
+          if ops[i].status = MISS then
+            if !flagged[c] then return false; endif;
             status[i] := MISS;
           else
             on[c] := true;
@@ -593,7 +700,8 @@ startstate "reset"
     fw_missed[c] := false;
   endfor;
   returns := 0;
-  fw_returns := 0;
+  taken := 0;
+  undefine history;
   undefine fw_enable_op;
 end;
 
@@ -633,6 +741,13 @@ ruleset c : comm_id do
     accept(POST_WILD, 0, c);
   end;
 
+  rule "firmware disables communicator"
+    firmware[c] = HARDWARE & issued < OP_COUNT & waiting_in_pipe(false) < PIPE_DEPTH
+  ==>
+    firmware[c] := DISABLING;
+    accept(SET_COMM_OFF, 0, c);
+  end;
+
   rule "firmware enables communicator"
     firmware[c] = FIRMWARE & issued < OP_COUNT & waiting_in_pipe(false) < PIPE_DEPTH
   ==>
@@ -640,7 +755,8 @@ ruleset c : comm_id do
     fw_missed[c] := false;
     firmware[c] := ENABLING;
     accept(SET_COMM, 0, c);
-    ops[issued - 1].returns := fw_returns;
+    ops[issued - 1].returns := firmware_returns();
+    ops[issued - 1].lag := 0;
   end;
 end;
 
@@ -672,6 +788,7 @@ ruleset i : op_index do
   rule "result delivered"
     may_deliver(i)
   ==>
+    take_result(i);
     receive(i);
   end;
 end;
