@@ -20,8 +20,8 @@ const
 -- Rule choices
 -- Each flag below is true in the design. Setting one false gives back an
 -- earlier or weaker form of its rule, for which the checker finds a
--- counterexample. CONFIG_WAITS_ALL passes both ways, and EXCEPTION_AFTER_POST
--- fails only with six operations.
+-- counterexample. CONFIG_WAITS_ALL and SURE_MATCH_PASSES pass both ways, and
+-- EXCEPTION_AFTER_POST and PASSED_RESULT_FIRST fail only with six operations.
   ORDER_WAIT_BY_COMM   : true;
   RESULT_AFTER_ARRIVAL : true;
   EXCEPTION_AFTER_POST : true;
@@ -34,6 +34,10 @@ const
   RETURNS_TAKEN        : true;
   REFUSE_HELD          : true;
   REFUSE_LAG           : true;
+
+-- Sure match passing a walk
+  SURE_MATCH_PASSES    : true;
+  PASSED_RESULT_FIRST  : true;
 
 type
   op_index     : 0..OP_COUNT-1;
@@ -61,6 +65,7 @@ type
     target    : op_index;
     returns   : return_count;
     lag       : op_number;
+    ahead     : op_index;
   end;
 
 var
@@ -130,13 +135,64 @@ begin
        | (ops[j].kind = POST_WILD & ops[i].kind = ARRIVAL);
 end;
 
+-- Oldest undecided post-pipe operation, the one at DECIDE
+function deciding_post() : op_number;
+begin
+  for j : op_index do
+    if j < issued & ops[j].status = WAITING & !in_arrival_pipe(j) then return j; endif;
+  endfor;
+  return OP_COUNT;
+end;
+
+-- A bank holds two entries, so every exact hit lies at the head or the
+-- second entry of its bucket, where the arrival's match is sure.
+function sure_match(i : op_index) : boolean;
+var position : op_number;
+begin
+  if !enable[ops[i].comm] then return false; endif;
+  position := 0;
+  for j : op_index do
+    if j < issued & ops[j].status = IN_PRQ & key_bucket(ops[j].key) = key_bucket(ops[i].key) then
+      if ops[j].key = ops[i].key then return position < 2; endif;
+      position := position + 1;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Packets behind a walk that cannot change a sure match or see it
+function passable(i : op_index; j : op_index) : boolean;
+begin
+  switch ops[j].kind
+  case POST_EXACT:
+    return key_bucket(ops[j].key) != key_bucket(ops[i].key);
+  case SET_COMM, SET_COMM_OFF:
+    return ops[j].comm != ops[i].comm;
+  else
+    return false;
+  endswitch;
+end;
+
+-- The model has no chain lengths, so any exact post of another bucket at
+-- DECIDE may be walking.
+function passes(i : op_index; j : op_index) : boolean;
+var w : op_number;
+begin
+  if !SURE_MATCH_PASSES | !in_arrival_pipe(i) | in_arrival_pipe(j) then return false; endif;
+  if !sure_match(i) then return false; endif;
+  w := deciding_post();
+  if w = OP_COUNT then return false; endif;
+  if ops[w].kind != POST_EXACT | !passable(i, w) then return false; endif;
+  return passable(i, j);
+end;
+
 function may_decide(i : op_index) : boolean;
 begin
   if ops[i].status != WAITING then return false; endif;
   for j : op_index do
     if j < i & ops[j].status = WAITING then
       if in_arrival_pipe(i) = in_arrival_pipe(j) then return false; endif;
-      if interacts(i, j) then return false; endif;
+      if interacts(i, j) & !passes(i, j) then return false; endif;
 
       -- drain barrier
       if ops[i].kind = POST_WILD & in_arrival_pipe(j) then return false; endif;
@@ -288,6 +344,13 @@ begin
 
   switch ops[i].kind
   case ARRIVAL:
+    -- packets passed, for the reference
+    for j : op_index do
+      if j < i & ops[j].status = WAITING & !in_arrival_pipe(j) then
+        if interacts(i, j) then ops[i].ahead := deciding_post(); endif;
+      endif;
+    endfor;
+
     -- oldest eligible receive, exact or wildcard
     best := OP_COUNT;
     for j : op_index do
@@ -516,6 +579,13 @@ begin
         return false;
       endif;
     endif;
+
+    -- sure match ahead of the packets of its communicator that it passed
+    if PASSED_RESULT_FIRST & j > i & j < issued & !in_arrival_pipe(i) & in_arrival_pipe(j) then
+      if !ops[j].delivered & !isundefined(ops[j].ahead) & ops[j].comm = ops[i].comm then
+        if ops[j].ahead <= i then return false; endif;
+      endif;
+    endif;
   endfor;
   return true;
 end;
@@ -523,6 +593,39 @@ end;
 -- ============================================================================
 -- Acceptance order reference
 -- ============================================================================
+
+-- Place of an operation in the replay. An arrival that passed post-pipe
+-- packets is replayed ahead of the oldest of them, and so is every earlier
+-- arrival accepted after that packet.
+function replay_slot(k : op_index) : op_index;
+var slot : op_index;
+begin
+  slot := k;
+  if !in_arrival_pipe(k) then return slot; endif;
+  for a : op_index do
+    if a >= k & a < issued & in_arrival_pipe(a) then
+      if !isundefined(ops[a].ahead) then
+        if ops[a].ahead < slot then slot := ops[a].ahead; endif;
+      endif;
+    endif;
+  endfor;
+  return slot;
+end;
+
+-- The replay takes an arrival ahead only of what the interface lets it
+-- pass, and of packets that it does not wait for anyway.
+function pass_allowed(a : op_index) : boolean;
+var w : op_index;
+begin
+  w := ops[a].ahead;
+  if ops[w].kind != POST_EXACT | !passable(a, w) then return false; endif;
+  for j : op_index do
+    if j >= w & j < a & !in_arrival_pipe(j) then
+      if interacts(a, j) & !passable(a, j) then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
 
 -- Replays the accepted operations one at a time in acceptance order. An
 -- append may end as full while an older removal is still in flight, so the
@@ -554,8 +657,18 @@ begin
     count[k] := 0;
   endfor;
 
+  for a : op_index do
+    if a < issued & in_arrival_pipe(a) then
+      if !isundefined(ops[a].ahead) then
+        if !pass_allowed(a) then return false; endif;
+      endif;
+    endif;
+  endfor;
+
+  for slot : op_index do
+  for phase : 0..1 do
   for i : op_index do
-    if i < issued then
+    if i < issued & replay_slot(i) = slot & (phase = 0) = (i > slot) then
       c := ops[i].comm;
       full := ops[i].status = EXCEPTION & (ops[i].cause = BANK_FULL | ops[i].cause = SHADOW_FULL);
       if ops[i].kind = REMOVE_ENTRY then
@@ -662,6 +775,8 @@ begin
         endswitch;
       endif;
     endif;
+  endfor;
+  endfor;
   endfor;
 
   for i : op_index do
