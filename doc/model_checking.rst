@@ -20,7 +20,11 @@ run fails when it finds an error, reaches the limit or prints no verdict.
 
 Both models check the properties below. The reference executes the accepted
 operations one at a time in acceptance order, an arrival first on a shared
-edge, as the interface specification (section "Order") requires.
+edge, as the interface specification (section "Order") requires. In the
+message model an arrival that passed post-pipe packets under rule 16 is
+executed ahead of them, which is the freedom that section names, and the
+answer of an enable follows the block, because it depends on when results
+are taken. The firmware of the model checks that answer (section 2.1).
 
 * Every match pairs the oldest eligible receive and message, and every result
   (code, partner and exception cause) equals the reference once all operations
@@ -38,11 +42,11 @@ The sizes, state counts and run times are listed below, measured by
 ============ =================================== ============ ======== ======
 Model        Size                                States       Run time Result
 ============ =================================== ============ ======== ======
-messages.m   2 communicators, 3 keys, 2 buckets, 1,129,530    17 s     pass
+messages.m   2 communicators, 3 keys, 2 buckets, 2,766,820    66 s     pass
              banks of 2, shadow depth 1,
-             5 operations, counts modulo 3,
-             2 threads
-pipeline.m   1 communicator, 2 keys in 1 bucket, 2,669,866    203 s    pass
+             5 operations, counts modulo 4,
+             history of 1 return, 2 threads
+pipeline.m   1 communicator, 2 keys in 1 bucket, 2,669,866    133 s    pass
              banks of 3, shadow depth 1,
              5 operations, result queue of 2,
              1 removal, 3 threads
@@ -55,8 +59,8 @@ Coverage
 --------
 
 Operations are arrivals and exact posts of three keys, wildcard posts (any
-source) of either communicator, and the firmware's ``SET_COMM`` enable,
-``REMOVE_ENTRY`` and ``REMOVE_SHADOW``. Keys 0
+source) of either communicator, and the firmware's ``SET_COMM`` with enable 1
+or 0, ``REMOVE_ENTRY`` and ``REMOVE_SHADOW``. Keys 0
 and 1 belong to communicator 0 and lie in different buckets, and keys 1 and 2
 share a bucket but not their communicator, so that both kinds of collision
 occur. Each pipe holds up to three undecided operations and decides them in its
@@ -66,35 +70,48 @@ older arrival. It sees the queues, the shadow list and the communicator row as
 every decided operation leaves them, which is what the forwarding of the
 pipeline delivers.
 
+An arrival whose key has a receive at the head or second entry of its PRQ
+bucket, in an enabled communicator, has a sure match. While the oldest
+undecided post-pipe operation is an exact post of another bucket, such an
+arrival also decides ahead of the older post-pipe operations that it
+interacts with, when each is an exact post of another bucket or a
+``SET_COMM`` of another communicator. The model keeps no chain lengths, so
+every exact post of another bucket stands for one that walks, whatever its
+bank's room.
+
 Results leave in acceptance order within each pipe and in any interleaving
-between the pipes, within rule 3 of section 4. A configuration packet waits
-for every older arrival and its result leaves after theirs. Firmware is a
-state machine per communicator (hardware, firmware, enabling). It takes a
-communicator over on the first exception for it and sends ``SET_COMM`` at any
-later time. While it holds the communicator it may remove any entry or
-wildcard of it whose append result it has seen and whose end no later result
-has shown. A removal names the operation that appended the entry, which stands
-for the bank and index of the packet, and ``REMOVE_SHADOW`` frees whatever
-its slot holds. The block keeps one count of the ``COMM_DISABLED``
-exceptions of both communicators and a returned flag per communicator, which
-each of its ``COMM_DISABLED`` exceptions sets. Firmware keeps one count of
-the ``COMM_DISABLED`` results that it takes and sends it with every enable.
-An enable is refused when the communicator's flag is set and the counts
-differ. Otherwise it enables the communicator and clears the flag, and no
-``SET_COMM`` changes the count. Firmware sends an
-enable only from its firmware state, in which no other ``SET_COMM`` of the
-communicator is outstanding, and the checker confirms that the communicator
-is disabled whenever firmware is in that state. A result that firmware's
+between the pipes, within rules 3, 15 and 17 of section 4. A configuration
+packet waits for every older arrival and its result leaves after theirs.
+Firmware is a state machine per communicator (hardware, disabling, firmware,
+enabling). It takes a communicator over on the first exception for it, or
+disables one that hardware holds and takes it over on the ``CFG_DONE``, and
+it sends an enable at any later time. While it holds the communicator it may
+remove any entry or wildcard of it whose append result it has seen and whose
+end no later result has shown. A removal names the operation that appended
+the entry, which stands for the bank and index of the packet, and
+``REMOVE_SHADOW`` frees whatever its slot holds.
+
+The block keeps a returned flag per communicator, which each of its
+``COMM_DISABLED`` exceptions sets, a count of the ``COMM_DISABLED`` results
+taken at the result port and the communicators of the last ones taken.
+Firmware's count is the number of ``COMM_DISABLED`` results that it has
+taken, and it goes with every enable. An enable is refused under rule 13.
+Otherwise it enables the communicator and clears the flag, and no
+``SET_COMM`` changes a count. Firmware sends an enable only from its
+firmware state, in which no other ``SET_COMM`` of the communicator is
+outstanding, and the checker confirms that the communicator is disabled
+whenever firmware is in that state. A result that firmware's
 state does not expect is an error, in particular:
 
 * a removal answered with ``CFG_MISS``, or a ``REMOVE_SHADOW`` that frees
   another receive than the one firmware holds;
-* a ``SET_COMM`` answer other than a refusal exactly when an older operation
-  of the communicator returned as ``COMM_DISABLED`` after its last enable
-  that succeeded and the count differs from the number of older operations
-  of both communicators returned as ``COMM_DISABLED``;
 * an enable taken while an older operation returned as ``COMM_DISABLED`` had
   not reached firmware when the enable was sent;
+* an enable answer other than a refusal exactly when an older operation of
+  the communicator returned as ``COMM_DISABLED`` after its last enable that
+  succeeded, and either such a return had not reached firmware when the
+  enable was sent or more ``COMM_DISABLED`` results than the history holds
+  were taken between the send and the decision;
 * a ``COMM_DISABLED`` result of an operation accepted before the enable once
   its ``CFG_DONE`` has arrived.
 
@@ -108,21 +125,33 @@ Omissions
 
 The message model leaves out cycle timing, port conflicts, parity errors,
 unknown opcodes, configuration reads, ``WRITE_SEQ`` and the sequence wrap,
-handles, reset, and a ``SET_COMM`` that disables. Entry indices are not
-modelled: a removal names its entry directly, so a ``REMOVE_ENTRY`` whose index
-was freed and taken by a newer entry, or whose key or bank is wrong, is left
-out. Firmware removes only entries of communicators that it holds, and never
-matches or re-posts what it holds. Before the removals were added, a run with
-six operations took 12.8 million states and 314 s, past the limit, so five
-are checked.
+handles and reset. Entry indices are not modelled: a removal names its entry
+directly, so a ``REMOVE_ENTRY`` whose index was freed and taken by a newer
+entry, or whose key or bank is wrong, is left out. Firmware removes only entries of communicators that it holds, and never
+matches or re-posts what it holds, and it disables only a communicator that
+hardware holds.
 
-The counts are kept modulo 3 in place of 2\ :sup:`16`. No operation is
-returned before the first communicator is disabled, which takes the second
-operation at the earliest, and the enable is one more. Five operations
-therefore leave at most two returns of both communicators together unseen by
-an enable, and the counts never alias. With modulus 2 the checker finds an
-enable taken while an arrival and a wildcard post of the communicator
-returned as ``COMM_DISABLED`` were unseen.
+Five operations are checked. A copy with six operations, one undecided
+operation per pipe and counts modulo 5 passed in 514 s at 4 threads with
+25,248,917 states, past the limit, so it is not run by ``make``. The
+counterexamples of rules 15 and 17 need that size.
+
+The block keeps its counts modulo 2\ :sup:`16` and the last 32 returns
+taken. The model keeps them modulo 4 and one return. Five operations let at
+most three returns be taken between firmware's count and the decision (a
+disable, three returned arrivals and the enable). A lag can therefore pass
+the history of one, so that each of the three conditions of the refusal
+decides some enable, while the count cannot wrap, as 32 and 2\ :sup:`16`
+stand to each other in the block. With modulus 3 the checker finds an
+enable taken on a wrapped count (counterexample 13).
+
+The pass of rule 16 is checked with a walk of any length, and only with the
+packets that the model has, so ``READ_COMM``, ``WRITE_SEQ`` and ``PARITY``
+are left out. The two buckets share one bank of each queue. An arrival that
+takes a receive therefore frees room for the post that it passes, and that
+post ends as ``BANK_FULL`` only when the arrival takes a wildcard instead,
+which the model reaches. A ``COMM_DISABLED`` of a passed post behind another
+needs six operations with two undecided posts, a size that was not run.
 
 Pipeline model
 ==============
@@ -227,6 +256,15 @@ only by the message model. UMQ removals and ``REMOVE_SHADOW`` are left to the
 message model, because with them the run passed 300 s. It is checked with
 five operations. It makes no claim about throughput.
 
+The pass of a sure match (rule 16) is left to the message model. It needs a
+walking post of another bucket and, behind it, configuration packets of
+another communicator, and the pipeline model has one bucket index, one
+communicator and no configuration packet but ``REMOVE_ENTRY``. Its tables,
+its chain reads and its walk would have to be rebuilt for a second bucket,
+and that was not started. The refusal of an enable is left to the message
+model too, because it depends on the order of results at the port and not
+on the pipes.
+
 The entry reads are checked for what they settle, but the walk still follows
 the queue itself. An operation walks exactly when its match lies beyond the
 first two entries of a chain longer than two, as if its reads, the forwarded
@@ -256,12 +294,11 @@ except where a rule says otherwise.
 
 1. Two operations interact, and the younger waits at DECIDE for the older,
    when they share a bucket index or a communicator, whatever their kinds, or
-   when one of them is a configuration packet. The message model also passes
-   when configuration packets wait only for operations of their communicator,
-   so that constant (``CONFIG_WAITS_ALL``) gives no counterexample there. A
-   younger return of another communicator that decides ahead of an enable
-   would refuse it where acceptance order takes it, but that needs six
-   operations. The pipeline model needs the removal's wait (rule 14).
+   when one of them is a configuration packet, except where rule 16 lets an
+   arrival pass. The message model also passes when configuration packets
+   wait only for operations of their communicator, so that constant
+   (``CONFIG_WAITS_ALL``) gives no counterexample there. The pipeline model
+   needs the removal's wait (rule 14).
 2. A wildcard post waits at DECIDE until every older arrival has decided. An
    arrival accepted on the same edge is older.
 3. A post-pipe result never leaves the block ahead of the result of an older
@@ -299,21 +336,52 @@ except where a rule says otherwise.
     one key share an edge, and the post finds the UMQ empty where the
     arrival's append of that cycle counts. With that check set aside,
     counterexample 9 returns.
-13. An enable is refused when the communicator's returned flag is set and
-    the count of ``COMM_DISABLED`` results that it carries differs from the
-    block's count of ``COMM_DISABLED`` exceptions of all communicators. Only
-    an enable that succeeds clears the flag, no ``SET_COMM`` changes the
-    count, and firmware sends an enable only to a disabled communicator with
-    no other ``SET_COMM`` of it outstanding.
+13. An enable is refused when the communicator's returned flag is set and,
+    at its decision, a ``COMM_DISABLED`` result of the communicator is still
+    in the block (``REFUSE_HELD``), or one of the results taken since
+    firmware's count is such a result, or more results were taken since that
+    count than the history holds (``REFUSE_LAG``). The block counts the
+    results taken at the result port, where firmware counts them. Only an
+    enable that succeeds clears the flag, no ``SET_COMM`` changes a count, and
+    firmware sends an enable only to a disabled communicator with no other
+    ``SET_COMM`` of it outstanding. ``RETURNS_CHECK`` false gives no refusal
+    (counterexample 7), and ``RETURNS_TAKEN`` false gives the earlier rule,
+    which compared the count of decided returns of all communicators with
+    firmware's (counterexample 10). Without the held result or the lag the
+    checker finds counterexamples 11 and 12.
 14. A ``REMOVE_ENTRY`` waits at DECIDE for every older arrival, and every
     younger arrival waits for it.
+15. An arrival's exception never leaves the block ahead of the result of an
+    older post-pipe packet of its communicator, ``REMOVE_SHADOW`` excepted,
+    as the interface specification (section "Order") states
+    (``EXCEPTION_AFTER_POST``). The message model had left this out, and its
+    counterexample (14) needs six operations.
+16. An arrival with a sure match decides ahead of older post-pipe packets
+    while an exact post of another bucket is the oldest of them, when each
+    that it would otherwise wait for is an exact post of another bucket or a
+    ``SET_COMM`` of another communicator. An exception of one of those posts
+    of its communicator disables the communicator after the arrival, which
+    keeps its match. The message model passes with ``SURE_MATCH_PASSES``
+    false too, with 2,742,062 states. The reference grants the freedom only
+    to an arrival that passed such packets. It was seen to fail on two
+    copies of the model, one that replays the passing arrival in acceptance
+    order and one whose pass also takes a ``SET_COMM`` with enable 0 of the
+    arrival's own communicator.
+17. An arrival that passed packets under rule 16 leaves its result ahead of
+    the results of the passed packets of its communicator
+    (``PASSED_RESULT_FIRST``). The interface specification (section "Order")
+    does not state this order, although its section "Exceptions" relies on
+    it where every result that took an entry of a communicator out leaves
+    ahead of the exception that hands the communicator to firmware. The
+    counterexample (15) needs six operations, and no model of the result
+    stage's arbitration checks that the RTL keeps this order.
 
 Counterexamples
 ===============
 
-The earlier versions of the rules gave the counterexamples below, and each
-becomes a case of the testbench, in the model findings of ``test=order``
-under its number.
+The earlier or weaker versions of the rules gave the counterexamples below.
+Cases 1 to 9 are cases of the testbench, in the model findings of
+``test=order`` under their numbers, and cases 10 to 15 are not yet.
 
 === ============ =========================================================
 No. Rule         Failing case
@@ -352,6 +420,38 @@ No. Rule         Failing case
                  and an arrival of that key right behind it decide in one
                  cycle on the removal's result, and both release a PRQ entry
                  in the same cycle.
+10  13           Firmware disables both communicators and an arrival of
+                 each is returned. Firmware takes the return of
+                 communicator 0 and enables it while the return of
+                 communicator 1 is still in the block. The count of
+                 decided returns differs from firmware's, so the enable is
+                 refused although firmware had seen every return of its
+                 communicator.
+11  13           Firmware disables communicator 0 and an arrival of it is
+                 returned. The enable is sent and decides before that
+                 result is taken, the counts agree, and the enable is
+                 taken ahead of the return.
+12  13           Firmware disables both communicators and an arrival of
+                 each is returned. The enable of communicator 0 is sent
+                 before either return is taken, both are taken before it
+                 decides, and the history of one holds only the return of
+                 communicator 1. The enable is taken.
+13  13           With counts modulo 3, firmware disables communicator 0
+                 and three arrivals of it are returned. All three are taken
+                 between firmware's count and the enable's decision, the
+                 lag reads 0, and the enable is taken.
+14  15           An exact post matches a queued arrival of its key, and a
+                 later arrival of the communicator ends as ``BANK_FULL``.
+                 Its exception reaches firmware ahead of the post's result,
+                 and firmware's ``REMOVE_ENTRY`` of the queued arrival finds
+                 nothing.
+15  17           A wildcard of communicator 0 waits in the shadow list, two
+                 exact receives fill the PRQ bank, and an exact post of the
+                 communicator in the other bucket has not decided. An
+                 arrival with a sure match passes it and takes the
+                 wildcard, and the post ends as ``BANK_FULL``. Its
+                 exception reaches firmware ahead of the arrival's result,
+                 and firmware's ``REMOVE_SHADOW`` finds nothing.
 === ============ =========================================================
 
 Case 3 is allowed by rule 4 rather than prevented, so a test of ``BANK_FULL``
@@ -361,9 +461,12 @@ lets the block go idle before the append, as the interface specification
 Cases 7 to 9 were each run once on a copy of the RTL with its rule undone,
 and pass on the RTL. Without the refusal, case 7 gets ``CFG_DONE`` where
 ``CFG_MISS`` is due. That copy was made while the refusal came from the
-returned flag alone, and no copy without the present refusal has been run. With a ``REMOVE_ENTRY`` that skips the order wait, case
-8 gets the arrival queued and the removal done. With the younger operation
-allowed to decide in the cycle of the older one, case 9 stops on the RTL's
-check of two commits to one bucket in a cycle, and with that check compiled
-out it matches the wrong receive and ends appends of the fill as
-``BANK_FULL``.
+returned flag alone, and no copy without the present refusal has been run.
+With a ``REMOVE_ENTRY`` that skips the order wait, case 8 gets the arrival
+queued and the removal done. With the younger operation allowed to decide
+in the cycle of the older one, case 9 stops on the RTL's check of two
+commits to one bucket in a cycle, and with that check compiled out it
+matches the wrong receive and ends appends of the fill as ``BANK_FULL``.
+
+Cases 10 to 15 were found on the message model alone, and no copy of the RTL
+has been run on them.
