@@ -113,8 +113,9 @@ and ``SET_COMM`` of other communicators, and ``WRITE_SEQ``. Both orders give
 the same results unless one of those ``POST`` packets of the arrival's
 communicator ends as an exception (``PARITY``, ``BANK_FULL`` or, behind
 another, ``COMM_DISABLED``). The communicator is then disabled after the
-arrival, which keeps its match as if it had been accepted first. Packets that
-wait in the post pipe's input queue are not passed.
+arrival, which keeps its match as if it had been accepted first, and its
+result leaves ahead of the results of the packets that it passed. Packets
+that wait in the post pipe's input queue are not passed.
 
 Results of arrivals leave in arrival order, and results of post-pipe
 operations leave in post order. A post-pipe result never leaves ahead of the

@@ -549,8 +549,8 @@ package reference_model_pkg;
     // effect ahead of the post-pipe packets up to itself that are exact
     // POSTs of another bucket, READ_COMM or SET_COMM of another
     // communicator, or WRITE_SEQ. The ports show this only where one of them
-    // disabled the communicator, and only while that POST had not answered
-    // when the arrival was accepted.
+    // disabled the communicator, and the passing arrival's result then
+    // leaves ahead of that POST's.
     function bit may_pass(input operation_t op, input int place, input int exact);
       int comm;
       comm = op.data[6:0];
@@ -566,7 +566,7 @@ package reference_model_pkg;
           default:    return 0;
         endcase
         if (trail[position].order == disabled_by[comm]) begin
-          return op.accept_cycle < trail[position].result_cycle;
+          return op.result_cycle < trail[position].result_cycle;
         end
       end
       return 0;

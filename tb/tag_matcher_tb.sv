@@ -5695,7 +5695,7 @@ module tag_matcher_tb;
     drain();
   endtask
 
-  task automatic pass_round(int round);
+  task automatic pass_round(int round, bit held = 0);
     logic [6:0] comm;
     logic [6:0] walk_comm;
     logic [1:0] walk_bank;
@@ -5711,17 +5711,30 @@ module tag_matcher_tb;
     walk_comm = round % 2 == 0 ? comm : 7'd76;
     walk_bank = round % 2 == 0 ? 2'd0 : 2'd2;
     bucket = 8'd60 + 8'(round);
-    passes = round < 2;
+    passes = round < 2 || held;
     for (int index = 0; index < PASS_MESSAGES; index++) begin
       void'(source.arrive(key_in_bucket(walk_comm, 20'd100 + index, 32'h0008_0000 + 32'(round * 256 + index),
                                         walk_bank, bucket), source.fresh_handle(), CODE_ARR_QUEUED));
     end
     pass_receive(round, head_key, receive);
 
+    // A held round keeps res_ready low, with a read's result in the output
+    // register, until both results wait in the queues, so that the output's
+    // order alone puts the arrival first
+    if (held) begin
+      res_hold = 1;
+      void'(source.send_packet(read_comm_packet(7'd1), CODE_CFG_DATA));
+      fork
+        begin
+          repeat (80) @(posedge clk);
+          res_hold = 0;
+        end
+      join_none
+    end
     walk_id = source.post_receive(key_in_bucket(walk_comm, 20'd300, 32'h0008_3000 + round, walk_bank, bucket),
                                   source.fresh_handle(), 0, 0,
                                   round % 2 == 0 ? CODE_POST_EXCEPTION : CODE_POST_QUEUED);
-    case (round)
+    case (held ? 0 : round)
       0:       held_id = walk_id;
       1:       held_id = source.post_receive(key_in_bucket(comm, 20'd400, 32'h0008_4000, 2'd0, bucket),
                                              source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION);
@@ -5790,6 +5803,7 @@ module tag_matcher_tb;
     for (int step = 0; step < 3; step++) begin
       pass_without_walk(PASS_ROUNDS + step, 2 * step);
     end
+    pass_round(PASS_ROUNDS + 3, 1);
   endtask
 
   // --------------------------------------------------------------------------
