@@ -160,7 +160,7 @@ Stages
 ------
 
 Each pipe has the stages IN, HASH, BUCKET, HEAD, SECOND, DECIDE, COMMIT, RESULT
-and OUT of the architecture plan, one operation per stage, and accepts at most
+and OUT of the specification, one operation per stage, and accepts at most
 one operation per two cycles. The ready flops are registered. The cycle is
 evaluated from the output register backwards, so that a stage sees what the
 stage ahead of it did in the same cycle. The reads and writes of each stage are
@@ -183,7 +183,8 @@ RESULT   Arrival result to the output register, post result to its
 OUT      Output register, ``res_valid`` high, ``res_ready`` free
 ======== ============================================================
 
-The stalls are those of the architecture plan (section 5.2): the order wait,
+The stalls are those of *Message tag matcher: specification*, section
+Stalls: the order wait,
 the drain barrier, the walk of a chain with no match in its first two entries
 (one extra cycle per entry), and result backpressure. A post result waits in a
 queue of two, and an arrival result takes the output register first.
@@ -234,7 +235,7 @@ the entry that the removed operation owns. A queue releases at most one entry
 a cycle, because the two pipes share one release path to the free bitmaps.
 The entry owners must agree with the decisions at every cycle. Results of one pipe must leave in acceptance
 order. A wildcard post at DECIDE must never hold an arrival that has a hit in
-its PRQ chain, which is the latency rule of the architecture plan for head
+its PRQ chain, which is the latency rule of the specification for head
 matches behind a wildcard. The entries read must settle a search as the queue
 does, the second entry must not be read again while its word is on its way,
 that word must reach an operation in HEAD or SECOND, and no operation may
