@@ -1191,7 +1191,11 @@ Run                        Traffic and checks
                            ``res_ready`` pulse outside the measured window.
                            After the figure, head matches behind two
                            second-entry matches of one bank that follow a
-                           one-cycle port conflict, each held to 9 edges
+                           one-cycle port conflict, behind walks of 0 to 60
+                           entries of another bucket, and behind walks of 3,
+                           8 and 30 entries with a full PRQ bank or a
+                           ``POST`` or ``READ_COMM`` held behind them, each
+                           held to 9 edges
 ``test=backpressure``      ``res_ready`` low for random spans while both pipes
                            run, post result queue filled
 ``test=order``             Interacting operations of both pipes in flight
@@ -1208,10 +1212,17 @@ Run                        Traffic and checks
                            every slot of the entry write buffer
 ``test=exceptions``        Every exception cause that the ports can reach,
                            the operations after it going to firmware, removal
-                           and enable again, then five firmware cases: shadow
-                           removal after a disable, enable against returned
-                           arrivals, removal in a chain in use, long walk
-                           against appends, exception order
+                           and enable again, then fourteen firmware cases:
+                           shadow removal after a disable, enable against
+                           returned arrivals, removal in a chain in use, long
+                           walk against appends, exception order, enable
+                           under steady traffic, enable with the flag clear,
+                           enable beside another communicator's unseen
+                           return, returns count wrap, the returned flag of
+                           every communicator, enable beside other
+                           communicators' returns, the bound of 32 taken
+                           results, enable against an own unseen return, and
+                           the outcomes of the pass of a sure match
 ``test=sequence_wrap``     Post counter preset near wrap, exact and wildcard
                            receives on both sides of it
 ``test=reset_idle``        Reset alone, the outputs during reset and the init
