@@ -5807,6 +5807,94 @@ module tag_matcher_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Case 15: enable after a return has left its result queue
+  // --------------------------------------------------------------------------
+  // A taken result stays in its queue slot until the slot is written again,
+  // so an empty queue still holds old words. A disabled communicator returns
+  // one POST, or one arrival, behind a lead of other results of that pipe and
+  // ahead of a trail of more. Once the block has drained, firmware's enable
+  // covers the return and must be taken. Every lead and trail below the
+  // queue depth is played, and each round is padded to a whole number of
+  // passes round the queue, so that the return is left in every slot at
+  // every distance from the read pointer.
+  localparam int POST_RESULT_SLOTS    = 4;
+  localparam int ARRIVAL_RESULT_SLOTS = 2;
+
+  // Result of the pipe that no other operation of the case touches
+  function automatic int filler_result(int stream, logic [6:0] comm, int index);
+    if (stream == STREAM_POST) begin
+      return source.send_packet(read_comm_packet(7'd1), CODE_CFG_DATA);
+    end
+    return source.arrive(key_in_bucket(7'd1, 20'(index), 32'h000f_1000 + 32'(comm), 2'd3, 8'd20 + 8'(comm)),
+                         source.fresh_handle(), CODE_ARR_QUEUED);
+  endfunction
+
+  task automatic enable_after_left_return(int stream, int depth, int lead, int trail, logic [6:0] comm,
+                                          output bit taken);
+    logic [58:0] key;
+    logic [95:0] answer;
+    int enable_id;
+    int results;
+
+    void'(source.send_packet(set_comm_packet(comm, 0), CODE_CFG_DONE));
+    drain();
+
+    key = key_in_bucket(comm, 20'd1, 32'h000f_0000 + 32'(comm), 2'd1, 8'd20 + 8'(comm));
+    for (int index = 0; index < lead; index++) begin
+      void'(filler_result(stream, comm, index));
+    end
+    if (stream == STREAM_POST) begin
+      void'(source.post_receive(key, source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
+    end else begin
+      void'(source.arrive(key, source.fresh_handle(), CODE_ARR_EXCEPTION));
+    end
+    for (int index = lead; index < lead + trail; index++) begin
+      void'(filler_result(stream, comm, index));
+    end
+    drain();
+    idle_cycles(4);
+
+    enable_id = source.send_packet(set_comm_packet(comm, 1), CODE_CFG_DONE);
+    void'(source.send_packet(read_comm_packet(comm), CODE_CFG_DATA));
+    drain();
+    answer = source.post_result(enable_id);
+    taken = answer[3:0] == CODE_CFG_DONE;
+
+    // Padding, counted with the disable, the enable and the read
+    results = lead + 1 + trail + (stream == STREAM_POST ? 3 : 0);
+    for (int index = lead + trail; results % depth != 0; index++) begin
+      void'(filler_result(stream, comm, index));
+      results++;
+    end
+    drain();
+  endtask
+
+  task automatic enable_after_left_returns();
+    logic [6:0] comm;
+    int depth;
+    int rounds;
+    int enabled;
+    bit taken;
+
+    comm = 7'd30;
+    for (int stream = STREAM_ARRIVAL; stream <= STREAM_POST; stream++) begin
+      depth = stream == STREAM_POST ? POST_RESULT_SLOTS : ARRIVAL_RESULT_SLOTS;
+      rounds = 0;
+      enabled = 0;
+      for (int trail = 0; trail < depth; trail++) begin
+        for (int lead = 0; lead < depth; lead++) begin
+          enable_after_left_return(stream, depth, lead, trail, comm, taken);
+          comm++;
+          rounds++;
+          enabled += taken;
+        end
+      end
+      $display("INFO case 15: %0d of %0d enables taken after %s returns", enabled, rounds,
+               stream == STREAM_POST ? "POST" : "arrival");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Cases in turn, each from reset
   // --------------------------------------------------------------------------
   task automatic play_case(int number, string name, longint limit);
@@ -5838,6 +5926,7 @@ module tag_matcher_tb;
           11: enable_beside_stream_sets();
           12: enable_return_bound();
           13: enable_against_own_unseen_return();
+          15: enable_after_left_returns();
           default: pass_outcomes();
         endcase
         drain();
@@ -5896,6 +5985,7 @@ module tag_matcher_tb;
     play_case(12, "enable_return_bound", 4000);
     play_case(13, "enable_against_own_unseen_return", 4000);
     play_case(14, "pass_outcomes", 6000);
+    play_case(15, "enable_after_left_returns", 8000);
   endtask
 
   // ==========================================================================
