@@ -5679,13 +5679,29 @@ module tag_matcher_tb;
   localparam int PASS_ROUNDS   = 5;
   localparam int PASS_MESSAGES = 8;
 
-  // Receive K of the round's communicator at a PRQ head of bank 1
-  task automatic pass_receive(int round, output logic [58:0] head_key, output logic [11:0] receive);
-    head_key = key_in_bucket(7'd80 + 7'(round), 20'd200, 32'h0008_2000 + round, 2'd1, 8'd60 + 8'(round));
+  // Messages of one communicator in a UMQ bucket, for a POST to walk
+  function automatic void queue_messages(logic [6:0] comm, logic [31:0] tag_base, logic [1:0] bank, logic [7:0] bucket,
+                                         int count);
+    for (int index = 0; index < count; index++) begin
+      void'(source.arrive(key_in_bucket(comm, 20'd100 + index, tag_base + index, bank, bucket), source.fresh_handle(),
+                          CODE_ARR_QUEUED));
+    end
+  endfunction
+
+  // Receive K at a PRQ head of bank 1, queued in an idle block
+  task automatic head_receive(logic [6:0] comm, logic [31:0] tag, logic [7:0] bucket, output logic [58:0] head_key,
+                              output logic [11:0] receive, output int post_id);
+    head_key = key_in_bucket(comm, 20'd200, tag, 2'd1, bucket);
     receive = source.fresh_handle();
-    void'(source.post_receive(head_key, receive, 0, 0, CODE_POST_QUEUED));
+    post_id = source.post_receive(head_key, receive, 0, 0, CODE_POST_QUEUED);
     drain();
     idle_cycles(10);
+  endtask
+
+  // Receive K of the round's communicator
+  task automatic pass_receive(int round, output logic [58:0] head_key, output logic [11:0] receive);
+    int post_id;
+    head_receive(7'd80 + 7'(round), 32'h0008_2000 + round, 8'd60 + 8'(round), head_key, receive, post_id);
   endtask
 
   // Later arrival of the round's communicator, which must be returned
@@ -5712,10 +5728,7 @@ module tag_matcher_tb;
     walk_bank = round % 2 == 0 ? 2'd0 : 2'd2;
     bucket = 8'd60 + 8'(round);
     passes = round < 2 || held;
-    for (int index = 0; index < PASS_MESSAGES; index++) begin
-      void'(source.arrive(key_in_bucket(walk_comm, 20'd100 + index, 32'h0008_0000 + 32'(round * 256 + index),
-                                        walk_bank, bucket), source.fresh_handle(), CODE_ARR_QUEUED));
-    end
+    queue_messages(walk_comm, 32'h0008_0000 + 32'(round * 256), walk_bank, bucket, PASS_MESSAGES);
     pass_receive(round, head_key, receive);
 
     // A held round keeps res_ready low, with a read's result in the output
@@ -5895,6 +5908,104 @@ module tag_matcher_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Case 16: packet at BUCKET behind a walk that a sure match passes
+  // --------------------------------------------------------------------------
+  // A receive K at a PRQ head of bank 1 and a UMQ bucket of bank 0 holding
+  // messages of K's communicator. An exact POST into that bucket walks from
+  // edge 0, an exact POST of communicator 2 to bank 3 follows on edge 2 and
+  // the packet under test on edge 4, and the arrival K comes on edge 6. The
+  // walk stays at DECIDE, the post pipe closes up behind it to SECOND and
+  // BUCKET, and the arrival reaches DECIDE while all three wait there. It
+  // passes the walk and the POST behind it, and passes the third packet only
+  // where the two cannot interact:
+  //   0  REMOVE_ENTRY of K, which takes K, so the arrival is queued
+  //   1  READ_BUCKET of K's bucket, which still counts K
+  //   2  wildcard POST of K's communicator, which holds messages, so the
+  //      wildcard ends as WILD_UNEXPECTED and the arrival is returned
+  //   3  wildcard POST of communicator 3 with its key in bank 2, which the
+  //      arrival passes within the latency limit
+  localparam int BUCKET_PASS_VARIANTS = 4;
+  localparam int BUCKET_PASS_MESSAGES = 16;
+
+  task automatic pass_at_bucket(int variant);
+    logic [6:0] comm;
+    logic [7:0] bucket;
+    logic [58:0] head_key;
+    logic [58:0] other_key;
+    logic [11:0] receive;
+    logic [127:0] packet;
+    logic [3:0] packet_code;
+    logic [3:0] arrival_code;
+    int head_id;
+    int walk_id;
+    int behind_id;
+    int packet_id;
+    int arrival_id;
+    longint walk_edge;
+    longint latency;
+    string label;
+
+    comm = 7'd50 + 7'(variant);
+    bucket = 8'd110 + 8'(variant);
+    queue_messages(comm, 32'h0010_0000 + 32'(variant * 256), 2'd0, bucket, BUCKET_PASS_MESSAGES);
+    head_receive(comm, 32'h0010_2000 + variant, bucket, head_key, receive, head_id);
+
+    case (variant)
+      0: begin
+        packet = remove_entry_packet(head_key, QUEUE_PRQ, 2'd1, source.post_index(head_id));
+        packet_code = CODE_CFG_DONE;
+        arrival_code = CODE_ARR_QUEUED;
+      end
+      1: begin
+        packet = read_bucket_packet(QUEUE_PRQ, 2'd1, bucket);
+        packet_code = CODE_CFG_DATA;
+        arrival_code = CODE_ARR_MATCH;
+      end
+      default: begin
+        other_key = key_in_bucket(variant == 2 ? comm : 7'd3, 20'd0, 32'h0010_3000 + variant, 2'd2, bucket);
+        packet = post_packet(other_key, source.fresh_handle(), 1, 0);
+        packet_code = variant == 2 ? CODE_POST_EXCEPTION : CODE_POST_WILD_QUEUED;
+        arrival_code = variant == 2 ? CODE_ARR_EXCEPTION : CODE_ARR_MATCH;
+      end
+    endcase
+
+    walk_id = source.post_receive(key_in_bucket(comm, 20'd300, 32'h0010_4000 + variant, 2'd0, bucket),
+                                  source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    behind_id = source.post_receive(key_in_bucket(7'd2, 20'd400, 32'h0010_5000 + variant, 2'd3, bucket),
+                                    source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    packet_id = source.send_packet(packet, packet_code);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()), packet_id, 1,
+                                   arrival_code, arrival_code == CODE_ARR_MATCH ? receive : -1);
+    drain();
+
+    label = $sformatf("pass at BUCKET, variant %0d", variant);
+    walk_edge = accept_cycle_of[STREAM_POST][walk_id];
+    expect_reached(accept_distance(STREAM_POST, walk_id, STREAM_POST, behind_id) == 2
+                   && accept_distance(STREAM_POST, walk_id, STREAM_POST, packet_id) == 4
+                   && accept_distance(STREAM_POST, walk_id, STREAM_ARRIVAL, arrival_id) == 6,
+                   $sformatf("%s: accepted on edges 0, 2, 4 and 6", label));
+    expect_reached(board.post_result_cycles[walk_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id] > LATENCY_LIMIT,
+                   $sformatf("%s: the walk ended before the arrival's result was due", label));
+    latency = board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id];
+    $display("INFO %s: walk, POST, %s and arrival on edges 0, %0d, %0d and %0d, results on edges %0d, %0d, %0d and %0d",
+             label, opcode_name(packet[127:124]),
+             accept_distance(STREAM_POST, walk_id, STREAM_POST, behind_id),
+             accept_distance(STREAM_POST, walk_id, STREAM_POST, packet_id),
+             accept_distance(STREAM_POST, walk_id, STREAM_ARRIVAL, arrival_id),
+             board.post_result_cycles[walk_id] - walk_edge, board.post_result_cycles[behind_id] - walk_edge,
+             board.post_result_cycles[packet_id] - walk_edge, board.arrival_result_cycles[arrival_id] - walk_edge);
+    if (variant == BUCKET_PASS_VARIANTS - 1 && latency > LATENCY_LIMIT) begin
+      board.error(cycle, $sformatf("%s: latency %0d edges, limit %0d", label, latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic passes_at_bucket();
+    for (int variant = 0; variant < BUCKET_PASS_VARIANTS; variant++) begin
+      pass_at_bucket(variant);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Cases in turn, each from reset
   // --------------------------------------------------------------------------
   task automatic play_case(int number, string name, longint limit);
@@ -5927,6 +6038,7 @@ module tag_matcher_tb;
           12: enable_return_bound();
           13: enable_against_own_unseen_return();
           15: enable_after_left_returns();
+          16: passes_at_bucket();
           default: pass_outcomes();
         endcase
         drain();
@@ -5986,6 +6098,7 @@ module tag_matcher_tb;
     play_case(13, "enable_against_own_unseen_return", 4000);
     play_case(14, "pass_outcomes", 6000);
     play_case(15, "enable_after_left_returns", 8000);
+    play_case(16, "passes_at_bucket", 4000);
   endtask
 
   // ==========================================================================
