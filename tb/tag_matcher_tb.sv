@@ -5888,10 +5888,12 @@ module tag_matcher_tb;
     int rounds;
     int enabled;
     bit taken;
+    string kind;
 
     comm = 7'd30;
     for (int stream = STREAM_ARRIVAL; stream <= STREAM_POST; stream++) begin
       depth = stream == STREAM_POST ? POST_RESULT_SLOTS : ARRIVAL_RESULT_SLOTS;
+      kind = stream == STREAM_POST ? "POST" : "arrival";
       rounds = 0;
       enabled = 0;
       for (int trail = 0; trail < depth; trail++) begin
@@ -5902,8 +5904,7 @@ module tag_matcher_tb;
           enabled += taken;
         end
       end
-      $display("INFO case 15: %0d of %0d enables taken after %s returns", enabled, rounds,
-               stream == STREAM_POST ? "POST" : "arrival");
+      $display("INFO case 15: %0d of %0d enables taken after %s returns", enabled, rounds, kind);
     end
   endtask
 
