@@ -94,7 +94,7 @@ Operations take effect in the order in which they were accepted at the ports.
 An arrival and a post accepted on the same edge take effect arrival first.
 Every result is the one that executing the operations one at a time in that
 order gives, with two exceptions: the free choices of section `Free order`_
-and the walking ``POST`` described below. In particular:
+and the pass of a sure match described below. In particular:
 
 * An arrival and a post with equal keys that are in the block together match
   each other once: the later one finds the earlier one in its queue.

@@ -758,6 +758,13 @@ besides the taps and the fill, with 16,014 um\ :sup:`2` of standard-cell
 area, and sign-off reads a utilisation of 59.5%. A returns count in each
 communicator row had started the outline at 57.4% (run L26).
 
+Release 1.6 adds the count of taken returns, the history of their last 32
+communicators and the probe of held returns, and synthesizes to 89,889
+cells with 16,448 registers. The outline starts at 55.1%. The final layout
+of run F14 holds 115,248 standard cells besides the taps and the fill, with
+16,150 um\ :sup:`2` of standard-cell area, and sign-off reads a utilisation
+of 59.7%.
+
 The estimate allowed far fewer registers than the design holds. The 16,043
 registers take 4,679 um\ :sup:`2`, or 38% of the synthesized standard-cell
 area, before the scan swap enlarges them and the clock tree and hold repair
@@ -1212,7 +1219,7 @@ Run                        Traffic and checks
                            every slot of the entry write buffer
 ``test=exceptions``        Every exception cause that the ports can reach,
                            the operations after it going to firmware, removal
-                           and enable again, then fourteen firmware cases:
+                           and enable again, then sixteen firmware cases:
                            shadow removal after a disable, enable against
                            returned arrivals, removal in a chain in use, long
                            walk against appends, exception order, enable
@@ -1222,7 +1229,9 @@ Run                        Traffic and checks
                            every communicator, enable beside other
                            communicators' returns, the bound of 32 taken
                            results, enable against an own unseen return, and
-                           the outcomes of the pass of a sure match
+                           the outcomes of the pass of a sure match, an
+                           enable after its return left every queue slot,
+                           and the pass at the post pipe's BUCKET stage
 ``test=sequence_wrap``     Post counter preset near wrap, exact and wildcard
                            receives on both sides of it
 ``test=reset_idle``        Reset alone, the outputs during reset and the init

@@ -82,6 +82,9 @@ D1  f9c2b7a  DRC windows  n/a      n/a      n/a       n/a      0     n/a        
 L26 74d7195  routed, GDS  +25.5    0        +15.1     n/a      0     17,771     release-1-5
 F13 2eae1f9  sign-off     +21.1    0        +10.8     2,820    0     16,014     release-1-5
 M8  2eae1f9  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
+L27 ac7fdc5  routed, GDS  +24.0    0        +10.4     n/a      0     n/a        release-1-6
+F14 c6f656c  sign-off     +22.4    0        +11.8     3,525    0     16,150     release-1-6
+M9  c6f656c  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
@@ -112,8 +115,12 @@ built the first form of the four fault fixes, and its figures are the
 flow's own after the routed ECO. Its congestion reports were overwritten by
 F13's build, so its overflow is not given.
 
+L27 built the first form of the two fault fixes of release 1.6, and its WNS
+and hold are those of sign-off's timing check alone. Its congestion reports
+were overwritten by F14's build, so its overflow is not given.
+
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(F13, the record run of release 1.5). It is written by the sign-off
+(F14, the record run of release 1.6). It is written by the sign-off
 command itself, through ``make signoff SIGNOFF_FLAGS=--record``, and its
 ``record`` check holds later runs within 2% of it. A release run
 (``--release``) compares with it and cannot write it.

@@ -797,3 +797,47 @@ at 7f4e2e9 on F13's build then passed every item::
 ``make proofs`` on 2eae1f9 passed both proofs of release 1.4's survivors
 (``proof_store_enable`` in 4 s, ``proof_bucket_gate`` in 134 s), although
 this draw holds neither mutant.
+
+=====================================
+Run M9: mutants of release 1.6
+=====================================
+
+The mutant check of release 1.6's record run (F14) drew its mutants from the
+RTL with the two fault fixes and caught 29 of 30 and 19 of 20, with two
+survivors::
+
+   note: survivor 13 (all): rtl/result_queue.sv:82: u_result_stage.u_post_queue.count[0] stuck at 1 in '(entry + DEPTH - int'(read_pointer)) % DEPTH < int'(count)', in the logic of u_result_stage.u_post_queue.entry_valid (Yosys's $lt, pin B, bit 0 of 4)
+   note: survivor 107 (control): rtl/op_stages.sv:350: u_arrival_pipe.u_stages.usual_wait[1] inverted in 'KIND_SEQ: held_wait[index] = 1'b0;', in the logic of u_arrival_pipe.u_stages.held_wait
+
+The first makes an empty queue count the slot at its read pointer as valid,
+so the probe of held returns sees a stale ``COMM_DISABLED`` result there and
+refuses an enable. The compare stands once for each entry, so the mutant
+changes one slot, and the return must sit in that slot with the queue empty
+behind it. Case ``enable_after_left_returns`` of the exceptions run plays
+every count of results before the return and after it (16 rounds through
+the post queue, 4 through the arrival queue), so that the return lands in
+every slot, and sends the enable with firmware's count covering it. On
+scratch copies of the RTL with each post queue entry mutated, and with
+arrival queue entry 1 mutated, the run fails::
+
+   ERROR run exceptions seed 1 cycle 131835: SET_COMM packet 7000000004600000000000000000002e accepted at cycle 131825: expected CFG_DONE ..., got CFG_MISS ...
+
+The second lets a sure match pass a packet of another kind at the post
+pipe's BUCKET stage that it must wait for, and wait for one that it need
+not. Case ``passes_at_bucket`` accepts a walking exact ``POST`` on edge 0,
+an exact ``POST`` of another communicator on edge 2, the packet under test
+on edge 4 and the arrival on edge 6, which puts the packet at BUCKET behind
+the walk at DECIDE and the ``POST`` at SECOND (seen with a probe inside a
+scratch copy of the RTL, not committed). The packets are a removal of the
+arrival's own receive, a read of its bucket, a wildcard of its
+communicator, and a wildcard of another communicator and bucket with the
+latency held to 9 edges. On a scratch copy with the mutant every variant
+fails::
+
+   ERROR run exceptions seed 1 cycle 132390: REMOVE_ENTRY packet 50000000000004000001450000006432 accepted at cycle 132364: expected CFG_DONE ..., got CFG_MISS ...
+   pass at BUCKET, variant 3: latency 21 edges, limit 9
+
+The bench and coverage checks of sign-off passed with both cases at
+92c00f6, and the release run of *Run F14: release 1.6* counts the mutants
+again.
+
