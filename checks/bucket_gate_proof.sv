@@ -15,6 +15,7 @@ module bucket_gate_proof
   input  logic [6:0]              other_comm  [5],
   input  logic [9:0]              other_place [5],
   input  logic [4:0]              other_universal,
+  input  logic [1:0]              other_kind  [5],
   input  logic [2:0]              other_pending,
   input  logic                    other_captured,
   input  logic                    other_decide,
@@ -46,6 +47,8 @@ module bucket_gate_proof
   input  logic [COUNT_WIDTH-1:0]  comm_count,
   input  logic                    comm_returned,
   input  logic [RETURNS_WIDTH-1:0] comm_returns,
+  input  logic                    comm_unseen,
+  input  logic                    comm_held,
   input  logic                    result_ready
 );
 
@@ -61,6 +64,7 @@ module bucket_gate_proof
     logic [6:0]              stage_comm  [5];
     logic [9:0]              stage_place [5];
     logic [4:0]              stage_universal;
+    logic [1:0]              stage_kind  [5];
     logic [3:0]              hash_older;
     logic                    decide;
     logic [KEY_WIDTH-1:0]    decide_key;
@@ -107,7 +111,7 @@ module bucket_gate_proof
     logic [COUNT_WIDTH-1:0]  comm_write_count;
     logic                    comm_return;
     logic                    comm_return_clear;
-    logic                    walk_open;
+    logic [RETURNS_WIDTH-1:0] comm_seen;
     logic [SEQ_WIDTH-1:0]    post_sequence;
     logic                    result_valid;
     logic [95:0]             result_data;
@@ -130,11 +134,13 @@ module bucket_gate_proof
   always_ff @(posedge clk) begin
     assert (g_copy[1].post_ready == g_copy[0].post_ready);
     assert (g_copy[1].stage_valid == g_copy[0].stage_valid);
-    // The other pipe reads a stage's communicator and place with its valid bit
+    // The other pipe reads a stage's communicator, place and kind with its
+    // valid bit
     for (int stage = 0; stage < 5; stage++) begin
       if (g_copy[0].stage_valid[stage]) begin
         assert (g_copy[1].stage_comm[stage] == g_copy[0].stage_comm[stage]);
         assert (g_copy[1].stage_place[stage] == g_copy[0].stage_place[stage]);
+        assert (g_copy[1].stage_kind[stage] == g_copy[0].stage_kind[stage]);
       end
     end
     assert (g_copy[1].stage_universal == g_copy[0].stage_universal);
@@ -192,7 +198,7 @@ module bucket_gate_proof
     assert (g_copy[1].comm_write_count == g_copy[0].comm_write_count);
     assert (g_copy[1].comm_return == g_copy[0].comm_return);
     assert (g_copy[1].comm_return_clear == g_copy[0].comm_return_clear);
-    assert (g_copy[1].walk_open == g_copy[0].walk_open);
+    assert (g_copy[1].comm_seen == g_copy[0].comm_seen);
     assert (g_copy[1].post_sequence == g_copy[0].post_sequence);
     assert (g_copy[1].result_valid == g_copy[0].result_valid);
     assert (g_copy[1].result_data == g_copy[0].result_data);
