@@ -130,3 +130,24 @@ number and a head match that passes a walking ``POST``. The LEF view is
 that of release 1.4 byte for byte, and the Liberty and SDC views replace
 those of release 1.4 at the chip, whose ``SET_COMM`` packets must now carry
 the count. The runs are recorded in *Run F13: release 1.5*.
+
+Release 1.6
+===========
+
+Release 1.6 was built from commit c6f656c by run F14, in this checkout at 6
+threads, with ``make views``. CI placed the same commit from a clean clone
+and got the same placement. ``make signoff SIGNOFF_FLAGS=--record``, started
+at 9b67e81, wrote the record with every check passed and the goals open.
+The first release run, at be1b378, also failed a fault case, whose proof
+harness still had release 1.5's ports. That was mended in 62b731f without a
+stage input, and ``--release`` at 62b731f failed on the eight rate goals
+alone, with all 15 faults caught and the record met, so release 1.6 is not
+signed off. The release commit adds the documents of that run. The RTL
+differs from release 1.5 in the enable refusal, which counts the returns
+taken at the result port and judges only the enabled communicator's own
+returns, and in the pass of a sure match, which no longer needs a walk. The
+LEF view is that of release 1.5 byte for byte, and the Liberty and SDC views
+replace those of release 1.5 at the chip. ``SET_COMM`` keeps its format.
+The runs are recorded in *Run F14: release 1.6* and *Run M9: mutants of
+release 1.6*.
+

@@ -152,7 +152,40 @@ the die's 551 windows with no marker outside the stock rules.
 Release run
 ===========
 
-The release run had not ended when this record was written.
+The first release run, at be1b378 on the same build, rebuilt nothing and
+failed on the goals and on one fault case::
+
+   ERROR faults       14 of 15 items passed, 43 s
+         error stage_enter_on_hold: the command fails without the fault: FAIL proof_bucket_gate: task bmc ended ERROR after 1 s
+
+The proof of release 1.4's bucket-gate survivor runs the post pipe in a
+harness of its own, which still connected release 1.5's ports and did not
+elaborate. Commit 62b731f gives it the new ports and compares a stage's
+kind only with its valid bit, as the arrival pipe reads it. Both proofs pass
+again (bucket gate in 130 s, store enable in 4 s). No stage input changed.
+
+At 62b731f, on the same build, ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt nothing and ended::
+
+   setup/func/SS 0.02237 ns, u_post_pipe.u_stages.commit_extra[58]$_DFF_P_/QN to u_arrival_pipe.u_stages.result_data[89]$_DFF_P_/D
+   hold/func/FF 0.011762 ns, u_arrival_pipe.u_stages.u_skid.capture_data[27]$_DFF_P_/QN to u_arrival_pipe.u_stages.g_fixed[0].fixed[71]$_DFF_P_/SI
+   all 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  faults       15 of 15 items passed, 147 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF FAIL tag_matcher (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+
+A release allows no open item, so the eight rate goals fail it, and every
+other check passed. Coverage reads 100% of lines and 99.8% of branches, and
+the one branch left is the bucket word's read bypass in ``rtl/bank.sv``
+(line 92), which the runs of release 1.5 reached. Power on the workload is
+64.5 mW, of which the macros take 45.3 mW (11.7 mW from sign-off's table
+and 33.6 mW stated for them).
+
+CI ran beside the first release run at nice 19 on a clean clone of be1b378
+with an empty HOME and passed seven of seven jobs in 17.7 minutes, with the
+placement equal to F14's and the mutant check catching 30 of 30 and 20 of
+20.
 
 The figures against release 1.5 are given below.
 
