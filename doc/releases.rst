@@ -23,6 +23,8 @@ Release Commit   Build of   Sign-off run Verdict
                                          on the rate goals alone
 1.5     d62609a  2eae1f9    F13          SIGNOFF FAIL with ``--release``
                                          at c44170e, on the rate goals alone
+1.6     7074e1e  c6f656c    F14          SIGNOFF FAIL with ``--release``
+                                         at 62b731f, on the rate goals alone
 ======= ======== ========== ============ =====================================
 
 The build is the commit from which the layout was built. A release commit may
@@ -134,7 +136,7 @@ the count. The runs are recorded in *Run F13: release 1.5*.
 Release 1.6
 ===========
 
-Release 1.6 was built from commit c6f656c by run F14, in this checkout at 6
+Release 1.6 is commit 7074e1e. It was built from commit c6f656c by run F14, in this checkout at 6
 threads, with ``make views``. CI placed the same commit from a clean clone
 and got the same placement. ``make signoff SIGNOFF_FLAGS=--record``, started
 at 9b67e81, wrote the record with every check passed and the goals open.
