@@ -42,7 +42,7 @@ The sizes, state counts and run times are listed below, measured by
 ============ =================================== ============ ======== ======
 Model        Size                                States       Run time Result
 ============ =================================== ============ ======== ======
-messages.m   2 communicators, 3 keys, 2 buckets, 2,766,820    66 s     pass
+messages.m   2 communicators, 3 keys, 2 buckets, 2,801,640    59 s     pass
              banks of 2, shadow depth 1,
              5 operations, counts modulo 4,
              history of 1 return, 2 threads
@@ -71,13 +71,12 @@ every decided operation leaves them, which is what the forwarding of the
 pipeline delivers.
 
 An arrival whose key has a receive at the head or second entry of its PRQ
-bucket, in an enabled communicator, has a sure match. While the oldest
-undecided post-pipe operation is an exact post of another bucket, such an
-arrival also decides ahead of the older post-pipe operations that it
-interacts with, when each is an exact post of another bucket or a
-``SET_COMM`` of another communicator. The model keeps no chain lengths, so
-every exact post of another bucket stands for one that walks, whatever its
-bank's room.
+bucket, in an enabled communicator, has a sure match. Such an arrival also
+decides ahead of the older post-pipe operations that it interacts with,
+when each is an exact post of another bucket or a ``SET_COMM`` of another
+communicator, whether or not a post walks. The model keeps no chain
+lengths or input queue, so it lets the arrival pass in every state where
+the block could.
 
 Results leave in acceptance order within each pipe and in any interleaving
 between the pipes, within rules 3, 15 and 17 of section 4. A configuration
@@ -145,7 +144,7 @@ decides some enable, while the count cannot wrap, as 32 and 2\ :sup:`16`
 stand to each other in the block. With modulus 3 the checker finds an
 enable taken on a wrapped count (counterexample 13).
 
-The pass of rule 16 is checked with a walk of any length, and only with the
+The pass of rule 16 is checked with or without a walk, and only with the
 packets that the model has, so ``READ_COMM``, ``WRITE_SEQ`` and ``PARITY``
 are left out. The two buckets share one bank of each queue. An arrival that
 takes a receive therefore frees room for the post that it passes, and that
@@ -258,8 +257,8 @@ message model, because with them the run passed 300 s. It is checked with
 five operations. It makes no claim about throughput.
 
 The pass of a sure match (rule 16) is left to the message model. It needs a
-walking post of another bucket and, behind it, configuration packets of
-another communicator, and the pipeline model has one bucket index, one
+post of another bucket and, behind it, configuration packets of another
+communicator, and the pipeline model has one bucket index, one
 communicator and no configuration packet but ``REMOVE_ENTRY``. Its tables,
 its chain reads and its walk would have to be rebuilt for a second bucket,
 and that was not started. The refusal of an enable is left to the message
@@ -358,16 +357,16 @@ except where a rule says otherwise.
     (``EXCEPTION_AFTER_POST``). The message model had left this out, and its
     counterexample (14) needs six operations.
 16. An arrival with a sure match decides ahead of older post-pipe packets
-    while an exact post of another bucket is the oldest of them, when each
-    that it would otherwise wait for is an exact post of another bucket or a
-    ``SET_COMM`` of another communicator. An exception of one of those posts
+    when each that it would otherwise wait for is an exact post of another
+    bucket or a ``SET_COMM`` of another communicator. An exception of one of those posts
     of its communicator disables the communicator after the arrival, which
     keeps its match. The message model passes with ``SURE_MATCH_PASSES``
     false too, with 2,742,062 states. The reference grants the freedom only
     to an arrival that passed such packets. It was seen to fail on two
     copies of the model, one that replays the passing arrival in acceptance
     order and one whose pass also takes a ``SET_COMM`` with enable 0 of the
-    arrival's own communicator.
+    arrival's own communicator, and also fails on one whose pass takes an
+    exact post of the arrival's own bucket.
 17. An arrival that passed packets under rule 16 leaves its result ahead of
     the results of the passed packets of its communicator
     (``PASSED_RESULT_FIRST``). The interface specification (section "Order")

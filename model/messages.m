@@ -35,7 +35,7 @@ const
   REFUSE_HELD          : true;
   REFUSE_LAG           : true;
 
--- Sure match passing a walk
+-- Sure match passing older post-pipe packets
   SURE_MATCH_PASSES    : true;
   PASSED_RESULT_FIRST  : true;
 
@@ -173,17 +173,12 @@ begin
   endswitch;
 end;
 
--- The model has no chain lengths, so any exact post of another bucket at
--- DECIDE may be walking.
+-- The pass needs no walk, so a sure match passes every passable packet
+-- ahead of it, wherever it stands in the post pipe.
 function passes(i : op_index; j : op_index) : boolean;
-var w : op_number;
 begin
   if !SURE_MATCH_PASSES | !in_arrival_pipe(i) | in_arrival_pipe(j) then return false; endif;
-  if !sure_match(i) then return false; endif;
-  w := deciding_post();
-  if w = OP_COUNT then return false; endif;
-  if ops[w].kind != POST_EXACT | !passable(i, w) then return false; endif;
-  return passable(i, j);
+  return sure_match(i) & passable(i, j);
 end;
 
 function may_decide(i : op_index) : boolean;
@@ -618,7 +613,6 @@ function pass_allowed(a : op_index) : boolean;
 var w : op_index;
 begin
   w := ops[a].ahead;
-  if ops[w].kind != POST_EXACT | !passable(a, w) then return false; endif;
   for j : op_index do
     if j >= w & j < a & !in_arrival_pipe(j) then
       if interacts(a, j) & !passable(a, j) then return false; endif;

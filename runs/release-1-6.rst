@@ -70,8 +70,11 @@ its communicator, because the sure-match flag is made a cycle ahead. L27 was
 not signed off.
 
 The read of the RTL before the layout run found L1a to L1c. The message
-model, moved to the new rules, passes at 2,766,820 states in 66 s and fails
-on each weaker rule. It also showed that the pass is sound only if the
+model, moved to the new rules, passes at 2,801,640 states in 59 s and fails
+on each weaker rule. Its pass first required an exact post at the head of
+the post pipe, the form of L27, and was moved to the built form after the
+release run, with the checker then failing on a copy whose pass takes a
+disable of the arrival's own communicator or a post of its own bucket. It also showed that the pass is sound only if the
 passing arrival's result leaves ahead of the result of the packets that it
 passed. The output register's arrival priority keeps that order, the
 interface now states it, and the pass case holds ``res_ready`` low until
