@@ -38,9 +38,11 @@ module comm_state
   output logic [COUNT_WIDTH-1:0]   post_count,
   output logic                     post_returned,
   output logic [RETURNS_WIDTH-1:0] post_returns,
+  input  logic [6:0]               post_second_comm,
   input  logic [6:0]               post_seen_comm,
   input  logic [RETURNS_WIDTH-1:0] post_seen,
-  output logic                     post_unseen
+  output logic                     post_unseen,
+  output logic                     post_seen_ready
 );
 
   localparam int ROW_WIDTH = COUNT_WIDTH + 1;
@@ -127,12 +129,19 @@ module comm_state
   // --------------------------------------------------------------------------
   // Firmware counts the returns it has taken, so the refusal of an enable
   // counts them at the result port too, where the two counts name the same
-  // results. The history needs no reset: an entry beyond the taken count
-  // counts only when firmware's count lags by more than the history, which
-  // refuses the enable anyway.
+  // results. Each row keeps the count just after its communicator's last
+  // return was taken, and a recent flag that is cleared when the count
+  // enters the same 4,096-result epoch again, so that a kept count is never
+  // older than the 16 bits can tell. The counts need no reset.
   logic                     taken_clk;
   logic [RETURNS_WIDTH-1:0] taken;
-  logic [6:0]               history [HISTORY_DEPTH];
+  logic [RETURNS_WIDTH-1:0] taken_next;
+  logic                     epoch_start;
+  logic [COMM_COUNT-1:0]    recent;
+  logic [RETURNS_WIDTH-1:0] taken_rows [COMM_COUNT];
+
+  assign taken_next  = taken + 1'b1;
+  assign epoch_start = taken_next[EPOCH_LSB-1:0] == '0;
 
   clock_gate u_taken_gate (
     .clk         (clk),
@@ -143,17 +152,36 @@ module comm_state
 
   always_ff @(posedge taken_clk) begin
     if (reset) begin
-      taken <= '0;
+      taken  <= '0;
+      recent <= '0;
     end else begin
-      taken <= taken + 1'b1;
+      taken <= taken_next;
+      for (int comm = 0; comm < COMM_COUNT; comm++) begin
+        if (taken_comm == 7'(comm)) begin
+          recent[comm] <= 1'b1;
+        end else if (epoch_start && taken_rows[comm][RETURNS_WIDTH-1:EPOCH_LSB] == taken_next[RETURNS_WIDTH-1:EPOCH_LSB]) begin
+          recent[comm] <= 1'b0;
+        end
+      end
     end
   end
 
-  always_ff @(posedge taken_clk) begin
-    history[0] <= taken_comm;
-    for (int entry = 1; entry < HISTORY_DEPTH; entry++) begin
-      history[entry] <= history[entry - 1];
+  for (genvar comm = 0; comm < COMM_COUNT; comm++) begin : g_taken_row
+    logic                     row_clk;
+    logic [RETURNS_WIDTH-1:0] row;
+
+    clock_gate u_taken_row_gate (
+      .clk         (clk),
+      .enable      (taken_return && taken_comm == 7'(comm)),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row <= taken_next;
     end
+
+    assign taken_rows[comm] = row;
   end
 
   // --------------------------------------------------------------------------
@@ -207,20 +235,58 @@ module comm_state
 
   assign post_returns = returns_next;
 
-  // Return of the post's communicator among the results taken after
-  // firmware's count, or a count too far behind to tell
-  logic [RETURNS_WIDTH-1:0] unseen_span;
-  logic [HISTORY_DEPTH-1:0] unseen_hits;
+  // Row of the post's communicator
+  // The row is read for the operation at SECOND and kept for the one at
+  // DECIDE, so that the decision starts from flops. Both copies follow the
+  // writes and epoch clears of their row.
+  typedef struct packed {
+    logic [6:0]               comm;
+    logic                     recent;
+    logic [RETURNS_WIDTH-1:0] count;
+  } seen_row_t;
 
-  assign unseen_span = taken - post_seen;
+  function automatic seen_row_t follow(input seen_row_t row);
+    seen_row_t next;
+    next = row;
+    if (taken_return && taken_comm == row.comm) begin
+      next.recent = 1'b1;
+      next.count  = taken_next;
+    end else if (taken_return && epoch_start
+                 && row.count[RETURNS_WIDTH-1:EPOCH_LSB] == taken_next[RETURNS_WIDTH-1:EPOCH_LSB]) begin
+      next.recent = 1'b0;
+    end
+    return next;
+  endfunction
 
-  always_comb begin
-    for (int entry = 0; entry < HISTORY_DEPTH; entry++) begin
-      unseen_hits[entry] = (unseen_span > RETURNS_WIDTH'(entry)) && history[entry] == post_seen_comm;
+  seen_row_t second_row;
+  seen_row_t second_row_q;
+  seen_row_t decide_row;
+  seen_row_t decide_row_q;
+
+  assign second_row = '{comm: post_second_comm, recent: recent[post_second_comm],
+                        count: taken_rows[post_second_comm]};
+  assign decide_row = (decide_row_q.comm == post_seen_comm) ? decide_row_q : second_row_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_row_q <= '0;
+      decide_row_q <= '0;
+    end else begin
+      second_row_q <= follow(second_row);
+      decide_row_q <= follow(decide_row);
     end
   end
 
-  assign post_unseen = (unseen_span > RETURNS_WIDTH'(HISTORY_DEPTH)) | (|unseen_hits);
+  // Return of the post's communicator taken after firmware's count, or a
+  // count too far behind to tell
+  logic [RETURNS_WIDTH-1:0] seen_lag;
+  logic [RETURNS_WIDTH-1:0] return_age;
+
+  assign post_seen_ready = decide_row.comm == post_seen_comm;
+
+  assign seen_lag    = taken - post_seen;
+  assign return_age  = taken - decide_row.count;
+  assign post_unseen = (seen_lag > LAG_LIMIT) | (decide_row.recent & (seen_lag > return_age));
 
   // --------------------------------------------------------------------------
   // Checks
@@ -237,6 +303,7 @@ module comm_state
         else $error("one commit both returns and enables");
       assert (!taken_return || returned[taken_comm])
         else $error("return taken from a communicator without its flag");
+
     end
   end
 

@@ -109,6 +109,7 @@ module post_pipe
   input  logic [RETURNS_WIDTH-1:0] comm_returns,
   output logic [RETURNS_WIDTH-1:0] comm_seen,
   input  logic                     comm_unseen,
+  input  logic                     comm_seen_ready,
   input  logic                     comm_held,
   output logic                     comm_write,
   output logic [6:0]               comm_write_comm,
@@ -604,5 +605,15 @@ module post_pipe
   assign comm_write_count  = commit_extra[COUNT_LSB +: COUNT_WIDTH];
   assign comm_return       = commit_fresh & commit_extra[RETURN];
   assign comm_return_clear = commit_fresh & commit_extra[CLEAR];
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(decide && now.opcode == OP_SET_COMM) || comm_seen_ready)
+        else $error("SET_COMM decided without its row of taken returns");
+    end
+  end
 
 endmodule

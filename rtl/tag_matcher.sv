@@ -220,6 +220,7 @@ module tag_matcher (
   logic [RETURNS_WIDTH-1:0] post_comm_returns;
   logic [RETURNS_WIDTH-1:0] post_comm_seen;
   logic                     post_comm_unseen;
+  logic                     post_comm_seen_ready;
   logic                     post_comm_held;
   logic                     taken_return;
   logic [6:0]               taken_comm;
@@ -453,6 +454,7 @@ module tag_matcher (
     .comm_returns        (post_comm_returns),
     .comm_seen           (post_comm_seen),
     .comm_unseen         (post_comm_unseen),
+    .comm_seen_ready     (post_comm_seen_ready),
     .comm_held           (post_comm_held),
     .comm_write          (post_comm_write),
     .comm_write_comm     (post_comm_write_comm),
@@ -716,9 +718,11 @@ module tag_matcher (
     .post_count            (post_comm_count),
     .post_returned         (post_comm_returned),
     .post_returns          (post_comm_returns),
+    .post_second_comm      (post_comm[3]),
     .post_seen_comm        (pending_comm),
     .post_seen             (post_comm_seen),
-    .post_unseen           (post_comm_unseen)
+    .post_unseen           (post_comm_unseen),
+    .post_seen_ready       (post_comm_seen_ready)
   );
 
   // ==========================================================================

@@ -10,11 +10,12 @@ package tag_matcher_pkg;
   localparam int SEQ_WIDTH     = 48;
   localparam int HANDLE_WIDTH  = 12;
   localparam int RETURNS_WIDTH = 16;
-  localparam int HISTORY_DEPTH = 32;
 
   // Derived sizes
   localparam int SLOT_WIDTH   = 5;
   localparam int COUNT_WIDTH  = 11;
+  localparam int EPOCH_LSB    = 12;
+  localparam logic [RETURNS_WIDTH-1:0] LAG_LIMIT = RETURNS_WIDTH'(2 ** RETURNS_WIDTH - 2 ** EPOCH_LSB);
 
   // Entry fields
   localparam int ENTRY_SEQ_LSB    = 59;
