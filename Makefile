@@ -166,6 +166,7 @@ place_check: $(FLOW_DIR)/place.odb
 floorplan_check: $(FLOW_DIR)/place.odb
 	DB_IN=$(FLOW_DIR)/place.odb SDC_FILE=$(FUNC_SDC) $(PNR_RUN) checks/floorplan_check.tcl \
 	    > $(FLOW_DIR)/floorplan_check.log || { grep "^FAIL" $(FLOW_DIR)/floorplan_check.log; exit 1; }
+	@grep "^MISS" $(FLOW_DIR)/floorplan_check.log || true
 
 equivalence: $(FLOW_DIR)/place.v
 	RTL_FILES="$(RTL_FILES)" SYNTH_NETLIST=$(NETLIST) NETLIST=$(FLOW_DIR)/place.v \

@@ -4,9 +4,38 @@
 
 source flow/scripts/load.tcl
 
+# Listed misses
+# A target that the design misses after the attempts that its record names
+# stays listed here and is reported as MISS. A listed target that passes
+# fails, so that the list never outlives its miss.
+set misses_file checks/listed_misses.txt
+set listed [dict create]
+set handle [open $misses_file]
+foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {![regexp {^(\S+)\s+(.+)$} $line -> item reason]} {
+        close $handle
+        error "floorplan check: unparsed line in $misses_file: $line"
+    }
+    dict set listed $item $reason
+}
+close $handle
+
 set failures 0
 proc judge {ok item detail} {
-    puts [format "%-4s %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $item $detail]
+    set verdict [expr {$ok ? "PASS" : "FAIL"}]
+    if {[dict exists $::listed $item]} {
+        if {$ok} {
+            set verdict FAIL
+            set detail "$detail, but listed as a miss in $::misses_file"
+        } else {
+            set verdict MISS
+        }
+        set ok [expr {!$ok}]
+    }
+    puts [format "%-4s %-22s %s" $verdict $item $detail]
     if {!$ok} {
         incr ::failures
     }
