@@ -457,7 +457,7 @@ results that it has counted and then sends ``SET_COMM`` with enable 1. The
 block refuses the enable with ``CFG_MISS`` while the communicator's returned
 flag is set and one of its own ``COMM_DISABLED`` results is still in the
 block or was taken after firmware took its count, and also when more than
-32 such results of any communicator were taken in that time. Firmware then
+61,440 such results of any communicator were taken in that time. Firmware then
 handles the results taken up to the ``CFG_MISS`` and sends ``SET_COMM`` again
 with its updated count.
 
@@ -471,7 +471,7 @@ The window in which a return refuses the enable is firmware's own time from
 taking its count to sending ``SET_COMM``, plus about 8 cycles from the
 acceptance of the packet to its decision, and longer while the post pipe
 waits for a walk. Returns of other communicators refuse the enable only
-when more than 32 are taken in that window, which needs at least 32 cycles
+when more than 61,440 are taken in that window, which needs at least 57.8 us
 at the port's one result a cycle. An arrival of the communicator itself that
 is accepted in the window and returned is unseen, so the enable of a
 communicator whose arrivals come every 8 cycles or more often never

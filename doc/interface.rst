@@ -433,15 +433,22 @@ communicator sets, and the block counts every ``COMM_DISABLED`` exception
 2\ :sup:`16`. Firmware counts the ``COMM_DISABLED`` results that it has
 taken from the result port and sends that count, n, in the ``returns`` field
 of ``SET_COMM``. The block keeps its own count, t, of the ``COMM_DISABLED``
-results taken from the port since reset, and the communicators of the last
-32 of them. A ``SET_COMM`` with enable 1 is refused when the communicator's
-flag is set and, as the ``SET_COMM`` decides, one of the following holds:
+results taken from the port since reset, modulo 2\ :sup:`16`, and each
+communicator row keeps k, the value of t just after the communicator's last
+such result was taken. t counts the results taken up to an edge between the
+acceptance of the ``SET_COMM`` and its result, and which edge is free. A
+``SET_COMM`` with enable 1 is refused when the communicator's flag is set and
+one of the following holds:
 
 * a ``COMM_DISABLED`` result of the communicator is still in the block, in
   the output register included;
-* one of the last (t - n) mod 2\ :sup:`16` results taken is a
-  ``COMM_DISABLED`` result of the communicator;
-* (t - n) mod 2\ :sup:`16` is more than 32.
+* the communicator's last ``COMM_DISABLED`` result was taken after the
+  results that n counts, that is (t - n) mod 2\ :sup:`16` is more than
+  (t - k) mod 2\ :sup:`16`;
+* (t - n) mod 2\ :sup:`16` is more than 61,440.
+
+A row forgets k once t has moved on from it by more than 61,440 (by 65,536
+at the latest), and the third rule then decides.
 
 A refused enable leaves the communicator disabled and its flag set, and
 answers ``CFG_MISS``. Otherwise the enable sets the communicator's enable,
@@ -457,12 +464,12 @@ decided.
 
 An enable with enable 1 may be sent only to a disabled communicator, with no
 other ``SET_COMM`` of it outstanding, because only ``COMM_DISABLED`` sets the
-flag. Returns of other communicators refuse an enable only when more than 32
-of them were taken between firmware's count and the decision. An arrival of
-the communicator accepted up to 8 edges before the ``SET_COMM`` is returned
-before the ``SET_COMM`` decides, and its result cannot have reached firmware,
-so the enable of a communicator whose arrivals come every 8 cycles or more
-often is refused every time. A wrong enable needs 65,536 ``COMM_DISABLED``
+flag. Returns of other communicators never refuse an enable while
+firmware's count lags by 61,440 results or fewer (57.8 us at one result a
+cycle). An arrival of the communicator accepted up to 8 edges before the
+``SET_COMM`` is returned before the ``SET_COMM`` decides, and its result
+cannot have reached firmware, so the enable of a communicator whose arrivals
+come every 8 cycles or more often is refused every time. A wrong enable needs 65,536 ``COMM_DISABLED``
 results taken between firmware's count and the decision, at least 61.7 us at
 one result a cycle.
 

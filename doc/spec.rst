@@ -60,9 +60,9 @@ Queue controller (2)  Four banks, free bitmaps, bucket cache, entry write
 Bank (8)              Bucket table and entry store behind wrappers, key
                       compare, next-pointer path
 Shadow list           Wildcard receives in flops, masked compare, order matrix
-Communicator state    128 rows of enable, returned flag, pending flag and
-                      unexpected count, one returns count, taken returns
-                      count and history of 32, drain barrier
+Communicator state    128 rows of enable, returned flag, pending flag,
+                      unexpected count and last taken return, one returns
+                      count, taken returns count, drain barrier
 Result stage          Output register at the east edge, arrival results first,
                       queue for post-pipe results
 Reset and init        Two pin flops, pipelined fanout tree, bucket-word walk
@@ -102,21 +102,24 @@ exception and steps by up to two a cycle, one for each pipe. ``READ_COMM``
 returns it.
 
 The enable decision needs the results that firmware has taken, so a second
-16-bit count steps on each ``COMM_DISABLED`` result taken at the result port,
-and a shift register of 32 communicator numbers holds those of the last 32
-taken. A ``SET_COMM`` enable is refused while the flag is set and one of the
-communicator's returns is still in the block, or is among the last (t - n)
-results taken, where t is the taken count and n the count that the packet
-carries, or while t - n is more than 32. The result stage compares the
+16-bit count, t, steps on each ``COMM_DISABLED`` result taken at the result
+port. Each row keeps the value of t just after its communicator's last such
+result was taken, k, in 16 flops behind a clock gate of their own, with a
+recent bit. The recent bits are cleared in epochs of 4,096 taken results:
+when t enters an epoch, every row whose k lies in that epoch is cleared, so
+a recent row is never more than 65,535 results old and a cleared one is more
+than 61,440 results old. A ``SET_COMM`` enable is refused while the flag is
+set and one of the communicator's returns is still in the block, or its row
+is recent and t - n is more than t - k, where n is the count that the packet
+carries, or while t - n is more than 61,440. The result stage compares the
 communicator with every result that it holds (the commit stage of each pipe,
-both queues and the output register), and the history compare is limited to
-the first t - n entries. Only the communicator's own returns then refuse its
-enable while firmware's count lags by 32 results or less, with 240 flops for
-the history and the count against the 2,048 of a count in each row, which
-would start the frozen outline at 57.4% (run L26). The decision is made when
-the ``SET_COMM`` decides, which is after every older arrival has decided
-(order wait), and the flag then includes an exception that commits in that
-cycle, whose result is still at the commit stage.
+both queues and the output register). The row is read for the operation at
+SECOND and kept, following later writes and clears, for the one at DECIDE,
+so that the compare starts from flops. The 2,048 flops of the rows start the
+frozen outline above its target (section `Size`_). The decision is made
+when the ``SET_COMM`` decides, which is after every older arrival has
+decided (order wait), and the flag then includes an exception that commits
+in that cycle, whose result is still at the commit stage.
 
 Data formats
 ============
