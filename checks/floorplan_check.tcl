@@ -6,20 +6,19 @@ source flow/scripts/load.tcl
 
 # Listed misses
 # A target that the design misses after the attempts that its record names
-# stays listed here and is reported as MISS. A listed target that passes
-# fails, so that the list never outlives its miss.
-set misses_file checks/listed_misses.txt
+# stands in tb/pending as floorplan_ITEM with its figure and cause, and is
+# reported as MISS. A listed target that passes fails, so that the row never
+# outlives its miss.
+set pending_file tb/pending
 set listed [dict create]
-set handle [open $misses_file]
+set handle [open $pending_file]
 foreach line [split [read $handle] "\n"] {
-    if {[regexp {^\s*(#|$)} $line]} {
-        continue
-    }
-    if {![regexp {^(\S+)\s+(.+)$} $line -> item reason]} {
+    if {[regexp {^floorplan_(\S+)\s+(.+)$} $line -> item reason]} {
+        dict set listed $item $reason
+    } elseif {[regexp {^floorplan_} $line]} {
         close $handle
-        error "floorplan check: unparsed line in $misses_file: $line"
+        error "floorplan check: unparsed line in $pending_file: $line"
     }
-    dict set listed $item $reason
 }
 close $handle
 
@@ -29,7 +28,7 @@ proc judge {ok item detail} {
     if {[dict exists $::listed $item]} {
         if {$ok} {
             set verdict FAIL
-            set detail "$detail, but listed as a miss in $::misses_file"
+            set detail "$detail, but listed as a miss in $::pending_file"
         } else {
             set verdict MISS
         }
