@@ -9,19 +9,21 @@ const
   BANK_ENTRIES    : 2;
   SHADOW_DEPTH    : 1;
 
--- The block counts returns modulo 2^16 and keeps the communicators of the
--- last 32 taken. Here a disable, three returns and an enable let three
--- returns be taken between the enable's count and its decision, so a
--- history of one is overrun while a modulus of 4 cannot wrap, as 32 and
--- 2^16 stand to each other in the block.
-  HISTORY_DEPTH   : 1;
+-- The block counts taken returns modulo 2^16, clears the recent bits in
+-- epochs of 4,096 and refuses any lag past 61,440. Here a disable, three
+-- returns and an enable let three returns be taken between the enable's
+-- count and its decision, which passes a limit of 2 while a modulus of 4
+-- cannot wrap, and a cleared row is older than the limit as in the block.
   RETURNS_MODULUS : 4;
+  EPOCH_SIZE      : 2;
+  LAG_LIMIT       : 2;
 
 -- Rule choices
 -- Each flag below is true in the design. Setting one false gives back an
 -- earlier or weaker form of its rule, for which the checker finds a
--- counterexample. CONFIG_WAITS_ALL and SURE_MATCH_PASSES pass both ways, and
--- EXCEPTION_AFTER_POST and PASSED_RESULT_FIRST fail only with six operations.
+-- counterexample. CONFIG_WAITS_ALL, REFUSE_LAG and SURE_MATCH_PASSES pass both
+-- ways, and EXCEPTION_AFTER_POST and PASSED_RESULT_FIRST fail only with six
+-- operations.
   ORDER_WAIT_BY_COMM   : true;
   RESULT_AFTER_ARRIVAL : true;
   EXCEPTION_AFTER_POST : true;
@@ -29,10 +31,13 @@ const
   CONFIG_WAITS_ALL     : true;
 
 -- Enable refusal
--- RETURNS_TAKEN false compares the count of decided returns with firmware's.
+-- RETURNS_TAKEN false compares the count of decided returns with firmware's,
+-- and RETURNS_OWN false refuses on any return taken since firmware's count.
   RETURNS_CHECK        : true;
   RETURNS_TAKEN        : true;
+  RETURNS_OWN          : true;
   REFUSE_HELD          : true;
+  REFUSE_RECENT        : true;
   REFUSE_LAG           : true;
 
 -- Sure match passing older post-pipe packets
@@ -46,7 +51,6 @@ type
   key_id       : 0..2;
   bucket_id    : 0..1;
   return_count : 0..RETURNS_MODULUS-1;
-  history_slot : 0..HISTORY_DEPTH-1;
 
   op_kind      : enum { ARRIVAL, POST_EXACT, POST_WILD, SET_COMM, SET_COMM_OFF, REMOVE_ENTRY,
                         REMOVE_SHADOW };
@@ -77,7 +81,8 @@ var
   returned   : array [comm_id] of boolean;
   returns    : return_count;
   taken      : return_count;
-  history    : array [history_slot] of comm_id;
+  last_taken : array [comm_id] of return_count;
+  recent     : array [comm_id] of boolean;
 
   firmware     : array [comm_id] of fw_state;
   fw_again     : array [comm_id] of boolean;
@@ -300,20 +305,20 @@ end;
 
 -- Enable refusal against the returns taken since firmware's count
 function enable_refused(i : op_index) : boolean;
-var c : comm_id; span : return_count;
+var c : comm_id; lag : return_count; age : return_count;
 begin
   c := ops[i].comm;
   if !RETURNS_CHECK | !returned[c] then return false; endif;
   if !RETURNS_TAKEN then return ops[i].returns != returns; endif;
 
   if REFUSE_HELD & return_held(c) then return true; endif;
-  span := (taken + RETURNS_MODULUS - ops[i].returns) % RETURNS_MODULUS;
-  if REFUSE_LAG & span > HISTORY_DEPTH then return true; endif;
-  for e : history_slot do
-    if e < span then
-      if history[e] = c then return true; endif;
-    endif;
-  endfor;
+  lag := (taken + RETURNS_MODULUS - ops[i].returns) % RETURNS_MODULUS;
+  if !RETURNS_OWN & lag > 0 then return true; endif;
+  if REFUSE_LAG & lag > LAG_LIMIT then return true; endif;
+  if REFUSE_RECENT & recent[c] then
+    age := (taken + RETURNS_MODULUS - last_taken[c]) % RETURNS_MODULUS;
+    if lag > age then return true; endif;
+  endif;
   return false;
 end;
 
@@ -408,21 +413,21 @@ end;
 -- Result port
 -- ============================================================================
 
+-- Entering an epoch clears the recent bit of every other row whose count
+-- lies in it, which is then older than the lag limit.
 procedure take_result(i : op_index);
-var e : history_slot;
 begin
   if ops[i].status = EXCEPTION & ops[i].cause = COMM_DISABLED then
     taken := (taken + 1) % RETURNS_MODULUS;
-    e := HISTORY_DEPTH - 1;
-    while e > 0 do
-      if isundefined(history[e - 1]) then
-        undefine history[e];
-      else
-        history[e] := history[e - 1];
-      endif;
-      e := e - 1;
-    end;
-    history[0] := ops[i].comm;
+    if taken % EPOCH_SIZE = 0 then
+      for c : comm_id do
+        if recent[c] then
+          if last_taken[c] / EPOCH_SIZE = taken / EPOCH_SIZE then recent[c] := false; endif;
+        endif;
+      endfor;
+    endif;
+    last_taken[ops[i].comm] := taken;
+    recent[ops[i].comm] := true;
   endif;
 end;
 
@@ -446,8 +451,8 @@ end;
 -- An enable is refused when an older operation of its communicator was
 -- returned after the last enable that succeeded, and either a return of the
 -- communicator had not reached firmware when the enable was sent, or more
--- returns than the history holds were taken between that time and the
--- decision. Firmware has seen the former by the time the answer reaches it.
+-- returns than the lag limit were taken between that time and the decision.
+-- Firmware has seen the former by the time the answer reaches it.
 function refusal_due(s : op_index) : boolean;
 var c : comm_id; flag : boolean;
 begin
@@ -462,7 +467,7 @@ begin
       flag := false;
     endif;
   endfor;
-  return flag & (fw_missed[c] | ops[s].lag > HISTORY_DEPTH);
+  return flag & (fw_missed[c] | ops[s].lag > LAG_LIMIT);
 end;
 
 -- Firmware owns a communicator from the first exception it receives for it,
@@ -804,13 +809,14 @@ startstate "reset"
     pending[c] := false;
     unexpected[c] := 0;
     returned[c] := false;
+    recent[c] := false;
     firmware[c] := HARDWARE;
     fw_again[c] := false;
     fw_missed[c] := false;
   endfor;
   returns := 0;
   taken := 0;
-  undefine history;
+  undefine last_taken;
   undefine fw_enable_op;
 end;
 
