@@ -42,10 +42,10 @@ The sizes, state counts and run times are listed below, measured by
 ============ =================================== ============ ======== ======
 Model        Size                                States       Run time Result
 ============ =================================== ============ ======== ======
-messages.m   2 communicators, 3 keys, 2 buckets, 2,801,640    59 s     pass
+messages.m   2 communicators, 3 keys, 2 buckets, 2,801,920    62 s     pass
              banks of 2, shadow depth 1,
              5 operations, counts modulo 4,
-             history of 1 return, 2 threads
+             epochs of 2, lag limit 2, 2 threads
 pipeline.m   1 communicator, 2 keys in 1 bucket, 2,669,866    133 s    pass
              banks of 3, shadow depth 1,
              5 operations, result queue of 2,
@@ -91,8 +91,10 @@ the entry, which stands for the bank and index of the packet, and
 ``REMOVE_SHADOW`` frees whatever its slot holds.
 
 The block keeps a returned flag per communicator, which each of its
-``COMM_DISABLED`` exceptions sets, a count of the ``COMM_DISABLED`` results
-taken at the result port and the communicators of the last ones taken.
+``COMM_DISABLED`` exceptions sets, and a count of the ``COMM_DISABLED``
+results taken at the result port. Each communicator's row holds that count
+just after its own last such result was taken, with a recent bit that is
+cleared in epochs as in the block.
 Firmware's count is the number of ``COMM_DISABLED`` results that it has
 taken, and it goes with every enable. An enable is refused under rule 13.
 Otherwise it enables the communicator and clears the flag, and no
@@ -109,8 +111,8 @@ state does not expect is an error, in particular:
 * an enable answer other than a refusal exactly when an older operation of
   the communicator returned as ``COMM_DISABLED`` after its last enable that
   succeeded, and either such a return had not reached firmware when the
-  enable was sent or more ``COMM_DISABLED`` results than the history holds
-  were taken between the send and the decision;
+  enable was sent or more ``COMM_DISABLED`` results than the lag limit were
+  taken between the send and the decision;
 * a ``COMM_DISABLED`` result of an operation accepted before the enable once
   its ``CFG_DONE`` has arrived.
 
@@ -135,14 +137,29 @@ operation per pipe and counts modulo 5 passed in 514 s at 4 threads with
 25,248,917 states, past the limit, so it is not run by ``make``. The
 counterexamples of rules 15 and 17 need that size.
 
-The block keeps its counts modulo 2\ :sup:`16` and the last 32 returns
-taken. The model keeps them modulo 4 and one return. Five operations let at
-most three returns be taken between firmware's count and the decision (a
-disable, three returned arrivals and the enable). A lag can therefore pass
-the history of one, so that each of the three conditions of the refusal
-decides some enable, while the count cannot wrap, as 32 and 2\ :sup:`16`
-stand to each other in the block. With modulus 3 the checker finds an
-enable taken on a wrapped count (counterexample 13).
+The block keeps its counts modulo 2\ :sup:`16`, clears the recent bits in
+epochs of 4,096 results and refuses a lag of more than 61,440. The model
+keeps modulo 4, epochs of 2 and a lag limit of 2, so that the limit is the
+modulus less one epoch, as in the block. A recent row is then at most 3
+results old, so its age is exact, and a cleared row is more than 2 old.
+Five operations let at most three returns be taken between firmware's count
+and the decision (a disable, three returned arrivals and the enable). Such
+a lag passes the limit while the count cannot wrap, and each of the three
+conditions of the refusal holds at some enable, as copies that stop on each
+of them show. A limit of 3 would never be passed. The model reads the taken
+count at the enable's decision, one of the edges that the interface
+specification (section "Exceptions") allows. With modulus 3 (epochs of 1, limit 2) the checker finds an enable
+taken on a wrapped count (counterexample 13).
+
+The held result and the recent row each decide an enable alone
+(counterexamples 11 and 12). The lag limit never does at this size, and the
+model passes with ``REFUSE_LAG`` false. A lag of three that holds no return
+of the enabled communicator needs three returns of the other one, and with
+a return of the enabled communicator, a disable of each and the enable,
+that makes seven operations. A row is cleared only after at
+least three returns of other communicators are taken behind its own, which
+needs six operations, so the clear of a recent bit is not reached either.
+A copy that stops on that clear passes.
 
 The pass of rule 16 is checked with or without a walk, and only with the
 packets that the model has, so ``READ_COMM``, ``WRITE_SEQ`` and ``PARITY``
@@ -338,17 +355,20 @@ except where a rule says otherwise.
     counterexample 9 returns.
 13. An enable is refused when the communicator's returned flag is set and,
     at its decision, a ``COMM_DISABLED`` result of the communicator is still
-    in the block (``REFUSE_HELD``), or one of the results taken since
-    firmware's count is such a result, or more results were taken since that
-    count than the history holds (``REFUSE_LAG``). The block counts the
-    results taken at the result port, where firmware counts them. Only an
-    enable that succeeds clears the flag, no ``SET_COMM`` changes a count, and
-    firmware sends an enable only to a disabled communicator with no other
-    ``SET_COMM`` of it outstanding. ``RETURNS_CHECK`` false gives no refusal
-    (counterexample 7), and ``RETURNS_TAKEN`` false gives the earlier rule,
-    which compared the count of decided returns of all communicators with
-    firmware's (counterexample 10). Without the held result or the lag the
-    checker finds counterexamples 11 and 12.
+    in the block (``REFUSE_HELD``), or its row is recent and its last such
+    result was taken after firmware's count (``REFUSE_RECENT``), or more
+    results were taken since that count than the lag limit
+    (``REFUSE_LAG``). The block counts the results taken at the result port,
+    where firmware counts them. Only an enable that succeeds clears the flag,
+    no ``SET_COMM`` changes a count, and firmware sends an enable only to a
+    disabled communicator with no other ``SET_COMM`` of it outstanding.
+    ``RETURNS_CHECK`` false gives no refusal (counterexample 7), and
+    ``RETURNS_TAKEN`` false gives the earlier rule, which compared the count
+    of decided returns of all communicators with firmware's (counterexample
+    10). ``RETURNS_OWN`` false refuses on a result of any communicator taken
+    since firmware's count (counterexample 16). Without the held result or
+    the recent row the checker finds counterexamples 11 and 12, and
+    ``REFUSE_LAG`` false passes at five operations (section 2.2).
 14. A ``REMOVE_ENTRY`` waits at DECIDE for every older arrival, and every
     younger arrival waits for it.
 15. An arrival's exception never leaves the block ahead of the result of an
@@ -381,7 +401,7 @@ Counterexamples
 
 The earlier or weaker versions of the rules gave the counterexamples below.
 Cases 1 to 9 are cases of the testbench, in the model findings of
-``test=order`` under their numbers, and cases 10 to 15 are not yet.
+``test=order`` under their numbers, and cases 10 to 16 are not yet.
 
 === ============ =========================================================
 No. Rule         Failing case
@@ -431,15 +451,15 @@ No. Rule         Failing case
                  returned. The enable is sent and decides before that
                  result is taken, the counts agree, and the enable is
                  taken ahead of the return.
-12  13           Firmware disables both communicators and an arrival of
-                 each is returned. The enable of communicator 0 is sent
-                 before either return is taken, both are taken before it
-                 decides, and the history of one holds only the return of
-                 communicator 1. The enable is taken.
+12  13           Firmware disables communicator 0 and an arrival of it is
+                 returned. The enable is sent before that result is taken,
+                 the result is taken before the enable decides, and a lag
+                 of 1 is within the limit. The enable is taken.
 13  13           With counts modulo 3, firmware disables communicator 0
                  and three arrivals of it are returned. All three are taken
                  between firmware's count and the enable's decision, the
-                 lag reads 0, and the enable is taken.
+                 lag and the row's age both read 0, and the enable is
+                 taken.
 14  15           An exact post matches a queued arrival of its key, and a
                  later arrival of the communicator ends as ``BANK_FULL``.
                  Its exception reaches firmware ahead of the post's result,
@@ -452,6 +472,12 @@ No. Rule         Failing case
                  wildcard, and the post ends as ``BANK_FULL``. Its
                  exception reaches firmware ahead of the arrival's result,
                  and firmware's ``REMOVE_SHADOW`` finds nothing.
+16  13           Firmware disables both communicators and an arrival of
+                 each is returned. Firmware takes the return of
+                 communicator 0 and enables it, and the return of
+                 communicator 1 is taken before the enable decides. The
+                 enable is refused although firmware had seen every return
+                 of its communicator.
 === ============ =========================================================
 
 Case 3 is allowed by rule 4 rather than prevented, so a test of ``BANK_FULL``
@@ -468,5 +494,5 @@ in the cycle of the older one, case 9 stops on the RTL's check of two
 commits to one bucket in a cycle, and with that check compiled out it
 matches the wrong receive and ends appends of the fill as ``BANK_FULL``.
 
-Cases 10 to 15 were found on the message model alone, and no copy of the RTL
+Cases 10 to 16 were found on the message model alone, and no copy of the RTL
 has been run on them.
