@@ -910,12 +910,15 @@ package reference_model_pkg;
 
     // An enable of a returned communicator is refused while one of its own
     // returns is in the block or was taken after firmware's count n, or while
-    // that count lags the block's count t of taken returns by more than 32.
-    // Every return of the communicator accepted before the SET_COMM leaves
-    // ahead of its answer, so the first two tests are exact. The ports give t
-    // at the decision only between its values at acceptance and at the
-    // answer, and where these lie on both sides of the bound the answer
-    // decides.
+    // that count lags the block's count t of taken returns by more than
+    // 61,440. Every return of the communicator accepted before the SET_COMM
+    // leaves ahead of its answer, so the first two tests are exact, and they
+    // compare whole counts, so a return taken 65,536 or more returns ago is
+    // covered. The ports give t at the decision only between its values at
+    // acceptance and at the answer, and where these lie on both sides of the
+    // bound the answer decides.
+    localparam logic [15:0] LAG_BOUND = 16'd61440;
+
     function bit enable_refused(input operation_t op);
       logic [15:0] seen;
       longint      first_unseen;
@@ -931,7 +934,7 @@ package reference_model_pkg;
       far_any = 0;
       far_all = 1;
       for (longint taken = op.taken_at_accept; taken <= op.taken_before_result; taken++) begin
-        if (16'(taken[15:0] - seen) > 16'd32) begin
+        if (16'(taken[15:0] - seen) > LAG_BOUND) begin
           far_any = 1;
         end else begin
           far_all = 0;

@@ -48,6 +48,7 @@ package stimulus_pkg;
       item.after_result = -1;
       item.returns_given = 0;
       item.returns_skew = 0;
+      item.returns_age = 0;
       return item;
     endfunction
 

@@ -129,8 +129,11 @@ module tag_matcher_tb;
   bit          result_held;
   logic [95:0] result_held_data;
 
-  // Firmware's count of COMM_DISABLED results taken, of all communicators
+  // Firmware's count of COMM_DISABLED results taken, of all communicators,
+  // and its value on each of the last edges
+  localparam int RETURNS_HISTORY = 2048;
   logic [15:0] firmware_returns;
+  logic [15:0] returns_history [RETURNS_HISTORY];
 
   // Throughput windows, [window][stream]
   localparam int WINDOWS = 21;
@@ -161,6 +164,9 @@ module tag_matcher_tb;
     case_running = 0;
     random_fill_percent = 0;
     firmware_returns = '0;
+    foreach (returns_history[index]) begin
+      returns_history[index] = '0;
+    end
     for (int stream = 0; stream < 2; stream++) begin
       taken[stream] = 0;
       busy[stream] = 0;
@@ -281,6 +287,9 @@ module tag_matcher_tb;
         count_return(res_data);
       end
     end
+
+    // Count as firmware holds it after this edge
+    returns_history[cycle % RETURNS_HISTORY] = firmware_returns;
 
     // Watchdogs
     if (board.errors_since_mark() > board.error_limit && !case_running) begin
@@ -425,9 +434,12 @@ module tag_matcher_tb;
     if (present_post) begin
       current[STREAM_POST] = source.pop(STREAM_POST);
 
-      // Firmware writes its count into an enable as it sends it
+      // Firmware writes its count into an enable as it sends it, or the
+      // count that it had taken the given number of cycles before
       if (current[STREAM_POST].data[127:124] == OPCODE_SET_COMM && !current[STREAM_POST].returns_given) begin
-        current[STREAM_POST].data[101:86] = firmware_returns + current[STREAM_POST].returns_skew;
+        current[STREAM_POST].data[101:86] = returns_history[(cycle - current[STREAM_POST].returns_age)
+                                                            % RETURNS_HISTORY]
+                                            + current[STREAM_POST].returns_skew;
       end
       post_data = current[STREAM_POST].data;
       post_valid = 1'b1;
@@ -5157,11 +5169,13 @@ module tag_matcher_tb;
   localparam int FIRMWARE_DELAY   = 400;
   localparam int ENABLE_ATTEMPTS  = 3;
 
-  // Firmware's enables with its count, each sent 400 cycles after the answer
-  // before it, until one is taken or the limit is reached
+  // Firmware's enables with its count, or with the count that it had taken
+  // age cycles before, each sent 400 cycles after the answer before it,
+  // until one is taken or the limit is reached
   task automatic firmware_enables(logic [6:0] comm, int limit, logic [3:0] expect_code, inout longint answer_cycle,
-                                  output int attempts, output bit enabled);
+                                  output int attempts, output bit enabled, input int age = 0);
     logic [95:0] answer;
+    stimulus_t item;
     int enable_id;
 
     attempts = 0;
@@ -5170,7 +5184,10 @@ module tag_matcher_tb;
       while (cycle < answer_cycle + FIRMWARE_DELAY) begin
         @(posedge clk);
       end
-      enable_id = source.send_packet(set_comm_packet(comm, 1), expect_code);
+      item = source.make_item(set_comm_packet(comm, 1));
+      item.expect_code = expect_code;
+      item.returns_age = age;
+      enable_id = source.push_item(STREAM_POST, item);
       attempts++;
       while (!board.post_results.exists(enable_id)) begin
         @(posedge clk);
@@ -5511,10 +5528,11 @@ module tag_matcher_tb;
   // by a wildcard refused for their unexpected message. 40 returns once and
   // is then quiet, while each stream returns an arrival every spacing
   // cycles, the streams evenly staggered. Firmware sends the enable of 40
-  // with its count 400 cycles after the start and after each refusal. The
-  // other communicators' returns never lag the count by 32, so the first
-  // enable must be taken.
-  task automatic enable_beside_returns(int streams, int spacing);
+  // with the count that it had taken age cycles before, first age + 400
+  // cycles after the start and then 400 cycles after each refusal. Its
+  // count covers the only return of 40, so the first enable must be taken
+  // however many returns of the streams it misses.
+  task automatic enable_beside_returns(int streams, int spacing, int age = 0);
     logic [6:0] comm;
     longint answer_cycle;
     int attempts;
@@ -5535,7 +5553,7 @@ module tag_matcher_tb;
     void'(source.arrive(wrap_key(BESIDE_COMM, 1), source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
 
-    answer_cycle = cycle;
+    answer_cycle = cycle + age;
     attempts = 0;
     enabled = 0;
     done = 0;
@@ -5553,7 +5571,7 @@ module tag_matcher_tb;
 
       // Firmware
       begin
-        firmware_enables(BESIDE_COMM, BESIDE_ATTEMPTS, CODE_CFG_DONE, answer_cycle, attempts, enabled);
+        firmware_enables(BESIDE_COMM, BESIDE_ATTEMPTS, CODE_CFG_DONE, answer_cycle, attempts, enabled, age);
         idle_cycles(2 * spacing);
         done = 1;
       end
@@ -5561,11 +5579,11 @@ module tag_matcher_tb;
     void'(source.send_packet(read_comm_packet(BESIDE_COMM), CODE_CFG_DATA));
     drain();
 
-    $display("INFO enable beside %0d streams every %0d cycles: %0s on attempt %0d", streams, spacing,
-             enabled ? "taken" : "refused", attempts);
+    $display("INFO enable beside %0d streams every %0d cycles, count %0d cycles old: %0s on attempt %0d", streams,
+             spacing, age, enabled ? "taken" : "refused", attempts);
     if (!enabled || attempts > 1) begin
-      board.error(cycle, $sformatf("enable beside %0d streams every %0d cycles refused %0d times", streams,
-                                   spacing, enabled ? attempts - 1 : attempts));
+      board.error(cycle, $sformatf("enable beside %0d streams every %0d cycles, count %0d cycles old, refused %0d times",
+                                   streams, spacing, age, enabled ? attempts - 1 : attempts));
     end
   endtask
 
@@ -5577,6 +5595,24 @@ module tag_matcher_tb;
     enable_beside_returns(4, 40);
     clean_start();
     enable_beside_returns(16, 100);
+  endtask
+
+  // Firmware's count taken 300 cycles and one host turnaround of 1,063
+  // cycles before the enable, beside one stream every 8, 24 or 100 cycles,
+  // four every 100 and sixteen every 400
+  int late_ages[2] = '{300, 1063};
+  int late_streams[5] = '{1, 1, 1, 4, 16};
+  int late_spacings[5] = '{8, 24, 100, 100, 400};
+
+  task automatic enable_beside_late_counts();
+    foreach (late_ages[age]) begin
+      foreach (late_streams[set]) begin
+        if (age > 0 || set > 0) begin
+          clean_start();
+        end
+        enable_beside_returns(late_streams[set], late_spacings[set], late_ages[age]);
+      end
+    end
   endtask
 
   // Enables with firmware's count less the given numbers of returns, the
@@ -5591,53 +5627,104 @@ module tag_matcher_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Case 12: the 32-result bound
+  // Case 12: the lag bound of 61,440 returns
   // --------------------------------------------------------------------------
-  // Communicator 60 returns once, then 61 returns 40 times. With the block
-  // idle, an enable of 60 whose count lags the taken returns by 33 is
-  // refused and one that lags by 32 is taken. After a fresh return of 60
-  // and 40 more of 61, the enable goes out 31 behind while 61 returns an
-  // arrival every other cycle, so the count passes the bound before the
-  // enable decides and it is refused.
-  localparam int BOUND_RETURNS = 40;
+  // Communicators 60, 62 and 63 return once right after reset. 61 and 66
+  // are disabled and return back to back, 61 on the arrival pipe and 66 on
+  // the post pipe, until 61,500 returns were taken. With the block idle, an
+  // enable of 60 whose count lags the taken returns by 61,440 is taken and
+  // one of 62 that lags by 61,441 is refused, although both counts cover
+  // the communicator's own return. 64 then returns once, 1,000 returns
+  // ahead of an enable that lags by 61,000 and so misses that return, which
+  // is refused. An enable of 63 goes out 61,439 behind while 61 returns an
+  // arrival every other cycle, so the count passes the bound before it
+  // decides and it is refused. Once more than 65,536 returns were taken
+  // after those of 62 and 63, the enable of 62 with firmware's count is
+  // taken, and so is that of 63 with a lag 10 above its own return's
+  // distance modulo 2^16.
+  localparam int BOUND_LAG      = 61440;
+  localparam int BOUND_BULK     = 61500;
+  localparam int BOUND_OWN_LAG  = 61000;
+  localparam int BOUND_OWN_GAP  = 1000;
+  localparam int BOUND_PAST     = 20;
+
+  // Returns of two disabled communicators, alternately an arrival of one
+  // and a POST of the other
+  task automatic bulk_returns(logic [6:0] arrival_comm, logic [6:0] post_comm, int first, int count);
+    for (int index = first; index < first + count; index++) begin
+      if (index % 2 == 0) begin
+        void'(source.arrive(wrap_key(arrival_comm, index), source.fresh_handle(), CODE_ARR_EXCEPTION));
+      end else begin
+        void'(source.post_receive(wrap_key(post_comm, index), source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
+      end
+    end
+    drain();
+  endtask
 
   task automatic enable_return_bound();
+    logic [6:0] own_comms[3] = '{7'd60, 7'd62, 7'd63};
+    longint own_takes[3];
     logic [95:0] answer;
     stimulus_t item;
     int arrival_ids[$];
     int enable_id;
+    int first;
+    longint missing;
 
     disable_pair(7'd60, 7'd61);
-    void'(source.arrive(wrap_key(7'd60, 0), source.fresh_handle(), CODE_ARR_EXCEPTION));
-    drain();
-    for (int index = 0; index < BOUND_RETURNS; index++) begin
-      void'(source.arrive(wrap_key(7'd61, index), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    disable_pair(7'd62, 7'd63);
+    disable_pair(7'd64, 7'd66);
+    foreach (own_comms[index]) begin
+      void'(source.arrive(wrap_key(own_comms[index], 0), source.fresh_handle(), CODE_ARR_EXCEPTION));
+      drain();
+      own_takes[index] = board.taken_returns;
     end
+    first = 0;
+    bulk_returns(7'd61, 7'd66, first, BOUND_BULK - 3);
+    first += BOUND_BULK;
+
+    // Idle block, own returns covered
+    void'(source.enable_behind(7'd60, BOUND_LAG, CODE_CFG_DONE));
+    void'(source.enable_behind(7'd62, BOUND_LAG + 1, CODE_CFG_MISS));
+    void'(source.send_packet(read_comm_packet(7'd60), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd62), CODE_CFG_DATA));
     drain();
 
-    // Idle block
-    enable_refused_then_taken(7'd60, 33, 32);
+    // Own return missed beside a long lag
+    void'(source.arrive(wrap_key(7'd64, 1), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    bulk_returns(7'd61, 7'd66, first, BOUND_OWN_GAP);
+    first += BOUND_OWN_GAP;
+    void'(source.enable_behind(7'd64, BOUND_OWN_LAG, CODE_CFG_MISS));
+    drain();
 
-    // Count moving during the enable
-    enable_id = source.send_packet(set_comm_packet(7'd60, 0), CODE_CFG_DONE);
-    void'(source.push_after(STREAM_ARRIVAL, arrival_header(wrap_key(7'd60, 1), source.fresh_handle()), enable_id, 0,
-                            CODE_ARR_EXCEPTION));
-    drain();
-    for (int index = 0; index < BOUND_RETURNS; index++) begin
-      void'(source.arrive(wrap_key(7'd61, BOUND_RETURNS + index), source.fresh_handle(), CODE_ARR_EXCEPTION));
-    end
-    drain();
+    // Count moving across the bound during the enable
     for (int index = 0; index < 24; index++) begin
-      arrival_ids.push_back(source.arrive(wrap_key(7'd61, 2 * BOUND_RETURNS + index), source.fresh_handle(),
+      arrival_ids.push_back(source.arrive(wrap_key(7'd61, first + 2 * index), source.fresh_handle(),
                                           CODE_ARR_EXCEPTION));
     end
-    item = source.make_item(set_comm_packet(7'd60, 1));
-    item.returns_skew = -31;
+    first += 48;
+    item = source.make_item(set_comm_packet(7'd63, 1));
+    item.returns_skew = -(BOUND_LAG - 1);
     item.after_other = arrival_ids[8];
     enable_id = source.push_item(STREAM_POST, item);
     drain();
     answer = source.post_result(enable_id);
     expect_reached(answer[3:0] == CODE_CFG_MISS, "returns taken past the bound while the enable decided");
+
+    // Own returns more than 65,536 returns back
+    missing = 65536 + BOUND_PAST - (board.taken_returns - own_takes[1]);
+    if (missing > 0) begin
+      bulk_returns(7'd61, 7'd66, first, int'(missing));
+    end
+    void'(source.enable_behind(7'd62, 0, CODE_CFG_DONE));
+    if (answer[3:0] == CODE_CFG_MISS) begin
+      void'(source.enable_behind(7'd63, int'((board.taken_returns - own_takes[2]) % 65536) + 10, CODE_CFG_DONE));
+    end
+    void'(source.send_packet(read_comm_packet(7'd62), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd63), CODE_CFG_DATA));
+    drain();
+    $display("INFO lag bound: %0d returns taken, the last of 62 and 63 %0d and %0d returns before the last enables",
+             board.taken_returns, board.taken_returns - own_takes[1], board.taken_returns - own_takes[2]);
   endtask
 
   // --------------------------------------------------------------------------
@@ -6040,6 +6127,7 @@ module tag_matcher_tb;
           13: enable_against_own_unseen_return();
           15: enable_after_left_returns();
           16: passes_at_bucket();
+          17: enable_beside_late_counts();
           default: pass_outcomes();
         endcase
         drain();
@@ -6081,7 +6169,7 @@ module tag_matcher_tb;
 
   task automatic test_firmware();
     if (!$test$plusargs("cycles=")) begin
-      cycle_limit = 200000;
+      cycle_limit = 400000;
     end
     power_up();
     play_case(1, "wildcard_removed_by_firmware", 8000);
@@ -6095,11 +6183,12 @@ module tag_matcher_tb;
     play_case(9, "returns_count_wrap", 140000);
     play_case(10, "flag_of_every_communicator", 8000);
     play_case(11, "enable_beside_other_returns", 12000);
-    play_case(12, "enable_return_bound", 4000);
+    play_case(12, "enable_return_bound", 160000);
     play_case(13, "enable_against_own_unseen_return", 4000);
     play_case(14, "pass_outcomes", 6000);
     play_case(15, "enable_after_left_returns", 8000);
     play_case(16, "passes_at_bucket", 4000);
+    play_case(17, "enable_beside_late_counts", 80000);
   endtask
 
   // ==========================================================================

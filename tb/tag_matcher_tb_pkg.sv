@@ -99,6 +99,7 @@ package tag_matcher_tb_pkg;
     int           after_result;
     bit           returns_given;
     int           returns_skew;
+    int           returns_age;
   } stimulus_t;
 
   // An entry that a result reported
