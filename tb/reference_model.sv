@@ -92,9 +92,10 @@ package reference_model_pkg;
     // Latest post-pipe packets, oldest first
     localparam int TRAIL_DEPTH = 16;
     localparam int KIND_HELD   = 0;
-    localparam int KIND_EXACT  = 1;
+    localparam int KIND_BUCKET = 1;
     localparam int KIND_ROW    = 2;
-    localparam int KIND_SEQ    = 3;
+    localparam int KIND_APART  = 3;
+    localparam int KIND_BANK   = 4;
     trail_entry_t  trail[$];
 
     logic [47:0]   post_sequence;
@@ -547,10 +548,11 @@ package reference_model_pkg;
 
     // A sure match (an exact receive at the head or second entry) may take
     // effect ahead of the post-pipe packets up to itself that are exact
-    // POSTs of another bucket, READ_COMM or SET_COMM of another
-    // communicator, or WRITE_SEQ. The ports show this only where one of them
-    // disabled the communicator, and the passing arrival's result then
-    // leaves ahead of that POST's.
+    // POSTs, removals or bucket reads of another bucket, entry reads of
+    // another PRQ bank, READ_COMM or SET_COMM of another communicator, or
+    // WRITE_SEQ. The ports show this only where one of them disabled the
+    // communicator, and the passing arrival's result then leaves ahead of
+    // that POST's.
     function bit may_pass(input operation_t op, input int place, input int exact);
       int comm;
       comm = op.data[6:0];
@@ -560,10 +562,11 @@ package reference_model_pkg;
       for (int position = trail.size() - 1; position >= 0 && trail[position].order >= disabled_by[comm];
            position--) begin
         case (trail[position].kind)
-          KIND_EXACT: if (trail[position].place == place) return 0;
-          KIND_ROW:   if (trail[position].comm == comm) return 0;
-          KIND_SEQ:   ;
-          default:    return 0;
+          KIND_BUCKET: if (trail[position].place == place) return 0;
+          KIND_BANK:   if (trail[position].place == place >> 8) return 0;
+          KIND_ROW:    if (trail[position].comm == comm) return 0;
+          KIND_APART:  ;
+          default:     return 0;
         endcase
         if (trail[position].order == disabled_by[comm]) begin
           return op.result_cycle < trail[position].result_cycle;
@@ -579,11 +582,23 @@ package reference_model_pkg;
       entry.comm = op.data[6:0];
       entry.place = key_hash(op.data[58:0]);
       case (op.data[127:124])
-        OPCODE_POST:      entry.kind = op.data[72:71] == 2'b00 ? KIND_EXACT : KIND_HELD;
-        OPCODE_READ_COMM: entry.kind = KIND_ROW;
-        OPCODE_SET_COMM:  entry.kind = KIND_ROW;
-        OPCODE_WRITE_SEQ: entry.kind = KIND_SEQ;
-        default:          entry.kind = KIND_HELD;
+        OPCODE_POST:         entry.kind = op.data[72:71] == 2'b00 ? KIND_BUCKET : KIND_HELD;
+        OPCODE_REMOVE_ENTRY: begin
+          entry.kind = KIND_BUCKET;
+          entry.place = {op.data[75:74], key_bucket(op.data[58:0])};
+        end
+        OPCODE_READ_BUCKET: begin
+          entry.kind = KIND_BUCKET;
+          entry.place = {op.data[75:74], op.data[83:76]};
+        end
+        OPCODE_READ_ENTRY: begin
+          entry.kind = op.data[73] == QUEUE_PRQ ? KIND_BANK : KIND_APART;
+          entry.place = op.data[75:74];
+        end
+        OPCODE_READ_COMM:    entry.kind = KIND_ROW;
+        OPCODE_SET_COMM:     entry.kind = KIND_ROW;
+        OPCODE_WRITE_SEQ:    entry.kind = KIND_APART;
+        default:             entry.kind = KIND_HELD;
       endcase
       trail.push_back(entry);
       if (trail.size() > TRAIL_DEPTH) begin

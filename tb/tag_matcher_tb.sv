@@ -1326,6 +1326,237 @@ module tag_matcher_tb;
       head_match_behind_held_walk(held_walk_lengths[index], 3, 9 + index);
     end
     case_verdict("head_match_behind_held_walk");
+
+    // Head matches behind packets waiting at the post pipe's input
+    board.mark();
+    foreach (queued_walk_lengths[length]) begin
+      for (int count = 1; count <= 5; count++) begin
+        head_match_behind_queued_posts(queued_walk_lengths[length], count, QUEUED_OWN);
+        head_match_behind_queued_posts(queued_walk_lengths[length], count, QUEUED_OTHER);
+      end
+    end
+    for (int variant = 0; variant < 4; variant++) begin
+      queued_packet_against_head_match(variant);
+    end
+    case_verdict("head_match_behind_queued_posts");
+
+    // Head matches behind a removal of another bucket
+    board.mark();
+    foreach (removal_walk_lengths[length]) begin
+      head_match_behind_removal(removal_walk_lengths[length], 0);
+      head_match_behind_removal(removal_walk_lengths[length], 1);
+    end
+    head_match_behind_removal(8, 2);
+    head_match_behind_removal(8, 3);
+    case_verdict("head_match_behind_removal");
+  endtask
+
+  // Communicators w, c and x of the cases below. L messages of w sit in a
+  // UMQ bucket of bank 0 and a receive K of c at the head of a PRQ bucket of
+  // bank 1, in a block fresh from reset.
+  localparam logic [6:0] QUEUED_WALKER = 7'd30;
+  localparam logic [6:0] QUEUED_OWN    = 7'd31;
+  localparam logic [6:0] QUEUED_OTHER  = 7'd32;
+  localparam logic [7:0] QUEUED_BUCKET = 8'd100;
+
+  int queued_walk_lengths[$] = '{8, 30};
+  int removal_walk_lengths[$] = '{3, 8, 30};
+
+  task automatic queued_setup(int length, output logic [58:0] head_key, output logic [11:0] receive,
+                              output int head_id, output int last_message_id);
+    clean_start();
+    queue_messages(QUEUED_WALKER, 32'h001e_0000, 2'd0, QUEUED_BUCKET, length);
+    last_message_id = source.next_id[STREAM_ARRIVAL] - 1;
+    head_receive(QUEUED_OWN, 32'h001f_0000, QUEUED_BUCKET, head_key, receive, head_id);
+  endtask
+
+  function automatic longint arrival_latency(int arrival_id);
+    return board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id];
+  endfunction
+
+  // Walking POST of w on edge 0, then exact POSTs of comm to empty buckets
+  // of bank 2 on edges 2, 4 and so on
+  function automatic void queued_walk(logic [6:0] comm, int count, output int walk_id, ref int post_ids[$]);
+    stimulus_t item;
+    walk_id = source.post_receive(key_in_bucket(QUEUED_WALKER, 20'd300, 32'h001e_3000, 2'd0, QUEUED_BUCKET),
+                                  source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    for (int index = 0; index < count; index++) begin
+      item = source.make_item(post_packet(key_in_bucket(comm, 20'd400 + index, 32'h001f_4000 + index, 2'd2,
+                                                        QUEUED_BUCKET + 8'(index)), source.fresh_handle()));
+      item.gap = 1;
+      item.expect_code = CODE_POST_QUEUED;
+      post_ids.push_back(source.push_item(STREAM_POST, item));
+    end
+  endfunction
+
+  // An exact POST of w into the message bucket that matches none of them
+  // is accepted on edge 0 and walks the chain, and count exact POSTs of the
+  // given communicator, each to an empty bucket of bank 2, are offered on
+  // edges 2, 4 and so on. Once the last is accepted, the arrival K follows.
+  // None of these packets can change its match or see it, so its result is
+  // due within 9 cycles of its header although the POSTs still wait at the
+  // post pipe's input behind the walk.
+  task automatic head_match_behind_queued_posts(int length, int count, logic [6:0] comm);
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    stimulus_t item;
+    string label;
+    string edges;
+    int head_id;
+    int last_message_id;
+    int walk_id;
+    int post_ids[$];
+    int arrival_id;
+    longint latency;
+
+    queued_setup(length, head_key, receive, head_id, last_message_id);
+    queued_walk(comm, count, walk_id, post_ids);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()),
+                                   post_ids[count - 1], 0, CODE_ARR_MATCH, receive);
+    drain();
+
+    label = $sformatf("head match behind a walk of %0d and %0d POST%s of %s", length, count, count > 1 ? "s" : "",
+                      comm == QUEUED_OWN ? "its communicator" : "another communicator");
+    edges = "";
+    foreach (post_ids[index]) begin
+      edges = {edges, $sformatf(" %0d", accept_distance(STREAM_POST, walk_id, STREAM_POST, post_ids[index]))};
+    end
+    latency = arrival_latency(arrival_id);
+    $display("INFO %s: POSTs on edges%s, arrival on edge %0d, its result %0d cycles after its header, walk result on edge %0d",
+             label, edges, accept_distance(STREAM_POST, walk_id, STREAM_ARRIVAL, arrival_id), latency,
+             board.post_result_cycles[walk_id] - accept_cycle_of[STREAM_POST][walk_id]);
+    if (latency > LATENCY_LIMIT) begin
+      board.error(cycle, $sformatf("%s: latency %0d edges, limit %0d", label, latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  // The same walk with two POSTs of x on edges 2 and 4, then on edge 6 a
+  // packet that does meet the arrival, which is offered once that packet is
+  // accepted. The packet still waits at the post pipe's input when the
+  // arrival decides, and the outcome of both must follow acceptance order:
+  //   0  REMOVE_ENTRY of K, which takes K, so the arrival is queued
+  //   1  READ_BUCKET of K's bucket, which still counts K
+  //   2  wildcard POST of c while c holds a message, which ends as
+  //      WILD_UNEXPECTED, so the arrival is returned
+  //   3  exact POST of c into K's bucket with PRQ bank 1 full, which ends as
+  //      BANK_FULL, so the arrival is returned
+  task automatic queued_packet_against_head_match(int variant);
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    logic [127:0] packet;
+    logic [3:0] packet_code;
+    logic [3:0] arrival_code;
+    stimulus_t item;
+    string label;
+    int head_id;
+    int last_message_id;
+    int walk_id;
+    int post_ids[$];
+    int packet_id;
+    int arrival_id;
+
+    queued_setup(30, head_key, receive, head_id, last_message_id);
+    case (variant)
+      0, 1: packet_on_head(variant, head_key, head_id, packet, packet_code, arrival_code);
+      2: begin
+        void'(source.arrive(key_in_bucket(QUEUED_OWN, 20'd500, 32'h001f_5000, 2'd3, QUEUED_BUCKET),
+                            source.fresh_handle(), CODE_ARR_QUEUED));
+        drain();
+        packet = post_packet(make_key(QUEUED_OWN, 20'd0, 32'h001f_6000), source.fresh_handle(), 1, 0);
+        packet_code = CODE_POST_EXCEPTION;
+        arrival_code = CODE_ARR_EXCEPTION;
+      end
+      default: begin
+        fill_bank(QUEUE_PRQ, 2'd1, 0);
+        packet = post_packet(key_in_bucket(QUEUED_OWN, 20'd600, 32'h001f_7000, 2'd1, QUEUED_BUCKET),
+                             source.fresh_handle());
+        packet_code = CODE_POST_EXCEPTION;
+        arrival_code = CODE_ARR_EXCEPTION;
+      end
+    endcase
+
+    queued_walk(QUEUED_OTHER, 2, walk_id, post_ids);
+    item = source.make_item(packet);
+    item.gap = 1;
+    item.expect_code = packet_code;
+    packet_id = source.push_item(STREAM_POST, item);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()), packet_id, 0,
+                                   arrival_code, arrival_code == CODE_ARR_MATCH ? receive : -1);
+    drain();
+
+    label = $sformatf("%s %0d at the post pipe's input against a head match", opcode_name(packet[127:124]),
+                      variant);
+    $display("INFO %s: POSTs and packet on edges %0d, %0d and %0d, arrival on edge %0d, results on edges %0d and %0d",
+             label, accept_distance(STREAM_POST, walk_id, STREAM_POST, post_ids[0]),
+             accept_distance(STREAM_POST, walk_id, STREAM_POST, post_ids[1]),
+             accept_distance(STREAM_POST, walk_id, STREAM_POST, packet_id),
+             accept_distance(STREAM_POST, walk_id, STREAM_ARRIVAL, arrival_id),
+             board.post_result_cycles[packet_id] - accept_cycle_of[STREAM_POST][walk_id],
+             board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_POST][walk_id]);
+    expect_reached(board.post_result_cycles[walk_id] > accept_cycle_of[STREAM_ARRIVAL][arrival_id] + LATENCY_LIMIT,
+                   $sformatf("%s: the walk ended before the arrival's result was due", label));
+  endtask
+
+  // A REMOVE_ENTRY of the message bucket is accepted on edge 0 and the
+  // arrival K on edge 2:
+  //   0  the removal names the last message, walks the chain and is done
+  //   1  the removal names an index that the chain does not hold and misses
+  // The removal cannot change the arrival's match or see it, so the
+  // arrival's result is due within 9 cycles of its header. Against them,
+  // the removal meets the arrival:
+  //   2  REMOVE_ENTRY of K, so the arrival is queued
+  //   3  READ_BUCKET of K's bucket, which still counts K
+  task automatic head_match_behind_removal(int length, int variant);
+    logic [58:0] head_key;
+    logic [58:0] last_key;
+    logic [11:0] receive;
+    logic [127:0] packet;
+    logic [3:0] packet_code;
+    logic [3:0] arrival_code;
+    logic [7:0] index;
+    bit held[logic [7:0]];
+    string label;
+    int head_id;
+    int last_message_id;
+    int packet_id;
+    int arrival_id;
+    longint latency;
+
+    queued_setup(length, head_key, receive, head_id, last_message_id);
+    last_key = key_in_bucket(QUEUED_WALKER, 20'd100 + length - 1, 32'h001e_0000 + length - 1, 2'd0, QUEUED_BUCKET);
+    case (variant)
+      0, 1: begin
+        arrival_code = CODE_ARR_MATCH;
+        index = source.arrival_index(last_message_id);
+        if (variant == 1) begin
+          for (int id = last_message_id - length + 1; id <= last_message_id; id++) begin
+            held[source.arrival_index(id)] = 1;
+          end
+          index = 0;
+          while (held.exists(index)) begin
+            index++;
+          end
+        end
+        packet = remove_entry_packet(last_key, QUEUE_UMQ, 2'd0, index);
+        packet_code = variant == 0 ? CODE_CFG_DONE : CODE_CFG_MISS;
+      end
+      default: packet_on_head(variant - 2, head_key, head_id, packet, packet_code, arrival_code);
+    endcase
+    packet_id = source.send_packet(packet, packet_code);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()), packet_id, 1,
+                                   arrival_code, arrival_code == CODE_ARR_MATCH ? receive : -1);
+    drain();
+
+    label = $sformatf("head match behind %s %0d, chain of %0d", opcode_name(packet[127:124]), variant, length);
+    expect_reached(accept_distance(STREAM_POST, packet_id, STREAM_ARRIVAL, arrival_id) == 2,
+                   $sformatf("%s: arrival accepted 2 cycles after the packet", label));
+    latency = arrival_latency(arrival_id);
+    $display("INFO %s: %s, arrival result %0d cycles after its header, packet result %0d after", label,
+             code_name(packet_code), latency,
+             board.post_result_cycles[packet_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id]);
+    if (variant < 2 && latency > LATENCY_LIMIT) begin
+      board.error(cycle, $sformatf("%s: latency %0d edges, limit %0d", label, latency, LATENCY_LIMIT));
+    end
   endtask
 
   // L messages of communicator 11 in a UMQ bucket of bank 0 and a receive K
@@ -5785,6 +6016,23 @@ module tag_matcher_tb;
     idle_cycles(10);
   endtask
 
+  // Packet that meets an arrival K with its receive at the head: 0 removes
+  // K, so the arrival is queued, and 1 reads K's bucket, which must still
+  // count K
+  function automatic void packet_on_head(int variant, logic [58:0] head_key, int head_id,
+                                         output logic [127:0] packet, output logic [3:0] packet_code,
+                                         output logic [3:0] arrival_code);
+    if (variant == 0) begin
+      packet = remove_entry_packet(head_key, QUEUE_PRQ, key_bank(head_key), source.post_index(head_id));
+      packet_code = CODE_CFG_DONE;
+      arrival_code = CODE_ARR_QUEUED;
+    end else begin
+      packet = read_bucket_packet(QUEUE_PRQ, key_bank(head_key), key_bucket(head_key));
+      packet_code = CODE_CFG_DATA;
+      arrival_code = CODE_ARR_MATCH;
+    end
+  endfunction
+
   // Receive K of the round's communicator
   task automatic pass_receive(int round, output logic [58:0] head_key, output logic [11:0] receive);
     int post_id;
@@ -6039,16 +6287,7 @@ module tag_matcher_tb;
     head_receive(comm, 32'h0010_2000 + variant, bucket, head_key, receive, head_id);
 
     case (variant)
-      0: begin
-        packet = remove_entry_packet(head_key, QUEUE_PRQ, 2'd1, source.post_index(head_id));
-        packet_code = CODE_CFG_DONE;
-        arrival_code = CODE_ARR_QUEUED;
-      end
-      1: begin
-        packet = read_bucket_packet(QUEUE_PRQ, 2'd1, bucket);
-        packet_code = CODE_CFG_DATA;
-        arrival_code = CODE_ARR_MATCH;
-      end
+      0, 1: packet_on_head(variant, head_key, head_id, packet, packet_code, arrival_code);
       default: begin
         other_key = key_in_bucket(variant == 2 ? comm : 7'd3, 20'd0, 32'h0010_3000 + variant, 2'd2, bucket);
         packet = post_packet(other_key, source.fresh_handle(), 1, 0);
