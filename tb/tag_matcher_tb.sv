@@ -129,8 +129,11 @@ module tag_matcher_tb;
   bit          result_held;
   logic [95:0] result_held_data;
 
-  // Firmware's count of COMM_DISABLED results taken, of all communicators
+  // Firmware's count of COMM_DISABLED results taken, of all communicators,
+  // and its value on each of the last edges
+  localparam int RETURNS_HISTORY = 2048;
   logic [15:0] firmware_returns;
+  logic [15:0] returns_history [RETURNS_HISTORY];
 
   // Throughput windows, [window][stream]
   localparam int WINDOWS = 21;
@@ -161,6 +164,9 @@ module tag_matcher_tb;
     case_running = 0;
     random_fill_percent = 0;
     firmware_returns = '0;
+    foreach (returns_history[index]) begin
+      returns_history[index] = '0;
+    end
     for (int stream = 0; stream < 2; stream++) begin
       taken[stream] = 0;
       busy[stream] = 0;
@@ -281,6 +287,9 @@ module tag_matcher_tb;
         count_return(res_data);
       end
     end
+
+    // Count as firmware holds it after this edge
+    returns_history[cycle % RETURNS_HISTORY] = firmware_returns;
 
     // Watchdogs
     if (board.errors_since_mark() > board.error_limit && !case_running) begin
@@ -425,9 +434,12 @@ module tag_matcher_tb;
     if (present_post) begin
       current[STREAM_POST] = source.pop(STREAM_POST);
 
-      // Firmware writes its count into an enable as it sends it
+      // Firmware writes its count into an enable as it sends it, or the
+      // count that it had taken the given number of cycles before
       if (current[STREAM_POST].data[127:124] == OPCODE_SET_COMM && !current[STREAM_POST].returns_given) begin
-        current[STREAM_POST].data[101:86] = firmware_returns + current[STREAM_POST].returns_skew;
+        current[STREAM_POST].data[101:86] = returns_history[(cycle - current[STREAM_POST].returns_age)
+                                                            % RETURNS_HISTORY]
+                                            + current[STREAM_POST].returns_skew;
       end
       post_data = current[STREAM_POST].data;
       post_valid = 1'b1;
@@ -1124,15 +1136,18 @@ module tag_matcher_tb;
     $display("FIGURE prq_second_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 13, 13));
     $display("FIGURE umq_second_arrival_cycles_per_op %0.3f", cycles_per_operation(STREAM_ARRIVAL, 14, 14));
     $display("FIGURE umq_second_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 14, 14));
+    // Figures of run F14, and the posts of release 1.5 (runs F12 and F13)
+    check_stated_rate(13, "PRQ second entries, buckets of two", 2.524, 2.188);
+    check_stated_rate(14, "UMQ second entries, buckets of two", 2.471, 2.471);
 
     // Bank conflicts: one bank, then a uniform bank draw
     second_entry_window(15, STREAM_POST, BANKS_ONE, 7'd13);
     second_entry_window(16, STREAM_POST, BANKS_UNIFORM, 7'd14);
     second_entry_window(17, STREAM_ARRIVAL, BANKS_ONE, 7'd15);
     second_entry_window(18, STREAM_ARRIVAL, BANKS_UNIFORM, 7'd16);
-    // Figures of run F14
+    // Figures of run F14, and the posts of release 1.5 (run R4) in the uniform draw
     check_stated_rate(15, "PRQ second entries in one bank", 7.081, 5.784);
-    check_stated_rate(16, "PRQ second entries, uniform bank draw", 2.639, 2.440);
+    check_stated_rate(16, "PRQ second entries, uniform bank draw", 2.639, 2.408);
     check_stated_rate(17, "UMQ second entries in one bank", 6.595, 6.919);
     check_stated_rate(18, "UMQ second entries, uniform bank draw", 2.754, 2.754);
 
@@ -1143,6 +1158,9 @@ module tag_matcher_tb;
     $display("FIGURE prq_middle_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 19, 19));
     $display("FIGURE umq_middle_arrival_cycles_per_op %0.3f", cycles_per_operation(STREAM_ARRIVAL, 20, 20));
     $display("FIGURE umq_middle_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 20, 20));
+    // Figures of run F14
+    check_stated_rate(19, "PRQ second entries, buckets of three", 2.576, 2.366);
+    check_stated_rate(20, "UMQ second entries, buckets of three", 2.398, 2.398);
   endtask
 
   // ==========================================================================
@@ -1314,6 +1332,237 @@ module tag_matcher_tb;
       head_match_behind_held_walk(held_walk_lengths[index], 3, 9 + index);
     end
     case_verdict("head_match_behind_held_walk");
+
+    // Head matches behind packets waiting at the post pipe's input
+    board.mark();
+    foreach (queued_walk_lengths[length]) begin
+      for (int count = 1; count <= 5; count++) begin
+        head_match_behind_queued_posts(queued_walk_lengths[length], count, QUEUED_OWN);
+        head_match_behind_queued_posts(queued_walk_lengths[length], count, QUEUED_OTHER);
+      end
+    end
+    for (int variant = 0; variant < 4; variant++) begin
+      queued_packet_against_head_match(variant);
+    end
+    case_verdict("head_match_behind_queued_posts");
+
+    // Head matches behind a removal of another bucket
+    board.mark();
+    foreach (removal_walk_lengths[length]) begin
+      head_match_behind_removal(removal_walk_lengths[length], 0);
+      head_match_behind_removal(removal_walk_lengths[length], 1);
+    end
+    head_match_behind_removal(8, 2);
+    head_match_behind_removal(8, 3);
+    case_verdict("head_match_behind_removal");
+  endtask
+
+  // Communicators w, c and x of the cases below. L messages of w sit in a
+  // UMQ bucket of bank 0 and a receive K of c at the head of a PRQ bucket of
+  // bank 1, in a block fresh from reset.
+  localparam logic [6:0] QUEUED_WALKER = 7'd30;
+  localparam logic [6:0] QUEUED_OWN    = 7'd31;
+  localparam logic [6:0] QUEUED_OTHER  = 7'd32;
+  localparam logic [7:0] QUEUED_BUCKET = 8'd100;
+
+  int queued_walk_lengths[$] = '{8, 30};
+  int removal_walk_lengths[$] = '{3, 8, 30};
+
+  task automatic queued_setup(int length, output logic [58:0] head_key, output logic [11:0] receive,
+                              output int head_id, output int last_message_id);
+    clean_start();
+    queue_messages(QUEUED_WALKER, 32'h001e_0000, 2'd0, QUEUED_BUCKET, length);
+    last_message_id = source.next_id[STREAM_ARRIVAL] - 1;
+    head_receive(QUEUED_OWN, 32'h001f_0000, QUEUED_BUCKET, head_key, receive, head_id);
+  endtask
+
+  function automatic longint arrival_latency(int arrival_id);
+    return board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id];
+  endfunction
+
+  // Walking POST of w on edge 0, then exact POSTs of comm to empty buckets
+  // of bank 2 on edges 2, 4 and so on
+  function automatic void queued_walk(logic [6:0] comm, int count, output int walk_id, ref int post_ids[$]);
+    stimulus_t item;
+    walk_id = source.post_receive(key_in_bucket(QUEUED_WALKER, 20'd300, 32'h001e_3000, 2'd0, QUEUED_BUCKET),
+                                  source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    for (int index = 0; index < count; index++) begin
+      item = source.make_item(post_packet(key_in_bucket(comm, 20'd400 + index, 32'h001f_4000 + index, 2'd2,
+                                                        QUEUED_BUCKET + 8'(index)), source.fresh_handle()));
+      item.gap = 1;
+      item.expect_code = CODE_POST_QUEUED;
+      post_ids.push_back(source.push_item(STREAM_POST, item));
+    end
+  endfunction
+
+  // An exact POST of w into the message bucket that matches none of them
+  // is accepted on edge 0 and walks the chain, and count exact POSTs of the
+  // given communicator, each to an empty bucket of bank 2, are offered on
+  // edges 2, 4 and so on. Once the last is accepted, the arrival K follows.
+  // None of these packets can change its match or see it, so its result is
+  // due within 9 cycles of its header although the POSTs still wait at the
+  // post pipe's input behind the walk.
+  task automatic head_match_behind_queued_posts(int length, int count, logic [6:0] comm);
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    stimulus_t item;
+    string label;
+    string edges;
+    int head_id;
+    int last_message_id;
+    int walk_id;
+    int post_ids[$];
+    int arrival_id;
+    longint latency;
+
+    queued_setup(length, head_key, receive, head_id, last_message_id);
+    queued_walk(comm, count, walk_id, post_ids);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()),
+                                   post_ids[count - 1], 0, CODE_ARR_MATCH, receive);
+    drain();
+
+    label = $sformatf("head match behind a walk of %0d and %0d POST%s of %s", length, count, count > 1 ? "s" : "",
+                      comm == QUEUED_OWN ? "its communicator" : "another communicator");
+    edges = "";
+    foreach (post_ids[index]) begin
+      edges = {edges, $sformatf(" %0d", accept_distance(STREAM_POST, walk_id, STREAM_POST, post_ids[index]))};
+    end
+    latency = arrival_latency(arrival_id);
+    $display("INFO %s: POSTs on edges%s, arrival on edge %0d, its result %0d cycles after its header, walk result on edge %0d",
+             label, edges, accept_distance(STREAM_POST, walk_id, STREAM_ARRIVAL, arrival_id), latency,
+             board.post_result_cycles[walk_id] - accept_cycle_of[STREAM_POST][walk_id]);
+    if (latency > LATENCY_LIMIT) begin
+      board.error(cycle, $sformatf("%s: latency %0d edges, limit %0d", label, latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  // The same walk with two POSTs of x on edges 2 and 4, then on edge 6 a
+  // packet that does meet the arrival, which is offered once that packet is
+  // accepted. The packet still waits at the post pipe's input when the
+  // arrival decides, and the outcome of both must follow acceptance order:
+  //   0  REMOVE_ENTRY of K, which takes K, so the arrival is queued
+  //   1  READ_BUCKET of K's bucket, which still counts K
+  //   2  wildcard POST of c while c holds a message, which ends as
+  //      WILD_UNEXPECTED, so the arrival is returned
+  //   3  exact POST of c into K's bucket with PRQ bank 1 full, which ends as
+  //      BANK_FULL, so the arrival is returned
+  task automatic queued_packet_against_head_match(int variant);
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    logic [127:0] packet;
+    logic [3:0] packet_code;
+    logic [3:0] arrival_code;
+    stimulus_t item;
+    string label;
+    int head_id;
+    int last_message_id;
+    int walk_id;
+    int post_ids[$];
+    int packet_id;
+    int arrival_id;
+
+    queued_setup(30, head_key, receive, head_id, last_message_id);
+    case (variant)
+      0, 1: packet_on_head(variant, head_key, head_id, packet, packet_code, arrival_code);
+      2: begin
+        void'(source.arrive(key_in_bucket(QUEUED_OWN, 20'd500, 32'h001f_5000, 2'd3, QUEUED_BUCKET),
+                            source.fresh_handle(), CODE_ARR_QUEUED));
+        drain();
+        packet = post_packet(make_key(QUEUED_OWN, 20'd0, 32'h001f_6000), source.fresh_handle(), 1, 0);
+        packet_code = CODE_POST_EXCEPTION;
+        arrival_code = CODE_ARR_EXCEPTION;
+      end
+      default: begin
+        fill_bank(QUEUE_PRQ, 2'd1, 0);
+        packet = post_packet(key_in_bucket(QUEUED_OWN, 20'd600, 32'h001f_7000, 2'd1, QUEUED_BUCKET),
+                             source.fresh_handle());
+        packet_code = CODE_POST_EXCEPTION;
+        arrival_code = CODE_ARR_EXCEPTION;
+      end
+    endcase
+
+    queued_walk(QUEUED_OTHER, 2, walk_id, post_ids);
+    item = source.make_item(packet);
+    item.gap = 1;
+    item.expect_code = packet_code;
+    packet_id = source.push_item(STREAM_POST, item);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()), packet_id, 0,
+                                   arrival_code, arrival_code == CODE_ARR_MATCH ? receive : -1);
+    drain();
+
+    label = $sformatf("%s %0d at the post pipe's input against a head match", opcode_name(packet[127:124]),
+                      variant);
+    $display("INFO %s: POSTs and packet on edges %0d, %0d and %0d, arrival on edge %0d, results on edges %0d and %0d",
+             label, accept_distance(STREAM_POST, walk_id, STREAM_POST, post_ids[0]),
+             accept_distance(STREAM_POST, walk_id, STREAM_POST, post_ids[1]),
+             accept_distance(STREAM_POST, walk_id, STREAM_POST, packet_id),
+             accept_distance(STREAM_POST, walk_id, STREAM_ARRIVAL, arrival_id),
+             board.post_result_cycles[packet_id] - accept_cycle_of[STREAM_POST][walk_id],
+             board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_POST][walk_id]);
+    expect_reached(board.post_result_cycles[walk_id] > accept_cycle_of[STREAM_ARRIVAL][arrival_id] + LATENCY_LIMIT,
+                   $sformatf("%s: the walk ended before the arrival's result was due", label));
+  endtask
+
+  // A REMOVE_ENTRY of the message bucket is accepted on edge 0 and the
+  // arrival K on edge 2:
+  //   0  the removal names the last message, walks the chain and is done
+  //   1  the removal names an index that the chain does not hold and misses
+  // The removal cannot change the arrival's match or see it, so the
+  // arrival's result is due within 9 cycles of its header. Against them,
+  // the removal meets the arrival:
+  //   2  REMOVE_ENTRY of K, so the arrival is queued
+  //   3  READ_BUCKET of K's bucket, which still counts K
+  task automatic head_match_behind_removal(int length, int variant);
+    logic [58:0] head_key;
+    logic [58:0] last_key;
+    logic [11:0] receive;
+    logic [127:0] packet;
+    logic [3:0] packet_code;
+    logic [3:0] arrival_code;
+    logic [7:0] index;
+    bit held[logic [7:0]];
+    string label;
+    int head_id;
+    int last_message_id;
+    int packet_id;
+    int arrival_id;
+    longint latency;
+
+    queued_setup(length, head_key, receive, head_id, last_message_id);
+    last_key = key_in_bucket(QUEUED_WALKER, 20'd100 + length - 1, 32'h001e_0000 + length - 1, 2'd0, QUEUED_BUCKET);
+    case (variant)
+      0, 1: begin
+        arrival_code = CODE_ARR_MATCH;
+        index = source.arrival_index(last_message_id);
+        if (variant == 1) begin
+          for (int id = last_message_id - length + 1; id <= last_message_id; id++) begin
+            held[source.arrival_index(id)] = 1;
+          end
+          index = 0;
+          while (held.exists(index)) begin
+            index++;
+          end
+        end
+        packet = remove_entry_packet(last_key, QUEUE_UMQ, 2'd0, index);
+        packet_code = variant == 0 ? CODE_CFG_DONE : CODE_CFG_MISS;
+      end
+      default: packet_on_head(variant - 2, head_key, head_id, packet, packet_code, arrival_code);
+    endcase
+    packet_id = source.send_packet(packet, packet_code);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()), packet_id, 1,
+                                   arrival_code, arrival_code == CODE_ARR_MATCH ? receive : -1);
+    drain();
+
+    label = $sformatf("head match behind %s %0d, chain of %0d", opcode_name(packet[127:124]), variant, length);
+    expect_reached(accept_distance(STREAM_POST, packet_id, STREAM_ARRIVAL, arrival_id) == 2,
+                   $sformatf("%s: arrival accepted 2 cycles after the packet", label));
+    latency = arrival_latency(arrival_id);
+    $display("INFO %s: %s, arrival result %0d cycles after its header, packet result %0d after", label,
+             code_name(packet_code), latency,
+             board.post_result_cycles[packet_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id]);
+    if (variant < 2 && latency > LATENCY_LIMIT) begin
+      board.error(cycle, $sformatf("%s: latency %0d edges, limit %0d", label, latency, LATENCY_LIMIT));
+    end
   endtask
 
   // L messages of communicator 11 in a UMQ bucket of bank 0 and a receive K
@@ -5157,11 +5406,13 @@ module tag_matcher_tb;
   localparam int FIRMWARE_DELAY   = 400;
   localparam int ENABLE_ATTEMPTS  = 3;
 
-  // Firmware's enables with its count, each sent 400 cycles after the answer
-  // before it, until one is taken or the limit is reached
+  // Firmware's enables with its count, or with the count that it had taken
+  // age cycles before, each sent 400 cycles after the answer before it,
+  // until one is taken or the limit is reached
   task automatic firmware_enables(logic [6:0] comm, int limit, logic [3:0] expect_code, inout longint answer_cycle,
-                                  output int attempts, output bit enabled);
+                                  output int attempts, output bit enabled, input int age = 0);
     logic [95:0] answer;
+    stimulus_t item;
     int enable_id;
 
     attempts = 0;
@@ -5170,7 +5421,10 @@ module tag_matcher_tb;
       while (cycle < answer_cycle + FIRMWARE_DELAY) begin
         @(posedge clk);
       end
-      enable_id = source.send_packet(set_comm_packet(comm, 1), expect_code);
+      item = source.make_item(set_comm_packet(comm, 1));
+      item.expect_code = expect_code;
+      item.returns_age = age;
+      enable_id = source.push_item(STREAM_POST, item);
       attempts++;
       while (!board.post_results.exists(enable_id)) begin
         @(posedge clk);
@@ -5511,10 +5765,11 @@ module tag_matcher_tb;
   // by a wildcard refused for their unexpected message. 40 returns once and
   // is then quiet, while each stream returns an arrival every spacing
   // cycles, the streams evenly staggered. Firmware sends the enable of 40
-  // with its count 400 cycles after the start and after each refusal. The
-  // other communicators' returns never lag the count by 32, so the first
-  // enable must be taken.
-  task automatic enable_beside_returns(int streams, int spacing);
+  // with the count that it had taken age cycles before, first age + 400
+  // cycles after the start and then 400 cycles after each refusal. Its
+  // count covers the only return of 40, so the first enable must be taken
+  // however many returns of the streams it misses.
+  task automatic enable_beside_returns(int streams, int spacing, int age = 0);
     logic [6:0] comm;
     longint answer_cycle;
     int attempts;
@@ -5535,7 +5790,7 @@ module tag_matcher_tb;
     void'(source.arrive(wrap_key(BESIDE_COMM, 1), source.fresh_handle(), CODE_ARR_EXCEPTION));
     drain();
 
-    answer_cycle = cycle;
+    answer_cycle = cycle + age;
     attempts = 0;
     enabled = 0;
     done = 0;
@@ -5553,7 +5808,7 @@ module tag_matcher_tb;
 
       // Firmware
       begin
-        firmware_enables(BESIDE_COMM, BESIDE_ATTEMPTS, CODE_CFG_DONE, answer_cycle, attempts, enabled);
+        firmware_enables(BESIDE_COMM, BESIDE_ATTEMPTS, CODE_CFG_DONE, answer_cycle, attempts, enabled, age);
         idle_cycles(2 * spacing);
         done = 1;
       end
@@ -5561,11 +5816,11 @@ module tag_matcher_tb;
     void'(source.send_packet(read_comm_packet(BESIDE_COMM), CODE_CFG_DATA));
     drain();
 
-    $display("INFO enable beside %0d streams every %0d cycles: %0s on attempt %0d", streams, spacing,
-             enabled ? "taken" : "refused", attempts);
+    $display("INFO enable beside %0d streams every %0d cycles, count %0d cycles old: %0s on attempt %0d", streams,
+             spacing, age, enabled ? "taken" : "refused", attempts);
     if (!enabled || attempts > 1) begin
-      board.error(cycle, $sformatf("enable beside %0d streams every %0d cycles refused %0d times", streams,
-                                   spacing, enabled ? attempts - 1 : attempts));
+      board.error(cycle, $sformatf("enable beside %0d streams every %0d cycles, count %0d cycles old, refused %0d times",
+                                   streams, spacing, age, enabled ? attempts - 1 : attempts));
     end
   endtask
 
@@ -5577,6 +5832,24 @@ module tag_matcher_tb;
     enable_beside_returns(4, 40);
     clean_start();
     enable_beside_returns(16, 100);
+  endtask
+
+  // Firmware's count taken 300 cycles and one host turnaround of 1,063
+  // cycles before the enable, beside one stream every 8, 24 or 100 cycles,
+  // four every 100 and sixteen every 400
+  int late_ages[2] = '{300, 1063};
+  int late_streams[5] = '{1, 1, 1, 4, 16};
+  int late_spacings[5] = '{8, 24, 100, 100, 400};
+
+  task automatic enable_beside_late_counts();
+    foreach (late_ages[age]) begin
+      foreach (late_streams[set]) begin
+        if (age > 0 || set > 0) begin
+          clean_start();
+        end
+        enable_beside_returns(late_streams[set], late_spacings[set], late_ages[age]);
+      end
+    end
   endtask
 
   // Enables with firmware's count less the given numbers of returns, the
@@ -5591,53 +5864,104 @@ module tag_matcher_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Case 12: the 32-result bound
+  // Case 12: the lag bound of 61,440 returns
   // --------------------------------------------------------------------------
-  // Communicator 60 returns once, then 61 returns 40 times. With the block
-  // idle, an enable of 60 whose count lags the taken returns by 33 is
-  // refused and one that lags by 32 is taken. After a fresh return of 60
-  // and 40 more of 61, the enable goes out 31 behind while 61 returns an
-  // arrival every other cycle, so the count passes the bound before the
-  // enable decides and it is refused.
-  localparam int BOUND_RETURNS = 40;
+  // Communicators 60, 62 and 63 return once right after reset. 61 and 66
+  // are disabled and return back to back, 61 on the arrival pipe and 66 on
+  // the post pipe, until 61,500 returns were taken. With the block idle, an
+  // enable of 60 whose count lags the taken returns by 61,440 is taken and
+  // one of 62 that lags by 61,441 is refused, although both counts cover
+  // the communicator's own return. 64 then returns once, 1,000 returns
+  // ahead of an enable that lags by 61,000 and so misses that return, which
+  // is refused. An enable of 63 goes out 61,439 behind while 61 returns an
+  // arrival every other cycle, so the count passes the bound before it
+  // decides and it is refused. Once more than 65,536 returns were taken
+  // after those of 62 and 63, the enable of 62 with firmware's count is
+  // taken, and so is that of 63 with a lag 10 above its own return's
+  // distance modulo 2^16.
+  localparam int BOUND_LAG      = 61440;
+  localparam int BOUND_BULK     = 61500;
+  localparam int BOUND_OWN_LAG  = 61000;
+  localparam int BOUND_OWN_GAP  = 1000;
+  localparam int BOUND_PAST     = 20;
+
+  // Returns of two disabled communicators, alternately an arrival of one
+  // and a POST of the other
+  task automatic bulk_returns(logic [6:0] arrival_comm, logic [6:0] post_comm, int first, int count);
+    for (int index = first; index < first + count; index++) begin
+      if (index % 2 == 0) begin
+        void'(source.arrive(wrap_key(arrival_comm, index), source.fresh_handle(), CODE_ARR_EXCEPTION));
+      end else begin
+        void'(source.post_receive(wrap_key(post_comm, index), source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
+      end
+    end
+    drain();
+  endtask
 
   task automatic enable_return_bound();
+    logic [6:0] own_comms[3] = '{7'd60, 7'd62, 7'd63};
+    longint own_takes[3];
     logic [95:0] answer;
     stimulus_t item;
     int arrival_ids[$];
     int enable_id;
+    int first;
+    longint missing;
 
     disable_pair(7'd60, 7'd61);
-    void'(source.arrive(wrap_key(7'd60, 0), source.fresh_handle(), CODE_ARR_EXCEPTION));
-    drain();
-    for (int index = 0; index < BOUND_RETURNS; index++) begin
-      void'(source.arrive(wrap_key(7'd61, index), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    disable_pair(7'd62, 7'd63);
+    disable_pair(7'd64, 7'd66);
+    foreach (own_comms[index]) begin
+      void'(source.arrive(wrap_key(own_comms[index], 0), source.fresh_handle(), CODE_ARR_EXCEPTION));
+      drain();
+      own_takes[index] = board.taken_returns;
     end
+    first = 0;
+    bulk_returns(7'd61, 7'd66, first, BOUND_BULK - 3);
+    first += BOUND_BULK;
+
+    // Idle block, own returns covered
+    void'(source.enable_behind(7'd60, BOUND_LAG, CODE_CFG_DONE));
+    void'(source.enable_behind(7'd62, BOUND_LAG + 1, CODE_CFG_MISS));
+    void'(source.send_packet(read_comm_packet(7'd60), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd62), CODE_CFG_DATA));
     drain();
 
-    // Idle block
-    enable_refused_then_taken(7'd60, 33, 32);
+    // Own return missed beside a long lag
+    void'(source.arrive(wrap_key(7'd64, 1), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    bulk_returns(7'd61, 7'd66, first, BOUND_OWN_GAP);
+    first += BOUND_OWN_GAP;
+    void'(source.enable_behind(7'd64, BOUND_OWN_LAG, CODE_CFG_MISS));
+    drain();
 
-    // Count moving during the enable
-    enable_id = source.send_packet(set_comm_packet(7'd60, 0), CODE_CFG_DONE);
-    void'(source.push_after(STREAM_ARRIVAL, arrival_header(wrap_key(7'd60, 1), source.fresh_handle()), enable_id, 0,
-                            CODE_ARR_EXCEPTION));
-    drain();
-    for (int index = 0; index < BOUND_RETURNS; index++) begin
-      void'(source.arrive(wrap_key(7'd61, BOUND_RETURNS + index), source.fresh_handle(), CODE_ARR_EXCEPTION));
-    end
-    drain();
+    // Count moving across the bound during the enable
     for (int index = 0; index < 24; index++) begin
-      arrival_ids.push_back(source.arrive(wrap_key(7'd61, 2 * BOUND_RETURNS + index), source.fresh_handle(),
+      arrival_ids.push_back(source.arrive(wrap_key(7'd61, first + 2 * index), source.fresh_handle(),
                                           CODE_ARR_EXCEPTION));
     end
-    item = source.make_item(set_comm_packet(7'd60, 1));
-    item.returns_skew = -31;
+    first += 48;
+    item = source.make_item(set_comm_packet(7'd63, 1));
+    item.returns_skew = -(BOUND_LAG - 1);
     item.after_other = arrival_ids[8];
     enable_id = source.push_item(STREAM_POST, item);
     drain();
     answer = source.post_result(enable_id);
     expect_reached(answer[3:0] == CODE_CFG_MISS, "returns taken past the bound while the enable decided");
+
+    // Own returns more than 65,536 returns back
+    missing = 65536 + BOUND_PAST - (board.taken_returns - own_takes[1]);
+    if (missing > 0) begin
+      bulk_returns(7'd61, 7'd66, first, int'(missing));
+    end
+    void'(source.enable_behind(7'd62, 0, CODE_CFG_DONE));
+    if (answer[3:0] == CODE_CFG_MISS) begin
+      void'(source.enable_behind(7'd63, int'((board.taken_returns - own_takes[2]) % 65536) + 10, CODE_CFG_DONE));
+    end
+    void'(source.send_packet(read_comm_packet(7'd62), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd63), CODE_CFG_DATA));
+    drain();
+    $display("INFO lag bound: %0d returns taken, the last of 62 and 63 %0d and %0d returns before the last enables",
+             board.taken_returns, board.taken_returns - own_takes[1], board.taken_returns - own_takes[2]);
   endtask
 
   // --------------------------------------------------------------------------
@@ -5697,6 +6021,23 @@ module tag_matcher_tb;
     drain();
     idle_cycles(10);
   endtask
+
+  // Packet that meets an arrival K with its receive at the head: 0 removes
+  // K, so the arrival is queued, and 1 reads K's bucket, which must still
+  // count K
+  function automatic void packet_on_head(int variant, logic [58:0] head_key, int head_id,
+                                         output logic [127:0] packet, output logic [3:0] packet_code,
+                                         output logic [3:0] arrival_code);
+    if (variant == 0) begin
+      packet = remove_entry_packet(head_key, QUEUE_PRQ, key_bank(head_key), source.post_index(head_id));
+      packet_code = CODE_CFG_DONE;
+      arrival_code = CODE_ARR_QUEUED;
+    end else begin
+      packet = read_bucket_packet(QUEUE_PRQ, key_bank(head_key), key_bucket(head_key));
+      packet_code = CODE_CFG_DATA;
+      arrival_code = CODE_ARR_MATCH;
+    end
+  endfunction
 
   // Receive K of the round's communicator
   task automatic pass_receive(int round, output logic [58:0] head_key, output logic [11:0] receive);
@@ -5952,16 +6293,7 @@ module tag_matcher_tb;
     head_receive(comm, 32'h0010_2000 + variant, bucket, head_key, receive, head_id);
 
     case (variant)
-      0: begin
-        packet = remove_entry_packet(head_key, QUEUE_PRQ, 2'd1, source.post_index(head_id));
-        packet_code = CODE_CFG_DONE;
-        arrival_code = CODE_ARR_QUEUED;
-      end
-      1: begin
-        packet = read_bucket_packet(QUEUE_PRQ, 2'd1, bucket);
-        packet_code = CODE_CFG_DATA;
-        arrival_code = CODE_ARR_MATCH;
-      end
+      0, 1: packet_on_head(variant, head_key, head_id, packet, packet_code, arrival_code);
       default: begin
         other_key = key_in_bucket(variant == 2 ? comm : 7'd3, 20'd0, 32'h0010_3000 + variant, 2'd2, bucket);
         packet = post_packet(other_key, source.fresh_handle(), 1, 0);
@@ -6040,6 +6372,7 @@ module tag_matcher_tb;
           13: enable_against_own_unseen_return();
           15: enable_after_left_returns();
           16: passes_at_bucket();
+          17: enable_beside_late_counts();
           default: pass_outcomes();
         endcase
         drain();
@@ -6081,7 +6414,7 @@ module tag_matcher_tb;
 
   task automatic test_firmware();
     if (!$test$plusargs("cycles=")) begin
-      cycle_limit = 200000;
+      cycle_limit = 400000;
     end
     power_up();
     play_case(1, "wildcard_removed_by_firmware", 8000);
@@ -6095,11 +6428,12 @@ module tag_matcher_tb;
     play_case(9, "returns_count_wrap", 140000);
     play_case(10, "flag_of_every_communicator", 8000);
     play_case(11, "enable_beside_other_returns", 12000);
-    play_case(12, "enable_return_bound", 4000);
+    play_case(12, "enable_return_bound", 160000);
     play_case(13, "enable_against_own_unseen_return", 4000);
     play_case(14, "pass_outcomes", 6000);
     play_case(15, "enable_after_left_returns", 8000);
     play_case(16, "passes_at_bucket", 4000);
+    play_case(17, "enable_beside_late_counts", 80000);
   endtask
 
   // ==========================================================================
