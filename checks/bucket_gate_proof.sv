@@ -251,6 +251,8 @@ module bucket_gate_proof
     assert (g_copy[1].u_pipe.u_stages.u_skid.read_pointer == g_copy[0].u_pipe.u_stages.u_skid.read_pointer);
     assert (g_copy[1].u_pipe.u_stages.u_skid.count == g_copy[0].u_pipe.u_stages.u_skid.count);
     assert (g_copy[1].u_pipe.u_stages.u_skid.port_ready == g_copy[0].u_pipe.u_stages.u_skid.port_ready);
+    assert (g_copy[1].u_pipe.u_stages.u_skid.popped == g_copy[0].u_pipe.u_stages.u_skid.popped);
+    assert (g_copy[1].u_pipe.u_stages.hold_history == g_copy[0].u_pipe.u_stages.hold_history);
     for (int entry = 0; entry < 3; entry++) begin
       assert (g_copy[1].u_pipe.u_stages.u_skid.entry_data[entry] == g_copy[0].u_pipe.u_stages.u_skid.entry_data[entry]);
       assert (g_copy[1].u_pipe.u_stages.u_skid.entry_side[entry] == g_copy[0].u_pipe.u_stages.u_skid.entry_side[entry]);

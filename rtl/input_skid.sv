@@ -23,6 +23,7 @@ module input_skid #(
   input  logic            side_lower,
 
   input  logic            take,
+  input  logic            settled,
   output logic            head_valid,
   output logic [127:0]    head_data,
   output logic [SIDE-1:0] head_side,
@@ -146,11 +147,27 @@ module input_skid #(
   // from flops alone and never looks at the port's valid, so one header more
   // than the lag can still arrive behind a stall, and the queue is sized for
   // it. The flop clears on the first edge that samples the reset pin low.
+  // Without a lag, a stall of an odd number of cycles leaves the pipe taking
+  // each header from the queue a cycle after its capture, which the count
+  // never shows in the ready phase, so at the full rate every later header
+  // waits that cycle too. Once the pipe has run a while without a hold, a
+  // header captured behind such a take makes ready skip a phase, so that
+  // the pipe falls back in step. In busy traffic the holds recur and the
+  // acceptance is kept.
+  logic popped;
+  logic late;
+
+  always_ff @(posedge clk) begin
+    popped <= pop & ~reset;
+  end
+
+  assign late = (LAG == 0) & capture_live & popped & settled;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !running) begin
       port_ready <= 1'b0;
     end else begin
-      port_ready <= phase & (count <= (POINTER_WIDTH+1)'(LAG));
+      port_ready <= phase & (count <= (POINTER_WIDTH+1)'(LAG)) & ~late;
     end
   end
 

@@ -701,7 +701,8 @@ module op_stages
   // ==========================================================================
   // Skid and entry
   // ==========================================================================
-  logic skid_valid;
+  logic       skid_valid;
+  logic [3:0] hold_history;
 
   input_skid #(
     .DEPTH (SKID_DEPTH),
@@ -720,6 +721,7 @@ module op_stages
     .capture_side (capture_older),
     .side_lower   (other_decide),
     .take         (enter),
+    .settled      (~|hold_history),
     .head_valid   (skid_valid),
     .head_data    (head_data),
     .head_side    (head_older),
@@ -728,6 +730,11 @@ module op_stages
   );
 
   assign enter = skid_valid & ~stage[HASH].valid & ~hold_hash;
+
+  // Holds of the last four cycles, for the skid's ready
+  always_ff @(posedge clk) begin
+    hold_history <= reset ? '0 : {hold_history[2:0], hold_last};
+  end
 
   // ==========================================================================
   // Next state of the stages
