@@ -14,8 +14,11 @@ module bucket_gate_proof
   input  logic [4:0]              other_valid,
   input  logic [6:0]              other_comm  [5],
   input  logic [9:0]              other_place [5],
-  input  logic [4:0]              other_universal,
-  input  logic [1:0]              other_kind  [5],
+  input  logic [2:0]              other_kind  [5],
+  input  logic [1:0]              other_queue_valid,
+  input  logic [6:0]              other_queue_comm  [2],
+  input  logic [1:0]              other_queue_bank  [2],
+  input  logic [2:0]              other_queue_kind  [2],
   input  logic [2:0]              other_pending,
   input  logic                    other_captured,
   input  logic                    other_decide,
@@ -63,8 +66,11 @@ module bucket_gate_proof
     logic [4:0]              stage_valid;
     logic [6:0]              stage_comm  [5];
     logic [9:0]              stage_place [5];
-    logic [4:0]              stage_universal;
-    logic [1:0]              stage_kind  [5];
+    logic [2:0]              stage_kind  [5];
+    logic [2:0]              queue_valid;
+    logic [6:0]              queue_comm  [3];
+    logic [1:0]              queue_bank  [3];
+    logic [2:0]              queue_kind  [3];
     logic [3:0]              hash_older;
     logic                    decide;
     logic [KEY_WIDTH-1:0]    decide_key;
@@ -143,7 +149,15 @@ module bucket_gate_proof
         assert (g_copy[1].stage_kind[stage] == g_copy[0].stage_kind[stage]);
       end
     end
-    assert (g_copy[1].stage_universal == g_copy[0].stage_universal);
+    // and a skid entry's with its own
+    assert (g_copy[1].queue_valid == g_copy[0].queue_valid);
+    for (int entry = 0; entry < 3; entry++) begin
+      if (g_copy[0].queue_valid[entry]) begin
+        assert (g_copy[1].queue_comm[entry] == g_copy[0].queue_comm[entry]);
+        assert (g_copy[1].queue_bank[entry] == g_copy[0].queue_bank[entry]);
+        assert (g_copy[1].queue_kind[entry] == g_copy[0].queue_kind[entry]);
+      end
+    end
     assert (g_copy[1].hash_older == g_copy[0].hash_older);
     assert (g_copy[1].decide == g_copy[0].decide);
     assert (g_copy[1].decide_key == g_copy[0].decide_key);
@@ -251,10 +265,12 @@ module bucket_gate_proof
     assert (g_copy[1].u_pipe.u_stages.u_skid.read_pointer == g_copy[0].u_pipe.u_stages.u_skid.read_pointer);
     assert (g_copy[1].u_pipe.u_stages.u_skid.count == g_copy[0].u_pipe.u_stages.u_skid.count);
     assert (g_copy[1].u_pipe.u_stages.u_skid.port_ready == g_copy[0].u_pipe.u_stages.u_skid.port_ready);
+    assert (g_copy[1].u_pipe.u_stages.u_skid.entry_valid == g_copy[0].u_pipe.u_stages.u_skid.entry_valid);
     assert (g_copy[1].u_pipe.u_stages.u_skid.popped == g_copy[0].u_pipe.u_stages.u_skid.popped);
     assert (g_copy[1].u_pipe.u_stages.hold_history == g_copy[0].u_pipe.u_stages.hold_history);
     for (int entry = 0; entry < 3; entry++) begin
       assert (g_copy[1].u_pipe.u_stages.u_skid.entry_data[entry] == g_copy[0].u_pipe.u_stages.u_skid.entry_data[entry]);
+      assert (g_copy[1].u_pipe.u_stages.u_skid.entry_label[entry] == g_copy[0].u_pipe.u_stages.u_skid.entry_label[entry]);
       assert (g_copy[1].u_pipe.u_stages.u_skid.entry_side[entry] == g_copy[0].u_pipe.u_stages.u_skid.entry_side[entry]);
     end
 

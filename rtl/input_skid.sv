@@ -5,6 +5,7 @@ module input_skid #(
   parameter int DEPTH         = 2,
   parameter int LAG           = 0,
   parameter int SIDE          = 4,
+  parameter int LABEL         = 2,
   parameter int POINTER_WIDTH = $clog2(DEPTH)
 ) (
   input  logic         clk,
@@ -22,13 +23,22 @@ module input_skid #(
   input  logic [SIDE-1:0] capture_side,
   input  logic            side_lower,
 
-  input  logic            take,
-  input  logic            settled,
-  output logic            head_valid,
-  output logic [127:0]    head_data,
-  output logic [SIDE-1:0] head_side,
+  // Label made from the captured header and kept with it
+  output logic [127:0]     capture_word,
+  input  logic [LABEL-1:0] capture_label,
+
+  input  logic             take,
+  input  logic             settled,
+  output logic             head_valid,
+  output logic [127:0]     head_data,
+  output logic [SIDE-1:0]  head_side,
   output logic [POINTER_WIDTH:0] queued,
-  output logic            captured
+  output logic             captured,
+
+  // Queued headers, and those whose count is down to zero
+  output logic [127:0]     entry_data  [DEPTH],
+  output logic [LABEL-1:0] entry_label [DEPTH],
+  output logic [DEPTH-1:0] entry_ahead
 );
 
   // --------------------------------------------------------------------------
@@ -56,8 +66,8 @@ module input_skid #(
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH:0]   count;
   logic [POINTER_WIDTH:0]   count_next;
-  logic [127:0]             entry_data [DEPTH];
   logic [SIDE-1:0]          entry_side [DEPTH];
+  logic [DEPTH-1:0]         entry_valid;
   logic                     queue_empty;
   logic                     push;
   logic                     pop;
@@ -68,9 +78,12 @@ module input_skid #(
   assign pop         = take & ~queue_empty;
   assign push        = capture_live & ~(take & queue_empty & (LAG == 0));
 
+  assign capture_word = capture_data;
+
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic         entry_clk;
-    logic [127:0] data;
+    logic             entry_clk;
+    logic [127:0]     data;
+    logic [LABEL-1:0] label;
 
     clock_gate u_entry_gate (
       .clk         (clk),
@@ -80,10 +93,13 @@ module input_skid #(
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= capture_data;
+      data  <= capture_data;
+      label <= capture_label;
     end
 
-    assign entry_data[entry] = data;
+    assign entry_data[entry]  = data;
+    assign entry_label[entry] = label;
+    assign entry_ahead[entry] = entry_valid[entry] & (entry_side[entry] == '0);
   end
 
   assign count_next = count + (POINTER_WIDTH+1)'(push) - (POINTER_WIDTH+1)'(pop);
@@ -104,7 +120,15 @@ module input_skid #(
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
+      entry_valid   <= '0;
     end else begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        if (push && write_pointer == POINTER_WIDTH'(entry)) begin
+          entry_valid[entry] <= 1'b1;
+        end else if (pop && read_pointer == POINTER_WIDTH'(entry)) begin
+          entry_valid[entry] <= 1'b0;
+        end
+      end
       if (push) begin
         write_pointer <= (write_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
@@ -180,6 +204,8 @@ module input_skid #(
         else $error("take from an empty skid");
       assert (!(push && count == (POINTER_WIDTH+1)'(DEPTH)))
         else $error("skid overrun");
+      assert ($countones(entry_valid) == int'(count))
+        else $error("skid entries out of step with the count");
     end
   end
 

@@ -8,6 +8,7 @@ module op_stages
   parameter int DEPTH      = SHADOW_DEPTH,
   parameter int SKID_DEPTH = 2,
   parameter int SKID_LAG   = 0,
+  parameter int OTHER_SKID = 3,
   parameter int EXTRA      = 8
 ) (
   input  logic                 clk,
@@ -27,12 +28,15 @@ module op_stages
   output logic                 enter,
   input  op_t                  enter_op,
 
-  // Own stages, for the other pipe
+  // Own stages and skid, for the other pipe
   output logic [4:0]           stage_valid,
   output logic [6:0]           stage_comm  [5],
   output logic [9:0]           stage_place [5],
-  output logic [4:0]           stage_universal,
-  output logic [1:0]           stage_kind  [5],
+  output logic [2:0]           stage_kind  [5],
+  output logic [SKID_DEPTH-1:0] queue_valid,
+  output logic [6:0]           queue_comm  [SKID_DEPTH],
+  output logic [1:0]           queue_bank  [SKID_DEPTH],
+  output logic [2:0]           queue_kind  [SKID_DEPTH],
   output logic [3:0]           hash_older,
   output logic                 decide,
   output logic [KEY_WIDTH-1:0] decide_key,
@@ -41,12 +45,15 @@ module op_stages
   output logic [2:0]           pending,
   output logic                 captured,
 
-  // Other pipe's stages
+  // Other pipe's stages and skid
   input  logic [4:0]           other_valid,
   input  logic [6:0]           other_comm  [5],
   input  logic [9:0]           other_place [5],
-  input  logic [4:0]           other_universal,
-  input  logic [1:0]           other_kind  [5],
+  input  logic [2:0]           other_kind  [5],
+  input  logic [OTHER_SKID-1:0] other_queue_valid,
+  input  logic [6:0]           other_queue_comm  [OTHER_SKID],
+  input  logic [1:0]           other_queue_bank  [OTHER_SKID],
+  input  logic [2:0]           other_queue_kind  [OTHER_SKID],
   input  logic [2:0]           other_pending,
   input  logic                 other_captured,
   input  logic                 other_decide,
@@ -157,11 +164,54 @@ module op_stages
   localparam int SECOND = 3;
   localparam int DECIDE = 4;
 
-  // What a sure match may pass behind a walk
-  localparam logic [1:0] KIND_OTHER = 2'd0;
-  localparam logic [1:0] KIND_EXACT = 2'd1;
-  localparam logic [1:0] KIND_ROW   = 2'd2;
-  localparam logic [1:0] KIND_SEQ   = 2'd3;
+  // What an operation shares with a sure match that may pass it
+  localparam logic [2:0] KIND_OTHER  = 3'd0;  // anything
+  localparam logic [2:0] KIND_EXACT  = 3'd1;  // exact POST: bucket
+  localparam logic [2:0] KIND_ROW    = 3'd2;  // communicator
+  localparam logic [2:0] KIND_SEQ    = 3'd3;  // nothing
+  localparam logic [2:0] KIND_BUCKET = 3'd4;  // READ_BUCKET: bucket
+  localparam logic [2:0] KIND_ENTRY  = 3'd5;  // READ_ENTRY: bank
+  localparam logic [2:0] KIND_REMOVE = 3'd6;  // bucket or communicator
+  localparam logic [2:0] KIND_PAIR   = 3'd7;  // wildcard POST, arrival: bucket or communicator
+
+  // Every post-pipe operation but a POST is a configuration packet, which
+  // any operation of the other pipe waits for
+  function automatic logic universal(input logic [2:0] kind);
+    return (kind != KIND_EXACT) & (kind != KIND_PAIR);
+  endfunction
+
+  // A packet in the skid carries only the bank of its key, so the packets
+  // that name a bank or bucket of their own count as anything there.
+  function automatic logic [2:0] kind_of(input logic [3:0] opcode, input logic exact_post, input logic placed);
+    logic [2:0] kind;
+    case (opcode)
+      OP_POST:         kind = exact_post ? KIND_EXACT : KIND_PAIR;
+      OP_READ_BUCKET:  kind = placed ? KIND_BUCKET : KIND_OTHER;
+      OP_READ_ENTRY:   kind = placed ? KIND_ENTRY : KIND_OTHER;
+      OP_REMOVE_ENTRY: kind = KIND_REMOVE;
+      OP_READ_COMM:    kind = KIND_ROW;
+      OP_SET_COMM:     kind = KIND_ROW;
+      OP_WRITE_SEQ:    kind = KIND_SEQ;
+      default:         kind = KIND_OTHER;
+    endcase
+    return ARRIVAL ? KIND_PAIR : kind;
+  endfunction
+
+  // Whether an older operation of the other pipe holds the one at DECIDE.
+  // A passing sure match waits only for what can change its match or see it.
+  function automatic logic holds(input logic [2:0] kind, input logic same_comm, input logic same_place,
+                                 input logic same_bank, input logic own_universal, input logic pass);
+    logic held;
+    case (kind)
+      KIND_EXACT, KIND_BUCKET: held = same_place;
+      KIND_ROW:                held = same_comm;
+      KIND_SEQ:                held = 1'b0;
+      KIND_ENTRY:              held = same_bank;
+      KIND_REMOVE, KIND_PAIR:  held = same_place | same_comm;
+      default:                 held = 1'b1;
+    endcase
+    return pass ? held : universal(kind) | own_universal | same_comm | same_place;
+  endfunction
 
   // ==========================================================================
   // Snoop
@@ -241,6 +291,7 @@ module op_stages
   logic             hold_last;
   logic             commit_valid;
   logic             commit_hold;
+  logic             walker_busy;
 
   // Reads whose data arrives in the stage that the operation has moved to
   logic             table_pending [2];
@@ -260,20 +311,16 @@ module op_stages
 
   always_comb begin
     for (int index = HASH; index <= DECIDE; index++) begin
-      stage_valid[index]     = stage[index].valid;
-      stage_comm[index]      = stage[index].key[6:0];
-      stage_place[index]     = {stage[index].bank, stage[index].bucket};
-      stage_universal[index] = stage[index].valid & ~ARRIVAL & (stage[index].opcode != OP_POST);
-      case (stage[index].opcode)
-        OP_POST:      stage_kind[index] = stage[index].search ? KIND_EXACT : KIND_OTHER;
-        OP_READ_COMM: stage_kind[index] = KIND_ROW;
-        OP_SET_COMM:  stage_kind[index] = KIND_ROW;
-        OP_WRITE_SEQ: stage_kind[index] = KIND_SEQ;
-        default:      stage_kind[index] = KIND_OTHER;
-      endcase
-      if (ARRIVAL) begin
-        stage_kind[index] = KIND_OTHER;
-      end
+      stage_valid[index] = stage[index].valid;
+      stage_comm[index]  = stage[index].key[6:0];
+      stage_place[index] = {stage[index].bank, stage[index].bucket};
+      stage_kind[index]  = kind_of(stage[index].opcode, stage[index].search, 1'b1);
+    end
+
+    // A PRQ removal may decide once its walk is over, and the free bitmap
+    // takes one release a cycle, so it is passed only while it walks.
+    if (stage[DECIDE].opcode == OP_REMOVE_ENTRY && !stage[DECIDE].fields[FIELD_QUEUE] && !walker_busy) begin
+      stage_kind[DECIDE] = KIND_OTHER;
     end
   end
 
@@ -284,10 +331,10 @@ module op_stages
   // ==========================================================================
   // Each operation counts the other pipe's undecided operations that were
   // accepted before it, from the cycle after its acceptance. The other pipe
-  // decides in order, so those are the ones nearest its DECIDE stage, and
-  // any beyond its HASH stage still wait in its skid.
+  // decides in order, so those are the ones nearest its DECIDE stage. A
+  // packet in the other skid is older when its own count is zero, since the
+  // operation at DECIDE is the oldest undecided one of this pipe.
   logic [2:0] other_rank [5];
-  logic [2:0] other_count;
   logic [3:0] capture_older;
   logic [3:0] head_older;
   logic [2:0] stage_count;
@@ -301,7 +348,6 @@ module op_stages
     end
   end
 
-  assign other_count   = other_rank[HASH] + {2'b0, other_valid[HASH]};
   assign capture_older = {1'b0, other_pending} + {3'b0, ~ARRIVAL & other_captured};
   assign stage_count   = {2'b0, stage[HASH].valid} + {2'b0, stage[BUCKET].valid} + {2'b0, stage[HEAD].valid}
                        + {2'b0, stage[SECOND].valid} + {2'b0, stage[DECIDE].valid};
@@ -309,19 +355,16 @@ module op_stages
 
   // An arrival that is sure to match at its first or second entry passes the
   // older post-pipe operations that can neither change the match nor see it:
-  // exact POSTs of other buckets, row reads and writes of other
-  // communicators, and WRITE_SEQ. Operations still in the other skid are
-  // always waited for. The match changes no communicator row and leaves no
-  // exception, so an exception of one of those POSTs disables the
-  // communicator only after the arrival. Every other commit of the other
-  // pipe that could change the match comes from an operation that the
-  // arrival waits for, or that waits for it.
+  // exact POSTs and bucket reads of other buckets, row reads and writes of
+  // other communicators, entry reads of other banks, removals of other
+  // buckets and communicators, and WRITE_SEQ. In the skid only the bank of a
+  // packet is known, so there the bucket tests take the bank. The match
+  // changes no communicator row and leaves no exception, so an exception of
+  // one of those POSTs disables the communicator only after the arrival.
+  // Every other commit of the other pipe that could change the match comes
+  // from an operation that the arrival waits for, or that waits for it.
   logic decide_match;
   logic passing;
-  logic same_comm  [5];
-  logic same_place [5];
-  logic held_wait  [5];
-  logic usual_wait [5];
 
   // The flag was made before this cycle's commits, so a commit of the other
   // pipe into the arrival's PRQ bank, or a disable of its communicator, stops
@@ -337,21 +380,26 @@ module op_stages
                         & ~(stage[DECIDE].second.read & stage[DECIDE].second.error);
 
   always_comb begin
-    order_wait = (stage[DECIDE].barrier & (stage[DECIDE].older != '0))
-               | (stage[DECIDE].older > {1'b0, other_count});
+    logic own_universal;
+    logic same_comm;
+    logic same_place;
+    logic same_bank;
+    own_universal = universal(stage_kind[DECIDE]);
+    order_wait    = stage[DECIDE].barrier & (stage[DECIDE].older != '0);
     for (int index = HASH; index <= DECIDE; index++) begin
-      same_comm[index]  = other_comm[index] == stage[DECIDE].key[6:0];
-      same_place[index] = other_place[index] == {stage[DECIDE].bank, stage[DECIDE].bucket};
-      usual_wait[index] = other_universal[index] | stage_universal[DECIDE] | same_comm[index]
-                        | same_place[index];
-      case (other_kind[index])
-        KIND_EXACT: held_wait[index] = same_place[index];
-        KIND_ROW:   held_wait[index] = same_comm[index];
-        KIND_SEQ:   held_wait[index] = 1'b0;
-        default:    held_wait[index] = usual_wait[index];
-      endcase
+      same_comm  = other_comm[index] == stage[DECIDE].key[6:0];
+      same_place = other_place[index] == {stage[DECIDE].bank, stage[DECIDE].bucket};
+      same_bank  = other_place[index][9:8] == stage[DECIDE].bank;
       if (other_valid[index] && {1'b0, other_rank[index]} < stage[DECIDE].older
-          && (passing ? held_wait[index] : usual_wait[index])) begin
+          && holds(other_kind[index], same_comm, same_place, same_bank, own_universal, passing)) begin
+        order_wait = 1'b1;
+      end
+    end
+    for (int entry = 0; entry < OTHER_SKID; entry++) begin
+      same_comm = other_queue_comm[entry] == stage[DECIDE].key[6:0];
+      same_bank = other_queue_bank[entry] == stage[DECIDE].bank;
+      if (other_queue_valid[entry]
+          && holds(other_queue_kind[entry], same_comm, same_bank, same_bank, own_universal, passing)) begin
         order_wait = 1'b1;
       end
     end
@@ -541,7 +589,6 @@ module op_stages
   logic [7:0]   walk_start;
   logic         walk_previous_valid;
   logic [7:0]   walk_previous;
-  logic         walker_busy;
   logic         walker_done;
   logic         walker_found;
   logic [7:0]   walker_index;
@@ -701,33 +748,59 @@ module op_stages
   // ==========================================================================
   // Skid and entry
   // ==========================================================================
-  logic       skid_valid;
-  logic [3:0] hold_history;
+  // The bank of a header's key is made as it enters the skid and kept with
+  // it, for the order wait of the other pipe. A skid entry is held against
+  // every operation of its bank, which saves the bucket bits.
+  logic         skid_valid;
+  logic [3:0]   hold_history;
+  logic [127:0] capture_word;
+  logic [1:0]   capture_bank;
+  logic [127:0] queue_data [SKID_DEPTH];
+
+  key_hash u_hash (
+    .key    (capture_word[KEY_WIDTH-1:0]),
+    .bank   (capture_bank),
+    .bucket ()
+  );
 
   input_skid #(
     .DEPTH (SKID_DEPTH),
     .LAG   (SKID_LAG),
-    .SIDE  (4)
+    .SIDE  (4),
+    .LABEL (2)
   ) u_skid (
-    .clk          (clk),
-    .reset        (reset),
-    .rst_n        (rst_n),
-    .running      (running),
-    .scan_en      (scan_en),
-    .port_valid   (port_valid),
-    .port_data    (port_data),
-    .port_ready   (port_ready),
-    .phase        (ready_phase),
-    .capture_side (capture_older),
-    .side_lower   (other_decide),
-    .take         (enter),
-    .settled      (~|hold_history),
-    .head_valid   (skid_valid),
-    .head_data    (head_data),
-    .head_side    (head_older),
-    .queued       (queued),
-    .captured     (captured)
+    .clk           (clk),
+    .reset         (reset),
+    .rst_n         (rst_n),
+    .running       (running),
+    .scan_en       (scan_en),
+    .port_valid    (port_valid),
+    .port_data     (port_data),
+    .port_ready    (port_ready),
+    .phase         (ready_phase),
+    .capture_side  (capture_older),
+    .side_lower    (other_decide),
+    .capture_word  (capture_word),
+    .capture_label (capture_bank),
+    .take          (enter),
+    .settled       (~|hold_history),
+    .head_valid    (skid_valid),
+    .head_data     (head_data),
+    .head_side     (head_older),
+    .queued        (queued),
+    .captured      (captured),
+    .entry_data    (queue_data),
+    .entry_label   (queue_bank),
+    .entry_ahead   (queue_valid)
   );
+
+  // Packet bits 72:71 are the wildcard flags
+  always_comb begin
+    for (int entry = 0; entry < SKID_DEPTH; entry++) begin
+      queue_comm[entry] = queue_data[entry][6:0];
+      queue_kind[entry] = kind_of(queue_data[entry][127:124], ~|queue_data[entry][72:71], 1'b0);
+    end
+  end
 
   assign enter = skid_valid & ~stage[HASH].valid & ~hold_hash;
 

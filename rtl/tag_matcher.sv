@@ -63,8 +63,11 @@ module tag_matcher (
   logic [4:0]           arrival_valid;
   logic [6:0]           arrival_comm  [5];
   logic [9:0]           arrival_place [5];
-  logic [4:0]           arrival_universal;
-  logic [1:0]           arrival_kind [5];
+  logic [2:0]           arrival_kind [5];
+  logic [1:0]           arrival_queue_valid;
+  logic [6:0]           arrival_queue_comm  [2];
+  logic [1:0]           arrival_queue_bank  [2];
+  logic [2:0]           arrival_queue_kind  [2];
   logic [2:0]           arrival_pending;
   logic                 arrival_captured;
   logic                 arrival_decide;
@@ -73,8 +76,11 @@ module tag_matcher (
   logic [4:0]           post_valid_stages;
   logic [6:0]           post_comm  [5];
   logic [9:0]           post_place [5];
-  logic [4:0]           post_universal;
-  logic [1:0]           post_kind    [5];
+  logic [2:0]           post_kind    [5];
+  logic [2:0]           post_queue_valid;
+  logic [6:0]           post_queue_comm  [3];
+  logic [1:0]           post_queue_bank  [3];
+  logic [2:0]           post_queue_kind  [3];
   logic [3:0]           post_hash_older;
   logic [2:0]           post_pending;
   logic                 post_captured;
@@ -266,8 +272,11 @@ module tag_matcher (
     .stage_valid          (arrival_valid),
     .stage_comm           (arrival_comm),
     .stage_place          (arrival_place),
-    .stage_universal      (arrival_universal),
     .stage_kind           (arrival_kind),
+    .queue_valid          (arrival_queue_valid),
+    .queue_comm           (arrival_queue_comm),
+    .queue_bank           (arrival_queue_bank),
+    .queue_kind           (arrival_queue_kind),
     .decide               (arrival_decide),
     .decide_key           (arrival_decide_key),
     .busy                 (arrival_busy),
@@ -276,8 +285,11 @@ module tag_matcher (
     .other_valid          (post_valid_stages),
     .other_comm           (post_comm),
     .other_place          (post_place),
-    .other_universal      (post_universal),
     .other_kind           (post_kind),
+    .other_queue_valid    (post_queue_valid),
+    .other_queue_comm     (post_queue_comm),
+    .other_queue_bank     (post_queue_bank),
+    .other_queue_kind     (post_queue_kind),
     .other_pending        (post_pending),
     .other_captured       (post_captured),
     .other_decide         (post_decide),
@@ -372,8 +384,11 @@ module tag_matcher (
     .stage_valid         (post_valid_stages),
     .stage_comm          (post_comm),
     .stage_place         (post_place),
-    .stage_universal     (post_universal),
     .stage_kind          (post_kind),
+    .queue_valid         (post_queue_valid),
+    .queue_comm          (post_queue_comm),
+    .queue_bank          (post_queue_bank),
+    .queue_kind          (post_queue_kind),
     .hash_older          (post_hash_older),
     .decide              (post_decide),
     .decide_key          (post_decide_key),
@@ -383,8 +398,11 @@ module tag_matcher (
     .other_valid         (arrival_valid),
     .other_comm          (arrival_comm),
     .other_place         (arrival_place),
-    .other_universal     (arrival_universal),
     .other_kind          (arrival_kind),
+    .other_queue_valid   (arrival_queue_valid),
+    .other_queue_comm    (arrival_queue_comm),
+    .other_queue_bank    (arrival_queue_bank),
+    .other_queue_kind    (arrival_queue_kind),
     .other_pending       (arrival_pending),
     .other_captured      (arrival_captured),
     .other_decide        (arrival_decide),
