@@ -51,6 +51,7 @@ module bucket_gate_proof
   input  logic                    comm_returned,
   input  logic [RETURNS_WIDTH-1:0] comm_returns,
   input  logic                    comm_unseen,
+  input  logic                    comm_seen_ready,
   input  logic                    comm_held,
   input  logic                    result_ready
 );
@@ -268,6 +269,7 @@ module bucket_gate_proof
     assert (g_copy[1].u_pipe.u_stages.u_skid.entry_valid == g_copy[0].u_pipe.u_stages.u_skid.entry_valid);
     assert (g_copy[1].u_pipe.u_stages.u_skid.popped == g_copy[0].u_pipe.u_stages.u_skid.popped);
     assert (g_copy[1].u_pipe.u_stages.hold_history == g_copy[0].u_pipe.u_stages.hold_history);
+    assert (g_copy[1].u_pipe.u_stages.match_history == g_copy[0].u_pipe.u_stages.match_history);
     for (int entry = 0; entry < 3; entry++) begin
       assert (g_copy[1].u_pipe.u_stages.u_skid.entry_data[entry] == g_copy[0].u_pipe.u_stages.u_skid.entry_data[entry]);
       assert (g_copy[1].u_pipe.u_stages.u_skid.entry_label[entry] == g_copy[0].u_pipe.u_stages.u_skid.entry_label[entry]);

@@ -753,6 +753,7 @@ module op_stages
   // every operation of its bank, which saves the bucket bits.
   logic         skid_valid;
   logic [3:0]   hold_history;
+  logic [3:0]   match_history;
   logic [127:0] capture_word;
   logic [1:0]   capture_bank;
   logic [127:0] queue_data [SKID_DEPTH];
@@ -783,7 +784,7 @@ module op_stages
     .capture_word  (capture_word),
     .capture_label (capture_bank),
     .take          (enter),
-    .settled       (~|hold_history),
+    .settled       (~|hold_history & |match_history),
     .head_valid    (skid_valid),
     .head_data     (head_data),
     .head_side     (head_older),
@@ -804,9 +805,13 @@ module op_stages
 
   assign enter = skid_valid & ~stage[HASH].valid & ~hold_hash;
 
-  // Holds of the last four cycles, for the skid's ready
+  // Holds and taken entries of the last four cycles, for the skid's ready
+  // A fall back in step costs the port an acceptance slot. It is made only
+  // while the pipe takes entries, whose reads meet the other pipe's appends
+  // in the same banks; a pipe that only appends keeps its slots.
   always_ff @(posedge clk) begin
-    hold_history <= reset ? '0 : {hold_history[2:0], hold_last};
+    hold_history  <= reset ? '0 : {hold_history[2:0], hold_last};
+    match_history <= reset ? '0 : {match_history[2:0], decide & remove_entry};
   end
 
   // ==========================================================================
