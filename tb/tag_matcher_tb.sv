@@ -1136,8 +1136,8 @@ module tag_matcher_tb;
     $display("FIGURE prq_second_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 13, 13));
     $display("FIGURE umq_second_arrival_cycles_per_op %0.3f", cycles_per_operation(STREAM_ARRIVAL, 14, 14));
     $display("FIGURE umq_second_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 14, 14));
-    // Figures of run F14, and the posts of release 1.5 (runs F12 and F13)
-    check_stated_rate(13, "PRQ second entries, buckets of two", 2.524, 2.188);
+    // Figures of run F15
+    check_stated_rate(13, "PRQ second entries, buckets of two", 2.503, 2.188);
     check_stated_rate(14, "UMQ second entries, buckets of two", 2.471, 2.471);
 
     // Bank conflicts: one bank, then a uniform bank draw
@@ -1145,9 +1145,9 @@ module tag_matcher_tb;
     second_entry_window(16, STREAM_POST, BANKS_UNIFORM, 7'd14);
     second_entry_window(17, STREAM_ARRIVAL, BANKS_ONE, 7'd15);
     second_entry_window(18, STREAM_ARRIVAL, BANKS_UNIFORM, 7'd16);
-    // Figures of run F14, and the posts of release 1.5 (run R4) in the uniform draw
+    // Figures of run F15
     check_stated_rate(15, "PRQ second entries in one bank", 7.081, 5.784);
-    check_stated_rate(16, "PRQ second entries, uniform bank draw", 2.639, 2.408);
+    check_stated_rate(16, "PRQ second entries, uniform bank draw", 2.628, 2.304);
     check_stated_rate(17, "UMQ second entries in one bank", 6.595, 6.919);
     check_stated_rate(18, "UMQ second entries, uniform bank draw", 2.754, 2.754);
 
@@ -1158,8 +1158,8 @@ module tag_matcher_tb;
     $display("FIGURE prq_middle_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 19, 19));
     $display("FIGURE umq_middle_arrival_cycles_per_op %0.3f", cycles_per_operation(STREAM_ARRIVAL, 20, 20));
     $display("FIGURE umq_middle_post_cycles_per_op %0.3f", cycles_per_operation(STREAM_POST, 20, 20));
-    // Figures of run F14
-    check_stated_rate(19, "PRQ second entries, buckets of three", 2.576, 2.366);
+    // Figures of run F15
+    check_stated_rate(19, "PRQ second entries, buckets of three", 2.513, 2.262);
     check_stated_rate(20, "UMQ second entries, buckets of three", 2.398, 2.398);
   endtask
 
