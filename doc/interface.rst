@@ -108,14 +108,15 @@ and the pass of a sure match described below. In particular:
 
 An arrival whose bucket holds a matching receive at its head or second entry
 may take effect ahead of earlier post-pipe packets that can neither change
-its match nor see it: exact ``POST`` packets of other buckets, ``READ_COMM``
-and ``SET_COMM`` of other communicators, and ``WRITE_SEQ``. Both orders give
-the same results unless one of those ``POST`` packets of the arrival's
-communicator ends as an exception (``PARITY``, ``BANK_FULL`` or, behind
-another, ``COMM_DISABLED``). The communicator is then disabled after the
-arrival, which keeps its match as if it had been accepted first, and its
-result leaves ahead of the results of the packets that it passed. Packets
-that wait in the post pipe's input queue are not passed.
+its match nor see it: exact ``POST`` and ``READ_BUCKET`` packets of other
+buckets, ``READ_ENTRY`` packets of other banks, wildcard ``POST`` and
+``REMOVE_ENTRY`` packets of other buckets and other communicators,
+``READ_COMM`` and ``SET_COMM`` of other communicators, and ``WRITE_SEQ``.
+Both orders give the same results unless one of those ``POST`` packets of
+the arrival's communicator ends as an exception (``PARITY``, ``BANK_FULL``
+or, behind another, ``COMM_DISABLED``). The communicator is then disabled
+after the arrival, which keeps its match as if it had been accepted first,
+and its result leaves ahead of the results of the packets that it passed.
 
 Results of arrivals leave in arrival order, and results of post-pipe
 operations leave in post order. A post-pipe result never leaves ahead of the
@@ -541,31 +542,31 @@ workload run, which run after its other phases and are built as follows.
 5. Figure. A pipe's figure is the number of cycles from its first to its
    last acceptance in the window, divided by its operations less one.
 
-The rates of release 1.6 (run F14) over 192 buckets in all four banks are
+The rates of release 1.7 (run F15) over 192 buckets in all four banks are
 given below, in cycles an operation.
 
 =================================== ========= ======== ========
 Traffic                             Queue     Arrivals Posts
 =================================== ========= ======== ========
-Second entry, buckets of two        PRQ       2.524    2.293
+Second entry, buckets of two        PRQ       2.503    2.188
 Second entry, buckets of two        UMQ       2.471    2.471
-Second entry, buckets of three      PRQ       2.576    2.366
+Second entry, buckets of three      PRQ       2.513    2.262
 Second entry, buckets of three      UMQ       2.398    2.398
 =================================== ========= ======== ========
 
-The bank-conflict rates of run F14 are given below for
+The bank-conflict rates of run F15 are given below for
 buckets of two, in 112 buckets of bank 2 and in 192 buckets of the uniform
 draw. In one bank every access lands on one store, which serves per message
 a head read, a second read, about 1.5 fetch reads and 2.9 to 3.0
 write-backs, and the store then limits the rate. The testbench fails when
-one of these four windows runs slower than its figure.
+one of the eight windows runs slower than its figure.
 
 =================================== ========= ======== ========
 Window                              Queue     Arrivals Posts
 =================================== ========= ======== ========
 One bank, 112 buckets               PRQ       7.081    5.784
 One bank, 112 buckets               UMQ       6.595    6.919
-Uniform bank draw, 192 buckets      PRQ       2.639    2.440
+Uniform bank draw, 192 buckets      PRQ       2.628    2.304
 Uniform bank draw, 192 buckets      UMQ       2.754    2.754
 =================================== ========= ======== ========
 

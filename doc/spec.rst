@@ -214,22 +214,51 @@ communicator, or when one of them is a configuration packet.
 
 An arrival that is sure to match at its head or second entry does not wait
 for the older post-pipe operations that can neither change its match nor
-see it: exact ``POST`` operations of other buckets, ``READ_COMM`` and
-``SET_COMM`` of other communicators, and ``WRITE_SEQ``. Each post-pipe stage
-reports its kind for this purpose. The sure-match flag is made a cycle ahead
-from the stage's next contents, so the pass is dropped for a cycle in which
-the post pipe commits into the arrival's PRQ bank or disables its
+see it. The table below gives, for each kind of post-pipe operation, what
+still holds such an arrival. Each post-pipe stage reports its kind in three
+bits.
+
+======================== ====================================================
+Post-pipe operation      Holds a sure match when it is of
+======================== ====================================================
+Exact ``POST``           The arrival's bucket
+``READ_BUCKET``          The arrival's bucket
+``READ_ENTRY``           The arrival's bank
+Wildcard ``POST``        The arrival's bucket or communicator
+``REMOVE_ENTRY``         The arrival's bucket or communicator
+``READ_COMM``,           The arrival's communicator
+``SET_COMM``
+``WRITE_SEQ``            Never
+Any other                Always
+======================== ====================================================
+
+A removal of another bucket is still held for when it is of the arrival's
+communicator, because one that meets a parity error disables it. A PRQ
+removal at DECIDE is passed only while it walks, so that the two pipes never
+free entries of one queue in the same cycle. Packets still in the post skid
+are judged by the same table, except that a skid entry keeps only the bank
+of its key, made as the packet is captured. A skid packet of the arrival's
+bank therefore holds it wherever the table names the bucket, and a bucket or
+entry read in the skid always does. The sure-match flag is made a cycle
+ahead from the stage's next contents, so the pass is dropped for a cycle in
+which the post pipe commits into the arrival's PRQ bank or disables its
 communicator. A matching arrival neither changes a communicator row nor
 leaves an exception, and it commits to another bucket than the operations
 it passes, so the results differ from acceptance order only when one of
-those ``POST`` operations of the arrival's communicator ends as an
-exception, which then disables the communicator after the arrival, as the
-interface allows (*Message tag matcher: interface*, section Order).
-Operations still in the post skid, configuration packets that read or write
-queues or the shadow list, wildcard posts and operations of the arrival's
-own bucket are still waited for. A head match therefore keeps its latency
-behind a long walk of another bucket and the operations queued behind it,
-as it does behind a wildcard post.
+those operations of the arrival's communicator ends as an exception, which
+then disables the communicator after the arrival, as the interface allows
+(*Message tag matcher: interface*, section Order). A head match therefore
+keeps its latency behind a long walk of another bucket and the operations
+queued behind it, as it does behind a wildcard post.
+
+The arrival skid has no lag, so a stall of an odd number of cycles leaves
+the arrival pipe taking each header a cycle after its capture, and every
+later head match of a stream at the full rate would keep that cycle. When a
+header is captured behind such a take, the pipe has held for none of the
+last four cycles and it has taken a PRQ entry in them, ``arr_ready`` skips
+one phase so that the pipe falls back in step. The skip costs an acceptance
+slot, which only pays while the arrivals take entries, whose reads meet the
+posts' appends in the same banks.
 
 An operation
 that waits for an older one decides in the next cycle at the earliest, so
