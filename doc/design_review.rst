@@ -894,3 +894,85 @@ found L2a. The runs are recorded in *Run F14: release 1.6*.
        arrival's PRQ bank or disables its communicator.
      - ``head_match_behind_held_walk`` in ``test=latency``
 
+
+Release 1.6
+===========
+
+Release 1.6 was driven through its ports against the requirements and the
+interface at shadow depths of 12 and 18, which found three faults that its
+fixes had left or made (N1 to N3). The fixes found three more points on the
+way (N1a, N2a and N3a). The runs are recorded in *Run F15: release 1.7*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A communicator with its returned flag set and no traffic of its own
+       is refused at every ``SET_COMM`` once more than 32 returns of other
+       disabled communicators are taken between firmware's count and the
+       decision, for example one other stream every 8 cycles with a count
+       300 cycles old, or one every 24 to 400 cycles with a count
+       1,063 cycles old.
+     - Serious
+     - Each communicator row keeps the taken count just after its last
+       return was taken. An enable is refused only while a return of its
+       own communicator is held in the block or was taken after firmware's
+       count, or while that count lags by more than 61,440 results.
+     - ``enable_beside_late_counts`` and ``enable_return_bound`` in
+       ``test=exceptions``, the message model
+   * - N1a
+     - The 2,048 flops and 128 clock gates of those counts start the frozen
+       outline at 57.1% against the 54 +/- 1.5% aimed at, and no macro has
+       room for them.
+     - Minor
+     - Left as it is and listed in ``tb/pending``. The floorplan check
+       reports it as a listed miss.
+     - Run F15, the floorplan check
+   * - N2
+     - A head match waits for any older post-pipe packet still in the post
+       skid, so behind a walk of 8 or 30 entries with three to five exact
+       ``POST`` packets queued it answers in 11 to 34 cycles, and for any
+       ``REMOVE_ENTRY`` of another bucket, which holds it for the removal's
+       whole walk (14, 19 and 41 cycles for walks of 3, 8 and 30).
+     - Serious
+     - Each skid entry keeps the bank of its key, and a sure match passes
+       skid packets by the rules of the stages with the bank for the
+       bucket. It also passes bucket reads of other buckets, entry reads of
+       other banks, and wildcard posts and removals of other buckets and
+       communicators.
+     - ``head_match_behind_queued_posts`` and ``head_match_behind_removal``
+       in ``test=latency``
+   * - N2a
+     - Once an arrival no longer waited there, a stall of one cycle left the
+       arrival pipe taking every later header of a full-rate stream a cycle
+       after its capture, and release 1.6's head-match case answered in 10
+       cycles.
+     - Serious
+     - After an odd stall, ``arr_ready`` skips one phase so that the pipe
+       falls back in step.
+     - ``head_match_behind_held_walk`` in ``test=latency``
+   * - N3
+     - The pass of a sure match slowed the posts of two rate windows past
+       release 1.5's figures: 2.293 against 2.188 and 2.440 against 2.408
+       cycles an operation.
+     - Minor
+     - The fall back in step of N2a, which also re-phases the arrivals after
+       a pass, brings the posts to 2.188 and 2.304. With the pass the post
+       pipe had waited for write room 26 cycles against 12 in the PRQ window
+       of buckets of two. How the phase causes that was not traced further,
+       and other hold windows for the fall back (2 to 32 cycles) each broke
+       a figure or the latency run.
+     - ``test=workload``, which holds all eight windows to their figures
+   * - N3a
+     - The fall back in step after every odd stall slowed the UMQ window of
+       buckets of three from 2.398 to 2.461, where the arrivals only append.
+     - Minor
+     - The fall back is made only while the arrival pipe took a PRQ entry
+       in the last four cycles.
+     - ``test=workload``

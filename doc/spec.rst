@@ -66,8 +66,8 @@ Communicator state    128 rows of enable, returned flag, pending flag,
 Result stage          Output register at the east edge, arrival results first,
                       queue for post-pipe results
 Reset and init        Two pin flops, pipelined fanout tree, bucket-word walk
-Clock gates           ICG wrappers on register groups (256) and on the SRAM
-                      clocks (16), 272 in all
+Clock gates           ICG wrappers on register groups (384) and on the SRAM
+                      clocks (16), 400 in all
 ===================== =========================================================
 
 Each bank holds one ``fakeram7_256x32`` bucket table and one
@@ -797,6 +797,16 @@ of run F14 holds 115,248 standard cells besides the taps and the fill, with
 16,150 um\ :sup:`2` of standard-cell area, and sign-off reads a utilisation
 of 59.7%.
 
+Release 1.7 keeps the count of each communicator's last taken return in its
+row (2,048 flops and 128 clock gates) in place of the history of 32, and
+synthesizes to 94,892 cells with 18,497 registers. The outline starts at
+57.1%, above the 54 +/- 1.5% aimed at, and the miss is listed, because no
+macro has room for those counts and a count in each row is the one form of
+the enable refusal that meets the interface. The final layout of run F15
+holds 120,561 standard cells besides the taps and the fill, with
+17,304 um\ :sup:`2` of standard-cell area, and sign-off reads a utilisation
+of 62.0%.
+
 The estimate allowed far fewer registers than the design holds. The 16,043
 registers take 4,679 um\ :sup:`2`, or 38% of the synthesized standard-cell
 area, before the scan swap enlarges them and the clock tree and hold repair
@@ -1233,8 +1243,14 @@ Run                        Traffic and checks
                            one-cycle port conflict, behind walks of 0 to 60
                            entries of another bucket, and behind walks of 3,
                            8 and 30 entries with a full PRQ bank or a
-                           ``POST`` or ``READ_COMM`` held behind them, each
-                           held to 9 edges
+                           ``POST`` or ``READ_COMM`` held behind them, behind
+                           walks of 8 and 30 entries with one to five exact
+                           ``POST`` packets of the arrival's communicator or
+                           another still in the post skid, and behind a
+                           ``REMOVE_ENTRY`` of another bucket that walks 3, 8
+                           or 30 entries, each held to 9 edges, with
+                           counterparts whose queued packet meets the arrival
+                           and keeps acceptance order
 ``test=backpressure``      ``res_ready`` low for random spans while both pipes
                            run, post result queue filled
 ``test=order``             Interacting operations of both pipes in flight
@@ -1251,7 +1267,7 @@ Run                        Traffic and checks
                            every slot of the entry write buffer
 ``test=exceptions``        Every exception cause that the ports can reach,
                            the operations after it going to firmware, removal
-                           and enable again, then sixteen firmware cases:
+                           and enable again, then seventeen firmware cases:
                            shadow removal after a disable, enable against
                            returned arrivals, removal in a chain in use, long
                            walk against appends, exception order, enable
@@ -1259,11 +1275,15 @@ Run                        Traffic and checks
                            enable beside another communicator's unseen
                            return, returns count wrap, the returned flag of
                            every communicator, enable beside other
-                           communicators' returns, the bound of 32 taken
-                           results, enable against an own unseen return, and
-                           the outcomes of the pass of a sure match, an
-                           enable after its return left every queue slot,
-                           and the pass at the post pipe's BUCKET stage
+                           communicators' returns, the bound of 61,440 taken
+                           results with counts that wrap past an own return,
+                           enable against an own unseen return, the
+                           outcomes of the pass of a sure match, an enable
+                           after its return left every queue slot, the pass
+                           at the post pipe's BUCKET stage, and an enable
+                           beside one to sixteen streams of other returns
+                           with firmware's count taken 300 or 1,063 cycles
+                           before the packet
 ``test=sequence_wrap``     Post counter preset near wrap, exact and wildcard
                            receives on both sides of it
 ``test=reset_idle``        Reset alone, the outputs during reset and the init

@@ -85,6 +85,9 @@ M8  2eae1f9  mutants      n/a      n/a      n/a       n/a      n/a   n/a        
 L27 ac7fdc5  routed, GDS  +24.0    0        +10.4     n/a      0     n/a        release-1-6
 F14 c6f656c  sign-off     +22.4    0        +11.8     3,525    0     16,150     release-1-6
 M9  c6f656c  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
+L28 f6ccfd4  global route +12.4    0        +15.0     3,132    n/a   n/a        release-1-7
+F15 5d5e9e5  sign-off     +36.1    0        +11.9     2,476    0     17,304     release-1-7
+M10 5d5e9e5  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
@@ -119,8 +122,11 @@ L27 built the first form of the two fault fixes of release 1.6, and its WNS
 and hold are those of sign-off's timing check alone. Its congestion reports
 were overwritten by F14's build, so its overflow is not given.
 
+L28 placed and globally routed the first form of the enable fix of release
+1.7, and its WNS and hold are the flow's own at global route.
+
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(F14, the record run of release 1.6). It is written by the sign-off
+(F15, the record run of release 1.7). It is written by the sign-off
 command itself, through ``make signoff SIGNOFF_FLAGS=--record``, and its
 ``record`` check holds later runs within 2% of it. A release run
 (``--release``) compares with it and cannot write it.
