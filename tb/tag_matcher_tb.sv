@@ -5866,9 +5866,9 @@ module tag_matcher_tb;
   // --------------------------------------------------------------------------
   // Case 12: the lag bound of 61,440 returns
   // --------------------------------------------------------------------------
-  // Communicators 60, 62 and 63 return once right after reset. 61 and 66
-  // are disabled and return back to back, 61 on the arrival pipe and 66 on
-  // the post pipe, until 61,500 returns were taken. With the block idle, an
+  // Communicators 60, 62, 63 and 65 return once right after reset. 61 and
+  // 66 are disabled and return back to back, 61 on the arrival pipe and 66
+  // on the post pipe, until 61,500 returns were taken. With the block idle, an
   // enable of 60 whose count lags the taken returns by 61,440 is taken and
   // one of 62 that lags by 61,441 is refused, although both counts cover
   // the communicator's own return. 64 then returns once, 1,000 returns
@@ -5877,8 +5877,8 @@ module tag_matcher_tb;
   // arrival every other cycle, so the count passes the bound before it
   // decides and it is refused. Once more than 65,536 returns were taken
   // after those of 62 and 63, the enable of 62 with firmware's count is
-  // taken, and so is that of 63 with a lag 10 above its own return's
-  // distance modulo 2^16.
+  // taken, and so are those of 63 and 65 with a lag 10 above their own
+  // return's distance modulo 2^16.
   localparam int BOUND_LAG      = 61440;
   localparam int BOUND_BULK     = 61500;
   localparam int BOUND_OWN_LAG  = 61000;
@@ -5899,8 +5899,8 @@ module tag_matcher_tb;
   endtask
 
   task automatic enable_return_bound();
-    logic [6:0] own_comms[3] = '{7'd60, 7'd62, 7'd63};
-    longint own_takes[3];
+    logic [6:0] own_comms[4] = '{7'd60, 7'd62, 7'd63, 7'd65};
+    longint own_takes[4];
     logic [95:0] answer;
     stimulus_t item;
     int arrival_ids[$];
@@ -5910,14 +5910,15 @@ module tag_matcher_tb;
 
     disable_pair(7'd60, 7'd61);
     disable_pair(7'd62, 7'd63);
-    disable_pair(7'd64, 7'd66);
+    void'(source.send_packet(set_comm_packet(7'd66, 0), CODE_CFG_DONE));
+    disable_pair(7'd64, 7'd65);
     foreach (own_comms[index]) begin
       void'(source.arrive(wrap_key(own_comms[index], 0), source.fresh_handle(), CODE_ARR_EXCEPTION));
       drain();
       own_takes[index] = board.taken_returns;
     end
     first = 0;
-    bulk_returns(7'd61, 7'd66, first, BOUND_BULK - 3);
+    bulk_returns(7'd61, 7'd66, first, BOUND_BULK - $size(own_comms));
     first += BOUND_BULK;
 
     // Idle block, own returns covered
@@ -5957,8 +5958,10 @@ module tag_matcher_tb;
     if (answer[3:0] == CODE_CFG_MISS) begin
       void'(source.enable_behind(7'd63, int'((board.taken_returns - own_takes[2]) % 65536) + 10, CODE_CFG_DONE));
     end
+    void'(source.enable_behind(7'd65, int'((board.taken_returns - own_takes[3]) % 65536) + 10, CODE_CFG_DONE));
     void'(source.send_packet(read_comm_packet(7'd62), CODE_CFG_DATA));
     void'(source.send_packet(read_comm_packet(7'd63), CODE_CFG_DATA));
+    void'(source.send_packet(read_comm_packet(7'd65), CODE_CFG_DATA));
     drain();
     $display("INFO lag bound: %0d returns taken, the last of 62 and 63 %0d and %0d returns before the last enables",
              board.taken_returns, board.taken_returns - own_takes[1], board.taken_returns - own_takes[2]);
@@ -6339,6 +6342,113 @@ module tag_matcher_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Case 18: taken count of every communicator
+  // --------------------------------------------------------------------------
+  // Every communicator returns once and is enabled again on firmware's count.
+  // Then, one communicator c at a time in an idle block, c returns again and
+  // an enable one return short is refused, because it misses that return.
+  // Once c + 1 has returned too, an enable of c one return short covers c's
+  // own return and misses only that of c + 1, and is taken. A row that takes
+  // another communicator's counts holds an older count than c's second
+  // return, so it takes the refused enable, and a row that takes every count
+  // holds that of c + 1, so it refuses the one that must be taken.
+  //
+  // The post pipe keeps the row of its last packet's communicator and
+  // follows only that communicator's takes, which would hide a row that
+  // takes other counts. The returns are therefore arrivals, and no enable
+  // follows a packet of its own communicator.
+  task automatic disable_every_communicator();
+    for (int comm = 0; comm < FLAG_COMMS; comm++) begin
+      void'(source.send_packet(set_comm_packet(comm, 0), CODE_CFG_DONE));
+    end
+    drain();
+  endtask
+
+  task automatic taken_count_of_every_communicator();
+    logic [6:0] last;
+
+    // First returns, all taken before the enables
+    disable_every_communicator();
+    for (int comm = 0; comm < FLAG_COMMS; comm++) begin
+      void'(source.arrive(wrap_key(comm, 0), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    end
+    drain();
+    for (int comm = 0; comm < FLAG_COMMS; comm++) begin
+      void'(source.enable_behind(comm, 0, CODE_CFG_DONE));
+    end
+    drain();
+
+    // Second returns in turn
+    disable_every_communicator();
+    for (int comm = 0; comm < FLAG_COMMS; comm++) begin
+      void'(source.arrive(wrap_key(comm, 1), source.fresh_handle(), CODE_ARR_EXCEPTION));
+      drain();
+      void'(source.enable_behind(comm, 1, CODE_CFG_MISS));
+      if (comm > 0) begin
+        void'(source.enable_behind(7'(comm - 1), 1, CODE_CFG_DONE));
+      end
+      drain();
+    end
+
+    // A later return for the last one
+    last = 7'(FLAG_COMMS - 1);
+    void'(source.send_packet(set_comm_packet(7'd0, 0), CODE_CFG_DONE));
+    drain();
+    void'(source.arrive(wrap_key(7'd0, 2), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    drain();
+    void'(source.enable_behind(last, 1, CODE_CFG_DONE));
+    void'(source.enable_behind(7'd0, 0, CODE_CFG_DONE));
+    void'(source.send_packet(read_comm_packet(last), CODE_CFG_DATA));
+    drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case 19: forgotten return of every communicator
+  // --------------------------------------------------------------------------
+  // Every communicator returns once, and 63 and 65 then return back to back
+  // until 65,556 more returns were taken. Every other row must have
+  // forgotten its return by then, so an enable whose lag is 10 above the
+  // distance of its own return modulo 2^16 is taken. A row that still held
+  // the count would take that short distance for the return's age and
+  // refuse it. Rows 63 and 65 are tested the same way in case 12.
+  localparam logic [6:0] FORGET_ARRIVALS = 7'd63;
+  localparam logic [6:0] FORGET_POSTS    = 7'd65;
+  localparam int         FORGET_PAST     = 20;
+
+  // An arrival or a POST, in turn by communicator
+  task automatic return_of(logic [6:0] comm, int index);
+    if ((comm + index) % 2 == 0) begin
+      void'(source.arrive(wrap_key(comm, index), source.fresh_handle(), CODE_ARR_EXCEPTION));
+    end else begin
+      void'(source.post_receive(wrap_key(comm, index), source.fresh_handle(), 0, 0, CODE_POST_EXCEPTION));
+    end
+  endtask
+
+  task automatic forgotten_return_of_every_communicator();
+    longint distance;
+    longint start;
+
+    start = cycle;
+    disable_every_communicator();
+    for (int comm = 0; comm < FLAG_COMMS; comm++) begin
+      return_of(comm, 0);
+    end
+    drain();
+    bulk_returns(FORGET_ARRIVALS, FORGET_POSTS, 2, 65536 + FORGET_PAST);
+
+    for (int comm = 0; comm < FLAG_COMMS; comm++) begin
+      if (comm == FORGET_ARRIVALS || comm == FORGET_POSTS) begin
+        void'(source.enable_behind(comm, 0, CODE_CFG_DONE));
+      end else begin
+        distance = (board.taken_returns - board.model.last_take[comm] - 1) % 65536;
+        void'(source.enable_behind(comm, int'(distance) + 10, CODE_CFG_DONE));
+      end
+    end
+    drain();
+    $display("INFO forgotten returns: %0d returns taken in %0d cycles", board.taken_returns, cycle - start);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Cases in turn, each from reset
   // --------------------------------------------------------------------------
   task automatic play_case(int number, string name, longint limit);
@@ -6373,6 +6483,8 @@ module tag_matcher_tb;
           15: enable_after_left_returns();
           16: passes_at_bucket();
           17: enable_beside_late_counts();
+          18: taken_count_of_every_communicator();
+          19: forgotten_return_of_every_communicator();
           default: pass_outcomes();
         endcase
         drain();
@@ -6434,6 +6546,8 @@ module tag_matcher_tb;
     play_case(15, "enable_after_left_returns", 8000);
     play_case(16, "passes_at_bucket", 4000);
     play_case(17, "enable_beside_late_counts", 80000);
+    play_case(18, "taken_count_of_every_communicator", 20000);
+    play_case(19, "forgotten_return_of_every_communicator", 120000);
   endtask
 
   // ==========================================================================
