@@ -1355,6 +1355,13 @@ module tag_matcher_tb;
     head_match_behind_removal(8, 2);
     head_match_behind_removal(8, 3);
     case_verdict("head_match_behind_removal");
+
+    // Arrivals that are no sure match, beside a walk
+    board.mark();
+    for (int variant = 0; variant < MISS_VARIANTS; variant++) begin
+      miss_beside_walk(variant);
+    end
+    case_verdict("miss_beside_walk");
   endtask
 
   // Communicators w, c and x of the cases below. L messages of w sit in a
@@ -1562,6 +1569,112 @@ module tag_matcher_tb;
              board.post_result_cycles[packet_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id]);
     if (variant < 2 && latency > LATENCY_LIMIT) begin
       board.error(cycle, $sformatf("%s: latency %0d edges, limit %0d", label, latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  // Communicators w and a below. L messages of w sit in a UMQ bucket of bank
+  // 0, and an exact POST of w that matches none of them walks them from
+  // edge 0. An arrival that finds no receive at its bucket's head or second
+  // entry follows on edge 2:
+  //   0  a of bank 1, appended to the UMQ
+  //   1  a of bank 1, matching the third receive of its PRQ bucket
+  //   2  w of bank 1, appended to the UMQ without the walk, but returned
+  //      behind it, because PRQ bank 0 is full and the walk ends as
+  //      BANK_FULL
+  //   3  a of the walk's bucket, appended to the UMQ behind the messages
+  // Each variant also runs once without the walk, which gives the arrival's
+  // own latency. Variants 0 and 1 share nothing with the walk, so their
+  // result is due within MISS_MARGIN cycles of that latency, while the walk
+  // still runs. Variants 2 and 3 must wait for the walk.
+  localparam logic [6:0] MISS_WALKER   = 7'd34;
+  localparam logic [6:0] MISS_OTHER    = 7'd35;
+  localparam logic [7:0] MISS_BUCKET   = 8'd120;
+  localparam int         MISS_MESSAGES = 30;
+  localparam int         MISS_MARGIN   = 2;
+  localparam int         MISS_VARIANTS = 4;
+
+  task automatic miss_round(int variant, bit walk, output longint latency, output longint walk_after);
+    logic [58:0] receive_keys[3];
+    logic [11:0] receives[3];
+    logic [58:0] key;
+    logic [3:0] code;
+    int partner;
+    int walk_id;
+    int arrival_id;
+    string label;
+
+    clean_start();
+    queue_messages(MISS_WALKER, 32'h0022_0000, 2'd0, MISS_BUCKET, MISS_MESSAGES);
+    partner = -1;
+    code = CODE_ARR_QUEUED;
+    case (variant)
+      0: key = key_in_bucket(MISS_OTHER, 20'd500, 32'h0023_0000, 2'd1, MISS_BUCKET + 8'd1);
+      1: begin
+        foreach (receive_keys[index]) begin
+          receive_keys[index] = key_in_bucket(MISS_OTHER, 20'd600 + index, 32'h0023_1000 + index, 2'd1,
+                                              MISS_BUCKET + 8'd1);
+          receives[index] = source.fresh_handle();
+          void'(source.post_receive(receive_keys[index], receives[index], 0, 0, CODE_POST_QUEUED));
+        end
+        key = receive_keys[2];
+        code = CODE_ARR_MATCH;
+        partner = receives[2];
+      end
+      2: begin
+        fill_bank(QUEUE_PRQ, 2'd0, 0);
+        key = key_in_bucket(MISS_WALKER, 20'd500, 32'h0022_5000, 2'd1, MISS_BUCKET + 8'd1);
+        if (walk) begin
+          code = CODE_ARR_EXCEPTION;
+        end
+      end
+      default: key = key_in_bucket(MISS_OTHER, 20'd500, 32'h0023_5000, 2'd0, MISS_BUCKET);
+    endcase
+    drain();
+    idle_cycles(10);
+
+    if (walk) begin
+      walk_id = source.post_receive(key_in_bucket(MISS_WALKER, 20'd300, 32'h0022_3000, 2'd0, MISS_BUCKET),
+                                    source.fresh_handle(), 0, 0,
+                                    variant == 2 ? CODE_POST_EXCEPTION : CODE_POST_QUEUED);
+      arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), walk_id, 1, code,
+                                     partner);
+    end else begin
+      arrival_id = source.arrive(key, source.fresh_handle(), code, partner);
+    end
+    drain();
+    latency = arrival_latency(arrival_id);
+    walk_after = 0;
+
+    if (walk) begin
+      label = $sformatf("miss %0d behind a walk of %0d", variant, MISS_MESSAGES);
+      walk_after = board.post_result_cycles[walk_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id];
+      expect_reached(accept_distance(STREAM_POST, walk_id, STREAM_ARRIVAL, arrival_id) == 2,
+                     $sformatf("%s: arrival accepted 2 cycles after the walking POST", label));
+      if (variant < 2) begin
+        expect_reached(board.post_result_cycles[walk_id] > board.arrival_result_cycles[arrival_id],
+                       $sformatf("%s: the walk ended before the arrival's result", label));
+      end
+    end
+  endtask
+
+  task automatic miss_beside_walk(int variant);
+    longint alone;
+    longint latency;
+    longint walk_after;
+    string label;
+
+    miss_round(variant, 0, alone, walk_after);
+    miss_round(variant, 1, latency, walk_after);
+    label = $sformatf("miss %0d behind a walk of %0d", variant, MISS_MESSAGES);
+    $display("INFO %s: result %0d cycles after its header, %0d without the walk, walk result %0d after", label,
+             latency, alone, walk_after);
+    if (variant < 2 && latency > alone + MISS_MARGIN) begin
+      board.error(cycle, $sformatf("%s waited for it: latency %0d edges, %0d without the walk", label, latency,
+                                   alone));
+    end
+    if (variant >= 2 && latency <= alone + MISS_MARGIN) begin
+      board.error(cycle, $sformatf("%s did not wait for it: latency %0d edges, %0d without the walk", label,
+                                   latency, alone));
     end
   endtask
 
