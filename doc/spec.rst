@@ -1250,7 +1250,8 @@ Run                        Traffic and checks
                            ``REMOVE_ENTRY`` of another bucket that walks 3, 8
                            or 30 entries, each held to 9 edges, with
                            counterparts whose queued packet meets the arrival
-                           and keeps acceptance order
+                           and keeps acceptance order, and arrivals without a sure
+                           match beside an unrelated walk of 30 entries
 ``test=backpressure``      ``res_ready`` low for random spans while both pipes
                            run, post result queue filled
 ``test=order``             Interacting operations of both pipes in flight
@@ -1267,7 +1268,7 @@ Run                        Traffic and checks
                            every slot of the entry write buffer
 ``test=exceptions``        Every exception cause that the ports can reach,
                            the operations after it going to firmware, removal
-                           and enable again, then seventeen firmware cases:
+                           and enable again, then nineteen firmware cases:
                            shadow removal after a disable, enable against
                            returned arrivals, removal in a chain in use, long
                            walk against appends, exception order, enable
@@ -1283,7 +1284,9 @@ Run                        Traffic and checks
                            at the post pipe's BUCKET stage, and an enable
                            beside one to sixteen streams of other returns
                            with firmware's count taken 300 or 1,063 cycles
-                           before the packet
+                           before the packet, and the count of taken
+                           returns and its epoch clear in every
+                           communicator row
 ``test=sequence_wrap``     Post counter preset near wrap, exact and wildcard
                            receives on both sides of it
 ``test=reset_idle``        Reset alone, the outputs during reset and the init

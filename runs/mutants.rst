@@ -841,3 +841,51 @@ The bench and coverage checks of sign-off passed with both cases at
 92c00f6, and the release run of *Run F14: release 1.6* counts the mutants
 again.
 
+
+Run M10: mutants of release 1.7
+===============================
+
+The mutant check of release 1.7's record run (F15) caught 28 of 30 and 18 of
+20, with four survivors::
+
+   note: survivor 3 (all): rtl/comm_state.sv:175: bit 1 of a constant inverted in 'taken_comm == 7'(comm)', in the logic of u_comm_state.g_taken_row[28].u_taken_row_gate.enable (Yosys's $eq, pin B, bit 1 of 5)
+   note: survivor 23 (all): rtl/comm_state.sv:163: bit 0 of a constant inverted in 'recent[comm] <= 1'b0;', in the logic of u_comm_state.recent
+   note: survivor 94 (control): rtl/op_stages.sv:213: 'universal(kind) | own_universal | same_comm | same_place' stuck at 1, in the logic of u_arrival_pipe.u_stages.order_wait
+   note: survivor 108 (control): rtl/comm_state.sv:175: 'taken_comm == 7'(comm)' stuck at 1, in the logic of u_comm_state.g_taken_row[44].u_taken_row_gate.enable
+
+The draw flattens the logic of each communicator row, so three survivors
+hit one row: row 28 keeps the counts of communicator 30, row 44 takes every
+taken return's count, and one row never forgets its count. The fourth makes
+an arrival without a sure match wait for every older post-pipe operation.
+The cases that answer them cover every row:
+
+* ``taken_count_of_every_communicator`` (exceptions run, case 18): every
+  communicator returns once and is enabled, then each returns again, and an
+  enable one return short is refused, while after a return of the next
+  communicator an enable of it one return short of that is taken. All its
+  returns are arrivals, because the post pipe keeps the row of its last
+  packet's communicator and follows only that communicator's returns, which
+  would hide a mutated row behind a packet of its own communicator.
+* ``forgotten_return_of_every_communicator`` (case 19): every communicator
+  returns once, then two others return 65,556 more times, and every
+  communicator's enable with a lag 10 above its own return's wrapped
+  distance is taken. Case 12 covers the two bulk communicators.
+* ``miss_beside_walk`` (latency run): an arrival of another communicator
+  and bank that appends to the UMQ, and one that matches the third receive
+  of its bucket, behind an exact ``POST`` walking 30 messages, each held to
+  its own latency without the walk plus 2 edges, with counterparts of the
+  ``POST``'s communicator and bucket that must still wait.
+
+On scratch copies of the RTL (not committed) each mutant fails::
+
+   cycle 250271: SET_COMM of 28 expected CFG_MISS, got CFG_DONE                (row 28 compares with 30)
+   cycle 250715: SET_COMM of 44 expected CFG_DONE, got CFG_MISS                (row 44 stuck at 1)
+   cycle 352042: SET_COMM of 61 expected CFG_DONE, got CFG_MISS                (row 61 never forgets)
+   miss 0 behind a walk of 30 waited for it: latency 39 edges, 9 without the walk
+
+The same failures came from the first kind of mutant on rows 127, 0 and 64
+and the second on rows 0 and 127, and from the epoch clear left out on rows
+0, 127, 63 and 65. A copy with the order wait stuck at 0 fails the
+counterparts. All 12 runs pass on the RTL; the exceptions run grows to
+352,278 cycles and the latency run to 20,526. The release run of *Run F15:
+release 1.7* counts the mutants again.
