@@ -842,8 +842,9 @@ The bench and coverage checks of sign-off passed with both cases at
 again.
 
 
+=====================================
 Run M10: mutants of release 1.7
-===============================
+=====================================
 
 The mutant check of release 1.7's record run (F15) caught 28 of 30 and 18 of
 20, with four survivors::
