@@ -25,6 +25,8 @@ Release Commit   Build of   Sign-off run Verdict
                                          at c44170e, on the rate goals alone
 1.6     7074e1e  c6f656c    F14          SIGNOFF FAIL with ``--release``
                                          at 62b731f, on the rate goals alone
+1.7     (this)   5d5e9e5    F15          SIGNOFF FAIL with ``--release``
+                                         at de43f0a, on the rate goals alone
 ======= ======== ========== ============ =====================================
 
 The build is the commit from which the layout was built. A release commit may
@@ -153,3 +155,22 @@ replace those of release 1.5 at the chip. ``SET_COMM`` keeps its format.
 The runs are recorded in *Run F14: release 1.6* and *Run M9: mutants of
 release 1.6*.
 
+Release 1.7
+===========
+
+Release 1.7 was built from commit 5d5e9e5 by run F15, in this checkout at 6
+threads, with ``make views``. CI placed the release's stage inputs from a
+clean clone and got the same placement. ``make signoff
+SIGNOFF_FLAGS=--record`` at 1d2cb3a wrote the record with every check
+passed and the goals open, and ``--release`` at de43f0a failed on the eight
+rate goals alone, with all 15 faults caught, every mutant caught and the
+record met, so release 1.7 is not signed off. The release commit adds the
+documents of that run. The RTL differs from release 1.6 in the enable
+refusal, which keeps the count of each communicator's last taken return in
+its row, in the pass of a sure match, which now covers packets in the post
+skid and more kinds of packet, and in the arrival skid, which falls back in
+step after an odd stall. The outline starts at 57.1%, a listed miss. The LEF
+view is that of release 1.6 byte for byte, and the Liberty and SDC views
+replace those of release 1.6 at the chip. ``SET_COMM`` keeps its format.
+The runs are recorded in *Run F15: release 1.7* and *Run M10: mutants of
+release 1.7*.

@@ -139,6 +139,31 @@ its 57,462 compare points on random cycles (F14: 25 of 51,315). DRC read 111
 of the die's 551 windows with no marker outside the stock rules. Power on
 the workload is 65.1 mW, of which the macros take 45.3 mW (an estimate).
 
+Release run
+===========
+
+At de43f0a, which adds the mutant cases of run M10 and documents but no
+stage input, ``make signoff SIGNOFF_FLAGS=--release`` on the same build
+rebuilt nothing and ended::
+
+   setup/func/SS 0.0361 ns, u_arrival_pipe.u_stages.commit_fresh$_SDFF_PP0_/QN to u_arrival_pipe.u_stages.result_data[81]$_DFF_P_/D
+   hold/func/FF 0.011862 ns, u_comm_state.g_taken_row[102].row[8]$_DFF_P_/QN to u_arrival_pipe.u_stages.u_skid.capture_data[65]$_DFF_P_/SI
+   all 100 % (at least 85), 30 of 30 caught (2 others proved equivalent)
+   control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   PASS  faults       15 of 15 items passed, 363 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF FAIL tag_matcher (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+
+A release allows no open item, so the eight rate goals fail it, and every
+other check passed. Coverage reads 99.8% of lines and of branches, with the
+copied row's epoch clear left. Power on the workload is 65.1 mW, of which the
+macros take 45.3 mW.
+
+CI ran beside the release run at nice 19 on a clean clone of de43f0a with an
+empty HOME and passed seven of seven jobs in 28.7 minutes, with the
+placement equal to F15's (md5 ccee2008) and the mutant check catching 30 of
+30 and 20 of 20.
+
 The figures against release 1.6 are given below.
 
 ==================================== ============ ============ ==============
