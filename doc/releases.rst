@@ -25,7 +25,7 @@ Release Commit   Build of   Sign-off run Verdict
                                          at c44170e, on the rate goals alone
 1.6     7074e1e  c6f656c    F14          SIGNOFF FAIL with ``--release``
                                          at 62b731f, on the rate goals alone
-1.7     (this)   5d5e9e5    F15          SIGNOFF FAIL with ``--release``
+1.7     204c319  5d5e9e5    F15          SIGNOFF FAIL with ``--release``
                                          at de43f0a, on the rate goals alone
 ======= ======== ========== ============ =====================================
 
