@@ -3248,6 +3248,115 @@ module tag_matcher_tb;
     drain();
   endtask
 
+  // An item whose unlisted bits come from the fill
+  function automatic int send_unlisted(int stream, logic [127:0] data, logic [127:0] fill,
+                                       logic [3:0] expect_code, int returns_skew = 0);
+    stimulus_t item;
+    item = source.make_item(with_unlisted(stream, data, fill));
+    item.expect_code = expect_code;
+    item.returns_skew = returns_skew;
+    return source.push_item(stream, item);
+  endfunction
+
+  // The arrival header and every post packet with the bits that its format
+  // does not list set to the fill (interface, sections Arrival header and
+  // Post packet), in forms that find their entry, slot or row and forms
+  // that miss. The reference model reads only the listed fields, so each
+  // result must be the one that the packet gives without the fill: a
+  // CFG_MISS of a removal has a handle of 0 whatever packet bits 70:59 hold.
+  task automatic unlisted_bits(logic [6:0] comm, logic [127:0] fill);
+    logic [6:0] wild_comm;
+    logic [58:0] receive_key;
+    logic [58:0] message_key;
+    logic [58:0] key;
+    int receive_id;
+    int message_id;
+    int wildcard_id;
+    int refused_id;
+    logic [4:0] slot;
+
+    wild_comm = comm + 7'd1;
+    receive_key = key_in_bucket(comm, 20'd1, 32'h0000_6001, 2'd1, 8'd110);
+    message_key = key_in_bucket(comm, 20'd2, 32'h0000_6002, 2'd2, 8'd111);
+
+    // One PRQ entry, one UMQ entry and one wildcard
+    wildcard_id = send_unlisted(STREAM_POST, post_packet(make_key(wild_comm, 20'd3, 32'd3), source.fresh_handle(), 1, 0),
+                                fill, CODE_POST_WILD_QUEUED);
+    receive_id = send_unlisted(STREAM_POST, post_packet(receive_key, source.fresh_handle()), fill, CODE_POST_QUEUED);
+    message_id = send_unlisted(STREAM_ARRIVAL, arrival_header(message_key, source.fresh_handle()), fill,
+                               CODE_ARR_QUEUED);
+    drain();
+    slot = source.post_slot(wildcard_id);
+
+    // Every read, of those entries, that slot and that row and of empty ones
+    void'(send_unlisted(STREAM_POST, read_bucket_packet(QUEUE_PRQ, 2'd1, 8'd110), fill, CODE_CFG_DATA));
+    void'(send_unlisted(STREAM_POST, read_bucket_packet(QUEUE_UMQ, 2'd2, 8'd111), fill, CODE_CFG_DATA));
+    void'(send_unlisted(STREAM_POST, read_bucket_packet(QUEUE_UMQ, 2'd1, 8'd110), fill, CODE_CFG_DATA));
+    for (int half = 0; half < 2; half++) begin
+      void'(send_unlisted(STREAM_POST, read_entry_packet(QUEUE_PRQ, 2'd1, source.post_index(receive_id), half), fill,
+                          CODE_CFG_DATA));
+      void'(send_unlisted(STREAM_POST, read_entry_packet(QUEUE_UMQ, 2'd2, source.arrival_index(message_id), half),
+                          fill, CODE_CFG_DATA));
+      void'(send_unlisted(STREAM_POST, read_shadow_packet(slot, half), fill, CODE_CFG_DATA));
+      void'(send_unlisted(STREAM_POST, read_shadow_packet(5'd31, half), fill, CODE_CFG_DATA));
+    end
+    void'(send_unlisted(STREAM_POST, read_comm_packet(comm), fill, CODE_CFG_DATA));
+    void'(send_unlisted(STREAM_POST, read_comm_packet(wild_comm), fill, CODE_CFG_DATA));
+    drain();
+
+    // Removals that find their entry or slot, then the same ones again,
+    // which miss, and a slot above the shadow depth
+    void'(send_unlisted(STREAM_POST, remove_shadow_packet(slot), fill, CODE_CFG_DONE));
+    void'(send_unlisted(STREAM_POST, remove_shadow_packet(slot), fill, CODE_CFG_MISS));
+    void'(send_unlisted(STREAM_POST, remove_shadow_packet(5'd31), fill, CODE_CFG_MISS));
+    void'(send_unlisted(STREAM_POST, remove_entry_packet(receive_key, QUEUE_PRQ, 2'd1, source.post_index(receive_id)),
+                        fill, CODE_CFG_DONE));
+    void'(send_unlisted(STREAM_POST, remove_entry_packet(receive_key, QUEUE_PRQ, 2'd1, source.post_index(receive_id)),
+                        fill, CODE_CFG_MISS));
+    void'(send_unlisted(STREAM_POST, remove_entry_packet(message_key, QUEUE_UMQ, 2'd2,
+                                                         source.arrival_index(message_id)), fill, CODE_CFG_DONE));
+    void'(send_unlisted(STREAM_POST, remove_entry_packet(message_key, QUEUE_UMQ, 2'd2,
+                                                         source.arrival_index(message_id)), fill, CODE_CFG_MISS));
+    void'(send_unlisted(STREAM_POST, read_comm_packet(comm), fill, CODE_CFG_DATA));
+    void'(send_unlisted(STREAM_POST, read_comm_packet(wild_comm), fill, CODE_CFG_DATA));
+    drain();
+
+    // Matches in both directions
+    key = key_in_bucket(comm, 20'd4, 32'h0000_6004, 2'd3, 8'd112);
+    void'(send_unlisted(STREAM_POST, post_packet(key, source.fresh_handle()), fill, CODE_POST_QUEUED));
+    drain();
+    void'(send_unlisted(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), fill, CODE_ARR_MATCH));
+    key = key_in_bucket(comm, 20'd5, 32'h0000_6005, 2'd0, 8'd113);
+    void'(send_unlisted(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), fill, CODE_ARR_QUEUED));
+    drain();
+    void'(send_unlisted(STREAM_POST, post_packet(key, source.fresh_handle()), fill, CODE_POST_MATCH));
+    drain();
+
+    // Disable, a return, a refused enable one return behind and the enable
+    // that follows its answer
+    void'(send_unlisted(STREAM_POST, set_comm_packet(comm, 0), fill, CODE_CFG_DONE));
+    drain();
+    void'(send_unlisted(STREAM_ARRIVAL, arrival_header(make_key(comm, 20'd6, 32'd6), source.fresh_handle()), fill,
+                        CODE_ARR_EXCEPTION));
+    drain();
+    refused_id = send_unlisted(STREAM_POST, set_comm_packet(comm, 1), fill, CODE_CFG_MISS, -1);
+    drain();
+    void'(source.enable_after(comm, refused_id));
+    void'(send_unlisted(STREAM_POST, read_comm_packet(comm), fill, CODE_CFG_DATA));
+
+    // A preset sequence number, read back from the entry of the next post
+    void'(send_unlisted(STREAM_POST, write_seq_packet(48'h0000_7654_3210), fill, CODE_CFG_DONE));
+    key = key_in_bucket(comm, 20'd7, 32'h0000_6007, 2'd1, 8'd114);
+    receive_id = send_unlisted(STREAM_POST, post_packet(key, source.fresh_handle()), fill, CODE_POST_QUEUED);
+    drain();
+    for (int half = 0; half < 2; half++) begin
+      void'(send_unlisted(STREAM_POST, read_entry_packet(QUEUE_PRQ, 2'd1, source.post_index(receive_id), half), fill,
+                          CODE_CFG_DATA));
+    end
+    void'(send_unlisted(STREAM_ARRIVAL, arrival_header(key, source.fresh_handle()), fill, CODE_ARR_MATCH));
+    drain();
+  endtask
+
   // Fills a PRQ bank, then frees two entries in different groups of sixteen
   // at a time and posts two receives, which must take exactly those two
   task automatic free_pick_spread(logic [1:0] bank);
@@ -3482,6 +3591,12 @@ module tag_matcher_tb;
     for (int comm = 1; comm < 128; comm += 8) begin
       returned_flags_around(comm);
     end
+
+    // Unlisted bits all set, then drawn at random
+    board.mark();
+    unlisted_bits(7'd100, '1);
+    unlisted_bits(7'd102, {$urandom, $urandom, $urandom, $urandom});
+    case_verdict("unlisted_bits");
   endtask
 
   // ==========================================================================

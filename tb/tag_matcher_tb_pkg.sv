@@ -261,6 +261,41 @@ package tag_matcher_tb_pkg;
     return data;
   endfunction
 
+  // Bits that the interface lists for a header or for a packet's opcode
+  // (sections Arrival header and Post packet); the block ignores the others,
+  // and a CFG_MISS or POST_EXCEPTION still echoes packet bits 58:0
+  function automatic logic [127:0] listed_bits(input int stream, input logic [127:0] data);
+    logic [127:0] mask;
+    mask = '0;
+    if (stream == STREAM_ARRIVAL) begin
+      mask[70:0] = '1;
+      return mask;
+    end
+    mask[127:124] = '1;
+    case (data[127:124])
+      OPCODE_POST:          mask[72:0] = '1;
+      OPCODE_READ_BUCKET:   mask[83:73] = '1;
+      OPCODE_READ_ENTRY:    mask[84:73] = '1;
+      OPCODE_READ_COMM:     mask[6:0] = '1;
+      OPCODE_READ_SHADOW:   begin mask[84] = 1'b1; mask[80:76] = '1; end
+      OPCODE_REMOVE_ENTRY:  begin mask[83:73] = '1; mask[58:0] = '1; end
+      OPCODE_REMOVE_SHADOW: mask[80:76] = '1;
+      OPCODE_SET_COMM:      begin mask[101:85] = '1; mask[6:0] = '1; end
+      OPCODE_WRITE_SEQ:     mask[47:0] = '1;
+      default:              mask = '1;
+    endcase
+    return mask;
+  endfunction
+
+  // The header or packet with every bit that it does not list taken from
+  // the fill
+  function automatic logic [127:0] with_unlisted(input int stream, input logic [127:0] data,
+                                                 input logic [127:0] fill);
+    logic [127:0] mask;
+    mask = listed_bits(stream, data);
+    return (data & mask) | (fill & ~mask);
+  endfunction
+
   // ==========================================================================
   // Result fields
   // ==========================================================================
