@@ -1265,7 +1265,11 @@ Run                        Traffic and checks
 ``test=config``            Every configuration packet, including a register read
                            right after a post that takes the last unexpected
                            message, and links to old UMQ tails completed in
-                           every slot of the entry write buffer
+                           every slot of the entry write buffer, then the
+                           arrival header and every post packet with the bits
+                           that their formats do not list all set and then
+                           drawn at random, removals that find their entry or
+                           slot and removals that miss among them
 ``test=exceptions``        Every exception cause that the ports can reach,
                            the operations after it going to firmware, removal
                            and enable again, then nineteen firmware cases:

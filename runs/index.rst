@@ -88,6 +88,7 @@ M9  c6f656c  mutants      n/a      n/a      n/a       n/a      n/a   n/a        
 L28 f6ccfd4  global route +12.4    0        +15.0     3,132    n/a   n/a        release-1-7
 F15 5d5e9e5  sign-off     +36.1    0        +11.9     2,476    0     17,304     release-1-7
 M10 5d5e9e5  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
+M11 5d5e9e5  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
