@@ -35,7 +35,7 @@ module op_stages
   output logic [2:0]           stage_kind  [5],
   output logic [SKID_DEPTH-1:0] queue_valid,
   output logic [6:0]           queue_comm  [SKID_DEPTH],
-  output logic [1:0]           queue_bank  [SKID_DEPTH],
+  output logic [9:0]           queue_place [SKID_DEPTH],
   output logic [2:0]           queue_kind  [SKID_DEPTH],
   output logic [3:0]           hash_older,
   output logic                 decide,
@@ -52,7 +52,7 @@ module op_stages
   input  logic [2:0]           other_kind  [5],
   input  logic [OTHER_SKID-1:0] other_queue_valid,
   input  logic [6:0]           other_queue_comm  [OTHER_SKID],
-  input  logic [1:0]           other_queue_bank  [OTHER_SKID],
+  input  logic [9:0]           other_queue_place [OTHER_SKID],
   input  logic [2:0]           other_queue_kind  [OTHER_SKID],
   input  logic [2:0]           other_pending,
   input  logic                 other_captured,
@@ -180,14 +180,12 @@ module op_stages
     return (kind != KIND_EXACT) & (kind != KIND_PAIR);
   endfunction
 
-  // A packet in the skid carries only the bank of its key, so the packets
-  // that name a bank or bucket of their own count as anything there.
-  function automatic logic [2:0] kind_of(input logic [3:0] opcode, input logic exact_post, input logic placed);
+  function automatic logic [2:0] kind_of(input logic [3:0] opcode, input logic exact_post);
     logic [2:0] kind;
     case (opcode)
       OP_POST:         kind = exact_post ? KIND_EXACT : KIND_PAIR;
-      OP_READ_BUCKET:  kind = placed ? KIND_BUCKET : KIND_OTHER;
-      OP_READ_ENTRY:   kind = placed ? KIND_ENTRY : KIND_OTHER;
+      OP_READ_BUCKET:  kind = KIND_BUCKET;
+      OP_READ_ENTRY:   kind = KIND_ENTRY;
       OP_REMOVE_ENTRY: kind = KIND_REMOVE;
       OP_READ_COMM:    kind = KIND_ROW;
       OP_SET_COMM:     kind = KIND_ROW;
@@ -314,7 +312,7 @@ module op_stages
       stage_valid[index] = stage[index].valid;
       stage_comm[index]  = stage[index].key[6:0];
       stage_place[index] = {stage[index].bank, stage[index].bucket};
-      stage_kind[index]  = kind_of(stage[index].opcode, stage[index].search, 1'b1);
+      stage_kind[index]  = kind_of(stage[index].opcode, stage[index].search);
     end
 
     // A PRQ removal may decide once its walk is over, and the free bitmap
@@ -357,8 +355,8 @@ module op_stages
   // older post-pipe operations that can neither change the match nor see it:
   // exact POSTs and bucket reads of other buckets, row reads and writes of
   // other communicators, entry reads of other banks, removals of other
-  // buckets and communicators, and WRITE_SEQ. In the skid only the bank of a
-  // packet is known, so there the bucket tests take the bank. The match
+  // buckets and communicators, and WRITE_SEQ. A packet in the post skid is
+  // judged by the same rule, from the bank and bucket kept with it. The match
   // changes no communicator row and leaves no exception, so an exception of
   // one of those POSTs disables the communicator only after the arrival.
   // Every other commit of the other pipe that could change the match comes
@@ -395,11 +393,15 @@ module op_stages
         order_wait = 1'b1;
       end
     end
+    // A post-pipe operation takes an arrival in the skid of its bank to be of
+    // its bucket.
     for (int entry = 0; entry < OTHER_SKID; entry++) begin
-      same_comm = other_queue_comm[entry] == stage[DECIDE].key[6:0];
-      same_bank = other_queue_bank[entry] == stage[DECIDE].bank;
+      same_comm  = other_queue_comm[entry] == stage[DECIDE].key[6:0];
+      same_place = other_queue_place[entry] == {stage[DECIDE].bank, stage[DECIDE].bucket};
+      same_bank  = other_queue_place[entry][9:8] == stage[DECIDE].bank;
       if (other_queue_valid[entry]
-          && holds(other_queue_kind[entry], same_comm, same_bank, same_bank, own_universal, passing)) begin
+          && holds(other_queue_kind[entry], same_comm, ARRIVAL ? same_place : same_bank, same_bank, own_universal,
+                   passing)) begin
         order_wait = 1'b1;
       end
     end
@@ -748,27 +750,29 @@ module op_stages
   // ==========================================================================
   // Skid and entry
   // ==========================================================================
-  // The bank of a header's key is made as it enters the skid and kept with
-  // it, for the order wait of the other pipe. A skid entry is held against
-  // every operation of its bank, which saves the bucket bits.
+  // The bank and bucket of a header are made as it enters the skid and kept
+  // with it, for the order wait of the other pipe.
   logic         skid_valid;
   logic [3:0]   hold_history;
   logic [3:0]   match_history;
   logic [127:0] capture_word;
-  logic [1:0]   capture_bank;
+  logic [9:0]   capture_key_place;
+  logic [9:0]   capture_place;
   logic [127:0] queue_data [SKID_DEPTH];
 
   key_hash u_hash (
     .key    (capture_word[KEY_WIDTH-1:0]),
-    .bank   (capture_bank),
-    .bucket ()
+    .bank   (capture_key_place[9:8]),
+    .bucket (capture_key_place[7:0])
   );
+
+  assign capture_place = ARRIVAL ? capture_key_place : post_place(capture_word, capture_key_place);
 
   input_skid #(
     .DEPTH (SKID_DEPTH),
     .LAG   (SKID_LAG),
     .SIDE  (4),
-    .LABEL (2)
+    .LABEL (10)
   ) u_skid (
     .clk           (clk),
     .reset         (reset),
@@ -782,7 +786,7 @@ module op_stages
     .capture_side  (capture_older),
     .side_lower    (other_decide),
     .capture_word  (capture_word),
-    .capture_label (capture_bank),
+    .capture_label (capture_place),
     .take          (enter),
     .settled       (~|hold_history & |match_history),
     .head_valid    (skid_valid),
@@ -791,7 +795,7 @@ module op_stages
     .queued        (queued),
     .captured      (captured),
     .entry_data    (queue_data),
-    .entry_label   (queue_bank),
+    .entry_label   (queue_place),
     .entry_ahead   (queue_valid)
   );
 
@@ -799,7 +803,7 @@ module op_stages
   always_comb begin
     for (int entry = 0; entry < SKID_DEPTH; entry++) begin
       queue_comm[entry] = queue_data[entry][6:0];
-      queue_kind[entry] = kind_of(queue_data[entry][127:124], ~|queue_data[entry][72:71], 1'b0);
+      queue_kind[entry] = kind_of(queue_data[entry][127:124], ~|queue_data[entry][72:71]);
     end
   end
 

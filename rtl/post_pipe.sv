@@ -25,7 +25,7 @@ module post_pipe
   output logic [2:0]              stage_kind  [5],
   output logic [2:0]              queue_valid,
   output logic [6:0]              queue_comm  [3],
-  output logic [1:0]              queue_bank  [3],
+  output logic [9:0]              queue_place [3],
   output logic [2:0]              queue_kind  [3],
   output logic [3:0]              hash_older,
   output logic                    decide,
@@ -39,7 +39,7 @@ module post_pipe
   input  logic [2:0]              other_kind  [5],
   input  logic [1:0]              other_queue_valid,
   input  logic [6:0]              other_queue_comm  [2],
-  input  logic [1:0]              other_queue_bank  [2],
+  input  logic [9:0]              other_queue_place [2],
   input  logic [2:0]              other_queue_kind  [2],
   input  logic [2:0]              other_pending,
   input  logic                    other_captured,
@@ -157,8 +157,7 @@ module post_pipe
     enter_op                 = '0;
     enter_op.key             = head_data[KEY_WIDTH-1:0];
     enter_op.handle          = head_data[KEY_WIDTH +: HANDLE_WIDTH];
-    enter_op.bank            = head_bank;
-    enter_op.bucket          = head_bucket;
+    {enter_op.bank, enter_op.bucket} = post_place(head_data, {head_bank, head_bucket});
     enter_op.opcode          = head_opcode;
     enter_op.fields          = head_data[85:71];
     case (head_opcode)
@@ -168,13 +167,10 @@ module post_pipe
         enter_op.barrier = head_wild;
       end
       OP_READ_BUCKET: begin
-        enter_op.bank    = head_data[75:74];
-        enter_op.bucket  = head_data[83:76];
         enter_op.words   = 1'b1;
         enter_op.barrier = 1'b1;
       end
       OP_READ_ENTRY: begin
-        enter_op.bank    = head_data[75:74];
         enter_op.barrier = 1'b1;
       end
       OP_REMOVE_ENTRY: begin
@@ -248,7 +244,7 @@ module post_pipe
     .stage_kind            (stage_kind),
     .queue_valid           (queue_valid),
     .queue_comm            (queue_comm),
-    .queue_bank            (queue_bank),
+    .queue_place           (queue_place),
     .queue_kind            (queue_kind),
     .hash_older            (hash_older),
     .decide                (decide),
@@ -263,7 +259,7 @@ module post_pipe
     .other_kind            (other_kind),
     .other_queue_valid     (other_queue_valid),
     .other_queue_comm      (other_queue_comm),
-    .other_queue_bank      (other_queue_bank),
+    .other_queue_place     (other_queue_place),
     .other_queue_kind      (other_queue_kind),
     .other_pending         (other_pending),
     .other_captured        (other_captured),

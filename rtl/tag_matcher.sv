@@ -66,7 +66,7 @@ module tag_matcher (
   logic [2:0]           arrival_kind [5];
   logic [1:0]           arrival_queue_valid;
   logic [6:0]           arrival_queue_comm  [2];
-  logic [1:0]           arrival_queue_bank  [2];
+  logic [9:0]           arrival_queue_place [2];
   logic [2:0]           arrival_queue_kind  [2];
   logic [2:0]           arrival_pending;
   logic                 arrival_captured;
@@ -79,7 +79,7 @@ module tag_matcher (
   logic [2:0]           post_kind    [5];
   logic [2:0]           post_queue_valid;
   logic [6:0]           post_queue_comm  [3];
-  logic [1:0]           post_queue_bank  [3];
+  logic [9:0]           post_queue_place [3];
   logic [2:0]           post_queue_kind  [3];
   logic [3:0]           post_hash_older;
   logic [2:0]           post_pending;
@@ -276,7 +276,7 @@ module tag_matcher (
     .stage_kind           (arrival_kind),
     .queue_valid          (arrival_queue_valid),
     .queue_comm           (arrival_queue_comm),
-    .queue_bank           (arrival_queue_bank),
+    .queue_place          (arrival_queue_place),
     .queue_kind           (arrival_queue_kind),
     .decide               (arrival_decide),
     .decide_key           (arrival_decide_key),
@@ -289,7 +289,7 @@ module tag_matcher (
     .other_kind           (post_kind),
     .other_queue_valid    (post_queue_valid),
     .other_queue_comm     (post_queue_comm),
-    .other_queue_bank     (post_queue_bank),
+    .other_queue_place    (post_queue_place),
     .other_queue_kind     (post_queue_kind),
     .other_pending        (post_pending),
     .other_captured       (post_captured),
@@ -388,7 +388,7 @@ module tag_matcher (
     .stage_kind          (post_kind),
     .queue_valid         (post_queue_valid),
     .queue_comm          (post_queue_comm),
-    .queue_bank          (post_queue_bank),
+    .queue_place         (post_queue_place),
     .queue_kind          (post_queue_kind),
     .hash_older          (post_hash_older),
     .decide              (post_decide),
@@ -402,7 +402,7 @@ module tag_matcher (
     .other_kind          (arrival_kind),
     .other_queue_valid   (arrival_queue_valid),
     .other_queue_comm    (arrival_queue_comm),
-    .other_queue_bank    (arrival_queue_bank),
+    .other_queue_place   (arrival_queue_place),
     .other_queue_kind    (arrival_queue_kind),
     .other_pending       (arrival_pending),
     .other_captured      (arrival_captured),

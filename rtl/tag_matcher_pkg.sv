@@ -173,6 +173,15 @@ package tag_matcher_pkg;
   localparam logic [3:0] OP_SET_COMM      = 4'h7;
   localparam logic [3:0] OP_WRITE_SEQ     = 4'h8;
 
+  // Bank and bucket of a post packet, from its key or its read fields
+  function automatic logic [9:0] post_place(input logic [127:0] packet, input logic [9:0] key_place);
+    case (packet[127:124])
+      OP_READ_BUCKET: return {packet[75:74], packet[83:76]};
+      OP_READ_ENTRY:  return {packet[75:74], key_place[7:0]};
+      default:        return key_place;
+    endcase
+  endfunction
+
   // Result codes
   localparam logic [3:0] RES_ARR_MATCH        = 4'h1;
   localparam logic [3:0] RES_ARR_MATCH_WILD   = 4'h2;
