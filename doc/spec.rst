@@ -1246,7 +1246,10 @@ Run                        Traffic and checks
                            ``POST`` or ``READ_COMM`` held behind them, behind
                            walks of 8 and 30 entries with one to five exact
                            ``POST`` packets of the arrival's communicator or
-                           another still in the post skid, and behind a
+                           another, to another bank or to other buckets of
+                           the arrival's bank, or one to five ``READ_BUCKET``
+                           or ``READ_ENTRY`` packets of another bank, still
+                           in the post skid, and behind a
                            ``REMOVE_ENTRY`` of another bucket that walks 3, 8
                            or 30 entries, each held to 9 edges, with
                            counterparts whose queued packet meets the arrival

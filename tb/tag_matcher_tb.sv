@@ -1346,6 +1346,22 @@ module tag_matcher_tb;
     end
     case_verdict("head_match_behind_queued_posts");
 
+    // Head matches behind POSTs of their bank and reads at the post pipe's input
+    board.mark();
+    foreach (queued_walk_lengths[length]) begin
+      for (int count = 1; count <= QUEUED_PACKETS; count++) begin
+        for (int form = 0; form < QUEUED_FORMS; form++) begin
+          head_match_behind_queued_packets(queued_walk_lengths[length], count, form);
+        end
+      end
+    end
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int position = 2; position < QUEUED_PACKETS; position++) begin
+        head_match_held_by_queued_packet(variant, position);
+      end
+    end
+    case_verdict("head_match_behind_queued_packets");
+
     // Head matches behind a removal of another bucket
     board.mark();
     foreach (removal_walk_lengths[length]) begin
@@ -1508,6 +1524,193 @@ module tag_matcher_tb;
              board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_POST][walk_id]);
     expect_reached(board.post_result_cycles[walk_id] > accept_cycle_of[STREAM_ARRIVAL][arrival_id] + LATENCY_LIMIT,
                    $sformatf("%s: the walk ended before the arrival's result was due", label));
+  endtask
+
+  // The same walk with count packets of one form on edges 2, 4 and so on,
+  // none of which can change the arrival's match or see it:
+  //   FORM_POSTS_OWN     exact POSTs of c to empty PRQ buckets of bank 1
+  //   FORM_POSTS_OTHER   the same with x
+  //   FORM_BUCKET_READS  READ_BUCKET of PRQ buckets of bank 2
+  //   FORM_ENTRY_READS   READ_ENTRY of PRQ entries of bank 2
+  // The POSTs share the arrival's bank and differ in the bucket alone. From
+  // the third on the packets wait at the post pipe's input when the arrival
+  // is accepted, and behind the walk of 30 they are still there when it
+  // decides. Its result is due within 9 cycles of its header.
+  localparam int FORM_POSTS_OWN    = 0;
+  localparam int FORM_POSTS_OTHER  = 1;
+  localparam int FORM_BUCKET_READS = 2;
+  localparam int FORM_ENTRY_READS  = 3;
+  localparam int QUEUED_FORMS      = 4;
+  localparam int QUEUED_PACKETS    = 5;
+
+  function automatic string form_name(int form, int count);
+    string plural;
+    plural = count > 1 ? "s" : "";
+    case (form)
+      FORM_POSTS_OWN:    return $sformatf("POST%s of its communicator to its bank", plural);
+      FORM_POSTS_OTHER:  return $sformatf("POST%s of another communicator to its bank", plural);
+      FORM_BUCKET_READS: return $sformatf("READ_BUCKET%s of bank 2", plural);
+      default:           return $sformatf("READ_ENTRY%s of bank 2", plural);
+    endcase
+  endfunction
+
+  // Receives of x in PRQ bank 2 for the reads to find
+  task automatic bank_two_receives(ref int receive_ids[$]);
+    for (int index = 0; index < QUEUED_PACKETS; index++) begin
+      receive_ids.push_back(source.post_receive(key_in_bucket(QUEUED_OTHER, 20'd700 + index, 32'h0020_7000 + index,
+                                                              2'd2, QUEUED_BUCKET + 8'(index)),
+                                                source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    idle_cycles(10);
+  endtask
+
+  function automatic logic [127:0] form_packet(int form, int index, int receive_ids[$],
+                                               output logic [3:0] code);
+    code = CODE_CFG_DATA;
+    case (form)
+      FORM_POSTS_OWN, FORM_POSTS_OTHER: begin
+        code = CODE_POST_QUEUED;
+        return post_packet(key_in_bucket(form == FORM_POSTS_OWN ? QUEUED_OWN : QUEUED_OTHER, 20'd400 + index,
+                                         32'h001f_4000 + index, 2'd1, QUEUED_BUCKET + 8'd1 + 8'(index)),
+                           source.fresh_handle());
+      end
+      FORM_BUCKET_READS: return read_bucket_packet(QUEUE_PRQ, 2'd2, QUEUED_BUCKET + 8'(index));
+      default:           return read_entry_packet(QUEUE_PRQ, 2'd2, source.post_index(receive_ids[index]), 0);
+    endcase
+  endfunction
+
+  // Walking POST of w on edge 0, then the packets on edges 2, 4 and so on
+  function automatic void walk_then_packets(logic [127:0] packets[$], logic [3:0] codes[$], output int walk_id,
+                                            ref int packet_ids[$]);
+    stimulus_t item;
+    walk_id = source.post_receive(key_in_bucket(QUEUED_WALKER, 20'd300, 32'h001e_3000, 2'd0, QUEUED_BUCKET),
+                                  source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
+    foreach (packets[index]) begin
+      item = source.make_item(packets[index]);
+      item.gap = 1;
+      item.expect_code = codes[index];
+      packet_ids.push_back(source.push_item(STREAM_POST, item));
+    end
+  endfunction
+
+  function automatic string packet_edges(int walk_id, int packet_ids[$]);
+    string edges;
+    edges = "";
+    foreach (packet_ids[index]) begin
+      edges = {edges, $sformatf(" %0d", accept_distance(STREAM_POST, walk_id, STREAM_POST, packet_ids[index]))};
+    end
+    return edges;
+  endfunction
+
+  task automatic head_match_behind_queued_packets(int length, int count, int form);
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    logic [127:0] packets[$];
+    logic [3:0] codes[$];
+    logic [3:0] code;
+    string label;
+    int head_id;
+    int last_message_id;
+    int receive_ids[$];
+    int walk_id;
+    int packet_ids[$];
+    int arrival_id;
+    longint latency;
+
+    queued_setup(length, head_key, receive, head_id, last_message_id);
+    bank_two_receives(receive_ids);
+    for (int index = 0; index < count; index++) begin
+      packets.push_back(form_packet(form, index, receive_ids, code));
+      codes.push_back(code);
+    end
+    walk_then_packets(packets, codes, walk_id, packet_ids);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()),
+                                   packet_ids[count - 1], 0, CODE_ARR_MATCH, receive);
+    drain();
+
+    label = $sformatf("head match behind a walk of %0d and %0d %s", length, count, form_name(form, count));
+    latency = arrival_latency(arrival_id);
+    $display("INFO %s: packets on edges%s, arrival on edge %0d, its result %0d cycles after its header, walk result on edge %0d",
+             label, packet_edges(walk_id, packet_ids), accept_distance(STREAM_POST, walk_id, STREAM_ARRIVAL, arrival_id),
+             latency, board.post_result_cycles[walk_id] - accept_cycle_of[STREAM_POST][walk_id]);
+    expect_reached(board.post_result_cycles[walk_id] > accept_cycle_of[STREAM_ARRIVAL][arrival_id],
+                   $sformatf("%s: the walk ended before the arrival was accepted", label));
+    if (latency > LATENCY_LIMIT) begin
+      board.error(cycle, $sformatf("%s: latency %0d edges, limit %0d", label, latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  // The walk of 30 with five packets, four of them POSTs of x to empty PRQ
+  // buckets of bank 1 and, at the given position from the third on, one
+  // that the arrival must not pass:
+  //   0  exact POST of x into K's bucket
+  //   1  READ_BUCKET of K's bucket, which still counts K
+  //   2  READ_ENTRY of K's entry, which still holds K
+  // The packet still waits at the post pipe's input when the arrival
+  // decides, so the arrival's result comes after the walk's.
+  task automatic head_match_held_by_queued_packet(int variant, int position);
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    logic [127:0] packets[$];
+    logic [3:0] codes[$];
+    logic [3:0] code;
+    logic [95:0] word;
+    string label;
+    int head_id;
+    int last_message_id;
+    int receive_ids[$];
+    int walk_id;
+    int packet_ids[$];
+    int arrival_id;
+
+    queued_setup(30, head_key, receive, head_id, last_message_id);
+    for (int index = 0; index < QUEUED_PACKETS; index++) begin
+      if (index != position) begin
+        packets.push_back(form_packet(FORM_POSTS_OTHER, index, receive_ids, code));
+        codes.push_back(code);
+      end else begin
+        case (variant)
+          0: begin
+            packets.push_back(post_packet(key_in_bucket(QUEUED_OTHER, 20'd800, 32'h0020_8000, 2'd1, QUEUED_BUCKET),
+                                          source.fresh_handle()));
+            codes.push_back(CODE_POST_QUEUED);
+          end
+          1: begin
+            packets.push_back(read_bucket_packet(QUEUE_PRQ, 2'd1, QUEUED_BUCKET));
+            codes.push_back(CODE_CFG_DATA);
+          end
+          default: begin
+            packets.push_back(read_entry_packet(QUEUE_PRQ, 2'd1, source.post_index(head_id), 0));
+            codes.push_back(CODE_CFG_DATA);
+          end
+        endcase
+      end
+    end
+    walk_then_packets(packets, codes, walk_id, packet_ids);
+    arrival_id = source.push_after(STREAM_ARRIVAL, arrival_header(head_key, source.fresh_handle()),
+                                   packet_ids[QUEUED_PACKETS - 1], 0, CODE_ARR_MATCH, receive);
+    drain();
+
+    label = $sformatf("%s %0d in place %0d at the post pipe's input against a head match",
+                      opcode_name(packets[position][127:124]), variant, position + 1);
+    $display("INFO %s: packets on edges%s, arrival on edge %0d, its result %0d cycles after its header, packet result on edge %0d, walk result on edge %0d",
+             label, packet_edges(walk_id, packet_ids), accept_distance(STREAM_POST, walk_id, STREAM_ARRIVAL, arrival_id),
+             arrival_latency(arrival_id),
+             board.post_result_cycles[packet_ids[position]] - accept_cycle_of[STREAM_POST][walk_id],
+             board.post_result_cycles[walk_id] - accept_cycle_of[STREAM_POST][walk_id]);
+    expect_reached(board.arrival_result_cycles[arrival_id] > board.post_result_cycles[walk_id],
+                   $sformatf("%s: the arrival waited for the walk", label));
+    case (variant)
+      1: expect_bucket(label, packet_ids[position], source.post_index(head_id), 1);
+      2: begin
+        word = source.post_result(packet_ids[position]);
+        if (word[3:0] != CODE_CFG_DATA || word[62:4] != head_key) begin
+          board.error(cycle, $sformatf("%s: READ_ENTRY gave %s, expected the key of K", label, describe_result(word)));
+        end
+      end
+      default: ;
+    endcase
   endtask
 
   // A REMOVE_ENTRY of the message bucket is accepted on edge 0 and the
