@@ -366,13 +366,29 @@ module op_stages
 
   // The flag was made before this cycle's commits, so a commit of the other
   // pipe into the arrival's PRQ bank, or a disable of its communicator, stops
-  // the pass for a cycle.
+  // the pass for a cycle. A head match keeps it beside commits that neither
+  // write its bucket word nor create, link or remove an entry that it read,
+  // since those leave the match as it is and the latency bound needs the
+  // pass. A second-entry match stops at every commit into its bank, which
+  // measured faster in the one-bank rate window.
+  logic head_match;
+  logic bank_touched;
+  logic match_touched;
   logic search_touched;
   logic disabled_now;
 
-  assign search_touched = (other_search_commit.bucket_write | other_search_commit.create
+  function automatic logic entry_read(input op_t op, input logic [7:0] index);
+    return (index == op.first.index) | (index == op.second.index);
+  endfunction
+
+  assign bank_touched   = (other_search_commit.bucket_write | other_search_commit.create
                            | other_search_commit.link | other_search_commit.remove)
                         & (other_search_commit.bank == stage[DECIDE].bank);
+  assign match_touched  = (other_search_commit.bucket_write & (other_search_commit.bucket == stage[DECIDE].bucket))
+                        | (other_search_commit.create & entry_read(stage[DECIDE], other_search_commit.create_index))
+                        | (other_search_commit.link & entry_read(stage[DECIDE], other_search_commit.link_index))
+                        | (other_search_commit.remove & entry_read(stage[DECIDE], other_search_commit.remove_index));
+  assign search_touched = bank_touched & (match_touched | ~head_match);
   assign disabled_now   = other_disable & (other_disable_comm == stage[DECIDE].key[6:0]);
   assign passing        = ARRIVAL & decide_match & ~disabled_now & ~search_touched
                         & ~(stage[DECIDE].second.read & stage[DECIDE].second.error);
@@ -957,10 +973,13 @@ module op_stages
   always_ff @(posedge clk) begin
     if (reset || !ARRIVAL) begin
       decide_match <= 1'b0;
+      head_match   <= 1'b0;
     end else if (!hold_second && stage[SECOND].valid) begin
       decide_match <= sure_match(current[SECOND], 1'b0) & second_enable;
+      head_match   <= sure_match(current[SECOND], 1'b0) & second_enable;
     end else begin
       decide_match <= sure_match(current[DECIDE], 1'b1) & decide_enable;
+      head_match   <= sure_match(current[DECIDE], 1'b0) & decide_enable;
     end
   end
 
