@@ -941,11 +941,10 @@ way (N1a, N2a and N3a). The runs are recorded in *Run F15: release 1.7*.
        ``REMOVE_ENTRY`` of another bucket, which holds it for the removal's
        whole walk (14, 19 and 41 cycles for walks of 3, 8 and 30).
      - Serious
-     - Each skid entry keeps the bank of its key, and a sure match passes
-       skid packets by the rules of the stages with the bank for the
-       bucket. It also passes bucket reads of other buckets, entry reads of
-       other banks, and wildcard posts and removals of other buckets and
-       communicators.
+     - A sure match passes skid packets by the rules of the stages, with
+       the place that P1 keeps in each skid entry. It also passes bucket
+       reads of other buckets, entry reads of other banks, and wildcard
+       posts and removals of other buckets and communicators.
      - ``head_match_behind_queued_posts`` and ``head_match_behind_removal``
        in ``test=latency``
    * - N2a
@@ -976,3 +975,45 @@ way (N1a, N2a and N3a). The runs are recorded in *Run F15: release 1.7*.
      - The fall back is made only while the arrival pipe took a PRQ entry
        in the last four cycles.
      - ``test=workload``
+
+
+Release 1.7
+===========
+
+Release 1.7 was driven through its ports against the requirements and the
+interface at shadow depths of 12 and 18, which found one fault that the
+fix of N2 had left (P1). Its fix found one more point (P1a). The runs are
+recorded in *Run F16: release 1.8*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A head match waits for a skid packet of its bank that the stages
+       would pass. Behind a walk of 8 or 30 entries with three to five
+       exact ``POST`` packets to other buckets of the arrival's PRQ bank, or
+       ``READ_BUCKET`` or ``READ_ENTRY`` packets of another bank, it answers
+       in 11 to 17 and 33 to 39 cycles.
+     - Serious
+     - Each skid entry keeps the bank and bucket that the stages give its
+       packet, and the skid's reads keep their kinds.
+     - ``head_match_behind_queued_packets`` in ``test=latency``
+   * - P1a
+     - With P1 fixed, five ``POST`` packets of the arrival's communicator
+       behind a walk of 8 entries still held it for 10 cycles. The first of
+       them committed into the arrival's PRQ bank as the arrival reached
+       DECIDE, which dropped the pass for that cycle.
+     - Serious
+     - A head match drops its pass only for a commit that writes its
+       bucket word or creates, links or removes an entry that it has read.
+       A second-entry match still drops it at every commit into its bank,
+       since the narrower drop slowed the one-bank PRQ window of
+       ``test=workload``.
+     - ``head_match_behind_queued_packets`` in ``test=latency``, the stage
+       logic's assertion on a pass without a sure match

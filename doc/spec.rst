@@ -236,20 +236,27 @@ A removal of another bucket is still held for when it is of the arrival's
 communicator, because one that meets a parity error disables it. A PRQ
 removal at DECIDE is passed only while it walks, so that the two pipes never
 free entries of one queue in the same cycle. Packets still in the post skid
-are judged by the same table, except that a skid entry keeps only the bank
-of its key, made as the packet is captured. A skid packet of the arrival's
-bank therefore holds it wherever the table names the bucket, and a bucket or
-entry read in the skid always does. The sure-match flag is made a cycle
-ahead from the stage's next contents, so the pass is dropped for a cycle in
-which the post pipe commits into the arrival's PRQ bank or disables its
-communicator. A matching arrival neither changes a communicator row nor
-leaves an exception, and it commits to another bucket than the operations
-it passes, so the results differ from acceptance order only when one of
-those operations of the arrival's communicator ends as an exception, which
-then disables the communicator after the arrival, as the interface allows
-(*Message tag matcher: interface*, section Order). A head match therefore
-keeps its latency behind a long walk of another bucket and the operations
-queued behind it, as it does behind a wildcard post.
+are judged by the same table. Each skid entry keeps the bank and bucket that
+the stages give its packet, made as the packet is captured: those of the
+key, or the bank and bucket fields of a ``READ_BUCKET`` and the bank field
+of a ``READ_ENTRY``. A post-pipe operation takes an arrival still in the
+arrival skid to be of its bucket when it is of its bank.
+
+The sure-match flag is made a cycle ahead from the stage's next contents, so
+the pass is dropped for a cycle in which the post pipe disables the
+arrival's communicator or commits into its PRQ bank. A head match keeps the
+pass beside a commit that neither writes its bucket word nor creates, links
+or removes an entry that it has read, because such a commit leaves the match
+as it is. A second-entry match drops it at every commit into its bank, which
+keeps the one-bank window of the workload run at its figures. A matching
+arrival neither changes a communicator row nor leaves an exception, and it
+commits to another bucket than the operations it passes, so the results
+differ from acceptance order only when one of those operations of the
+arrival's communicator ends as an exception, which then disables the
+communicator after the arrival, as the interface allows (*Message tag
+matcher: interface*, section Order). A head match therefore keeps its
+latency behind a long walk of another bucket and the operations queued
+behind it, as it does behind a wildcard post.
 
 The arrival skid has no lag, so a stall of an odd number of cycles leaves
 the arrival pipe taking each header a cycle after its capture, and every
