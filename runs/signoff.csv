@@ -10,15 +10,15 @@ tag_matcher,bench_umq_middle_arrival_cycles_per_op,2.398
 tag_matcher,bench_umq_middle_post_cycles_per_op,2.398
 tag_matcher,bench_umq_second_arrival_cycles_per_op,2.471
 tag_matcher,bench_umq_second_post_cycles_per_op,2.471
-tag_matcher,cell_area_um2,17303.8
+tag_matcher,cell_area_um2,17768.9
 tag_matcher,core_area_um2,50960
 tag_matcher,die_area_um2,52970.9
 tag_matcher,excepted_endpoints,0
 tag_matcher,exceptions,2
-tag_matcher,hold_slack_ns,0.011862
+tag_matcher,hold_slack_ns,0.013217
 tag_matcher,period_ns,0.941
-tag_matcher,power_mw,65.1264
-tag_matcher,setup_slack_ns,0.0361
-tag_matcher,synth_cells,94892
-tag_matcher,timed_endpoints,77782
-tag_matcher,wire_length_um,1.26781e+06
+tag_matcher,power_mw,65.3797
+tag_matcher,setup_slack_ns,0.044199
+tag_matcher,synth_cells,95442
+tag_matcher,timed_endpoints,77882
+tag_matcher,wire_length_um,1.29352e+06
