@@ -1248,20 +1248,24 @@ Run                        Traffic and checks
                            After the figure, head matches behind two
                            second-entry matches of one bank that follow a
                            one-cycle port conflict, behind walks of 0 to 60
-                           entries of another bucket, and behind walks of 3,
-                           8 and 30 entries with a full PRQ bank or a
-                           ``POST`` or ``READ_COMM`` held behind them, behind
-                           walks of 8 and 30 entries with one to five exact
-                           ``POST`` packets of the arrival's communicator or
-                           another, to another bank or to other buckets of
-                           the arrival's bank, or one to five ``READ_BUCKET``
-                           or ``READ_ENTRY`` packets of another bank, still
-                           in the post skid, and behind a
-                           ``REMOVE_ENTRY`` of another bucket that walks 3, 8
-                           or 30 entries, each held to 9 edges, with
-                           counterparts whose queued packet meets the arrival
-                           and keeps acceptance order, and arrivals without a sure
-                           match beside an unrelated walk of 30 entries
+                           entries of another bucket, and behind walks of 3, 8
+                           and 30 entries with a full PRQ bank or a ``POST`` or
+                           ``READ_COMM`` held behind them, behind walks of 8
+                           and 30 entries with one to five exact ``POST``
+                           packets of the arrival's communicator or another, to
+                           another bank or to other buckets of the arrival's
+                           bank, or one to five ``READ_BUCKET`` or
+                           ``READ_ENTRY`` packets of another bank, still in the
+                           post skid, and behind a ``REMOVE_ENTRY`` of another
+                           bucket that walks 3, 8 or 30 entries, each held to 9
+                           edges, with counterparts whose queued packet meets
+                           the arrival and keeps acceptance order, head matches
+                           that stand at DECIDE behind an arrival walking 19 to
+                           27 entries while exact ``POST`` packets to other
+                           buckets of their PRQ bank commit, which must answer
+                           on the same edge whether those packets are of their
+                           communicator or of another, and arrivals without a
+                           sure match beside an unrelated walk of 30 entries
 ``test=backpressure``      ``res_ready`` low for random spans while both pipes
                            run, post result queue filled
 ``test=order``             Interacting operations of both pipes in flight

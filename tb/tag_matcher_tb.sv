@@ -1362,6 +1362,13 @@ module tag_matcher_tb;
     end
     case_verdict("head_match_behind_queued_packets");
 
+    // Head matches that wait at DECIDE behind a walking arrival
+    board.mark();
+    for (int chain = HELD_FIRST_CHAIN; chain <= HELD_LAST_CHAIN; chain++) begin
+      head_match_behind_walking_arrival(chain);
+    end
+    case_verdict("head_match_behind_walking_arrival");
+
     // Head matches behind a removal of another bucket
     board.mark();
     foreach (removal_walk_lengths[length]) begin
@@ -1711,6 +1718,70 @@ module tag_matcher_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // A POST walks 30 messages of another bucket as in the cases above, and
+  // five exact POSTs of one communicator to empty PRQ buckets of K's bank
+  // wait behind it. Then an arrival of y walks a chain of receives of y in
+  // a PRQ bucket of bank 3 and is queued, and the arrival K follows it, so
+  // that K waits out that walk in SECOND and a cycle more at DECIDE. For
+  // some chain lengths one of the POSTs commits into K's bank while K
+  // stands at DECIDE and the others still wait. K passes them all, so its
+  // result must come on the same cycle whether the POSTs are of its
+  // communicator or of another.
+  localparam logic [6:0] HELD_WALKER = 7'd33;
+  localparam int         HELD_FIRST_CHAIN = 19;
+  localparam int         HELD_LAST_CHAIN  = 27;
+
+  task automatic held_round(int chain, logic [6:0] comm, output longint latency);
+    logic [58:0] head_key;
+    logic [11:0] receive;
+    logic [127:0] packets[$];
+    logic [3:0] codes[$];
+    int head_id;
+    int last_message_id;
+    int walk_id;
+    int packet_ids[$];
+    int arrival_id;
+
+    queued_setup(30, head_key, receive, head_id, last_message_id);
+    for (int index = 0; index < chain; index++) begin
+      void'(source.post_receive(key_in_bucket(HELD_WALKER, 20'd10 + index, 32'h0021_0000 + index, 2'd3,
+                                              QUEUED_BUCKET), source.fresh_handle(), 0, 0, CODE_POST_QUEUED));
+    end
+    drain();
+    idle_cycles(10);
+
+    for (int index = 0; index < QUEUED_PACKETS; index++) begin
+      packets.push_back(post_packet(key_in_bucket(comm, 20'd400 + index, 32'h001f_4000 + index, 2'd1,
+                                                  QUEUED_BUCKET + 8'd1 + 8'(index)), source.fresh_handle()));
+      codes.push_back(CODE_POST_QUEUED);
+    end
+    walk_then_packets(packets, codes, walk_id, packet_ids);
+    void'(source.push_after(STREAM_ARRIVAL, arrival_header(key_in_bucket(HELD_WALKER, 20'd90, 32'h0021_0100, 2'd3,
+                                                                         QUEUED_BUCKET), source.fresh_handle()),
+                            packet_ids[QUEUED_PACKETS - 1], 0, CODE_ARR_QUEUED));
+    arrival_id = source.arrive(head_key, source.fresh_handle(), CODE_ARR_MATCH, receive);
+    drain();
+
+    latency = arrival_latency(arrival_id);
+  endtask
+
+  task automatic head_match_behind_walking_arrival(int chain);
+    longint own_latency;
+    longint other_latency;
+    string label;
+
+    held_round(chain, QUEUED_OWN, own_latency);
+    held_round(chain, QUEUED_OTHER, other_latency);
+
+    label = $sformatf("head match behind an arrival walking %0d entries", chain);
+    $display("INFO %s: result %0d cycles after its header beside POSTs of its communicator, %0d beside POSTs of another",
+             label, own_latency, other_latency);
+    if (own_latency != other_latency) begin
+      board.error(cycle, $sformatf("%s: latency %0d edges beside POSTs of its communicator, %0d beside another's",
+                                   label, own_latency, other_latency));
+    end
   endtask
 
   // A REMOVE_ENTRY of the message bucket is accepted on edge 0 and the
