@@ -17,7 +17,7 @@ module bucket_gate_proof
   input  logic [2:0]              other_kind  [5],
   input  logic [1:0]              other_queue_valid,
   input  logic [6:0]              other_queue_comm  [2],
-  input  logic [1:0]              other_queue_bank  [2],
+  input  logic [9:0]              other_queue_place [2],
   input  logic [2:0]              other_queue_kind  [2],
   input  logic [2:0]              other_pending,
   input  logic                    other_captured,
@@ -70,7 +70,7 @@ module bucket_gate_proof
     logic [2:0]              stage_kind  [5];
     logic [2:0]              queue_valid;
     logic [6:0]              queue_comm  [3];
-    logic [1:0]              queue_bank  [3];
+    logic [9:0]              queue_place [3];
     logic [2:0]              queue_kind  [3];
     logic [3:0]              hash_older;
     logic                    decide;
@@ -155,7 +155,7 @@ module bucket_gate_proof
     for (int entry = 0; entry < 3; entry++) begin
       if (g_copy[0].queue_valid[entry]) begin
         assert (g_copy[1].queue_comm[entry] == g_copy[0].queue_comm[entry]);
-        assert (g_copy[1].queue_bank[entry] == g_copy[0].queue_bank[entry]);
+        assert (g_copy[1].queue_place[entry] == g_copy[0].queue_place[entry]);
         assert (g_copy[1].queue_kind[entry] == g_copy[0].queue_kind[entry]);
       end
     end
