@@ -73,7 +73,7 @@ most 350 ps at every flop and SRAM clock pin, and the skew to at most 80 ps.
 The block assumes a clock uncertainty of 30 ps for setup and 8 ps for hold.
 
 Since release 1.3, clock gates inside the block open the clock only on the
-cycles that need it, 400 in release 1.7: 384 gates on register groups and one
+cycles that need it, 400 in release 1.8: 384 gates on register groups and one
 gate on each of the 16 SRAM clock pins. Every gate takes ``scan_en`` on its
 test enable, so all of them are open in the shift mode. An SRAM's gate is
 enabled a cycle ahead of every access of its macro and hangs from the clock
@@ -182,7 +182,7 @@ open and the SRAM wrappers hold every chip enable low, so a shift neither
 reads nor writes an array. Each chain runs from ``scan_in[i]`` to
 ``scan_out[i]``. The chains are built from flops with an inverted output
 (SDFH), so a chain with an odd number of flops inverts the pattern. The
-chains of run F15 are listed below. The flop counts are those of the scan
+chains of run F16 are listed below. The flop counts are those of the scan
 shift check, which shifts a random pattern through every chain whole, and
 the inversions follow from the counts, because the inverters that timing
 repair put into the chains come in pairs (traced from each ``scan_out`` pin
@@ -191,14 +191,14 @@ through the hand-off netlist of run F11).
 ============== =============== ===== =======
 Input          Output          Flops Inverts
 ============== =============== ===== =======
-``scan_in[0]`` ``scan_out[0]`` 2312  no
-``scan_in[1]`` ``scan_out[1]`` 2312  no
-``scan_in[2]`` ``scan_out[2]`` 2312  no
-``scan_in[3]`` ``scan_out[3]`` 2312  no
-``scan_in[4]`` ``scan_out[4]`` 2312  no
-``scan_in[5]`` ``scan_out[5]`` 2312  no
-``scan_in[6]`` ``scan_out[6]`` 2312  no
-``scan_in[7]`` ``scan_out[7]`` 2313  yes
+``scan_in[0]`` ``scan_out[0]`` 2315  yes
+``scan_in[1]`` ``scan_out[1]`` 2315  yes
+``scan_in[2]`` ``scan_out[2]`` 2315  yes
+``scan_in[3]`` ``scan_out[3]`` 2316  no
+``scan_in[4]`` ``scan_out[4]`` 2315  yes
+``scan_in[5]`` ``scan_out[5]`` 2315  yes
+``scan_in[6]`` ``scan_out[6]`` 2315  yes
+``scan_in[7]`` ``scan_out[7]`` 2316  no
 ============== =============== ===== =======
 
 

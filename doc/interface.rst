@@ -542,7 +542,7 @@ workload run, which run after its other phases and are built as follows.
 5. Figure. A pipe's figure is the number of cycles from its first to its
    last acceptance in the window, divided by its operations less one.
 
-The rates of release 1.7 (run F15) over 192 buckets in all four banks are
+The rates of release 1.8 (run F16) over 192 buckets in all four banks are
 given below, in cycles an operation.
 
 =================================== ========= ======== ========
@@ -554,7 +554,7 @@ Second entry, buckets of three      PRQ       2.513    2.262
 Second entry, buckets of three      UMQ       2.398    2.398
 =================================== ========= ======== ========
 
-The bank-conflict rates of run F15 are given below for
+The bank-conflict rates of run F16 are given below for
 buckets of two, in 112 buckets of bank 2 and in 192 buckets of the uniform
 draw. In one bank every access lands on one store, which serves per message
 a head read, a second read, about 1.5 fetch reads and 2.9 to 3.0

@@ -814,6 +814,13 @@ holds 120,561 standard cells besides the taps and the fill, with
 17,304 um\ :sup:`2` of standard-cell area, and sign-off reads a utilisation
 of 62.0%.
 
+Release 1.8 keeps the bank and bucket of each packet in the post skid (24
+flops) and a flag that tells a head match from a second-entry match, and
+synthesizes to 95,442 cells with 18,522 registers. The outline starts at
+57.3%. The final layout of run F16 holds 126,036 standard cells besides the
+taps and the fill, with 17,769 um\ :sup:`2` of standard-cell area, and
+sign-off reads a utilisation of 62.9%.
+
 The estimate allowed far fewer registers than the design holds. The 16,043
 registers take 4,679 um\ :sup:`2`, or 38% of the synthesized standard-cell
 area, before the scan swap enlarges them and the clock tree and hold repair

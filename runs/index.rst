@@ -89,6 +89,9 @@ L28 f6ccfd4  global route +12.4    0        +15.0     3,132    n/a   n/a        
 F15 5d5e9e5  sign-off     +36.1    0        +11.9     2,476    0     17,304     release-1-7
 M10 5d5e9e5  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
 M11 5d5e9e5  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
+L29 bb6f9e0  routed       +15.6    0        +15.3     3,256    0     n/a        release-1-8
+F16 619c052  sign-off     +44.2    0        +13.2     4,347    0     17,769     release-1-8
+M12 619c052  mutants      n/a      n/a      n/a       n/a      n/a   n/a        mutants
 === ======== ============ ======== ======== ========= ======== ===== ========== ============
 
 Overflow is counted in tracks over the global router's adjusted capacity
@@ -126,8 +129,12 @@ were overwritten by F14's build, so its overflow is not given.
 L28 placed and globally routed the first form of the enable fix of release
 1.7, and its WNS and hold are the flow's own at global route.
 
+L29 laid out the first form of the skid fix of release 1.8, and its WNS and
+hold are those of sign-off's timing check alone. Its area was overwritten by
+F16's build and is not given.
+
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run
-(F15, the record run of release 1.7). It is written by the sign-off
+(F16, the record run of release 1.8). It is written by the sign-off
 command itself, through ``make signoff SIGNOFF_FLAGS=--record``, and its
 ``record`` check holds later runs within 2% of it. A release run
 (``--release``) compares with it and cannot write it.
