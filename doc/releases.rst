@@ -27,7 +27,7 @@ Release Commit   Build of   Sign-off run Verdict
                                          at 62b731f, on the rate goals alone
 1.7     204c319  5d5e9e5    F15          SIGNOFF FAIL with ``--release``
                                          at de43f0a, on the rate goals alone
-1.8     @@REL    619c052    F16          SIGNOFF FAIL with ``--release``
+1.8     f1e74a0  619c052    F16          SIGNOFF FAIL with ``--release``
                                          at 90041a9, on the rate goals and
                                          one fault's check
 ======= ======== ========== ============ =====================================
@@ -181,22 +181,22 @@ release 1.7*.
 Release 1.8
 ===========
 
-Release 1.8 was built from commit 619c052 by run F16, in this checkout at 6
-threads, with ``make views``. CI placed the release's stage inputs from a
-clean clone and got the same placement. ``make signoff
-SIGNOFF_FLAGS=--record`` at f0ff15c wrote the record with every check
-passed and the goals open, and ``--release`` at 90041a9, which adds a
-testbench case, failed on the eight rate goals and on the planted fault
+Release 1.8 is commit f1e74a0. It was built from commit 619c052 by run F16,
+in this checkout at 6 threads, with ``make views``. CI placed the release's
+stage inputs from a clean clone and got the same placement. ``make signoff
+SIGNOFF_FLAGS=--record`` at f0ff15c wrote the record with every check passed
+and the goals open, and ``--release`` at 90041a9, which adds a testbench
+case, failed on the eight rate goals and on the planted fault
 ``stage_enter_on_hold``, with the other 14 faults caught, every mutant
 caught and the record met, so release 1.8 is not signed off. That fault's
 check, the bucket-gate proof, failed without the fault, because its harness
 still named the post pipe's old skid ports. Commit 01c5ccc mends the
 harness, which is no stage input, and no release run has been made on it.
-The release commit adds the documents of these runs. The RTL
-differs from release 1.7 in the post skid, whose entries keep the bank and
-bucket of their packets, and in the pass of a head match, which a commit of
-the post pipe to another bucket of its bank no longer drops. The outline
-starts at 57.3%, a listed miss. The LEF view is that of release 1.7 byte
-for byte, and the Liberty and SDC views replace those of release 1.7 at the
-chip. The runs are recorded in *Run F16: release 1.8* and *Run M12:
-mutants of release 1.8*.
+The release commit adds the documents of these runs. The RTL differs from
+release 1.7 in the post skid, whose entries keep the bank and bucket of
+their packets, and in the pass of a head match, which a commit of the post
+pipe to another bucket of its bank no longer drops. The outline starts at
+57.3%, a listed miss. The LEF view is that of release 1.7 byte for byte, and
+the Liberty and SDC views replace those of release 1.7 at the chip. The runs
+are recorded in *Run F16: release 1.8* and *Run M12: mutants of release
+1.8*.
