@@ -1410,19 +1410,39 @@ module tag_matcher_tb;
     return board.arrival_result_cycles[arrival_id] - accept_cycle_of[STREAM_ARRIVAL][arrival_id];
   endfunction
 
-  // Walking POST of w on edge 0, then exact POSTs of comm to empty buckets
-  // of bank 2 on edges 2, 4 and so on
-  function automatic void queued_walk(logic [6:0] comm, int count, output int walk_id, ref int post_ids[$]);
+  // Walking POST of w on edge 0, then the packets on edges 2, 4 and so on
+  function automatic void walk_then_packets(logic [127:0] packets[$], logic [3:0] codes[$], output int walk_id,
+                                            ref int packet_ids[$]);
     stimulus_t item;
     walk_id = source.post_receive(key_in_bucket(QUEUED_WALKER, 20'd300, 32'h001e_3000, 2'd0, QUEUED_BUCKET),
                                   source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
-    for (int index = 0; index < count; index++) begin
-      item = source.make_item(post_packet(key_in_bucket(comm, 20'd400 + index, 32'h001f_4000 + index, 2'd2,
-                                                        QUEUED_BUCKET + 8'(index)), source.fresh_handle()));
+    foreach (packets[index]) begin
+      item = source.make_item(packets[index]);
       item.gap = 1;
-      item.expect_code = CODE_POST_QUEUED;
-      post_ids.push_back(source.push_item(STREAM_POST, item));
+      item.expect_code = codes[index];
+      packet_ids.push_back(source.push_item(STREAM_POST, item));
     end
+  endfunction
+
+  function automatic string packet_edges(int walk_id, int packet_ids[$]);
+    string edges;
+    edges = "";
+    foreach (packet_ids[index]) begin
+      edges = {edges, $sformatf(" %0d", accept_distance(STREAM_POST, walk_id, STREAM_POST, packet_ids[index]))};
+    end
+    return edges;
+  endfunction
+
+  // The walk with exact POSTs of comm to empty buckets of bank 2 behind it
+  function automatic void queued_walk(logic [6:0] comm, int count, output int walk_id, ref int post_ids[$]);
+    logic [127:0] packets[$];
+    logic [3:0] codes[$];
+    for (int index = 0; index < count; index++) begin
+      packets.push_back(post_packet(key_in_bucket(comm, 20'd400 + index, 32'h001f_4000 + index, 2'd2,
+                                                  QUEUED_BUCKET + 8'(index)), source.fresh_handle()));
+      codes.push_back(CODE_POST_QUEUED);
+    end
+    walk_then_packets(packets, codes, walk_id, post_ids);
   endfunction
 
   // An exact POST of w into the message bucket that matches none of them
@@ -1437,7 +1457,6 @@ module tag_matcher_tb;
     logic [11:0] receive;
     stimulus_t item;
     string label;
-    string edges;
     int head_id;
     int last_message_id;
     int walk_id;
@@ -1453,14 +1472,10 @@ module tag_matcher_tb;
 
     label = $sformatf("head match behind a walk of %0d and %0d POST%s of %s", length, count, count > 1 ? "s" : "",
                       comm == QUEUED_OWN ? "its communicator" : "another communicator");
-    edges = "";
-    foreach (post_ids[index]) begin
-      edges = {edges, $sformatf(" %0d", accept_distance(STREAM_POST, walk_id, STREAM_POST, post_ids[index]))};
-    end
     latency = arrival_latency(arrival_id);
     $display("INFO %s: POSTs on edges%s, arrival on edge %0d, its result %0d cycles after its header, walk result on edge %0d",
-             label, edges, accept_distance(STREAM_POST, walk_id, STREAM_ARRIVAL, arrival_id), latency,
-             board.post_result_cycles[walk_id] - accept_cycle_of[STREAM_POST][walk_id]);
+             label, packet_edges(walk_id, post_ids), accept_distance(STREAM_POST, walk_id, STREAM_ARRIVAL, arrival_id),
+             latency, board.post_result_cycles[walk_id] - accept_cycle_of[STREAM_POST][walk_id]);
     if (latency > LATENCY_LIMIT) begin
       board.error(cycle, $sformatf("%s: latency %0d edges, limit %0d", label, latency, LATENCY_LIMIT));
     end
@@ -1585,29 +1600,6 @@ module tag_matcher_tb;
       FORM_BUCKET_READS: return read_bucket_packet(QUEUE_PRQ, 2'd2, QUEUED_BUCKET + 8'(index));
       default:           return read_entry_packet(QUEUE_PRQ, 2'd2, source.post_index(receive_ids[index]), 0);
     endcase
-  endfunction
-
-  // Walking POST of w on edge 0, then the packets on edges 2, 4 and so on
-  function automatic void walk_then_packets(logic [127:0] packets[$], logic [3:0] codes[$], output int walk_id,
-                                            ref int packet_ids[$]);
-    stimulus_t item;
-    walk_id = source.post_receive(key_in_bucket(QUEUED_WALKER, 20'd300, 32'h001e_3000, 2'd0, QUEUED_BUCKET),
-                                  source.fresh_handle(), 0, 0, CODE_POST_QUEUED);
-    foreach (packets[index]) begin
-      item = source.make_item(packets[index]);
-      item.gap = 1;
-      item.expect_code = codes[index];
-      packet_ids.push_back(source.push_item(STREAM_POST, item));
-    end
-  endfunction
-
-  function automatic string packet_edges(int walk_id, int packet_ids[$]);
-    string edges;
-    edges = "";
-    foreach (packet_ids[index]) begin
-      edges = {edges, $sformatf(" %0d", accept_distance(STREAM_POST, walk_id, STREAM_POST, packet_ids[index]))};
-    end
-    return edges;
   endfunction
 
   task automatic head_match_behind_queued_packets(int length, int count, int form);
